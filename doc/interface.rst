@@ -24,7 +24,7 @@ Fields of a bus whose valid signal is low are 0 (``egr_*`` with ``egr_valid`` lo
 ``cred_*`` with ``cred_valid`` low, ``csr_rdata`` with ``csr_ack`` low). Unused register
 bits read as 0.
 
-``CONTAINERS`` is the only parameter of ``jurmala_shp`` (default 64, legal 48 to 64). A
+``CONTAINERS`` is the only parameter of ``jurmala_shp`` (default 48, legal 48 to 64). A
 container or queue is *served* when its container number is below ``CONTAINERS``.
 
 Ports
@@ -405,7 +405,7 @@ Resets
 
 Each reset must be held low for at least 40 ns, with all three clocks running. The figure
 is eight reg_clk cycles, the slowest clock, and covers the reset synchronizers and the
-register handshake in flight, as derived in the Jurmala-shp specification, section Resets.
+register handshake in flight, as derived in the Jurmala-shp specification, section Minimum length.
 The resets may be asserted and released in any order and at any time.
 
 ============ ====================================================================

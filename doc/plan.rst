@@ -1,0 +1,942 @@
+=========================
+Jurmala-shp specification
+=========================
+
+Jurmala-shp is the egress shaper between the packet engine and one ODU4
+line-side mapper. Packets arrive as 128-bit words on ``pkt_clk`` and are stored
+in a shared buffer of 512 cells of 32 bytes. They are kept in 256 queues (64
+container numbers of four classes) and leave one word per ``core_clk`` cycle,
+six cycles after the mapper names a container. The parameter ``CONTAINERS``
+sets how many containers are served, 48 by default and up to 64. Sizes below are given for 48, with the figures for
+64 beside them. Class 0 has strict priority at packet boundaries, and classes 1
+to 3 share by deficit round robin. Each queue returns
+its cells to the engine as credits, so the block never drops a packet that the
+engine was allowed to send.
+
+The block is one flat level, ``jurmala_shp``, on ASAP7 with ten SRAM macros. Its
+ports, registers and the behaviour seen at them are specified in the Jurmala-shp
+interface specification, which this document does not repeat. This document
+specifies the implementation: the data structures, the pipelines with their
+hazards, the sizes and margins, and the physical plan.
+
+Data flow
+=========
+
+Ingress words are written into two dual-clock register files (``u_ing_lo`` and
+``u_ing_hi``, 64 bits each) with a 64-entry sideband array in packet-domain
+flops. The cell writer in the core domain reads one word per cycle, allocates a
+cell at every even word of a packet, writes each word into its bank through a
+four-entry write queue per bank, and writes the cell links. When a packet is
+complete, the cell writer hands an append command to the queue manager.
+
+The queue manager executes append, take and maintenance commands in order in one
+pipeline. A take reads the first link of the queue's head packet and hands the
+packet to the descriptor of its container as a candidate. The request loop picks
+the word to send for every mapper request, promotes candidates to the current
+packet, and asks for the next take. The refill unit reads the links of a packet
+ahead of the request loop. The egress unit turns the bank read into the egress
+word, and the credit unit returns the cells of each sent packet.
+
+Memories
+========
+
+.. table:: SRAM macros
+
+   ================== ================== ============ ========================= ===================
+   Instance           Macro              Words x bits Use                       Clock
+   ================== ================== ============ ========================= ===================
+   u_bank0 to u_bank3 fakeram_256x128    256 x 128    cell data                 core_clk
+   u_link0, u_link1   fakeram7_256x32    256 x 32     cell links                core_clk
+   u_qhead, u_qtail   fakeram_256x64     256 x 64     queue state               core_clk
+   u_ing_lo, u_ing_hi fakeregfile_64x64  64 x 64      ingress FIFO data         pkt_clk write,
+                                                                                core_clk read
+   ================== ================== ============ ========================= ===================
+
+Each kind sits behind its wrapper (``shp_bank_ram``, ``shp_link_ram``,
+``shp_queue_ram`` and ``shp_ingress_ram``). Read data is registered in the macro
+and valid in the cycle after the read. The banks, link macros and queue-state
+macros have one port, and their users are scheduled so that no cycle holds two
+accesses. The register files have a write port on ``pkt_clk`` and a read port on
+``core_clk``, and an entry is read only after its write pointer has crossed. The
+behavioural models in ``rtl/sram`` write the whole word, where the kit's
+fakeram model ORs a write into the old word.
+
+Cell buffer
+===========
+
+A cell is 256 bits, held as two words. Banks 0 and 1 form pair 0 and banks 2 and
+3 form pair 1. Cell ``c`` (nine bits) lives in pair ``c[8]`` at address
+``c[7:0]``, with word 0 in the even bank and word 1 in the odd bank of the pair.
+
+Each pair has a 256-bit free map with a free count and a ready free address,
+which is the lowest free address of the pair, recomputed in the cycle after every
+allocation. The cell writer takes the ready address of the pair with more free
+cells (pair 0 when the counts are equal) at the first word of each cell. A cell
+is returned to its free map three cycles after the request loop has issued the
+read of its last word (cycle n+5 in the egress pipeline, after the bank access in
+n+4).
+
+Each bank has a write queue of four entries (address and 128 data bits). The
+oldest entry writes its bank in any cycle in which the read pipeline does not
+read that bank. Reads never wait, so egress keeps one word per cycle even when
+one pair is full and every write goes to the pair being read. Words for one bank
+arrive at most every second cycle, so a queue fills only when its bank is read
+in nearly every cycle for eight cycles, which needs several containers reading
+that bank in turn. The cell writer then holds its word and the ingress FIFO
+absorbs the wait. A container's words alternate between the even and odd bank
+of a pair, so every bank is idle at least once in every 49 cycles and no queue
+waits forever.
+
+Link store
+==========
+
+Link words
+----------
+
+``u_link0`` and ``u_link1`` hold the 32-bit link of every cell, in the macro of
+the cell's pair at the cell's address. Parity is even over the whole word. A
+link read with odd parity increments PARITY_ERRORS and is used as read.
+
+.. table:: First-cell link word
+
+   ======== ===================================================================
+   Bits     Field
+   ======== ===================================================================
+   8:0      next cell of the packet (0 for a one-cell packet)
+   17:9     first cell of the queue's next packet, or the cell's own number
+            until an append writes it
+   30:18    packet length in bytes minus one
+   31       parity
+   ======== ===================================================================
+
+.. table:: Link word of other cells
+
+   ======== ===================================================================
+   Bits     Field
+   ======== ===================================================================
+   8:0      next cell
+   17:9     cell after next (0 when there is none)
+   30:18    zero
+   31       parity
+   ======== ===================================================================
+
+A packet can never follow itself in its queue, so a next-packet field equal to
+the cell's own number means that no packet has been appended behind it. This
+replaces a valid bit, for which the word has no room.
+
+Link writes
+-----------
+
+The cell writer writes the link of a packet's cell ``i`` (counted from 1, for
+``i`` of 2 or more) when cell ``i+2`` is allocated, or at the end of the packet
+when cell ``i+2`` does not exist. The last cell's link of a packet of two or
+more cells is never read and is not written. The first cell's link is written at
+the end of the packet, when the length is known, with the packet's own first
+cell in the next-packet field. The append command is issued when both final
+link writes have been accepted by the link store and every word of the packet
+has left the bank write queues.
+
+The queue manager writes a first-cell link once, when a packet is appended behind
+it, from the copy of that word in ``u_qtail``.
+
+Write buffer and reads
+----------------------
+
+Each link macro has a write buffer of four entries (address and word). Writes are
+presented at most two per cycle per macro (one from the queue manager, one from
+the cell writer) and enter the buffer at the end of the cycle. The cell writer
+presents a write only when the buffer has at least two free entries, so the queue
+manager's write is always accepted. The oldest entry is written into the macro
+in a cycle in which the macro is not read.
+
+A read is compared with every valid entry of its macro's buffer in the cycle of
+its macro access, and the newest matching entry replaces the macro's word. A
+stale link therefore cannot be read, even when the buffer holds two writes to one
+address (the cell writer's first link and the queue manager's next-packet
+update, or the writes of a cell's old and new owner).
+
+Each macro serves one access per cycle, in this order of priority:
+
+#. a look-ahead read, which was reserved in the cycle before,
+#. a take read of the queue manager,
+#. the oldest write of the buffer.
+
+The queue manager admits a take only when the look-ahead register has not
+reserved the take's macro for the following cycle. Every read is therefore made
+in the cycle for which it was planned, and no link read ever waits at the macro.
+
+Queue manager
+=============
+
+Queue-state words
+-----------------
+
+.. table:: ``u_qtail`` word of queue q
+
+   ======== ===================================================================
+   Bits     Field
+   ======== ===================================================================
+   8:0      first cell of the tail packet
+   40:9     copy of the tail packet's first-cell link word
+   56:41    cells received, cumulative modulo 65,536
+   63:57    zero
+   ======== ===================================================================
+
+.. table:: ``u_qhead`` word of queue q
+
+   ======== ===================================================================
+   Bits     Field
+   ======== ===================================================================
+   15:0     deficit in bytes, two's complement
+   29:16    quantum in bytes (1024 after initialization)
+   45:30    cells taken, cumulative modulo 65,536
+   55:46    withheld cells (returns still owed to a lowered allowance)
+   63:56    zero
+   ======== ===================================================================
+
+The head of a queue is not kept in the queue-state macros. The descriptor of the
+container holds the first cell of each queue's next packet (its next head), and
+the queue manager keeps two 256-bit flop maps: ``untaken`` (the queue has a
+packet that no take has handed out) and ``withhold`` (the queue owes withheld
+cells). The occupancy of a queue is the difference of the two counts plus the
+cells of its packets held in the descriptor.
+
+Commands
+--------
+
+.. list-table:: Queue manager commands (Q0 is the admission cycle)
+   :header-rows: 1
+   :widths: 14 26 28 32
+
+   * - Command
+     - Q0
+     - Q1
+     - Q2
+   * - append (q, P, L, n)
+     - read ``u_qtail``
+     - newest state by forwarding; if ``untaken``, write the tail's link (copy
+       with next packet P); set ``untaken``
+     - write ``u_qtail`` (tail, link copy, received + n); if the queue was
+       empty, send the next head P to the descriptor
+   * - take (q, Z, turn)
+     - read ``u_qhead``; issue the link read of Z
+     - link macro access
+     - link word arrives; candidate to the descriptor; next head is the
+       next-packet field if it differs from Z, else clear ``untaken``; write
+       ``u_qhead`` (deficit, cells taken)
+   * - sweep (q)
+     - read ``u_qtail`` and ``u_qhead``
+     - count held cells from the words as read, write the absolute message
+     - write ``u_qhead`` (withheld) when the count exceeds the allowance
+   * - return (q, n)
+     - read ``u_qhead``
+     - newest state by forwarding
+     - write ``u_qhead`` (withheld less n); send the rest of n as a return
+       message
+   * - quantum (q, value)
+     - read ``u_qhead``
+     - newest state by forwarding
+     - write ``u_qhead`` (quantum); read data to the register block
+   * - occupancy (q)
+     - read ``u_qtail`` and ``u_qhead``
+     - newest state by forwarding
+     - counts and descriptor cells to the register block
+
+The initialization after a core reset writes both words of every queue, one
+queue per cycle, for 256 cycles, before any command is admitted.
+
+Admission and forwarding
+------------------------
+
+One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
+in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
+``u_qhead``. A take is not admitted when its link macro is reserved for the next
+cycle. The order of priority is: takes (class 0 slots first, containers in
+rotation), appends, return commands, then sweeps and register commands. A sweep
+is admitted only when no append waits.
+
+A command in Q1 replaces the word it read with the word that the command in Q2
+writes to the same queue. The ``untaken`` map is written at the end of Q1 by an
+append and at the end of Q2 by a take, and the append wins when both address one
+queue in one cycle. An append in Q1 treats the queue as empty when the take in
+Q2 of the same cycle finds no next packet. Without this forwarding, the append
+writes the link of a packet that has already left and its own packet is never
+taken (the pipeline model finds this in 183,000 states).
+
+A take admitted in cycle t reads its link in t+1 and delivers the candidate at
+the end of t+2, so the descriptor can start the packet from t+3. Every append
+ahead of the take in command order has presented its link write by then, and the
+read returns it from the buffer.
+
+Port occupancy
+--------------
+
+At one 64-byte packet in and one out every four cycles, each packet costs one
+append (one read and one write of ``u_qtail``) and one take (one read and one
+write of ``u_qhead``). Each queue-state macro is then busy two cycles in four
+(50%). The link macros see the first-cell link write, the next-packet update
+and the take read, three accesses in eight macro cycles. Because a take blocks
+the admission of another take two cycles later, the queue manager admits at most
+two takes in any four cycles, which is one take per packet of 64 bytes or more
+at full rate.
+
+First-cell release
+------------------
+
+A candidate is built from its take's own link read, so a packet cannot be sent,
+and its first cell cannot return to the free map, before the queue manager has
+executed its take. Every append ahead of the take has written its link before
+the take reads it, and an append behind the take writes the link only while the
+queue still has an untaken packet, which is then the tail. The rule that a
+first cell returns only after its take and every append queued ahead of it
+therefore holds by construction and needs no gate at the free map.
+
+Descriptors
+===========
+
+Bit list
+--------
+
+.. table:: Descriptor of one container
+
+   ========================================================= ======
+   Field                                                     Flops
+   ========================================================= ======
+   word credit of the current frame                          10
+   pending word count for the next frame                     10
+   current packet valid, class                               3
+   packet cells minus one (for the return message)           8
+   cells left, counting the current cell                     8
+   last cell has one word, end-word byte count               5
+   word within the cell                                      1
+   current cell                                              9
+   three further named cells                                 27
+   number of named further cells                             2
+   look-ahead outstanding, newest named cell has even index  2
+   class 0 slot: state, first cell, second cell              20
+   class 0 slot: length in bytes minus one                   13
+   round-robin slot: state, new turn, first and second cell  21
+   round-robin slot: length in bytes minus one               13
+   next head and valid, classes 0 to 3                       40
+   positive deficit, classes 1 to 3                          3
+   round-robin turn (class of the round-robin slot)          2
+   **total**                                                 **197**
+   ========================================================= ======
+
+The list gives 9,456 flops for 48 containers (12,608 for 64). The trial
+synthesis counts 214 flops a container, so the list is about 8% short of the
+RTL. Each container has one clock gate, enabled by any write to the container or
+by the synchronized core reset. Descriptors exist only for served containers.
+
+Slots
+-----
+
+Each slot (class 0, and round robin for classes 1 to 3) is in one of four
+states.
+
+.. table:: Slot states
+
+   ======== ================================================================
+   State    Meaning
+   ======== ================================================================
+   EMPTY    no packet, and no next head to take
+   WANT     a take for the next head is requested
+   PENDING  the queue manager has admitted the take
+   READY    first and second cell and length are known; the packet may start
+   ======== ================================================================
+
+A promotion empties the slot. If the queue's next head is valid, the slot goes to
+WANT in the same update, and the take reads that next head. A slot that is EMPTY
+goes to WANT when the queue manager delivers a next head for its class. The next
+head of a class is delivered by a take (the next-packet field of the packet it
+took) or by an append to an empty queue (the appended packet). The WANT bits of
+all slots form the request vector of the take arbiter.
+
+The round-robin slot serves classes 1 to 3 in surplus deficit round robin. When
+it empties, it stays with its class if that class has a positive deficit and a
+valid next head. Otherwise it moves to the next class in rotation that has a
+valid next head, and its take starts a new turn, which adds the quantum to the
+deficit before the length is charged. A take charges the packet's length in
+bytes and returns the sign of the deficit to the positive bit of its class. A
+take that leaves the queue without an untaken packet clears the deficit to zero.
+A turn always takes at least one packet, so the shares follow the quanta when
+every quantum is at least the longest packet of its queue. The change of class
+needs one link read, because the next heads of all classes are held.
+
+Request loop
+------------
+
+In cycle n+2 the request register names a container. Its descriptor is read, the
+word credit is checked and one word is chosen: the next word of the current
+packet if there is one, else the first word of the class 0 slot if it is READY,
+else the first word of the round-robin slot if it is READY, else an idle word.
+The descriptor is written back at the end of the cycle, so a request for the
+same container in the next cycle sees it. Results of the queue manager and of
+the look-ahead reads are merged into the same write when they address the
+container in that cycle.
+
+The class 0 rule binds for packets stored at least B = 24 core_clk cycles before
+the boundary, where a packet is stored at the ingress time of its last word as
+the interface specification defines it. The figure adds up the steps from that
+time to a READY slot (section Take timing and the class 0 boundary), with the
+waits that other commands can cause.
+
+.. table:: Class 0 boundary bound B
+
+   ============================================================== ======
+   Step                                                           Cycles
+   ============================================================== ======
+   FIFO write, write pointer through two synchronizer flops        4
+   register file read                                              1
+   bank write queue entry and final link writes                    2
+   append register                                                 1
+   admission behind takes and another append                       2
+   append in Q0 to a READY slot                                    7
+   admission of the take behind takes of other containers          2
+   margin for a bank write queue that is full                      5
+   **B**                                                           **24**
+   ============================================================== ======
+
+The take waits are bounded because promotions, and so takes of promotions, come
+at most once in four cycles when every packet has 64 bytes or more, while the
+queue manager admits two takes in four cycles. With shorter packets, or when a
+bank write queue stays full longer, a class 0 packet may miss one boundary.
+
+Link look-ahead
+---------------
+
+A packet's first and second cell come with its first link. For every further
+pair, the refill reads the link of the packet's cell 2k, which names cells 2k+1
+and 2k+2. The read is requested in a descriptor update after which cell 2k is
+named, its link has not been read, the packet has a cell 2k+1, and the current
+cell is cell 2k-1 or cell 2k. At most three further cells are then named when
+the answer arrives. The request is registered at the end of the update (cycle
+d), reserves the macro during d+1, reads it in d+2, and is merged into the
+descriptor at the end of d+3.
+
+Only one descriptor is updated per cycle, so at most one look-ahead is requested
+per cycle, and it never waits. The following argument shows that no request finds
+a missing cell inside a packet.
+
+* Cells 1 and 2 are in the slot before the packet starts.
+* The look-ahead of cell 2 is requested by the promotion (update d, first word of
+  cell 1). Cell 3 is needed for the fourth word after it, in update d+4 at the
+  earliest, and is usable from d+4.
+* For k of 2 or more, cell 2k is named by the look-ahead of cell 2k-2, which was
+  requested in the update that made cell 2k-3 current and is usable four cycles
+  later. The current cell can become cell 2k-1 only after the two words of cell
+  2k-3 and the first word of cell 2k-2 have been sent, so not before that
+  answer. In that update the look-ahead of cell 2k is requested, and cell 2k+1
+  is needed five words later, one cycle after the answer is usable.
+
+Take timing and the class 0 boundary
+------------------------------------
+
+A promotion in update d requests the take of the next head. The take can enter
+Q0 in d+1 and its candidate is usable from d+4, which is the next boundary of a
+container requested in every cycle with 64-byte packets. Two things can delay the
+take by a cycle: a take admitted in d-1 (its ``u_qhead`` write), and the
+promotion's own look-ahead when it uses the same link macro. The second case
+occurs only for packets of three or more cells, whose next boundary is at least
+d+5.
+
+A class 0 packet that arrives at an empty queue reaches its slot in seven cycles
+when no other take is waiting: the append enters Q0 in cycle a, the next head is
+delivered at the end of a+2, the slot requests the take at the end of a+3, the
+take enters Q0 in a+4, and the candidate is usable from a+7. Strict priority
+therefore holds at a packet boundary in update b for every class 0 packet whose
+append entered the queue manager in cycle b-7 or earlier, plus two cycles for
+every take admitted ahead of it. A class 0 packet that misses a boundary waits for
+the end of the packet that wins it.
+
+Egress pipeline
+===============
+
+.. table:: Request to egress word
+
+   ======= ========================================== =======================================
+   Cycle   Register                                   Work
+   ======= ========================================== =======================================
+   n       mapper                                     request at the east pins
+   n+1     request register                           container decoded, range check
+   n+2     descriptor and read command                credit check, word choice, descriptor
+                                                      update, look-ahead and take requests
+   n+3     bank address register, in the channel      bank select, write queue held off
+   n+4     SRAM input latch                           bank access, 218 ps from the macro clock
+   n+5     bank output register, in the channel       cell released to the free map
+   n+6     egress register at the east pins           word select, idle marking, return message
+   ======= ========================================== =======================================
+
+A request in cycle n is answered in cycle n+6, always. A request for a container
+at or above ``CONTAINERS`` or without word credit gives ``egr_valid`` low. At the
+first cycle of a frame (``map_frame``), every container's pending count becomes
+its credit before the request of that cycle is checked.
+
+Credits and resync
+==================
+
+Credit returns
+--------------
+
+The engine keeps its credit as the interface specification describes. Its credit
+plus the cells of its open packet still to be sent behaves as if each cell were
+charged when its first word is sent, and the messages model uses that form. The
+engine starts a packet only when its credit and its count against the 512-cell
+buffer cover the whole packet, and finishes a packet once started. The block
+returns a packet's cells in one message (``cred_init`` low) when its last word
+leaves in cycle n+6. Messages pass through an eight-entry credit FIFO in core
+flops with Gray pointers, and the credit port sends one per ``pkt_clk`` cycle.
+
+ing_ready
+---------
+
+``ing_ready`` is a registered output, low when eight or fewer entries of the
+ingress FIFO are free (counting the word in the port register), during any reset
+and while a resync holds it. Let free entries fall to eight in cycle c. The pin is
+low from c+1. The engine may still send the word of c+1, decided on the high
+sample of c, and four more words in c+2 to c+5. The five words take five of the
+eight entries, which leaves three to spare for the write pointer's delay.
+
+Resync
+------
+
+A resync gives the engine the exact credit of every queue. It runs on a write of
+COMMAND bit 0, after the release of ``pkt_rst_n`` once initialization has ended,
+and after the cell writer has discarded words that arrived before a start word.
+A request that arrives while a resync runs is remembered and starts one more
+resync after it.
+
+#. Hold. The core lowers its ingress enable, a level that reaches the packet
+   domain through a two-flop synchronizer, so ``ing_ready`` is low from the third
+   ``pkt_clk`` cycle after it. The core then waits 64 ``core_clk`` cycles (78 ns).
+#. Drain. The core waits until the cell writer has taken every word in the FIFO
+   and no append is waiting or in the queue manager. The open packet, including
+   a cell of which only the first word has arrived, stays counted as held.
+#. Sweep. The queue manager sweeps queues 0 to 255, one command each, while the
+   credit FIFO has at least four free entries. Each sweep counts the cells held
+   for its queue: received less taken, the descriptor's packets of the queue
+   (current packet and slot, and returns not yet written), and the cell writer's
+   open packet. If the count does not exceed the allowance of the queue's class,
+   the absolute message carries the difference. Otherwise it carries zero, the
+   excess is stored as withheld cells and the ``withhold`` bit is set. Queues of
+   containers at or above ``CONTAINERS`` get zero.
+#. Flush. When the credit FIFO is empty, so every absolute message has been sent,
+   the core raises its ingress enable again and sets INGRESS_OPEN.
+
+The wait in the first step must outlast the last word that the engine may still
+send. That word is on the pins at most seven ``pkt_clk`` cycles after the enable
+falls (two synchronizer flops, the ``ing_ready`` register, the word already
+decided and four words of skid), is written into the FIFO two cycles later, and
+is seen by the core through the two-flop pointer synchronizer about three
+``core_clk`` cycles after that. The total is about 14 ns, so the wait of 78 ns
+leaves a margin of more than five times.
+
+The sweep takes its counts from the queue-state words as read in Q0, without the
+forwarding of the command in Q2, and from the descriptor and the open packet in
+Q1. A take in flight then counts exactly once: in received less taken until its
+``u_qhead`` write, and in the descriptor from the cycle after its result. A
+return written in the same cycle as an absolute message of its queue goes after
+it, because the count still includes the returned packet.
+
+Returns of a queue whose ``withhold`` bit is set go to the queue manager as return
+commands through a four-entry return FIFO. Each return first pays off withheld
+cells, and only the rest is sent. So the engine's credit of such a queue stays
+zero until the queue holds no more than its allowance, and never exceeds it.
+While any ``withhold`` bit is set, every return takes this path, so that returns
+keep the order in which their packets left.
+
+A packet-domain reset ends a running resync, whose messages are lost with the
+credit FIFO, and a new resync starts after the release. A core reset empties the
+credit FIFO from both sides, so that no message of the old state is sent later.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its domain. All other flops reset synchronously, and every clock
+gate takes its domain's synchronized reset into its enable.
+
+.. table:: A reset of one domain alone
+
+   ============== ===================================================================
+   Reset          Effect
+   ============== ===================================================================
+   ``core_rst_n`` Queues, descriptors, free maps and registers cleared, allowances
+                  zero. Both FIFOs emptied from both sides, and ``ing_ready`` held
+                  low in the packet domain. ``egr_valid`` and ``csr_ack`` stay low
+                  until the 256-cycle initialization ends. ``ing_ready`` stays low
+                  until a resync has completed, which software starts after it has
+                  programmed the allowances.
+   ``pkt_rst_n``  Ingress and credit FIFOs emptied from both sides. The packet being
+                  received is discarded and its cells freed without credit. Stored
+                  packets are still sent. A running resync restarts, or a resync
+                  starts, at the release.
+   ``reg_rst_n``  Register front end cleared. An access already passed to the core
+                  completes there, and its acknowledge is dropped.
+   ============== ===================================================================
+
+After a core or packet reset the cell writer waits for a start word. Words before
+it are discarded through the next end word, and that end word starts a resync,
+because the engine has charged credit for them.
+
+Minimum length
+--------------
+
+Every reset must be held for at least 40 ns, with all clocks running. The reset
+must reach every flop of its domain on a clock edge, flush the synchronizers of
+its domain, and clear the far side of every crossing it touches, before its
+release.
+
+.. list-table:: Reset length
+   :header-rows: 1
+   :widths: 15 70 15
+
+   * - Reset
+     - What must be cleared
+     - Time
+   * - ``reg_rst_n``
+     - reset synchronizer (2 edges), synchronous reset and clock gates (2
+       edges), the acknowledge synchronizer (2 edges), at 5 ns
+     - 30 ns
+   * - ``core_rst_n``
+     - core domain as above (4 edges at 1.22 ns), and in parallel the
+       packet-domain copy of the reset, which asserts at once and clears the
+       FIFO write side and the credit port (4 edges at 1.11 ns)
+     - 4.9 ns
+   * - ``pkt_rst_n``
+     - packet domain as above (4 edges at 1.11 ns), and in parallel the
+       core-domain copy, which clears the FIFO read sides, the open packet and
+       the resync (4 edges at 1.22 ns)
+     - 4.9 ns
+
+The register domain sets the figure. Six ``reg_clk`` cycles, one more for a reset
+that starts just after an edge, and one of margin give eight cycles, 40 ns. One
+figure is used for all three resets, so they can be applied together and tested
+at one length.
+
+Registers
+=========
+
+The register map and the handshake are in the interface specification. The front
+end in the register domain synchronizes ``csr_req`` into the core with two flops
+and the core's acknowledge back with two flops. Address and write data are taken
+in the core when the synchronized request is seen, because the handshake holds
+them stable. QUANTUM and OCCUPANCY go through the queue manager as commands and
+are answered in a few cycles.
+
+Clocks and modes
+================
+
+.. table:: Clocks
+
+   =========== ========= ========== ================================== ===================================
+   Clock       Frequency Period     Source                             Domain
+   =========== ========= ========== ================================== ===================================
+   core_clk    818.7 MHz 1.2214 ns  OTN clock synthesizer, shared with buffer, queues, descriptors, egress,
+                                    the mapper                         registers
+   pkt_clk     900 MHz   1.1111 ns  packet engine                      ingress port, credit port
+   reg_clk     200 MHz   5.0 ns     management                         register front end
+   scan_clk    100 MHz   10.0 ns    tester, mode ``shift`` only        every flop
+   =========== ========= ========== ================================== ===================================
+
+The three functional clocks are asynchronous to one another. Every crossing is a
+two-flop synchronizer, a Gray-coded pointer or a signal held stable by its
+handshake (the ingress sideband entry behind the write pointer, the credit FIFO
+entry, the register address and data). In mode ``func`` the three clocks are
+separate groups. In mode ``shift`` one ``scan_clk`` is created on all three clock
+ports, so every path between domains is a timed path and its hold is fixed, not
+excepted. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+.. table:: Port timing budgets in ``func``
+
+   ================== ============ ================ =============================
+   Ports              External     Uncertainty      Left inside the block
+   ================== ============ ================ =============================
+   ``map_*`` in       550 ps       37 ps            634 ps to the input flops
+   ``egr_*`` out      490 ps       37 ps            694 ps from the output flops
+   ``ing_*`` in       500 ps       33 ps            578 ps to the input flops
+   ``cred_*`` out     445 ps       33 ps            633 ps from the output flops
+   ``ing_ready`` out  445 ps       33 ps            633 ps from the output flop
+   ``csr_*``          2.5 ns       150 ps           2.35 ns each way
+   ================== ============ ================ =============================
+
+Budgets count from the mean clock arrival at the port registers, because the
+mapper and the engine build their trees to the same latency. Each port register
+is placed within a few microns of its pin, which leaves most of each budget to
+the input buffer and wire.
+
+Size
+====
+
+Flop count
+----------
+
+The descriptor list above predicted about 13,000 flops of descriptors at 64
+containers and about 17,600 in all. The first trial synthesis, at 64
+containers, gave 20,910 flops and 90,789 cells (13,280 um2 of standard cells),
+about twice the 47,000 cells planned. The descriptors cost about 214 flops and
+900 cells a container, and the bank write queues (four entries per bank instead
+of one register) add about 2,200 flops. ``CONTAINERS`` is therefore 48 by
+default, the smallest accepted value. The table gives the flops kept by the
+trial synthesis at 48.
+
+.. table:: Flops by unit, trial synthesis at 48 containers
+
+   ==================================================================== ========
+   Unit                                                                 Flops
+   ==================================================================== ========
+   descriptors and request loop (``u_prefetch``)                        10,296
+   bank array with its write queues (``u_bank_array``)                  3,032
+   ingress port, sideband array and pointers (``u_ingress``)            1,070
+   cell writer (``u_cell_writer``)                                      883
+   queue manager (``u_queue_manager``)                                  604
+   free maps (``u_free_map``)                                           558
+   credit FIFO and port (``u_credit``)                                  364
+   link store (``u_link_store``)                                        362
+   registers and front end (``u_csr``, ``u_csr_port``)                  285
+   egress (``u_egress``)                                                187
+   refill (``u_refill``)                                                29
+   reset synchronizers                                                  10
+   **total**                                                            **17,680**
+   ==================================================================== ========
+
+At 64 containers the same RTL has 20,910 flops, so each container adds about
+202 flops, 919 cells and 148 um2. The core domain holds about 16,400 flops, the
+packet domain about 1,200 and the register domain about 100. The 32 first stages
+of synchronizers and the 10 reset synchronizer flops are not scan flops.
+
+Area and outline
+----------------
+
+The outline is sized from the trial synthesis at 48 containers. It is an estimate
+until the synthesized area of the frozen RTL replaces it, and the flow computes it
+the same way from that area.
+
+.. list-table:: Area at 48 containers, and at 64
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - um2
+     - at 64
+   * - standard cells of the trial synthesis (76,087 cells at 48)
+     - 10,914
+     - 13,280
+   * - growth for repair, clock tree and hold buffers (10%)
+     - 1,091
+     - 1,328
+   * - macros (four banks, two queue-state, two link and two ingress macros)
+     - 8,193
+     - 8,193
+   * - cells and macros
+     - 20,198
+     - 22,801
+   * - core at 53% utilization
+     - 38,109
+     - 43,021
+   * - core outline at 1.40 to 1
+     - 231 um x 165 um
+     - 245 um x 175 um
+
+Floorplan
+=========
+
+Data enters on the west edge, leaves on the east edge, and the register port is
+on the north edge. The four banks (16.72 um by 84 um each) stand in a row along
+the south edge, starting 30 um from the west edge, as two mirrored pairs. In each
+pair the pin edges face a shared channel of 15 um, which holds the bank address,
+write and output registers and the hold buffers of both banks. A gap of 6 um
+separates the pairs, so the row spans about 103 um and ends about 133 um from
+the west edge.
+
+``u_link0`` and ``u_link1`` stand under the north edge above pairs 0 and 1, with
+``u_qhead`` and ``u_qtail`` between them. The band of about 39 um between the bank
+row (84 um high) and the north macros (42 um high) holds the queue manager, the
+refill unit, the cell writer and the free maps. The ingress register files
+(8.36 um by 28 um) and the packet domain sit in the west band of 30 um, next to
+the ingress and credit pins.
+The descriptors, the request loop and the egress registers fill the east band of
+about 98 um by 165 um. With 214 flops and about 700 other cells a container,
+the 48 descriptors take about 7,800 um2 after growth and fill the band to about
+48%, which keeps the one-cycle request loop within about 90 um.
+
+Every macro keeps a halo of 2 um. Routing crosses the SRAMs on M5 to M7, because
+they block M1 to M4, and signals use M1 to M7.
+
+Scan
+====
+
+All flops except the first stages of the synchronizers are scan flops (SDFH,
+whose QN output inverts the chain). There are sixteen chains, each in one clock
+domain: one for the register domain, one for the packet domain and fourteen for
+the core domain. With the trial synthesis at 48 containers the chains hold about
+100, 1,200 and 1,170 flops. The packet chain and the core chains are up to a
+fifth above the target of about 1,000 flops. A second packet chain would only
+lengthen the core chains, so the split stays, and at 100 MHz a chain of 1,200
+flops shifts in 12 us. At 64 containers the core chains hold about 1,400 flops.
+Chains are stitched by location after the first global placement. Clock gates use the ICG
+cell with its test enable on ``scan_en``, and in ``test_mode`` the reset
+synchronizer outputs follow the reset pins.
+
+Clock tree
+==========
+
+Each domain has its own tree. Insertion delay is at most 350 ps on ``core_clk``
+and ``pkt_clk``, SRAM clock pins included, and skew at most 80 ps within each
+domain. The SRAM clock pins (25 fF each) are sinks of their domain's register tree,
+built in the same run, each on a leaf buffer of its own sized for the pin. The
+bank clocks are driven from the channel, next to the bank registers. ``u_ing_lo``
+and ``u_ing_hi`` have their write clock on the ``pkt_clk`` tree and their read
+clock on the ``core_clk`` tree. The 48 descriptor clock gates (64 at 64
+containers) sit at the level above the descriptor flops in the east band.
+
+Power grid
+==========
+
+Rails run on M1 and M2, straps on M5 and M6 run over the SRAMs, and a mesh on M8
+and M9 carries the block's supply pins. Static IR drop is at most 2.5% of
+0.63 V (15.75 mV) per rail at SS, using 2.0 mW for each bank and 1.0 mW for each
+other macro (14 mW for the ten macros), and the standard-cell power from the
+workload run of the testbench. The block is one level, so it takes the whole
+figure. At chip level the drop of the top grid adds to it, and the chip must keep
+its own share apart.
+
+Hold plan
+=========
+
+Hold is met at SS, TT and FF in both modes, with hold buffers under 9% of the
+standard-cell area. It is repaired in three named passes, each recorded in the
+per-corner hold report.
+
+.. table:: Hold passes
+
+   ==================== ======================================================== =========
+   Pass                 Paths                                                    Estimate
+   ==================== ======================================================== =========
+   SRAM pins            address, data and enable pins of the ten macros, and      1.3%
+                        their read data into the channel registers
+   scan paths           scan-in to scan-out within each chain, in ``shift``       3%
+   cross-domain paths   packet to core and register to core paths, which are     2%
+                        real hold paths in ``shift`` at FF under a capped tree
+   ==================== ======================================================== =========
+
+The SRAM pass runs first, because its buffers land in the crowded channels. The
+dual-clock register files are the largest cross-domain case, since in ``shift``
+their write and read clocks are one clock. Buffers for other paths, and repairs
+after routing, are recorded as passes of their own, so that the report accounts
+for all hold-buffer area. The estimates come to about 6%, below the limit of 9%.
+
+Protocol models
+===============
+
+Two Murphi models, in ``model/``, were checked with Rumur before the RTL of the
+queue manager, link store, refill and descriptors was written. ``make model``
+builds and runs both from a clean ``build/model`` and fails on an error, a
+deadlock or a search that does not finish in five minutes. Each verifier runs on
+two threads.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` follows the core pipeline cycle by cycle, with one
+descriptor, two queues of one container (class 0 and one round-robin class),
+four cells in two pairs and packets of one to six words (one to three cells). It
+contains the free maps with the pair choice, the cell writer with its link writes
+and append register, both link macros with their write buffers, forwarding and
+drain, the look-ahead register with its reservation, the queue manager stages Q0
+to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the slot states with
+the next heads, the request loop and the cell release one cycle after the last
+word. Requests and new packets are chosen freely in every cycle.
+
+It checks that a free cell is allocated and a held cell released, each exactly
+once, that every word is read from the right cell of the right packet, that the
+packets of a queue leave in order, that no request finds a missing cell inside a
+packet, that no take read meets a look-ahead read, that the write buffers never
+overflow, and, as a liveness property, that from every state all packets can
+leave and every cell return (which also rules out deadlock and lost cells).
+
+It leaves out the bank write queues (data is written at allocation), the
+deficit and its quantum (the round-robin slot has one class), word credit and
+frames, the queue-state counts, the sweep and return commands, parity, and more
+than one container. The cell writer allocates one cell per cycle, faster than
+the real two words per cell, and a cell is released one cycle after its last word
+instead of three. Both choices widen the set of interleavings. With four cells,
+a write buffer never holds two writes to one address when a read meets it, so
+the newest-entry rule is specified but not exercised.
+
+Messages model
+--------------
+
+``model/messages.m`` follows the messages between the engine, the packet domain
+and the core domain, with the two domains stepping independently. It has two
+queues with allowances of zero to two cells, packets of one word or of two cells,
+a seven-entry ingress FIFO, a four-entry credit FIFO, withheld returns, allowance
+writes and either reset at any time. The ingress enable is modelled by a hold
+and a release message in the credit FIFO, so that its fall and rise are ordered
+with the credit messages as the flush step orders them. The end of the hold wait
+is modelled by a quiet marker that the packet domain writes into the ingress
+FIFO a fixed number of cycles after ``ing_ready`` falls, and the drain ends when
+the core takes it. A hold, release or quiet message that arrives in a state that
+does not expect it is an error.
+
+It checks that, once the last absolute message of a queue has arrived and none is
+in flight, the engine's credit plus the cells held, the charged cells in the
+ingress FIFO and the returns in flight equal the allowance plus the withheld
+cells, that the credit never exceeds the allowance, that neither FIFO overflows,
+and, as a liveness property, that a resync can always complete and open ingress.
+
+Software writes allowances of one or two cells at any time and issues the resync
+command after each such write and after a core reset.
+
+It leaves out the sweep's cycle timing (each queue's count and message are one
+step, which the RTL meets with the count rule of the sweep), the packet and cell
+contents, the synchronizer latency (a reset clears both sides of each crossing in
+one step, as the 40 ns length ensures) and the engine's buffer count. Because a
+reset or a software command can always restore the count, the liveness property
+cannot show that the automatic resyncs (after a packet reset and after a
+discard) are needed. The testbench covers them.
+
+Results
+-------
+
+.. table:: Model results (two threads)
+
+   ================= ============ ======= =========
+   Model             States       Time    Result
+   ================= ============ ======= =========
+   pipeline          1,152,757    35 s    no error
+   messages          6,272,914    124 s   no error
+   ================= ============ ======= =========
+
+The models found these faults in earlier drafts, all now fixed above:
+
+* A second promotion can request a take while the first still waits for
+  admission, so a single take register overflows. Takes are now requested by
+  the WANT state of each slot.
+* A hold that ended two cycles after ``ing_ready`` fell let skid words arrive
+  after the drain, and their cells were left out of the absolute message. The
+  hold must outlast the last skid word, which the wait of 64 cycles does with
+  margin.
+* A threshold that counted only the four skid words overflowed the FIFO,
+  because the engine also sends the word decided on its last high sample. The
+  threshold derivation above counts it.
+
+Each mechanism was also removed in turn to see that a model fails without it.
+
+.. table:: Model checks without each mechanism
+
+   ================================================= ==================================================
+   Removed                                           Failure
+   ================================================= ==================================================
+   write buffer forwarding                           packets of a queue out of order
+   ``u_qtail`` forwarding from Q2 to Q1              append finds no tail
+   take-to-append forwarding of an empty queue       deadlock (a packet never taken)
+   look-ahead reservation at take admission          take read meets a look-ahead read
+   look-ahead requested one cell later               request meets a missing cell
+   hold ended one cycle before the last skid word    credit not exact
+   ``ing_ready`` threshold one entry lower           ingress FIFO overflow
+   open packet left out of the held count            credit not exact
+   resync restart at a packet reset                  release without a hold
+   credit FIFO emptied at a core reset               hold while a hold is open
+   withheld returns                                  credit not exact
+   ================================================= ==================================================

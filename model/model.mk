@@ -1,0 +1,35 @@
+MODEL_SOURCE := model
+MODEL_BUILD := build/model
+MODEL_NAMES := pipeline messages
+MODEL_THREADS := 2
+MODEL_SECONDS := 300
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_CFLAGS := -O2 -mcx16
+
+.PHONY: model model-clean
+.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
+
+model: model-clean $(MODEL_NAMES:%=$(MODEL_BUILD)/%.result)
+	@cat $(MODEL_NAMES:%=$(MODEL_BUILD)/%.result)
+
+model-clean:
+	rm -rf $(MODEL_BUILD)
+	mkdir -p $(MODEL_BUILD)
+
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | model-clean
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# a search cut short by the time limit has no summary line, so it fails like an error
+$(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.verifier
+	@start=$$(date +%s); \
+	timeout $(MODEL_SECONDS) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$*.log | tail -n 1); \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log || [ -z "$$states" ]; then \
+	  echo "$*: FAIL (exit $$status after $$seconds s, see $(MODEL_BUILD)/$*.log)"; exit 1; \
+	fi; \
+	echo "$*: $$states states, $$seconds s, no error" > $@
