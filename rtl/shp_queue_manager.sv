@@ -1,0 +1,523 @@
+module shp_queue_manager #(
+  parameter int CONTAINERS = 64
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        ingress_reset,
+  input  logic        packet_reset,
+  output logic        init_done,
+
+  input  logic        append_valid,
+  input  logic [7:0]  append_queue,
+  input  logic [8:0]  append_cell,
+  input  logic [31:0] append_link,
+  input  logic [8:0]  append_cells,
+  output logic        append_ready,
+
+  input  logic        take_valid,
+  input  logic [7:0]  take_queue,
+  input  logic [8:0]  take_cell,
+  input  logic        take_round,
+  output logic        take_ready,
+
+  output logic        take_read,
+  output logic [8:0]  take_read_cell,
+  input  logic [31:0] take_word,
+  output logic        manager_write,
+  output logic [8:0]  manager_cell,
+  output logic [31:0] manager_word,
+
+  output logic        result_valid,
+  output logic [7:0]  result_queue,
+  output logic [8:0]  result_cell,
+  output logic [31:0] result_word,
+  output logic        result_empty,
+  output logic        positive_valid,
+  output logic [7:0]  positive_queue,
+  output logic        positive_value,
+  output logic        hint_valid,
+  output logic [7:0]  hint_queue,
+  output logic [8:0]  hint_cell,
+
+  output logic        head_enable,
+  output logic        head_write,
+  output logic [7:0]  head_address,
+  output logic [63:0] head_write_data,
+  input  logic [63:0] head_read_data,
+  output logic        tail_enable,
+  output logic        tail_write,
+  output logic [7:0]  tail_address,
+  output logic [63:0] tail_write_data,
+  input  logic [63:0] tail_read_data,
+
+  output logic [7:0]  held_queue,
+  input  logic [9:0]  held_cells,
+  input  logic        open_valid,
+  input  logic [7:0]  open_queue,
+  input  logic [8:0]  open_cells,
+  input  logic        writer_idle,
+  input  logic [39:0] allowance,
+
+  input  logic        resync_command,
+  input  logic        resync_request,
+  output logic        resync_running,
+  output logic        resync_busy,
+  output logic        ingress_enable,
+  output logic        ingress_open,
+  input  logic        return_valid,
+  input  logic [7:0]  return_queue,
+  input  logic [9:0]  return_cells,
+  output logic        direct_push,
+  input  logic [4:0]  credit_free,
+  input  logic        credit_empty,
+  output logic        credit_push,
+  output logic        credit_init,
+  output logic [7:0]  credit_queue,
+  output logic [9:0]  credit_cells,
+
+  input  logic        indirect_valid,
+  input  logic        indirect_write,
+  input  logic [7:0]  indirect_queue,
+  input  logic [13:0] indirect_quantum,
+  output logic        indirect_done,
+  output logic [13:0] indirect_quantum_read,
+  output logic [9:0]  indirect_occupancy
+);
+
+  // command kinds
+  localparam logic [2:0] NONE = 3'd0;
+  localparam logic [2:0] TAKE = 3'd1;
+  localparam logic [2:0] APPEND = 3'd2;
+  localparam logic [2:0] SWEEP = 3'd3;
+  localparam logic [2:0] READ = 3'd4;
+  localparam logic [2:0] QUANTUM = 3'd5;
+  localparam logic [2:0] RETURN = 3'd6;
+
+  // resync steps
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] HOLD = 3'd1;
+  localparam logic [2:0] DRAIN = 3'd2;
+  localparam logic [2:0] SCAN = 3'd3;
+  localparam logic [2:0] FLUSH = 3'd4;
+
+  logic [8:0]   init_count;
+  logic         append_held;
+  logic [7:0]   held_append_queue;
+  logic [8:0]   held_append_cell;
+  logic [31:0]  held_append_link;
+  logic [8:0]   held_append_cells;
+  logic         append_go;
+  logic [255:0] untaken;
+  logic [255:0] withhold;
+  logic [7:0]   owed_queue [4];
+  logic [9:0]   owed_cells [4];
+  logic [2:0]   owed_count;
+  logic         owed_push;
+  logic         owed_pop;
+  logic         return_issue;
+  logic [9:0]   owed_held;
+  logic [9:0]   paid;
+  logic [9:0]   owed_left;
+  logic         over;
+  logic [9:0]   withheld1;
+  logic [9:0]   withheld2;
+  logic         over2;
+  logic         owed_route;
+
+  logic [2:0]   chosen;
+  logic [2:0]   kind1;
+  logic [7:0]   queue1;
+  logic [8:0]   cell1;
+  logic [31:0]  link1;
+  logic [8:0]   cells1;
+  logic         round1;
+  logic [13:0]  quantum1;
+  logic [63:0]  head1;
+  logic [63:0]  tail1;
+  logic         empty_now;
+  logic         link_append;
+
+  logic [2:0]   kind2;
+  logic [7:0]   queue2;
+  logic [8:0]   cell2;
+  logic [31:0]  link2;
+  logic [8:0]   cells2;
+  logic         hint2;
+  logic [13:0]  quantum2;
+  logic [63:0]  head2;
+  logic [63:0]  tail2;
+  logic [63:0]  head_next;
+  logic [63:0]  tail_next;
+  logic         head_written;
+  logic         tail_written;
+  logic         take_empty;
+  logic [12:0]  take_bytes;
+  logic [15:0]  deficit_base1;
+  logic [15:0]  deficit_base2;
+  logic [15:0]  deficit_less1;
+  logic [15:0]  deficit_next;
+  logic [8:0]   take_cells;
+
+  logic [2:0]   step;
+  logic         pending;
+  logic         reset_seen;
+  logic [6:0]   wait_count;
+  logic [8:0]   sweep_queue;
+  logic         sweep_issue;
+  logic [9:0]   held;
+  logic [9:0]   limit;
+  logic [10:0]  headroom;
+
+  // initialization writes every queue word once
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_count <= '0;
+    end else if (!init_count[8]) begin
+      init_count <= init_count + 9'd1;
+    end
+  end
+
+  assign init_done = init_count[8];
+
+  // command choice: takes, then appends, then sweeps and register accesses
+  assign head_written = kind2 == TAKE || kind2 == QUANTUM || kind2 == SWEEP || kind2 == RETURN;
+  assign tail_written = kind2 == APPEND;
+  assign take_ready = init_done & !head_written;
+  assign append_go = append_held & !(take_valid & take_ready) & !tail_written;
+  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !head_written & !tail_written & (credit_free > 5'd3) & (kind1 != SWEEP) & (kind1 != RETURN);
+  assign return_issue = (owed_count != 3'd0) & !(take_valid & take_ready) & !append_go & !sweep_issue & !head_written & (credit_free > 5'd3) & (kind1 != RETURN);
+
+  // appends wait in a register of their own
+  assign append_ready = init_done & !append_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      append_held <= 1'b0;
+    end else if (append_valid & append_ready) begin
+      append_held <= 1'b1;
+    end else if (append_go) begin
+      append_held <= 1'b0;
+    end
+    if (append_valid & append_ready) begin
+      held_append_queue <= append_queue;
+      held_append_cell <= append_cell;
+      held_append_link <= append_link;
+      held_append_cells <= append_cells;
+    end
+  end
+
+  always_comb begin
+    chosen = NONE;
+    if (take_valid & take_ready) begin
+      chosen = TAKE;
+    end else if (append_go) begin
+      chosen = APPEND;
+    end else if (sweep_issue) begin
+      chosen = SWEEP;
+    end else if (return_issue) begin
+      chosen = RETURN;
+    end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 3'd0)) begin
+      chosen = (indirect_write) ? QUANTUM : READ;
+    end
+  end
+
+  // stage 0, the queue-state reads
+  always_comb begin
+    head_enable = 1'b0;
+    head_write = 1'b0;
+    head_address = queue1;
+    head_write_data = head_next;
+    tail_enable = 1'b0;
+    tail_write = 1'b0;
+    tail_address = queue2;
+    tail_write_data = tail_next;
+    if (!init_done) begin
+      head_enable = 1'b1;
+      head_write = 1'b1;
+      head_address = init_count[7:0];
+      head_write_data = {34'd0, 14'd1024, 16'd0};
+      tail_enable = 1'b1;
+      tail_write = 1'b1;
+      tail_address = init_count[7:0];
+      tail_write_data = '0;
+    end else begin
+      if (head_written) begin
+        head_enable = 1'b1;
+        head_write = 1'b1;
+        head_address = queue2;
+      end else if (chosen == TAKE || chosen == SWEEP || chosen == READ || chosen == QUANTUM || chosen == RETURN) begin
+        head_enable = 1'b1;
+        head_address = (chosen == TAKE) ? take_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN) ? owed_queue[0] : indirect_queue;
+      end
+      if (tail_written) begin
+        tail_enable = 1'b1;
+        tail_write = 1'b1;
+        tail_address = queue2;
+      end else if (chosen == APPEND || chosen == SWEEP || chosen == READ) begin
+        tail_enable = 1'b1;
+        tail_address = (chosen == APPEND) ? held_append_queue : (chosen == SWEEP) ? sweep_queue[7:0] : indirect_queue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kind1 <= NONE;
+    end else begin
+      kind1 <= chosen;
+    end
+    queue1 <= (chosen == TAKE) ? take_queue : (chosen == APPEND) ? held_append_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN) ? owed_queue[0] : indirect_queue;
+    cell1 <= (chosen == TAKE) ? take_cell : held_append_cell;
+    link1 <= held_append_link;
+    cells1 <= (chosen == RETURN) ? owed_cells[0][8:0] : held_append_cells;
+    round1 <= take_round;
+    quantum1 <= indirect_quantum;
+  end
+
+  // stage 1, read data with the word that stage 2 writes to the same queue
+  always_comb begin
+    head1 = head_read_data;
+    tail1 = tail_read_data;
+    if (head_written && queue2 == queue1) begin
+      head1 = head_next;
+    end
+    if (tail_written && queue2 == queue1) begin
+      tail1 = tail_next;
+    end
+  end
+
+  // the take in stage 2 may have emptied the queue that this append finds
+  assign empty_now = (kind2 == TAKE) & take_empty & (queue2 == queue1);
+  assign link_append = (kind1 == APPEND) & untaken[queue1] & !empty_now;
+  assign take_read = kind1 == TAKE;
+  assign take_read_cell = cell1;
+  assign manager_write = link_append;
+  assign manager_cell = tail1[8:0];
+  assign manager_word = link_pack(tail1[40:9], cell1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kind2 <= NONE;
+    end else begin
+      kind2 <= (kind1 == READ) ? NONE : kind1;
+    end
+    queue2 <= queue1;
+    cell2 <= cell1;
+    link2 <= link1;
+    cells2 <= cells1;
+    hint2 <= !link_append;
+    quantum2 <= quantum1;
+    head2 <= head1;
+    tail2 <= tail1;
+    withheld2 <= withheld1;
+    deficit_base2 <= deficit_base1;
+    deficit_less1 <= deficit_base1 - 16'd1;
+    over2 <= over;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      untaken <= '0;
+    end else begin
+      if (kind2 == TAKE && take_empty) begin
+        untaken[queue2] <= 1'b0;
+      end
+      if (kind1 == APPEND) begin
+        untaken[queue1] <= 1'b1;
+      end
+    end
+  end
+
+  // stage 2, take result and queue-state writes
+  assign take_empty = take_word[17:9] == cell2;
+  assign take_bytes = take_word[30:18];
+  assign take_cells = {1'b0, take_bytes[12:5]} + 9'd1;
+  // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
+  assign deficit_base1 = head1[15:0] + (round1 ? {2'b00, head1[29:16]} : 16'd0);
+  assign deficit_next = take_empty ? 16'd0 : deficit_base2 - {3'b000, take_bytes} - 16'd1;
+
+  always_comb begin
+    head_next = head2;
+    tail_next = {13'd0, tail2[50:41] + {1'b0, cells2}, link2, cell2};
+    case (kind2)
+      TAKE: begin
+        head_next[39:30] = head2[39:30] + {1'b0, take_cells};
+        if (queue2[1:0] != 2'd0) begin
+          head_next[15:0] = deficit_next;
+        end
+      end
+      SWEEP: head_next[49:40] = withheld2;
+      RETURN: head_next[49:40] = owed_left;
+      default: head_next[29:16] = quantum2;
+    endcase
+  end
+
+  assign result_valid = kind2 == TAKE;
+  assign result_queue = queue2;
+  assign result_cell = cell2;
+  assign result_word = take_word;
+  assign result_empty = take_empty;
+  // the sign of the new deficit reaches the descriptor one cycle after the candidate
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      positive_valid <= 1'b0;
+    end else begin
+      positive_valid <= (kind2 == TAKE) & (queue2[1:0] != 2'd0);
+    end
+    positive_queue <= queue2;
+    positive_value <= !take_empty & !deficit_base2[15] & (deficit_base2 != 16'd0) & (deficit_less1[14:0] > {2'b00, take_bytes});
+  end
+  assign hint_valid = (kind2 == APPEND) & hint2;
+  assign hint_queue = queue2;
+  assign hint_cell = cell2;
+
+  // register accesses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      indirect_done <= 1'b0;
+    end else begin
+      indirect_done <= (kind1 == READ) | (kind2 == QUANTUM);
+    end
+    if (kind1 == READ) begin
+      indirect_quantum_read <= head1[29:16];
+      indirect_occupancy <= (tail_read_data[50:41] - head_read_data[39:30]) + held_cells;
+    end
+  end
+
+  // resync: hold ready low, take the skid, drain, send every queue, wait for the last message
+  assign held_queue = queue1;
+  // the sweep counts what the queue holds from the counts as read, before any forwarding, to match the descriptor
+  always_comb begin
+    owed_held = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (index < owed_count && owed_queue[index] == queue1) begin
+        owed_held = owed_held + owed_cells[index];
+      end
+    end
+  end
+
+  assign held = (tail_read_data[50:41] - head_read_data[39:30]) + held_cells + owed_held + ((open_valid && open_queue == queue1) ? {1'b0, open_cells} : 10'd0);
+  assign limit = ({2'b00, queue1[7:2]} >= 8'(CONTAINERS)) ? 10'd0 : allowance[10 * queue1[1:0] +: 10];
+  assign headroom = {1'b0, limit} - {1'b0, held};
+  assign over = headroom[10];
+  assign withheld1 = over ? 10'(-headroom) : 10'd0;
+
+  // returns owed to a lowered allowance pay off withheld cells first
+  assign paid = (head2[49:40] < {1'b0, cells2}) ? head2[49:40] : {1'b0, cells2};
+  assign owed_left = head2[49:40] - paid;
+
+  assign credit_push = (kind1 == SWEEP) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
+  assign credit_init = kind1 == SWEEP;
+  assign credit_queue = (kind1 == SWEEP) ? queue1 : queue2;
+  assign credit_cells = (kind1 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : ({1'b0, cells2} - paid);
+
+  // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle
+  assign owed_route = withhold[return_queue] | ((kind2 == SWEEP) & over2 & (queue2 == return_queue));
+  assign direct_push = return_valid & !owed_route;
+  assign owed_push = return_valid & owed_route;
+  assign owed_pop = chosen == RETURN;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (owed_push && (owed_count - {2'b00, owed_pop}) == index[2:0]) begin
+        owed_queue[index] <= return_queue;
+        owed_cells[index] <= return_cells;
+      end else if (owed_pop && index < 3) begin
+        owed_queue[index] <= owed_queue[index + 1];
+        owed_cells[index] <= owed_cells[index + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | ingress_reset) begin
+      owed_count <= '0;
+      withhold <= '0;
+    end else begin
+      owed_count <= owed_count - {2'b00, owed_pop} + {2'b00, owed_push};
+      if (kind2 == SWEEP) begin
+        withhold[queue2] <= over2;
+      end
+      if (kind2 == RETURN && owed_left == 10'd0) begin
+        withhold[queue2] <= 1'b0;
+      end
+    end
+  end
+
+  owed_overflow : assert property (@(posedge clk) disable iff (reset) !(owed_push && !owed_pop && owed_count == 3'd4));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= IDLE;
+      pending <= 1'b0;
+      wait_count <= '0;
+      sweep_queue <= '0;
+      ingress_open <= 1'b0;
+    end else begin
+      if (resync_command | resync_request | reset_seen) begin
+        pending <= 1'b1;
+      end
+      if (ingress_reset) begin
+        ingress_open <= 1'b0;
+      end
+      case (step)
+        IDLE: begin
+          wait_count <= '0;
+          sweep_queue <= '0;
+          if (pending & init_done & !ingress_reset) begin
+            step <= HOLD;
+            pending <= resync_command | resync_request;
+          end
+        end
+        HOLD: begin
+          wait_count <= wait_count + 7'd1;
+          if (wait_count[6]) begin
+            step <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (writer_idle & !append_held & kind1 != APPEND & kind2 != APPEND) begin
+            step <= SCAN;
+          end
+        end
+        SCAN: begin
+          if (chosen == SWEEP) begin
+            sweep_queue <= sweep_queue + 9'd1;
+          end
+          if (sweep_queue[8] & kind1 != SWEEP) begin
+            step <= FLUSH;
+          end
+        end
+        default: begin
+          if (credit_empty) begin
+            step <= IDLE;
+            ingress_open <= 1'b1;
+          end
+        end
+      endcase
+      if (ingress_reset) begin
+        step <= IDLE;
+      end
+    end
+  end
+
+  // a packet-domain reset asks for a resync once it is released and the core has initialized
+  always_ff @(posedge clk) begin
+    if (packet_reset) begin
+      reset_seen <= 1'b1;
+    end else if (step == IDLE && pending && init_done && !ingress_reset) begin
+      reset_seen <= 1'b0;
+    end
+  end
+
+  assign resync_running = step != IDLE;
+  assign resync_busy = resync_running | pending;
+  assign ingress_enable = ingress_open & (step == IDLE);
+
+  function automatic logic [31:0] link_pack(input logic [31:0] word, input logic [8:0] next_packet);
+    logic [30:0] body;
+    body = {word[30:18], next_packet, word[8:0]};
+    return {^body, body};
+  endfunction
+
+endmodule
