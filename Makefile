@@ -1,0 +1,30 @@
+FLOW_DIR := build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR PLATFORM_DIR
+
+.PHONY: all ci ci-flow synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
+all: gds views
+
+-include $(wildcard tools/*.mk)
+-include model/model.mk
+-include checks/checks.mk
+
+ci: ci-flow equiv early
+
+early: $(FLOW_DIR)/place.def
+	signoff run signoff/jurmala_shp.toml --early $(FLOW_DIR)/place.def
+
+# The project's own check scripts join through SIGNOFF_CHECKS, which checks/checks.mk extends.
+SIGNOFF_CHECKS ?=
+signoff:
+	rm -rf $(FLOW_DIR)
+	$(MAKE) gds views
+	status=0; signoff run signoff/jurmala_shp.toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do make --no-print-directory $$check || status=1; done; exit $$status
+
+# a layout picture from the DEF that a stage left, without building it: make image-place
+image-%:
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/image_$*.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

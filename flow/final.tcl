@@ -1,0 +1,20 @@
+source flow/common.tcl
+open_stage eco.odb 1
+
+# checks
+check_placement
+foreach net {VDD VSS} { check_power_grid -net $net -error_file $reports/grid_$net.rpt }
+check_antennas -report_file $reports/final_antenna.rpt
+
+# the database and DEF go out before extraction, which drops the router's patches
+save_stage final
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/final.spef }
+report_stage final
+report_clock_latency -scenes func_tt > $reports/final.latency.rpt
+report_clock_skew -scenes func_tt > $reports/final.skew.rpt
+report_design_area > $reports/final.area.rpt

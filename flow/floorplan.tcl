@@ -1,0 +1,147 @@
+source flow/common.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_libraries
+read_verilog $flow_dir/synth/$top.v
+link_design $top
+apply_settings
+define_scenes
+read_constraints
+
+# outline from the synthesized area
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [[$db getTech] getDbUnitsPerMicron]
+set standard_area 0.0
+set macro_area 0.0
+set flops 0
+set flop_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set standard_area [expr {$standard_area + $area}]
+    if {[string match DFFHQN* [$master getName]]} {
+        incr flops
+        set flop_area [expr {$flop_area + $area}]
+    }
+}
+set scan_area [expr {$flops * $scan_flop_area - $flop_area}]
+set placed_area [expr {($standard_area + $scan_area) * (1 + $growth)}]
+set core_area [expr {($placed_area + $macro_area) / $utilization}]
+
+# The macros need a bank row, a channel and the north row; the east band keeps about 80 um.
+set least_height [expr {84 + 42 + 20}]
+set least_width [expr {$bank_west + 4 * 16.72 + 2 * $bank_channel + 80}]
+set core_width [expr {max(sqrt($core_area * $aspect), $least_width, $least_height * $aspect)}]
+set core_height [expr {max($core_area / $core_width, $least_height)}]
+
+# Sizes snap to 8 rows and to the common pitch of sites and vertical tracks, so that macros placed on this grid
+# keep their pins on track.
+proc snap {value step} { expr {$step * round($value / $step)} }
+set core_width [snap $core_width 0.432]
+set core_height [snap $core_height 2.16]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+set figures [open $reports/floorplan.summary w]
+foreach {label value} [list \
+        "synthesized standard cells, um2" $standard_area \
+        "flops to become scan flops" $flops \
+        "scan flop growth, um2" $scan_area \
+        "growth for repair, tree and hold" $growth \
+        "standard cells expected at the end, um2" $placed_area \
+        "SRAM macros, um2" $macro_area \
+        "target utilization" $utilization \
+        "core area, um2" $core_area \
+        "core width, um" $core_width \
+        "core height, um" $core_height \
+        "die width, um" $die_width \
+        "die height, um" $die_height] {
+    puts $figures [format "%-42s %10.2f" $label $value]
+}
+close $figures
+puts [read [set in [open $reports/floorplan.summary]]]
+close $in
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc place_at {name x y orientation} {
+    set x [snap $x 0.432]
+    set y [expr {0.048 * floor($y / 0.048 + 1e-6)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+set west $core_margin
+set south $core_margin
+set north [expr {$core_margin + $core_height}]
+
+# Banks stand on the south edge as two mirrored pairs, pins facing a shared channel that holds their address,
+# data and output registers.
+set x [expr {$west + $bank_west}]
+foreach {even odd} [macros_of fakeram_256x128] {
+    place_at $even $x $south MY
+    set x [expr {$x + 16.72 + $bank_channel}]
+    place_at $odd $x $south R0
+    set x [expr {$x + 16.72}]
+}
+set bank_east $x
+
+# Link and queue-state macros hang from the north edge above the banks, each pair facing its own channel.
+set x [expr {$west + $bank_west}]
+lassign [macros_of fakeram7_256x32] link0 link1
+lassign [macros_of fakeram_256x64] head tail
+set link_span [expr {2 * 8.36 + $north_channel}]
+set queue_span [expr {2 * 16.72 + $north_channel}]
+set gap [expr {$bank_east - $x - $link_span - $queue_span}]
+place_at $link0 $x [expr {$north - 42}] MY
+place_at $link1 [expr {$x + 8.36 + $north_channel}] [expr {$north - 42}] R0
+set x [expr {$x + $link_span + $gap}]
+place_at $head $x [expr {$north - 42}] MY
+place_at $tail [expr {$x + 16.72 + $north_channel}] [expr {$north - 42}] R0
+
+# The dual-clock ingress macros sit on the west edge, in the packet band, pins facing east.
+set y [expr {$south + $core_height / 2 - 28}]
+foreach ingress [macros_of fakeregfile_64x64] {
+    place_at $ingress $west $y MY
+    set y [expr {$y + 0.048 * ceil(28 / 0.048)}]
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins by edge
+set west_ports [get_ports {ing_* cred_* pkt_clk pkt_rst_n}]
+set east_ports [get_ports {map_* egr_* core_clk core_rst_n}]
+set north_ports [get_ports {csr_* reg_clk reg_rst_n}]
+set south_ports [get_ports {test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $east_ports -region right:*
+set_io_pin_constraint -pin_names $north_ports -region top:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$bank_east + 2}]-[expr {$die_width - 2}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# power grid
+source flow/pdn.tcl
+
+report_stage floorplan max
+save_stage floorplan
+write_def $flow_dir/floorplan.def
