@@ -1,0 +1,167 @@
+# Synthesis is gatesyn, place and route laypnr, equivalence eqcheck; see tools/README.rst.
+SYNTH := gatesyn
+PNR := laypnr -threads 6 -exit
+EQUIV := eqcheck
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+B := $(FLOW_DIR)
+RTL := $(shell grep -v -E '^\s*(\#|//|$$)' rtl/files.f 2>/dev/null)
+COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc
+LOGS := $(B)/logs
+
+# A stage runs again only when the content of its inputs changes: each has a stamp holding their hash, which is
+# rewritten only when the hash differs.
+define stamp
+@mkdir -p $(@D)
+@cat $(sort $(1)) | sha256sum > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# run one stage script, keeping its log
+define run_stage
+@mkdir -p $(LOGS)
+@echo "stage $(1)"
+@$(PNR) -log $(LOGS)/$(1).log $(2) > /dev/null 2>&1 || { tail -40 $(LOGS)/$(1).log; false; }
+endef
+
+# synthesis
+synth: $(B)/synth/jurmala_shp.v
+$(B)/stamps/synth: $(RTL) rtl/files.f tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(RTL) rtl/files.f tools/synth.tcl constraints/func.sdc,$(SYNTH_VT))
+$(B)/synth/jurmala_shp.v: $(B)/stamps/synth
+	@mkdir -p $(B)/synth $(LOGS)
+	rm -rf $(B)/synth/stages
+	$(SYNTH) tools/synth.tcl $(B)/synth > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; false; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(LOGS)/synth.log
+
+# layout stages
+floorplan: $(B)/floorplan.odb
+$(B)/stamps/floorplan: $(B)/synth/jurmala_shp.v flow/floorplan.tcl flow/pdn.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/floorplan.odb: $(B)/stamps/floorplan
+	$(call run_stage,floorplan,flow/floorplan.tcl)
+
+SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
+$(B)/stamps/scan: $(B)/floorplan.odb flow/scan.tcl $(SCAN_SWAP) $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/scan.odb: $(B)/stamps/scan
+ifneq ($(SCAN_SWAP),)
+	$(call run_stage,scan,flow/scan.tcl)
+else
+	cp $(B)/floorplan.odb $@
+endif
+
+$(B)/stamps/place_initial: $(B)/scan.odb flow/place_initial.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/place_initial.odb: $(B)/stamps/place_initial
+	$(call run_stage,place_initial,flow/place_initial.tcl)
+
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+$(B)/stamps/stitched: $(B)/place_initial.odb flow/stitch.tcl $(SCAN_STITCH) $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/stitched.odb: $(B)/stamps/stitched
+ifneq ($(SCAN_STITCH),)
+	$(call run_stage,stitched,flow/stitch.tcl)
+else
+	cp $(B)/place_initial.odb $@
+endif
+
+place: $(B)/place.odb
+$(B)/stamps/place: $(B)/stitched.odb flow/place.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/place.odb $(B)/place.def &: $(B)/stamps/place
+	$(call run_stage,place,flow/place.tcl)
+
+cts: $(B)/cts.odb
+$(B)/stamps/cts: $(B)/place.odb flow/cts.tcl flow/hold.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/cts.odb: $(B)/stamps/cts
+	$(call run_stage,cts,flow/cts.tcl)
+
+$(B)/stamps/route_global: $(B)/cts.odb flow/route_global.tcl flow/hold.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/route_global.odb: $(B)/stamps/route_global
+	$(call run_stage,route_global,flow/route_global.tcl)
+
+route: $(B)/route.odb
+$(B)/stamps/route: $(B)/route_global.odb flow/route.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/route.odb: $(B)/stamps/route
+	$(call run_stage,route,flow/route.tcl)
+
+eco: $(B)/eco.odb
+$(B)/stamps/eco: $(B)/route.odb flow/eco.tcl flow/hold.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/eco.odb: $(B)/stamps/eco
+	$(call run_stage,eco,flow/eco.tcl)
+
+final: $(B)/final.odb
+$(B)/stamps/final: $(B)/eco.odb flow/final.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
+	$(call run_stage,final,flow/final.tcl)
+
+# GDS merge
+GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+gds: $(B)/final.gds
+$(B)/stamps/gds: $(B)/final.def flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/final.gds: $(B)/stamps/gds
+	$(KLAYOUT_PYTHON) flow/gds.py $(B)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $@ 'fake(ram|regfile).*' \
+		$(GDS_LEFS) $(GDS_CELLS) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
+	@tail -1 $(LOGS)/gds.log
+
+# hand-off views, one session a corner
+views: $(B)/views/jurmala_shp_ss.lib $(B)/views/jurmala_shp_tt.lib $(B)/views/jurmala_shp_ff.lib
+$(B)/stamps/views: $(B)/final.odb $(B)/final.spef flow/views.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/views/jurmala_shp_%.lib: $(B)/stamps/views
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
+
+# CI flow: synthesis through the first global placement, then hard checks
+UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0138|STA-0473|STA-0391
+ci-flow: $(B)/place_initial.odb
+	@mkdir -p $(LOGS)
+	@for mode in func shift; do CHECK_MODE=$$mode $(PNR) -log $(LOGS)/checks_$$mode.log flow/checks.tcl > /dev/null 2>&1 \
+		|| { grep -E 'check failed|Error' $(LOGS)/checks_$$mode.log; exit 1; }; done
+	@sort $(B)/reports/unconstrained_func.txt > $(B)/reports/unconstrained_func.sorted
+	@sort $(B)/reports/unconstrained_shift.txt > $(B)/reports/unconstrained_shift.sorted
+	@if comm -12 $(B)/reports/unconstrained_func.sorted $(B)/reports/unconstrained_shift.sorted | grep .; then \
+		echo "unconstrained in every mode"; false; fi
+	@if grep -E '$(UNMATCHED)' $(LOGS)/checks_*.log $(LOGS)/place_initial.log; then echo "constraints name objects that do not exist"; false; fi
+	@echo "ci-flow: checks passed"
+
+# equivalence of the last netlist of the CI flow with the RTL
+EQUIV_DIR = $(realpath $(B))/equiv
+SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+equiv: $(B)/place_initial.odb $(B)/synth/jurmala_shp.v
+	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/in $(LOGS)
+	@$(SYNTH) ref --top jurmala_shp $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+		-o $(EQUIV_DIR)/in/ref.v $(RTL) > $(LOGS)/equiv_ref.log 2>&1 || { tail -20 $(LOGS)/equiv_ref.log; false; }
+	@EQUIV_STAGE=place_initial EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(PNR) -log $(LOGS)/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1
+	@cp -r $(B)/synth/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'jurmala_shp'"; \
+	   echo "verilog_design2_top: 'jurmala_shp'"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk', 'pkt_clk', 'reg_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: 6"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1; status=$$?; tail -5 $(realpath $(LOGS))/equiv.log; exit $$status
+
+comma := ,

@@ -1,0 +1,59 @@
+# testbench in the simulator and in Verilator
+
+TB_BUILD := build/tb
+TB_TOP := jurmala_shp_tb
+TB_RUNS := workload single frames ingress links resync resets reset_sweep pkt_hold model
+TB_RUNS_64 := workload single frames ingress resync model
+TB_SEED ?= 1
+TB_PERIOD := 1.2214
+TB_THREADS := 4
+TB_SOURCES = $(wildcard rtl/sram/*.sv) $(shell cat rtl/files.f) $(shell cat tb/files.f)
+TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+TB_POPPY = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps -I tb --cache $(TB_BUILD)/poppy_cache -v $(TB_CELLS)
+
+# a run passes when its log ends with BENCH PASS
+define tb_verdict
+tail -n 1 $(1) | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
+endef
+
+.PHONY: bench bench-verilator bench-64 bench-random-reset
+
+bench:
+	@mkdir -p $(TB_BUILD)
+	@status=0; for run in $(TB_RUNS); do \
+	  $(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) \
+	    +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_$$run.log 2>&1; \
+	  ( $(call tb_verdict,$(TB_BUILD)/sim_$$run.log,$$run) ) || status=1; \
+	done; exit $$status
+
+$(TB_BUILD)/verilator/sim: $(TB_SOURCES) tb/jurmala_shp_tb_tests.svh
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(TB_TOP) -Itb -Mdir $(TB_BUILD)/verilator -o sim $(TB_SOURCES) -v $(TB_CELLS) > $(TB_BUILD)/verilator_build.log 2>&1
+
+bench-verilator: $(TB_BUILD)/verilator/sim
+	@status=0; for run in $(TB_RUNS); do \
+	  $(TB_BUILD)/verilator/sim +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/verilator_$$run.log 2>&1; \
+	  ( $(call tb_verdict,$(TB_BUILD)/verilator_$$run.log,$$run) ) || status=1; \
+	done; exit $$status
+
+# full-size build: a configuration written here sets CONTAINERS of the design under test to 64
+bench-64:
+	@mkdir -p $(TB_BUILD)
+	@printf 'config $(TB_TOP)_64;\n  design $(TB_TOP);\n  instance $(TB_TOP).dut use #(.CONTAINERS(64));\nendconfig\n' \
+	  > $(TB_BUILD)/containers_64.sv
+	@status=0; for run in $(TB_RUNS_64); do \
+	  $(TB_POPPY) --top $(TB_TOP)_64 --seed $(TB_SEED) $(TB_SOURCES) $(TB_BUILD)/containers_64.sv \
+	    +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim64_$$run.log 2>&1; \
+	  ( $(call tb_verdict,$(TB_BUILD)/sim64_$$run.log,$$run) ) || status=1; \
+	done; exit $$status
+
+# the design starts from random flop and memory contents, in two states
+bench-random-reset:
+	@mkdir -p $(TB_BUILD)
+	@status=0; for seed in 1 2 3; do \
+	  $(TB_POPPY) --top $(TB_TOP) --seed $$seed --two-state=random:$$seed --two-state-module jurmala_shp \
+	    $(TB_SOURCES) +test=resets +seed=$$seed +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_random_$$seed.log 2>&1; \
+	  ( $(call tb_verdict,$(TB_BUILD)/sim_random_$$seed.log,resets from random state $$seed) ) || status=1; \
+	done; exit $$status
