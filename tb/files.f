@@ -1,0 +1,3 @@
+tb/shp_tb_pkg.sv
+tb/shp_ref_model.sv
+tb/jurmala_shp_tb.sv

@@ -1,0 +1,838 @@
+  // runs, selected by +test=NAME
+
+  task automatic wait_resyncs();
+    int waited = 0;
+    while (resyncs_awaited > 0 && waited < 20000) begin
+      wait_core(50);
+      waited += 50;
+    end
+    if (resyncs_awaited > 0)
+      tb_fail("an expected resync did not come");
+    wait_core(100);
+  endtask
+
+  task automatic wait_frames(int frames);
+    wait_core(frames * frame_length);
+  endtask
+
+  task automatic pause_and_empty(int limit_cycles);
+    gen_mode = GEN_OFF;
+    wait_drained(limit_cycles);
+  endtask
+
+  function automatic void print_shares(int c, string what);
+    $display("RESULT %s container %0d bytes by class %0d %0d %0d %0d quanta %0d %0d %0d", what, c,
+             m.class_bytes[c][0], m.class_bytes[c][1], m.class_bytes[c][2], m.class_bytes[c][3],
+             m.quantum[c * 4 + 1], m.quantum[c * 4 + 2], m.quantum[c * 4 + 3]);
+  endfunction
+
+  // all containers on a tributary-slot calendar, backlogged
+  task automatic test_workload();
+    int slots[80];
+    int flex_slots;
+    int used;
+    real words_per_cycle;
+    watchdog_ns = 40000.0;
+    bring_up(48, 48, 48, 48);
+
+    // four ODUflex containers share the slots that the ODU0 containers leave
+    flex_slots = (80 - (m.containers - 4)) / 4;
+    used = 0;
+    for (int c = 0; c < m.containers; c++) begin
+      int n = (c % 16 == 9) ? flex_slots : 1;
+      for (int i = 0; i < n && used < 80; i++)
+        slots[used++] = c;
+    end
+    for (int c = 0; used < 80; c++)
+      slots[used++] = c;
+    for (int s = 79; s > 0; s--) begin
+      int j = rnd_range(0, s);
+      int t = slots[s];
+      slots[s] = slots[j];
+      slots[j] = t;
+    end
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = slots[s];
+    for (int c = 0; c < m.containers; c++) begin
+      gen_rate[c] = 0;
+      for (int s = 0; s < 80; s++)
+        if (slot_container[s] == c)
+          gen_rate[c] += 12;
+      gen_low[c] = 64;
+      gen_high[c] = gen_rate[c] > 12 ? 1518 : 128;
+      gen_classes[c] = 4'b1111;
+    end
+    set_quantum(3 * 4 + 1, 256);
+    set_quantum(3 * 4 + 2, 512);
+    set_quantum(3 * 4 + 3, 2048);
+    gen_horizon = 300;
+    gen_mode = GEN_DEADLINE;
+    auto_counts = 0;
+    calendar_start();
+
+    // one frame of counts, two to fill, six measured
+    wait_frames(3);
+    figure_start = cyc;
+    figure_end = cyc + 6 * frame_length;
+    for (int i = 0; i < 6; i++) begin
+      for (int c = 0; c < m.containers; c++) if (gen_rate[c] > 12) $display("dbg c %0d rate %0d backlog %0d cells %0d %0d %0d %0d data %0d", c, gen_rate[c], m.backlog_words[c], m.held_cells(c*4), m.held_cells(c*4+1), m.held_cells(c*4+2), m.held_cells(c*4+3), m.data_words[c]);
+      wait_core(frame_length);
+    end
+    wait_core(10);
+    words_per_cycle = real'(figure_words) / real'(figure_cycles);
+    $display("FIGURE egress_words_per_kcycle %0d", figure_words * 1000 / figure_cycles);
+    $display("RESULT egress %0d data words in %0d cycles, %0.1f Gb/s at %0.1f MHz", figure_words, figure_cycles,
+             128.0 * words_per_cycle / core_period, 1000.0 / core_period);
+    if (figure_words < figure_cycles)
+      tb_fail($sformatf("workload gave %0d data words in %0d cycles", figure_words, figure_cycles));
+    print_shares(3, "workload");
+    $display("RESULT workload: %0d idle words to containers with nothing stored, %0d engine waits for credit", figure_starved, budget_waits);
+
+    drain(40 * frame_length);
+    check_counters("workload");
+    check_quiet("workload");
+  endtask
+
+  // fill the queues with no request, then request one container in every cycle
+  task automatic single_phase(int c, int fill_cycles, int run_cycles);
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_KEEP;
+    wait_core(fill_cycles);
+    single_calendar(c);
+    calendar_start();
+    wait_core(frame_length + run_cycles);
+  endtask
+
+  // one container requested in every cycle
+  task automatic test_single();
+    int c = 5;
+    longint boundaries;
+    longint changes;
+    watchdog_ns = 40000.0;
+    bring_up(96, 96, 96, 96);
+
+    // 1,500-byte packets, then 64-byte packets
+    keep_clear();
+    keep(c * 4 + 1, 5, 1500, 1500);
+    single_phase(c, 600, frame_length);
+    keep_clear();
+    keep(c * 4 + 1, 24, 64, 64);
+    single_phase(c, 300, frame_length / 2);
+
+    // class 0 stream against a class 1 backlog, then a class 0 backlog
+    keep_clear();
+    keep(c * 4 + 0, 1, 64, 64);
+    keep(c * 4 + 1, 4, 1500, 1500);
+    single_phase(c, 300, frame_length / 2);
+    keep_clear();
+    keep(c * 4 + 0, 12, 64, 64);
+    keep(c * 4 + 1, 2, 1500, 1500);
+    single_phase(c, 400, frame_length / 2);
+    pause_and_empty(4 * frame_length);
+    print_shares(c, "class 0");
+
+    // round robin against the quanta, requested in every fourth cycle so that every class stays backlogged
+    set_quantum(c * 4 + 1, 512);
+    set_quantum(c * 4 + 2, 1024);
+    set_quantum(c * 4 + 3, 2048);
+    keep_clear();
+    keep(c * 4 + 1, 6, 64, 600);
+    keep(c * 4 + 2, 6, 64, 600);
+    keep(c * 4 + 3, 6, 64, 600);
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_KEEP;
+    wait_core(1000);
+    for (int k = 0; k < 4; k++)
+      m.class_bytes[c][k] = 0;
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 4 == 0 ? c : -1;
+    calendar_start();
+    wait_frames(4);
+    print_shares(c, "round robin");
+    pause_and_empty(4 * frame_length);
+
+    // a class change at every packet
+    set_quantum(c * 4 + 1, 64);
+    set_quantum(c * 4 + 2, 64);
+    set_quantum(c * 4 + 3, 64);
+    keep_clear();
+    keep(c * 4 + 1, 8, 64, 64);
+    keep(c * 4 + 2, 8, 64, 64);
+    keep(c * 4 + 3, 8, 64, 64);
+    boundaries = m.boundaries;
+    changes = m.class_changes;
+    single_phase(c, 300, frame_length / 2);
+    boundaries = m.boundaries - boundaries;
+    changes = m.class_changes - changes;
+    $display("RESULT class changes %0d in %0d packets", changes, boundaries);
+    if (changes < boundaries - 2)
+      tb_fail($sformatf("class changed at %0d of %0d packets with quanta of one packet", changes, boundaries));
+
+    drain(10 * frame_length);
+    check_counters("single");
+    check_quiet("single");
+  endtask
+
+  // word counts, frames and their collisions
+  task automatic test_frames();
+    int length = 240;
+    int unserved = m.containers < 64 ? 50 : -1;
+    watchdog_ns = 40000.0;
+    bring_up(64, 64, 64, 64);
+    keep_clear();
+    for (int c = 0; c < 4; c++)
+      keep(c * 4 + 1, 3, 64, 256);
+    gen_mode = GEN_KEEP;
+    wait_core(300);
+    map_mode = MAP_SCRIPT;
+
+    for (int f = 0; f < 14; f++) begin
+      for (int i = 0; i < length; i++) begin
+        bit frame = i == 0;
+        int request = -1;
+        int count = -1;
+        int words = 0;
+        if (chance(75))
+          request = rnd_range(0, 4);
+
+        // container 1 takes 11 and 12 words in turn, the next count arrives after six words
+        if (i == 150) begin
+          count = 1;
+          words = f % 2 == 0 ? 12 : 11;
+        end
+        if (i == 10) begin
+          count = 0;
+          words = rnd_range(0, 40);
+        end
+
+        // a second count in one frame replaces the first
+        if (i == 20) begin
+          count = 2;
+          words = 30;
+        end
+        if (i == 120) begin
+          count = 2;
+          words = rnd_range(0, 20);
+        end
+
+        // count and request for one container in one cycle
+        if (i == 60) begin
+          count = 3;
+          request = 3;
+          words = f == 5 ? 1000 : f == 9 ? 1023 : f == 7 ? 956 : rnd_range(5, 60);
+        end
+
+        // map_frame with a request, a count, or both for one container
+        if (i == 0) begin
+          request = f % 3 == 0 ? 0 : f % 3 == 1 ? 2 : 3;
+          if (f % 2 == 0) begin
+            count = request;
+            words = 7;
+          end
+        end
+
+        if (unserved >= 0 && f == 4 && i == 30)
+          request = unserved;
+        if (unserved >= 0 && f == 4 && i == 31) begin
+          count = unserved;
+          words = 20;
+        end
+        script_cycle(frame, request, count, words);
+      end
+    end
+    wait_script();
+    $display("RESULT words by container %0d %0d %0d %0d idle %0d %0d %0d %0d", m.data_words[0], m.data_words[1],
+             m.data_words[2], m.data_words[3], m.idle_words[0], m.idle_words[1], m.idle_words[2], m.idle_words[3]);
+    check_counters("frames");
+    clear_counters();
+    check_counters("frames cleared");
+    map_mode = MAP_IDLE;
+    drain(20 * frame_length);
+    check_quiet("frames");
+  endtask
+
+  // ingress back-pressure, registers, protocol errors and a full buffer
+  task automatic test_ingress();
+    logic [31:0] data;
+    int held;
+    watchdog_ns = 40000.0;
+    bring_up(128, 128, 128, 128);
+
+    // register map
+    reg_expect(REG_STATUS, 5, "status");
+    reg_expect(REG_COMMAND, 0, "command");
+    reg_expect(REG_FREE_CELLS, CELLS, "free cells");
+    reg_write(REG_FREE_CELLS, 7);
+    reg_expect(REG_FREE_CELLS, CELLS, "free cells after a write");
+    reg_write(12'h013, 32'hffff_ffff);
+    reg_expect(12'h013, 0, "unused address");
+    reg_expect(12'hfff, 0, "unused address");
+    reg_expect(12'h00d, 0, "unused address");
+    reg_write(REG_ALLOWANCE0 + 3, 32'hffff_ffff);
+    reg_expect(REG_ALLOWANCE0 + 3, 32'h3ff, "allowance width");
+    reg_write(REG_ALLOWANCE0 + 3, 128);
+    reg_expect(REG_ALLOWANCE0 + 2, 128, "allowance");
+    reg_write(REG_QUEUE_SELECT, 32'h1_37);
+    reg_expect(REG_QUEUE_SELECT, 32'h37, "queue select width");
+    reg_expect(REG_QUANTUM, 1024, "quantum after reset");
+    reg_write(REG_QUANTUM, 32'h1_ffff);
+    reg_expect(REG_QUANTUM, 32'h3fff, "quantum width");
+    reg_write(REG_QUANTUM, 1024);
+    reg_expect(REG_OCCUPANCY, 0, "occupancy of an empty queue");
+    reg_expect(REG_CONTAINERS, m.containers, "containers");
+
+    // back-pressure: nothing leaves, the engine sends without gaps
+    keep_clear();
+    for (int c = 8; c < 12; c++) begin
+      keep(c * 4 + 0, 8, 64, 512);
+      keep(c * 4 + 3, 8, 200, 1000);
+    end
+    eng_gap_percent = 0;
+    gen_mode = GEN_KEEP;
+    wait_core(1500);
+    gen_mode = GEN_OFF;
+    wait_todo(2000);
+    wait_core(400);
+    $display("RESULT back-pressure: ready fell %0d times, %0d words of skid", ready_falls, skid_words);
+    if (ready_falls == 0 || skid_words == 0)
+      tb_fail("ingress back-pressure not reached");
+    held = m.held_total();
+    reg_expect(REG_FREE_CELLS, CELLS - held, "free cells with packets stored");
+    for (int c = 8; c < 12; c++) begin
+      reg_write(REG_QUEUE_SELECT, c * 4 + 3);
+      reg_expect(REG_OCCUPANCY, m.held_cells(c * 4 + 3), "occupancy");
+    end
+    drain(20 * frame_length);
+    check_quiet("back-pressure");
+
+    // protocol errors
+    map_mode = MAP_IDLE;
+    eng_gap_percent = 10;
+    add_job(9 * 4 + 1, 48, JOB_STRAY);
+    add_job(9 * 4 + 1, 500, JOB_NORMAL, 7);
+    add_job(9 * 4 + 2, 64);
+    add_job(9 * 4 + 2, 16, JOB_STRAY);
+    add_job(9 * 4 + 2, 0, JOB_LONG);
+    add_job(9 * 4 + 1, 100);
+    if (m.containers < 64)
+      add_job(8'hc5, 200, JOB_UNSERVED);
+    add_job(9 * 4 + 3, 1);
+    wait_todo(3000);
+    wait_core(300);
+    reg_expect(REG_FREE_CELLS, CELLS - m.held_total(), "free cells after errors");
+    check_counters("protocol errors");
+    drain(10 * frame_length);
+    map_mode = MAP_IDLE;
+
+    // a broken credit contract fills the buffer
+    for (int i = 0; i < 48; i++)
+      add_job((12 + i % 4) * 4 + i % 3, rnd_range(300, 600), JOB_BROKEN);
+    wait_todo(20000);
+    wait_core(300);
+    reg_read(REG_FREE_CELLS, data);
+    $display("RESULT full buffer: %0d cells free", data);
+    drain(30 * frame_length);
+    wait_frames(3);
+    for (int q = 0; q < QUEUES; q++)
+      while (m.waiting[q].size() > 0 && m.packets[m.waiting[q][0]].droppable) begin
+        m.packets[m.waiting[q][0]].state = PKT_DROPPED;
+        m.backlog_words[q >> 2] -= m.packets[m.waiting[q][0]].words;
+        if (m.packets[m.waiting[q][0]].broken)
+          m.dropped_packets++;
+        void'(m.waiting[q].pop_front());
+      end
+    $display("RESULT full buffer: %0d packets dropped", m.dropped_packets);
+    if (m.dropped_packets == 0)
+      tb_fail("the buffer never filled");
+    check_counters("full buffer");
+    resync_and_wait();
+    check_quiet("full buffer");
+  endtask
+
+  // link chasing, cell reuse and a full bank pair
+  task automatic test_links();
+    int a = 2;
+    int b = 7;
+    int stalled = 20;
+    watchdog_ns = 40000.0;
+    bring_up(64, 450, 100, 64);
+
+    // append then take on one queue while another container chases links
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 4 == 0 ? b : a;
+    auto_counts = 0;
+    calendar_start();
+    keep_clear();
+    keep(a * 4 + 1, 2, 1500, 1518);
+    keep(b * 4 + 2, 1, 64, 64);
+    keep(b * 4 + 3, 2, 64, 128);
+    eng_gap_percent = 20;
+    gen_mode = GEN_KEEP;
+    wait_frames(3);
+    pause_and_empty(6 * frame_length);
+
+    // a stalled container holds most of the buffer, small packets churn the rest
+    keep_clear();
+    keep(stalled * 4 + 1, 9, 1400, 1400);
+    gen_mode = GEN_KEEP;
+    wait_core(1500);
+    keep_clear();
+    keep(a * 4 + 0, 4, 32, 96);
+    keep(b * 4 + 2, 2, 16, 64);
+    eng_gap_percent = 0;
+    wait_frames(2);
+
+    // one pair nearly full while one container is read in every cycle
+    single_calendar(a);
+    keep_clear();
+    keep(a * 4 + 2, 2, 1200, 1518);
+    keep(a * 4 + 0, 1, 64, 200);
+    wait_frames(2);
+    gen_mode = GEN_OFF;
+    drain(30 * frame_length);
+    check_counters("links");
+    check_quiet("links");
+  endtask
+
+  // resync after programming, after lowering an allowance, with a packet partly received
+  task automatic test_resync();
+    int queue;
+    int resyncs_before;
+    int sent;
+    watchdog_ns = 40000.0;
+    bring_up(10, 20, 64, 30);
+    for (int q = 0; q < QUEUES; q++)
+      if (absolute_value[q] != (m.served_queue(q) ? m.allowance[q & 3] : 0))
+        tb_fail($sformatf("queue %0d got %0d at the resync", q, absolute_value[q]));
+
+    // a later write reaches the engine only with a resync
+    reg_write(REG_ALLOWANCE0 + 1, 48);
+    resync_and_wait();
+    for (int q = 1; q < QUEUES; q += 4)
+      if (absolute_value[q] != (m.served_queue(q) ? 48 : 0))
+        tb_fail($sformatf("queue %0d got %0d after raising the allowance", q, absolute_value[q]));
+
+    // commands during a resync are merged into one more
+    resyncs_before = m.resyncs_seen;
+    resyncs_awaited += 2;
+    m.loose = 1;
+    reg_write(REG_COMMAND, 1);
+    reg_write(REG_COMMAND, 1);
+    reg_write(REG_COMMAND, 1);
+    wait_core(6000);
+    if (m.resyncs_seen - resyncs_before != 2)
+      tb_fail($sformatf("three commands gave %0d resyncs", m.resyncs_seen - resyncs_before));
+    resyncs_awaited = 0;
+
+    // queue 0x26 holds 40 cells when its allowance drops to 16
+    queue = 8'h26;
+    for (int i = 0; i < 5; i++)
+      add_job(queue, 256);
+    wait_todo(2000);
+    wait_core(200);
+    reg_write(REG_ALLOWANCE0 + 2, 16);
+    m.excess_allowed[queue] = 1;
+    #(13.7);
+    reset_pulse(0, 1, 0, 40.0);
+    wait_core(3000);
+    if (absolute_value[queue] != 0)
+      tb_fail($sformatf("queue 0x26 holding 40 cells got %0d", absolute_value[queue]));
+    if (absolute_value[queue + 4] != 16)
+      tb_fail($sformatf("queue 0x2a got %0d", absolute_value[queue + 4]));
+    single_calendar(queue >> 2);
+    calendar_start();
+    drain(10 * frame_length);
+    check_quiet("lowered allowance");
+    m.excess_allowed[queue] = 0;
+
+    // a resync while a packet is half received
+    queue = 8'h31;
+    eng_gap_percent = 50;
+    add_job(queue, 1500);
+    wait_engine(queue, 41, 5000);
+    resync_and_wait();
+    sent = sent_at_absolute[queue];
+    if (absolute_value[queue] != m.allowance[1] - packet_cells(sent))
+      tb_fail($sformatf("queue 0x31 with %0d words received got %0d", sent, absolute_value[queue]));
+    wait_todo(4000);
+    single_calendar(queue >> 2);
+    calendar_start();
+    drain(10 * frame_length);
+    check_counters("resync");
+    check_quiet("resync");
+  endtask
+
+  function automatic void traffic_calendar(int containers);
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % containers;
+    for (int c = 0; c < 64; c++) begin
+      gen_rate[c] = c < containers ? 12 * (80 / containers) : 0;
+      gen_low[c] = 64;
+      gen_high[c] = 800;
+      gen_classes[c] = 4'b1111;
+    end
+    auto_counts = 0;
+    gen_horizon = 400;
+  endfunction
+
+  // each reset alone in mid-traffic, then an access in its first cycle
+  task automatic test_resets();
+    logic [31:0] data;
+    bit done;
+    watchdog_ns = 60000.0;
+    bring_up(48, 48, 48, 48);
+    traffic_calendar(16);
+    gen_mode = GEN_DEADLINE;
+    calendar_start();
+    wait_frames(2);
+
+    // core reset, a register request rising in the first reg_clk cycle after it
+    #(real'(rnd_range(0, 4000)) / 1000.0);
+    reset_pulse(1, 0, 0, 40.0);
+    csr_access(1'b0, REG_STATUS, 0, data, done);
+    if (!done || data[0] !== 1'b1 || data[2] !== 1'b0)
+      tb_fail($sformatf("status after a core reset reads %h", data));
+    bring_up(48, 48, 48, 48);
+    wait_frames(2);
+
+    // packet reset in the middle of a packet
+    for (int i = 0; i < 20000 && !(eng_open && eng_index > 2 && eng_index < eng_words - 2); i++)
+      @(posedge pkt_clk);
+    reset_pulse(0, 1, 0, 40.0);
+    wait_frames(2);
+
+    // register reset during an access, then an access at once
+    fork
+      begin
+        logic [31:0] unused;
+        bit finished;
+        csr_access(1'b1, REG_QUEUE_SELECT, 32'h11, unused, finished);
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1'b0;
+        #(40.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+    reg_write(REG_QUEUE_SELECT, 32'h5a);
+    reg_expect(REG_QUEUE_SELECT, 32'h5a, "queue select after a register reset");
+    wait_frames(1);
+
+    // loaded descriptors behind closed clock gates, then a minimum-length core reset
+    drain(20 * frame_length);
+    map_mode = MAP_IDLE;
+    wait_core(frame_length);
+    for (int c = 30; c < 34; c++) begin
+      add_job(c * 4 + 0, 64);
+      add_job(c * 4 + 1, 700);
+      add_job(c * 4 + 2, 300);
+    end
+    wait_todo(3000);
+    wait_core(500);
+    #(real'(rnd_range(0, 4000)) / 1000.0);
+    reset_pulse(1, 0, 0, 40.0);
+    bring_up(48, 48, 48, 48);
+    reg_expect(REG_FREE_CELLS, CELLS, "free cells after a core reset");
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = 30 + s % 4;
+    auto_counts = 0;
+    calendar_start();
+    wait_frames(3);
+    for (int c = 30; c < 34; c++)
+      if (m.data_words[c] > 0 && m.idle_words[c] == 0)
+        tb_fail($sformatf("container %0d sent data after the reset", c));
+    check_counters("resets");
+    drain(20 * frame_length);
+    check_quiet("resets");
+  endtask
+
+  // minimum-length resets, alone and together, released across a register handshake
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    watchdog_ns = 120000.0;
+    bring_up(32, 32, 32, 32);
+    traffic_calendar(8);
+    gen_mode = GEN_DEADLINE;
+    calendar_start();
+    wait_frames(2);
+
+    for (int kind = 0; kind < 4; kind++)
+      for (int k = 0; k < 12; k++) begin
+        bit core = kind == 2 || kind == 3;
+        bit pkt = kind == 1 || kind == 3;
+        bit regs = kind == 0 || kind == 3;
+        // the reset falls from 36 ns before the request to 64 ns after it
+        fork
+          begin
+            logic [31:0] unused;
+            bit finished;
+            if (k < 4)
+              #(36.0 - 9.1 * k);
+            csr_access(1'b1, REG_QUEUE_SELECT, 32'(k), unused, finished);
+          end
+          begin
+            if (k >= 4) begin
+              @(posedge csr_req);
+              #(9.1 * k - 36.0);
+            end
+            reset_pulse(core, pkt, regs, 40.0);
+          end
+        join
+        if ($test$plusargs("debug_sweep")) $display("%0t sweep kind %0d step %0d", $realtime, kind, k);
+        if (core)
+          bring_up(32, 32, 32, 32);
+        else
+          wait_resyncs();
+        reg_write(REG_QUEUE_SELECT, 32'h80 + k);
+        reg_expect(REG_QUEUE_SELECT, 32'h80 + k, "queue select after a reset");
+        wait_core(300);
+      end
+    wait_frames(1);
+    drain(20 * frame_length);
+    check_quiet("reset sweep");
+  endtask
+
+  // packet reset held 10 us beyond the others
+  task automatic test_pkt_hold();
+    logic [31:0] data;
+    longint idle_before[64];
+    watchdog_ns = 40000.0;
+    bring_up(32, 32, 32, 32);
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % m.containers;
+    auto_counts = 0;
+    calendar_start();
+    wait_frames(1);
+
+    core_reset_fall();
+    pkt_reset_fall();
+    reg_rst_n = 1'b0;
+    #(40.0);
+    core_reset_rise();
+    reg_rst_n = 1'b1;
+    reg_read(REG_STATUS, data);
+    if (data[0] !== 1'b1 || data[2] !== 1'b0)
+      tb_fail($sformatf("status with the packet domain in reset reads %h", data));
+    for (int c = 0; c < m.containers; c++)
+      idle_before[c] = m.idle_words[c];
+    reg_write(REG_ALLOWANCE0, 24);
+    reg_write(REG_ALLOWANCE0 + 1, 24);
+    reg_write(REG_ALLOWANCE0 + 2, 24);
+    reg_write(REG_ALLOWANCE0 + 3, 24);
+    reg_expect(REG_ALLOWANCE0 + 2, 24, "allowance written with the packet domain in reset");
+    #(10000.0 - ($realtime - core_release_time));
+    for (int c = 0; c < m.containers; c++)
+      if (m.idle_words[c] == idle_before[c])
+        tb_fail($sformatf("container %0d got no idle word", c));
+    pkt_reset_rise();
+    wait_resyncs();
+    reg_expect(REG_STATUS, 5, "status after the packet reset");
+
+    traffic_calendar(m.containers);
+    gen_mode = GEN_DEADLINE;
+    wait_frames(2);
+    drain(20 * frame_length);
+    check_counters("packet hold");
+    check_quiet("packet hold");
+  endtask
+
+  // every absolute value equals the allowance less the cells received, while nothing leaves
+  function automatic void check_absolutes(string what);
+    for (int q = 0; q < QUEUES; q++) begin
+      int want = m.served_queue(q) ? max_int(0, m.allowance[q & 3] - m.held_received(q)) : 0;
+      if (absolute_value[q] != want)
+        tb_fail($sformatf("%s: queue 0x%02h got %0d, expected %0d", what, q, absolute_value[q], want));
+    end
+  endfunction
+
+  // cases from the protocol models
+  task automatic test_model();
+    int sizes[6] = '{1500, 64, 65, 80, 96, 97};
+    longint words;
+    longint cycles;
+    watchdog_ns = 60000.0;
+    bring_up(200, 64, 64, 64);
+
+    // 1: append behind the only packet of a queue while another container chases links
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 2 == 0 ? 5 : 3;
+    auto_counts = 0;
+    calendar_start();
+    keep_clear();
+    keep(5 * 4 + 1, 2, 1500, 1500);
+    gen_mode = GEN_KEEP;
+    wait_frames(1);
+    for (int i = 0; i < 6; i++) begin
+      keep_clear();
+      add_job(8'h0c, 64);
+      add_job(8'h0c, 64, JOB_NORMAL, 0, 11);
+      wait_todo(2000);
+      keep(5 * 4 + 1, 2, 1500, 1500);
+      wait_core(150);
+    end
+    drain(10 * frame_length);
+
+    // 2: three one-word packets back to back, 3: two one-word packets g cycles apart
+    single_calendar(4);
+    auto_counts = 0;
+    calendar_start();
+    keep_clear();
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    add_job(8'h10, 16);
+    add_job(8'h10, 9);
+    add_job(8'h10, 1);
+    wait_todo(2000);
+    wait_core(200);
+    single_calendar(7);
+    calendar_start();
+    for (int g = 0; g <= 12; g++) begin
+      add_job(8'h1c, 16);
+      add_job(8'h1c, 16, JOB_NORMAL, 0, g);
+      wait_todo(2000);
+      wait_core(40);
+    end
+    drain(4 * frame_length);
+
+    // 4 and 5: one container in every cycle, class 0 backlogged with packets of several sizes
+    foreach (sizes[i]) begin
+      single_calendar(6);
+      keep_clear();
+      keep(6 * 4 + 0, sizes[i] > 200 ? 4 : 16, sizes[i], sizes[i]);
+      map_mode = MAP_IDLE;
+      gen_mode = GEN_KEEP;
+      wait_core(400);
+      calendar_start();
+      wait_core(frame_length + 200);
+      words = m.data_words[6];
+      cycles = cyc;
+      wait_core(1000);
+      words = m.data_words[6] - words;
+      cycles = cyc - cycles;
+      $display("RESULT %0d-byte packets: %0d data words in %0d cycles", sizes[i], words, cycles);
+      if (words < cycles - 2)
+        tb_fail($sformatf("%0d-byte packets gave %0d words in %0d cycles", sizes[i], words, cycles));
+    end
+
+    // 6: class 0 and class 1 backlogged with one-word packets
+    keep_clear();
+    keep(6 * 4 + 0, 16, 1, 16);
+    keep(6 * 4 + 1, 16, 1, 16);
+    wait_frames(1);
+    pause_and_empty(4 * frame_length);
+
+    // 8: resync at full rate and maximum skid, nothing leaves
+    map_mode = MAP_IDLE;
+    keep_clear();
+    for (int c = 10; c < 14; c++)
+      keep(c * 4 + 2, 4, 64, 192);
+    gen_mode = GEN_KEEP;
+    wait_core(300);
+    resync_and_wait();
+    gen_mode = GEN_OFF;
+    wait_todo(2000);
+    check_absolutes("resync at full rate");
+    drain(10 * frame_length);
+
+    // 10: a resync after 21 words of a 2,000-byte packet
+    map_mode = MAP_IDLE;
+    eng_gap_percent = 0;
+    add_job(8'h21, 2000);
+    wait_engine(8'h21, 21, 5000);
+    eng_enable = 0;
+    resync_and_wait();
+    if (absolute_value[8'h21] != 64 - 11)
+      tb_fail($sformatf("queue 0x21 with 21 words received got %0d", absolute_value[8'h21]));
+    eng_enable = 1;
+    wait_todo(2000);
+    drain(10 * frame_length);
+    check_quiet("partly received packet");
+
+    // 11: packet reset during a resync
+    expect_resync();
+    reg_write(REG_COMMAND, 1);
+    for (int i = 0; i < 5000 && !in_resync; i++)
+      @(posedge pkt_clk);
+    repeat (20)
+      @(posedge pkt_clk);
+    reset_pulse(0, 1, 0, 40.0);
+    wait_resyncs();
+    check_quiet("packet reset during a resync");
+
+    // 12: lowered allowance with a resync on command
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 5; i++)
+      add_job(8'h26, 256);
+    wait_todo(2000);
+    wait_core(300);
+    reg_write(REG_ALLOWANCE0 + 2, 16);
+    m.excess_allowed[8'h26] = 1;
+    resync_and_wait();
+    if (absolute_value[8'h26] != 0)
+      tb_fail($sformatf("queue 0x26 holding 40 cells got %0d", absolute_value[8'h26]));
+    single_calendar(9);
+    calendar_start();
+    drain(10 * frame_length);
+    check_quiet("lowered allowance");
+    m.excess_allowed[8'h26] = 0;
+    reg_write(REG_ALLOWANCE0 + 2, 64);
+    resync_and_wait();
+
+    // 13: core reset in the middle of a 10-cell packet, the engine goes on
+    map_mode = MAP_IDLE;
+    eng_gap_percent = 30;
+    add_job(8'h31, 320);
+    wait_engine(8'h31, 8, 5000);
+    reset_pulse(1, 0, 0, 40.0);
+    bring_up(64, 64, 64, 64);
+    wait_resyncs();
+    wait_todo(2000);
+    wait_resyncs();
+    check_quiet("core reset inside a packet");
+
+    // 14: core reset with returns queued
+    eng_gap_percent = 0;
+    single_calendar(12);
+    calendar_start();
+    keep_clear();
+    keep(12 * 4 + 1, 20, 1, 32);
+    keep(12 * 4 + 2, 20, 1, 32);
+    gen_mode = GEN_KEEP;
+    wait_frames(2);
+    reset_pulse(1, 0, 0, 40.0);
+    gen_mode = GEN_OFF;
+    bring_up(64, 64, 64, 64);
+    wait_resyncs();
+
+    // 15: packet reset alone with traffic, nothing done by software
+    keep_clear();
+    keep(12 * 4 + 1, 4, 64, 700);
+    keep(12 * 4 + 3, 4, 64, 700);
+    gen_mode = GEN_KEEP;
+    calendar_start();
+    wait_frames(2);
+    reset_pulse(0, 1, 0, 40.0);
+    wait_resyncs();
+    wait_frames(1);
+    drain(20 * frame_length);
+    check_counters("model cases");
+    check_quiet("model cases");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "single": test_single();
+      "frames": test_frames();
+      "ingress": test_ingress();
+      "links": test_links();
+      "resync": test_resync();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "pkt_hold": test_pkt_hold();
+      "model": test_model();
+      default: tb_fail($sformatf("no run named %s", test_name));
+    endcase
+  endtask

@@ -1,0 +1,532 @@
+package shp_ref_pkg;
+
+  import shp_tb_pkg::*;
+
+  typedef struct {
+    bit active;
+    int code;
+    int container;
+    int issued;
+  } answer_t;
+
+  // answer codes of a request
+  localparam int ANSWER_NONE = 0;
+  localparam int ANSWER_WORD = 1;
+  localparam int ANSWER_EITHER = 2;
+
+  class shp_ref_model;
+
+    int containers = 64;
+    int bound = 24;
+    int errors;
+    int error_print_limit = 30;
+    realtime pkt_period = 1.1111;
+
+    // packets and queues
+    packet_t packets[$];
+    int waiting[QUEUES][$];
+    int longest[QUEUES];
+    int quantum[QUEUES];
+    int backlog_words[64];
+
+    // mapper side, at request time
+    int credit[64];
+    int pending[64];
+    bit credit_known[64];
+    bit pending_known[64];
+    int zero_until;
+    int blind_until;
+    longint dropped_credit;
+    bit dropped_credit_known;
+    int overruns;
+    int protocol_errors;
+    int dropped_packets;
+
+    // egress side, at answer time
+    int current[64];
+    int next_index[64];
+    int last_start[64];
+    longint data_words[64];
+    longint idle_words[64];
+    longint valid_words;
+    longint class_bytes[64][4];
+    longint snapshot[64][4][4];
+    bit backlogged[64][4];
+    int backlog_since[64][4];
+    longint boundaries;
+    longint class0_binding;
+    longint drr_checks;
+    longint class_changes;
+    int last_class[64];
+
+    // credit port
+    int allowance[4];
+    int allowance_sent[QUEUES];
+    int engine_credit[QUEUES];
+    bit engine_credit_valid[QUEUES];
+    bit excess_allowed[QUEUES];
+    credit_return_t returns[$];
+    int resync_next;
+    int resyncs_seen;
+    bit loose;
+    longint returns_seen;
+    longint absolutes_seen;
+
+    function new();
+      for (int c = 0; c < 64; c++)
+        current[c] = -1;
+      reset_core();
+      zero_until = 0;
+      blind_until = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= error_print_limit)
+        $display("ERROR %0t: %s", $realtime, text);
+    endfunction
+
+    function bit served_queue(int queue);
+      return (queue >> 2) < containers;
+    endfunction
+
+    // core reset: everything held is lost
+    function void reset_core();
+      for (int q = 0; q < QUEUES; q++) begin
+        for (int i = 0; i < waiting[q].size(); i++)
+          packets[waiting[q][i]].state = PKT_DROPPED;
+        waiting[q].delete();
+        quantum[q] = 1024;
+        engine_credit_valid[q] = 0;
+        allowance_sent[q] = 0;
+        excess_allowed[q] = 0;
+      end
+      for (int c = 0; c < 64; c++) begin
+        if (current[c] >= 0)
+          packets[current[c]].state = PKT_DROPPED;
+        current[c] = -1;
+        next_index[c] = 0;
+        last_start[c] = -1000000;
+        credit[c] = 0;
+        pending[c] = 0;
+        credit_known[c] = 1;
+        pending_known[c] = 1;
+        backlog_words[c] = 0;
+        for (int k = 0; k < 4; k++)
+          backlogged[c][k] = 0;
+      end
+      allowance = '{0, 0, 0, 0};
+      dropped_credit = 0;
+      dropped_credit_known = 1;
+      overruns = 0;
+      protocol_errors = 0;
+      dropped_packets = 0;
+      returns.delete();
+    endfunction
+
+    // packet reset: late packets may go, credits are replaced by the resync
+    function void reset_packet(int now);
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < waiting[q].size(); i++) begin
+          int id = waiting[q][i];
+          if (packets[id].state == PKT_STORED && packets[id].store_time > now - 32)
+            packets[id].droppable = 1;
+        end
+      returns.delete();
+      for (int q = 0; q < QUEUES; q++)
+        engine_credit_valid[q] = 0;
+    endfunction
+
+    // ingress
+    function int new_packet(int queue, int words, int bytes, bit broken);
+      packet_t p;
+      p.queue = queue;
+      p.words = words;
+      p.bytes = bytes;
+      p.sent = 0;
+      p.store_time = 0;
+      p.state = PKT_SENDING;
+      p.droppable = broken;
+      p.broken = broken;
+      packets.push_back(p);
+      if (served_queue(queue) && words <= MAX_WORDS) begin
+        waiting[queue].push_back(packets.size() - 1);
+        backlog_words[queue >> 2] += words;
+        if (bytes > longest[queue])
+          longest[queue] = bytes;
+      end else begin
+        packets[packets.size() - 1].state = PKT_DROPPED;
+        protocol_errors++;
+      end
+      return packets.size() - 1;
+    endfunction
+
+    function void word_sent(int id, int ingress_time);
+      packets[id].sent++;
+      if (packets[id].sent == packets[id].words && packets[id].state == PKT_SENDING) begin
+        packets[id].state = PKT_STORED;
+        packets[id].store_time = ingress_time;
+      end
+    endfunction
+
+    function void remove_waiting(int id);
+      int q = packets[id].queue;
+      for (int i = 0; i < waiting[q].size(); i++)
+        if (waiting[q][i] == id) begin
+          waiting[q].delete(i);
+          backlog_words[q >> 2] -= packets[id].words;
+          return;
+        end
+    endfunction
+
+    function void abandon(int id);
+      if (packets[id].state == PKT_SENDING || packets[id].state == PKT_STORED) begin
+        remove_waiting(id);
+        packets[id].state = PKT_ABANDONED;
+      end
+    endfunction
+
+    function int held_cells(int queue);
+      int cells = 0;
+      for (int i = 0; i < waiting[queue].size(); i++)
+        if (!packets[waiting[queue][i]].droppable)
+          cells += packet_cells(packets[waiting[queue][i]].words);
+      if (current[queue >> 2] >= 0 && packets[current[queue >> 2]].queue == queue)
+        cells += packet_cells(packets[current[queue >> 2]].words);
+      return cells;
+    endfunction
+
+    // cells held as a resync counts them: stored packets and the received part of an open one
+    function int held_received(int queue);
+      int cells;
+      cells = 0;
+      for (int i = 0; i < waiting[queue].size(); i++) begin
+        packet_t p;
+        p = packets[waiting[queue][i]];
+        if (!p.droppable)
+          cells += p.state == PKT_SENDING ? packet_cells(p.sent) : packet_cells(p.words);
+      end
+      if (current[queue >> 2] >= 0 && packets[current[queue >> 2]].queue == queue)
+        cells += packet_cells(packets[current[queue >> 2]].words);
+      return cells;
+    endfunction
+
+    function int held_total();
+      int cells = 0;
+      for (int q = 0; q < QUEUES; q++)
+        cells += held_cells(q);
+      return cells;
+    endfunction
+
+    // mapper inputs of one cycle, in the order frame, request, count
+    function void frame(int now);
+      bit blind = now < blind_until;
+      for (int c = 0; c < 64; c++) begin
+        if (blind) begin
+          credit_known[c] = credit_known[c] && pending_known[c] && credit[c] == pending[c];
+          pending_known[c] = pending_known[c] && pending[c] == 0;
+        end else begin
+          if (credit_known[c])
+            dropped_credit += credit[c];
+          else if (c < containers)
+            dropped_credit_known = 0;
+          credit[c] = pending[c];
+          credit_known[c] = pending_known[c];
+          pending[c] = 0;
+          pending_known[c] = 1;
+        end
+      end
+    endfunction
+
+    function int request(int now, int c);
+      if (now < zero_until)
+        return ANSWER_NONE;
+      if (c >= containers) begin
+        if (now < blind_until)
+          return ANSWER_NONE;
+        protocol_errors++;
+        return ANSWER_NONE;
+      end
+      if (now < blind_until) begin
+        if (credit_known[c] && credit[c] == 0)
+          return ANSWER_NONE;
+        credit_known[c] = 0;
+        return ANSWER_EITHER;
+      end
+      if (!credit_known[c])
+        return ANSWER_EITHER;
+      if (credit[c] > 0) begin
+        credit[c]--;
+        return ANSWER_WORD;
+      end
+      return ANSWER_NONE;
+    endfunction
+
+    function void count(int now, int c, int words);
+      int taken = words > MAX_COUNT ? MAX_COUNT : words;
+      if (now < zero_until)
+        return;
+      if (c >= containers) begin
+        if (now >= blind_until)
+          protocol_errors++;
+        return;
+      end
+      if (now < blind_until) begin
+        pending_known[c] = pending_known[c] && pending[c] == taken;
+        return;
+      end
+      if (words > MAX_COUNT)
+        overruns++;
+      pending[c] = taken;
+      pending_known[c] = 1;
+    endfunction
+
+    function bit ready_packet(int queue, int now);
+      int id;
+      if (waiting[queue].size() == 0)
+        return 0;
+      id = waiting[queue][0];
+      return packets[id].state == PKT_STORED && !packets[id].droppable
+             && packets[id].store_time <= now - bound;
+    endfunction
+
+    function void update_backlog(int c, int now);
+      for (int k = 1; k < 4; k++) begin
+        bit ready = ready_packet(c * 4 + k, now);
+        if (ready && !backlogged[c][k]) begin
+          backlogged[c][k] = 1;
+          backlog_since[c][k] = now;
+          for (int j = 0; j < 4; j++)
+            snapshot[c][k][j] = class_bytes[c][j];
+        end else if (!ready)
+          backlogged[c][k] = 0;
+      end
+    endfunction
+
+    function void check_shares(int c);
+      for (int i = 1; i < 4; i++)
+        for (int k = i + 1; k < 4; k++)
+          if (backlogged[c][i] && backlogged[c][k]) begin
+            int later = backlog_since[c][i] >= backlog_since[c][k] ? i : k;
+            real si = real'(class_bytes[c][i] - snapshot[c][later][i]);
+            real sk = real'(class_bytes[c][k] - snapshot[c][later][k]);
+            real qi = real'(quantum[c * 4 + i]);
+            real qk = real'(quantum[c * 4 + k]);
+            real m = real'(longest[c * 4 + i] > longest[c * 4 + k] ? longest[c * 4 + i] : longest[c * 4 + k]);
+            real gap = si / qi - sk / qk;
+            if (gap < 0)
+              gap = -gap;
+            drr_checks++;
+            if (gap > 3.0 + m / qi + m / qk)
+              fail($sformatf("container %0d classes %0d and %0d share %0.0f and %0.0f bytes against quanta %0.0f and %0.0f",
+                             c, i, k, si, sk, qi, qk));
+          end
+    endfunction
+
+    function bit must_serve(int c, int now);
+      if (now - last_start[c] < 4)
+        return 0;
+      for (int k = 0; k < 4; k++)
+        if (ready_packet(c * 4 + k, now))
+          return 1;
+      return 0;
+    endfunction
+
+    function void finish_packet(int id, realtime now);
+      credit_return_t r;
+      packets[id].state = PKT_GONE;
+      r.queue = packets[id].queue;
+      r.cells = packet_cells(packets[id].words);
+      r.id = id;
+      r.left = now;
+      returns.push_back(r);
+    endfunction
+
+    function void expect_word(int c, logic sop, logic eop, logic [3:0] bytes, logic [127:0] data);
+      int id = current[c];
+      int index = next_index[c];
+      packet_t p = packets[id];
+      bit last = index == p.words - 1;
+      logic [3:0] want_bytes = last ? 4'(p.bytes % 16) : 4'd0;
+      if (data !== word_data(id, index, p.queue) || sop !== (index == 0) || eop !== last || bytes !== want_bytes)
+        fail($sformatf("container %0d packet %0d word %0d of %0d: got sop %b eop %b bytes %0d data %h",
+                       c, id, index, p.words, sop, eop, bytes, data));
+      next_index[c]++;
+      backlog_words[c]--;
+      if (last) begin
+        current[c] = -1;
+        finish_packet(id, $realtime);
+      end
+    endfunction
+
+    function void start_packet(int c, int issued, logic [127:0] data);
+      int id = int'(data[127:96]);
+      int q;
+      if (id < 0 || id >= packets.size()) begin
+        fail($sformatf("container %0d: start word of unknown packet, data %h", c, data));
+        return;
+      end
+      q = packets[id].queue;
+      if ((q >> 2) != c || packets[id].state != PKT_STORED) begin
+        fail($sformatf("container %0d: packet %0d of queue %0d in state %0d sent", c, id, q, packets[id].state));
+        return;
+      end
+      if (packets[id].store_time > issued + 2)
+        fail($sformatf("container %0d: packet %0d sent before it was stored", c, id));
+      while (waiting[q].size() > 0 && waiting[q][0] != id && packets[waiting[q][0]].droppable) begin
+        packets[waiting[q][0]].state = PKT_DROPPED;
+        backlog_words[c] -= packets[waiting[q][0]].words;
+        if (packets[waiting[q][0]].broken)
+          dropped_packets++;
+        void'(waiting[q].pop_front());
+      end
+      if (waiting[q].size() == 0 || waiting[q][0] != id) begin
+        fail($sformatf("queue %0d: packet %0d left out of order", q, id));
+        remove_waiting(id);
+        backlog_words[c] += packets[id].words;
+      end else
+        void'(waiting[q].pop_front());
+
+      // class rules at a binding boundary
+      boundaries++;
+      update_backlog(c, issued);
+      if (issued - last_start[c] >= 4 && (q & 3) != 0 && ready_packet(c * 4, issued)) begin
+        fail($sformatf("container %0d: class %0d packet %0d won a boundary at %0d over class 0 packet %0d",
+                       c, q & 3, id, issued, waiting[c * 4][0]));
+      end
+      if (issued - last_start[c] >= 4 && ready_packet(c * 4, issued))
+        class0_binding++;
+      class_bytes[c][q & 3] += packets[id].bytes;
+      if ((q & 3) != 0)
+        check_shares(c);
+      if ((q & 3) != last_class[c])
+        class_changes++;
+      last_class[c] = q & 3;
+
+      packets[id].state = PKT_LEAVING;
+      current[c] = id;
+      next_index[c] = 0;
+      last_start[c] = issued;
+    endfunction
+
+    // one answer on the egress pins
+    function void answer(answer_t a, logic valid, logic idle, logic sop, logic eop, logic [3:0] bytes,
+                         logic [5:0] container, logic [127:0] data);
+      int c = a.container;
+      if (!a.active || a.code == ANSWER_NONE || (a.code == ANSWER_EITHER && valid === 1'b0)) begin
+        if ({valid, idle, sop, eop, bytes, container, data} !== '0)
+          fail($sformatf("answer without a word to request at %0d (container %0d): valid %b idle %b container %0d",
+                         a.issued, c, valid, idle, container));
+        return;
+      end
+      if (valid !== 1'b1 || container !== 6'(c)) begin
+        fail($sformatf("request at %0d for container %0d: got valid %b container %0d", a.issued, c, valid, container));
+        return;
+      end
+      valid_words++;
+      if (idle === 1'b1) begin
+        idle_words[c]++;
+        if ({sop, eop, bytes, data} !== '0)
+          fail($sformatf("idle word to container %0d with fields set", c));
+        if (current[c] >= 0)
+          fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
+        else if (must_serve(c, a.issued))
+          fail($sformatf("container %0d: idle word at %0d with a stored packet", c, a.issued));
+        return;
+      end
+      if (idle !== 1'b0) begin
+        fail($sformatf("container %0d: egr_idle is %b", c, idle));
+        return;
+      end
+      data_words[c]++;
+      if (current[c] < 0) begin
+        if (sop !== 1'b1) begin
+          fail($sformatf("container %0d: word at a boundary without sop, data %h", c, data));
+          return;
+        end
+        start_packet(c, a.issued, data);
+        if (current[c] < 0)
+          return;
+      end
+      expect_word(c, sop, eop, bytes, data);
+    endfunction
+
+    // credit messages
+    function int open_remaining(int open_id, int queue);
+      if (open_id < 0 || packets[open_id].queue != queue)
+        return 0;
+      return packet_cells(packets[open_id].words) - packet_cells(packets[open_id].sent);
+    endfunction
+
+    function void credit_message(bit init, int queue, int cells, int open_id, realtime now);
+      if (init) begin
+        int limit = served_queue(queue) ? allowance[queue & 3] : 0;
+        absolutes_seen++;
+        if (queue == 0)
+          resync_next = 0;
+        if (queue != resync_next)
+          fail($sformatf("resync message for queue %0d, expected %0d", queue, resync_next));
+        resync_next = queue + 1;
+        if (queue == 255)
+          resyncs_seen++;
+        if (cells > limit)
+          fail($sformatf("absolute credit %0d for queue %0d above its allowance %0d", cells, queue, limit));
+        engine_credit[queue] = cells - open_remaining(open_id, queue);
+        engine_credit_valid[queue] = 1;
+        allowance_sent[queue] = limit;
+        return;
+      end
+      returns_seen++;
+      begin
+        int found = -1;
+        bit behind = 0;
+        for (int i = 0; i < returns.size(); i++)
+          if (returns[i].queue == queue && (!loose || returns[i].cells == cells || excess_allowed[queue])) begin
+            found = i;
+            break;
+          end else if (!excess_allowed[returns[i].queue])
+            behind = 1;
+        if (found < 0) begin
+          if (!loose)
+            fail($sformatf("credit return of %0d cells for queue %0d not expected", cells, queue));
+        end else begin
+          if (!loose && behind)
+            fail($sformatf("credit return for queue %0d ahead of an older packet of queue %0d", queue, returns[0].queue));
+          if (cells == returns[found].cells || (excess_allowed[queue] && cells < returns[found].cells))
+            returns.delete(found);
+          else
+            fail($sformatf("credit return of %0d cells for queue %0d, expected %0d", cells, queue, returns[found].cells));
+        end
+      end
+      if (cells == 0)
+        fail($sformatf("credit return of zero cells for queue %0d", queue));
+      engine_credit[queue] += cells;
+      if (engine_credit_valid[queue] && engine_credit[queue] > allowance_sent[queue])
+        fail($sformatf("credit of queue %0d at %0d above the allowance %0d", queue, engine_credit[queue],
+                       allowance_sent[queue]));
+    endfunction
+
+    function void check_return_age(realtime now);
+      if (loose)
+        return;
+      for (int i = 0; i < returns.size(); i++)
+        if (!excess_allowed[returns[i].queue]) begin
+          if (now - returns[i].left > 80 * pkt_period) begin
+            fail($sformatf("credit return for packet %0d of queue %0d missing", returns[i].id, returns[i].queue));
+            returns.delete(i);
+          end
+          return;
+        end
+    endfunction
+
+    function int outstanding();
+      int total = 0;
+      for (int q = 0; q < QUEUES; q++)
+        if (engine_credit_valid[q] && served_queue(q))
+          total += allowance_sent[q] - engine_credit[q];
+      return total;
+    endfunction
+
+  endclass
+
+endpackage
