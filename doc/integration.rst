@@ -4,8 +4,7 @@ Jurmala-shp integration
 
 The chip carries twelve instances of ``jurmala_shp``, one behind each ODU4
 line-side mapper. Each instance is a hard block with its own LEF, Liberty views
-per corner, netlist and GDS. This note lists what the chip needs to place, clock,
-reset, power and test an instance. The ports and registers are specified in the
+per corner, netlist and GDS. The ports and registers are specified in the
 Jurmala-shp interface specification, and the internal design in the Jurmala-shp
 specification.
 
@@ -87,8 +86,8 @@ write of COMMAND bit 0. A release of ``pkt_rst_n`` starts a resync by itself.
 
 The engine must follow the credit rules of the interface specification: it starts
 a packet only when its queue credit and its own count against the 512-cell buffer
-cover the whole packet, it stops within four words of sampling ``ing_ready`` low,
-and the sum of allowances may exceed 512 cells only because the engine checks its
+cover the whole packet, it sends at most four words in the four cycles after it
+first samples ``ing_ready`` low, and the sum of allowances may exceed 512 cells only because the engine checks its
 buffer count.
 
 Supplies
@@ -108,9 +107,9 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one
 clock domain: one in the register domain, one in the packet domain and fourteen
 in the core domain, about 1,200 flops each at most. The scan chain table of the
 hand-off gives the domain, the length and the inverting positions of each
-chain, because the chains are ordered by placement. ``scan_en`` selects
-shift, and ``test_mode`` makes the reset synchronizers follow the reset pins and
-holds the clock gates transparent under ``scan_en``. Twelve instances give 192
+chain, because the chains are ordered by placement. ``scan_en`` selects shift
+and opens every clock gate, and ``test_mode`` makes the reset synchronizers
+follow the reset pins. Twelve instances give 192
 chains, which the chip's test controller can concatenate or compress.
 
 Hand-off views

@@ -291,8 +291,8 @@ The rule binds for a packet stored at least ``B`` core_clk cycles before the bou
 at a boundary at least four cycles after the request that started the container's
 previous packet. A class 0 packet stored at least ``B`` cycles before a packet boundary
 of its container wins that boundary, and a container with any such packet gives no idle
-word there. ``B`` is the figure given in the Jurmala-shp specification, section Request
-loop. For packets stored later, or at a boundary that comes sooner, the choice is free
+word there. ``B`` is 24 cycles, as derived in the Jurmala-shp specification, section
+Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
 among the stored packets and an idle word.
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
@@ -302,7 +302,7 @@ packets while its deficit is positive, each charging its length in bytes, and th
 moves on when the deficit is no longer positive or the queue is empty. The deficit of an
 empty queue is cleared. Over any interval in which two classes ``i`` and ``j`` of one
 container have a packet stored throughout, their bytes ``S`` satisfy
-``|S_i / Q_i - S_j / Q_j| <= 2 + M / Q_i + M / Q_j``, with ``M`` the longest packet of
+``|S_i / Q_i - S_j / Q_j| <= 3 + M / Q_i + M / Q_j``, with ``M`` the longest packet of
 either queue.
 
 Throughput
@@ -405,7 +405,8 @@ Resets
 
 Each reset must be held low for at least 40 ns, with all three clocks running. The figure
 is eight reg_clk cycles, the slowest clock, and covers the reset synchronizers and the
-register handshake in flight, as derived in the Jurmala-shp specification, section Minimum length.
+register handshake in flight, as derived in the Jurmala-shp specification, section Minimum
+length.
 The resets may be asserted and released in any order and at any time.
 
 ============ ====================================================================

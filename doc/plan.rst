@@ -15,9 +15,7 @@ engine was allowed to send.
 
 The block is one flat level, ``jurmala_shp``, on ASAP7 with ten SRAM macros. Its
 ports, registers and the behaviour seen at them are specified in the Jurmala-shp
-interface specification, which this document does not repeat. This document
-specifies the implementation: the data structures, the pipelines with their
-hazards, the sizes and margins, and the physical plan.
+interface specification, which this document does not repeat.
 
 Data flow
 =========
@@ -127,10 +125,10 @@ replaces a valid bit, for which the word has no room.
 Link writes
 -----------
 
-The cell writer writes the link of a packet's cell ``i`` (counted from 1, for
-``i`` of 2 or more) when cell ``i+2`` is allocated, or at the end of the packet
-when cell ``i+2`` does not exist. The last cell's link of a packet of two or
-more cells is never read and is not written. The first cell's link is written at
+In a packet of n cells, counted from 1, the cell writer writes the link of cell
+``i`` for ``i`` from 2 to n-1 when cell ``i+2`` is allocated, or at the end of
+the packet when there is no cell ``i+2``. The last cell's link of a packet of two
+or more cells is never read and is not written. The first cell's link is written at
 the end of the packet, when the length is known, with the packet's own first
 cell in the next-packet field. The append command is issued when both final
 link writes have been accepted by the link store and every word of the packet
@@ -213,32 +211,32 @@ Commands
      - Q1
      - Q2
    * - append (q, P, L, n)
-     - read ``u_qtail``
-     - newest state by forwarding; if ``untaken``, write the tail's link (copy
-       with next packet P); set ``untaken``
-     - write ``u_qtail`` (tail, link copy, received + n); if the queue was
-       empty, send the next head P to the descriptor
+     - ``u_qtail`` read
+     - Newest state by forwarding. If ``untaken`` is set, the tail's link is
+       written (the copy with next packet P). ``untaken`` is set.
+     - ``u_qtail`` written (tail, link copy, received + n). If the queue was
+       empty, the next head P goes to the descriptor.
    * - take (q, Z, turn)
-     - read ``u_qhead``; issue the link read of Z
+     - ``u_qhead`` read, link read of Z issued
      - link macro access
-     - link word arrives; candidate to the descriptor; next head is the
-       next-packet field if it differs from Z, else clear ``untaken``; write
-       ``u_qhead`` (deficit, cells taken)
+     - The link word arrives and the candidate goes to the descriptor. The next
+       head is the next-packet field if that differs from Z, else ``untaken``
+       is cleared. ``u_qhead`` written (deficit, cells taken).
    * - sweep (q)
-     - read ``u_qtail`` and ``u_qhead``
-     - count held cells from the words as read, write the absolute message
-     - write ``u_qhead`` (withheld) when the count exceeds the allowance
+     - ``u_qtail`` and ``u_qhead`` read
+     - held cells counted from the words as read, absolute message written
+     - ``u_qhead`` written (withheld) when the count exceeds the allowance
    * - return (q, n)
-     - read ``u_qhead``
+     - ``u_qhead`` read
      - newest state by forwarding
-     - write ``u_qhead`` (withheld less n); send the rest of n as a return
+     - ``u_qhead`` written (withheld less n), the rest of n sent as a return
        message
    * - quantum (q, value)
-     - read ``u_qhead``
+     - ``u_qhead`` read
      - newest state by forwarding
-     - write ``u_qhead`` (quantum); read data to the register block
+     - ``u_qhead`` written (quantum), read data to the register block
    * - occupancy (q)
-     - read ``u_qtail`` and ``u_qhead``
+     - ``u_qtail`` and ``u_qhead`` read
      - newest state by forwarding
      - counts and descriptor cells to the register block
 
@@ -342,7 +340,7 @@ states.
    EMPTY    no packet, and no next head to take
    WANT     a take for the next head is requested
    PENDING  the queue manager has admitted the take
-   READY    first and second cell and length are known; the packet may start
+   READY    first and second cell and length known, so the packet may start
    ======== ================================================================
 
 A promotion empties the slot. If the queue's next head is valid, the slot goes to
@@ -359,9 +357,12 @@ valid next head, and its take starts a new turn, which adds the quantum to the
 deficit before the length is charged. A take charges the packet's length in
 bytes and returns the sign of the deficit to the positive bit of its class. A
 take that leaves the queue without an untaken packet clears the deficit to zero.
-A turn always takes at least one packet, so the shares follow the quanta when
-every quantum is at least the longest packet of its queue. The change of class
-needs one link read, because the next heads of all classes are held.
+A take that starts a new turn and finds the deficit not positive after adding
+the quantum takes nothing. It writes the new deficit back, leaves ``untaken`` and
+the next head as they are, and the round-robin slot moves on to the next class,
+so a class with a small quantum waits for as many turns as its deficit needs. The
+change of class needs one link read, because the next heads of all classes are
+held.
 
 Request loop
 ------------
@@ -412,11 +413,18 @@ named, its link has not been read, the packet has a cell 2k+1, and the current
 cell is cell 2k-1 or cell 2k. At most three further cells are then named when
 the answer arrives. The request is registered at the end of the update (cycle
 d), reserves the macro during d+1, reads it in d+2, and is merged into the
-descriptor at the end of d+3.
+descriptor at the end of d+3. The RTL may instead read in d+1 and merge at the
+end of d+2, if the take arbiter then checks the look-ahead request of the
+current cycle. That gives one more cycle of slack, at the cost of a path from the
+request loop into the take arbiter, and the pipeline model checks both.
 
 Only one descriptor is updated per cycle, so at most one look-ahead is requested
-per cycle, and it never waits. The following argument shows that no request finds
-a missing cell inside a packet.
+per cycle, and it never waits. A take waits at admission for as many cycles as
+look-aheads reserve its macro in a row. A container requests a look-ahead at most
+once in four of its own requests, apart from the one at a promotion, so with one
+container requested in every cycle a take waits at most one cycle, and only in
+the case described under take timing below. The following argument shows that
+no request finds a missing cell inside a packet.
 
 * Cells 1 and 2 are in the slot before the packet starts.
 * The look-ahead of cell 2 is requested by the promotion (update d, first word of
@@ -524,7 +532,9 @@ resync after it.
    the core raises its ingress enable again and sets INGRESS_OPEN.
 
 The wait in the first step must outlast the last word that the engine may still
-send. That word is on the pins at most seven ``pkt_clk`` cycles after the enable
+send, so the skid words must come in the four cycles after the engine first
+samples ``ing_ready`` low. A skid word sent later would miss the drain, and its
+cells would be missing from the absolute message. That word is on the pins at most seven ``pkt_clk`` cycles after the enable
 falls (two synchronizer flops, the ``ing_ready`` register, the word already
 decided and four words of skid), is written into the FIFO two cycles later, and
 is seen by the core through the two-flop pointer synchronizer about three
@@ -855,6 +865,9 @@ packet, that no take read meets a look-ahead read, that the write buffers never
 overflow, and, as a liveness property, that from every state all packets can
 leave and every cell return (which also rules out deadlock and lost cells).
 
+A constant selects the look-ahead timing, and ``make model`` runs the model
+with both (``pipeline`` and ``pipeline_early``).
+
 It leaves out the bank write queues (data is written at allocation), the
 deficit and its quantum (the round-robin slot has one class), word credit and
 frames, the queue-state counts, the sweep and return commands, parity, and more
@@ -904,8 +917,9 @@ Results
    ================= ============ ======= =========
    Model             States       Time    Result
    ================= ============ ======= =========
-   pipeline          1,152,757    35 s    no error
-   messages          6,272,914    124 s   no error
+   pipeline          1,152,757    36 s    no error
+   pipeline_early    1,148,757    38 s    no error
+   messages          6,272,914    139 s   no error
    ================= ============ ======= =========
 
 The models found these faults in earlier drafts, all now fixed above:

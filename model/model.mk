@@ -1,6 +1,6 @@
 MODEL_SOURCE := model
 MODEL_BUILD := build/model
-MODEL_NAMES := pipeline messages
+MODEL_NAMES := pipeline pipeline_early messages
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 RUMUR ?= rumur
@@ -19,6 +19,14 @@ model-clean:
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | model-clean
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
+
+# the same pipeline with the look-ahead read one cycle earlier and no reservation cycle
+$(MODEL_BUILD)/pipeline_early.m: $(MODEL_SOURCE)/pipeline.m | model-clean
+	sed 's/^  EARLY: 0;/  EARLY: 1;/' $< > $@
+	grep -q '^  EARLY: 1;' $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

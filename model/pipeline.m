@@ -6,6 +6,7 @@ const
   OPEN: CELLS + 1;             -- tag of the packet being sent
   SIZES: 6;              -- packet lengths tried: 1 to 6 words
   MAXWORDS: 6;           -- packets of 1 to 3 cells
+  EARLY: 0;              -- 1 reads a look-ahead in the cycle after its request, with no reservation cycle
 
 type
   cell_t: 0..CELLS-1;
@@ -395,6 +396,14 @@ begin
   q2 := s;
   if q2.kind = NONE then undefine q2; q2.kind := NONE; end;
 
+  -- look-ahead request for the cell after the second, when the packet has three cells
+  if active & !lookahead_done & cells_of(current_len) = 3 & known[1] & !known[2] then
+    assert lookahead_stage = 0 "look-ahead register busy";
+    if EARLY = 1 then lookahead_stage := 2; else lookahead_stage := 1; end;
+    lookahead_cell := current_cells[1];
+    lookahead_done := true;
+  end;
+
   -- queue manager stage 0: one command a cycle, takes before appends, class 0 first
   chosen := NONE;
   for q: queue_t do
@@ -425,14 +434,6 @@ begin
   -- empty slot whose queue has a known head
   for q: queue_t do
     if slot[q].state = EMPTY & hint[q].valid then slot[q].state := WANT; end;
-  end;
-
-  -- look-ahead request for the cell after the second, when the packet has three cells
-  if active & !lookahead_done & cells_of(current_len) = 3 & known[1] & !known[2] then
-    assert lookahead_stage = 0 "look-ahead register busy";
-    lookahead_stage := 1;
-    lookahead_cell := current_cells[1];
-    lookahead_done := true;
   end;
 
   -- cell writer
