@@ -51,7 +51,6 @@ module jurmala_shp #(
   logic         pkt_reset;
   logic         reg_reset;
   logic         ingress_reset;
-  logic         packet_reset;
 
   // resets; the packet side of both fifos also clears on a core reset
   shp_reset_sync u_core_reset_sync (
@@ -80,13 +79,6 @@ module jurmala_shp #(
     .reset_n   (pkt_rst_n & core_rst_n),
     .test_mode (test_mode),
     .reset     (ingress_reset)
-  );
-
-  shp_reset_sync u_packet_reset_sync (
-    .clk       (core_clk),
-    .reset_n   (pkt_rst_n),
-    .test_mode (test_mode),
-    .reset     (packet_reset)
   );
 
   // ingress fifo
@@ -357,6 +349,7 @@ module jurmala_shp #(
   logic [8:0]   result_cell;
   logic [31:0]  result_word;
   logic         result_empty;
+  logic         result_refused;
   logic         positive_valid;
   logic [7:0]   positive_queue;
   logic         positive_value;
@@ -404,7 +397,6 @@ module jurmala_shp #(
     .clk                   (core_clk),
     .reset                 (core_reset),
     .ingress_reset         (ingress_reset),
-    .packet_reset          (packet_reset),
     .init_done             (init_done),
     .append_valid          (append_valid),
     .append_queue          (append_queue),
@@ -428,6 +420,7 @@ module jurmala_shp #(
     .result_cell           (result_cell),
     .result_word           (result_word),
     .result_empty          (result_empty),
+    .result_refused        (result_refused),
     .positive_valid        (positive_valid),
     .positive_queue        (positive_queue),
     .positive_value        (positive_value),
@@ -603,6 +596,7 @@ module jurmala_shp #(
     .result_cell          (result_cell),
     .result_word          (result_word),
     .result_empty         (result_empty),
+    .result_refused       (result_refused),
     .positive_valid       (positive_valid),
     .positive_queue       (positive_queue),
     .positive_value       (positive_value),

@@ -32,14 +32,14 @@ module shp_credit (
   logic [4:0]  write_pointer_seen;
   logic        pop;
   logic [4:0]  pushes;
-  logic [3:0]  message_slot;
+  logic [3:0]  return_slot;
 
-  // core side; a direct return goes in ahead of a message of the queue manager in the same cycle
+  // core side; a message of the queue manager goes in ahead of a direct return of the same cycle
   assign pushes = {4'd0, return_push} + {4'd0, message_push};
   assign write_pointer_next = write_pointer + pushes;
   assign free = 5'd16 - (write_pointer - read_pointer_seen);
   assign empty = write_pointer == read_pointer_seen;
-  assign message_slot = write_pointer[3:0] + {3'd0, return_push};
+  assign return_slot = write_pointer[3:0] + {3'd0, message_push};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -52,11 +52,11 @@ module shp_credit (
   end
 
   always_ff @(posedge core_clk) begin
-    if (return_push) begin
-      message[write_pointer[3:0]] <= {1'b0, return_queue, return_cells};
-    end
     if (message_push) begin
-      message[message_slot] <= {message_init, message_queue, message_cells};
+      message[write_pointer[3:0]] <= {message_init, message_queue, message_cells};
+    end
+    if (return_push) begin
+      message[return_slot] <= {1'b0, return_queue, return_cells};
     end
   end
 

@@ -58,6 +58,7 @@ module shp_prefetch #(
   input  logic [8:0]   result_cell,
   input  logic [31:0]  result_word,
   input  logic         result_empty,
+  input  logic         result_refused,
   input  logic         positive_valid,
   input  logic [7:0]   positive_queue,
   input  logic         positive_value,
@@ -558,10 +559,14 @@ module shp_prefetch #(
             slot0_next = {READY, 2'd0, result_cell, result_word[8:0], result_word[30:18]};
           end else begin
             slotr_next = {READY, result_queue[1:0], result_cell, result_word[8:0], result_word[30:18]};
-
           end
           hints_next.valid[result_queue[1:0]] = !result_empty;
           hints_next.head[9 * result_queue[1:0] +: 9] = result_word[17:9];
+          if (result_refused) begin
+            slotr_next.state = EMPTY;
+            hints_next.valid[result_queue[1:0]] = 1'b1;
+            hints_next.head[9 * result_queue[1:0] +: 9] = result_cell;
+          end
         end
         if (positive_select[container]) begin
           for (int klass = 1; klass < 4; klass++) begin

@@ -4,7 +4,6 @@ module shp_queue_manager #(
   input  logic        clk,
   input  logic        reset,
   input  logic        ingress_reset,
-  input  logic        packet_reset,
   output logic        init_done,
 
   input  logic        append_valid,
@@ -32,6 +31,7 @@ module shp_queue_manager #(
   output logic [8:0]  result_cell,
   output logic [31:0] result_word,
   output logic        result_empty,
+  output logic        result_refused,
   output logic        positive_valid,
   output logic [7:0]  positive_queue,
   output logic        positive_value,
@@ -109,9 +109,9 @@ module shp_queue_manager #(
   logic         append_go;
   logic [255:0] untaken;
   logic [255:0] withhold;
-  logic [7:0]   owed_queue [4];
-  logic [9:0]   owed_cells [4];
-  logic [2:0]   owed_count;
+  logic [7:0]   owed_queue [8];
+  logic [9:0]   owed_cells [8];
+  logic [3:0]   owed_count;
   logic         owed_push;
   logic         owed_pop;
   logic         return_issue;
@@ -119,9 +119,12 @@ module shp_queue_manager #(
   logic [9:0]   paid;
   logic [9:0]   owed_left;
   logic         over;
-  logic [9:0]   withheld1;
   logic [9:0]   withheld2;
-  logic         over2;
+  logic [9:0]   held2;
+  logic [9:0]   counted2;
+  logic [9:0]   descriptor2;
+  logic [9:0]   owed2;
+  logic [9:0]   open2;
   logic         owed_route;
 
   logic [2:0]   chosen;
@@ -154,7 +157,7 @@ module shp_queue_manager #(
   logic [12:0]  take_bytes;
   logic [15:0]  deficit_base1;
   logic [15:0]  deficit_base2;
-  logic [15:0]  deficit_less1;
+  logic         refused2;
   logic [15:0]  deficit_next;
   logic [8:0]   take_cells;
 
@@ -164,7 +167,6 @@ module shp_queue_manager #(
   logic [6:0]   wait_count;
   logic [8:0]   sweep_queue;
   logic         sweep_issue;
-  logic [9:0]   held;
   logic [9:0]   limit;
   logic [10:0]  headroom;
 
@@ -180,12 +182,13 @@ module shp_queue_manager #(
   assign init_done = init_count[8];
 
   // command choice: takes, then appends, then sweeps and register accesses
-  assign head_written = kind2 == TAKE || kind2 == QUANTUM || kind2 == SWEEP || kind2 == RETURN;
+  // a sweep writes its queue word only when the withheld count changes
+  assign head_written = kind2 == TAKE || kind2 == QUANTUM || kind2 == RETURN || (kind2 == SWEEP && (over || head2[49:40] != 10'd0));
   assign tail_written = kind2 == APPEND;
   assign take_ready = init_done & !head_written;
   assign append_go = append_held & !(take_valid & take_ready) & !tail_written;
-  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !head_written & !tail_written & (credit_free > 5'd3) & (kind1 != SWEEP) & (kind1 != RETURN);
-  assign return_issue = (owed_count != 3'd0) & !(take_valid & take_ready) & !append_go & !sweep_issue & !head_written & (credit_free > 5'd3) & (kind1 != RETURN);
+  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !head_written & !tail_written & (credit_free > 5'd5);
+  assign return_issue = (owed_count != 4'd0) & !(take_valid & take_ready) & !append_go & !sweep_issue & !head_written & (credit_free > 5'd5) & (kind1 != RETURN);
 
   // appends wait in a register of their own
   assign append_ready = init_done & !append_held;
@@ -216,7 +219,7 @@ module shp_queue_manager #(
       chosen = SWEEP;
     end else if (return_issue) begin
       chosen = RETURN;
-    end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 3'd0)) begin
+    end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 4'd0)) begin
       chosen = (indirect_write) ? QUANTUM : READ;
     end
   end
@@ -309,17 +312,15 @@ module shp_queue_manager #(
     quantum2 <= quantum1;
     head2 <= head1;
     tail2 <= tail1;
-    withheld2 <= withheld1;
     deficit_base2 <= deficit_base1;
-    deficit_less1 <= deficit_base1 - 16'd1;
-    over2 <= over;
+    refused2 <= round1 & (deficit_base1[15] | (deficit_base1 == 16'd0));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       untaken <= '0;
     end else begin
-      if (kind2 == TAKE && take_empty) begin
+      if (kind2 == TAKE && take_empty && !refused2) begin
         untaken[queue2] <= 1'b0;
       end
       if (kind1 == APPEND) begin
@@ -333,7 +334,8 @@ module shp_queue_manager #(
   assign take_bytes = take_word[30:18];
   assign take_cells = {1'b0, take_bytes[12:5]} + 9'd1;
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
-  assign deficit_base1 = head1[15:0] + (round1 ? {2'b00, head1[29:16]} : 16'd0);
+  // a queue has one take in flight at most, so its deficit needs no forwarding
+  assign deficit_base1 = head_read_data[15:0] + (round1 ? {2'b00, head_read_data[29:16]} : 16'd0);
   assign deficit_next = take_empty ? 16'd0 : deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
   always_comb begin
@@ -341,9 +343,13 @@ module shp_queue_manager #(
     tail_next = {13'd0, tail2[50:41] + {1'b0, cells2}, link2, cell2};
     case (kind2)
       TAKE: begin
-        head_next[39:30] = head2[39:30] + {1'b0, take_cells};
-        if (queue2[1:0] != 2'd0) begin
-          head_next[15:0] = deficit_next;
+        if (refused2) begin
+          head_next[15:0] = deficit_base2;
+        end else begin
+          head_next[39:30] = head2[39:30] + {1'b0, take_cells};
+          if (queue2[1:0] != 2'd0) begin
+            head_next[15:0] = deficit_next;
+          end
         end
       end
       SWEEP: head_next[49:40] = withheld2;
@@ -357,6 +363,9 @@ module shp_queue_manager #(
   assign result_cell = cell2;
   assign result_word = take_word;
   assign result_empty = take_empty;
+
+  // a new turn whose deficit stays at or below zero takes nothing, and the slot moves on
+  assign result_refused = refused2;
   // the sign of the new deficit reaches the descriptor one cycle after the candidate
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -365,7 +374,7 @@ module shp_queue_manager #(
       positive_valid <= (kind2 == TAKE) & (queue2[1:0] != 2'd0);
     end
     positive_queue <= queue2;
-    positive_value <= !take_empty & !deficit_base2[15] & (deficit_base2 != 16'd0) & (deficit_less1[14:0] > {2'b00, take_bytes});
+    positive_value <= !take_empty & !deficit_base2[15] & ({1'b0, deficit_base2[14:0]} > ({3'b000, take_bytes} + 16'd1));
   end
   assign hint_valid = (kind2 == APPEND) & hint2;
   assign hint_queue = queue2;
@@ -389,40 +398,50 @@ module shp_queue_manager #(
   // the sweep counts what the queue holds from the counts as read, before any forwarding, to match the descriptor
   always_comb begin
     owed_held = '0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 8; index++) begin
       if (index < owed_count && owed_queue[index] == queue1) begin
         owed_held = owed_held + owed_cells[index];
       end
     end
   end
 
-  assign held = (tail_read_data[50:41] - head_read_data[39:30]) + held_cells + owed_held + ((open_valid && open_queue == queue1) ? {1'b0, open_cells} : 10'd0);
-  assign limit = ({2'b00, queue1[7:2]} >= 8'(CONTAINERS)) ? 10'd0 : allowance[10 * queue1[1:0] +: 10];
-  assign headroom = {1'b0, limit} - {1'b0, held};
+  // the parts of the count are taken in stage 1 and added up in stage 2
+  always_ff @(posedge clk) begin
+    counted2 <= tail_read_data[50:41] - head_read_data[39:30];
+    descriptor2 <= held_cells;
+    owed2 <= owed_held;
+    open2 <= (open_valid && open_queue == queue1) ? {1'b0, open_cells} : 10'd0;
+  end
+
+  assign held2 = counted2 + descriptor2 + owed2 + open2;
+
+  assign limit = ({2'b00, queue2[7:2]} >= 8'(CONTAINERS)) ? 10'd0 : allowance[10 * queue2[1:0] +: 10];
+  assign headroom = {1'b0, limit} - {1'b0, held2};
   assign over = headroom[10];
-  assign withheld1 = over ? 10'(-headroom) : 10'd0;
+  assign withheld2 = over ? 10'(-headroom) : 10'd0;
 
   // returns owed to a lowered allowance pay off withheld cells first
   assign paid = (head2[49:40] < {1'b0, cells2}) ? head2[49:40] : {1'b0, cells2};
   assign owed_left = head2[49:40] - paid;
 
-  assign credit_push = (kind1 == SWEEP) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
-  assign credit_init = kind1 == SWEEP;
-  assign credit_queue = (kind1 == SWEEP) ? queue1 : queue2;
-  assign credit_cells = (kind1 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : ({1'b0, cells2} - paid);
+  assign credit_push = (kind2 == SWEEP) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
+  assign credit_init = kind2 == SWEEP;
+  assign credit_queue = queue2;
+  assign credit_cells = (kind2 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : ({1'b0, cells2} - paid);
 
+  // while any queue owes cells every return goes through the queue manager, so returns keep egress order
   // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle
-  assign owed_route = withhold[return_queue] | ((kind2 == SWEEP) & over2 & (queue2 == return_queue));
+  assign owed_route = (|withhold) | (owed_count != 4'd0) | ((kind2 == SWEEP) & over);
   assign direct_push = return_valid & !owed_route;
   assign owed_push = return_valid & owed_route;
   assign owed_pop = chosen == RETURN;
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (owed_push && (owed_count - {2'b00, owed_pop}) == index[2:0]) begin
+    for (int index = 0; index < 8; index++) begin
+      if (owed_push && (owed_count - {3'b000, owed_pop}) == index[3:0]) begin
         owed_queue[index] <= return_queue;
         owed_cells[index] <= return_cells;
-      end else if (owed_pop && index < 3) begin
+      end else if (owed_pop && index < 7) begin
         owed_queue[index] <= owed_queue[index + 1];
         owed_cells[index] <= owed_cells[index + 1];
       end
@@ -434,9 +453,9 @@ module shp_queue_manager #(
       owed_count <= '0;
       withhold <= '0;
     end else begin
-      owed_count <= owed_count - {2'b00, owed_pop} + {2'b00, owed_push};
+      owed_count <= owed_count - {3'b000, owed_pop} + {3'b000, owed_push};
       if (kind2 == SWEEP) begin
-        withhold[queue2] <= over2;
+        withhold[queue2] <= over;
       end
       if (kind2 == RETURN && owed_left == 10'd0) begin
         withhold[queue2] <= 1'b0;
@@ -444,7 +463,7 @@ module shp_queue_manager #(
     end
   end
 
-  owed_overflow : assert property (@(posedge clk) disable iff (reset) !(owed_push && !owed_pop && owed_count == 3'd4));
+  owed_overflow : assert property (@(posedge clk) disable iff (reset) !(owed_push && !owed_pop && owed_count == 4'd8));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -484,7 +503,7 @@ module shp_queue_manager #(
           if (chosen == SWEEP) begin
             sweep_queue <= sweep_queue + 9'd1;
           end
-          if (sweep_queue[8] & kind1 != SWEEP) begin
+          if (sweep_queue[8] & kind1 != SWEEP & kind2 != SWEEP) begin
             step <= FLUSH;
           end
         end
@@ -501,9 +520,10 @@ module shp_queue_manager #(
     end
   end
 
-  // a packet-domain reset asks for a resync once it is released and the core has initialized
+  // a reset of the packet side, also by a core reset, asks for a resync once the core has initialized;
+  // the request has no reset of its own so that it outlives a core reset
   always_ff @(posedge clk) begin
-    if (packet_reset) begin
+    if (ingress_reset) begin
       reset_seen <= 1'b1;
     end else if (step == IDLE && pending && init_done && !ingress_reset) begin
       reset_seen <= 1'b0;

@@ -35,16 +35,16 @@
     watchdog_ns = 40000.0;
     bring_up(48, 48, 48, 48);
 
-    // four ODUflex containers share the slots that the ODU0 containers leave
-    flex_slots = (80 - (m.containers - 4)) / 4;
+    // four ODUflex containers (9, 21, 33 and 45) share the slots that the ODU0 containers leave
+    flex_slots = 80 - (m.containers - 4);
     used = 0;
     for (int c = 0; c < m.containers; c++) begin
-      int n = (c % 16 == 9) ? flex_slots : 1;
-      for (int i = 0; i < n && used < 80; i++)
+      int n = 1;
+      if (c % 12 == 9 && c < 48)
+        n = flex_slots / 4 + (c / 12 < flex_slots % 4 ? 1 : 0);
+      for (int i = 0; i < n; i++)
         slots[used++] = c;
     end
-    for (int c = 0; used < 80; c++)
-      slots[used++] = c;
     for (int s = 79; s > 0; s--) begin
       int j = rnd_range(0, s);
       int t = slots[s];
@@ -74,10 +74,7 @@
     wait_frames(3);
     figure_start = cyc;
     figure_end = cyc + 6 * frame_length;
-    for (int i = 0; i < 6; i++) begin
-      for (int c = 0; c < m.containers; c++) if (gen_rate[c] > 12) $display("dbg c %0d rate %0d backlog %0d cells %0d %0d %0d %0d data %0d", c, gen_rate[c], m.backlog_words[c], m.held_cells(c*4), m.held_cells(c*4+1), m.held_cells(c*4+2), m.held_cells(c*4+3), m.data_words[c]);
-      wait_core(frame_length);
-    end
+    wait_frames(6);
     wait_core(10);
     words_per_cycle = real'(figure_words) / real'(figure_cycles);
     $display("FIGURE egress_words_per_kcycle %0d", figure_words * 1000 / figure_cycles);

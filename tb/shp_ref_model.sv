@@ -332,6 +332,15 @@ package shp_ref_pkg;
       return 0;
     endfunction
 
+    function string describe_heads(int c);
+      string text = "";
+      for (int k = 0; k < 4; k++)
+        if (waiting[c * 4 + k].size() > 0)
+          text = {text, $sformatf(" class %0d packet %0d of %0d words stored at %0d", k, waiting[c * 4 + k][0],
+                                  packets[waiting[c * 4 + k][0]].words, packets[waiting[c * 4 + k][0]].store_time)};
+      return text;
+    endfunction
+
     function void finish_packet(int id, realtime now);
       credit_return_t r;
       packets[id].state = PKT_GONE;
@@ -431,7 +440,8 @@ package shp_ref_pkg;
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
         else if (must_serve(c, a.issued))
-          fail($sformatf("container %0d: idle word at %0d with a stored packet", c, a.issued));
+          fail($sformatf("container %0d: idle word at %0d with a stored packet (%s), previous start at %0d",
+                         c, a.issued, describe_heads(c), last_start[c]));
         return;
       end
       if (idle !== 1'b0) begin
