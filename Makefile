@@ -14,8 +14,8 @@ ci: ci-flow equiv early
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/jurmala_shp.toml --early $(FLOW_DIR)/place.def
 
-# The project's own check scripts join through SIGNOFF_CHECKS, which checks/checks.mk extends.
-SIGNOFF_CHECKS ?=
+# the project's own check scripts, which checks/checks.mk gathers under its target checks
+SIGNOFF_CHECKS ?= $(if $(wildcard checks/checks.mk),checks)
 signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) gds views

@@ -5,8 +5,7 @@ open_stage place.odb
 # clock tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}$clock_tree_options
 report_cts -out_file $reports/cts.rpt
 
 # SRAM clock pins must hang on leaves of their domain's register tree, not on a tree of their own

@@ -8,11 +8,11 @@ write_spef $flow_dir/eco.before.spef
 foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/eco.before.spef }
 report_stage eco_before
 
-# rounds of repair on the routed design, with every touched net routed again
+# repair on the routed design, with every touched net routed again
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_hold_by_cause eco $routed_hold_margin -hold_missed_only
+repair_hold_by_cause eco $routed_hold_margin $routed_hold_options
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

@@ -15,6 +15,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final.spef
 foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/final.spef }
 report_stage final
-report_clock_latency -scenes func_tt > $reports/final.latency.rpt
-report_clock_skew -scenes func_tt > $reports/final.skew.rpt
+foreach scene {func_ss func_tt func_ff} {
+    report_clock_latency -scenes $scene > $reports/final.latency.$scene.rpt
+    report_clock_skew -scenes $scene > $reports/final.skew.$scene.rpt
+}
 report_design_area > $reports/final.area.rpt

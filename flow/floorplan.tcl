@@ -34,9 +34,18 @@ set scan_area [expr {$flops * $scan_flop_area - $flop_area}]
 set placed_area [expr {($standard_area + $scan_area) * (1 + $growth)}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
 
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [master_size fakeram_256x128] bank_width bank_height
+lassign [master_size fakeram7_256x32] link_width link_height
+lassign [master_size fakeram_256x64] queue_width queue_height
+set ingress_height [lindex [master_size fakeregfile_64x64] 1]
+
 # The macros need a bank row, a channel and the north row; the east band keeps about 80 um.
-set least_height [expr {84 + 42 + 20}]
-set least_width [expr {$bank_west + 4 * 16.72 + 2 * $bank_channel + 80}]
+set least_height [expr {$bank_height + $queue_height + 20}]
+set least_width [expr {$bank_west + 4 * $bank_width + 2 * $bank_channel + 80}]
 set core_width [expr {max(sqrt($core_area * $aspect), $least_width, $least_height * $aspect)}]
 set core_height [expr {max($core_area / $core_width, $least_height)}]
 
@@ -48,7 +57,7 @@ set core_height [snap $core_height 2.16]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-set figures [open $reports/floorplan.summary w]
+set figures [open $reports/floorplan.outline w]
 foreach {label value} [list \
         "synthesized standard cells, um2" $standard_area \
         "flops to become scan flops" $flops \
@@ -65,7 +74,7 @@ foreach {label value} [list \
     puts $figures [format "%-42s %10.2f" $label $value]
 }
 close $figures
-puts [read [set in [open $reports/floorplan.summary]]]
+puts [read [set in [open $reports/floorplan.outline]]]
 close $in
 
 initialize_floorplan -site asap7sc7p5t \
@@ -98,9 +107,9 @@ set north [expr {$core_margin + $core_height}]
 set x [expr {$west + $bank_west}]
 foreach {even odd} [macros_of fakeram_256x128] {
     place_at $even $x $south MY
-    set x [expr {$x + 16.72 + $bank_channel}]
+    set x [expr {$x + $bank_width + $bank_channel}]
     place_at $odd $x $south R0
-    set x [expr {$x + 16.72}]
+    set x [expr {$x + $bank_width}]
 }
 set bank_east $x
 
@@ -108,20 +117,20 @@ set bank_east $x
 set x [expr {$west + $bank_west}]
 lassign [macros_of fakeram7_256x32] link0 link1
 lassign [macros_of fakeram_256x64] head tail
-set link_span [expr {2 * 8.36 + $north_channel}]
-set queue_span [expr {2 * 16.72 + $north_channel}]
+set link_span [expr {2 * $link_width + $north_channel}]
+set queue_span [expr {2 * $queue_width + $north_channel}]
 set gap [expr {$bank_east - $x - $link_span - $queue_span}]
-place_at $link0 $x [expr {$north - 42}] MY
-place_at $link1 [expr {$x + 8.36 + $north_channel}] [expr {$north - 42}] R0
+place_at $link0 $x [expr {$north - $link_height}] MY
+place_at $link1 [expr {$x + $link_width + $north_channel}] [expr {$north - $link_height}] R0
 set x [expr {$x + $link_span + $gap}]
-place_at $head $x [expr {$north - 42}] MY
-place_at $tail [expr {$x + 16.72 + $north_channel}] [expr {$north - 42}] R0
+place_at $head $x [expr {$north - $queue_height}] MY
+place_at $tail [expr {$x + $queue_width + $north_channel}] [expr {$north - $queue_height}] R0
 
 # The dual-clock ingress macros sit on the west edge, in the packet band, pins facing east.
-set y [expr {$south + $core_height / 2 - 28}]
+set y [expr {$south + $core_height / 2 - $ingress_height}]
 foreach ingress [macros_of fakeregfile_64x64] {
     place_at $ingress $west $y MY
-    set y [expr {$y + 0.048 * ceil(28 / 0.048)}]
+    set y [expr {$y + 0.048 * ceil($ingress_height / 0.048)}]
 }
 
 # rows and taps

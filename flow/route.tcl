@@ -4,8 +4,6 @@ open_stage route_global.odb 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 filler_placement $fill_cells
 global_connect
-global_route -start_incremental
-global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 

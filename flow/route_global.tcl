@@ -10,7 +10,7 @@ estimate_parasitics -global_routing
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup
-repair_hold_by_cause route $routed_hold_margin -hold_missed_only
+repair_hold_by_cause route $routed_hold_margin $routed_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 check_placement

@@ -1,10 +1,13 @@
 include = "signoff/jurmala_shp.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/jurmala_shp.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth/jurmala_shp.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
