@@ -3,10 +3,11 @@ SYNTH := gatesyn
 PNR := laypnr -threads 6 -exit
 EQUIV := eqcheck
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+export PNR_HOOK := tools/pnr_hook.tcl
 
 B := $(FLOW_DIR)
 RTL := $(shell grep -v -E '^\s*(\#|//|$$)' rtl/files.f 2>/dev/null)
-COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc
+COMMON := flow/settings.tcl flow/common.tcl tools/pnr_hook.tcl constraints/func.sdc constraints/shift.sdc
 LOGS := $(B)/logs
 
 # A stage runs again only when the content of its inputs changes: each has a stamp holding their hash, which is
@@ -140,11 +141,13 @@ EQUIV_DIR = $(realpath $(B))/equiv
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-equiv: $(B)/place_initial.odb $(B)/synth/jurmala_shp.v
+# EQUIV_STAGE=final proves the routed netlist instead
+EQUIV_STAGE ?= place_initial
+equiv: $(B)/$(EQUIV_STAGE).odb $(B)/synth/jurmala_shp.v
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/in $(LOGS)
 	@$(SYNTH) ref --top jurmala_shp $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 		-o $(EQUIV_DIR)/in/ref.v $(RTL) > $(LOGS)/equiv_ref.log 2>&1 || { tail -20 $(LOGS)/equiv_ref.log; false; }
-	@EQUIV_STAGE=place_initial EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(PNR) -log $(LOGS)/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1
+	@EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(PNR) -log $(LOGS)/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1
 	@cp -r $(B)/synth/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
