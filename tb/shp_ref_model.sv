@@ -58,6 +58,7 @@ package shp_ref_pkg;
     longint drr_checks;
     longint class_changes;
     int last_class[64];
+    int last_id[64];
 
     // credit port
     int allowance[4];
@@ -107,6 +108,7 @@ package shp_ref_pkg;
         current[c] = -1;
         next_index[c] = 0;
         last_start[c] = -1000000;
+        last_id[c] = -1;
         credit[c] = 0;
         pending[c] = 0;
         credit_known[c] = 1;
@@ -416,6 +418,7 @@ package shp_ref_pkg;
       current[c] = id;
       next_index[c] = 0;
       last_start[c] = issued;
+      last_id[c] = id;
     endfunction
 
     // one answer on the egress pins
@@ -440,8 +443,8 @@ package shp_ref_pkg;
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
         else if (must_serve(c, a.issued))
-          fail($sformatf("container %0d: idle word at %0d with a stored packet (%s), previous start at %0d",
-                         c, a.issued, describe_heads(c), last_start[c]));
+          fail($sformatf("container %0d: idle word at %0d with a stored packet (%s), previous packet %0d of class %0d and %0d words started at %0d",
+                         c, a.issued, describe_heads(c), last_id[c], last_class[c], last_id[c] >= 0 ? packets[last_id[c]].words : 0, last_start[c]));
         return;
       end
       if (idle !== 1'b0) begin
@@ -540,3 +543,4 @@ package shp_ref_pkg;
   endclass
 
 endpackage
+
