@@ -12,7 +12,7 @@
     {"port": "pkt_rst_n", "active": "low", "sync": false},
     {"port": "reg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "jurmala_shp_tb", "files": ["tb/shp_tb_pkg.sv", "tb/shp_ref_model.sv", "tb/jurmala_shp_tb.sv"], "inc": ["tb"], "data": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=single", "+test=frames", "+test=ingress", "+test=links", "+test=resync", "+test=resets", "+test=reset_sweep", "+test=pkt_hold", "+test=model"]},
+  "bench": {"top": "jurmala_shp_tb", "files": ["tb/shp_tb_pkg.sv", "tb/shp_ref_model.sv", "tb/jurmala_shp_tb.sv"], "inc": ["tb"], "data": [], "seconds": 8, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=single", "+test=frames", "+test=ingress", "+test=links", "+test=resync", "+test=resets", "+test=reset_sweep", "+test=pkt_hold", "+test=model", "+test=single +seed=5"]},
   "spec": "doc/plan.rst",
   "model": null,
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64"],

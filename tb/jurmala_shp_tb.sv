@@ -145,14 +145,6 @@ module jurmala_shp_tb;
       $display("ERROR %0t: %s", $realtime, text);
   endfunction
 
-  // progress every 5 us with +progress
-  initial
-    if ($test$plusargs("progress"))
-      forever begin
-        #(5000.0);
-        $display("progress %0t cycle %0d", $realtime, cyc);
-      end
-
   // stop early once the run has clearly failed
   always @(posedge reg_clk)
     if (tb_errors + m.errors > 200) begin
@@ -204,6 +196,14 @@ module jurmala_shp_tb;
   longint ready_falls;
   longint skid_words;
   bit ready_seen;
+
+  // progress every 5 us with +progress
+  initial
+    if ($test$plusargs("progress"))
+      forever begin
+        #(5000.0);
+        $display("progress %0t cycle %0d", $realtime, cyc);
+      end
 
   // mapper state
   int map_mode = MAP_IDLE;

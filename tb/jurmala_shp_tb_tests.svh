@@ -148,6 +148,21 @@
     print_shares(c, "round robin");
     pause_and_empty(4 * frame_length);
 
+    // classes run empty one after another while the others still hold packets
+    for (int round = 0; round < 8; round++) begin
+      map_mode = MAP_IDLE;
+      for (int k = 1; k < 4; k++) begin
+        int packets = rnd_range(1, 4);
+        for (int i = 0; i < packets; i++)
+          add_job(c * 4 + k, rnd_range(64, 200));
+      end
+      wait_todo(2000);
+      wait_core(100);
+      single_calendar(c);
+      calendar_start();
+      wait_drained(4 * frame_length);
+    end
+
     // a class change at every packet
     set_quantum(c * 4 + 1, 64);
     set_quantum(c * 4 + 2, 64);
@@ -577,7 +592,6 @@
             reset_pulse(core, pkt, regs, 40.0);
           end
         join
-        if ($test$plusargs("debug_sweep")) $display("%0t sweep kind %0d step %0d", $realtime, kind, k);
         if (core)
           bring_up(32, 32, 32, 32);
         else
