@@ -52,7 +52,7 @@ module jurmala_shp #(
   logic         reg_reset;
   logic         ingress_reset;
 
-  // resets; the packet side of both fifos also clears on a core reset
+  // resets, where the packet side of both fifos also clears on a core reset
   shp_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .reset_n   (core_rst_n),

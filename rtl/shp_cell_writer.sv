@@ -281,7 +281,7 @@ module shp_cell_writer #(
     open_map_next = (finish | release_valid) ? '0 : open_map;
     open_pair_next = (finish | release_valid) ? '0 : open_pair_cells;
     if (grant & !finish) begin
-      open_map_next[new_cell] = 1'b1;
+      open_map_next = open_map_next | (512'd1 << new_cell);
       if (new_cell[8]) begin
         open_pair_next[17:9] = open_pair_next[17:9] + 9'd1;
       end else begin

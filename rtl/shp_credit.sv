@@ -34,7 +34,7 @@ module shp_credit (
   logic [4:0]  pushes;
   logic [3:0]  return_slot;
 
-  // core side; a message of the queue manager goes in ahead of a direct return of the same cycle
+  // core side, where a message of the queue manager goes in ahead of a direct return of the same cycle
   assign pushes = {4'd0, return_push} + {4'd0, message_push};
   assign write_pointer_next = write_pointer + pushes;
   assign free = 5'd16 - (write_pointer - read_pointer_seen);

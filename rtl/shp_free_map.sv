@@ -50,14 +50,8 @@ module shp_free_map (
     assign free_here = free_valid & (free_cell[8] == pair[0]);
 
     always_comb begin
-      returned = release_valid ? release_map[256 * pair +: 256] : '0;
-      if (free_here) begin
-        returned[free_cell[7:0]] = 1'b1;
-      end
-      taken = '0;
-      if (reload) begin
-        taken[lowest] = 1'b1;
-      end
+      returned = (release_valid ? release_map[256 * pair +: 256] : '0) | (free_here ? (256'd1 << free_cell[7:0]) : '0);
+      taken = reload ? (256'd1 << lowest) : '0;
     end
 
     // the ready address is held out of the map until the cell writer takes it

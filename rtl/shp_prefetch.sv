@@ -108,7 +108,7 @@ module shp_prefetch #(
     logic [35:0] head;
   } hints_t;
 
-  // mapper port registers; the request is also decoded at the pins, once for the read and once for the write-back
+  // mapper port registers, with the request also decoded at the pins into copies for the read and the write-back
   logic [63:0] request_read_q [4];
   logic [63:0] request_write_q;
   logic        request_q;
@@ -541,7 +541,11 @@ module shp_prefetch #(
         if (loop_here & startr) begin
           slotr_next.state = promote ? PENDING : EMPTY;
           if (promote) begin
-            hints_next.valid[sel_rotation_class] = 1'b0;
+            for (int klass = 1; klass < 4; klass++) begin
+              if (sel_rotation_class == 2'(klass)) begin
+                hints_next.valid[klass] = 1'b0;
+              end
+            end
             pointer_next = sel_rotation_class;
           end
         end
@@ -552,7 +556,11 @@ module shp_prefetch #(
           end else begin
             slot0_next.state = PENDING;
           end
-          hints_next.valid[choose_class] = 1'b0;
+          for (int klass = 0; klass < 4; klass++) begin
+            if (choose_class == 2'(klass)) begin
+              hints_next.valid[klass] = 1'b0;
+            end
+          end
         end
         if (result_here) begin
           if (result_queue[1:0] == 2'd0) begin
@@ -560,12 +568,15 @@ module shp_prefetch #(
           end else begin
             slotr_next = {READY, result_queue[1:0], result_cell, result_word[8:0], result_word[30:18]};
           end
-          hints_next.valid[result_queue[1:0]] = !result_empty;
-          hints_next.head[9 * result_queue[1:0] +: 9] = result_word[17:9];
           if (result_refused) begin
             slotr_next.state = EMPTY;
-            hints_next.valid[result_queue[1:0]] = 1'b1;
-            hints_next.head[9 * result_queue[1:0] +: 9] = result_cell;
+          end
+          // constant selects only, since a computed part-select write simulates wrongly once flattened
+          for (int klass = 0; klass < 4; klass++) begin
+            if (result_queue[1:0] == 2'(klass)) begin
+              hints_next.valid[klass] = !result_empty | result_refused;
+              hints_next.head[9 * klass +: 9] = result_refused ? result_cell : result_word[17:9];
+            end
           end
         end
         if (positive_select[container]) begin
@@ -576,12 +587,16 @@ module shp_prefetch #(
           end
         end
         if (hint_here) begin
-          hints_next.valid[hint_queue[1:0]] = 1'b1;
-          hints_next.head[9 * hint_queue[1:0] +: 9] = hint_cell;
+          for (int klass = 0; klass < 4; klass++) begin
+            if (hint_queue[1:0] == 2'(klass)) begin
+              hints_next.valid[klass] = 1'b1;
+              hints_next.head[9 * klass +: 9] = hint_cell;
+            end
+          end
         end
       end
 
-      // one clock gate a container; reset opens it
+      // one clock gate a container, opened by reset
       assign write_enable[container] = frame_q | loop_here | count_select[container] | merge_here | choose_here | result_here | hint_here | positive_select[container];
 
       shp_clock_gate u_gate (
