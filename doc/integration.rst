@@ -29,10 +29,10 @@ of the specification, so the top-level wire between the mapper or engine and the
 block must fit in the external part of each budget (550 ps for mapper inputs,
 490 ps for egress outputs, 500 ps for ingress inputs and 445 ps for credit
 outputs and ``ing_ready``). With the default of 48 served containers the
-block's core is about 231 um by 165 um, an estimate from the trial synthesis
-until the frozen RTL's area replaces it (about 245 um by 175 um at 64). It uses
-metal up to M7 for signals and M8 and M9 for its supply mesh. Twelve instances
-take about 0.46 mm2 of core area.
+block's die is about 249.7 um by 179.3 um (core 245.4 um by 175.0 um), the
+outline of the trial flow runs on the current RTL. It is an estimate until the
+frozen RTL is synthesized. It uses metal up to M7 for signals and M8 and M9 for
+its supply mesh. Twelve instances take about 0.54 mm2 of die area.
 
 Clocks
 ======
@@ -95,9 +95,10 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of its mesh,
 at 0.63 V at the slow corner. It draws 14 mW in its ten SRAM macros plus the
-standard-cell power of the workload run (see the sign-off report). The block keeps
-its static IR drop within 2.5% of the supply from its own pins. The drop of the
-chip grid up to those pins adds to that figure, so the chip must budget it
+standard-cell power of the workload run (see the sign-off report). The block must
+keep its static IR drop within 2.5% of the supply from its own pins. The sign-off
+check of a trial layout gave 3.20% on VDD, so this figure is still open. The drop
+of the chip grid up to those pins adds to that figure, so the chip must budget it
 separately. There are no level shifters, isolation cells or switched supplies.
 
 Scan
@@ -105,11 +106,12 @@ Scan
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one
 clock domain: one in the register domain, one in the packet domain and fourteen
-in the core domain, about 1,200 flops each at most. The scan chain table of the
-hand-off gives the domain, the length and the inverting positions of each
-chain, because the chains are ordered by placement. ``scan_en`` selects shift
-and opens every clock gate, and ``test_mode`` makes the reset synchronizers
-follow the reset pins. Twelve instances give 192
+in the core domain. In the trial runs the core chains hold about 1,230 flops,
+the packet chain about 1,100 and the register chain about 90. The scan chain
+table of the hand-off gives the domain, the length and the inverting positions
+of each chain, because the chains are ordered by placement. ``scan_en`` selects
+shift and opens every clock gate, and ``test_mode`` makes the reset
+synchronizers follow the reset pins. Twelve instances give 192
 chains, which the chip's test controller can concatenate or compress.
 
 Hand-off views

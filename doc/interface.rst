@@ -141,8 +141,8 @@ the egress port as received, bytes beyond ``ing_bytes`` in the last word include
 
 The engine may drive a word in cycle ``n + 1`` only if it sampled ``ing_ready`` high at
 the end of cycle ``n``. After the first edge at which it samples ``ing_ready`` low, it may
-still send at most four words, and then sends nothing until it samples ``ing_ready`` high
-again. The words need not be back to back.
+still send at most four words, in the four cycles that follow that edge, and then sends
+nothing until it samples ``ing_ready`` high again.
 
 ============ ========= ===== ===== ===== ===== ===== ===== =====
 pkt_clk      n         n+1   n+2   n+3   n+4   n+5   n+6   n+7
@@ -165,9 +165,10 @@ Ingress time
 ~~~~~~~~~~~~
 
 The core domain takes one word from the FIFO in every core_clk cycle in which one is
-there, so ingress never stalls because of egress, buffer or queue activity. The *ingress
-time* of a word is the first core_clk edge after it was sampled on the pins, or one
-core_clk cycle after the ingress time of the word sent before it, whichever is later. A
+there, except in a cycle in which a bank write queue or a link write buffer is full, and
+``B`` below allows for these waits. The *ingress time* of a word is the first core_clk
+edge after it was sampled on the pins, or one core_clk cycle after the ingress time of the
+word sent before it, whichever is later. A
 packet is *stored* at the ingress time of its last word. Bounds below that speak of a
 packet stored some cycles before an event count core_clk cycles from that time.
 
@@ -291,8 +292,11 @@ The rule binds for a packet stored at least ``B`` core_clk cycles before the bou
 at a boundary at least four cycles after the request that started the container's
 previous packet. A class 0 packet stored at least ``B`` cycles before a packet boundary
 of its container wins that boundary, and a container with any such packet gives no idle
-word there. ``B`` is 24 cycles, as derived in the Jurmala-shp specification, section
-Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
+word there. For packets of classes 1 to 3 the rule about idle words binds only in a
+container whose quanta are each at least the longest packet of their queue. Otherwise a
+turn that starts with a deficit at or below zero after its quantum takes nothing, and the
+boundary may give idle words while the next class is fetched. ``B`` is 24 cycles, as
+derived in the Jurmala-shp specification, section Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
 among the stored packets and an idle word.
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes

@@ -24,8 +24,9 @@ Ingress words are written into two dual-clock register files (``u_ing_lo`` and
 ``u_ing_hi``, 64 bits each) with a 64-entry sideband array in packet-domain
 flops. The cell writer in the core domain reads one word per cycle, allocates a
 cell at every even word of a packet, writes each word into its bank through a
-four-entry write queue per bank, and writes the cell links. When a packet is
-complete, the cell writer hands an append command to the queue manager.
+four-entry write queue per bank, and writes the cell links that the refill unit
+will read. When a packet is complete, the cell writer hands an append command to
+the queue manager.
 
 The queue manager executes append, take and maintenance commands in order in one
 pipeline. A take reads the first link of the queue's head packet and hands the
@@ -57,7 +58,10 @@ macros have one port, and their users are scheduled so that no cycle holds two
 accesses. The register files have a write port on ``pkt_clk`` and a read port on
 ``core_clk``, and an entry is read only after its write pointer has crossed. The
 behavioural models in ``rtl/sram`` write the whole word, where the kit's
-fakeram model ORs a write into the old word.
+fakeram model ORs a write into the old word. The kit gives each macro a LEF
+abstract and one timing model, which the flow uses at every corner, so the
+figures below that rest on the macros (the bank access time, hold at the macro
+pins, their area and their power) are estimates.
 
 Cell buffer
 ===========
@@ -66,19 +70,31 @@ A cell is 256 bits, held as two words. Banks 0 and 1 form pair 0 and banks 2 and
 3 form pair 1. Cell ``c`` (nine bits) lives in pair ``c[8]`` at address
 ``c[7:0]``, with word 0 in the even bank and word 1 in the odd bank of the pair.
 
-Each pair has a 256-bit free map with a free count and a ready free address,
-which is the lowest free address of the pair, recomputed in the cycle after every
-allocation. The cell writer takes the ready address of the pair with more free
-cells (pair 0 when the counts are equal) at the first word of each cell. A cell
-is returned to its free map three cycles after the request loop has issued the
-read of its last word (cycle n+5 in the egress pipeline, after the bank access in
-n+4).
+Each pair has a 256-bit free map with a free count and a ready free address.
+The ready address is the lowest free address of the pair. It is taken out of the
+map when it is loaded, and a new one is loaded in the cycle in which the cell
+writer takes it. At the first word of each cell the cell writer takes the ready
+address of the pair with more free cells (pair 0 when the counts are equal). A
+pair in which either bank write queue holds two or more words is passed over
+while the other pair's queues hold fewer, and a pair without a ready address is
+never chosen.
+
+The request loop releases a cell with the read command of its last word (cycle
+n+2 in the egress pipeline), and the free map takes it back in n+3, when the read
+is already in the bank address register. The earliest word of a new owner enters
+a bank write queue at the end of n+5, after the read has been compared with that
+queue, so the early release cannot pass a new word to the old read.
 
 Each bank has a write queue of four entries (address and 128 data bits). The
 oldest entry writes its bank in any cycle in which the read pipeline does not
 read that bank. Reads never wait, so egress keeps one word per cycle even when
-one pair is full and every write goes to the pair being read. Words for one bank
-arrive at most every second cycle, so a queue fills only when its bank is read
+one pair is full and every write goes to the pair being read. A read is compared
+in n+5 with every entry of its bank's queue and with a write held in the bank
+register, and the newest matching word replaces the macro's data. A packet can
+therefore be appended, taken and read while some of its words still wait in a
+queue.
+
+Words for one bank arrive at most every second cycle, so a queue fills only when its bank is read
 in nearly every cycle for eight cycles, which needs several containers reading
 that bank in turn. The cell writer then holds its word and the ingress FIFO
 absorbs the wait. A container's words alternate between the even and odd bank
@@ -107,7 +123,7 @@ link read with odd parity increments PARITY_ERRORS and is used as read.
    31       parity
    ======== ===================================================================
 
-.. table:: Link word of other cells
+.. table:: Link word of cell 2k (k of 1 or more) before the last cell
 
    ======== ===================================================================
    Bits     Field
@@ -118,6 +134,10 @@ link read with odd parity increments PARITY_ERRORS and is used as read.
    31       parity
    ======== ===================================================================
 
+Cells are counted from 1 within the packet. The refill reads only the first link
+and the links of the even cells before the last one. No other link is written,
+and those words hold whatever an earlier owner left.
+
 A packet can never follow itself in its queue, so a next-packet field equal to
 the cell's own number means that no packet has been appended behind it. This
 replaces a valid bit, for which the word has no room.
@@ -125,14 +145,14 @@ replaces a valid bit, for which the word has no room.
 Link writes
 -----------
 
-In a packet of n cells, counted from 1, the cell writer writes the link of cell
-``i`` for ``i`` from 2 to n-1 when cell ``i+2`` is allocated, or at the end of
-the packet when there is no cell ``i+2``. The last cell's link of a packet of two
-or more cells is never read and is not written. The first cell's link is written at
-the end of the packet, when the length is known, with the packet's own first
-cell in the next-packet field. The append command is issued when both final
-link writes have been accepted by the link store and every word of the packet
-has left the bank write queues.
+In a packet of n cells, the cell writer writes the link of cell 2k when cell
+2k+2 is allocated, or at the end of the packet when n is 2k+1. The first cell's
+link is written at the end of the packet, when the length is known, with the
+packet's own first cell in the next-packet field. These writes pass in order
+through a commit queue of four entries. The first-cell link and the append
+command leave it together, once the link store accepts the write and the queue
+manager's append register is free. The append does not wait for the bank write
+queues, because a bank read takes a word that is still queued.
 
 The queue manager writes a first-cell link once, when a packet is appended behind
 it, from the copy of that word in ``u_qtail``.
@@ -147,9 +167,11 @@ presents a write only when the buffer has at least two free entries, so the queu
 manager's write is always accepted. The oldest entry is written into the macro
 in a cycle in which the macro is not read.
 
-A read is compared with every valid entry of its macro's buffer in the cycle of
-its macro access, and the newest matching entry replaces the macro's word. A
-stale link therefore cannot be read, even when the buffer holds two writes to one
+In the cycle after its macro access, a read is compared with every entry that
+was in its macro's buffer during the access, and the newest matching entry
+replaces the macro's word. A buffer entry does not drain in a cycle in which its
+macro is read, so none can leave between the access and the compare. A stale
+link therefore cannot be read, even when the buffer holds two writes to one
 address (the cell writer's first link and the queue manager's next-packet
 update, or the writes of a cell's old and new owner).
 
@@ -176,8 +198,8 @@ Queue-state words
    ======== ===================================================================
    8:0      first cell of the tail packet
    40:9     copy of the tail packet's first-cell link word
-   56:41    cells received, cumulative modulo 65,536
-   63:57    zero
+   50:41    cells received, cumulative modulo 1,024
+   63:51    zero
    ======== ===================================================================
 
 .. table:: ``u_qhead`` word of queue q
@@ -187,9 +209,9 @@ Queue-state words
    ======== ===================================================================
    15:0     deficit in bytes, two's complement
    29:16    quantum in bytes (1024 after initialization)
-   45:30    cells taken, cumulative modulo 65,536
-   55:46    withheld cells (returns still owed to a lowered allowance)
-   63:56    zero
+   39:30    cells taken, cumulative modulo 1,024
+   49:40    withheld cells (returns still owed to a lowered allowance)
+   63:50    zero
    ======== ===================================================================
 
 The head of a queue is not kept in the queue-state macros. The descriptor of the
@@ -197,7 +219,8 @@ container holds the first cell of each queue's next packet (its next head), and
 the queue manager keeps two 256-bit flop maps: ``untaken`` (the queue has a
 packet that no take has handed out) and ``withhold`` (the queue owes withheld
 cells). The occupancy of a queue is the difference of the two counts plus the
-cells of its packets held in the descriptor.
+cells of its packets held in the descriptor. A queue never holds more than 512
+cells, so counts of ten bits give the difference exactly.
 
 Commands
 --------
@@ -217,15 +240,19 @@ Commands
      - ``u_qtail`` written (tail, link copy, received + n). If the queue was
        empty, the next head P goes to the descriptor.
    * - take (q, Z, turn)
-     - ``u_qhead`` read, link read of Z issued
-     - link macro access
+     - ``u_qhead`` read
+     - Link macro access for Z. The quantum is added to the deficit as read
+       if the take starts a new turn.
      - The link word arrives and the candidate goes to the descriptor. The next
        head is the next-packet field if that differs from Z, else ``untaken``
-       is cleared. ``u_qhead`` written (deficit, cells taken).
+       is cleared. ``u_qhead`` written (deficit, cells taken). A refused take
+       writes only the deficit, and the slot gets its next head back.
    * - sweep (q)
      - ``u_qtail`` and ``u_qhead`` read
-     - held cells counted from the words as read, absolute message written
-     - ``u_qhead`` written (withheld) when the count exceeds the allowance
+     - counts taken from the words as read, with the cells of the descriptor,
+       the return FIFO and the open packet
+     - Absolute message written. ``u_qhead`` written (withheld) only when the
+       withheld count changes.
    * - return (q, n)
      - ``u_qhead`` read
      - newest state by forwarding
@@ -234,11 +261,11 @@ Commands
    * - quantum (q, value)
      - ``u_qhead`` read
      - newest state by forwarding
-     - ``u_qhead`` written (quantum), read data to the register block
-   * - occupancy (q)
+     - ``u_qhead`` written (quantum)
+   * - read (q)
      - ``u_qtail`` and ``u_qhead`` read
-     - newest state by forwarding
-     - counts and descriptor cells to the register block
+     - quantum, counts and descriptor cells to the register block
+     -
 
 The initialization after a core reset writes both words of every queue, one
 queue per cycle, for 256 cycles, before any command is admitted.
@@ -249,9 +276,12 @@ Admission and forwarding
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
 ``u_qhead``. A take is not admitted when its link macro is reserved for the next
-cycle. The order of priority is: takes (class 0 slots first, containers in
-rotation), appends, return commands, then sweeps and register commands. A sweep
-is admitted only when no append waits.
+cycle. The order of priority is: takes (the take of a promotion first, then
+class 0 slots, containers in rotation), appends, return commands, then sweeps and
+register commands. A sweep is admitted only when no append waits, and a register
+command only when Q1 and Q2 are empty and the return FIFO holds nothing. Appends
+wait in an append register of their own, which takes the next append from the
+cell writer in the cycle after it empties.
 
 A command in Q1 replaces the word it read with the word that the command in Q2
 writes to the same queue. The ``untaken`` map is written at the end of Q1 by an
@@ -260,6 +290,11 @@ queue in one cycle. An append in Q1 treats the queue as empty when the take in
 Q2 of the same cycle finds no next packet. Without this forwarding, the append
 writes the link of a packet that has already left and its own packet is never
 taken (the pipeline model finds this in 183,000 states).
+
+Two values are used as read, without forwarding. The deficit of a take needs
+none, because a queue has at most one take in flight, and a quantum write that
+meets a take of its queue therefore applies from the following turn. The
+sweep's counts are taken as read on purpose (section Resync).
 
 A take admitted in cycle t reads its link in t+1 and delivers the candidate at
 the end of t+2, so the descriptor can start the packet from t+3. Every append
@@ -303,33 +338,35 @@ Bit list
    word credit of the current frame                          10
    pending word count for the next frame                     10
    current packet valid, class                               3
-   packet cells minus one (for the return message)           8
-   cells left, counting the current cell                     8
-   last cell has one word, end-word byte count               5
+   words left in the packet                                  9
    word within the cell                                      1
-   current cell                                              9
-   three further named cells                                 27
-   number of named further cells                             2
-   look-ahead outstanding, newest named cell has even index  2
-   class 0 slot: state, first cell, second cell              20
+   end-word byte count                                       4
+   packet cells (for the return message)                     9
+   current cell and three further cells                      36
+   further cells named, one bit each                         3
+   cells of the packet not yet named                         8
+   look-ahead outstanding, cells asked for, window position  4
+   class 0 slot: state, class, first cell, second cell       22
    class 0 slot: length in bytes minus one                   13
-   round-robin slot: state, new turn, first and second cell  21
+   round-robin slot: state, class, first and second cell     22
    round-robin slot: length in bytes minus one               13
    next head and valid, classes 0 to 3                       40
    positive deficit, classes 1 to 3                          3
-   round-robin turn (class of the round-robin slot)          2
-   **total**                                                 **197**
+   round-robin pointer                                       2
+   **total**                                                 **212**
    ========================================================= ======
 
-The list gives 9,456 flops for 48 containers (12,608 for 64). The trial
-synthesis counts 214 flops a container, so the list is about 8% short of the
-RTL. Each container has one clock gate, enabled by any write to the container or
-by the synchronized core reset. Descriptors exist only for served containers.
+Synthesis removes the class of the class 0 slot, which is constant, so 210 flops
+a container remain: 10,080 for 48 containers and 13,440 for 64. With 456 flops of
+request, read command, return and frame registers, this is exactly the 10,536
+flops that the trial synthesis keeps in ``u_prefetch`` at 48 containers. Each container has one clock gate,
+enabled by any write to the container or by the synchronized core reset.
+Descriptors exist only for served containers.
 
 Slots
 -----
 
-Each slot (class 0, and round robin for classes 1 to 3) is in one of four
+Each slot (class 0, and round robin for classes 1 to 3) is in one of three
 states.
 
 .. table:: Slot states
@@ -337,32 +374,42 @@ states.
    ======== ================================================================
    State    Meaning
    ======== ================================================================
-   EMPTY    no packet, and no next head to take
-   WANT     a take for the next head is requested
-   PENDING  the queue manager has admitted the take
+   EMPTY    no packet in the slot
+   PENDING  a take for the slot is registered or in the queue manager
    READY    first and second cell and length known, so the packet may start
    ======== ================================================================
 
-A promotion empties the slot. If the queue's next head is valid, the slot goes to
-WANT in the same update, and the take reads that next head. A slot that is EMPTY
-goes to WANT when the queue manager delivers a next head for its class. The next
-head of a class is delivered by a take (the next-packet field of the packet it
-took) or by an append to an empty queue (the appended packet). The WANT bits of
-all slots form the request vector of the take arbiter.
+An EMPTY slot whose queue has a valid next head requests a take. The next head
+of a class is delivered by a take (the next-packet field of the packet it took)
+or by an append to an empty queue (the appended packet).
+
+Takes reach the queue manager by two registers. A promotion registers the take
+of its own slot's next head in the promotion register, in the same update, and
+the slot goes straight to PENDING. If the promotion register still holds a take
+that has not been admitted, the slot goes to EMPTY with its next head kept, and
+requests its take like any other. The take arbiter registers one of the
+requesting slots, class 0 slots first and containers in rotation, one cycle
+before admission, and the chosen slot goes to PENDING in the following update.
+The promotion register is offered to the queue manager ahead of the arbiter's
+register, and either waits while a look-ahead has reserved its link macro.
 
 The round-robin slot serves classes 1 to 3 in surplus deficit round robin. When
 it empties, it stays with its class if that class has a positive deficit and a
 valid next head. Otherwise it moves to the next class in rotation that has a
 valid next head, and its take starts a new turn, which adds the quantum to the
 deficit before the length is charged. A take charges the packet's length in
-bytes and returns the sign of the deficit to the positive bit of its class. A
-take that leaves the queue without an untaken packet clears the deficit to zero.
-A take that starts a new turn and finds the deficit not positive after adding
-the quantum takes nothing. It writes the new deficit back, leaves ``untaken`` and
-the next head as they are, and the round-robin slot moves on to the next class,
-so a class with a small quantum waits for as many turns as its deficit needs. The
-change of class needs one link read, because the next heads of all classes are
-held.
+bytes. A take that leaves the queue without an untaken packet clears the deficit
+to zero. A take that starts a new turn and finds the deficit not positive after
+adding the quantum takes nothing. It writes the new deficit back, leaves
+``untaken`` and the next head as they are, and the slot returns to EMPTY and
+moves on to the next class, so a class with a small quantum waits for as many
+turns as its deficit needs. The change of class needs one link read, because the
+next heads of all classes are held.
+
+The sign of the charged deficit reaches the positive bit of its class one cycle
+after the candidate, because the comparison sits behind the link read and the
+subtraction. The round-robin choice of that cycle takes the arriving sign
+directly, so a promotion in the first cycle of a READY slot already sees it.
 
 Request loop
 ------------
@@ -389,12 +436,12 @@ waits that other commands can cause.
    ============================================================== ======
    FIFO write, write pointer through two synchronizer flops        4
    register file read                                              1
-   bank write queue entry and final link writes                    2
+   word decode and the commit queue of the final link writes       2
    append register                                                 1
    admission behind takes and another append                       2
    append in Q0 to a READY slot                                    7
    admission of the take behind takes of other containers          2
-   margin for a bank write queue that is full                      5
+   margin for a full bank write queue or link write buffer         5
    **B**                                                           **24**
    ============================================================== ======
 
@@ -402,6 +449,14 @@ The take waits are bounded because promotions, and so takes of promotions, come
 at most once in four cycles when every packet has 64 bytes or more, while the
 queue manager admits two takes in four cycles. With shorter packets, or when a
 bank write queue stays full longer, a class 0 packet may miss one boundary.
+
+A refused turn leaves the round-robin slot EMPTY until the take of the next class
+delivers its candidate, about seven cycles, and a boundary in that time gives an
+idle word although a packet of classes 1 to 3 is stored. A turn can be refused
+only when a quantum is smaller than the longest packet of its queue, because a
+class leaves its turn with a deficit above minus its longest packet. B therefore
+binds for packets of classes 1 to 3 only in containers whose quanta are at least
+their longest packets, as the interface specification states.
 
 Link look-ahead
 ---------------
@@ -413,10 +468,10 @@ named, its link has not been read, the packet has a cell 2k+1, and the current
 cell is cell 2k-1 or cell 2k. At most three further cells are then named when
 the answer arrives. The request is registered at the end of the update (cycle
 d), reserves the macro during d+1, reads it in d+2, and is merged into the
-descriptor at the end of d+3. The RTL may instead read in d+1 and merge at the
-end of d+2, if the take arbiter then checks the look-ahead request of the
-current cycle. That gives one more cycle of slack, at the cost of a path from the
-request loop into the take arbiter, and the pipeline model checks both.
+descriptor at the end of d+3. The take registers check the registered request
+in d+1, so no path runs from the request loop into take admission. A merge that
+meets an update of its container lands in that update's write, and the next
+look-ahead of the container is requested in its following update.
 
 Only one descriptor is updated per cycle, so at most one look-ahead is requested
 per cycle, and it never waits. A take waits at admission for as many cycles as
@@ -440,21 +495,23 @@ no request finds a missing cell inside a packet.
 Take timing and the class 0 boundary
 ------------------------------------
 
-A promotion in update d requests the take of the next head. The take can enter
+A promotion in update d registers the take of the next head. The take can enter
 Q0 in d+1 and its candidate is usable from d+4, which is the next boundary of a
 container requested in every cycle with 64-byte packets. Two things can delay the
 take by a cycle: a take admitted in d-1 (its ``u_qhead`` write), and the
 promotion's own look-ahead when it uses the same link macro. The second case
 occurs only for packets of three or more cells, whose next boundary is at least
-d+5.
+d+5. When the promotion register still holds an earlier take, the slot's take goes
+through the take arbiter instead and enters Q0 two cycles later at the
+earliest.
 
 A class 0 packet that arrives at an empty queue reaches its slot in seven cycles
 when no other take is waiting: the append enters Q0 in cycle a, the next head is
-delivered at the end of a+2, the slot requests the take at the end of a+3, the
-take enters Q0 in a+4, and the candidate is usable from a+7. Strict priority
-therefore holds at a packet boundary in update b for every class 0 packet whose
-append entered the queue manager in cycle b-7 or earlier, plus two cycles for
-every take admitted ahead of it. A class 0 packet that misses a boundary waits for
+delivered at the end of a+2, the take arbiter registers the slot's take at the
+end of a+3, the take enters Q0 in a+4, and the candidate is usable from a+7.
+Strict priority therefore holds at a packet boundary in update b for every class
+0 packet whose append entered the queue manager in cycle b-7 or earlier, plus two
+cycles for every take admitted ahead of it. A class 0 packet that misses a boundary waits for
 the end of the packet that wins it.
 
 Egress pipeline
@@ -468,10 +525,12 @@ Egress pipeline
    n       mapper                                     request at the east pins
    n+1     request register                           container decoded, range check
    n+2     descriptor and read command                credit check, word choice, descriptor
-                                                      update, look-ahead and take requests
-   n+3     bank address register, in the channel      bank select, write queue held off
+                                                      update, look-ahead and take requests,
+                                                      cell release
+   n+3     bank address register, in the channel      bank select, write queue held off, cell
+                                                      back in its free map
    n+4     SRAM input latch                           bank access, 218 ps from the macro clock
-   n+5     bank output register, in the channel       cell released to the free map
+   n+5     bank output register, in the channel       write queue forwarding
    n+6     egress register at the east pins           word select, idle marking, return message
    ======= ========================================== =======================================
 
@@ -492,8 +551,11 @@ charged when its first word is sent, and the messages model uses that form. The
 engine starts a packet only when its credit and its count against the 512-cell
 buffer cover the whole packet, and finishes a packet once started. The block
 returns a packet's cells in one message (``cred_init`` low) when its last word
-leaves in cycle n+6. Messages pass through an eight-entry credit FIFO in core
+leaves in cycle n+6. Messages pass through a credit FIFO of 16 entries in core
 flops with Gray pointers, and the credit port sends one per ``pkt_clk`` cycle.
+The FIFO takes two writes a cycle, the queue manager's message (an absolute
+message or a return command's message) and then a direct return, because the
+two can come from independent pipelines in the same cycle.
 
 ing_ready
 ---------
@@ -514,18 +576,21 @@ and after the cell writer has discarded words that arrived before a start word.
 A request that arrives while a resync runs is remembered and starts one more
 resync after it.
 
-#. Hold. The core lowers its ingress enable, a level that reaches the packet
-   domain through a two-flop synchronizer, so ``ing_ready`` is low from the third
-   ``pkt_clk`` cycle after it. The core then waits 64 ``core_clk`` cycles (78 ns).
+#. Hold. The core lowers its ingress enable, a register whose level reaches the
+   packet domain through a two-flop synchronizer, so ``ing_ready`` is low from
+   the third ``pkt_clk`` cycle after it. The core then waits 64 ``core_clk`` cycles (78 ns).
+   No marker passes through either FIFO, so the end of the hold rests on this
+   wait alone.
 #. Drain. The core waits until the cell writer has taken every word in the FIFO
    and no append is waiting or in the queue manager. The open packet, including
    a cell of which only the first word has arrived, stays counted as held.
 #. Sweep. The queue manager sweeps queues 0 to 255, one command each, while the
-   credit FIFO has at least four free entries. Each sweep counts the cells held
+   credit FIFO has more than five free entries. Each sweep counts the cells held
    for its queue: received less taken, the descriptor's packets of the queue
-   (current packet and slot, and returns not yet written), and the cell writer's
-   open packet. If the count does not exceed the allowance of the queue's class,
-   the absolute message carries the difference. Otherwise it carries zero, the
+   (current packet, READY slot, and the returns in the four stages before the
+   egress register), the returns waiting in the return FIFO, and the cell
+   writer's open packet. If the count does not exceed the allowance of the
+   queue's class, the absolute message carries the difference. Otherwise it carries zero, the
    excess is stored as withheld cells and the ``withhold`` bit is set. Queues of
    containers at or above ``CONTAINERS`` get zero.
 #. Flush. When the credit FIFO is empty, so every absolute message has been sent,
@@ -534,29 +599,44 @@ resync after it.
 The wait in the first step must outlast the last word that the engine may still
 send, so the skid words must come in the four cycles after the engine first
 samples ``ing_ready`` low. A skid word sent later would miss the drain, and its
-cells would be missing from the absolute message. That word is on the pins at most seven ``pkt_clk`` cycles after the enable
-falls (two synchronizer flops, the ``ing_ready`` register, the word already
-decided and four words of skid), is written into the FIFO two cycles later, and
+cells would be missing from the absolute message. The last skid word is on the
+pins at most seven ``pkt_clk`` cycles after the enable falls (two synchronizer
+flops, the ``ing_ready`` register, the word already decided and four words of
+skid), is written into the FIFO two cycles later, and
 is seen by the core through the two-flop pointer synchronizer about three
-``core_clk`` cycles after that. The total is about 14 ns, so the wait of 78 ns
-leaves a margin of more than five times.
+``core_clk`` cycles after that. With the cycle of the enable register the total
+is about 15 ns, so the wait of 78 ns leaves a margin of more than five times.
 
 The sweep takes its counts from the queue-state words as read in Q0, without the
-forwarding of the command in Q2, and from the descriptor and the open packet in
-Q1. A take in flight then counts exactly once: in received less taken until its
-``u_qhead`` write, and in the descriptor from the cycle after its result. A
-return written in the same cycle as an absolute message of its queue goes after
-it, because the count still includes the returned packet.
+forwarding of the command in Q2, and from the descriptor, the return FIFO and the
+open packet in Q1. It writes the absolute message in Q2. A take in flight then
+counts exactly once: in received less taken until its ``u_qhead`` write, and in
+the descriptor from the cycle after its result. A direct return written in the
+same cycle as an absolute message of its queue goes after it, because the count
+still includes the returned packet. The free-entry rule leaves room for the
+sweeps in Q1 and Q2 and a direct return in every cycle, with the pointer
+synchronizer's delay.
 
 Returns of a queue whose ``withhold`` bit is set go to the queue manager as return
-commands through a four-entry return FIFO. Each return first pays off withheld
-cells, and only the rest is sent. So the engine's credit of such a queue stays
+commands through a return FIFO of eight entries. Each return first pays off
+withheld cells, and only the rest is sent. The ``withhold`` bit is cleared when
+the withheld count reaches zero. So the engine's credit of such a queue stays
 zero until the queue holds no more than its allowance, and never exceeds it.
-While any ``withhold`` bit is set, every return takes this path, so that returns
-keep the order in which their packets left.
+While any ``withhold`` bit is set, while the return FIFO holds a return, and in
+the cycle in which a sweep in Q2 sets a ``withhold`` bit, every return takes this
+path, so that returns keep the order in which their packets left.
+
+The return FIFO has no back-pressure on egress. Takes go ahead of return
+commands, and every take and return command writes ``u_qhead``, so the two share
+at most two commands in four cycles. Packets of 64 bytes at full rate need one
+take and one return in four cycles, which leaves no slack, and shorter packets
+need more. While a ``withhold`` bit is set the FIFO can therefore fill, and this
+is an open point of the design (section Open points).
 
 A packet-domain reset ends a running resync, whose messages are lost with the
-credit FIFO, and a new resync starts after the release. A core reset empties the
+credit FIFO, and a new resync starts after the release. It also clears the
+``withhold`` map and empties the return FIFO, and the next sweep of each queue
+writes its withheld count afresh. A core reset empties the
 credit FIFO from both sides, so that no message of the old state is sent later.
 
 Resets
@@ -632,7 +712,7 @@ end in the register domain synchronizes ``csr_req`` into the core with two flops
 and the core's acknowledge back with two flops. Address and write data are taken
 in the core when the synchronized request is seen, because the handshake holds
 them stable. QUANTUM and OCCUPANCY go through the queue manager as commands and
-are answered in a few cycles.
+are answered in a few cycles, once the return FIFO is empty.
 
 Clocks and modes
 ================
@@ -681,72 +761,84 @@ Size
 Flop count
 ----------
 
-The descriptor list above predicted about 13,000 flops of descriptors at 64
-containers and about 17,600 in all. The first trial synthesis, at 64
-containers, gave 20,910 flops and 90,789 cells (13,280 um2 of standard cells),
-about twice the 47,000 cells planned. The descriptors cost about 214 flops and
-900 cells a container, and the bank write queues (four entries per bank instead
-of one register) add about 2,200 flops. ``CONTAINERS`` is therefore 48 by
-default, the smallest accepted value. The table gives the flops kept by the
-trial synthesis at 48.
+The first estimate was 47,000 cells and 15,800 flops, from about 150 flops a
+container and two other cells a flop. The latest trial synthesis at 48
+containers gives 83,449 standard cells, 18,430 flops and 11,932 um2 of standard
+cells at SS (the RTL drops of the hour before it gave 83,505 to 83,555 cells and
+18,415 to 18,445 flops). Both parts of the estimate were low. The flops follow
+from the bit lists: the descriptor needs 210 flops a container (section Bit
+list), and the bank write queues, the commit queue, the return FIFO and the
+sixteen-entry credit FIFO add about 2,700 flops that the estimate left out. The
+other cells come to 3.5 a flop instead of two. At ASAP7 the 48-way selection of
+every descriptor field for the request loop, the choice among up to seven writers
+for every descriptor flop and the forwarding comparators of the queues map to
+AND-OR cells of two to five inputs, while each flop is one cell.
 
-.. table:: Flops by unit, trial synthesis at 48 containers
+The first trial synthesis, of an earlier RTL at 64 containers, gave 90,789 cells
+and 20,910 flops. ``CONTAINERS`` is therefore 48 by default, the accepted value
+that comes nearest the planned count. At 64 containers the RTL would add
+16 descriptors of about 210 flops and 950 cells each, about 21,800 flops and
+98,700 cells, an estimate that no synthesis has checked.
+
+.. table:: Flops by unit, latest trial synthesis at 48 containers
 
    ==================================================================== ========
    Unit                                                                 Flops
    ==================================================================== ========
-   descriptors and request loop (``u_prefetch``)                        10,296
+   descriptors and request loop (``u_prefetch``)                        10,536
    bank array with its write queues (``u_bank_array``)                  3,032
    ingress port, sideband array and pointers (``u_ingress``)            1,070
-   cell writer (``u_cell_writer``)                                      883
-   queue manager (``u_queue_manager``)                                  604
+   queue manager, flop maps and return FIFO (``u_queue_manager``)       1,068
+   cell writer and its commit queue (``u_cell_writer``)                 883
    free maps (``u_free_map``)                                           558
    credit FIFO and port (``u_credit``)                                  364
    link store (``u_link_store``)                                        362
    registers and front end (``u_csr``, ``u_csr_port``)                  285
    egress (``u_egress``)                                                187
-   refill (``u_refill``)                                                29
-   reset synchronizers                                                  10
-   **total**                                                            **17,680**
+   refill and take registers (``u_refill``)                             77
+   reset synchronizers                                                  8
+   **total**                                                            **18,430**
    ==================================================================== ========
 
-At 64 containers the same RTL has 20,910 flops, so each container adds about
-202 flops, 919 cells and 148 um2. The core domain holds about 16,400 flops, the
-packet domain about 1,200 and the register domain about 100. The 32 first stages
-of synchronizers and the 10 reset synchronizer flops are not scan flops.
+The scan chains of the same netlist hold 17,207 flops of the core domain, 1,097
+of the packet domain and 91 of the register domain. The 27 first stages of
+synchronizers and the 8 reset synchronizer flops are not scan flops.
 
 Area and outline
 ----------------
 
-The outline is sized from the trial synthesis at 48 containers. It is an estimate
-until the synthesized area of the frozen RTL replaces it, and the flow computes it
-the same way from that area.
+The flow sizes the outline from the synthesized area of each RTL drop, in the way
+shown below. The figures are those of the latest trial flow run.
+They rest on the area of the SRAM abstracts and are estimates until the frozen
+RTL is synthesized.
 
-.. list-table:: Area at 48 containers, and at 64
+.. list-table:: Outline at 48 containers
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - Item
      - um2
-     - at 64
-   * - standard cells of the trial synthesis (76,087 cells at 48)
-     - 10,914
-     - 13,280
+   * - standard cells of the trial synthesis
+     - 11,932
+   * - scan flops in place of plain flops (18,422 flops, 0.073 um2 each)
+     - 1,341
    * - growth for repair, clock tree and hold buffers (10%)
-     - 1,091
-     - 1,328
+     - 1,327
    * - macros (four banks, two queue-state, two link and two ingress macros)
      - 8,193
-     - 8,193
    * - cells and macros
-     - 20,198
-     - 22,801
+     - 22,793
    * - core at 53% utilization
-     - 38,109
-     - 43,021
+     - 43,006
    * - core outline at 1.40 to 1
-     - 231 um x 165 um
-     - 245 um x 175 um
+     - 245.4 um x 175.0 um
+
+The die adds a margin of 2.16 um on each side, 249.7 um by 179.3 um. The 10%
+growth comes from the trial runs, in which repair, the clock tree and hold
+buffers added about 11% to the synthesized and scan cells. With 12% on the RTL of
+the earlier trial runs (11,081 um2) the flow gave a core of 241.5 um by 172.8 um
+and a die of 245.8 um by 177.1 um. The routed trial runs ended at 52.2% to 53.1%
+utilization.
 
 Floorplan
 =========
@@ -754,39 +846,44 @@ Floorplan
 Data enters on the west edge, leaves on the east edge, and the register port is
 on the north edge. The four banks (16.72 um by 84 um each) stand in a row along
 the south edge, starting 30 um from the west edge, as two mirrored pairs. In each
-pair the pin edges face a shared channel of 15 um, which holds the bank address,
-write and output registers and the hold buffers of both banks. A gap of 6 um
-separates the pairs, so the row spans about 103 um and ends about 133 um from
-the west edge.
+pair the pin edges face a shared channel of 16 um, which holds the bank address,
+write and output registers and the hold buffers of both banks. The pairs abut,
+so the row spans about 99 um and ends about 129 um from the west edge.
 
-``u_link0`` and ``u_link1`` stand under the north edge above pairs 0 and 1, with
-``u_qhead`` and ``u_qtail`` between them. The band of about 39 um between the bank
-row (84 um high) and the north macros (42 um high) holds the queue manager, the
-refill unit, the cell writer and the free maps. The ingress register files
-(8.36 um by 28 um) and the packet domain sit in the west band of 30 um, next to
-the ingress and credit pins.
+``u_link0`` and ``u_link1`` (8.36 um by 42 um) hang from the north edge above
+pair 0, facing a channel of 16 um, and ``u_qhead`` and ``u_qtail`` (16.72 um by
+42 um) hang above pair 1 with a channel of their own, so the north row ends where
+the bank row ends. The band of about 49 um between the bank row and the north
+macros holds the queue manager, the refill unit, the cell writer and the free
+maps. The ingress register files (8.36 um by 28 um) stand at the middle of the
+west edge, and the packet domain sits in the west band of 30 um, next to the
+ingress and credit pins.
+
 The descriptors, the request loop and the egress registers fill the east band of
-about 98 um by 165 um. With 214 flops and about 700 other cells a container,
-the 48 descriptors take about 7,800 um2 after growth and fill the band to about
-48%, which keeps the one-cycle request loop within about 90 um.
+about 116 um by 175 um. If ``u_prefetch`` takes the same share of the logic cells
+as of the flops (57%), the 48 descriptors take about 8,300 um2 after growth and
+fill the band to about 41%, which keeps the one-cycle request loop compact.
 
-Every macro keeps a halo of 2 um. Routing crosses the SRAMs on M5 to M7, because
+Every macro keeps a halo of 1 um. Routing crosses the SRAMs on M5 to M7, because
 they block M1 to M4, and signals use M1 to M7.
 
 Scan
 ====
 
-All flops except the first stages of the synchronizers are scan flops (SDFH,
-whose QN output inverts the chain). There are sixteen chains, each in one clock
-domain: one for the register domain, one for the packet domain and fourteen for
-the core domain. With the trial synthesis at 48 containers the chains hold about
-100, 1,200 and 1,170 flops. The packet chain and the core chains are up to a
-fifth above the target of about 1,000 flops. A second packet chain would only
-lengthen the core chains, so the split stays, and at 100 MHz a chain of 1,200
-flops shifts in 12 us. At 64 containers the core chains hold about 1,400 flops.
-Chains are stitched by location after the first global placement. Clock gates use the ICG
-cell with its test enable on ``scan_en``, and in ``test_mode`` the reset
-synchronizer outputs follow the reset pins.
+All flops except the first stages of the synchronizers and the reset
+synchronizers are scan flops (SDFH, whose QN output inverts the chain). There
+are sixteen chains, each in one clock domain: one for the register domain, one
+for the packet domain and fourteen for the core domain. Chains are stitched by
+location after the first global placement. Clock gates use the ICG cell with its
+test enable on ``scan_en``, and in ``test_mode`` the reset synchronizer outputs
+follow the reset pins.
+
+The chains of the trial synthesis at 48 containers hold 91, 1,097 and 1,229 or
+1,230 flops. The target of about 1,000 flops a chain is not met, and it cannot be
+met with sixteen chains, because the core domain alone has 17,207 scan flops.
+This is an open point (section Open points). At 100 MHz a chain of 1,230 flops
+shifts in 12.3 us. At 64 containers the core chains would hold about 1,470
+flops.
 
 Clock tree
 ==========
@@ -798,7 +895,9 @@ built in the same run, each on a leaf buffer of its own sized for the pin. The
 bank clocks are driven from the channel, next to the bank registers. ``u_ing_lo``
 and ``u_ing_hi`` have their write clock on the ``pkt_clk`` tree and their read
 clock on the ``core_clk`` tree. The 48 descriptor clock gates (64 at 64
-containers) sit at the level above the descriptor flops in the east band.
+containers) sit at the level above the descriptor flops in the east band. In
+trial run 13 the ``core_clk`` tree reached its sinks at SS in 200 to 264 ps, with
+64 ps of skew, and ``pkt_clk`` in 86 to 108 ps.
 
 Power grid
 ==========
@@ -820,21 +919,27 @@ per-corner hold report.
 
 .. table:: Hold passes
 
-   ==================== ======================================================== =========
-   Pass                 Paths                                                    Estimate
-   ==================== ======================================================== =========
-   SRAM pins            address, data and enable pins of the ten macros, and      1.3%
+   ==================== ======================================================== ======== ==========
+   Pass                 Paths                                                    Estimate Trial run
+   ==================== ======================================================== ======== ==========
+   SRAM pins            address, data and enable pins of the ten macros, and     1.3%     0.36%
                         their read data into the channel registers
-   scan paths           scan-in to scan-out within each chain, in ``shift``       3%
-   cross-domain paths   packet to core and register to core paths, which are     2%
+   scan paths           scan-in to scan-out within each chain, in ``shift``      3%       0.44%
+   cross-domain paths   packet to core and register to core paths, which are     2%       0.07%
                         real hold paths in ``shift`` at FF under a capped tree
-   ==================== ======================================================== =========
+   other paths          every other end that misses hold                         none     0.11%
+   ==================== ======================================================== ======== ==========
 
 The SRAM pass runs first, because its buffers land in the crowded channels. The
 dual-clock register files are the largest cross-domain case, since in ``shift``
 their write and read clocks are one clock. Buffers for other paths, and repairs
 after routing, are recorded as passes of their own, so that the report accounts
 for all hold-buffer area. The estimates come to about 6%, below the limit of 9%.
+The trial run column is the routed run 11. The routed trial runs on RTL drops of
+the last hour came to 0.98% to 1.09% of the standard-cell area, with worst hold
+slack between +2.3 ps and +3.4 ps. Their
+figures for the SRAM pass rest on the SRAM timing models, which have one
+corner, and stay estimates for that pass.
 
 Protocol models
 ===============
@@ -858,6 +963,14 @@ to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the slot states with
 the next heads, the request loop and the cell release one cycle after the last
 word. Requests and new packets are chosen freely in every cycle.
 
+The model has four slot states. Its WANT state is the RTL's EMPTY slot with a
+valid next head, and the model admits a take straight from WANT into Q0. The RTL
+passes every take through the promotion register or the take arbiter's
+register instead, and a take can wait there for a cycle or more. The model
+therefore checks the order and ownership rules with takes that are admitted at
+once, and the two take registers, with their hold under a look-ahead conflict,
+are covered only by the testbench.
+
 It checks that a free cell is allocated and a held cell released, each exactly
 once, that every word is read from the right cell of the right packet, that the
 packets of a queue leave in order, that no request finds a missing cell inside a
@@ -865,17 +978,24 @@ packet, that no take read meets a look-ahead read, that the write buffers never
 overflow, and, as a liveness property, that from every state all packets can
 leave and every cell return (which also rules out deadlock and lost cells).
 
-A constant selects the look-ahead timing, and ``make model`` runs the model
-with both (``pipeline`` and ``pipeline_early``).
+A constant selects the look-ahead timing. ``pipeline`` reads in d+2, as the RTL
+does, and ``pipeline_early`` checks the alternative of a read in d+1, which the
+RTL does not use. ``make model`` runs both.
 
 It leaves out the bank write queues (data is written at allocation), the
 deficit and its quantum (the round-robin slot has one class), word credit and
 frames, the queue-state counts, the sweep and return commands, parity, and more
 than one container. The cell writer allocates one cell per cycle, faster than
-the real two words per cell, and a cell is released one cycle after its last word
-instead of three. Both choices widen the set of interleavings. With four cells,
-a write buffer never holds two writes to one address when a read meets it, so
-the newest-entry rule is specified but not exercised.
+the real two words per cell, which widens the set of interleavings. It writes
+the same links as the RTL, because packets have at most three cells, but it
+issues the append one cycle after the last link write, where the RTL issues them
+together. The model releases a cell one cycle after its last word, as the RTL
+does. In the RTL that early release is safe only because a new owner's word
+reaches a bank write queue after the old read has been compared with it, and
+because that compare forwards queued words, neither of which the model contains.
+These rest on the timing argument in section Cell buffer and on the testbench.
+With four cells, a write buffer never holds two writes to one address when a read
+meets it, so the newest-entry rule is specified but not exercised.
 
 Messages model
 --------------
@@ -892,6 +1012,19 @@ FIFO a fixed number of cycles after ``ing_ready`` falls, and the drain ends when
 the core takes it. A hold, release or quiet message that arrives in a state that
 does not expect it is an error.
 
+The RTL has neither the hold and release messages nor the quiet marker. Its
+ingress enable is a level through a two-flop synchronizer, and the end of the
+hold is the wait of 64 ``core_clk`` cycles. The model therefore checks the order
+that the markers give, in which every skid word is in the FIFO before the drain
+ends and the enable falls and rises in order with the credit messages. The RTL
+meets the first by the timing derived in section Resync, which no model checks,
+and the testbench covers it at maximum skid (``+test=model``) and with a packet
+partly received (``+test=resync``). The model's credit FIFO has four entries and
+one write a step, and its returns pay off withheld cells at once. The RTL's
+sixteen-entry FIFO with two writes a cycle, and its return FIFO in the queue
+manager, are not modelled, so their ordering rules rest on section Resync and on
+the testbench.
+
 It checks that, once the last absolute message of a queue has arrived and none is
 in flight, the engine's credit plus the cells held, the charged cells in the
 ingress FIFO and the returns in flight equal the allowance plus the withheld
@@ -902,7 +1035,8 @@ Software writes allowances of one or two cells at any time and issues the resync
 command after each such write and after a core reset.
 
 It leaves out the sweep's cycle timing (each queue's count and message are one
-step, which the RTL meets with the count rule of the sweep), the packet and cell
+step, which the count rule of the sweep must match in the RTL, unchecked by any
+model), the packet and cell
 contents, the synchronizer latency (a reset clears both sides of each crossing in
 one step, as the 40 ns length ensures) and the engine's buffer count. Because a
 reset or a software command can always restore the count, the liveness property
@@ -925,8 +1059,9 @@ Results
 The models found these faults in earlier drafts, all now fixed above:
 
 * A second promotion can request a take while the first still waits for
-  admission, so a single take register overflows. Takes are now requested by
-  the WANT state of each slot.
+  admission, so a single take register overflows. Each slot now keeps its
+  request until a take register holds it (the WANT state of the model, an EMPTY
+  slot with a valid next head in the RTL).
 * A hold that ended two cycles after ``ing_ready`` fell let skid words arrive
   after the drain, and their cells were left out of the absolute message. The
   hold must outlast the last skid word, which the wait of 64 cycles does with
@@ -954,3 +1089,35 @@ Each mechanism was also removed in turn to see that a model fails without it.
    credit FIFO emptied at a core reset               hold while a hold is open
    withheld returns                                  credit not exact
    ================================================= ==================================================
+
+A release without a hold, or a hold while a hold is open, is the model's form of
+an ingress enable that rises or falls out of order with the credit messages.
+
+Open points
+===========
+
+These points are known to be open in the current design and its trial runs.
+
+* Scan chains. The core chains hold about 1,230 flops at 48 containers against
+  the target of about 1,000, and the floorplan and scan check of the flow fails
+  on them. Sixteen chains cannot reach the target at this flop count.
+* Return FIFO. While a ``withhold`` bit is set, returns at full rate come as
+  fast as the queue manager can execute return commands beside the takes, or
+  faster, and the FIFO has no back-pressure. A directed simulation with one
+  lowered allowance and 64-byte packets on eight containers overflowed it soon
+  after the traffic started (3.5 us into the run), where an assertion of the RTL
+  stops the run. A return
+  lost this way leaves the engine short of credit until the next resync. No run
+  of the testbench reaches this case.
+* Refused turns. A refused round-robin turn can leave idle words at a boundary
+  while a packet of classes 1 to 3 is stored (section Take timing and the class 0
+  boundary). The testbench fails on three such idle words in
+  ``+test=single +seed=5``, where class 1 has a quantum of 512 bytes and packets
+  of up to 600 bytes. A monitor on refused takes, added to that run, shows the
+  take of queue 0x15 refused in the cycle before the first idle word was
+  chosen. The interface specification now limits the rule to containers whose
+  quanta are at least their longest packets, and the testbench's check has yet
+  to follow it. A design that fetches the next class without waiting for a
+  refused take would remove the limit.
+* Static IR drop. Sign-off's static check on the layout of run 11 gave 3.20% on
+  VDD and 2.57% on VSS, worst at ``u_ing_hi``, against the limit of 2.5%.
