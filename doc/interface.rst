@@ -292,10 +292,7 @@ The rule binds for a packet stored at least ``B`` core_clk cycles before the bou
 at a boundary at least four cycles after the request that started the container's
 previous packet. A class 0 packet stored at least ``B`` cycles before a packet boundary
 of its container wins that boundary, and a container with any such packet gives no idle
-word there. For packets of classes 1 to 3 the rule about idle words binds only in a
-container whose quanta are each at least the longest packet of their queue. Otherwise a
-turn that starts with a deficit at or below zero after its quantum takes nothing, and the
-boundary may give idle words while the next class is fetched. ``B`` is 24 cycles, as
+word there. ``B`` is 24 cycles, as
 derived in the Jurmala-shp specification, section Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
 among the stored packets and an idle word.
 

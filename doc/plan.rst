@@ -454,9 +454,9 @@ A refused turn leaves the round-robin slot EMPTY until the take of the next clas
 delivers its candidate, about seven cycles, and a boundary in that time gives an
 idle word although a packet of classes 1 to 3 is stored. A turn can be refused
 only when a quantum is smaller than the longest packet of its queue, because a
-class leaves its turn with a deficit above minus its longest packet. B therefore
-binds for packets of classes 1 to 3 only in containers whose quanta are at least
-their longest packets, as the interface specification states.
+class leaves its turn with a deficit above minus its longest packet. Such an idle
+word breaks the rule above and the throughput of one word per cycle, so it stands
+as an open point.
 
 Link look-ahead
 ---------------
@@ -1115,9 +1115,7 @@ These points are known to be open in the current design and its trial runs.
   ``+test=single +seed=5``, where class 1 has a quantum of 512 bytes and packets
   of up to 600 bytes. A monitor on refused takes, added to that run, shows the
   take of queue 0x15 refused in the cycle before the first idle word was
-  chosen. The interface specification now limits the rule to containers whose
-  quanta are at least their longest packets, and the testbench's check has yet
-  to follow it. A design that fetches the next class without waiting for a
-  refused take would remove the limit.
+  chosen. The run stays in the testbench as a listed miss. A design that
+  fetches the next class without waiting for a refused take would remove it.
 * Static IR drop. Sign-off's static check on the layout of run 11 gave 3.20% on
   VDD and 2.57% on VSS, worst at ``u_ing_hi``, against the limit of 2.5%.
