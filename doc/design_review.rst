@@ -156,7 +156,7 @@ the specification, as a rule for the packet engine and as an order that holds by
 construction. DR-16 was fixed in the design but stays open, because
 ``+test=single +seed=5`` still gives three idle words at a boundary after a
 round-robin class runs empty, where a refused round-robin turn costs a second
-take. The interface specification now limits that rule to quanta of at least the
-longest packet, and the testbench's check has not yet followed. The RTL's later departures from the plan (bank write queues that forward
+take. The run stays in the testbench as a listed miss. The RTL's later
+departures from the plan (bank write queues that forward
 to reads with an earlier cell release, the take registers, and the larger credit
 and return FIFOs) have not had this review.
