@@ -1,0 +1,139 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Flow runs are numbered in the order they were started; sign-off
+runs carry an S. Slack is the worst setup slack of core_clk at the slow corner (SS), TNS is the total over all
+clocks, hold is the worst hold slack over every mode and corner, and area is the standard-cell area after the
+last stage reached. A record follows for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - ports, macros and wrappers only
+     - GDS and views
+     - +257
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - about 300
+     - bring-up only
+   * - 2
+     - first full RTL, CONTAINERS = 64
+     - synthesis
+     - -276 (estimate)
+     - -795,000 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 13,285
+     - `run02_size.rst`_
+   * - 3
+     - CONTAINERS = 48
+     - clock tree
+     - +33.0
+     - 0
+     - +5.0
+     - not routed
+     - not routed
+     - 11,081 (synthesis)
+     - `run02_size.rst`_
+   * - 5
+     - CONTAINERS = 48, request loop decoded at the pins
+     - GDS
+     - +30.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - about 14,370 (from the hold share)
+     - `run05_hold.rst`_
+   * - 11
+     - as committed in c571983 but for the queue manager's last fixes
+     - GDS and views
+     - +40.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - about 14,370 (from the hold share)
+     - `run05_hold.rst`_
+   * - 14
+     - commit 941979e (RTL of about 07:00 UTC)
+     - GDS and views
+     - +50.6
+     - 0
+     - +3.4
+     - 6 gcell edges one track over, no overflow left
+     - 0 kept by the checker
+     - about 14,180 (from the hold share)
+     - `run14.rst`_
+   * - S1
+     - c571983
+     - sign-off lock, design, bench, goals
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - bench passed, egress_words_per_kcycle 1,000
+   * - S2
+     - c571983, layout of run 11
+     - sign-off crossings, structure, size
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s02_crossings.rst`_
+   * - S3
+     - layout of run 11
+     - sign-off power, ir, equiv, parasitics, corners
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s03_ir.rst`_
+   * - S4
+     - c571983
+     - sign-off coverage, mutants
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s04_mutants.rst`_
+   * - S5
+     - layout of run 14
+     - whole sign-off, stopped after grid
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s05_stopped.rst`_
+
+.. _run02_size.rst: run02_size.rst
+.. _run05_hold.rst: run05_hold.rst
+.. _run14.rst: run14.rst
+.. _s02_crossings.rst: s02_crossings.rst
+.. _s03_ir.rst: s03_ir.rst
+.. _s04_mutants.rst: s04_mutants.rst
+.. _s05_stopped.rst: s05_stopped.rst
