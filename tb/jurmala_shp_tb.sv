@@ -178,7 +178,9 @@ module jurmala_shp_tb;
   longint figure_cycles;
   longint figure_words;
   longint figure_starved;
+  longint figure_late;
   longint budget_waits;
+  longint buffer_waits;
   realtime core_fall_time = -1.0;
   realtime pkt_fall_time = -1.0;
   int resyncs_awaited;
@@ -372,6 +374,8 @@ module jurmala_shp_tb;
         figure_words++;
       if (egr_valid === 1'b1 && egr_idle === 1'b1 && m.backlog_words[egr_container] == 0)
         figure_starved++;
+      if (egr_valid === 1'b1 && egr_idle === 1'b1 && m.backlog_words[egr_container] > 0)
+        figure_late++;
     end
 
     in = '{default: 0};
@@ -432,6 +436,8 @@ module jurmala_shp_tb;
         end
       end
       budget_waits++;
+      if (m.outstanding() + packet_cells(packet_bytes_to_words(job.bytes)) > CELLS)
+        buffer_waits++;
       return 0;
     end
     if (gen_mode == GEN_KEEP) begin

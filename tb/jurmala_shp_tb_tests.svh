@@ -53,13 +53,17 @@
     end
     for (int s = 0; s < 80; s++)
       slot_container[s] = slots[s];
+    // two packets of every container must fit in the buffer, so 64 containers get shorter packets
     for (int c = 0; c < m.containers; c++) begin
       gen_rate[c] = 0;
       for (int s = 0; s < 80; s++)
         if (slot_container[s] == c)
           gen_rate[c] += 12;
       gen_low[c] = 64;
-      gen_high[c] = gen_rate[c] > 12 ? 1518 : 128;
+      if (m.containers > 48)
+        gen_high[c] = gen_rate[c] > 12 ? 1024 : 96;
+      else
+        gen_high[c] = gen_rate[c] > 12 ? 1518 : 128;
       gen_classes[c] = 4'b1111;
     end
     set_quantum(3 * 4 + 1, 256);
@@ -83,7 +87,9 @@
     if (figure_words < figure_cycles)
       tb_fail($sformatf("workload gave %0d data words in %0d cycles", figure_words, figure_cycles));
     print_shares(3, "workload");
-    $display("RESULT workload: %0d idle words to containers with nothing stored, %0d engine waits for credit", figure_starved, budget_waits);
+    $display("RESULT workload: %0d idle words to containers with nothing stored, %0d with a packet stored late",
+             figure_starved, figure_late);
+    $display("RESULT workload: %0d engine waits for credit, %0d of them for buffer space", budget_waits, buffer_waits);
 
     drain(40 * frame_length);
     check_counters("workload");
@@ -105,7 +111,7 @@
     int c = 5;
     longint boundaries;
     longint changes;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     bring_up(96, 96, 96, 96);
 
     // 1,500-byte packets, then 64-byte packets
@@ -180,9 +186,44 @@
     if (changes < boundaries - 2)
       tb_fail($sformatf("class changed at %0d of %0d packets with quanta of one packet", changes, boundaries));
 
+    pause_and_empty(4 * frame_length);
+
+    // every turn of 1,024 bytes sends exactly four 256-byte packets
+    drr_turns(26);
+    drr_turns(40);
+    drr_turns(47);
+
     drain(10 * frame_length);
     check_counters("single");
     check_quiet("single");
+  endtask
+
+  task automatic drr_turns(int c);
+    string text = "";
+    bit bad = 0;
+    set_quantum(c * 4 + 1, 1024);
+    set_quantum(c * 4 + 2, 1024);
+    map_mode = MAP_IDLE;
+    keep_clear();
+    for (int i = 0; i < 8; i++) begin
+      add_job(c * 4 + 1, 256);
+      add_job(c * 4 + 2, 256);
+    end
+    wait_todo(4000);
+    wait_core(100);
+    m.started_classes[c].delete();
+    single_calendar(c);
+    calendar_start();
+    wait_core(frame_length + 400);
+    foreach (m.started_classes[c][i]) begin
+      int turn_first = m.started_classes[c][i - i % 4];
+      text = {text, $sformatf(" %0d", m.started_classes[c][i])};
+      if (m.started_classes[c][i] != turn_first || (i >= 4 && turn_first == m.started_classes[c][i - 4]))
+        bad = 1;
+    end
+    if (bad || m.started_classes[c].size() != 16)
+      tb_fail($sformatf("container %0d: classes started%s, expected turns of four packets", c, text));
+    map_mode = MAP_IDLE;
   endtask
 
   // word counts, frames and their collisions
@@ -258,6 +299,17 @@
     check_counters("frames");
     clear_counters();
     check_counters("frames cleared");
+
+    // full counts for every container, dropped twice, saturate DROPPED_CREDIT
+    for (int f = 0; f < 3; f++) begin
+      for (int c = 0; c < m.containers; c++)
+        script_cycle(0, -1, c, MAX_COUNT);
+      script_cycle(1, -1);
+    end
+    wait_script();
+    if (m.dropped_credit < 65535)
+      tb_fail($sformatf("only %0d words of credit dropped", m.dropped_credit));
+    check_counters("saturated counter");
     map_mode = MAP_IDLE;
     drain(20 * frame_length);
     check_quiet("frames");
@@ -411,7 +463,7 @@
     int queue;
     int resyncs_before;
     int sent;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
     bring_up(10, 20, 64, 30);
     for (int q = 0; q < QUEUES; q++)
       if (absolute_value[q] != (m.served_queue(q) ? m.allowance[q & 3] : 0))
@@ -472,6 +524,126 @@
     drain(10 * frame_length);
     check_counters("resync");
     check_quiet("resync");
+
+    // queue 0x26 over a lowered allowance, so every return waits for the queue manager
+    queue = 8'h26;
+    map_mode = MAP_IDLE;
+    reg_write(REG_ALLOWANCE0 + 2, 64);
+    resync_and_wait();
+    for (int i = 0; i < 5; i++)
+      add_job(queue, 256);
+    wait_todo(2000);
+    wait_core(200);
+    reg_write(REG_ALLOWANCE0 + 2, 16);
+    m.excess_allowed[queue] = 1;
+    resync_and_wait();
+    if (absolute_value[queue] != 0)
+      tb_fail($sformatf("queue 0x26 holding 40 cells got %0d", absolute_value[queue]));
+
+    // returns leave around their own sweeps
+    for (int offset = 20; offset < 34; offset++)
+      return_at_sweep(offset, 5 + offset % 2);
+
+    // returns all through a sweep, one 64-byte packet every eight cycles
+    stock_rotation();
+    request_rotation(2);
+    wait_core(40);
+    resync_and_wait();
+    wait_script();
+    wait_core(400);
+    check_rotation("returns through a sweep");
+    resync_and_wait();
+
+    // one 64-byte packet every four cycles from four containers in turn, with no resync
+    reset_pulse(0, 1, 0, 40.0);
+    wait_resyncs();
+    if (absolute_value[queue] != 0)
+      tb_fail($sformatf("queue 0x26 holding 40 cells got %0d after a packet reset", absolute_value[queue]));
+    stock_rotation();
+    request_rotation(1);
+    wait_script();
+    wait_core(400);
+    check_rotation("returns at full rate");
+    drain(10 * frame_length);
+    check_quiet("returns while credit is withheld");
+    m.excess_allowed[queue] = 0;
+    reg_write(REG_ALLOWANCE0 + 2, 64);
+    resync_and_wait();
+    check_counters("resync under traffic");
+    check_quiet("resync under traffic");
+  endtask
+
+  // 64-byte packets for classes 1 and 3 of containers 0 to 3
+  task automatic stock_rotation();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 16; i++) begin
+        add_job(c * 4 + 1, 64);
+        if (i < 14)
+          add_job(c * 4 + 3, 64);
+      end
+    wait_todo(4000);
+    wait_core(200);
+  endtask
+
+  // containers 0 to 3 in turn until every packet has left, one request in every spacing cycles
+  function automatic void request_rotation(int spacing);
+    map_mode = MAP_SCRIPT;
+    for (int c = 0; c < 4; c++)
+      script_cycle(0, -1, c, MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < 4 * 120 + 8; i++) begin
+      script_cycle(0, i % 4);
+      for (int k = 1; k < spacing; k++)
+        script_cycle(0, -1);
+    end
+  endfunction
+
+  function automatic void check_rotation(string what);
+    for (int q = 0; q < 16; q++)
+      if (m.held_cells(q) > 0)
+        tb_fail($sformatf("%s: queue %0d still holds %0d cells", what, q, m.held_cells(q)));
+      else if (m.engine_credit[q] != m.allowance_sent[q])
+        tb_fail($sformatf("%s: queue %0d credit %0d, allowance %0d", what, q, m.engine_credit[q], m.allowance_sent[q]));
+  endfunction
+
+  // one-word packets of containers 40 to 46 leave near their own sweeps
+  // the sweep spends four to seven cycles on a container, so with requests five or six cycles apart some return
+  // leaves in the cycle in which its queue is counted. Seven returns fit in the return queue.
+  task automatic return_at_sweep(int offset, int spacing);
+    int first = 8'ha1;
+    realtime start;
+    int waited;
+    map_mode = MAP_SCRIPT;
+    for (int i = 0; i < 7; i++)
+      add_job(first + 4 * i, 16);
+    wait_todo(2000);
+    wait_core(100);
+    for (int i = 0; i < 7; i++)
+      script_cycle(0, -1, (first >> 2) + i, MAX_COUNT);
+    script_cycle(1, -1);
+    wait_script();
+    start = $realtime;
+    fork
+      resync_and_wait();
+      begin
+        waited = 0;
+        while (absolute_time[first - 40] < start && waited < 5000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 5000)
+          tb_fail($sformatf("no absolute message for queue 0x%02h", first - 40));
+        for (int i = 0; i < offset; i++)
+          script_cycle(0, -1);
+        for (int i = 0; i < 7; i++) begin
+          script_cycle(0, (first >> 2) + i);
+          repeat (spacing - 1)
+            script_cycle(0, -1);
+        end
+      end
+    join
+    wait_script();
+    wait_core(100);
   endtask
 
   function automatic void traffic_calendar(int containers);

@@ -59,6 +59,7 @@ package shp_ref_pkg;
     longint class_changes;
     int last_class[64];
     int last_id[64];
+    int started_classes[64][$];
 
     // credit port
     int allowance[4];
@@ -408,6 +409,7 @@ package shp_ref_pkg;
       if (issued - last_start[c] >= 4 && ready_packet(c * 4, issued))
         class0_binding++;
       class_bytes[c][q & 3] += packets[id].bytes;
+      started_classes[c].push_back(q & 3);
       if ((q & 3) != 0)
         check_shares(c);
       if ((q & 3) != last_class[c])
