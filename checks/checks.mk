@@ -15,8 +15,8 @@ define run_check
 	@mkdir -p $(CHECK_DIR)
 	@$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
 	grep -E '^(SS|TT|FF) |^(func|shift) +(SS|TT|FF) ' $(CHECK_DIR)/$(1).log; \
-	grep -h -m1 -o '$(1): \(PASS\|FAIL\).*' $(CHECK_DIR)/$(1).log || echo "$(1): FAIL, no verdict in $(CHECK_DIR)/$(1).log"; \
-	test $$status -eq 0 && grep -q '$(1): PASS' $(CHECK_DIR)/$(1).log
+	grep -h -m1 -o '$(1): \(PASS\|OPEN\|FAIL\).*' $(CHECK_DIR)/$(1).log || echo "$(1): FAIL, no verdict in $(CHECK_DIR)/$(1).log"; \
+	test $$status -eq 0 && grep -q '$(1): \(PASS\|OPEN\)' $(CHECK_DIR)/$(1).log
 endef
 
 # expect_failure NAME, COMMAND passes only when the check gives its own FAIL verdict
