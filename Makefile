@@ -2,14 +2,14 @@ FLOW_DIR := build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
-.PHONY: all ci ci-flow synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
+.PHONY: all ci ci-flow ci-flow-bad synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
 all: gds views
 
 -include $(wildcard tools/*.mk)
 -include model/model.mk
 -include checks/checks.mk
 
-ci: ci-flow equiv early
+ci: ci-flow ci-flow-bad equiv early
 
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/jurmala_shp.toml --early $(FLOW_DIR)/place.def

@@ -3,6 +3,9 @@ set mode $::env(CHECK_MODE)
 open_stage place_initial.odb 0 $mode
 set failures {}
 
+# a bad input for the check itself, applied to the loaded design
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
+
 # constraints, one mode a session; an endpoint fails only if no mode times it
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $reports/check_setup_$mode.rpt
 set in [open $reports/check_setup_$mode.rpt]

@@ -10,7 +10,8 @@ proc read_libraries {} {
 }
 
 proc apply_settings {} {
-    global platform dont_use keep_usable
+    global platform dont_use keep_usable optimizer_options
+    if {[llength $optimizer_options]} { set_opt_config {*}$optimizer_options }
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     # M8 and M9 carry only the supply mesh; the platform leaves them without resistance

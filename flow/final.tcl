@@ -20,3 +20,22 @@ foreach scene {func_ss func_tt func_ff} {
     report_clock_skew -scenes $scene > $reports/final.skew.$scene.rpt
 }
 report_design_area > $reports/final.area.rpt
+
+# SRAM clock pins count into the insertion-delay limit
+set sram_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk wclk rclk} {
+        if {[$inst findITerm $pin] ne "NULL"} { lappend sram_pins [get_pins [$inst getName]/$pin] }
+    }
+}
+foreach scene {func_ss func_tt} {
+    set file $reports/final.sram_clock.$scene.rpt
+    file delete $file
+    foreach pin $sram_pins {
+        set out [open $file a]
+        puts $out [get_full_name $pin]
+        close $out
+        report_arrival -scene $scene $pin >> $file
+    }
+}

@@ -62,7 +62,7 @@ proc unmask_hold {modes args} {
 proc repair_hold_by_cause {stage margin {options {}}} {
     set sram [macro_data_pins]
     set scan [pins_named */SI]
-    set data [concat [pins_named */D] [pins_named */ENA]]
+    set data [concat [pins_named */D] [pins_named */ENA] [pins_named */RESETN]]
     set outputs [all_outputs]
     set domains {}
     foreach clock {core_clk pkt_clk reg_clk} { dict set domains $clock [all_registers -cells -clock $clock] }

@@ -42,8 +42,9 @@ foreach tag {R L SL} {
 # floorplan
 set utilization 0.53
 set aspect 1.4
-# Repair, the clock tree and hold buffers add about a tenth to the synthesized cells (11% in the runs so far).
-set growth 0.12
+# Repair, the clock tree and hold buffers added 11% to the synthesized and scan cells; 10% lands the final
+# utilization, taps included, nearest the target.
+set growth 0.10
 set scan_flop_area 0.3645
 set core_margin 2.16
 set macro_halo 1.0
@@ -54,6 +55,7 @@ set tap_distance 25
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
+set optimizer_options {}
 set place_density 0.60
 
 # clock tree and hold
