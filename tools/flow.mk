@@ -125,16 +125,31 @@ $(B)/views/jurmala_shp_%.lib: $(B)/stamps/views
 
 # CI flow: synthesis through the first global placement, then hard checks
 UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0138|STA-0473|STA-0391
+
+# ci_checks TAG, EDIT runs the checks in both modes on place_initial.odb, the edit (a bad input) applied first;
+# an endpoint fails only if no mode times it
+define ci_checks
+	for mode in func shift; do CHECK_MODE=$$mode CHECK_EDIT=$(2) $(PNR) -log $(LOGS)/$(1)_$$mode.log flow/checks.tcl \
+		> /dev/null 2>&1 || { grep -h -E '^check failed|Error' $(LOGS)/$(1)_$$mode.log; exit 1; }; \
+		sort $(B)/reports/unconstrained_$$mode.txt > $(LOGS)/$(1)_$$mode.unconstrained; done; \
+	if comm -12 $(LOGS)/$(1)_func.unconstrained $(LOGS)/$(1)_shift.unconstrained | grep .; then \
+		echo "check failed: unconstrained in every mode"; exit 1; fi; \
+	if grep -h -E '$(UNMATCHED)' $(LOGS)/$(1)_*.log; then echo "check failed: constraints name objects that do not exist"; exit 1; fi
+endef
+
 ci-flow: $(B)/place_initial.odb
 	@mkdir -p $(LOGS)
-	@for mode in func shift; do CHECK_MODE=$$mode $(PNR) -log $(LOGS)/checks_$$mode.log flow/checks.tcl > /dev/null 2>&1 \
-		|| { grep -E 'check failed|Error' $(LOGS)/checks_$$mode.log; exit 1; }; done
-	@sort $(B)/reports/unconstrained_func.txt > $(B)/reports/unconstrained_func.sorted
-	@sort $(B)/reports/unconstrained_shift.txt > $(B)/reports/unconstrained_shift.sorted
-	@if comm -12 $(B)/reports/unconstrained_func.sorted $(B)/reports/unconstrained_shift.sorted | grep .; then \
-		echo "unconstrained in every mode"; false; fi
-	@if grep -E '$(UNMATCHED)' $(LOGS)/checks_*.log $(LOGS)/place_initial.log; then echo "constraints name objects that do not exist"; false; fi
+	@if grep -h -E '$(UNMATCHED)' $(LOGS)/place_initial.log; then echo "check failed: constraints name objects that do not exist"; exit 1; fi
+	@$(call ci_checks,checks,)
 	@echo "ci-flow: checks passed"
+
+# each bad input in tests/cases must make the CI checks fail
+CHECK_CASES := $(wildcard tests/cases/flow_check_*.tcl)
+ci-flow-bad: $(B)/place_initial.odb
+	@mkdir -p $(LOGS)
+	@for edit in $(CHECK_CASES); do name=$$(basename $$edit .tcl); \
+		if ( $(call ci_checks,$${name},$${edit}) ) > $(LOGS)/$$name.verdict 2>&1; then echo "$$name: not caught"; exit 1; fi; \
+		echo "$$name: caught, $$(grep -m1 'check failed' $(LOGS)/$$name.verdict)"; done
 
 # equivalence of the last netlist of the CI flow with the RTL
 EQUIV_DIR = $(realpath $(B))/equiv
