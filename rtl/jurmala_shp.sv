@@ -343,6 +343,7 @@ module jurmala_shp #(
   logic [7:0]   take_queue;
   logic [8:0]   take_cell;
   logic         take_round;
+  logic         take_double;
   logic         take_ready;
   logic         result_valid;
   logic [7:0]   result_queue;
@@ -353,6 +354,7 @@ module jurmala_shp #(
   logic         positive_valid;
   logic [7:0]   positive_queue;
   logic         positive_value;
+  logic         turn_value;
   logic         hint_valid;
   logic [7:0]   hint_queue;
   logic [8:0]   hint_cell;
@@ -408,6 +410,7 @@ module jurmala_shp #(
     .take_queue            (take_queue),
     .take_cell             (take_cell),
     .take_round            (take_round),
+    .take_double           (take_double),
     .take_ready            (take_ready),
     .take_read             (take_read),
     .take_read_cell        (take_read_cell),
@@ -424,6 +427,7 @@ module jurmala_shp #(
     .positive_valid        (positive_valid),
     .positive_queue        (positive_queue),
     .positive_value        (positive_value),
+    .turn_value            (turn_value),
     .hint_valid            (hint_valid),
     .hint_queue            (hint_queue),
     .hint_cell             (hint_cell),
@@ -493,6 +497,7 @@ module jurmala_shp #(
   logic [7:0]   promote_queue;
   logic [8:0]   promote_cell;
   logic         promote_round;
+  logic         promote_double;
   logic         promote_free;
   logic [63:0]  slot_request;
   logic [63:0]  rotation_request;
@@ -500,10 +505,13 @@ module jurmala_shp #(
   logic [575:0] rotation_cell;
   logic [127:0] rotation_class;
   logic [63:0]  rotation_round;
+  logic [63:0]  rotation_double;
+  logic [191:0] rotation_skip;
   logic         choose_valid;
   logic [5:0]   choose_container;
   logic         choose_rotation;
   logic [1:0]   choose_class;
+  logic [2:0]   choose_skip;
 
   shp_refill u_refill (
     .clk              (core_clk),
@@ -519,6 +527,7 @@ module jurmala_shp #(
     .promote_queue    (promote_queue),
     .promote_cell     (promote_cell),
     .promote_round    (promote_round),
+    .promote_double   (promote_double),
     .promote_free     (promote_free),
     .slot_request     (slot_request),
     .rotation_request (rotation_request),
@@ -526,15 +535,19 @@ module jurmala_shp #(
     .rotation_cell    (rotation_cell),
     .rotation_class   (rotation_class),
     .rotation_round   (rotation_round),
+    .rotation_double  (rotation_double),
+    .rotation_skip    (rotation_skip),
     .choose_valid     (choose_valid),
     .choose_container (choose_container),
     .choose_rotation  (choose_rotation),
     .choose_class     (choose_class),
+    .choose_skip      (choose_skip),
     .take_ready       (take_ready),
     .take_valid       (take_valid),
     .take_queue       (take_queue),
     .take_cell        (take_cell),
-    .take_round       (take_round)
+    .take_round       (take_round),
+    .take_double      (take_double)
   );
 
   logic [1:0]   request_errors;
@@ -580,6 +593,7 @@ module jurmala_shp #(
     .promote_queue        (promote_queue),
     .promote_cell         (promote_cell),
     .promote_round        (promote_round),
+    .promote_double       (promote_double),
     .promote_free         (promote_free),
     .slot_request         (slot_request),
     .rotation_request     (rotation_request),
@@ -587,10 +601,13 @@ module jurmala_shp #(
     .rotation_cell        (rotation_cell),
     .rotation_class       (rotation_class),
     .rotation_round       (rotation_round),
+    .rotation_double      (rotation_double),
+    .rotation_skip        (rotation_skip),
     .choose_valid         (choose_valid),
     .choose_container     (choose_container),
     .choose_rotation      (choose_rotation),
     .choose_class         (choose_class),
+    .choose_skip          (choose_skip),
     .result_valid         (result_valid),
     .result_queue         (result_queue),
     .result_cell          (result_cell),
@@ -600,6 +617,7 @@ module jurmala_shp #(
     .positive_valid       (positive_valid),
     .positive_queue       (positive_queue),
     .positive_value       (positive_value),
+    .turn_value           (turn_value),
     .hint_valid           (hint_valid),
     .hint_queue           (hint_queue),
     .hint_cell            (hint_cell),

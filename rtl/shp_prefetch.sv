@@ -41,6 +41,7 @@ module shp_prefetch #(
   output logic [7:0]   promote_queue,
   output logic [8:0]   promote_cell,
   output logic         promote_round,
+  output logic         promote_double,
   input  logic         promote_free,
   output logic [63:0]  slot_request,
   output logic [63:0]  rotation_request,
@@ -48,10 +49,13 @@ module shp_prefetch #(
   output logic [575:0] rotation_cell,
   output logic [127:0] rotation_class,
   output logic [63:0]  rotation_round,
+  output logic [63:0]  rotation_double,
+  output logic [191:0] rotation_skip,
   input  logic         choose_valid,
   input  logic [5:0]   choose_container,
   input  logic         choose_rotation,
   input  logic [1:0]   choose_class,
+  input  logic [2:0]   choose_skip,
 
   input  logic         result_valid,
   input  logic [7:0]   result_queue,
@@ -62,6 +66,7 @@ module shp_prefetch #(
   input  logic         positive_valid,
   input  logic [7:0]   positive_queue,
   input  logic         positive_value,
+  input  logic         turn_value,
   input  logic         hint_valid,
   input  logic [7:0]   hint_queue,
   input  logic [8:0]   hint_cell,
@@ -86,7 +91,6 @@ module shp_prefetch #(
     logic        odd;
     logic [3:0]  bytes;
     logic [8:0]  total;
-    logic        even;
     logic [35:0] cells;
     logic [2:0]  known;
     logic [7:0]  unknown;
@@ -162,6 +166,8 @@ module shp_prefetch #(
   hints_t       hints [64];
   logic [1:0]   pointer [64];
   logic [2:0]   positive [64];
+  logic [2:0]   turn [64];
+  logic [2:0]   skip [64];
 
   // selected descriptor of the request, the merge and the held count
   logic [9:0]   sel_credit;
@@ -179,6 +185,8 @@ module shp_prefetch #(
   logic [8:0]   sel_rotation_cell;
   logic [1:0]   sel_rotation_class;
   logic         sel_rotation_round;
+  logic         sel_rotation_double;
+  logic [2:0]   sel_rotation_skip;
   packet_t      merge_packet;
   logic [9:0]   count_pending;
   packet_t      held_packet;
@@ -198,6 +206,8 @@ module shp_prefetch #(
     sel_rotation_cell = '0;
     sel_rotation_class = '0;
     sel_rotation_round = '0;
+    sel_rotation_double = '0;
+    sel_rotation_skip = '0;
     merge_packet = '0;
     count_pending = '0;
     held_packet = '0;
@@ -216,6 +226,8 @@ module shp_prefetch #(
       sel_rotation_cell = sel_rotation_cell | (rotation_cell[9 * index +: 9] & {9{request_read_q[3][index]}});
       sel_rotation_class = sel_rotation_class | (rotation_class[2 * index +: 2] & {2{request_read_q[3][index]}});
       sel_rotation_round = sel_rotation_round | (rotation_round[index] & request_read_q[3][index]);
+      sel_rotation_double = sel_rotation_double | (rotation_double[index] & request_read_q[3][index]);
+      sel_rotation_skip = sel_rotation_skip | (rotation_skip[3 * index +: 3] & {3{request_read_q[3][index]}});
       merge_packet = merge_packet | (packet[index] & {$bits(packet_t){merge_select[index]}});
       count_pending = count_pending | (pending[index] & {10{count_select[index]}});
       held_packet = held_packet | (packet[index] & {$bits(packet_t){held_select[index]}});
@@ -305,6 +317,7 @@ module shp_prefetch #(
   assign promote_queue = {request_container_q, start0 ? 2'd0 : sel_rotation_class};
   assign promote_cell = start0 ? sel_hints.head[8:0] : sel_rotation_cell;
   assign promote_round = !start0 & sel_rotation_round;
+  assign promote_double = !start0 & sel_rotation_double;
   assign out_cell = start ? started.first : now.cells[8:0];
   assign out_odd = start ? 1'b0 : now.odd;
   assign out_last = start ? (start_words_left == 9'd0) : sel_last;
@@ -320,7 +333,6 @@ module shp_prefetch #(
       loop_packet.odd = 1'b0;
       loop_packet.bytes = started.code[3:0] + 4'd1;
       loop_packet.total = start_cells;
-      loop_packet.even = 1'b1;
       loop_packet.cells = {18'd0, started.second, started.first};
       loop_packet.known = {2'b00, start_cells != 9'd1};
       loop_packet.unknown = (start_cells > 9'd2) ? 8'(start_cells - 9'd2) : 8'd0;
@@ -339,7 +351,6 @@ module shp_prefetch #(
     if (shift) begin
       loop_packet.cells = {9'd0, loop_packet.cells[35:9]};
       loop_packet.known = {1'b0, loop_packet.known[2:1]};
-      loop_packet.even = !loop_packet.even;
       if (loop_packet.look_busy) begin
         loop_packet.look_offset = loop_packet.look_offset - 2'd1;
       end
@@ -455,8 +466,12 @@ module shp_prefetch #(
       logic        next_round;
       logic [1:0]  current_class;
       logic        positive_now;
+      logic        turn_now;
       logic [1:0]  following1;
       logic [1:0]  following2;
+      logic [3:0]  eligible;
+      logic [2:0]  passed;
+      logic        twice;
       logic        loop_here;
       logic        merge_here;
       logic        choose_here;
@@ -470,6 +485,8 @@ module shp_prefetch #(
       hints_t      hints_next;
       logic [1:0]  pointer_next;
       logic [2:0]  positive_next;
+      logic [2:0]  turn_next;
+      logic [2:0]  skip_next;
 
       assign current_class = (pointer[container] == 2'd0) ? 2'd3 : pointer[container];
       // the sign written in this cycle is already the one that counts
@@ -477,16 +494,61 @@ module shp_prefetch #(
       assign following1 = (current_class == 2'd3) ? 2'd1 : current_class + 2'd1;
       assign following2 = (following1 == 2'd3) ? 2'd1 : following1 + 2'd1;
 
-      // the class that keeps a positive deficit goes on, otherwise the next class with a packet
+      assign turn_now = (positive_select[container] && positive_queue[1:0] == current_class) ? turn_value : (current_class == 2'd1) ? turn[container][0] : (current_class == 2'd2) ? turn[container][1] : turn[container][2];
+
+      // a class is eligible for a new turn if one more quantum makes its deficit positive, or if it was passed over once
+      always_comb begin
+        eligible = {hints[container].valid[3:1] & (turn[container] | skip[container]), 1'b0};
+        for (int klass = 1; klass < 4; klass++) begin
+          if (current_class == 2'(klass)) begin
+            eligible[klass] = hints[container].valid[klass] & (turn_now | skip[container][klass - 1]);
+          end
+        end
+      end
+
+      // the class that keeps a positive deficit goes on, otherwise the next eligible class with a packet
+      // classes passed over keep their quantum as a skip bit, paid at their next take, so the shares stay as planned
+      // with no class eligible, every class with a packet is visited once and the first one gets its second quantum
       always_comb begin
         next_class = current_class;
         next_round = 1'b1;
+        passed = '0;
+        twice = 1'b0;
         if (hints[container].valid[current_class] && positive_now) begin
           next_round = 1'b0;
+        end else if (eligible[following1]) begin
+          next_class = following1;
+        end else if (eligible[following2]) begin
+          next_class = following2;
+          for (int klass = 1; klass < 4; klass++) begin
+            if (following1 == 2'(klass)) begin
+              passed[klass - 1] = hints[container].valid[klass];
+            end
+          end
+        end else if (eligible[current_class]) begin
+          for (int klass = 1; klass < 4; klass++) begin
+            if (2'(klass) != current_class) begin
+              passed[klass - 1] = hints[container].valid[klass];
+            end
+          end
         end else if (hints[container].valid[following1]) begin
           next_class = following1;
+          twice = 1'b1;
+          for (int klass = 1; klass < 4; klass++) begin
+            if (following1 != 2'(klass)) begin
+              passed[klass - 1] = hints[container].valid[klass];
+            end
+          end
         end else if (hints[container].valid[following2]) begin
           next_class = following2;
+          twice = 1'b1;
+          for (int klass = 1; klass < 4; klass++) begin
+            if (current_class == 2'(klass)) begin
+              passed[klass - 1] = hints[container].valid[klass];
+            end
+          end
+        end else begin
+          twice = hints[container].valid[current_class];
         end
       end
 
@@ -499,6 +561,8 @@ module shp_prefetch #(
       assign rotation_cell[9 * container +: 9] = hints[container].head[9 * next_class +: 9];
       assign rotation_class[2 * container +: 2] = next_class;
       assign rotation_round[container] = next_round;
+      assign rotation_double[container] = next_round & (twice | ((next_class == 2'd1) ? skip[container][0] : (next_class == 2'd2) ? skip[container][1] : skip[container][2]));
+      assign rotation_skip[3 * container +: 3] = passed;
 
       assign loop_here = request_write_q[container];
       assign merge_here = merge_select[container] & !same_merge;
@@ -532,6 +596,8 @@ module shp_prefetch #(
         hints_next = hints[container];
         pointer_next = pointer[container];
         positive_next = positive[container];
+        turn_next = turn[container];
+        skip_next = skip[container];
         if (loop_here & start0) begin
           slot0_next.state = promote ? PENDING : EMPTY;
           if (promote) begin
@@ -547,12 +613,26 @@ module shp_prefetch #(
               end
             end
             pointer_next = sel_rotation_class;
+            for (int klass = 1; klass < 4; klass++) begin
+              if (sel_rotation_class == 2'(klass)) begin
+                skip_next[klass - 1] = 1'b0;
+              end else if (sel_rotation_skip[klass - 1]) begin
+                skip_next[klass - 1] = 1'b1;
+              end
+            end
           end
         end
         if (choose_here) begin
           if (choose_rotation) begin
             slotr_next.state = PENDING;
             pointer_next = choose_class;
+            for (int klass = 1; klass < 4; klass++) begin
+              if (choose_class == 2'(klass)) begin
+                skip_next[klass - 1] = 1'b0;
+              end else if (choose_skip[klass - 1]) begin
+                skip_next[klass - 1] = 1'b1;
+              end
+            end
           end else begin
             slot0_next.state = PENDING;
           end
@@ -583,6 +663,15 @@ module shp_prefetch #(
           for (int klass = 1; klass < 4; klass++) begin
             if (positive_queue[1:0] == 2'(klass)) begin
               positive_next[klass - 1] = positive_value;
+              turn_next[klass - 1] = turn_value;
+            end
+          end
+        end
+        // a class whose queue is empty at the start of its packet ends its turn there
+        if (loop_here & startr) begin
+          for (int klass = 1; klass < 4; klass++) begin
+            if (slotr[container].klass == 2'(klass) && !hints[container].valid[klass]) begin
+              positive_next[klass - 1] = 1'b0;
             end
           end
         end
@@ -615,6 +704,8 @@ module shp_prefetch #(
       hints_t      hints_q;
       logic [1:0]  pointer_q;
       logic [2:0]  positive_q;
+      logic [2:0]  turn_q;
+      logic [2:0]  skip_q;
 
       always_ff @(posedge gated_clk) begin
         if (reset) begin
@@ -626,6 +717,8 @@ module shp_prefetch #(
           hints_q <= '0;
           pointer_q <= '0;
           positive_q <= '0;
+          turn_q <= '1;
+          skip_q <= '0;
         end else begin
           credit_q <= credit_next;
           pending_q <= pending_next;
@@ -635,6 +728,8 @@ module shp_prefetch #(
           hints_q <= hints_next;
           pointer_q <= pointer_next;
           positive_q <= positive_next;
+          turn_q <= turn_next;
+          skip_q <= skip_next;
         end
       end
 
@@ -646,6 +741,8 @@ module shp_prefetch #(
       assign hints[container] = hints_q;
       assign pointer[container] = pointer_q;
       assign positive[container] = positive_q;
+      assign turn[container] = turn_q;
+      assign skip[container] = skip_q;
     end else begin : g_unserved
       assign credit[container] = '0;
       assign pending[container] = '0;
@@ -655,12 +752,16 @@ module shp_prefetch #(
       assign hints[container] = '0;
       assign pointer[container] = '0;
       assign positive[container] = '0;
+      assign turn[container] = '0;
+      assign skip[container] = '0;
       assign slot_request[container] = 1'b0;
       assign rotation_request[container] = 1'b0;
       assign slot_cell[9 * container +: 9] = '0;
       assign rotation_cell[9 * container +: 9] = '0;
       assign rotation_class[2 * container +: 2] = '0;
       assign rotation_round[container] = 1'b0;
+      assign rotation_double[container] = 1'b0;
+      assign rotation_skip[3 * container +: 3] = '0;
       assign write_enable[container] = 1'b0;
       assign has_credit[container] = 1'b0;
       assign has_pending[container] = 1'b0;

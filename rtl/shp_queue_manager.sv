@@ -17,6 +17,7 @@ module shp_queue_manager #(
   input  logic [7:0]  take_queue,
   input  logic [8:0]  take_cell,
   input  logic        take_round,
+  input  logic        take_double,
   output logic        take_ready,
 
   output logic        take_read,
@@ -35,6 +36,7 @@ module shp_queue_manager #(
   output logic        positive_valid,
   output logic [7:0]  positive_queue,
   output logic        positive_value,
+  output logic        turn_value,
   output logic        hint_valid,
   output logic [7:0]  hint_queue,
   output logic [8:0]  hint_cell,
@@ -92,6 +94,7 @@ module shp_queue_manager #(
   localparam logic [2:0] READ = 3'd4;
   localparam logic [2:0] QUANTUM = 3'd5;
   localparam logic [2:0] RETURN = 3'd6;
+  localparam logic [2:0] PASS = 3'd7;
 
   // resync steps
   localparam logic [2:0] IDLE = 3'd0;
@@ -115,6 +118,7 @@ module shp_queue_manager #(
   logic         owed_push;
   logic         owed_pop;
   logic         return_issue;
+  logic         return_pass;
   logic [9:0]   owed_held;
   logic [9:0]   paid;
   logic [9:0]   owed_left;
@@ -134,6 +138,7 @@ module shp_queue_manager #(
   logic [31:0]  link1;
   logic [8:0]   cells1;
   logic         round1;
+  logic         double1;
   logic [13:0]  quantum1;
   logic [63:0]  head1;
   logic [63:0]  tail1;
@@ -160,6 +165,8 @@ module shp_queue_manager #(
   logic         refused2;
   logic [15:0]  deficit_next;
   logic [8:0]   take_cells;
+  logic [17:0]  turn_sum;
+  logic [16:0]  turn_charge;
 
   logic [2:0]   step;
   logic         pending;
@@ -181,14 +188,19 @@ module shp_queue_manager #(
 
   assign init_done = init_count[8];
 
-  // command choice: takes, then appends, then sweeps and register accesses
+  // command choice: takes, appends, returns, sweeps, register accesses
   // a sweep writes its queue word only when the withheld count changes
   assign head_written = kind2 == TAKE || kind2 == QUANTUM || kind2 == RETURN || (kind2 == SWEEP && (over || head2[49:40] != 10'd0));
   assign tail_written = kind2 == APPEND;
-  assign take_ready = init_done & !head_written;
+  // returns go ahead of takes while the return queue is more than half full, because nothing else slows its input
+  assign take_ready = init_done & !head_written & (owed_count < 4'd5);
   assign append_go = append_held & !(take_valid & take_ready) & !tail_written;
-  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !head_written & !tail_written & (credit_free > 5'd5);
-  assign return_issue = (owed_count != 4'd0) & !(take_valid & take_ready) & !append_go & !sweep_issue & !head_written & (credit_free > 5'd5) & (kind1 != RETURN);
+  assign return_issue = (owed_count != 4'd0) & !(take_valid & take_ready) & !append_go & (credit_free > 5'd5) & (return_pass | (!head_written & (kind1 != RETURN)));
+
+  // a queued return of a queue that owes nothing is sent without a queue-state access, still in queue order
+  // its own sweep in stage 1 or 2 may be about to set the withhold bit, so it then takes the full return command
+  assign return_pass = !withhold[owed_queue[0]] & !((kind1 == SWEEP) & (queue1 == owed_queue[0])) & !((kind2 == SWEEP) & (queue2 == owed_queue[0]));
+  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !return_issue & !head_written & !tail_written & (credit_free > 5'd5);
 
   // appends wait in a register of their own
   assign append_ready = init_done & !append_held;
@@ -215,10 +227,10 @@ module shp_queue_manager #(
       chosen = TAKE;
     end else if (append_go) begin
       chosen = APPEND;
+    end else if (return_issue) begin
+      chosen = return_pass ? PASS : RETURN;
     end else if (sweep_issue) begin
       chosen = SWEEP;
-    end else if (return_issue) begin
-      chosen = RETURN;
     end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 4'd0)) begin
       chosen = (indirect_write) ? QUANTUM : READ;
     end
@@ -269,11 +281,12 @@ module shp_queue_manager #(
     end else begin
       kind1 <= chosen;
     end
-    queue1 <= (chosen == TAKE) ? take_queue : (chosen == APPEND) ? held_append_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN) ? owed_queue[0] : indirect_queue;
+    queue1 <= (chosen == TAKE) ? take_queue : (chosen == APPEND) ? held_append_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN || chosen == PASS) ? owed_queue[0] : indirect_queue;
     cell1 <= (chosen == TAKE) ? take_cell : held_append_cell;
     link1 <= held_append_link;
-    cells1 <= (chosen == RETURN) ? owed_cells[0][8:0] : held_append_cells;
+    cells1 <= (chosen == RETURN || chosen == PASS) ? owed_cells[0][8:0] : held_append_cells;
     round1 <= take_round;
+    double1 <= take_double;
     quantum1 <= indirect_quantum;
   end
 
@@ -335,14 +348,18 @@ module shp_queue_manager #(
   assign take_cells = {1'b0, take_bytes[12:5]} + 9'd1;
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
   // a queue has one take in flight at most, so its deficit needs no forwarding
-  assign deficit_base1 = head_read_data[15:0] + (round1 ? {2'b00, head_read_data[29:16]} : 16'd0);
-  assign deficit_next = take_empty ? 16'd0 : deficit_base2 - {3'b000, take_bytes} - 16'd1;
+  // a turn that the descriptor skipped before gets its quantum here, twice over
+  // the deficit of a queue that ran empty is cleared only when a new turn starts, since a packet stored before its
+  // boundary continues the turn
+  assign deficit_base1 = ((round1 & head_read_data[50]) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, head_read_data[29:16], 1'b0} : {2'b00, head_read_data[29:16]});
+  assign deficit_next = deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
   always_comb begin
     head_next = head2;
     tail_next = {13'd0, tail2[50:41] + {1'b0, cells2}, link2, cell2};
     case (kind2)
       TAKE: begin
+        head_next[50] = take_empty & !refused2;
         if (refused2) begin
           head_next[15:0] = deficit_base2;
         end else begin
@@ -374,8 +391,13 @@ module shp_queue_manager #(
       positive_valid <= (kind2 == TAKE) & (queue2[1:0] != 2'd0);
     end
     positive_queue <= queue2;
-    positive_value <= !take_empty & !deficit_base2[15] & ({1'b0, deficit_base2[14:0]} > ({3'b000, take_bytes} + 16'd1));
+    positive_value <= !deficit_base2[15] & ({1'b0, deficit_base2[14:0]} > ({3'b000, take_bytes} + 16'd1));
+    turn_value <= (take_empty & !refused2) ? (head2[29:16] != 14'd0) : (!turn_sum[17] & (turn_sum[16:0] > turn_charge));
   end
+
+  // whether one more quantum makes the new deficit positive, so the round robin can pass over a class that would refuse
+  assign turn_sum = {{2{deficit_base2[15]}}, deficit_base2} + {4'b0000, head2[29:16]};
+  assign turn_charge = refused2 ? 17'd0 : {4'b0000, take_bytes} + 17'd1;
   assign hint_valid = (kind2 == APPEND) & hint2;
   assign hint_queue = queue2;
   assign hint_cell = cell2;
@@ -396,8 +418,9 @@ module shp_queue_manager #(
   // resync: hold ready low, take the skid, drain, send every queue, wait for the last message
   assign held_queue = queue1;
   // the sweep counts what the queue holds from the counts as read, before any forwarding, to match the descriptor
+  // a return that enters the return queue in this cycle has left the descriptor count, so it is counted here
   always_comb begin
-    owed_held = '0;
+    owed_held = (owed_push && return_queue == queue1) ? return_cells : 10'd0;
     for (int index = 0; index < 8; index++) begin
       if (index < owed_count && owed_queue[index] == queue1) begin
         owed_held = owed_held + owed_cells[index];
@@ -424,17 +447,17 @@ module shp_queue_manager #(
   assign paid = (head2[49:40] < {1'b0, cells2}) ? head2[49:40] : {1'b0, cells2};
   assign owed_left = head2[49:40] - paid;
 
-  assign credit_push = (kind2 == SWEEP) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
+  assign credit_push = (kind2 == SWEEP) | (kind2 == PASS) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
   assign credit_init = kind2 == SWEEP;
   assign credit_queue = queue2;
-  assign credit_cells = (kind2 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : ({1'b0, cells2} - paid);
+  assign credit_cells = (kind2 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : (kind2 == PASS) ? {1'b0, cells2} : ({1'b0, cells2} - paid);
 
   // while any queue owes cells every return goes through the queue manager, so returns keep egress order
   // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle
   assign owed_route = (|withhold) | (owed_count != 4'd0) | ((kind2 == SWEEP) & over);
   assign direct_push = return_valid & !owed_route;
   assign owed_push = return_valid & owed_route;
-  assign owed_pop = chosen == RETURN;
+  assign owed_pop = chosen == RETURN || chosen == PASS;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
@@ -532,7 +555,15 @@ module shp_queue_manager #(
 
   assign resync_running = step != IDLE;
   assign resync_busy = resync_running | pending;
-  assign ingress_enable = ingress_open & (step == IDLE);
+
+  // the enable crosses to the packet side, so it leaves from a flop of its own
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ingress_enable <= 1'b0;
+    end else begin
+      ingress_enable <= ingress_open & (step == IDLE);
+    end
+  end
 
   function automatic logic [31:0] link_pack(input logic [31:0] word, input logic [8:0] next_packet);
     logic [30:0] body;

@@ -14,6 +14,7 @@ module shp_refill (
   input  logic [7:0]   promote_queue,
   input  logic [8:0]   promote_cell,
   input  logic         promote_round,
+  input  logic         promote_double,
   output logic         promote_free,
 
   input  logic [63:0]  slot_request,
@@ -22,16 +23,20 @@ module shp_refill (
   input  logic [575:0] rotation_cell,
   input  logic [127:0] rotation_class,
   input  logic [63:0]  rotation_round,
+  input  logic [63:0]  rotation_double,
+  input  logic [191:0] rotation_skip,
   output logic         choose_valid,
   output logic [5:0]   choose_container,
   output logic         choose_rotation,
   output logic [1:0]   choose_class,
+  output logic [2:0]   choose_skip,
 
   input  logic         take_ready,
   output logic         take_valid,
   output logic [7:0]   take_queue,
   output logic [8:0]   take_cell,
-  output logic         take_round
+  output logic         take_round,
+  output logic         take_double
 );
 
   logic [5:0]  read_container;
@@ -40,6 +45,7 @@ module shp_refill (
   logic [7:0]  promote_queue_q;
   logic [8:0]  promote_cell_q;
   logic        promote_round_q;
+  logic        promote_double_q;
   logic        promote_conflict;
   logic        promote_go;
 
@@ -47,6 +53,7 @@ module shp_refill (
   logic [7:0]  chosen_queue;
   logic [8:0]  chosen_cell;
   logic        chosen_round;
+  logic        chosen_double;
   logic        chosen_conflict;
   logic        chosen_go;
 
@@ -90,6 +97,7 @@ module shp_refill (
       promote_queue_q <= promote_queue;
       promote_cell_q <= promote_cell;
       promote_round_q <= promote_round;
+      promote_double_q <= promote_double;
     end
   end
 
@@ -136,9 +144,11 @@ module shp_refill (
       chosen_queue <= {winner, rotation ? rotation_class[2 * winner +: 2] : 2'd0};
       chosen_cell <= rotation ? rotation_cell[9 * winner +: 9] : slot_cell[9 * winner +: 9];
       chosen_round <= rotation & rotation_round[winner];
+      chosen_double <= rotation & rotation_double[winner];
       choose_container <= winner;
       choose_rotation <= rotation;
       choose_class <= rotation ? rotation_class[2 * winner +: 2] : 2'd0;
+      choose_skip <= rotation ? rotation_skip[3 * winner +: 3] : 3'd0;
     end
   end
 
@@ -147,5 +157,6 @@ module shp_refill (
   assign take_queue = (promote_held & !promote_conflict) ? promote_queue_q : chosen_queue;
   assign take_cell = (promote_held & !promote_conflict) ? promote_cell_q : chosen_cell;
   assign take_round = (promote_held & !promote_conflict) ? promote_round_q : chosen_round;
+  assign take_double = (promote_held & !promote_conflict) ? promote_double_q : chosen_double;
 
 endmodule
