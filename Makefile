@@ -2,14 +2,19 @@ FLOW_DIR := build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
-.PHONY: all ci ci-flow ci-flow-bad synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
+.PHONY: all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
 all: gds views
 
 -include $(wildcard tools/*.mk)
 -include model/model.mk
 -include checks/checks.mk
 
-ci: ci-flow ci-flow-bad equiv early
+# the test command of continuous integration
+ci: ci-function ci-flow ci-flow-bad equiv early check-floorplan-scan checks-bad
+
+# sign-off's function checks on the RTL and the bench
+ci-function:
+	signoff run signoff/jurmala_shp.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function -j 4
 
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/jurmala_shp.toml --early $(FLOW_DIR)/place.def

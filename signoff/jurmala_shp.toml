@@ -66,6 +66,11 @@ reason = "Gray-coded FIFO pointers, one bit changing per entry, each bit through
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_queue_manager.ingress_enable"]
+reason = "a level of the core domain that opens ingress, held for the resync's 64-cycle skid wait, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_csr_port.request", "u_csr.acknowledge"]
 reason = "four-phase register handshake, request and acknowledge levels each through a two-stage synchronizer"
 
