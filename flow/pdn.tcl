@@ -22,6 +22,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The 8.36 um wide SRAMs meet only one or two core M5 straps, and their supply current through those few vias
+# gave the worst static drop of the block (20 mV at the ingress register files), so they get M5 straps of their own
+# at a fifth of the core pitch.
+define_pdn_grid -name narrow_sram -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid narrow_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid narrow_sram -layers {M4 M5}
+add_pdn_connect -grid narrow_sram -layers {M5 M6}
+
 # SRAM supply pins run east to west on M4 under the M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
