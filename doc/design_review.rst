@@ -70,7 +70,9 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - Resync on a register command. A queue over a lowered allowance gets
        zero, and its returns first pay off the excess through the queue
        manager's return FIFO.
-     - ``+test=resync``, ``+test=model``, messages model
+     - ``+test=resync`` (the lowered allowance, and the sections with queue
+       0x26 withheld: returns at their own sweeps, returns through a sweep,
+       returns at full rate), ``+test=model``, messages model
    * - DR-08
      - With ``CONTAINERS`` = 48, queues of container 49 store packets that no
        descriptor takes and strand every cell, and a request for container 50
@@ -91,8 +93,9 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - The descriptor list needs about 200 flops a container, the block at
        least 15,800, and the outline is too small.
      - serious
-     - Flop count derived from the bit lists (210 a container) and from the
-       trial synthesis (18,430 at 48 containers), ``CONTAINERS`` set to 48,
+     - Flop count derived from the bit lists (210 a container in the
+       synthesized RTL, 216 with the round-robin turn and skip bits) and from
+       the trial synthesis (18,430 at 48 containers), ``CONTAINERS`` set to 48,
        outline from the synthesized area, descriptor writes clock-gated.
      - trial synthesis register count, utilization of the routed trial runs
        (52.2% to 53.1%), sign-off placement check on run 5's layout
@@ -135,12 +138,17 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - ``+test=links``
    * - DR-16
      - A change of round-robin class needs a take and two link reads, leaving
-       idle words at the boundary.
+       idle words at the boundary. A new turn that one quantum cannot make
+       positive is refused and costs a second take, which gave three idle
+       words in ``+test=single +seed=5``.
      - serious
      - The descriptor holds the next head and a positive-deficit bit for each
-       class, so the change needs one link read. A refused turn still costs a
-       take.
-     - ``+test=single`` (fails with ``+test=single +seed=5``)
+       class, so the change needs one link read. A turn bit per class tells
+       whether one more quantum makes the deficit positive, and the round
+       robin passes over a class that would refuse and sets its skip bit. The
+       class gets twice its quantum at its next take. A quantum under half the
+       longest packet of its queue can still be refused.
+     - ``+test=single`` and ``+test=single +seed=5``, which pass
    * - DR-17
      - A resync with a packet partly received, or after a packet or core reset
        alone, gives the engine wrong credit.
@@ -149,14 +157,74 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        skid word needs, drain, and count the open packet and a half cell as
        held. After a reset, discard words before a start word and resync
        again.
-     - ``+test=resync``, ``+test=resets``, ``+test=model``, messages model
+     - ``+test=resync`` (a packet partly received, and the resyncs under
+       traffic with a queue withheld: returns at their own sweeps and through
+       a sweep), ``+test=resets``, ``+test=model``, messages model
+   * - DR-18
+     - While a queue is withheld every return is a read-modify-write of
+       ``u_qhead``, so takes and returns fill its port. 64-byte packets from
+       four containers at one request a cycle, with queue 0x26 withheld,
+       overflow the eight-entry return FIFO at 33,344 ns, and returns are lost
+       or sent out of order.
+     - serious
+     - A return of a queue that owes nothing leaves the FIFO as a pass
+       command, without a ``u_qhead`` access, and takes wait while the FIFO
+       holds five or more entries. The returns of a withheld queue whose own
+       packets leave at full rate have no derived bound.
+     - ``+test=resync`` (returns at full rate)
+   * - DR-19
+     - A return that enters the return FIFO in the Q1 cycle of its queue's
+       sweep is in neither the descriptor's count nor the FIFO's, and is sent
+       after the absolute message, so the engine gets its cells twice.
+       One-word packets of queues 0xa1 to 0xb9 leaving near their sweeps gave
+       queue 0xb9 a credit of 49 against an allowance of 48.
+     - serious
+     - The sweep adds a return that enters the FIFO in its Q1 cycle to the
+       FIFO's count.
+     - ``+test=resync`` (returns at their own sweeps, 14 offsets)
+   * - DR-20
+     - Sweeps were admitted ahead of return commands, so during a resync with
+       a queue withheld the return commands wait for the whole sweep of 256
+       queues. 64-byte packets from containers 0 to 3, one request every second
+       cycle, through a commanded resync lost about 30 returns (queue 3 at a
+       credit of 12 against an allowance of 30).
+     - serious
+     - Return commands go ahead of sweeps: takes, appends, returns, sweeps,
+       then register commands.
+     - ``+test=resync`` (returns through a sweep)
+   * - DR-21
+     - Packets of 256 bytes for classes 1 and 2 with quanta of 1,024 bytes,
+       all stored before the container is requested in every cycle. The take
+       of class 1's first packet ran when it arrived in an empty queue,
+       cleared the deficit and ended the turn after one packet (classes
+       started 1 2 2 2 2 1 1 1 and so on).
+     - minor
+     - A take that empties its queue charges the length and sets a ran-empty
+       bit in ``u_qhead``, and the next take clears the deficit only when it
+       starts a new turn. A class without a next head when its packet starts
+       loses its positive bit.
+     - ``+test=single`` (turns of four packets in containers 26, 40 and 47),
+       ``+test=single +seed=5``
+   * - DR-22
+     - Queue 0x26 withheld with 100 packets of 64 bytes, its container
+       requested in every second cycle and eight other containers sending
+       64-byte packets. The take of the container's next packet waits in the
+       take arbiter about seven cycles behind other containers' takes, and the
+       container gives three idle words at a boundary with that packet stored.
+     - serious
+     - None yet. The wait exceeds the take admission term of ``B``.
+     - a directed simulation outside the testbench, which fails
 
-DR-15 and DR-17 were fixed in the design, and DR-13 and DR-14 were settled in
+DR-15 to DR-21 were fixed in the design, and DR-13 and DR-14 were settled in
 the specification, as a rule for the packet engine and as an order that holds by
-construction. DR-16 was fixed in the design but stays open, because
-``+test=single +seed=5`` still gives three idle words at a boundary after a
-round-robin class runs empty, where a refused round-robin turn costs a second
-take. The run stays in the testbench as a listed miss. The RTL's later
-departures from the plan (bank write queues that forward
-to reads with an earlier cell release, the take registers, and the larger credit
-and return FIFOs) have not had this review.
+construction. Two limits stay open. Under DR-16, a quantum under half the
+longest packet of its queue, or a quantum written while its queue holds packets,
+can still give a refused take and idle words at a boundary. Under DR-18, no
+bound on the return FIFO has been derived for a withheld queue whose own packets
+leave at full rate, and no testbench run covers that case. DR-22 is open and has
+no fix. DR-18 to DR-22 were found after the review, in testbench runs, directed
+simulations and a comparison of the RTL with the specification. The RTL's later
+departures from the plan (bank write queues that forward to reads with an
+earlier cell release, the take registers, the larger credit and return FIFOs,
+the pass command and the round-robin turn and skip bits) have not had this
+review.

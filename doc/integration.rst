@@ -83,6 +83,10 @@ The mapper may send requests, GMP word counts and ``map_frame`` as soon as
 ``core_rst_n`` is released. Requests before INIT_DONE are answered with
 ``egr_valid`` low. Every later change of an allowance must be followed by a
 write of COMMAND bit 0. A release of ``pkt_rst_n`` starts a resync by itself.
+Software should keep every quantum at or above half the longest packet of its
+queue and write a quantum only while its queue is empty, because otherwise a
+packet boundary can give idle words while packets of classes 1 to 3 are stored
+(Jurmala-shp specification, section Open points).
 
 The engine must follow the credit rules of the interface specification: it starts
 a packet only when its queue credit and its own count against the 512-cell buffer

@@ -300,8 +300,10 @@ Deficit round robin runs per container in its surplus form. A pointer visits the
 1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its
 quantum (``QUANTUM`` of its queue, in bytes) is added to its deficit. The class then starts
 packets while its deficit is positive, each charging its length in bytes, and the pointer
-moves on when the deficit is no longer positive or the queue is empty. The deficit of an
-empty queue is cleared. Over any interval in which two classes ``i`` and ``j`` of one
+moves on when the deficit is no longer positive or the queue is empty. A class whose
+deficit is still not positive after its quantum starts no packet in that visit and keeps
+the quantum, so it gets its quantum again at its next visit and starts packets at the
+first visit after which its deficit is positive. The deficit of an empty queue is cleared. Over any interval in which two classes ``i`` and ``j`` of one
 container have a packet stored throughout, their bytes ``S`` satisfy
 ``|S_i / Q_i - S_j / Q_j| <= 3 + M / Q_i + M / Q_j``, with ``M`` the longest packet of
 either queue.

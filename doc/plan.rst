@@ -211,7 +211,8 @@ Queue-state words
    29:16    quantum in bytes (1024 after initialization)
    39:30    cells taken, cumulative modulo 1,024
    49:40    withheld cells (returns still owed to a lowered allowance)
-   63:50    zero
+   50       ran empty (the last take left no untaken packet)
+   63:51    zero
    ======== ===================================================================
 
 The head of a queue is not kept in the queue-state macros. The descriptor of the
@@ -239,14 +240,17 @@ Commands
        written (the copy with next packet P). ``untaken`` is set.
      - ``u_qtail`` written (tail, link copy, received + n). If the queue was
        empty, the next head P goes to the descriptor.
-   * - take (q, Z, turn)
+   * - take (q, Z, turn, double)
      - ``u_qhead`` read
-     - Link macro access for Z. The quantum is added to the deficit as read
-       if the take starts a new turn.
+     - Link macro access for Z. If the take starts a new turn, the quantum is
+       added to the deficit as read, or twice the quantum when the turn was
+       owed (``double``), and a deficit whose ran-empty bit is set counts as
+       zero.
      - The link word arrives and the candidate goes to the descriptor. The next
        head is the next-packet field if that differs from Z, else ``untaken``
-       is cleared. ``u_qhead`` written (deficit, cells taken). A refused take
-       writes only the deficit, and the slot gets its next head back.
+       is cleared. ``u_qhead`` written (deficit less the length, cells taken,
+       ran-empty bit). A refused take writes only the credited deficit and
+       clears the ran-empty bit, and the slot gets its next head back.
    * - sweep (q)
      - ``u_qtail`` and ``u_qhead`` read
      - counts taken from the words as read, with the cells of the descriptor,
@@ -258,6 +262,10 @@ Commands
      - newest state by forwarding
      - ``u_qhead`` written (withheld less n), the rest of n sent as a return
        message
+   * - pass (q, n)
+     - no macro access
+     -
+     - n sent as a return message
    * - quantum (q, value)
      - ``u_qhead`` read
      - newest state by forwarding
@@ -277,8 +285,12 @@ One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitte
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
 ``u_qhead``. A take is not admitted when its link macro is reserved for the next
 cycle. The order of priority is: takes (the take of a promotion first, then
-class 0 slots, containers in rotation), appends, return commands, then sweeps and
-register commands. A sweep is admitted only when no append waits, and a register
+class 0 slots, containers in rotation), appends, return and pass commands,
+sweeps, then register commands. No take is admitted while the return FIFO holds
+five or more of its eight entries, so that the returns go first (section
+Resync). A return command is also not admitted while another return command is
+in Q1. A pass command reads no macro and waits for neither of these. A sweep is
+admitted only when no append waits and no return is ready, and a register
 command only when Q1 and Q2 are empty and the return FIFO holds nothing. Appends
 wait in an append register of their own, which takes the next append from the
 cell writer in the cycle after it empties.
@@ -291,9 +303,10 @@ Q2 of the same cycle finds no next packet. Without this forwarding, the append
 writes the link of a packet that has already left and its own packet is never
 taken (the pipeline model finds this in 183,000 states).
 
-Two values are used as read, without forwarding. The deficit of a take needs
-none, because a queue has at most one take in flight, and a quantum write that
-meets a take of its queue therefore applies from the following turn. The
+Two values are used as read, without forwarding. The deficit of a take and its
+ran-empty bit need none, because a queue has at most one take in flight, and a
+quantum write that meets a take of its queue therefore applies from the
+following turn. The
 sweep's counts are taken as read on purpose (section Resync).
 
 A take admitted in cycle t reads its link in t+1 and delivers the candidate at
@@ -352,14 +365,19 @@ Bit list
    round-robin slot: length in bytes minus one               13
    next head and valid, classes 0 to 3                       40
    positive deficit, classes 1 to 3                          3
+   turn bit, classes 1 to 3                                  3
+   skip bit, classes 1 to 3                                  3
    round-robin pointer                                       2
-   **total**                                                 **212**
+   **total**                                                 **218**
    ========================================================= ======
 
-Synthesis removes the class of the class 0 slot, which is constant, so 210 flops
-a container remain: 10,080 for 48 containers and 13,440 for 64. With 456 flops of
-request, read command, return and frame registers, this is exactly the 10,536
-flops that the trial synthesis keeps in ``u_prefetch`` at 48 containers. Each container has one clock gate,
+Synthesis removes the class of the class 0 slot, which is constant, so 216 flops
+a container remain: 10,368 for 48 containers and 13,824 for 64. The trial
+synthesis ran on the RTL before the turn and skip bits, and its 10,536 flops in
+``u_prefetch`` at 48 containers are exactly the 210 flops a container of that
+RTL with 456 flops of request, read command, return and frame registers. The
+turn and skip bits add 288 flops at 48 containers, which no synthesis has
+counted yet. Each container has one clock gate,
 enabled by any write to the container or by the synchronized core reset.
 Descriptors exist only for served containers.
 
@@ -393,23 +411,69 @@ before admission, and the chosen slot goes to PENDING in the following update.
 The promotion register is offered to the queue manager ahead of the arbiter's
 register, and either waits while a look-ahead has reserved its link macro.
 
-The round-robin slot serves classes 1 to 3 in surplus deficit round robin. When
-it empties, it stays with its class if that class has a positive deficit and a
-valid next head. Otherwise it moves to the next class in rotation that has a
-valid next head, and its take starts a new turn, which adds the quantum to the
-deficit before the length is charged. A take charges the packet's length in
-bytes. A take that leaves the queue without an untaken packet clears the deficit
-to zero. A take that starts a new turn and finds the deficit not positive after
-adding the quantum takes nothing. It writes the new deficit back, leaves
-``untaken`` and the next head as they are, and the slot returns to EMPTY and
-moves on to the next class, so a class with a small quantum waits for as many
-turns as its deficit needs. The change of class needs one link read, because the
-next heads of all classes are held.
+Round-robin choice
+------------------
 
-The sign of the charged deficit reaches the positive bit of its class one cycle
-after the candidate, because the comparison sits behind the link read and the
-subtraction. The round-robin choice of that cycle takes the arriving sign
-directly, so a promotion in the first cycle of a READY slot already sees it.
+The round-robin slot serves classes 1 to 3 in surplus deficit round robin. Every
+take of these classes charges the packet's length in bytes, and one cycle after
+its candidate it sets two bits of its class in the descriptor. The positive bit
+tells that the new deficit is positive. The turn bit tells that one more quantum
+would make it positive, and it is set after a take that empties the queue,
+because that deficit counts as zero at the next turn. The descriptor also keeps
+a skip bit for each class, which is set when a turn of the class was passed over
+and its quantum is owed. A core reset sets every turn bit and clears every skip
+bit, because the deficits are then zero and the quanta 1024 bytes.
+
+A class is eligible for a new turn when it has a valid next head and its turn
+bit or its skip bit is set. When the slot empties, it takes:
+
+#. the current class, if it has a valid next head and its positive bit is set,
+   which continues the turn,
+#. otherwise the first eligible class in rotation order, the two following
+   classes first and then the current class,
+#. otherwise the first class in rotation order with a valid next head.
+
+The take of the second or third case starts a new turn and adds the quantum to
+the deficit before the length is charged. It adds twice the quantum when the
+class's skip bit is set, and in the third case, in which every class with a
+packet is visited once and the first one also gets its next quantum. Every other
+class with a valid next head that the choice passes over gets its skip bit set,
+and the chosen class's skip bit is cleared. A class whose skip bit is set is
+always eligible, so at most one quantum is ever owed, and it is paid at the
+class's next take. The shares are therefore those of the surplus deficit rule.
+The doubled quantum is a shift of the quantum, so the adder in Q1 is unchanged.
+
+A take that starts a new turn and still finds the deficit not positive takes
+nothing. It writes the credited deficit back, leaves ``untaken`` and the next
+head as they are, and the slot returns to EMPTY and chooses again. A class ends
+its turn with a deficit above minus its longest packet, because the deficit was
+positive before the last charge. One quantum then suffices when the turn bit is
+set, and two quanta suffice whenever the quantum is at least half the longest
+packet, so no take is refused in that case. A take can still be refused when a
+quantum is smaller than that, or when a quantum has been written since the last
+take of its queue, which leaves the turn bit stale.
+
+A take that leaves its queue without an untaken packet charges the length like
+any other and sets the ran-empty bit of the queue's ``u_qhead`` word. The next
+take of the queue clears the deficit before adding the quantum if it starts a
+new turn, and keeps the charged deficit if it continues the turn. A packet
+starts and empties the round-robin slot together, so the next class is chosen
+when the previous packet starts, not at the boundary after it. The turn of a
+class continues only for a packet whose next head reached the descriptor before
+that start. When a packet starts and its class has no valid next head, the
+update clears the class's positive bit, so the next take of the class starts a
+new turn.
+
+The change of class needs one link read, because the next heads of all classes
+are held. The positive and turn bits of a take reach the descriptor one cycle
+after the candidate, because their comparisons sit behind the link read and the
+subtraction. The choice of that cycle takes the arriving bits of the current
+class directly, so a promotion in the first cycle of a READY slot already sees
+them. The choice and its set of passed classes are computed for every container
+from registered state, and the request loop and the take arbiter only select
+them, the request loop at a promotion and the take arbiter with its pick. The
+loop itself selects four more bits than before, and the deeper choice logic
+beside it has not yet been through synthesis.
 
 Request loop
 ------------
@@ -450,13 +514,15 @@ at most once in four cycles when every packet has 64 bytes or more, while the
 queue manager admits two takes in four cycles. With shorter packets, or when a
 bank write queue stays full longer, a class 0 packet may miss one boundary.
 
-A refused turn leaves the round-robin slot EMPTY until the take of the next class
-delivers its candidate, about seven cycles, and a boundary in that time gives an
-idle word although a packet of classes 1 to 3 is stored. A turn can be refused
-only when a quantum is smaller than the longest packet of its queue, because a
-class leaves its turn with a deficit above minus its longest packet. Such an idle
-word breaks the rule above and the throughput of one word per cycle, so it stands
-as an open point.
+A change of round-robin class takes one take, like a turn that continues, so the
+bound also holds for the idle words of classes 1 to 3. A refused take leaves the
+round-robin slot EMPTY until the take of the next class delivers its candidate,
+about seven cycles, and a boundary in that time gives an idle word although a
+packet of classes 1 to 3 is stored. With the turn and skip bits no take is
+refused while every quantum is at least half the longest packet of its queue and
+no quantum is written during the traffic (section Round-robin choice). Below
+that, an idle word at a boundary breaks the rule above and the throughput of one
+word per cycle, and this stands as an open point.
 
 Link look-ahead
 ---------------
@@ -554,8 +620,8 @@ returns a packet's cells in one message (``cred_init`` low) when its last word
 leaves in cycle n+6. Messages pass through a credit FIFO of 16 entries in core
 flops with Gray pointers, and the credit port sends one per ``pkt_clk`` cycle.
 The FIFO takes two writes a cycle, the queue manager's message (an absolute
-message or a return command's message) and then a direct return, because the
-two can come from independent pipelines in the same cycle.
+message, or the message of a return or pass command) and then a direct return,
+because the two can come from independent pipelines in the same cycle.
 
 ing_ready
 ---------
@@ -576,9 +642,10 @@ and after the cell writer has discarded words that arrived before a start word.
 A request that arrives while a resync runs is remembered and starts one more
 resync after it.
 
-#. Hold. The core lowers its ingress enable, a register whose level reaches the
-   packet domain through a two-flop synchronizer, so ``ing_ready`` is low from
-   the third ``pkt_clk`` cycle after it. The core then waits 64 ``core_clk`` cycles (78 ns).
+#. Hold. The core lowers its ingress enable (``ingress_enable``, a core register
+   that follows the resync step one cycle later). Its level reaches the packet
+   domain through a two-flop synchronizer, so ``ing_ready`` is low from the
+   third ``pkt_clk`` cycle after it. The core then waits 64 ``core_clk`` cycles (78 ns).
    No marker passes through either FIFO, so the end of the hold rests on this
    wait alone.
 #. Drain. The core waits until the cell writer has taken every word in the FIFO
@@ -611,27 +678,38 @@ The sweep takes its counts from the queue-state words as read in Q0, without the
 forwarding of the command in Q2, and from the descriptor, the return FIFO and the
 open packet in Q1. It writes the absolute message in Q2. A take in flight then
 counts exactly once: in received less taken until its ``u_qhead`` write, and in
-the descriptor from the cycle after its result. A direct return written in the
-same cycle as an absolute message of its queue goes after it, because the count
-still includes the returned packet. The free-entry rule leaves room for the
-sweeps in Q1 and Q2 and a direct return in every cycle, with the pointer
+the descriptor from the cycle after its result. A return that enters the return
+FIFO in the Q1 cycle of its queue's sweep has already left the descriptor's
+count, so it is added to the FIFO's count in that cycle. Every return still in
+the FIFO in that cycle is sent after the absolute message, and one admitted from
+it earlier is sent before the message and not counted. A direct return written
+in the same cycle as an absolute message of its queue goes after it, because the
+count still includes the returned packet. The free-entry rule leaves room for
+the sweeps in Q1 and Q2 and a direct return in every cycle, with the pointer
 synchronizer's delay.
 
-Returns of a queue whose ``withhold`` bit is set go to the queue manager as return
-commands through a return FIFO of eight entries. Each return first pays off
-withheld cells, and only the rest is sent. The ``withhold`` bit is cleared when
-the withheld count reaches zero. So the engine's credit of such a queue stays
-zero until the queue holds no more than its allowance, and never exceeds it.
 While any ``withhold`` bit is set, while the return FIFO holds a return, and in
-the cycle in which a sweep in Q2 sets a ``withhold`` bit, every return takes this
-path, so that returns keep the order in which their packets left.
+the cycle in which a sweep in Q2 sets a ``withhold`` bit, every return goes to
+the queue manager through a return FIFO of eight entries, so that returns keep
+the order in which their packets left. The return at the head of the FIFO leaves
+as a pass command when its queue's ``withhold`` bit is clear and no sweep of that
+queue is in Q1 or Q2. The pass command reads and writes no macro and sends the
+whole return in Q2. Otherwise the head leaves as a return command, which first
+pays off withheld cells and sends only the rest. The sweep guard is needed
+because a sweep in Q1 has already counted the entry as held and may still set
+the ``withhold`` bit. The ``withhold`` bit is cleared when the withheld count
+reaches zero. So the engine's credit of a withheld queue stays zero until the
+queue holds no more than its allowance, and never exceeds it.
 
-The return FIFO has no back-pressure on egress. Takes go ahead of return
-commands, and every take and return command writes ``u_qhead``, so the two share
-at most two commands in four cycles. Packets of 64 bytes at full rate need one
-take and one return in four cycles, which leaves no slack, and shorter packets
-need more. While a ``withhold`` bit is set the FIFO can therefore fill, and this
-is an open point of the design (section Open points).
+The return FIFO has no back-pressure on egress. Returns of queues that owe
+nothing leave as pass commands, which compete with takes and appends only for
+the admission cycle and not for ``u_qhead``. A return command writes
+``u_qhead`` like a take, and admits no second return command for the next two
+cycles. While the FIFO holds five or
+more entries, takes wait and return commands go first. Egress then slows for
+lack of new candidates, and with it the returns. No bound on the FIFO has been
+derived for the returns of a withheld queue whose own packets leave at full
+rate, and this is an open point of the design (section Open points).
 
 A packet-domain reset ends a running resync, whose messages are lost with the
 credit FIFO, and a new resync starts after the release. It also clears the
@@ -732,8 +810,12 @@ Clocks and modes
 The three functional clocks are asynchronous to one another. Every crossing is a
 two-flop synchronizer, a Gray-coded pointer or a signal held stable by its
 handshake (the ingress sideband entry behind the write pointer, the credit FIFO
-entry, the register address and data). In mode ``func`` the three clocks are
-separate groups. In mode ``shift`` one ``scan_clk`` is created on all three clock
+entry, the register address and data). Each synchronized level leaves its own
+domain from a flop with no logic behind it: the register request and
+acknowledge, and the ingress enable, which is the core register
+``u_queue_manager.ingress_enable`` and not the resync state that sets it. The
+flop ``ingress_open`` behind STATUS.INGRESS_OPEN does not cross. In mode
+``func`` the three clocks are separate groups. In mode ``shift`` one ``scan_clk`` is created on all three clock
 ports, so every path between domains is a timed path and its hold is fixed, not
 excepted. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
@@ -766,9 +848,9 @@ container and two other cells a flop. The latest trial synthesis at 48
 containers gives 83,449 standard cells, 18,430 flops and 11,932 um2 of standard
 cells at SS (the RTL drops of the hour before it gave 83,505 to 83,555 cells and
 18,415 to 18,445 flops). Both parts of the estimate were low. The flops follow
-from the bit lists: the descriptor needs 210 flops a container (section Bit
-list), and the bank write queues, the commit queue, the return FIFO and the
-sixteen-entry credit FIFO add about 2,700 flops that the estimate left out. The
+from the bit lists: the descriptor of the synthesized RTL needs 210 flops a
+container (section Bit list), and the bank write queues, the commit queue, the
+return FIFO and the sixteen-entry credit FIFO add about 2,700 flops that the estimate left out. The
 other cells come to 3.5 a flop instead of two. At ASAP7 the 48-way selection of
 every descriptor field for the request loop, the choice among up to seven writers
 for every descriptor flop and the forwarding comparators of the queues map to
@@ -778,7 +860,9 @@ The first trial synthesis, of an earlier RTL at 64 containers, gave 90,789 cells
 and 20,910 flops. ``CONTAINERS`` is therefore 48 by default, the accepted value
 that comes nearest the planned count. At 64 containers the RTL would add
 16 descriptors of about 210 flops and 950 cells each, about 21,800 flops and
-98,700 cells, an estimate that no synthesis has checked.
+98,700 cells, an estimate that no synthesis has checked. The round-robin turn
+and skip bits of the current RTL add six flops a container to these figures
+(288 at 48 containers and 384 at 64), with the logic of the round-robin choice.
 
 .. table:: Flops by unit, latest trial synthesis at 48 containers
 
@@ -1101,21 +1185,41 @@ These points are known to be open in the current design and its trial runs.
 * Scan chains. The core chains hold about 1,230 flops at 48 containers against
   the target of about 1,000, and the floorplan and scan check of the flow fails
   on them. Sixteen chains cannot reach the target at this flop count.
-* Return FIFO. While a ``withhold`` bit is set, returns at full rate come as
-  fast as the queue manager can execute return commands beside the takes, or
-  faster, and the FIFO has no back-pressure. A directed simulation with one
-  lowered allowance and 64-byte packets on eight containers overflowed it soon
-  after the traffic started (3.5 us into the run), where an assertion of the RTL
-  stops the run. A return
-  lost this way leaves the engine short of credit until the next resync. No run
-  of the testbench reaches this case.
-* Refused turns. A refused round-robin turn can leave idle words at a boundary
-  while a packet of classes 1 to 3 is stored (section Take timing and the class 0
-  boundary). The testbench fails on three such idle words in
-  ``+test=single +seed=5``, where class 1 has a quantum of 512 bytes and packets
-  of up to 600 bytes. A monitor on refused takes, added to that run, shows the
-  take of queue 0x15 refused in the cycle before the first idle word was
-  chosen. The run stays in the testbench as a listed miss. A design that
-  fetches the next class without waiting for a refused take would remove it.
+* Return FIFO. Returns of queues that owe nothing leave the return FIFO as pass
+  commands, and in ``+test=resync`` 64-byte packets at full rate from four
+  containers, with another queue withheld, leave without an overflow. The
+  directed simulation that overflowed the FIFO before the pass command (one
+  lowered allowance, 64-byte packets on eight containers, two resyncs under
+  traffic) now passes, with five or more entries queued in 30 cycles. The
+  returns of a queue whose own ``withhold`` bit is set still need a return
+  command each. A directed simulation in which such a queue sends 100 packets
+  of 64 bytes with its container requested in every cycle passes, and the FIFO
+  never holds five entries, but no bound has been derived and no testbench run
+  covers the case. A return lost to an overflow leaves the engine short of
+  credit until the next resync, and an assertion of the RTL stops a simulation
+  there.
+* Take waits. In a directed simulation like the last one, with the withheld
+  queue's container requested in every second cycle and eight other containers
+  sending 64-byte packets of class 1, that container gave three idle words at
+  one boundary while a packet of the queue had been stored for about 2,000
+  cycles. A monitor showed the take of that packet waiting in the take arbiter
+  for about seven cycles behind the takes of other containers, with at most two
+  returns queued. The wait exceeds the two cycles allowed for it in the bound
+  ``B``, and no testbench run covers the case.
+* Refused turns. A take can still be refused when a quantum is smaller than half
+  the longest packet of its queue, or once after a quantum is written while its
+  queue holds packets (section Round-robin choice). The round-robin slot then
+  waits for a second take and a boundary can give idle words while a packet of
+  classes 1 to 3 is stored, against the idle-word rule of the interface
+  specification and the throughput of one word per cycle for backlogged
+  containers. No run of the testbench has such quanta, and a monitor on the
+  takes found none refused in the ``+test=single`` runs tried.
+* Turn ends. The next round-robin class is chosen when the previous packet
+  starts (section Round-robin choice). A packet stored while the last stored
+  packet of its class is sent therefore waits for a new turn of its class,
+  behind the other classes that have packets. The interface specification
+  continues the turn when the packet was stored ``B`` cycles or more before the
+  boundary. Only packets
+  longer than about ``B`` words can show this, and no testbench run checks it.
 * Static IR drop. Sign-off's static check on the layout of run 11 gave 3.20% on
   VDD and 2.57% on VSS, worst at ``u_ing_hi``, against the limit of 2.5%.
