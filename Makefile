@@ -2,7 +2,7 @@ FLOW_DIR := build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
-.PHONY: all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
+.PHONY: picture all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views equiv early signoff clean-flow FORCE
 all: gds views
 
 -include $(wildcard tools/*.mk)
@@ -33,3 +33,7 @@ image-%:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# the README's picture, drawn from the final DEF and committed
+picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1

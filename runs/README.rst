@@ -79,6 +79,36 @@ last stage reached. A record follows for each run that decided something.
      - 0 kept by the checker
      - about 14,180 (from the hold share)
      - `run14.rst`_
+   * - 16
+     - 6740949
+     - GDS and views
+     - +34.6
+     - 0
+     - +2.9
+     - 2 edges one track over
+     - not read
+     - 14,550.1
+     - `run17.rst`_
+   * - 17
+     - 6740949, narrow SRAM straps, routed hold margin 5 ps
+     - GDS and views
+     - +39.4
+     - 0
+     - +5.2
+     - 6 edges one track over
+     - 1 router marker (M4, between the ingress macros)
+     - 14,621.4
+     - `run17.rst`_
+   * - CI
+     - 672c8a0
+     - make ci from a fresh clone with an empty HOME, 18 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - passed; mutants 23 of 30 open
    * - S1
      - c571983
      - sign-off lock, design, bench, goals
@@ -133,6 +163,7 @@ last stage reached. A record follows for each run that decided something.
 .. _run02_size.rst: run02_size.rst
 .. _run05_hold.rst: run05_hold.rst
 .. _run14.rst: run14.rst
+.. _run17.rst: run17.rst
 .. _s02_crossings.rst: s02_crossings.rst
 .. _s03_ir.rst: s03_ir.rst
 .. _s04_mutants.rst: s04_mutants.rst

@@ -7,39 +7,50 @@ cells to the engine as credits, and answers each mapper request with one 128-bit
 one word every cycle (104.8 Gb/s at 818.7 MHz). It is one flat level, `jurmala_shp`, on ASAP7, with ten SRAM
 macros, four clock domains in two modes (`func` and `shift`) and sixteen scan chains.
 
-![layout of run 14](doc/layout.png)
+![layout of run 17](doc/layout.png)
 
-The design is **not signed off**. The table gives the state of the latest layout.
+The design is **not signed off**: the items of signoff/pending stay open. The RTL is frozen at commit 6740949;
+later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from flow run 14, made from the RTL of about 07:00 UTC that commit 941979e holds, and from the
-sign-off runs named in the last column; runs/ has the records. The picture is drawn from run 14's DEF.
+Figures come from flow run 17, made from the RTL of commit 6740949, from the project's own checks on that
+layout, and from the sign-off runs named in the last column; runs/ has the records. CI is the test command's run on commit 672c8a0, whose RTL is that of 6740949. The picture is drawn from
+run 17's DEF by `make picture`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +50.6 ps (flow, extracted) | 14 |
-| pkt_clk and reg_clk setup, SS | slack >= 0 | +249.3 ps, +777.0 ps | 14 |
-| Hold, SS, TT and FF, both modes | slack >= 0 | +3.4 ps worst (flow) | 14 |
-| Hold buffers | under 9% of cell area | 0.91% | 14 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S1 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S1 |
-| Utilization | 53% | 52.7% | 14 |
-| Outline | about 1.4:1, long side east-west | 245.4 x 175.0 um core (1.40) | 14 |
-| SLVT share | at most 32% of cells | 4.5% | 14 |
-| Static IR drop at SS | at most 2.5% a rail | 3.20% VDD, 2.57% VSS (miss) | S3 |
-| Cells | about 47,000 | 82,266 after synthesis (miss, see the specification) | 14 |
-| Scan chains | sixteen, about 1,000 flops each | longest 1,228 (miss) | 14 |
+| core_clk setup, SS, 5% OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +39.4 ps (flow, extracted) | 17 |
+| pkt_clk and reg_clk setup, SS | slack >= 0 | +226.6 ps, +671.5 ps (flow) | 17 |
+| Hold, SS, TT and FF, both modes | slack >= 0 | +4.9 ps worst (own hold report, func FF) | 17 |
+| Hold buffers | under 9% of cell area | 1.13% (cross-domain 0.06, SRAM pins 0.47, scan 0.48) | 17 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 278 ps and 119 ps, worst of SS, TT, FF | 17 |
+| Skew within a domain | at most 80 ps | 33 ps core_clk, 3 ps pkt_clk, 6 ps reg_clk | 17 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | CI |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | CI |
+| Utilization | 53% | 53.4% | 17 |
+| Outline | about 1.4:1, long side east-west | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um | 17 |
+| SLVT share | at most 32% of cells | 3.7% of 96,983 cells | 17 |
+| Signal layers | M1 to M7 | M2 to M7 used | 17 |
+| Static IR drop at SS | at most 2.5% a rail | 3.20% VDD, 2.57% VSS on run 11 (miss); run 17 pending S6 | S3 |
+| Cells | about 47,000 | 84,552 after synthesis (miss, see the specification) | 17 |
+| Scan chains | sixteen, about 1,000 flops each, one domain each | sixteen, one domain each, longest 1,251 (miss) | 17 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 (miss) | CI |
+| Coverage | 90% of lines and branches | passed | CI |
 
 ## Closed and open
 
 Closed: the specification and the interface specification, two protocol models that finish without error, the
-RTL of every unit, a self-checking testbench whose runs pass but one, constraints for both modes, and a layout
-flow that reaches GDS and the hand-off views in about 15 minutes with setup and hold met at every corner.
+RTL of every unit, a self-checking testbench whose runs all pass, constraints for both modes, and a layout flow
+that reaches GDS and the hand-off views in about 15 minutes with setup and hold met at every corner. Sign-off's
+design, size, structure, crossings, placement, grid, equivalence and LVS checks have passed on run 17, and its
+lock, design, bench, coverage and goal checks in CI.
 
-Open, each listed in signoff/pending: the bench run `+test=single +seed=5` (idle words after a refused
-round-robin turn), static IR drop, scan chain length, the cell count against the plan, and the sign-off checks
-not yet passed on one layout (gate simulation, mutants, power and drop on the final layout).
+Open, each listed in signoff/pending with its figure: the mutant score, static IR drop until run 17's figure is
+in, scan chain length (18,726 flops do not fit sixteen chains of about 1,000), the cell count against the plan,
+and the locked planned size, which is twice the requirements' figure. The specification's section Open points
+lists the design's known limits, among them idle words at a round-robin boundary when a quantum is below half
+the longest packet of its queue.
 
 ## Building
 
@@ -49,10 +60,12 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its hard checks, their bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks |
+| `make ci` | the CI test (about 18 minutes): sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its hard checks, their bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks |
 | `make gds views` | the layout to GDS and the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) under build/flow |
 | `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp.toml` and the project's own checks |
 | `make model` | both protocol models (outside CI) |
+| `make checks` | the project's own checks on the routed layout |
+| `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
