@@ -230,7 +230,7 @@
   task automatic test_frames();
     int length = 240;
     int unserved = m.containers < 64 ? 50 : -1;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 90000.0;
     bring_up(64, 64, 64, 64);
     keep_clear();
     for (int c = 0; c < 4; c++)
@@ -310,6 +310,17 @@
     if (m.dropped_credit < 65535)
       tb_fail($sformatf("only %0d words of credit dropped", m.dropped_credit));
     check_counters("saturated counter");
+
+    // an unserved request and an unserved count in every cycle saturate PROTOCOL_ERRORS, and one more keeps it there
+    if (m.containers <= 50) begin
+      for (int i = 0; i < 32800; i++)
+        script_cycle(0, unserved, unserved + 1, 20);
+      wait_script();
+      check_counters("saturated protocol errors");
+      script_cycle(0, unserved);
+      wait_script();
+      check_counters("protocol errors past saturation");
+    end
     map_mode = MAP_IDLE;
     drain(20 * frame_length);
     check_quiet("frames");
@@ -1004,6 +1015,84 @@
     check_quiet("model cases");
   endtask
 
+  // container 34 starts one-word packets while counts for container 35 arrive, then container 35 sends its backlog
+  task automatic class0_beside_starts();
+    map_mode = MAP_IDLE;
+    keep_clear();
+    for (int i = 0; i < 3; i++)
+      add_job(35 * 4, 64);
+    for (int i = 0; i < 24; i++)
+      add_job(34 * 4, 16);
+    wait_todo(4000);
+    wait_core(200);
+    map_mode = MAP_SCRIPT;
+    script_cycle(0, -1, 34, MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < 24; i++)
+      script_cycle(0, 34, 35, 100);
+    script_cycle(1, -1);
+    for (int i = 0; i < 40; i++)
+      script_cycle(0, 35);
+    wait_script();
+    wait_core(100);
+    if (m.held_cells(35 * 4) > 0)
+      tb_fail($sformatf("container 35 still holds %0d class 0 cells", m.held_cells(35 * 4)));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // one-word packets of containers 0 to 39 leave in consecutive cycles while a resync sends its messages
+  task automatic returns_in_burst();
+    realtime start;
+    int waited;
+    map_mode = MAP_IDLE;
+    keep_clear();
+    for (int c = 0; c < 40; c++)
+      add_job(c * 4 + 1, 16);
+    wait_todo(4000);
+    wait_core(200);
+    map_mode = MAP_SCRIPT;
+    for (int c = 0; c < 40; c++)
+      script_cycle(0, -1, c, 4);
+    script_cycle(1, -1);
+    wait_script();
+    start = $realtime;
+    fork
+      resync_and_wait();
+      begin
+        waited = 0;
+        while (absolute_time[8] < start && waited < 5000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        for (int c = 0; c < 40; c++)
+          script_cycle(0, c);
+      end
+    join
+    wait_script();
+    wait_core(200);
+    for (int c = 0; c < 40; c++)
+      if (m.held_cells(c * 4 + 1) > 0 || m.engine_credit[c * 4 + 1] != m.allowance_sent[c * 4 + 1])
+        tb_fail($sformatf("returns in a burst: queue %0d holds %0d cells, credit %0d, allowance %0d", c * 4 + 1,
+                          m.held_cells(c * 4 + 1), m.engine_credit[c * 4 + 1], m.allowance_sent[c * 4 + 1]));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // round-robin turns on containers not used elsewhere, class 0 beside starts, returns in a burst
+  task automatic test_rounds();
+    int containers[7] = '{7, 16, 24, 30, 35, 43, 46};
+    watchdog_ns = 60000.0;
+    bring_up(64, 200, 200, 200);
+    foreach (containers[i])
+      drr_turns(containers[i]);
+    class0_beside_starts();
+    drain(10 * frame_length);
+    map_mode = MAP_IDLE;
+    returns_in_burst();
+    drain(10 * frame_length);
+    check_counters("rounds");
+    check_quiet("rounds");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1016,6 +1105,7 @@
       "reset_sweep": test_reset_sweep();
       "pkt_hold": test_pkt_hold();
       "model": test_model();
+      "rounds": test_rounds();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
