@@ -159,6 +159,26 @@ last stage reached. A record follows for each run that decided something.
      - not judged
      - not judged
      - `s05_stopped.rst`_
+   * - S6
+     - 6740949, layout of run 17
+     - whole sign-off, both modes, SS, TT and FF
+     - +47.9
+     - 0
+     - +3.1
+     - not judged
+     - 0
+     - 14,621.4
+     - `s06_full.rst`_
+   * - 18
+     - 6740949, scan port buffers at the stitch
+     - GDS and views
+     - +62.2
+     - 0
+     - see S7
+     - not read
+     - not read
+     - 14,738.1
+     - sign-off S7 on electrical and slack
 
 .. _run02_size.rst: run02_size.rst
 .. _run05_hold.rst: run05_hold.rst
@@ -168,3 +188,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s03_ir.rst: s03_ir.rst
 .. _s04_mutants.rst: s04_mutants.rst
 .. _s05_stopped.rst: s05_stopped.rst
+.. _s06_full.rst: s06_full.rst

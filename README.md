@@ -20,9 +20,9 @@ run 17's DEF by `make picture`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +39.4 ps (flow, extracted) | 17 |
+| core_clk setup, SS, 5% OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +47.9 ps (sign-off) | S6 |
 | pkt_clk and reg_clk setup, SS | slack >= 0 | +226.6 ps, +671.5 ps (flow) | 17 |
-| Hold, SS, TT and FF, both modes | slack >= 0 | +4.9 ps worst (own hold report, func FF) | 17 |
+| Hold, SS, TT and FF, both modes | slack >= 0 | +3.1 ps worst (sign-off, func FF) | S6 |
 | Hold buffers | under 9% of cell area | 1.13% (cross-domain 0.06, SRAM pins 0.47, scan 0.48) | 17 |
 | Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 278 ps and 119 ps, worst of SS, TT, FF | 17 |
 | Skew within a domain | at most 80 ps | 33 ps core_clk, 3 ps pkt_clk, 6 ps reg_clk | 17 |
@@ -32,22 +32,25 @@ run 17's DEF by `make picture`.
 | Outline | about 1.4:1, long side east-west | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um | 17 |
 | SLVT share | at most 32% of cells | 3.7% of 96,983 cells | 17 |
 | Signal layers | M1 to M7 | M2 to M7 used | 17 |
-| Static IR drop at SS | at most 2.5% a rail | 3.20% VDD, 2.57% VSS on run 11 (miss); run 17 pending S6 | S3 |
+| Static IR drop at SS | at most 2.5% a rail | 2.37% VDD, 1.83% VSS | S6 |
 | Cells | about 47,000 | 84,552 after synthesis (miss, see the specification) | 17 |
 | Scan chains | sixteen, about 1,000 flops each, one domain each | sixteen, one domain each, longest 1,251 (miss) | 17 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 (miss) | CI |
-| Coverage | 90% of lines and branches | passed | CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 (miss) | S6 |
+| Coverage | 90% of lines and branches | 98.1% and 97.5% | S6 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, 0 opens and shorts, 0 | S6 |
+| Port buffers | a buffer at every port | scan_in[2] without one (miss); fixed in run 18 | S6 |
+| Power, sustained workload | no limit | 56.0 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S6 |
 
 ## Closed and open
 
 Closed: the specification and the interface specification, two protocol models that finish without error, the
 RTL of every unit, a self-checking testbench whose runs all pass, constraints for both modes, and a layout flow
-that reaches GDS and the hand-off views in about 15 minutes with setup and hold met at every corner. Sign-off's
-design, size, structure, crossings, placement, grid, equivalence and LVS checks have passed on run 17, and its
-lock, design, bench, coverage and goal checks in CI.
+that reaches GDS and the hand-off views in about 15 minutes with setup and hold met at every corner. The whole sign-off run on run 17
+(S6) passed 25 checks, among them bench, gate simulation, coverage, equivalence, the RTL check, crossings,
+slack in both modes at SS, TT and FF, clocks, DRC, LVS, routing, power and static IR drop.
 
-Open, each listed in signoff/pending with its figure: the mutant score, static IR drop until run 17's figure is
-in, scan chain length (18,726 flops do not fit sixteen chains of about 1,000), the cell count against the plan,
+Open, each listed in signoff/pending with its figure: the mutant score, the missing buffer on scan_in[2] (fixed
+in run 18, which sign-off has judged on electrical rules and slack only), scan chain length (18,726 flops do not fit sixteen chains of about 1,000), the cell count against the plan,
 and the locked planned size, which is twice the requirements' figure. The specification's section Open points
 lists the design's known limits, among them idle words at a round-robin boundary when a quantum is below half
 the longest packet of its queue.
