@@ -174,11 +174,21 @@ last stage reached. A record follows for each run that decided something.
      - GDS and views
      - +62.2
      - 0
-     - see S7
+     - +4.2 (S7)
      - not read
      - not read
      - 14,738.1
      - sign-off S7 on electrical and slack
+   * - S7
+     - layout of run 18
+     - sign-off electrical and slack
+     - +73.6
+     - 0
+     - +4.2
+     - not judged
+     - not judged
+     - not judged
+     - both passed; every port has its buffer
 
 .. _run02_size.rst: run02_size.rst
 .. _run05_hold.rst: run05_hold.rst

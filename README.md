@@ -38,7 +38,7 @@ run 17's DEF by `make picture`.
 | Mutants | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 (miss) | S6 |
 | Coverage | 90% of lines and branches | 98.1% and 97.5% | S6 |
 | DRC, LVS, router | no marker beyond the stock classes | 0, 0 opens and shorts, 0 | S6 |
-| Port buffers | a buffer at every port | scan_in[2] without one (miss); fixed in run 18 | S6 |
+| Port buffers | a buffer at every port | scan_in[2] without one on run 17; every port buffered on run 18 | S6, S7 |
 | Power, sustained workload | no limit | 56.0 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S6 |
 
 ## Closed and open
@@ -49,8 +49,10 @@ that reaches GDS and the hand-off views in about 15 minutes with setup and hold 
 (S6) passed 25 checks, among them bench, gate simulation, coverage, equivalence, the RTL check, crossings,
 slack in both modes at SS, TT and FF, clocks, DRC, LVS, routing, power and static IR drop.
 
-Open, each listed in signoff/pending with its figure: the mutant score, the missing buffer on scan_in[2] (fixed
-in run 18, which sign-off has judged on electrical rules and slack only), scan chain length (18,726 flops do not fit sixteen chains of about 1,000), the cell count against the plan,
+Run 18 adds the scan port buffers that S6 found missing. Sign-off judged it on electrical rules and slack
+alone (S7: both passed, setup +73.6 ps, hold +4.2 ps), so the other figures above are run 17's.
+
+Open, each listed in signoff/pending with its figure: the mutant score, scan chain length (18,726 flops do not fit sixteen chains of about 1,000), the cell count against the plan,
 and the locked planned size, which is twice the requirements' figure. The specification's section Open points
 lists the design's known limits, among them idle words at a round-robin boundary when a quantum is below half
 the longest packet of its queue.
