@@ -31,9 +31,10 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad check-scan-shift check-reset-x check-clock-tree check-utilization check-hold \
-	check-floorplan-scan
+	check-floorplan-scan check-floorplan-scan-routed
 
-checks: check-scan-shift check-reset-x check-clock-tree check-utilization check-hold check-floorplan-scan
+checks: check-scan-shift check-reset-x check-clock-tree check-utilization check-hold check-floorplan-scan \
+	check-floorplan-scan-routed
 
 # cell models for gate-level simulation
 # The kit has RVT models only, so the other flavours are renamed copies. Flops and latches get 20 ps to their
@@ -84,6 +85,10 @@ check-hold:
 check-floorplan-scan:
 	$(call run_check,floorplan_scan,CHECK_DESIGN=$(CHECK_PLACED) $(CHECK_LAYOUT) checks/floorplan_scan.tcl)
 
+check-floorplan-scan-routed:
+	$(call run_check,floorplan_scan_routed,CHECK_STAGE=routed CHECK_DESIGN=$(CHECK_ROUTED) $(CHECK_LAYOUT) \
+		checks/floorplan_scan.tcl)
+
 # each check on its bad input
 # The layout cases edit the placed design, so CI can run them before routing.
 checks-bad: $(CHECK_CELL_MODELS)
@@ -97,3 +102,5 @@ checks-bad: $(CHECK_CELL_MODELS)
 		CHECK_REPORT=$(CHECK_DIR)/hold_report.bad.txt $(CHECK_LAYOUT) checks/hold_report.tcl)
 	$(call expect_failure,floorplan_scan,CHECK_SETTINGS=tests/cases/floorplan_scan_settings.tcl \
 		CHECK_EDIT=tests/cases/floorplan_scan_broken.tcl CHECK_DESIGN=$(CHECK_PLACED) $(CHECK_LAYOUT) checks/floorplan_scan.tcl)
+	$(call expect_failure,floorplan_scan,CHECK_EDIT=tests/cases/floorplan_scan_unbalanced.tcl CHECK_CHAINS=$(CHECK_CHAINS) \
+		CHECK_DESIGN=$(CHECK_PLACED) $(CHECK_LAYOUT) checks/floorplan_scan.tcl)

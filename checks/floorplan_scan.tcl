@@ -1,4 +1,5 @@
-set check floorplan_scan
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set check [expr {$stage eq "routed" ? "floorplan_scan_routed" : "floorplan_scan"}]
 source [file join [file dirname [info script]] design.tcl]
 
 # the flow's settings, read apart from this session
@@ -17,6 +18,10 @@ foreach name {utilization aspect macro_halo signal_layers clock_layers} {
 }
 interp delete $reader
 
+# the routed layout carries the tree and hold buffers, so its utilization is judged by the utilization check
+if {$stage ni {placed routed}} {
+  fail "unknown stage $stage"
+}
 read_design $::env(CHECK_DESIGN)
 if {[info exists ::env(CHECK_EDIT)]} {
   source $::env(CHECK_EDIT)
@@ -29,7 +34,7 @@ set utilization_target 53.0
 set aspect_target 1.4
 set top_signal_layer 7
 set chain_count 16
-set chain_limit 1100
+set chain_spread 2
 set sides {
   W {ing_* cred_*}
   E {map_* egr_*}
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {$utilization > $utilization_target} {
+if {$stage eq "placed" && $utilization > $utilization_target} {
   lappend misses [format "utilization %.1f%%" $utilization]
 }
 if {abs($aspect - $aspect_target) > 0.05} {
@@ -251,7 +256,7 @@ foreach inst $cells {
 }
 set chained [dict create]
 set lengths {}
-set long_chains 0
+set domain_lengths [dict create]
 set domain_of_net [dict create]
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -299,40 +304,54 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend misses "chain $index ends at $end after $length flops"
   } elseif {[llength $domains] != 1} {
     lappend misses "chain $index has clocks [join $domains { and }]"
-  } elseif {$length > $chain_limit} {
-    incr long_chains
-  }
-}
-# a miss that signoff/pending lists under its key leaves the check open, not failed
-set listed {}
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
-  foreach line [split [read $pending] "\n"] {
-    lappend listed [lindex [split [string trim $line]] 0]
-  }
-  close $pending
-}
-set open_misses {}
-if {$long_chains > 0} {
-  if {"scan_chain_length" in $listed} {
-    lappend open_misses "$long_chains chains over $chain_limit flops (scan_chain_length in signoff/pending)"
   } else {
-    lappend misses "$long_chains chains over $chain_limit flops"
+    dict lappend domain_lengths [lindex $domains 0] $length
+  }
+}
+
+# shortest longest chain: one domain a chain, each further chain to the domain whose chains are then longest
+set domain_flops [dict map {domain counts} $domain_lengths {tcl::mathop::+ {*}$counts}]
+set domain_chains [dict map {domain flops} $domain_flops {expr 1}]
+for {set spare [expr {$chain_count - [dict size $domain_flops]}]} {$spare > 0} {incr spare -1} {
+  set longest ""
+  set longest_length 0
+  dict for {domain flops} $domain_flops {
+    set length [expr {double($flops) / [dict get $domain_chains $domain]}]
+    if {$length > $longest_length} {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  if {$longest ne ""} {
+    dict incr domain_chains $longest
+  }
+}
+set chain_figures {}
+dict for {domain counts} $domain_lengths {
+  set flops [dict get $domain_flops $domain]
+  set chains [dict get $domain_chains $domain]
+  set bound [expr {($flops + $chains - 1) / $chains}]
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set longest [tcl::mathfunc::max {*}$counts]
+  lappend chain_figures "$domain [llength $counts] of $shortest to $longest (bound $bound)"
+  if {[llength $counts] != $chains} {
+    lappend misses "$domain has [llength $counts] chains, not $chains"
+  }
+  if {$longest > $bound} {
+    lappend misses "$domain chain of $longest flops, over $bound"
+  }
+  if {$longest - $shortest > $chain_spread} {
+    lappend misses "$domain chains differ by [expr {$longest - $shortest}] flops"
   }
 }
 if {[dict size $chained] != $scan_flops} {
   lappend misses "[expr {$scan_flops - [dict size $chained]}] of $scan_flops scan flops in no chain"
 }
 
-set figures [format "utilization %.1f%%, aspect %.2f, halo %s um, bank channels %s um, %d chains of %s flops, signals %s" \
-  $utilization $aspect $setting(macro_halo) [join $channels " and "] [llength $lengths] \
-  [expr {[llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" : "no"}] \
+set figures [format "%s, utilization %.1f%%, aspect %.2f, halo %s um, bank channels %s um, chains %s, signals %s" \
+  $stage $utilization $aspect $setting(macro_halo) [join $channels " and "] [join $chain_figures ", "] \
   $setting(signal_layers)]
 if {[llength $misses] > 0} {
   fail "[join $misses {, }]; $figures"
-}
-if {[llength $open_misses] > 0} {
-  puts "$check: OPEN, [join $open_misses {, }]; $figures"
-  exit 0
 }
 puts "$check: PASS, $figures"

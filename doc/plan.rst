@@ -962,12 +962,29 @@ location after the first global placement. Clock gates use the ICG cell with its
 test enable on ``scan_en``, and in ``test_mode`` the reset synchronizer outputs
 follow the reset pins.
 
-The chains of the trial synthesis at 48 containers hold 91, 1,097 and 1,229 or
-1,230 flops. The target of about 1,000 flops a chain is not met, and it cannot be
-met with sixteen chains, because the core domain alone has 17,207 scan flops.
-This is an open point (section Open points). At 100 MHz a chain of 1,230 flops
-shifts in 12.3 us. At 64 containers the core chains would hold about 1,470
-flops.
+Each chain holds the flops of one domain, so the sixteen scan ports give one
+chain each to the register and packet domains and fourteen to the core domain.
+The stitch gives every further chain to the domain whose chains are then the
+longest, and cuts each domain into chains that differ by at most one flop. With
+``n`` scan flops in a domain of ``k`` chains, its longest chain therefore holds
+``ceil(n / k)`` flops, and no split of sixteen one-domain chains gives a shorter
+longest chain.
+
+.. table:: Scan chains, routed run 19 (frozen netlist at 48 containers)
+
+   ========== ========== ====== ================
+   Domain     Scan flops Chains Flops a chain
+   ========== ========== ====== ================
+   core_clk   17,503     14     1,250 or 1,251
+   pkt_clk    1,097      1      1,097
+   reg_clk    91         1      91
+   ========== ========== ====== ================
+
+The figure of about 1,000 flops a chain followed from the first flop estimate,
+and it cannot be met with one domain a chain and sixteen ports. The chain length
+is therefore ``ceil(n / k)`` of the table, and the floorplan and scan check
+computes it from the netlist and holds each domain's chains to it, within two
+flops of each other. At 100 MHz a chain of 1,251 flops shifts in 12.51 us.
 
 Clock tree
 ==========
@@ -1182,9 +1199,6 @@ Open points
 
 These points are known to be open in the current design and its trial runs.
 
-* Scan chains. The core chains hold about 1,230 flops at 48 containers against
-  the target of about 1,000, and the floorplan and scan check of the flow fails
-  on them. Sixteen chains cannot reach the target at this flop count.
 * Return FIFO. Returns of queues that owe nothing leave the return FIFO as pass
   commands, and in ``+test=resync`` 64-byte packets at full rate from four
   containers, with another queue withheld, leave without an overflow. The

@@ -75,3 +75,8 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_egress_words_per_kcycle"
 min = 1000
+
+# outline of the frozen RTL at 53% utilization, die 250.6 x 179.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 44921
