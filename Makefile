@@ -35,5 +35,6 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # the README's picture, drawn from the final DEF and committed
-picture: $(FLOW_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+picture: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture.py
+	PICTURE_CELLS=$(FLOW_DIR)/picture_cells.txt openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/picture.py $(FLOW_DIR)/picture_cells.txt doc/layout.png
