@@ -19,19 +19,20 @@ define run_check
 	test $$status -eq 0 && grep -q '$(1): \(PASS\|OPEN\)' $(CHECK_DIR)/$(1).log
 endef
 
-# expect_failure NAME, COMMAND passes only when the check gives its own FAIL verdict
+# expect_failure NAME, COMMAND[, REASON, TAG] passes only when the check gives its own FAIL verdict, naming
+# REASON if one is given; TAG tells the logs of several bad inputs apart
 define expect_failure
 	@mkdir -p $(CHECK_DIR)
-	@$(2) > $(CHECK_DIR)/$(1).bad.log 2>&1; status=$$?; \
-	if test $$status -ne 0 && grep -q '$(1): FAIL' $(CHECK_DIR)/$(1).bad.log; then \
-	  echo "bad input caught, $$(grep -h -m1 -o '$(1): FAIL.*' $(CHECK_DIR)/$(1).bad.log)"; \
+	@$(2) > $(CHECK_DIR)/$(1).bad$(4).log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -q '$(1): FAIL.*$(3)' $(CHECK_DIR)/$(1).bad$(4).log; then \
+	  echo "bad input caught, $$(grep -h -m1 -o '$(1): FAIL.*' $(CHECK_DIR)/$(1).bad$(4).log)"; \
 	else \
-	  echo "$(1): FAIL, its bad input was not caught, see $(CHECK_DIR)/$(1).bad.log"; exit 1; \
+	  echo "$(1): FAIL, its bad input was not caught, see $(CHECK_DIR)/$(1).bad$(4).log"; exit 1; \
 	fi
 endef
 
-.PHONY: checks checks-bad check-scan-shift check-reset-x check-clock-tree check-utilization check-hold \
-	check-floorplan-scan
+.PHONY: checks checks-bad checks-bad-routed check-scan-shift check-reset-x check-clock-tree check-utilization \
+	check-hold check-floorplan-scan
 
 checks: check-scan-shift check-reset-x check-clock-tree check-utilization check-hold check-floorplan-scan
 
@@ -78,8 +79,19 @@ check-clock-tree:
 check-utilization:
 	$(call run_check,utilization,CHECK_DESIGN=$(CHECK_ROUTED) $(CHECK_LAYOUT) checks/utilization.tcl)
 
-check-hold:
-	$(call run_check,hold_report,CHECK_DESIGN=$(CHECK_ROUTED) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_LAYOUT) checks/hold_report.tcl)
+# the per-corner hold report, one of the hand-off views
+# A failed report is kept beside the view's name, so that the next run makes it again.
+HOLD_REPORT ?= $(FLOW_DIR)/views/jurmala_shp_hold.rpt
+HOLD_REPORT_INPUTS = checks/hold_report.tcl checks/design.tcl constraints/func.sdc constraints/shift.sdc
+CHECK_HOLD = CHECK_DESIGN=$(CHECK_ROUTED) CHECK_SPEF=$(CHECK_SPEF) $(1) $(CHECK_LAYOUT) checks/hold_report.tcl
+
+$(HOLD_REPORT): $(CHECK_ROUTED) $(CHECK_SPEF) $(HOLD_REPORT_INPUTS)
+	@rm -f $@.failed
+	$(call run_check,hold_report,$(call CHECK_HOLD,CHECK_REPORT=$@ CHECK_TABLES=$(FLOW_DIR)/views.work/hold)) \
+		|| { mv -f $@ $@.failed 2>/dev/null; false; }
+
+check-hold: $(HOLD_REPORT)
+	@tail -1 $(HOLD_REPORT)
 
 check-floorplan-scan:
 	$(call run_check,floorplan_scan,CHECK_DESIGN=$(CHECK_PLACED) $(CHECK_LAYOUT) checks/floorplan_scan.tcl)
@@ -93,7 +105,13 @@ checks-bad: $(CHECK_CELL_MODELS)
 		$(CHECK_LAYOUT) checks/clock_tree.tcl)
 	$(call expect_failure,utilization,CHECK_EDIT=tests/cases/utilization_all_slvt.tcl CHECK_DESIGN=$(CHECK_PLACED) \
 		$(CHECK_LAYOUT) checks/utilization.tcl)
-	$(call expect_failure,hold_report,CHECK_EDIT=tests/cases/hold_report_padded_scan.tcl CHECK_DESIGN=$(CHECK_PLACED) \
-		CHECK_REPORT=$(CHECK_DIR)/hold_report.bad.txt $(CHECK_LAYOUT) checks/hold_report.tcl)
 	$(call expect_failure,floorplan_scan,CHECK_SETTINGS=tests/cases/floorplan_scan_settings.tcl \
 		CHECK_EDIT=tests/cases/floorplan_scan_broken.tcl CHECK_DESIGN=$(CHECK_PLACED) $(CHECK_LAYOUT) checks/floorplan_scan.tcl)
+
+# the checks of the routed layout on their bad inputs
+# Hold is judged only behind a built clock tree, so these cases edit the routed design.
+checks-bad-routed:
+	$(call expect_failure,hold_report,$(call CHECK_HOLD,CHECK_EDIT=tests/cases/hold_report_padded_scan.tcl \
+		CHECK_REPORT=$(CHECK_DIR)/hold_report.bad_share.txt),of standard-cell area,_share)
+	$(call expect_failure,hold_report,$(call CHECK_HOLD,CHECK_EDIT=tests/cases/hold_report_no_sram_buffers.tcl \
+		CHECK_REPORT=$(CHECK_DIR)/hold_report.bad_slack.txt),hold -[0-9.]* ps in,_slack)
