@@ -115,13 +115,31 @@ $(B)/final.gds: $(B)/stamps/gds
 		$(GDS_LEFS) $(GDS_CELLS) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
 	@tail -1 $(LOGS)/gds.log
 
-# hand-off views, one session a corner
-views: $(B)/views/jurmala_shp_ss.lib $(B)/views/jurmala_shp_tt.lib $(B)/views/jurmala_shp_ff.lib
+# hand-off views
+# Each Liberty view is written in a session of its own, with one corner loaded.
+V := $(B)/views
+VIEW_LIBS := $(foreach corner,ss tt ff,$(V)/jurmala_shp_$(corner).lib)
+VIEW_ABSTRACT := $(V)/jurmala_shp.lef $(V)/jurmala_shp.v $(V)/jurmala_shp.spef $(V)/jurmala_shp.func.sdc $(V)/jurmala_shp.shift.sdc
 $(B)/stamps/views: $(B)/final.odb $(B)/final.spef flow/views.tcl $(COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
-$(B)/views/jurmala_shp_%.lib: $(B)/stamps/views
+$(V)/jurmala_shp_%.lib: $(B)/stamps/views
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
+
+$(B)/stamps/views_abstract: $(B)/final.odb $(B)/final.spef flow/views_abstract.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(VIEW_ABSTRACT) &: $(B)/stamps/views_abstract
+	@mkdir -p $(LOGS)
+	$(PNR) -log $(LOGS)/views_abstract.log flow/views_abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/views_abstract.log; false; }
+
+# The handed-off SDC of each mode is read back on the handed-off netlist, and a constraint that matches nothing
+# fails. VIEW_EXTRA_SDC names a file read after them, for the bad input.
+VIEW_READBACK = $(PNR) -log $(LOGS)/$(1).log flow/views_readback.tcl > /dev/null 2>&1 \
+	&& ! grep -h -E '$(UNMATCHED)' $(LOGS)/$(1).log && test $$(grep -c '^reading jurmala_shp\.' $(LOGS)/$(1).log) -eq 2
+$(B)/views.readback: $(VIEW_ABSTRACT) flow/views_readback.tcl
+	@mkdir -p $(LOGS)
+	@$(call VIEW_READBACK,views_readback) || { echo "views: FAIL, see $(LOGS)/views_readback.log"; exit 1; }
+	@echo "both modes' SDC read back on the handed-off netlist, no constraint matching nothing" | tee $@
 
 # CI flow: synthesis through the first global placement, then hard checks
 UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0138|STA-0473|STA-0391
