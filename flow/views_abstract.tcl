@@ -27,8 +27,8 @@ read_spef $flow_dir/final.spef
 foreach mode {func shift} { read_sdc -mode $mode $sdc($mode) }
 
 # abstract, netlist and parasitics
-# Layers M1 to M7 are closed inside 2 um of the edge, so only the pins and the edge stay open; M8 and M9 keep the
-# supply straps as drawn.
+# M1 to M7 are closed beyond 2 um from the edge, so that only the pins and the shapes next to them stay open.
+# M8 and M9 keep the supply straps as drawn.
 write_abstract_lef -edge_detail 2 $views/$top.lef.part
 write_with_header $views/$top.lef "# $stamp, M1 to M7 closed inside 2 um of the edge" $views/$top.lef.part
 file delete $views/$top.lef.part
