@@ -189,11 +189,32 @@ last stage reached. A record follows for each run that decided something.
      - not judged
      - not judged
      - both passed; every port has its buffer
+   * - 19
+     - 6740949, clean build of 0afaf2f by make signoff
+     - GDS and views
+     - +62.2
+     - 0
+     - +4.2 (S8)
+     - not read
+     - 0 (S8)
+     - 14,738.1
+     - `run19.rst`_
+   * - S8
+     - layout of run 19
+     - whole sign-off and own checks, SIGNOFF FAIL on the stale record only
+     - +73.6
+     - 0
+     - +4.2
+     - 0 router violations
+     - 0
+     - 14,738.1
+     - `run19.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _run05_hold.rst: run05_hold.rst
 .. _run14.rst: run14.rst
 .. _run17.rst: run17.rst
+.. _run19.rst: run19.rst
 .. _s02_crossings.rst: s02_crossings.rst
 .. _s03_ir.rst: s03_ir.rst
 .. _s04_mutants.rst: s04_mutants.rst
