@@ -59,10 +59,10 @@ set optimizer_options {}
 set place_density 0.60
 
 # clock tree and hold
-# Hold is repaired to 5 ps beyond the limit on placed and on routed wires. Sign-off read shift hold at FF 3 ps
-# worse than the flow on run 14, which left +0.5 ps with a routed margin of 2 ps.
+# Hold is repaired to 5 ps beyond the limit on placed wires and 7 ps on routed wires. Sign-off reads hold at FF
+# worse than the flow (3 ps on run 14, 1.2 ps on run 20), and run 20 left +4.0 ps at sign-off with 5 ps.
 set hold_margin 5
-set routed_hold_margin 5
+set routed_hold_margin 7
 set routed_hold_options {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
