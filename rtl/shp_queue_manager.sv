@@ -302,8 +302,8 @@ module shp_queue_manager #(
     end
   end
 
-  // the take in stage 2 may have emptied the queue that this append finds
-  assign empty_now = (kind2 == TAKE) & take_empty & (queue2 == queue1);
+  // the take in stage 2 may have emptied the queue that this append finds; a refused take leaves it as it was
+  assign empty_now = (kind2 == TAKE) & take_empty & !refused2 & (queue2 == queue1);
   assign link_append = (kind1 == APPEND) & untaken[queue1] & !empty_now;
   assign take_read = kind1 == TAKE;
   assign take_read_cell = cell1;
@@ -371,6 +371,13 @@ module shp_queue_manager #(
       end
       SWEEP: head_next[49:40] = withheld2;
       RETURN: head_next[49:40] = owed_left;
+      // a deficit that is not positive starts its next turn from zero, so the turn bit of the old quantum still holds
+      QUANTUM: begin
+        head_next[29:16] = quantum2;
+        if (head2[15] || head2[15:0] == 16'd0) begin
+          head_next[50] = 1'b1;
+        end
+      end
       default: head_next[29:16] = quantum2;
     endcase
   end
