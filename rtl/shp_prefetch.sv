@@ -83,6 +83,7 @@ module shp_prefetch #(
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] PENDING = 2'd1;
   localparam logic [1:0] READY = 2'd2;
+  localparam logic [1:0] WAIT = 2'd3;
 
   typedef struct packed {
     logic        active;
@@ -187,6 +188,8 @@ module shp_prefetch #(
   logic         sel_rotation_round;
   logic         sel_rotation_double;
   logic [2:0]   sel_rotation_skip;
+  logic         sel_positive;
+  logic [63:0]  rotation_positive;
   packet_t      merge_packet;
   logic [9:0]   count_pending;
   packet_t      held_packet;
@@ -208,6 +211,7 @@ module shp_prefetch #(
     sel_rotation_round = '0;
     sel_rotation_double = '0;
     sel_rotation_skip = '0;
+    sel_positive = 1'b0;
     merge_packet = '0;
     count_pending = '0;
     held_packet = '0;
@@ -228,6 +232,7 @@ module shp_prefetch #(
       sel_rotation_round = sel_rotation_round | (rotation_round[index] & request_read_q[3][index]);
       sel_rotation_double = sel_rotation_double | (rotation_double[index] & request_read_q[3][index]);
       sel_rotation_skip = sel_rotation_skip | (rotation_skip[3 * index +: 3] & {3{request_read_q[3][index]}});
+      sel_positive = sel_positive | (rotation_positive[index] & request_read_q[3][index]);
       merge_packet = merge_packet | (packet[index] & {$bits(packet_t){merge_select[index]}});
       count_pending = count_pending | (pending[index] & {10{count_select[index]}});
       held_packet = held_packet | (packet[index] & {$bits(packet_t){held_select[index]}});
@@ -283,6 +288,8 @@ module shp_prefetch #(
   logic         start0;
   logic         startr;
   logic         start;
+  logic         defer;
+  logic         late_choice;
   slot_t        started;
   logic [8:0]   start_words_left;
   logic [8:0]   start_cells;
@@ -307,13 +314,18 @@ module shp_prefetch #(
   assign start0 = answer & !now.active & (sel_slot0.state == READY);
   assign startr = answer & !now.active & !start0 & (sel_slotr.state == READY);
   assign start = start0 | startr;
+
+  // a class that may go on with its turn but has no next packet keeps the round-robin slot waiting, and the choice
+  // is made four words before the end of the packet, so that a packet stored meanwhile continues the turn
+  assign defer = startr & sel_positive & !sel_hints.valid[sel_slotr.klass] & (sel_slotr.code[12:4] > 9'd4);
+  assign late_choice = answer & now.active & (sel_slotr.state == WAIT) & (now.left == 9'd4);
   assign started = start0 ? sel_slot0 : sel_slotr;
   assign start_words_left = started.code[12:4];
   assign start_cells = {1'b0, started.code[12:5]} + 9'd1;
   assign word_out = answer & (now.active | start);
 
   // a promotion asks at once for the take of the same slot's next packet
-  assign promote = ((start0 & sel_hints.valid[0]) | (startr & (|sel_hints.valid[3:1]))) & promote_free;
+  assign promote = ((start0 & sel_hints.valid[0]) | (((startr & !defer) | late_choice) & (|sel_hints.valid[3:1]))) & promote_free;
   assign promote_queue = {request_container_q, start0 ? 2'd0 : sel_rotation_class};
   assign promote_cell = start0 ? sel_hints.head[8:0] : sel_rotation_cell;
   assign promote_round = !start0 & sel_rotation_round;
@@ -563,6 +575,7 @@ module shp_prefetch #(
       assign rotation_round[container] = next_round;
       assign rotation_double[container] = next_round & (twice | ((next_class == 2'd1) ? skip[container][0] : (next_class == 2'd2) ? skip[container][1] : skip[container][2]));
       assign rotation_skip[3 * container +: 3] = passed;
+      assign rotation_positive[container] = positive_now;
 
       assign loop_here = request_write_q[container];
       assign merge_here = merge_select[container] & !same_merge;
@@ -605,7 +618,12 @@ module shp_prefetch #(
           end
         end
         if (loop_here & startr) begin
+          slotr_next.state = defer ? WAIT : promote ? PENDING : EMPTY;
+        end
+        if (loop_here & late_choice) begin
           slotr_next.state = promote ? PENDING : EMPTY;
+        end
+        if (loop_here & !start0) begin
           if (promote) begin
             for (int klass = 1; klass < 4; klass++) begin
               if (sel_rotation_class == 2'(klass)) begin
@@ -667,8 +685,8 @@ module shp_prefetch #(
             end
           end
         end
-        // a class whose queue is empty at the start of its packet ends its turn there
-        if (loop_here & startr) begin
+        // a class whose queue is empty when the next class is chosen ends its turn there
+        if (loop_here & ((startr & !defer) | late_choice)) begin
           for (int klass = 1; klass < 4; klass++) begin
             if (slotr[container].klass == 2'(klass) && !hints[container].valid[klass]) begin
               positive_next[klass - 1] = 1'b0;
@@ -762,6 +780,7 @@ module shp_prefetch #(
       assign rotation_round[container] = 1'b0;
       assign rotation_double[container] = 1'b0;
       assign rotation_skip[3 * container +: 3] = '0;
+      assign rotation_positive[container] = 1'b0;
       assign write_enable[container] = 1'b0;
       assign has_credit[container] = 1'b0;
       assign has_pending[container] = 1'b0;
