@@ -493,6 +493,9 @@ module jurmala_shp #(
   logic [8:0]   look_cell;
   logic         merge_valid;
   logic [5:0]   merge_container;
+  logic         request_now;
+  logic [5:0]   request_now_container;
+  logic [63:0]  request_now_select;
   logic         promote;
   logic [7:0]   promote_queue;
   logic [8:0]   promote_cell;
@@ -542,6 +545,9 @@ module jurmala_shp #(
     .choose_rotation  (choose_rotation),
     .choose_class     (choose_class),
     .choose_skip      (choose_skip),
+    .request_valid    (request_now),
+    .request_container(request_now_container),
+    .request_select   (request_now_select),
     .take_ready       (take_ready),
     .take_valid       (take_valid),
     .take_queue       (take_queue),
@@ -589,6 +595,9 @@ module jurmala_shp #(
     .merge_valid          (merge_valid),
     .merge_container      (merge_container),
     .merge_word           (lookahead_word),
+    .request_now          (request_now),
+    .request_now_container (request_now_container),
+    .request_now_select   (request_now_select),
     .promote              (promote),
     .promote_queue        (promote_queue),
     .promote_cell         (promote_cell),

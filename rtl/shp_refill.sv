@@ -31,6 +31,10 @@ module shp_refill (
   output logic [1:0]   choose_class,
   output logic [2:0]   choose_skip,
 
+  input  logic         request_valid,
+  input  logic [5:0]   request_container,
+  input  logic [63:0]  request_select,
+
   input  logic         take_ready,
   output logic         take_valid,
   output logic [7:0]   take_queue,
@@ -47,7 +51,12 @@ module shp_refill (
   logic        promote_round_q;
   logic        promote_double_q;
   logic        promote_conflict;
+  logic        promote_first;
   logic        promote_go;
+  logic        promote_load;
+  logic        promote_overflow;
+  logic        promote_urgent;
+  logic        promote_hot;
 
   logic        chosen_held;
   logic [7:0]  chosen_queue;
@@ -56,6 +65,13 @@ module shp_refill (
   logic        chosen_double;
   logic        chosen_conflict;
   logic        chosen_go;
+  logic        chosen_older;
+  logic        chosen_urgent;
+  logic        chosen_hot;
+  logic        promote_ok;
+  logic        chosen_ok;
+  logic [63:0] urgent_requests;
+  logic        pick_urgent;
 
   logic [5:0]  last;
   logic        rotation;
@@ -82,18 +98,35 @@ module shp_refill (
     merge_container <= read_container;
   end
 
-  // the take of a slot promoted by the request loop goes first
+  // a take whose container is requested while it waits is urgent from then on, since that container may reach its
+  // next boundary first; urgent takes go first, and otherwise the older of the two registers
+  // a promotion that finds the promotion register held takes the arbiter's register instead
   assign promote_conflict = look_valid & (look_cell[8] == promote_cell_q[8]);
-  assign promote_go = promote_held & !promote_conflict & take_ready;
-  assign promote_free = !promote_held | promote_go;
+  assign chosen_conflict = look_valid & (look_cell[8] == chosen_cell[8]);
+  assign promote_hot = promote_urgent | (request_valid & (request_container == promote_queue_q[7:2]));
+  assign chosen_hot = chosen_urgent | (request_valid & (request_container == chosen_queue[7:2]));
+  assign promote_ok = promote_held & !promote_conflict;
+  assign chosen_ok = chosen_held & !chosen_conflict;
+  assign promote_first = promote_ok & !(chosen_ok & ((chosen_hot & !promote_hot) | ((chosen_hot == promote_hot) & chosen_older)));
+  assign promote_go = promote_first & take_ready;
+  assign chosen_go = chosen_held & !chosen_conflict & take_ready & !promote_first;
+  assign promote_load = promote & (!promote_held | promote_go);
+  assign promote_overflow = promote & !promote_load;
+  assign promote_free = !promote_held | promote_go | !chosen_held | chosen_go;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       promote_held <= 1'b0;
+      chosen_older <= 1'b0;
+      promote_urgent <= 1'b0;
+      chosen_urgent <= 1'b0;
     end else begin
-      promote_held <= promote | (promote_held & !promote_go);
+      promote_held <= promote_load | (promote_held & !promote_go);
+      chosen_older <= promote_load ? (chosen_held & !chosen_go) : (pick | promote_overflow) ? 1'b0 : chosen_older;
+      promote_urgent <= !promote_load & promote_hot;
+      chosen_urgent <= promote_overflow ? 1'b0 : pick ? pick_urgent : chosen_hot;
     end
-    if (promote) begin
+    if (promote_load) begin
       promote_queue_q <= promote_queue;
       promote_cell_q <= promote_cell;
       promote_round_q <= promote_round;
@@ -101,9 +134,12 @@ module shp_refill (
     end
   end
 
-  // other takes: class 0 slots first, round robin over the containers, one cycle ahead of admission
+  // other takes: class 0 slots first, the slot of the container requested in this cycle, then round robin over the
+  // containers, one cycle ahead of admission
   assign rotation = !(|slot_request);
   assign requests = (rotation ? rotation_request : slot_request) & ~(choose_valid ? (64'd1 << choose_container) : 64'd0);
+  assign urgent_requests = requests & request_select;
+  assign pick_urgent = |urgent_requests;
   assign above = requests & ~((64'd2 << last) - 64'd1);
 
   always_comb begin
@@ -123,10 +159,8 @@ module shp_refill (
     end
   end
 
-  assign winner = found_above ? index_above : index_any;
-  assign chosen_conflict = look_valid & (look_cell[8] == chosen_cell[8]);
-  assign chosen_go = chosen_held & !chosen_conflict & take_ready & !(promote_held & !promote_conflict);
-  assign pick = found_any & (!chosen_held | chosen_go);
+  assign winner = pick_urgent ? request_container : found_above ? index_above : index_any;
+  assign pick = found_any & (!chosen_held | chosen_go) & !promote_overflow;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -134,17 +168,24 @@ module shp_refill (
       choose_valid <= 1'b0;
       last <= '0;
     end else begin
-      chosen_held <= pick | (chosen_held & !chosen_go);
+      chosen_held <= pick | promote_overflow | (chosen_held & !chosen_go);
       choose_valid <= pick;
       if (pick) begin
         last <= winner;
       end
     end
-    if (pick) begin
+    if (promote_overflow) begin
+      chosen_queue <= promote_queue;
+      chosen_cell <= promote_cell;
+      chosen_round <= promote_round;
+      chosen_double <= promote_double;
+    end else if (pick) begin
       chosen_queue <= {winner, rotation ? rotation_class[2 * winner +: 2] : 2'd0};
       chosen_cell <= rotation ? rotation_cell[9 * winner +: 9] : slot_cell[9 * winner +: 9];
       chosen_round <= rotation & rotation_round[winner];
       chosen_double <= rotation & rotation_double[winner];
+    end
+    if (pick) begin
       choose_container <= winner;
       choose_rotation <= rotation;
       choose_class <= rotation ? rotation_class[2 * winner +: 2] : 2'd0;
@@ -154,9 +195,9 @@ module shp_refill (
 
   // the queue manager admits the take that is not blocked by a look-ahead of its macro
   assign take_valid = (promote_held & !promote_conflict) | (chosen_held & !chosen_conflict);
-  assign take_queue = (promote_held & !promote_conflict) ? promote_queue_q : chosen_queue;
-  assign take_cell = (promote_held & !promote_conflict) ? promote_cell_q : chosen_cell;
-  assign take_round = (promote_held & !promote_conflict) ? promote_round_q : chosen_round;
-  assign take_double = (promote_held & !promote_conflict) ? promote_double_q : chosen_double;
+  assign take_queue = promote_first ? promote_queue_q : chosen_queue;
+  assign take_cell = promote_first ? promote_cell_q : chosen_cell;
+  assign take_round = promote_first ? promote_round_q : chosen_round;
+  assign take_double = promote_first ? promote_double_q : chosen_double;
 
 endmodule
