@@ -381,6 +381,8 @@ module jurmala_shp #(
   logic [7:0]   return_queue;
   logic [9:0]   return_cells;
   logic         direct_push;
+  logic [7:0]   direct_queue;
+  logic [9:0]   direct_cells;
   logic         message_push;
   logic         message_init;
   logic [7:0]   message_queue;
@@ -458,6 +460,8 @@ module jurmala_shp #(
     .return_queue          (return_queue),
     .return_cells          (return_cells),
     .direct_push           (direct_push),
+    .direct_queue          (direct_queue),
+    .direct_cells          (direct_cells),
     .credit_free           (credit_free),
     .credit_empty          (credit_empty),
     .credit_push           (message_push),
@@ -643,8 +647,8 @@ module jurmala_shp #(
     .core_clk     (core_clk),
     .core_reset    (ingress_reset),
     .return_push   (direct_push),
-    .return_queue  (return_queue),
-    .return_cells  (return_cells),
+    .return_queue  (direct_queue),
+    .return_cells  (direct_cells),
     .message_push  (message_push),
     .message_init  (message_init),
     .message_queue (message_queue),

@@ -70,6 +70,8 @@ module shp_queue_manager #(
   input  logic [7:0]  return_queue,
   input  logic [9:0]  return_cells,
   output logic        direct_push,
+  output logic [7:0]  direct_queue,
+  output logic [9:0]  direct_cells,
   input  logic [4:0]  credit_free,
   input  logic        credit_empty,
   output logic        credit_push,
@@ -94,7 +96,6 @@ module shp_queue_manager #(
   localparam logic [2:0] READ = 3'd4;
   localparam logic [2:0] QUANTUM = 3'd5;
   localparam logic [2:0] RETURN = 3'd6;
-  localparam logic [2:0] PASS = 3'd7;
 
   // resync steps
   localparam logic [2:0] IDLE = 3'd0;
@@ -119,6 +120,7 @@ module shp_queue_manager #(
   logic         owed_pop;
   logic         return_issue;
   logic         return_pass;
+  logic         direct_pass;
   logic [9:0]   owed_held;
   logic [9:0]   paid;
   logic [9:0]   owed_left;
@@ -195,11 +197,13 @@ module shp_queue_manager #(
   // returns go ahead of takes while the return queue is more than half full, because nothing else slows its input
   assign take_ready = init_done & !head_written & (owed_count < 4'd5);
   assign append_go = append_held & !(take_valid & take_ready) & !tail_written;
-  assign return_issue = (owed_count != 4'd0) & !(take_valid & take_ready) & !append_go & (credit_free > 5'd5) & (return_pass | (!head_written & (kind1 != RETURN)));
+  assign return_issue = (owed_count != 4'd0) & !return_pass & !(take_valid & take_ready) & !append_go & (credit_free > 5'd5) & !head_written;
 
-  // a queued return of a queue that owes nothing is sent without a queue-state access, still in queue order
+  // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns
+  // are queued, and goes behind the message of a return command in stage 2 but waits for one in stage 1
   // its own sweep in stage 1 or 2 may be about to set the withhold bit, so it then takes the full return command
   assign return_pass = !withhold[owed_queue[0]] & !((kind1 == SWEEP) & (queue1 == owed_queue[0])) & !((kind2 == SWEEP) & (queue2 == owed_queue[0]));
+  assign direct_pass = (owed_count != 4'd0) & return_pass & (kind1 != RETURN);
   assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !return_issue & !head_written & !tail_written & (credit_free > 5'd5);
 
   // appends wait in a register of their own
@@ -228,7 +232,7 @@ module shp_queue_manager #(
     end else if (append_go) begin
       chosen = APPEND;
     end else if (return_issue) begin
-      chosen = return_pass ? PASS : RETURN;
+      chosen = RETURN;
     end else if (sweep_issue) begin
       chosen = SWEEP;
     end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 4'd0)) begin
@@ -281,10 +285,10 @@ module shp_queue_manager #(
     end else begin
       kind1 <= chosen;
     end
-    queue1 <= (chosen == TAKE) ? take_queue : (chosen == APPEND) ? held_append_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN || chosen == PASS) ? owed_queue[0] : indirect_queue;
+    queue1 <= (chosen == TAKE) ? take_queue : (chosen == APPEND) ? held_append_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN) ? owed_queue[0] : indirect_queue;
     cell1 <= (chosen == TAKE) ? take_cell : held_append_cell;
     link1 <= held_append_link;
-    cells1 <= (chosen == RETURN || chosen == PASS) ? owed_cells[0][8:0] : held_append_cells;
+    cells1 <= (chosen == RETURN) ? owed_cells[0][8:0] : held_append_cells;
     round1 <= take_round;
     double1 <= take_double;
     quantum1 <= indirect_quantum;
@@ -454,17 +458,19 @@ module shp_queue_manager #(
   assign paid = (head2[49:40] < {1'b0, cells2}) ? head2[49:40] : {1'b0, cells2};
   assign owed_left = head2[49:40] - paid;
 
-  assign credit_push = (kind2 == SWEEP) | (kind2 == PASS) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
+  assign credit_push = (kind2 == SWEEP) | ((kind2 == RETURN) & (paid != {1'b0, cells2}));
   assign credit_init = kind2 == SWEEP;
   assign credit_queue = queue2;
-  assign credit_cells = (kind2 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : (kind2 == PASS) ? {1'b0, cells2} : ({1'b0, cells2} - paid);
+  assign credit_cells = (kind2 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : ({1'b0, cells2} - paid);
 
   // while any queue owes cells every return goes through the queue manager, so returns keep egress order
   // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle
   assign owed_route = (|withhold) | (owed_count != 4'd0) | ((kind2 == SWEEP) & over);
-  assign direct_push = return_valid & !owed_route;
+  assign direct_push = (return_valid & !owed_route) | direct_pass;
+  assign direct_queue = direct_pass ? owed_queue[0] : return_queue;
+  assign direct_cells = direct_pass ? owed_cells[0] : return_cells;
   assign owed_push = return_valid & owed_route;
-  assign owed_pop = chosen == RETURN || chosen == PASS;
+  assign owed_pop = (chosen == RETURN) | direct_pass;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
