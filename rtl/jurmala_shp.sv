@@ -499,7 +499,6 @@ module jurmala_shp #(
   logic [5:0]   merge_container;
   logic         request_now;
   logic [5:0]   request_now_container;
-  logic [63:0]  request_now_select;
   logic         promote;
   logic [7:0]   promote_queue;
   logic [8:0]   promote_cell;
@@ -551,7 +550,6 @@ module jurmala_shp #(
     .choose_skip      (choose_skip),
     .request_valid    (request_now),
     .request_container(request_now_container),
-    .request_select   (request_now_select),
     .take_ready       (take_ready),
     .take_valid       (take_valid),
     .take_queue       (take_queue),
@@ -601,7 +599,6 @@ module jurmala_shp #(
     .merge_word           (lookahead_word),
     .request_now          (request_now),
     .request_now_container (request_now_container),
-    .request_now_select   (request_now_select),
     .promote              (promote),
     .promote_queue        (promote_queue),
     .promote_cell         (promote_cell),

@@ -39,7 +39,6 @@ module shp_prefetch #(
 
   output logic         request_now,
   output logic [5:0]   request_now_container,
-  output logic [63:0]  request_now_select,
 
   output logic         promote,
   output logic [7:0]   promote_queue,
@@ -313,7 +312,6 @@ module shp_prefetch #(
   assign served = {2'b00, request_container_q} < 8'(CONTAINERS);
   assign request_now = request_q;
   assign request_now_container = request_container_q;
-  assign request_now_select = request_write_q;
   assign same_merge = merge_valid & request_q & (merge_container == request_container_q);
   assign now = sel_packet;
   assign credit_now = frame_q ? sel_pending : sel_credit;

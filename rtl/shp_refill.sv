@@ -33,7 +33,6 @@ module shp_refill (
 
   input  logic         request_valid,
   input  logic [5:0]   request_container,
-  input  logic [63:0]  request_select,
 
   input  logic         take_ready,
   output logic         take_valid,
@@ -70,8 +69,6 @@ module shp_refill (
   logic        chosen_hot;
   logic        promote_ok;
   logic        chosen_ok;
-  logic [63:0] urgent_requests;
-  logic        pick_urgent;
 
   logic [5:0]  last;
   logic        rotation;
@@ -100,7 +97,7 @@ module shp_refill (
 
   // a take whose container is requested while it waits is urgent from then on, since that container may reach its
   // next boundary first; urgent takes go first, and otherwise the older of the two registers
-  // a promotion that finds the promotion register held takes the arbiter's register instead
+  // a promotion that finds the promotion register held takes the arbiter's register when that has nothing to pick
   assign promote_conflict = look_valid & (look_cell[8] == promote_cell_q[8]);
   assign chosen_conflict = look_valid & (look_cell[8] == chosen_cell[8]);
   assign promote_hot = promote_urgent | (request_valid & (request_container == promote_queue_q[7:2]));
@@ -112,7 +109,7 @@ module shp_refill (
   assign chosen_go = chosen_held & !chosen_conflict & take_ready & !promote_first;
   assign promote_load = promote & (!promote_held | promote_go);
   assign promote_overflow = promote & !promote_load;
-  assign promote_free = !promote_held | promote_go | !chosen_held | chosen_go;
+  assign promote_free = !promote_held | promote_go | ((!chosen_held | chosen_go) & !found_any);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,7 +121,7 @@ module shp_refill (
       promote_held <= promote_load | (promote_held & !promote_go);
       chosen_older <= promote_load ? (chosen_held & !chosen_go) : (pick | promote_overflow) ? 1'b0 : chosen_older;
       promote_urgent <= !promote_load & promote_hot;
-      chosen_urgent <= promote_overflow ? 1'b0 : pick ? pick_urgent : chosen_hot;
+      chosen_urgent <= !(promote_overflow | pick) & chosen_hot;
     end
     if (promote_load) begin
       promote_queue_q <= promote_queue;
@@ -134,12 +131,9 @@ module shp_refill (
     end
   end
 
-  // other takes: class 0 slots first, the slot of the container requested in this cycle, then round robin over the
-  // containers, one cycle ahead of admission
+  // other takes: class 0 slots first, round robin over the containers, one cycle ahead of admission
   assign rotation = !(|slot_request);
   assign requests = (rotation ? rotation_request : slot_request) & ~(choose_valid ? (64'd1 << choose_container) : 64'd0);
-  assign urgent_requests = requests & request_select;
-  assign pick_urgent = |urgent_requests;
   assign above = requests & ~((64'd2 << last) - 64'd1);
 
   always_comb begin
@@ -159,8 +153,8 @@ module shp_refill (
     end
   end
 
-  assign winner = pick_urgent ? request_container : found_above ? index_above : index_any;
-  assign pick = found_any & (!chosen_held | chosen_go) & !promote_overflow;
+  assign winner = found_above ? index_above : index_any;
+  assign pick = found_any & (!chosen_held | chosen_go);
 
   always_ff @(posedge clk) begin
     if (reset) begin
