@@ -46,7 +46,7 @@ type
     hint: boolean;       -- append found the queue empty
   end;
 
-  slot_state_t: enum { EMPTY, WANT, PENDING, READY };
+  slot_state_t: enum { EMPTY, WANT, PENDING, READY, WAIT };
 
   slot_t: record
     state: slot_state_t;
@@ -214,10 +214,11 @@ end;
 
 -- request: a mapper request reaches the descriptor this cycle
 -- input: 0 no new packet, 1.. start of a packet (queue, length)
-ruleset request: boolean; input: 0..2*SIZES do
+-- positive: the round-robin class may go on with its turn after the packet that starts
+ruleset request: boolean; positive: boolean; input: 0..2*SIZES do
 rule "core_clk"
-  (input = 0)
-  | (input >= 1 & writer = W_IDLE
+  (input = 0 & (request | !positive))
+  | (input >= 1 & (request | !positive) & writer = W_IDLE
      & engine_cells + cells_of(length_of((input - 1) % SIZES)) <= CELLS)
 ==>
 var
@@ -294,8 +295,11 @@ begin
         known[2] := false;
         if slot[k].len > 2 then current_cells[1] := slot[k].second; known[1] := true; end;
         lookahead_done := false;
+        -- a round-robin class that may go on but has no next packet waits for the late choice
         if hint[k].valid then
           slot[k].state := WANT;
+        elsif k = 1 & positive & slot[k].len > 5 then
+          slot[k].state := WAIT;
         else
           slot[k].state := EMPTY;
         end;
@@ -308,6 +312,9 @@ begin
       i := w / 2;
       assert known[i] "request meets a missing cell inside a packet";
       c := current_cells[i];
+      if slot[1].state = WAIT & current_len - w - 1 = 4 then
+        slot[1].state := EMPTY;
+      end;
       assert data[c].queue = current_queue & data[c].seq = OPEN & data[c].index = i
         "word read from a cell of another packet";
       if w % 2 = 1 | w = current_len - 1 then
