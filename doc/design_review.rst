@@ -212,19 +212,88 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        take arbiter about seven cycles behind other containers' takes, and the
        container gives three idle words at a boundary with that packet stored.
      - serious
-     - None yet. The wait exceeds the take admission term of ``B``.
+     - See DR-24.
+     - ``+test=take_wait``
+   * - DR-23
+     - Queue 0x26 withheld and 64-byte packets on all 48 containers in turn.
+       Every return passes through the return FIFO while a withhold bit is set,
+       and each one of a queue that owes nothing needed an admission cycle of its
+       own as a pass command, behind takes and appends, so the eight entries
+       overflowed and returns were lost. With one class lowered on all 48
+       containers the packets held at the sweep leave together and need 48 return
+       commands in 48 cycles, against one command in two cycles.
+     - serious
+     - A queued return of a queue that owes nothing leaves the FIFO as it
+       reaches the head, through the credit FIFO's direct port, and return
+       commands may follow each other. The single withheld queue peaks at two
+       entries. The case of a whole class lowered still overflows and stays
+       open: a bound by construction needs the payoff at the take and about
+       1,300 flops to carry it, which the outline does not hold.
+     - ``+test=return_fifo``, which fails while the open case remains
+   * - DR-24
+     - A container requested in every second cycle between eight containers
+       that start 64-byte packets in a burst. The promotion register went ahead
+       of the arbiter's register in every cycle, the arbiter's take was offered
+       only in cycles that the queue-state write of a take two cycles before
+       blocked, and it waited 14 cycles, giving idle words with a packet stored.
+     - serious
+     - A take whose container is requested while it waits is urgent. Urgent
+       takes go first, and otherwise the older take register. A promotion that
+       finds the promotion register held uses the arbiter's register when that
+       has nothing to pick. The take admission line of ``B`` is three cycles.
+     - ``+test=take_wait``
+   * - DR-25
+     - Quanta below half the longest packet of their queue, or a quantum lowered
+       while its queue holds packets, so that a new turn stays not positive and
+       its take is refused. A refused take that found no next packet also made an
+       append of the same cycle treat the queue as empty, and the refused packet
+       was skipped, so packets left out of order.
+     - serious
+     - A refused take no longer counts as emptying its queue. A QUANTUM write
+       clears a deficit that is not positive. The interface specification
+       requires every quantum to be at least half the longest packet of its
+       queue, and states that a smaller one can give idle words but keeps order
+       and credit.
+     - ``+test=quanta``
+   * - DR-26
+     - A class 1 packet of 1,500 bytes, the last stored of its class, with class
+       2 backlogged and a class 1 packet stored during it. The next class was
+       chosen when the long packet started, so the new packet waited behind
+       class 2 (classes 1 2 2 1 where the deficit rule gives 1 1 2 2).
+     - minor
+     - A class that may go on but has no next packet keeps the round-robin slot
+       in a waiting state, and the choice is made four words before the end of
+       the packet. The pipeline model contains the waiting state.
+     - ``+test=turn_end``, pipeline model
+   * - DR-27
+     - Containers 1 to 4 start 64-byte packets in consecutive cycles and
+       container 4 is then requested in every cycle. The take of container 2,
+       admitted two cycles before container 4's promotion take, blocks it with
+       its queue-state write, and the candidate comes one cycle late.
+     - serious
+     - None yet. A write buffer for ``u_qhead`` that lets an urgent take go
+       ahead of a write would cure it, at about 60 flops and forwarding into
+       the deficit and sweep paths. Listed as an open point.
+     - a directed simulation outside the testbench, which fails
+   * - DR-28
+     - Four containers with one-word packets requested in turn. Every request
+       is a boundary that the interface binds, four cycles after the container's
+       previous start, and needs a take, while the queue manager admits one take
+       in two cycles.
+     - serious
+     - None. The rate of takes is that of the single-port queue-state macro.
+       Listed as an open point.
      - a directed simulation outside the testbench, which fails
 
-DR-15 to DR-21 were fixed in the design, and DR-13 and DR-14 were settled in
-the specification, as a rule for the packet engine and as an order that holds by
-construction. Two limits stay open. Under DR-16, a quantum under half the
-longest packet of its queue, or a quantum written while its queue holds packets,
-can still give a refused take and idle words at a boundary. Under DR-18, no
-bound on the return FIFO has been derived for a withheld queue whose own packets
-leave at full rate, and no testbench run covers that case. DR-22 is open and has
-no fix. DR-18 to DR-22 were found after the review, in testbench runs, directed
-simulations and a comparison of the RTL with the specification. The RTL's later
-departures from the plan (bank write queues that forward to reads with an
-earlier cell release, the take registers, the larger credit and return FIFOs,
-the pass command and the round-robin turn and skip bits) have not had this
-review.
+DR-15 to DR-22 and DR-24 to DR-26 were fixed in the design, and DR-13 and DR-14
+were settled in the specification, as a rule for the packet engine and as an
+order that holds by construction. Under DR-16 and DR-25 the interface
+specification now bounds the quantum from below. DR-23 is fixed for withheld
+queues in few containers and open for a class lowered on every container, and
+DR-27 and DR-28 are open. DR-18 to DR-28 were found after the review, in
+testbench runs, directed simulations and a comparison of the RTL with the
+specification. The RTL's later departures from the plan (bank write queues that
+forward to reads with an earlier cell release, the take registers and their
+order, the larger credit and return FIFOs, the direct leave of queued returns,
+the round-robin turn and skip bits and the waiting round-robin slot) have not
+had this review.

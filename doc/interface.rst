@@ -371,10 +371,19 @@ Address Name            Bits Access  Reset  Meaning
 The counters saturate at 0xFFFF, and a write of any value clears one (``wc``). An event is
 seen by a read that starts 256 core_clk cycles or more after it. ``QUANTUM`` and
 ``OCCUPANCY`` are reached through the queue manager and cover every queue, served or not.
-A quantum of 0 is not allowed, and its effect is left open. ``OCCUPANCY`` counts the cells
-of the queue's stored packets until each packet's last word leaves, and is exact when no
-packet of the queue is stored or sent in the 256 core_clk cycles around the access.
+``OCCUPANCY`` counts the cells of the queue's stored packets until each packet's last
+word leaves, and is exact when no packet of the queue is stored or sent in the 256
+core_clk cycles around the access.
 ``FREE_CELLS`` is 512 whenever the block has held no packet for 256 core_clk cycles.
+
+``QUANTUM`` must be at least half the longest packet that its queue receives, and 4,096
+bytes or more covers every packet length. The block adds at most two quanta to a class
+before it chooses the class, so a smaller quantum can leave a new turn without a positive
+deficit, and a boundary of the container can then give idle words while a packet of
+classes 1 to 3 is stored. Packet order and credit are still kept. A quantum of 0 is not
+allowed, and its effect is left open. A write to ``QUANTUM`` also clears the deficit of
+its queue if the deficit is not positive, so the next turn of the queue starts from the
+new quantum.
 
 Protocol errors
 ---------------
@@ -488,7 +497,9 @@ bank read and cell write on one bank             the read goes first and the wri
 register access and command on one queue         either order: OCCUPANCY reads the value before
                                                  or after the command, and a QUANTUM write
                                                  applies from the first quantum added after
-                                                 its acknowledge, or from the one before
+                                                 its acknowledge, or from the one before, and
+                                                 clears the deficit it finds if that is not
+                                                 positive
 resync and packet completion on one queue        either order, with the credit invariant kept
 resync and write to an allowance register        the resync sends the old or the new value for
                                                  each queue not yet sent

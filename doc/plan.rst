@@ -250,7 +250,9 @@ Commands
        head is the next-packet field if that differs from Z, else ``untaken``
        is cleared. ``u_qhead`` written (deficit less the length, cells taken,
        ran-empty bit). A refused take writes only the credited deficit and
-       clears the ran-empty bit, and the slot gets its next head back.
+       clears the ran-empty bit, and the slot gets its next head back. A
+       refused take never counts as emptying its queue, also not for an
+       append in Q1.
    * - sweep (q)
      - ``u_qtail`` and ``u_qhead`` read
      - counts taken from the words as read, with the cells of the descriptor,
@@ -262,14 +264,11 @@ Commands
      - newest state by forwarding
      - ``u_qhead`` written (withheld less n), the rest of n sent as a return
        message
-   * - pass (q, n)
-     - no macro access
-     -
-     - n sent as a return message
    * - quantum (q, value)
      - ``u_qhead`` read
      - newest state by forwarding
-     - ``u_qhead`` written (quantum)
+     - ``u_qhead`` written (quantum). A deficit that is not positive gets the
+       ran-empty bit, so the next turn starts from zero.
    * - read (q)
      - ``u_qtail`` and ``u_qhead`` read
      - quantum, counts and descriptor cells to the register block
@@ -284,14 +283,12 @@ Admission and forwarding
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
 ``u_qhead``. A take is not admitted when its link macro is reserved for the next
-cycle. The order of priority is: takes (the take of a promotion first, then
-class 0 slots, containers in rotation), appends, return and pass commands,
-sweeps, then register commands. No take is admitted while the return FIFO holds
-five or more of its eight entries, so that the returns go first (section
-Resync). A return command is also not admitted while another return command is
-in Q1. A pass command reads no macro and waits for neither of these. A sweep is
-admitted only when no append waits and no return is ready, and a register
-command only when Q1 and Q2 are empty and the return FIFO holds nothing. Appends
+cycle. The order of priority is: takes (in the order of the two take registers,
+section Slots), appends, return commands, sweeps, then register commands. No
+take is admitted while the return FIFO holds five or more of its eight entries,
+so that the returns go first (section Resync). A sweep is admitted only when no
+append waits and no return is ready, and a register command only when Q1 and Q2
+are empty and the return FIFO holds nothing. Appends
 wait in an append register of their own, which takes the next append from the
 cell writer in the cycle after it empties.
 
@@ -379,13 +376,16 @@ RTL with 456 flops of request, read command, return and frame registers. The
 turn and skip bits add 288 flops at 48 containers, which no synthesis has
 counted yet. Each container has one clock gate,
 enabled by any write to the container or by the synchronized core reset.
-Descriptors exist only for served containers.
+Descriptors exist only for served containers. The order of the take registers
+(section Slots) adds three flops in the refill unit, and the synthesis of the
+current RTL counts 18,729 flops.
 
 Slots
 -----
 
-Each slot (class 0, and round robin for classes 1 to 3) is in one of three
-states.
+Each slot (class 0, and round robin for classes 1 to 3) is in one of the states
+below. Only the round-robin slot uses WAIT, which takes the fourth code of the
+two state bits, so the bit list is unchanged.
 
 .. table:: Slot states
 
@@ -395,6 +395,9 @@ states.
    EMPTY    no packet in the slot
    PENDING  a take for the slot is registered or in the queue manager
    READY    first and second cell and length known, so the packet may start
+   WAIT     the class of the current packet may go on with its turn but has
+            no next packet yet, and the next class is chosen later
+            (section Round-robin choice)
    ======== ================================================================
 
 An EMPTY slot whose queue has a valid next head requests a take. The next head
@@ -404,12 +407,19 @@ or by an append to an empty queue (the appended packet).
 Takes reach the queue manager by two registers. A promotion registers the take
 of its own slot's next head in the promotion register, in the same update, and
 the slot goes straight to PENDING. If the promotion register still holds a take
-that has not been admitted, the slot goes to EMPTY with its next head kept, and
-requests its take like any other. The take arbiter registers one of the
-requesting slots, class 0 slots first and containers in rotation, one cycle
-before admission, and the chosen slot goes to PENDING in the following update.
-The promotion register is offered to the queue manager ahead of the arbiter's
-register, and either waits while a look-ahead has reserved its link macro.
+that is not admitted in that cycle, the promotion goes into the take arbiter's
+register instead, provided that register is free and the arbiter has no slot to
+pick. Otherwise the slot goes to EMPTY with its next head kept, and requests its
+take like any other. The take arbiter registers one of the requesting slots,
+class 0 slots first and containers in rotation, one cycle before admission, and
+the chosen slot goes to PENDING in the following update. Its pick depends on
+registered state alone.
+
+When both registers hold a take, the urgent one is offered first, and otherwise
+the one filled earlier. A take is urgent from the first cycle in which its
+container is requested while it waits, because that container may reach its
+next boundary within three requests. Either register waits while a look-ahead
+has reserved its link macro, and the other is then offered.
 
 Round-robin choice
 ------------------
@@ -449,20 +459,31 @@ head as they are, and the slot returns to EMPTY and chooses again. A class ends
 its turn with a deficit above minus its longest packet, because the deficit was
 positive before the last charge. One quantum then suffices when the turn bit is
 set, and two quanta suffice whenever the quantum is at least half the longest
-packet, so no take is refused in that case. A take can still be refused when a
-quantum is smaller than that, or when a quantum has been written since the last
-take of its queue, which leaves the turn bit stale.
+packet, so no take is refused in that case. The interface specification
+therefore requires every quantum to be at least half the longest packet of its
+queue (section Register map). A quantum written since the last take of its queue
+would leave the turn bit of the old quantum, so a QUANTUM command also sets the
+ran-empty bit of a deficit that is not positive. The next turn then starts from
+zero with the new quantum, which is positive, and the turn bit can only be too
+cautious. The command gives up at most one longest packet of debt per write.
 
 A take that leaves its queue without an untaken packet charges the length like
 any other and sets the ran-empty bit of the queue's ``u_qhead`` word. The next
 take of the queue clears the deficit before adding the quantum if it starts a
-new turn, and keeps the charged deficit if it continues the turn. A packet
-starts and empties the round-robin slot together, so the next class is chosen
-when the previous packet starts, not at the boundary after it. The turn of a
-class continues only for a packet whose next head reached the descriptor before
-that start. When a packet starts and its class has no valid next head, the
-update clears the class's positive bit, so the next take of the class starts a
-new turn.
+new turn, and keeps the charged deficit if it continues the turn.
+
+A packet starts and empties the round-robin slot together. When its class may go
+on with its turn (positive bit set) but has no valid next head, and the packet
+has more than four words left after its first, the slot goes to WAIT instead of
+choosing. The choice is then made in the update that leaves four words of the
+packet, as a promotion would be at the start of a packet of five words: the
+current class continues if its next head has arrived by then, and otherwise the
+next class is chosen and the current class loses its positive bit. A packet of
+the class stored during the long packet therefore continues the turn. In every
+other case the next class is chosen when the packet starts. The turn of a class
+continues only for a packet whose next head reached the descriptor before that
+choice, and when the choice finds no valid next head of the class it clears the
+class's positive bit, so the next take of the class starts a new turn.
 
 The change of class needs one link read, because the next heads of all classes
 are held. The positive and turn bits of a take reach the descriptor one cycle
@@ -472,8 +493,7 @@ class directly, so a promotion in the first cycle of a READY slot already sees
 them. The choice and its set of passed classes are computed for every container
 from registered state, and the request loop and the take arbiter only select
 them, the request loop at a promotion and the take arbiter with its pick. The
-loop itself selects four more bits than before, and the deeper choice logic
-beside it has not yet been through synthesis.
+loop also selects the positive bit of the current class, for WAIT.
 
 Request loop
 ------------
@@ -504,25 +524,33 @@ waits that other commands can cause.
    append register                                                 1
    admission behind takes and another append                       2
    append in Q0 to a READY slot                                    7
-   admission of the take behind takes of other containers          2
-   margin for a full bank write queue or link write buffer         5
+   admission behind the other take register's take                 3
+   margin for a full bank write queue or link write buffer         4
    **B**                                                           **24**
    ============================================================== ======
 
-The take waits are bounded because promotions, and so takes of promotions, come
-at most once in four cycles when every packet has 64 bytes or more, while the
-queue manager admits two takes in four cycles. With shorter packets, or when a
-bank write queue stays full longer, a class 0 packet may miss one boundary.
+The arbiter's take of a newly stored packet waits behind at most the take held
+in the promotion register, when that one is urgent or older. A take admitted in
+cycle t writes ``u_qhead`` in t+2 and blocks admission there, so the take ahead
+can be blocked for two cycles by the two takes before it, and the arbiter's take
+then follows in the next cycle, three cycles after it could first go. This
+holds when promotions come at most once in four cycles on average, which every
+packet of 64 bytes or more ensures. With shorter packets, bursts of starts in
+consecutive cycles, or when a bank write queue stays full longer than the
+margin, a class 0 packet may miss one boundary (section Open points).
 
 A change of round-robin class takes one take, like a turn that continues, so the
-bound also holds for the idle words of classes 1 to 3. A refused take leaves the
-round-robin slot EMPTY until the take of the next class delivers its candidate,
-about seven cycles, and a boundary in that time gives an idle word although a
-packet of classes 1 to 3 is stored. With the turn and skip bits no take is
-refused while every quantum is at least half the longest packet of its queue and
-no quantum is written during the traffic (section Round-robin choice). Below
-that, an idle word at a boundary breaks the rule above and the throughput of one
-word per cycle, and this stands as an open point.
+bound also holds for the idle words of classes 1 to 3. A late choice of the class
+in WAIT is made five cycles before the boundary at the earliest. A packet stored
+B cycles before the boundary has its next head in the descriptor 17 cycles
+after it is stored at the latest (the first five lines of the table, the three
+cycles from Q0 to the next head and the margin), so 19 cycles are enough, and
+it continues the turn. A refused take leaves the round-robin slot EMPTY until
+the take of the next class delivers its candidate, about seven cycles, and a
+boundary in that time can give an idle word although a packet of classes 1 to 3
+is stored. No take is refused while every quantum is at least half the longest
+packet of its queue (section Round-robin choice), which the interface
+specification requires.
 
 Link look-ahead
 ---------------
@@ -563,22 +591,30 @@ Take timing and the class 0 boundary
 
 A promotion in update d registers the take of the next head. The take can enter
 Q0 in d+1 and its candidate is usable from d+4, which is the next boundary of a
-container requested in every cycle with 64-byte packets. Two things can delay the
-take by a cycle: a take admitted in d-1 (its ``u_qhead`` write), and the
-promotion's own look-ahead when it uses the same link macro. The second case
-occurs only for packets of three or more cells, whose next boundary is at least
-d+5. When the promotion register still holds an earlier take, the slot's take goes
-through the take arbiter instead and enters Q0 two cycles later at the
-earliest.
+container requested in every cycle with 64-byte packets. The own look-ahead of
+the promotion can delay the take by a cycle when it uses the same link macro, but
+only for packets of three or more cells, whose next boundary is at least d+5.
+When the promotion register still holds an earlier take, the promotion goes into
+the arbiter's register, and it becomes urgent in the first cycle in which its
+container is requested again, so it goes ahead of every take that is not urgent.
+A container requested in every second cycle with 64-byte packets has its next
+boundary in d+8, which leaves the take four cycles to wait.
+
+A take admitted in d-1 blocks the promotion's take in d+1 with its ``u_qhead``
+write, and no order of the take registers can avoid this, because the take of
+d-1 is chosen before the promotion is known. A container requested in every
+cycle whose packet starts two cycles after a take of another container then
+gets its candidate one cycle late, and gives one idle word. This is an open point
+(section Open points).
 
 A class 0 packet that arrives at an empty queue reaches its slot in seven cycles
 when no other take is waiting: the append enters Q0 in cycle a, the next head is
 delivered at the end of a+2, the take arbiter registers the slot's take at the
 end of a+3, the take enters Q0 in a+4, and the candidate is usable from a+7.
 Strict priority therefore holds at a packet boundary in update b for every class
-0 packet whose append entered the queue manager in cycle b-7 or earlier, plus two
-cycles for every take admitted ahead of it. A class 0 packet that misses a boundary waits for
-the end of the packet that wins it.
+0 packet whose append entered the queue manager in cycle b-7 or earlier, plus the
+wait behind the other take register (section Request loop). A class 0 packet
+that misses a boundary waits for the end of the packet that wins it.
 
 Egress pipeline
 ===============
@@ -620,8 +656,9 @@ returns a packet's cells in one message (``cred_init`` low) when its last word
 leaves in cycle n+6. Messages pass through a credit FIFO of 16 entries in core
 flops with Gray pointers, and the credit port sends one per ``pkt_clk`` cycle.
 The FIFO takes two writes a cycle, the queue manager's message (an absolute
-message, or the message of a return or pass command) and then a direct return,
-because the two can come from independent pipelines in the same cycle.
+message, or the message of a return command) and then a direct return or a
+queued return that passes, because the two can come from independent pipelines
+in the same cycle.
 
 ing_ready
 ---------
@@ -691,25 +728,47 @@ synchronizer's delay.
 While any ``withhold`` bit is set, while the return FIFO holds a return, and in
 the cycle in which a sweep in Q2 sets a ``withhold`` bit, every return goes to
 the queue manager through a return FIFO of eight entries, so that returns keep
-the order in which their packets left. The return at the head of the FIFO leaves
-as a pass command when its queue's ``withhold`` bit is clear and no sweep of that
-queue is in Q1 or Q2. The pass command reads and writes no macro and sends the
-whole return in Q2. Otherwise the head leaves as a return command, which first
-pays off withheld cells and sends only the rest. The sweep guard is needed
+the order in which their packets left. The return at the head of the FIFO passes
+when its queue's ``withhold`` bit is clear and no sweep of that queue is in Q1 or
+Q2. It then leaves the FIFO in the same cycle and goes whole into the credit
+FIFO through the direct port, which no direct return uses while returns are
+queued. It waits one cycle while a return command is in Q1, because that
+command's message, sent in Q2, must go first, while a return command in Q2 sends
+its message ahead of it in the same cycle. Otherwise the head leaves as a return
+command, which first pays off withheld cells and sends only the rest. A sweep of
+another queue does not order against it, since messages of different queues may
+interleave. The sweep guard is needed
 because a sweep in Q1 has already counted the entry as held and may still set
 the ``withhold`` bit. The ``withhold`` bit is cleared when the withheld count
 reaches zero. So the engine's credit of a withheld queue stays zero until the
 queue holds no more than its allowance, and never exceeds it.
 
-The return FIFO has no back-pressure on egress. Returns of queues that owe
-nothing leave as pass commands, which compete with takes and appends only for
-the admission cycle and not for ``u_qhead``. A return command writes
-``u_qhead`` like a take, and admits no second return command for the next two
-cycles. While the FIFO holds five or
-more entries, takes wait and return commands go first. Egress then slows for
-lack of new candidates, and with it the returns. No bound on the FIFO has been
-derived for the returns of a withheld queue whose own packets leave at full
-rate, and this is an open point of the design (section Open points).
+The return FIFO has no back-pressure on egress, and returns arrive at up to one
+a cycle. A queued return of a queue that owes nothing leaves in the cycle in
+which it reaches the head, so only return commands hold the FIFO up. A return
+command reads and writes ``u_qhead`` like a take. Two return commands can follow
+each other in consecutive cycles, and their writes then hold the macro for the
+next two, so return commands pay off at most one return in two cycles. While the FIFO holds five or more entries,
+takes wait and return commands go first. Egress then slows for lack of new
+candidates, but the packets already taken still leave: up to three a container
+(the current packet and both slots) and those in the four stages before the
+egress register.
+
+The FIFO is therefore bounded only by how many returns of withheld queues can
+arrive in a burst. With withheld queues in few containers they are spread by the
+packets of the others: a directed simulation with queue 0x26 withheld, 64-byte
+packets on all 48 containers in turn and its container in that rotation peaks at
+two entries, and one with the container requested in every second cycle between
+eight others at two. When one class is lowered on every container at once, the
+packets that every container holds at the sweep leave together and each needs a
+return command, so 48 returns in 48 cycles meet 24 commands. A directed
+simulation of that case overflows the FIFO, and a return is lost, which leaves
+the engine short of credit until the next resync. The assertion on the FIFO stops
+a simulation there. No bound is derived, and this stays an open point (section
+Open points). A bound by construction needs the payoff to be decided at the take,
+whose ``u_qhead`` access it could share, and the paid cells to travel with the
+packet (nine bits in each slot and in the current packet, about 1,300 flops at
+48 containers), which the fixed outline does not leave room for.
 
 A packet-domain reset ends a running resync, whose messages are lost with the
 credit FIFO, and a new resync starts after the release. It also clears the
@@ -1047,13 +1106,17 @@ to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the slot states with
 the next heads, the request loop and the cell release one cycle after the last
 word. Requests and new packets are chosen freely in every cycle.
 
-The model has four slot states. Its WANT state is the RTL's EMPTY slot with a
+The model has five slot states. Its WANT state is the RTL's EMPTY slot with a
 valid next head, and the model admits a take straight from WANT into Q0. The RTL
 passes every take through the promotion register or the take arbiter's
 register instead, and a take can wait there for a cycle or more. The model
 therefore checks the order and ownership rules with takes that are admitted at
-once, and the two take registers, with their hold under a look-ahead conflict,
-are covered only by the testbench.
+once, and the two take registers, with their order and their hold under a
+look-ahead conflict, are covered only by the testbench. The WAIT state of the
+round-robin slot is modelled: a packet of six words of the round-robin class
+that starts with no next head known leaves the slot in WAIT when the request
+says that the class may go on (a free choice of each request, since the model
+has no deficit), and the choice falls in the update that leaves four words.
 
 It checks that a free cell is allocated and a held cell released, each exactly
 once, that every word is read from the right cell of the right packet, that the
@@ -1135,9 +1198,9 @@ Results
    ================= ============ ======= =========
    Model             States       Time    Result
    ================= ============ ======= =========
-   pipeline          1,152,757    36 s    no error
-   pipeline_early    1,148,757    38 s    no error
-   messages          6,272,914    139 s   no error
+   pipeline          1,153,613    58 s    no error
+   pipeline_early    1,149,396    59 s    no error
+   messages          6,272,914    132 s   no error
    ================= ============ ======= =========
 
 The models found these faults in earlier drafts, all now fixed above:
@@ -1166,6 +1229,7 @@ Each mechanism was also removed in turn to see that a model fails without it.
    take-to-append forwarding of an empty queue       deadlock (a packet never taken)
    look-ahead reservation at take admission          take read meets a look-ahead read
    look-ahead requested one cell later               request meets a missing cell
+   late choice of the round-robin class in WAIT      deadlock (a packet never taken)
    hold ended one cycle before the last skid word    credit not exact
    ``ing_ready`` threshold one entry lower           ingress FIFO overflow
    open packet left out of the held count            credit not exact
@@ -1185,41 +1249,33 @@ These points are known to be open in the current design and its trial runs.
 * Scan chains. The core chains hold about 1,230 flops at 48 containers against
   the target of about 1,000, and the floorplan and scan check of the flow fails
   on them. Sixteen chains cannot reach the target at this flop count.
-* Return FIFO. Returns of queues that owe nothing leave the return FIFO as pass
-  commands, and in ``+test=resync`` 64-byte packets at full rate from four
-  containers, with another queue withheld, leave without an overflow. The
-  directed simulation that overflowed the FIFO before the pass command (one
-  lowered allowance, 64-byte packets on eight containers, two resyncs under
-  traffic) now passes, with five or more entries queued in 30 cycles. The
-  returns of a queue whose own ``withhold`` bit is set still need a return
-  command each. A directed simulation in which such a queue sends 100 packets
-  of 64 bytes with its container requested in every cycle passes, and the FIFO
-  never holds five entries, but no bound has been derived and no testbench run
-  covers the case. A return lost to an overflow leaves the engine short of
-  credit until the next resync, and an assertion of the RTL stops a simulation
-  there.
-* Take waits. In a directed simulation like the last one, with the withheld
-  queue's container requested in every second cycle and eight other containers
-  sending 64-byte packets of class 1, that container gave three idle words at
-  one boundary while a packet of the queue had been stored for about 2,000
-  cycles. A monitor showed the take of that packet waiting in the take arbiter
-  for about seven cycles behind the takes of other containers, with at most two
-  returns queued. The wait exceeds the two cycles allowed for it in the bound
-  ``B``, and no testbench run covers the case.
-* Refused turns. A take can still be refused when a quantum is smaller than half
-  the longest packet of its queue, or once after a quantum is written while its
-  queue holds packets (section Round-robin choice). The round-robin slot then
-  waits for a second take and a boundary can give idle words while a packet of
-  classes 1 to 3 is stored, against the idle-word rule of the interface
-  specification and the throughput of one word per cycle for backlogged
-  containers. No run of the testbench has such quanta, and a monitor on the
-  takes found none refused in the ``+test=single`` runs tried.
-* Turn ends. The next round-robin class is chosen when the previous packet
-  starts (section Round-robin choice). A packet stored while the last stored
-  packet of its class is sent therefore waits for a new turn of its class,
-  behind the other classes that have packets. The interface specification
-  continues the turn when the packet was stored ``B`` cycles or more before the
-  boundary. Only packets
-  longer than about ``B`` words can show this, and no testbench run checks it.
-* Static IR drop. Sign-off's static check on the layout of run 11 gave 3.20% on
-  VDD and 2.57% on VSS, worst at ``u_ing_hi``, against the limit of 2.5%.
+* Return FIFO. When an allowance is lowered for one class on every container,
+  the packets that the containers hold at the sweep leave together and each
+  needs a return command, which pays off at most one return in two cycles. A
+  directed simulation (two 64-byte packets in class 2 of each of the 48
+  containers, the allowance lowered to one cell, then 64-byte packets on all
+  containers in turn) overflows the eight entries, and a return is lost until
+  the next resync. The same case with eight containers peaks at five entries, and
+  one withheld queue with all 48 containers in turn at two. No bound is derived
+  (section Resync), and a bound by construction needs about 1,300 flops that the
+  outline does not hold.
+* Take two cycles after a take. A take admitted in d-1 blocks a promotion's take
+  in d+1, so a container requested in every cycle with 64-byte packets whose
+  packet starts two cycles after another container's take gets its candidate a
+  cycle late. In a directed simulation, containers 1 to 4 start 64-byte packets in
+  consecutive cycles and container 4 is then requested in every cycle: each of
+  the 20 rounds gives one idle word at a boundary of container 4 with a packet
+  stored long before (section Take timing and the class 0 boundary).
+* Short packets. The queue manager admits at most one take in two cycles, so when
+  packets shorter than 64 bytes start in more than half of the cycles, boundaries
+  that the interface binds (four cycles after the previous start of the same
+  container) can give idle words with packets stored. In a directed simulation
+  four containers with one-word packets requested in turn give an idle word at
+  most of their boundaries. The RTL before these changes does the same.
+* Outline. The synthesized standard-cell area of this RTL is 12,170.6 um2, 126.7
+  um2 above that of the frozen RTL, although the placed area grew by 9.9 um2. The
+  flow sizes the outline from the synthesized area and gives a die of 251.42 um
+  by 181.44 um (45,618 um2), above the locked 44,920 um2. Placed in the locked
+  outline of 250.56 um by 179.28 um, the same netlist reaches 52.9% utilization
+  with a worst setup slack on ``core_clk`` of +81.7 ps at SS, so the outline
+  holds the design, but the flow must keep it fixed.
