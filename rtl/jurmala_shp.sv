@@ -381,6 +381,8 @@ module jurmala_shp #(
   logic [7:0]   return_queue;
   logic [9:0]   return_cells;
   logic         direct_push;
+  logic [7:0]   direct_queue;
+  logic [9:0]   direct_cells;
   logic         message_push;
   logic         message_init;
   logic [7:0]   message_queue;
@@ -458,6 +460,8 @@ module jurmala_shp #(
     .return_queue          (return_queue),
     .return_cells          (return_cells),
     .direct_push           (direct_push),
+    .direct_queue          (direct_queue),
+    .direct_cells          (direct_cells),
     .credit_free           (credit_free),
     .credit_empty          (credit_empty),
     .credit_push           (message_push),
@@ -493,6 +497,8 @@ module jurmala_shp #(
   logic [8:0]   look_cell;
   logic         merge_valid;
   logic [5:0]   merge_container;
+  logic         request_now;
+  logic [5:0]   request_now_container;
   logic         promote;
   logic [7:0]   promote_queue;
   logic [8:0]   promote_cell;
@@ -542,6 +548,8 @@ module jurmala_shp #(
     .choose_rotation  (choose_rotation),
     .choose_class     (choose_class),
     .choose_skip      (choose_skip),
+    .request_valid    (request_now),
+    .request_container(request_now_container),
     .take_ready       (take_ready),
     .take_valid       (take_valid),
     .take_queue       (take_queue),
@@ -589,6 +597,8 @@ module jurmala_shp #(
     .merge_valid          (merge_valid),
     .merge_container      (merge_container),
     .merge_word           (lookahead_word),
+    .request_now          (request_now),
+    .request_now_container (request_now_container),
     .promote              (promote),
     .promote_queue        (promote_queue),
     .promote_cell         (promote_cell),
@@ -634,8 +644,8 @@ module jurmala_shp #(
     .core_clk     (core_clk),
     .core_reset    (ingress_reset),
     .return_push   (direct_push),
-    .return_queue  (return_queue),
-    .return_cells  (return_cells),
+    .return_queue  (direct_queue),
+    .return_cells  (direct_cells),
     .message_push  (message_push),
     .message_init  (message_init),
     .message_queue (message_queue),
