@@ -54,6 +54,9 @@ set core_height [expr {max($core_area / $core_width, $least_height)}]
 proc snap {value step} { expr {$step * round($value / $step)} }
 set core_width [snap $core_width 0.432]
 set core_height [snap $core_height 2.16]
+set sized_width $core_width
+set sized_height $core_height
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -67,6 +70,9 @@ foreach {label value} [list \
         "SRAM macros, um2" $macro_area \
         "target utilization" $utilization \
         "core area, um2" $core_area \
+        "core width at the target, um" $sized_width \
+        "core height at the target, um" $sized_height \
+        "utilization in the held outline" [expr {($placed_area + $macro_area) / ($core_width * $core_height)}] \
         "core width, um" $core_width \
         "core height, um" $core_height \
         "die width, um" $die_width \

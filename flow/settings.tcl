@@ -46,6 +46,9 @@ set aspect 1.4
 # utilization, taps included, nearest the target.
 set growth 0.10
 set scan_flop_area 0.3645
+# The outline is held at the size that the frozen RTL of run 17 gave, because the chip plans twelve blocks of it.
+# The floorplan still reports the size that the target utilization would give.
+set core_size {246.24 174.96}
 set core_margin 2.16
 set macro_halo 1.0
 set bank_west 30.0
@@ -59,10 +62,11 @@ set optimizer_options {}
 set place_density 0.60
 
 # clock tree and hold
-# Hold is repaired to 5 ps beyond the limit on placed wires and 7 ps on routed wires. Sign-off reads hold at FF
-# worse than the flow (3 ps on run 14, 1.2 ps on run 20), and run 20 left +4.0 ps at sign-off with 5 ps.
+# Hold is repaired to 5 ps beyond the limit on placed wires and 9 ps on routed wires. Sign-off reads hold at FF
+# worse than the flow (3 ps on run 14, 1.2 ps on run 20). On run 21 it read the scan inputs 3.1 ps worse (+4.0
+# against +7.1 ps), because the two time their input delay from different registers near the mean arrival.
 set hold_margin 5
-set routed_hold_margin 7
+set routed_hold_margin 9
 set routed_hold_options {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
