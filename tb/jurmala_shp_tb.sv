@@ -134,6 +134,9 @@ module jurmala_shp_tb;
 
   shp_ref_model m = new();
   string test_name = "workload";
+  // faults put into the bench's own view (+inject=NAME), to see its checks fail
+  string inject = "";
+  bit injected;
   int unsigned seed = 1;
   int tb_errors;
   bit checks_on;
@@ -236,6 +239,7 @@ module jurmala_shp_tb;
   bit eng_abandoned;
   bit eng_tail;
   int eng_skid;
+  int hold_last_queue = -1;
   int last_ingress;
   job_t todo[$];
   int gen_mode = GEN_OFF;
@@ -566,7 +570,14 @@ module jurmala_shp_tb;
             tb_fail($sformatf("resync message for queue %0d after a reset", cred_queue));
         end else if (core_quiet && $realtime - core_fall_time > 4 * pkt_period)
           tb_fail("credit return after a core reset");
-        m.credit_message(cred_init, cred_queue, cred_cells, eng_open && !eng_abandoned ? eng_id : -1, $realtime);
+        if (inject == "lost_return" && !injected && cred_init === 1'b0 && !m.loose)
+          injected = 1;
+        else
+          m.credit_message(cred_init, cred_queue, cred_cells, eng_open && !eng_abandoned ? eng_id : -1, $realtime);
+        if (inject == "extra_return" && !injected && cred_init === 1'b0 && !m.loose) begin
+          injected = 1;
+          m.credit_message(cred_init, cred_queue, cred_cells, eng_open && !eng_abandoned ? eng_id : -1, $realtime);
+        end
         if (cred_init === 1'b1 && cred_queue == 255) begin
           in_resync = 0;
           ingress_closed = 0;
@@ -596,11 +607,18 @@ module jurmala_shp_tb;
       if (m.loose && resyncs_awaited == 0 && pkt_rst_n === 1'b1 && core_rst_n === 1'b1 && $realtime > loose_until)
         close_loose_window();
       m.check_return_age($realtime);
+      if ((pkt_cyc & 7) == 0 && !m.loose && !in_resync && resyncs_awaited == 0 && pkt_rst_n === 1'b1
+          && core_rst_n === 1'b1)
+        m.check_credit_bounds($realtime, eng_open ? eng_queue : -1);
     end
 
+    // skid words only in the four cycles after the first low sample, whether or not the engine uses them
     if (ing_ready === 1'b1)
       eng_skid = 4;
-    may = eng_enable && (ing_ready === 1'b1 || eng_skid > 0) && !chance(eng_gap_percent);
+    may = eng_enable && (ing_ready === 1'b1 || eng_skid > 0) && !chance(eng_gap_percent)
+          && !(eng_open && eng_queue == hold_last_queue && eng_index == eng_words - 1);
+    if (ing_ready !== 1'b1 && eng_skid > 0)
+      eng_skid--;
     ing_valid <= 1'b0;
     ing_sop <= 1'b0;
     ing_eop <= 1'b0;
@@ -611,10 +629,8 @@ module jurmala_shp_tb;
       engine_start();
     if (may && eng_open) begin
       engine_word();
-      if (ing_ready !== 1'b1) begin
-        eng_skid--;
+      if (ing_ready !== 1'b1)
         skid_words++;
-      end
     end
   end
 
@@ -644,6 +660,7 @@ module jurmala_shp_tb;
   // register access
   int csr_timeout = 400;
   int selected_queue;
+  bit csr_fast;
 
   // tasks drive just after an edge and read the outputs of the cycle that edge began
   task automatic reg_step();
@@ -656,7 +673,8 @@ module jurmala_shp_tb;
     int waited = 0;
     done = 0;
     rdata = 0;
-    reg_step();
+    if (!csr_fast)
+      reg_step();
     while (reg_rst_n !== 1'b1)
       reg_step();
     csr_req = 1'b1;
@@ -702,7 +720,7 @@ module jurmala_shp_tb;
       if (address >= REG_ALLOWANCE0 && address < REG_ALLOWANCE0 + 4)
         m.allowance[address - REG_ALLOWANCE0] = data[9:0];
       if (address == REG_QUANTUM)
-        m.quantum[selected_queue] = data[13:0];
+        m.quantum_written(selected_queue, inject == "quantum" && (selected_queue & 3) == 3 ? 16 * data[13:0] : data[13:0]);
       if (address == REG_QUEUE_SELECT)
         selected_queue = data[7:0];
       if (address == REG_PROTOCOL_ERRORS)
@@ -982,6 +1000,8 @@ module jurmala_shp_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
+    if ($value$plusargs("inject=%s", inject))
+      ;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     $timeformat(-9, 2, " ns", 10);
@@ -1019,6 +1039,8 @@ module jurmala_shp_tb;
              test_name, seed, cyc, m.boundaries, m.class0_binding, m.drr_checks);
     $display("RESULT valid words %0d returns %0d absolutes %0d resyncs %0d ready falls %0d skid words %0d",
              m.valid_words, m.returns_seen, m.absolutes_seen, m.resyncs_seen, ready_falls, skid_words);
+    $display("RESULT round-robin orders checked %0d, open %0d, free %0d, credit bound checks %0d, idle words after a reported one %0d",
+             m.order_checks, m.order_open, m.order_free, m.bound_checks, m.idle_repeats);
     if (errors == 0)
       $display("BENCH PASS");
     else begin

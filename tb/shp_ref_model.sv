@@ -59,7 +59,26 @@ package shp_ref_pkg;
     longint class_changes;
     int last_class[64];
     int last_id[64];
+    int idle_reported[64];
+    longint idle_repeats;
     int started_classes[64][$];
+    real share_low[64][4][4];
+    real share_high[64][4][4];
+    int share_start[64][4][4];
+    bit share_hold[64];
+    int share_hold_class[64];
+    int share_hold_left[64];
+
+    // surplus deficit round robin as the interface states it, for containers that enable it
+    bit order_on[64];
+    bit order_synced[64];
+    bit order_turn_over[64];
+    int order_pointer[64];
+    longint order_deficit[64][4];
+    longint order_checks;
+    longint order_free;
+    longint order_open;
+    string order_trace[64];
 
     // credit port
     int allowance[4];
@@ -73,6 +92,10 @@ package shp_ref_pkg;
     bit loose;
     longint returns_seen;
     longint absolutes_seen;
+    credit_return_t departed[$];
+    bit credit_short[QUEUES];
+    bit bound_reported[QUEUES];
+    longint bound_checks;
 
     function new();
       for (int c = 0; c < 64; c++)
@@ -102,13 +125,20 @@ package shp_ref_pkg;
         engine_credit_valid[q] = 0;
         allowance_sent[q] = 0;
         excess_allowed[q] = 0;
+        credit_short[q] = 0;
       end
+      departed.delete();
       for (int c = 0; c < 64; c++) begin
+        order_synced[c] = 0;
+        share_hold[c] = 0;
+        share_hold_class[c] = 0;
+        share_hold_left[c] = 0;
         if (current[c] >= 0)
           packets[current[c]].state = PKT_DROPPED;
         current[c] = -1;
         next_index[c] = 0;
         last_start[c] = -1000000;
+        idle_reported[c] = -2000000;
         last_id[c] = -1;
         credit[c] = 0;
         pending[c] = 0;
@@ -151,6 +181,8 @@ package shp_ref_pkg;
       p.state = PKT_SENDING;
       p.droppable = broken;
       p.broken = broken;
+      if (broken)
+        credit_short[queue] = 1;
       packets.push_back(p);
       if (served_queue(queue) && words <= MAX_WORDS) begin
         waiting[queue].push_back(packets.size() - 1);
@@ -183,6 +215,7 @@ package shp_ref_pkg;
     endfunction
 
     function void abandon(int id);
+      credit_short[packets[id].queue] = 1;
       if (packets[id].state == PKT_SENDING || packets[id].state == PKT_STORED) begin
         remove_waiting(id);
         packets[id].state = PKT_ABANDONED;
@@ -306,24 +339,191 @@ package shp_ref_pkg;
       end
     endfunction
 
+    // the bound holds for every interval inside a common backlog, so the spread of the normalized
+    // difference since the later onset is checked, not only its value
     function void check_shares(int c);
+      if (share_hold[c])
+        return;
       for (int i = 1; i < 4; i++)
         for (int k = i + 1; k < 4; k++)
           if (backlogged[c][i] && backlogged[c][k]) begin
             int later = backlog_since[c][i] >= backlog_since[c][k] ? i : k;
+            int onset = backlog_since[c][later];
             real si = real'(class_bytes[c][i] - snapshot[c][later][i]);
             real sk = real'(class_bytes[c][k] - snapshot[c][later][k]);
             real qi = real'(quantum[c * 4 + i]);
             real qk = real'(quantum[c * 4 + k]);
             real m = real'(longest[c * 4 + i] > longest[c * 4 + k] ? longest[c * 4 + i] : longest[c * 4 + k]);
-            real gap = si / qi - sk / qk;
-            if (gap < 0)
-              gap = -gap;
+            real difference = si / qi - sk / qk;
+            real limit = 3.0 + m / qi + m / qk;
+            bit over;
+            if (share_start[c][i][k] != onset) begin
+              share_start[c][i][k] = onset;
+              share_low[c][i][k] = 0.0;
+              share_high[c][i][k] = 0.0;
+            end
+            over = share_high[c][i][k] - share_low[c][i][k] > limit;
+            if (difference < share_low[c][i][k])
+              share_low[c][i][k] = difference;
+            if (difference > share_high[c][i][k])
+              share_high[c][i][k] = difference;
             drr_checks++;
-            if (gap > 3.0 + m / qi + m / qk)
-              fail($sformatf("container %0d classes %0d and %0d share %0.0f and %0.0f bytes against quanta %0.0f and %0.0f",
-                             c, i, k, si, sk, qi, qk));
+            if (!over && share_high[c][i][k] - share_low[c][i][k] > limit)
+              fail($sformatf("container %0d classes %0d and %0d: normalized shares spread by %0.2f against %0.2f since %0d (%0.0f and %0.0f bytes, quanta %0.0f and %0.0f)",
+                             c, i, k, share_high[c][i][k] - share_low[c][i][k], limit, onset, si, sk, qi, qk));
           end
+    endfunction
+
+    // a quantum write applies from the visit in progress or the next one, so shares restart once the class
+    // has begun a visit after the write
+    function void quantum_written(int queue, int value);
+      int c = queue >> 2;
+      quantum[queue] = value;
+      if ((queue & 3) == 0)
+        return;
+      share_hold[c] = 1;
+      share_hold_class[c] |= 1 << (queue & 3);
+      share_hold_left[c] &= ~(1 << (queue & 3));
+      order_synced[c] = 0;
+    endfunction
+
+    function void release_shares(int c, int k);
+      if (!share_hold[c])
+        return;
+      if (((share_hold_class[c] >> k) & 1) == 1 && ((share_hold_left[c] >> k) & 1) == 1)
+        share_hold_class[c] &= ~(1 << k);
+      share_hold_left[c] |= share_hold_class[c] & ~(1 << k);
+      if (share_hold_class[c] == 0) begin
+        share_hold[c] = 0;
+        share_hold_left[c] = 0;
+        for (int j = 1; j < 4; j++)
+          backlogged[c][j] = 0;
+      end
+    endfunction
+
+    // head of a queue stored by the boundary, at least B cycles before it unless free packets count
+    function bit class_stored(int queue, int now, bit with_free);
+      int id;
+      if (waiting[queue].size() == 0)
+        return 0;
+      id = waiting[queue][0];
+      if (packets[id].state != PKT_STORED || packets[id].droppable)
+        return 0;
+      return with_free ? packets[id].store_time <= now + 2 : packets[id].store_time <= now - bound;
+    endfunction
+
+    // the class that starts at a boundary: 0 for none, -1 when the pointer is not yet known
+    function int drr_pick(int c, int now, bit with_free, inout int pointer, inout longint deficit[4], inout bit turn_over);
+      bit stored[4];
+      bit any;
+      int k;
+      any = 0;
+      stored[0] = 0;
+      for (int j = 1; j < 4; j++) begin
+        stored[j] = class_stored(c * 4 + j, now, with_free);
+        any |= stored[j];
+      end
+      if (!any)
+        return 0;
+      if (pointer == 0)
+        return -1;
+      if (stored[pointer] && deficit[pointer] > 0 && !turn_over)
+        return pointer;
+      if (!stored[pointer])
+        deficit[pointer] = 0;
+      turn_over = 0;
+      k = pointer;
+      for (int visit = 0; visit < 100000; visit++) begin
+        k = k % 3 + 1;
+        if (stored[k]) begin
+          deficit[k] += quantum[c * 4 + k];
+          if (deficit[k] > 0) begin
+            pointer = k;
+            return k;
+          end
+        end
+      end
+      return -2;
+    endfunction
+
+    function bit container_empty(int c);
+      for (int k = 1; k < 4; k++)
+        if (waiting[c * 4 + k].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    function void order_restart(int c);
+      order_synced[c] = 1;
+      order_turn_over[c] = 0;
+      order_pointer[c] = 0;
+      for (int k = 0; k < 4; k++)
+        order_deficit[c][k] = 0;
+    endfunction
+
+    // a boundary of an enabled container: the start of class k (0 for an idle word)
+    function void order_boundary(int c, int now, int k, int bytes);
+      int pointer_binding = order_pointer[c];
+      int pointer_free = order_pointer[c];
+      longint deficit_binding[4] = order_deficit[c];
+      longint deficit_free[4] = order_deficit[c];
+      bit over_binding = order_turn_over[c];
+      bit over_free = order_turn_over[c];
+      int binding;
+      int loose_pick;
+      if (!order_on[c])
+        return;
+      if (!order_synced[c]) begin
+        if (k == 0 && container_empty(c))
+          order_restart(c);
+        return;
+      end
+      binding = drr_pick(c, now, 0, pointer_binding, deficit_binding, over_binding);
+      loose_pick = drr_pick(c, now, 1, pointer_free, deficit_free, over_free);
+      if (k == 0) begin
+        // an idle word treats later packets as not stored, so the turn of a class without a binding packet ends
+        if (binding == 0 && order_pointer[c] != 0) begin
+          order_deficit[c][order_pointer[c]] = 0;
+          order_turn_over[c] = 1;
+        end else if (binding != 0)
+          order_synced[c] = 0;
+        if (container_empty(c))
+          order_restart(c);
+        return;
+      end
+      order_trace[c] = {order_trace[c], $sformatf(" %0d", k)};
+      if (binding == -1 || loose_pick == -1) begin
+        order_free++;
+        order_pointer[c] = k;
+        order_turn_over[c] = 0;
+        order_deficit[c][k] += quantum[c * 4 + k];
+      end else if (binding == loose_pick) begin
+        order_checks++;
+        if (k != binding) begin
+          fail($sformatf("container %0d: class %0d started at %0d where the round robin gives class %0d (classes so far%s, deficits %0d %0d %0d)",
+                         c, k, now, binding, order_trace[c], order_deficit[c][1], order_deficit[c][2], order_deficit[c][3]));
+          order_synced[c] = 0;
+          return;
+        end
+        order_pointer[c] = pointer_binding;
+        order_deficit[c] = deficit_binding;
+        order_turn_over[c] = over_binding;
+      end else if (k == binding && binding > 0) begin
+        order_open++;
+        order_pointer[c] = pointer_binding;
+        order_deficit[c] = deficit_binding;
+        order_turn_over[c] = over_binding;
+      end else if (k == loose_pick) begin
+        order_open++;
+        order_pointer[c] = pointer_free;
+        order_deficit[c] = deficit_free;
+        order_turn_over[c] = over_free;
+      end else begin
+        order_open++;
+        order_synced[c] = 0;
+        return;
+      end
+      order_deficit[c][k] -= bytes;
     endfunction
 
     function bit must_serve(int c, int now);
@@ -352,6 +552,7 @@ package shp_ref_pkg;
       r.id = id;
       r.left = now;
       returns.push_back(r);
+      departed.push_back(r);
     endfunction
 
     function void expect_word(int c, logic sop, logic eop, logic [3:0] bytes, logic [127:0] data);
@@ -385,6 +586,8 @@ package shp_ref_pkg;
       end
       if (packets[id].store_time > issued + 2)
         fail($sformatf("container %0d: packet %0d sent before it was stored", c, id));
+      if ((q & 3) != 0)
+        order_boundary(c, issued, q & 3, packets[id].bytes);
       while (waiting[q].size() > 0 && waiting[q][0] != id && packets[waiting[q][0]].droppable) begin
         packets[waiting[q][0]].state = PKT_DROPPED;
         backlog_words[c] -= packets[waiting[q][0]].words;
@@ -401,7 +604,6 @@ package shp_ref_pkg;
 
       // class rules at a binding boundary
       boundaries++;
-      update_backlog(c, issued);
       if (issued - last_start[c] >= 4 && (q & 3) != 0 && ready_packet(c * 4, issued)) begin
         fail($sformatf("container %0d: class %0d packet %0d won a boundary at %0d over class 0 packet %0d",
                        c, q & 3, id, issued, waiting[c * 4][0]));
@@ -410,8 +612,11 @@ package shp_ref_pkg;
         class0_binding++;
       class_bytes[c][q & 3] += packets[id].bytes;
       started_classes[c].push_back(q & 3);
-      if ((q & 3) != 0)
+      if ((q & 3) != 0) begin
+        release_shares(c, q & 3);
         check_shares(c);
+      end
+      update_backlog(c, issued);
       if ((q & 3) != last_class[c])
         class_changes++;
       last_class[c] = q & 3;
@@ -442,11 +647,17 @@ package shp_ref_pkg;
         idle_words[c]++;
         if ({sop, eop, bytes, data} !== '0)
           fail($sformatf("idle word to container %0d with fields set", c));
+        if (current[c] < 0)
+          order_boundary(c, a.issued, 0, 0);
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
-        else if (must_serve(c, a.issued))
+        else if (must_serve(c, a.issued) && idle_reported[c] == last_start[c])
+          idle_repeats++;
+        else if (must_serve(c, a.issued)) begin
+          idle_reported[c] = last_start[c];
           fail($sformatf("container %0d: idle word at %0d with a stored packet (%s), previous packet %0d of class %0d and %0d words started at %0d",
                          c, a.issued, describe_heads(c), last_id[c], last_class[c], last_id[c] >= 0 ? packets[last_id[c]].words : 0, last_start[c]));
+        end
         return;
       end
       if (idle !== 1'b0) begin
@@ -488,6 +699,8 @@ package shp_ref_pkg;
           fail($sformatf("absolute credit %0d for queue %0d above its allowance %0d", cells, queue, limit));
         engine_credit[queue] = cells - open_remaining(open_id, queue);
         engine_credit_valid[queue] = 1;
+        credit_short[queue] = 0;
+        bound_reported[queue] = 0;
         allowance_sent[queue] = limit;
         return;
       end
@@ -531,6 +744,44 @@ package shp_ref_pkg;
             returns.delete(i);
           end
           return;
+        end
+    endfunction
+
+    // credit invariant of every queue: once the returns of packets that left more than 80 pkt_clk
+    // cycles ago have arrived, C = max(0, A - H), and no return may come early or twice
+    function void check_credit_bounds(realtime now, int open_queue);
+      int recent[QUEUES];
+      while (departed.size() > 0 && now - departed[0].left > 80 * pkt_period)
+        void'(departed.pop_front());
+      for (int q = 0; q < QUEUES; q++)
+        recent[q] = 0;
+      foreach (departed[i])
+        recent[departed[i].queue] += departed[i].cells;
+      for (int q = 0; q < QUEUES; q++)
+        if (served_queue(q) && engine_credit_valid[q] && q != open_queue) begin
+          int held = held_cells(q);
+          int high = allowance_sent[q] - held;
+          int low = allowance_sent[q] - held - recent[q];
+          bit exact = !credit_short[q];
+          for (int i = 0; i < waiting[q].size(); i++)
+            if (packets[waiting[q][i]].droppable)
+              exact = 0;
+          if (high < 0)
+            high = 0;
+          if (low < 0)
+            low = 0;
+          bound_checks++;
+          if (bound_reported[q])
+            continue;
+          if (engine_credit[q] > high) begin
+            fail($sformatf("queue 0x%02h: credit %0d above %0d, allowance %0d less %0d cells held (a return too many)",
+                           q, engine_credit[q], high, allowance_sent[q], held));
+            bound_reported[q] = 1;
+          end else if (exact && engine_credit[q] < low) begin
+            fail($sformatf("queue 0x%02h: credit %0d below %0d, allowance %0d less %0d cells held and %0d in flight (a return lost)",
+                           q, engine_credit[q], low, allowance_sent[q], held, recent[q]));
+            bound_reported[q] = 1;
+          end
         end
     endfunction
 
