@@ -75,14 +75,10 @@
       "+test=single",
       "+test=frames",
       "+test=ingress",
-      "+test=links",
       "+test=resync",
       "+test=resets",
-      "+test=reset_sweep",
-      "+test=pkt_hold",
       "+test=model",
-      "+test=single +seed=5",
-      "+test=rounds"
+      "+test=single +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,7 +32,7 @@
     int flex_slots;
     int used;
     real words_per_cycle;
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(48, 48, 48, 48);
 
     // four ODUflex containers (9, 21, 33 and 45) share the slots that the ODU0 containers leave
@@ -111,7 +111,7 @@
     int c = 5;
     longint boundaries;
     longint changes;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(96, 96, 96, 96);
 
     // 1,500-byte packets, then 64-byte packets
@@ -230,7 +230,7 @@
   task automatic test_frames();
     int length = 240;
     int unserved = m.containers < 64 ? 50 : -1;
-    watchdog_ns = 90000.0;
+    watchdog_ns = $realtime + 90000.0;
     bring_up(64, 64, 64, 64);
     keep_clear();
     for (int c = 0; c < 4; c++)
@@ -330,7 +330,7 @@
   task automatic test_ingress();
     logic [31:0] data;
     int held;
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(128, 128, 128, 128);
 
     // register map
@@ -429,7 +429,7 @@
     int a = 2;
     int b = 7;
     int stalled = 20;
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(64, 450, 100, 64);
 
     // append then take on one queue while another container chases links
@@ -474,7 +474,7 @@
     int queue;
     int resyncs_before;
     int sent;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
     bring_up(10, 20, 64, 30);
     for (int q = 0; q < QUEUES; q++)
       if (absolute_value[q] != (m.served_queue(q) ? m.allowance[q & 3] : 0))
@@ -674,7 +674,7 @@
   task automatic test_resets();
     logic [31:0] data;
     bit done;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(48, 48, 48, 48);
     traffic_calendar(16);
     gen_mode = GEN_DEADLINE;
@@ -746,7 +746,7 @@
   // minimum-length resets, alone and together, released across a register handshake
   task automatic test_reset_sweep();
     logic [31:0] data;
-    watchdog_ns = 120000.0;
+    watchdog_ns = $realtime + 120000.0;
     bring_up(32, 32, 32, 32);
     traffic_calendar(8);
     gen_mode = GEN_DEADLINE;
@@ -792,7 +792,7 @@
   task automatic test_pkt_hold();
     logic [31:0] data;
     longint idle_before[64];
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(32, 32, 32, 32);
     for (int s = 0; s < 80; s++)
       slot_container[s] = s % m.containers;
@@ -846,7 +846,7 @@
     int sizes[6] = '{1500, 64, 65, 80, 96, 97};
     longint words;
     longint cycles;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(200, 64, 64, 64);
 
     // 1: append behind the only packet of a queue while another container chases links
@@ -1080,7 +1080,7 @@
   // round-robin turns on containers not used elsewhere, class 0 beside starts, returns in a burst
   task automatic test_rounds();
     int containers[7] = '{7, 16, 24, 30, 35, 43, 46};
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(64, 200, 200, 200);
     foreach (containers[i])
       drr_turns(containers[i]);
@@ -1096,16 +1096,22 @@
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "single": test_single();
+      "single": begin
+        test_single();
+        test_rounds();
+      end
       "frames": test_frames();
-      "ingress": test_ingress();
-      "links": test_links();
+      "ingress": begin
+        test_ingress();
+        test_links();
+      end
       "resync": test_resync();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "pkt_hold": test_pkt_hold();
+      "resets": begin
+        test_resets();
+        test_reset_sweep();
+        test_pkt_hold();
+      end
       "model": test_model();
-      "rounds": test_rounds();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
