@@ -78,7 +78,8 @@
       "+test=resync",
       "+test=resets",
       "+test=model",
-      "+test=single +seed=5"
+      "+test=single +seed=5",
+      "+test=return_fifo"
     ]
   },
   "spec": "doc/plan.rst",

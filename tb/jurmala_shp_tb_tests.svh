@@ -1093,6 +1093,140 @@
     check_quiet("rounds");
   endtask
 
+  // counts for the given containers, a frame, then requests in turn, one every spacing cycles
+  function automatic void script_turns(int containers[$], int requests, int spacing);
+    map_mode = MAP_SCRIPT;
+    foreach (containers[i])
+      script_cycle(0, -1, containers[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < requests; i++) begin
+      script_cycle(0, containers[i % containers.size()]);
+      for (int k = 1; k < spacing; k++)
+        script_cycle(0, -1);
+    end
+  endfunction
+
+  // withheld queues: the allowance of a class drops below what its queues hold
+  task automatic lower_allowance(int klass, int cells, int queues[$]);
+    reg_write(REG_ALLOWANCE0 + klass, cells);
+    foreach (queues[i])
+      m.excess_allowed[queues[i]] = 1;
+    resync_and_wait();
+    foreach (queues[i])
+      if (absolute_value[queues[i]] != 0)
+        tb_fail($sformatf("withheld queue 0x%02h holding %0d cells got %0d", queues[i], m.held_cells(queues[i]),
+                          absolute_value[queues[i]]));
+  endtask
+
+  task automatic wait_empty(int queues[$], int limit_cycles, string what);
+    int waited = 0;
+    int held;
+    do begin
+      held = 0;
+      foreach (queues[i])
+        held += m.held_cells(queues[i]);
+      if (held > 0) begin
+        wait_core(50);
+        waited += 50;
+      end
+    end while (held > 0 && waited < limit_cycles);
+    if (held > 0)
+      tb_fail($sformatf("%s: %0d cells still held after %0d cycles", what, held, waited));
+  endtask
+
+  task automatic release_withheld(int klass, int cells, int queues[$]);
+    foreach (queues[i])
+      m.excess_allowed[queues[i]] = 0;
+    reg_write(REG_ALLOWANCE0 + klass, cells);
+    resync_and_wait();
+  endtask
+
+  // a withheld queue sends 64-byte packets with its container requested in every cycle
+  task automatic test_return_fifo();
+    int withheld[$];
+    int first_word;
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 64, 240, 64);
+    eng_gap_percent = 0;
+
+    // 1: queue 0x26 holds 100 packets and 0x27 holds 20 when their allowances drop to 8 cells
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    for (int i = 0; i < 20; i++)
+      add_job(8'h27, 64);
+    wait_todo(4000);
+    wait_core(200);
+    withheld = '{8'h26};
+    reg_write(REG_ALLOWANCE0 + 3, 8);
+    withheld.push_back(8'h27);
+    lower_allowance(2, 8, withheld);
+
+    // class 1 of the same container passes, two resyncs run under the traffic
+    keep_clear();
+    keep(8'h25, 4, 64, 64);
+    gen_mode = GEN_KEEP;
+    single_calendar(9);
+    calendar_start();
+    wait_core(frame_length + 40);
+    $display("RESULT return_fifo: withheld 64-byte packets from %0t", $realtime);
+    resync_and_wait();
+    wait_core(60);
+    resync_and_wait();
+    wait_empty(withheld, 3 * frame_length, "withheld 64-byte packets");
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("withheld 64-byte packets");
+    reg_write(REG_ALLOWANCE0 + 3, 64);
+    release_withheld(2, 240, withheld);
+
+    // 2: the same with one-word class 0 packets at full ingress rate and a withheld queue of one-word packets
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    for (int i = 0; i < 40; i++)
+      add_job(8'h27, 16);
+    wait_todo(4000);
+    wait_core(200);
+    reg_write(REG_ALLOWANCE0 + 3, 2);
+    lower_allowance(2, 8, withheld);
+    keep_clear();
+    keep(8'h24, 8, 1, 16);
+    keep(8'h25, 2, 64, 64);
+    gen_mode = GEN_KEEP;
+    single_calendar(9);
+    calendar_start();
+    wait_core(frame_length + 40);
+    $display("RESULT return_fifo: one-word packets beside them from %0t", $realtime);
+    resync_and_wait();
+    wait_empty(withheld, 3 * frame_length, "withheld packets beside one-word packets");
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("withheld packets beside one-word packets");
+    reg_write(REG_ALLOWANCE0 + 3, 64);
+    release_withheld(2, 240, withheld);
+
+    // 3: every word ends a packet of a withheld queue, two containers requested in turn
+    map_mode = MAP_IDLE;
+    withheld = '{8'h27, 8'h2b};
+    for (int i = 0; i < 40; i++) begin
+      add_job(8'h27, 16);
+      add_job(8'h2b, 16);
+    end
+    wait_todo(4000);
+    wait_core(200);
+    lower_allowance(3, 2, withheld);
+    $display("RESULT return_fifo: one-word withheld packets of two containers from %0t", $realtime);
+    script_turns('{9, 10}, 800, 1);
+    resync_and_wait();
+    wait_empty(withheld, 2 * frame_length, "one-word withheld packets");
+    wait_script();
+    drain(10 * frame_length);
+    check_quiet("one-word withheld packets");
+    release_withheld(3, 64, withheld);
+    check_counters("return FIFO");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1112,6 +1246,7 @@
         test_pkt_hold();
       end
       "model": test_model();
+      "return_fifo": test_return_fifo();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
