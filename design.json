@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=model",
       "+test=single +seed=5",
-      "+test=return_fifo"
+      "+test=return_fifo",
+      "+test=take_wait"
     ]
   },
   "spec": "doc/plan.rst",

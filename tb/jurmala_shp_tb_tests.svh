@@ -1227,6 +1227,71 @@
     check_counters("return FIFO");
   endtask
 
+  // three class 0 packets at a time, so that the later two wait in their queue for a boundary
+  task automatic class0_bursts(int c, int bursts);
+    for (int i = 0; i < bursts; i++) begin
+      wait_core(300);
+      for (int k = 0; k < 3; k++)
+        add_job(c * 4, 64);
+    end
+  endtask
+
+  // the withheld queue's container is requested in every second cycle, eight containers send class 1 between
+  task automatic test_take_wait();
+    int withheld[$] = '{8'h26};
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 64, 240, 64);
+    eng_gap_percent = 0;
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    wait_todo(4000);
+    wait_core(200);
+    lower_allowance(2, 16, withheld);
+
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 2 == 0 ? 9 : 10 + (s / 2) % 8;
+    auto_counts = 0;
+    keep_clear();
+    for (int c = 10; c < 18; c++)
+      keep(c * 4 + 1, 3, 64, 64);
+    gen_mode = GEN_KEEP;
+    calendar_start();
+    fork
+      class0_bursts(9, 6);
+    join_none
+    wait_empty(withheld, 6 * frame_length, "withheld queue");
+    $display("RESULT take_wait: container 9 gave %0d data and %0d idle words", m.data_words[9], m.idle_words[9]);
+
+    // once more with a resync in the middle
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("take wait");
+    release_withheld(2, 240, withheld);
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    wait_todo(4000);
+    wait_core(200);
+    lower_allowance(2, 16, withheld);
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 2 == 0 ? 9 : 10 + (s / 2) % 8;
+    auto_counts = 0;
+    gen_mode = GEN_KEEP;
+    calendar_start();
+    fork
+      class0_bursts(9, 6);
+    join_none
+    wait_core(frame_length + 200);
+    resync_and_wait();
+    wait_empty(withheld, 6 * frame_length, "withheld queue with a resync");
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("take wait with a resync");
+    release_withheld(2, 240, withheld);
+    check_counters("take wait");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1247,6 +1312,7 @@
       end
       "model": test_model();
       "return_fifo": test_return_fifo();
+      "take_wait": test_take_wait();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
