@@ -80,7 +80,8 @@
       "+test=model",
       "+test=single +seed=5",
       "+test=return_fifo",
-      "+test=take_wait"
+      "+test=take_wait",
+      "+test=quanta"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1292,6 +1292,67 @@
     check_counters("take wait");
   endtask
 
+  // quanta under half the longest packet, and quanta written while their queues hold packets
+  task automatic test_quanta();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 200, 200, 200);
+
+    // 1: quanta of 100, 300 and 700 bytes against packets of up to 1,500 bytes
+    set_quantum(5 * 4 + 1, 100);
+    set_quantum(5 * 4 + 2, 300);
+    set_quantum(5 * 4 + 3, 700);
+    keep_clear();
+    for (int k = 1; k < 4; k++)
+      keep(5 * 4 + k, 4, 64, 1500);
+    single_phase(5, 600, frame_length);
+    print_shares(5, "quanta under half");
+    pause_and_empty(4 * frame_length);
+
+    // 2: the smallest quanta, one and eight bytes, with short packets
+    set_quantum(6 * 4 + 1, 1);
+    set_quantum(6 * 4 + 2, 8);
+    set_quantum(6 * 4 + 3, 2000);
+    keep_clear();
+    keep(6 * 4 + 1, 6, 1, 16);
+    keep(6 * 4 + 2, 6, 16, 64);
+    keep(6 * 4 + 3, 4, 64, 1500);
+    single_phase(6, 400, frame_length / 2);
+    print_shares(6, "smallest quanta");
+    pause_and_empty(4 * frame_length);
+
+    // 3: 1,000-byte packets, quanta switched between 4,096 and 600 bytes while every class holds packets
+    for (int k = 1; k < 4; k++)
+      set_quantum(8 * 4 + k, 4096);
+    keep_clear();
+    for (int k = 1; k < 4; k++)
+      keep(8 * 4 + k, 3, 1000, 1000);
+    single_phase(8, 600, 200);
+    for (int i = 0; i < 6; i++) begin
+      set_quantum(8 * 4 + 1 + i % 3, i < 3 ? 600 : 4096);
+      wait_core(150);
+    end
+    print_shares(8, "quanta written");
+    pause_and_empty(4 * frame_length);
+
+    // 4: 64-byte packets, quanta switched from 65 to 40 bytes, so a turn that ended at -63 finds the new quantum short
+    for (int k = 1; k < 4; k++)
+      set_quantum(10 * 4 + k, 65);
+    keep_clear();
+    for (int k = 1; k < 4; k++)
+      keep(10 * 4 + k, 6, 64, 64);
+    single_phase(10, 600, 200);
+    for (int k = 1; k < 4; k++) begin
+      set_quantum(10 * 4 + k, 40);
+      wait_core(100);
+    end
+    wait_core(400);
+    print_shares(10, "short quanta written");
+    pause_and_empty(4 * frame_length);
+    drain(10 * frame_length);
+    check_counters("quanta");
+    check_quiet("quanta");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1313,6 +1374,7 @@
       "model": test_model();
       "return_fifo": test_return_fifo();
       "take_wait": test_take_wait();
+      "quanta": test_quanta();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
