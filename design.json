@@ -81,7 +81,8 @@
       "+test=single +seed=5",
       "+test=return_fifo",
       "+test=take_wait",
-      "+test=quanta"
+      "+test=quanta",
+      "+test=turn_end"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1106,6 +1106,12 @@
     end
   endfunction
 
+  function automatic void watch_order(int c);
+    m.order_on[c] = 1;
+    m.order_restart(c);
+    m.order_trace[c] = "";
+  endfunction
+
   // withheld queues: the allowance of a class drops below what its queues hold
   task automatic lower_allowance(int klass, int cells, int queues[$]);
     reg_write(REG_ALLOWANCE0 + klass, cells);
@@ -1353,6 +1359,102 @@
     check_quiet("quanta");
   endtask
 
+  // a packet of the sending class is stored while its last stored packet leaves
+  // mode 0 stores it early, so the turn goes on, mode 1 after the boundary, mode 2 with the quantum spent
+  task automatic turn_round(int c, int klass, int mode);
+    int queue = c * 4 + klass;
+    int words = packet_bytes_to_words(1000);
+    int first = -1;
+    int waited;
+    int total;
+    int checks = m.order_checks;
+    int errors = m.errors;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, mode == 2 && k == klass ? 1000 : 2000);
+    map_mode = MAP_IDLE;
+    // the other classes need two visits, so they still hold packets whenever the class starts its last one
+    for (int k = 1; k < 4; k++)
+      if (k != klass)
+        for (int i = 0; i < 3; i++)
+          add_job(c * 4 + k, 1000);
+    add_job(queue, 1000);
+    wait_todo(4000);
+    first = m.waiting[queue][0];
+    hold_last_queue = queue;
+    add_job(queue, 1000);
+    wait_engine(queue, words - 1, 4000);
+    wait_core(100);
+    watch_order(c);
+    total = 8 * words + 200;
+    script_turns(containers, total, 1);
+
+    // release the last word once the last stored packet of the class has started, or once it has left
+    waited = 0;
+    while (waited < total && !(mode == 1 ? m.packets[first].state == PKT_GONE : m.current[c] == first)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= total)
+      tb_fail($sformatf("container %0d: packet %0d of class %0d never started", c, first, klass));
+    hold_last_queue = -1;
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn_end: container %0d class %0d mode %0d classes started%s, %0d orders checked", c, klass, mode,
+             m.order_trace[c], m.order_checks - checks);
+    if (m.errors == errors && m.order_checks - checks < 4)
+      tb_fail($sformatf("container %0d: only %0d round-robin orders decided", c, m.order_checks - checks));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // the first packet of a class is taken into the slot before the rest of its packets are stored, and its turn ends
+  // with a negative deficit that the next turn must keep
+  task automatic early_take(int c, int klass);
+    int checks = m.order_checks;
+    int errors = m.errors;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 600);
+    map_mode = MAP_IDLE;
+    add_job(c * 4 + klass, 1000);
+    add_job(c * 4 + klass, 200, JOB_NORMAL, 0, 100);
+    add_job(c * 4 + klass, 200);
+    // the other classes keep a packet for a second visit
+    for (int k = 1; k < 4; k++)
+      if (k != klass)
+        for (int i = 0; i < 3; i++)
+          add_job(c * 4 + k, 500);
+    wait_todo(4000);
+    wait_core(100);
+    watch_order(c);
+    script_turns(containers, 300 + 200, 1);
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn_end: container %0d class %0d taken early, classes started%s, %0d orders checked", c, klass,
+             m.order_trace[c], m.order_checks - checks);
+    if (m.errors == errors && m.order_checks - checks < 4)
+      tb_fail($sformatf("container %0d: only %0d round-robin orders decided", c, m.order_checks - checks));
+    map_mode = MAP_IDLE;
+  endtask
+
+  task automatic test_turn_end();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 256, 256, 256);
+    eng_gap_percent = 0;
+    turn_round(20, 1, 1);
+    turn_round(21, 2, 2);
+    turn_round(22, 3, 1);
+    turn_round(23, 1, 0);
+    turn_round(24, 2, 0);
+    turn_round(25, 3, 0);
+    early_take(26, 2);
+    drain(10 * frame_length);
+    check_counters("turn end");
+    check_quiet("turn end");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1375,6 +1477,7 @@
       "return_fifo": test_return_fifo();
       "take_wait": test_take_wait();
       "quanta": test_quanta();
+      "turn_end": test_turn_end();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
