@@ -75,14 +75,14 @@
       "+test=single",
       "+test=frames",
       "+test=ingress",
-      "+test=links",
       "+test=resync",
       "+test=resets",
-      "+test=reset_sweep",
-      "+test=pkt_hold",
       "+test=model",
       "+test=single +seed=5",
-      "+test=rounds"
+      "+test=return_fifo",
+      "+test=take_wait",
+      "+test=quanta",
+      "+test=turn_end"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,7 +32,7 @@
     int flex_slots;
     int used;
     real words_per_cycle;
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(48, 48, 48, 48);
 
     // four ODUflex containers (9, 21, 33 and 45) share the slots that the ODU0 containers leave
@@ -111,7 +111,7 @@
     int c = 5;
     longint boundaries;
     longint changes;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(96, 96, 96, 96);
 
     // 1,500-byte packets, then 64-byte packets
@@ -230,7 +230,7 @@
   task automatic test_frames();
     int length = 240;
     int unserved = m.containers < 64 ? 50 : -1;
-    watchdog_ns = 90000.0;
+    watchdog_ns = $realtime + 90000.0;
     bring_up(64, 64, 64, 64);
     keep_clear();
     for (int c = 0; c < 4; c++)
@@ -330,7 +330,7 @@
   task automatic test_ingress();
     logic [31:0] data;
     int held;
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(128, 128, 128, 128);
 
     // register map
@@ -429,7 +429,7 @@
     int a = 2;
     int b = 7;
     int stalled = 20;
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(64, 450, 100, 64);
 
     // append then take on one queue while another container chases links
@@ -474,7 +474,7 @@
     int queue;
     int resyncs_before;
     int sent;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
     bring_up(10, 20, 64, 30);
     for (int q = 0; q < QUEUES; q++)
       if (absolute_value[q] != (m.served_queue(q) ? m.allowance[q & 3] : 0))
@@ -674,7 +674,7 @@
   task automatic test_resets();
     logic [31:0] data;
     bit done;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(48, 48, 48, 48);
     traffic_calendar(16);
     gen_mode = GEN_DEADLINE;
@@ -746,7 +746,7 @@
   // minimum-length resets, alone and together, released across a register handshake
   task automatic test_reset_sweep();
     logic [31:0] data;
-    watchdog_ns = 120000.0;
+    watchdog_ns = $realtime + 120000.0;
     bring_up(32, 32, 32, 32);
     traffic_calendar(8);
     gen_mode = GEN_DEADLINE;
@@ -792,7 +792,7 @@
   task automatic test_pkt_hold();
     logic [31:0] data;
     longint idle_before[64];
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
     bring_up(32, 32, 32, 32);
     for (int s = 0; s < 80; s++)
       slot_container[s] = s % m.containers;
@@ -846,7 +846,7 @@
     int sizes[6] = '{1500, 64, 65, 80, 96, 97};
     longint words;
     longint cycles;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(200, 64, 64, 64);
 
     // 1: append behind the only packet of a queue while another container chases links
@@ -1080,7 +1080,7 @@
   // round-robin turns on containers not used elsewhere, class 0 beside starts, returns in a burst
   task automatic test_rounds();
     int containers[7] = '{7, 16, 24, 30, 35, 43, 46};
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     bring_up(64, 200, 200, 200);
     foreach (containers[i])
       drr_turns(containers[i]);
@@ -1093,19 +1093,391 @@
     check_quiet("rounds");
   endtask
 
+  // counts for the given containers, a frame, then requests in turn, one every spacing cycles
+  function automatic void script_turns(int containers[$], int requests, int spacing);
+    map_mode = MAP_SCRIPT;
+    foreach (containers[i])
+      script_cycle(0, -1, containers[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < requests; i++) begin
+      script_cycle(0, containers[i % containers.size()]);
+      for (int k = 1; k < spacing; k++)
+        script_cycle(0, -1);
+    end
+  endfunction
+
+  function automatic void watch_order(int c);
+    m.order_on[c] = 1;
+    m.order_restart(c);
+    m.order_trace[c] = "";
+  endfunction
+
+  // withheld queues: the allowance of a class drops below what its queues hold
+  task automatic lower_allowance(int klass, int cells, int queues[$]);
+    reg_write(REG_ALLOWANCE0 + klass, cells);
+    foreach (queues[i])
+      m.excess_allowed[queues[i]] = 1;
+    resync_and_wait();
+    foreach (queues[i])
+      if (absolute_value[queues[i]] != 0)
+        tb_fail($sformatf("withheld queue 0x%02h holding %0d cells got %0d", queues[i], m.held_cells(queues[i]),
+                          absolute_value[queues[i]]));
+  endtask
+
+  task automatic wait_empty(int queues[$], int limit_cycles, string what);
+    int waited = 0;
+    int held;
+    do begin
+      held = 0;
+      foreach (queues[i])
+        held += m.held_cells(queues[i]);
+      if (held > 0) begin
+        wait_core(50);
+        waited += 50;
+      end
+    end while (held > 0 && waited < limit_cycles);
+    if (held > 0)
+      tb_fail($sformatf("%s: %0d cells still held after %0d cycles", what, held, waited));
+  endtask
+
+  task automatic release_withheld(int klass, int cells, int queues[$]);
+    foreach (queues[i])
+      m.excess_allowed[queues[i]] = 0;
+    reg_write(REG_ALLOWANCE0 + klass, cells);
+    resync_and_wait();
+  endtask
+
+  // a withheld queue sends 64-byte packets with its container requested in every cycle
+  task automatic test_return_fifo();
+    int withheld[$];
+    int first_word;
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 64, 240, 64);
+    eng_gap_percent = 0;
+
+    // 1: queue 0x26 holds 100 packets and 0x27 holds 20 when their allowances drop to 8 cells
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    for (int i = 0; i < 20; i++)
+      add_job(8'h27, 64);
+    wait_todo(4000);
+    wait_core(200);
+    withheld = '{8'h26};
+    reg_write(REG_ALLOWANCE0 + 3, 8);
+    withheld.push_back(8'h27);
+    lower_allowance(2, 8, withheld);
+
+    // class 1 of the same container passes, two resyncs run under the traffic
+    keep_clear();
+    keep(8'h25, 4, 64, 64);
+    gen_mode = GEN_KEEP;
+    single_calendar(9);
+    calendar_start();
+    wait_core(frame_length + 40);
+    $display("RESULT return_fifo: withheld 64-byte packets from %0t", $realtime);
+    resync_and_wait();
+    wait_core(60);
+    resync_and_wait();
+    wait_empty(withheld, 3 * frame_length, "withheld 64-byte packets");
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("withheld 64-byte packets");
+    reg_write(REG_ALLOWANCE0 + 3, 64);
+    release_withheld(2, 240, withheld);
+
+    // 2: the same with one-word class 0 packets at full ingress rate and a withheld queue of one-word packets
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    for (int i = 0; i < 40; i++)
+      add_job(8'h27, 16);
+    wait_todo(4000);
+    wait_core(200);
+    reg_write(REG_ALLOWANCE0 + 3, 2);
+    lower_allowance(2, 8, withheld);
+    keep_clear();
+    keep(8'h24, 8, 1, 16);
+    keep(8'h25, 2, 64, 64);
+    gen_mode = GEN_KEEP;
+    single_calendar(9);
+    calendar_start();
+    wait_core(frame_length + 40);
+    $display("RESULT return_fifo: one-word packets beside them from %0t", $realtime);
+    resync_and_wait();
+    wait_empty(withheld, 3 * frame_length, "withheld packets beside one-word packets");
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("withheld packets beside one-word packets");
+    reg_write(REG_ALLOWANCE0 + 3, 64);
+    release_withheld(2, 240, withheld);
+
+    // 3: every word ends a packet of a withheld queue, two containers requested in turn
+    map_mode = MAP_IDLE;
+    withheld = '{8'h27, 8'h2b};
+    for (int i = 0; i < 40; i++) begin
+      add_job(8'h27, 16);
+      add_job(8'h2b, 16);
+    end
+    wait_todo(4000);
+    wait_core(200);
+    lower_allowance(3, 2, withheld);
+    $display("RESULT return_fifo: one-word withheld packets of two containers from %0t", $realtime);
+    script_turns('{9, 10}, 800, 1);
+    resync_and_wait();
+    wait_empty(withheld, 2 * frame_length, "one-word withheld packets");
+    wait_script();
+    drain(10 * frame_length);
+    check_quiet("one-word withheld packets");
+    release_withheld(3, 64, withheld);
+    check_counters("return FIFO");
+  endtask
+
+  // three class 0 packets at a time, so that the later two wait in their queue for a boundary
+  task automatic class0_bursts(int c, int bursts);
+    for (int i = 0; i < bursts; i++) begin
+      wait_core(300);
+      for (int k = 0; k < 3; k++)
+        add_job(c * 4, 64);
+    end
+  endtask
+
+  // the withheld queue's container is requested in every second cycle, eight containers send class 1 between
+  task automatic test_take_wait();
+    int withheld[$] = '{8'h26};
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 64, 240, 64);
+    eng_gap_percent = 0;
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    wait_todo(4000);
+    wait_core(200);
+    lower_allowance(2, 16, withheld);
+
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 2 == 0 ? 9 : 10 + (s / 2) % 8;
+    auto_counts = 0;
+    keep_clear();
+    for (int c = 10; c < 18; c++)
+      keep(c * 4 + 1, 3, 64, 64);
+    gen_mode = GEN_KEEP;
+    calendar_start();
+    fork
+      class0_bursts(9, 6);
+    join_none
+    wait_empty(withheld, 6 * frame_length, "withheld queue");
+    $display("RESULT take_wait: container 9 gave %0d data and %0d idle words", m.data_words[9], m.idle_words[9]);
+
+    // once more with a resync in the middle
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("take wait");
+    release_withheld(2, 240, withheld);
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 100; i++)
+      add_job(8'h26, 64);
+    wait_todo(4000);
+    wait_core(200);
+    lower_allowance(2, 16, withheld);
+    for (int s = 0; s < 80; s++)
+      slot_container[s] = s % 2 == 0 ? 9 : 10 + (s / 2) % 8;
+    auto_counts = 0;
+    gen_mode = GEN_KEEP;
+    calendar_start();
+    fork
+      class0_bursts(9, 6);
+    join_none
+    wait_core(frame_length + 200);
+    resync_and_wait();
+    wait_empty(withheld, 6 * frame_length, "withheld queue with a resync");
+    gen_mode = GEN_OFF;
+    drain(10 * frame_length);
+    check_quiet("take wait with a resync");
+    release_withheld(2, 240, withheld);
+    check_counters("take wait");
+  endtask
+
+  // quanta under half the longest packet, and quanta written while their queues hold packets
+  task automatic test_quanta();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 200, 200, 200);
+
+    // 1: quanta of 100, 300 and 700 bytes against packets of up to 1,500 bytes
+    set_quantum(5 * 4 + 1, 100);
+    set_quantum(5 * 4 + 2, 300);
+    set_quantum(5 * 4 + 3, 700);
+    keep_clear();
+    for (int k = 1; k < 4; k++)
+      keep(5 * 4 + k, 4, 64, 1500);
+    single_phase(5, 600, frame_length);
+    print_shares(5, "quanta under half");
+    pause_and_empty(4 * frame_length);
+
+    // 2: the smallest quanta, one and eight bytes, with short packets
+    set_quantum(6 * 4 + 1, 1);
+    set_quantum(6 * 4 + 2, 8);
+    set_quantum(6 * 4 + 3, 2000);
+    keep_clear();
+    keep(6 * 4 + 1, 6, 1, 16);
+    keep(6 * 4 + 2, 6, 16, 64);
+    keep(6 * 4 + 3, 4, 64, 1500);
+    single_phase(6, 400, frame_length / 2);
+    print_shares(6, "smallest quanta");
+    pause_and_empty(4 * frame_length);
+
+    // 3: 1,000-byte packets, quanta switched between 4,096 and 600 bytes while every class holds packets
+    for (int k = 1; k < 4; k++)
+      set_quantum(8 * 4 + k, 4096);
+    keep_clear();
+    for (int k = 1; k < 4; k++)
+      keep(8 * 4 + k, 3, 1000, 1000);
+    single_phase(8, 600, 200);
+    for (int i = 0; i < 6; i++) begin
+      set_quantum(8 * 4 + 1 + i % 3, i < 3 ? 600 : 4096);
+      wait_core(150);
+    end
+    print_shares(8, "quanta written");
+    pause_and_empty(4 * frame_length);
+
+    // 4: 64-byte packets, quanta switched from 65 to 40 bytes, so a turn that ended at -63 finds the new quantum short
+    for (int k = 1; k < 4; k++)
+      set_quantum(10 * 4 + k, 65);
+    keep_clear();
+    for (int k = 1; k < 4; k++)
+      keep(10 * 4 + k, 6, 64, 64);
+    single_phase(10, 600, 200);
+    for (int k = 1; k < 4; k++) begin
+      set_quantum(10 * 4 + k, 40);
+      wait_core(100);
+    end
+    wait_core(400);
+    print_shares(10, "short quanta written");
+    pause_and_empty(4 * frame_length);
+    drain(10 * frame_length);
+    check_counters("quanta");
+    check_quiet("quanta");
+  endtask
+
+  // a packet of the sending class is stored while its last stored packet leaves
+  // mode 0 stores it early, so the turn goes on, mode 1 after the boundary, mode 2 with the quantum spent
+  task automatic turn_round(int c, int klass, int mode);
+    int queue = c * 4 + klass;
+    int words = packet_bytes_to_words(1000);
+    int first = -1;
+    int waited;
+    int total;
+    int checks = m.order_checks;
+    int errors = m.errors;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, mode == 2 && k == klass ? 1000 : 2000);
+    map_mode = MAP_IDLE;
+    // the other classes need two visits, so they still hold packets whenever the class starts its last one
+    for (int k = 1; k < 4; k++)
+      if (k != klass)
+        for (int i = 0; i < 3; i++)
+          add_job(c * 4 + k, 1000);
+    add_job(queue, 1000);
+    wait_todo(4000);
+    first = m.waiting[queue][0];
+    hold_last_queue = queue;
+    add_job(queue, 1000);
+    wait_engine(queue, words - 1, 4000);
+    wait_core(100);
+    watch_order(c);
+    total = 8 * words + 200;
+    script_turns(containers, total, 1);
+
+    // release the last word once the last stored packet of the class has started, or once it has left
+    waited = 0;
+    while (waited < total && !(mode == 1 ? m.packets[first].state == PKT_GONE : m.current[c] == first)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= total)
+      tb_fail($sformatf("container %0d: packet %0d of class %0d never started", c, first, klass));
+    hold_last_queue = -1;
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn_end: container %0d class %0d mode %0d classes started%s, %0d orders checked", c, klass, mode,
+             m.order_trace[c], m.order_checks - checks);
+    if (m.errors == errors && m.order_checks - checks < 4)
+      tb_fail($sformatf("container %0d: only %0d round-robin orders decided", c, m.order_checks - checks));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // the first packet of a class is taken into the slot before the rest of its packets are stored, and its turn ends
+  // with a negative deficit that the next turn must keep
+  task automatic early_take(int c, int klass);
+    int checks = m.order_checks;
+    int errors = m.errors;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 600);
+    map_mode = MAP_IDLE;
+    add_job(c * 4 + klass, 1000);
+    add_job(c * 4 + klass, 200, JOB_NORMAL, 0, 100);
+    add_job(c * 4 + klass, 200);
+    // the other classes keep a packet for a second visit
+    for (int k = 1; k < 4; k++)
+      if (k != klass)
+        for (int i = 0; i < 3; i++)
+          add_job(c * 4 + k, 500);
+    wait_todo(4000);
+    wait_core(100);
+    watch_order(c);
+    script_turns(containers, 300 + 200, 1);
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn_end: container %0d class %0d taken early, classes started%s, %0d orders checked", c, klass,
+             m.order_trace[c], m.order_checks - checks);
+    if (m.errors == errors && m.order_checks - checks < 4)
+      tb_fail($sformatf("container %0d: only %0d round-robin orders decided", c, m.order_checks - checks));
+    map_mode = MAP_IDLE;
+  endtask
+
+  task automatic test_turn_end();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 256, 256, 256);
+    eng_gap_percent = 0;
+    turn_round(20, 1, 1);
+    turn_round(21, 2, 2);
+    turn_round(22, 3, 1);
+    turn_round(23, 1, 0);
+    turn_round(24, 2, 0);
+    turn_round(25, 3, 0);
+    early_take(26, 2);
+    drain(10 * frame_length);
+    check_counters("turn end");
+    check_quiet("turn end");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "single": test_single();
+      "single": begin
+        test_single();
+        test_rounds();
+      end
       "frames": test_frames();
-      "ingress": test_ingress();
-      "links": test_links();
+      "ingress": begin
+        test_ingress();
+        test_links();
+      end
       "resync": test_resync();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "pkt_hold": test_pkt_hold();
+      "resets": begin
+        test_resets();
+        test_reset_sweep();
+        test_pkt_hold();
+      end
       "model": test_model();
-      "rounds": test_rounds();
+      "return_fifo": test_return_fifo();
+      "take_wait": test_take_wait();
+      "quanta": test_quanta();
+      "turn_end": test_turn_end();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
