@@ -344,6 +344,7 @@ module jurmala_shp #(
   logic [8:0]   take_cell;
   logic         take_round;
   logic         take_double;
+  logic         take_clear;
   logic         take_ready;
   logic         result_valid;
   logic [7:0]   result_queue;
@@ -413,6 +414,7 @@ module jurmala_shp #(
     .take_cell             (take_cell),
     .take_round            (take_round),
     .take_double           (take_double),
+    .take_clear            (take_clear),
     .take_ready            (take_ready),
     .take_read             (take_read),
     .take_read_cell        (take_read_cell),
@@ -504,6 +506,7 @@ module jurmala_shp #(
   logic [8:0]   promote_cell;
   logic         promote_round;
   logic         promote_double;
+  logic         promote_clear;
   logic         promote_free;
   logic [63:0]  slot_request;
   logic [63:0]  rotation_request;
@@ -512,6 +515,7 @@ module jurmala_shp #(
   logic [127:0] rotation_class;
   logic [63:0]  rotation_round;
   logic [63:0]  rotation_double;
+  logic [63:0]  rotation_keep;
   logic [191:0] rotation_skip;
   logic         choose_valid;
   logic [5:0]   choose_container;
@@ -534,6 +538,7 @@ module jurmala_shp #(
     .promote_cell     (promote_cell),
     .promote_round    (promote_round),
     .promote_double   (promote_double),
+    .promote_clear    (promote_clear),
     .promote_free     (promote_free),
     .slot_request     (slot_request),
     .rotation_request (rotation_request),
@@ -542,6 +547,7 @@ module jurmala_shp #(
     .rotation_class   (rotation_class),
     .rotation_round   (rotation_round),
     .rotation_double  (rotation_double),
+    .rotation_keep    (rotation_keep),
     .rotation_skip    (rotation_skip),
     .choose_valid     (choose_valid),
     .choose_container (choose_container),
@@ -555,7 +561,8 @@ module jurmala_shp #(
     .take_queue       (take_queue),
     .take_cell        (take_cell),
     .take_round       (take_round),
-    .take_double      (take_double)
+    .take_double      (take_double),
+    .take_clear       (take_clear)
   );
 
   logic [1:0]   request_errors;
@@ -604,6 +611,7 @@ module jurmala_shp #(
     .promote_cell         (promote_cell),
     .promote_round        (promote_round),
     .promote_double       (promote_double),
+    .promote_clear        (promote_clear),
     .promote_free         (promote_free),
     .slot_request         (slot_request),
     .rotation_request     (rotation_request),
@@ -612,6 +620,7 @@ module jurmala_shp #(
     .rotation_class       (rotation_class),
     .rotation_round       (rotation_round),
     .rotation_double      (rotation_double),
+    .rotation_keep        (rotation_keep),
     .rotation_skip        (rotation_skip),
     .choose_valid         (choose_valid),
     .choose_container     (choose_container),

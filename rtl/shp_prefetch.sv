@@ -45,6 +45,7 @@ module shp_prefetch #(
   output logic [8:0]   promote_cell,
   output logic         promote_round,
   output logic         promote_double,
+  output logic         promote_clear,
   input  logic         promote_free,
   output logic [63:0]  slot_request,
   output logic [63:0]  rotation_request,
@@ -53,6 +54,7 @@ module shp_prefetch #(
   output logic [127:0] rotation_class,
   output logic [63:0]  rotation_round,
   output logic [63:0]  rotation_double,
+  output logic [63:0]  rotation_keep,
   output logic [191:0] rotation_skip,
   input  logic         choose_valid,
   input  logic [5:0]   choose_container,
@@ -190,6 +192,8 @@ module shp_prefetch #(
   logic [1:0]   sel_rotation_class;
   logic         sel_rotation_round;
   logic         sel_rotation_double;
+  logic         sel_rotation_clear;
+  logic [63:0]  rotation_clear;
   logic [2:0]   sel_rotation_skip;
   logic         sel_positive;
   logic [63:0]  rotation_positive;
@@ -213,6 +217,7 @@ module shp_prefetch #(
     sel_rotation_class = '0;
     sel_rotation_round = '0;
     sel_rotation_double = '0;
+    sel_rotation_clear = 1'b0;
     sel_rotation_skip = '0;
     sel_positive = 1'b0;
     merge_packet = '0;
@@ -234,6 +239,7 @@ module shp_prefetch #(
       sel_rotation_class = sel_rotation_class | (rotation_class[2 * index +: 2] & {2{request_read_q[3][index]}});
       sel_rotation_round = sel_rotation_round | (rotation_round[index] & request_read_q[3][index]);
       sel_rotation_double = sel_rotation_double | (rotation_double[index] & request_read_q[3][index]);
+      sel_rotation_clear = sel_rotation_clear | (rotation_clear[index] & request_read_q[3][index]);
       sel_rotation_skip = sel_rotation_skip | (rotation_skip[3 * index +: 3] & {3{request_read_q[3][index]}});
       sel_positive = sel_positive | (rotation_positive[index] & request_read_q[3][index]);
       merge_packet = merge_packet | (packet[index] & {$bits(packet_t){merge_select[index]}});
@@ -335,6 +341,7 @@ module shp_prefetch #(
   assign promote_cell = start0 ? sel_hints.head[8:0] : sel_rotation_cell;
   assign promote_round = !start0 & sel_rotation_round;
   assign promote_double = !start0 & sel_rotation_double;
+  assign promote_clear = !start0 & sel_rotation_clear;
   assign out_cell = start ? started.first : now.cells[8:0];
   assign out_odd = start ? 1'b0 : now.odd;
   assign out_last = start ? (start_words_left == 9'd0) : sel_last;
@@ -489,6 +496,7 @@ module shp_prefetch #(
       logic [3:0]  eligible;
       logic [2:0]  passed;
       logic        twice;
+      logic        next_flag;
       logic        loop_here;
       logic        merge_here;
       logic        choose_here;
@@ -581,6 +589,13 @@ module shp_prefetch #(
       assign rotation_double[container] = next_round & (twice | ((next_class == 2'd1) ? skip[container][0] : (next_class == 2'd2) ? skip[container][1] : skip[container][2]));
       assign rotation_skip[3 * container +: 3] = passed;
       assign rotation_positive[container] = positive_now;
+
+      // the positive bit of a class that is not current tells whether its queue held a packet when its turn ended
+      // a new turn of a class whose queue was empty then starts from a cleared deficit; a promotion that stays with
+      // the current class keeps it, because the queue has a packet, and the arbiter's pick of it clears it
+      assign next_flag = (next_class == 2'd1) ? positive[container][0] : (next_class == 2'd2) ? positive[container][1] : positive[container][2];
+      assign rotation_clear[container] = (next_class != current_class) & !next_flag;
+      assign rotation_keep[container] = (next_class != current_class) & next_flag;
 
       assign loop_here = request_write_q[container];
       assign merge_here = merge_select[container] & !same_merge;
@@ -690,11 +705,19 @@ module shp_prefetch #(
             end
           end
         end
-        // a class whose queue is empty when the next class is chosen ends its turn there
+        // a class whose queue is empty when the next class is chosen ends its turn there, and one quantum will do
         if (loop_here & ((startr & !defer) | late_choice)) begin
           for (int klass = 1; klass < 4; klass++) begin
             if (slotr[container].klass == 2'(klass) && !hints[container].valid[klass]) begin
               positive_next[klass - 1] = 1'b0;
+              turn_next[klass - 1] = 1'b1;
+            end
+          end
+        end
+        if ((loop_here & promote & !start0 & (sel_rotation_class != current_class)) | (choose_here & choose_rotation & (choose_class != current_class))) begin
+          for (int klass = 1; klass < 4; klass++) begin
+            if (current_class == 2'(klass)) begin
+              positive_next[klass - 1] = hints[container].valid[klass];
             end
           end
         end
@@ -786,6 +809,8 @@ module shp_prefetch #(
       assign rotation_double[container] = 1'b0;
       assign rotation_skip[3 * container +: 3] = '0;
       assign rotation_positive[container] = 1'b0;
+      assign rotation_clear[container] = 1'b0;
+      assign rotation_keep[container] = 1'b0;
       assign write_enable[container] = 1'b0;
       assign has_credit[container] = 1'b0;
       assign has_pending[container] = 1'b0;

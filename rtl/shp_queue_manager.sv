@@ -18,6 +18,7 @@ module shp_queue_manager #(
   input  logic [8:0]  take_cell,
   input  logic        take_round,
   input  logic        take_double,
+  input  logic        take_clear,
   output logic        take_ready,
 
   output logic        take_read,
@@ -141,6 +142,7 @@ module shp_queue_manager #(
   logic [8:0]   cells1;
   logic         round1;
   logic         double1;
+  logic         clear1;
   logic [13:0]  quantum1;
   logic [63:0]  head1;
   logic [63:0]  tail1;
@@ -291,6 +293,7 @@ module shp_queue_manager #(
     cells1 <= (chosen == RETURN) ? owed_cells[0][8:0] : held_append_cells;
     round1 <= take_round;
     double1 <= take_double;
+    clear1 <= take_clear;
     quantum1 <= indirect_quantum;
   end
 
@@ -353,9 +356,9 @@ module shp_queue_manager #(
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
   // a queue has one take in flight at most, so its deficit needs no forwarding
   // a turn that the descriptor skipped before gets its quantum here, twice over
-  // the deficit of a queue that ran empty is cleared only when a new turn starts, since a packet stored before its
-  // boundary continues the turn
-  assign deficit_base1 = ((round1 & head_read_data[50]) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, head_read_data[29:16], 1'b0} : {2'b00, head_read_data[29:16]});
+  // a new turn starts from a cleared deficit when the queue was empty as its last turn ended, which the descriptor
+  // tells, or when a quantum write found the deficit spent
+  assign deficit_base1 = ((round1 & (head_read_data[50] | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, head_read_data[29:16], 1'b0} : {2'b00, head_read_data[29:16]});
   assign deficit_next = deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
   always_comb begin
@@ -363,7 +366,7 @@ module shp_queue_manager #(
     tail_next = {13'd0, tail2[50:41] + {1'b0, cells2}, link2, cell2};
     case (kind2)
       TAKE: begin
-        head_next[50] = take_empty & !refused2;
+        head_next[50] = 1'b0;
         if (refused2) begin
           head_next[15:0] = deficit_base2;
         end else begin
@@ -403,7 +406,7 @@ module shp_queue_manager #(
     end
     positive_queue <= queue2;
     positive_value <= !deficit_base2[15] & ({1'b0, deficit_base2[14:0]} > ({3'b000, take_bytes} + 16'd1));
-    turn_value <= (take_empty & !refused2) ? (head2[29:16] != 14'd0) : (!turn_sum[17] & (turn_sum[16:0] > turn_charge));
+    turn_value <= !turn_sum[17] & (turn_sum[16:0] > turn_charge);
   end
 
   // whether one more quantum makes the new deficit positive, so the round robin can pass over a class that would refuse

@@ -15,6 +15,7 @@ module shp_refill (
   input  logic [8:0]   promote_cell,
   input  logic         promote_round,
   input  logic         promote_double,
+  input  logic         promote_clear,
   output logic         promote_free,
 
   input  logic [63:0]  slot_request,
@@ -24,6 +25,7 @@ module shp_refill (
   input  logic [127:0] rotation_class,
   input  logic [63:0]  rotation_round,
   input  logic [63:0]  rotation_double,
+  input  logic [63:0]  rotation_keep,
   input  logic [191:0] rotation_skip,
   output logic         choose_valid,
   output logic [5:0]   choose_container,
@@ -39,7 +41,8 @@ module shp_refill (
   output logic [7:0]   take_queue,
   output logic [8:0]   take_cell,
   output logic         take_round,
-  output logic         take_double
+  output logic         take_double,
+  output logic         take_clear
 );
 
   logic [5:0]  read_container;
@@ -49,6 +52,7 @@ module shp_refill (
   logic [8:0]  promote_cell_q;
   logic        promote_round_q;
   logic        promote_double_q;
+  logic        promote_clear_q;
   logic        promote_conflict;
   logic        promote_first;
   logic        promote_go;
@@ -62,6 +66,7 @@ module shp_refill (
   logic [8:0]  chosen_cell;
   logic        chosen_round;
   logic        chosen_double;
+  logic        chosen_clear;
   logic        chosen_conflict;
   logic        chosen_go;
   logic        chosen_older;
@@ -128,6 +133,7 @@ module shp_refill (
       promote_cell_q <= promote_cell;
       promote_round_q <= promote_round;
       promote_double_q <= promote_double;
+      promote_clear_q <= promote_clear;
     end
   end
 
@@ -173,11 +179,13 @@ module shp_refill (
       chosen_cell <= promote_cell;
       chosen_round <= promote_round;
       chosen_double <= promote_double;
+      chosen_clear <= promote_clear;
     end else if (pick) begin
       chosen_queue <= {winner, rotation ? rotation_class[2 * winner +: 2] : 2'd0};
       chosen_cell <= rotation ? rotation_cell[9 * winner +: 9] : slot_cell[9 * winner +: 9];
       chosen_round <= rotation & rotation_round[winner];
       chosen_double <= rotation & rotation_double[winner];
+      chosen_clear <= rotation & !rotation_keep[winner];
     end
     if (pick) begin
       choose_container <= winner;
@@ -193,5 +201,6 @@ module shp_refill (
   assign take_cell = promote_first ? promote_cell_q : chosen_cell;
   assign take_round = promote_first ? promote_round_q : chosen_round;
   assign take_double = promote_first ? promote_double_q : chosen_double;
+  assign take_clear = promote_first ? promote_clear_q : chosen_clear;
 
 endmodule
