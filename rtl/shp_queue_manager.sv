@@ -122,6 +122,9 @@ module shp_queue_manager #(
   logic         return_issue;
   logic         return_pass;
   logic         direct_pass;
+  logic         indirect_ok;
+  logic         indirect_first;
+  logic [4:0]   indirect_wait;
   logic [9:0]   owed_held;
   logic [9:0]   paid;
   logic [9:0]   owed_left;
@@ -196,9 +199,22 @@ module shp_queue_manager #(
   // a sweep writes its queue word only when the withheld count changes
   assign head_written = kind2 == TAKE || kind2 == QUANTUM || kind2 == RETURN || (kind2 == SWEEP && (over || head2[49:40] != 10'd0));
   assign tail_written = kind2 == APPEND;
+  // a register command needs only its queue-state words free, one such command in flight at a time; it goes after
+  // takes, and after 16 cycles of waiting before them, so that a steady stream of takes cannot hold it off
+  assign indirect_ok = init_done & indirect_valid & !indirect_done & (owed_count == 4'd0) & (kind1 != READ) & (kind1 != QUANTUM) & (kind2 != QUANTUM) & !head_written & (indirect_write | !tail_written);
+  assign indirect_first = indirect_ok & indirect_wait[4];
+
+  always_ff @(posedge clk) begin
+    if (reset || !indirect_valid || chosen == READ || chosen == QUANTUM) begin
+      indirect_wait <= '0;
+    end else if (!indirect_wait[4]) begin
+      indirect_wait <= indirect_wait + 5'd1;
+    end
+  end
+
   // returns go ahead of takes while the return queue is more than half full, because nothing else slows its input
-  assign take_ready = init_done & !head_written & (owed_count < 4'd5);
-  assign append_go = append_held & !(take_valid & take_ready) & !tail_written;
+  assign take_ready = init_done & !head_written & (owed_count < 4'd5) & !indirect_first;
+  assign append_go = append_held & !(take_valid & take_ready) & !tail_written & !indirect_ok;
   assign return_issue = (owed_count != 4'd0) & !return_pass & !(take_valid & take_ready) & !append_go & (credit_free > 5'd5) & !head_written;
 
   // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns
@@ -229,16 +245,18 @@ module shp_queue_manager #(
 
   always_comb begin
     chosen = NONE;
-    if (take_valid & take_ready) begin
+    if (indirect_first) begin
+      chosen = (indirect_write) ? QUANTUM : READ;
+    end else if (take_valid & take_ready) begin
       chosen = TAKE;
+    end else if (indirect_ok) begin
+      chosen = (indirect_write) ? QUANTUM : READ;
     end else if (append_go) begin
       chosen = APPEND;
     end else if (return_issue) begin
       chosen = RETURN;
     end else if (sweep_issue) begin
       chosen = SWEEP;
-    end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 4'd0)) begin
-      chosen = (indirect_write) ? QUANTUM : READ;
     end
   end
 
