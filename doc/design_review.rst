@@ -284,16 +284,37 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - None. The rate of takes is that of the single-port queue-state macro.
        Listed as an open point.
      - a directed simulation outside the testbench, which fails
+   * - DR-29
+     - A class's first packet is taken as it reaches an empty queue, and more
+       packets of the class arrive before it is sent. The take set the
+       ran-empty bit, so the class's next turn started from a cleared deficit
+       although its queue was never empty at a boundary (container 26 started
+       classes 2 3 3 1 1 2 2 where the deficit rule gives 2 3 3 1 1 2 3).
+     - minor
+     - The descriptor decides the clearing when the choice leaves a class and
+       keeps it in the class's positive bit, which nothing reads meanwhile. The
+       take of the next turn carries it as a clear flag.
+     - ``+test=turn_end``
+   * - DR-30
+     - Container 10 requested in every cycle with 64-byte packets in every
+       class while QUANTUM is written. A register command waited for Q1 and Q2
+       to be empty together, which the stream of takes and appends never
+       allowed, and the access was not acknowledged.
+     - serious
+     - A register command needs only its queue-state words and no other
+       register command in flight. It goes after takes, and ahead of them once
+       it has waited 16 cycles.
+     - ``+test=quanta``
 
-DR-15 to DR-22 and DR-24 to DR-26 were fixed in the design, and DR-13 and DR-14
-were settled in the specification, as a rule for the packet engine and as an
-order that holds by construction. Under DR-16 and DR-25 the interface
-specification now bounds the quantum from below. DR-23 is fixed for withheld
-queues in few containers and open for a class lowered on every container, and
-DR-27 and DR-28 are open. DR-18 to DR-28 were found after the review, in
-testbench runs, directed simulations and a comparison of the RTL with the
-specification. The RTL's later departures from the plan (bank write queues that
-forward to reads with an earlier cell release, the take registers and their
+DR-15 to DR-22, DR-24 to DR-26, DR-29 and DR-30 were fixed in the design, and
+DR-13 and DR-14 were settled in the specification, as a rule for the packet
+engine and as an order that holds by construction. Under DR-16 and DR-25 the
+interface specification now bounds the quantum from below. DR-23 is fixed for
+withheld queues in few containers and open for a class lowered on every
+container, and DR-27 and DR-28 are open. DR-18 to DR-30 were found after the
+review, in testbench runs, directed simulations and a comparison of the RTL with
+the specification. The RTL's later departures from the plan (bank write queues
+that forward to reads with an earlier cell release, the take registers and their
 order, the larger credit and return FIFOs, the direct leave of queued returns,
-the round-robin turn and skip bits and the waiting round-robin slot) have not
-had this review.
+the round-robin turn and skip bits, the waiting round-robin slot and the clear
+flag of a new turn) have not had this review.

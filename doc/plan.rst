@@ -211,7 +211,7 @@ Queue-state words
    29:16    quantum in bytes (1024 after initialization)
    39:30    cells taken, cumulative modulo 1,024
    49:40    withheld cells (returns still owed to a lowered allowance)
-   50       ran empty (the last take left no untaken packet)
+   50       forgiven (a quantum write found the deficit not positive)
    63:51    zero
    ======== ===================================================================
 
@@ -240,17 +240,17 @@ Commands
        written (the copy with next packet P). ``untaken`` is set.
      - ``u_qtail`` written (tail, link copy, received + n). If the queue was
        empty, the next head P goes to the descriptor.
-   * - take (q, Z, turn, double)
+   * - take (q, Z, turn, double, clear)
      - ``u_qhead`` read
      - Link macro access for Z. If the take starts a new turn, the quantum is
        added to the deficit as read, or twice the quantum when the turn was
-       owed (``double``), and a deficit whose ran-empty bit is set counts as
-       zero.
+       owed (``double``), and the deficit counts as zero when the take carries
+       ``clear`` or the forgiven bit is set.
      - The link word arrives and the candidate goes to the descriptor. The next
        head is the next-packet field if that differs from Z, else ``untaken``
        is cleared. ``u_qhead`` written (deficit less the length, cells taken,
-       ran-empty bit). A refused take writes only the credited deficit and
-       clears the ran-empty bit, and the slot gets its next head back. A
+       forgiven bit cleared). A refused take writes only the credited deficit
+       and clears the forgiven bit, and the slot gets its next head back. A
        refused take never counts as emptying its queue, also not for an
        append in Q1.
    * - sweep (q)
@@ -268,7 +268,7 @@ Commands
      - ``u_qhead`` read
      - newest state by forwarding
      - ``u_qhead`` written (quantum). A deficit that is not positive gets the
-       ran-empty bit, so the next turn starts from zero.
+       forgiven bit, so the next turn starts from zero.
    * - read (q)
      - ``u_qtail`` and ``u_qhead`` read
      - quantum, counts and descriptor cells to the register block
@@ -284,11 +284,15 @@ One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitte
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
 ``u_qhead``. A take is not admitted when its link macro is reserved for the next
 cycle. The order of priority is: takes (in the order of the two take registers,
-section Slots), appends, return commands, sweeps, then register commands. No
+section Slots), register commands, appends, return commands, then sweeps. No
 take is admitted while the return FIFO holds five or more of its eight entries,
 so that the returns go first (section Resync). A sweep is admitted only when no
-append waits and no return is ready, and a register command only when Q1 and Q2
-are empty and the return FIFO holds nothing. Appends
+append waits and no return is ready. A register command is admitted only when
+the return FIFO holds nothing, no other register command is in Q1 or Q2, and its
+queue-state words are not written in that cycle, and forwarding covers the
+commands in Q1 and Q2. It goes ahead of takes once it has waited 16 cycles, so
+that a steady stream of takes cannot hold it off, and a take then waits one
+cycle. Appends
 wait in an append register of their own, which takes the next append from the
 cell writer in the cycle after it empties.
 
@@ -301,7 +305,7 @@ writes the link of a packet that has already left and its own packet is never
 taken (the pipeline model finds this in 183,000 states).
 
 Two values are used as read, without forwarding. The deficit of a take and its
-ran-empty bit need none, because a queue has at most one take in flight, and a
+forgiven bit need none, because a queue has at most one take in flight, and a
 quantum write that meets a take of its queue therefore applies from the
 following turn. The
 sweep's counts are taken as read on purpose (section Resync).
@@ -428,8 +432,9 @@ The round-robin slot serves classes 1 to 3 in surplus deficit round robin. Every
 take of these classes charges the packet's length in bytes, and one cycle after
 its candidate it sets two bits of its class in the descriptor. The positive bit
 tells that the new deficit is positive. The turn bit tells that one more quantum
-would make it positive, and it is set after a take that empties the queue,
-because that deficit counts as zero at the next turn. The descriptor also keeps
+would make it positive, and the descriptor sets it when a turn of the class ends
+with its queue empty, because that deficit counts as zero at the next turn. The
+descriptor also keeps
 a skip bit for each class, which is set when a turn of the class was passed over
 and its quantum is owed. A core reset sets every turn bit and clears every skip
 bit, because the deficits are then zero and the quanta 1024 bytes.
@@ -463,14 +468,23 @@ packet, so no take is refused in that case. The interface specification
 therefore requires every quantum to be at least half the longest packet of its
 queue (section Register map). A quantum written since the last take of its queue
 would leave the turn bit of the old quantum, so a QUANTUM command also sets the
-ran-empty bit of a deficit that is not positive. The next turn then starts from
+forgiven bit of a deficit that is not positive. The next turn then starts from
 zero with the new quantum, which is positive, and the turn bit can only be too
 cautious. The command gives up at most one longest packet of debt per write.
 
-A take that leaves its queue without an untaken packet charges the length like
-any other and sets the ran-empty bit of the queue's ``u_qhead`` word. The next
-take of the queue clears the deficit before adding the quantum if it starts a
-new turn, and keeps the charged deficit if it continues the turn.
+The deficit of a queue that is empty when its turn ends is cleared at its next
+turn, and that of a queue that still holds a packet is kept. A take can find its
+queue empty long before the turn ends, because the take runs as soon as the
+packet is stored, so the descriptor decides this when the choice leaves the
+class. The positive bit of a class that is not current is read by nothing, so it
+then keeps whether the queue of the class held a packet. The take of the class's
+next turn carries ``clear`` when it did not. A promotion that starts a new turn
+of the current class keeps the deficit, because the queue holds the packet being
+taken, and the arbiter's pick of the current class clears it, because the slot
+normally goes empty with the queue. When both take registers were held as the
+turn ended, the slot goes empty with a packet in the queue, and the pick then
+clears a deficit that the rule keeps, by at most one longest packet. A turn that
+continues keeps the charged deficit.
 
 A packet starts and empties the round-robin slot together. When its class may go
 on with its turn (positive bit set) but has no valid next head, and the packet
@@ -849,7 +863,7 @@ end in the register domain synchronizes ``csr_req`` into the core with two flops
 and the core's acknowledge back with two flops. Address and write data are taken
 in the core when the synchronized request is seen, because the handshake holds
 them stable. QUANTUM and OCCUPANCY go through the queue manager as commands and
-are answered in a few cycles, once the return FIFO is empty.
+are answered within about 20 cycles once the return FIFO is empty.
 
 Clocks and modes
 ================
