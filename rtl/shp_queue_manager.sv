@@ -18,6 +18,7 @@ module shp_queue_manager #(
   input  logic [8:0]  take_cell,
   input  logic        take_round,
   input  logic        take_double,
+  input  logic        take_clear,
   output logic        take_ready,
 
   output logic        take_read,
@@ -121,6 +122,9 @@ module shp_queue_manager #(
   logic         return_issue;
   logic         return_pass;
   logic         direct_pass;
+  logic         indirect_ok;
+  logic         indirect_first;
+  logic [4:0]   indirect_wait;
   logic [9:0]   owed_held;
   logic [9:0]   paid;
   logic [9:0]   owed_left;
@@ -141,6 +145,7 @@ module shp_queue_manager #(
   logic [8:0]   cells1;
   logic         round1;
   logic         double1;
+  logic         clear1;
   logic [13:0]  quantum1;
   logic [63:0]  head1;
   logic [63:0]  tail1;
@@ -194,9 +199,22 @@ module shp_queue_manager #(
   // a sweep writes its queue word only when the withheld count changes
   assign head_written = kind2 == TAKE || kind2 == QUANTUM || kind2 == RETURN || (kind2 == SWEEP && (over || head2[49:40] != 10'd0));
   assign tail_written = kind2 == APPEND;
+  // a register command needs only its queue-state words free, one such command in flight at a time; it goes after
+  // takes, and after 16 cycles of waiting before them, so that a steady stream of takes cannot hold it off
+  assign indirect_ok = init_done & indirect_valid & !indirect_done & (owed_count == 4'd0) & (kind1 != READ) & (kind1 != QUANTUM) & (kind2 != QUANTUM) & !head_written & (indirect_write | !tail_written);
+  assign indirect_first = indirect_ok & indirect_wait[4];
+
+  always_ff @(posedge clk) begin
+    if (reset || !indirect_valid || chosen == READ || chosen == QUANTUM) begin
+      indirect_wait <= '0;
+    end else if (!indirect_wait[4]) begin
+      indirect_wait <= indirect_wait + 5'd1;
+    end
+  end
+
   // returns go ahead of takes while the return queue is more than half full, because nothing else slows its input
-  assign take_ready = init_done & !head_written & (owed_count < 4'd5);
-  assign append_go = append_held & !(take_valid & take_ready) & !tail_written;
+  assign take_ready = init_done & !head_written & (owed_count < 4'd5) & !indirect_first;
+  assign append_go = append_held & !(take_valid & take_ready) & !tail_written & !indirect_ok;
   assign return_issue = (owed_count != 4'd0) & !return_pass & !(take_valid & take_ready) & !append_go & (credit_free > 5'd5) & !head_written;
 
   // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns
@@ -227,16 +245,18 @@ module shp_queue_manager #(
 
   always_comb begin
     chosen = NONE;
-    if (take_valid & take_ready) begin
+    if (indirect_first) begin
+      chosen = (indirect_write) ? QUANTUM : READ;
+    end else if (take_valid & take_ready) begin
       chosen = TAKE;
+    end else if (indirect_ok) begin
+      chosen = (indirect_write) ? QUANTUM : READ;
     end else if (append_go) begin
       chosen = APPEND;
     end else if (return_issue) begin
       chosen = RETURN;
     end else if (sweep_issue) begin
       chosen = SWEEP;
-    end else if (init_done & indirect_valid & (kind1 == NONE) & (kind2 == NONE) & !indirect_done & (owed_count == 4'd0)) begin
-      chosen = (indirect_write) ? QUANTUM : READ;
     end
   end
 
@@ -291,6 +311,7 @@ module shp_queue_manager #(
     cells1 <= (chosen == RETURN) ? owed_cells[0][8:0] : held_append_cells;
     round1 <= take_round;
     double1 <= take_double;
+    clear1 <= take_clear;
     quantum1 <= indirect_quantum;
   end
 
@@ -353,9 +374,9 @@ module shp_queue_manager #(
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
   // a queue has one take in flight at most, so its deficit needs no forwarding
   // a turn that the descriptor skipped before gets its quantum here, twice over
-  // the deficit of a queue that ran empty is cleared only when a new turn starts, since a packet stored before its
-  // boundary continues the turn
-  assign deficit_base1 = ((round1 & head_read_data[50]) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, head_read_data[29:16], 1'b0} : {2'b00, head_read_data[29:16]});
+  // a new turn starts from a cleared deficit when the queue was empty as its last turn ended, which the descriptor
+  // tells, or when a quantum write found the deficit spent
+  assign deficit_base1 = ((round1 & (head_read_data[50] | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, head_read_data[29:16], 1'b0} : {2'b00, head_read_data[29:16]});
   assign deficit_next = deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
   always_comb begin
@@ -363,7 +384,7 @@ module shp_queue_manager #(
     tail_next = {13'd0, tail2[50:41] + {1'b0, cells2}, link2, cell2};
     case (kind2)
       TAKE: begin
-        head_next[50] = take_empty & !refused2;
+        head_next[50] = 1'b0;
         if (refused2) begin
           head_next[15:0] = deficit_base2;
         end else begin
@@ -403,7 +424,7 @@ module shp_queue_manager #(
     end
     positive_queue <= queue2;
     positive_value <= !deficit_base2[15] & ({1'b0, deficit_base2[14:0]} > ({3'b000, take_bytes} + 16'd1));
-    turn_value <= (take_empty & !refused2) ? (head2[29:16] != 14'd0) : (!turn_sum[17] & (turn_sum[16:0] > turn_charge));
+    turn_value <= !turn_sum[17] & (turn_sum[16:0] > turn_charge);
   end
 
   // whether one more quantum makes the new deficit positive, so the round robin can pass over a class that would refuse
