@@ -8,10 +8,12 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-Every figure in this document comes from the layout of commit 0afaf2f (clean
-build), from the views and reports that ``make views`` made from it, and from
-sign-off's run on that layout where sign-off is named. The block is not yet signed off, and its open items
-are those of the sign-off pending list. Figures that rest on the typical-only
+Every figure in this document comes from run 19, the clean build of commit
+0afaf2f, from the views and reports that ``make views`` made from it, and from
+sign-off's run S8 on that layout where sign-off is named. Run 23 of the current
+RTL keeps the same outline, pins, grid and views, and its figures are in the
+run records. The block is not yet signed off, and its open items are those of
+the sign-off pending list. Figures that rest on the typical-only
 SRAM views are marked as estimates.
 
 Outline and placement
