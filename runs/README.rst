@@ -209,6 +209,36 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 14,738.1
      - `run19.rst`_
+   * - 20
+     - 1d5881e, first fixes of the functional open points
+     - GDS, sign-off slack and electrical
+     - +51.0 (flow), +65.1 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - not read
+     - not read
+     - 14,778.2
+     - trial; FF hold 1.2 ps below the flow, routed hold margin raised to 7 ps
+   * - 21
+     - b6bd633, routed hold margin 7 ps
+     - GDS, sign-off slack and electrical
+     - +61.5 (flow), +73.6 (sign-off)
+     - 0
+     - +4.0 (sign-off, scan_in[3] at FF)
+     - not read
+     - not read
+     - 14,749.4
+     - trial; die grew to 45,618 um2 (outline then held), routed hold margin raised to 9 ps
+   * - 22
+     - 253e529, outline held, routed hold margin 9 ps
+     - GDS and views
+     - +67.3
+     - 0
+     - +9.1 (flow)
+     - not read
+     - not read
+     - 14,774.4
+     - trial; die 250.56 x 179.28 um, floorplan and scan check passed placed and routed
 
 .. _run02_size.rst: run02_size.rst
 .. _run05_hold.rst: run05_hold.rst
