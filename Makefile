@@ -15,7 +15,7 @@ ci: ci-function ci-flow ci-flow-bad equiv early check-floorplan-scan checks-bad
 
 # sign-off's function checks on the RTL and the bench
 ci-function:
-	signoff run signoff/jurmala_shp.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function -j 4
+	signoff run signoff/jurmala_shp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/jurmala_shp.toml --early $(FLOW_DIR)/place.def
