@@ -1300,10 +1300,10 @@ These points are known to be open in the current design and its trial runs.
   container) can give idle words with packets stored. In a directed simulation
   four containers with one-word packets requested in turn give an idle word at
   most of their boundaries. The RTL before these changes does the same.
-* Outline. The synthesized standard-cell area of this RTL is 12,170.6 um2, 126.7
-  um2 above that of the frozen RTL, although the placed area grew by 9.9 um2. The
-  flow sizes the outline from the synthesized area and gives a die of 251.42 um
-  by 181.44 um (45,618 um2), above the locked 44,920 um2. Placed in the locked
-  outline of 250.56 um by 179.28 um, the same netlist reaches 52.9% utilization
-  with a worst setup slack on ``core_clk`` of +81.7 ps at SS, so the outline
-  holds the design, but the flow must keep it fixed.
+* Outline. The current RTL synthesizes about 245 um2 larger than the frozen RTL
+  of run 17, and the target utilization of 53% would give a die of about
+  45,600 um2, above the 44,921 um2 that the outline allows. The flow therefore
+  holds the core at 246.24 um by 174.96 um. Run 23 placed the design there at
+  52.9% and ended at 54.0% after routing, with +29.1 ps of setup slack on
+  ``core_clk`` at SS in the flow. A further change of the RTL that needs more
+  area has no room left in this outline.
