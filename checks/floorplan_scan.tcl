@@ -31,6 +31,8 @@ set micron [$block getDbUnitsPerMicron]
 
 # targets of the specification
 set utilization_target 53.0
+# the outline is held, so the placed utilization follows the netlist around the target
+set utilization_band 1.0
 set aspect_target 1.4
 set top_signal_layer 7
 set chain_count 16
@@ -77,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {$stage eq "placed" && $utilization > $utilization_target} {
+if {$stage eq "placed" && abs($utilization - $utilization_target) > $utilization_band} {
   lappend misses [format "utilization %.1f%%" $utilization]
 }
 if {abs($aspect - $aspect_target) > 0.05} {
