@@ -239,12 +239,23 @@ last stage reached. A record follows for each run that decided something.
      - not read
      - 14,774.4
      - trial; die 250.56 x 179.28 um, floorplan and scan check passed placed and routed
+   * - 23
+     - 2120b52, clean build of 6a47e61 by make signoff
+     - GDS, views, whole sign-off S9 and own checks
+     - +29.1 (flow), +44.4 (S9)
+     - 0
+     - +7.9 (S9, FF)
+     - 0 router violations
+     - 0
+     - 14,905.8
+     - `run23.rst`_; SIGNOFF FAIL on the missing record only, floorplan check failed on 53.1% placed
 
 .. _run02_size.rst: run02_size.rst
 .. _run05_hold.rst: run05_hold.rst
 .. _run14.rst: run14.rst
 .. _run17.rst: run17.rst
 .. _run19.rst: run19.rst
+.. _run23.rst: run23.rst
 .. _s02_crossings.rst: s02_crossings.rst
 .. _s03_ir.rst: s03_ir.rst
 .. _s04_mutants.rst: s04_mutants.rst
