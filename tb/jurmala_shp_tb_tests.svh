@@ -229,9 +229,11 @@
   // word counts, frames and their collisions
   task automatic test_frames();
     int length = 240;
-    int unserved = m.containers < 64 ? 50 : -1;
-    watchdog_ns = $realtime + 90000.0;
+    int unserved;
+    watchdog_ns = $realtime + 140000.0;
     bring_up(64, 64, 64, 64);
+    // the served count is known only after bring-up reads CONTAINERS
+    unserved = m.containers < 64 ? 50 : -1;
     keep_clear();
     for (int c = 0; c < 4; c++)
       keep(c * 4 + 1, 3, 64, 256);
@@ -311,15 +313,16 @@
       tb_fail($sformatf("only %0d words of credit dropped", m.dropped_credit));
     check_counters("saturated counter");
 
-    // an unserved request and an unserved count in every cycle saturate PROTOCOL_ERRORS, and one more keeps it there
+    // an unserved request and a count above 956 in every cycle saturate PROTOCOL_ERRORS and COUNT_OVERRUNS, and one
+    // more of each keeps them there
     if (m.containers <= 50) begin
-      for (int i = 0; i < 32800; i++)
-        script_cycle(0, unserved, unserved + 1, 20);
+      for (int i = 0; i < 65540; i++)
+        script_cycle(0, unserved, i % 4, 957 + i % 67);
       wait_script();
-      check_counters("saturated protocol errors");
-      script_cycle(0, unserved);
+      check_counters("saturated protocol errors and overruns");
+      script_cycle(0, unserved, 1, 1000);
       wait_script();
-      check_counters("protocol errors past saturation");
+      check_counters("counters past saturation");
     end
     map_mode = MAP_IDLE;
     drain(20 * frame_length);
@@ -355,6 +358,15 @@
     reg_write(REG_QUANTUM, 1024);
     reg_expect(REG_OCCUPANCY, 0, "occupancy of an empty queue");
     reg_expect(REG_CONTAINERS, m.containers, "containers");
+
+    // accesses back to back, the next request rising in the second cycle after an acknowledge
+    csr_fast = 1;
+    for (int i = 0; i < 16; i++) begin
+      reg_write(REG_QUEUE_SELECT, 8'(mix(i)));
+      reg_expect(REG_QUEUE_SELECT, 8'(mix(i)), "queue select, accesses back to back");
+      reg_expect(REG_ALLOWANCE0 + i % 4, 128, "allowance, accesses back to back");
+    end
+    csr_fast = 0;
 
     // back-pressure: nothing leaves, the engine sends without gaps
     keep_clear();
@@ -465,6 +477,8 @@
     wait_frames(2);
     gen_mode = GEN_OFF;
     drain(30 * frame_length);
+    pair_pressure();
+    commit_burst();
     check_counters("links");
     check_quiet("links");
   endtask
@@ -1089,6 +1103,10 @@
     map_mode = MAP_IDLE;
     returns_in_burst();
     drain(10 * frame_length);
+    order_sweep(0);
+    order_sweep(1);
+    arbiter_sweep();
+    sparse_refusals();
     check_counters("rounds");
     check_quiet("rounds");
   endtask
@@ -1453,6 +1471,192 @@
     drain(10 * frame_length);
     check_counters("turn end");
     check_quiet("turn end");
+  endtask
+
+  task automatic write_quanta(int group[$], int quanta[64][4]);
+    foreach (group[i])
+      for (int k = 1; k < 4; k++) begin
+        reg_write(REG_QUEUE_SELECT, group[i] * 4 + k);
+        reg_write(REG_QUANTUM, quanta[group[i]][k]);
+      end
+  endtask
+
+  // every served container, four at a time: short packets stored before the requests, quanta of half to once the
+  // longest packet written while the queues are empty, and the class order held to the round robin, with the four
+  // requested in turn, or each alone in every cycle with packets longer than its quanta
+  // the first packet of each container is a 64-byte one of a class whose quantum exceeds it, because its take runs
+  // before the rest arrive and the turn must not end there (see test_turn_end)
+  task automatic order_sweep(bit alone);
+    int first_group[$];
+    int longest[64][4];
+    int quanta[64][4];
+    int words[64];
+    int most;
+    int first;
+    longint checks = m.order_checks;
+    watchdog_ns = $realtime + 40000.0;
+    // the second sweep keeps the quanta of the first and draws packet lengths to match
+    for (int c = 0; c < m.containers; c++)
+      for (int k = 1; k < 4; k++)
+        if (alone) begin
+          quanta[c][k] = m.quantum[c * 4 + k];
+          longest[c][k] = rnd_range(quanta[c][k] + 1, 2 * quanta[c][k] - 1);
+        end else begin
+          longest[c][k] = rnd_range(128, 256);
+          quanta[c][k] = rnd_range(longest[c][k] / 2 + 1, longest[c][k]);
+        end
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    for (int c = 0; c < 4; c++)
+      first_group.push_back(c);
+    if (!alone)
+      write_quanta(first_group, quanta);
+
+    // the quanta of the next group are written while this one is served
+    for (int base = 0; base < m.containers; base += 4) begin
+      int group[$];
+      int next[$];
+      for (int c = base; c < base + 4 && c < m.containers; c++)
+        group.push_back(c);
+      for (int c = base + 4; c < base + 8 && c < m.containers; c++)
+        next.push_back(c);
+      foreach (group[i]) begin
+        int c = group[i];
+        first = rnd_range(1, 3);
+        add_job(c * 4 + first, 64);
+        words[c] = 4;
+        for (int n = 0; n < 6; n++)
+          for (int k = 1; k < 4; k++)
+            if (n < 5 || k != first) begin
+              int bytes = rnd_range(alone ? longest[c][k] / 2 : 64, longest[c][k]);
+              add_job(c * 4 + k, bytes);
+              words[c] += packet_bytes_to_words(bytes);
+            end
+      end
+      wait_todo(6000);
+      wait_core(100);
+      most = 0;
+      foreach (group[i]) begin
+        watch_order(group[i]);
+        most = max_int(most, words[group[i]]);
+      end
+      if (alone)
+        foreach (group[i]) begin
+          int one[$] = '{group[i]};
+          script_turns(one, words[group[i]] + 100, 1);
+        end
+      else
+        script_turns(group, group.size() * most + 200, 1);
+      if (next.size() > 0 && !alone)
+        write_quanta(next, quanta);
+      wait_script();
+      wait_core(50);
+      foreach (group[i])
+        m.order_on[group[i]] = 0;
+      map_mode = MAP_IDLE;
+    end
+    $display("RESULT order sweep, containers %s: %0d round-robin orders checked", alone ? "alone" : "in turn",
+             m.order_checks - checks);
+    if (m.order_checks - checks < 15 * m.containers)
+      tb_fail($sformatf("order sweep decided only %0d orders", m.order_checks - checks));
+  endtask
+
+  // every container in turn gets a class 0 and a class 1 packet into empty queues, so that both slots take through
+  // the take arbiter and its second pick wraps around to the same container
+  task automatic arbiter_sweep();
+    int all[$];
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    for (int c = 0; c < m.containers; c++) begin
+      all.push_back(c);
+      add_job(c * 4, 16, JOB_NORMAL, 0, 20);
+      add_job(c * 4 + 1, 16, JOB_NORMAL, 0, 20);
+    end
+    wait_todo(8000);
+    wait_core(100);
+    script_turns(all, 3 * m.containers + 100, 2);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
+  // quanta under half the longest packet with a request every 64 cycles, so that refused takes, which read a link
+  // again, finish between requests
+  task automatic sparse_refusals();
+    int group[$] = '{11, 13, 17, 19, 29, 31, 37, 41};
+    watchdog_ns = $realtime + 20000.0;
+    map_mode = MAP_IDLE;
+    foreach (group[i])
+      for (int k = 1; k < 4; k++) begin
+        reg_write(REG_QUEUE_SELECT, group[i] * 4 + k);
+        reg_write(REG_QUANTUM, 40);
+        add_job(group[i] * 4 + k, rnd_range(200, 256));
+        add_job(group[i] * 4 + k, rnd_range(64, 256));
+      end
+    wait_todo(6000);
+    wait_core(100);
+    script_turns(group, 8 * 70, 8);
+    wait_script();
+    map_mode = MAP_IDLE;
+    drain(10 * frame_length);
+    foreach (group[i])
+      for (int k = 1; k < 4; k++) begin
+        reg_write(REG_QUEUE_SELECT, group[i] * 4 + k);
+        reg_write(REG_QUANTUM, 1024);
+      end
+  endtask
+
+  // from an empty buffer one-cell packets alternate between the pairs, and the stalled container keeps every second
+  // one, so pair 0 is full and every later cell goes to pair 1 while six containers read it, which fills its write queues
+  task automatic pair_pressure();
+    int readers[$] = '{40, 41, 42, 43, 44, 45};
+    int stalled[$] = '{47};
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    for (int i = 0; i < 512; i++)
+      add_job(i % 2 == 0 ? stalled[0] * 4 + (i / 2) % 4 : readers[(i / 2) % 6] * 4 + 1, 32);
+    wait_todo(8000);
+    wait_core(200);
+    reg_expect(REG_FREE_CELLS, 0, "free cells with the buffer full");
+    script_turns(readers, 6 * 100, 2);
+    wait_script();
+
+    // readers start from eight stored packets each, and a burst of four more each is written while they read, so
+    // every boundary finds a packet stored long before
+    for (int round = 0; round < 4; round++) begin
+      map_mode = MAP_IDLE;
+      for (int i = 0; i < 48; i++)
+        add_job(readers[i % 6] * 4 + 1, 64);
+      wait_todo(4000);
+      wait_core(100);
+      script_turns(readers, 6 * 12 * 4 + 100, 1);
+      wait_core(20);
+      for (int i = 0; i < 24; i++)
+        add_job(readers[i % 6] * 4 + 1, 64);
+      wait_script();
+      wait_todo(4000);
+    end
+    map_mode = MAP_IDLE;
+    wait_core(200);
+    script_turns(stalled, 2 * 2 * 256 + 100, 2);
+    wait_script();
+    drain(10 * frame_length);
+  endtask
+
+  // three one-word packets to a three-cell one at full ingress rate with nothing requested, so that appends wait and
+  // the commit queue fills, a three-cell packet pushing two link writes at its end
+  task automatic commit_burst();
+    int group[$] = '{20, 21, 22, 23};
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    for (int i = 0; i < 160; i++)
+      add_job(group[i % 4] * 4 + 1 + i % 3, i % 4 == 3 ? rnd_range(65, 96) : rnd_range(1, 16));
+    wait_todo(4000);
+    wait_core(200);
+    script_turns(group, 600, 2);
+    wait_script();
+    drain(10 * frame_length);
   endtask
 
   task automatic run_test();
