@@ -2,7 +2,7 @@
 
 TB_BUILD := build/tb
 TB_TOP := jurmala_shp_tb
-TB_RUNS := workload single frames ingress links resync resets reset_sweep pkt_hold model
+TB_RUNS := workload single frames ingress resync resets model return_fifo take_wait quanta turn_end
 TB_RUNS_64 := workload single frames ingress resync model
 TB_SEED ?= 1
 TB_PERIOD := 1.2214
@@ -17,7 +17,7 @@ define tb_verdict
 tail -n 1 $(1) | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
 endef
 
-.PHONY: bench bench-verilator bench-64 bench-random-reset
+.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-return-fill
 
 bench:
 	@mkdir -p $(TB_BUILD)
@@ -57,3 +57,21 @@ bench-random-reset:
 	    $(TB_SOURCES) +test=resets +seed=$$seed +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_random_$$seed.log 2>&1; \
 	  ( $(call tb_verdict,$(TB_BUILD)/sim_random_$$seed.log,resets from random state $$seed) ) || status=1; \
 	done; exit $$status
+
+# faults put into the bench's view must make its checks fail with the given text
+bench-bad:
+	@mkdir -p $(TB_BUILD)
+	@status=0; n=0; while IFS='	' read -r args text; do n=$$((n + 1)); \
+	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $$args +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bad_$$n.log 2>&1; \
+	  if tail -n 1 $(TB_BUILD)/bad_$$n.log | grep -qx 'BENCH FAIL' && grep -qF -- "$$text" $(TB_BUILD)/bad_$$n.log; then \
+	    echo "$$args: fails with '$$text'"; \
+	  else echo "$$args: did not fail with '$$text' ($(TB_BUILD)/bad_$$n.log)"; status=1; fi; \
+	done < tests/cases/bench_injections.tsv; exit $$status
+
+# the return FIFO run with the fill monitor bound into the queue manager, which the sign-off bench may not reach
+bench-return-fill:
+	@mkdir -p $(TB_BUILD)
+	@$(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) tb/shp_return_fill_monitor.sv \
+	  +test=return_fifo +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_return_fill.log 2>&1; \
+	grep 'RESULT return FIFO fill' $(TB_BUILD)/sim_return_fill.log | tail -n 1; \
+	$(call tb_verdict,$(TB_BUILD)/sim_return_fill.log,return_fifo)
