@@ -1106,7 +1106,7 @@
     order_sweep(0);
     order_sweep(1);
     arbiter_sweep();
-    sparse_refusals();
+    sparse_refusals(0);
     check_counters("rounds");
     check_quiet("rounds");
   endtask
@@ -1372,6 +1372,10 @@
     wait_core(400);
     print_shares(10, "short quanta written");
     pause_and_empty(4 * frame_length);
+
+    // 5: quanta of 40 bytes against packets of up to 256, requests 64 cycles apart, the class order held to the
+    // round robin
+    sparse_refusals(1);
     drain(10 * frame_length);
     check_counters("quanta");
     check_quiet("quanta");
@@ -1580,8 +1584,8 @@
   endtask
 
   // quanta under half the longest packet with a request every 64 cycles, so that refused takes, which read a link
-  // again, finish between requests
-  task automatic sparse_refusals();
+  // again, finish between requests, with the class order held to the round robin or not
+  task automatic sparse_refusals(bit ordered);
     int group[$] = '{11, 13, 17, 19, 29, 31, 37, 41};
     watchdog_ns = $realtime + 20000.0;
     map_mode = MAP_IDLE;
@@ -1594,8 +1598,13 @@
       end
     wait_todo(6000);
     wait_core(100);
+    if (ordered)
+      foreach (group[i])
+        watch_order(group[i]);
     script_turns(group, 8 * 70, 8);
     wait_script();
+    foreach (group[i])
+      m.order_on[group[i]] = 0;
     map_mode = MAP_IDLE;
     drain(10 * frame_length);
     foreach (group[i])
