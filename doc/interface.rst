@@ -186,7 +186,10 @@ back-pressure.
     The credit of ``cred_queue`` is now exactly ``cred_cells``.
 
 When the last word of a packet leaves on the egress port, its cells return as one message
-(``cred_init = 0``) within 64 pkt_clk cycles, outside resets and resyncs. Returns appear in the order in which the
+(``cred_init = 0``) within 64 pkt_clk cycles, outside resets, resyncs and the payoff of a
+lowered allowance (section Word selection). During that payoff every return passes through
+a return FIFO of the block that holds at most 33 returns at 48 containers, and a return
+comes within 128 pkt_clk cycles. Returns appear in the order in which the
 packets left. A return of zero cells is not sent. The block holds a packet's cells from the
 ingress of its first word until its last word leaves.
 
@@ -296,6 +299,25 @@ word there. ``B`` is 24 cycles, as
 derived in the Jurmala-shp specification, section Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
 among the stored packets and an idle word.
 
+The rule has two limits, and at a boundary inside either the choice is also free:
+
+* Short packets. The rule binds only while every packet that the block has started, on
+  any container, in the 1,024 core_clk cycles before the boundary is 64 bytes or more.
+  Every take of a packet reads and writes the queue-state macro, which has a single
+  port, so the block takes at most one packet in two cycles, while a container
+  requested in every cycle with packets shorter than 64 bytes can start one in each
+  cycle. Once short packets stop, the takes that they left waiting (two slots a
+  container) are made up at one in two cycles beside new packets of 64 bytes or more,
+  which take at most one in four; the window covers that for 64 containers with
+  margin. Packets shorter than 64 bytes are stored and sent whole and in order, and
+  their credit is returned, as for any other packet.
+* Payoff of a lowered allowance. The rule does not bind while a queue holds more cells
+  than its allowance, or in the 1,024 core_clk cycles after the last such queue comes
+  within its allowance. After a resync that finds a queue above its allowance, the block
+  withholds that queue's returns until it is paid off (section Credit return), and
+  while five or more returns wait for that in the block's return FIFO, it starts no
+  packet on any container, so that the FIFO has a fixed bound and no return is lost.
+
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
 1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its
 quantum (``QUANTUM`` of its queue, in bytes) is added to its deficit. The class then starts
@@ -312,7 +334,8 @@ Throughput
 ~~~~~~~~~~
 
 The block sends one data word per request for backlogged containers with packets of 64
-bytes or more, in any calendar, including one container requested in every cycle. The
+bytes or more, in any calendar, including one container requested in every cycle, outside
+the two limits of the word selection rule above. The
 egress port then carries 128 bits at 818.7 MHz (104.8 Gb/s).
 
 Registers

@@ -285,8 +285,9 @@ in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
 ``u_qhead``. A take is not admitted when its link macro is reserved for the next
 cycle. The order of priority is: takes (in the order of the two take registers,
 section Slots), register commands, appends, return commands, then sweeps. No
-take is admitted while the return FIFO holds five or more of its eight entries,
-so that the returns go first (section Resync). A sweep is admitted only when no
+take is admitted while the return FIFO holds five or more returns, and an append
+then waits while a return command is ready, so that the returns go first (section
+Resync). A sweep is admitted only when no
 append waits and no return is ready. A register command is admitted only when
 the return FIFO holds nothing, no other register command is in Q1 or Q2, and its
 queue-state words are not written in that cycle, and forwarding covers the
@@ -621,6 +622,19 @@ cycle whose packet starts two cycles after a take of another container then
 gets its candidate one cycle late, and gives one idle word. This is an open point
 (section Open points).
 
+Each take reads and writes ``u_qhead``, a single-port macro, so the queue manager
+admits at most one take in two cycles. A container requested in every cycle with
+64-byte packets needs one take in four cycles, but with packets shorter than 64
+bytes it can need one in each cycle, and boundaries then give idle words while
+packets are stored. The interface specification therefore binds its word
+selection rule only while every packet started in the 1,024 cycles before the
+boundary is 64 bytes or more. The window covers the takes that short packets leave
+waiting, two slots a container, made up at one in two cycles beside new packets
+of 64 bytes or more, which need at most one in four: 128 takes at 64 containers in
+512 cycles, and the bound ``B``, with margin. A take every cycle would need the
+queue state of 256 queues in flops or a second port, which the outline and the
+ten macros do not give.
+
 A class 0 packet that arrives at an empty queue reaches its slot in seven cycles
 when no other take is waiting: the append enters Q0 in cycle a, the next head is
 delivered at the end of a+2, the take arbiter registers the slot's take at the
@@ -741,7 +755,7 @@ synchronizer's delay.
 
 While any ``withhold`` bit is set, while the return FIFO holds a return, and in
 the cycle in which a sweep in Q2 sets a ``withhold`` bit, every return goes to
-the queue manager through a return FIFO of eight entries, so that returns keep
+the queue manager through the return FIFO (33 entries at 48 containers), so that returns keep
 the order in which their packets left. The return at the head of the FIFO passes
 when its queue's ``withhold`` bit is clear and no sweep of that queue is in Q1 or
 Q2. It then leaves the FIFO in the same cycle and goes whole into the credit
@@ -757,32 +771,43 @@ the ``withhold`` bit. The ``withhold`` bit is cleared when the withheld count
 reaches zero. So the engine's credit of a withheld queue stays zero until the
 queue holds no more than its allowance, and never exceeds it.
 
-The return FIFO has no back-pressure on egress, and returns arrive at up to one
-a cycle. A queued return of a queue that owes nothing leaves in the cycle in
-which it reaches the head, so only return commands hold the FIFO up. A return
-command reads and writes ``u_qhead`` like a take. Two return commands can follow
-each other in consecutive cycles, and their writes then hold the macro for the
-next two, so return commands pay off at most one return in two cycles. While the FIFO holds five or more entries,
-takes wait and return commands go first. Egress then slows for lack of new
-candidates, but the packets already taken still leave: up to three a container
-(the current packet and both slots) and those in the four stages before the
-egress register.
+Returns arrive at up to one a cycle. A queued return of a queue that owes nothing
+leaves in the cycle in which it reaches the head, so only return commands hold the
+FIFO up. A return command reads and writes ``u_qhead`` like a take. Two return
+commands can follow each other in consecutive cycles, and their writes then hold the
+macro for the next two, so return commands pay off at least one return in two
+cycles once nothing else uses the macro or the command slot.
 
-The FIFO is therefore bounded only by how many returns of withheld queues can
-arrive in a burst. With withheld queues in few containers they are spread by the
-packets of the others: a directed simulation with queue 0x26 withheld, 64-byte
-packets on all 48 containers in turn and its container in that rotation peaks at
-two entries, and one with the container requested in every second cycle between
-eight others at two. When one class is lowered on every container at once, the
-packets that every container holds at the sweep leave together and each needs a
-return command, so 48 returns in 48 cycles meet 24 commands. A directed
-simulation of that case overflows the FIFO, and a return is lost, which leaves
-the engine short of credit until the next resync. The assertion on the FIFO stops
-a simulation there. No bound is derived, and this stays an open point (section
-Open points). A bound by construction needs the payoff to be decided at the take,
-whose ``u_qhead`` access it could share, and the paid cells to travel with the
-packet (nine bits in each slot and in the current packet, about 1,300 flops at
-48 containers), which the fixed outline does not leave room for.
+From five queued returns on, three things hold until the count falls below five:
+takes wait, an append waits while a return command could issue, and the request
+loop starts no packet on any container (``return_hold``, a flop that the count sets,
+read by the loop in the following cycle). Register commands already wait for an
+empty FIFO, and sweeps go after return commands. The FIFO has
+``6 + (CONTAINERS + 7) / 2`` entries, 33 at 48 containers, by the following bound.
+
+* Let the count reach five in cycle t0, from at most four in t0-1, since at most one
+  return is pushed a cycle.
+* A return is pushed five cycles after the loop decision that sends the packet's last
+  word. Pushes in t0 or later come from decisions in t0-5 or later. The loop sees
+  the hold from t0+1, so the decisions t0-5 to t0 can add six returns, and after that
+  only the packets in progress can end: one a container, 48.
+* While the count is five or more, the head leaves in at least ``floor(L/2) - 1`` of
+  any L consecutive cycles: a return command issues unless a command two cycles
+  earlier writes ``u_qhead``, and a passing head leaves unless a command is in
+  stage 1. The credit FIFO drains at ``pkt_clk``, faster than one message a core
+  cycle, so its free count stays above five.
+* The count therefore stays at or below ``5 + 54 - (27 - 1) = 33`` in the L = 54
+  cycles in which the 54 returns can arrive, and falls after. A count that falls
+  below five and reaches it again starts the same argument anew, with the packets
+  then in progress.
+
+The RTL asserts that no return is pushed into a full FIFO, and ``+test=return_fifo``
+drives the case of the bound: one class lowered on all 48 containers while each of
+them sends packets of that class, so that the packets in progress end in consecutive
+cycles. The hold gives idle words while it lasts, which the interface specification
+allows during the payoff of a lowered allowance. A sweep issues only while the FIFO
+holds seven returns or fewer, so that the count of its queue's queued returns in
+stage 1 needs only the first eight entries.
 
 A packet-domain reset ends a running resync, whose messages are lost with the
 credit FIFO, and a new resync starts after the release. It also clears the
@@ -1277,16 +1302,6 @@ Open points
 
 These points are known to be open in the current design and its trial runs.
 
-* Return FIFO. When an allowance is lowered for one class on every container,
-  the packets that the containers hold at the sweep leave together and each
-  needs a return command, which pays off at most one return in two cycles. A
-  directed simulation (two 64-byte packets in class 2 of each of the 48
-  containers, the allowance lowered to one cell, then 64-byte packets on all
-  containers in turn) overflows the eight entries, and a return is lost until
-  the next resync. The same case with eight containers peaks at five entries, and
-  one withheld queue with all 48 containers in turn at two. No bound is derived
-  (section Resync), and a bound by construction needs about 1,300 flops that the
-  outline does not hold.
 * Take two cycles after a take. A take admitted in d-1 blocks a promotion's take
   in d+1, so a container requested in every cycle with 64-byte packets whose
   packet starts two cycles after another container's take gets its candidate a
@@ -1294,12 +1309,6 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
-* Short packets. The queue manager admits at most one take in two cycles, so when
-  packets shorter than 64 bytes start in more than half of the cycles, boundaries
-  that the interface binds (four cycles after the previous start of the same
-  container) can give idle words with packets stored. In a directed simulation
-  four containers with one-word packets requested in turn give an idle word at
-  most of their boundaries. The RTL before these changes does the same.
 * Outline. The current RTL synthesizes about 245 um2 larger than the frozen RTL
   of run 17, and the target utilization of 53% would give a die of about
   45,600 um2, above the 44,921 um2 that the outline allows. The flow therefore

@@ -395,6 +395,7 @@ module jurmala_shp #(
   logic         indirect_done;
   logic [13:0]  indirect_quantum_read;
   logic [9:0]   indirect_occupancy;
+  logic         return_hold;
 
   shp_queue_manager #(
     .CONTAINERS (CONTAINERS)
@@ -476,7 +477,8 @@ module jurmala_shp #(
     .indirect_quantum      (indirect_quantum),
     .indirect_done         (indirect_done),
     .indirect_quantum_read (indirect_quantum_read),
-    .indirect_occupancy    (indirect_occupancy)
+    .indirect_occupancy    (indirect_occupancy),
+    .return_hold           (return_hold)
   );
 
   shp_queue_ram u_queue_ram (
@@ -642,6 +644,7 @@ module jurmala_shp #(
     .hint_cell            (hint_cell),
     .held_queue           (held_queue),
     .held_cells           (held_cells),
+    .return_hold          (return_hold),
     .protocol_errors      (request_errors),
     .count_overrun        (count_overrun),
     .dropped_credit       (dropped_credit),

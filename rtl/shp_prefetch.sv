@@ -78,6 +78,7 @@ module shp_prefetch #(
 
   input  logic [7:0]   held_queue,
   output logic [9:0]   held_cells,
+  input  logic         return_hold,
 
   output logic [1:0]   protocol_errors,
   output logic         count_overrun,
@@ -322,8 +323,9 @@ module shp_prefetch #(
   assign now = sel_packet;
   assign credit_now = frame_q ? sel_pending : sel_credit;
   assign answer = request_q & served & (frame_q ? sel_has_pending : sel_has_credit);
-  assign start0 = answer & !now.active & (sel_slot0.state == READY);
-  assign startr = answer & !now.active & !start0 & (sel_slotr.state == READY);
+  // while the return FIFO holds five returns or more no packet starts, so that it stays within its bound
+  assign start0 = answer & !now.active & !return_hold & (sel_slot0.state == READY);
+  assign startr = answer & !now.active & !return_hold & !start0 & (sel_slotr.state == READY);
   assign start = start0 | startr;
 
   // a class that may go on with its turn but has no next packet keeps the round-robin slot waiting, and the choice

@@ -86,8 +86,16 @@ module shp_queue_manager #(
   input  logic [13:0] indirect_quantum,
   output logic        indirect_done,
   output logic [13:0] indirect_quantum_read,
-  output logic [9:0]  indirect_occupancy
+  output logic [9:0]  indirect_occupancy,
+  output logic        return_hold
 );
+
+  // return FIFO: from five entries on, takes and appends wait for return commands and no packet starts, so only the
+  // packets already started (one a container) and the six decisions still in the egress pipeline can add returns,
+  // while return commands take at least one entry in two cycles (specification, section Return FIFO)
+  localparam int OWED_BOUND = 6 + (CONTAINERS + 7) / 2;
+  localparam logic [5:0] OWED_FULL = 6'(OWED_BOUND);
+  localparam logic [5:0] OWED_HOLD = 6'd5;
 
   // command kinds
   localparam logic [2:0] NONE = 3'd0;
@@ -114,9 +122,10 @@ module shp_queue_manager #(
   logic         append_go;
   logic [255:0] untaken;
   logic [255:0] withhold;
-  logic [7:0]   owed_queue [8];
-  logic [9:0]   owed_cells [8];
-  logic [3:0]   owed_count;
+  logic [7:0]   owed_queue [OWED_BOUND];
+  logic [9:0]   owed_cells [OWED_BOUND];
+  logic [5:0]   owed_count;
+  logic         return_ready;
   logic         owed_push;
   logic         owed_pop;
   logic         return_issue;
@@ -201,7 +210,7 @@ module shp_queue_manager #(
   assign tail_written = kind2 == APPEND;
   // a register command needs only its queue-state words free, one such command in flight at a time; it goes after
   // takes, and after 16 cycles of waiting before them, so that a steady stream of takes cannot hold it off
-  assign indirect_ok = init_done & indirect_valid & !indirect_done & (owed_count == 4'd0) & (kind1 != READ) & (kind1 != QUANTUM) & (kind2 != QUANTUM) & !head_written & (indirect_write | !tail_written);
+  assign indirect_ok = init_done & indirect_valid & !indirect_done & (owed_count == 6'd0) & (kind1 != READ) & (kind1 != QUANTUM) & (kind2 != QUANTUM) & !head_written & (indirect_write | !tail_written);
   assign indirect_first = indirect_ok & indirect_wait[4];
 
   always_ff @(posedge clk) begin
@@ -212,17 +221,20 @@ module shp_queue_manager #(
     end
   end
 
-  // returns go ahead of takes while the return queue is more than half full, because nothing else slows its input
-  assign take_ready = init_done & !head_written & (owed_count < 4'd5) & !indirect_first;
-  assign append_go = append_held & !(take_valid & take_ready) & !tail_written & !indirect_ok;
-  assign return_issue = (owed_count != 4'd0) & !return_pass & !(take_valid & take_ready) & !append_go & (credit_free > 5'd5) & !head_written;
+  // from five queued returns on, return commands go ahead of takes and appends, so they take one entry in two cycles
+  assign take_ready = init_done & !head_written & (owed_count < OWED_HOLD) & !indirect_first;
+  assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written;
+  assign append_go = append_held & !(take_valid & take_ready) & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
+  assign return_issue = return_ready & !(take_valid & take_ready) & !append_go;
 
   // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns
   // are queued, and goes behind the message of a return command in stage 2 but waits for one in stage 1
   // its own sweep in stage 1 or 2 may be about to set the withhold bit, so it then takes the full return command
   assign return_pass = !withhold[owed_queue[0]] & !((kind1 == SWEEP) & (queue1 == owed_queue[0])) & !((kind2 == SWEEP) & (queue2 == owed_queue[0]));
-  assign direct_pass = (owed_count != 4'd0) & return_pass & (kind1 != RETURN);
-  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !return_issue & !head_written & !tail_written & (credit_free > 5'd5);
+  assign direct_pass = (owed_count != 6'd0) & return_pass & (kind1 != RETURN);
+  // a sweep waits until the return FIFO holds seven returns or fewer, so that the count of its queue's queued
+  // returns needs only the first eight entries
+  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !return_issue & !head_written & !tail_written & (credit_free > 5'd5) & (owed_count < 6'd8);
 
   // appends wait in a register of their own
   assign append_ready = init_done & !append_held;
@@ -454,7 +466,7 @@ module shp_queue_manager #(
   always_comb begin
     owed_held = (owed_push && return_queue == queue1) ? return_cells : 10'd0;
     for (int index = 0; index < 8; index++) begin
-      if (index < owed_count && owed_queue[index] == queue1) begin
+      if (6'(index) < owed_count && owed_queue[index] == queue1) begin
         owed_held = owed_held + owed_cells[index];
       end
     end
@@ -486,7 +498,7 @@ module shp_queue_manager #(
 
   // while any queue owes cells every return goes through the queue manager, so returns keep egress order
   // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle
-  assign owed_route = (|withhold) | (owed_count != 4'd0) | ((kind2 == SWEEP) & over);
+  assign owed_route = (|withhold) | (owed_count != 6'd0) | ((kind2 == SWEEP) & over);
   assign direct_push = (return_valid & !owed_route) | direct_pass;
   assign direct_queue = direct_pass ? owed_queue[0] : return_queue;
   assign direct_cells = direct_pass ? owed_cells[0] : return_cells;
@@ -494,11 +506,11 @@ module shp_queue_manager #(
   assign owed_pop = (chosen == RETURN) | direct_pass;
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 8; index++) begin
-      if (owed_push && (owed_count - {3'b000, owed_pop}) == index[3:0]) begin
+    for (int index = 0; index < OWED_BOUND; index++) begin
+      if (owed_push && (owed_count - {5'b00000, owed_pop}) == 6'(index)) begin
         owed_queue[index] <= return_queue;
         owed_cells[index] <= return_cells;
-      end else if (owed_pop && index < 7) begin
+      end else if (owed_pop && index < OWED_BOUND - 1) begin
         owed_queue[index] <= owed_queue[index + 1];
         owed_cells[index] <= owed_cells[index + 1];
       end
@@ -509,8 +521,10 @@ module shp_queue_manager #(
     if (reset | ingress_reset) begin
       owed_count <= '0;
       withhold <= '0;
+      return_hold <= 1'b0;
     end else begin
-      owed_count <= owed_count - {3'b000, owed_pop} + {3'b000, owed_push};
+      owed_count <= owed_count - {5'b00000, owed_pop} + {5'b00000, owed_push};
+      return_hold <= owed_count >= OWED_HOLD;
       if (kind2 == SWEEP) begin
         withhold[queue2] <= over;
       end
@@ -520,7 +534,8 @@ module shp_queue_manager #(
     end
   end
 
-  owed_overflow : assert property (@(posedge clk) disable iff (reset) !(owed_push && !owed_pop && owed_count == 4'd8));
+  // the bound of the specification, section Return FIFO
+  owed_overflow : assert property (@(posedge clk) disable iff (reset) !(owed_push && !owed_pop && owed_count == OWED_FULL));
 
   always_ff @(posedge clk) begin
     if (reset) begin
