@@ -1160,7 +1160,9 @@ and append register, both link macros with their write buffers, forwarding and
 drain, the look-ahead register with its reservation, the queue manager stages Q0
 to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the slot states with
 the next heads, the request loop and the cell release one cycle after the last
-word. Requests and new packets are chosen freely in every cycle.
+word. Requests and new packets are chosen freely in every cycle. A boundary that
+the return FIFO's hold leaves idle changes the loop's state as a cycle without a
+request does, so the model already contains it and was not changed for it.
 
 The model has five slot states. Its WANT state is the RTL's EMPTY slot with a
 valid next head, and the model admits a take straight from WANT into Q0. The RTL
