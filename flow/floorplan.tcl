@@ -134,9 +134,11 @@ place_at $tail [expr {$x + $queue_width + $north_channel}] [expr {$north - $queu
 
 # The dual-clock ingress macros sit on the west edge, in the packet band, pins facing east.
 set y [expr {$south + $core_height / 2 - $ingress_height}]
+# Their blockages on M4 reach the macro edges, so abutted macros break the wide-metal spacing rule: leave a row
+# height between them.
 foreach ingress [macros_of fakeregfile_64x64] {
     place_at $ingress $west $y MY
-    set y [expr {$y + 0.048 * ceil($ingress_height / 0.048)}]
+    set y [expr {$y + 0.048 * ceil(($ingress_height + 0.27) / 0.048)}]
 }
 
 # rows and taps
