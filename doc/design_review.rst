@@ -225,11 +225,13 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - serious
      - A queued return of a queue that owes nothing leaves the FIFO as it
        reaches the head, through the credit FIFO's direct port, and return
-       commands may follow each other. The single withheld queue peaks at two
-       entries. The case of a whole class lowered still overflows and stays
-       open: a bound by construction needs the payoff at the take and about
-       1,300 flops to carry it, which the outline does not hold.
-     - ``+test=return_fifo``, which fails while the open case remains
+       commands may follow each other. From five queued returns on, no packet
+       starts and appends wait for return commands, so only the packets in
+       progress can add returns, and the FIFO has the 33 entries that this
+       bounds at 48 containers (specification, section Return FIFO). The
+       interface specification lets the word selection rule lapse during the
+       payoff of a lowered allowance.
+     - ``+test=return_fifo``, with the case of the bound
    * - DR-24
      - A container requested in every second cycle between eight containers
        that start 64-byte packets in a burst. The promotion register went ahead
@@ -281,9 +283,12 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        previous start, and needs a take, while the queue manager admits one take
        in two cycles.
      - serious
-     - None. The rate of takes is that of the single-port queue-state macro.
-       Listed as an open point.
-     - a directed simulation outside the testbench, which fails
+     - The rate of takes is that of the single-port queue-state macro. The
+       interface specification binds its word selection rule only while every
+       packet started in the 1,024 cycles before a boundary is 64 bytes or
+       more, and the testbench shows that shorter packets keep order and
+       credit.
+     - ``+test=return_fifo``, ``+test=quanta``
    * - DR-29
      - A class's first packet is taken as it reaches an empty queue, and more
        packets of the class arrive before it is sent. The take set the
@@ -309,12 +314,13 @@ Jurmala-shp specification, and every finding is covered by a testbench run
 DR-15 to DR-22, DR-24 to DR-26, DR-29 and DR-30 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
-interface specification now bounds the quantum from below. DR-23 is fixed for
-withheld queues in few containers and open for a class lowered on every
-container, and DR-27 and DR-28 are open. DR-18 to DR-30 were found after the
+interface specification now bounds the quantum from below. DR-23 is fixed by a
+bound, DR-28 is settled by a limit of the interface's word selection rule, and
+DR-27 is open. DR-18 to DR-30 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their
-order, the larger credit and return FIFOs, the direct leave of queued returns,
+order, the larger credit and return FIFOs, the direct leave of queued returns, the hold
+on packet starts behind the return FIFO,
 the round-robin turn and skip bits, the waiting round-robin slot and the clear
 flag of a new turn) have not had this review.
