@@ -331,18 +331,16 @@ every flop with its position and polarity.
    Chains        Domain       Flops   At ``scan_out``
    ============= ============ ======= ====================
    0             ``pkt_clk``  1,097   inverted
-   1             ``core_clk`` 1,250   as shifted in
-   2             ``reg_clk``  91      inverted
-   3 to 9        ``core_clk`` 1,250   as shifted in
-   10 to 12      ``core_clk`` 1,251   inverted
-   13 to 15      ``core_clk`` 1,250   as shifted in
+   1 to 9        ``core_clk`` 1,283   inverted
+   10 to 14      ``core_clk`` 1,284   as shifted in
+   15            ``reg_clk``  91      inverted
    ============= ============ ======= ====================
 
 ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high
 makes each reset synchronizer follow its reset pin, so the resets are direct
 in test. Both must be low in function. In shift the chip drives all three clock
 pins from one scan clock of 100 MHz, and a load of the longest chain takes
-12.5 us. Twelve instances give 192 chains, which the chip's test controller
+12.8 us. Twelve instances give 192 chains, which the chip's test controller
 can concatenate or compress.
 
 The block was timed in shift with the scan clock at the three clock pins at one
