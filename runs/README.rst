@@ -250,7 +250,39 @@ last stage reached. A record follows for each run that decided something.
      - 14,905.8
      - `run23.rst`_; SIGNOFF FAIL on the missing record only, floorplan check failed on 53.1% placed
 
+   * - S10
+     - layout of run 23, db5955d
+     - whole sign-off with --record, SIGNOFF OPEN
+     - +44.4
+     - 0
+     - +7.9
+     - 0 router violations
+     - 0
+     - 14,905.8
+     - `run24.rst`_; record written, only pending items open
+   * - 24
+     - 75597e7, return FIFO bound and hold on packet starts
+     - GDS, sign-off slack and electrical
+     - +50.5 (flow), +71.2 (sign-off)
+     - 0
+     - +6.1 (sign-off, shift FF)
+     - 0
+     - 1 (M4 spacing between the ingress macros)
+     - 15,105.8
+     - `run24.rst`_
+   * - 25
+     - 75597e7, row height between the ingress macros (bb06525)
+     - GDS, sign-off slack and electrical, own checks
+     - +33.8 (flow), +51.9 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - 15,239.6
+     - `run24.rst`_
+
 .. _run02_size.rst: run02_size.rst
+.. _run24.rst: run24.rst
 .. _run05_hold.rst: run05_hold.rst
 .. _run14.rst: run14.rst
 .. _run17.rst: run17.rst
