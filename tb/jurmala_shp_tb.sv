@@ -368,6 +368,7 @@ module jurmala_shp_tb;
     map_input_t in;
     int code;
     cyc = cyc + 1;
+    m.now_cycle = cyc;
 
     a = pipe[(cyc + 9) & 15];
     if (checks_on && cyc >= egress_ignore_until)
@@ -712,13 +713,21 @@ module jurmala_shp_tb;
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit done;
-    // a resync that runs meanwhile may send the old or the new allowance
-    if (address >= REG_ALLOWANCE0 && address < REG_ALLOWANCE0 + 4 && data[9:0] > m.allowance[address - REG_ALLOWANCE0])
-      m.allowance[address - REG_ALLOWANCE0] = data[9:0];
+    // a resync that runs meanwhile may send the old or the new allowance, and the lower of the two bounds the payoff
+    if (address >= REG_ALLOWANCE0 && address < REG_ALLOWANCE0 + 4) begin
+      if (data[9:0] > m.allowance[address - REG_ALLOWANCE0])
+        m.allowance[address - REG_ALLOWANCE0] = data[9:0];
+      if (data[9:0] < m.allowance_limit[address - REG_ALLOWANCE0])
+        m.allowance_limit[address - REG_ALLOWANCE0] = data[9:0];
+      m.track_allowance();
+    end
     csr_access(1'b1, address, data, unused, done);
     if (done) begin
-      if (address >= REG_ALLOWANCE0 && address < REG_ALLOWANCE0 + 4)
+      if (address >= REG_ALLOWANCE0 && address < REG_ALLOWANCE0 + 4) begin
         m.allowance[address - REG_ALLOWANCE0] = data[9:0];
+        m.allowance_limit[address - REG_ALLOWANCE0] = data[9:0];
+        m.track_allowance();
+      end
       if (address == REG_QUANTUM)
         m.quantum_written(selected_queue, inject == "quantum" && (selected_queue & 3) == 3 ? 16 * data[13:0] : data[13:0]);
       if (address == REG_QUEUE_SELECT)
@@ -1041,6 +1050,8 @@ module jurmala_shp_tb;
              m.valid_words, m.returns_seen, m.absolutes_seen, m.resyncs_seen, ready_falls, skid_words);
     $display("RESULT round-robin orders checked %0d, open %0d, free %0d, credit bound checks %0d, idle words after a reported one %0d",
              m.order_checks, m.order_open, m.order_free, m.bound_checks, m.idle_repeats);
+    $display("RESULT limits exempted %0d boundaries (short packets %0d, payoff %0d), %0d idle words with a stored packet, %0d class choices",
+             m.exempt_boundaries, m.exempt_short, m.exempt_payoff, m.exempt_idle, m.exempt_choices);
     if (errors == 0)
       $display("BENCH PASS");
     else begin

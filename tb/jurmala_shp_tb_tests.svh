@@ -428,6 +428,7 @@
           m.dropped_packets++;
         void'(m.waiting[q].pop_front());
       end
+    m.track_allowance();
     $display("RESULT full buffer: %0d packets dropped", m.dropped_packets);
     if (m.dropped_packets == 0)
       tb_fail("the buffer never filled");

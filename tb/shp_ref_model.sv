@@ -97,9 +97,28 @@ package shp_ref_pkg;
     bit bound_reported[QUEUES];
     longint bound_checks;
 
+    // limits of the word selection rule: short packets, and the payoff of a lowered allowance
+    int now_cycle;
+    int limit_window = 1024;
+    int last_short_start;
+    int allowance_limit[4];
+    bit over_now;
+    int over_start;
+    int over_end;
+    int over_end_before;
+    longint exempt_boundaries;
+    longint exempt_short;
+    longint exempt_payoff;
+    longint exempt_idle;
+    longint exempt_choices;
+
     function new();
       for (int c = 0; c < 64; c++)
         current[c] = -1;
+      last_short_start = -1000000;
+      over_start = -1000000;
+      over_end = -1000000;
+      over_end_before = -1000000;
       reset_core();
       zero_until = 0;
       blind_until = 0;
@@ -113,6 +132,51 @@ package shp_ref_pkg;
 
     function bit served_queue(int queue);
       return (queue >> 2) < containers;
+    endfunction
+
+    // every cell that the block may still hold, packets that a packet reset may discard included
+    function int held_any(int queue);
+      int cells = 0;
+      for (int i = 0; i < waiting[queue].size(); i++)
+        cells += packet_cells(packets[waiting[queue][i]].words);
+      if (current[queue >> 2] >= 0 && packets[current[queue >> 2]].queue == queue)
+        cells += packet_cells(packets[current[queue >> 2]].words);
+      return cells;
+    endfunction
+
+    // called wherever cells held or an allowance register change
+    function void track_allowance();
+      bit over = 0;
+      for (int q = 0; q < QUEUES && !over; q++)
+        if (served_queue(q) && held_any(q) > allowance_limit[q & 3])
+          over = 1;
+      if (over && !over_now) begin
+        over_end_before = over_end;
+        over_start = now_cycle;
+      end
+      if (!over && over_now)
+        over_end = now_cycle;
+      over_now = over;
+    endfunction
+
+    // limits in force at a boundary of cycle t: bit 0 short packets, bit 1 payoff of a lowered allowance
+    function int limits_at(int t);
+      int which = 0;
+      if (last_short_start < t && t - last_short_start <= limit_window)
+        which |= 1;
+      if (t >= over_start && (over_now || t - over_end <= limit_window))
+        which |= 2;
+      if (t - over_end_before <= limit_window)
+        which |= 2;
+      return which;
+    endfunction
+
+    function void count_exempt(int which);
+      exempt_boundaries++;
+      if (which & 1)
+        exempt_short++;
+      if (which & 2)
+        exempt_payoff++;
     endfunction
 
     // core reset: everything held is lost
@@ -149,6 +213,8 @@ package shp_ref_pkg;
           backlogged[c][k] = 0;
       end
       allowance = '{0, 0, 0, 0};
+      allowance_limit = '{0, 0, 0, 0};
+      track_allowance();
       dropped_credit = 0;
       dropped_credit_known = 1;
       overruns = 0;
@@ -189,6 +255,7 @@ package shp_ref_pkg;
         backlog_words[queue >> 2] += words;
         if (bytes > longest[queue])
           longest[queue] = bytes;
+        track_allowance();
       end else begin
         packets[packets.size() - 1].state = PKT_DROPPED;
         protocol_errors++;
@@ -210,6 +277,7 @@ package shp_ref_pkg;
         if (waiting[q][i] == id) begin
           waiting[q].delete(i);
           backlog_words[q >> 2] -= packets[id].words;
+          track_allowance();
           return;
         end
     endfunction
@@ -497,6 +565,10 @@ package shp_ref_pkg;
         order_pointer[c] = k;
         order_turn_over[c] = 0;
         order_deficit[c][k] += quantum[c * 4 + k];
+      end else if (binding == loose_pick && k != binding && limits_at(now) != 0) begin
+        order_open++;
+        order_synced[c] = 0;
+        return;
       end else if (binding == loose_pick) begin
         order_checks++;
         if (k != binding) begin
@@ -544,6 +616,7 @@ package shp_ref_pkg;
       return text;
     endfunction
 
+    // a return is due within 64 pkt_clk cycles, or 128 during the payoff of a lowered allowance, each with 16 to spare
     function void finish_packet(int id, realtime now);
       credit_return_t r;
       packets[id].state = PKT_GONE;
@@ -551,8 +624,10 @@ package shp_ref_pkg;
       r.cells = packet_cells(packets[id].words);
       r.id = id;
       r.left = now;
+      r.due = now + ((limits_at(now_cycle) & 2) != 0 ? 144 : 80) * pkt_period;
       returns.push_back(r);
       departed.push_back(r);
+      track_allowance();
     endfunction
 
     function void expect_word(int c, logic sop, logic eop, logic [3:0] bytes, logic [127:0] data);
@@ -575,6 +650,7 @@ package shp_ref_pkg;
     function void start_packet(int c, int issued, logic [127:0] data);
       int id = int'(data[127:96]);
       int q;
+      int limits;
       if (id < 0 || id >= packets.size()) begin
         fail($sformatf("container %0d: start word of unknown packet, data %h", c, data));
         return;
@@ -594,6 +670,7 @@ package shp_ref_pkg;
         if (packets[waiting[q][0]].broken)
           dropped_packets++;
         void'(waiting[q].pop_front());
+        track_allowance();
       end
       if (waiting[q].size() == 0 || waiting[q][0] != id) begin
         fail($sformatf("queue %0d: packet %0d left out of order", q, id));
@@ -602,20 +679,32 @@ package shp_ref_pkg;
       end else
         void'(waiting[q].pop_front());
 
-      // class rules at a binding boundary
+      // class rules at a binding boundary, free inside the limits
       boundaries++;
+      limits = limits_at(issued);
+      if (limits != 0 && issued - last_start[c] >= 4 && (ready_packet(q, issued) || ready_packet(c * 4, issued)))
+        count_exempt(limits);
       if (issued - last_start[c] >= 4 && (q & 3) != 0 && ready_packet(c * 4, issued)) begin
-        fail($sformatf("container %0d: class %0d packet %0d won a boundary at %0d over class 0 packet %0d",
-                       c, q & 3, id, issued, waiting[c * 4][0]));
+        if (limits != 0)
+          exempt_choices++;
+        else
+          fail($sformatf("container %0d: class %0d packet %0d won a boundary at %0d over class 0 packet %0d",
+                         c, q & 3, id, issued, waiting[c * 4][0]));
       end
-      if (issued - last_start[c] >= 4 && ready_packet(c * 4, issued))
+      if (limits == 0 && issued - last_start[c] >= 4 && ready_packet(c * 4, issued))
         class0_binding++;
       class_bytes[c][q & 3] += packets[id].bytes;
       started_classes[c].push_back(q & 3);
-      if ((q & 3) != 0) begin
+      // shares are held to their bound only over intervals that begin after the last boundary inside a limit
+      if ((q & 3) != 0 && limits != 0)
+        for (int k = 1; k < 4; k++)
+          backlogged[c][k] = 0;
+      if ((q & 3) != 0 && limits == 0) begin
         release_shares(c, q & 3);
         check_shares(c);
       end
+      if (packets[id].bytes < 64)
+        last_short_start = issued;
       update_backlog(c, issued);
       if ((q & 3) != last_class[c])
         class_changes++;
@@ -651,7 +740,10 @@ package shp_ref_pkg;
           order_boundary(c, a.issued, 0, 0);
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
-        else if (must_serve(c, a.issued) && idle_reported[c] == last_start[c])
+        else if (must_serve(c, a.issued) && limits_at(a.issued) != 0) begin
+          exempt_idle++;
+          count_exempt(limits_at(a.issued));
+        end else if (must_serve(c, a.issued) && idle_reported[c] == last_start[c])
           idle_repeats++;
         else if (must_serve(c, a.issued)) begin
           idle_reported[c] = last_start[c];
@@ -737,26 +829,24 @@ package shp_ref_pkg;
     function void check_return_age(realtime now);
       if (loose)
         return;
-      for (int i = 0; i < returns.size(); i++)
-        if (!excess_allowed[returns[i].queue]) begin
-          if (now - returns[i].left > 80 * pkt_period) begin
-            fail($sformatf("credit return for packet %0d of queue %0d missing", returns[i].id, returns[i].queue));
-            returns.delete(i);
-          end
-          return;
+      for (int i = returns.size() - 1; i >= 0; i--)
+        if (!excess_allowed[returns[i].queue] && now > returns[i].due) begin
+          fail($sformatf("credit return for packet %0d of queue %0d missing", returns[i].id, returns[i].queue));
+          returns.delete(i);
         end
     endfunction
 
-    // credit invariant of every queue: once the returns of packets that left more than 80 pkt_clk
-    // cycles ago have arrived, C = max(0, A - H), and no return may come early or twice
+    // credit invariant of every queue: once the returns of packets whose return is due have arrived,
+    // C = max(0, A - H), and no return may come early or twice
     function void check_credit_bounds(realtime now, int open_queue);
       int recent[QUEUES];
-      while (departed.size() > 0 && now - departed[0].left > 80 * pkt_period)
+      while (departed.size() > 0 && now - departed[0].left > 144 * pkt_period)
         void'(departed.pop_front());
       for (int q = 0; q < QUEUES; q++)
         recent[q] = 0;
       foreach (departed[i])
-        recent[departed[i].queue] += departed[i].cells;
+        if (now <= departed[i].due)
+          recent[departed[i].queue] += departed[i].cells;
       for (int q = 0; q < QUEUES; q++)
         if (served_queue(q) && engine_credit_valid[q] && q != open_queue) begin
           int held = held_cells(q);

@@ -3,7 +3,7 @@
 module shp_return_fill_monitor (
   input logic       clk,
   input logic       reset,
-  input logic [3:0] fill
+  input logic [5:0] fill
 );
 
   int highest;

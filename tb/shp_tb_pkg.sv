@@ -45,6 +45,7 @@ package shp_tb_pkg;
     int cells;
     int id;
     realtime left;
+    realtime due;
   } credit_return_t;
 
   // one generator for every simulator, so a seed repeats exactly
