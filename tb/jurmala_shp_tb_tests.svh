@@ -1249,7 +1249,69 @@
     drain(10 * frame_length);
     check_quiet("one-word withheld packets");
     release_withheld(3, 64, withheld);
+
+    // 4 and 5: class 2 lowered on every container while each sends class 2 packets, 64-byte ones and then one-word
+    // ones, every container requested in turn so that the packets in progress end in consecutive cycles
+    lowered_everywhere(64, 4, 0);
+    lowered_everywhere(16, 8, 1);
     check_counters("return FIFO");
+  endtask
+
+  // the resync that applies the lowered allowance runs under the traffic
+  // one-word packets would leave before their sweeps, so their requests start at the sweep of the first queue
+  task automatic lowered_everywhere(int bytes, int depth, bit at_sweep);
+    int withheld[$];
+    int all[$];
+    int cells;
+    int count;
+    realtime start;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    reg_write(REG_ALLOWANCE0 + 2, 8);
+    resync_and_wait();
+    keep_clear();
+    for (int c = 0; c < m.containers; c++) begin
+      all.push_back(c);
+      withheld.push_back(c * 4 + 2);
+      keep(c * 4 + 2, depth, bytes, bytes);
+    end
+    gen_mode = GEN_KEEP;
+    wait_core(1500);
+    cells = 0;
+    foreach (withheld[i])
+      cells += m.held_cells(withheld[i]);
+    $display("RESULT return_fifo: class 2 lowered on %0d containers holding %0d cells in %0d-byte packets from %0t",
+             m.containers, cells, bytes, $realtime);
+    if (!at_sweep) begin
+      script_turns(all, 80 * m.containers, 1);
+      wait_core(3 * m.containers);
+    end
+    // queues that run empty before their sweep are not withheld, and the credit checks judge every absolute value
+    reg_write(REG_ALLOWANCE0 + 2, 1);
+    foreach (withheld[i])
+      m.excess_allowed[withheld[i]] = 1;
+    start = $realtime;
+    fork
+      resync_and_wait();
+      if (at_sweep) begin
+        while (absolute_time[withheld[0]] < start)
+          @(posedge core_clk);
+        script_turns(all, 80 * m.containers, 1);
+      end
+    join
+    gen_mode = GEN_OFF;
+    count = 0;
+    foreach (withheld[i])
+      if (absolute_value[withheld[i]] == 0)
+        count++;
+    $display("RESULT return_fifo: %0d of %0d class 2 queues withheld by the resync", count, withheld.size());
+    if (count < withheld.size() / 2)
+      tb_fail($sformatf("only %0d class 2 queues withheld", count));
+    wait_empty(withheld, 6 * frame_length, "class 2 lowered on every container");
+    wait_script();
+    drain(10 * frame_length);
+    check_quiet("class 2 lowered on every container");
+    release_withheld(2, 240, withheld);
   endtask
 
   // three class 0 packets at a time, so that the later two wait in their queue for a boundary
