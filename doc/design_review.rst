@@ -229,7 +229,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        entries. The case of a whole class lowered still overflows and stays
        open: a bound by construction needs the payoff at the take and about
        1,300 flops to carry it, which the outline does not hold.
-     - ``+test=return_fifo``, which fails while the open case remains
+     - ``+test=return_fifo`` (one withheld queue, and class 2 lowered on all 48
+       containers under traffic with 64-byte and one-word packets)
    * - DR-24
      - A container requested in every second cycle between eight containers
        that start 64-byte packets in a burst. The promotion register went ahead
@@ -283,7 +284,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - serious
      - None. The rate of takes is that of the single-port queue-state macro.
        Listed as an open point.
-     - a directed simulation outside the testbench, which fails
+     - ``+test=quanta`` and ``+test=return_fifo`` (short packets, inside the
+       limit of the word selection rule)
    * - DR-29
      - A class's first packet is taken as it reaches an empty queue, and more
        packets of the class arrive before it is sent. The take set the
