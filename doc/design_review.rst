@@ -231,7 +231,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        bounds at 48 containers (specification, section Return FIFO). The
        interface specification lets the word selection rule lapse during the
        payoff of a lowered allowance.
-     - ``+test=return_fifo``, with the case of the bound
+     - ``+test=return_fifo`` (one withheld queue, and class 2 lowered on all 48
+       containers under traffic with 64-byte and one-word packets)
    * - DR-24
      - A container requested in every second cycle between eight containers
        that start 64-byte packets in a burst. The promotion register went ahead
@@ -288,7 +289,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        packet started in the 1,024 cycles before a boundary is 64 bytes or
        more, and the testbench shows that shorter packets keep order and
        credit.
-     - ``+test=return_fifo``, ``+test=quanta``
+     - ``+test=quanta`` and ``+test=return_fifo`` (short packets, inside the
+       limit of the word selection rule)
    * - DR-29
      - A class's first packet is taken as it reaches an empty queue, and more
        packets of the class arrive before it is sent. The take set the
@@ -310,13 +312,27 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        register command in flight. It goes after takes, and ahead of them once
        it has waited 16 cycles.
      - ``+test=quanta``
+   * - DR-31
+     - ``+test=single +seed=5`` as the sign-off bench builds it. Container 15
+       with quanta of 71, 93 and 145 bytes, each at least half the longest
+       packet of its queue, in the order sweep with containers in turn.
+       Classes 1 and 2 each got a quantum and stayed at or below zero, and at
+       the next boundary class 3 started again where the surplus round robin
+       gives class 1 (deficits -33, -35 and -82). The same run fails with the
+       RTL of 2120b52, and other simulators draw other traffic from the seed
+       and pass.
+     - serious
+     - None yet. The fault lies in the round robin's pass over a class whose
+       turn would be refused, which owes that class its quantum. Listed as an
+       open point.
+     - ``+test=single +seed=5``, which fails
 
 DR-15 to DR-22, DR-24 to DR-26, DR-29 and DR-30 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, DR-28 is settled by a limit of the interface's word selection rule, and
-DR-27 is open. DR-18 to DR-30 were found after the
+DR-27 and DR-31 are open. DR-18 to DR-31 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their

@@ -564,9 +564,11 @@ cycles from Q0 to the next head and the margin), so 19 cycles are enough, and
 it continues the turn. A refused take leaves the round-robin slot EMPTY until
 the take of the next class delivers its candidate, about seven cycles, and a
 boundary in that time can give an idle word although a packet of classes 1 to 3
-is stored. No take is refused while every quantum is at least half the longest
-packet of its queue (section Round-robin choice), which the interface
-specification requires.
+is stored. With every quantum at least half the longest packet of its queue,
+which the interface specification requires, two quanta always make a deficit
+positive, and the round robin passes over a class whose turn one quantum would
+leave refused (section Round-robin choice). That pass-over still departs from
+the rule in one bench run (section Open points).
 
 Link look-ahead
 ---------------
@@ -1312,6 +1314,16 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
+* Round-robin pass-over. The round robin passes over a class whose new turn
+  would be refused and owes it the quantum (section Round-robin choice). In
+  ``+test=single +seed=5`` as the sign-off bench builds it, container 15 has
+  quanta of 71, 93 and 145 bytes. Classes 1 and 2 each got one quantum and
+  stayed at or below zero, and at the next boundary class 3 started again where
+  the surplus round robin gives class 1, so the order departs from the
+  interface's rule. The RTL of 2120b52 does the same. A quantum of half the
+  longest packet does not keep every take from being refused, since a deficit
+  can end a turn as low as one byte above minus the longest packet. The cause in
+  the RTL has not been found.
 * Outline. The current RTL synthesizes about 520 um2 larger than the frozen RTL
   of run 17, 276 um2 of it for the return FIFO of 33 entries, and the target
   utilization of 53% would give a die of about 46,100 um2, above the 44,921 um2
