@@ -8,13 +8,16 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-Every figure in this document comes from run 19, the clean build of commit
-0afaf2f, from the views and reports that ``make views`` made from it, and from
-sign-off's run S8 on that layout where sign-off is named. Run 23 of the current
-RTL keeps the same outline, pins, grid and views, and its figures are in the
-run records. The block is not yet signed off, and its open items are those of
-the sign-off pending list. Figures that rest on the typical-only
-SRAM views are marked as estimates.
+The figures in this document come from run 25, the layout of RTL commit 75597e7
+with the floorplan of commit bb06525, which is the layout to be released. They
+are those of its flow reports, of the views that ``make views`` made from it,
+of the project's own checks on it, and, where sign-off is named, of sign-off's
+two runs on that layout (slack and electrical in one, size, placement, routing,
+power and slack in the other). Static IR drop, DRC and LVS have not been run on
+run 25 yet, so the IR figures below come from run 23 (sign-off S9 and S10)
+until the release run measures them. The block is not yet signed off, and its
+open items are those of the sign-off pending list. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
 Outline and placement
 =====================
@@ -26,9 +29,9 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        14,738 um2, 97,865 cells
+   standard cells        15,239.6 um2, 102,804 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      53.7%
+   core utilization      54.8%
    ===================== ==================================================
 
 The block should be placed with its east edge facing its mapper and its west
@@ -50,45 +53,45 @@ range that a port occupies along the edge, listed by its first bit.
    ====== ===== ======================= ===== =================
    Edge   Layer Port                    Bits  Span (um)
    ====== ===== ======================= ===== =================
-   west   M4    ``ing_data``            128   66.3 to 107.2
-                ``ing_ready``           1     115.9
-                ``pkt_rst_n``           1     117.0
-                ``ing_valid``           1     117.1
-                ``ing_sop``             1     125.7
-                ``pkt_clk``             1     127.8
-                ``cred_cells``          10    131.9 to 133.8
-                ``cred_queue``          8     132.0 to 133.4
-                ``ing_bytes``           4     133.3 to 146.6
-                ``cred_init``           1     133.6
-                ``ing_queue``           8     134.2 to 147.3
-                ``cred_valid``          1     139.9
-                ``ing_eop``             1     143.5
-   east   M4    ``egr_data``            128   8.4 to 92.0
-                ``egr_bytes``           4     74.4 to 74.7
-                ``egr_eop``             1     75.0
-                ``egr_sop``             1     78.2
-                ``core_clk``            1     90.3
-                ``map_req_container``   6     93.5 to 94.4
-                ``map_cnt_container``   6     97.4 to 107.6
-                ``egr_idle``            1     102.9
-                ``egr_container``       6     103.3 to 104.4
-                ``egr_valid``           1     103.5
-                ``map_cnt_words``       10    107.7 to 108.7
-                ``map_req_valid``       1     108.4
-                ``map_cnt_valid``       1     109.0
-                ``map_frame``           1     109.6
-                ``core_rst_n``          1     117.5
-   north  M5    ``csr_wdata``           32    2.0 to 108.0
-                ``csr_rdata``           32    76.8 to 112.2
-                ``reg_rst_n``           1     79.9
-                ``reg_clk``             1     100.3
-                ``csr_req``             1     101.4
-                ``csr_addr``            12    102.1 to 108.1
-                ``csr_write``           1     102.6
-                ``csr_ack``             1     102.9
+   west   M4    ``ing_data``            128   65.2 to 106.8
+                ``pkt_rst_n``           1     115.3
+                ``ing_ready``           1     119.5
+                ``ing_valid``           1     120.5
+                ``pkt_clk``             1     129.1
+                ``cred_valid``          1     136.2
+                ``ing_bytes``           4     137.4 to 148.8
+                ``ing_queue``           8     137.5 to 149.2
+                ``cred_cells``          10    146.3 to 149.0
+                ``cred_queue``          8     146.4 to 149.1
+                ``ing_sop``             1     147.2
+                ``ing_eop``             1     148.1
+                ``cred_init``           1     148.4
+   east   M4    ``egr_data``            128   7.8 to 90.7
+                ``egr_bytes``           4     66.2 to 66.4
+                ``egr_eop``             1     69.3
+                ``egr_sop``             1     73.7
+                ``map_cnt_container``   6     87.2 to 95.7
+                ``core_clk``            1     91.4
+                ``egr_container``       6     96.4 to 97.7
+                ``egr_idle``            1     96.7
+                ``egr_valid``           1     96.9
+                ``map_req_container``   6     98.5 to 100.0
+                ``map_cnt_words``       10    98.9 to 99.9
+                ``map_req_valid``       1     100.4
+                ``map_cnt_valid``       1     100.8
+                ``map_frame``           1     102.7
+                ``core_rst_n``          1     115.3
+   north  M5    ``csr_wdata``           32    2.0 to 109.5
+                ``csr_rdata``           32    76.6 to 113.4
+                ``reg_rst_n``           1     101.6
+                ``reg_clk``             1     102.0
+                ``csr_req``             1     103.2
+                ``csr_addr``            12    104.0 to 109.5
+                ``csr_write``           1     104.2
+                ``csr_ack``             1     105.3
    south  M5    ``test_mode``           1     133.1
                 ``scan_out``            16    133.2 to 134.6
-                ``scan_en``             1     200.4
+                ``scan_en``             1     203.7
                 ``scan_in``             16    244.9 to 248.5
    ====== ===== ======================= ===== =================
 
@@ -105,7 +108,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.7%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.6%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -141,7 +144,9 @@ the latency of the block's tree, because both buses are timed flop to flop and
 the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
-the registers that sign-off measured, and the range of the clock tree check.
+the port registers that sign-off's clock check measures, and the range of the
+clock tree check. Sign-off's clock check has not been run on run 25 yet, and
+the release run will give that column.
 Sign-off and the check drive each clock pin with the port driver of the
 block's constraints (BUFx4), and the check takes late arrivals and includes the
 SRAM clock pins.
@@ -151,12 +156,12 @@ SRAM clock pins.
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     191.5 to 240.3  245.0            251.2 to 283.9
-   ``core_clk`` TT     145.1 to 184.3  179.0            181.9 to 208.5
-   ``core_clk`` FF     118.6 to 153.2  143.3            143.7 to 167.9
-   ``pkt_clk``  SS     81.6 to 94.5    109.8            117.6 to 120.8
-   ``pkt_clk``  TT     62.5 to 71.8    80.0             85.0 to 88.1
-   ``pkt_clk``  FF     51.8 to 59.8    64.4             67.7 to 70.9
+   ``core_clk`` SS     205.4 to 260.0  not run          239.3 to 276.4
+   ``core_clk`` TT     156.6 to 199.7  not run          179.3 to 208.3
+   ``core_clk`` FF     127.0 to 170.1  not run          144.2 to 173.1
+   ``pkt_clk``  SS     81.4 to 94.9    not run          104.1 to 108.1
+   ``pkt_clk``  TT     61.6 to 71.5    not run          76.5 to 80.4
+   ``pkt_clk``  FF     50.3 to 58.7    not run          61.5 to 65.5
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -192,12 +197,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      354.6 to 391.3          197.8 to 212.5
-   ``egr_data``            394.0 to 515.3          224.1 to 285.4
-   ``cred_*``              340.7 to 402.8          173.9 to 195.9
-   ``ing_ready``           366.6 to 401.8          185.7 to 197.7
-   ``csr_ack``             363.9 to 398.1          195.4 to 205.8
-   ``csr_rdata``           316.9 to 595.7          171.5 to 305.9
+   ``egr_*`` but data      372.3 to 424.6          207.9 to 230.5
+   ``egr_data``            410.8 to 540.2          232.4 to 291.9
+   ``cred_*``              373.9 to 444.1          186.8 to 214.7
+   ``ing_ready``           389.9 to 408.5          192.7 to 203.4
+   ``csr_ack``             401.6 to 423.4          194.2 to 201.2
+   ``csr_rdata``           361.4 to 439.2          177.3 to 207.0
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -213,14 +218,15 @@ x = 9.96 um and ``VSS`` straps at x = 6.76 um. There are no level shifters,
 isolation cells or switched supplies.
 
 Sign-off's static check, at SS with ideal supplies on the twelve straps of each
-rail, gives a drop inside the block of 2.37% on ``VDD`` and 1.83% on ``VSS``
-(an estimate, since the SRAM power rests only on their views and the stated
-figures of the requirement). The block's share of the static budget is the
-whole 2.5% of its requirement, counted from its own straps, of which it uses
-2.37%. The drop of the chip grid up to the straps adds to it, so the chip must
-keep its own part of the budget apart and hold its grid's drop at the straps
-within that part. If the chip held both levels to 2.5% together, its grid would
-have 0.13% (0.8 mV) left at ``VDD``.
+rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.83% on ``VSS`` on
+run 23 (sign-off S9 and S10). It has not been run on run 25, and these figures
+stand until the release run measures them. They are an estimate, since the SRAM
+power rests only on their views and the stated figures of the requirement. The
+block's share of the static budget is the whole 2.5% of its requirement, counted
+from its own straps, of which it used 2.36%. The drop of the chip grid up to the
+straps adds to it, so the chip must keep its own part of the budget apart and
+hold its grid's drop at the straps within that part. If the chip held both
+levels to 2.5% together, its grid would have 0.14% (0.9 mV) left at ``VDD``.
 
 .. table:: Power on the sustained workload of the testbench, SS (estimate)
 
@@ -228,13 +234,13 @@ have 0.13% (0.8 mV) left at ``VDD``.
    Part                          mW
    ============================= ==========
    clock tree                    3.4
-   flops                         7.4
+   flops                         7.6
    combinational cells           3.2
    SRAM macros                   42.4
-   total                         56.3
+   total                         56.6
    ============================= ==========
 
-The figures are those of sign-off's power check on this layout. The activity
+The figures are those of sign-off's power check on run 25. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -297,14 +303,16 @@ The mapper may send requests, word counts and ``map_frame`` from the release of
                            every change must be followed by a write of ``COMMAND``
                            bit 0. The sum over the served queues may exceed 512
                            cells only because the engine also counts against the
-                           512-cell buffer.
+                           512-cell buffer. A lowered allowance is paid off as
+                           described below the table.
    ``QUANTUM``             bytes, 14 bits, reset 1024. The range is that of the
                            interface specification, section Register map. Keep it at
-                           or above half the longest packet of its queue, and write
-                           it only while the queue is empty, because otherwise a
-                           boundary can give idle words while packets of classes 1
-                           to 3 are stored (Jurmala-shp specification, section Open
-                           points).
+                           or above half the longest packet of its queue, because a
+                           smaller quantum can leave a new turn without a positive
+                           deficit, and a boundary can then give idle words while
+                           packets of classes 1 to 3 are stored. A write also clears
+                           the deficit of its queue if that is not positive, so the
+                           next turn of the queue starts from the new quantum.
    ``QUEUE_SELECT``        0 to 255 (container in bits 7 to 2, class in bits 1 to 0)
    ``COMMAND`` bit 0       1 starts a resync, which ends within 4,096 ``core_clk``
                            cycles. A command during a resync starts one more after
@@ -314,6 +322,19 @@ The mapper may send requests, word counts and ``map_frame`` from the release of
    containers              0 to 47 are served in this layout (``CONTAINERS`` is 48).
                            A request or count for 48 to 63 is a protocol error.
    ======================= ========================================================
+
+An allowance may be lowered under traffic. The resync that follows the write
+finds the queues that hold more cells than their new allowance, and the block
+withholds their returns until they are paid off. During that payoff every
+return passes through a return FIFO of the block, which holds at most 33
+returns at 48 containers, and a return comes within 128 ``pkt_clk`` cycles
+instead of 64. While five or more returns wait in that FIFO, the block starts
+no packet on any container, so that the FIFO keeps its bound and no return is
+lost. Packet boundaries can then give idle words, and the word selection rule
+does not bind while a queue holds more cells than its allowance or in the 1,024
+``core_clk`` cycles after the last such queue comes within it. The interface
+specification gives these rules in its sections Word selection and Credit
+return.
 
 Scan
 ====
@@ -346,9 +367,9 @@ can concatenate or compress.
 The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
-which is at least the block's worst hold slack in shift at FF, 5.4 ps in the
-hold report and 4.2 ps in sign-off's timing, beyond the 8 ps of hold
-uncertainty. The chip must keep that skew under 4 ps, or time the paths between
+which is at least the block's worst hold slack in shift at FF, 6.2 ps in the
+hold report and 6.9 ps in sign-off's timing, beyond the 8 ps of hold
+uncertainty. The chip must keep that skew under 6 ps, or time the paths between
 domains flat.
 
 Hand-off views
@@ -393,26 +414,28 @@ database, and lists each with its size and the script that made it in
 
 Both SDC files were read back on the handed-off netlist and SPEF without a
 constraint that matches nothing, and at TT they give the same worst hold slack
-as the flow (9.6 ps for ``core_clk`` in both modes).
+as the flow for ``core_clk`` in both modes (12.95 ps, which the flow reports as
+12.9 ps).
 
 Hold report
 -----------
 
 The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout, on its own extraction, reads about
-1 ps less at FF (4.5 ps in ``func`` and 4.2 ps in ``shift``).
+Sign-off's own timing of the same layout, on its own extraction, reads 6.9 ps
+at FF in both modes, 1.8 ps less than the hold report in ``func`` and 0.7 ps
+more in ``shift``.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     10.6           0                      76.6 (estimate)
-   func    TT     9.6            0                      36.1 (estimate)
-   func    FF     5.4            0                      13.3 (estimate)
-   shift   SS     10.6           0                      76.6 (estimate)
-   shift   TT     9.6            0                      36.1 (estimate)
-   shift   FF     5.4            0                      13.3 (estimate)
+   func    SS     15.2           0                      87.0 (estimate)
+   func    TT     12.9           0                      40.3 (estimate)
+   func    FF     8.7            0                      12.9 (estimate)
+   shift   SS     15.2           0                      87.0 (estimate)
+   shift   TT     12.9           0                      40.3 (estimate)
+   shift   FF     6.2            0                      12.9 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -420,15 +443,16 @@ Sign-off's own timing of the same layout, on its own extraction, reads about
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    90     7.73       0.05%
-   SRAM pins             1,116  66.11      0.45% (estimate)
-   scan chains           1,035  60.90      0.41%
-   other paths           239    16.56      0.11%
-   all                   2,480  151.30     1.03%, against the 9% limit
+   cross-domain paths    133    12.22      0.08%
+   SRAM pins             1,037  61.80      0.41% (estimate)
+   scan chains           1,965  115.63     0.76%
+   other paths           252    17.74      0.12%
+   all                   3,387  207.40     1.36%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
-the cause of 2,403 of them, and tracing what each chain drives agrees for 2,391.
-The other 77 were inserted by setup repair and are classed by tracing. Delay
-cells that setup repair used as plain buffers (1,425 cells, 0.56% of cell
-area) are not counted as hold buffers.
+the cause of 3,311 of them, and tracing what each chain drives agrees for 3,301.
+The other 76 were inserted by setup repair and are classed by tracing. Delay
+cells that serve as plain buffers are not counted as hold buffers. Setup repair
+used 1,095 of them (0.42% of cell area), and 219 more sit at ports and on slow
+nets (0.09%).
