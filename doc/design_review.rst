@@ -322,9 +322,15 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        RTL of 2120b52, and other simulators draw other traffic from the seed
        and pass.
      - serious
-     - None yet. The fault lies in the round robin's pass over a class whose
-       turn would be refused, which owes that class its quantum. Listed as an
-       open point.
+     - None yet. Traced in that run: class 3's last packet started while the
+       promotion register was held, so its slot went empty with the queue
+       not empty, and the take arbiter later picked class 3 again for a new
+       turn (classes 1 and 2 passed over). A pick of the current class sets
+       the clear flag, which is meant for a queue that ran empty, so the new
+       turn started from 0 + 145 where the rule gives -126 + 145 = 19. The fix
+       needs the descriptor to keep, for the current class, whether its
+       queue held a packet when its turn ended, on the path of the worst
+       setup slack. Listed as an open point.
      - ``+test=single +seed=5``, which fails
 
 DR-15 to DR-22, DR-24 to DR-26, DR-29 and DR-30 were fixed in the design, and

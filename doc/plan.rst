@@ -1322,8 +1322,14 @@ These points are known to be open in the current design and its trial runs.
   the surplus round robin gives class 1, so the order departs from the
   interface's rule. The RTL of 2120b52 does the same. A quantum of half the
   longest packet does not keep every take from being refused, since a deficit
-  can end a turn as low as one byte above minus the longest packet. The cause in
-  the RTL has not been found.
+  can end a turn as low as one byte above minus the longest packet. In that run
+  class 3's last packet of a turn started while the promotion register was
+  held, so its slot went empty with packets still stored, and the take arbiter
+  then picked class 3 again for a new turn. A pick of the current class sets the
+  clear flag of a queue that ran empty, so the turn started from 145 bytes where
+  the rule gives -126 + 145 = 19. The descriptor needs a bit a container that
+  tells, for the current class, whether its queue held a packet when the turn
+  ended, and that bit joins the class choice on the worst setup path.
 * Outline. The current RTL synthesizes about 520 um2 larger than the frozen RTL
   of run 17, 276 um2 of it for the return FIFO of 33 entries, and the target
   utilization of 53% would give a die of about 46,100 um2, above the 44,921 um2
