@@ -514,6 +514,8 @@ module shp_prefetch #(
       logic [2:0]  positive_next;
       logic [2:0]  turn_next;
       logic [2:0]  skip_next;
+      logic        ran_empty;
+      logic        ran_empty_next;
 
       assign current_class = (pointer[container] == 2'd0) ? 2'd3 : pointer[container];
       // the sign written in this cycle is already the one that counts
@@ -597,7 +599,9 @@ module shp_prefetch #(
       // the current class keeps it, because the queue has a packet, and the arbiter's pick of it clears it
       assign next_flag = (next_class == 2'd1) ? positive[container][0] : (next_class == 2'd2) ? positive[container][1] : positive[container][2];
       assign rotation_clear[container] = (next_class != current_class) & !next_flag;
-      assign rotation_keep[container] = (next_class != current_class) & next_flag;
+      // the arbiter's pick of the current class keeps its deficit unless the queue ran empty as the turn ended, since
+      // a held promotion register also leaves the slot empty with packets stored
+      assign rotation_keep[container] = (next_class != current_class) ? next_flag : !ran_empty;
 
       assign loop_here = request_write_q[container];
       assign merge_here = merge_select[container] & !same_merge;
@@ -633,6 +637,7 @@ module shp_prefetch #(
         positive_next = positive[container];
         turn_next = turn[container];
         skip_next = skip[container];
+        ran_empty_next = ran_empty;
         if (loop_here & start0) begin
           slot0_next.state = promote ? PENDING : EMPTY;
           if (promote) begin
@@ -709,12 +714,17 @@ module shp_prefetch #(
         end
         // a class whose queue is empty when the next class is chosen ends its turn there, and one quantum will do
         if (loop_here & ((startr & !defer) | late_choice)) begin
+          ran_empty_next = 1'b0;
           for (int klass = 1; klass < 4; klass++) begin
             if (slotr[container].klass == 2'(klass) && !hints[container].valid[klass]) begin
               positive_next[klass - 1] = 1'b0;
               turn_next[klass - 1] = 1'b1;
+              ran_empty_next = 1'b1;
             end
           end
+        end
+        if (choose_here & choose_rotation) begin
+          ran_empty_next = 1'b0;
         end
         if ((loop_here & promote & !start0 & (sel_rotation_class != current_class)) | (choose_here & choose_rotation & (choose_class != current_class))) begin
           for (int klass = 1; klass < 4; klass++) begin
@@ -754,6 +764,7 @@ module shp_prefetch #(
       logic [2:0]  positive_q;
       logic [2:0]  turn_q;
       logic [2:0]  skip_q;
+      logic        ran_empty_q;
 
       always_ff @(posedge gated_clk) begin
         if (reset) begin
@@ -767,6 +778,7 @@ module shp_prefetch #(
           positive_q <= '0;
           turn_q <= '1;
           skip_q <= '0;
+          ran_empty_q <= 1'b0;
         end else begin
           credit_q <= credit_next;
           pending_q <= pending_next;
@@ -778,8 +790,11 @@ module shp_prefetch #(
           positive_q <= positive_next;
           turn_q <= turn_next;
           skip_q <= skip_next;
+          ran_empty_q <= ran_empty_next;
         end
       end
+
+      assign ran_empty = ran_empty_q;
 
       assign credit[container] = credit_q;
       assign pending[container] = pending_q;
