@@ -322,23 +322,21 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        RTL of 2120b52, and other simulators draw other traffic from the seed
        and pass.
      - serious
-     - None yet. Traced in that run: class 3's last packet started while the
-       promotion register was held, so its slot went empty with the queue
-       not empty, and the take arbiter later picked class 3 again for a new
-       turn (classes 1 and 2 passed over). A pick of the current class sets
-       the clear flag, which is meant for a queue that ran empty, so the new
-       turn started from 0 + 145 where the rule gives -126 + 145 = 19. The fix
-       needs the descriptor to keep, for the current class, whether its
-       queue held a packet when its turn ended, on the path of the worst
-       setup slack. Listed as an open point.
-     - ``+test=single +seed=5``, which fails
+     - Class 3's last packet of a turn started while both take registers
+       were held, so its slot went empty with packets stored, and the take
+       arbiter's later pick of class 3 set the clear flag meant for a queue
+       that ran empty: the new turn started from 0 + 145 where the rule gives
+       -126 + 145 = 19. A ran-empty bit in each descriptor now tells whether
+       the current class's queue was empty at the choice, and only then does a
+       pick of that class clear the deficit.
+     - ``+test=single +seed=5``
 
 DR-15 to DR-22, DR-24 to DR-26, DR-29 and DR-30 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, DR-28 is settled by a limit of the interface's word selection rule, and
-DR-27 and DR-31 are open. DR-18 to DR-31 were found after the
+DR-31 is fixed in the design, and DR-27 is open. DR-18 to DR-31 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their

@@ -383,7 +383,8 @@ counted yet. Each container has one clock gate,
 enabled by any write to the container or by the synchronized core reset.
 Descriptors exist only for served containers. The order of the take registers
 (section Slots) adds three flops in the refill unit, and the return FIFO of 33
-entries (section Return FIFO) 450 in the queue manager. The synthesis of the
+entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
+each descriptor 48. The synthesis of the
 current RTL counts 19,190 flops (run 25).
 
 Slots
@@ -482,11 +483,11 @@ class. The positive bit of a class that is not current is read by nothing, so it
 then keeps whether the queue of the class held a packet. The take of the class's
 next turn carries ``clear`` when it did not. A promotion that starts a new turn
 of the current class keeps the deficit, because the queue holds the packet being
-taken, and the arbiter's pick of the current class clears it, because the slot
-normally goes empty with the queue. When both take registers were held as the
-turn ended, the slot goes empty with a packet in the queue, and the pick then
-clears a deficit that the rule keeps, by at most one longest packet. A turn that
-continues keeps the charged deficit.
+taken. When a promotion cannot be made because both take registers are held, the
+slot goes empty with a packet in the queue, so the descriptor keeps a ran-empty
+bit, set when the current class's queue is empty at the choice and cleared
+otherwise, and the arbiter's pick of the current class clears the deficit only
+when that bit is set. A turn that continues keeps the charged deficit.
 
 A packet starts and empties the round-robin slot together. When its class may go
 on with its turn (positive bit set) but has no valid next head, and the packet
@@ -567,8 +568,7 @@ boundary in that time can give an idle word although a packet of classes 1 to 3
 is stored. With every quantum at least half the longest packet of its queue,
 which the interface specification requires, two quanta always make a deficit
 positive, and the round robin passes over a class whose turn one quantum would
-leave refused (section Round-robin choice). That pass-over still departs from
-the rule in one bench run (section Open points).
+leave refused (section Round-robin choice).
 
 Link look-ahead
 ---------------
@@ -1314,22 +1314,6 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
-* Round-robin pass-over. The round robin passes over a class whose new turn
-  would be refused and owes it the quantum (section Round-robin choice). In
-  ``+test=single +seed=5`` as the sign-off bench builds it, container 15 has
-  quanta of 71, 93 and 145 bytes. Classes 1 and 2 each got one quantum and
-  stayed at or below zero, and at the next boundary class 3 started again where
-  the surplus round robin gives class 1, so the order departs from the
-  interface's rule. The RTL of 2120b52 does the same. A quantum of half the
-  longest packet does not keep every take from being refused, since a deficit
-  can end a turn as low as one byte above minus the longest packet. In that run
-  class 3's last packet of a turn started while the promotion register was
-  held, so its slot went empty with packets still stored, and the take arbiter
-  then picked class 3 again for a new turn. A pick of the current class sets the
-  clear flag of a queue that ran empty, so the turn started from 145 bytes where
-  the rule gives -126 + 145 = 19. The descriptor needs a bit a container that
-  tells, for the current class, whether its queue held a packet when the turn
-  ended, and that bit joins the class choice on the worst setup path.
 * Outline. The current RTL synthesizes about 520 um2 larger than the frozen RTL
   of run 17, 276 um2 of it for the return FIFO of 33 entries, and the target
   utilization of 53% would give a die of about 46,100 um2, above the 44,921 um2
