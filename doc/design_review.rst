@@ -331,16 +331,16 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        pick of that class clear the deficit.
      - ``+test=single +seed=5``
 
-DR-15 to DR-22, DR-24 to DR-26, DR-29 and DR-30 were fixed in the design, and
+DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-31 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, DR-28 is settled by a limit of the interface's word selection rule, and
-DR-31 is fixed in the design, and DR-27 is open. DR-18 to DR-31 were found after the
+DR-27 is open. DR-18 to DR-31 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their
 order, the larger credit and return FIFOs, the direct leave of queued returns, the hold
 on packet starts behind the return FIFO,
-the round-robin turn and skip bits, the waiting round-robin slot and the clear
-flag of a new turn) have not had this review.
+the round-robin turn and skip bits, the waiting round-robin slot, the clear
+flag of a new turn and the ran-empty bit) have not had this review.
