@@ -385,7 +385,7 @@ Descriptors exist only for served containers. The order of the take registers
 (section Slots) adds three flops in the refill unit, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
 each descriptor 48. The synthesis of the
-current RTL counts 19,190 flops (run 25).
+current RTL counts 19,238 flops (run 26).
 
 Slots
 -----
@@ -985,7 +985,7 @@ and skip bits of the current RTL add six flops a container to these figures
    **total**                                                            **18,430**
    ==================================================================== ========
 
-The scan chains of run 25 hold 17,967 flops of the core domain, 1,097 of the
+The scan chains of run 26 hold 18,015 flops of the core domain, 1,097 of the
 packet domain and 91 of the register domain. The 27 first stages of
 synchronizers and the 8 reset synchronizer flops are not scan flops.
 
@@ -1071,12 +1071,12 @@ longest, and cuts each domain into chains that differ by at most one flop. With
 ``ceil(n / k)`` flops, and no split of sixteen one-domain chains gives a shorter
 longest chain.
 
-.. table:: Scan chains, routed run 25 (48 containers)
+.. table:: Scan chains, routed run 26 (48 containers)
 
    ========== ========== ====== ================
    Domain     Scan flops Chains Flops a chain
    ========== ========== ====== ================
-   core_clk   17,967     14     1,283 or 1,284
+   core_clk   18,015     14     1,286 or 1,287
    pkt_clk    1,097      1      1,097
    reg_clk    91         1      91
    ========== ========== ====== ================
@@ -1085,7 +1085,7 @@ The figure of about 1,000 flops a chain followed from the first flop estimate,
 and it cannot be met with one domain a chain and sixteen ports. The chain length
 is therefore ``ceil(n / k)`` of the table, and the floorplan and scan check
 computes it from the netlist and holds each domain's chains to it, within two
-flops of each other. At 100 MHz a chain of 1,284 flops shifts in 12.84 us.
+flops of each other. At 100 MHz a chain of 1,287 flops shifts in 12.87 us.
 
 Clock tree
 ==========
@@ -1314,11 +1314,12 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
-* Outline. The current RTL synthesizes about 520 um2 larger than the frozen RTL
+* Outline. The current RTL synthesizes about 580 um2 larger than the frozen RTL
   of run 17, 276 um2 of it for the return FIFO of 33 entries, and the target
-  utilization of 53% would give a die of about 46,100 um2, above the 44,921 um2
+  utilization of 53% would give a die of about 46,200 um2, above the 44,921 um2
   that the outline allows. The flow therefore holds the core at 246.24 um by
-  174.96 um. Run 25 placed the design there at 53.8% and ended at 54.8% after
-  routing, with +33.8 ps of setup slack on ``core_clk`` at SS in the flow and
-  +51.9 ps in sign-off. A further change of the RTL that needs more area has
-  little room left in this outline.
+  174.96 um. Run 26 placed the design there at 54.0% and ended at 55.0% after
+  routing, with +50.1 ps of setup slack on ``core_clk`` at SS in the flow. The
+  placed utilization lies just above the band of one point around the target
+  that the floorplan and scan check allows, so that check fails on run 26. No
+  change was made to the outline or the flow to pass it.
