@@ -280,8 +280,19 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,239.6
      - `run24.rst`_
+   * - 26
+     - 503f0e3, ran-empty bit of the round robin
+     - GDS, views, sign-off bench, coverage and mutants, own checks
+     - +50.1 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - 0
+     - 0
+     - 15,327.2
+     - `run26.rst`_; placed floorplan check failed on 54.0%
 
 .. _run02_size.rst: run02_size.rst
+.. _run26.rst: run26.rst
 .. _run24.rst: run24.rst
 .. _run05_hold.rst: run05_hold.rst
 .. _run14.rst: run14.rst
