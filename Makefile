@@ -13,9 +13,10 @@ all: gds views
 # the test command of continuous integration
 ci: ci-function ci-flow ci-flow-bad equiv early check-floorplan-scan checks-bad
 
-# sign-off's function checks on the RTL and the bench
+# sign-off's function checks on the RTL and the bench; the mutant check (about 12 minutes on four threads) is
+# left to make signoff, to keep the test near 20 minutes
 ci-function:
-	signoff run signoff/jurmala_shp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
+	signoff run signoff/jurmala_shp.toml --only lock,design,bench,coverage --out build/signoff/ci_function -j 4
 
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/jurmala_shp.toml --early $(FLOW_DIR)/place.def
