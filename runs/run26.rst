@@ -89,3 +89,7 @@ Own checks on run 26 (``make -k checks``): scan shift, reset X, clock tree, util
 The check allows one point around the target of 53% at placement, and the 48 flops of the fix and their logic
 took the placed utilization just over 54.0%. The outline is held as the locked die area requires, and neither
 the check nor the flow was changed to pass it, so it stays a listed miss.
+
+The record was renewed on run 26 by ``signoff run --only size,placement,routing,power,slack --record`` (all five
+passed): 89,456 cells by sign-off's count, 15,327 um2, 785,110 um of wire, 56.7 mW, setup +65.0 ps and hold
++6.0 ps. The other five figures of the record stay those of S10.
