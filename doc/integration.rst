@@ -8,16 +8,16 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-The figures in this document come from run 25, the layout of RTL commit 75597e7
+The figures in this document come from run 26, the layout of RTL commit 503f0e3
 with the floorplan of commit bb06525, which is the layout to be released. They
 are those of its flow reports, of the views that ``make views`` made from it,
 of the project's own checks on it, and, where sign-off is named, of sign-off's
-two runs on that layout (slack and electrical in one, size, placement, routing,
-power and slack in the other). Static IR drop, DRC and LVS have not been run on
-run 25 yet, so the IR figures below come from run 23 (sign-off S9 and S10)
-until the release run measures them. The block is not yet signed off, and its
-open items are those of the sign-off pending list. Figures that rest on the
-typical-only SRAM views are marked as estimates.
+run on that layout (size, placement, routing, power and slack). Static IR drop,
+DRC and LVS have not been run on run 26 yet, so the IR figures below come from
+run 23 (sign-off S9 and S10) until the release run measures them. The block is
+not yet signed off. The sign-off checks that have not been run on this layout
+are left to the release run, and the project's floorplan check fails on it.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Outline and placement
 =====================
@@ -29,10 +29,17 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        15,239.6 um2, 102,804 cells
+   standard cells        15,327.2 um2, 103,834 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      54.8%
+   core utilization      55.0%
    ===================== ==================================================
+
+The project's floorplan check fails on run 26, because the placed design
+(before the clock tree and hold repair) uses 54.0% of the core, just outside the
+band of one point around the 53% target that the check allows. The outline is
+held, so that figure follows the netlist, which the ran-empty bit of each
+descriptor made larger by 48 flops. The check has not been run on the routed
+design of run 26.
 
 The block should be placed with its east edge facing its mapper and its west
 edge facing the packet engine's port for that mapper, so that both buses stay
@@ -53,45 +60,45 @@ range that a port occupies along the edge, listed by its first bit.
    ====== ===== ======================= ===== =================
    Edge   Layer Port                    Bits  Span (um)
    ====== ===== ======================= ===== =================
-   west   M4    ``ing_data``            128   65.2 to 106.8
-                ``pkt_rst_n``           1     115.3
-                ``ing_ready``           1     119.5
-                ``ing_valid``           1     120.5
-                ``pkt_clk``             1     129.1
-                ``cred_valid``          1     136.2
-                ``ing_bytes``           4     137.4 to 148.8
-                ``ing_queue``           8     137.5 to 149.2
-                ``cred_cells``          10    146.3 to 149.0
-                ``cred_queue``          8     146.4 to 149.1
-                ``ing_sop``             1     147.2
-                ``ing_eop``             1     148.1
-                ``cred_init``           1     148.4
-   east   M4    ``egr_data``            128   7.8 to 90.7
-                ``egr_bytes``           4     66.2 to 66.4
-                ``egr_eop``             1     69.3
-                ``egr_sop``             1     73.7
-                ``map_cnt_container``   6     87.2 to 95.7
-                ``core_clk``            1     91.4
-                ``egr_container``       6     96.4 to 97.7
-                ``egr_idle``            1     96.7
-                ``egr_valid``           1     96.9
-                ``map_req_container``   6     98.5 to 100.0
-                ``map_cnt_words``       10    98.9 to 99.9
-                ``map_req_valid``       1     100.4
-                ``map_cnt_valid``       1     100.8
-                ``map_frame``           1     102.7
-                ``core_rst_n``          1     115.3
-   north  M5    ``csr_wdata``           32    2.0 to 109.5
-                ``csr_rdata``           32    76.6 to 113.4
-                ``reg_rst_n``           1     101.6
-                ``reg_clk``             1     102.0
-                ``csr_req``             1     103.2
-                ``csr_addr``            12    104.0 to 109.5
-                ``csr_write``           1     104.2
-                ``csr_ack``             1     105.3
+   west   M4    ``ing_data``            128   66.4 to 107.1
+                ``ing_bytes``           4     91.3 to 119.6
+                ``ing_queue``           8     91.5 to 119.8
+                ``pkt_clk``             1     107.3
+                ``ing_valid``           1     110.4
+                ``ing_ready``           1     111.6
+                ``ing_eop``             1     112.3
+                ``ing_sop``             1     117.1
+                ``pkt_rst_n``           1     119.3
+                ``cred_valid``          1     127.1
+                ``cred_queue``          8     129.4 to 130.4
+                ``cred_cells``          10    129.8 to 131.1
+                ``cred_init``           1     129.9
+   east   M4    ``egr_data``            128   8.7 to 94.1
+                ``core_clk``            1     84.2
+                ``map_req_container``   6     116.8 to 118.2
+                ``egr_container``       6     117.1 to 118.1
+                ``egr_valid``           1     117.7
+                ``egr_idle``            1     117.8
+                ``egr_sop``             1     118.0
+                ``core_rst_n``          1     119.3
+                ``map_req_valid``       1     120.6
+                ``map_cnt_valid``       1     124.2
+                ``map_frame``           1     124.5
+                ``map_cnt_container``   6     125.1 to 134.8
+                ``map_cnt_words``       10    134.4 to 135.7
+                ``egr_eop``             1     149.2
+                ``egr_bytes``           4     149.3 to 149.6
+   north  M5    ``csr_wdata``           32    2.0 to 104.7
+                ``csr_addr``            12    99.9 to 104.8
+                ``csr_write``           1     100.2
+                ``reg_rst_n``           1     103.6
+                ``csr_req``             1     104.1
+                ``reg_clk``             1     104.3
+                ``csr_rdata``           32    106.1 to 111.9
+                ``csr_ack``             1     106.6
    south  M5    ``test_mode``           1     133.1
                 ``scan_out``            16    133.2 to 134.6
-                ``scan_en``             1     203.7
+                ``scan_en``             1     205.3
                 ``scan_in``             16    244.9 to 248.5
    ====== ===== ======================= ===== =================
 
@@ -108,7 +115,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.6%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.7%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -145,7 +152,7 @@ the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
 the port registers that sign-off's clock check measures, and the range of the
-clock tree check. Sign-off's clock check has not been run on run 25 yet, and
+clock tree check. Sign-off's clock check has not been run on run 26 yet, and
 the release run will give that column.
 Sign-off and the check drive each clock pin with the port driver of the
 block's constraints (BUFx4), and the check takes late arrivals and includes the
@@ -156,12 +163,12 @@ SRAM clock pins.
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     205.4 to 260.0  not run          239.3 to 276.4
-   ``core_clk`` TT     156.6 to 199.7  not run          179.3 to 208.3
-   ``core_clk`` FF     127.0 to 170.1  not run          144.2 to 173.1
-   ``pkt_clk``  SS     81.4 to 94.9    not run          104.1 to 108.1
-   ``pkt_clk``  TT     61.6 to 71.5    not run          76.5 to 80.4
-   ``pkt_clk``  FF     50.3 to 58.7    not run          61.5 to 65.5
+   ``core_clk`` SS     225.2 to 283.6  not run          262.1 to 292.5
+   ``core_clk`` TT     168.1 to 214.6  not run          193.8 to 222.6
+   ``core_clk`` FF     134.3 to 178.9  not run          153.8 to 183.7
+   ``pkt_clk``  SS     83.8 to 97.7    not run          110.2 to 115.0
+   ``pkt_clk``  TT     63.3 to 73.7    not run          80.8 to 85.2
+   ``pkt_clk``  FF     52.0 to 61.1    not run          64.8 to 69.3
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -197,12 +204,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      372.3 to 424.6          207.9 to 230.5
-   ``egr_data``            410.8 to 540.2          232.4 to 291.9
-   ``cred_*``              373.9 to 444.1          186.8 to 214.7
-   ``ing_ready``           389.9 to 408.5          192.7 to 203.4
-   ``csr_ack``             401.6 to 423.4          194.2 to 201.2
-   ``csr_rdata``           361.4 to 439.2          177.3 to 207.0
+   ``egr_*`` but data      382.2 to 424.5          210.5 to 230.6
+   ``egr_data``            441.3 to 558.3          243.3 to 296.4
+   ``cred_*``              412.8 to 549.9          205.2 to 264.9
+   ``ing_ready``           508.7 to 548.1          250.3 to 267.2
+   ``csr_ack``             493.7 to 525.5          239.5 to 249.4
+   ``csr_rdata``           496.7 to 574.7          239.8 to 274.8
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -219,7 +226,7 @@ isolation cells or switched supplies.
 
 Sign-off's static check, at SS with ideal supplies on the twelve straps of each
 rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.83% on ``VSS`` on
-run 23 (sign-off S9 and S10). It has not been run on run 25, and these figures
+run 23 (sign-off S9 and S10). It has not been run on run 26, and these figures
 stand until the release run measures them. They are an estimate, since the SRAM
 power rests only on their views and the stated figures of the requirement. The
 block's share of the static budget is the whole 2.5% of its requirement, counted
@@ -235,12 +242,12 @@ levels to 2.5% together, its grid would have 0.14% (0.9 mV) left at ``VDD``.
    ============================= ==========
    clock tree                    3.4
    flops                         7.6
-   combinational cells           3.2
+   combinational cells           3.3
    SRAM macros                   42.4
-   total                         56.6
+   total                         56.7
    ============================= ==========
 
-The figures are those of sign-off's power check on run 25. The activity
+The figures are those of sign-off's power check on run 26. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -351,9 +358,10 @@ every flop with its position and polarity.
    ============= ============ ======= ====================
    Chains        Domain       Flops   At ``scan_out``
    ============= ============ ======= ====================
-   0             ``pkt_clk``  1,097   inverted
-   1 to 9        ``core_clk`` 1,283   inverted
-   10 to 14      ``core_clk`` 1,284   as shifted in
+   0 to 6        ``core_clk`` 1,287   inverted
+   7 to 9        ``core_clk`` 1,286   as shifted in
+   10            ``pkt_clk``  1,097   inverted
+   11 to 14      ``core_clk`` 1,287   inverted
    15            ``reg_clk``  91      inverted
    ============= ============ ======= ====================
 
@@ -361,14 +369,14 @@ every flop with its position and polarity.
 makes each reset synchronizer follow its reset pin, so the resets are direct
 in test. Both must be low in function. In shift the chip drives all three clock
 pins from one scan clock of 100 MHz, and a load of the longest chain takes
-12.8 us. Twelve instances give 192 chains, which the chip's test controller
+12.9 us. Twelve instances give 192 chains, which the chip's test controller
 can concatenate or compress.
 
 The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
-which is at least the block's worst hold slack in shift at FF, 6.2 ps in the
-hold report and 6.9 ps in sign-off's timing, beyond the 8 ps of hold
+which is at least the block's worst hold slack in shift at FF, 9.1 ps in the
+hold report and 6.0 ps in sign-off's timing, beyond the 8 ps of hold
 uncertainty. The chip must keep that skew under 6 ps, or time the paths between
 domains flat.
 
@@ -414,28 +422,28 @@ database, and lists each with its size and the script that made it in
 
 Both SDC files were read back on the handed-off netlist and SPEF without a
 constraint that matches nothing, and at TT they give the same worst hold slack
-as the flow for ``core_clk`` in both modes (12.95 ps, which the flow reports as
-12.9 ps).
+as the flow for ``core_clk`` in both modes (13.59 ps, which the flow reports as
+13.6 ps).
 
 Hold report
 -----------
 
 The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout, on its own extraction, reads 6.9 ps
-at FF in both modes, 1.8 ps less than the hold report in ``func`` and 0.7 ps
-more in ``shift``.
+Sign-off's own timing of the same layout, on its own extraction, reads 7.4 ps
+at FF in ``func`` and 6.0 ps in ``shift``, 1.7 ps and 3.1 ps less than the hold
+report.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     15.2           0                      87.0 (estimate)
-   func    TT     12.9           0                      40.3 (estimate)
-   func    FF     8.7            0                      12.9 (estimate)
-   shift   SS     15.2           0                      87.0 (estimate)
-   shift   TT     12.9           0                      40.3 (estimate)
-   shift   FF     6.2            0                      12.9 (estimate)
+   func    SS     18.0           0                      84.3 (estimate)
+   func    TT     13.6           0                      38.8 (estimate)
+   func    FF     9.1            0                      13.3 (estimate)
+   shift   SS     18.0           0                      84.3 (estimate)
+   shift   TT     13.6           0                      38.8 (estimate)
+   shift   FF     9.1            0                      13.3 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -443,16 +451,16 @@ more in ``shift``.
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    133    12.22      0.08%
-   SRAM pins             1,037  61.80      0.41% (estimate)
-   scan chains           1,965  115.63     0.76%
-   other paths           252    17.74      0.12%
-   all                   3,387  207.40     1.36%, against the 9% limit
+   cross-domain paths    165    14.46      0.09%
+   SRAM pins             921    53.74      0.35% (estimate)
+   scan chains           2,209  129.72     0.85%
+   other paths           391    27.35      0.18%
+   all                   3,686  225.28     1.47%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
-the cause of 3,311 of them, and tracing what each chain drives agrees for 3,301.
-The other 76 were inserted by setup repair and are classed by tracing. Delay
+the cause of 3,645 of them, and tracing what each chain drives agrees for 3,632.
+The other 41 were inserted by setup repair and are classed by tracing. Delay
 cells that serve as plain buffers are not counted as hold buffers. Setup repair
-used 1,095 of them (0.42% of cell area), and 219 more sit at ports and on slow
+used 1,121 of them (0.43% of cell area), and 220 more sit at ports and on slow
 nets (0.09%).
