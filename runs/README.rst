@@ -290,8 +290,19 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,327.2
      - `run26.rst`_; placed floorplan check failed on 54.0%
+   * - S11
+     - release 1.0, clean build of 5360841 by make signoff (layout of run 26)
+     - whole sign-off and own checks, SIGNOFF FAIL on gatesim (quanta) and record
+     - +65.0
+     - 0
+     - +6.0 (shift FF)
+     - 0 router violations
+     - 0
+     - 15,327.2
+     - `s11.rst`_; placed floorplan check failed on 54.0%
 
 .. _run02_size.rst: run02_size.rst
+.. _s11.rst: s11.rst
 .. _run26.rst: run26.rst
 .. _run24.rst: run24.rst
 .. _run05_hold.rst: run05_hold.rst
