@@ -60,4 +60,11 @@ skew 30 ps; pkt_clk 115 ps, skew 5 ps), utilization (55.0%, SLVT 5.1%), hold rep
 buffers 1.47%), the routed floorplan and scan check, and every bad input passed or was caught. The placed
 floorplan and scan check failed on 54.0%, as on run 26 (see that record).
 
-The release run R2, ``signoff run signoff/jurmala_shp.toml --release`` on the same build, started at 01:23.
+The release run R2, ``signoff run signoff/jurmala_shp.toml --release`` on the same build, ran from 01:23 to
+02:48 and failed on the same two checks:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 1108 s
+   SIGNOFF FAIL jurmala_shp (not signed off): 27 passed; failed: gatesim, record; not applicable: frozen,
+   antenna, rebuilt, levels, faults

@@ -15,8 +15,8 @@ The design is **not signed off**. Release 1.0 is commit 5360841: `make signoff` 
 Every timing, layout, electrical, bench, coverage and mutant check passed. The two failures stand in
 signoff/pending with their cause: the gate-level runs of `quanta` stop at an idle word where the RTL run passes,
 and the record's endpoint counts moved by 2.6% after the RTL changes. The release run R2
-(`signoff run --release` on the same build) was started after S11; runs/s11.rst says whether its verdict was
-recorded. Commits after 5360841 change documents and records only.
+(`signoff run --release` on the same build) gave the same verdict, `SIGNOFF FAIL jurmala_shp (not signed off):
+27 passed; failed: gatesim, record` (runs/s11.rst). Commits after 5360841 change documents and records only.
 
 The picture is still drawn from run 23; run 26 has the same outline and macro placement apart from a row height
 between the two ingress macros.
