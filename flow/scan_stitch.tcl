@@ -42,15 +42,19 @@ proc behind_input_buffer {net} {
 }
 
 # split items of {x y object} along the longer side until each part fits
+# The cut falls on a whole number of full parts, so that every part but one holds size items: halving alone
+# would leave parts of size/2 to size items and, for the scan enable tree, nearly twice the leaves.
 proc split_by_location {items size} {
-  if {[llength $items] <= $size} {
+  set count [llength $items]
+  if {$count <= $size} {
     return [list $items]
   }
   set xs [lsort -integer [lmap item $items {lindex $item 0}]]
   set ys [lsort -integer [lmap item $items {lindex $item 1}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
+  set parts [expr {($count + $size - 1) / $size}]
+  set half [expr {($parts / 2) * $size}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
                  [split_by_location [lrange $sorted $half end] $size]]
 }
