@@ -1025,6 +1025,13 @@ the earlier trial runs (11,081 um2) the flow gave a core of 241.5 um by 172.8 um
 and a die of 245.8 um by 177.1 um. The routed trial runs ended at 52.2% to 53.1%
 utilization.
 
+The outline was frozen with the RTL of run 17 at a die of 44,920 um2, the most
+that the locked die area allows. The later RTL synthesizes about 580 um2 larger,
+276 um2 of it for the return FIFO of 33 entries, and 53% would now give a die of
+about 46,200 um2, so the flow holds the core at 246.24 um by 174.96 um. Run 27
+placed the design there at 53.7% and ended at 54.6% after routing, inside the
+band of one point around the target that the floorplan and scan check allows.
+
 Floorplan
 =========
 
@@ -1086,6 +1093,11 @@ and it cannot be met with one domain a chain and sixteen ports. The chain length
 is therefore ``ceil(n / k)`` of the table, and the floorplan and scan check
 computes it from the netlist and holds each domain's chains to it, within two
 flops of each other. At 100 MHz a chain of 1,287 flops shifts in 12.87 us.
+
+The stitch also builds the ``scan_en`` tree by location, with leaves of 16 pins
+and branches of 12. Its cuts fall on whole leaves, so the 19,251 pins of run 27
+take 1,204 leaves, 101 branches and nine buffers at the top. Halving each group
+instead gave 2,048 leaves of about nine pins and 85 um2 more buffers.
 
 Clock tree
 ==========
@@ -1314,12 +1326,3 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
-* Outline. The current RTL synthesizes about 580 um2 larger than the frozen RTL
-  of run 17, 276 um2 of it for the return FIFO of 33 entries, and the target
-  utilization of 53% would give a die of about 46,200 um2, above the 44,921 um2
-  that the outline allows. The flow therefore holds the core at 246.24 um by
-  174.96 um. Run 26 placed the design there at 54.0% and ended at 55.0% after
-  routing, with +50.1 ps of setup slack on ``core_clk`` at SS in the flow. The
-  placed utilization lies just above the band of one point around the target
-  that the floorplan and scan check allows, so that check fails on run 26. No
-  change was made to the outline or the flow to pass it.
