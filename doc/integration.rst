@@ -8,16 +8,22 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-The figures in this document come from run 26, the layout of RTL commit 503f0e3
-with the floorplan of commit bb06525, which is the layout to be released. They
-are those of its flow reports, of the views that ``make views`` made from it,
-of the project's own checks on it, and, where sign-off is named, of sign-off's
-run on that layout (size, placement, routing, power and slack). Static IR drop,
-DRC and LVS have not been run on run 26 yet, so the IR figures below come from
-run 23 (sign-off S9 and S10) until the release run measures them. The block is
-not yet signed off. The sign-off checks that have not been run on this layout
-are left to the release run, and the project's floorplan check fails on it.
+The figures in this document come from run 27, the layout of RTL commit 503f0e3
+with the floorplan of commit bb06525 and the scan enable tree of commit 7669a96,
+which is the layout to be released. They are those of its flow reports, of the
+views that ``make views`` made from it, of the project's own checks on it, and,
+where sign-off is named, of sign-off S12, a whole sign-off run on that layout.
 Figures that rest on the typical-only SRAM views are marked as estimates.
+
+The block is not yet signed off. The project's own checks pass on run 27, and
+S12 passed 27 checks, static IR drop, DRC and LVS among them. One check stays
+open. In the gate-level simulation the quanta test stops at an idle word of
+container 5 on the synthesized and on the final netlist, where the RTL run of
+the same test passes. Antennas were not checked, because the kit has no antenna
+rules. The kit has no LVS deck either, so LVS traced the metal and vias of the
+GDS to the pins of the cells and extracted no device. The DRC deck ran on 94 of
+the 468 windows of the die. DRC and LVS take the four SRAM masters, which have
+no layout, as their LEF pins.
 
 Outline and placement
 =====================
@@ -29,17 +35,18 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        15,327.2 um2, 103,834 cells
+   standard cells        15,161.1 um2, 102,021 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      55.0%
+   core utilization      54.6%
    ===================== ==================================================
 
-The project's floorplan check fails on run 26, because the placed design
-(before the clock tree and hold repair) uses 54.0% of the core, just outside the
-band of one point around the 53% target that the check allows. The outline is
-held, so that figure follows the netlist, which the ran-empty bit of each
-descriptor made larger by 48 flops. The check has not been run on the routed
-design of run 26.
+The project's floorplan check passes on run 27, both on the placed design and
+on the routed one. Before the clock tree and hold repair the cells use 53.7% of
+the core, inside the band of one point around the 53% target that the check
+allows at placement, and the routed design uses 54.6%. The outline is held, so
+the placed figure follows the netlist. The scan enable tree of run 27 fills its
+leaves to 16 pins (1,204 leaves where run 26 had 2,048 of about nine pins), and
+the buffers saved brought the placed figure back inside the band.
 
 The block should be placed with its east edge facing its mapper and its west
 edge facing the packet engine's port for that mapper, so that both buses stay
@@ -115,7 +122,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.7%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.8%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -151,24 +158,22 @@ the latency of the block's tree, because both buses are timed flop to flop and
 the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
-the port registers that sign-off's clock check measures, and the range of the
-clock tree check. Sign-off's clock check has not been run on run 26 yet, and
-the release run will give that column.
-Sign-off and the check drive each clock pin with the port driver of the
-block's constraints (BUFx4), and the check takes late arrivals and includes the
-SRAM clock pins.
+the port registers that sign-off's clock check measures in S12, and the range
+of the clock tree check. Sign-off and the check drive each clock pin with the
+port driver of the block's constraints (BUFx4), and the check takes late
+arrivals and includes the SRAM clock pins.
 
 .. table:: Insertion delay (ps)
 
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     225.2 to 283.6  not run          262.1 to 292.5
-   ``core_clk`` TT     168.1 to 214.6  not run          193.8 to 222.6
-   ``core_clk`` FF     134.3 to 178.9  not run          153.8 to 183.7
-   ``pkt_clk``  SS     83.8 to 97.7    not run          110.2 to 115.0
-   ``pkt_clk``  TT     63.3 to 73.7    not run          80.8 to 85.2
-   ``pkt_clk``  FF     52.0 to 61.1    not run          64.8 to 69.3
+   ``core_clk`` SS     200.9 to 259.1  235.7            233.6 to 276.1
+   ``core_clk`` TT     151.8 to 197.5  176.5            174.3 to 206.5
+   ``core_clk`` FF     123.7 to 165.1  144.0            141.3 to 170.3
+   ``pkt_clk``  SS     81.2 to 95.0    100.3            107.5 to 113.3
+   ``pkt_clk``  TT     61.4 to 71.9    74.2             78.6 to 83.2
+   ``pkt_clk``  FF     50.4 to 59.4    60.1             62.8 to 67.4
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -204,12 +209,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      382.2 to 424.5          210.5 to 230.6
-   ``egr_data``            441.3 to 558.3          243.3 to 296.4
-   ``cred_*``              412.8 to 549.9          205.2 to 264.9
-   ``ing_ready``           508.7 to 548.1          250.3 to 267.2
-   ``csr_ack``             493.7 to 525.5          239.5 to 249.4
-   ``csr_rdata``           496.7 to 574.7          239.8 to 274.8
+   ``egr_*`` but data      368.7 to 411.0          205.9 to 224.6
+   ``egr_data``            403.5 to 545.8          230.0 to 290.8
+   ``cred_*``              367.7 to 437.1          183.8 to 208.2
+   ``ing_ready``           367.6 to 386.7          183.5 to 191.4
+   ``csr_ack``             380.0 to 413.8          188.6 to 198.2
+   ``csr_rdata``           353.3 to 464.7          175.2 to 220.7
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -224,30 +229,29 @@ at TT and 0.77 V at FF. Each is twelve vertical straps on M9, 1.6 um wide and
 x = 9.96 um and ``VSS`` straps at x = 6.76 um. There are no level shifters,
 isolation cells or switched supplies.
 
-Sign-off's static check, at SS with ideal supplies on the twelve straps of each
-rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.83% on ``VSS`` on
-run 23 (sign-off S9 and S10). It has not been run on run 26, and these figures
-stand until the release run measures them. They are an estimate, since the SRAM
-power rests only on their views and the stated figures of the requirement. The
-block's share of the static budget is the whole 2.5% of its requirement, counted
-from its own straps, of which it used 2.36%. The drop of the chip grid up to the
-straps adds to it, so the chip must keep its own part of the budget apart and
-hold its grid's drop at the straps within that part. If the chip held both
-levels to 2.5% together, its grid would have 0.14% (0.9 mV) left at ``VDD``.
+Sign-off's static check in S12, at SS with ideal supplies on the twelve straps
+of each rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.82% on
+``VSS``. Both figures are estimates, since the SRAM power rests only on their
+views and the stated figures of the requirement. The block's share of the
+static budget is the whole 2.5% of its requirement, counted from its own
+straps, of which it used 2.36%. The drop of the chip grid up to the straps adds
+to it, so the chip must keep its own part of the budget apart and hold its
+grid's drop at the straps within that part. If the chip held both levels to
+2.5% together, its grid would have 0.14% (0.9 mV) left at ``VDD``.
 
 .. table:: Power on the sustained workload of the testbench, SS (estimate)
 
    ============================= ==========
    Part                          mW
    ============================= ==========
-   clock tree                    3.4
-   flops                         7.6
-   combinational cells           3.3
-   SRAM macros                   42.4
-   total                         56.7
+   clock tree                    3.22
+   flops                         7.64
+   combinational cells           3.12
+   SRAM macros                   42.40
+   total                         56.38
    ============================= ==========
 
-The figures are those of sign-off's power check on run 26. The activity
+The figures are those of sign-off's power check in S12. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -376,8 +380,8 @@ The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
 which is at least the block's worst hold slack in shift at FF, 9.1 ps in the
-hold report and 6.0 ps in sign-off's timing, beyond the 8 ps of hold
-uncertainty. The chip must keep that skew under 6 ps, or time the paths between
+hold report and 7.1 ps in sign-off's timing (S12), beyond the 8 ps of hold
+uncertainty. The chip must keep that skew under 7 ps, or time the paths between
 domains flat.
 
 Hand-off views
@@ -429,21 +433,20 @@ Hold report
 -----------
 
 The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout, on its own extraction, reads 7.4 ps
-at FF in ``func`` and 6.0 ps in ``shift``, 1.7 ps and 3.1 ps less than the hold
-report.
+Sign-off's own timing of the same layout in S12, on its own extraction, reads
+7.1 ps at FF in both modes, 2.0 ps less than the hold report.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     18.0           0                      84.3 (estimate)
-   func    TT     13.6           0                      38.8 (estimate)
-   func    FF     9.1            0                      13.3 (estimate)
-   shift   SS     18.0           0                      84.3 (estimate)
-   shift   TT     13.6           0                      38.8 (estimate)
-   shift   FF     9.1            0                      13.3 (estimate)
+   func    SS     19.9           0                      94.5 (estimate)
+   func    TT     13.6           0                      46.3 (estimate)
+   func    FF     9.1            0                      16.2 (estimate)
+   shift   SS     19.9           0                      94.5 (estimate)
+   shift   TT     13.6           0                      46.3 (estimate)
+   shift   FF     9.1            0                      16.2 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -451,16 +454,16 @@ report.
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    165    14.46      0.09%
-   SRAM pins             921    53.74      0.35% (estimate)
-   scan chains           2,209  129.72     0.85%
-   other paths           391    27.35      0.18%
-   all                   3,686  225.28     1.47%, against the 9% limit
+   cross-domain paths    252    18.97      0.13%
+   SRAM pins             936    55.52      0.37% (estimate)
+   scan chains           2,007  117.73     0.78%
+   other paths           343    21.94      0.14%
+   all                   3,538  214.17     1.41%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
-the cause of 3,645 of them, and tracing what each chain drives agrees for 3,632.
-The other 41 were inserted by setup repair and are classed by tracing. Delay
+the cause of 3,450 of them, and tracing what each chain drives agrees for 3,331.
+The other 88 were inserted by setup repair and are classed by tracing. Delay
 cells that serve as plain buffers are not counted as hold buffers. Setup repair
-used 1,121 of them (0.43% of cell area), and 220 more sit at ports and on slow
-nets (0.09%).
+used 792 of them (0.30% of cell area), and 199 more sit at ports and on slow
+nets (0.08%).
