@@ -291,7 +291,7 @@ last stage reached. A record follows for each run that decided something.
      - 15,327.2
      - `run26.rst`_; placed floorplan check failed on 54.0%
    * - S11
-     - release 1.0, clean build of 5360841 by make signoff (layout of run 26)
+     - first release attempt, clean build of 5360841 by make signoff (layout of run 26)
      - whole sign-off and own checks, SIGNOFF FAIL on gatesim (quanta) and record
      - +65.0
      - 0
@@ -300,10 +300,30 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,327.2
      - `s11.rst`_; placed floorplan check failed on 54.0%
-
+   * - 27
+     - 503f0e3, scan enable tree with full leaves (7669a96)
+     - GDS, views, own checks
+     - +30.0 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - 0
+     - 0
+     - 15,161.1
+     - `run27.rst`_; every own check passed, placed utilization 53.7%
+   * - S12
+     - run 27, whole sign-off with --record (2b82769)
+     - whole sign-off, SIGNOFF OPEN on gatesim (quanta)
+     - +48.6
+     - 0
+     - +7.1 (FF, both modes)
+     - 0 router violations
+     - 0
+     - 15,161.1
+     - `run27.rst`_; record renewed
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
 .. _run26.rst: run26.rst
+.. _run27.rst: run27.rst
 .. _run24.rst: run24.rst
 .. _run05_hold.rst: run05_hold.rst
 .. _run14.rst: run14.rst
