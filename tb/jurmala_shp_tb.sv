@@ -1016,8 +1016,10 @@ module jurmala_shp_tb;
     $timeformat(-9, 2, " ns", 10);
     rng_seed(seed);
     m.pkt_period = pkt_period;
-    if (inject == "no_limits")
+    if (inject == "no_limits") begin
       m.limit_window = 0;
+      m.quanta_limit_on = 0;
+    end
     clear_calendar();
     for (int q = 0; q < QUEUES; q++)
       absolute_time[q] = -1000.0;
@@ -1052,8 +1054,8 @@ module jurmala_shp_tb;
              m.valid_words, m.returns_seen, m.absolutes_seen, m.resyncs_seen, ready_falls, skid_words);
     $display("RESULT round-robin orders checked %0d, open %0d, free %0d, credit bound checks %0d, idle words after a reported one %0d",
              m.order_checks, m.order_open, m.order_free, m.bound_checks, m.idle_repeats);
-    $display("RESULT limits exempted %0d boundaries (short packets %0d, payoff %0d), %0d idle words with a stored packet, %0d class choices",
-             m.exempt_boundaries, m.exempt_short, m.exempt_payoff, m.exempt_idle, m.exempt_choices);
+    $display("RESULT limits exempted %0d boundaries (short packets %0d, payoff %0d, quanta %0d), %0d idle words with a stored packet, %0d class choices",
+             m.exempt_boundaries, m.exempt_short, m.exempt_payoff, m.exempt_quanta, m.exempt_idle, m.exempt_choices);
     if (errors == 0)
       $display("BENCH PASS");
     else begin

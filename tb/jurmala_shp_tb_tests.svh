@@ -26,6 +26,10 @@
              m.quantum[c * 4 + 1], m.quantum[c * 4 + 2], m.quantum[c * 4 + 3]);
   endfunction
 
+  function automatic void print_quanta_idle(int c, string what);
+    $display("RESULT %s container %0d idle words with a stored packet %0d", what, c, m.quanta_idle[c]);
+  endfunction
+
   // all containers on a tributary-slot calendar, backlogged
   task automatic test_workload();
     int slots[80];
@@ -1394,6 +1398,7 @@
     single_phase(5, 600, frame_length);
     print_shares(5, "quanta under half");
     pause_and_empty(4 * frame_length);
+    print_quanta_idle(5, "quanta under half");
 
     // 2: the smallest quanta, one and eight bytes, with short packets
     set_quantum(6 * 4 + 1, 1);
@@ -1406,6 +1411,7 @@
     single_phase(6, 400, frame_length / 2);
     print_shares(6, "smallest quanta");
     pause_and_empty(4 * frame_length);
+    print_quanta_idle(6, "smallest quanta");
 
     // 3: 1,000-byte packets, quanta switched between 4,096 and 600 bytes while every class holds packets
     for (int k = 1; k < 4; k++)

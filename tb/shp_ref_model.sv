@@ -112,6 +112,11 @@ package shp_ref_pkg;
     longint exempt_idle;
     longint exempt_choices;
 
+    // quanta below half the longest packet of their queue
+    bit quanta_limit_on = 1;
+    longint exempt_quanta;
+    longint quanta_idle[64];
+
     function new();
       for (int c = 0; c < 64; c++)
         current[c] = -1;
@@ -177,6 +182,25 @@ package shp_ref_pkg;
         exempt_short++;
       if (which & 2)
         exempt_payoff++;
+      if (which & 4)
+        exempt_quanta++;
+    endfunction
+
+    // a quantum under half the longest packet received can leave a new turn without a positive deficit
+    // longest is never cleared, because a quantum written lower still meets the packets already stored
+    function bit quanta_short(int c);
+      for (int k = 1; k < 4; k++)
+        if (2 * quantum[c * 4 + k] < longest[c * 4 + k])
+          return 1;
+      return 0;
+    endfunction
+
+    // limits of an idle word at a boundary, with bit 2 for short quanta, which leave a class 0 packet bound
+    function int idle_limits(int c, int t);
+      int which = limits_at(t);
+      if (quanta_limit_on && quanta_short(c) && !ready_packet(c * 4, t))
+        which |= 4;
+      return which;
     endfunction
 
     // core reset: everything held is lost
@@ -721,6 +745,7 @@ package shp_ref_pkg;
     function void answer(answer_t a, logic valid, logic idle, logic sop, logic eop, logic [3:0] bytes,
                          logic [5:0] container, logic [127:0] data);
       int c = a.container;
+      int limits;
       if (!a.active || a.code == ANSWER_NONE || (a.code == ANSWER_EITHER && valid === 1'b0)) begin
         if ({valid, idle, sop, eop, bytes, container, data} !== '0)
           fail($sformatf("answer without a word to request at %0d (container %0d): valid %b idle %b container %0d",
@@ -738,11 +763,14 @@ package shp_ref_pkg;
           fail($sformatf("idle word to container %0d with fields set", c));
         if (current[c] < 0)
           order_boundary(c, a.issued, 0, 0);
+        limits = idle_limits(c, a.issued);
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
-        else if (must_serve(c, a.issued) && limits_at(a.issued) != 0) begin
+        else if (must_serve(c, a.issued) && limits != 0) begin
           exempt_idle++;
-          count_exempt(limits_at(a.issued));
+          count_exempt(limits);
+          if ((limits & 4) != 0)
+            quanta_idle[c]++;
         end else if (must_serve(c, a.issued) && idle_reported[c] == last_start[c])
           idle_repeats++;
         else if (must_serve(c, a.issued)) begin
