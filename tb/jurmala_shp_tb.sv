@@ -1016,10 +1016,10 @@ module jurmala_shp_tb;
     $timeformat(-9, 2, " ns", 10);
     rng_seed(seed);
     m.pkt_period = pkt_period;
-    if (inject == "no_limits") begin
-      m.limit_window = 0;
+    if (inject == "no_limits" || inject == "no_quanta_limit")
       m.quanta_limit_on = 0;
-    end
+    if (inject == "no_limits")
+      m.limit_window = 0;
     clear_calendar();
     for (int q = 0; q < QUEUES; q++)
       absolute_time[q] = -1000.0;
