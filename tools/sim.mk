@@ -12,9 +12,10 @@ TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 
 TB_POPPY = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps -I tb --cache $(TB_BUILD)/poppy_cache -v $(TB_CELLS)
 
-# a run passes when its log ends with BENCH PASS
+# a run passes when its last verdict line is BENCH PASS
+# Verilator prints its own report after the bench's verdict, so the log's last line is not the verdict.
 define tb_verdict
-tail -n 1 $(1) | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
+grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
 endef
 
 .PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-return-fill
