@@ -1,5 +1,5 @@
 Run 27: a filled scan enable tree, and the gate-level quanta failure
-===================================================================
+====================================================================
 
 A rebuild on a new machine
 --------------------------
@@ -107,15 +107,37 @@ copy of that netlist with its own cell models give the same figures in every RES
 holds, so the Verilator runs differ in the order of events, most likely where edges of two clock domains
 coincide and a synchronizer may take a change one cycle earlier or later. Both orders are legal, and this was
 not traced further. The RTL fails in the simulator too when the core_clk period moves that order: at 1.2205 ns
-and 1.2208 ns it stops in the same way (``container 5: idle word at 3838 with a stored packet``), and at
-1.2214 ns and eight other periods from 1.2210 ns to 1.2225 ns it passes.
+and 1.2208 ns, which the bench's rounding of the half period to 1 ps makes one clock of 1.220 ns, it stops in
+the same way (``container 5: idle word at 3838 with a stored packet``). At 1.2214 ns and eight other periods
+from 1.2210 ns to 1.2225 ns, which all give a clock of 1.222 ns, it passes.
 
 Container 5 is the first phase of the test, quanta of 100, 300 and 700 bytes against packets of up to 1,500
 bytes, below the range of the interface specification (section Register map), which says that such a quantum
 can leave a new turn without a positive deficit and give idle words at a boundary while a packet is stored. The
 bench's idle-word check applied the word selection rule there all the same. The design behaves as specified,
-and the fault is the bench's. The check now exempts a container while a quantum of its queues lies below half
-the longest packet that the queue received, and counts those idle words (see the bench commit).
+and the fault is the bench's. The check now exempts a container while a quantum of its classes 1 to 3 lies below
+half the longest packet that the queue has received and no class 0 packet is stored, and counts those idle
+words under a third limit (commit 672c599). Packet order, data, credit, class choices, round-robin order and
+shares stay checked there. The quanta run reports the idle words of its first two phases:
+
+.. list-table:: Idle words exempted by the quantum limit, ``+test=quanta``, RTL in the simulator
+   :header-rows: 1
+
+   * - core_clk period
+     - container 5 (quanta 100, 300, 700 bytes)
+     - container 6 (quanta 1, 8, 2,000 bytes)
+   * - 1.220 ns
+     - 7
+     - 92
+   * - 1.222 ns
+     - 0
+     - 72
+
+The bad input ``+test=quanta +inject=no_quanta_limit +period_ns=1.2205`` switches the limit off and fails on
+container 5 as before, and ``no_limits`` now switches it off as well, so that case still fails on container 6.
+The synthesized netlist of run 27 in Verilator, rebuilt from sign-off's command with the new bench, passes
+quanta from seeds 1 to 3 and all ones at 1.2214 ns, with the seven idle words of container 5 counted. The final
+netlist was left to the next whole sign-off run.
 
 Sign-off S12
 ------------
