@@ -71,8 +71,9 @@ leaves that 16 pins need. Commit 7669a96 cuts each group on a whole number of fu
 
 The worst setup path at SS in the flow is ``core_clk`` +30.0 ps from ``u_refill.choose_container[3]`` to
 ``u_refill.choose_class[1]``, 33 cells through the late round-robin choice over the 48 descriptors, with the
-launch clock 63 ps later than the capture clock. ``pkt_clk`` has +256.0 ps at the ``cred_cells`` outputs and
-``reg_clk`` +655.2 ps. The worst hold at FF is +9.1 ps in both modes, between descriptor flops of the scan
+launch clock 63 ps later than the capture clock. ``pkt_clk`` has +256.0 ps from ``u_credit.cred_cells[4]`` to the
+``cred_cells[4]`` output, four cells under the port's output budget, and ``reg_clk`` +655.2 ps from the
+``reg_rst_n`` input to ``u_csr_port.csr_rdata[6]``, seven cells under the reset input's maximum delay. The worst hold at FF is +9.1 ps in both modes, between descriptor flops of the scan
 connection (``u_prefetch.g_container[16].g_served.slotr_q[27]`` to container 20) and at ``u_free_map.map``.
 Setup at SS fell by 20 ps in the final database against run 26, although placement started with more slack.
 The next run would look at the skew on that path first.
