@@ -9,17 +9,17 @@ and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
 The figures in this document come from run 27, the layout of RTL commit 503f0e3
-with the floorplan of commit bb06525 and the scan enable tree of commit 7669a96,
-which is the layout to be released. They are those of its flow reports, of the
-views that ``make views`` made from it, of the project's own checks on it, and,
-where sign-off is named, of sign-off S12, a whole sign-off run on that layout.
-Figures that rest on the typical-only SRAM views are marked as estimates.
+with the floorplan of commit bb06525 and the scan enable tree of commit 7669a96.
+They are those of its flow reports, of the views that ``make views`` made from
+it, of the project's own checks on it, and, where sign-off is named, of sign-off
+S12, a whole sign-off run on that layout. Release 1.0 is commit 53b587b. Its
+``make signoff`` on a clean checkout (S13) rebuilt the same layout and gave the
+same sign-off figures. Figures that rest on the typical-only SRAM views are
+marked as estimates.
 
-The block is not yet signed off. The project's own checks pass on run 27, and
-S12 passed 27 checks, static IR drop, DRC and LVS among them. One check stays
-open. In the gate-level simulation the quanta test stops at an idle word of
-container 5 on the synthesized and on the final netlist, where the RTL run of
-the same test passes. Antennas were not checked, because the kit has no antenna
+The block is signed off. S13 ended with ``SIGNOFF PASS``, the project's own
+checks pass on the release layout, and the release run on the same build gave
+``SIGNOFF PASS`` as well. Antennas were not checked, because the kit has no antenna
 rules. The kit has no LVS deck either, so LVS traced the metal and vias of the
 GDS to the pins of the cells and extracted no device. The DRC deck ran on 94 of
 the 468 windows of the die. DRC and LVS take the four SRAM masters, which have

@@ -320,8 +320,30 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,161.1
      - `run27.rst`_; record renewed
+   * - S13
+     - release 1.0, clean build of 53b587b by make signoff (layout of run 27)
+     - whole sign-off and own checks, SIGNOFF PASS
+     - +48.6
+     - 0
+     - +7.1 (FF, both modes)
+     - 0 router violations
+     - 0
+     - 15,161.1
+     - `s13.rst`_; every own check passed
+   * - R3
+     - release 1.0, signoff run --release on the build of S13
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +48.6
+     - 0
+     - +7.1 (FF, both modes)
+     - 0 router violations
+     - 0
+     - 15,161.1
+     - `s13.rst`_
+
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
+.. _s13.rst: s13.rst
 .. _run26.rst: run26.rst
 .. _run27.rst: run27.rst
 .. _run24.rst: run24.rst

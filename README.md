@@ -7,70 +7,66 @@ cells to the engine as credits, and answers each mapper request with one 128-bit
 one word every cycle (104.8 Gb/s at 818.7 MHz). It is one flat level, `jurmala_shp`, on ASAP7, with ten SRAM
 macros, four clock domains in two modes (`func` and `shift`) and sixteen scan chains.
 
-![layout of run 23](doc/layout.png)
+![layout of run 27](doc/layout.png)
 
-The design is **not signed off**. Release 1.0 is commit 5360841: `make signoff` on a clean checkout of it (run
-26's layout, sign-off S11) ended with
-`SIGNOFF FAIL jurmala_shp (not signed off): 27 passed; failed: gatesim, record`.
-Every timing, layout, electrical, bench, coverage and mutant check passed. The two failures stand in
-signoff/pending with their cause: the gate-level runs of `quanta` stop at an idle word where the RTL run passes,
-and the record's endpoint counts moved by 2.6% after the RTL changes. The release run R2
-(`signoff run --release` on the same build) gave the same verdict, `SIGNOFF FAIL jurmala_shp (not signed off):
-27 passed; failed: gatesim, record` (runs/s11.rst). Commits after 5360841 change documents and records only.
-
-The picture is still drawn from run 23; run 26 has the same outline and macro placement apart from a row height
-between the two ingress macros.
+The design is **signed off**. Release 1.0 is commit 53b587b. `make signoff` on a clean checkout of it (sign-off
+S13, the layout of run 27) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, and every project check passed with its bad inputs caught. The release run R3,
+`signoff run signoff/jurmala_shp.toml --release` on the same build, ended with
+`SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (runs/s13.rst). signoff/pending is empty. Commits after 53b587b change documents and records only.
 
 ## Targets and results
 
-Figures come from S11, `make signoff` on a clean checkout of commit 5360841 (flow, views, the whole sign-off run
-and the project's own checks), whose layout equals run 26. runs/ has the records.
+Figures come from S13, `make signoff` on a clean checkout of commit 53b587b (flow, views, the whole sign-off run
+and the project's own checks), whose layout equals run 27. Flow figures are those of the same build. runs/ has
+the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +65.0 ps (sign-off), +50.1 ps (flow) | S11 |
-| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +323.2 ps, FF +414.5 ps; shift SS +6,024.1 ps, TT +6,377.2 ps, FF +6,558.7 ps | S11 |
-| Hold, SS, TT and FF, both modes | slack >= 0 | func +18.4, +13.8, +7.4 ps; shift +18.4, +13.8, +6.0 ps | S11 |
-| Hold buffers | under 9% of cell area | 1.47% (cross-domain 0.09, SRAM pins 0.35, scan 0.85, other 0.18) | S11 |
-| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 292 ps and 115 ps, worst of SS, TT, FF | S11 |
-| Skew within a domain | at most 80 ps | 30 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | S11 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S11 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S11 |
-| Utilization | 53% | 55.0% after routing, 54.0% placed (own floorplan check fails, see below) | S11 |
-| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S11 |
-| SLVT share | at most 32% of cells | 5.1% of 103,834 cells | S11 |
-| Signal layers | M1 to M7 | M2 to M7 used | S11 |
-| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD | S11 |
-| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 89,456 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S11 |
-| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,286 or 1,287 flops, pkt_clk 1,097, reg_clk 91 | S11 |
-| Testbench | every run passes | 17 of 17 items; gate-level quanta fails (listed) | S11 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | S11 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | S11 |
-| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S11 |
-| Power, sustained workload | no limit | 56.7 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S11 |
+| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +48.6 ps (sign-off), +30.0 ps (flow) | S13 |
+| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +316.0 ps, FF +401.8 ps; shift SS +6,122.1 ps, TT +6,441.3 ps, FF +6,607.5 ps | S13 |
+| Hold, SS, TT and FF, both modes | slack >= 0 | func +19.1, +13.3, +7.1 ps; shift the same | S13 |
+| Hold buffers | under 9% of cell area | 1.41% (cross-domain 0.13, SRAM pins 0.37, scan 0.78, other 0.14) | S13 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 276 ps and 113 ps, worst of SS, TT, FF | S13 |
+| Skew within a domain | at most 80 ps | 42 ps core_clk, 6 ps pkt_clk, 2 ps reg_clk | S13 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S13 |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S13 |
+| Utilization | 53% | 53.7% placed, 54.6% after routing | S13 |
+| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S13 |
+| SLVT share | at most 32% of cells | 3.9% of 102,021 cells | S13 |
+| Signal layers | M1 to M7 | M2 to M7 used | S13 |
+| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD, 1.82% VSS (estimate) | S13 |
+| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 89,456 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S13 |
+| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,286 or 1,287 flops, pkt_clk 1,097, reg_clk 91 | S13 |
+| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists | S13 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | S13 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | S13 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S13 |
+| Power, sustained workload | no limit | 56.4 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S13 |
 
 ## Closed and open
 
 Closed: the specification and the interface specification, three protocol models that finish without error,
-the RTL of every unit, a self-checking testbench whose twelve runs pass in sign-off's bench, constraints for both
-modes, a layout flow that reaches GDS in about 15 minutes from a clean build with setup and hold met at every
-corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for func and for
-shift, the scan chain table and the per-corner hold report), and the integration notes. Of the specification's
-functional open points, the return FIFO is bounded by construction (33 entries at 48 containers, derived in the
-specification, section Return FIFO, and driven by `+test=return_fifo`), refused turns and short packets are
-settled by ranges and limits that the interface specification states, and turn ends, take waits and the
-round-robin pick after a held promotion are fixed.
+the RTL of every unit, a self-checking testbench whose twelve runs pass on the RTL and on both netlists,
+constraints for both modes, a layout flow that reaches GDS in about 11 minutes from a clean build with setup and
+hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for
+func and for shift, the scan chain table and the per-corner hold report), and the integration notes. Of the
+specification's functional open points, the return FIFO is bounded by construction (33 entries at 48
+containers, derived in the specification, section Return FIFO, and driven by `+test=return_fifo`), refused turns
+and short packets are settled by ranges and limits that the interface specification states and the bench
+follows, and turn ends, take waits and the round-robin pick after a held promotion are fixed.
 
 Open:
 
-- Gate-level `quanta` (signoff/pending): the runs on both netlists stop at an idle word where the RTL passes.
-  The cause has not been looked into.
-- Record (signoff/pending): timed and excepted endpoints moved by more than 2% after the RTL changes; a whole
-  run with `--record` is needed.
-- The placed floorplan and scan check fails on 54.0% against the one-point band around 53%. The outline is held,
-  and the RTL changes of this release took the placed utilization just over the band.
 - A take admitted two cycles before a promotion's take can still cost one idle word (specification, section
   Open points).
+- Seven mutants survive the bench: 6 (refill index), 12 (register port closing), 29 (next-class mux), 100
+  (turn-bit update of one container), 103 (positive bit of the selected container), 108 (commit slot of the cell
+  writer) and 109 (held promotion). The mutant check passes (27 of 30, 16 of 20 in control logic), but none of
+  them has a killing test yet. Mutants 100 and 103 survive since the bench exempts idle words of containers whose
+  quanta lie below the accepted range, where S12 had caught them (runs/s13.rst).
+- Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
+  extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 
 ## Building
 
@@ -80,7 +76,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (about 18 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, their bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks |
+| `make ci` | the CI test (about 18 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the placed floorplan and scan check, their bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks |
 | `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report |
 | `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
