@@ -1445,9 +1445,49 @@
     // 5: quanta of 40 bytes against packets of up to 256, requests 64 cycles apart, the class order held to the
     // round robin
     sparse_refusals(1);
+
+    // 6: quanta just over half the longest packet, the class order held to the round robin
+    deep_turns('{7, 12, 14});
     drain(10 * frame_length);
     check_counters("quanta");
     check_quiet("quanta");
+  endtask
+
+  // packets of six to eight words against quanta of 70 bytes leave most turns deeper than one quantum, and a turn bit
+  // that misses this gives a refused take within a packet of the next boundary
+  task automatic deep_turns(int group[$]);
+    int words[64];
+    longint checks = m.order_checks;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    foreach (group[i]) begin
+      int c = group[i];
+      words[c] = 0;
+      for (int k = 1; k < 4; k++)
+        set_quantum(c * 4 + k, 70);
+      for (int n = 0; n < 12; n++)
+        for (int k = 1; k < 4; k++) begin
+          int bytes = rnd_range(96, 128);
+          add_job(c * 4 + k, bytes);
+          words[c] += packet_bytes_to_words(bytes);
+        end
+    end
+    wait_todo(6000);
+    wait_core(100);
+
+    foreach (group[i]) begin
+      int one[$] = '{group[i]};
+      watch_order(group[i]);
+      script_turns(one, words[group[i]] + 100, 1);
+    end
+    wait_script();
+    wait_core(50);
+    foreach (group[i])
+      m.order_on[group[i]] = 0;
+    map_mode = MAP_IDLE;
+    $display("RESULT deep turns: %0d round-robin orders checked", m.order_checks - checks);
+    if (m.order_checks - checks < 30 * group.size())
+      tb_fail($sformatf("deep turns decided only %0d orders", m.order_checks - checks));
   endtask
 
   // a packet of the sending class is stored while its last stored packet leaves
