@@ -1490,6 +1490,57 @@
       tb_fail($sformatf("deep turns decided only %0d orders", m.order_checks - checks));
   endtask
 
+  // a class 1 turn ends deep in debt on a 1,000-byte packet while the next class 1 packet is still arriving
+  // the interface leaves open whether the queue counts as empty there, and the model keeps the debt
+  task automatic deficit_turn(int c, int quantum, int first, int second, int others);
+    int queue = c * 4 + 1;
+    int words = packet_bytes_to_words(1000);
+    int last;
+    int waited;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, quantum);
+    map_mode = MAP_IDLE;
+    for (int k = 2; k < 4; k++)
+      for (int i = 0; i < 3; i++)
+        add_job(c * 4 + k, others);
+    add_job(queue, first);
+    add_job(queue, second);
+    wait_todo(4000);
+    last = m.waiting[queue][1];
+
+    // the third class 1 packet completes only once the 1,000-byte packet starts
+    hold_last_queue = queue;
+    add_job(queue, 1000);
+    wait_engine(queue, words - 1, 4000);
+    wait_core(100);
+    watch_order(c);
+    script_turns(containers, 12 * words + 200, 1);
+    waited = 0;
+    while (waited < 2000 && m.current[c] != last) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    hold_last_queue = -1;
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn deficit: container %0d classes started%s, %0d orders checked", c, m.order_trace[c],
+             m.order_checks);
+    map_mode = MAP_IDLE;
+  endtask
+
+  task automatic test_turn_deficit();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 256, 256, 256);
+    eng_gap_percent = 0;
+    deficit_turn(7, 600, 500, 1000, 700);
+    deficit_turn(9, 600, 500, 1000, 1000);
+    drain(10 * frame_length);
+    check_counters("turn_deficit");
+    check_quiet("turn_deficit");
+  endtask
+
   // a packet of the sending class is stored while its last stored packet leaves
   // mode 0 stores it early, so the turn goes on, mode 1 after the boundary, mode 2 with the quantum spent
   task automatic turn_round(int c, int klass, int mode);
@@ -1800,6 +1851,7 @@
       "take_wait": test_take_wait();
       "quanta": test_quanta();
       "turn_end": test_turn_end();
+      "turn_deficit": test_turn_deficit();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
