@@ -4,6 +4,8 @@ TB_BUILD := build/tb
 TB_TOP := jurmala_shp_tb
 TB_RUNS := workload single frames ingress resync resets model return_fifo take_wait quanta turn_end
 TB_RUNS_64 := workload single frames ingress resync model
+# runs of an open point, listed in signoff/pending and left out of sign-off's bench
+TB_RUNS_OPEN := turn_deficit
 TB_SEED ?= 1
 TB_PERIOD := 1.2214
 TB_THREADS := 4
@@ -18,7 +20,7 @@ define tb_verdict
 grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
 endef
 
-.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-return-fill
+.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-return-fill bench-open
 
 bench:
 	@mkdir -p $(TB_BUILD)
@@ -76,3 +78,11 @@ bench-return-fill:
 	  +test=return_fifo +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_return_fill.log 2>&1; \
 	grep 'RESULT return FIFO fill' $(TB_BUILD)/sim_return_fill.log | tail -n 1; \
 	$(call tb_verdict,$(TB_BUILD)/sim_return_fill.log,return_fifo)
+
+bench-open:
+	@mkdir -p $(TB_BUILD)
+	@status=0; for run in $(TB_RUNS_OPEN); do \
+	  $(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) \
+	    +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_$$run.log 2>&1; \
+	  ( $(call tb_verdict,$(TB_BUILD)/sim_$$run.log,$$run) ) || status=1; \
+	done; exit $$status
