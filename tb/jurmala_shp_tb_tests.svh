@@ -1445,9 +1445,100 @@
     // 5: quanta of 40 bytes against packets of up to 256, requests 64 cycles apart, the class order held to the
     // round robin
     sparse_refusals(1);
+
+    // 6: quanta just over half the longest packet, the class order held to the round robin
+    deep_turns('{7, 12, 14});
     drain(10 * frame_length);
     check_counters("quanta");
     check_quiet("quanta");
+  endtask
+
+  // packets of six to eight words against quanta of 70 bytes leave most turns deeper than one quantum, and a turn bit
+  // that misses this gives a refused take within a packet of the next boundary
+  task automatic deep_turns(int group[$]);
+    int words[64];
+    longint checks = m.order_checks;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    foreach (group[i]) begin
+      int c = group[i];
+      words[c] = 0;
+      for (int k = 1; k < 4; k++)
+        set_quantum(c * 4 + k, 70);
+      for (int n = 0; n < 12; n++)
+        for (int k = 1; k < 4; k++) begin
+          int bytes = rnd_range(96, 128);
+          add_job(c * 4 + k, bytes);
+          words[c] += packet_bytes_to_words(bytes);
+        end
+    end
+    wait_todo(6000);
+    wait_core(100);
+
+    foreach (group[i]) begin
+      int one[$] = '{group[i]};
+      watch_order(group[i]);
+      script_turns(one, words[group[i]] + 100, 1);
+    end
+    wait_script();
+    wait_core(50);
+    foreach (group[i])
+      m.order_on[group[i]] = 0;
+    map_mode = MAP_IDLE;
+    $display("RESULT deep turns: %0d round-robin orders checked", m.order_checks - checks);
+    if (m.order_checks - checks < 30 * group.size())
+      tb_fail($sformatf("deep turns decided only %0d orders", m.order_checks - checks));
+  endtask
+
+  // a class 1 turn ends deep in debt on a 1,000-byte packet while the next class 1 packet is still arriving
+  // the interface leaves open whether the queue counts as empty there, and the model keeps the debt
+  task automatic deficit_turn(int c, int quantum, int first, int second, int others);
+    int queue = c * 4 + 1;
+    int words = packet_bytes_to_words(1000);
+    int last;
+    int waited;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, quantum);
+    map_mode = MAP_IDLE;
+    for (int k = 2; k < 4; k++)
+      for (int i = 0; i < 3; i++)
+        add_job(c * 4 + k, others);
+    add_job(queue, first);
+    add_job(queue, second);
+    wait_todo(4000);
+    last = m.waiting[queue][1];
+
+    // the third class 1 packet completes only once the 1,000-byte packet starts
+    hold_last_queue = queue;
+    add_job(queue, 1000);
+    wait_engine(queue, words - 1, 4000);
+    wait_core(100);
+    watch_order(c);
+    script_turns(containers, 12 * words + 200, 1);
+    waited = 0;
+    while (waited < 2000 && m.current[c] != last) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    hold_last_queue = -1;
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn deficit: container %0d classes started%s, %0d orders checked", c, m.order_trace[c],
+             m.order_checks);
+    map_mode = MAP_IDLE;
+  endtask
+
+  task automatic test_turn_deficit();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 256, 256, 256);
+    eng_gap_percent = 0;
+    deficit_turn(7, 600, 500, 1000, 700);
+    deficit_turn(9, 600, 500, 1000, 1000);
+    drain(10 * frame_length);
+    check_counters("turn_deficit");
+    check_quiet("turn_deficit");
   endtask
 
   // a packet of the sending class is stored while its last stored packet leaves
@@ -1760,6 +1851,7 @@
       "take_wait": test_take_wait();
       "quanta": test_quanta();
       "turn_end": test_turn_end();
+      "turn_deficit": test_turn_deficit();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
