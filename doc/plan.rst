@@ -1326,3 +1326,20 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
+* Debt at a turn end. The descriptor decides whether a class's queue ran empty
+  when the choice leaves the class, at the start of its last packet (section
+  Round-robin choice). A packet of the class that is completed just after that
+  choice, long before the boundary, therefore finds the debt of the turn cleared
+  at the class's next turn. In ``+test=turn_deficit`` container 7 clears a
+  deficit of -900 bytes and gives class 1 a turn where the deficit rule gives
+  class 2. The interface does not say when a queue counts as empty at the end
+  of a turn, and it bounds the shares only while both classes hold a packet
+  throughout. The run is kept out of sign-off's bench and fails in
+  ``make bench-open``.
+* Order with quanta inside the range. Directed runs of classes 1 to 3 with
+  quanta between half and once the longest packet (packets of up to 128 or 192
+  bytes, queue depths of one to three, one or two containers requested in
+  turn), with the round-robin order checked against the bench model, failed the
+  order in 17 of 36 configurations. They
+  were not traced, and they may have the cause of the item above. They are not
+  part of the bench.
