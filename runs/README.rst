@@ -340,6 +340,16 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,161.1
      - `s13.rst`_
+   * - S14
+     - 3d56b82, the release's layout with a later bench, clean build by make signoff
+     - whole sign-off and own checks, SIGNOFF PASS
+     - +48.6
+     - 0
+     - +7.1 (FF, both modes)
+     - 0 router violations
+     - 0
+     - 15,161.1
+     - `s13.rst`_; mutants 27 of 30, 17 of 20
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst

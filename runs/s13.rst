@@ -134,3 +134,28 @@ with the same figures as S13, mutants included (27 of 30, 16 of 20 in control lo
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+S14 after the release
+---------------------
+
+Commits 9ad8959 to 3d56b82 change the bench after the release. A new phase of ``+test=quanta`` gives
+containers 7, 12 and 14 quanta of 70 bytes against packets of 96 to 128 bytes, inside the accepted range, and
+checks the class order. It catches mutant 100 in the simulator on hand-mutated copies of the RTL and adds 2,553
+cycles to the run. ``+test=turn_deficit`` shows an open point (design review DR-32), fails, and stays out of
+sign-off's bench in ``make bench-open``. The search for a test of mutant 103 found that case, and the phase
+does not catch 103.
+
+S14 is ``make signoff`` on a fresh clone of 3d56b82, from 06:54 to 07:42. It rebuilt the layout of run 27 and
+gave the figures of S13 (setup +48.6 ps at SS, hold +7.1 ps at FF):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 143 s
+   PASS  gatesim      24 of 24 items passed, 1068 s
+   PASS  mutants      2 of 2 items passed, 1266 s
+         all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+         control 85 % (at least 70), 17 of 20 caught
+   SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutant 100 is caught. Survivors 6, 12, 29, 103, 108 and 109 remain. Every own check passed, with the figures
+of S13, and each bad input was caught.
+

@@ -12,8 +12,13 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 The design is **signed off**. Release 1.0 is commit 53b587b. `make signoff` on a clean checkout of it (sign-off
 S13, the layout of run 27) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`, and every project check passed with its bad inputs caught. The release run R3,
-`signoff run signoff/jurmala_shp.toml --release` on the same build, ended with
-`SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (runs/s13.rst). signoff/pending is empty. Commits after 53b587b change documents and records only.
+`signoff run signoff/jurmala_shp.toml --release` on the same build, ended with the same line (runs/s13.rst).
+
+The commits after the release change the bench and the records only: a quanta phase with quanta inside the
+accepted range, which catches a round-robin mutant that the release's bench let through, and a run of an open
+point, `+test=turn_deficit`, which stays out of sign-off's bench and fails in `make bench-open` (listed in
+signoff/pending under the project's own key). `make signoff` on a clean checkout of 3d56b82 (S14, the same
+layout) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every own check passing.
 
 ## Targets and results
 
@@ -39,7 +44,7 @@ the records.
 | Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 89,456 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S13 |
 | Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,286 or 1,287 flops, pkt_clk 1,097, reg_clk 91 | S13 |
 | Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists | S13 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | S13 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20; with the later bench 27 of 30, 17 of 20 (S14) | S13, S14 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | S13 |
 | DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S13 |
 | Power, sustained workload | no limit | 56.4 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S13 |
@@ -58,13 +63,16 @@ follows, and turn ends, take waits and the round-robin pick after a held promoti
 
 Open:
 
-- A take admitted two cycles before a promotion's take can still cost one idle word (specification, section
-  Open points).
-- Seven mutants survive the bench: 6 (refill index), 12 (register port closing), 29 (next-class mux), 100
-  (turn-bit update of one container), 103 (positive bit of the selected container), 108 (commit slot of the cell
-  writer) and 109 (held promotion). The mutant check passes (27 of 30, 16 of 20 in control logic), but none of
-  them has a killing test yet. Mutants 100 and 103 survive since the bench exempts idle words of containers whose
-  quanta lie below the accepted range, where S12 had caught them (runs/s13.rst).
+- Debt at a turn end (design review DR-32, specification section Open points): a class whose next packet is
+  completed just after the choice leaves it has its debt cleared at its next turn. `+test=turn_deficit` shows it
+  and fails in `make bench-open`. The interface does not say when a queue counts as empty at a turn end.
+- Directed runs with quanta inside the accepted range and the round-robin order checked failed the order in 17
+  of 36 configurations. They were not traced and are not part of the bench.
+- A take admitted two cycles before a promotion's take can still cost one idle word (DR-27).
+- Six mutants survive the bench of S14: 6 (refill index), 12 (register port closing), 29 (next-class mux), 103
+  (positive bit of the selected container), 108 (commit slot of the cell writer) and 109 (held promotion). The
+  mutant check passes, but none of them has a killing test yet. Mutant 103 shows only as a later class choice in
+  the simulator, and the case that would separate it from the design is DR-32.
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 
@@ -83,6 +91,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
+| `make bench-open` | the runs of open points, which fail (`+test=turn_deficit`) |
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
