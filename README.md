@@ -14,7 +14,7 @@ S13, the layout of run 27) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not 
 rebuilt, levels, faults`, and every project check passed with its bad inputs caught. The release run R3,
 `signoff run signoff/jurmala_shp.toml --release` on the same build, ended with the same line (runs/s13.rst).
 
-The commits after the release change the bench and the records only: a quanta phase with quanta inside the
+The commits after the release change only the bench, its make target and the records: a quanta phase with quanta inside the
 accepted range, which catches a round-robin mutant that the release's bench let through, and a run of an open
 point, `+test=turn_deficit`, which stays out of sign-off's bench and fails in `make bench-open` (listed in
 signoff/pending under the project's own key). `make signoff` on a clean checkout of 3d56b82 (S14, the same
