@@ -319,16 +319,41 @@ The rule has two limits, and at a boundary inside either the choice is also free
   packet on any container, so that the FIFO has a fixed bound and no return is lost.
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
-1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its
-quantum (``QUANTUM`` of its queue, in bytes) is added to its deficit. The class then starts
-packets while its deficit is positive, each charging its length in bytes, and the pointer
-moves on when the deficit is no longer positive or the queue is empty. A class whose
+1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its quantum
+(``QUANTUM`` of its queue, in bytes) is added to its deficit. The class then starts packets
+while its deficit is positive, each charging its length in bytes, and its turn ends when
+the deficit is no longer positive or its queue holds no further packet. A class whose
 deficit is still not positive after its quantum starts no packet in that visit and keeps
 the quantum, so it gets its quantum again at its next visit and starts packets at the
-first visit after which its deficit is positive. The deficit of an empty queue is cleared. Over any interval in which two classes ``i`` and ``j`` of one
-container have a packet stored throughout, their bytes ``S`` satisfy
-``|S_i / Q_i - S_j / Q_j| <= 3 + M / Q_i + M / Q_j``, with ``M`` the longest packet of
-either queue.
+first visit after which its deficit is positive.
+
+The round robin makes each choice ahead of the boundary that it serves. When a container
+starts a packet of classes 1 to 3, the choice for its next packet of these classes is
+made at that start: whether the class goes on with its turn, and otherwise which class
+the pointer reaches next. When the class may go on (its deficit is still positive after
+the charge) but no further packet of it counts, and the packet has six words or more, the
+choice waits until the request that leaves four words of the packet. A choice that finds
+no class with a packet that counts is made again when a packet of classes 1 to 3 is
+stored. For a choice, a packet counts when it was stored at least ``B`` cycles before the
+request at which the choice is made, and does not count when it is stored after the
+boundary at which the chosen packet starts. A packet stored in between may count or not.
+Class 0 packets between the two boundaries change nothing in the choice.
+
+A turn ends with its queue empty when the queue holds no packet at the boundary that
+follows the last packet of the turn. For this, a packet stored at least ``B`` cycles
+before that boundary keeps the queue non-empty, one stored after it does not, and one
+stored in between may count either way. The deficit of a class whose turn ends with its
+queue empty is cleared, so its next turn starts from its quantum alone. The deficit of a
+class whose turn ends with a packet in its queue is kept, positive or not, and its next
+turn adds the quantum to it.
+
+Over any interval throughout which two classes ``i`` and ``j`` of one container each hold
+a packet stored at least ``B`` cycles earlier, and outside the two limits above, their
+bytes ``S`` started in the interval satisfy
+``|S_i / Q_i - S_j / Q_j| <= 3 + M / Q_i + M / Q_j``, with ``Q`` the quanta and ``M`` the
+longest packet of either queue. A class that runs empty can lose the rest of a positive
+deficit, and a class whose packet is stored within ``B`` cycles of a boundary can wait
+one more visit, so the bound is not kept across such a point.
 
 Throughput
 ~~~~~~~~~~
