@@ -334,21 +334,26 @@ Jurmala-shp specification, and every finding is covered by a testbench run
    * - DR-32
      - Container 7 with quanta of 600 bytes. Class 1 sends a 500-byte and a
        1,000-byte packet, and its next 1,000-byte packet is completed only as
-       the 1,000-byte packet starts, long before the boundary. The class started again at 2109 where the deficit rule gives class 2
-       (deficits -900, -200 and -200).
+       the 1,000-byte packet starts, long before the boundary. The class
+       started again at 2109 where the deficit rule gives class 2 (deficits
+       -900, -200 and -200).
      - minor
-     - None yet. The descriptor finds the queue empty when the choice leaves
-       the class at the start of its last packet and clears the debt at the
-       next turn, while the queue holds a packet at the boundary. The interface
-       does not say when a queue counts as empty at the end of a turn.
-     - ``+test=turn_deficit`` (``make bench-open``), which fails
+     - The descriptor judged the queue empty when the choice left the class,
+       at the start of its last packet, and cleared the debt at the next turn.
+       It now leaves the turn end open until the boundary after that packet.
+       A next head of the class that arrives before it sets the class's
+       positive bit, or clears the ran-empty bit when the pointer stayed on
+       the class, and the bits of the last take are kept. The boundary
+       finalizes an empty queue, and an idle word clears the packet's class
+       so that later arrivals count as after it.
+     - ``+test=turn_deficit``
 
-DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-31 were fixed in the design, and
+DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-32 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, DR-28 is settled by a limit of the interface's word selection rule, and
-DR-27 and DR-32 are open. DR-18 to DR-32 were found after the
+DR-27 is open. DR-18 to DR-32 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their

@@ -475,19 +475,38 @@ forgiven bit of a deficit that is not positive. The next turn then starts from
 zero with the new quantum, which is positive, and the turn bit can only be too
 cautious. The command gives up at most one longest packet of debt per write.
 
-The deficit of a queue that is empty when its turn ends is cleared at its next
-turn, and that of a queue that still holds a packet is kept. A take can find its
-queue empty long before the turn ends, because the take runs as soon as the
-packet is stored, so the descriptor decides this when the choice leaves the
-class. The positive bit of a class that is not current is read by nothing, so it
-then keeps whether the queue of the class held a packet. The take of the class's
-next turn carries ``clear`` when it did not. A promotion that starts a new turn
-of the current class keeps the deficit, because the queue holds the packet being
-taken. When a promotion cannot be made because both take registers are held, the
-slot goes empty with a packet in the queue, so the descriptor keeps a ran-empty
-bit, set when the current class's queue is empty at the choice and cleared
-otherwise, and the arbiter's pick of the current class clears the deficit only
-when that bit is set. A turn that continues keeps the charged deficit.
+The deficit of a class whose queue holds no packet at the boundary after the
+last packet of its turn is cleared at its next turn, and that of a class whose
+queue still holds a packet there is kept. The choice that ends a turn is made
+before that boundary, at the start of the last packet or four words before its
+end, so the descriptor leaves the turn end open until the boundary. Until then
+the class field of the current packet names the class whose turn is ending. The
+boundary writes the class of the next packet there, or 0 for an idle word, and
+a request without word credit is no boundary. A next head of the ending class
+that reaches the descriptor before the boundary (an append to its empty queue)
+keeps the deficit, in one of two ways:
+
+* When the choice moved the pointer to another class, the positive bit of the
+  ending class tells whether its queue holds a packet, because nothing reads it
+  as a sign while the class is not current. The choice sets it from the next
+  head, and an arrival before the boundary sets it. At the boundary a clear
+  positive bit also sets the turn bit, since the next turn then starts from a
+  cleared deficit, and the take of that turn carries ``clear``.
+* When the pointer stays on the class (no class had a packet at the choice, or
+  both take registers were held), the choice sets the ran-empty bit and an
+  arrival before the boundary clears it. The positive and turn bits keep the
+  values of the class's last take meanwhile, so an arrival with a positive
+  deficit continues the turn at the arbiter's pick. At the boundary a set
+  ran-empty bit clears the positive bit and sets the turn bit, and a later pick
+  of the class clears the deficit. A pick of another class before the boundary
+  hands the turn end over to the first case.
+
+A packet stored ``B`` cycles before the boundary has its next head in the
+descriptor 17 cycles after it is stored at the latest (section Request loop),
+so it always keeps the deficit. A promotion that starts a new turn of the
+current class keeps the deficit, because the queue holds the packet being
+taken. A turn that continues keeps the charged deficit. ``+test=turn_deficit``
+covers a class whose next packet arrives during the last packet of its turn.
 
 A packet starts and empties the round-robin slot together. When its class may go
 on with its turn (positive bit set) but has no valid next head, and the packet
@@ -1326,16 +1345,23 @@ These points are known to be open in the current design and its trial runs.
   consecutive cycles and container 4 is then requested in every cycle: each of
   the 20 rounds gives one idle word at a boundary of container 4 with a packet
   stored long before (section Take timing and the class 0 boundary).
-* Debt at a turn end. The descriptor decides whether a class's queue ran empty
-  when the choice leaves the class, at the start of its last packet (section
-  Round-robin choice). A packet of the class that is completed just after that
-  choice, long before the boundary, therefore finds the debt of the turn cleared
-  at the class's next turn. In ``+test=turn_deficit`` container 7 clears a
-  deficit of -900 bytes and gives class 1 a turn where the deficit rule gives
-  class 2. The interface does not say when a queue counts as empty at the end
-  of a turn, and it bounds the shares only while both classes hold a packet
-  throughout. The run is kept out of sign-off's bench and fails in
-  ``make bench-open``.
+* Bench runs after the turn-end fix. Two runs of ``make bench`` fail on the RTL
+  that judges a turn end at its boundary, and in both the bench model departs
+  from the interface specification. In ``+test=single +seed=1`` the order sweep
+  restarts the model with zero deficits on each container, although the class 1
+  turns of the arbiter sweep before it ended with one-word packets and no
+  boundary since. The sweep's packets are stored long before that boundary, so
+  the interface keeps the positive deficit of class 1 (container 14: last class
+  1 packet of one word started at 70,728 ns with no other packet stored, the
+  head of the next class 1 packet in the descriptor at 78,963 ns, next request
+  at 79,354 ns). Each of the 32 failures of the run is a class 1 start where the
+  model gives class 2 or 3. In
+  ``+test=model +seed=1`` the bench matches returns that arrive during a resync
+  by their cell count, and two packets of queue 51 with 18 cells each (packets
+  1832 and 1840) straddle the absolute message. The return of packet 1840 is
+  matched to packet 1832, whose cells the absolute counted, so packet 1840's
+  return is reported missing although it arrived at 47,668.77 ns. The RTL of
+  release 1.0 fails the same run the same way with seeds 4 and 6.
 * Order with quanta inside the range. Directed runs of classes 1 to 3 with
   quanta between half and once the longest packet (packets of up to 128 or 192
   bytes, queue depths of one to three, one or two containers requested in

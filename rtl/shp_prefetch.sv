@@ -366,6 +366,10 @@ module shp_prefetch #(
       loop_packet.look_two = 1'b0;
       loop_packet.look_offset = 2'd0;
     end
+    // an idle word clears the class, so that the turn-end logic sees that the boundary after the last packet has passed
+    if (answer & !word_out) begin
+      loop_packet.klass = 2'd0;
+    end
     if (word_out) begin
       if (out_last) begin
         loop_packet.active = 1'b0;
@@ -516,6 +520,11 @@ module shp_prefetch #(
       logic [2:0]  skip_next;
       logic        ran_empty;
       logic        ran_empty_next;
+      logic [3:0]  arriving;
+      logic [3:0]  stored;
+      logic [1:0]  last_class;
+      logic        boundary_here;
+      logic        late_head;
 
       assign current_class = (pointer[container] == 2'd0) ? 2'd3 : pointer[container];
       // the sign written in this cycle is already the one that counts
@@ -608,6 +617,14 @@ module shp_prefetch #(
       assign choose_here = choose_select[container];
       assign result_here = result_select[container];
       assign hint_here = hint_select[container];
+
+      // a queue counts as empty at the boundary after the last packet of its turn, which comes after the choice
+      assign arriving = hint_here ? (4'd1 << hint_queue[1:0]) : 4'd0;
+      assign stored = hints[container].valid | arriving;
+      assign last_class = packet[container].klass;
+      assign boundary_here = loop_here & answer & !packet[container].active;
+      // a head of the last packet's class that arrives before that boundary keeps the deficit
+      assign late_head = (last_class != 2'd0) & arriving[last_class];
 
       always_comb begin
         credit_next = credit[container];
@@ -712,13 +729,11 @@ module shp_prefetch #(
             end
           end
         end
-        // a class whose queue is empty when the next class is chosen ends its turn there, and one quantum will do
+        // a class that stays current with no packet at the choice keeps the bits of its last take until the boundary
         if (loop_here & ((startr & !defer) | late_choice)) begin
           ran_empty_next = 1'b0;
           for (int klass = 1; klass < 4; klass++) begin
-            if (slotr[container].klass == 2'(klass) && !hints[container].valid[klass]) begin
-              positive_next[klass - 1] = 1'b0;
-              turn_next[klass - 1] = 1'b1;
+            if (slotr[container].klass == 2'(klass) && !stored[klass] && !promote) begin
               ran_empty_next = 1'b1;
             end
           end
@@ -726,10 +741,41 @@ module shp_prefetch #(
         if (choose_here & choose_rotation) begin
           ran_empty_next = 1'b0;
         end
-        if ((loop_here & promote & !start0 & (sel_rotation_class != current_class)) | (choose_here & choose_rotation & (choose_class != current_class))) begin
+        if (loop_here & promote & !start0 & (sel_rotation_class != current_class)) begin
           for (int klass = 1; klass < 4; klass++) begin
             if (current_class == 2'(klass)) begin
-              positive_next[klass - 1] = hints[container].valid[klass];
+              positive_next[klass - 1] = stored[klass];
+            end
+          end
+        end
+        if (choose_here & choose_rotation & (choose_class != current_class)) begin
+          for (int klass = 1; klass < 4; klass++) begin
+            if (current_class == 2'(klass)) begin
+              positive_next[klass - 1] = stored[klass] & (!ran_empty | late_head);
+            end
+          end
+        end
+
+        // turn end
+        if (late_head) begin
+          if (last_class == current_class) begin
+            ran_empty_next = 1'b0;
+          end else begin
+            for (int klass = 1; klass < 4; klass++) begin
+              if (last_class == 2'(klass)) begin
+                positive_next[klass - 1] = 1'b1;
+              end
+            end
+          end
+        end
+        if (boundary_here) begin
+          for (int klass = 1; klass < 4; klass++) begin
+            if (last_class == 2'(klass) && last_class == current_class && ran_empty) begin
+              positive_next[klass - 1] = 1'b0;
+              turn_next[klass - 1] = 1'b1;
+            end
+            if (last_class == 2'(klass) && last_class != current_class && !positive[container][klass - 1]) begin
+              turn_next[klass - 1] = 1'b1;
             end
           end
         end
