@@ -272,12 +272,19 @@ Jurmala-shp specification, and every finding is covered by a testbench run
      - Containers 1 to 4 start 64-byte packets in consecutive cycles and
        container 4 is then requested in every cycle. The take of container 2,
        admitted two cycles before container 4's promotion take, blocks it with
-       its queue-state write, and the candidate comes one cycle late.
+       its queue-state write, and the candidate comes one cycle late. Longer
+       bursts of starts on other containers cost more (ten idle words after
+       eleven starts).
      - serious
-     - None yet. A write buffer for ``u_qhead`` that lets an urgent take go
-       ahead of a write would cure it, at about 60 flops and forwarding into
-       the deficit and sweep paths. Listed as an open point.
-     - a directed simulation outside the testbench, which fails
+     - None in the design. The single-port queue-state macro admits one take in
+       two cycles, and a write buffer with forwarding into the deficit, sweep
+       and register paths, or a second port, does not fit an ECO on the
+       released layout. The interface specification states the bound as a
+       third limit of its word selection rule (bursts of starts): a burst of
+       ``m`` starts on other containers costs a container at most ``m`` idle
+       words in its next 40 requests, none for ``m`` of 0 or 1.
+     - a directed simulation outside the testbench, whose counts the interface
+       specification tabulates
    * - DR-28
      - Four containers with one-word packets requested in turn. Every request
        is a boundary that the interface binds, four cycles after the container's
@@ -352,8 +359,8 @@ DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-32 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
-bound, DR-28 is settled by a limit of the interface's word selection rule, and
-DR-27 is open. DR-18 to DR-32 were found after the
+bound, and DR-27 and DR-28 are settled by limits of the interface's word
+selection rule. DR-18 to DR-32 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their

@@ -299,7 +299,7 @@ word there. ``B`` is 24 cycles, as
 derived in the Jurmala-shp specification, section Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
 among the stored packets and an idle word.
 
-The rule has two limits, and at a boundary inside either the choice is also free:
+The rule has three limits, and at a boundary inside any of them the choice is also free:
 
 * Short packets. The rule binds only while every packet that the block has started, on
   any container, in the 1,024 core_clk cycles before the boundary is 64 bytes or more.
@@ -317,6 +317,25 @@ The rule has two limits, and at a boundary inside either the choice is also free
   withholds that queue's returns until it is paid off (section Credit return), and
   while five or more returns wait for that in the block's return FIFO, it starts no
   packet on any container, so that the FIFO has a fixed bound and no return is lost.
+* Bursts of starts. Every start of a stored packet needs a take of the queue-state
+  macro, and that macro admits one take in two cycles. When ``m`` other containers
+  start packets in consecutive cycles just before a container starts a packet, the
+  take that refills the container's slot can wait behind theirs, and a container
+  requested in every cycle with 64-byte packets can then give idle words at its
+  following boundaries while packets are stored. The rule does not bind at the
+  container's boundaries in the 40 requests after that start, and they give at most
+  ``m`` idle words in all, none when ``m`` is 0 or 1. With ``m`` of 2, for
+  example, the refill waits one cycle for the queue-state write of each of the
+  two takes, and the container gives two idle words. In a directed simulation, ``m``
+  containers start one 64-byte packet each (class 0, and class 1 in a second
+  round) in consecutive cycles, and the next container is then requested in each
+  of 40 cycles with ten 64-byte packets of the same class stored. Both rounds gave
+  the same counts.
+
+  ===== == == == == == == == == == == == ==
+  m     0  1  2  3  4  5  6  7  8  9  10 11
+  idle  0  0  2  1  4  0  6  6  8  0  10 10
+  ===== == == == == == == == == == == == ==
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
 1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its quantum
@@ -348,7 +367,7 @@ class whose turn ends with a packet in its queue is kept, positive or not, and i
 turn adds the quantum to it.
 
 Over any interval throughout which two classes ``i`` and ``j`` of one container each hold
-a packet stored at least ``B`` cycles earlier, and outside the two limits above, their
+a packet stored at least ``B`` cycles earlier, and outside the three limits above, their
 bytes ``S`` started in the interval satisfy
 ``|S_i / Q_i - S_j / Q_j| <= 3 + M / Q_i + M / Q_j``, with ``Q`` the quanta and ``M`` the
 longest packet of either queue. A class that runs empty can lose the rest of a positive
@@ -360,7 +379,7 @@ Throughput
 
 The block sends one data word per request for backlogged containers with packets of 64
 bytes or more, in any calendar, including one container requested in every cycle, outside
-the two limits of the word selection rule above. The
+the three limits of the word selection rule above. The
 egress port then carries 128 bits at 818.7 MHz (104.8 Gb/s).
 
 Registers

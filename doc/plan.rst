@@ -641,8 +641,12 @@ A take admitted in d-1 blocks the promotion's take in d+1 with its ``u_qhead``
 write, and no order of the take registers can avoid this, because the take of
 d-1 is chosen before the promotion is known. A container requested in every
 cycle whose packet starts two cycles after a take of another container then
-gets its candidate one cycle late, and gives one idle word. This is an open point
-(section Open points).
+gets its candidate one cycle late, and gives one idle word. A burst of starts on
+other containers in consecutive cycles delays it further, because the two take
+registers fill and the slot's take goes through the arbiter. The interface
+specification bounds the idle words of such a burst as a limit of its word
+selection rule (bursts of starts), with counts from a directed simulation outside
+the testbench.
 
 Each take reads and writes ``u_qhead``, a single-port macro, so the queue manager
 admits at most one take in two cycles. A container requested in every cycle with
@@ -1338,13 +1342,17 @@ Open points
 
 These points are known to be open in the current design and its trial runs.
 
-* Take two cycles after a take. A take admitted in d-1 blocks a promotion's take
-  in d+1, so a container requested in every cycle with 64-byte packets whose
-  packet starts two cycles after another container's take gets its candidate a
-  cycle late. In a directed simulation, containers 1 to 4 start 64-byte packets in
-  consecutive cycles and container 4 is then requested in every cycle: each of
-  the 20 rounds gives one idle word at a boundary of container 4 with a packet
-  stored long before (section Take timing and the class 0 boundary).
+* Bursts of starts. A take admitted in d-1 blocks a promotion's take in d+1, so
+  a container requested in every cycle with 64-byte packets whose packet starts
+  two cycles after another container's take gets its candidate a cycle late,
+  and longer bursts of starts on other containers make it later. No design fix
+  fits an ECO, and the interface specification states the bound. In a directed
+  simulation outside the testbench, ``m`` containers start a 64-byte packet each
+  in consecutive cycles and the next container is then requested in each of 40
+  cycles: it gives 0, 0, 2, 1, 4, 0, 6, 6, 8, 0, 10 and 10 idle words for ``m``
+  from 0 to 11, with class 0 and with class 1 alike. The simulation is not part
+  of the testbench, since the testbench flags every idle word with a packet
+  stored.
 * Bench runs after the turn-end fix. Two runs of ``make bench`` fail on the RTL
   that judges a turn end at its boundary, and in both the bench model departs
   from the interface specification. In ``+test=single +seed=1`` the order sweep
