@@ -1294,10 +1294,15 @@ Results
    ================= ============ ======= =========
    Model             States       Time    Result
    ================= ============ ======= =========
-   pipeline          1,153,613    58 s    no error
-   pipeline_early    1,149,396    59 s    no error
-   messages          6,272,914    132 s   no error
+   pipeline          1,153,613    56 s    no error
+   pipeline_early    1,149,396    56 s    no error
+   messages          6,272,914    129 s   no error
    ================= ============ ======= =========
+
+The figures are those of ``make model`` on the RTL that judges a turn end at
+its boundary. Neither model contains the deficit, the positive, turn and
+ran-empty bits or the take registers, so the turn-end change leaves both
+unchanged, and the state counts equal those of the earlier runs.
 
 The models found these faults in earlier drafts, all now fixed above:
 
