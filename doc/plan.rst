@@ -1379,6 +1379,7 @@ These points are known to be open in the current design and its trial runs.
   quanta between half and once the longest packet (packets of up to 128 or 192
   bytes, queue depths of one to three, one or two containers requested in
   turn), with the round-robin order checked against the bench model, failed the
-  order in 17 of 36 configurations. They
-  were not traced, and they may have the cause of the item above. They are not
-  part of the bench.
+  order in 17 of 36 configurations on the RTL of release 1.0. Their testbench
+  run (``+test=rr_order``) was not yet in the repository when the RTL of the
+  turn-end fix was frozen, so none of them has been traced on it or on the
+  release RTL, and none is part of the bench.
