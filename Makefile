@@ -3,7 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
 .PHONY: picture all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views views-bad equiv early \
-	signoff clean-flow FORCE
+	signoff clean-flow release FORCE
 all: gds views
 
 -include $(wildcard tools/*.mk)
@@ -56,6 +56,21 @@ views-bad: $(VIEW_ABSTRACT) $(VIEW_LIBS)
 	@if python3 flow/views_check.py $(FLOW_DIR)/views.bad jurmala_shp > $(FLOW_DIR)/views.bad.log 2>&1; then \
 		echo "views: FAIL, the summary passed an FF view that is the SS one"; exit 1; fi
 	@echo "bad input caught, $$(grep -h -m1 -o 'views: FAIL, [^;]*' $(FLOW_DIR)/views.bad.log)"
+
+# Release 1.0 is rebuilt from its commit in a tree of its own, and its routed database is the start of the
+# functional ECO. The tree is extracted again only when RELEASE names another commit, and its own stamps keep a
+# second make from rebuilding it.
+RELEASE := 53b587b
+RELEASE_DIR := build/release
+RELEASE_FLOW := $(RELEASE_DIR)/build/flow
+release:
+	@commit=$$(git rev-parse $(RELEASE)^{commit}); \
+	if [ "$$(cat $(RELEASE_DIR).commit 2>/dev/null)" != "$$commit" ]; then \
+		rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && git archive $$commit | tar -x -C $(RELEASE_DIR) \
+		&& echo $$commit > $(RELEASE_DIR).commit; fi
+	$(MAKE) -C $(RELEASE_DIR) --no-print-directory gds views
+
+$(RELEASE_FLOW)/final.odb $(RELEASE_FLOW)/final.def $(RELEASE_FLOW)/scan_chains.tsv $(RELEASE_FLOW)/views/jurmala_shp.lef: release ;
 
 # a layout picture from the DEF that a stage left, without building it: make image-place
 image-%:
