@@ -80,10 +80,24 @@ $(B)/stamps/cts: $(B)/place.odb flow/cts.tcl flow/hold.tcl $(COMMON) FORCE
 $(B)/cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts,flow/cts.tcl)
 
+ifeq ($(ECO_START),)
 $(B)/stamps/route_global: $(B)/cts.odb flow/route_global.tcl flow/hold.tcl $(COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(B)/route_global.odb: $(B)/stamps/route_global
 	$(call run_stage,route_global,flow/route_global.tcl)
+else
+# functional ECO: the new netlist, with the scan flops and chains of the start, is taken into the start's routed
+# database, which is then globally routed; detailed routing, the routed repair and the final stage follow
+$(B)/stamps/eco_scan: $(B)/synth/jurmala_shp.v $(dir $(ECO_START))scan_chains.tsv flow/eco_scan.tcl $(SCAN_SWAP) $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/eco_scan.v: $(B)/stamps/eco_scan
+	$(call run_stage,eco_scan,flow/eco_scan.tcl)
+
+$(B)/stamps/route_global: $(ECO_START) $(B)/eco_scan.v flow/eco_update.tcl $(COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(B)/route_global.odb $(B)/scan_chains.tsv &: $(B)/stamps/route_global
+	$(call run_stage,eco_update,flow/eco_update.tcl)
+endif
 
 route: $(B)/route.odb
 $(B)/stamps/route: $(B)/route_global.odb flow/route.tcl $(COMMON) FORCE
