@@ -29,7 +29,15 @@ foreach mode {func shift} { read_sdc -mode $mode $sdc($mode) }
 # abstract, netlist and parasitics
 # M1 to M7 are closed beyond 2 um from the edge, so that only the pins and the shapes next to them stay open.
 # M8 and M9 keep the supply straps as drawn.
+# The writer's own stamp line is dropped, so that the abstract names no tool and compares equal to the committed
+# one of release 1.0.
 write_abstract_lef -edge_detail 2 $views/$top.lef.part
+set in [open $views/$top.lef.part]
+set text [regsub -all -line {^# generated-by:.*\n} [read $in] {}]
+close $in
+set out [open $views/$top.lef.part w]
+puts -nonewline $out $text
+close $out
 write_with_header $views/$top.lef "# $stamp, M1 to M7 closed inside 2 um of the edge" $views/$top.lef.part
 file delete $views/$top.lef.part
 
