@@ -3,11 +3,23 @@ design = "design.json"
 
 [vars]
 layout = "build/flow"
+release = "build/release/build/flow"
 
 [files]
 synth = "$layout/synth/jurmala_shp.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# functional ECO on the routed layout of release 1.0, which make release rebuilds from its commit
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 is an ECO on release 1.0, and the chip has placed twelve copies of that block, so its ports, pin shapes, pin order and outline must stay as they are"
+
+# the abstract of release 1.0, without the writer's stamp line
+[[rebuilt]]
+committed = "signoff/release/jurmala_shp.lef"
+built = "$layout/views/jurmala_shp.lef"
 
 [[mode]]
 name = "func"
