@@ -67,6 +67,9 @@ set place_density 0.60
 # against +7.1 ps), because the two time their input delay from different registers near the mean arrival.
 set hold_margin 5
 set routed_hold_margin 9
+# The routed repair of an ECO keeps 10 ps. On the first test ECO sign-off read a scan input 2.1 ps under the
+# flow (+7.0 against +9.1 ps at FF), below the +7.1 ps of release 1.0.
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} { set routed_hold_margin 10 }
 set routed_hold_options {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
