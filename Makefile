@@ -35,7 +35,10 @@ signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) gds
 	status=0; $(MAKE) views || status=1; signoff run signoff/jurmala_shp.toml || status=1; \
-	for check in $(SIGNOFF_CHECKS); do make --no-print-directory $$check || status=1; done; exit $$status
+	for check in $(SIGNOFF_CHECKS); do make --no-print-directory $$check $(SIGNOFF_PLACED) || status=1; done; exit $$status
+
+# an ECO is placed where its start was, so the placed floorplan check reads the start's placement
+SIGNOFF_PLACED := $(if $(ECO_START),CHECK_PLACED=$(dir $(ECO_START))place.odb)
 
 # hand-off views: GDS, abstract, Liberty at SS, TT and FF, netlist, parasitics, SDC of each mode, the scan
 # chains and the per-corner hold report, with a summary that lists them
