@@ -351,6 +351,17 @@ last stage reached. A record follows for each run that decided something.
      - 15,161.1
      - `s13.rst`_; mutants 27 of 30, 17 of 20
 
+   * - ECO 1
+     - test edit of the round-robin choice (not committed), on release 1.0's routed layout
+     - GDS and views, then sign-off's frozen, rebuilt, placement, routing, slack and electrical checks
+     - +31.0 (sign-off)
+     - 0
+     - +8.0 (FF, both modes)
+     - 1 gcell edge by 1 track, as the release
+     - 0 router violations
+     - 15,207.9
+     - `eco01_trial.rst`_
+
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
 .. _s13.rst: s13.rst
@@ -367,3 +378,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s04_mutants.rst: s04_mutants.rst
 .. _s05_stopped.rst: s05_stopped.rst
 .. _s06_full.rst: s06_full.rst
+.. _eco01_trial.rst: eco01_trial.rst

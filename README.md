@@ -85,13 +85,21 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test (about 18 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the placed floorplan and scan check, their bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks |
-| `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report |
+| `make release` | release 1.0 rebuilt from commit 53b587b in build/release, the start of the ECO |
+| `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is a functional ECO of the current RTL on release 1.0's routed database, and `ECO_START=` runs the whole flow instead |
 | `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
 | `make bench-open` | the runs of open points, which fail (`+test=turn_deficit`) |
+
+Release 1.1 is built as a functional ECO on the routed layout of release 1.0, which keeps its outline, pins,
+power grid, clock tree and the routing of unchanged logic. The current RTL is synthesized, given the release's
+scan flops and chains, and taken into the release's routed database in place of global routing. Detailed
+routing, the routed repair, the final stage, the GDS merge and the views follow as in the flow. Sign-off compares
+the result with the release's final DEF and its abstract with the committed one of release 1.0
+(runs/eco01_trial.rst has the test run).
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
