@@ -361,6 +361,16 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,207.9
      - `eco01_trial.rst`_
+   * - ECO 2
+     - 0329f66 (turn end judged at the boundary) on release 1.0's routed layout
+     - GDS and views; sign-off frozen, rebuilt, placement, slack and electrical
+     - +5.8 (flow)
+     - 0
+     - +8.5 (flow, shift FF)
+     - 0
+     - 0 router violations
+     - 15,408.1
+     - `eco02.rst`_; 3,359 cells added, 597 removed
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -379,3 +389,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s05_stopped.rst: s05_stopped.rst
 .. _s06_full.rst: s06_full.rst
 .. _eco01_trial.rst: eco01_trial.rst
+.. _eco02.rst: eco02.rst

@@ -1,0 +1,54 @@
+ECO 2: the turn-end RTL on release 1.0's layout
+===============================================
+
+ECO 2 takes the RTL of 0329f66, in which the descriptor judges whether a class's queue is empty at the boundary
+after the last packet of its turn (design review DR-32), into the routed layout of release 1.0. The start is
+``make release``, the build of commit 53b587b in build/release, whose final DEF, netlist, synthesized netlist,
+chain table and abstract were equal byte for byte to those of run 27 (17 minutes on this machine). The ECO
+stages then took about 10 minutes: synthesis, the scan netlist, the netlist update in place of global routing,
+detailed routing, the routed repair, the final stage, the GDS merge and the views.
+
+Synthesis of the new RTL gave 90,643 cells and 19,238 flops, against 89,456 and 19,238 in release 1.0, so the
+change adds logic in every descriptor and no flop. The update stage reported:
+
+.. code-block:: text
+
+   cells added 3359  removed 597  resized 131  moved 538  nets to route 2704 (of 103288 routed in the release)
+   scan flops chained 19203  new flops spliced 0
+
+The chain table kept the release's 19,203 flops in their order. Detailed routing and the routed repair ended
+with no router violation and no antenna violation. The routed repair padded 118 ends with 129 hold buffers on
+scan paths and 2 ends with 4 buffers on functional paths.
+
+.. list-table:: Flow figures, release 1.0 (run 27) and ECO 2 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Run 27
+     - ECO 2
+   * - core_clk setup, func SS
+     - +30.0
+     - +5.8
+   * - hold, func SS, TT, FF
+     - +19.9, +13.6, +9.1
+     - +19.6, +13.4, +10.1
+   * - hold, shift FF (hold report)
+     - +9.1
+     - +8.5
+   * - hold buffers, share of cell area
+     - 1.41%
+     - 1.44%
+   * - standard-cell area (um2), utilization
+     - 15,161.1, 54.6%
+     - 15,408.1, 55.2%
+
+The hold report of ECO 2 divides the buffers as cross-domain 0.12%, SRAM pins 0.36% (estimate), scan 0.81% and
+other 0.14%. The setup slack of the flow fell by 24 ps on the worst core_clk path, which the new turn-end logic
+lengthens in the round-robin update of the descriptor.
+
+Sign-off checks run on ECO 2
+----------------------------
+
+Only ``signoff run signoff/jurmala_shp.toml --only frozen,rebuilt,placement,slack,electrical`` ran on this build.
+Its lines follow in the next section. No whole sign-off, record, release run or own check beyond the hold report
+and the views summary ran on ECO 2, and the bench on the ECO's netlists was not run.

@@ -9,16 +9,20 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 
 ![layout of run 27](doc/layout.png)
 
-The design is **signed off**. Release 1.0 is commit 53b587b. `make signoff` on a clean checkout of it (sign-off
-S13, the layout of run 27) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, and every project check passed with its bad inputs caught. The release run R3,
-`signoff run signoff/jurmala_shp.toml --release` on the same build, ended with the same line (runs/s13.rst).
+Release 1.0, commit 53b587b, is **signed off**. `make signoff` on a clean checkout of it (sign-off S13, the
+layout of run 27) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and every project check passed with its bad inputs caught. The release run R3, `signoff run
+signoff/jurmala_shp.toml --release` on the same build, ended with the same line (runs/s13.rst). The table below
+gives release 1.0's figures.
 
-The commits after the release change only the bench, its make target and the records: a quanta phase with quanta inside the
-accepted range, which catches a round-robin mutant that the release's bench let through, and a run of an open
-point, `+test=turn_deficit`, which stays out of sign-off's bench and fails in `make bench-open` (listed in
-signoff/pending under the project's own key). `make signoff` on a clean checkout of 3d56b82 (S14, the same
-layout) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every own check passing.
+The head of this repository is **not signed off**. It holds the work towards release 1.1, a change of the
+round-robin scheduler taken into release 1.0's routed layout as a functional ECO, with the outline, pins and
+abstract of release 1.0. The RTL now judges whether a queue is empty at the boundary after the last packet of
+its turn (design review DR-32), and the interface specification, section Word selection, states when the round
+robin makes its choice, when a queue counts as empty at a turn end, the share bound, and a third limit of the
+word selection rule for bursts of starts (DR-27). Its ECO layout (ECO 2, runs/eco02.rst) met setup and hold at
+every corner in the flow and in the sign-off checks that were run on it, but no whole sign-off has run on it,
+and two bench runs fail on the new RTL (listed in signoff/pending). Section Closed and open lists what is left.
 
 ## Targets and results
 
@@ -51,7 +55,7 @@ the records.
 
 ## Closed and open
 
-Closed: the specification and the interface specification, three protocol models that finish without error,
+Closed in release 1.0: the specification and the interface specification, three protocol models that finish without error,
 the RTL of every unit, a self-checking testbench whose twelve runs pass on the RTL and on both netlists,
 constraints for both modes, a layout flow that reaches GDS in about 11 minutes from a clean build with setup and
 hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for
@@ -61,18 +65,23 @@ containers, derived in the specification, section Return FIFO, and driven by `+t
 and short packets are settled by ranges and limits that the interface specification states and the bench
 follows, and turn ends, take waits and the round-robin pick after a held promotion are fixed.
 
-Open:
+Open, for release 1.1:
 
-- Debt at a turn end (design review DR-32, specification section Open points): a class whose next packet is
-  completed just after the choice leaves it has its debt cleared at its next turn. `+test=turn_deficit` shows it
-  and fails in `make bench-open`. The interface does not say when a queue counts as empty at a turn end.
-- Directed runs with quanta inside the accepted range and the round-robin order checked failed the order in 17
-  of 36 configurations. They were not traced and are not part of the bench.
-- A take admitted two cycles before a promotion's take can still cost one idle word (DR-27).
-- Six mutants survive the bench of S14: 6 (refill index), 12 (register port closing), 29 (next-class mux), 103
-  (positive bit of the selected container), 108 (commit slot of the cell writer) and 109 (held promotion). The
-  mutant check passes, but none of them has a killing test yet. Mutant 103 shows only as a later class choice in
-  the simulator, and the case that would separate it from the design is DR-32.
+- The order sweep of `+test=single` (seeds 1 and 5) fails on the head's RTL, because the bench model restarts
+  every container with zero deficits at the sweep while the interface keeps the deficit of turns that the
+  one-word packets before it left open. Both runs are listed in signoff/pending as a departure of the bench
+  model, which is being brought to the interface's new round-robin rule.
+- The 36 directed configurations with quanta between half and once the longest packet are not yet part of the
+  repository, and their failures on release 1.0 (17 of 36 in an earlier probe) are untraced.
+  `+test=turn_deficit` passes on the head's RTL in `make bench-open`, but is not yet one of sign-off's twelve runs.
+- DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts, from a
+  directed simulation that is not yet a bench run.
+- Six mutants survive the bench of S14 without a killing test: 6 (refill index), 12 (register port closing), 29
+  (next-class mux), 103 (positive bit of the selected container), 108 (commit slot of the cell writer) and 109
+  (held promotion). The mutant check has not run on the head's RTL.
+- ECO 2 has had sign-off's frozen, rebuilt, placement, slack and electrical checks only. The whole run, the
+  record, the release run, the project's own checks on the routed ECO and the integration notes for the change
+  from 1.0 are still to do.
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 
@@ -92,14 +101,14 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
-| `make bench-open` | the runs of open points, which fail (`+test=turn_deficit`) |
+| `make bench-open` | runs kept out of sign-off's bench (`+test=turn_deficit`) |
 
 Release 1.1 is built as a functional ECO on the routed layout of release 1.0, which keeps its outline, pins,
 power grid, clock tree and the routing of unchanged logic. The current RTL is synthesized, given the release's
 scan flops and chains, and taken into the release's routed database in place of global routing. Detailed
 routing, the routed repair, the final stage, the GDS merge and the views follow as in the flow. Sign-off compares
 the result with the release's final DEF and its abstract with the committed one of release 1.0
-(runs/eco01_trial.rst has the test run).
+(runs/eco01_trial.rst has the test run and runs/eco02.rst the ECO of the head's RTL).
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
