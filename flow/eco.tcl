@@ -11,6 +11,8 @@ report_stage eco_before
 # repair on the routed design, with every touched net routed again
 remove_fillers
 global_route -start_incremental
+# the netlist update places new gates on routed wires without slew repair
+repair_design
 repair_timing -setup
 repair_hold_by_cause eco $routed_hold_margin $routed_hold_options
 detailed_placement
