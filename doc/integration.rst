@@ -467,3 +467,46 @@ The other 88 were inserted by setup repair and are classed by tracing. Delay
 cells that serve as plain buffers are not counted as hold buffers. Setup repair
 used 792 of them (0.30% of cell area), and 199 more sit at ports and on slow
 nets (0.08%).
+
+Changes from release 1.0
+========================
+
+Release 1.1 changes the round-robin scheduler (the turn end of design review
+DR-32) and is built as a functional ECO on release 1.0's routed layout. The
+outline, the pins and their order, the power grid and the abstract are those
+of release 1.0, and sign-off's frozen and rebuilt checks compared them on ECO 3
+(runs/eco02.rst). The figures below come from the flow of ECO 3 against the
+release build of commit 53b587b, both read by ``flow/views_check.py`` from their
+Liberty views. Release 1.1 is not signed off yet, so they may still change.
+
+.. table:: Clock insertion of the Liberty views, release 1.0 and ECO 3 (ps)
+
+   ========== ================= ================= =================
+   Clock      SS                TT                FF
+   ========== ================= ================= =================
+   core_clk   200.9 to 259.1    151.8 to 197.5    123.7 to 165.1
+   (ECO 3)    201.8 to 261.2    152.5 to 199.5    124.8 to 166.8
+   pkt_clk    81.2 to 95.0      61.4 to 71.9      50.4 to 59.4
+   (ECO 3)    unchanged         unchanged         unchanged
+   reg_clk    54.5 to 63.3      43.0 to 49.1      36.2 to 41.5
+   (ECO 3)    unchanged         unchanged         unchanged
+   ========== ================= ================= =================
+
+.. table:: Latest clock-to-output of the Liberty views, release 1.0 and ECO 3 (ps)
+
+   ================= ============== ============== ==============
+   Port              SS             TT             FF
+   ================= ============== ============== ==============
+   ``egr_data``      545.8, 551.2   380.4, 384.2   290.8, 293.8
+   ``egr_valid``     408.3, 411.0   289.0, 290.9   222.9, 224.4
+   ``egr_sop``       411.0, 413.7   291.1, 293.1   224.6, 226.1
+   ``scan_out``      617.2, 619.2   437.3, 438.8   338.0, 339.1
+   ================= ============== ============== ==============
+
+The other egress outputs move by the same 2 to 3 ps. The packet, credit and
+register ports are unchanged to 0.1 ps. The chip keeps its floorplan, pins and
+routing, and must time the top again with the new Liberty views and netlist,
+because the egress outputs leave up to 5.4 ps later at SS. The hand-off SDC of
+each mode names a register of this layout near the mean core_clk arrival as
+the reference pin of the mapper and egress budgets, and that register changed,
+so the chip takes the new SDC files with the netlist.

@@ -363,14 +363,24 @@ last stage reached. A record follows for each run that decided something.
      - `eco01_trial.rst`_
    * - ECO 2
      - 0329f66 (turn end judged at the boundary) on release 1.0's routed layout
-     - GDS and views; sign-off frozen, rebuilt, placement, slack and electrical
+     - GDS and views; sign-off frozen, rebuilt, placement, slack; electrical failed on slew
+     - +31.9
+     - 0
+     - +8.5 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,408.1
+     - `eco02.rst`_; 3,359 cells added, 597 removed
+   * - ECO 3
+     - ECO 2 with slew repair in the routed repair
+     - GDS and views; sign-off frozen, rebuilt, slack and electrical
      - +5.8 (flow)
      - 0
      - +8.5 (flow, shift FF)
      - 0
      - 0 router violations
-     - 15,408.1
-     - `eco02.rst`_; 3,359 cells added, 597 removed
+     - 15,408.7
+     - `eco02.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst

@@ -49,6 +49,41 @@ lengthens in the round-robin update of the descriptor.
 Sign-off checks run on ECO 2
 ----------------------------
 
-Only ``signoff run signoff/jurmala_shp.toml --only frozen,rebuilt,placement,slack,electrical`` ran on this build.
-Its lines follow in the next section. No whole sign-off, record, release run or own check beyond the hold report
-and the views summary ran on ECO 2, and the bench on the ECO's netlists was not run.
+``signoff run signoff/jurmala_shp.toml --only frozen,rebuilt,placement,slack,electrical`` on this build:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  frozen       4 of 4 items passed, 220 s
+   FAIL  electrical   11 of 13 items passed, 812 s
+           fail slew/func/SS: 26 pins over; worst _092950__eco18712/A 0.337 ns (at most 0.32), ...
+   PASS  slack        45 of 45 items passed, 814 s
+
+.. list-table:: Sign-off slack, release 1.0 (S13) and ECO 2 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF, S13
+     - Setup SS, TT, FF, ECO 2
+     - Hold SS, TT, FF, S13
+     - Hold SS, TT, FF, ECO 2
+   * - func
+     - +48.6, +316.0, +401.8
+     - +31.9, +315.6, +401.5
+     - +19.1, +13.3, +7.1
+     - +18.9, +13.2, +8.5
+   * - shift
+     - +6,122.1, +6,441.3, +6,607.5
+     - +6,067.2, +6,438.4, +6,606.7
+     - +19.1, +13.3, +7.1
+     - +18.9, +13.2, +8.5
+
+The frozen check found the ports, pins, pin order and outline of release 1.0 unchanged and counted 3,492 cells
+added, 597 removed, 135 resized and 538 moved, with 8,177 nets rerouted. The abstract equalled the committed
+one of release 1.0. The FF hold margin of +8.5 ps is above release 1.0's +7.1 ps.
+
+The electrical check failed on slew. The netlist update places its new gates and routes them, but the routed
+repair of the flow repaired only setup and hold, so 26 pins that those gates drive stayed over the slow corner's
+limit of 0.32 ns. The routed repair now runs a slew repair first. On the same start it found 12 slew violations,
+resized 4 cells and inserted 8 buffers (ECO 3), and the flow's figures did not move beyond 0.6 um2 of area.
