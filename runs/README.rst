@@ -373,10 +373,10 @@ last stage reached. A record follows for each run that decided something.
      - `eco02.rst`_; 3,359 cells added, 597 removed
    * - ECO 3
      - ECO 2 with slew repair in the routed repair
-     - GDS and views; sign-off frozen, rebuilt, slack and electrical
-     - +5.8 (flow)
+     - GDS and views; sign-off frozen, rebuilt, slack and electrical passed
+     - +31.9
      - 0
-     - +8.5 (flow, shift FF)
+     - +8.5 (FF, both modes)
      - 0
      - 0 router violations
      - 15,408.7

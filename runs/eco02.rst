@@ -87,3 +87,20 @@ The electrical check failed on slew. The netlist update places its new gates and
 repair of the flow repaired only setup and hold, so 26 pins that those gates drive stayed over the slow corner's
 limit of 0.32 ns. The routed repair now runs a slew repair first. On the same start it found 12 slew violations,
 resized 4 cells and inserted 8 buffers (ECO 3), and the flow's figures did not move beyond 0.6 um2 of area.
+
+ECO 3
+-----
+
+``signoff run signoff/jurmala_shp.toml --only frozen,rebuilt,slack,electrical`` on ECO 3:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 190 s
+   PASS  electrical   13 of 13 items passed, 827 s
+   PASS  slack        45 of 45 items passed, 829 s
+
+Setup and hold read as in ECO 2 at every corner of both modes (setup func SS +31.9 ps, hold FF +8.5 ps), and the
+frozen check counted 3,500 cells added, 597 removed, 139 resized and 538 moved, with 8,187 nets rerouted. The
+other checks of a whole run, the project's own checks except the hold report and the views summary, and the bench
+on the ECO's netlists did not run on ECO 3 before this record was written.

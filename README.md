@@ -20,9 +20,10 @@ round-robin scheduler taken into release 1.0's routed layout as a functional ECO
 abstract of release 1.0. The RTL now judges whether a queue is empty at the boundary after the last packet of
 its turn (design review DR-32), and the interface specification, section Word selection, states when the round
 robin makes its choice, when a queue counts as empty at a turn end, the share bound, and a third limit of the
-word selection rule for bursts of starts (DR-27). Its ECO layout (ECO 2, runs/eco02.rst) met setup and hold at
-every corner in the flow and in the sign-off checks that were run on it, but no whole sign-off has run on it,
-and two bench runs fail on the new RTL (listed in signoff/pending). Section Closed and open lists what is left.
+word selection rule for bursts of starts (DR-27). Its ECO layout (ECO 3, runs/eco02.rst) keeps release 1.0's
+outline, pins and abstract, and passed sign-off's frozen, rebuilt, slack and electrical checks (setup func SS
++31.9 ps, hold at FF +8.5 ps in both modes, against +48.6 ps and +7.1 ps in release 1.0), but no whole sign-off
+has passed on it, and two bench runs fail on the new RTL (listed in signoff/pending). Section Closed and open lists what is left.
 
 ## Targets and results
 
@@ -79,9 +80,12 @@ Open, for release 1.1:
 - Six mutants survive the bench of S14 without a killing test: 6 (refill index), 12 (register port closing), 29
   (next-class mux), 103 (positive bit of the selected container), 108 (commit slot of the cell writer) and 109
   (held promotion). The mutant check has not run on the head's RTL.
-- ECO 2 has had sign-off's frozen, rebuilt, placement, slack and electrical checks only. The whole run, the
-  record, the release run, the project's own checks on the routed ECO and the integration notes for the change
-  from 1.0 are still to do.
+- ECO 3 has had sign-off's frozen, rebuilt, slack and electrical checks only. The whole run, the record, the
+  release run and the project's own checks on the routed ECO are still to do. The integration notes give the
+  changes of the views from 1.0 (section Changes from release 1.0).
+- Continuous integration places the head's RTL with the whole flow at 54.0%, just outside the floorplan check's
+  band of 52% to 54%, because the turn-end logic adds 1,177 cells inside the held outline. The check stands open
+  on it through its row in signoff/pending. The shipped ECO keeps release 1.0's placement.
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 
