@@ -1020,6 +1020,8 @@ module jurmala_shp_tb;
       m.quanta_limit_on = 0;
     if (inject == "no_limits")
       m.limit_window = 0;
+    if (inject == "order")
+      m.order_fault = 1;
     clear_calendar();
     for (int q = 0; q < QUEUES; q++)
       absolute_time[q] = -1000.0;

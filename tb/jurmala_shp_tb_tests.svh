@@ -1828,6 +1828,108 @@
     drain(10 * frame_length);
   endtask
 
+  // classes 1 to 3 kept topped up while served, quanta between half and once the longest packet, one container
+  // requested in every cycle or two in turn, and every class choice held to the round robin
+  int rr_container;
+  int rr_failed;
+
+  task automatic rr_config(int index, int longest, int pattern, int depth, int count);
+    int group[$];
+    int quanta[3];
+    int half = longest / 2 + 1;
+    int three = longest * 3 / 4;
+    int waited;
+    int left;
+    int errors = m.errors;
+    longint checks = m.order_checks;
+    longint open = m.order_open + m.order_free;
+    longint checked;
+    bit failed;
+    string names = "";
+    case (pattern)
+      0: quanta = '{half, half, half};
+      1: quanta = '{half, three, longest};
+      default: quanta = '{longest, half, three};
+    endcase
+    for (int i = 0; i < count; i++) begin
+      group.push_back(rr_container);
+      names = {names, $sformatf(" %0d", rr_container)};
+      rr_container = (rr_container + 1) % m.containers;
+    end
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    keep_clear();
+    foreach (group[i])
+      for (int k = 1; k < 4; k++) begin
+        reg_write(REG_QUEUE_SELECT, group[i] * 4 + k);
+        reg_write(REG_QUANTUM, quanta[k - 1]);
+        keep(group[i] * 4 + k, depth, 64, longest);
+      end
+
+    // queues full before the first request
+    gen_mode = GEN_KEEP;
+    waited = 0;
+    do begin
+      left = 0;
+      foreach (group[i])
+        for (int k = 1; k < 4; k++)
+          if (m.ready_packet(group[i] * 4 + k, cyc) == 0 || m.waiting[group[i] * 4 + k].size() < depth)
+            left++;
+      wait_core(10);
+      waited += 10;
+    end while (left > 0 && waited < 2000);
+    foreach (group[i])
+      watch_order(group[i]);
+    script_turns(group, count == 1 ? 600 : 1200, 1);
+    wait_script();
+
+    // the rest drains with the order still checked
+    gen_mode = GEN_OFF;
+    wait_core(40);
+    for (int round = 0; round < 4; round++) begin
+      int words = 0;
+      foreach (group[i])
+        words += m.backlog_words[group[i]];
+      if (words == 0)
+        break;
+      script_turns(group, words + 8 * count, 1);
+      wait_script();
+    end
+    foreach (group[i])
+      m.order_on[group[i]] = 0;
+    map_mode = MAP_IDLE;
+    checked = m.order_checks + m.order_open + m.order_free - checks - open;
+    failed = m.errors != errors;
+    if (!failed && checked < 20) begin
+      tb_fail($sformatf("rr_order configuration %0d: only %0d boundaries checked", index, checked));
+      failed = 1;
+    end
+    if (failed)
+      rr_failed++;
+    $display("RESULT rr_order %0d: longest %0d quanta %0d %0d %0d depth %0d containers%s: %0d boundaries checked, %0d of them excluding a stored class, %s",
+             index, longest, quanta[0], quanta[1], quanta[2], depth, names, checked, m.order_checks - checks,
+             failed ? "FAIL" : "pass");
+  endtask
+
+  task automatic test_rr_order();
+    int index = 0;
+    watchdog_ns = $realtime + 250000.0;
+    bring_up(64, 256, 256, 256);
+    m.error_print_limit = 200;
+    rr_container = 0;
+    rr_failed = 0;
+    for (int size = 0; size < 2; size++)
+      for (int pattern = 0; pattern < 3; pattern++)
+        for (int depth = 1; depth < 4; depth++)
+          for (int count = 1; count < 3; count++)
+            rr_config(index++, size == 0 ? 128 : 192, pattern, depth, count);
+    $display("RESULT rr_order: %0d of %0d configurations failed, at most %0d round-robin states kept", rr_failed, index,
+             m.order_states_most);
+    drain(10 * frame_length);
+    check_counters("rr_order");
+    check_quiet("rr_order");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1852,6 +1954,7 @@
       "quanta": test_quanta();
       "turn_end": test_turn_end();
       "turn_deficit": test_turn_deficit();
+      "rr_order": test_rr_order();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask

@@ -9,6 +9,13 @@ package shp_ref_pkg;
     int issued;
   } answer_t;
 
+  typedef struct packed {
+    int pointer;
+    int d1;
+    int d2;
+    int d3;
+  } rr_state_t;
+
   // answer codes of a request
   localparam int ANSWER_NONE = 0;
   localparam int ANSWER_WORD = 1;
@@ -70,14 +77,26 @@ package shp_ref_pkg;
     int share_hold_left[64];
 
     // surplus deficit round robin as the interface states it, for containers that enable it
+    // every state that the rule allows is kept, because packets stored near a choice may count either way
     bit order_on[64];
     bit order_synced[64];
-    bit order_turn_over[64];
-    int order_pointer[64];
-    longint order_deficit[64][4];
+    rr_state_t order_states[64][$];
+    rr_state_t order_next[$];
+    bit order_seen[logic [127:0]];
+    int order_picks;
+    int order_state_limit = 65536;
+    int order_class[64];
+    int order_packet[64];
+    int order_start[64];
+    int order_four_left[64];
+    bit order_ending[64];
+    int order_turn_end[64];
+    bit order_fault;
+    bit order_faulted;
     longint order_checks;
     longint order_free;
     longint order_open;
+    longint order_states_most;
     string order_trace[64];
 
     // credit port
@@ -493,49 +512,126 @@ package shp_ref_pkg;
       end
     endfunction
 
-    // head of a queue stored by the boundary, at least B cycles before it unless free packets count
-    function bit class_stored(int queue, int now, bit with_free);
-      int id;
-      if (waiting[queue].size() == 0)
-        return 0;
-      id = waiting[queue][0];
-      if (packets[id].state != PKT_STORED || packets[id].droppable)
-        return 0;
-      return with_free ? packets[id].store_time <= now + 2 : packets[id].store_time <= now - bound;
+    // classes 1 to 3 whose head packet was stored by cycle t
+    function int stored_by(int c, int t);
+      int mask = 0;
+      for (int k = 1; k < 4; k++) begin
+        int q = c * 4 + k;
+        if (waiting[q].size() > 0 && packets[waiting[q][0]].state == PKT_STORED && !packets[waiting[q][0]].droppable
+            && packets[waiting[q][0]].store_time <= t)
+          mask |= 1 << k;
+      end
+      return mask;
     endfunction
 
-    // the class that starts at a boundary: 0 for none, -1 when the pointer is not yet known
-    function int drr_pick(int c, int now, bit with_free, inout int pointer, inout longint deficit[4], inout bit turn_over);
-      bit stored[4];
-      bit any;
-      int k;
-      any = 0;
-      stored[0] = 0;
-      for (int j = 1; j < 4; j++) begin
-        stored[j] = class_stored(c * 4 + j, now, with_free);
-        any |= stored[j];
-      end
-      if (!any)
-        return 0;
-      if (pointer == 0)
-        return -1;
-      if (stored[pointer] && deficit[pointer] > 0 && !turn_over)
-        return pointer;
-      if (!stored[pointer])
-        deficit[pointer] = 0;
-      turn_over = 0;
-      k = pointer;
+    // how the turn end at boundary t may judge a queue: bit 0 empty, bit 1 holding a packet
+    function int turn_end_options(int queue, int t);
+      int id;
+      if (waiting[queue].size() == 0)
+        return 1;
+      id = waiting[queue][0];
+      if (packets[id].state != PKT_STORED || packets[id].droppable || packets[id].store_time > t + 2)
+        return 1;
+      if (packets[id].store_time <= t - bound)
+        return 2;
+      return 3;
+    endfunction
+
+    function int rr_deficit(rr_state_t s, int k);
+      case (k)
+        1: return s.d1;
+        2: return s.d2;
+        default: return s.d3;
+      endcase
+    endfunction
+
+    function rr_state_t rr_put(rr_state_t s, int k, int value);
+      case (k)
+        1: s.d1 = value;
+        2: s.d2 = value;
+        default: s.d3 = value;
+      endcase
+      return s;
+    endfunction
+
+    function string rr_text(rr_state_t s);
+      return $sformatf("pointer %0d deficits %0d %0d %0d", s.pointer, s.d1, s.d2, s.d3);
+    endfunction
+
+    // the state after class k starts a packet, kept once
+    function void order_keep(int c, rr_state_t s, int k, int bytes);
+      s = rr_put(s, k, rr_deficit(s, k) - bytes);
+      s.pointer = k;
+      if (order_seen.exists(s))
+        return;
+      order_seen[s] = 1;
+      order_next.push_back(s);
+    endfunction
+
+    // the pointer leaves the class whose turn ended and adds quanta to the classes that count until one is positive
+    function int rr_rotate(int c, inout rr_state_t s, int counting);
+      int k = s.pointer;
       for (int visit = 0; visit < 100000; visit++) begin
         k = k % 3 + 1;
-        if (stored[k]) begin
-          deficit[k] += quantum[c * 4 + k];
-          if (deficit[k] > 0) begin
-            pointer = k;
+        if (((counting >> k) & 1) != 0) begin
+          s = rr_put(s, k, rr_deficit(s, k) + quantum[c * 4 + k]);
+          if (rr_deficit(s, k) > 0) begin
+            s.pointer = k;
             return k;
           end
         end
       end
-      return -2;
+      return 0;
+    endfunction
+
+    // a turn that ends clears the deficit if its queue counted as empty at the boundary after its last packet
+    function void order_rotate(int c, rr_state_t s, int counting, int k, int bytes);
+      for (int held = 0; held < 2; held++)
+        if (((order_turn_end[c] >> held) & 1) != 0) begin
+          rr_state_t r = s;
+          int pick;
+          if (held == 0)
+            r = rr_put(r, r.pointer, 0);
+          pick = rr_rotate(c, r, counting);
+          order_picks |= 1 << pick;
+          if (pick == k)
+            order_keep(c, r, k, bytes);
+        end
+    endfunction
+
+    // every outcome of the choice that the start at t serves, from one state
+    function void order_branch(int c, rr_state_t s, int t, int k, int bytes);
+      int p = s.pointer;
+      int stored = stored_by(c, t + 2);
+      int made;
+      int binding;
+      if (p == 0) begin
+        order_picks |= stored;
+        if (((stored >> k) & 1) != 0) begin
+          s = rr_put(s, k, rr_deficit(s, k) + quantum[c * 4 + k]);
+          order_keep(c, s, k, bytes);
+        end
+        return;
+      end
+
+      // a class that may go on with a packet of six words or more chooses at the request that leaves four words
+      made = rr_deficit(s, p) > 0 && order_four_left[c] >= 0 ? order_four_left[c] : order_start[c];
+      binding = stored_by(c, made - bound);
+      for (int counting = 0; counting < 16; counting += 2) begin
+        if ((counting & binding) != binding || (counting & ~stored) != 0)
+          continue;
+        if (counting == 0) begin
+          // nothing counted, so the choice is made again once a packet is stored
+          for (int later = 2; later < 16; later += 2)
+            if ((later & ~stored) == 0)
+              order_rotate(c, s, later, k, bytes);
+        end else if (rr_deficit(s, p) > 0 && ((counting >> p) & 1) != 0) begin
+          order_picks |= 1 << p;
+          if (k == p)
+            order_keep(c, s, k, bytes);
+        end else
+          order_rotate(c, s, counting, k, bytes);
+      end
     endfunction
 
     function bit container_empty(int c);
@@ -546,80 +642,103 @@ package shp_ref_pkg;
     endfunction
 
     function void order_restart(int c);
+      rr_state_t s;
+      s = '0;
       order_synced[c] = 1;
-      order_turn_over[c] = 0;
-      order_pointer[c] = 0;
-      for (int k = 0; k < 4; k++)
-        order_deficit[c][k] = 0;
+      order_states[c].delete();
+      order_states[c].push_back(s);
+      order_class[c] = 0;
+      order_packet[c] = -1;
+      order_ending[c] = 0;
+      order_four_left[c] = -1;
     endfunction
 
-    // a boundary of an enabled container: the start of class k (0 for an idle word)
-    function void order_boundary(int c, int now, int k, int bytes);
-      int pointer_binding = order_pointer[c];
-      int pointer_free = order_pointer[c];
-      longint deficit_binding[4] = order_deficit[c];
-      longint deficit_free[4] = order_deficit[c];
-      bit over_binding = order_turn_over[c];
-      bit over_free = order_turn_over[c];
-      int binding;
-      int loose_pick;
+    // a boundary of an enabled container: the start of class k, with k 0 for class 0 or an idle word
+    function void order_boundary(int c, int now, int k, int id);
+      int stored;
+      int bytes;
       if (!order_on[c])
         return;
+      if (order_ending[c]) begin
+        order_ending[c] = 0;
+        order_turn_end[c] = turn_end_options(c * 4 + order_class[c], now);
+      end
       if (!order_synced[c]) begin
         if (k == 0 && container_empty(c))
           order_restart(c);
         return;
       end
-      binding = drr_pick(c, now, 0, pointer_binding, deficit_binding, over_binding);
-      loose_pick = drr_pick(c, now, 1, pointer_free, deficit_free, over_free);
-      if (k == 0) begin
-        // an idle word treats later packets as not stored, so the turn of a class without a binding packet ends
-        if (binding == 0 && order_pointer[c] != 0) begin
-          order_deficit[c][order_pointer[c]] = 0;
-          order_turn_over[c] = 1;
-        end else if (binding != 0)
-          order_synced[c] = 0;
-        if (container_empty(c))
-          order_restart(c);
+      if (k == 0)
         return;
+      bytes = packets[id].bytes;
+      stored = stored_by(c, now + 2);
+      order_next.delete();
+      order_seen.delete();
+      order_picks = 0;
+      foreach (order_states[c][i])
+        order_branch(c, order_states[c][i], now, k, bytes);
+
+      // bad input: the first start that the rule decides is seen as a class that it excludes
+      if (order_fault && !order_faulted && (stored & ~order_picks) != 0) begin
+        order_faulted = 1;
+        for (int j = 1; j < 4; j++)
+          if (((stored & ~order_picks) >> j & 1) != 0)
+            k = j;
+        order_next.delete();
+        order_seen.delete();
+        foreach (order_states[c][i])
+          order_branch(c, order_states[c][i], now, k, bytes);
       end
+
       order_trace[c] = {order_trace[c], $sformatf(" %0d", k)};
-      if (binding == -1 || loose_pick == -1) begin
+      if (order_states[c].size() == 1 && order_states[c][0].pointer == 0)
         order_free++;
-        order_pointer[c] = k;
-        order_turn_over[c] = 0;
-        order_deficit[c][k] += quantum[c * 4 + k];
-      end else if (binding == loose_pick && k != binding && limits_at(now) != 0) begin
-        order_open++;
-        order_synced[c] = 0;
-        return;
-      end else if (binding == loose_pick) begin
+      else if ((stored & ~order_picks) != 0)
         order_checks++;
-        if (k != binding) begin
-          fail($sformatf("container %0d: class %0d started at %0d where the round robin gives class %0d (classes so far%s, deficits %0d %0d %0d)",
-                         c, k, now, binding, order_trace[c], order_deficit[c][1], order_deficit[c][2], order_deficit[c][3]));
-          order_synced[c] = 0;
-          return;
-        end
-        order_pointer[c] = pointer_binding;
-        order_deficit[c] = deficit_binding;
-        order_turn_over[c] = over_binding;
-      end else if (k == binding && binding > 0) begin
+      else
         order_open++;
-        order_pointer[c] = pointer_binding;
-        order_deficit[c] = deficit_binding;
-        order_turn_over[c] = over_binding;
-      end else if (k == loose_pick) begin
-        order_open++;
-        order_pointer[c] = pointer_free;
-        order_deficit[c] = deficit_free;
-        order_turn_over[c] = over_free;
-      end else begin
+      if (order_next.size() == 0 && limits_at(now) != 0) begin
         order_open++;
         order_synced[c] = 0;
         return;
       end
-      order_deficit[c][k] -= bytes;
+      if (order_next.size() == 0) begin
+        string classes = "";
+        string states = "";
+        for (int j = 1; j < 4; j++)
+          if (((order_picks >> j) & 1) != 0)
+            classes = {classes, classes == "" ? "" : " or ", $sformatf("%0d", j)};
+        foreach (order_states[c][i])
+          if (i < 4)
+            states = {states, i == 0 ? "" : "; ", rr_text(order_states[c][i])};
+        fail($sformatf("container %0d: class %0d started at %0d where the round robin gives class %s (classes so far%s, %0d states: %s)",
+                       c, k, now, classes, order_trace[c], order_states[c].size(), states));
+        order_synced[c] = 0;
+        return;
+      end
+      if (order_next.size() > order_state_limit) begin
+        fail($sformatf("container %0d: %0d round-robin states at %0d, above the limit of %0d", c, order_next.size(),
+                       now, order_state_limit));
+        order_synced[c] = 0;
+        return;
+      end
+      if (order_next.size() > order_states_most)
+        order_states_most = order_next.size();
+      order_states[c] = order_next;
+      order_class[c] = k;
+      order_packet[c] = id;
+      order_start[c] = now;
+      order_four_left[c] = -1;
+      order_ending[c] = 1;
+    endfunction
+
+    // the request that leaves four words of a packet of classes 1 to 3
+    function void order_word(int c, int issued);
+      int id = current[c];
+      if (!order_on[c] || id < 0 || id != order_packet[c])
+        return;
+      if (packets[id].words >= 6 && next_index[c] == packets[id].words - 5)
+        order_four_left[c] = issued;
     endfunction
 
     function bit must_serve(int c, int now);
@@ -686,8 +805,7 @@ package shp_ref_pkg;
       end
       if (packets[id].store_time > issued + 2)
         fail($sformatf("container %0d: packet %0d sent before it was stored", c, id));
-      if ((q & 3) != 0)
-        order_boundary(c, issued, q & 3, packets[id].bytes);
+      order_boundary(c, issued, q & 3, id);
       while (waiting[q].size() > 0 && waiting[q][0] != id && packets[waiting[q][0]].droppable) begin
         packets[waiting[q][0]].state = PKT_DROPPED;
         backlog_words[c] -= packets[waiting[q][0]].words;
@@ -762,7 +880,7 @@ package shp_ref_pkg;
         if ({sop, eop, bytes, data} !== '0)
           fail($sformatf("idle word to container %0d with fields set", c));
         if (current[c] < 0)
-          order_boundary(c, a.issued, 0, 0);
+          order_boundary(c, a.issued, 0, -1);
         limits = idle_limits(c, a.issued);
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
@@ -794,6 +912,7 @@ package shp_ref_pkg;
         if (current[c] < 0)
           return;
       end
+      order_word(c, a.issued);
       expect_word(c, sop, eop, bytes, data);
     endfunction
 
