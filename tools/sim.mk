@@ -5,7 +5,7 @@ TB_TOP := jurmala_shp_tb
 TB_RUNS := workload single frames ingress resync resets model return_fifo take_wait quanta turn_end
 TB_RUNS_64 := workload single frames ingress resync model
 # runs of an open point, listed in signoff/pending and left out of sign-off's bench
-TB_RUNS_OPEN := turn_deficit
+TB_RUNS_OPEN := turn_deficit rr_order
 TB_SEED ?= 1
 TB_PERIOD := 1.2214
 TB_THREADS := 4
@@ -66,7 +66,8 @@ bench-bad:
 	@mkdir -p $(TB_BUILD)
 	@status=0; n=0; while IFS='	' read -r args text; do n=$$((n + 1)); \
 	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $$args +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bad_$$n.log 2>&1; \
-	  if tail -n 1 $(TB_BUILD)/bad_$$n.log | grep -qx 'BENCH FAIL' && grep -qF -- "$$text" $(TB_BUILD)/bad_$$n.log; then \
+	  if grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/bad_$$n.log | tail -n 1 | grep -qx 'BENCH FAIL' \
+	    && grep -qF -- "$$text" $(TB_BUILD)/bad_$$n.log; then \
 	    echo "$$args: fails with '$$text'"; \
 	  else echo "$$args: did not fail with '$$text' ($(TB_BUILD)/bad_$$n.log)"; status=1; fi; \
 	done < tests/cases/bench_injections.tsv; exit $$status
