@@ -1,0 +1,91 @@
+Round-robin order of release 1.0 against the interface
+======================================================
+
+The interface specification, section Word selection, now states when the round robin makes each choice, when a
+packet counts for it, and when a turn ends with its queue empty. A packet stored within ``B`` cycles of a choice
+may count either way, and so may a packet stored near the boundary that follows the last packet of a turn. The
+bench model therefore keeps, for each watched container, every round-robin state (pointer and three deficits)
+that the rule allows. At each start of a class 1 to 3 packet it expands every free outcome of the choice that
+the start serves, keeps the states that give the class the design started, and removes duplicates. A start that
+no state allows fails with the line ``class K started at T where the round robin gives class J``. The set is
+limited to 65,536 states, and a run that reaches the limit fails with its own line. The check was shown to fail
+on a bad input (``make bench-bad``, ``+test=turn_end +inject=order``).
+
+``+test=rr_order`` runs 36 configurations of classes 1 to 3, each class kept topped up while served: the
+longest packet 128 or 192 bytes (packets of 64 bytes up to it), three sets of quanta, queue depths of one to
+three packets per class, and one container requested in every cycle or two requested in turn. Each
+configuration prints one RESULT line with its parameters, the boundaries checked, how many of them excluded
+a stored class, and its verdict.
+
+.. table:: Quanta of classes 1, 2 and 3
+
+   ===== ======================= =======================
+   Set   Longest packet 128      Longest packet 192
+   ===== ======================= =======================
+   0     65, 65, 65              97, 97, 97
+   1     65, 96, 128             97, 144, 192
+   2     128, 65, 96             192, 97, 144
+   ===== ======================= =======================
+
+Configurations are numbered in the order longest packet, quanta set, depth, containers. Containers are handed
+out in turn from 0, so the last six reuse containers 0 to 5 after they have drained. With a depth of one
+nearly every choice falls in a window, and only a few boundaries per configuration exclude a class.
+
+Results
+-------
+
+Both runs used the bench of this commit on the RTL of release 1.0 (commit 53b587b, whose rtl/ is unchanged
+since), seed 1. The simulator run is ``make bench-open``. The Verilator run used the bench binary that
+``signoff run signoff/jurmala_shp.toml --only design,bench`` built, with ``+test=rr_order +period_ns=1.2214``
+(2.98 s). The two simulators order events in the same cycle differently, so the traffic and the failing
+configurations differ. The largest state set was 33,417 in the simulator and 24,452 in Verilator.
+
+.. table:: Failing configurations
+
+   ===== ======= ======= ===== ========== ============ =================================================
+   No.   Longest Quanta  Depth Containers Simulator    Verilator
+   ===== ======= ======= ===== ========== ============ =================================================
+   9     128     set 1   2     13, 14     fails        fails
+   20    192     set 0   2     30         fails        passes
+   21    192     set 0   2     31, 32     fails        fails
+   22    192     set 0   3     33         passes       fails
+   23    192     set 0   3     34, 35     passes       fails
+   27    192     set 1   2     40, 41     fails        fails
+   29    192     set 1   3     43, 44     fails        fails
+   33    192     set 2   2     1, 2       passes       fails
+   35    192     set 2   3     4, 5       passes       fails
+   ===== ======= ======= ===== ========== ============ =================================================
+
+The simulator failed 5 of 36 configurations and Verilator 8 of 36. The first failure line of each:
+
+.. code-block:: text
+
+   simulator
+    9  container 13: class 3 started at 15697 where the round robin gives class 1 (1 states: pointer 3 deficits -12 -27 -48)
+   20  container 30: class 2 started at 31734 where the round robin gives class 3 (8 states: pointer 2 deficits -81 -58 -19; ...)
+   21  container 32: class 1 started at 32725 where the round robin gives class 2 (1 states: pointer 3 deficits -97 -69 -54)
+   27  container 40: class 2 started at 42860 where the round robin gives class 1 (1 states: pointer 1 deficits -58 -172 0)
+   29  container 43: class 3 started at 45219 where the round robin gives class 1 (1 states: pointer 3 deficits -1 -81 -7)
+
+   Verilator
+    9  container 14: class 3 started at 15730 where the round robin gives class 2 (1 states: pointer 3 deficits -87 -21 -40)
+   21  container 32: class 2 started at 32535 where the round robin gives class 3 (1 states: pointer 1 deficits -78 -111 -16)
+   22  container 33: class 3 started at 34725 where the round robin gives class 1 (1 states: pointer 2 deficits -41 -68 -168)
+   23  container 34: class 2 started at 35889 where the round robin gives class 3 (1 states: pointer 3 deficits -102 -176 -8)
+   27  container 41: class 3 started at 42793 where the round robin gives class 1 (1 states: pointer 3 deficits -43 0 -16)
+   29  container 43: class 3 started at 45163 where the round robin gives class 2 (1 states: pointer 3 deficits -118 -126 -6)
+   33  container 1: class 3 started at 50834 where the round robin gives class 2 (6 states: pointer 2 deficits 0 1 0; ...)
+   35  container 5: class 1 started at 54684 where the round robin gives class 2 (1 states: pointer 1 deficits -138 -77 -70)
+
+In most of these lines the class the design started has a deficit deep below zero that it could only have
+left behind if the debt of its last turn had been cleared. This is the pattern of ``+test=turn_deficit``,
+which fails on the same RTL with ``container 7: class 1 started at 2109 where the round robin gives class 2
+(pointer 3 deficits -900 -200 -200)``. The design decides that a queue ran empty when the choice leaves the
+class, and the interface decides it at the boundary after the turn's last packet. The failures were not traced
+further. Both runs stay in ``make bench-open`` and are listed as open in signoff/pending.
+
+Not checked
+-----------
+
+Only seed 1 was run. Configurations with a depth of one check little, because the rule leaves nearly every
+choice free there. The gate-level netlists were not run with ``+test=rr_order``.
