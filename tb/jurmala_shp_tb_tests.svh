@@ -1621,6 +1621,49 @@
     map_mode = MAP_IDLE;
   endtask
 
+  // class 2 ends a turn in debt with packets left while class 3 has just run empty, and its next turn keeps the debt
+  task automatic kept_debt(int c);
+    int checks = m.order_checks;
+    int errors = m.errors;
+    int containers[$] = '{c};
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 700);
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 5; i++) begin
+      add_job(c * 4 + 1, 500);
+      add_job(c * 4 + 2, 500);
+    end
+    add_job(c * 4 + 3, 300);
+    wait_todo(4000);
+    wait_core(100);
+    watch_order(c);
+    script_turns(containers, 10 * 32 + 19 + 100, 1);
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    $display("RESULT turn_end: container %0d debt kept beside an empty class, classes started%s, %0d orders checked", c,
+             m.order_trace[c], m.order_checks - checks);
+    if (m.errors == errors && m.order_checks - checks < 4)
+      tb_fail($sformatf("container %0d: only %0d round-robin orders decided", c, m.order_checks - checks));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // the take arbiter serves a container twice in a row, so its second pick wraps around to it, while a lower container
+  // holds a taken packet and more behind it
+  task automatic wrap_pick(int c, int other);
+    int containers[$] = '{other, c};
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 3; i++)
+      add_job(other * 4 + 1, 200);
+    add_job(c * 4, 100, JOB_NORMAL, 0, 50);
+    add_job(c * 4 + 1, 100, JOB_NORMAL, 0, 50);
+    wait_todo(4000);
+    wait_core(100);
+    script_turns(containers, 2 * 50, 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
   task automatic test_turn_end();
     watchdog_ns = $realtime + 60000.0;
     bring_up(64, 256, 256, 256);
@@ -1632,6 +1675,8 @@
     turn_round(24, 2, 0);
     turn_round(25, 3, 0);
     early_take(26, 2);
+    kept_debt(38);
+    wrap_pick(46, 44);
     drain(10 * frame_length);
     check_counters("turn end");
     check_quiet("turn end");
