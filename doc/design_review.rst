@@ -341,7 +341,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        the class at the start of its last packet and clears the debt at the
        next turn, while the queue holds a packet at the boundary. The interface
        does not say when a queue counts as empty at the end of a turn.
-     - ``+test=turn_deficit`` (``make bench-open``), which fails
+     - ``+test=turn_deficit`` and ``+test=rr_order`` (``make bench-open``),
+       which fail
 
 DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-31 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
