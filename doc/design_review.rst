@@ -353,7 +353,7 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        the class, and the bits of the last take are kept. The boundary
        finalizes an empty queue, and an idle word clears the packet's class
        so that later arrivals count as after it.
-     - ``+test=turn_deficit``
+     - ``+test=turn_deficit`` and ``+test=rr_order`` (``make bench-open``)
 
 DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-32 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
