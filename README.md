@@ -72,14 +72,19 @@ Open, for release 1.1:
   every container with zero deficits at the sweep while the interface keeps the deficit of turns that the
   one-word packets before it left open. Both runs are listed in signoff/pending as a departure of the bench
   model, which is being brought to the interface's new round-robin rule.
-- The 36 directed configurations with quanta between half and once the longest packet are not yet part of the
-  repository, and their failures on release 1.0 (17 of 36 in an earlier probe) are untraced.
-  `+test=turn_deficit` passes on the head's RTL in `make bench-open`, but is not yet one of sign-off's twelve runs.
+- `+test=rr_order` runs 36 directed configurations of classes 1 to 3 (longest packet 128 or 192 bytes, quanta
+  between half and once the longest packet, one to three packets a queue, one or two containers), with the
+  order checked by a bench model that keeps every round-robin state that the interface's rule allows. On release
+  1.0 it failed 5 of 36 configurations in the simulator (runs/bench_rr_order.rst). On the head's RTL it fails 1
+  of 36, an idle word with a stored packet in configuration 8, which is not traced. `+test=turn_deficit`
+  passes on the head's RTL. Both stay in `make bench-open`, out of sign-off's twelve runs, until the join
+  prepared for them lands with the fix.
+- The bench kills mutants 6 and 29 with new tests in `+test=turn_end` (29 of 30 and 17 of 20 on the bench's
+  branch with release 1.0's RTL). Mutants 12 and 103 are argued to be indistinguishable by any accepted input
+  (runs/bench_rr_order.rst), and 108 and 109 survive without a killing test. The mutant check has not run on the
+  head's RTL.
 - DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts, from a
   directed simulation that is not yet a bench run.
-- Six mutants survive the bench of S14 without a killing test: 6 (refill index), 12 (register port closing), 29
-  (next-class mux), 103 (positive bit of the selected container), 108 (commit slot of the cell writer) and 109
-  (held promotion). The mutant check has not run on the head's RTL.
 - ECO 3 has had sign-off's frozen, rebuilt, slack and electrical checks only. The whole run, the record, the
   release run and the project's own checks on the routed ECO are still to do. The integration notes give the
   changes of the views from 1.0 (section Changes from release 1.0).
@@ -105,7 +110,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
-| `make bench-open` | runs kept out of sign-off's bench (`+test=turn_deficit`) |
+| `make bench-open` | runs kept out of sign-off's bench (`+test=turn_deficit`, `+test=rr_order`) |
 
 Release 1.1 is built as a functional ECO on the routed layout of release 1.0, which keeps its outline, pins,
 power grid, clock tree and the routing of unchanged logic. The current RTL is synthesized, given the release's
