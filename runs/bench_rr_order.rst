@@ -89,3 +89,27 @@ Not checked
 
 Only seed 1 was run. Configurations with a depth of one check little, because the rule leaves nearly every
 choice free there. The gate-level netlists were not run with ``+test=rr_order``.
+
+Surviving mutants
+-----------------
+
+Two tests in ``+test=turn_end`` kill mutants of the last sign-off draw, and ``--only mutants`` on the bench's
+branch, with release 1.0's RTL, caught 29 of 30 over all modules and 17 of 20 in control logic.
+
+* Mutant 6 (refill index) made the take arbiter pick container 44 when its pick wrapped round to 46. Container
+  46 takes a class 0 and then a class 1 packet while 44 holds a taken packet with more behind it, and the mutant
+  fails with ``queue 177: packet 69 left out of order``.
+* Mutant 29 (next-class flag of container 38) read the turn-end flag of class 3 for class 2. A class 2 turn ends
+  in debt with packets left just after class 3 ran empty, and the mutant fails the order check.
+* Mutant 12 (register port closing): a new request can rise three reg_clk cycles after the acknowledge at the
+  earliest, by when the core's falling acknowledge has passed its two-flop synchronizer, so no handshake inside
+  the specified clock periods tells it apart. This rests on that timing argument; no tighter handshake was tried.
+* Mutant 103 (positive bit of the selected container) only delays the round-robin choice to the request that
+  leaves four words, which the interface's rule leaves free, and the late choice still leaves time for the
+  candidate. ``turn_end`` and ``quanta`` passed with it.
+* Mutant 108 (commit slot of the cell writer) changes a link only when a chain or last link is pushed into
+  commit slot 2 while the queue holds two entries. The runs probed reached slot 2 only with single pushes, so it
+  survives without a test and is not shown unreachable.
+* Mutant 109 (held promotion) gives an extra idle word when four containers start 64-byte packets in
+  consecutive cycles, but the design gives one too under the limit Bursts of starts, so no passing run holds it
+  yet.
