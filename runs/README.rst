@@ -381,6 +381,16 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,408.7
      - `eco02.rst`_
+   * - S15
+     - ECO 3 (d994954), whole sign-off run by hand on the build of make gds views
+     - whole sign-off; bench, coverage, gatesim and mutants miss on the order sweep of +test=single
+     - +31.9
+     - 0
+     - +8.5 (FF, both modes)
+     - 0 router violations
+     - 0
+     - 15,408.7
+     - `s15.rst`_; every layout, timing and logic check that finished passed
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -400,3 +410,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s06_full.rst: s06_full.rst
 .. _eco01_trial.rst: eco01_trial.rst
 .. _eco02.rst: eco02.rst
+.. _s15.rst: s15.rst

@@ -85,8 +85,11 @@ Open, for release 1.1:
   head's RTL.
 - DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts, from a
   directed simulation that is not yet a bench run.
-- ECO 3 has had sign-off's frozen, rebuilt, slack and electrical checks only. The whole run, the record, the
-  release run and the project's own checks on the routed ECO are still to do. The integration notes give the
+- A whole sign-off run on ECO 3 (S15, runs/s15.rst) passed every layout, timing, logic and deck check that it
+  finished (equiv, rtl, crossings, frozen, rebuilt, slack, electrical, drc, lvs, routing, power, ir and others),
+  and missed only through the order sweep of `+test=single`: bench and coverage open, gatesim failing the same
+  two runs, and the mutant check unable to run. `make signoff` from a clean checkout, the record, the release
+  run and the project's own checks on the routed ECO are still to do. The integration notes give the
   changes of the views from 1.0 (section Changes from release 1.0).
 - Continuous integration places the head's RTL with the whole flow at 54.0%, just outside the floorplan check's
   band of 52% to 54%, because the turn-end logic adds 1,177 cells inside the held outline. The check stands open
