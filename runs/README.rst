@@ -383,7 +383,7 @@ last stage reached. A record follows for each run that decided something.
      - `eco02.rst`_
    * - S15
      - ECO 3 (d994954), whole sign-off run by hand on the build of make gds views
-     - whole sign-off; bench, coverage, gatesim and mutants miss on the order sweep of +test=single
+     - whole sign-off, SIGNOFF FAIL on gatesim, mutants (the order sweep of +test=single) and record (wire length)
      - +31.9
      - 0
      - +8.5 (FF, both modes)

@@ -20,8 +20,14 @@ round-robin rule.
            reads it: BENCH FAIL, after: ERROR 73389.41 ns: container 2: class 1 started at 60050 where the round
            robin gives class 2 (classes so far 1 1 1, deficits -72 0 0)
 
+The run ended with ``SIGNOFF FAIL jurmala_shp (not signed off): 26 passed; failed: mutants, gatesim, record;
+open: bench, coverage; not applicable: antenna, levels, faults``.
+
 Lock, rebuilt, placement, size, grid, design, structure, equiv, macros, frozen, crossings, parasitics,
-electrical, slack, corners, lvs, rtl, routing, drc, power and ir passed, and antennas are not applicable. Every
+electrical, slack, corners, lvs, rtl, routing, drc, power, ir, exceptions, clocks, sdc, constrained and goals passed, and antennas, levels and faults are not
+applicable. The record failed on one figure: the wire length of 828,440 um lies 5.4% above release 1.0's
+785,817 um, because the netlist update and the routed repair rerouted 8,187 nets. The other 15 figures lay
+within 2% (setup slack +31.9 ps against +48.6 ps, within 2% of the period), and the record was not renewed. Every
 miss comes from the one departure of the bench model that signoff/pending lists: the order sweep of
 ``+test=single`` (seeds 1 and 5) fails on the RTL, so the bench and coverage stand open, gatesim fails the same
 two runs on both netlists from every start, and the mutant check cannot run, because it needs every run to pass

@@ -86,9 +86,10 @@ Open, for release 1.1:
 - DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts, from a
   directed simulation that is not yet a bench run.
 - A whole sign-off run on ECO 3 (S15, runs/s15.rst) passed every layout, timing, logic and deck check that it
-  finished (equiv, rtl, crossings, frozen, rebuilt, slack, electrical, drc, lvs, routing, power, ir and others),
-  and missed only through the order sweep of `+test=single`: bench and coverage open, gatesim failing the same
-  two runs, and the mutant check unable to run. `make signoff` from a clean checkout, the record, the release
+  finished (26 passed, among them equiv, rtl, crossings, frozen, rebuilt, slack, electrical, clocks, drc, lvs,
+  routing, power and ir). It missed through the order sweep of `+test=single` (bench and coverage open,
+  gatesim failing the same two runs, the mutant check unable to run) and on the record, whose wire length moved
+  5.4% with the ECO's rerouted nets. `make signoff` from a clean checkout, the record, the release
   run and the project's own checks on the routed ECO are still to do. The integration notes give the
   changes of the views from 1.0 (section Changes from release 1.0).
 - Continuous integration places the head's RTL with the whole flow at 54.0%, just outside the floorplan check's
