@@ -1129,9 +1129,9 @@
     end
   endfunction
 
+  // the model has followed the container's round robin since reset, so checks start from the state it holds
   function automatic void watch_order(int c);
     m.order_on[c] = 1;
-    m.order_restart(c);
     m.order_trace[c] = "";
   endfunction
 

@@ -76,7 +76,8 @@ package shp_ref_pkg;
     int share_hold_class[64];
     int share_hold_left[64];
 
-    // surplus deficit round robin as the interface states it, for containers that enable it
+    // surplus deficit round robin as the interface states it, followed on every container from reset and checked
+    // where order_on is set
     // every state that the rule allows is kept, because packets stored near a choice may count either way
     bit order_on[64];
     bit order_synced[64];
@@ -85,6 +86,7 @@ package shp_ref_pkg;
     bit order_seen[logic [127:0]];
     int order_picks;
     int order_state_limit = 65536;
+    int order_access_cycles = 300;
     int order_class[64];
     int order_packet[64];
     int order_start[64];
@@ -236,7 +238,7 @@ package shp_ref_pkg;
       end
       departed.delete();
       for (int c = 0; c < 64; c++) begin
-        order_synced[c] = 0;
+        order_restart(c);
         share_hold[c] = 0;
         share_hold_class[c] = 0;
         share_hold_left[c] = 0;
@@ -495,7 +497,31 @@ package shp_ref_pkg;
       share_hold[c] = 1;
       share_hold_class[c] |= 1 << (queue & 3);
       share_hold_left[c] &= ~(1 << (queue & 3));
-      order_synced[c] = 0;
+      order_quantum(c, queue & 3);
+    endfunction
+
+    // with no packet of the queue stored and no start of the container during the access (64 reg_clk cycles at
+    // most), no quantum of the class is in flight and the write only clears a deficit that is not positive
+    // otherwise either quantum may already be added, so the state is dropped until an empty container fixes it
+    function void order_quantum(int c, int k);
+      rr_state_t kept[$];
+      if (!order_synced[c])
+        return;
+      if (waiting[c * 4 + k].size() > 0 || now_cycle - last_start[c] <= order_access_cycles) begin
+        order_synced[c] = 0;
+        return;
+      end
+      order_seen.delete();
+      foreach (order_states[c][i]) begin
+        rr_state_t s = order_states[c][i];
+        if (rr_deficit(s, k) <= 0)
+          s = rr_put(s, k, 0);
+        if (!order_seen.exists(s)) begin
+          order_seen[s] = 1;
+          kept.push_back(s);
+        end
+      end
+      order_states[c] = kept;
     endfunction
 
     function void release_shares(int c, int k);
@@ -653,12 +679,10 @@ package shp_ref_pkg;
       order_four_left[c] = -1;
     endfunction
 
-    // a boundary of an enabled container: the start of class k, with k 0 for class 0 or an idle word
+    // a boundary of a container: the start of class k, with k 0 for class 0 or an idle word
     function void order_boundary(int c, int now, int k, int id);
       int stored;
       int bytes;
-      if (!order_on[c])
-        return;
       if (order_ending[c]) begin
         order_ending[c] = 0;
         order_turn_end[c] = turn_end_options(c * 4 + order_class[c], now);
@@ -679,7 +703,7 @@ package shp_ref_pkg;
         order_branch(c, order_states[c][i], now, k, bytes);
 
       // bad input: the first start that the rule decides is seen as a class that it excludes
-      if (order_fault && !order_faulted && (stored & ~order_picks) != 0) begin
+      if (order_on[c] && order_fault && !order_faulted && (stored & ~order_picks) != 0) begin
         order_faulted = 1;
         for (int j = 1; j < 4; j++)
           if (((stored & ~order_picks) >> j & 1) != 0)
@@ -690,15 +714,24 @@ package shp_ref_pkg;
           order_branch(c, order_states[c][i], now, k, bytes);
       end
 
-      order_trace[c] = {order_trace[c], $sformatf(" %0d", k)};
-      if (order_states[c].size() == 1 && order_states[c][0].pointer == 0)
-        order_free++;
-      else if ((stored & ~order_picks) != 0)
-        order_checks++;
-      else
-        order_open++;
+      if (order_on[c]) begin
+        order_trace[c] = {order_trace[c], $sformatf(" %0d", k)};
+        if (order_states[c].size() == 1 && order_states[c][0].pointer == 0)
+          order_free++;
+        else if ((stored & ~order_picks) != 0)
+          order_checks++;
+        else
+          order_open++;
+      end
       if (order_next.size() == 0 && limits_at(now) != 0) begin
-        order_open++;
+        if (order_on[c])
+          order_open++;
+        order_synced[c] = 0;
+        return;
+      end
+
+      // a container that is not watched loses its state quietly
+      if (!order_on[c] && (order_next.size() == 0 || order_next.size() > order_state_limit)) begin
         order_synced[c] = 0;
         return;
       end
@@ -735,7 +768,7 @@ package shp_ref_pkg;
     // the request that leaves four words of a packet of classes 1 to 3
     function void order_word(int c, int issued);
       int id = current[c];
-      if (!order_on[c] || id < 0 || id != order_packet[c])
+      if (id < 0 || id != order_packet[c])
         return;
       if (packets[id].words >= 6 && next_index[c] == packets[id].words - 5)
         order_four_left[c] = issued;
