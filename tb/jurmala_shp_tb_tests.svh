@@ -1690,9 +1690,9 @@
       end
   endtask
 
-  // every served container, four at a time: short packets stored before the requests, quanta of half to once the
-  // longest packet written while the queues are empty, and the class order held to the round robin, with the four
-  // requested in turn, or each alone in every cycle with packets longer than its quanta
+  // every served container: short packets stored before the requests, quanta of half to once the longest packet
+  // written while the queues are empty, and the class order held to the round robin, with four containers requested
+  // in turn, or one at a time requested in every cycle with packets longer than its quanta
   // the first packet of each container is a 64-byte one of a class whose quantum exceeds it, because its take runs
   // before the rest arrive and the turn must not end there (see test_turn_end)
   task automatic order_sweep(bit alone);
@@ -1702,8 +1702,9 @@
     int words[64];
     int most;
     int first;
+    int size = alone ? 1 : 4;
     longint checks = m.order_checks;
-    watchdog_ns = $realtime + 40000.0;
+    watchdog_ns = $realtime + 60000.0;
     // the second sweep keeps the quanta of the first and draws packet lengths to match
     for (int c = 0; c < m.containers; c++)
       for (int k = 1; k < 4; k++)
@@ -1722,12 +1723,13 @@
       write_quanta(first_group, quanta);
 
     // the quanta of the next group are written while this one is served
-    for (int base = 0; base < m.containers; base += 4) begin
+    // containers served alone are stored one at a time, because the longer packets of four can fill the buffer
+    for (int base = 0; base < m.containers; base += size) begin
       int group[$];
       int next[$];
-      for (int c = base; c < base + 4 && c < m.containers; c++)
+      for (int c = base; c < base + size && c < m.containers; c++)
         group.push_back(c);
-      for (int c = base + 4; c < base + 8 && c < m.containers; c++)
+      for (int c = base + size; c < base + 2 * size && c < m.containers; c++)
         next.push_back(c);
       foreach (group[i]) begin
         int c = group[i];
