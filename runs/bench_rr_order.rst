@@ -11,6 +11,34 @@ no state allows fails with the line ``class K started at T where the round robin
 limited to 65,536 states, and a run that reaches the limit fails with its own line. The check was shown to fail
 on a bad input (``make bench-bad``, ``+test=turn_end +inject=order``).
 
+The model first restarted each container with zero deficits when a run began to watch it. On the RTL that judges a
+turn end at its boundary, the order sweep of ``+test=single`` then failed with seeds 1 and 5 (``container 2: class
+1 started at 60050 where the round robin gives class 2`` in Verilator). The one-word class 1 packets sent to
+containers 0 to 39 before the sweep left their turns open with no boundary since, so the interface keeps their
+positive deficit. A probe of the queue-state macro at the sweep (seed 1, containers 0 to 19) read a positive class
+1 deficit on every container, 1,008 bytes (1,024 less 16) on most. The model now follows every container from a
+core reset and checks only the watched ones. A quantum write to a queue that holds no packet, with no start of its
+container during the access, clears a deficit that is not positive. Any other quantum write drops the container's
+state until a boundary finds its classes 1 to 3 empty.
+The sweep with requests alone now stores one container at a time, because with seed 1 four containers held 510 of
+the 512 cells before their first request.
+
+.. table:: Order sweep of ``+test=single`` on the turn-end RTL
+
+   ================================================ ============ ============
+   Result                                           Before       After
+   ================================================ ============ ============
+   seed 1, simulator and Verilator                  fails        passes
+   seed 5, simulator and Verilator                  fails        passes
+   orders checked in turn, seeds 1 and 5, simulator 274, 292     731, 745
+   ``make bench-bad``                               7 of 8 fail  8 of 8 fail
+   ``+test=rr_order``, simulator                    1 of 36 fail 1 of 36 fail
+   ================================================ ============ ============
+
+The bad input without the quanta limit now runs at the default period, where the turn-end RTL gives its idle
+words. ``+test=rr_order`` printed the same 36 lines before and after, and ``+test=model +seed=1`` still fails in
+the simulator on the matching of returns during a resync.
+
 ``+test=rr_order`` runs 36 configurations of classes 1 to 3, each class kept topped up while served: the
 longest packet 128 or 192 bytes (packets of 64 bytes up to it), three sets of quanta, queue depths of one to
 three packets per class, and one container requested in every cycle or two requested in turn. Each
