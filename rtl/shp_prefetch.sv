@@ -768,7 +768,8 @@ module shp_prefetch #(
             end
           end
         end
-        if (boundary_here) begin
+        // a head that arrives with the boundary counts as stored before it
+        if (boundary_here & !late_head) begin
           for (int klass = 1; klass < 4; klass++) begin
             if (last_class == 2'(klass) && last_class == current_class && ran_empty) begin
               positive_next[klass - 1] = 1'b0;
