@@ -353,14 +353,30 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        the class, and the bits of the last take are kept. The boundary
        finalizes an empty queue, and an idle word clears the packet's class
        so that later arrivals count as after it.
-     - ``+test=turn_deficit`` and ``+test=rr_order`` (``make bench-open``)
+     - ``+test=turn_deficit`` and ``+test=rr_order``, now steps of
+       ``+test=turn_end``
+   * - DR-33
+     - ``+test=rr_order``, configuration 8: container 12 alone, quanta of 65,
+       96 and 128 bytes, packets of up to 128 bytes, two packets a queue. The
+       head of class 1's next packet reached the descriptor in the cycle of the
+       boundary after class 1's last packet (13,198). The late head set the
+       class's positive bit, and the boundary, which read the old bit, ended
+       the turn as if the queue had run empty. Class 1 was then promoted with
+       its debt of 95 bytes kept, its take was refused, and requests 13,217
+       to 13,220 gave idle words while a packet stored at 13,191 waited.
+     - serious
+     - A boundary that comes with a late head of its class leaves the turn
+       and positive bits as the late head set them, so the head counts as
+       stored before the boundary, which the interface allows.
+     - ``+test=rr_order`` (a step of ``+test=turn_end``), which failed one of
+       36 configurations before the fix
 
-DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-32 were fixed in the design, and
+DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-33 were fixed in the design, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, and DR-27 and DR-28 are settled by limits of the interface's word
-selection rule. DR-18 to DR-32 were found after the
+selection rule. DR-18 to DR-33 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their
