@@ -1997,7 +1997,11 @@
       "return_fifo": test_return_fifo();
       "take_wait": test_take_wait();
       "quanta": test_quanta();
-      "turn_end": test_turn_end();
+      "turn_end": begin
+        test_turn_end();
+        test_turn_deficit();
+        test_rr_order();
+      end
       "turn_deficit": test_turn_deficit();
       "rr_order": test_rr_order();
       default: tb_fail($sformatf("no run named %s", test_name));
