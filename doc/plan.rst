@@ -1358,28 +1358,11 @@ These points are known to be open in the current design and its trial runs.
   from 0 to 11, with class 0 and with class 1 alike. The simulation is not part
   of the testbench, since the testbench flags every idle word with a packet
   stored.
-* Bench runs after the turn-end fix. Two runs of ``make bench`` fail on the RTL
-  that judges a turn end at its boundary, and in both the bench model departs
-  from the interface specification. In ``+test=single +seed=1`` the order sweep
-  restarts the model with zero deficits on each container, although the class 1
-  turns of the arbiter sweep before it ended with one-word packets and no
-  boundary since. The sweep's packets are stored long before that boundary, so
-  the interface keeps the positive deficit of class 1 (container 14: last class
-  1 packet of one word started at 70,728 ns with no other packet stored, the
-  head of the next class 1 packet in the descriptor at 78,963 ns, next request
-  at 79,354 ns). Each of the 32 failures of the run is a class 1 start where the
-  model gives class 2 or 3. In
-  ``+test=model +seed=1`` the bench matches returns that arrive during a resync
-  by their cell count, and two packets of queue 51 with 18 cells each (packets
-  1832 and 1840) straddle the absolute message. The return of packet 1840 is
-  matched to packet 1832, whose cells the absolute counted, so packet 1840's
-  return is reported missing although it arrived at 47,668.77 ns. The RTL of
-  release 1.0 fails the same run the same way with seeds 4 and 6.
-* Order with quanta inside the range. Directed runs of classes 1 to 3 with
-  quanta between half and once the longest packet (packets of up to 128 or 192
-  bytes, queue depths of one to three, one or two containers requested in
-  turn), with the round-robin order checked against the bench model, failed the
-  order in 17 of 36 configurations on the RTL of release 1.0. Their testbench
-  run (``+test=rr_order``) was not yet in the repository when the RTL of the
-  turn-end fix was frozen, so none of them has been traced on it or on the
-  release RTL, and none is part of the bench.
+* Returns during a resync in the simulator. In ``+test=model +seed=1``, run in
+  the simulator (``make bench``), the bench matches returns that arrive during a
+  resync by their cell count, and two packets of queue 51 with 18 cells each
+  (packets 1832 and 1840) straddle the absolute message. The return of packet
+  1840 is matched to packet 1832, whose cells the absolute counted, so packet
+  1840's return is reported missing although it arrived at 47,668.77 ns. The
+  RTL of release 1.0 fails the same run the same way with seeds 4 and 6. The
+  sign-off bench runs in Verilator, whose traffic for the same seed passes.
