@@ -3,7 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
 .PHONY: picture all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views views-bad equiv early \
-	signoff clean-flow release FORCE
+	signoff clean-flow release release-place ci-floorplan-scan FORCE
 all: gds views
 
 # The layout is a functional ECO on the routed database of release 1.0, which make release rebuilds from its
@@ -19,7 +19,11 @@ export ECO_START
 -include checks/checks.mk
 
 # the test command of continuous integration
-ci: ci-function ci-flow ci-flow-bad equiv early check-floorplan-scan checks-bad
+ci: ci-function ci-flow ci-flow-bad equiv early ci-floorplan-scan checks-bad
+
+# the floorplan and scan check on the placement that the layout keeps, as make signoff runs it
+ci-floorplan-scan: $(if $(ECO_START),release-place)
+	$(MAKE) --no-print-directory check-floorplan-scan $(SIGNOFF_PLACED)
 
 # sign-off's function checks on the RTL and the bench; the mutant check (about 12 minutes on four threads) is
 # left to make signoff, to keep the test near 20 minutes
@@ -70,12 +74,21 @@ views-bad: $(VIEW_ABSTRACT) $(VIEW_LIBS)
 
 # Release 1.0 is rebuilt from its commit in a tree of its own. The tree is extracted again only when RELEASE
 # names another commit, and its own stamps keep a second make from rebuilding it.
-release:
+define release_tree
 	@commit=$$(git rev-parse $(RELEASE)^{commit}); \
 	if [ "$$(cat $(RELEASE_DIR).commit 2>/dev/null)" != "$$commit" ]; then \
 		rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && git archive $$commit | tar -x -C $(RELEASE_DIR) \
 		&& echo $$commit > $(RELEASE_DIR).commit; fi
+endef
+
+release:
+	$(release_tree)
 	$(MAKE) -C $(RELEASE_DIR) --no-print-directory gds views
+
+# the release's placement alone, which the ECO keeps and the floorplan check judges
+release-place:
+	$(release_tree)
+	$(MAKE) -C $(RELEASE_DIR) --no-print-directory place
 
 $(RELEASE_FLOW)/final.odb $(RELEASE_FLOW)/final.def $(RELEASE_FLOW)/scan_chains.tsv $(RELEASE_FLOW)/views/jurmala_shp.lef: release ;
 

@@ -353,20 +353,6 @@ if {[dict size $chained] != $scan_flops} {
 set figures [format "%s, utilization %.1f%%, aspect %.2f, halo %s um, bank channels %s um, chains %s, signals %s" \
   $stage $utilization $aspect $setting(macro_halo) [join $channels " and "] [join $chain_figures ", "] \
   $setting(signal_layers)]
-# a utilization miss may stand open while signoff/pending lists it under this check's name
-set listed 0
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
-  foreach row [split [read $pending] \n] {
-    if {[lindex [split $row] 0] eq $check} { set listed 1 }
-  }
-  close $pending
-}
-set others [lsearch -all -inline -not -glob $misses "utilization *"]
-if {[llength $misses] > 0 && $listed && [llength $others] == 0} {
-  puts "$check: OPEN, [join $misses {, }], listed in signoff/pending; $figures"
-  exit 0
-}
 if {[llength $misses] > 0} {
   fail "[join $misses {, }]; $figures"
 }
