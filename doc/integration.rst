@@ -472,41 +472,58 @@ Changes from release 1.0
 ========================
 
 Release 1.1 changes the round-robin scheduler (the turn end of design review
-DR-32) and is built as a functional ECO on release 1.0's routed layout. The
-outline, the pins and their order, the power grid and the abstract are those
-of release 1.0, and sign-off's frozen and rebuilt checks compared them on ECO 3
-(runs/eco02.rst). The figures below come from the flow of ECO 3 against the
-release build of commit 53b587b, both read by ``flow/views_check.py`` from their
-Liberty views. Release 1.1 is not signed off yet, so they may still change.
+DR-32 and the boundary of DR-33) and is built as a functional ECO on release
+1.0's routed layout (ECO 4, runs/eco02.rst). The outline, the pins and their
+order, the power grid and the abstract are those of release 1.0, and sign-off's
+frozen and rebuilt checks compared them. The figures below come from the
+Liberty views of ECO 4 and of the release build of commit 53b587b, read by
+``flow/views_check.py`` (insertion and clock-to-output) and
+``flow/liberty_compare.py`` (setup and hold of the inputs).
 
-.. table:: Clock insertion of the Liberty views, release 1.0 and ECO 3 (ps)
+.. table:: Clock insertion of the Liberty views, release 1.0 and 1.1 (ps)
 
    ========== ================= ================= =================
    Clock      SS                TT                FF
    ========== ================= ================= =================
    core_clk   200.9 to 259.1    151.8 to 197.5    123.7 to 165.1
-   (ECO 3)    201.8 to 261.2    152.5 to 199.5    124.8 to 166.8
+   (1.1)      201.8 to 261.0    152.5 to 199.4    124.8 to 166.7
    pkt_clk    81.2 to 95.0      61.4 to 71.9      50.4 to 59.4
-   (ECO 3)    unchanged         unchanged         unchanged
+   (1.1)      unchanged         unchanged         unchanged
    reg_clk    54.5 to 63.3      43.0 to 49.1      36.2 to 41.5
-   (ECO 3)    unchanged         unchanged         unchanged
+   (1.1)      unchanged         unchanged         unchanged
    ========== ================= ================= =================
 
-.. table:: Latest clock-to-output of the Liberty views, release 1.0 and ECO 3 (ps)
+.. table:: Latest clock-to-output of the Liberty views, release 1.0 and 1.1 (ps)
 
    ================= ============== ============== ==============
    Port              SS             TT             FF
    ================= ============== ============== ==============
-   ``egr_data``      545.8, 551.2   380.4, 384.2   290.8, 293.8
-   ``egr_valid``     408.3, 411.0   289.0, 290.9   222.9, 224.4
-   ``egr_sop``       411.0, 413.7   291.1, 293.1   224.6, 226.1
+   ``egr_data``      545.8, 552.7   380.4, 385.6   290.8, 295.1
+   ``egr_valid``     408.3, 411.7   289.0, 291.3   222.9, 224.7
+   ``egr_sop``       411.0, 414.4   291.1, 293.5   224.6, 226.4
    ``scan_out``      617.2, 619.2   437.3, 438.8   338.0, 339.1
    ================= ============== ============== ==============
 
-The other egress outputs move by the same 2 to 3 ps. The packet, credit and
-register ports are unchanged to 0.1 ps. The chip keeps its floorplan, pins and
-routing, and must time the top again with the new Liberty views and netlist,
-because the egress outputs leave up to 5.4 ps later at SS. The hand-off SDC of
-each mode names a register of this layout near the mean core_clk arrival as
-the reference pin of the mapper and egress budgets, and that register changed,
-so the chip takes the new SDC files with the netlist.
+The other egress outputs leave 3.2 to 3.4 ps later at SS, and the packet,
+credit and register outputs are unchanged to 0.1 ps.
+
+.. table:: Largest input requirements that changed, release 1.0 and 1.1 (ps)
+
+   ====================== ======== ============== ============== ==============
+   Port                   Check    SS             TT             FF
+   ====================== ======== ============== ============== ==============
+   ``map_req_container``  hold     170.2, 173.9   133.3, 135.9   111.0, 113.0
+   ``map_req_valid``      hold     167.7, 171.1   129.3, 131.6   107.1, 109.0
+   ``map_cnt_words``      hold     159.0, 162.4   126.6, 129.0   106.8, 108.7
+   ``csr_wdata``          setup    123.5, 135.9   78.7, 86.2     50.1, 55.5
+   ====================== ======== ============== ============== ==============
+
+The other mapper inputs need up to 3.4 ps more hold at SS, and their setup
+requirements fell by up to 3.3 ps. The packet inputs, the resets and the scan
+inputs moved by less than 1 ps. The chip keeps its floorplan, pins and routing,
+and must time the top again with the new Liberty views and netlist: the egress
+outputs leave up to 6.9 ps later at SS, the mapper inputs need up to 3.7 ps more
+hold, and ``csr_wdata`` needs 12.5 ps more setup against a 5 ns reg_clk period.
+The hand-off SDC of each mode names a register of this layout near the mean
+core_clk arrival as the reference pin of the mapper and egress budgets, and that
+register changed, so the chip takes the new SDC files with the netlist.
