@@ -141,3 +141,20 @@ branch, with release 1.0's RTL, caught 29 of 30 over all modules and 17 of 20 in
 * Mutant 109 (held promotion) gives an extra idle word when four containers start 64-byte packets in
   consecutive cycles, but the design gives one too under the limit Bursts of starts, so no passing run holds it
   yet.
+
+Mutant 0 of the draw on the RTL with the turn-end boundary (``boundary_here`` of container 3 held low) leaves the
+turn and positive bits of a class as its last take set them. A class whose queue runs empty in debt is then passed
+over at its next visit, where the interface clears the debt. The last step of ``+test=turn_end`` kills it. Every
+container gets quanta of 64 bytes, and one class sends a single 128-byte packet, so its turn ends at -64 with its
+queue empty at the boundary after it. Two 64-byte packets of the next class and then one of the first class are
+stored well after that boundary, and the first class must start between the two. With the mutant the other class
+started twice:
+
+.. code-block:: text
+
+   container 3: class 2 started at 86011 where the round robin gives class 1 (classes so far 1 2 2, 1 states: pointer 2 deficits 0 0 0)
+
+The same mutant applied by hand to the RTL fails this step in the simulator and in Verilator, and the step passes
+on the unchanged RTL in both. With the mutant, configuration 34 of ``rr_order`` (container 3) fails as well.
+``--only mutants`` on this bench caught 46 of 50 mutants, with mutant 0 caught in ``turn_end`` and mutants 12,
+103, 108 and 109 surviving as described above.

@@ -1977,6 +1977,64 @@
     check_quiet("rr_order");
   endtask
 
+  // in every container one class ends a turn in debt with its queue empty at the boundary, and its next packet,
+  // stored long after, starts a turn from a cleared deficit once the class stored ahead of it ends one
+  // a debt kept there passes the class over, and the other class starts twice
+  task automatic test_cleared_debt();
+    int all[$];
+    int debtor[64];
+    int other[64];
+    int errors = m.errors;
+    longint checks = m.order_checks;
+    watchdog_ns = $realtime + 60000.0;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    for (int c = 0; c < m.containers; c++) begin
+      all.push_back(c);
+      debtor[c] = 1 + c % 3;
+      other[c] = debtor[c] % 3 + 1;
+      reg_write(REG_QUEUE_SELECT, c * 4 + debtor[c]);
+      reg_write(REG_QUANTUM, 64);
+      reg_write(REG_QUEUE_SELECT, c * 4 + other[c]);
+      reg_write(REG_QUANTUM, 64);
+    end
+
+    // a packet of twice the quantum leaves a debt that the next quantum does not pay
+    foreach (all[i])
+      add_job(all[i] * 4 + debtor[all[i]], 128);
+    wait_todo(4000);
+    wait_core(100);
+    foreach (all[i])
+      watch_order(all[i]);
+    script_turns(all, 12 * all.size(), 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+    wait_core(100);
+
+    // the other class is stored first, with two packets of one quantum
+    foreach (all[i])
+      for (int n = 0; n < 2; n++)
+        add_job(all[i] * 4 + other[all[i]], 64);
+    foreach (all[i])
+      add_job(all[i] * 4 + debtor[all[i]], 64);
+    wait_todo(4000);
+    wait_core(100);
+    script_turns(all, 16 * all.size(), 1);
+    wait_script();
+    wait_core(50);
+    foreach (all[i])
+      m.order_on[all[i]] = 0;
+    map_mode = MAP_IDLE;
+    $display("RESULT turn_end: debt cleared after a turn that ran empty, %0d containers, %0d orders checked", all.size(),
+             m.order_checks - checks);
+    if (m.errors == errors && m.order_checks - checks < all.size())
+      tb_fail($sformatf("cleared debt: only %0d round-robin orders decided", m.order_checks - checks));
+    drain(10 * frame_length);
+    check_counters("cleared debt");
+    check_quiet("cleared debt");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2003,6 +2061,7 @@
         test_turn_end();
         test_turn_deficit();
         test_rr_order();
+        test_cleared_debt();
       end
       "turn_deficit": test_turn_deficit();
       "rr_order": test_rr_order();
