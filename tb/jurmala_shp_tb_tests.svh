@@ -1380,7 +1380,87 @@
     drain(10 * frame_length);
     check_quiet("take wait with a resync");
     release_withheld(2, 240, withheld);
+    start_bursts();
     check_counters("take wait");
+  endtask
+
+  // idle words of the interface's table for bursts of starts, by burst length
+  int burst_table[12] = '{0, 0, 2, 1, 4, 0, 6, 6, 8, 0, 10, 10};
+
+  // a burst of starts ahead of a container requested in each of 40 cycles with ten 64-byte packets stored
+  // every lead container (-1 for a cycle without a request) holds a second packet, so that its start asks for a take
+  task automatic burst_round(int klass, int lead[$], int target, output int idle);
+    int used[$];
+    longint earlier;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    foreach (lead[i])
+      if (lead[i] >= 0) begin
+        add_job(lead[i] * 4 + klass, 64);
+        add_job(lead[i] * 4 + klass, 64);
+        used.push_back(lead[i]);
+      end
+    for (int i = 0; i < 10; i++)
+      add_job(target * 4 + klass, 64);
+    used.push_back(target);
+    wait_todo(4000);
+    wait_core(100);
+
+    // counts, a frame, the burst and the 40 requests
+    map_mode = MAP_SCRIPT;
+    foreach (used[i])
+      script_cycle(0, -1, used[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < 8; i++)
+      script_cycle(0, -1);
+    foreach (lead[i])
+      script_cycle(0, lead[i]);
+    for (int i = 0; i < 40; i++)
+      script_cycle(0, target);
+    earlier = m.idle_words[target];
+    wait_script();
+    idle = int'(m.idle_words[target] - earlier);
+
+    // the rest in the same frame
+    foreach (used[i])
+      for (int k = 0; k < m.backlog_words[used[i]] + 4; k++)
+        script_cycle(0, used[i]);
+    wait_script();
+    map_mode = MAP_IDLE;
+    wait_drained(1000);
+  endtask
+
+  // bursts of starts on containers 1 to m ahead of container m + 1, in class 0 and in class 1
+  // the last round puts a start two cycles ahead of a burst of one, which must give no idle word
+  task automatic start_bursts();
+    int idle;
+    string counts;
+    wait_core(m.limit_window + 100);
+    if (m.limits_at(cyc) != 0)
+      tb_fail($sformatf("bursts of starts: limits %0d in force", m.limits_at(cyc)));
+    m.burst_limit_on = 1;
+    if (inject == "burst_bound")
+      m.burst_slack = -1;
+    for (int klass = 0; klass < 2; klass++) begin
+      counts = "";
+      for (int size = 0; size < 12; size++) begin
+        int lead[$];
+        for (int c = 1; c <= size; c++)
+          lead.push_back(c);
+        burst_round(klass, lead, size + 1, idle);
+        counts = {counts, $sformatf(" %0d", idle)};
+        if (idle != burst_table[size])
+          tb_fail($sformatf("bursts of starts, class %0d: %0d starts gave %0d idle words, the interface's table %0d", klass,
+                            size, idle, burst_table[size]));
+      end
+      $display("RESULT bursts of starts, class %0d: idle words after 0 to 11 starts%s", klass, counts);
+    end
+    burst_round(0, '{13, -1, 14}, 15, idle);
+    $display("RESULT bursts of starts: a start two cycles before a burst of one gave %0d idle words", idle);
+    $display("RESULT bursts of starts: %0d idle words inside the limit", m.exempt_burst);
+    m.burst_limit_on = 0;
+    foreach (m.burst_left[c])
+      m.burst_left[c] = 0;
   endtask
 
   // quanta under half the longest packet, and quanta written while their queues hold packets

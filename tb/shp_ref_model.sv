@@ -136,6 +136,17 @@ package shp_ref_pkg;
     longint exempt_quanta;
     longint quanta_idle[64];
 
+    // bursts of starts: a container whose start follows starts of m other containers in the cycles just before it may
+    // give up to m idle words in its next 40 requests, and none when m is 0 or 1 (burst_slack tightens it for a bad input)
+    bit burst_limit_on;
+    int burst_slack;
+    int start_cycle[64];
+    int start_container[64];
+    int burst_size[64];
+    int burst_left[64];
+    int burst_idle[64];
+    longint exempt_burst;
+
     function new();
       for (int c = 0; c < 64; c++)
         current[c] = -1;
@@ -806,6 +817,7 @@ package shp_ref_pkg;
       if (packets[id].store_time > issued + 2)
         fail($sformatf("container %0d: packet %0d sent before it was stored", c, id));
       order_boundary(c, issued, q & 3, id);
+      burst_start(c, issued);
       while (waiting[q].size() > 0 && waiting[q][0] != id && packets[waiting[q][0]].droppable) begin
         packets[waiting[q][0]].state = PKT_DROPPED;
         backlog_words[c] -= packets[waiting[q][0]].words;
@@ -864,6 +876,8 @@ package shp_ref_pkg;
                          logic [5:0] container, logic [127:0] data);
       int c = a.container;
       int limits;
+      if (a.active && burst_left[c] > 0)
+        burst_left[c]--;
       if (!a.active || a.code == ANSWER_NONE || (a.code == ANSWER_EITHER && valid === 1'b0)) begin
         if ({valid, idle, sop, eop, bytes, container, data} !== '0)
           fail($sformatf("answer without a word to request at %0d (container %0d): valid %b idle %b container %0d",
@@ -881,7 +895,7 @@ package shp_ref_pkg;
           fail($sformatf("idle word to container %0d with fields set", c));
         if (current[c] < 0)
           order_boundary(c, a.issued, 0, -1);
-        limits = idle_limits(c, a.issued);
+        limits = idle_limits(c, a.issued) | burst_limit(c, a.issued);
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
         else if (must_serve(c, a.issued) && limits != 0) begin
@@ -1028,6 +1042,38 @@ package shp_ref_pkg;
         if (engine_credit_valid[q] && served_queue(q))
           total += allowance_sent[q] - engine_credit[q];
       return total;
+    endfunction
+
+    // the starts of other containers in the cycles just before a start make its burst
+    function void burst_start(int c, int t);
+      logic [63:0] seen = '0;
+      int size = 0;
+      for (int k = 1; k < 64; k++) begin
+        int slot = (t - k) & 63;
+        if (start_cycle[slot] != t - k || start_container[slot] == c || seen[start_container[slot]])
+          break;
+        seen[start_container[slot]] = 1'b1;
+        size++;
+      end
+      start_cycle[t & 63] = t;
+      start_container[t & 63] = c;
+      if (burst_limit_on && size >= 2) begin
+        burst_size[c] = size;
+        burst_left[c] = 41;
+        burst_idle[c] = 0;
+      end
+    endfunction
+
+    // an idle word with a stored packet inside the 40 requests after a burst, as a limit bit
+    function int burst_limit(int c, int t);
+      if (burst_left[c] <= 0 || current[c] >= 0 || !must_serve(c, t))
+        return 0;
+      burst_idle[c]++;
+      exempt_burst++;
+      if (burst_idle[c] > burst_size[c] + burst_slack)
+        fail($sformatf("container %0d: idle word %0d at %0d in the 40 requests after a burst of %0d starts, which allows %0d",
+                       c, burst_idle[c], t, burst_size[c], burst_size[c] + burst_slack));
+      return 8;
     endfunction
 
   endclass
