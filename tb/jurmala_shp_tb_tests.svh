@@ -484,6 +484,7 @@
     drain(30 * frame_length);
     pair_pressure();
     commit_burst();
+    link_stall();
     check_counters("links");
     check_quiet("links");
   endtask
@@ -1951,6 +1952,61 @@
     script_turns(group, 600, 2);
     wait_script();
     drain(10 * frame_length);
+  endtask
+
+  // requests in turn until the model holds nothing for the containers
+  task automatic send_backlog(int containers[$]);
+    int left;
+    int rounds = 0;
+    do begin
+      map_mode = MAP_SCRIPT;
+      foreach (containers[i])
+        script_cycle(0, -1, containers[i], MAX_COUNT);
+      script_cycle(1, -1);
+      foreach (containers[i])
+        for (int k = 0; k < m.backlog_words[containers[i]] + 4; k++)
+          script_cycle(0, containers[i]);
+      wait_script();
+      left = 0;
+      foreach (containers[i])
+        left += m.backlog_words[containers[i]];
+      rounds++;
+    end while (left > 0 && rounds < 8);
+    map_mode = MAP_IDLE;
+  endtask
+
+  // look-ahead reads that hold a link write buffer full
+  // 24 containers start 128-byte packets in consecutive cycles and read ahead the links of their second cells, in
+  // pair 1, while three-cell packets arrive. Their first cells in pair 0 keep its bank queues busy, so the arriving
+  // cells take pair 1, and the commit queue stands at two entries when a packet ends with two link writes.
+  task automatic link_stall();
+    int group[$];
+    int stream[$];
+    int sizes[3] = '{80, 80, 16};
+    watchdog_ns = $realtime + 30000.0;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    for (int c = 0; c < 24; c++)
+      group.push_back(c);
+    for (int c = 24; c < 39; c++)
+      stream.push_back(c);
+    for (int round = 0; round < 12; round++) begin
+      foreach (group[i])
+        add_job(group[i] * 4 + 1, 128);
+      wait_todo(4000);
+      wait_core(100);
+      for (int i = 0; i < 60; i++)
+        add_job(stream[i / 4] * 4 + i % 4, i < 12 ? 16 : sizes[(i - 12) % 3]);
+      wait_core(3 * round);
+      script_turns(group, 24 * 8 + 50, 1);
+      wait_script();
+      wait_todo(4000);
+      wait_core(100);
+      send_backlog(stream);
+      send_backlog(group);
+      wait_drained(2000);
+    end
   endtask
 
   // classes 1 to 3 kept topped up while served, quanta between half and once the longest packet, one container
