@@ -484,6 +484,7 @@
     drain(30 * frame_length);
     pair_pressure();
     commit_burst();
+    link_stall();
     check_counters("links");
     check_quiet("links");
   endtask
@@ -1380,7 +1381,87 @@
     drain(10 * frame_length);
     check_quiet("take wait with a resync");
     release_withheld(2, 240, withheld);
+    start_bursts();
     check_counters("take wait");
+  endtask
+
+  // idle words of the interface's table for bursts of starts, by burst length
+  int burst_table[12] = '{0, 0, 2, 1, 4, 0, 6, 6, 8, 0, 10, 10};
+
+  // a burst of starts ahead of a container requested in each of 40 cycles with ten 64-byte packets stored
+  // every lead container (-1 for a cycle without a request) holds a second packet, so that its start asks for a take
+  task automatic burst_round(int klass, int lead[$], int target, output int idle);
+    int used[$];
+    longint earlier;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    foreach (lead[i])
+      if (lead[i] >= 0) begin
+        add_job(lead[i] * 4 + klass, 64);
+        add_job(lead[i] * 4 + klass, 64);
+        used.push_back(lead[i]);
+      end
+    for (int i = 0; i < 10; i++)
+      add_job(target * 4 + klass, 64);
+    used.push_back(target);
+    wait_todo(4000);
+    wait_core(100);
+
+    // counts, a frame, the burst and the 40 requests
+    map_mode = MAP_SCRIPT;
+    foreach (used[i])
+      script_cycle(0, -1, used[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < 8; i++)
+      script_cycle(0, -1);
+    foreach (lead[i])
+      script_cycle(0, lead[i]);
+    for (int i = 0; i < 40; i++)
+      script_cycle(0, target);
+    earlier = m.idle_words[target];
+    wait_script();
+    idle = int'(m.idle_words[target] - earlier);
+
+    // the rest in the same frame
+    foreach (used[i])
+      for (int k = 0; k < m.backlog_words[used[i]] + 4; k++)
+        script_cycle(0, used[i]);
+    wait_script();
+    map_mode = MAP_IDLE;
+    wait_drained(1000);
+  endtask
+
+  // bursts of starts on containers 1 to m ahead of container m + 1, in class 0 and in class 1
+  // the last round puts a start two cycles ahead of a burst of one, which must give no idle word
+  task automatic start_bursts();
+    int idle;
+    string counts;
+    wait_core(m.limit_window + 100);
+    if (m.limits_at(cyc) != 0)
+      tb_fail($sformatf("bursts of starts: limits %0d in force", m.limits_at(cyc)));
+    m.burst_limit_on = 1;
+    if (inject == "burst_bound")
+      m.burst_slack = -1;
+    for (int klass = 0; klass < 2; klass++) begin
+      counts = "";
+      for (int size = 0; size < 12; size++) begin
+        int lead[$];
+        for (int c = 1; c <= size; c++)
+          lead.push_back(c);
+        burst_round(klass, lead, size + 1, idle);
+        counts = {counts, $sformatf(" %0d", idle)};
+        if (idle != burst_table[size])
+          tb_fail($sformatf("bursts of starts, class %0d: %0d starts gave %0d idle words, the interface's table %0d", klass,
+                            size, idle, burst_table[size]));
+      end
+      $display("RESULT bursts of starts, class %0d: idle words after 0 to 11 starts%s", klass, counts);
+    end
+    burst_round(0, '{13, -1, 14}, 15, idle);
+    $display("RESULT bursts of starts: a start two cycles before a burst of one gave %0d idle words", idle);
+    $display("RESULT bursts of starts: %0d idle words inside the limit", m.exempt_burst);
+    m.burst_limit_on = 0;
+    foreach (m.burst_left[c])
+      m.burst_left[c] = 0;
   endtask
 
   // quanta under half the longest packet, and quanta written while their queues hold packets
@@ -1873,6 +1954,61 @@
     script_turns(group, 600, 2);
     wait_script();
     drain(10 * frame_length);
+  endtask
+
+  // requests in turn until the model holds nothing for the containers
+  task automatic send_backlog(int containers[$]);
+    int left;
+    int rounds = 0;
+    do begin
+      map_mode = MAP_SCRIPT;
+      foreach (containers[i])
+        script_cycle(0, -1, containers[i], MAX_COUNT);
+      script_cycle(1, -1);
+      foreach (containers[i])
+        for (int k = 0; k < m.backlog_words[containers[i]] + 4; k++)
+          script_cycle(0, containers[i]);
+      wait_script();
+      left = 0;
+      foreach (containers[i])
+        left += m.backlog_words[containers[i]];
+      rounds++;
+    end while (left > 0 && rounds < 8);
+    map_mode = MAP_IDLE;
+  endtask
+
+  // look-ahead reads that hold a link write buffer full
+  // 24 containers start 128-byte packets in consecutive cycles and read ahead the links of their second cells, in
+  // pair 1, while three-cell packets arrive. Their first cells in pair 0 keep its bank queues busy, so the arriving
+  // cells take pair 1, and the commit queue stands at two entries when a packet ends with two link writes.
+  task automatic link_stall();
+    int group[$];
+    int stream[$];
+    int sizes[3] = '{80, 80, 16};
+    watchdog_ns = $realtime + 30000.0;
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    for (int c = 0; c < 24; c++)
+      group.push_back(c);
+    for (int c = 24; c < 39; c++)
+      stream.push_back(c);
+    for (int round = 0; round < 12; round++) begin
+      foreach (group[i])
+        add_job(group[i] * 4 + 1, 128);
+      wait_todo(4000);
+      wait_core(100);
+      for (int i = 0; i < 60; i++)
+        add_job(stream[i / 4] * 4 + i % 4, i < 12 ? 16 : sizes[(i - 12) % 3]);
+      wait_core(3 * round);
+      script_turns(group, 24 * 8 + 50, 1);
+      wait_script();
+      wait_todo(4000);
+      wait_core(100);
+      send_backlog(stream);
+      send_backlog(group);
+      wait_drained(2000);
+    end
   endtask
 
   // classes 1 to 3 kept topped up while served, quanta between half and once the longest packet, one container
