@@ -104,3 +104,43 @@ Setup and hold read as in ECO 2 at every corner of both modes (setup func SS +31
 frozen check counted 3,500 cells added, 597 removed, 139 resized and 538 moved, with 8,187 nets rerouted. The
 other checks of a whole run, the project's own checks except the hold report and the views summary, and the bench
 on the ECO's netlists did not run on ECO 3 before this record was written.
+
+ECO 4: release 1.1
+------------------
+
+ECO 4 takes the RTL of 4d9b677, which adds the fix of design review DR-33 to the turn-end RTL, into the same
+start. The change is one term in each descriptor's turn-end logic. The update stage reported:
+
+.. code-block:: text
+
+   cells added 3401  removed 370  resized 135  moved 534  nets to route 2602 (of 103288 routed in the release)
+   scan flops chained 19203  new flops spliced 0
+
+The routed repair found 5 slew violations and inserted 5 buffers, then repaired the 3 setup endpoints left and
+inserted 1 hold buffer. Detailed routing ended with no router violation and no antenna violation. The hold
+report divides the hold buffers, 1.40% of cell area, as cross-domain 0.11%, SRAM pins 0.35% (estimate), scan
+0.80% and other 0.14%. The flow's final report gave core_clk setup +8.2 ps at SS and hold +23.4, +14.9 and
++10.1 ps at SS, TT and FF, with 15,425.6 um2 of standard cells (55.3% of the core).
+
+``signoff run signoff/jurmala_shp.toml --only design,bench,frozen,rebuilt,slack,electrical,equiv`` on this build
+passed every item (7 checks). The frozen check found the ports, pins, pin order and outline unchanged and
+counted 3,531 cells added, 370 removed, 140 resized and 535 moved, with 8,143 nets rerouted.
+
+.. list-table:: Sign-off slack, release 1.0 (S13) and ECO 4 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF, S13
+     - Setup SS, TT, FF, ECO 4
+     - Hold SS, TT, FF, S13
+     - Hold SS, TT, FF, ECO 4
+   * - func
+     - +48.6, +316.0, +401.8
+     - +34.3, +316.9, +400.9
+     - +19.1, +13.3, +7.1
+     - +23.0, +14.4, +8.1
+   * - shift
+     - +6,122.1, +6,441.3, +6,607.5
+     - +6,113.9, +6,440.5, +6,606.8
+     - +19.1, +13.3, +7.1
+     - +21.2, +14.4, +8.1
