@@ -94,7 +94,9 @@ Surviving mutants
 -----------------
 
 Two tests in ``+test=turn_end`` kill mutants of the last sign-off draw, and ``--only mutants`` on the bench's
-branch, with release 1.0's RTL, caught 29 of 30 over all modules and 17 of 20 in control logic.
+branch, with release 1.0's RTL, caught 29 of 30 over all modules and 17 of 20 in control logic. Steps of
+``+test=ingress`` and ``+test=take_wait`` now kill mutants 108 and 109. Each was applied by hand to a copy of the
+RTL and run in both simulators, because the mutant check cannot run while ``+test=single`` fails.
 
 * Mutant 6 (refill index) made the take arbiter pick container 44 when its pick wrapped round to 46. Container
   46 takes a class 0 and then a class 1 packet while 44 holds a taken packet with more behind it, and the mutant
@@ -107,9 +109,65 @@ branch, with release 1.0's RTL, caught 29 of 30 over all modules and 17 of 20 in
 * Mutant 103 (positive bit of the selected container) only delays the round-robin choice to the request that
   leaves four words, which the interface's rule leaves free, and the late choice still leaves time for the
   candidate. ``turn_end`` and ``quanta`` passed with it.
-* Mutant 108 (commit slot of the cell writer) changes a link only when a chain or last link is pushed into
-  commit slot 2 while the queue holds two entries. The runs probed reached slot 2 only with single pushes, so it
-  survives without a test and is not shown unreachable.
-* Mutant 109 (held promotion) gives an extra idle word when four containers start 64-byte packets in
-  consecutive cycles, but the design gives one too under the limit Bursts of starts, so no passing run holds it
-  yet.
+* Mutant 108 (commit slot of the cell writer) reads 2 for 3 in the slot compare of commit entry 3. When a
+  packet ends with two link writes (its last link and its first link with the append) while the commit queue
+  holds two entries, entry 3 takes a second copy of the last link, and the packet never reaches its queue. The
+  queue holds two entries at a packet's end only while the link write buffer of the head's macro stays full,
+  which needs a read of that macro in every cycle. The step ``link_stall`` of ``+test=ingress`` makes it: 24
+  containers start 128-byte packets in consecutive cycles, and each reads ahead the link of its second cell in
+  pair 1, while 60 one-word and three-cell packets arrive into empty queues. The first cells of the 24 packets
+  lie in pair 0, so its bank queues stay busy and the arriving cells take pair 1 too. Twelve rounds start the 24
+  containers at offsets 3 cycles apart. A probe of the simulator's run saw the design take the two link writes
+  at entries 2 and 3 seven times. With the mutant, both simulators fail the run with ``traffic did not drain,
+  3 cells held`` and then ``queue 109: packet 1695 left out of order``.
+* Mutant 109 (held promotion) keeps a promotion out while the promotion register waits and the arbiter's
+  register is empty, where the design moves it into the arbiter's register at once. The slot is then left for
+  the arbiter to pick in the next cycle, so the take comes one cycle late. Containers 13 and 14 start 64-byte
+  class 0 packets two cycles apart, and container 15 is requested in every cycle from the next one. The take of
+  13 blocks the promotion of 14 with its queue-state write, and 15's promotion then waits behind it. The burst
+  ahead of 15 is one start, so the interface allows no idle word. The design gives none, and with the mutant
+  ``+test=take_wait`` fails with ``container 15: idle word at 19037 with a stored packet``.
+
+Bursts of starts
+----------------
+
+The interface's limit Bursts of starts (DR-27) is a step of ``+test=take_wait``. While it runs, the bench model
+lets a container give at most ``m`` idle words with a stored packet in the 40 requests after a start that
+follows starts of ``m`` other containers in consecutive cycles, and none for ``m`` of 0 or 1. A further idle
+word fails with ``idle word N at T in the 40 requests after a burst of m starts``. Outside the step the model
+keeps the stricter rule, so the other runs judge idle words as before.
+
+The step repeats the interface's directed simulation. For each ``m`` from 0 to 11, containers 1 to ``m`` hold
+two 64-byte packets each and start one in consecutive cycles, and container ``m + 1`` holds ten and is requested
+in each of the next 40 cycles. Class 0 runs first and class 1 second. A count that differs from the interface's
+table fails the run. A last round starts container 13, leaves a cycle, and starts 14 just ahead of 15, which
+must give no idle word (mutant 109).
+
+.. table:: Idle words of container m + 1 in its 40 requests
+
+   ======= == == == == == == == == == == == ==
+   m       0  1  2  3  4  5  6  7  8  9  10 11
+   ======= == == == == == == == == == == == ==
+   class 0 0  0  2  1  4  0  6  6  8  0  10 10
+   class 1 0  0  2  1  4  0  6  6  8  0  10 10
+   ======= == == == == == == == == == == == ==
+
+Both simulators gave these counts, the same as the interface's table: ``make bench`` in the simulator and
+``signoff run signoff/jurmala_shp.toml --only design,bench --out build/so_bench`` in Verilator, seed 1, on the
+head's RTL. The last round gave no idle word, and the run printed
+
+.. code-block:: text
+
+   RESULT bursts of starts, class 0: idle words after 0 to 11 starts 0 0 2 1 4 0 6 6 8 0 10 10
+   RESULT bursts of starts, class 1: idle words after 0 to 11 starts 0 0 2 1 4 0 6 6 8 0 10 10
+   RESULT bursts of starts: a start two cycles before a burst of one gave 0 idle words
+   RESULT bursts of starts: 94 idle words inside the limit
+
+The bound was seen to fail on a bad input: ``+test=take_wait +inject=burst_bound`` allows one idle word less
+(``make bench-bad``) and fails with ``container 3: idle word 2 at 10945 in the 40 requests after a burst of 2
+starts, which allows 1``. A copy of the bench whose table gives 2 for ``m`` of 3 failed with ``bursts of starts,
+class 0: 3 starts gave 1 idle words, the interface's table 2``.
+
+The two steps lengthen their runs in Verilator from 12 to 24 us (``take_wait``, 0.9 s) and from 48 to 66 us
+(``ingress``, 2.1 s). The twelve runs took 22.9 s together. Only seed 1 was run, and the gate-level netlists
+were not run with the new steps.
