@@ -81,10 +81,11 @@ Open, for release 1.1:
   prepared for them lands with the fix.
 - The bench kills mutants 6 and 29 with new tests in `+test=turn_end` (29 of 30 and 17 of 20 on the bench's
   branch with release 1.0's RTL). Mutants 12 and 103 are argued to be indistinguishable by any accepted input
-  (runs/bench_rr_order.rst), and 108 and 109 survive without a killing test. The mutant check has not run on the
-  head's RTL.
-- DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts, from a
-  directed simulation that is not yet a bench run.
+  (runs/bench_rr_order.rst). Steps of `+test=ingress` and `+test=take_wait` kill 108 and 109, applied by hand
+  in both simulators. The mutant check has not run on the head's RTL.
+- DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts.
+  `+test=take_wait` holds the idle words to it and repeats the directed simulation, whose counts match the
+  interface's table in both simulators (runs/bench_rr_order.rst).
 - A whole sign-off run on ECO 3 (S15, runs/s15.rst) passed every layout, timing, logic and deck check that it
   finished (26 passed, among them equiv, rtl, crossings, frozen, rebuilt, slack, electrical, clocks, drc, lvs,
   routing, power and ir). It missed through the order sweep of `+test=single` (bench and coverage open,
