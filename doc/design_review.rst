@@ -283,8 +283,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        third limit of its word selection rule (bursts of starts): a burst of
        ``m`` starts on other containers costs a container at most ``m`` idle
        words in its next 40 requests, none for ``m`` of 0 or 1.
-     - a directed simulation outside the testbench, whose counts the interface
-       specification tabulates
+     - ``+test=take_wait``, whose step repeats the counts that the interface
+       specification tabulates and holds every idle word to the bound
    * - DR-28
      - Four containers with one-word packets requested in turn. Every request
        is a boundary that the interface binds, four cycles after the container's

@@ -318,19 +318,19 @@ The rule has three limits, and at a boundary inside any of them the choice is al
   while five or more returns wait for that in the block's return FIFO, it starts no
   packet on any container, so that the FIFO has a fixed bound and no return is lost.
 * Bursts of starts. Every start of a stored packet needs a take of the queue-state
-  macro, and that macro admits one take in two cycles. When ``m`` other containers
-  start packets in consecutive cycles just before a container starts a packet, the
-  take that refills the container's slot can wait behind theirs, and a container
-  requested in every cycle with 64-byte packets can then give idle words at its
-  following boundaries while packets are stored. The rule does not bind at the
-  container's boundaries in the 40 requests after that start, and they give at most
-  ``m`` idle words in all, none when ``m`` is 0 or 1. With ``m`` of 2, for
-  example, the refill waits one cycle for the queue-state write of each of the
-  two takes, and the container gives two idle words. In a directed simulation, ``m``
-  containers start one 64-byte packet each (class 0, and class 1 in a second
-  round) in consecutive cycles, and the next container is then requested in each
-  of 40 cycles with ten 64-byte packets of the same class stored. Both rounds gave
-  the same counts.
+  macro, and that macro admits one take in two cycles. When ``m`` other
+  containers start packets in consecutive cycles just before a container starts
+  a packet, the take that refills the container's slot can wait behind theirs,
+  and a container requested in every cycle with 64-byte packets can then give
+  idle words at its following boundaries while packets are stored. The rule does
+  not bind at the container's boundaries in the 40 requests after that start,
+  and they give at most ``m`` idle words in all, none when ``m`` is 0 or 1. With
+  ``m`` of 2, for example, the refill waits one cycle for the queue-state write
+  of each of the two takes, and the container gives two idle words. In the
+  testbench run that checks this limit, ``m`` containers start one 64-byte
+  packet each (class 0, and class 1 in a second round) in consecutive cycles,
+  and the next container is then requested in each of 40 cycles with ten 64-byte
+  packets of the same class stored. Both rounds gave the same counts.
 
   ===== == == == == == == == == == == == ==
   m     0  1  2  3  4  5  6  7  8  9  10 11

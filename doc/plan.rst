@@ -645,8 +645,8 @@ gets its candidate one cycle late, and gives one idle word. A burst of starts on
 other containers in consecutive cycles delays it further, because the two take
 registers fill and the slot's take goes through the arbiter. The interface
 specification bounds the idle words of such a burst as a limit of its word
-selection rule (bursts of starts), with counts from a directed simulation outside
-the testbench.
+selection rule (bursts of starts), with counts from a directed step of
+``+test=take_wait``.
 
 Each take reads and writes ``u_qhead``, a single-port macro, so the queue manager
 admits at most one take in two cycles. A container requested in every cycle with
@@ -1347,17 +1347,17 @@ Open points
 
 These points are known to be open in the current design and its trial runs.
 
-* Bursts of starts. A take admitted in d-1 blocks a promotion's take in d+1, so
-  a container requested in every cycle with 64-byte packets whose packet starts
-  two cycles after another container's take gets its candidate a cycle late,
-  and longer bursts of starts on other containers make it later. No design fix
-  fits an ECO, and the interface specification states the bound. In a directed
-  simulation outside the testbench, ``m`` containers start a 64-byte packet each
-  in consecutive cycles and the next container is then requested in each of 40
+* Bursts of starts. A take admitted in d-1 blocks a promotion's take in d+1, so a
+  container requested in every cycle with 64-byte packets whose packet starts
+  two cycles after another container's take gets its candidate a cycle late, and
+  longer bursts of starts on other containers make it later. No design fix fits
+  an ECO, and the interface specification states the bound. In a step of
+  ``+test=take_wait``, ``m`` containers start a 64-byte packet each in
+  consecutive cycles and the next container is then requested in each of 40
   cycles: it gives 0, 0, 2, 1, 4, 0, 6, 6, 8, 0, 10 and 10 idle words for ``m``
-  from 0 to 11, with class 0 and with class 1 alike. The simulation is not part
-  of the testbench, since the testbench flags every idle word with a packet
-  stored.
+  from 0 to 11, with class 0 and with class 1 alike. The bench model allows
+  these idle words only while that step runs and flags every other idle word
+  with a packet stored.
 * Returns during a resync in the simulator. In ``+test=model +seed=1``, run in
   the simulator (``make bench``), the bench matches returns that arrive during a
   resync by their cell count, and two packets of queue 51 with 18 cells each
