@@ -387,10 +387,20 @@ last stage reached. A record follows for each run that decided something.
      - +31.9
      - 0
      - +8.5 (FF, both modes)
-     - 0 router violations
      - 0
+     - 0 router violations
      - 15,408.7
      - `s15.rst`_; every layout, timing and logic check that finished passed
+   * - ECO 4
+     - 4d9b677, the DR-33 fix, on release 1.0's layout
+     - GDS and views; sign-off design, bench, equiv, frozen, rebuilt, slack and electrical passed
+     - +34.3
+     - 0
+     - +8.1 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,425.6
+     - `eco02.rst`_; 3,531 cells added, 370 removed, 8,143 nets rerouted
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
