@@ -384,3 +384,39 @@ order, the larger credit and return FIFOs, the direct leave of queued returns, t
 on packet starts behind the return FIFO,
 the round-robin turn and skip bits, the waiting round-robin slot, the clear
 flag of a new turn and the ran-empty bit) have not had this review.
+
+Surviving mutants
+=================
+
+Sign-off's mutant check on release 1.1 (S16) caught 29 of 30 mutants over all
+modules and 19 of 20 in control logic. The two survivors cannot be told apart
+from the design by any input that the interface accepts, for these reasons.
+
+.. list-table:: Surviving mutants of S16
+   :header-rows: 1
+   :widths: 10 35 35 20
+
+   * - Mutant
+     - Change
+     - Why no accepted input shows it
+     - Inputs tried
+   * - 12
+     - ``rtl/shp_csr_port.sv``, line 54: ``!acknowledge_sync`` stuck at 1 in
+       the closing term of the register port.
+     - The register interface lets a new request rise no earlier than three
+       reg_clk cycles after the acknowledge, and by then the core's falling
+       acknowledge has passed its two-flop synchronizer, so the term is
+       already 1. Only a handshake faster than the interface allows, or
+       clock periods outside the specification, would show it.
+     - the twelve runs of the sign-off bench in S16, whose register
+       accesses (``+test=resync``, ``+test=quanta``, ``+test=resets``) run at
+       the specified periods; no faster handshake was tried
+   * - 103
+     - ``rtl/shp_prefetch.sv``, line 245: the positive bit of the selected
+       container stuck at 1 in the round-robin select.
+     - It moves the round-robin choice to the request that leaves four words,
+       which the interface's word selection rule leaves free, and the late
+       choice still leaves time for the candidate, so neither the class order
+       nor the idle words change.
+     - the twelve runs of the sign-off bench in S16, among them
+       ``+test=turn_end`` with its ``turn_deficit`` and ``rr_order`` steps
