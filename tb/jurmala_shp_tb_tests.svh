@@ -2171,6 +2171,46 @@
     check_quiet("cleared debt");
   endtask
 
+  // a stalled container holds pair 0 full, so the look-aheads of ten containers that start 400-byte packets in
+  // consecutive cycles all read link macro 1 while short packets are appended behind stored ones of container 30
+  task automatic test_link_overflow();
+    int group[$] = '{10, 11, 12, 13, 14, 15, 16, 17, 18, 19};
+    int stalled[$] = '{47};
+    watchdog_ns = $realtime + 200000.0;
+    bring_up(200, 450, 450, 200);
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+
+    // pair 0 full
+    for (int i = 0; i < 512; i++)
+      add_job(i % 2 == 0 ? stalled[0] * 4 + (i / 2) % 4 : group[(i / 2) % 10] * 4 + 1, 32);
+    wait_todo(8000);
+    wait_core(200);
+    script_turns(group, 1000, 2);
+    wait_script();
+
+    // starts in consecutive cycles beside appends
+    foreach (group[i])
+      add_job(group[i] * 4 + 1, 400);
+    wait_todo(8000);
+    wait_core(100);
+    script_turns(group, 300, 1);
+    wait_core(20);
+    for (int i = 0; i < 90; i++)
+      add_job(30 * 4 + 1 + i % 3, i % 3 == 2 ? 80 : 16);
+    wait_script();
+    wait_todo(8000);
+    map_mode = MAP_IDLE;
+    drain(20 * frame_length);
+
+    script_turns(stalled, 1124, 2);
+    wait_script();
+    drain(10 * frame_length);
+    check_counters("link_overflow");
+    check_quiet("link_overflow");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2201,6 +2241,7 @@
       end
       "turn_deficit": test_turn_deficit();
       "rr_order": test_rr_order();
+      "link_overflow": test_link_overflow();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
