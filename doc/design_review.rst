@@ -370,13 +370,32 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        stored before the boundary, which the interface allows.
      - ``+test=rr_order`` (a step of ``+test=turn_end``), which failed one of
        36 configurations before the fix
+   * - DR-34
+     - Pair 0 of the cell buffer is held full, ten containers start 400-byte
+       packets in consecutive cycles, and short packets are appended behind
+       stored packets of container 30 every three cycles. The ten look-ahead
+       reads all fall on link macro 1, whose write buffer drains only in a
+       cycle without a read, so it fills. At 6,212 ns a queue-manager link
+       write meets the full buffer and is lost, and so is a second one at
+       6,313 ns. Queues 121 and 122 then look empty when taken, and 49 cells
+       are never sent. Release 1.0 fails the same way, cycle for cycle.
+     - serious
+     - Open. The write buffer's room check holds back only the cell writer,
+       and the queue manager's write is accepted unconditionally, which the
+       specification's argument for the link store holds for one cycle only.
+       A proposed fix holds an append until both link buffers have two free
+       entries (one term in the queue manager's append condition, no flop).
+       Appends may then wait through a run of look-ahead reads, so the margin
+       of the request loop must be derived again before the fix is taken.
+     - ``+test=link_overflow`` (``make bench-open``), which fails
 
-DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-33 were fixed in the design, and
+DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-33 were fixed in the design, DR-34
+is open, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, and DR-27 and DR-28 are settled by limits of the interface's word
-selection rule. DR-18 to DR-33 were found after the
+selection rule. DR-18 to DR-34 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. The RTL's later departures from the plan (bank write queues
 that forward to reads with an earlier cell release, the take registers and their

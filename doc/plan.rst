@@ -1358,6 +1358,12 @@ These points are known to be open in the current design and its trial runs.
   from 0 to 11, with class 0 and with class 1 alike. The bench model allows
   these idle words only while that step runs and flags every other idle word
   with a packet stored.
+* Link write buffer overflow (design review DR-34). A queue-manager link write
+  is accepted without a room check, and look-ahead reads in consecutive cycles
+  keep a link macro's write buffer from draining. Legal traffic in
+  ``+test=link_overflow`` (``make bench-open``) loses two next-packet links, and
+  49 cells are never sent. Release 1.0 and 1.1 both fail it. The fix is not
+  taken yet.
 * Returns during a resync in the simulator. In ``+test=model +seed=1``, run in
   the simulator (``make bench``), the bench matches returns that arrive during a
   resync by their cell count, and two packets of queue 51 with 18 cells each
