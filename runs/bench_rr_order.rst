@@ -110,13 +110,50 @@ left behind if the debt of its last turn had been cleared. This is the pattern o
 which fails on the same RTL with ``container 7: class 1 started at 2109 where the round robin gives class 2
 (pointer 3 deficits -900 -200 -200)``. The design decides that a queue ran empty when the choice leaves the
 class, and the interface decides it at the boundary after the turn's last packet. The failures were not traced
-further. Both runs stay in ``make bench-open`` and are listed as open in signoff/pending.
+further on that RTL. Both runs were kept in ``make bench-open`` and listed as open in signoff/pending until the
+fixes below.
+
+After the turn-end fixes
+------------------------
+
+The RTL that judges a turn end at its boundary (DR-32, 0329f66) passed ``+test=turn_deficit`` and failed one
+configuration of ``+test=rr_order`` in the simulator: configuration 8, container 12 alone with quanta of 65, 96
+and 128 bytes, an idle word at request 13217 (core_clk cycles) while a class 1 packet stored at 13191 waited.
+Verilator failed configuration 2 the same way. A per-cycle trace of the descriptor, from a monitor bound into a
+copy of the bench, showed the cause (DR-33): the head of class 1's next packet reached the descriptor in the cycle
+of the boundary after class 1's last packet, and two updates of that cycle disagreed.
+
+.. code-block:: text
+
+   cyc 13199 | REQ(iss 13198) ... | HINT q12.1 cell1 BOUNDARY1 LATEHEAD1 lastk1 cur2 pos_reg 000 -> pos_next 001 turn_next 111
+   cyc 13216 | TAKE1 q12.1 round1 double0 clear0 stored_def -95 quantum 65 base1 -30
+   cyc 13217 | RES q12.1 cell1 empty0 ref1 ... TAKE2 q12.1 refused1
+   cyc 13218 | REQ(iss 13217) ans1 startr0 wout0 ... slotr st0
+
+The late head set the positive bit (keep the debt), and the boundary, reading the old bit, set the turn bit as
+if the queue had run empty. Class 1 was promoted with its debt of 95 bytes, the take was refused, and requests
+13217 to 13220 gave idle words. Every outcome that the interface allows gives a packet at 13217. With the fix
+(4d9b677), a boundary that comes with a late head of its class leaves the bits as the late head set them.
+
+.. table:: ``+test=rr_order`` on the three RTLs
+
+   ========================= ========================= =========================
+   RTL                       Simulator                 Verilator
+   ========================= ========================= =========================
+   release 1.0 (53b587b)     5 of 36 fail              8 of 36 fail
+   turn-end (0329f66)        1 of 36 fail              1 of 36 fail
+   release 1.1 (4d9b677)     0 of 36 fail, seeds 1-5   0 of 36 fail
+   ========================= ========================= =========================
+
+``+test=turn_deficit`` and ``+test=rr_order`` are now steps of ``+test=turn_end``, which S16 ran in Verilator on
+the RTL and on both netlists, all passing. ``rr_order`` kept at most 49,020 round-robin states.
 
 Not checked
 -----------
 
-Only seed 1 was run. Configurations with a depth of one check little, because the rule leaves nearly every
-choice free there. The gate-level netlists were not run with ``+test=rr_order``.
+Release 1.0's RTL was run with seed 1 only, and release 1.1's with seeds 1 to 5 in the simulator and seed 1 in
+Verilator. Configurations with a depth of one check little, because the rule leaves nearly every choice free
+there. The gate-level netlists ran ``rr_order`` only as a step of ``+test=turn_end`` in S16.
 
 Surviving mutants
 -----------------
@@ -124,7 +161,9 @@ Surviving mutants
 Two tests in ``+test=turn_end`` kill mutants of the last sign-off draw, and ``--only mutants`` on the bench's
 branch, with release 1.0's RTL, caught 29 of 30 over all modules and 17 of 20 in control logic. Steps of
 ``+test=ingress`` and ``+test=take_wait`` now kill mutants 108 and 109. Each was applied by hand to a copy of the
-RTL and run in both simulators, because the mutant check cannot run while ``+test=single`` fails.
+RTL and run in both simulators, because the mutant check cannot run while ``+test=single`` fails. Sign-off's
+mutant check on release 1.1 (S16) then caught 29 of 30 over all modules and 19 of 20 in control logic, with
+mutants 12 and 103 surviving.
 
 * Mutant 6 (refill index) made the take arbiter pick container 44 when its pick wrapped round to 46. Container
   46 takes a class 0 and then a class 1 packet while 44 holds a taken packet with more behind it, and the mutant
