@@ -401,6 +401,26 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,425.6
      - `eco02.rst`_; 3,531 cells added, 370 removed, 8,143 nets rerouted
+   * - S16
+     - release 1.1, clean build of b93ea17 by make signoff (layout of ECO 4)
+     - whole sign-off and own checks, SIGNOFF PASS with frozen and rebuilt judged
+     - +34.3
+     - 0
+     - +8.1 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,425.6
+     - `s16.rst`_; every own check passed
+   * - R4
+     - release 1.1, signoff run --release on the build of S16
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +34.3
+     - 0
+     - +8.1 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,425.6
+     - `s16.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -421,3 +441,4 @@ last stage reached. A record follows for each run that decided something.
 .. _eco01_trial.rst: eco01_trial.rst
 .. _eco02.rst: eco02.rst
 .. _s15.rst: s15.rst
+.. _s16.rst: s16.rst

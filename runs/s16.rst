@@ -80,6 +80,22 @@ The per-corner hold report of the layout (``build/flow/views/jurmala_shp_hold.rp
    func   FF           10.1         0                16.2  u_prefetch.g_container[7].g_served.hints_q[16]$_SDFF_PP0_/SI
    shift  FF            8.1         0                16.2  csr_rdata[16]
 
-Not checked here: ``make model`` was not run again, because the protocol models hold no turn or deficit state and
+The release run R4
+------------------
+
+R4 is ``signoff run signoff/jurmala_shp.toml --release`` on the build of S16, after ``make signoff`` had ended. It
+took 38 minutes and ended with the same line and figures as S16:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 481 s
+   PASS  mutants      2 of 2 items passed, 1522 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jurmala_shp: 31 passed; not applicable: antenna, levels, faults
+
+Not checked
+-----------
+
+``make model`` was not run again, because the protocol models hold no turn or deficit state and
 their files did not change. ``+test=link_overflow`` (design review DR-34) was found after this commit and fails
 on release 1.1 as on release 1.0; it is not part of the sign-off bench.

@@ -7,96 +7,94 @@ cells to the engine as credits, and answers each mapper request with one 128-bit
 one word every cycle (104.8 Gb/s at 818.7 MHz). It is one flat level, `jurmala_shp`, on ASAP7, with ten SRAM
 macros, four clock domains in two modes (`func` and `shift`) and sixteen scan chains.
 
-![layout of run 27](doc/layout.png)
+![layout of release 1.1](doc/layout.png)
 
-Release 1.0, commit 53b587b, is **signed off**. `make signoff` on a clean checkout of it (sign-off S13, the
-layout of run 27) ended with `SIGNOFF PASS jurmala_shp: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, and every project check passed with its bad inputs caught. The release run R3, `signoff run
-signoff/jurmala_shp.toml --release` on the same build, ended with the same line (runs/s13.rst). The table below
-gives release 1.0's figures.
+Release 1.1, commit b93ea17, is **signed off**. It fixes the round-robin order of the scheduler as a functional
+ECO on release 1.0's routed layout, with release 1.0's outline, pins, pin order, power grid and abstract.
+`make signoff` on a clean checkout of it (S16) ended with `SIGNOFF PASS jurmala_shp: 31 passed; not applicable:
+antenna, levels, faults`, with sign-off's frozen and rebuilt checks judged against release 1.0, and every project
+check passed with its bad inputs caught. The release run R4, `signoff run signoff/jurmala_shp.toml --release`
+on the same build, ended with the same line (runs/s16.rst). Release 1.0, commit 53b587b, stays
+signed off (S13 and R3, runs/s13.rst), and `make release` rebuilds it as the start of the ECO.
+The commits after b93ea17 add records, documents and the failing run `+test=link_overflow` outside sign-off's
+bench, with its row in signoff/pending, so the head has not had a `make signoff` of its own.
 
-The head of this repository is **not signed off**. It holds the work towards release 1.1, a change of the
-round-robin scheduler taken into release 1.0's routed layout as a functional ECO, with the outline, pins and
-abstract of release 1.0. The RTL now judges whether a queue is empty at the boundary after the last packet of
-its turn (design review DR-32), and the interface specification, section Word selection, states when the round
-robin makes its choice, when a queue counts as empty at a turn end, the share bound, and a third limit of the
-word selection rule for bursts of starts (DR-27). Its ECO layout (ECO 3, runs/eco02.rst) keeps release 1.0's
-outline, pins and abstract, and passed sign-off's frozen, rebuilt, slack and electrical checks (setup func SS
-+31.9 ps, hold at FF +8.5 ps in both modes, against +48.6 ps and +7.1 ps in release 1.0), but no whole sign-off
-has passed on it, and two bench runs fail on the new RTL (listed in signoff/pending). Section Closed and open lists what is left.
+Changes from release 1.0:
+
+- The descriptor judges whether a class's queue is empty at the boundary after the last packet of its turn, and
+  keeps the class's debt when its next packet arrives before that boundary (design review DR-32). A head that
+  reaches the descriptor in the boundary's own cycle counts as arriving before it (DR-33).
+- The interface specification, section Word selection, states when the round robin chooses, when a packet counts
+  for the choice, when a queue counts as empty at a turn end, what happens to its deficit, the share bound that
+  follows, and the limit Bursts of starts (DR-27, not fixed in the design).
+- The bench checks the round-robin order against a model that keeps every state the interface allows, in 36
+  directed configurations of quanta between half and once the longest packet (`+test=turn_end`), and holds idle
+  words to the limit Bursts of starts (`+test=take_wait`).
+- The layout (ECO 4, runs/eco02.rst) added 3,531 cells, removed 370, resized 140 and moved 535, and rerouted
+  8,143 nets. The chip must time the top again with the new Liberty views, netlist and SDC files, and keeps its
+  floorplan, pins and routing. The integration notes, section Changes from release 1.0, give the insertion
+  delay and the boundary timing before and after.
 
 ## Targets and results
 
-Figures come from S13, `make signoff` on a clean checkout of commit 53b587b (flow, views, the whole sign-off run
-and the project's own checks), whose layout equals run 27. Flow figures are those of the same build. runs/ has
-the records.
+Figures come from S16, `make signoff` on a clean checkout of commit b93ea17 (release build, ECO, views, the whole
+sign-off run and the project's own checks). Flow figures are those of the same build, whose layout equals ECO 4.
+runs/ has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +48.6 ps (sign-off), +30.0 ps (flow) | S13 |
-| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +316.0 ps, FF +401.8 ps; shift SS +6,122.1 ps, TT +6,441.3 ps, FF +6,607.5 ps | S13 |
-| Hold, SS, TT and FF, both modes | slack >= 0 | func +19.1, +13.3, +7.1 ps; shift the same | S13 |
-| Hold buffers | under 9% of cell area | 1.41% (cross-domain 0.13, SRAM pins 0.37, scan 0.78, other 0.14) | S13 |
-| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 276 ps and 113 ps, worst of SS, TT, FF | S13 |
-| Skew within a domain | at most 80 ps | 42 ps core_clk, 6 ps pkt_clk, 2 ps reg_clk | S13 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S13 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S13 |
-| Utilization | 53% | 53.7% placed, 54.6% after routing | S13 |
-| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S13 |
-| SLVT share | at most 32% of cells | 3.9% of 102,021 cells | S13 |
-| Signal layers | M1 to M7 | M2 to M7 used | S13 |
-| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD, 1.82% VSS (estimate) | S13 |
-| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 89,456 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S13 |
-| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,286 or 1,287 flops, pkt_clk 1,097, reg_clk 91 | S13 |
-| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists | S13 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20; with the later bench 27 of 30, 17 of 20 (S14) | S13, S14 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | S13 |
-| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S13 |
-| Power, sustained workload | no limit | 56.4 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S13 |
+| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +34.3 ps (sign-off), +8.2 ps (flow) | S16 |
+| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +316.9 ps, FF +400.9 ps; shift SS +6,113.9 ps, TT +6,440.5 ps, FF +6,606.8 ps | S16 |
+| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | func +23.0, +14.4, +8.1 ps; shift +21.2, +14.4, +8.1 ps | S16 |
+| Hold buffers | under 9% of cell area | 1.44% (cross-domain 0.12, SRAM pins 0.36, scan 0.81, other 0.14) | S16 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 278 ps and 113 ps, worst of SS, TT, FF | S16 |
+| Skew within a domain | at most 80 ps | 44 ps core_clk, 6 ps pkt_clk, 2 ps reg_clk | S16 |
+| Frozen outline, pins, pin order, abstract | unchanged from release 1.0 | unchanged (frozen and rebuilt checks) | S16 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S16 |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S16 |
+| Utilization | 53% | 53.7% placed (release 1.0's placement, which the ECO keeps), 55.3% after routing | S16 |
+| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S16 |
+| SLVT share | at most 32% of cells | 3.9% of 105,182 cells | S16 |
+| Signal layers | M1 to M7 | M2 to M7 used | S16 |
+| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD, 1.82% VSS (estimate) | S16 |
+| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 90,485 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S16 |
+| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,286 or 1,287 flops, pkt_clk 1,097, reg_clk 91 | S16 |
+| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists | S16 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | S16 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | S16 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S16 |
+| Power, sustained workload | no limit | 56.4 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S16 |
 
 ## Closed and open
 
-Closed in release 1.0: the specification and the interface specification, three protocol models that finish without error,
-the RTL of every unit, a self-checking testbench whose twelve runs pass on the RTL and on both netlists,
-constraints for both modes, a layout flow that reaches GDS in about 11 minutes from a clean build with setup and
-hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for
-func and for shift, the scan chain table and the per-corner hold report), and the integration notes. Of the
-specification's functional open points, the return FIFO is bounded by construction (33 entries at 48
-containers, derived in the specification, section Return FIFO, and driven by `+test=return_fifo`), refused turns
-and short packets are settled by ranges and limits that the interface specification states and the bench
-follows, and turn ends, take waits and the round-robin pick after a held promotion are fixed.
+Closed: the specification and the interface specification, three protocol models that finish without error, the
+RTL of every unit, a self-checking testbench whose twelve runs pass on the RTL and on both netlists, constraints
+for both modes, a layout flow that reaches GDS from a clean build with setup and hold met at every corner, the
+functional ECO on release 1.0's layout, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), and the
+integration notes. The round-robin order holds in every directed configuration, and every cause of its failures
+on release 1.0 (DR-32, DR-33) is fixed.
 
-Open, for release 1.1:
+Open:
 
-- The order sweep of `+test=single` (seeds 1 and 5) fails on the head's RTL, because the bench model restarts
-  every container with zero deficits at the sweep while the interface keeps the deficit of turns that the
-  one-word packets before it left open. Both runs are listed in signoff/pending as a departure of the bench
-  model, which is being brought to the interface's new round-robin rule.
-- `+test=rr_order` runs 36 directed configurations of classes 1 to 3 (longest packet 128 or 192 bytes, quanta
-  between half and once the longest packet, one to three packets a queue, one or two containers), with the
-  order checked by a bench model that keeps every round-robin state that the interface's rule allows. On release
-  1.0 it failed 5 of 36 configurations in the simulator (runs/bench_rr_order.rst). On the head's RTL it fails 1
-  of 36, an idle word with a stored packet in configuration 8, which is not traced. `+test=turn_deficit`
-  passes on the head's RTL. Both stay in `make bench-open`, out of sign-off's twelve runs, until the join
-  prepared for them lands with the fix.
-- The bench kills mutants 6 and 29 with new tests in `+test=turn_end` (29 of 30 and 17 of 20 on the bench's
-  branch with release 1.0's RTL). Mutants 12 and 103 are argued to be indistinguishable by any accepted input
-  (runs/bench_rr_order.rst), and 108 and 109 survive without a killing test. The mutant check has not run on the
-  head's RTL.
-- DR-27 is not fixed. Its bound stands in the interface specification as the limit Bursts of starts, from a
-  directed simulation that is not yet a bench run.
-- A whole sign-off run on ECO 3 (S15, runs/s15.rst) passed every layout, timing, logic and deck check that it
-  finished (26 passed, among them equiv, rtl, crossings, frozen, rebuilt, slack, electrical, clocks, drc, lvs,
-  routing, power and ir). It missed through the order sweep of `+test=single` (bench and coverage open,
-  gatesim failing the same two runs, the mutant check unable to run) and on the record, whose wire length moved
-  5.4% with the ECO's rerouted nets. `make signoff` from a clean checkout, the record, the release
-  run and the project's own checks on the routed ECO are still to do. The integration notes give the
-  changes of the views from 1.0 (section Changes from release 1.0).
-- Continuous integration places the head's RTL with the whole flow at 54.0%, just outside the floorplan check's
-  band of 52% to 54%, because the turn-end logic adds 1,177 cells inside the held outline. The check stands open
-  on it through its row in signoff/pending. The shipped ECO keeps release 1.0's placement.
+- A link write buffer can overflow under legal traffic (design review DR-34). With pair 0 of the cell buffer
+  full, ten containers starting 400-byte packets in consecutive cycles read ahead on one link macro in every
+  cycle, so its write buffer cannot drain, and a queue-manager link write, which has no room check, is lost.
+  `+test=link_overflow` fails on release 1.1 and on release 1.0 in the same way, with 49 cells never sent. It
+  was found after release 1.1 was signed off, runs in `make bench-open` outside sign-off's bench, and is listed
+  in signoff/pending. The design review gives a proposed fix, which needs the request loop's margin derived
+  again before it is taken.
+- DR-27 is not fixed in the design: a burst of starts on other containers costs a container idle words, within
+  the interface's limit Bursts of starts, which `+test=take_wait` checks.
+- Mutants 12 and 103 survive. The design review, section Surviving mutants, argues that no accepted input tells
+  them from the design.
+- `+test=model` with seed 1 fails in the simulator (`make bench`), where the bench matches returns during a
+  resync by their cell count, and passes in Verilator, which sign-off runs (the specification, section Open
+  points).
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
+- The ECO's RTL change is made in rtl/ itself, and the frozen design is rebuilt from its commit by `make
+  release`, rather than kept as a patch in eco/ applied to a copy.
 
 ## Building
 
@@ -106,7 +104,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (about 18 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the placed floorplan and scan check, their bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks |
+| `make ci` | the CI test (about 17 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which the ECO keeps, the bad inputs of the checks, equivalence of the placed netlist with the RTL, and sign-off's early checks |
 | `make release` | release 1.0 rebuilt from commit 53b587b in build/release, the start of the ECO |
 | `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is a functional ECO of the current RTL on release 1.0's routed database, and `ECO_START=` runs the whole flow instead |
 | `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
@@ -114,14 +112,14 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
-| `make bench-open` | runs kept out of sign-off's bench (`+test=link_overflow`) |
+| `make bench-open` | runs kept out of sign-off's bench (`+test=link_overflow`, which fails) |
 
 Release 1.1 is built as a functional ECO on the routed layout of release 1.0, which keeps its outline, pins,
 power grid, clock tree and the routing of unchanged logic. The current RTL is synthesized, given the release's
 scan flops and chains, and taken into the release's routed database in place of global routing. Detailed
 routing, the routed repair, the final stage, the GDS merge and the views follow as in the flow. Sign-off compares
 the result with the release's final DEF and its abstract with the committed one of release 1.0
-(runs/eco01_trial.rst has the test run and runs/eco02.rst the ECO of the head's RTL).
+(runs/eco01_trial.rst has the test run, and runs/eco02.rst the ECOs that led to release 1.1).
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
