@@ -297,7 +297,6 @@ module jurmala_shp #(
   logic         manager_write;
   logic [8:0]   manager_cell;
   logic [31:0]  manager_word;
-  logic         manager_room;
   logic [1:0]   link_enable;
   logic [1:0]   link_write_enable;
   logic [15:0]  link_address;
@@ -321,7 +320,6 @@ module jurmala_shp #(
     .manager_write  (manager_write),
     .manager_cell   (manager_cell),
     .manager_word   (manager_word),
-    .manager_room   (manager_room),
     .ram_enable     (link_enable),
     .ram_write      (link_write_enable),
     .ram_address    (link_address),
@@ -425,7 +423,6 @@ module jurmala_shp #(
     .manager_write         (manager_write),
     .manager_cell          (manager_cell),
     .manager_word          (manager_word),
-    .manager_room          (manager_room),
     .result_valid          (result_valid),
     .result_queue          (result_queue),
     .result_cell           (result_cell),

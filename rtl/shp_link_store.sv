@@ -18,7 +18,6 @@ module shp_link_store #(
   input  logic        manager_write,
   input  logic [8:0]  manager_cell,
   input  logic [31:0] manager_word,
-  output logic        manager_room,
 
   output logic [1:0]  ram_enable,
   output logic [1:0]  ram_write,
@@ -117,10 +116,6 @@ module shp_link_store #(
   end
 
   assign writer_ready = room[writer_cell[8]];
-
-  // the manager's write comes a cycle after the append is issued, to a macro not yet known, so the append waits
-  // for room in both buffers
-  assign manager_room = room[0] & room[1];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -27,7 +27,6 @@ module shp_queue_manager #(
   output logic        manager_write,
   output logic [8:0]  manager_cell,
   output logic [31:0] manager_word,
-  input  logic        manager_room,
 
   output logic        result_valid,
   output logic [7:0]  result_queue,
@@ -225,7 +224,7 @@ module shp_queue_manager #(
   // from five queued returns on, return commands go ahead of takes and appends, so they take one entry in two cycles
   assign take_ready = init_done & !head_written & (owed_count < OWED_HOLD) & !indirect_first;
   assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written;
-  assign append_go = append_held & manager_room & !(take_valid & take_ready) & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
+  assign append_go = append_held & !(take_valid & take_ready) & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
   assign return_issue = return_ready & !(take_valid & take_ready) & !append_go;
 
   // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns

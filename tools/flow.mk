@@ -6,7 +6,10 @@ KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 export PNR_HOOK := tools/pnr_hook.tcl
 
 B := $(FLOW_DIR)
-RTL := $(shell grep -v -E '^\s*(\#|//|$$)' rtl/files.f 2>/dev/null)
+# the sources that ship: the checkout's RTL with the ECO's patch, in a copy that make writes
+SOURCE_DIR ?= build/eco/source
+export SOURCE_DIR
+RTL = $(addprefix $(SOURCE_DIR)/,$(shell grep -v -E '^\s*(\#|//|$$)' $(SOURCE_DIR)/rtl/files.f 2>/dev/null))
 COMMON := flow/settings.tcl flow/common.tcl tools/pnr_hook.tcl constraints/func.sdc constraints/shift.sdc
 LOGS := $(B)/logs
 
@@ -28,8 +31,8 @@ endef
 
 # synthesis
 synth: $(B)/synth/jurmala_shp.v
-$(B)/stamps/synth: $(RTL) rtl/files.f tools/synth.tcl constraints/func.sdc FORCE
-	$(call stamp,$(RTL) rtl/files.f tools/synth.tcl constraints/func.sdc,$(SYNTH_VT))
+$(B)/stamps/synth: $(SOURCE_STAMP) tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(RTL) $(SOURCE_DIR)/rtl/files.f tools/synth.tcl constraints/func.sdc,$(SYNTH_VT))
 $(B)/synth/jurmala_shp.v: $(B)/stamps/synth
 	@mkdir -p $(B)/synth $(LOGS)
 	rm -rf $(B)/synth/stages
@@ -86,17 +89,22 @@ $(B)/stamps/route_global: $(B)/cts.odb flow/route_global.tcl flow/hold.tcl $(COM
 $(B)/route_global.odb: $(B)/stamps/route_global
 	$(call run_stage,route_global,flow/route_global.tcl)
 else
-# functional ECO: the new netlist, with the scan flops and chains of the start, is taken into the start's routed
-# database, which is then globally routed; detailed routing, the routed repair and the final stage follow
-$(B)/stamps/eco_scan: $(B)/synth/jurmala_shp.v $(dir $(ECO_START))scan_chains.tsv flow/eco_scan.tcl $(SCAN_SWAP) $(COMMON) FORCE
+# functional ECO: the registers whose next state the new netlist changes get the new logic, found by simulating
+# both netlists, in the start's routed database, which is then globally routed; detailed routing, the routed
+# repair and the final stage follow
+ECO_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+$(B)/stamps/eco_patch: $(B)/synth/jurmala_shp.v $(dir $(ECO_START))final.v flow/eco_cone.py FORCE
 	$(call stamp,$(filter-out FORCE,$^))
-$(B)/eco_scan.v: $(B)/stamps/eco_scan
-	$(call run_stage,eco_scan,flow/eco_scan.tcl)
+$(B)/eco_patch.tcl: $(B)/stamps/eco_patch
+	@mkdir -p $(LOGS)
+	python3 flow/eco_cone.py $(dir $(ECO_START))final.v $(B)/synth/jurmala_shp.v $(B) $(ECO_LIBS) > $(LOGS)/eco_patch.log 2>&1 \
+		|| { tail -20 $(LOGS)/eco_patch.log; false; }
+	@head -3 $(B)/eco_patch.rpt
 
-$(B)/stamps/route_global: $(ECO_START) $(B)/eco_scan.v flow/eco_update.tcl $(COMMON) FORCE
+$(B)/stamps/route_global: $(ECO_START) $(B)/eco_patch.tcl flow/eco_cone.tcl $(COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(B)/route_global.odb $(B)/scan_chains.tsv &: $(B)/stamps/route_global
-	$(call run_stage,eco_update,flow/eco_update.tcl)
+	$(call run_stage,eco_cone,flow/eco_cone.tcl)
 endif
 
 route: $(B)/route.odb

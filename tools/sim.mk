@@ -9,10 +9,11 @@ TB_RUNS_OPEN := link_overflow
 TB_SEED ?= 1
 TB_PERIOD := 1.2214
 TB_THREADS := 4
-TB_SOURCES = $(wildcard rtl/sram/*.sv) $(shell cat rtl/files.f) $(shell cat tb/files.f)
+TB_SOURCES = $(wildcard $(SOURCE_DIR)/rtl/sram/*.sv) \
+	$(addprefix $(SOURCE_DIR)/,$(shell cat $(SOURCE_DIR)/rtl/files.f $(SOURCE_DIR)/tb/files.f 2>/dev/null))
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TB_POPPY = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps -I tb --cache $(TB_BUILD)/poppy_cache -v $(TB_CELLS)
+TB_POPPY = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps -I $(SOURCE_DIR)/tb --cache $(TB_BUILD)/poppy_cache -v $(TB_CELLS)
 
 # a run passes when its last verdict line is BENCH PASS
 # Verilator prints its own report after the bench's verdict, so the log's last line is not the verdict.
@@ -22,7 +23,7 @@ endef
 
 .PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-return-fill bench-open
 
-bench:
+bench: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
 	@status=0; for run in $(TB_RUNS); do \
 	  $(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) \
@@ -30,10 +31,10 @@ bench:
 	  ( $(call tb_verdict,$(TB_BUILD)/sim_$$run.log,$$run) ) || status=1; \
 	done; exit $$status
 
-$(TB_BUILD)/verilator/sim: $(TB_SOURCES) tb/jurmala_shp_tb_tests.svh
+$(TB_BUILD)/verilator/sim: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(TB_TOP) -Itb -Mdir $(TB_BUILD)/verilator -o sim $(TB_SOURCES) -v $(TB_CELLS) > $(TB_BUILD)/verilator_build.log 2>&1
+	  --top-module $(TB_TOP) -I$(SOURCE_DIR)/tb -Mdir $(TB_BUILD)/verilator -o sim $(TB_SOURCES) -v $(TB_CELLS) > $(TB_BUILD)/verilator_build.log 2>&1
 
 bench-verilator: $(TB_BUILD)/verilator/sim
 	@status=0; for run in $(TB_RUNS); do \
@@ -42,7 +43,7 @@ bench-verilator: $(TB_BUILD)/verilator/sim
 	done; exit $$status
 
 # full-size build: a configuration written here sets CONTAINERS of the design under test to 64
-bench-64:
+bench-64: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
 	@printf 'config $(TB_TOP)_64;\n  design $(TB_TOP);\n  instance $(TB_TOP).dut use #(.CONTAINERS(64));\nendconfig\n' \
 	  > $(TB_BUILD)/containers_64.sv
@@ -53,7 +54,7 @@ bench-64:
 	done; exit $$status
 
 # the design starts from random flop and memory contents, in two states
-bench-random-reset:
+bench-random-reset: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
 	@status=0; for seed in 1 2 3; do \
 	  $(TB_POPPY) --top $(TB_TOP) --seed $$seed --two-state=random:$$seed --two-state-module jurmala_shp \
@@ -62,7 +63,7 @@ bench-random-reset:
 	done; exit $$status
 
 # faults put into the bench's view must make its checks fail with the given text
-bench-bad:
+bench-bad: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
 	@status=0; n=0; while IFS='	' read -r args text; do n=$$((n + 1)); \
 	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $$args +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bad_$$n.log 2>&1; \
@@ -73,14 +74,14 @@ bench-bad:
 	done < tests/cases/bench_injections.tsv; exit $$status
 
 # the return FIFO run with the fill monitor bound into the queue manager, which the sign-off bench may not reach
-bench-return-fill:
+bench-return-fill: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
-	@$(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) tb/shp_return_fill_monitor.sv \
+	@$(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) $(SOURCE_DIR)/tb/shp_return_fill_monitor.sv \
 	  +test=return_fifo +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_return_fill.log 2>&1; \
 	grep 'RESULT return FIFO fill' $(TB_BUILD)/sim_return_fill.log | tail -n 1; \
 	$(call tb_verdict,$(TB_BUILD)/sim_return_fill.log,return_fifo)
 
-bench-open:
+bench-open: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
 	@status=0; for run in $(TB_RUNS_OPEN); do \
 	  $(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) \

@@ -30,12 +30,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
+set root [expr {[info exists ::env(SOURCE_DIR)] ? $::env(SOURCE_DIR) : "."}]
 set sources {}
-set list [open rtl/files.f]
+set list [open $root/rtl/files.f]
 foreach line [split [read $list] \n] {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
-    lappend sources $line
+    lappend sources $root/$line
 }
 close $list
 read_rtl -top jurmala_shp {*}$sources
