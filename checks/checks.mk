@@ -2,13 +2,13 @@ FLOW_DIR ?= build/flow
 CHECK_DIR := build/checks
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 
-CHECK_RTL_FILES = -f rtl/files.f
+CHECK_RTL_FILES = $(addprefix $(SOURCE_DIR)/,$(shell cat $(SOURCE_DIR)/rtl/files.f 2>/dev/null))
 CHECK_NETLIST ?= $(FLOW_DIR)/final.v
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
 CHECK_ROUTED ?= $(FLOW_DIR)/final.odb
 CHECK_SPEF ?= $(FLOW_DIR)/final.spef
 CHECK_PLACED ?= $(FLOW_DIR)/place.odb
-CHECK_SRAM_MODELS = $(wildcard rtl/sram/*.sv)
+CHECK_SRAM_MODELS = $(wildcard $(SOURCE_DIR)/rtl/sram/*.sv)
 
 # run_check NAME, COMMAND keeps the log in build/checks and shows the verdict. A run without a verdict fails.
 define run_check
@@ -70,7 +70,7 @@ check-scan-shift: $(CHECK_CELL_MODELS)
 CHECK_RESET_X = $(CHECK_SIMULATE) $(CHECK_DIR)/cells/cells_R.v $(1) $(CHECK_SRAM_MODELS) checks/reset_x_tb.sv \
 	--top reset_x_tb --seed 1
 
-check-reset-x: $(CHECK_DIR)/cells/cells_R.v
+check-reset-x: $(SOURCE_STAMP) $(CHECK_DIR)/cells/cells_R.v
 	$(call run_check,reset_x,$(call CHECK_RESET_X,$(CHECK_RTL_FILES)))
 
 # layout checks

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/hold.tcl
 open_stage route.odb 1
+set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -8,22 +9,55 @@ write_spef $flow_dir/eco.before.spef
 foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/eco.before.spef }
 report_stage eco_before
 
-# repair on the routed design, with every touched net routed again
-remove_fillers
-global_route -start_incremental
-# the netlist update places new gates on routed wires without slew repair
-repair_design
-repair_timing -setup
-repair_hold_by_cause eco $routed_hold_margin $routed_hold_options
-detailed_placement
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# repair on the routed design only where the patch left a miss, with every touched net routed again
+# Hold is held to 8 ps at every corner, above the 7.1 ps that release 1.0 signed off at FF, and repaired to 9 ps.
+set eco_hold_floor 8.0
+set worst_setup 0.0
+set worst_hold 0.0
+foreach scene [dict keys $scenes] {
+    foreach kind {max min} {
+        dict for {group figures} [clock_slacks $scene $kind] {
+            set wns [lindex $figures 0]
+            if {$kind eq "max" && $wns < $worst_setup} { set worst_setup $wns }
+            if {$kind eq "min" && $wns - $eco_hold_floor < $worst_hold} { set worst_hold [expr {$wns - $eco_hold_floor}] }
+        }
+    }
+}
+puts "eco: worst setup $worst_setup ps, worst hold $worst_hold ps against the floor"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/eco.spef }
+if {$worst_setup < 0 || $worst_hold < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_hold_by_cause eco [expr {$eco_hold_floor + 1}] $routed_hold_options
+
+    # only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    foreach inst $locked {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/eco.spef
+    foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/eco.spef }
+}
 report_hold_buffers
 report_stage eco
 save_stage eco

@@ -1,0 +1,850 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed netlist from a resynthesized one.
+
+usage: eco_cone.py OLD.v NEW.v OUT_DIR LIBERTY...
+
+Both netlists are simulated on the same random values of every port, register output and macro output, which
+keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
+port) whose values differ has changed. The new netlist's cone of each changed endpoint is then copied, gate by
+gate, until it meets a net whose values some net of the old netlist already has, and the endpoint is moved onto
+the copy. Gates of the old netlist that then drive nothing are swept.
+
+OUT_DIR gets eco_cone.tcl (the edits, for the layout session), eco_cone.rpt and eco_cone.tsv (the changed
+endpoints).
+"""
+
+import gzip
+import heapq
+
+import numpy
+import random
+import re
+import sys
+from collections import defaultdict
+
+WORDS = 4
+BITS_PER_WORD = 2048
+BITS = WORDS * BITS_PER_WORD
+MASK = (1 << BITS) - 1
+# a match on a net that is nearly constant over the samples is not trusted
+MIN_ONES = 16
+PREFIX = "eco12"
+TRIED_NETS = 150
+TRIED_TARGETS = 4
+DEBUG = False
+INVERTER = "INVx1_ASAP7_75t_R"
+AND_GATE = "AND2x2_ASAP7_75t_R"
+OR_GATE = "OR2x2_ASAP7_75t_R"
+TRIED_GATED = 30
+SCAN_PINS = {"SI", "SE"}
+HELD_LOW = {"scan_en"}
+SKIPPED_OUTPUTS = re.compile(r"^scan_out\[")
+
+
+# liberty: pin directions, output functions, and which cells hold state
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            start = match.end()
+            depth = 1
+            index = start
+            while depth:
+                char = text[index]
+                if char == "{":
+                    depth += 1
+                elif char == "}":
+                    depth -= 1
+                index += 1
+            body = text[start:index]
+            state = bool(re.search(r"\b(ff|latch|statetable|memory)\s*\(", body)) or "clock_gating_integrated_cell" in body
+            pins = {}
+            functions = {}
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)\s*\{", body):
+                pin_start = pin.end()
+                depth = 1
+                pin_index = pin_start
+                while depth:
+                    char = body[pin_index]
+                    if char == "{":
+                        depth += 1
+                    elif char == "}":
+                        depth -= 1
+                    pin_index += 1
+                pin_body = body[pin_start:pin_index]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                if not direction:
+                    continue
+                pins[pin.group(2)] = direction.group(1)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                if function and direction.group(1) == "output":
+                    functions[pin.group(2)] = function.group(1)
+            if any(re.search(r"\bI?Q", function) for function in functions.values()):
+                state = True
+            cells[name] = {"pins": pins, "functions": functions, "state": state}
+    return cells
+
+
+def compile_function(text, inputs):
+    parts = []
+    for token in re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()]", text):
+        if token in inputs:
+            parts.append("v[%d]" % inputs.index(token))
+        elif token in ("0", "1"):
+            parts.append("MASK" if token == "1" else "0")
+        elif token[0].isalpha() or token[0] == "_":
+            raise SystemExit("eco_cone: function %s names %s, which is no input" % (text, token))
+        else:
+            parts.append({"!": "~", "*": "&", "+": "|"}.get(token, token))
+    return eval("lambda v: (%s) & MASK" % " ".join(parts), {"MASK": MASK})
+
+
+# structural Verilog as written by synthesis and by the layout tool
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxzXZ]+|\d+|[().,{};=\[\]:]")
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+    tokens = TOKEN.findall(text)
+    position = 0
+    ports = {}
+    instances = {}
+    assigns = []
+
+    def net_name():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token.startswith("\\"):
+            token = token[1:]
+        if position < len(tokens) and tokens[position] == "[" and tokens[position + 2] == "]":
+            token = "%s[%s]" % (token, tokens[position + 1])
+            position += 3
+        return token
+
+    def expression():
+        nonlocal position
+        if tokens[position] == "{":
+            position += 1
+            bits = []
+            while tokens[position] != "}":
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                bits.append(net_name())
+            position += 1
+            return bits
+        if tokens[position] == ")":
+            return []
+        if re.match(r"\d+'", tokens[position]):
+            value = tokens[position]
+            position += 1
+            return ["'" + value]
+        return [net_name()]
+
+    while position < len(tokens):
+        token = tokens[position]
+        if token in ("module", "wire", "input", "output", "inout"):
+            kind = token
+            position += 1
+            width = None
+            if tokens[position] == "[":
+                width = (int(tokens[position + 1]), int(tokens[position + 3]))
+                position += 5
+            names = []
+            while tokens[position] != ";":
+                if tokens[position] not in (",", "(", ")"):
+                    names.append(tokens[position].lstrip("\\"))
+                position += 1
+            position += 1
+            if kind in ("input", "output"):
+                for name in names:
+                    if width:
+                        high, low = width
+                        for bit in range(min(high, low), max(high, low) + 1):
+                            ports["%s[%d]" % (name, bit)] = kind
+                    else:
+                        ports[name] = kind
+            continue
+        if token == "endmodule":
+            position += 1
+            continue
+        if token == "assign":
+            position += 1
+            target = expression()
+            position += 1
+            source = expression()
+            position += 1
+            assigns.extend(zip(target, source))
+            continue
+        master = token
+        name = tokens[position + 1].lstrip("\\")
+        position += 3
+        pins = {}
+        while tokens[position] != ")":
+            if tokens[position] == ",":
+                position += 1
+                continue
+            pin = tokens[position + 1]
+            position += 3
+            pins[pin] = expression()
+            position += 1
+        position += 2
+        instances[name] = (master, pins)
+    return ports, instances, assigns
+
+
+BUFFER = re.compile(r"^(BUF|HB)")
+
+
+def identity(values):
+    return values[0]
+
+
+class Design:
+    def __init__(self, path, cells):
+        self.ports, self.instances, assigns = read_netlist(path)
+        self.cells = cells
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.assigns = dict(assigns)
+        self.width = {}
+        for name, (master, pins) in self.instances.items():
+            info = cells.get(master)
+            if info is None:
+                if pins:
+                    raise SystemExit("eco_cone: no Liberty cell %s for %s" % (master, name))
+                continue
+            for pin, nets in pins.items():
+                direction = info["pins"].get(pin)
+                if direction is None:
+                    raise SystemExit("eco_cone: cell %s has no pin %s" % (master, pin))
+                self.width[(name, pin)] = len(nets)
+                for bit, net in enumerate(nets):
+                    key = (name, pin, bit)
+                    if direction == "output":
+                        self.driver[net] = key
+                    else:
+                        self.loads[net].append(key)
+        for target, source in self.assigns.items():
+            self.loads[source].append(("=", target, 0))
+        self.prepare()
+
+    def is_state(self, name):
+        return self.cells[self.instances[name][0]]["state"]
+
+    def is_source(self, net):
+        driver = self.driver.get(net)
+        if driver is None:
+            return self.ports.get(net) == "input"
+        return self.is_state(driver[0])
+
+    def prepare(self):
+        compiled = {}
+        gates = []
+        for name, (master, pins) in self.instances.items():
+            info = self.cells.get(master)
+            if info is None or info["state"] or not info["functions"]:
+                continue
+            inputs = [pin for pin in pins if info["pins"][pin] == "input"]
+            outputs = []
+            for pin, function in info["functions"].items():
+                if pin in pins:
+                    key = (master, pin, tuple(inputs))
+                    if key not in compiled:
+                        compiled[key] = compile_function(function, inputs)
+                    outputs.append((pins[pin][0], compiled[key]))
+            gates.append((name, [pins[pin][0] for pin in inputs], outputs))
+        for target, source in self.assigns.items():
+            gates.append((("=", target), [source], [(target, identity)]))
+        self.compiled = compiled
+
+        # gates in the order of their inputs
+        produced = {}
+        for index, (name, inputs, outputs) in enumerate(gates):
+            for net, function in outputs:
+                produced[net] = index
+        waiting = defaultdict(list)
+        count = [0] * len(gates)
+        for index, (name, inputs, outputs) in enumerate(gates):
+            for net in inputs:
+                if net in produced:
+                    count[index] += 1
+                    waiting[produced[net]].append(index)
+        ready = [index for index in range(len(gates)) if count[index] == 0]
+        order = []
+        while ready:
+            index = ready.pop()
+            order.append(index)
+            for other in waiting[index]:
+                count[other] -= 1
+                if count[other] == 0:
+                    ready.append(other)
+        if len(order) != len(gates):
+            stuck = [gates[index][0] for index in range(len(gates)) if count[index]]
+            raise SystemExit("eco_cone: %d gates in a loop, for example %s" % (len(stuck), stuck[:5]))
+        self.gates = [gates[index] for index in order]
+        self.fanout = defaultdict(list)
+        self.position = {}
+        for position, (name, inputs, outputs) in enumerate(self.gates):
+            self.position[name] = position
+            for net in inputs:
+                self.fanout[net].append(position)
+
+    def endpoints(self):
+        points = {}
+        for name, (master, pins) in self.instances.items():
+            info = self.cells.get(master)
+            if info is None or not info["state"]:
+                continue
+            for pin, nets in pins.items():
+                if info["pins"][pin] != "input" or pin in SCAN_PINS or "CLK" in pin.upper():
+                    continue
+                for bit, net in enumerate(nets):
+                    points[(name, pin, bit)] = net
+        for port, direction in self.ports.items():
+            if direction == "output" and not SKIPPED_OUTPUTS.match(port):
+                points[("port", port, 0)] = port
+        return points
+
+    def simulate(self, sources):
+        values = {"'1'b0": 0, "'1'b1": MASK}
+        for port, direction in sorted(self.ports.items()):
+            if direction == "input":
+                values[port] = 0 if port in HELD_LOW else sources(("port", port, 0))
+        for name in sorted(self.instances):
+            master, pins = self.instances[name]
+            info = self.cells.get(master)
+            if info is None or not info["state"]:
+                continue
+            for pin, nets in sorted(pins.items()):
+                if info["pins"][pin] == "output":
+                    for bit, net in enumerate(nets):
+                        values[net] = sources((name, pin, bit))
+        for name, inputs, outputs in self.gates:
+            arguments = [values[net] for net in inputs]
+            for net, function in outputs:
+                values[net] = function(arguments)
+        return values
+
+    def resimulate(self, values, net, value):
+        """Sets a net and settles its fan-out; returns the earlier values of every net that changed."""
+        earlier = {net: values[net]}
+        values[net] = value
+        heap = list(self.fanout[net])
+        heapq.heapify(heap)
+        seen = set(heap)
+        while heap:
+            position = heapq.heappop(heap)
+            name, inputs, outputs = self.gates[position]
+            arguments = [values[other] for other in inputs]
+            for output, function in outputs:
+                result = function(arguments)
+                if result != values[output]:
+                    if output not in earlier:
+                        earlier[output] = values[output]
+                    values[output] = result
+                    for follower in self.fanout[output]:
+                        if follower not in seen:
+                            seen.add(follower)
+                            heapq.heappush(heap, follower)
+        return earlier
+
+    def cone(self, nets):
+        """Every net in the combinational fan-in of the given nets."""
+        found = set()
+        front = list(nets)
+        while front:
+            net = front.pop()
+            if net in found:
+                continue
+            found.add(net)
+            driver = self.driver.get(net)
+            if driver is not None and not self.is_state(driver[0]):
+                master, pins = self.instances[driver[0]]
+                info = self.cells[master]
+                front.extend(nets[0] for pin, nets in pins.items() if info["pins"][pin] == "input")
+            elif driver is None and net in self.assigns:
+                front.append(self.assigns[net])
+        return found
+
+    def reach(self, net):
+        """Every net in the combinational fan-out of a net."""
+        found = set()
+        front = [net]
+        while front:
+            current = front.pop()
+            for position in self.fanout[current]:
+                for output, function in self.gates[position][2]:
+                    if output not in found:
+                        found.add(output)
+                        front.append(output)
+        return found
+
+
+def ones(value):
+    return value.bit_count()
+
+
+def main():
+    old_path, new_path, out_dir = sys.argv[1:4]
+    cells = read_liberty(sys.argv[4:])
+    old = Design(old_path, cells)
+    new = Design(new_path, cells)
+
+    # the same random values for every source that both netlists name
+    generator = random.Random(12)
+    seeds = {}
+
+    def sources(key):
+        if key not in seeds:
+            value = 0
+            for word in range(WORDS):
+                # words of other densities reach terms that wide gates rarely see
+                density = (0.5, 0.2, 0.8, 0.5)[word % 4]
+                bits = sum(1 << bit for bit in range(BITS_PER_WORD) if generator.random() < density)
+                value |= bits << (word * BITS_PER_WORD)
+            seeds[key] = value
+        return seeds[key]
+
+    old_values = old.simulate(sources)
+    new_values = new.simulate(sources)
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    missing = sorted(set(new_points) - set(old_points))
+    if missing:
+        raise SystemExit("eco_cone: %d endpoints of the new netlist are not in the old one, for example %s" % (len(missing), missing[:5]))
+    changed = sorted(point for point, net in new_points.items() if new_values[net] != old_values[old_points[point]])
+    points_at = defaultdict(list)
+    for point, net in old_points.items():
+        points_at[net].append(point)
+
+    def distance(point):
+        return ones(new_values[new_points[point]] ^ old_values[old_points[point]])
+
+    wrong = {point: distance(point) for point in changed}
+    print("endpoints changed %d, differing samples %d" % (len(changed), sum(wrong.values())))
+
+    # old nets by value: gate outputs and sources, without clocks and nearly constant nets
+    def usable(value):
+        count = ones(value)
+        return MIN_ONES <= count <= BITS - MIN_ONES
+
+    def indexable(net):
+        if "clknet" in net or net.endswith("clk") or net.startswith("'"):
+            return False
+        return net in old.driver or old.ports.get(net) == "input"
+
+    by_value = defaultdict(set)
+    for net, value in old_values.items():
+        if indexable(net) and usable(value):
+            by_value[value].add(net)
+
+    def reindex(earlier):
+        for net, value in earlier.items():
+            if not indexable(net):
+                continue
+            by_value[value].discard(net)
+            if not by_value[value]:
+                del by_value[value]
+            if usable(old_values[net]):
+                by_value[old_values[net]].add(net)
+
+    def match(net, avoid=()):
+        """An old net with the new net's values, a source by its name first."""
+        driver = new.driver.get(net)
+        if driver is None and new.ports.get(net) == "input":
+            return net
+        if driver is not None and new.is_state(driver[0]):
+            name, pin, bit = driver
+            if name not in old.instances:
+                raise SystemExit("eco_cone: register or macro %s is new" % name)
+            return old.instances[name][1][pin][bit]
+        candidates = [other for other in by_value.get(new_values[net], ()) if other not in avoid]
+        if not candidates:
+            return None
+        return min(candidates, key=lambda other: (BUFFER.match(old.instances[old.driver[other][0]][0]) is not None
+                                                    if other in old.driver else False, other))
+
+    # rectification: an old net takes the function of a new net, whose cone is copied down to nets that the old
+    # netlist has; the moves that bring the most endpoints right come first
+    added = []
+    substitutions = []
+    pinned = set()
+    committed = {}
+
+    def realize(net, avoid, plan):
+        """Gates that make the new net's values from old nets outside avoid; returns a reference."""
+        if net in plan["refs"]:
+            return plan["refs"][net]
+        value = new_values[net]
+        if value in committed:
+            plan["refs"][net] = ("gate", committed[value])
+            return plan["refs"][net]
+        found = match(net, avoid)
+        if found is not None:
+            plan["refs"][net] = ("old", found)
+            plan["leaves"].add(found)
+            return plan["refs"][net]
+        driver = new.driver.get(net)
+        if driver is None or new.is_state(driver[0]):
+            raise SystemExit("eco_cone: new net %s has no old counterpart" % net)
+        if plan.get("limit", 400) is not None and len(plan["gates"]) > plan.get("limit", 400):
+            raise OverflowError
+        master, pins = new.instances[driver[0]]
+        info = cells[master]
+        inputs = {}
+        for pin, nets in sorted(pins.items()):
+            if info["pins"][pin] == "input":
+                inputs[pin] = realize(nets[0], avoid, plan)
+        gate = {"master": master, "output": driver[1], "inputs": inputs, "value": value, "from": net}
+        plan["gates"].append(gate)
+        plan["refs"][net] = ("plan", gate)
+        return plan["refs"][net]
+
+    new_fanout_points = defaultdict(int)
+    for point in changed:
+        for net in new.cone([new_points[point]]):
+            new_fanout_points[net] += 1
+    old_fanin = old.cone(old_points[point] for point in changed)
+    # a buffer tree takes its new value at its root
+    repeater = re.compile(r"^(BUF|HB|INV)")
+    targets_all = sorted(net for net in old_fanin if net in old.driver and not old.is_source(net)
+                         and "clknet" not in net and net not in old.ports
+                         and not repeater.match(old.instances[old.driver[net][0]][0]))
+    targets_set = set(targets_all)
+    def words(value):
+        return numpy.frombuffer(value.to_bytes(BITS // 8, "little"), dtype=numpy.uint64)
+
+    while wrong:
+        total = sum(wrong.values())
+        cone_now = new.cone(new_points[point] for point in wrong)
+        unmatched = [net for net in cone_now if net in new.driver and not new.is_state(new.driver[net][0])
+                     and new_values[net] not in committed and match(net) is None]
+        # each unmatched new net against its nearest old nets, the nearest pairs first
+        matrix = numpy.stack([words(old_values[net]) for net in targets_all])
+        loads = numpy.array([len(old.loads[net]) for net in targets_all])
+        pairs = []
+        for net in unmatched:
+            for inverted in (False, True):
+                value = new_values[net] ^ (MASK if inverted else 0)
+                gaps = numpy.bitwise_count(matrix ^ words(value)).sum(axis=1)
+                gaps[gaps == 0] = BITS + 1
+                nearest = numpy.lexsort((-loads, gaps))[:TRIED_TARGETS]
+                pairs.append((int(gaps[nearest[0]]) / max(1, new_fanout_points[net]), -new_fanout_points[net], net, inverted,
+                              [targets_all[index] for index in nearest]))
+        pairs.sort()
+        best = None
+        if False:
+            print(pairs[:TRIED_NETS])
+        for gap, points, net, inverted, ranked in pairs[:TRIED_NETS]:
+            value = new_values[net] ^ (MASK if inverted else 0)
+            for other in ranked:
+                if old_values[other] == value:
+                    continue
+                reach = old.reach(other)
+                plan = {"refs": {}, "leaves": set(), "gates": []}
+                try:
+                    top = realize(net, reach, plan)
+                    if inverted:
+                        gate = {"master": INVERTER, "output": "Y", "inputs": {"A": top}, "value": value, "from": net}
+                        plan["gates"].append(gate)
+                        top = ("plan", gate)
+                    plan["top"] = top
+                except OverflowError:
+                    if DEBUG: print("  %s -> %s: overflow" % (net, other))
+                    continue
+                earlier = old.resimulate(old_values, other, value)
+                if pinned & set(earlier):
+                    for changed_net, previous in earlier.items():
+                        old_values[changed_net] = previous
+                    continue
+                after = total
+                for point in set(point for changed_net in earlier for point in points_at.get(changed_net, ())):
+                    after += distance(point) - wrong.get(point, 0)
+                for changed_net, previous in earlier.items():
+                    old_values[changed_net] = previous
+                score = (after, len(plan["gates"]))
+                if False: print("  %s (%d points) -> %s distance %d gates %d after %d of %d" % (net, new_fanout_points[net], other, ones(old_values[other] ^ value), len(plan["gates"]), after, total))
+                if after < total and (best is None or score < best[0]):
+                    best = (score, net, other, plan, value)
+        if best is None:
+            break
+        score, net, other, plan, value = best
+        earlier = old.resimulate(old_values, other, value)
+        reindex(earlier)
+        for point in set(point for changed_net in earlier for point in points_at.get(changed_net, ())):
+            gap = distance(point)
+            if gap:
+                wrong[point] = gap
+            else:
+                wrong.pop(point, None)
+        for gate in plan["gates"]:
+            gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+            added.append(gate)
+            committed[gate["value"]] = gate
+        pinned.update(leaf for leaf in plan["leaves"] if leaf != other)
+        substitutions.append({"net": other, "source": plan["top"]})
+        print("rectify %s with %s (%d gates): differing samples %d, endpoints %d" %
+              (other, net, len(plan["gates"]), sum(wrong.values()), len(wrong)))
+
+    # an old net that feeds many wrong endpoints may come right as its old value gated by some new net: its
+    # needed value is found by forcing it to 0 and to 1
+    while wrong:
+        count_wrong = defaultdict(int)
+        for point in wrong:
+            for net in old.cone([old_points[point]]):
+                count_wrong[net] += 1
+        ranked = sorted((net for net in count_wrong if net in targets_set), key=lambda net: (-count_wrong[net], net))[:TRIED_GATED]
+        delta_nets = sorted(new.cone(new_points[point] for point in wrong))
+        best = None
+        for net in ranked:
+            reach = old.reach(net) | {net}
+            affected = set(point for other in reach for point in points_at.get(other, ()))
+            correct = {}
+            for forced in (0, MASK):
+                earlier = old.resimulate(old_values, net, forced)
+                good = MASK
+                for point in affected:
+                    good &= ~(new_values[new_points[point]] ^ old_values[old_points[point]]) & MASK
+                correct[forced] = good
+                for changed_net, previous in earlier.items():
+                    old_values[changed_net] = previous
+            if DEBUG:
+                print("  gated try %s wrong %d affected %d impossible %d need1 %d need0 %d" % (net, count_wrong[net], len(affected), ones(~(correct[0] | correct[MASK]) & MASK), ones(correct[MASK] & ~correct[0] & MASK), ones(correct[0] & ~correct[MASK] & MASK)))
+            if (correct[0] | correct[MASK]) != MASK:
+                continue
+            need_high = correct[MASK] & ~correct[0] & MASK
+            need_low = correct[0] & ~correct[MASK] & MASK
+            current = old_values[net]
+            for candidate in delta_nets:
+                value = new_values[candidate]
+                for combine, inverted in (("and", False), ("or", False), ("and", True), ("or", True), ("alone", False), ("alone", True)):
+                    operand = value ^ (MASK if inverted else 0)
+                    result = {"and": current & operand, "or": current | operand, "alone": operand}[combine]
+                    if (result & need_low) or ((result ^ MASK) & need_high):
+                        continue
+                    plan = {"refs": {}, "leaves": set(), "gates": [], "limit": 60}
+                    try:
+                        top = realize(candidate, reach, plan)
+                    except OverflowError:
+                        continue
+                    if inverted:
+                        gate = {"master": INVERTER, "output": "Y", "inputs": {"A": top}, "value": operand, "from": candidate}
+                        plan["gates"].append(gate)
+                        top = ("plan", gate)
+                    if combine != "alone":
+                        gate = {"master": AND_GATE if combine == "and" else OR_GATE, "output": "Y",
+                                "inputs": {"A": ("old", net), "B": top}, "value": result, "from": candidate}
+                        plan["gates"].append(gate)
+                        top = ("plan", gate)
+                    score = (-count_wrong[net], len(plan["gates"]))
+                    if best is not None and score >= best[0]:
+                        continue
+                    earlier = old.resimulate(old_values, net, result)
+                    spoiled = pinned & set(earlier)
+                    for changed_net, previous in earlier.items():
+                        old_values[changed_net] = previous
+                    if spoiled:
+                        continue
+                    best = (score, net, top, plan, result)
+            if best is not None and best[1] == net:
+                break
+        if best is None:
+            break
+        score, net, top, plan, result = best
+        earlier = old.resimulate(old_values, net, result)
+        reindex(earlier)
+        for point in set(point for changed_net in earlier for point in points_at.get(changed_net, ())):
+            gap = distance(point)
+            if gap:
+                wrong[point] = gap
+            else:
+                wrong.pop(point, None)
+        for gate in plan["gates"]:
+            gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+            added.append(gate)
+            committed[gate["value"]] = gate
+        pinned.update(leaf for leaf in plan["leaves"] if leaf != net)
+        substitutions.append({"net": net, "source": top})
+        print("gate %s (%d gates): endpoints %d" % (net, len(plan["gates"]), len(wrong)))
+
+    # endpoints that no rectified net brings right take a copy of their own cone, entered ahead of the buffers
+    # that feed them alone
+    buffer_cell = re.compile(r"^(BUF|HB)")
+
+    def head_pin(point):
+        name, pin, bit = point
+        net = pin if name == "port" else old.instances[name][1][pin][bit]
+        load = None if name == "port" else point
+        while True:
+            driver = old.driver.get(net)
+            if driver is None or len(old.loads[net]) != 1 or not buffer_cell.match(old.instances[driver[0]][0]):
+                return load, net
+            load = (driver[0], "A", 0)
+            net = old.instances[driver[0]][1]["A"][0]
+
+    # an endpoint's own gate may come right with one input moved onto a net that has, wherever that input
+    # decides the gate's output, the value that the endpoint needs
+    rewires = []
+    for point in sorted(wrong):
+        if point not in wrong:
+            continue
+        load, net = head_pin(point)
+        driver = old.driver.get(net)
+        if driver is None or old.is_state(driver[0]):
+            continue
+        position = old.position[driver[0]]
+        name, inputs, outputs = old.gates[position]
+        function = dict(outputs)[net]
+        target = new_values[new_points[point]]
+        arguments = [old_values[other] for other in inputs]
+        cone_nets = sorted(new.cone([new_points[point]]))
+        reach = old.reach(net) | {net}
+        best = None
+        for index in range(len(inputs)):
+            low = function(arguments[:index] + [0] + arguments[index + 1:])
+            high = function(arguments[:index] + [MASK] + arguments[index + 1:])
+            if ((low ^ target) & (high ^ target)) != 0:
+                continue
+            need_high = (high ^ target ^ MASK) & (low ^ target)
+            need_low = (low ^ target ^ MASK) & (high ^ target)
+            present = arguments[index]
+            combinable = not inputs[index].startswith(PREFIX)
+            for candidate in cone_nets:
+                value = new_values[candidate]
+                for inverted in (False, True):
+                    operand = value ^ (MASK if inverted else 0)
+                    for combine in ("alone", "and", "or"):
+                        if combine != "alone" and not combinable:
+                            continue
+                        flipped = {"alone": operand, "and": present & operand, "or": present | operand}[combine]
+                        if (flipped & need_low) or ((flipped ^ MASK) & need_high):
+                            continue
+                        plan = {"refs": {}, "leaves": set(), "gates": [], "limit": 60}
+                        try:
+                            top = realize(candidate, reach, plan)
+                        except OverflowError:
+                            continue
+                        if plan["leaves"] & reach:
+                            continue
+                        if inverted:
+                            gate = {"master": INVERTER, "output": "Y", "inputs": {"A": top}, "value": operand, "from": candidate}
+                            plan["gates"].append(gate)
+                            top = ("plan", gate)
+                        if combine != "alone":
+                            gate = {"master": AND_GATE if combine == "and" else OR_GATE, "output": "Y",
+                                    "inputs": {"A": ("old", inputs[index]), "B": top}, "value": flipped, "from": candidate}
+                            plan["gates"].append(gate)
+                            top = ("plan", gate)
+                        cost = len(plan["gates"])
+                        if best is None or cost < best[0]:
+                            best = (cost, index, top, plan, flipped)
+                        break
+        if best is None:
+            continue
+        cost, index, top, plan, flipped = best
+        for gate in plan["gates"]:
+            gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+            added.append(gate)
+            committed[gate["value"]] = gate
+        pinned.update(plan["leaves"])
+        pseudo = "%s_input_%d" % (PREFIX, len(rewires))
+        pin_name = [pin for pin in old.instances[name][1] if cells[old.instances[name][0]]["pins"][pin] == "input"][index]
+        rewires.append({"gate": name, "pin": pin_name, "source": top, "net": inputs[index]})
+        inputs[index] = pseudo
+        old_values[pseudo] = flipped
+        old.fanout[pseudo].append(position)
+        old.fanout[rewires[-1]["net"]].remove(position)
+        arguments[index] = flipped
+        earlier = old.resimulate(old_values, net, function(arguments))
+        reindex(earlier)
+        for other in set(other for changed_net in earlier for other in points_at.get(changed_net, ())):
+            gap = distance(other)
+            if gap:
+                wrong[other] = gap
+            else:
+                wrong.pop(other, None)
+        print("rewire %s/%s (%d gates): endpoints %d" % (name, pin_name, cost, len(wrong)))
+
+    moves = []
+    for point in sorted(wrong):
+        plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None}
+        top = realize(new_points[point], set(), plan)
+        for gate in plan["gates"]:
+            gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+            added.append(gate)
+            committed[gate["value"]] = gate
+        load, old_net = head_pin(point)
+        if load is None:
+            raise SystemExit("eco_cone: output %s is driven by a gate of its own, which this script does not move" % point[1])
+        moves.append({"point": point, "load": load, "source": top})
+    print("copied cones of %d endpoints: gates added %d in all" % (len(moves), len(added)))
+    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires)
+
+
+def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires):
+    # nets of the routed netlist are named by their driver pins or ports, which keep their names there
+    found = {}
+
+    def reference(net):
+        if net not in found:
+            driver = old.driver.get(net)
+            if driver is None:
+                found[net] = "eco_find {%s} port {%s}" % (net, net)
+            else:
+                name, pin, bit = driver
+                width = old.width[(name, pin)]
+                pin_name = pin if width == 1 else "%s[%d]" % (pin, width - 1 - bit)
+                found[net] = "eco_find {%s} pin {%s} {%s}" % (net, name, pin_name)
+        return net
+
+    def source(item):
+        kind, value = item
+        return ("gate {%s}" % value["name"]) if kind in ("plan", "gate") else ("net {%s}" % reference(value))
+
+    lines = []
+    for gate in added:
+        lines.append("eco_gate {%s} %s %s" % (gate["name"], gate["master"], gate["output"]))
+    for gate in added:
+        for pin, item in sorted(gate["inputs"].items()):
+            lines.append("eco_input {%s} %s %s" % (gate["name"], pin, source(item)))
+    for substitution in substitutions:
+        lines.append("eco_redrive {%s} %s" % (reference(substitution["net"]), source(substitution["source"])))
+    for rewire in rewires:
+        lines.append("eco_move {%s} {%s} %s" % (rewire["gate"], rewire["pin"], source(rewire["source"])))
+    for move in moves:
+        name, pin, bit = move["load"]
+        width = old.width[(name, pin)]
+        pin_name = pin if width == 1 else "%s[%d]" % (pin, width - 1 - bit)
+        lines.append("eco_move {%s} {%s} %s" % (name, pin_name, source(move["source"])))
+    lines.append("eco_sweep")
+    with open(out_dir + "/eco_patch.tcl", "w") as handle:
+        handle.write("# generated by flow/eco_cone.py\n")
+        handle.write("\n".join(sorted(found.values())) + "\n")
+        handle.write("\n".join(lines) + "\n")
+    with open(out_dir + "/eco_patch.tsv", "w") as handle:
+        handle.write("# generated by flow/eco_cone.py: endpoints whose next value differs between the netlists\n")
+        for name, pin, bit in changed:
+            handle.write("%s\t%s\t%d\n" % (name, pin, bit))
+    masters = defaultdict(int)
+    for gate in added:
+        masters[gate["master"]] += 1
+    with open(out_dir + "/eco_patch.rpt", "w") as handle:
+        handle.write("endpoints changed %d\n" % len(changed))
+        handle.write("nets rectified %d, gate inputs moved %d, endpoints given a copied cone %d\n" % (len(substitutions), len(rewires), len(moves)))
+        for substitution in substitutions:
+            kind, item = substitution["source"]
+            handle.write("  %s from %s\n" % (substitution["net"], item["name"] if kind != "old" else item))
+        handle.write("gates added %d\n" % len(added))
+        for master, count in sorted(masters.items()):
+            handle.write("  %s %d\n" % (master, count))
+
+
+if __name__ == "__main__":
+    main()

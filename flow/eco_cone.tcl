@@ -1,0 +1,270 @@
+source flow/common.tcl
+set start $::env(ECO_START)
+
+read_libraries
+read_db $start
+apply_settings
+define_scenes
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# the start as it stands, for the list of changes
+proc physical {inst} {
+    expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]}
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[physical $inst]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# names in the netlist that the patch was computed from carry no escapes
+set insts_by_name [dict create]
+foreach inst [$block getInsts] { dict set insts_by_name [string map {\\ {}} [$inst getName]] $inst }
+proc instance {name} {
+    global insts_by_name
+    if {![dict exists $insts_by_name $name]} { error "eco: no instance $name in the start" }
+    dict get $insts_by_name $name
+}
+
+# edits that the generated patch calls
+set nets [dict create]
+set gates [dict create]
+set touched [dict create]
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+
+proc eco_find {name kind args} {
+    global nets block
+    if {$kind eq "port"} {
+        set bterm [$block findBTerm [lindex $args 0]]
+        if {$bterm eq "NULL"} { error "eco: no port [lindex $args 0]" }
+        set net [$bterm getNet]
+    } else {
+        lassign $args inst_name pin
+        set iterm [[instance $inst_name] findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: no pin $pin on $inst_name" }
+        set net [$iterm getNet]
+    }
+    if {$net eq "NULL"} { error "eco: $kind $args has no net" }
+    dict set nets $name $net
+}
+
+proc eco_gate {name master_name output} {
+    global block gates
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no cell $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm $output] connect $net
+    touch $net
+    dict set gates $name [list $inst $net]
+}
+
+proc source_net {kind name} {
+    global nets gates
+    if {$kind eq "gate"} { return [lindex [dict get $gates $name] 1] }
+    dict get $nets $name
+}
+
+proc eco_input {gate pin kind name} {
+    global gates
+    set net [source_net $kind $name]
+    [[lindex [dict get $gates $gate] 0] findITerm $pin] connect $net
+    touch $net
+}
+
+# every load of a rectified net but the patch's own gates moves to its new source
+proc eco_redrive {name kind source} {
+    global nets gates
+    set net [dict get $nets $name]
+    set target [source_net $kind $source]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match eco12_gate_* [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        $iterm connect $target
+    }
+    touch $net
+    touch $target
+}
+
+proc eco_move {inst_name pin kind source} {
+    set iterm [[instance $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: no pin $pin on $inst_name" }
+    touch [$iterm getNet]
+    $iterm disconnect
+    set target [source_net $kind $source]
+    $iterm connect $target
+    touch $target
+}
+
+# gates left driving nothing go, and so do the gates that then drive nothing
+set swept {}
+proc eco_sweep {} {
+    global touched swept block
+    set front [dict values $touched]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[catch {$net getName}]} continue
+        if {[$net getBTermCount] > 0} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        if {[llength $loads]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+        set busy 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set other [$iterm getNet]
+            if {[$other getBTermCount] > 0} { set busy 1 }
+            foreach load [$other getITerms] { if {![$load isOutputSignal]} { set busy 1 } }
+        }
+        if {$busy} continue
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+            $iterm disconnect
+            touch $other
+            if {![$iterm isOutputSignal]} { lappend front $other }
+        }
+        lappend swept "[$inst getName] [$master getName]"
+        odb::dbInst_destroy $inst
+    }
+    foreach name [dict keys $touched] {
+        set net [dict get $touched $name]
+        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+            dict unset touched $name
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+source $flow_dir/eco_patch.tcl
+
+# new gates go where their pins are, between the cells of the start, which stay where they are
+proc centre {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+            lassign [$peer getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} { return "" }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set new_insts [lmap inst [$block getInsts] { if {![string match eco12_gate_* [$inst getName]]} continue; set inst }]
+set unplaced $new_insts
+for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
+    set left {}
+    foreach inst $unplaced {
+        set place [centre $inst]
+        if {$place eq ""} { lappend left $inst; continue }
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $left
+}
+if {[llength $unplaced]} { error "eco: [llength $unplaced] new gates have no placed neighbour" }
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[string match eco12_gate_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# the touched nets are routed again
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -start_incremental
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_cone_congestion.rpt
+
+# The copied cones drive what the start's buffer trees drove, so slew, fanout and the new paths are repaired on
+# global routes. Paths of the start read about 50 ps worse here than at sign-off, so the repair stops at -25 ps
+# and leaves them alone; it changes only cells of failing paths, keeps cell footprints, pins and the clock tree,
+# so that no cell of the start moves.
+estimate_parasitics -global_routing
+set before_repair [dict create]
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin -25 -few_cells -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_cell_moves -skip_gate_cloning -match_cell_footprint
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_repair $name]} continue
+    if {[string match eco12_gate_* $name]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+global_route -end_incremental -congestion_report_file $reports/eco_cone_congestion.rpt
+
+# hold buffers of the start that stay, for the report by cause
+set out [open $reports/hold_buffers.tsv w]
+set in [open [file dirname $start]/reports/hold_buffers.tsv]
+foreach line [split [read $in] \n] {
+    if {$line ne "" && [$block findInst [lindex [split $line \t] 0]] ne "NULL"} { puts $out $line }
+}
+close $in
+close $out
+file copy -force [file dirname $start]/scan_chains.tsv $flow_dir/scan_chains.tsv
+
+# changes against the start
+set added 0
+set resized 0
+set moved 0
+set present [dict create]
+foreach inst [$block getInsts] {
+    if {[physical $inst]} continue
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} { incr moved }
+}
+set removed [llength [lmap name [dict keys $before] { if {[dict exists $present $name]} continue; set name }]]
+set out [open $reports/eco_cone.changes w]
+puts $out [format "cells added %d  removed %d  resized %d  moved %d  nets to route %d" \
+    $added $removed $resized $moved [dict size $touched]]
+puts $out "swept:"
+foreach line $swept { puts $out "  $line" }
+close $out
+puts [read [set in [open $reports/eco_cone.changes]]]
+close $in
+
+estimate_parasitics -global_routing
+report_stage eco_cone
+
+save_stage route_global
+write_def $flow_dir/route_global.def
