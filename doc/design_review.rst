@@ -380,29 +380,87 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        6,313 ns. Queues 121 and 122 then look empty when taken, and 49 cells
        are never sent. Release 1.0 fails the same way, cycle for cycle.
      - serious
-     - Open. The write buffer's room check holds back only the cell writer,
-       and the queue manager's write is accepted unconditionally, which the
-       specification's argument for the link store holds for one cycle only.
-       A proposed fix holds an append until both link buffers have two free
-       entries (one term in the queue manager's append condition, no flop).
-       Appends may then wait through a run of look-ahead reads, so the margin
-       of the request loop must be derived again before the fix is taken.
-     - ``+test=link_overflow`` (``make bench-open``), which fails
+     - Fixed in release 1.2. The write buffer's room check held back only the
+       cell writer, and the queue manager's write, one cycle after the append
+       is admitted, was accepted unconditionally, on an argument that holds
+       for one cycle only. An append is now admitted only when both link
+       buffers have two free entries (``link_room``), so the manager's write
+       always fits. Appends then wait through runs of reads of one macro
+       (section Link store of the specification).
+     - ``+test=link_overflow``, now in sign-off's bench, the store checks on
+       both link buffers, and the pipeline model with other containers' reads
+       (``make model-no-room`` finds the overflow on release 1.1's rule)
+   * - DR-35
+     - Pair 0 is held full as in DR-34, containers 0 to 39 are each given one
+       96-byte class 1 packet and requested in turn, and a 96-byte class 0
+       packet of container 45 is stored at cycle 6,274. The 40 starts each
+       issue a look-ahead read on link macro 1, in every cycle from 6,267 to
+       6,306, and the class 0 take of container 45, which needs the same
+       macro, waits behind every reservation until 6,307. Container 45 sends
+       an idle word at 6,304 with a class 0 packet stored 30 cycles before,
+       where the bound B is 24.
+     - serious
+     - Open. No data is lost, but the interface's word selection rule is
+       broken. Nothing bounds a run of look-ahead reads on one macro when
+       many containers start packets in turn, and the bound B counts only a
+       four-cycle margin for it. Appends that wait for link buffer room under
+       DR-34's fix wait through the same runs. The fix needs a new rule in the
+       refill (a look-ahead that gives way to a waiting take) and a new
+       derivation of the look-ahead timing, which this release does not take.
+     - ``+test=lookahead_burst`` (``make bench-open``), which fails
+   * - DR-36
+     - During a resync, a return command is issued for the last queued return
+       of a queue whose sweep is in stage 1 or 2. A return of another packet
+       that arrives while that command is in stage 1 goes straight into the
+       credit FIFO, one cycle ahead of the command's message.
+     - minor
+     - Open. The credit stays exact, since both messages come after the
+       queue's absolute message, but returns are then not in the order in
+       which their packets left. A fix adds ``kind1 == RETURN`` to the
+       condition that routes returns through the return FIFO. The case was
+       found by reading the RTL and has no bench run, because the bench model
+       does not check return order inside a resync window.
+     - none
+   * - DR-37
+     - Two messages pushed into the credit FIFO in one cycle move its write
+       pointer by two, so two bits of its Gray code change at once, and a
+       sample on the packet side during the change can decode one entry
+       ahead of those written.
+     - minor
+     - Open. The reader takes one entry a cycle and the wrong value lasts one
+       sample, so no unwritten entry is read. An event model of the FIFO with
+       mixed-bit samples (300 phases, random pushes of 0 to 2 a cycle) never
+       read one. The FIFO is safe by that argument, not by the Gray property.
+     - event model outside the repository
+   * - DR-38
+     - A quantum write in stage 2 that sets the new-turn bit of a queue is
+       overwritten by a take of the same queue in stage 1, which writes the
+       bit as 0.
+     - minor
+     - Open. The take recomputes the turn with the new quantum, so at most
+       one take after a lowered quantum is refused. A fix keeps the bit in
+       the take's write when the take did not start a new turn.
+     - none
 
-DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-33 were fixed in the design, DR-34
-is open, and
+DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-34 were fixed in the design, DR-35
+to DR-38 are open, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
 bound, and DR-27 and DR-28 are settled by limits of the interface's word
 selection rule. DR-18 to DR-34 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
-the specification. The RTL's later departures from the plan (bank write queues
-that forward to reads with an earlier cell release, the take registers and their
-order, the larger credit and return FIFOs, the direct leave of queued returns, the hold
-on packet starts behind the return FIFO,
-the round-robin turn and skip bits, the waiting round-robin slot, the clear
-flag of a new turn and the ran-empty bit) have not had this review.
+the specification. DR-35 to DR-38 come from a later review of the RTL's
+departures from the plan (bank write queues that forward to reads with an
+earlier cell release, the take registers and their order, the larger credit and
+return FIFOs, the direct leave of queued returns, the hold on packet starts
+behind the return FIFO, the round-robin turn and skip bits, the waiting
+round-robin slot, the clear flag of a new turn and the ran-empty bit), given
+the requirements, the specification and the RTL, which worked concrete traffic
+through them cycle by cycle. It found one serious fault (DR-35), which loses
+no data, and three minor ones. The bank write queues, the commit queue, the
+link store's forwarding, the take registers, the credit FIFO's room and the
+return FIFO's bound were worked through and found sound.
 
 Surviving mutants
 =================

@@ -162,10 +162,38 @@ Write buffer and reads
 
 Each link macro has a write buffer of four entries (address and word). Writes are
 presented at most two per cycle per macro (one from the queue manager, one from
-the cell writer) and enter the buffer at the end of the cycle. The cell writer
-presents a write only when the buffer has at least two free entries, so the queue
-manager's write is always accepted. The oldest entry is written into the macro
-in a cycle in which the macro is not read.
+the cell writer) and enter the buffer at the end of the cycle. The oldest entry
+is written into the macro in a cycle in which the macro is not read.
+
+The cell writer presents a write only when its buffer has at least two free
+entries. The queue manager writes in stage 1 of an append, one cycle after the
+append is admitted, into the macro of the queue's tail cell, which only the tail
+word read in stage 0 names. An append is therefore admitted only when both
+buffers have at least two free entries (``link_room``). Each buffer then holds at
+most two entries in the cycle of admission and at most three in the next, since
+the cell writer adds at most one, and admissions are at least two cycles apart,
+so the manager's write always finds a free entry. Release 1.1 admitted appends
+without this check, and a run of reads that kept a buffer from draining lost the
+manager's write (DR-34).
+
+An append waits for ``link_room`` only while a buffer holds three or four
+entries. Such a buffer takes no write of the cell writer and drains one entry in
+each cycle in which its macro is not read, so the wait ends two such cycles after
+the run of reads on that macro ends, unless the cell writer refills the other
+buffer in between. The wait is therefore as long as a run of back-to-back reads
+of one macro plus two cycles. Look-ahead reads come at most one a cycle and takes
+at most one in two cycles, and nothing in the design bounds how many fall on one
+macro in a row: with one pair of the cell buffer full, every start of a run of
+containers reads the same macro (DR-35). In the testbench the longest wait was 18
+cycles, in ``+test=link_overflow`` (the append wait monitor's RESULT line). While
+an append waits, the commit queue stops the cell writer after at most three more
+writes, the ingress FIFO takes the engine's words, and ``ing_ready`` falls only
+if the wait outlasts the 56 free entries above its threshold, about 50 core_clk
+cycles. Credit returns are not delayed, because a return command goes whenever
+the append cannot. The request loop and its six-cycle latency are unchanged, since
+``link_room`` enters only append admission. The bound B of the class 0 boundary
+counts four cycles for a full link write buffer, which the wait can exceed inside
+a run of reads on one macro, the case that DR-35 leaves open for takes as well.
 
 In the cycle after its macro access, a read is compared with every entry that
 was in its macro's buffer during the access, and the newest matching entry
