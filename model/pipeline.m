@@ -7,6 +7,8 @@ const
   SIZES: 6;              -- packet lengths tried: 1 to 6 words
   MAXWORDS: 6;           -- packets of 1 to 3 cells
   EARLY: 0;              -- 1 reads a look-ahead in the cycle after its request, with no reservation cycle
+  LINK_ROOM: 1;          -- 1 issues an append only when both write buffers have two free entries
+  OTHERS: 0;             -- 1 adds look-ahead reads of other containers, with packets of class 0 only
 
 type
   cell_t: 0..CELLS-1;
@@ -99,6 +101,12 @@ var
   lookahead_cell: cell_t;
   lookahead_word: link_t;
 
+  -- look-ahead reads of other containers, reserved then read
+  other_reserved: boolean;
+  other_reserved_macro: macro_t;
+  other_read: boolean;
+  other_read_macro: macro_t;
+
   -- descriptor
   active: boolean;
   current_queue: queue_t;
@@ -151,10 +159,8 @@ begin
       if buffer[m][i].addr = c then w := buffer[m][i].word; hit := true; end;
     end;
   end;
-  if !hit then
-    assert !isundefined(memory[c].len) | !isundefined(memory[c].a) "link read of a word never written";
-    w := memory[c];
-  end;
+  if !hit then w := memory[c]; end;
+  assert !isundefined(w.len) | !isundefined(w.a) "link read of a word never written";
   return w;
 end;
 
@@ -165,9 +171,14 @@ begin
   fill[m] := fill[m] + 1;
 end;
 
+-- a word that drains into a free cell is dropped, since no owner may read it
 procedure drain(m: macro_t);
 begin
-  memory[buffer[m][0].addr] := buffer[m][0].word;
+  if free[buffer[m][0].addr] then
+    undefine memory[buffer[m][0].addr];
+  else
+    memory[buffer[m][0].addr] := buffer[m][0].word;
+  end;
   for i: 0..DEPTH-2 do
     buffer[m][i] := buffer[m][i+1];
   end;
@@ -205,6 +216,8 @@ begin
   undefine q1; q1.kind := NONE;
   undefine q2; q2.kind := NONE;
   lookahead_stage := 0; undefine lookahead_cell; undefine lookahead_word;
+  other_reserved := false; undefine other_reserved_macro;
+  other_read := false; undefine other_read_macro;
   active := false; undefine current_queue; undefine current_len;
   current_word := 0; undefine current_cells;
   for i: index_t do known[i] := false; end;
@@ -215,11 +228,14 @@ end;
 -- request: a mapper request reaches the descriptor this cycle
 -- input: 0 no new packet, 1.. start of a packet (queue, length)
 -- positive: the round-robin class may go on with its turn after the packet that starts
-ruleset request: boolean; positive: boolean; input: 0..2*SIZES do
+-- other: 0 none, 1 + m another container's request issues a look-ahead read of macro m
+ruleset request: boolean; positive: boolean; input: 0..2*SIZES; other: 0..2*OTHERS do
 rule "core_clk"
-  (input = 0 & (request | !positive))
-  | (input >= 1 & (request | !positive) & writer = W_IDLE
-     & engine_cells + cells_of(length_of((input - 1) % SIZES)) <= CELLS)
+  (other = 0 | !request)
+  & (OTHERS = 0 | (!positive & input <= SIZES))
+  & ((input = 0 & (request | !positive))
+     | (input >= 1 & (request | !positive) & writer = W_IDLE
+        & engine_cells + cells_of(length_of((input - 1) % SIZES)) <= CELLS))
 ==>
 var
   old1: stage_t;
@@ -260,6 +276,10 @@ begin
   if lookahead_stage = 2 then
     lookahead_read := link_read(lookahead_cell);
     read_used[macro_of(lookahead_cell)] := true;
+  end;
+  if other_read then
+    assert lookahead_stage != 2 "two look-ahead reads in one cycle";
+    read_used[other_read_macro] := true;
   end;
   if old1.kind = TAKE then
     assert !read_used[macro_of(old1.cell)] "take read meets a look-ahead read";
@@ -415,13 +435,15 @@ begin
   chosen := NONE;
   for q: queue_t do
     if chosen = NONE & slot[q].state = WANT & old2.kind != TAKE
-       & !(lookahead_stage = 2 & macro_of(lookahead_cell) = macro_of(hint[q].cell)) then
+       & !(lookahead_stage = 2 & macro_of(lookahead_cell) = macro_of(hint[q].cell))
+       & !(other_reserved & other_reserved_macro = macro_of(hint[q].cell)) then
       chosen := TAKE; chosen_queue := q; chosen_cell := hint[q].cell;
       slot[q].state := PENDING;
       hint[q].valid := false; undefine hint[q].cell;
     end;
   end;
-  if chosen = NONE & append_valid & old2.kind != APPEND then
+  if chosen = NONE & append_valid & old2.kind != APPEND
+     & (LINK_ROOM = 0 | (fill[0] + 2 <= DEPTH & fill[1] + 2 <= DEPTH)) then
     chosen := APPEND; chosen_queue := append_queue; chosen_cell := append_cell;
   end;
   undefine s;
@@ -500,12 +522,25 @@ begin
   if qm_write_valid then push(macro_of(qm_write.addr), qm_write); end;
   if writer_write_valid then push(macro_of(writer_write.addr), writer_write); end;
 
+  -- other containers' look-ahead register
+  other_read := other_reserved;
+  if other_read then other_read_macro := other_reserved_macro; else undefine other_read_macro; end;
+  other_reserved := other != 0;
+  if other_reserved then other_reserved_macro := other - 1; else undefine other_reserved_macro; end;
+
   -- cell release and credit
   if release_valid then
     assert !free[release_cell] "cell released twice";
     free[release_cell] := true;
     undefine data[release_cell];
     undefine memory[release_cell];
+    for m: macro_t do
+      for j: 0..DEPTH-1 do
+        if j < fill[m] then
+          if buffer[m][j].addr = release_cell then undefine buffer[m][j].word; end;
+        end;
+      end;
+    end;
     engine_cells := engine_cells - release_credit;
   end;
   release_valid := next_release_valid;
@@ -514,9 +549,11 @@ begin
 end;
 end;
 
+-- with other containers the search is too large for the liveness pass
 liveness "every stored packet leaves and every cell returns"
-  writer = W_IDLE & !append_valid & q1.kind = NONE & q2.kind = NONE 
-  & lookahead_stage = 0 & !active & !release_valid & engine_cells = 0
+  OTHERS = 1
+  | writer = W_IDLE & !append_valid & q1.kind = NONE & q2.kind = NONE 
+  & lookahead_stage = 0 & !other_reserved & !other_read & !active & !release_valid & engine_cells = 0
   & (forall c: cell_t do free[c] end)
   & (forall q: queue_t do slot[q].state = EMPTY & !hint[q].valid end)
   & fill[0] = 0 & fill[1] = 0;
