@@ -1,14 +1,14 @@
 MODEL_SOURCE := model
 MODEL_BUILD := build/model
-MODEL_NAMES := pipeline pipeline_early messages
+MODEL_NAMES := pipeline pipeline_early pipeline_others messages
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 
-.PHONY: model model-clean
-.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
+.PHONY: model model-clean model-no-room
+.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier) $(MODEL_BUILD)/pipeline_others_no_room.c $(MODEL_BUILD)/pipeline_others_no_room.verifier
 
 model: model-clean $(MODEL_NAMES:%=$(MODEL_BUILD)/%.result)
 	@cat $(MODEL_NAMES:%=$(MODEL_BUILD)/%.result)
@@ -28,6 +28,17 @@ $(MODEL_BUILD)/pipeline_early.m: $(MODEL_SOURCE)/pipeline.m | model-clean
 	sed 's/^  EARLY: 0;/  EARLY: 1;/' $< > $@
 	grep -q '^  EARLY: 1;' $@
 
+# the pipeline with other containers' look-ahead reads
+$(MODEL_BUILD)/pipeline_others.m: $(MODEL_SOURCE)/pipeline.m | model-clean
+	sed 's/^  OTHERS: 0;/  OTHERS: 1;/' $< > $@
+	grep -q '^  OTHERS: 1;' $@
+
+# the same with release 1.1's append rule, which must overflow a link write buffer
+$(MODEL_BUILD)/pipeline_others_no_room.m: $(MODEL_SOURCE)/pipeline.m | model-clean
+	sed -e 's/^  OTHERS: 0;/  OTHERS: 1;/' -e 's/^  LINK_ROOM: 1;/  LINK_ROOM: 0;/' $< > $@
+	grep -q '^  OTHERS: 1;' $@
+	grep -q '^  LINK_ROOM: 0;' $@
+
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
@@ -41,3 +52,19 @@ $(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.verifier
 	  echo "$*: FAIL (exit $$status after $$seconds s, see $(MODEL_BUILD)/$*.log)"; exit 1; \
 	fi; \
 	echo "$*: $$states states, $$seconds s, no error" > $@
+
+model-no-room: model-clean $(MODEL_BUILD)/pipeline_others_no_room.overflow
+	@cat $(MODEL_BUILD)/pipeline_others_no_room.overflow
+
+# passes only when the search stops on the overflow, not on another error or the time limit
+$(MODEL_BUILD)/pipeline_others_no_room.overflow: $(MODEL_BUILD)/pipeline_others_no_room.verifier
+	@start=$$(date +%s); \
+	timeout $(MODEL_SECONDS) $(abspath $<) > $(MODEL_BUILD)/pipeline_others_no_room.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/pipeline_others_no_room.log | tail -n 1); \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ] || [ -z "$$states" ] \
+	  || ! grep -q 'Assertion failed: .*link write buffer overflow' $(MODEL_BUILD)/pipeline_others_no_room.log \
+	  || ! grep -q '^[[:space:]]*1 error(s) found' $(MODEL_BUILD)/pipeline_others_no_room.log; then \
+	  echo "pipeline_others_no_room: FAIL, no overflow found (exit $$status after $$seconds s, see $(MODEL_BUILD)/pipeline_others_no_room.log)"; exit 1; \
+	fi; \
+	echo "pipeline_others_no_room: link write buffer overflow after $$states states, $$seconds s" > $@
