@@ -387,7 +387,10 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        entries (one term in the queue manager's append condition, no flop).
        Appends may then wait through a run of look-ahead reads, so the margin
        of the request loop must be derived again before the fix is taken.
-     - ``+test=link_overflow`` (``make bench-open``), which fails
+     - ``+test=link_overflow`` (``make bench-open``), which fails, and the
+       pipeline model with other containers' look-ahead reads, which
+       overflows with release 1.1's rule (``make model-no-room``) and passes
+       with the proposed fix (``make model``)
 
 DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-33 were fixed in the design, DR-34
 is open, and

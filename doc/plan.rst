@@ -1183,7 +1183,7 @@ Protocol models
 
 Two Murphi models, in ``model/``, were checked with Rumur before the RTL of the
 queue manager, link store, refill and descriptors was written. ``make model``
-builds and runs both from a clean ``build/model`` and fails on an error, a
+builds and runs them from a clean ``build/model`` and fails on an error, a
 deadlock or a search that does not finish in five minutes. Each verifier runs on
 two threads.
 
@@ -1193,13 +1193,18 @@ Pipeline model
 ``model/pipeline.m`` follows the core pipeline cycle by cycle, with one
 descriptor, two queues of one container (class 0 and one round-robin class),
 four cells in two pairs and packets of one to six words (one to three cells). It
-contains the free maps with the pair choice, the cell writer with its link writes
-and append register, both link macros with their write buffers, forwarding and
-drain, the look-ahead register with its reservation, the queue manager stages Q0
-to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the slot states with
-the next heads, the request loop and the cell release one cycle after the last
-word. Requests and new packets are chosen freely in every cycle. A boundary that
-the return FIFO's hold leaves idle changes the loop's state as a cycle without a
+contains the free maps with the pair choice, the cell writer with its link
+writes and append register, both link macros with their write buffers,
+forwarding and drain, the look-ahead register with its reservation, the queue
+manager stages Q0 to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the
+slot states with the next heads, the request loop and the cell release one cycle
+after the last word. The cell writer presents a link write only when its buffer
+has two free entries, and Q0 issues an append only when both buffers have two
+free entries (``link_room``, the fix proposed under design review DR-34, which
+the RTL of release 1.1 does not have), so the queue manager's write in Q1 always
+fits.
+Requests and new packets are chosen freely in every cycle. A boundary that the
+return FIFO's hold leaves idle changes the loop's state as a cycle without a
 request does, so the model already contains it and was not changed for it.
 
 The model has five slot states. Its WANT state is the RTL's EMPTY slot with a
@@ -1225,20 +1230,51 @@ A constant selects the look-ahead timing. ``pipeline`` reads in d+2, as the RTL
 does, and ``pipeline_early`` checks the alternative of a read in d+1, which the
 RTL does not use. ``make model`` runs both.
 
-It leaves out the bank write queues (data is written at allocation), the
-deficit and its quantum (the round-robin slot has one class), word credit and
-frames, the queue-state counts, the sweep and return commands, parity, and more
-than one container. The cell writer allocates one cell per cycle, faster than
-the real two words per cell, which widens the set of interleavings. It writes
-the same links as the RTL, because packets have at most three cells, but it
-issues the append one cycle after the last link write, where the RTL issues them
-together. The model releases a cell one cycle after its last word, as the RTL
+The link macros also serve the look-ahead reads of other containers, and in the
+modelled container alone a buffer never stays undrained long enough to fill.
+``pipeline_others`` therefore adds another container's look-ahead read to either
+macro as a free choice in every cycle without a request of the modelled
+container, because a look-ahead is issued only in a request of its own
+container. The read is reserved in the next cycle and made in the one after, as
+the refill does, so at most one look-ahead read falls in a cycle, and a take is
+not admitted into Q0 while any look-ahead is reserved on its macro. To keep the
+search within the limit, only class 0 receives packets in this model, and the
+liveness property is left out because in a trial run its pass alone went past
+the limit. ``make model`` runs ``pipeline_others`` with ``link_room``, and
+``make model-no-room`` runs it with release 1.1's rule, in which an append is
+issued without regard to the buffers. That target passes only when the search
+stops on a write buffer overflow.
+
+It leaves out the bank write queues (data is written at allocation), the deficit
+and its quantum (the round-robin slot has one class), word credit and frames,
+the queue-state counts, the sweep and return commands, parity, and other
+containers apart from the look-ahead reads of ``pipeline_others``. The cell
+writer allocates one cell per cycle, faster than the real two words per cell,
+which widens the set of interleavings. It writes the same links as the RTL,
+because packets have at most three cells, but it issues the append one cycle
+after the last link write, where the RTL issues them together. Each write buffer
+has three entries where the RTL has four, with the same rule of two free
+entries. The model releases a cell one cycle after its last word, as the RTL
 does. In the RTL that early release is safe only because a new owner's word
 reaches a bank write queue after the old read has been compared with it, and
 because that compare forwards queued words, neither of which the model contains.
 These rest on the timing argument in section Cell buffer and on the testbench.
-With four cells, a write buffer never holds two writes to one address when a read
-meets it, so the newest-entry rule is specified but not exercised.
+
+Other containers' takes, appends and link writes are not modelled, so only the
+modelled container's own writes use the room of a buffer. Their look-ahead reads
+are limited to one a cycle but not by how often a container needs one (a read
+names two cells, enough for four of its words), so ``pipeline_others`` allows
+longer runs of reads than the RTL does. An append that waits for room waits as
+long as the reads go on, and no model bounds that wait or checks the request
+loop's margin for it.
+
+In ``pipeline`` a write buffer never holds two writes to one address when a read
+meets it. In ``pipeline_others`` it does, because reads hold the buffer: a take
+of a packet can meet both its first link from the cell writer and the queue
+manager's update of it, so the newest-entry rule is exercised there. The word of
+a released cell is dropped from the macro and from its buffer entries, since its
+next owner must write the link before reading it, and a read of a dropped word
+fails as a read of a word never written.
 
 Messages model
 --------------
@@ -1291,18 +1327,24 @@ Results
 
 .. table:: Model results (two threads)
 
-   ================= ============ ======= =========
-   Model             States       Time    Result
-   ================= ============ ======= =========
-   pipeline          1,153,613    56 s    no error
-   pipeline_early    1,149,396    56 s    no error
-   messages          6,272,914    129 s   no error
-   ================= ============ ======= =========
+   ======================== ============ ======= ===============================
+   Model                    States       Time    Result
+   ======================== ============ ======= ===============================
+   pipeline                 1,159,245    71 s    no error
+   pipeline_early           1,155,028    74 s    no error
+   pipeline_others          3,981,459    112 s   no error
+   pipeline_others_no_room  111,991      2 s     write buffer overflow, expected
+   messages                 6,272,914    144 s   no error
+   ======================== ============ ======= ===============================
 
-The figures are those of ``make model`` on the RTL that judges a turn end at
-its boundary. Neither model contains the deficit, the positive, turn and
-ran-empty bits or the take registers, so the turn-end change leaves both
-unchanged, and the state counts equal those of the earlier runs.
+The figures are those of ``make model`` and ``make model-no-room`` at commit
+37cfa6e. The pipeline counts differ from those of the earlier runs (1,153,613
+and 1,149,396 states) because an append now waits for room and the word of a
+released cell is dropped. ``pipeline_others`` was also run outside
+``make model`` with the RTL's four buffer entries. Release 1.1's rule overflowed after
+914,963 states in 42 s on one thread, in a trace of 20 cycles, and ``link_room``
+gave no error after 7,627,839 states in 210 s on two threads. That is too close
+to the limit for ``make model``, which keeps three entries.
 
 The models found these faults in earlier drafts, all now fixed above:
 
@@ -1317,6 +1359,38 @@ The models found these faults in earlier drafts, all now fixed above:
 * A threshold that counted only the four skid words overflowed the FIFO,
   because the engine also sends the word decided on its last high sample. The
   threshold derivation above counts it.
+
+Release 1.1 issues an append without ``link_room`` and can lose the queue
+manager's link write (design review DR-34), which ``pipeline_others_no_room``
+finds in twelve cycles. In the shortest trace (one thread), packet A (three words, cells 0 and
+2), B (one word, cell 1) and C (one word, cell 3) enter class 0, and another
+container's look-ahead reads of macro 0 hold its buffer from draining.
+
+.. table:: Link write buffer overflow under release 1.1's append rule
+
+   ===== ================== ======= ==============================================
+   Cycle Macro 0 access     Entries Event
+   ===== ================== ======= ==============================================
+   1     none               0       A gets cell 0
+   2     none               0       A gets cell 2
+   3     none               1       A's first link (cell 0) is buffered
+   4     look-ahead         1       append A ready
+   5     look-ahead         1       append A issued, B gets cell 1
+   6     look-ahead         2       A joins the empty queue with no link write,
+                                    B's first link is buffered
+   7     look-ahead         2       append B ready
+   8     look-ahead         2       append B issued (``link_room`` would hold it),
+                                    C gets cell 3
+   9     look-ahead         3       manager writes A's link (next packet B), C's
+                                    link goes to macro 1, take of A admitted
+   10    take of cell 0     3       take reads A's newest link from the buffer
+   11    look-ahead         3       append C issued
+   12    look-ahead         3       manager writes B's link (next packet C) into
+                                    the full buffer, which overflows
+   ===== ================== ======= ==============================================
+
+Entries are counted at the end of each cycle. With ``link_room`` the append of
+B waits until macro 0 is idle for a cycle and its buffer drains to one entry.
 
 Each mechanism was also removed in turn to see that a model fails without it.
 
@@ -1337,6 +1411,7 @@ Each mechanism was also removed in turn to see that a model fails without it.
    resync restart at a packet reset                  release without a hold
    credit FIFO emptied at a core reset               hold while a hold is open
    withheld returns                                  credit not exact
+   ``link_room`` on an append                        link write buffer overflow (``pipeline_others``)
    ================================================= ==================================================
 
 A release without a hold, or a hold while a hold is open, is the model's form of
@@ -1363,7 +1438,9 @@ These points are known to be open in the current design and its trial runs.
   keep a link macro's write buffer from draining. Legal traffic in
   ``+test=link_overflow`` (``make bench-open``) loses two next-packet links, and
   49 cells are never sent. Release 1.0 and 1.1 both fail it. The fix is not
-  taken yet.
+  taken yet. The pipeline model with other containers' look-ahead reads
+  overflows a write buffer with release 1.1's append rule and passes with the
+  proposed fix (section Results of the protocol models).
 * Returns during a resync in the simulator. In ``+test=model +seed=1``, run in
   the simulator (``make bench``), the bench matches returns that arrive during a
   resync by their cell count, and two packets of queue 51 with 18 cells each

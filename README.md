@@ -109,6 +109,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is a functional ECO of the current RTL on release 1.0's routed database, and `ECO_START=` runs the whole flow instead |
 | `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
+| `make model-no-room` | the pipeline model with release 1.1's append rule, which passes only when it finds the link write buffer overflow |
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
