@@ -62,6 +62,7 @@
     "files": [
       "tb/shp_tb_pkg.sv",
       "tb/shp_ref_model.sv",
+      "tb/shp_store_checks.sv",
       "tb/jurmala_shp_tb.sv"
     ],
     "inc": [

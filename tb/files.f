@@ -1,3 +1,4 @@
 tb/shp_tb_pkg.sv
 tb/shp_ref_model.sv
+tb/shp_store_checks.sv
 tb/jurmala_shp_tb.sv

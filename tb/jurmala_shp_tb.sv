@@ -148,10 +148,13 @@ module jurmala_shp_tb;
       $display("ERROR %0t: %s", $realtime, text);
   endfunction
 
-  // stop early once the run has clearly failed
+  // stop early once the run has clearly failed, or once an injected store fault has had its time
   always @(posedge reg_clk)
-    if (tb_errors + m.errors > 200) begin
+    if (tb_errors + m.errors + store_errors > 200) begin
       $display("too many errors, run stopped");
+      finish_run();
+    end else if (store_stop) begin
+      $display("store fault injected, run stopped");
       finish_run();
     end
 
@@ -1049,7 +1052,7 @@ module jurmala_shp_tb;
   end
 
   function automatic void finish_run();
-    int errors = tb_errors + m.errors;
+    int errors = tb_errors + m.errors + store_errors;
     $display("RESULT test %s seed %0d cycles %0d boundaries %0d class0 binding %0d drr checks %0d",
              test_name, seed, cyc, m.boundaries, m.class0_binding, m.drr_checks);
     $display("RESULT valid words %0d returns %0d absolutes %0d resyncs %0d ready falls %0d skid words %0d",
