@@ -20,7 +20,7 @@ define tb_verdict
 grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
 endef
 
-.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-return-fill bench-open
+.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-stores-bad bench-return-fill bench-open
 
 bench:
 	@mkdir -p $(TB_BUILD)
@@ -62,15 +62,23 @@ bench-random-reset:
 	done; exit $$status
 
 # faults put into the bench's view must make its checks fail with the given text
+BENCH_INJECTIONS ?= tests/cases/bench_injections.tsv
+BENCH_BAD_LOG = $(TB_BUILD)/$(basename $(notdir $(BENCH_INJECTIONS)))
+
 bench-bad:
 	@mkdir -p $(TB_BUILD)
 	@status=0; n=0; while IFS='	' read -r args text; do n=$$((n + 1)); \
-	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $$args +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bad_$$n.log 2>&1; \
-	  if grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/bad_$$n.log | tail -n 1 | grep -qx 'BENCH FAIL' \
-	    && grep -qF -- "$$text" $(TB_BUILD)/bad_$$n.log; then \
+	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $$args +period_ns=$(TB_PERIOD) > $(BENCH_BAD_LOG)_$$n.log 2>&1; \
+	  if grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_BAD_LOG)_$$n.log | tail -n 1 | grep -qx 'BENCH FAIL' \
+	    && grep -qF -- "$$text" $(BENCH_BAD_LOG)_$$n.log; then \
 	    echo "$$args: fails with '$$text'"; \
-	  else echo "$$args: did not fail with '$$text' ($(TB_BUILD)/bad_$$n.log)"; status=1; fi; \
-	done < tests/cases/bench_injections.tsv; exit $$status
+	  else echo "$$args: did not fail with '$$text' ($(BENCH_BAD_LOG)_$$n.log)"; status=1; fi; \
+	done < $(BENCH_INJECTIONS); \
+	if [ $$n -eq 0 ]; then echo "no faults in $(BENCH_INJECTIONS)"; status=1; fi; exit $$status
+
+# every store check of the bench on a fault forced into its store
+bench-stores-bad:
+	@$(MAKE) --no-print-directory bench-bad BENCH_INJECTIONS=tests/cases/store_faults.tsv
 
 # the return FIFO run with the fill monitor bound into the queue manager, which the sign-off bench may not reach
 bench-return-fill:
