@@ -841,6 +841,181 @@ credit FIFO, and a new resync starts after the release. It also clears the
 writes its withheld count afresh. A core reset empties the
 credit FIFO from both sides, so that no message of the old state is sent later.
 
+Stores
+======
+
+Each store that a writer fills while a reader drains is listed below. A writer
+either checks for room before it writes, or has no check and is held within the
+depth by a bound on the traffic that the interface specification accepts. A
+reader takes an entry only when there is one. Registers that advance in every
+cycle without a stall (the look-ahead read and merge registers, the return stages
+of the request loop and the egress pipeline) cannot fill and are not listed.
+
+.. list-table:: Stores
+   :header-rows: 1
+   :widths: 13 19 9 19 15 25
+
+   * - Store
+     - Module and signal
+     - Depth
+     - Writers
+     - Readers
+     - Check or bound
+   * - ingress FIFO
+     - ``u_ingress.write_pointer``, ``u_cell_writer.read_pointer``
+     - 64 words
+     - engine, through the port register (``fifo_write``)
+     - cell writer (``fifo_read``)
+     - ``room`` (a word that finds none is lost), bounded by ``ing_ready``
+   * - bank write queue 0 to 3
+     - ``u_bank_array.g_bank[b].count``
+     - 4 words
+     - cell writer (``push``)
+     - bank write in a cycle without a read (``pop``)
+     - the FIFO read of the word waits for ``write_space``
+   * - commit queue
+     - ``u_cell_writer.commit_count``
+     - 4 writes
+     - word decode, two a cycle at most (``pushes``)
+     - link write and append (``commit_pop``)
+     - the FIFO read of the word waits for ``commit_space``
+   * - link write buffer 0 and 1
+     - ``u_link_store.g_macro[m].count``
+     - 4 writes
+     - cell writer (``writer_write``), queue manager (``manager_write``)
+     - macro write in a cycle without a read (``drain``)
+     - ``writer_ready`` for the cell writer, ``link_room`` in ``append_go``
+       for the queue manager
+   * - append register
+     - ``u_queue_manager.append_held``
+     - 1 append
+     - commit queue (``append_valid``)
+     - admission (``append_go``)
+     - ``append_ready``
+   * - promotion register
+     - ``u_refill.promote_held``
+     - 1 take
+     - promotion (``promote_load``)
+     - admission (``promote_go``)
+     - loads only when empty or leaving, and ``promote_free`` holds back
+       the promotion otherwise
+   * - take arbiter register
+     - ``u_refill.chosen_held``
+     - 1 take
+     - arbiter pick (``pick``), promotion that finds the promotion register
+       held (``promote_overflow``)
+     - admission (``chosen_go``)
+     - ``pick`` only when empty or leaving, ``promote_overflow`` only under
+       ``promote_free``, which then excludes a pick
+   * - class 0 slot of each container
+     - ``u_prefetch.slot0[c].state``
+     - 1 packet
+     - take result (``result_valid``)
+     - packet start (``start0``)
+     - bound by the take rule, a start needs READY
+   * - round-robin slot of each container
+     - ``u_prefetch.slotr[c].state``
+     - 1 packet
+     - take result (``result_valid``)
+     - packet start (``startr``)
+     - bound by the take rule, a start needs READY
+   * - cell window of each container
+     - ``u_prefetch.packet[c]`` (``cells``, ``known``, ``look_busy``)
+     - 3 cells after the current one
+     - look-ahead merge, reserved by ``issue``
+     - change of cell (``shift``)
+     - ``issue`` needs at most one further cell named and no look-ahead
+       outstanding
+   * - next head of each queue
+     - ``u_prefetch.hints[c]`` (``valid``, ``head``)
+     - 1 packet
+     - take result (``result_valid``), append to an empty queue
+       (``hint_valid``)
+     - take of the slot (``promote``, ``choose_valid``)
+     - bound by ``untaken``, a take needs a valid next head
+   * - return FIFO
+     - ``u_queue_manager.owed_count``
+     - 33 returns (41 at 64 containers)
+     - returns while any queue owes cells (``owed_push``)
+     - return command or passing return (``owed_pop``)
+     - no check, bounded by the hold from five entries
+   * - credit FIFO
+     - ``u_credit.write_pointer``, ``u_credit.read_pointer``
+     - 16 messages
+     - queue manager (``message_push``), direct return (``return_push``)
+     - credit port (``pop``)
+     - sweep and return commands wait for more than five free entries
+       (``credit_free``), direct returns have no check and are bounded
+   * - free map 0 and 1
+     - ``u_free_map.g_pair[p].count``
+     - 256 cells
+     - cell release of the request loop (``free_valid``), drop of the open
+       packet (``release_valid``)
+     - allocation (``allocate``)
+     - allocation only of the ready address (``ready_valid``), returns have
+       no check and are bounded
+   * - register request
+     - ``u_csr_port.request`` with its address, write bit and data
+     - 1 access
+     - register port
+     - register block in the core (``acknowledge``)
+     - loads only while ``request``, ``closing`` and ``acknowledge_sync`` are
+       low
+
+The bank write queues and the commit queue are checked one cycle ahead. The
+cell writer reads a word from the ingress FIFO only when every bank write queue
+has room after its write of that cycle and when the commit queue with the pushes
+of that cycle holds two entries or fewer. The word read then adds at most one bank
+write and two commit entries in the next cycle.
+
+The ingress port register takes every word that the engine sends. ``ing_ready``
+falls when eight entries are free, and the skid rule lets at most five more words
+arrive (section ing_ready), so ``room`` never drops a word of legal traffic.
+
+Release 1.1 has no check on the queue manager's link write, and look-ahead reads
+in consecutive cycles can keep a buffer from draining, so ``+test=link_overflow``
+overflows buffer 1 (design review DR-34). With ``link_room`` an append is
+admitted in Q0 only when both buffers have at least two free entries. The append
+register refills in the cycle after it empties, so appends are admitted at most
+every second cycle and no manager write falls in that Q0. The cell writer adds at
+most one entry in Q0 and writes in Q1 only with two entries free, so the manager's
+write in Q1 always fits.
+
+A slot is filled only by the result of its own take. The take is registered for
+an EMPTY slot, or for a WAIT slot at its late choice, and the slot goes to PENDING
+with it, so a result always finds its slot PENDING. The refill of the cell window
+beyond the look-ahead check follows the timing of section Link look-ahead, under
+which no request finds a missing cell.
+
+A next head is written only while none is held for its queue. The pick or
+promotion that takes a next head clears it, and until the take's result no append
+delivers another, because the queue still has an untaken packet and the append
+writes a link instead. The result then delivers the next packet, or clears the
+``untaken`` bit when the queue runs empty, and the next append delivers its own
+packet. A refused take gives its next head back to an empty register.
+
+No check stops a return from entering the return FIFO. From five entries on, the
+hold bounds the count at ``6 + (CONTAINERS + 7) / 2`` (section Resync).
+
+The direct port of the credit FIFO has no check. It carries at most one return a
+core_clk cycle, and the credit port sends one message in every pkt_clk cycle,
+which is shorter. A command that sends a message is admitted in Q0 while the core
+counts at most ten entries used, and that count includes every read it has not
+yet seen. Up to the command's write in Q2, its own message, those of the commands
+already in Q1 and Q2 and a direct return in each of the three cycles add at most
+six entries, which reaches 16 only if the port reads nothing in that time. Direct
+returns alone are drained faster than they arrive.
+
+A cell leaves its free map once at allocation and comes back once, at the release
+of its packet's word in the request loop or at the drop of the open packet, so the
+count of a pair never exceeds 256.
+
+The testbench checks every store above for overflow and underflow in every run,
+with a message that names the store (for example ``store overflow: link buffer
+1``), and fails the run on either. ``make bench-stores-bad`` forces writes into
+each store while it is full and reads while it is empty, one short run each, and
+fails unless every run reports its store.
+
 Resets
 ======
 
@@ -1363,7 +1538,8 @@ These points are known to be open in the current design and its trial runs.
   keep a link macro's write buffer from draining. Legal traffic in
   ``+test=link_overflow`` (``make bench-open``) loses two next-packet links, and
   49 cells are never sent. Release 1.0 and 1.1 both fail it. The fix is not
-  taken yet.
+  taken yet. The bench's store check reports the overflow of link buffer 1 at
+  6,212 ns in that run (section Stores).
 * Returns during a resync in the simulator. In ``+test=model +seed=1``, run in
   the simulator (``make bench``), the bench matches returns that arrive during a
   resync by their cell count, and two packets of queue 51 with 18 cells each

@@ -113,6 +113,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator |
 | `make bench-open` | runs kept out of sign-off's bench (`+test=link_overflow`, which fails) |
+| `make bench-stores-bad` | each store check of the bench on a fault forced into its store, one short run a fault |
 
 Release 1.1 is built as a functional ECO on the routed layout of release 1.0, which keeps its outline, pins,
 power grid, clock tree and the routing of unchanged logic. The current RTL is synthesized, given the release's
