@@ -62,7 +62,9 @@
     "files": [
       "build/eco/source/tb/shp_tb_pkg.sv",
       "build/eco/source/tb/shp_ref_model.sv",
-      "build/eco/source/tb/jurmala_shp_tb.sv"
+      "build/eco/source/tb/shp_store_checks.sv",
+      "build/eco/source/tb/jurmala_shp_tb.sv",
+      "build/eco/source/tb/shp_append_wait_monitor.sv"
     ],
     "inc": [
       "build/eco/source/tb"
