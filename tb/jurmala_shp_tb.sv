@@ -547,6 +547,26 @@ module jurmala_shp_tb;
     for (int i = m.returns.size() - 1; i >= 0; i--)
       if (m.returns[i].left < absolute_time[m.returns[i].queue] + 100.0)
         m.returns.delete(i);
+    foreach (m.loose_passed[i])
+      if (m.loose_passed[i].left >= absolute_time[m.loose_passed[i].queue] + 100.0
+          && !m.excess_allowed[m.loose_passed[i].queue])
+        m.fail($sformatf("credit return for packet %0d of queue %0d missing, a packet that left after it was returned first",
+                         m.loose_passed[i].id, m.loose_passed[i].queue));
+    m.loose_passed.delete();
+
+    // a return that the window gave to a packet counted in an absolute value may have been for a later packet of
+    // the same queue and size, which then gets no further return
+    foreach (m.returns[i])
+      for (int j = 0; j < m.loose_matched.size(); j++)
+        if (m.loose_matched[j].queue == m.returns[i].queue && m.loose_matched[j].cells == m.returns[i].cells
+            && m.loose_matched[j].left < absolute_time[m.returns[i].queue] + 100.0
+            && m.loose_matched[j].arrived >= m.returns[i].left) begin
+          m.returns[i].optional = 1;
+          m.loose_twins++;
+          m.loose_matched.delete(j);
+          break;
+        end
+    m.loose_matched.delete();
     m.loose = 0;
   endfunction
 
@@ -890,7 +910,7 @@ module jurmala_shp_tb;
         tb_fail($sformatf("%s: queue %0d credit %0d, allowance %0d", what, q, m.engine_credit[q], want));
     end
     for (int i = m.returns.size() - 1; i >= 0; i--)
-      if (m.excess_allowed[m.returns[i].queue])
+      if (m.excess_allowed[m.returns[i].queue] || m.returns[i].optional)
         m.returns.delete(i);
     if (m.returns.size() > 0)
       tb_fail($sformatf("%s: %0d credit returns missing", what, m.returns.size()));
@@ -1056,6 +1076,8 @@ module jurmala_shp_tb;
              m.valid_words, m.returns_seen, m.absolutes_seen, m.resyncs_seen, ready_falls, skid_words);
     $display("RESULT round-robin orders checked %0d, open %0d, free %0d, credit bound checks %0d, idle words after a reported one %0d",
              m.order_checks, m.order_open, m.order_free, m.bound_checks, m.idle_repeats);
+    $display("RESULT returns in resync windows %0d, packets passed over by a later return %0d, returns left open by one of the same size %0d",
+             m.loose_returns, m.loose_passed_count, m.loose_twins);
     $display("RESULT limits exempted %0d boundaries (short packets %0d, payoff %0d, quanta %0d), %0d idle words with a stored packet, %0d class choices",
              m.exempt_boundaries, m.exempt_short, m.exempt_payoff, m.exempt_quanta, m.exempt_idle, m.exempt_choices);
     if (errors == 0)

@@ -108,6 +108,11 @@ package shp_ref_pkg;
     bit engine_credit_valid[QUEUES];
     bit excess_allowed[QUEUES];
     credit_return_t returns[$];
+    credit_return_t loose_matched[$];
+    credit_return_t loose_passed[$];
+    longint loose_returns;
+    longint loose_passed_count;
+    longint loose_twins;
     int resync_next;
     int resyncs_seen;
     bit loose;
@@ -277,6 +282,8 @@ package shp_ref_pkg;
       protocol_errors = 0;
       dropped_packets = 0;
       returns.delete();
+      loose_matched.delete();
+      loose_passed.delete();
     endfunction
 
     // packet reset: late packets may go, credits are replaced by the resync
@@ -288,6 +295,8 @@ package shp_ref_pkg;
             packets[id].droppable = 1;
         end
       returns.delete();
+      loose_matched.delete();
+      loose_passed.delete();
       for (int q = 0; q < QUEUES; q++)
         engine_credit_valid[q] = 0;
     endfunction
@@ -811,6 +820,7 @@ package shp_ref_pkg;
       r.cells = packet_cells(packets[id].words);
       r.id = id;
       r.left = now;
+      r.optional = 0;
       r.due = now + ((limits_at(now_cycle) & 2) != 0 ? 144 : 80) * pkt_period;
       returns.push_back(r);
       departed.push_back(r);
@@ -993,22 +1003,34 @@ package shp_ref_pkg;
       returns_seen++;
       begin
         int found = -1;
-        bit behind = 0;
+        int behind = -1;
         for (int i = 0; i < returns.size(); i++)
           if (returns[i].queue == queue && (!loose || returns[i].cells == cells || excess_allowed[queue])) begin
             found = i;
             break;
-          end else if (!excess_allowed[returns[i].queue])
-            behind = 1;
+          end else if (behind < 0 && !excess_allowed[returns[i].queue] && !returns[i].optional)
+            behind = i;
         if (found < 0) begin
           if (!loose)
             fail($sformatf("credit return of %0d cells for queue %0d not expected", cells, queue));
         end else begin
-          if (!loose && behind)
-            fail($sformatf("credit return for queue %0d ahead of an older packet of queue %0d", queue, returns[0].queue));
-          if (cells == returns[found].cells || (excess_allowed[queue] && cells < returns[found].cells))
-            returns.delete(found);
-          else
+          if (!loose && behind >= 0)
+            fail($sformatf("credit return for queue %0d ahead of packet %0d of queue %0d, which left before", queue,
+                           returns[behind].id, returns[behind].queue));
+          if (cells == returns[found].cells || (excess_allowed[queue] && cells < returns[found].cells)) begin
+            // returns come in the order the packets left, so the packets ahead of this one will get none
+            if (loose) begin
+              loose_returns++;
+              returns[found].arrived = now;
+              loose_matched.push_back(returns[found]);
+              for (int i = 0; i < found; i++) begin
+                loose_passed.push_back(returns.pop_front());
+                loose_passed_count++;
+              end
+              void'(returns.pop_front());
+            end else
+              returns.delete(found);
+          end else
             fail($sformatf("credit return of %0d cells for queue %0d, expected %0d", cells, queue, returns[found].cells));
         end
       end
@@ -1024,7 +1046,9 @@ package shp_ref_pkg;
       if (loose)
         return;
       for (int i = returns.size() - 1; i >= 0; i--)
-        if (!excess_allowed[returns[i].queue] && now > returns[i].due) begin
+        if (returns[i].optional && now > returns[i].due)
+          returns.delete(i);
+        else if (!excess_allowed[returns[i].queue] && now > returns[i].due) begin
           fail($sformatf("credit return for packet %0d of queue %0d missing", returns[i].id, returns[i].queue));
           returns.delete(i);
         end

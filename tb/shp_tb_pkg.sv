@@ -46,6 +46,8 @@ package shp_tb_pkg;
     int id;
     realtime left;
     realtime due;
+    realtime arrived;
+    bit optional;
   } credit_return_t;
 
   // one generator for every simulator, so a seed repeats exactly
