@@ -542,6 +542,24 @@ module jurmala_shp_tb;
     m.loose = 1;
   endfunction
 
+  // bad input: the first return outside a resync window, of a queue that is not withheld, is held back and lost once
+  // it is due. A window that opens before then gets it late, because the resync could replace it, and the next
+  // return is held instead.
+  bit held_return;
+  int held_queue;
+  int held_cells;
+  realtime held_due;
+
+  // bad input: a return that the window owes, its packet having left well after the last absolute value of its queue
+  function automatic bit owed_in_window(int queue, int cells);
+    if (!m.loose || in_resync || resyncs_awaited > 0 || m.excess_allowed[queue])
+      return 0;
+    foreach (m.returns[i])
+      if (m.returns[i].queue == queue && m.returns[i].cells == cells)
+        return m.returns[i].left >= absolute_time[queue] + 100.0;
+    return 0;
+  endfunction
+
   // end of the relaxed window: returns for packets counted in an absolute value are not sent
   function automatic void close_loose_window();
     for (int i = m.returns.size() - 1; i >= 0; i--)
@@ -591,7 +609,18 @@ module jurmala_shp_tb;
             tb_fail($sformatf("resync message for queue %0d after a reset", cred_queue));
         end else if (core_quiet && $realtime - core_fall_time > 4 * pkt_period)
           tb_fail("credit return after a core reset");
-        if (inject == "lost_return" && !injected && cred_init === 1'b0 && !m.loose)
+        if (inject == "lost_return" && !injected && !held_return && cred_init === 1'b0 && !m.loose
+            && !m.excess_allowed[cred_queue]) begin
+          held_return = 1;
+          held_queue = cred_queue;
+          held_cells = cred_cells;
+          held_due = $realtime;
+          foreach (m.returns[i])
+            if (m.returns[i].queue == cred_queue) begin
+              held_due = m.returns[i].due;
+              break;
+            end
+        end else if (inject == "window_return" && !injected && cred_init === 1'b0 && owed_in_window(cred_queue, cred_cells))
           injected = 1;
         else
           m.credit_message(cred_init, cred_queue, cred_cells, eng_open && !eng_abandoned ? eng_id : -1, $realtime);
@@ -625,6 +654,13 @@ module jurmala_shp_tb;
       end
       if (ing_ready === 1'b0)
         ready_low_cycles++;
+      if (held_return && m.loose) begin
+        held_return = 0;
+        m.credit_message(1'b0, held_queue, held_cells, -1, $realtime);
+      end else if (held_return && $realtime > held_due) begin
+        held_return = 0;
+        injected = 1;
+      end
       if (m.loose && resyncs_awaited == 0 && pkt_rst_n === 1'b1 && core_rst_n === 1'b1 && $realtime > loose_until)
         close_loose_window();
       m.check_return_age($realtime);
