@@ -2211,6 +2211,54 @@
     check_quiet("link_overflow");
   endtask
 
+  // pair 0 held full, so forty containers that start 96-byte packets in consecutive cycles all reserve link macro 1
+  // with the look-ahead of their second cell, while the class 0 take of container 45, stored meanwhile, waits behind them
+  task automatic test_lookahead_burst();
+    int fill[$] = '{10, 11, 12, 13, 14, 15, 16, 17, 18, 19};
+    int stalled[$] = '{47};
+    int burst[$];
+    int victim = 45;
+    watchdog_ns = $realtime + 200000.0;
+    bring_up(200, 450, 450, 200);
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+
+    // pair 0 full
+    for (int i = 0; i < 512; i++)
+      add_job(i % 2 == 0 ? stalled[0] * 4 + (i / 2) % 4 : fill[(i / 2) % 10] * 4 + 1, 32);
+    wait_todo(8000);
+    wait_core(200);
+    script_turns(fill, 1000, 2);
+    wait_script();
+    map_mode = MAP_IDLE;
+    wait_core(1100);
+
+    // one stored packet of three cells in every container of the burst
+    for (int c = 0; c < 40; c++) begin
+      burst.push_back(c);
+      add_job(c * 4 + 1, 96);
+    end
+    wait_todo(8000);
+    wait_core(200);
+
+    // the burst, then the class 0 packet, stored about 30 cycles before its container is requested
+    burst.push_back(victim);
+    script_turns(burst, 41 * 6, 1);
+    wait_core(burst.size() + 4);
+    add_job(victim * 4, 96);
+    wait_script();
+    wait_todo(8000);
+    map_mode = MAP_IDLE;
+    drain(20 * frame_length);
+
+    script_turns(stalled, 1124, 2);
+    wait_script();
+    drain(10 * frame_length);
+    check_counters("lookahead_burst");
+    check_quiet("lookahead_burst");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2242,6 +2290,7 @@
       "turn_deficit": test_turn_deficit();
       "rr_order": test_rr_order();
       "link_overflow": test_link_overflow();
+      "lookahead_burst": test_lookahead_burst();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
