@@ -9,10 +9,3 @@ set routed_hold_options {-hold_missed_only}
 # check could not prove (exit 2); keeping the gates as synthesized keeps the netlist provable.
 set optimizer_options {-keep_reset_gates 1}
 
-# The functional ECO has the routed release take on the new netlist with update_layout, which keeps the cells
-# and wires that still serve, and places, repairs and globally routes the new ones. It times the design on
-# extracted wires, as the routed repair does.
-proc take_netlist {netlist} {
-    global platform
-    update_layout -extract_args [list -ext_model_file $platform/rcx_patterns.rules] $netlist
-}
