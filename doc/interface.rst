@@ -165,8 +165,14 @@ Ingress time
 ~~~~~~~~~~~~
 
 The core domain takes one word from the FIFO in every core_clk cycle in which one is
-there, except in a cycle in which a bank write queue or a link write buffer is full, and
-``B`` below allows for these waits. The *ingress time* of a word is the first core_clk
+there, except in a cycle in which a bank write queue or a link write buffer is full, or
+in which the commit queue is full behind an append that waits for room in the link
+write buffers. ``B`` below allows four cycles for these waits. An append can wait as
+long as a run of look-ahead reads of one link macro lasts, which can exceed that when
+many containers start packets in turn with one pair of the cell buffer full (design
+review DR-35). The longest wait in the testbench was 18 cycles, in
+``+test=link_overflow``, and the words held back meanwhile stay in the FIFO, so that
+``ing_ready`` falls only when the FIFO fills. The *ingress time* of a word is the first core_clk
 edge after it was sampled on the pins, or one core_clk cycle after the ingress time of the
 word sent before it, whichever is later. A
 packet is *stored* at the ingress time of its last word. Bounds below that speak of a
@@ -190,7 +196,9 @@ When the last word of a packet leaves on the egress port, its cells return as on
 lowered allowance (section Word selection). During that payoff every return passes through
 a return FIFO of the block that holds at most 33 returns at 48 containers, and a return
 comes within 128 pkt_clk cycles. Returns appear in the order in which the
-packets left. A return of zero cells is not sent. The block holds a packet's cells from the
+packets left, except that during a resync a return can come one cycle ahead of the
+message of an earlier return that the block is still sending (design review DR-36);
+the credit is exact either way. A return of zero cells is not sent. The block holds a packet's cells from the
 ingress of its first word until its last word leaves.
 
 Resync
