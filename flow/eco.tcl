@@ -9,9 +9,11 @@ write_spef $flow_dir/eco.before.spef
 foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/eco.before.spef }
 report_stage eco_before
 
-# repair on the routed design only where the patch left a miss, with every touched net routed again
-# Hold is held to 8 ps at every corner, above the 7.1 ps that release 1.0 signed off at FF, and repaired to 9 ps.
-set eco_hold_floor 8.0
+# repair on the routed design only where the patch left a miss, with every touched net routed again; cells of
+# the start change only within their footprint, so that none of them moves
+# Hold is held to 9.5 ps at every corner and repaired to 10.5 ps: sign-off read release 1.1 2 ps below this
+# stage, and the FF hold of release 1.0 was 7.1 ps.
+set eco_hold_floor 9.5
 set worst_setup 0.0
 set worst_hold 0.0
 foreach scene [dict keys $scenes] {
@@ -30,8 +32,9 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup
+    repair_design -match_cell_footprint
+    repair_timing -setup -few_cells -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+        -skip_cell_moves -skip_placing_again -skip_buffer_removal
     repair_hold_by_cause eco [expr {$eco_hold_floor + 1}] $routed_hold_options
 
     # only new and resized cells move

@@ -35,7 +35,7 @@ DEBUG = False
 INVERTER = "INVx1_ASAP7_75t_R"
 AND_GATE = "AND2x2_ASAP7_75t_R"
 OR_GATE = "OR2x2_ASAP7_75t_R"
-TRIED_GATED = 30
+TRIED_GATED = 60
 SCAN_PINS = {"SI", "SE"}
 HELD_LOW = {"scan_en"}
 SKIPPED_OUTPUTS = re.compile(r"^scan_out\[")
@@ -373,10 +373,11 @@ class Design:
                 front.append(self.assigns[net])
         return found
 
-    def reach(self, net):
-        """Every net in the combinational fan-out of a net."""
+    def reach(self, net, limit=None, points_at=None):
+        """Every net in the combinational fan-out of a net; None once more than limit endpoints are reached."""
         found = set()
         front = [net]
+        reached = 0
         while front:
             current = front.pop()
             for position in self.fanout[current]:
@@ -384,6 +385,10 @@ class Design:
                     if output not in found:
                         found.add(output)
                         front.append(output)
+                        if limit is not None:
+                            reached += len(points_at.get(output, ()))
+                            if reached > limit:
+                                return None
         return found
 
 
@@ -600,11 +605,19 @@ def main():
         for point in wrong:
             for net in old.cone([old_points[point]]):
                 count_wrong[net] += 1
-        ranked = sorted((net for net in count_wrong if net in targets_set), key=lambda net: (-count_wrong[net], net))[:TRIED_GATED]
+        ranked = sorted((net for net in count_wrong if net in targets_set), key=lambda net: (-count_wrong[net], net))
         delta_nets = sorted(new.cone(new_points[point] for point in wrong))
         best = None
+        tried = 0
         for net in ranked:
-            reach = old.reach(net) | {net}
+            if tried >= TRIED_GATED or count_wrong[net] < 2:
+                break
+            # a net whose fan-out is mostly right endpoints cannot carry the change alone
+            reach = old.reach(net, 2 * count_wrong[net] + 8, points_at)
+            if reach is None:
+                continue
+            tried += 1
+            reach |= {net}
             affected = set(point for other in reach for point in points_at.get(other, ()))
             correct = {}
             for forced in (0, MASK):

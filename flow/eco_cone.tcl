@@ -203,23 +203,57 @@ foreach net [dict values $touched] {
 global_route -end_incremental -congestion_report_file $reports/eco_cone_congestion.rpt
 
 # The copied cones drive what the start's buffer trees drove, so slew, fanout and the new paths are repaired on
-# global routes. Paths of the start read about 50 ps worse here than at sign-off, so the repair stops at -25 ps
-# and leaves them alone; it changes only cells of failing paths, keeps cell footprints, pins and the clock tree,
-# so that no cell of the start moves.
+# global routes. Cells and nets of the start that the patch did not touch are kept out of the timing repair, so
+# that it sizes the patch's gates and buffers only the patch's nets.
 estimate_parasitics -global_routing
 set before_repair [dict create]
 foreach inst [$block getInsts] { dict set before_repair [$inst getName] [[$inst getMaster] getName] }
-global_route -start_incremental
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin -25 -few_cells -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_cell_moves -skip_gate_cloning -match_cell_footprint
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_repair $name]} continue
-    if {[string match eco12_gate_* $name]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match eco12_gate_* [$inst getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+global_route -start_incremental
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells eco12_gate_*]
+foreach name [dict keys $touched] {
+    set net [get_nets -quiet $name]
+    if {[llength $net]} { unset_dont_touch $net }
+}
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -skip_placing_again
+
+# then the start's gates behind the patch, which may change threshold or size in their own footprint
+set front [lmap inst [$block getInsts] { if {![string match eco12_gate_* [$inst getName]]} continue; set inst }]
+set behind [dict create]
+while {[llength $front]} {
+    set inst [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set next [$load getInst]
+            set master [$next getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $behind [$next getName]]} continue
+            dict set behind [$next getName] 1
+            lappend front $next
+        }
+    }
+}
+foreach name [dict keys $behind] {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell]} { unset_dont_touch $cell }
+}
+puts "eco: [dict size $behind] cells behind the patch may be resized"
+foreach inst $locked { $inst setPlacementStatus PLACED }
+repair_timing -setup -setup_margin 0 -few_cells -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+    -skip_last_gasp -skip_cell_moves -skip_placing_again -skip_buffering -skip_buffer_removal
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+foreach inst $locked { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
@@ -239,6 +273,8 @@ file copy -force [file dirname $start]/scan_chains.tsv $flow_dir/scan_chains.tsv
 set added 0
 set resized 0
 set moved 0
+set resized_names {}
+set moved_names {}
 set present [dict create]
 foreach inst [$block getInsts] {
     if {[physical $inst]} continue
@@ -249,9 +285,15 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $before $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        lappend resized_names "$name $master [[$inst getMaster] getName]"
+    }
     lassign [$inst getLocation] nx ny
-    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} { incr moved }
+    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} {
+        incr moved
+        lappend moved_names "$name $master ($x $y) ([$inst getLocation])"
+    }
 }
 set removed [llength [lmap name [dict keys $before] { if {[dict exists $present $name]} continue; set name }]]
 set out [open $reports/eco_cone.changes w]
@@ -259,6 +301,10 @@ puts $out [format "cells added %d  removed %d  resized %d  moved %d  nets to rou
     $added $removed $resized $moved [dict size $touched]]
 puts $out "swept:"
 foreach line $swept { puts $out "  $line" }
+puts $out "resized:"
+foreach line $resized_names { puts $out "  $line" }
+puts $out "moved:"
+foreach line $moved_names { puts $out "  $line" }
 close $out
 puts [read [set in [open $reports/eco_cone.changes]]]
 close $in
