@@ -5,22 +5,23 @@ usage: eco_cone.py OLD.v NEW.v OUT_DIR LIBERTY...
 
 Both netlists are simulated on the same random values of every port, register output and macro output, which
 keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
-port) whose values differ has changed. The new netlist's cone of each changed endpoint is then copied, gate by
-gate, until it meets a net whose values some net of the old netlist already has, and the endpoint is moved onto
-the copy. Gates of the old netlist that then drive nothing are swept.
+port) whose values differ has changed. Old nets then take the function of the nearest new nets, endpoint gates
+get one input moved onto a new net, and endpoints left over take their whole new cone. A new net is copied gate
+by gate until it meets a net whose values some net of the old netlist already has. Gates of the old netlist that
+then drive nothing are swept.
 
-OUT_DIR gets eco_cone.tcl (the edits, for the layout session), eco_cone.rpt and eco_cone.tsv (the changed
+OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
 """
 
 import gzip
 import heapq
-
-import numpy
 import random
 import re
 import sys
 from collections import defaultdict
+
+import numpy
 
 WORDS = 4
 BITS_PER_WORD = 2048
@@ -31,11 +32,9 @@ MIN_ONES = 16
 PREFIX = "eco12"
 TRIED_NETS = 150
 TRIED_TARGETS = 4
-DEBUG = False
 INVERTER = "INVx1_ASAP7_75t_R"
 AND_GATE = "AND2x2_ASAP7_75t_R"
 OR_GATE = "OR2x2_ASAP7_75t_R"
-TRIED_GATED = 60
 SCAN_PINS = {"SI", "SE"}
 HELD_LOW = {"scan_en"}
 SKIPPED_OUTPUTS = re.compile(r"^scan_out\[")
@@ -373,11 +372,10 @@ class Design:
                 front.append(self.assigns[net])
         return found
 
-    def reach(self, net, limit=None, points_at=None):
-        """Every net in the combinational fan-out of a net; None once more than limit endpoints are reached."""
+    def reach(self, net):
+        """Every net in the combinational fan-out of a net."""
         found = set()
         front = [net]
-        reached = 0
         while front:
             current = front.pop()
             for position in self.fanout[current]:
@@ -385,10 +383,6 @@ class Design:
                     if output not in found:
                         found.add(output)
                         front.append(output)
-                        if limit is not None:
-                            reached += len(points_at.get(output, ()))
-                            if reached > limit:
-                                return None
         return found
 
 
@@ -522,7 +516,6 @@ def main():
     targets_all = sorted(net for net in old_fanin if net in old.driver and not old.is_source(net)
                          and "clknet" not in net and net not in old.ports
                          and not repeater.match(old.instances[old.driver[net][0]][0]))
-    targets_set = set(targets_all)
     def words(value):
         return numpy.frombuffer(value.to_bytes(BITS // 8, "little"), dtype=numpy.uint64)
 
@@ -545,8 +538,6 @@ def main():
                               [targets_all[index] for index in nearest]))
         pairs.sort()
         best = None
-        if False:
-            print(pairs[:TRIED_NETS])
         for gap, points, net, inverted, ranked in pairs[:TRIED_NETS]:
             value = new_values[net] ^ (MASK if inverted else 0)
             for other in ranked:
@@ -562,7 +553,6 @@ def main():
                         top = ("plan", gate)
                     plan["top"] = top
                 except OverflowError:
-                    if DEBUG: print("  %s -> %s: overflow" % (net, other))
                     continue
                 earlier = old.resimulate(old_values, other, value)
                 if pinned & set(earlier):
@@ -575,7 +565,6 @@ def main():
                 for changed_net, previous in earlier.items():
                     old_values[changed_net] = previous
                 score = (after, len(plan["gates"]))
-                if False: print("  %s (%d points) -> %s distance %d gates %d after %d of %d" % (net, new_fanout_points[net], other, ones(old_values[other] ^ value), len(plan["gates"]), after, total))
                 if after < total and (best is None or score < best[0]):
                     best = (score, net, other, plan, value)
         if best is None:
@@ -597,95 +586,6 @@ def main():
         substitutions.append({"net": other, "source": plan["top"]})
         print("rectify %s with %s (%d gates): differing samples %d, endpoints %d" %
               (other, net, len(plan["gates"]), sum(wrong.values()), len(wrong)))
-
-    # an old net that feeds many wrong endpoints may come right as its old value gated by some new net: its
-    # needed value is found by forcing it to 0 and to 1
-    while wrong:
-        count_wrong = defaultdict(int)
-        for point in wrong:
-            for net in old.cone([old_points[point]]):
-                count_wrong[net] += 1
-        ranked = sorted((net for net in count_wrong if net in targets_set), key=lambda net: (-count_wrong[net], net))
-        delta_nets = sorted(new.cone(new_points[point] for point in wrong))
-        best = None
-        tried = 0
-        for net in ranked:
-            if tried >= TRIED_GATED or count_wrong[net] < 2:
-                break
-            # a net whose fan-out is mostly right endpoints cannot carry the change alone
-            reach = old.reach(net, 2 * count_wrong[net] + 8, points_at)
-            if reach is None:
-                continue
-            tried += 1
-            reach |= {net}
-            affected = set(point for other in reach for point in points_at.get(other, ()))
-            correct = {}
-            for forced in (0, MASK):
-                earlier = old.resimulate(old_values, net, forced)
-                good = MASK
-                for point in affected:
-                    good &= ~(new_values[new_points[point]] ^ old_values[old_points[point]]) & MASK
-                correct[forced] = good
-                for changed_net, previous in earlier.items():
-                    old_values[changed_net] = previous
-            if DEBUG:
-                print("  gated try %s wrong %d affected %d impossible %d need1 %d need0 %d" % (net, count_wrong[net], len(affected), ones(~(correct[0] | correct[MASK]) & MASK), ones(correct[MASK] & ~correct[0] & MASK), ones(correct[0] & ~correct[MASK] & MASK)))
-            if (correct[0] | correct[MASK]) != MASK:
-                continue
-            need_high = correct[MASK] & ~correct[0] & MASK
-            need_low = correct[0] & ~correct[MASK] & MASK
-            current = old_values[net]
-            for candidate in delta_nets:
-                value = new_values[candidate]
-                for combine, inverted in (("and", False), ("or", False), ("and", True), ("or", True), ("alone", False), ("alone", True)):
-                    operand = value ^ (MASK if inverted else 0)
-                    result = {"and": current & operand, "or": current | operand, "alone": operand}[combine]
-                    if (result & need_low) or ((result ^ MASK) & need_high):
-                        continue
-                    plan = {"refs": {}, "leaves": set(), "gates": [], "limit": 60}
-                    try:
-                        top = realize(candidate, reach, plan)
-                    except OverflowError:
-                        continue
-                    if inverted:
-                        gate = {"master": INVERTER, "output": "Y", "inputs": {"A": top}, "value": operand, "from": candidate}
-                        plan["gates"].append(gate)
-                        top = ("plan", gate)
-                    if combine != "alone":
-                        gate = {"master": AND_GATE if combine == "and" else OR_GATE, "output": "Y",
-                                "inputs": {"A": ("old", net), "B": top}, "value": result, "from": candidate}
-                        plan["gates"].append(gate)
-                        top = ("plan", gate)
-                    score = (-count_wrong[net], len(plan["gates"]))
-                    if best is not None and score >= best[0]:
-                        continue
-                    earlier = old.resimulate(old_values, net, result)
-                    spoiled = pinned & set(earlier)
-                    for changed_net, previous in earlier.items():
-                        old_values[changed_net] = previous
-                    if spoiled:
-                        continue
-                    best = (score, net, top, plan, result)
-            if best is not None and best[1] == net:
-                break
-        if best is None:
-            break
-        score, net, top, plan, result = best
-        earlier = old.resimulate(old_values, net, result)
-        reindex(earlier)
-        for point in set(point for changed_net in earlier for point in points_at.get(changed_net, ())):
-            gap = distance(point)
-            if gap:
-                wrong[point] = gap
-            else:
-                wrong.pop(point, None)
-        for gate in plan["gates"]:
-            gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
-            added.append(gate)
-            committed[gate["value"]] = gate
-        pinned.update(leaf for leaf in plan["leaves"] if leaf != net)
-        substitutions.append({"net": net, "source": top})
-        print("gate %s (%d gates): endpoints %d" % (net, len(plan["gates"]), len(wrong)))
 
     # endpoints that no rectified net brings right take a copy of their own cone, entered ahead of the buffers
     # that feed them alone
