@@ -1364,11 +1364,3 @@ These points are known to be open in the current design and its trial runs.
   ``+test=link_overflow`` (``make bench-open``) loses two next-packet links, and
   49 cells are never sent. Release 1.0 and 1.1 both fail it. The fix is not
   taken yet.
-* Returns during a resync in the simulator. In ``+test=model +seed=1``, run in
-  the simulator (``make bench``), the bench matches returns that arrive during a
-  resync by their cell count, and two packets of queue 51 with 18 cells each
-  (packets 1832 and 1840) straddle the absolute message. The return of packet
-  1840 is matched to packet 1832, whose cells the absolute counted, so packet
-  1840's return is reported missing although it arrived at 47,668.77 ns. The
-  RTL of release 1.0 fails the same run the same way with seeds 4 and 6. The
-  sign-off bench runs in Verilator, whose traffic for the same seed passes.

@@ -88,9 +88,6 @@ Open:
   the interface's limit Bursts of starts, which `+test=take_wait` checks.
 - Mutants 12 and 103 survive. The design review, section Surviving mutants, argues that no accepted input tells
   them from the design.
-- `+test=model` with seed 1 fails in the simulator (`make bench`), where the bench matches returns during a
-  resync by their cell count, and passes in Verilator, which sign-off runs (the specification, section Open
-  points).
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 - The ECO's RTL change is made in rtl/ itself, and the frozen design is rebuilt from its commit by `make
