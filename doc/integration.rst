@@ -527,3 +527,45 @@ hold, and ``csr_wdata`` needs 12.5 ps more setup against a 5 ns reg_clk period.
 The hand-off SDC of each mode names a register of this layout near the mean
 core_clk arrival as the reference pin of the mapper and egress budgets, and that
 register changed, so the chip takes the new SDC files with the netlist.
+
+Changes from release 1.1
+========================
+
+Release 1.2 fixes the link write buffer overflow of design review DR-34 and is
+built as a functional ECO on release 1.1's routed layout (ECO 5,
+runs/eco05.rst). It adds 853 cells, removes 164 gates that the patch left
+driving nothing, and keeps every other cell of release 1.1 in its place, with the
+outline, the pins and their order, the power grid, the clock tree, the scan
+chains and the abstract. The figures below come from the Liberty views of ECO 5
+and of the release build of commit b93ea17, read by ``flow/views_check.py``
+(insertion and clock-to-output) and ``flow/liberty_compare.py`` (setup and hold
+of the inputs).
+
+.. table:: Clock insertion of the Liberty views, release 1.1 and 1.2 (ps)
+
+   ========== ================= ================= =================
+   Clock      SS                TT                FF
+   ========== ================= ================= =================
+   core_clk   201.8 to 261.0    152.5 to 199.4    124.8 to 166.7
+   (1.2)      202.0 to 261.0    152.6 to 199.4    unchanged
+   pkt_clk    81.2 to 95.0      61.4 to 71.9      50.4 to 59.4
+   (1.2)      unchanged         unchanged         unchanged
+   reg_clk    54.5 to 63.3      43.0 to 49.1      36.2 to 41.5
+   (1.2)      unchanged         unchanged         36.2 to 41.4
+   ========== ================= ================= =================
+
+The latest clock-to-output of every port is within 0.8 ps of release 1.1's
+(``scan_out`` leaves 0.8 ps earlier at SS, ``csr_ack`` 0.4 ps later), and the
+earliest within 0.4 ps. Of the input requirements, ``csr_write`` needs 1.9 ps
+more setup at FF, ``csr_req`` 1.2 ps less at TT and ``scan_in`` up to 1.5 ps
+less. Every other requirement moved by less than 0.5 ps, the mapper and packet
+inputs included, because the patch lies in the queue manager and touches no
+port's path. The chip keeps its floorplan, pins and routing, and takes the new
+netlist, parasitics and Liberty views. The hand-off SDC of each mode names a
+register near the mean core_clk arrival as the reference pin of the mapper and
+egress budgets, and in release 1.2 that is another register of the same tree
+(``u_prefetch.answer_container[4]`` in place of ``u_prefetch.answer_eop`` in
+func, and ``u_cell_writer.open_map[503]`` in place of
+``u_free_map.g_pair[1].map[122]`` in shift), so the chip takes the new SDC files
+too.
+The budgets themselves are unchanged.
