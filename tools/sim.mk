@@ -63,12 +63,14 @@ bench-random-reset:
 
 # faults put into the bench's view must make its checks fail with the given text
 BENCH_INJECTIONS ?= tests/cases/bench_injections.tsv
+BENCH_BAD_SOURCES ?=
 BENCH_BAD_LOG = $(TB_BUILD)/$(basename $(notdir $(BENCH_INJECTIONS)))
 
 bench-bad:
 	@mkdir -p $(TB_BUILD)
 	@status=0; n=0; while IFS='	' read -r args text; do n=$$((n + 1)); \
-	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $$args +period_ns=$(TB_PERIOD) > $(BENCH_BAD_LOG)_$$n.log 2>&1; \
+	  $(TB_POPPY) --top $(TB_TOP) --seed 1 $(TB_SOURCES) $(BENCH_BAD_SOURCES) $$args +period_ns=$(TB_PERIOD) \
+	    > $(BENCH_BAD_LOG)_$$n.log 2>&1; \
 	  if grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_BAD_LOG)_$$n.log | tail -n 1 | grep -qx 'BENCH FAIL' \
 	    && grep -qF -- "$$text" $(BENCH_BAD_LOG)_$$n.log; then \
 	    echo "$$args: fails with '$$text'"; \
@@ -76,9 +78,9 @@ bench-bad:
 	done < $(BENCH_INJECTIONS); \
 	if [ $$n -eq 0 ]; then echo "no faults in $(BENCH_INJECTIONS)"; status=1; fi; exit $$status
 
-# every store check of the bench on a fault forced into its store
+# every store check of the bench on a fault forced into its store, with the forces kept out of the sign-off bench
 bench-stores-bad:
-	@$(MAKE) --no-print-directory bench-bad BENCH_INJECTIONS=tests/cases/store_faults.tsv
+	@$(MAKE) --no-print-directory bench-bad BENCH_INJECTIONS=tests/cases/store_faults.tsv BENCH_BAD_SOURCES=tb/shp_store_faults.sv
 
 # the return FIFO run with the fill monitor bound into the queue manager, which the sign-off bench may not reach
 bench-return-fill:
