@@ -62,9 +62,7 @@
     "files": [
       "build/eco/source/tb/shp_tb_pkg.sv",
       "build/eco/source/tb/shp_ref_model.sv",
-      "build/eco/source/tb/shp_store_checks.sv",
-      "build/eco/source/tb/jurmala_shp_tb.sv",
-      "build/eco/source/tb/shp_append_wait_monitor.sv"
+      "build/eco/source/tb/jurmala_shp_tb.sv"
     ],
     "inc": [
       "build/eco/source/tb"
@@ -84,8 +82,7 @@
       "+test=return_fifo",
       "+test=take_wait",
       "+test=quanta",
-      "+test=turn_end",
-      "+test=link_overflow"
+      "+test=turn_end"
     ]
   },
   "spec": "doc/plan.rst",

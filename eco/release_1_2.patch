@@ -219,7 +219,7 @@ index ba9c332..013bca0 100644
               m.exempt_boundaries, m.exempt_short, m.exempt_payoff, m.exempt_quanta, m.exempt_idle, m.exempt_choices);
      if (errors == 0)
 diff --git a/tb/jurmala_shp_tb_tests.svh b/tb/jurmala_shp_tb_tests.svh
-index e9e3cc4..81da307 100644
+index e9e3cc4..8a39a60 100644
 --- a/tb/jurmala_shp_tb_tests.svh
 +++ b/tb/jurmala_shp_tb_tests.svh
 @@ -2211,6 +2211,54 @@
@@ -277,7 +277,15 @@ index e9e3cc4..81da307 100644
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2242,6 +2290,7 @@
+@@ -2222,6 +2270,7 @@
+       "ingress": begin
+         test_ingress();
+         test_links();
++        test_link_overflow();
+       end
+       "resync": test_resync();
+       "resets": begin
+@@ -2242,6 +2291,7 @@
        "turn_deficit": test_turn_deficit();
        "rr_order": test_rr_order();
        "link_overflow": test_link_overflow();
@@ -419,10 +427,10 @@ index 9e440db..1a433dc 100644
          end
 diff --git a/tb/shp_store_checks.sv b/tb/shp_store_checks.sv
 new file mode 100644
-index 0000000..3fb2f64
+index 0000000..704ed22
 --- /dev/null
 +++ b/tb/shp_store_checks.sv
-@@ -0,0 +1,468 @@
+@@ -0,0 +1,245 @@
 +module shp_store_checks #(
 +  parameter int CONTAINERS = 48
 +) (
@@ -447,12 +455,22 @@ index 0000000..3fb2f64
 +  localparam logic [1:0] PENDING = 2'd1;
 +  localparam logic [1:0] READY = 2'd2;
 +
-+  function automatic void check(string name, int depth, int level, int writes, int reads);
++  // the name of a store is formatted only when its check fails
++  function automatic int fault(int depth, int level, int writes, int reads);
 +    if (level + writes - reads > depth)
-+      store_fail($sformatf("store overflow: %s", name));
++      return 1;
 +    if (reads > level)
-+      store_fail($sformatf("store underflow: %s", name));
++      return 2;
++    return 0;
 +  endfunction
++
++  function automatic void report(int code, string name);
++    store_fail($sformatf("store %s: %s", (code == 1) ? "overflow" : "underflow", name));
++  endfunction
++
++  `define STORE_CHECK(name, depth, level, writes, reads) \
++    if (fault(depth, level, writes, reads) != 0) \
++      report(fault(depth, level, writes, reads), name)
 +
 +  // checks start once each reset has been seen, since the state before it is arbitrary
 +  bit core_started;
@@ -481,69 +499,71 @@ index 0000000..3fb2f64
 +  assign crossing_off = !core_started || !pkt_started || (pkt_reset !== 1'b0) || (ingress_reset !== 1'b0);
 +
 +  // ingress fifo, written on pkt_clk
-+  int ingress_level;
++  int ingress_written;
++  int ingress_read;
 +
 +  always @(posedge pkt_clk)
 +    if (!crossing_off) begin
-+      ingress_level = int'(7'(u_ingress.write_pointer - u_cell_writer.read_pointer));
-+      check("ingress FIFO", INGRESS_DEPTH, ingress_level, int'(u_ingress.fifo_write), 0);
++      ingress_written = int'(7'(u_ingress.write_pointer - u_cell_writer.read_pointer));
++      `STORE_CHECK("ingress FIFO", INGRESS_DEPTH, ingress_written, int'(u_ingress.fifo_write), 0);
 +      if (u_ingress.valid_q === 1'b1 && u_ingress.room !== 1'b1)
 +        store_fail("store overflow: ingress FIFO, word lost");
 +    end
 +
 +  always @(posedge core_clk)
 +    if (!crossing_off) begin
-+      ingress_level = int'(7'(u_ingress.write_pointer - u_cell_writer.read_pointer));
-+      check("ingress FIFO", INGRESS_DEPTH, ingress_level, 0, int'(u_cell_writer.fifo_read));
++      ingress_read = int'(7'(u_ingress.write_pointer - u_cell_writer.read_pointer));
++      `STORE_CHECK("ingress FIFO", INGRESS_DEPTH, ingress_read, 0, int'(u_cell_writer.fifo_read));
 +    end
 +
 +  // credit fifo, written on core_clk and read on pkt_clk
-+  int credit_level;
++  int credit_written;
++  int credit_read;
 +
 +  always @(posedge core_clk)
 +    if (!crossing_off) begin
-+      credit_level = int'(5'(u_credit.write_pointer - u_credit.read_pointer));
-+      check("credit FIFO", CREDIT_DEPTH, credit_level, int'(u_credit.pushes), 0);
++      credit_written = int'(5'(u_credit.write_pointer - u_credit.read_pointer));
++      `STORE_CHECK("credit FIFO", CREDIT_DEPTH, credit_written, int'(u_credit.pushes), 0);
 +    end
 +
 +  always @(posedge pkt_clk)
 +    if (!crossing_off) begin
-+      credit_level = int'(5'(u_credit.write_pointer - u_credit.read_pointer));
-+      check("credit FIFO", CREDIT_DEPTH, credit_level, 0, int'(u_credit.pop));
++      credit_read = int'(5'(u_credit.write_pointer - u_credit.read_pointer));
++      `STORE_CHECK("credit FIFO", CREDIT_DEPTH, credit_read, 0, int'(u_credit.pop));
 +    end
 +
 +  // core stores
 +  always @(posedge core_clk)
 +    if (!core_off) begin
-+      check("bank write queue 0", BANK_DEPTH, int'(u_bank_array.g_bank[0].count), int'(u_bank_array.g_bank[0].push),
++      `STORE_CHECK("bank write queue 0", BANK_DEPTH, int'(u_bank_array.g_bank[0].count), int'(u_bank_array.g_bank[0].push),
 +            int'(u_bank_array.g_bank[0].pop));
-+      check("bank write queue 1", BANK_DEPTH, int'(u_bank_array.g_bank[1].count), int'(u_bank_array.g_bank[1].push),
++      `STORE_CHECK("bank write queue 1", BANK_DEPTH, int'(u_bank_array.g_bank[1].count), int'(u_bank_array.g_bank[1].push),
 +            int'(u_bank_array.g_bank[1].pop));
-+      check("bank write queue 2", BANK_DEPTH, int'(u_bank_array.g_bank[2].count), int'(u_bank_array.g_bank[2].push),
++      `STORE_CHECK("bank write queue 2", BANK_DEPTH, int'(u_bank_array.g_bank[2].count), int'(u_bank_array.g_bank[2].push),
 +            int'(u_bank_array.g_bank[2].pop));
-+      check("bank write queue 3", BANK_DEPTH, int'(u_bank_array.g_bank[3].count), int'(u_bank_array.g_bank[3].push),
++      `STORE_CHECK("bank write queue 3", BANK_DEPTH, int'(u_bank_array.g_bank[3].count), int'(u_bank_array.g_bank[3].push),
 +            int'(u_bank_array.g_bank[3].pop));
 +
-+      check("commit queue", COMMIT_DEPTH, int'(u_cell_writer.commit_count), int'(u_cell_writer.pushes),
++      `STORE_CHECK("commit queue", COMMIT_DEPTH, int'(u_cell_writer.commit_count), int'(u_cell_writer.pushes),
 +            int'(u_cell_writer.commit_pop));
 +
-+      check("link buffer 0", LINK_DEPTH, int'(u_link_store.g_macro[0].count),
++      `STORE_CHECK("link buffer 0", LINK_DEPTH, int'(u_link_store.g_macro[0].count),
 +            int'(u_link_store.g_macro[0].manager_here) + int'(u_link_store.g_macro[0].writer_here),
 +            int'(u_link_store.g_macro[0].drain));
-+      check("link buffer 1", LINK_DEPTH, int'(u_link_store.g_macro[1].count),
++      `STORE_CHECK("link buffer 1", LINK_DEPTH, int'(u_link_store.g_macro[1].count),
 +            int'(u_link_store.g_macro[1].manager_here) + int'(u_link_store.g_macro[1].writer_here),
 +            int'(u_link_store.g_macro[1].drain));
 +
-+      check("append register", 1, int'(u_queue_manager.append_held),
++      `STORE_CHECK("append register", 1, int'(u_queue_manager.append_held),
 +            int'(u_queue_manager.append_valid & u_queue_manager.append_ready), int'(u_queue_manager.append_go));
 +
-+      check("promotion register", 1, int'(u_refill.promote_held), int'(u_refill.promote_load), int'(u_refill.promote_go));
-+      check("take arbiter register", 1, int'(u_refill.chosen_held), int'(u_refill.pick) + int'(u_refill.promote_overflow),
++      `STORE_CHECK("promotion register", 1, int'(u_refill.promote_held), int'(u_refill.promote_load), int'(u_refill.promote_go));
++      `STORE_CHECK("take arbiter register", 1, int'(u_refill.chosen_held), int'(u_refill.pick) + int'(u_refill.promote_overflow),
 +            int'(u_refill.chosen_go));
 +
-+      check("free map 0", PAIR_CELLS, int'(u_free_map.g_pair[0].count), int'(u_free_map.g_pair[0].count_in),
++      `STORE_CHECK("free map 0", PAIR_CELLS, int'(u_free_map.g_pair[0].count), int'(u_free_map.g_pair[0].count_in),
 +            int'(u_free_map.allocate[0]));
-+      check("free map 1", PAIR_CELLS, int'(u_free_map.g_pair[1].count), int'(u_free_map.g_pair[1].count_in),
++      `STORE_CHECK("free map 1", PAIR_CELLS, int'(u_free_map.g_pair[1].count), int'(u_free_map.g_pair[1].count_in),
 +            int'(u_free_map.allocate[1]));
 +      if (u_free_map.allocate[0] === 1'b1 && u_free_map.ready_valid[0] !== 1'b1)
 +        store_fail("store underflow: free map 0");
@@ -554,7 +574,7 @@ index 0000000..3fb2f64
 +  // the return fifo also empties at a packet reset
 +  always @(posedge core_clk)
 +    if (!core_off && ingress_reset === 1'b0)
-+      check("return FIFO", RETURN_DEPTH, int'(u_queue_manager.owed_count), int'(u_queue_manager.owed_push),
++      `STORE_CHECK("return FIFO", RETURN_DEPTH, int'(u_queue_manager.owed_count), int'(u_queue_manager.owed_push),
 +            int'(u_queue_manager.owed_pop));
 +
 +  // descriptor slots and cell windows
@@ -609,7 +629,7 @@ index 0000000..3fb2f64
 +      end
 +      for (int event_index = 0; event_index < 4; event_index++)
 +        if (head_queue[event_index] >= 0)
-+          check($sformatf("next head of queue %0d", head_queue[event_index]), 1,
++          `STORE_CHECK($sformatf("next head of queue %0d", head_queue[event_index]), 1,
 +                int'(u_prefetch.hints[head_queue[event_index] / 4].valid[head_queue[event_index] % 4]),
 +                head_writes[event_index], head_reads[event_index]);
 +    end
@@ -638,7 +658,52 @@ index 0000000..3fb2f64
 +    acknowledge_before <= u_csr.acknowledge;
 +  end
 +
-+  // faults put into the design (+store_fault=NAME) to see each check fail once
++  `undef STORE_CHECK
++
++endmodule
++
++// a netlist has none of the signals that the checks read
++`ifdef JURMALA_SHP_RTL
++bind jurmala_shp shp_store_checks #(
++  .CONTAINERS (CONTAINERS)
++) u_store_checks (
++  .core_clk      (core_clk),
++  .pkt_clk       (pkt_clk),
++  .reg_clk       (reg_clk),
++  .core_reset    (core_reset),
++  .pkt_reset     (pkt_reset),
++  .reg_reset     (reg_reset),
++  .ingress_reset (ingress_reset)
++);
++`endif
+diff --git a/tb/shp_store_faults.sv b/tb/shp_store_faults.sv
+new file mode 100644
+index 0000000..b3cca4d
+--- /dev/null
++++ b/tb/shp_store_faults.sv
+@@ -0,0 +1,268 @@
++module shp_store_faults #(
++  parameter int CONTAINERS = 48
++) (
++  input logic core_clk,
++  input logic pkt_clk,
++  input logic reg_clk,
++  input logic core_reset
++);
++
++  import shp_tb_pkg::*;
++
++  localparam int INGRESS_DEPTH = 64;
++  localparam int BANK_DEPTH = 4;
++  localparam int COMMIT_DEPTH = 4;
++  localparam int LINK_DEPTH = 4;
++  localparam int RETURN_DEPTH = 6 + (CONTAINERS + 7) / 2;
++  localparam int CREDIT_DEPTH = 16;
++  localparam int PAIR_CELLS = 256;
++  localparam logic [1:0] PENDING = 2'd1;
++  localparam logic [1:0] READY = 2'd2;
++
++  // each fault forces writes into a full store or reads from an empty one, and the run ends soon after
 +  `define STORE_FILL(clk, write, read, cycles) \
 +    begin \
 +      force write = 1'b1; \
@@ -849,7 +914,7 @@ index 0000000..3fb2f64
 +        end
 +        "request_over": begin
 +          settle();
-+          while (!(request_held && u_csr_port.request === 1'b1))
++          while (!(u_store_checks.request_held && u_csr_port.request === 1'b1))
 +            @(negedge reg_clk);
 +          held_address = u_csr_port.request_address;
 +          force u_csr_port.request_address = ~held_address;
@@ -877,20 +942,14 @@ index 0000000..3fb2f64
 +
 +endmodule
 +
-+// a netlist has none of the signals that the checks read
-+`ifdef JURMALA_SHP_RTL
-+bind jurmala_shp shp_store_checks #(
++bind jurmala_shp shp_store_faults #(
 +  .CONTAINERS (CONTAINERS)
-+) u_store_checks (
-+  .core_clk      (core_clk),
-+  .pkt_clk       (pkt_clk),
-+  .reg_clk       (reg_clk),
-+  .core_reset    (core_reset),
-+  .pkt_reset     (pkt_reset),
-+  .reg_reset     (reg_reset),
-+  .ingress_reset (ingress_reset)
++) u_store_faults (
++  .core_clk   (core_clk),
++  .pkt_clk    (pkt_clk),
++  .reg_clk    (reg_clk),
++  .core_reset (core_reset)
 +);
-+`endif
 diff --git a/tb/shp_tb_pkg.sv b/tb/shp_tb_pkg.sv
 index 9f793f5..cc00b80 100644
 --- a/tb/shp_tb_pkg.sv
