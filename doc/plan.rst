@@ -1038,11 +1038,15 @@ A cell leaves its free map once at allocation and comes back once, at the releas
 of its packet's word in the request loop or at the drop of the open packet, so the
 count of a pair never exceeds 256.
 
-The testbench checks every store above for overflow and underflow in every run,
-with a message that names the store (for example ``store overflow: link buffer
-1``), and fails the run on either. ``make bench-stores-bad`` forces writes into
-each store while it is full and reads while it is empty, one short run each, and
-fails unless every run reports its store.
+The testbench checks every store above for overflow and underflow in every run
+of ``make bench`` and ``make bench-verilator``, with a message that names the store
+(for example ``store overflow: link buffer 1``), and fails the run on either.
+``make bench-stores-bad`` forces writes into each store while it is full and reads
+while it is empty, one short run each, and fails unless every run reports its
+store. The checks bind into the design's hierarchy, which sign-off's bench may not
+reach, so sign-off's twelve runs leave them out. There the link write buffers keep
+the overflow assertion of the RTL (``link_overflow`` in the link store), and the
+other stores have no check of their own in those runs.
 
 Resets
 ======
