@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-usage: eco_cone.py OLD.v NEW.v OUT_DIR LIBERTY...
+usage: eco_cone.py [--exact FILE] OLD.v NEW.v OUT_DIR LIBERTY...
 
 Both netlists are simulated on the same random values of every port, register output and macro output, which
 keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
@@ -9,6 +9,10 @@ port) whose values differ has changed. Old nets then take the function of the ne
 get one input moved onto a new net, and endpoints left over take their whole new cone. A new net is copied gate
 by gate until it meets a net whose values some net of the old netlist already has. Gates of the old netlist that
 then drive nothing are swept.
+
+Endpoints listed in the --exact file (instance, pin and bit, tab-separated, as eco_patch.tsv gives them) take a
+copy of their whole new cone down to registers, macros and ports, which is equal to the new netlist by
+construction. The equivalence check names the endpoints that the simulation let through wrongly.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -391,8 +395,17 @@ def ones(value):
 
 
 def main():
-    old_path, new_path, out_dir = sys.argv[1:4]
-    cells = read_liberty(sys.argv[4:])
+    arguments = sys.argv[1:]
+    exact = set()
+    if arguments[:1] == ["--exact"]:
+        with open(arguments[1]) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, pin, bit = line.rstrip("\n").split("\t")
+                    exact.add((name, pin, int(bit)))
+        arguments = arguments[2:]
+    old_path, new_path, out_dir = arguments[:3]
+    cells = read_liberty(arguments[3:])
     old = Design(old_path, cells)
     new = Design(new_path, cells)
 
@@ -482,10 +495,13 @@ def main():
         if net in plan["refs"]:
             return plan["refs"][net]
         value = new_values[net]
-        if value in committed:
+        strict = plan.get("exact", False)
+        if not strict and value in committed:
             plan["refs"][net] = ("gate", committed[value])
             return plan["refs"][net]
-        found = match(net, avoid)
+        driver = new.driver.get(net)
+        is_source = (driver is None and new.ports.get(net) == "input") or (driver is not None and new.is_state(driver[0]))
+        found = match(net, avoid) if not strict or is_source else None
         if found is not None:
             plan["refs"][net] = ("old", found)
             plan["leaves"].add(found)
@@ -686,6 +702,22 @@ def main():
         print("rewire %s/%s (%d gates): endpoints %d" % (name, pin_name, cost, len(wrong)))
 
     moves = []
+    for point in sorted(exact):
+        if point not in new_points:
+            raise SystemExit("eco_cone: exact endpoint %s is not in the new netlist" % (point,))
+        plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+        top = realize(new_points[point], set(), plan)
+        for gate in plan["gates"]:
+            gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+            added.append(gate)
+        load, old_net = head_pin(point)
+        if load is None:
+            raise SystemExit("eco_cone: output %s is driven by a gate of its own, which this script does not move" % point[1])
+        moves.append({"point": point, "load": load, "source": top})
+        wrong.pop(point, None)
+    exact_moves = len(moves)
+    print("exact cones of %d endpoints: gates added %d in all" % (exact_moves, len(added)))
+
     for point in sorted(wrong):
         plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None}
         top = realize(new_points[point], set(), plan)
@@ -698,10 +730,10 @@ def main():
             raise SystemExit("eco_cone: output %s is driven by a gate of its own, which this script does not move" % point[1])
         moves.append({"point": point, "load": load, "source": top})
     print("copied cones of %d endpoints: gates added %d in all" % (len(moves), len(added)))
-    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires)
+    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves)
 
 
-def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires):
+def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves):
     # nets of the routed netlist are named by their driver pins or ports, which keep their names there
     found = {}
 
@@ -750,7 +782,8 @@ def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires):
         masters[gate["master"]] += 1
     with open(out_dir + "/eco_patch.rpt", "w") as handle:
         handle.write("endpoints changed %d\n" % len(changed))
-        handle.write("nets rectified %d, gate inputs moved %d, endpoints given a copied cone %d\n" % (len(substitutions), len(rewires), len(moves)))
+        handle.write("nets rectified %d, gate inputs moved %d, endpoints given a copied cone %d (%d of them exact)\n"
+                     % (len(substitutions), len(rewires), len(moves), exact_moves))
         for substitution in substitutions:
             kind, item = substitution["source"]
             handle.write("  %s from %s\n" % (substitution["net"], item["name"] if kind != "old" else item))

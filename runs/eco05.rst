@@ -60,3 +60,21 @@ threshold within their footprint, left the worst path at -17.8 ps on global rout
 cells. Locking the start's cells during the repair stopped the resizer from shifting 30 neighbours by a site or
 more, and holding the untouched nets out of ``repair_design`` kept it off the reset inputs, whose recovery
 requirement an earlier trial had moved by 33 ps.
+
+Equivalence
+-----------
+
+Sign-off's equivalence check on the first whole trial (S17) proved every register and macro input but fifteen:
+seven bits of ``u_queue_manager.queue1`` and the eight address pins of ``u_qhead``.
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 756 s
+           fail registers: 7 of 19238 registers' next states differ from the synthesised netlist: u_queue_manager.queue1[0], ...
+           fail macros: 8 of 1080 macro inputs differ from the synthesised netlist: u_queue_ram.u_qhead/addr_in[0], ...
+
+The simulation had found these endpoints equal to the new netlist on all 8,192 samples, so the difference lies
+in input combinations that random values at the four densities did not reach: both are the queue multiplexer of
+stage 0, whose select terms combine the take, register, append, return and sweep conditions. The sixteen
+endpoints of that multiplexer (``eco/exact_endpoints.tsv``) now take an exact copy of their new cone, down to
+registers, macros and ports, which is equal to the new netlist by construction.
