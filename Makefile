@@ -95,8 +95,10 @@ define release_tree
 		&& echo $$commit > $(RELEASE_DIR).commit; fi
 endef
 
-# the release's own make reaches this repository for the release it starts from
-RELEASE_MAKE = GIT_DIR=$(shell git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_DIR) --no-print-directory
+# The release's own make reaches this repository for the release it starts from, and takes none of this make's
+# settings, so that a build folder or start given here does not move the release's.
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u ECO_START -u SOURCE_DIR -u FLOW_DIR GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	$(MAKE) -C $(RELEASE_DIR) --no-print-directory
 
 release:
 	$(release_tree)

@@ -225,7 +225,7 @@ foreach name [dict keys $touched] {
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -skip_placing_again
 
-# then the start's gates behind the patch, which may change threshold or size in their own footprint
+# then the start's gates behind the patch, which may change threshold, so that none of them moves
 set front [lmap inst [$block getInsts] { if {![string match eco12_gate_* [$inst getName]]} continue; set inst }]
 set behind [dict create]
 while {[llength $front]} {
@@ -247,10 +247,9 @@ foreach name [dict keys $behind] {
     set cell [get_cells -quiet $name]
     if {[llength $cell]} { unset_dont_touch $cell }
 }
-puts "eco: [dict size $behind] cells behind the patch may be resized"
+puts "eco: [dict size $behind] cells behind the patch may change threshold"
 foreach inst $locked { $inst setPlacementStatus PLACED }
-repair_timing -setup -setup_margin 0 -few_cells -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-    -skip_last_gasp -skip_cell_moves -skip_placing_again -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -few_cells -sequence vt_swap -skip_last_gasp -skip_placing_again
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 foreach inst $locked { $inst setPlacementStatus LOCKED }

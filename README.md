@@ -7,33 +7,29 @@ cells to the engine as credits, and answers each mapper request with one 128-bit
 one word every cycle (104.8 Gb/s at 818.7 MHz). It is one flat level, `jurmala_shp`, on ASAP7, with ten SRAM
 macros, four clock domains in two modes (`func` and `shift`) and sixteen scan chains.
 
-![layout of release 1.1](doc/layout.png)
+![layout of release 1.2](doc/layout.png)
 
-Release 1.1, commit b93ea17, is **signed off**. It fixes the round-robin order of the scheduler as a functional
-ECO on release 1.0's routed layout, with release 1.0's outline, pins, pin order, power grid and abstract.
-`make signoff` on a clean checkout of it (S16) ended with `SIGNOFF PASS jurmala_shp: 31 passed; not applicable:
-antenna, levels, faults`, with sign-off's frozen and rebuilt checks judged against release 1.0, and every project
-check passed with its bad inputs caught. The release run R4, `signoff run signoff/jurmala_shp.toml --release`
-on the same build, ended with the same line (runs/s16.rst). Release 1.0, commit 53b587b, stays
-signed off (S13 and R3, runs/s13.rst), and `make release` rebuilds it as the start of the ECO.
-The commits after b93ea17 add records, documents and the failing run `+test=link_overflow` outside sign-off's
-bench, with its row in signoff/pending, so the head has not had a `make signoff` of its own.
+Release 1.2 is the checkout's RTL and bench with the patch `eco/release_1_2.patch`, which make applies to a copy
+in build/eco/source, laid out as a functional ECO on the routed layout of release 1.1 (ECO 5, runs/eco05.rst).
+@@STATUS@@
 
-Changes from release 1.0:
+Changes from release 1.1:
 
-- The descriptor judges whether a class's queue is empty at the boundary after the last packet of its turn, and
-  keeps the class's debt when its next packet arrives before that boundary (design review DR-32). A head that
-  reaches the descriptor in the boundary's own cycle counts as arriving before it (DR-33).
-- The interface specification, section Word selection, states when the round robin chooses, when a packet counts
-  for the choice, when a queue counts as empty at a turn end, what happens to its deficit, the share bound that
-  follows, and the limit Bursts of starts (DR-27, not fixed in the design).
-- The bench checks the round-robin order against a model that keeps every state the interface allows, in 36
-  directed configurations of quanta between half and once the longest packet (`+test=turn_end`), and holds idle
-  words to the limit Bursts of starts (`+test=take_wait`).
-- The layout (ECO 4, runs/eco02.rst) added 3,531 cells, removed 370, resized 140 and moved 535, and rerouted
-  8,143 nets. The chip must time the top again with the new Liberty views, netlist and SDC files, and keeps its
-  floorplan, pins and routing. The integration notes, section Changes from release 1.0, give the insertion
-  delay and the boundary timing before and after.
+- An append is admitted only when both link write buffers have two free entries, so the queue manager's link
+  write, one cycle later, always fits. Release 1.1 lost that write under legal traffic (design review DR-34), and
+  `+test=link_overflow`, now a step of sign-off's run `+test=ingress`, passes. Appends can now wait through a run
+  of look-ahead reads of one link macro (the specification, section Link store; 18 cycles at most in the bench).
+- The specification has a table of every store of the RTL with its check or bound (section Stores), and the
+  bench checks each for overflow and underflow in every run of `make bench`, with `make bench-stores-bad` to see
+  each check fail. The pipeline model has other containers' look-ahead reads and finds the overflow on release
+  1.1's rule (`make model-no-room`).
+- The bench model matches credit returns in a resync window in the order the packets left, so `+test=model`
+  passes in both simulators with every seed tried (runs/bench_model_resync.rst).
+- A review of the RTL's departures from the plan added DR-35 to DR-38 (see Open).
+- The layout keeps release 1.1's outline, pins, pin order, power grid, clock tree, scan chains and the place of
+  every cell but 164 gates that the patch left driving nothing. @@ECO@@ The integration notes, section Changes
+  from release 1.1, give the boundary timing before and after; the chip takes the new netlist, parasitics,
+  Liberty views and SDC files.
 
 ## Targets and results
 
@@ -67,31 +63,34 @@ runs/ has the records.
 
 ## Closed and open
 
-Closed: the specification and the interface specification, three protocol models that finish without error, the
-RTL of every unit, a self-checking testbench whose twelve runs pass on the RTL and on both netlists, constraints
-for both modes, a layout flow that reaches GDS from a clean build with setup and hold met at every corner, the
-functional ECO on release 1.0's layout, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF,
-netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), and the
-integration notes. The round-robin order holds in every directed configuration, and every cause of its failures
-on release 1.0 (DR-32, DR-33) is fixed.
+Closed: the specification and the interface specification, protocol models that finish without error, the RTL
+of every unit, a self-checking testbench whose twelve runs pass on the RTL and on both netlists, constraints for
+both modes, a layout flow that reaches GDS from a clean build with setup and hold met at every corner, the
+functional ECOs on release 1.0's and release 1.1's layouts, the hand-off views (GDS, abstract LEF, Liberty at SS,
+TT and FF, netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), and
+the integration notes. The link write buffer overflow (DR-34) is fixed.
 
 Open:
 
-- A link write buffer can overflow under legal traffic (design review DR-34). With pair 0 of the cell buffer
-  full, ten containers starting 400-byte packets in consecutive cycles read ahead on one link macro in every
-  cycle, so its write buffer cannot drain, and a queue-manager link write, which has no room check, is lost.
-  `+test=link_overflow` fails on release 1.1 and on release 1.0 in the same way, with 49 cells never sent. It
-  was found after release 1.1 was signed off, runs in `make bench-open` outside sign-off's bench, and is listed
-  in signoff/pending. The design review gives a proposed fix, which needs the request loop's margin derived
-  again before it is taken.
+- A run of look-ahead reads on one link macro holds a take, and now an append, for as long as it lasts (design
+  review DR-35). With one pair of the cell buffer full and forty containers starting packets in turn, a class 0
+  packet stored 30 cycles before its boundary gives an idle word, where the bound B is 24. No data is lost.
+  `+test=lookahead_burst` fails and runs in `make bench-open`, outside sign-off's bench. A fix needs a new rule in
+  the refill and a new derivation of the look-ahead timing.
+- Three minor findings of the same review are open (DR-36 to DR-38): during a resync a return can come one cycle
+  ahead of an earlier return command's message, the credit FIFO's write pointer changes two Gray bits in a cycle
+  with two pushes, and a take in stage 1 overwrites the new-turn bit of a quantum write in stage 2.
+- The store checks bind into the design's hierarchy, which sign-off's bench may not reach, so sign-off's runs
+  leave them out; there only the link buffers' own RTL assertion runs.
+- The patch is @@SIZE@@, far above the tens of cells that one term suggests, because synthesis spread the append
+  condition over the select terms of 616 endpoints and no net of release 1.1 carries it (runs/eco05.rst). The
+  sixteen endpoints of the stage 0 queue multiplexer, which the simulation of the patch search let through and
+  the equivalence check refuted, take an exact copy of their cone.
 - DR-27 is not fixed in the design: a burst of starts on other containers costs a container idle words, within
   the interface's limit Bursts of starts, which `+test=take_wait` checks.
-- Mutants 12 and 103 survive. The design review, section Surviving mutants, argues that no accepted input tells
-  them from the design.
+- Mutants 12 and 103 of release 1.1's draw survived there (design review, section Surviving mutants). @@MUTANTS@@
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
-- The ECO's RTL change is made in rtl/ itself, and the frozen design is rebuilt from its commit by `make
-  release`, rather than kept as a patch in eco/ applied to a copy.
 
 ## Building
 
@@ -101,24 +100,27 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (about 17 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which the ECO keeps, the bad inputs of the checks, equivalence of the placed netlist with the RTL, and sign-off's early checks |
-| `make release` | release 1.0 rebuilt from commit 53b587b in build/release, the start of the ECO |
-| `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is a functional ECO of the current RTL on release 1.0's routed database, and `ECO_START=` runs the whole flow instead |
-| `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
+| `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks on the patched copy, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which both ECOs keep, the bad inputs of the checks, equivalence of the placed netlist with the RTL, and sign-off's early checks |
+| `make eco-source` | the patched copy of rtl/ and tb/ in build/eco/source, which synthesis, the bench and sign-off read |
+| `make release` | release 1.1 rebuilt from commit b93ea17 in build/release, the start of the ECO (it rebuilds release 1.0 from commit 53b587b as its own start) |
+| `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is the ECO of the patched RTL on release 1.1's routed database, and `ECO_START=` runs the whole flow instead |
+| `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp_eco.toml`, the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
 | `make model-no-room` | the pipeline model with release 1.1's append rule, which passes only when it finds the link write buffer overflow |
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
-| `make bench` | the bench in the simulator |
-| `make bench-open` | runs kept out of sign-off's bench (`+test=link_overflow`, which fails) |
+| `make bench` | the bench in the simulator, with the store checks |
+| `make bench-open` | runs kept out of sign-off's bench (`+test=lookahead_burst`, which fails) |
 | `make bench-stores-bad` | each store check of the bench on a fault forced into its store, one short run a fault |
 
-Release 1.1 is built as a functional ECO on the routed layout of release 1.0, which keeps its outline, pins,
-power grid, clock tree and the routing of unchanged logic. The current RTL is synthesized, given the release's
-scan flops and chains, and taken into the release's routed database in place of global routing. Detailed
-routing, the routed repair, the final stage, the GDS merge and the views follow as in the flow. Sign-off compares
-the result with the release's final DEF and its abstract with the committed one of release 1.0
-(runs/eco01_trial.rst has the test run, and runs/eco02.rst the ECOs that led to release 1.1).
+Release 1.2 is built as a functional ECO on the routed layout of release 1.1. The ECO's RTL and bench change is
+the patch in eco/, and the checkout's rtl/ and tb/ are those of release 1.1 (with the bench run of DR-34 added
+after it). Synthesis reads the patched copy, `flow/eco_cone.py` finds the registers and macro inputs whose next
+value changed by simulating release 1.1's routed netlist against the new one, and writes the patch as edits,
+which `flow/eco_cone.tcl` applies to the routed database in place of global routing, with every start cell
+locked. Detailed routing of the touched nets, the routed repair (which found nothing to repair), the final stage,
+the GDS merge and the views follow as in the flow. Sign-off compares the result with release 1.1's final DEF and
+its abstract with the committed one of release 1.0, which release 1.1 kept.
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
