@@ -422,6 +422,37 @@ last stage reached. A record follows for each run that decided something.
      - 15,425.6
      - `s16.rst`_
 
+   * - ECO 5a
+     - release 1.2 trial, patch of 635 gates without exact cones, on release 1.1's layout
+     - GDS and views; sign-off S17 (below)
+     - +8.2 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0 router violations
+     - 15,470.7
+     - `eco05.rst`_; 853 cells added, 164 removed, 0 moved
+   * - S17
+     - signoff run on the build of ECO 5a (not a clean build), stopped after the equivalence checks
+     - 20 checks passed; equiv and rtl failed on 15 endpoints, and the bench's store checks did not build on
+       netlists
+     - +8.2 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0 router violations
+     - 15,470.7
+     - `eco05.rst`_
+   * - ECO 5
+     - release 1.2, the patch with exact cones for the stage 0 queue multiplexer
+     - GDS and views
+     - +8.3 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - 0
+     - 0 router violations
+     - 15,575.3
+     - `eco05.rst`_; 1,933 cells added, 169 removed, 20 resized, 0 moved, 3,097 nets rerouted
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
 .. _s13.rst: s13.rst
@@ -442,3 +473,4 @@ last stage reached. A record follows for each run that decided something.
 .. _eco02.rst: eco02.rst
 .. _s15.rst: s15.rst
 .. _s16.rst: s16.rst
+.. _eco05.rst: eco05.rst
