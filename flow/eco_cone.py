@@ -11,8 +11,8 @@ by gate until it meets a net whose values some net of the old netlist already ha
 then drive nothing are swept.
 
 Endpoints listed in the --exact file (instance, pin and bit, tab-separated, as eco_patch.tsv gives them) take a
-copy of their whole new cone down to registers, macros and ports, which is equal to the new netlist by
-construction. The equivalence check names the endpoints that the simulation let through wrongly.
+copy of their new cone down to registers, macros, ports and old nets that no step of the patch reaches. The
+equivalence check names the endpoints that the simulation let through wrongly.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -499,9 +499,7 @@ def main():
         if not strict and value in committed:
             plan["refs"][net] = ("gate", committed[value])
             return plan["refs"][net]
-        driver = new.driver.get(net)
-        is_source = (driver is None and new.ports.get(net) == "input") or (driver is not None and new.is_state(driver[0]))
-        found = match(net, avoid) if not strict or is_source else None
+        found = match(net, avoid)
         if found is not None:
             plan["refs"][net] = ("old", found)
             plan["leaves"].add(found)
@@ -529,8 +527,10 @@ def main():
     old_fanin = old.cone(old_points[point] for point in changed)
     # a buffer tree takes its new value at its root
     repeater = re.compile(r"^(BUF|HB|INV)")
+    # the fan-in of the exact endpoints is left as it is, so that their copies can stop early
+    protected = old.cone(old_points[point] for point in exact if point in old_points)
     targets_all = sorted(net for net in old_fanin if net in old.driver and not old.is_source(net)
-                         and "clknet" not in net and net not in old.ports
+                         and "clknet" not in net and net not in old.ports and net not in protected
                          and not repeater.match(old.instances[old.driver[net][0]][0]))
     def words(value):
         return numpy.frombuffer(value.to_bytes(BITS // 8, "little"), dtype=numpy.uint64)
@@ -622,9 +622,11 @@ def main():
     # decides the gate's output, the value that the endpoint needs
     rewires = []
     for point in sorted(wrong):
-        if point not in wrong:
+        if point not in wrong or point in exact:
             continue
         load, net = head_pin(point)
+        if net in protected:
+            continue
         driver = old.driver.get(net)
         if driver is None or old.is_state(driver[0]):
             continue
@@ -701,12 +703,21 @@ def main():
                 wrong.pop(other, None)
         print("rewire %s/%s (%d gates): endpoints %d" % (name, pin_name, cost, len(wrong)))
 
+    # An exact cone stops only at registers, macros, ports and old nets that no rectification or moved input
+    # reaches, whose functions are those of release 1.1.
+    touched_old = set()
+    for substitution in substitutions:
+        touched_old |= old.reach(substitution["net"]) | {substitution["net"]}
+    for rewire in rewires:
+        for output, function in old.gates[old.position[rewire["gate"]]][2]:
+            touched_old |= old.reach(output) | {output}
+
     moves = []
     for point in sorted(exact):
         if point not in new_points:
             raise SystemExit("eco_cone: exact endpoint %s is not in the new netlist" % (point,))
         plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
-        top = realize(new_points[point], set(), plan)
+        top = realize(new_points[point], touched_old, plan)
         for gate in plan["gates"]:
             gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
             added.append(gate)

@@ -434,8 +434,8 @@ last stage reached. A record follows for each run that decided something.
      - `eco05.rst`_; 853 cells added, 164 removed, 0 moved
    * - S17
      - signoff run on the build of ECO 5a (not a clean build), stopped after the equivalence checks
-     - 20 checks passed; equiv and rtl failed on 15 endpoints, and the bench's store checks did not build on
-       netlists
+     - 17 checks passed; equiv and rtl failed on 15 endpoints, design failed on 13 runs and on the bench's
+       binds into the design, and mutants, gatesim, power and ir did not build the bench on netlists
      - +8.2 (flow)
      - 0
      - +10.1 (FF, flow)
