@@ -387,8 +387,8 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        buffers have two free entries (``link_room``), so the manager's write
        always fits. Appends then wait through runs of reads of one macro
        (section Link store of the specification).
-     - ``+test=link_overflow``, now in sign-off's bench, the store checks on
-       both link buffers, and the pipeline model with other containers' reads
+     - ``+test=link_overflow``, now a step of ``+test=ingress`` in sign-off's
+       bench, the store checks on both link buffers, and the pipeline model with other containers' reads
        (``make model-no-room`` finds the overflow on release 1.1's rule)
    * - DR-35
      - Pair 0 is held full as in DR-34, containers 0 to 39 are each given one

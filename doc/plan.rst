@@ -1407,8 +1407,8 @@ manager stages Q0 to Q2 with ``u_qtail`` forwarding and the ``untaken`` map, the
 slot states with the next heads, the request loop and the cell release one cycle
 after the last word. The cell writer presents a link write only when its buffer
 has two free entries, and Q0 issues an append only when both buffers have two
-free entries (``link_room``, the fix proposed under design review DR-34, which
-the RTL of release 1.1 does not have), so the queue manager's write in Q1 always
+free entries (``link_room``, the fix of design review DR-34 in release 1.2, which
+release 1.1 did not have), so the queue manager's write in Q1 always
 fits.
 Requests and new packets are chosen freely in every cycle. A boundary that the
 return FIFO's hold leaves idle changes the loop's state as a cycle without a
