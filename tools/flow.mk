@@ -95,10 +95,11 @@ else
 ECO_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 ECO_EXACT := eco/exact_endpoints.tsv
 $(B)/stamps/eco_patch: $(B)/synth/jurmala_shp.v $(dir $(ECO_START))final.v flow/eco_cone.py $(ECO_EXACT) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_CHANGED))
 $(B)/eco_patch.tcl: $(B)/stamps/eco_patch
 	@mkdir -p $(LOGS)
-	python3 flow/eco_cone.py --exact $(ECO_EXACT) $(dir $(ECO_START))final.v $(B)/synth/jurmala_shp.v $(B) $(ECO_LIBS) \
+	python3 flow/eco_cone.py --exact $(ECO_EXACT) --changed '$(ECO_CHANGED)' $(dir $(ECO_START))final.v \
+		$(B)/synth/jurmala_shp.v $(B) $(ECO_LIBS) \
 		> $(LOGS)/eco_patch.log 2>&1 \
 		|| { tail -20 $(LOGS)/eco_patch.log; false; }
 	@head -3 $(B)/eco_patch.rpt
