@@ -18,6 +18,8 @@ SIGNOFF_CONFIG := signoff/jurmala_shp_eco.toml
 
 # the patched copy of rtl/ and tb/, written again when the patch or a file it starts from changes
 ECO_PATCH := eco/release_1_2.patch
+# the registers that the patch's new logic reads, the link write buffers' counts
+ECO_CHANGED := u_link_store\.g_macro\[[01]\]\.count
 SOURCE_STAMP := build/eco/source.stamp
 $(SOURCE_STAMP): $(ECO_PATCH) $(wildcard rtl/*.sv rtl/sram/*.sv rtl/files.f tb/*.sv tb/*.svh tb/files.f) FORCE
 	@mkdir -p $(@D)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-usage: eco_cone.py [--exact FILE] OLD.v NEW.v OUT_DIR LIBERTY...
+usage: eco_cone.py [--exact FILE] [--changed REGEX] OLD.v NEW.v OUT_DIR LIBERTY...
 
 Both netlists are simulated on the same random values of every port, register output and macro output, which
 keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
@@ -11,8 +11,9 @@ by gate until it meets a net whose values some net of the old netlist already ha
 then drive nothing are swept.
 
 Endpoints listed in the --exact file (instance, pin and bit, tab-separated, as eco_patch.tsv gives them) take a
-copy of their new cone down to registers, macros, ports and old nets that no step of the patch reaches. The
-equivalence check names the endpoints that the simulation let through wrongly.
+copy of their new cone down to registers, macros, ports and old nets that no step of the patch reaches, through
+every new net that the registers named by --changed (those that the new logic reads) reach. The equivalence
+check names the endpoints that the simulation let through wrongly.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -376,6 +377,29 @@ class Design:
                 front.append(self.assigns[net])
         return found
 
+    def cone_value(self, net, source):
+        """The net's values from its own cone, with source(key) giving register, macro and port values."""
+        nets = self.cone([net])
+        values = {"'1'b0": 0, "'1'b1": -1}
+        positions = []
+        for other in nets:
+            driver = self.driver.get(other)
+            if driver is None:
+                if other in self.assigns:
+                    positions.append(self.position[("=", other)])
+                elif other not in values:
+                    values[other] = source(("port", other, 0))
+            elif self.is_state(driver[0]):
+                values[other] = source(driver)
+            else:
+                positions.append(self.position[driver[0]])
+        for position in sorted(set(positions)):
+            name, inputs, outputs = self.gates[position]
+            arguments = [values[other] for other in inputs]
+            for output, function in outputs:
+                values[output] = function(arguments)
+        return values[net]
+
     def reach(self, net):
         """Every net in the combinational fan-out of a net."""
         found = set()
@@ -397,12 +421,16 @@ def ones(value):
 def main():
     arguments = sys.argv[1:]
     exact = set()
-    if arguments[:1] == ["--exact"]:
-        with open(arguments[1]) as handle:
-            for line in handle:
-                if line.strip() and not line.startswith("#"):
-                    name, pin, bit = line.rstrip("\n").split("\t")
-                    exact.add((name, pin, int(bit)))
+    changed_sources = None
+    while arguments[:1] in (["--exact"], ["--changed"]):
+        if arguments[0] == "--exact":
+            with open(arguments[1]) as handle:
+                for line in handle:
+                    if line.strip() and not line.startswith("#"):
+                        name, pin, bit = line.rstrip("\n").split("\t")
+                        exact.add((name, pin, int(bit)))
+        else:
+            changed_sources = re.compile(arguments[1])
         arguments = arguments[2:]
     old_path, new_path, out_dir = arguments[:3]
     cells = read_liberty(arguments[3:])
@@ -490,6 +518,26 @@ def main():
     pinned = set()
     committed = {}
 
+    # An exact cone's stop at an old net is checked again on fresh samples of the two cones alone, with densities
+    # of ones down to 2% and up to 98%, which reach the rare terms of wide select logic.
+    check_generator = random.Random(34)
+    check_seeds = {}
+
+    def check_source(key):
+        if key[0] == "port" and key[1] in HELD_LOW:
+            return 0
+        if key not in check_seeds:
+            value = 0
+            for word, density in enumerate((0.5, 0.1, 0.9, 0.02, 0.98, 0.3, 0.7, 0.05)):
+                bits = sum(1 << bit for bit in range(1024) if check_generator.random() < density)
+                value |= bits << (word * 1024)
+            check_seeds[key] = value
+        return check_seeds[key]
+
+    def confirmed(net, found):
+        mask = (1 << 8192) - 1
+        return (new.cone_value(net, check_source) & mask) == (old.cone_value(found, check_source) & mask)
+
     def realize(net, avoid, plan):
         """Gates that make the new net's values from old nets outside avoid; returns a reference."""
         if net in plan["refs"]:
@@ -499,7 +547,11 @@ def main():
         if not strict and value in committed:
             plan["refs"][net] = ("gate", committed[value])
             return plan["refs"][net]
-        found = match(net, avoid)
+        driver = new.driver.get(net)
+        source = (driver is None and new.ports.get(net) == "input") or (driver is not None and new.is_state(driver[0]))
+        found = None if strict and not source and net in tainted else match(net, avoid)
+        if strict and not source and found is not None and not confirmed(net, found):
+            found = None
         if found is not None:
             plan["refs"][net] = ("old", found)
             plan["leaves"].add(found)
@@ -705,6 +757,18 @@ def main():
 
     # An exact cone stops only at registers, macros, ports and old nets that no rectification or moved input
     # reaches, whose functions are those of release 1.1.
+    # Nor does it stop at a new net that the registers read by the new logic reach, whose function may differ
+    # from every old net's in cases that the samples miss.
+    tainted = set()
+    if changed_sources is not None:
+        for name, (master, pins) in new.instances.items():
+            if changed_sources.search(name) and new.is_state(name):
+                for pin, nets in pins.items():
+                    if cells[master]["pins"][pin] == "output":
+                        for net in nets:
+                            tainted |= new.reach(net)
+        if not tainted:
+            raise SystemExit("eco_cone: no register matches %s" % changed_sources.pattern)
     touched_old = set()
     for substitution in substitutions:
         touched_old |= old.reach(substitution["net"]) | {substitution["net"]}
