@@ -28,26 +28,22 @@ every start cell locked, slew, fanout and the new paths are repaired on global r
 and untouched nets held, and only the touched nets are routed again. Sign-off's equivalence and RTL checks,
 not the simulation, prove the result.
 
-The patch report:
-
-.. code-block:: text
-
-   endpoints changed 616
-   nets rectified 40, gate inputs moved 162, endpoints given a copied cone 2
-   gates added 635
-
-Of the 616 endpoints, 576 are bits of the return FIFO, whose entries shift when a return command leaves, which
-now depends on whether an append goes. The others are the FIFO's count, the queue manager's stage 1 registers
-(kind, queue and cell count), the append register, and the address and enable pins of the queue-state macros.
-The plan predicted 635 gates and about 1,200 touched nets from the patch, up to 300 buffers and resized gates
-from the repair, and no moved start cell. The goals in ``signoff/jurmala_shp_eco.toml`` are 950 cells added and
-1,850 nets rerouted.
+Of the 616 changed endpoints, 576 are bits of the return FIFO, whose entries shift when a return command
+leaves, which now depends on whether an append goes. The others are the FIFO's count, the queue manager's stage
+1 registers (kind, queue and cell count), the append register, and the address and enable pins of the
+queue-state macros.
 
 The patch is far larger than the tens of cells that one term suggests. A chip team's tool would find the
 append condition as one net of the old netlist and gate it. Here no net of release 1.1's netlist carries it:
 the search found no old net that a single new function could replace for more than a handful of endpoints
-beyond the return FIFO's shift, whose root takes 43 copied gates. Each of the other 162 endpoints therefore
-takes its own gate input, with two to four copied gates on average.
+beyond the return FIFO's shift, whose root takes 43 copied gates. Most other endpoints therefore take their own
+gate input, with two to four copied gates each, and the sixteen endpoints of the stage 0 queue multiplexer take
+a copy of their cone of about 1,050 gates (section Equivalence below).
+
+The final patch report (below) gives 1,633 gates and 2,226 touched nets. With up to 400 buffers from the repair
+of the new paths, the plan predicts about 2,050 cells added, no moved start cell and about 3,300 rerouted nets
+(sign-off also counts nets whose wires the router shifted). The goals in ``signoff/jurmala_shp_eco.toml`` are
+2,200 cells added and 3,500 nets rerouted.
 
 Runs
 ----
@@ -76,5 +72,50 @@ seven bits of ``u_queue_manager.queue1`` and the eight address pins of ``u_qhead
 The simulation had found these endpoints equal to the new netlist on all 8,192 samples, so the difference lies
 in input combinations that random values at the four densities did not reach: both are the queue multiplexer of
 stage 0, whose select terms combine the take, register, append, return and sweep conditions. The sixteen
-endpoints of that multiplexer (``eco/exact_endpoints.tsv``) now take an exact copy of their new cone, down to
-registers, macros and ports, which is equal to the new netlist by construction.
+endpoints of that multiplexer (``eco/exact_endpoints.tsv``) now take their own copy of the new cone, and no
+earlier step may change any net in their fan-in.
+
+A first version of that copy stopped at old nets with equal samples outside the reach of the earlier steps. The
+equivalence check then proved the queue registers but still refuted the eight address pins, and a simulation
+with another seed found one differing sample on the fourth: the copy of that pin had stopped at an old net of
+the append condition. Copying the whole cone down to registers, macros and ports took 10,654 gates. The copy
+now also passes through every new net that the link buffers' count registers reach, the only registers that the
+new term reads (``ECO_CHANGED`` in the Makefile), since only those nets can differ from release 1.1's; the
+other nets it stops at are functions that release 1.1 computes unchanged. The patch report of this version:
+
+.. code-block:: text
+
+   endpoints changed 616
+   nets rectified 27, gate inputs moved 163, endpoints given a copied cone 18 (16 of them exact)
+   gates added 1633
+
+On that version the equivalence check proved the queue registers (S17 had refuted them) and the frozen check
+passed, but the eight address pins of ``u_qhead`` stayed refuted:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 204 s
+           note: placement: frozen.except allows 177 changes
+   FAIL  equiv        5 of 6 items passed, 262 s
+           fail macros: 8 of 1080 macro inputs differ from the synthesised netlist: u_queue_ram.u_qhead/addr_in[0], ...
+
+Checking each stop of the exact cones again on 8,192 fresh samples with densities of ones from 2% to 98%
+rejected none. A SAT run in Yosys on the two cones of the first address pin (440 registers and ports, the
+routed netlist's cone against the synthesized one, with the kit's Liberty functions) found a counterexample,
+and the project's simulator gives the same two values on it, so the cell models agree and the samples simply
+missed the case. Copying the cones of the sixteen endpoints down to registers, macros and ports takes 10,650
+gates, which this release does not take. The item stands in signoff/pending; the next step is to prove each stop
+of an exact cone (a SAT miter of the two cones, as above) instead of sampling it.
+
+Sign-off runs on the trial builds
+---------------------------------
+
+``signoff run ... --only design,bench,coverage,mutants,gatesim`` on the build of the patch before the exact
+cones (same RTL and bench as ECO 5) passed every item: design 14 of 14, bench 17 of 17, coverage 3 of 3,
+gatesim 24 of 24 and mutants 2 of 2, with ``bench_egress_words_per_kcycle=1000``. The mutant draw of the
+patched RTL left the same two survivors as S16 (12 in the register port, 103 in the round-robin select), which
+the design review argues. S17, the first whole run on the build before that, failed design on 13 runs (the
+limit is 12) and on the store checks' binds into the design, and its bench did not build on netlists; the link
+overflow traffic became a step of ``+test=ingress``, and the binds left sign-off's bench.
+
+No whole sign-off run and no ``make signoff`` on a clean checkout has run on ECO 5.

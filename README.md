@@ -11,7 +11,14 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 
 Release 1.2 is the checkout's RTL and bench with the patch `eco/release_1_2.patch`, which make applies to a copy
 in build/eco/source, laid out as a functional ECO on the routed layout of release 1.1 (ECO 5, runs/eco05.rst).
-@@STATUS@@
+Release 1.2 is **not signed off**. ECO 5 meets setup and hold in the flow, and sign-off's frozen check passed on
+its build, as did the design, bench, coverage, gatesim and mutant checks on the build before it (same RTL and
+bench). Sign-off's equivalence check, however, refutes the eight address pins of the head macro `u_qhead`
+against the resynthesized RTL: the patch search matched a net of release 1.1 to a new net that differs from it
+in input combinations that its samples did not reach, which a SAT run on the two cones confirmed
+(runs/eco05.rst, section Equivalence). The ECO's netlist is therefore not yet the patched RTL and must not be
+taken, and the item stands in signoff/pending. Release 1.1, commit b93ea17, stays the signed-off release, and
+the figures below are its own (S16); release 1.0, commit 53b587b, stays signed off as well.
 
 Changes from release 1.1:
 
@@ -27,7 +34,7 @@ Changes from release 1.1:
   passes in both simulators with every seed tried (runs/bench_model_resync.rst).
 - A review of the RTL's departures from the plan added DR-35 to DR-38 (see Open).
 - The layout keeps release 1.1's outline, pins, pin order, power grid, clock tree, scan chains and the place of
-  every cell but 164 gates that the patch left driving nothing. @@ECO@@ The integration notes, section Changes
+  every cell but 164 gates that the patch left driving nothing. Sign-off's frozen check on ECO 5 counted 2,098 cells added, 177 removed, 25 resized and none moved, and 3,366 nets rerouted. The integration notes, section Changes
   from release 1.1, give the boundary timing before and after; the chip takes the new netlist, parasitics,
   Liberty views and SDC files.
 
@@ -82,13 +89,16 @@ Open:
   with two pushes, and a take in stage 1 overwrites the new-turn bit of a quantum write in stage 2.
 - The store checks bind into the design's hierarchy, which sign-off's bench may not reach, so sign-off's runs
   leave them out; there only the link buffers' own RTL assertion runs.
-- The patch is @@SIZE@@, far above the tens of cells that one term suggests, because synthesis spread the append
+- Sign-off's equivalence and RTL checks refute the eight address pins of `u_qhead` on ECO 5 (see above), so
+  release 1.2 is not signed off, and `make signoff` on this checkout ends in SIGNOFF OPEN with those two rows in
+  signoff/pending. A fix checks each stop of the patch's exact cones by proof rather than by samples.
+- The patch is 1,633 gates (2,098 cells added with the repair's buffers), far above the tens of cells that one term suggests, because synthesis spread the append
   condition over the select terms of 616 endpoints and no net of release 1.1 carries it (runs/eco05.rst). The
   sixteen endpoints of the stage 0 queue multiplexer, which the simulation of the patch search let through and
   the equivalence check refuted, take an exact copy of their cone.
 - DR-27 is not fixed in the design: a burst of starts on other containers costs a container idle words, within
   the interface's limit Bursts of starts, which `+test=take_wait` checks.
-- Mutants 12 and 103 of release 1.1's draw survived there (design review, section Surviving mutants). @@MUTANTS@@
+- Mutants 12 and 103 of release 1.1's draw survived there (design review, section Surviving mutants). On the patched RTL the mutant check drew the same two survivors and passed.
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 
