@@ -104,7 +104,8 @@ rejected none. A SAT run in Yosys on the two cones of the first address pin (440
 routed netlist's cone against the synthesized one, with the kit's Liberty functions) found a counterexample,
 and the project's simulator gives the same two values on it, so the cell models agree and the samples simply
 missed the case. Copying the cones of the sixteen endpoints down to registers, macros and ports takes 10,650
-gates, which this release does not take. The item stands in signoff/pending; the next step is to prove each stop
+gates. That trial, run to the routed repair, added 13,489 cells, read -1,800 ps of setup on global routes and
+stopped in extraction with 17,999 layout faults (RCX-0577), so it is not taken either. The item stands in signoff/pending; the next step is to prove each stop
 of an exact cone (a SAT miter of the two cones, as above) instead of sampling it.
 
 Sign-off runs on the trial builds
