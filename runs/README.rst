@@ -443,9 +443,9 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,470.7
      - `eco05.rst`_
-   * - ECO 5
-     - release 1.2, the patch with exact cones for the stage 0 queue multiplexer
-     - GDS and views
+   * - ECO 5b
+     - release 1.2 trial, exact cones for the stage 0 queue multiplexer, stopping at untouched old nets
+     - GDS and views; sign-off equivalence refuted the 8 address pins of u_qhead
      - +8.3 (flow)
      - 0
      - +10.6 (FF, flow)
@@ -453,6 +453,26 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,575.3
      - `eco05.rst`_; 1,933 cells added, 169 removed, 20 resized, 0 moved, 3,097 nets rerouted
+   * - ECO 5
+     - release 1.2, exact cones also copied through the reach of the link buffers' counts (d67e32f)
+     - GDS and views; sign-off frozen passed, equivalence refuted the 8 address pins of u_qhead
+     - +1.0 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - 0
+     - 0 router violations
+     - 15,590.7
+     - `eco05.rst`_; 2,098 cells added, 177 removed, 25 resized, 0 moved, 3,366 nets rerouted
+   * - ECO 5c
+     - release 1.2 trial, exact cones copied down to registers, macros and ports
+     - routed repair, stopped in extraction with 17,999 layout faults
+     - -1,800 (global routes)
+     - not timed
+     - not timed
+     - not measured
+     - not checked
+     - not measured
+     - `eco05.rst`_; 13,489 cells added, not taken
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
 .. _s13.rst: s13.rst
