@@ -533,13 +533,16 @@ Changes from release 1.1
 
 Release 1.2 fixes the link write buffer overflow of design review DR-34 and is
 built as a functional ECO on release 1.1's routed layout (ECO 5,
-runs/eco05.rst). It adds 853 cells, removes 164 gates that the patch left
-driving nothing, and keeps every other cell of release 1.1 in its place, with the
-outline, the pins and their order, the power grid, the clock tree, the scan
-chains and the abstract. The figures below come from the Liberty views of ECO 5
-and of the release build of commit b93ea17, read by ``flow/views_check.py``
-(insertion and clock-to-output) and ``flow/liberty_compare.py`` (setup and hold
-of the inputs).
+runs/eco05.rst). It is not signed off yet, because sign-off's equivalence check
+refutes eight address pins of its netlist, so the chip must not take its views.
+ECO 5 adds 2,098 cells, removes 177 gates that the patch left driving nothing,
+and keeps every other cell of release 1.1 in its place, with the outline, the
+pins and their order, the power grid, the clock tree, the scan chains and the
+abstract. The figures below come from the Liberty views of the first trial of
+the ECO (ECO 5a, 853 cells added) and of the release build of commit b93ea17,
+read by ``flow/views_check.py`` (insertion and clock-to-output) and
+``flow/liberty_compare.py`` (setup and hold of the inputs); ECO 5's own views
+have not been compared.
 
 .. table:: Clock insertion of the Liberty views, release 1.1 and 1.2 (ps)
 
