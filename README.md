@@ -34,7 +34,7 @@ Changes from release 1.1:
   passes in both simulators with every seed tried (runs/bench_model_resync.rst).
 - A review of the RTL's departures from the plan added DR-35 to DR-38 (see Open).
 - The layout keeps release 1.1's outline, pins, pin order, power grid, clock tree, scan chains and the place of
-  every cell but 164 gates that the patch left driving nothing. Sign-off's frozen check on ECO 5 counted 2,098 cells added, 177 removed, 25 resized and none moved, and 3,366 nets rerouted. The integration notes, section Changes
+  every cell but 177 gates that the patch left driving nothing. Sign-off's frozen check on ECO 5 counted 2,098 cells added, 177 removed, 25 resized and none moved, and 3,366 nets rerouted. The integration notes, section Changes
   from release 1.1, give the boundary timing of the first trial before and after.
 
 ## Targets and results
