@@ -12,6 +12,7 @@ all: gds views
 RELEASE := b93ea17
 RELEASE_DIR := build/release
 RELEASE_FLOW := $(RELEASE_DIR)/build/flow
+RELEASE_PLACED := $(RELEASE_DIR)/build/release/build/flow/place.odb
 ECO_START ?= $(RELEASE_FLOW)/final.odb
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp_eco.toml
@@ -107,7 +108,6 @@ release:
 	$(RELEASE_MAKE) gds views
 
 # the placement of release 1.0, which both ECOs keep and the floorplan check judges
-RELEASE_PLACED := $(RELEASE_DIR)/build/release/build/flow/place.odb
 release-place:
 	$(release_tree)
 	$(RELEASE_MAKE) release-place
