@@ -12,8 +12,9 @@ then drive nothing are swept.
 
 Endpoints listed in the --exact file (instance, pin and bit, tab-separated, as eco_patch.tsv gives them) take a
 copy of their new cone down to registers, macros, ports and old nets that no step of the patch reaches, through
-every new net that the registers named by --changed (those that the new logic reads) reach. The equivalence
-check names the endpoints that the simulation let through wrongly.
+every new net that the registers named by --changed (those that the new logic reads) reach. Such a cone stops at
+an old net only where ABC's SAT check (yosys-abc, iprove) proves the two nets' cones equal; otherwise it copies
+one level deeper. Sign-off's equivalence check named the endpoints that the simulation let through wrongly.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -22,8 +23,11 @@ endpoints).
 import gzip
 import heapq
 import random
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 import numpy
@@ -37,6 +41,8 @@ MIN_ONES = 16
 PREFIX = "eco12"
 TRIED_NETS = 150
 TRIED_TARGETS = 4
+# old nets whose proof an exact cone's stop tries before it copies one level deeper
+PROOF_TRIES = 3
 INVERTER = "INVx1_ASAP7_75t_R"
 AND_GATE = "AND2x2_ASAP7_75t_R"
 OR_GATE = "OR2x2_ASAP7_75t_R"
@@ -418,6 +424,87 @@ def ones(value):
     return value.bit_count()
 
 
+# A stop of an exact cone is proved: the two cones, down to registers, macros and ports, are written as one
+# BLIF miter whose output is their exclusive OR, and ABC's SAT-based check must find it unsatisfiable. A
+# satisfiable miter, an undecided one, a time-out or an error all leave the stop unproved.
+PROOF_COMMAND = ["yosys-abc", "-c"]
+PROOF_SECONDS = 300
+
+
+def truth_table(function, count):
+    rows = 1 << count
+    columns = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(count)]
+    return function(columns) & ((1 << rows) - 1)
+
+
+def blif_cone(design, top, tag, source_name, lines, tables):
+    names = {}
+
+    def name(net):
+        if net not in names:
+            names[net] = "%s%d" % (tag, len(names))
+        return names[net]
+
+    for net in sorted(design.cone([top])):
+        driver = design.driver.get(net)
+        if net.startswith("'"):
+            value = re.fullmatch(r"'1'b([01])", net)
+            if value is None:
+                raise ValueError("constant %s" % net)
+            lines.append(".names %s" % name(net) + ("\n1" if value.group(1) == "1" else ""))
+        elif driver is None and net in design.assigns:
+            lines.append(".names %s %s\n1 1" % (name(design.assigns[net]), name(net)))
+        elif driver is None and net in HELD_LOW:
+            lines.append(".names %s" % name(net))
+        elif driver is None or design.is_state(driver[0]):
+            key = ("port", net, 0) if driver is None else driver
+            lines.append(".names %s %s\n1 1" % (source_name(key), name(net)))
+        else:
+            master, pins = design.instances[driver[0]]
+            info = design.cells[master]
+            inputs = [pin for pin in pins if info["pins"][pin] == "input"]
+            key = (master, driver[1], tuple(inputs))
+            if key not in tables:
+                tables[key] = truth_table(compile_function(info["functions"][driver[1]], inputs), len(inputs))
+            table = tables[key]
+            rows = ["".join("1" if row >> index & 1 else "0" for index in range(len(inputs))) + " 1"
+                    for row in range(1 << len(inputs)) if table >> row & 1]
+            lines.append(".names %s %s" % (" ".join(name(pins[pin][0]) for pin in inputs), name(net))
+                         + "".join("\n" + row for row in rows))
+    return name(top)
+
+
+def prove_equal(new, new_net, old, old_net, tables):
+    """True only where ABC proves the two nets' cones equal for every value of their sources."""
+    sources = {}
+
+    def source_name(key):
+        if key not in sources:
+            sources[key] = "s%d" % len(sources)
+        return sources[key]
+
+    lines = []
+    try:
+        new_top = blif_cone(new, new_net, "n", source_name, lines, tables)
+        old_top = blif_cone(old, old_net, "o", source_name, lines, tables)
+    except ValueError:
+        return False
+    text = [".model miter", ".inputs " + " ".join(sources.values()), ".outputs miter"] + lines
+    text += [".names %s %s miter\n10 1\n01 1" % (new_top, old_top), ".end"]
+    with tempfile.TemporaryDirectory(prefix="eco_proof") as folder:
+        path = os.path.join(folder, "miter.blif")
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        try:
+            result = subprocess.run(PROOF_COMMAND + ["read_blif %s; strash; iprove" % path], capture_output=True,
+                                    text=True, timeout=PROOF_SECONDS, cwd=folder, env=dict(os.environ, TMPDIR="/tmp"))
+        except subprocess.TimeoutExpired:
+            return False
+    verdicts = [line.split()[0] for line in result.stdout.splitlines()
+                if line.split()[:1] in (["UNSATISFIABLE"], ["SATISFIABLE"], ["UNDECIDED"])]
+    return result.returncode == 0 and verdicts == ["UNSATISFIABLE"]
+
+
 def main():
     arguments = sys.argv[1:]
     exact = set()
@@ -505,11 +592,14 @@ def main():
             if name not in old.instances:
                 raise SystemExit("eco_cone: register or macro %s is new" % name)
             return old.instances[name][1][pin][bit]
+        ranked = matches(net, avoid)
+        return ranked[0] if ranked else None
+
+    def matches(net, avoid=()):
+        """Old nets with the new net's values, those driven by buffers last."""
         candidates = [other for other in by_value.get(new_values[net], ()) if other not in avoid]
-        if not candidates:
-            return None
-        return min(candidates, key=lambda other: (BUFFER.match(old.instances[old.driver[other][0]][0]) is not None
-                                                    if other in old.driver else False, other))
+        return sorted(candidates, key=lambda other: (BUFFER.match(old.instances[old.driver[other][0]][0]) is not None
+                                                     if other in old.driver else False, other))
 
     # rectification: an old net takes the function of a new net, whose cone is copied down to nets that the old
     # netlist has; the moves that bring the most endpoints right come first
@@ -521,6 +611,7 @@ def main():
     # An exact cone's stop at an old net is checked again on fresh samples of the two cones alone, with densities
     # of ones down to 2% and up to 98%, which reach the rare terms of wide select logic.
     check_generator = random.Random(34)
+    proof_cache = {}
     check_seeds = {}
 
     def check_source(key):
@@ -538,6 +629,17 @@ def main():
         mask = (1 << 8192) - 1
         return (new.cone_value(net, check_source) & mask) == (old.cone_value(found, check_source) & mask)
 
+    proofs = {"proved": 0, "refuted": 0}
+    tables = {}
+
+    def proved(net, found):
+        if (net, found) not in proof_cache:
+            proof_cache[(net, found)] = prove_equal(new, net, old, found, tables)
+            proofs["proved" if proof_cache[(net, found)] else "refuted"] += 1
+            if not proof_cache[(net, found)]:
+                print("stop not proved: new net %s against old net %s" % (net, found))
+        return proof_cache[(net, found)]
+
     def realize(net, avoid, plan):
         """Gates that make the new net's values from old nets outside avoid; returns a reference."""
         if net in plan["refs"]:
@@ -549,9 +651,15 @@ def main():
             return plan["refs"][net]
         driver = new.driver.get(net)
         source = (driver is None and new.ports.get(net) == "input") or (driver is not None and new.is_state(driver[0]))
-        found = None if strict and not source and net in tainted else match(net, avoid)
-        if strict and not source and found is not None and not confirmed(net, found):
+        if strict and not source:
             found = None
+            if net not in tainted:
+                for other in matches(net, avoid)[:PROOF_TRIES]:
+                    if confirmed(net, other) and proved(net, other):
+                        found = other
+                        break
+        else:
+            found = match(net, avoid)
         if found is not None:
             plan["refs"][net] = ("old", found)
             plan["leaves"].add(found)
@@ -791,7 +899,8 @@ def main():
         moves.append({"point": point, "load": load, "source": top})
         wrong.pop(point, None)
     exact_moves = len(moves)
-    print("exact cones of %d endpoints: gates added %d in all" % (exact_moves, len(added)))
+    print("exact cones of %d endpoints: gates added %d in all; stops proved %d, not proved %d"
+          % (exact_moves, len(added), proofs["proved"], proofs["refuted"]))
 
     for point in sorted(wrong):
         plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None}
@@ -805,10 +914,10 @@ def main():
             raise SystemExit("eco_cone: output %s is driven by a gate of its own, which this script does not move" % point[1])
         moves.append({"point": point, "load": load, "source": top})
     print("copied cones of %d endpoints: gates added %d in all" % (len(moves), len(added)))
-    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves)
+    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs)
 
 
-def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves):
+def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs):
     # nets of the routed netlist are named by their driver pins or ports, which keep their names there
     found = {}
 
@@ -862,6 +971,8 @@ def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, e
         for substitution in substitutions:
             kind, item = substitution["source"]
             handle.write("  %s from %s\n" % (substitution["net"], item["name"] if kind != "old" else item))
+        handle.write("stops of exact cones proved equal by SAT %d, not proved and copied deeper %d\n"
+                     % (proofs["proved"], proofs["refuted"]))
         handle.write("gates added %d\n" % len(added))
         for master, count in sorted(masters.items()):
             handle.write("  %s %d\n" % (master, count))
