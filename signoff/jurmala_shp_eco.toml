@@ -34,10 +34,10 @@ except = [
     "_146088_", "_146125_", "_146187_", "_146190_", "_146262_", "_146265_", "_146268_", "_146293_", "_146300_",
     "_146302_", "_146305_", "_146307_", "_146321_", "_146323_", "_146325_", "_146327_", "_146329_", "_146338_",
     "_146342_", "_146344_", "_146357_", "_146390_", "_146525_", "_146527_", "_147922_", "_147924_", "_147925_",
-    "_147926_", "_150659_", "_150661_", "_150664_", "_150668_", "_150670_", "rebuffer11070", "rebuffer4845",
-    "rebuffer4851", "rebuffer4853", "rebuffer4854", "rebuffer8390", "rebuffer8391", "remap10037", "remap9962"
+    "_147926_", "_150659_", "_150661_", "_150664_", "_150668_", "_150670_", "rebuffer11070", "rebuffer4851",
+    "rebuffer4853", "rebuffer4854", "rebuffer8390", "rebuffer8391", "remap10037", "remap9962"
 ]
-reason = "release 1.2 is an ECO on release 1.1, and the chip has placed twelve copies of that block: its ports, pin shapes, pin order, outline and clock tree must stay as they are, and every cell of release 1.1 keeps its place. The exceptions are the 177 gates of the old logic that the patch left driving nothing, which the ECO removes"
+reason = "release 1.2 is an ECO on release 1.1, and the chip has placed twelve copies of that block: its ports, pin shapes, pin order, outline and clock tree must stay as they are, and every cell of release 1.1 keeps its place. The exceptions are the 176 gates of the old logic that the patch left driving nothing, which the ECO removes"
 
 # the abstract of release 1.0, which release 1.1 kept, without the writer's stamp line
 [[rebuilt]]
