@@ -3,7 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
 .PHONY: picture all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views views-bad equiv early \
-	signoff clean-flow release release-place ci-floorplan-scan eco-source FORCE
+	signoff clean-flow release release-place ci-floorplan-scan eco-source eco-proof-bad FORCE
 all: gds views
 
 # Release 1.2 is the checkout's RTL and bench with the patch in eco/, laid out as a functional ECO on the routed
@@ -31,12 +31,17 @@ $(SOURCE_STAMP): $(ECO_PATCH) $(wildcard rtl/*.sv rtl/sram/*.sv rtl/files.f tb/*
 	else rm -f $@.new; fi
 eco-source: $(SOURCE_STAMP)
 
+# the ECO patch's proof of a cone stop on a pair of nets that every sample passes and a proof refutes, and on an
+# equal pair that it must prove
+eco-proof-bad:
+	python3 tests/eco_proof_bad.py $(SS_LIBS)
+
 -include $(wildcard tools/*.mk)
 -include model/model.mk
 -include checks/checks.mk
 
 # the test command of continuous integration
-ci: ci-function ci-flow ci-flow-bad equiv early ci-floorplan-scan checks-bad
+ci: ci-function ci-flow ci-flow-bad equiv early ci-floorplan-scan checks-bad eco-proof-bad
 
 # the floorplan and scan check on the placement that the layout keeps, as make signoff runs it
 ci-floorplan-scan: $(if $(ECO_START),release-place)
