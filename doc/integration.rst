@@ -532,17 +532,14 @@ Changes from release 1.1
 ========================
 
 Release 1.2 fixes the link write buffer overflow of design review DR-34 and is
-built as a functional ECO on release 1.1's routed layout (ECO 5,
-runs/eco05.rst). It is not signed off yet, because sign-off's equivalence check
-refutes eight address pins of its netlist, so the chip must not take its views.
-ECO 5 adds 2,098 cells, removes 177 gates that the patch left driving nothing,
-and keeps every other cell of release 1.1 in its place, with the outline, the
-pins and their order, the power grid, the clock tree, the scan chains and the
-abstract. The figures below come from the Liberty views of the first trial of
-the ECO (ECO 5a, 853 cells added) and of the release build of commit b93ea17,
-read by ``flow/views_check.py`` (insertion and clock-to-output) and
-``flow/liberty_compare.py`` (setup and hold of the inputs); ECO 5's own views
-have not been compared.
+built as a functional ECO on release 1.1's routed layout (ECO 5d,
+runs/eco05.rst). ECO 5d adds 2,111 cells, removes 176 gates that the patch left
+driving nothing, and keeps every other cell of release 1.1 in its place, with
+the outline, the pins and their order, the power grid, the clock tree, the scan
+chains and the abstract (sign-off's frozen and rebuilt checks). The figures
+below compare the Liberty views of ECO 5d with those of the release build of
+commit b93ea17, as ``flow/views_check.py`` (insertion and clock-to-output) and
+``flow/liberty_compare.py`` (setup and hold of the inputs) print them.
 
 .. table:: Clock insertion of the Liberty views, release 1.1 and 1.2 (ps)
 
@@ -550,25 +547,33 @@ have not been compared.
    Clock      SS                TT                FF
    ========== ================= ================= =================
    core_clk   201.8 to 261.0    152.5 to 199.4    124.8 to 166.7
-   (1.2)      202.0 to 261.0    152.6 to 199.4    unchanged
+   (1.2)      202.1 to 261.1    152.7 to 199.4    124.9 to 166.7
    pkt_clk    81.2 to 95.0      61.4 to 71.9      50.4 to 59.4
    (1.2)      unchanged         unchanged         unchanged
    reg_clk    54.5 to 63.3      43.0 to 49.1      36.2 to 41.5
-   (1.2)      unchanged         unchanged         36.2 to 41.4
+   (1.2)      54.7 to 63.4      43.0 to 49.2      36.3 to 41.5
    ========== ================= ================= =================
 
-The latest clock-to-output of every port is within 0.8 ps of release 1.1's
-(``scan_out`` leaves 0.8 ps earlier at SS, ``csr_ack`` 0.4 ps later), and the
-earliest within 0.4 ps. Of the input requirements, ``csr_write`` needs 1.9 ps
-more setup at FF, ``csr_req`` 1.2 ps less at TT and ``scan_in`` up to 1.5 ps
-less. Every other requirement moved by less than 0.5 ps, the mapper and packet
-inputs included, because the patch lies in the queue manager and touches no
-port's path. The chip keeps its floorplan, pins and routing, and takes the new
-netlist, parasitics and Liberty views. The hand-off SDC of each mode names a
-register near the mean core_clk arrival as the reference pin of the mapper and
-egress budgets, and in release 1.2 that is another register of the same tree
-(``u_prefetch.answer_container[4]`` in place of ``u_prefetch.answer_eop`` in
-func, and ``u_cell_writer.open_map[503]`` in place of
-``u_free_map.g_pair[1].map[122]`` in shift), so the chip takes the new SDC files
-too.
-The budgets themselves are unchanged.
+The latest clock-to-output of the core_clk and pkt_clk ports is within 0.5 ps of
+release 1.1's (``egr_data`` leaves 0.5 ps earlier at SS). The reg_clk outputs
+leave later: ``csr_ack`` by up to 2.9 ps at its earliest and 2.3 ps at its
+latest at SS (1.5 ps at TT, 1.1 ps at FF), ``csr_rdata`` by up to 2.2 ps at
+its latest at SS. Of the input requirements, at SS ``ing_data`` needs 2.1 ps
+more setup, ``core_rst_n`` 1.3 ps more into pkt_clk, ``csr_addr`` 0.8 ps more,
+and ``scan_in`` 2.0 ps less; at FF ``csr_write`` needs 2.2 ps more setup and
+``map_req_container`` 1.4 ps less hold; at TT ``map_cnt_words`` needs 0.8 ps
+less hold. Every other requirement moved by less than 0.5 ps. The patch lies in
+the queue manager; these changes come from the repair of its paths, which
+resized cells and added buffers beside them, and from the rerouted nets.
+
+The chip keeps its floorplan, pins and routing over the block, and must take
+the new netlist, parasitics, Liberty views and SDC files and retime its paths
+into and out of the block, the reg_clk outputs first. The hand-off SDC of each
+mode names a register near the mean arrival of each clock as the reference pin
+of the port budgets, and in release 1.2 three of them are other registers of
+the same trees: ``u_egress.side[1][2]`` in place of ``u_prefetch.answer_eop``
+(core_clk, func), ``u_csr_port.u_acknowledge_sync.meta_stage`` in place of
+``u_csr_port.csr_rdata[3]`` (reg_clk, func), and
+``u_link_store.g_macro[0].entry_word[3][3]`` in place of
+``u_free_map.g_pair[1].map[122]`` (shift). The budgets themselves are
+unchanged.

@@ -105,8 +105,48 @@ routed netlist's cone against the synthesized one, with the kit's Liberty functi
 and the project's simulator gives the same two values on it, so the cell models agree and the samples simply
 missed the case. Copying the cones of the sixteen endpoints down to registers, macros and ports takes 10,650
 gates. That trial, run to the routed repair, added 13,489 cells, read -1,800 ps of setup on global routes and
-stopped in extraction with 17,999 layout faults (RCX-0577), so it is not taken either. The item stands in signoff/pending; the next step is to prove each stop
-of an exact cone (a SAT miter of the two cones, as above) instead of sampling it.
+stopped in extraction with 17,999 layout faults (RCX-0577), so it is not taken either.
+
+Proved stops (ECO 5d, the release build)
+----------------------------------------
+
+``flow/eco_cone.py`` now proves each stop of an exact cone before it takes it. For a new net and an old net with
+equal samples, it writes the two cones, down to registers, macros and ports, as one BLIF miter whose output is
+their exclusive OR, with each cell's Liberty function as its truth table, and runs ABC's ``iprove`` on it
+(``yosys-abc``). Only an UNSATISFIABLE answer proves the stop; a satisfiable or undecided miter, an error or a
+time-out of 300 s leaves it unproved, and the cone tries the next old net with equal samples (three at most) or
+copies the new net's gate and goes one level deeper. Rectified nets and moved gate inputs are found as before;
+sign-off's equivalence check judges them.
+
+On the release build the check proved 106 stops and refuted one: new net ``_067479_`` against old net
+``_061733_``, the stop that had let the address cones through wrongly. The next old net with equal samples,
+``net4845`` (the output of ``rebuffer4845``, one of the 177 gates that ECO 5 had swept), was proved, so the
+patch keeps its size. The patch report of ECO 5d (``build/flow/eco_patch.rpt``):
+
+.. code-block:: text
+
+   endpoints changed 616
+   nets rectified 27, gate inputs moved 163, endpoints given a copied cone 18 (16 of them exact)
+   stops of exact cones proved equal by SAT 106, not proved and copied deeper 1
+   gates added 1633
+
+``rebuffer4845`` now drives the new cones and stays, so 176 gates are swept, and the ``[frozen]`` table's
+``except`` list lost that name (sign-off's frozen check had failed on it as an exception that matches no change).
+Partial sign-off runs on ECO 5d (``--only equiv,frozen`` and ``--only frozen``, on the ``make gds views`` build
+of the patched RTL at 45c159b):
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 185 s
+           fail pending/macros: nothing fails under the pending row jurmala_shp:equiv:macros: remove the row
+           note: compared only with scan_en = 0
+   PASS  frozen       7 of 7 items passed, 196 s
+           note: placement: frozen.except allows 176 changes
+
+Every register, macro input and output is now proved equal to the resynthesized RTL; the equivalence item's only
+miss was the pending row, which is gone. The frozen check counted 2,111 cells added and 3,363 nets rerouted,
+against goals of 2,200 and 3,500. The flow gives setup +4.9 ps at SS and hold +10.6 ps at FF after the routed
+repair, and 0 router violations.
 
 Sign-off runs on the trial builds
 ---------------------------------
