@@ -473,6 +473,27 @@ last stage reached. A record follows for each run that decided something.
      - not checked
      - not measured
      - `eco05.rst`_; 13,489 cells added, not taken
+   * - ECO 5d
+     - release 1.2, exact cones whose stops a SAT miter proves (2da39dd, built from 45c159b)
+     - GDS and views; sign-off S18
+     - +4.9 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - 0
+     - 0 router violations
+     - 15,591.9
+     - `eco05.rst`_; 2,111 cells added, 176 removed, 22 resized, 0 moved, 3,363 nets rerouted
+   * - S18
+     - whole signoff run with --record on the build of ECO 5d in a work tree (not a clean build)
+     - SIGNOFF PASS, 29 passed; lock (nothing to compare in that work tree), antenna, levels, faults and record
+       not applicable; runs/signoff.csv renewed
+     - +17.8
+     - 0
+     - +8.6 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,591.9
+     - `eco05.rst`_
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
 .. _s13.rst: s13.rst

@@ -145,8 +145,10 @@ of the patched RTL at 45c159b):
 
 Every register, macro input and output is now proved equal to the resynthesized RTL; the equivalence item's only
 miss was the pending row, which is gone. The frozen check counted 2,111 cells added and 3,363 nets rerouted,
-against goals of 2,200 and 3,500. The flow gives setup +4.9 ps at SS and hold +10.6 ps at FF after the routed
-repair, and 0 router violations.
+against goals of 2,200 and 3,500. After detailed routing the flow read -4.2 ps of setup at SS on one path and
+8.2 ps of hold at FF, below the routed repair's floor of 9.5 ps; the routed repair (``flow/eco.tcl``) resized
+one cell and inserted 89 hold buffers, which left setup at +4.9 ps and hold at +10.6 ps in the flow, with 0
+router violations.
 
 Sign-off runs on the trial builds
 ---------------------------------
@@ -159,4 +161,31 @@ the design review argues. S17, the first whole run on the build before that, fai
 limit is 12) and on the store checks' binds into the design, and its bench did not build on netlists; the link
 overflow traffic became a step of ``+test=ingress``, and the binds left sign-off's bench.
 
-No whole sign-off run and no ``make signoff`` on a clean checkout has run on ECO 5.
+No whole sign-off run and no ``make signoff`` on a clean checkout ran on ECO 5.
+
+S18: a whole run on ECO 5d
+--------------------------
+
+S18 is ``signoff run signoff/jurmala_shp_eco.toml --record`` on the ``make gds views`` build of ECO 5d in a work
+tree, after the pending list was emptied and the frozen exceptions renewed (commit 7e5ecda). It took 36 minutes:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 361 s
+   PASS  frozen       7 of 7 items passed, 470 s
+   PASS  rtl          7 of 7 items passed, 1310 s
+           note: not a full proof: 23 of 59086 compare points rest on 20000 random cycles (u_cell_writer.commit_word[1][31], u_queue_manager.descriptor2[3], u_queue_manager.descriptor2[4] and 20 more)
+   PASS  gatesim      24 of 24 items passed, 1351 s
+   PASS  mutants      2 of 2 items passed, 1584 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jurmala_shp: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The lock comparison had nothing to compare in that work tree, and the record was written rather than compared,
+so S18 is not the sign-off of the release; it renewed runs/signoff.csv (commit 2f07e44), whose wire length rose
+3.6% from release 1.1's, beyond the record's 2% band. The RTL check's note says that 23 compare points rest on
+random cycles rather than a proof; that note is sign-off's own, and the check passed. The project's own checks
+on the same build (``make checks``) all passed: clock_tree core_clk 278 ps with 43 ps skew, pkt_clk 113 ps with 6
+ps, reg_clk 91 ps with 2 ps; hold_report worst hold 8.2 ps (shift FF) with hold buffers at 1.45% of 15,592 um2;
+utilization 55.6% routed with SLVT at 4.7% of 107,117 cells; scan_shift, reset_x and both floorplan checks.
+
