@@ -267,6 +267,9 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 file copy -force [file dirname $start]/scan_chains.tsv $flow_dir/scan_chains.tsv
+# the copy keeps the start's date, which would leave it older than this stage's stamp and make the stage run
+# again at every make
+file mtime $flow_dir/scan_chains.tsv [clock seconds]
 
 # changes against the start
 set added 0
