@@ -494,6 +494,27 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,591.9
      - `eco05.rst`_
+   * - S19
+     - release 1.2, clean build of 2f07e44 by make signoff (layout of ECO 5d)
+     - whole sign-off and own checks, SIGNOFF PASS with frozen and rebuilt judged
+     - +17.8
+     - 0
+     - +8.6 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,591.9
+     - `s19.rst`_; every own check passed
+   * - R5
+     - release 1.2, signoff run --release on the build of S19
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +17.8
+     - 0
+     - +8.6 (FF, both modes)
+     - 0
+     - 0 router violations
+     - 15,591.9
+     - `s19.rst`_
+
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
 .. _s13.rst: s13.rst
@@ -515,3 +536,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s15.rst: s15.rst
 .. _s16.rst: s16.rst
 .. _eco05.rst: eco05.rst
+.. _s19.rst: s19.rst
