@@ -537,8 +537,9 @@ runs/eco05.rst). ECO 5d adds 2,111 cells, removes 176 gates that the patch left
 driving nothing, and keeps every other cell of release 1.1 in its place, with
 the outline, the pins and their order, the power grid, the clock tree, the scan
 chains and the abstract (sign-off's frozen and rebuilt checks). The figures
-below compare the Liberty views of ECO 5d with those of the release build of
-commit b93ea17, as ``flow/views_check.py`` (insertion and clock-to-output) and
+below compare the Liberty views of ECO 5d (the build that S18 judged, whose
+final DEF equals that of S19, the sign-off of release 1.2 on commit 2f07e44)
+with those of the release build of commit b93ea17, as ``flow/views_check.py`` (insertion and clock-to-output) and
 ``flow/liberty_compare.py`` (setup and hold of the inputs) print them.
 
 .. table:: Clock insertion of the Liberty views, release 1.1 and 1.2 (ps)
