@@ -105,10 +105,19 @@ the bench's run time (24.8 s):
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS jurmala_shp: 31 passed; not applicable: antenna, levels, faults
 
+Other runs on this release
+--------------------------
+
+After R5, on a work tree at 35279f1 (the same patch, bench and models as 2f07e44): ``make bench`` passed its
+eleven runs in the simulator with the store checks bound; ``make bench-stores-bad`` caught all 40 forced store
+faults; ``make model`` passed (pipeline 1,159,245 states, pipeline_early 1,155,028, pipeline_others 3,981,459 in
+97 s, messages 6,272,914); ``make model-no-room`` found the link write buffer overflow on release 1.1's rule after
+113,931 states in 2 s; ``make bench-open`` failed ``+test=lookahead_burst`` (design review DR-35), as it does since
+that finding. The CI test (``make ci``) passed on fresh clones of 39fbc13 and of 6f4f47a with an empty home
+folder, in 15.7 and 14.6 minutes.
+
 Not checked
 -----------
 
-``make model`` and ``make model-no-room`` were not run again: the model files did not change after the runs
-that the specification names. ``make bench`` with the store checks and ``make bench-stores-bad`` were not run
-again on this commit; their last runs were on the same patch and bench (runs/eco05.rst names the sign-off runs
-on the earlier builds). ``+test=lookahead_burst`` (design review DR-35) fails and stays outside sign-off's bench.
+``make bench-verilator`` (the project's bench with the store checks in Verilator) was not run on this commit;
+sign-off's bench, built by sign-off in Verilator without the store checks, passed in S19 and R5.
