@@ -108,16 +108,13 @@ the bench's run time (24.8 s):
 Other runs on this release
 --------------------------
 
-After R5, on a work tree at 35279f1 (the same patch, bench and models as 2f07e44): ``make bench`` passed its
-eleven runs in the simulator with the store checks bound; ``make bench-stores-bad`` caught all 40 forced store
-faults; ``make model`` passed (pipeline 1,159,245 states, pipeline_early 1,155,028, pipeline_others 3,981,459 in
-97 s, messages 6,272,914); ``make model-no-room`` found the link write buffer overflow on release 1.1's rule after
-113,931 states in 2 s; ``make bench-open`` failed ``+test=lookahead_burst`` (design review DR-35), as it does since
-that finding. The CI test (``make ci``) passed on fresh clones of 39fbc13 and of 6f4f47a with an empty home
-folder, in 15.7 and 14.6 minutes.
+After R5, on a work tree whose patch, bench and models equal those of 2f07e44 (at the commits after 35279f1):
+``make bench`` passed its eleven runs in the simulator with the store checks bound; ``make bench-stores-bad``
+caught all 40 forced store faults; ``make model`` passed (pipeline 1,159,245 states, pipeline_early 1,155,028,
+pipeline_others 3,981,459 in 97 s, messages 6,272,914); ``make model-no-room`` found the link write buffer
+overflow on release 1.1's rule after 113,931 states in 2 s; ``make bench-open`` failed ``+test=lookahead_burst``
+(design review DR-35), as it does since that finding. The CI test (``make ci``) passed on fresh clones of 39fbc13
+and of 6f4f47a with an empty home folder, in 15.7 and 14.6 minutes.
 
-Not checked
------------
-
-``make bench-verilator`` (the project's bench with the store checks in Verilator) was not run on this commit;
-sign-off's bench, built by sign-off in Verilator without the store checks, passed in S19 and R5.
+``make bench-verilator``, the project's bench in Verilator with the store checks bound, passed its eleven runs on
+the same work tree; its build took most of its 53 minutes.
