@@ -6,28 +6,33 @@ export FLOW_DIR PLATFORM_DIR
 	signoff clean-flow release release-place ci-floorplan-scan eco-source eco-proof-bad FORCE
 all: gds views
 
-# Release 1.2 is the checkout's RTL and bench with the patch in eco/, laid out as a functional ECO on the routed
-# database of release 1.1, which make release rebuilds from its commit (and that release from release 1.0's).
-# ECO_START= builds the whole flow on the patched RTL instead.
-RELEASE := b93ea17
+# Release 1.3 is the checkout's RTL and bench with the two patches in eco/, laid out as a functional ECO on the
+# routed database of release 1.2, which make release rebuilds from its commit (and that release from release
+# 1.1's, and so on back to release 1.0). ECO_START= builds the whole flow on the patched RTL instead.
+RELEASE := 2f07e44
 RELEASE_DIR := build/release
 RELEASE_FLOW := $(RELEASE_DIR)/build/flow
-RELEASE_PLACED := $(RELEASE_DIR)/build/release/build/flow/place.odb
+RELEASE_PLACED := $(RELEASE_DIR)/build/release/build/release/build/flow/place.odb
 ECO_START ?= $(RELEASE_FLOW)/final.odb
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp_eco.toml
 
-# the patched copy of rtl/ and tb/, written again when the patch or a file it starts from changes
-ECO_PATCH := eco/release_1_2.patch
+# the patched copy of rtl/ and tb/, written again when a patch or a file it starts from changes; the patches
+# apply in this order
+ECO_PATCHES := eco/release_1_2.patch eco/release_1_3.patch
 # the registers that the patch's new logic reads, the link write buffers' counts
 ECO_CHANGED := u_link_store\.g_macro\[[01]\]\.count
+# the names of the patch's gates and flops in the layout, which release 1.2's ECO used eco12 for
+ECO_PREFIX := eco13
+export ECO_PREFIX
 SOURCE_STAMP := build/eco/source.stamp
-$(SOURCE_STAMP): $(ECO_PATCH) $(wildcard rtl/*.sv rtl/sram/*.sv rtl/files.f tb/*.sv tb/*.svh tb/files.f) FORCE
+$(SOURCE_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/sram/*.sv rtl/files.f tb/*.sv tb/*.svh tb/files.f) FORCE
 	@mkdir -p $(@D)
-	@cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@{ echo $(ECO_PATCHES); cat $(sort $(filter-out FORCE,$^)); } | sha256sum > $@.new
 	@if ! cmp -s $@.new $@ || [ ! -d build/eco/source ]; then \
 	  rm -rf build/eco/source && mkdir -p build/eco/source && cp -r rtl tb build/eco/source/ \
-	  && patch -s -p1 -d build/eco/source < $(ECO_PATCH) && mv -f $@.new $@ && echo "source: $(ECO_PATCH) applied"; \
+	  && for patch in $(ECO_PATCHES); do patch -s -p1 -d build/eco/source < $$patch || exit 1; done \
+	  && mv -f $@.new $@ && echo "source: $(ECO_PATCHES) applied"; \
 	else rm -f $@.new; fi
 eco-source: $(SOURCE_STAMP)
 
@@ -108,8 +113,11 @@ endef
 RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u ECO_START -u SOURCE_DIR -u FLOW_DIR GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
 	$(MAKE) -C $(RELEASE_DIR) --no-print-directory
 
+# Release 1.2's ECO stage gives its copy of the chain table the start's date, which its own make then takes for
+# out of date at every call (mended after that release): the copy is dated now before the release's make runs.
 release:
 	$(release_tree)
+	@if [ -f $(RELEASE_FLOW)/scan_chains.tsv ] && [ -f $(RELEASE_FLOW)/stamps/route_global ]; then touch $(RELEASE_FLOW)/scan_chains.tsv; fi
 	$(RELEASE_MAKE) gds views
 
 # the placement of release 1.0, which both ECOs keep and the floorplan check judges

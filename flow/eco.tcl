@@ -33,7 +33,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     remove_fillers
     global_route -start_incremental
     repair_design -match_cell_footprint
-    repair_timing -setup -few_cells -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+    repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
         -skip_cell_moves -skip_placing_again -skip_buffer_removal
     repair_hold_by_cause eco [expr {$eco_hold_floor + 1}] $routed_hold_options
 

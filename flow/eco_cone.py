@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-usage: eco_cone.py [--exact FILE] [--changed REGEX] OLD.v NEW.v OUT_DIR LIBERTY...
+usage: eco_cone.py [--exact FILE] [--changed REGEX] [--prefix NAME] OLD.v NEW.v OUT_DIR LIBERTY...
 
 Both netlists are simulated on the same random values of every port, register output and macro output, which
 keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
@@ -15,6 +15,10 @@ copy of their new cone down to registers, macros, ports and old nets that no ste
 every new net that the registers named by --changed (those that the new logic reads) reach. Such a cone stops at
 an old net only where ABC's SAT check (yosys-abc, iprove) proves the two nets' cones equal; otherwise it copies
 one level deeper. Sign-off's equivalence check named the endpoints that the simulation let through wrongly.
+
+A register of the new netlist that the old one lacks is added as a new flop, named with the prefix like the new
+gates, clocked from the clock net of an old register of its own cone or fanout, and its inputs take a copy of
+their new cones. New flops are left off the scan chains.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -38,6 +42,7 @@ BITS = WORDS * BITS_PER_WORD
 MASK = (1 << BITS) - 1
 # a match on a net that is nearly constant over the samples is not trusted
 MIN_ONES = 16
+# names of the patch's gates and flops; each ECO on an earlier ECO's layout needs a prefix of its own
 PREFIX = "eco12"
 TRIED_NETS = 150
 TRIED_TARGETS = 4
@@ -217,8 +222,20 @@ def identity(values):
 
 
 class Design:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, names=None):
         self.ports, self.instances, assigns = read_netlist(path)
+        # a register keeps its name across synthesis runs but for the suffix of its inferred type, which changes
+        # with its enable: such a register takes the old netlist's name
+        if names is not None:
+            by_base = defaultdict(list)
+            for name in names:
+                by_base[name.split("$")[0]].append(name)
+            for name in sorted(self.instances):
+                if name in names or "$" not in name or not cells.get(self.instances[name][0], {}).get("state"):
+                    continue
+                matching = [other for other in by_base.get(name.split("$")[0], ()) if other not in self.instances]
+                if len(matching) == 1:
+                    self.instances[matching[0]] = self.instances.pop(name)
         self.cells = cells
         self.driver = {}
         self.loads = defaultdict(list)
@@ -509,20 +526,23 @@ def main():
     arguments = sys.argv[1:]
     exact = set()
     changed_sources = None
-    while arguments[:1] in (["--exact"], ["--changed"]):
+    global PREFIX
+    while arguments[:1] in (["--exact"], ["--changed"], ["--prefix"]):
         if arguments[0] == "--exact":
             with open(arguments[1]) as handle:
                 for line in handle:
                     if line.strip() and not line.startswith("#"):
                         name, pin, bit = line.rstrip("\n").split("\t")
                         exact.add((name, pin, int(bit)))
+        elif arguments[0] == "--prefix":
+            PREFIX = arguments[1]
         else:
             changed_sources = re.compile(arguments[1])
         arguments = arguments[2:]
     old_path, new_path, out_dir = arguments[:3]
     cells = read_liberty(arguments[3:])
     old = Design(old_path, cells)
-    new = Design(new_path, cells)
+    new = Design(new_path, cells, set(old.instances))
 
     # the same random values for every source that both netlists name
     generator = random.Random(12)
@@ -543,10 +563,13 @@ def main():
     new_values = new.simulate(sources)
     old_points = old.endpoints()
     new_points = new.endpoints()
-    missing = sorted(set(new_points) - set(old_points))
+    new_registers = sorted(name for name in new.instances if name not in old.instances and new.is_state(name))
+    missing = sorted(point for point in set(new_points) - set(old_points) if point[0] not in new_registers)
     if missing:
         raise SystemExit("eco_cone: %d endpoints of the new netlist are not in the old one, for example %s" % (len(missing), missing[:5]))
-    changed = sorted(point for point, net in new_points.items() if new_values[net] != old_values[old_points[point]])
+    changed = sorted(point for point, net in new_points.items()
+                     if point[0] not in new_registers and new_values[net] != old_values[old_points[point]])
+    print("registers added %d" % len(new_registers))
     points_at = defaultdict(list)
     for point, net in old_points.items():
         points_at[net].append(point)
@@ -590,7 +613,9 @@ def main():
         if driver is not None and new.is_state(driver[0]):
             name, pin, bit = driver
             if name not in old.instances:
-                raise SystemExit("eco_cone: register or macro %s is new" % name)
+                if not new.cells[new.instances[name][0]]["pins"].get("CLK"):
+                    raise SystemExit("eco_cone: macro %s is new" % name)
+                return None
             return old.instances[name][1][pin][bit]
         ranked = matches(net, avoid)
         return ranked[0] if ranked else None
@@ -640,6 +665,17 @@ def main():
                 print("stop not proved: new net %s against old net %s" % (net, found))
         return proof_cache[(net, found)]
 
+    flops = {}
+
+    def new_flop(name, output):
+        """The patch's flop for a register that the old netlist lacks; its inputs are connected at the end."""
+        if name not in flops:
+            master = new.instances[name][0]
+            flop = {"master": master, "output": output, "inputs": {}, "value": None, "from": name,
+                    "name": "%s_flop_%d" % (PREFIX, len(flops)), "register": name}
+            flops[name] = flop
+        return flops[name]
+
     def realize(net, avoid, plan):
         """Gates that make the new net's values from old nets outside avoid; returns a reference."""
         if net in plan["refs"]:
@@ -665,6 +701,9 @@ def main():
             plan["leaves"].add(found)
             return plan["refs"][net]
         driver = new.driver.get(net)
+        if driver is not None and driver[0] in new_registers:
+            plan["refs"][net] = ("gate", new_flop(driver[0], driver[1]))
+            return plan["refs"][net]
         if driver is None or new.is_state(driver[0]):
             raise SystemExit("eco_cone: new net %s has no old counterpart" % net)
         if plan.get("limit", 400) is not None and len(plan["gates"]) > plan.get("limit", 400):
@@ -840,6 +879,13 @@ def main():
         if best is None:
             continue
         cost, index, top, plan, flipped = best
+        # a moved input must not change a net that an earlier step's new cone reads, or that cone would take a
+        # function, and a path, that its samples did not see
+        earlier = old.resimulate(old_values, net, function(arguments[:index] + [flipped] + arguments[index + 1:]))
+        for changed_net, previous in earlier.items():
+            old_values[changed_net] = previous
+        if pinned & set(earlier):
+            continue
         for gate in plan["gates"]:
             gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
             added.append(gate)
@@ -877,6 +923,11 @@ def main():
                             tainted |= new.reach(net)
         if not tainted:
             raise SystemExit("eco_cone: no register matches %s" % changed_sources.pattern)
+    for name in new_registers:
+        for pin, nets in new.instances[name][1].items():
+            if cells[new.instances[name][0]]["pins"][pin] == "output":
+                for net in nets:
+                    tainted |= new.reach(net)
     touched_old = set()
     for substitution in substitutions:
         touched_old |= old.reach(substitution["net"]) | {substitution["net"]}
@@ -914,10 +965,40 @@ def main():
             raise SystemExit("eco_cone: output %s is driven by a gate of its own, which this script does not move" % point[1])
         moves.append({"point": point, "load": load, "source": top})
     print("copied cones of %d endpoints: gates added %d in all" % (len(moves), len(added)))
-    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs)
+
+    # The new flops' data inputs take an exact copy of their cones. Each flop is clocked from the clock net of an
+    # old register that its cone reads or that its output reaches.
+    clocks = []
+    for name in new_registers:
+        if name not in flops:
+            raise SystemExit("eco_cone: new register %s drives nothing that changed" % name)
+        flop = flops[name]
+        master, pins = new.instances[name]
+        for pin, nets in sorted(pins.items()):
+            direction = cells[master]["pins"][pin]
+            if direction != "input" or "CLK" in pin.upper():
+                continue
+            plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+            flop["inputs"][pin] = realize(nets[0], touched_old, plan)
+            for gate in plan["gates"]:
+                gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+                added.append(gate)
+        neighbours = [point[0] for net in new.cone([nets[0] for pin, nets in pins.items()
+                                                     if cells[master]["pins"][pin] == "input" and "CLK" not in pin.upper()])
+                      for point in [new.driver.get(net)] if point and point[0] in old.instances and new.is_state(point[0])
+                      and cells[old.instances[point[0]][0]]["pins"].get("CLK")]
+        if not neighbours:
+            raise SystemExit("eco_cone: new register %s reads no old register to take a clock from" % name)
+        clock_pin = [pin for pin in pins if "CLK" in pin.upper()][0]
+        # the neighbour that shares the longest part of the register's hierarchical name
+        neighbour = max(sorted(set(neighbours)), key=lambda other: len(os.path.commonprefix([other, name])))
+        clocks.append((flop, clock_pin, neighbour))
+        added.append(flop)
+        print("new register %s as %s, clocked like %s" % (name, flop["name"], neighbour))
+    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks)
 
 
-def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs):
+def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks):
     # nets of the routed netlist are named by their driver pins or ports, which keep their names there
     found = {}
 
@@ -952,6 +1033,8 @@ def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, e
         width = old.width[(name, pin)]
         pin_name = pin if width == 1 else "%s[%d]" % (pin, width - 1 - bit)
         lines.append("eco_move {%s} {%s} %s" % (name, pin_name, source(move["source"])))
+    for flop, pin, neighbour in clocks:
+        lines.append("eco_clock {%s} %s {%s}" % (flop["name"], pin, neighbour))
     lines.append("eco_sweep")
     with open(out_dir + "/eco_patch.tcl", "w") as handle:
         handle.write("# generated by flow/eco_cone.py\n")
@@ -973,6 +1056,9 @@ def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, e
             handle.write("  %s from %s\n" % (substitution["net"], item["name"] if kind != "old" else item))
         handle.write("stops of exact cones proved equal by SAT %d, not proved and copied deeper %d\n"
                      % (proofs["proved"], proofs["refuted"]))
+        handle.write("flops added %d\n" % len(clocks))
+        for flop, pin, neighbour in clocks:
+            handle.write("  %s for %s, clocked like %s\n" % (flop["name"], flop["register"], neighbour))
         handle.write("gates added %d\n" % len(added))
         for master, count in sorted(masters.items()):
             handle.write("  %s %d\n" % (master, count))

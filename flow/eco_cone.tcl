@@ -1,5 +1,7 @@
 source flow/common.tcl
 set start $::env(ECO_START)
+# the patch's own cells carry this prefix, which differs from that of any earlier ECO in the start
+set ::eco_prefix $::env(ECO_PREFIX)
 
 read_libraries
 read_db $start
@@ -84,7 +86,7 @@ proc eco_redrive {name kind source} {
     set target [source_net $kind $source]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[string match eco12_gate_* [[$iterm getInst] getName]]} continue
+        if {[string match ${::eco_prefix}_* [[$iterm getInst] getName]]} continue
         $iterm disconnect
         $iterm connect $target
     }
@@ -100,6 +102,16 @@ proc eco_move {inst_name pin kind source} {
     set target [source_net $kind $source]
     $iterm connect $target
     touch $target
+}
+
+# a new flop takes the clock net of an old register of its cone; that net is routed again but not repaired
+set clock_touched [dict create]
+proc eco_clock {gate pin neighbour} {
+    global gates clock_touched
+    set net [[[instance $neighbour] findITerm CLK] getNet]
+    if {$net eq "NULL"} { error "eco: $neighbour has no clock net" }
+    [[lindex [dict get $gates $gate] 0] findITerm $pin] connect $net
+    dict set clock_touched [$net getName] $net
 }
 
 # gates left driving nothing go, and so do the gates that then drive nothing
@@ -168,7 +180,7 @@ proc centre {inst} {
     if {$count == 0} { return "" }
     list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
-set new_insts [lmap inst [$block getInsts] { if {![string match eco12_gate_* [$inst getName]]} continue; set inst }]
+set new_insts [lmap inst [$block getInsts] { if {![string match ${::eco_prefix}_* [$inst getName]]} continue; set inst }]
 set unplaced $new_insts
 for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
     set left {}
@@ -185,7 +197,7 @@ if {[llength $unplaced]} { error "eco: [llength $unplaced] new gates have no pla
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[string match eco12_gate_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[string match ${::eco_prefix}_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -197,7 +209,7 @@ check_placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
-foreach net [dict values $touched] {
+foreach net [concat [dict values $touched] [dict values $clock_touched]] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_cone_congestion.rpt
@@ -210,14 +222,14 @@ set before_repair [dict create]
 foreach inst [$block getInsts] { dict set before_repair [$inst getName] [[$inst getMaster] getName] }
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [string match eco12_gate_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match ${::eco_prefix}_* [$inst getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 global_route -start_incremental
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
-unset_dont_touch [get_cells eco12_gate_*]
+unset_dont_touch [get_cells ${::eco_prefix}_gate_*]
 foreach name [dict keys $touched] {
     set net [get_nets -quiet $name]
     if {[llength $net]} { unset_dont_touch $net }
@@ -226,7 +238,7 @@ repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -skip_placing_again
 
 # then the start's gates behind the patch, which may change threshold, so that none of them moves
-set front [lmap inst [$block getInsts] { if {![string match eco12_gate_* [$inst getName]]} continue; set inst }]
+set front [lmap inst [$block getInsts] { if {![string match ${::eco_prefix}_* [$inst getName]]} continue; set inst }]
 set behind [dict create]
 while {[llength $front]} {
     set inst [lindex $front end]
@@ -250,7 +262,10 @@ foreach name [dict keys $behind] {
 puts "eco: [dict size $behind] cells behind the patch may change threshold"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 repair_timing -setup -setup_margin 0 -few_cells -sequence vt_swap -skip_last_gasp -skip_placing_again
+
+# what still misses may take a faster threshold on any cell of its path, which keeps every footprint and place
 unset_dont_touch [get_cells *]
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_placing_again
 unset_dont_touch [get_nets *]
 foreach inst $locked { $inst setPlacementStatus LOCKED }
 detailed_placement
@@ -299,8 +314,8 @@ foreach inst [$block getInsts] {
 }
 set removed [llength [lmap name [dict keys $before] { if {[dict exists $present $name]} continue; set name }]]
 set out [open $reports/eco_cone.changes w]
-puts $out [format "cells added %d  removed %d  resized %d  moved %d  nets to route %d" \
-    $added $removed $resized $moved [dict size $touched]]
+puts $out [format "cells added %d  removed %d  resized %d  moved %d  nets to route %d  clock nets to route %d" \
+    $added $removed $resized $moved [dict size $touched] [dict size $clock_touched]]
 puts $out "swept:"
 foreach line $swept { puts $out "  $line" }
 puts $out "resized:"
