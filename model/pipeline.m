@@ -9,6 +9,10 @@ const
   EARLY: 0;              -- 1 reads a look-ahead in the cycle after its request, with no reservation cycle
   LINK_ROOM: 1;          -- 1 issues an append only when both write buffers have two free entries
   OTHERS: 0;             -- 1 adds look-ahead reads of other containers, with packets of class 0 only
+  DEFERRAL: 1;           -- 1 may defer a look-ahead to its container's next request, 0 reserves each at once (release 1.2)
+  DEFERRED: 1;           -- other containers that may hold a deferred look-ahead at once
+  TAKE_BOUND: 2 + OTHERS * DEFERRED;   -- a container requested twice in a row, then each deferred look-ahead
+  APPEND_BOUND: 5 + OTHERS * DEFERRED; -- four cycles to drain two entries, then each deferred look-ahead
 
 type
   cell_t: 0..CELLS-1;
@@ -97,15 +101,21 @@ var
   q2: stage_t;
 
   -- refill
-  lookahead_stage: 0..3;
+  lookahead_stage: 0..4;                 -- 1 requested, 2 read, 3 merged, 4 deferred
   lookahead_cell: cell_t;
   lookahead_word: link_t;
 
-  -- look-ahead reads of other containers, reserved then read
-  other_reserved: boolean;
-  other_reserved_macro: macro_t;
+  -- look-ahead reads of other containers: requested, deferred or reserved, then read
+  other_request: boolean;
+  other_request_macro: macro_t;
+  deferred: array[macro_t] of 0..DEFERRED;
   other_read: boolean;
   other_read_macro: macro_t;
+
+  -- cycles that the offered take of each queue has lost to a look-ahead reservation,
+  -- and that the append has waited for link_room
+  take_wait: array[queue_t] of 0..TAKE_BOUND + 1;
+  append_wait: 0..APPEND_BOUND + 1;
 
   -- descriptor
   active: boolean;
@@ -216,8 +226,11 @@ begin
   undefine q1; q1.kind := NONE;
   undefine q2; q2.kind := NONE;
   lookahead_stage := 0; undefine lookahead_cell; undefine lookahead_word;
-  other_reserved := false; undefine other_reserved_macro;
+  other_request := false; undefine other_request_macro;
+  for m: macro_t do deferred[m] := 0; end;
   other_read := false; undefine other_read_macro;
+  for q: queue_t do take_wait[q] := 0; end;
+  append_wait := 0;
   active := false; undefine current_queue; undefine current_len;
   current_word := 0; undefine current_cells;
   for i: index_t do known[i] := false; end;
@@ -228,10 +241,14 @@ end;
 -- request: a mapper request reaches the descriptor this cycle
 -- input: 0 no new packet, 1.. start of a packet (queue, length)
 -- positive: the round-robin class may go on with its turn after the packet that starts
--- other: 0 none, 1 + m another container's request issues a look-ahead read of macro m
-ruleset request: boolean; positive: boolean; input: 0..2*SIZES; other: 0..2*OTHERS do
+-- other: 0 none, 1 + m another container asks for a look-ahead of macro m,
+-- 3 the container that asked in the last cycle is requested again,
+-- 4 + m a container whose look-ahead of macro m is deferred is requested
+ruleset request: boolean; positive: boolean; input: 0..2*SIZES; other: 0..5*OTHERS do
 rule "core_clk"
   (other = 0 | !request)
+  & (other != 3 | DEFERRAL = 1 & other_request)
+  & (other < 4 | DEFERRAL = 1 & deferred[other - 4] > 0)
   & (OTHERS = 0 | (!positive & input <= SIZES))
   & ((input = 0 & (request | !positive))
      | (input >= 1 & (request | !positive) & writer = W_IDLE
@@ -242,6 +259,8 @@ var
   old2: stage_t;
   old_untaken: array[queue_t] of boolean;
   read_used: array[macro_t] of boolean;
+  take_held: array[macro_t] of boolean;
+  target: macro_t;
   take_word: link_t;
   lookahead_read: link_t;
   qm_write: entry_t;
@@ -365,8 +384,48 @@ begin
   elsif lookahead_stage = 2 then
     lookahead_word := lookahead_read;
     lookahead_stage := 3;
-  elsif lookahead_stage = 1 then
+  end;
+
+  -- takes that stage 0 may admit this cycle, by link macro
+  -- the model offers a promotion's take in its own update, so the deferral counts it there
+  for m: macro_t do take_held[m] := false; end;
+  if old2.kind != TAKE then
+    for q: queue_t do
+      if slot[q].state = WANT then take_held[macro_of(hint[q].cell)] := true; end;
+    end;
+  end;
+
+  -- look-ahead reservation for the read of the next cycle
+  other_read := false;
+  undefine other_read_macro;
+  -- a deferred look-ahead keeps no cell, so the update names it from the descriptor
+  if DEFERRAL = 1 & request & lookahead_stage = 4 then
+    assert active & known[1] & !known[2] "deferred look-ahead without its cell";
+    lookahead_cell := current_cells[1];
     lookahead_stage := 2;
+    if other_request then deferred[other_request_macro] := deferred[other_request_macro] + 1; end;
+  elsif other >= 4 then
+    deferred[other - 4] := deferred[other - 4] - 1;
+    other_read := true;
+    other_read_macro := other - 4;
+    if lookahead_stage = 1 then lookahead_stage := 4; undefine lookahead_cell; end;
+    if other_request then deferred[other_request_macro] := deferred[other_request_macro] + 1; end;
+  elsif lookahead_stage = 1 then
+    target := macro_of(lookahead_cell);
+    if DEFERRAL = 1 & !request & (take_held[target] | fill[target] + 2 > DEPTH) then
+      lookahead_stage := 4;
+      undefine lookahead_cell;
+    else
+      lookahead_stage := 2;
+    end;
+  elsif other_request then
+    target := other_request_macro;
+    if DEFERRAL = 1 & other != 3 & (take_held[target] | fill[target] + 2 > DEPTH) then
+      deferred[target] := deferred[target] + 1;
+    else
+      other_read := true;
+      other_read_macro := target;
+    end;
   end;
 
   -- queue manager stage 2: take result, u_qtail write, empty-queue hint
@@ -434,17 +493,26 @@ begin
   -- queue manager stage 0: one command a cycle, takes before appends, class 0 first
   chosen := NONE;
   for q: queue_t do
-    if chosen = NONE & slot[q].state = WANT & old2.kind != TAKE
-       & !(lookahead_stage = 2 & macro_of(lookahead_cell) = macro_of(hint[q].cell))
-       & !(other_reserved & other_reserved_macro = macro_of(hint[q].cell)) then
-      chosen := TAKE; chosen_queue := q; chosen_cell := hint[q].cell;
-      slot[q].state := PENDING;
-      hint[q].valid := false; undefine hint[q].cell;
+    if chosen = NONE & slot[q].state = WANT & old2.kind != TAKE then
+      target := macro_of(hint[q].cell);
+      if (lookahead_stage = 2 & macro_of(lookahead_cell) = target)
+         | (other_read & other_read_macro = target) then
+        take_wait[q] := take_wait[q] + 1;
+      else
+        chosen := TAKE; chosen_queue := q; chosen_cell := hint[q].cell;
+        slot[q].state := PENDING;
+        hint[q].valid := false; undefine hint[q].cell;
+        take_wait[q] := 0;
+      end;
     end;
   end;
-  if chosen = NONE & append_valid & old2.kind != APPEND
-     & (LINK_ROOM = 0 | (fill[0] + 2 <= DEPTH & fill[1] + 2 <= DEPTH)) then
-    chosen := APPEND; chosen_queue := append_queue; chosen_cell := append_cell;
+  if chosen = NONE & append_valid & old2.kind != APPEND then
+    if LINK_ROOM = 0 | (fill[0] + 2 <= DEPTH & fill[1] + 2 <= DEPTH) then
+      chosen := APPEND; chosen_queue := append_queue; chosen_cell := append_cell;
+      append_wait := 0;
+    else
+      append_wait := append_wait + 1;
+    end;
   end;
   undefine s;
   s.kind := chosen;
@@ -522,11 +590,9 @@ begin
   if qm_write_valid then push(macro_of(qm_write.addr), qm_write); end;
   if writer_write_valid then push(macro_of(writer_write.addr), writer_write); end;
 
-  -- other containers' look-ahead register
-  other_read := other_reserved;
-  if other_read then other_read_macro := other_reserved_macro; else undefine other_read_macro; end;
-  other_reserved := other != 0;
-  if other_reserved then other_reserved_macro := other - 1; else undefine other_reserved_macro; end;
+  -- another container asks only while fewer than DEFERRED hold a deferred look-ahead
+  other_request := (other = 1 | other = 2) & (DEFERRAL = 0 | deferred[0] + deferred[1] < DEFERRED);
+  if other_request then other_request_macro := other - 1; else undefine other_request_macro; end;
 
   -- cell release and credit
   if release_valid then
@@ -553,7 +619,13 @@ end;
 liveness "every stored packet leaves and every cell returns"
   OTHERS = 1
   | writer = W_IDLE & !append_valid & q1.kind = NONE & q2.kind = NONE 
-  & lookahead_stage = 0 & !other_reserved & !other_read & !active & !release_valid & engine_cells = 0
+  & lookahead_stage = 0 & !other_request & !other_read & !active & !release_valid & engine_cells = 0
   & (forall c: cell_t do free[c] end)
   & (forall q: queue_t do slot[q].state = EMPTY & !hint[q].valid end)
   & fill[0] = 0 & fill[1] = 0;
+
+invariant "take wait behind look-ahead reservations within the bound"
+  forall q: queue_t do take_wait[q] <= TAKE_BOUND end;
+
+invariant "append wait for link_room within the bound"
+  append_wait <= APPEND_BOUND;
