@@ -400,50 +400,156 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        an idle word at 6,304 with a class 0 packet stored 30 cycles before,
        where the bound B is 24.
      - serious
-     - Open. No data is lost, but the interface's word selection rule is
-       broken. Nothing bounds a run of look-ahead reads on one macro when
-       many containers start packets in turn, and the bound B counts only a
-       four-cycle margin for it. Appends that wait for link buffer room under
-       DR-34's fix wait through the same runs. The fix needs a new rule in the
-       refill (a look-ahead that gives way to a waiting take) and a new
-       derivation of the look-ahead timing, which this release does not take.
-     - ``+test=lookahead_burst`` (``make bench-open``), which fails
+     - Fixed in release 1.3 by look-ahead deferral (section Look-ahead
+       deferral of the specification). A new look-ahead request gives way to
+       a take offered for its macro or to a write buffer with three or more
+       entries, unless its container is requested again at once, and a
+       deferred look-ahead is read in the cycle after its container's next
+       request, which is early enough for every cell. A take then waits
+       behind look-aheads for at most one cycle plus a run of requests that
+       each find a deferred look-ahead, and an append at most eight cycles
+       plus such a run. A mapper that requests those containers in
+       consecutive cycles can still make the run long (section Open points).
+     - ``+test=lookahead_burst``, now a step of ``+test=take_wait`` in
+       sign-off's bench, which fails on release 1.2; the pipeline model with
+       other containers' deferrable look-aheads (``make model``), and ``make
+       model-no-deferral``, which finds the unbounded take wait on release
+       1.2's rule
    * - DR-36
      - During a resync, a return command is issued for the last queued return
        of a queue whose sweep is in stage 1 or 2. A return of another packet
        that arrives while that command is in stage 1 goes straight into the
        credit FIFO, one cycle ahead of the command's message.
      - minor
-     - Open. The credit stays exact, since both messages come after the
-       queue's absolute message, but returns are then not in the order in
-       which their packets left. A fix adds ``kind1 == RETURN`` to the
-       condition that routes returns through the return FIFO. The case was
-       found by reading the RTL and has no bench run, because the bench model
-       does not check return order inside a resync window.
-     - none
+     - Fixed in release 1.3. While a return command is in stage 1, returns
+       go through the return FIFO (``kind1 == RETURN`` joins the routing
+       condition), so they follow the command's message and returns leave in
+       the order in which their packets left, also inside a resync window.
+     - ``+test=resync``, step with a return behind a sweep's return command
+       (two rounds), and the bench model's order check of returns inside
+       resync windows; both rounds fail on release 1.2
    * - DR-37
      - Two messages pushed into the credit FIFO in one cycle move its write
        pointer by two, so two bits of its Gray code change at once, and a
        sample on the packet side during the change can decode one entry
        ahead of those written.
      - minor
-     - Open. The reader takes one entry a cycle and the wrong value lasts one
-       sample, so no unwritten entry is read. An event model of the FIFO with
-       mixed-bit samples (300 phases, random pushes of 0 to 2 a cycle) never
-       read one. The FIFO is safe by that argument, not by the Gray property.
-     - event model outside the repository
+     - Fixed in release 1.3. The FIFO still writes both entries in the cycle,
+       but the pointer that crosses into pkt_clk follows the write pointer by
+       at most one entry a cycle, so it moves one Gray step at a time. The
+       room check uses the write pointer itself. A message can reach the
+       packet side one core_clk cycle later than before.
+     - An assertion on each Gray pointer that crosses a domain (at most one
+       bit changes in a cycle of its own clock), in every bench run; it
+       fails on release 1.2's RTL, and ``make bench-stores-bad`` forces a
+       two-bit step into each pointer
    * - DR-38
      - A quantum write in stage 2 that sets the new-turn bit of a queue is
        overwritten by a take of the same queue in stage 1, which writes the
        bit as 0.
      - minor
-     - Open. The take recomputes the turn with the new quantum, so at most
-       one take after a lowered quantum is refused. A fix keeps the bit in
-       the take's write when the take did not start a new turn.
-     - none
+     - Fixed in release 1.3. A take in stage 1 that starts a turn takes the
+       quantum and the bit of a quantum write in stage 2 as forwarded, and a
+       take that continues a turn keeps the bit.
+     - ``+test=quanta``, step 7, which aims a take at the cycle after the
+       quantum write and one cycle on either side; release 1.2 passes class
+       1 over there
+   * - DR-39
+     - Pair 0 is held full and 40 containers start 96-byte packets in turn as
+       in DR-35, and one 128-byte packet of container 46 is stored just before
+       a class 0 packet of container 45. The 40 starts read word 0 of their
+       first cells, all in bank 2 of pair 1, in every cycle from 6,277 to
+       6,316, so bank 2's write queue, holding container 46's even words,
+       stays full and the cell writer stops. Container 45 sends an idle word
+       at 6,314 with a class 0 packet stored 34 cycles before.
+     - serious
+     - Open. Cell reads never wait, and nothing bounds a run of reads of one
+       bank. No data is lost. Release 1.2 fails the same way. The class 0
+       rule is not kept in this case (specification, section Open points).
+     - ``+test=bank_burst`` (``make bench-open``), which fails
+   * - DR-40
+     - Containers 0 to 29 each hold two 64-byte class 1 packets and are each
+       requested twice in a row, and a class 0 packet of container 45 is
+       stored at 6,327. The arbiter's register holds container 45's take from
+       6,338, but each promotion is urgent at once, since its container is
+       requested in the next cycle, and goes first. Container 45 sends an idle
+       word at 6,355 with the packet stored 28 cycles before.
+     - serious
+     - Open. An arbiter's take becomes urgent only when its container is
+       requested. Making it urgent once a promotion has gone ahead of it
+       removes the idle word but changes the idle words of bursts of starts
+       against the interface's table, so it was not taken. Release 1.2 fails
+       the same way.
+     - ``+test=promotion_stream`` (``make bench-open``), which fails
+   * - DR-41
+     - The deferral status of the current container, if judged in cycle t-1
+       as "busy and not the request or the read or merge in flight" of that
+       cycle, misses a request deferred in t-1 and counts a look-ahead
+       reserved by rule 1 in t-1 a second time. With pair 0 full and the
+       calendar 5, 6, 5, 5, 5, container 5's cell window then shifts into an
+       unnamed cell.
+     - serious
+     - Fixed. The specification states the status exactly, and the RTL takes
+       it in t-1 from the descriptor of the next request's container, less a
+       merge, a read and a reservation of that container in t-1, so a request
+       deferred in t-1 counts and one reserved in t-1 does not.
+     - ``+test=single``, step with a deferred look-ahead racing its
+       container's next requests (three calendars)
+   * - DR-42
+     - The deferral's first derivation let a full write buffer drain one
+       entry in two cycles. Rule 2 reservations every second cycle with takes
+       between them leave one drain in four cycles; with 16 containers each
+       requested twice in a row an append waited 5 cycles.
+     - minor
+     - The specification states one drain in four cycles and up to eight
+       cycles from four entries to two.
+     - the append wait monitor of ``make bench`` (3 cycles at most in
+       ``+test=link_overflow``) and the pipeline model's append bound
+   * - DR-43
+     - With a take for macro 0 in the promotion register and one for macro 1
+       in the arbiter's register, a new request on macro 1 is deferred for
+       the arbiter's take while the promotion's take is admitted, and the
+       next request on macro 1 is deferred again.
+     - minor
+     - Rule 3 defers a request only for the take that the registers offer in
+       that cycle, which is then admitted, so a take defers at most one
+       look-ahead.
+     - the specification's derivation; no bench run isolates it
+   * - DR-44
+     - The interface specification's paragraph Ingress time still cited an
+       18-cycle append wait behind runs of look-ahead reads.
+     - minor
+     - The paragraph gives the deferral's bound and the bank write queue case.
+     - none (a document fault)
 
-DR-15 to DR-22, DR-24 to DR-26 and DR-29 to DR-34 were fixed in the design, DR-35
-to DR-38 are open, and
+   * - DR-45
+     - Container 30 sends 512-byte packets of classes 1 and 2 (quanta 450 and
+       512 bytes). Class 1 ends a turn at -496 bytes and QUANTUM is then
+       lowered to 260 bytes. The write finds the deficit at or below minus
+       the old quantum and sets the forgiven bit, but the descriptor's turn
+       bit still says that one quantum is not enough, so class 2 starts twice
+       in a row before class 1 starts again.
+     - minor
+     - Open. The next turn of the class starts from the new quantum, as the
+       interface specification requires, one visit late. Whether the
+       interface's bound on the bytes of two classes holds across that visit
+       was not checked.
+     - a directed run outside the repository; no bench step
+   * - DR-46
+     - With the deferral alone, all 48 containers starting 96-byte packets in
+       turn for several rounds with pair 0 full and link writes arriving:
+       rule 1 reservations and the takes that fill the gaps between them read
+       link macro 1 in every cycle for 50 cycles, its full write buffer never
+       drains, and an append waits 47 cycles.
+     - serious
+     - Fixed in release 1.3. While a link write buffer holds three or more
+       entries, no take for its macro is admitted, so the macro is read only
+       by rule 1 and rule 2 reservations and the buffer drains at least one
+       entry in two cycles outside rule 1 sequences.
+     - ``+test=lookahead_rounds`` (``make bench-open``), whose append wait
+       fell from 47 to 6 cycles; the run still fails on DR-39
+DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38, DR-41 to DR-44 and DR-46 were fixed in
+the design, DR-39, DR-40 and DR-45 are open, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
@@ -451,16 +557,17 @@ bound, and DR-27 and DR-28 are settled by limits of the interface's word
 selection rule. DR-18 to DR-34 were found after the
 review, in testbench runs, directed simulations and a comparison of the RTL with
 the specification. DR-35 to DR-38 come from a later review of the RTL's
-departures from the plan (bank write queues that forward to reads with an
-earlier cell release, the take registers and their order, the larger credit and
-return FIFOs, the direct leave of queued returns, the hold on packet starts
-behind the return FIFO, the round-robin turn and skip bits, the waiting
-round-robin slot, the clear flag of a new turn and the ran-empty bit), given
-the requirements, the specification and the RTL, which worked concrete traffic
-through them cycle by cycle. It found one serious fault (DR-35), which loses
-no data, and three minor ones. The bank write queues, the commit queue, the
-link store's forwarding, the take registers, the credit FIFO's room and the
-return FIFO's bound were worked through and found sound.
+departures from the plan, given the requirements, the specification and the
+RTL, which worked concrete traffic through them cycle by cycle. DR-39 to DR-44
+come from a review of the look-ahead deferral rule before its RTL was written,
+given the requirements, the specification with the rule and release 1.2's RTL,
+which built the rule into private copies of the RTL and ran the bench and
+directed cases on them. DR-45 and DR-46 were found while the bench steps for
+these findings were written. DR-27's limit still holds with the rule: the cause is
+the single port of ``u_qhead``, and ``+test=take_wait`` gives the interface's
+table. With 96-byte lead packets and pair 0 full, release 1.2 gave more idle
+words than the table, and the rule brings them back to it (a step of
+``+test=take_wait``).
 
 Surviving mutants
 =================

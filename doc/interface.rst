@@ -167,12 +167,13 @@ Ingress time
 The core domain takes one word from the FIFO in every core_clk cycle in which one is
 there, except in a cycle in which a bank write queue or a link write buffer is full, or
 in which the commit queue is full behind an append that waits for room in the link
-write buffers. ``B`` below allows four cycles for these waits. An append can wait as
-long as a run of look-ahead reads of one link macro lasts, which can exceed that when
-many containers start packets in turn with one pair of the cell buffer full (design
-review DR-35). The longest wait in the testbench was 18 cycles, in
-``+test=link_overflow``, and the words held back meanwhile stay in the FIFO, so that
-``ing_ready`` falls only when the FIFO fills. The *ingress time* of a word is the first core_clk
+write buffers. ``B`` below allows four cycles for these waits. A look-ahead read gives
+way to a drain of its macro's full write buffer, so an append waits at most eight cycles
+unless containers whose look-ahead reads were deferred are requested in consecutive
+cycles (design review DR-35). A bank write queue can stay full while containers start
+packets in turn, one a cycle, on one bank (design review DR-39). The longest append wait
+in the testbench was 3 cycles, in ``+test=link_overflow``, and the words held back
+meanwhile stay in the FIFO, so that ``ing_ready`` falls only when the FIFO fills. The *ingress time* of a word is the first core_clk
 edge after it was sampled on the pins, or one core_clk cycle after the ingress time of the
 word sent before it, whichever is later. A
 packet is *stored* at the ingress time of its last word. Bounds below that speak of a
@@ -196,9 +197,8 @@ When the last word of a packet leaves on the egress port, its cells return as on
 lowered allowance (section Word selection). During that payoff every return passes through
 a return FIFO of the block that holds at most 33 returns at 48 containers, and a return
 comes within 128 pkt_clk cycles. Returns appear in the order in which the
-packets left, except that during a resync a return can come one cycle ahead of the
-message of an earlier return that the block is still sending (design review DR-36);
-the credit is exact either way. A return of zero cells is not sent. The block holds a packet's cells from the
+packets left, also during a resync. Over any interval the port sends at most one message
+per core_clk cycle, plus the messages already waiting at its start. A return of zero cells is not sent. The block holds a packet's cells from the
 ingress of its first word until its last word leaves.
 
 Resync
@@ -344,6 +344,14 @@ The rule has three limits, and at a boundary inside any of them the choice is al
   m     0  1  2  3  4  5  6  7  8  9  10 11
   idle  0  0  2  1  4  0  6  6  8  0  10 10
   ===== == == == == == == == == == == == ==
+
+The block does not keep the rule in three cases, which lose no data (design review DR-35,
+DR-39 and DR-40, and the specification, section Open points): when containers whose
+look-ahead reads were deferred are requested in consecutive cycles, when containers
+starting packets in turn read one bank in every cycle while its write queue is full, and
+when urgent promotions of containers requested twice in a row keep a take for another
+container's packet waiting. In the testbench's cases of the last two, a class 0 packet
+stored 34 and 28 cycles before a boundary lost it, where ``B`` is 24.
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
 1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its quantum

@@ -178,22 +178,18 @@ manager's write (DR-34).
 
 An append waits for ``link_room`` only while a buffer holds three or four
 entries. Such a buffer takes no write of the cell writer and drains one entry in
-each cycle in which its macro is not read, so the wait ends two such cycles after
-the run of reads on that macro ends, unless the cell writer refills the other
-buffer in between. The wait is therefore as long as a run of back-to-back reads
-of one macro plus two cycles. Look-ahead reads come at most one a cycle and takes
-at most one in two cycles, and nothing in the design bounds how many fall on one
-macro in a row: with one pair of the cell buffer full, every start of a run of
-containers reads the same macro (DR-35). In the testbench the longest wait was 18
-cycles, in ``+test=link_overflow`` (the append wait monitor's RESULT line). While
-an append waits, the commit queue stops the cell writer after at most three more
-writes, the ingress FIFO takes the engine's words, and ``ing_ready`` falls only
-if the wait outlasts the 56 free entries above its threshold, about 50 core_clk
-cycles. Credit returns are not delayed, because a return command goes whenever
-the append cannot. The request loop and its six-cycle latency are unchanged, since
-``link_room`` enters only append admission. The bound B of the class 0 boundary
-counts four cycles for a full link write buffer, which the wait can exceed inside
-a run of reads on one macro, the case that DR-35 leaves open for takes as well.
+each cycle in which its macro is not read. While a buffer holds three or more
+entries, a new look-ahead request on its macro is deferred, as a waiting take
+defers it (section Look-ahead deferral), so the macro is left free for the
+drain or for a take. Reads of one macro in consecutive cycles are then a take
+and the look-aheads that cannot be deferred, and the append wait is bounded in
+section Look-ahead deferral. While an append waits, the commit queue stops the
+cell writer after at most three more writes, the ingress FIFO takes the
+engine's words, and ``ing_ready`` falls only if the wait outlasts the 56 free
+entries above its threshold, about 50 core_clk cycles. Credit returns are not
+delayed, because a return command goes whenever the append cannot. The request
+loop and its six-cycle latency are unchanged, since ``link_room`` enters only
+append admission.
 
 In the cycle after its macro access, a read is compared with every entry that
 was in its macro's buffer during the access, and the newest matching entry
@@ -209,9 +205,10 @@ Each macro serves one access per cycle, in this order of priority:
 #. a take read of the queue manager,
 #. the oldest write of the buffer.
 
-The queue manager admits a take only when the look-ahead register has not
-reserved the take's macro for the following cycle. Every read is therefore made
-in the cycle for which it was planned, and no link read ever waits at the macro.
+The refill reserves at most one look-ahead read per cycle, and the queue manager
+admits a take only when the look-ahead register has not reserved the take's
+macro for the following cycle. Every read is therefore made in the cycle for
+which it was planned, and no link read waits at the macro.
 
 Queue manager
 =============
@@ -502,6 +499,11 @@ would leave the turn bit of the old quantum, so a QUANTUM command also sets the
 forgiven bit of a deficit that is not positive. The next turn then starts from
 zero with the new quantum, which is positive, and the turn bit can only be too
 cautious. The command gives up at most one longest packet of debt per write.
+A take in Q1 has read its queue word before the write of a QUANTUM command of
+the same queue in Q2. It therefore takes the quantum and the forgiven bit from
+that command's registers. A take that starts a turn uses and clears the bit, and
+a take that continues a turn writes it back unchanged, so the next turn starts
+from zero with the new quantum (design review DR-38).
 
 The deficit of a class whose queue holds no packet at the boundary after the
 last packet of its turn is cleared at its next turn, and that of a class whose
@@ -633,12 +635,12 @@ meets an update of its container lands in that update's write, and the next
 look-ahead of the container is requested in its following update.
 
 Only one descriptor is updated per cycle, so at most one look-ahead is requested
-per cycle, and it never waits. A take waits at admission for as many cycles as
-look-aheads reserve its macro in a row. A container requests a look-ahead at most
-once in four of its own requests, apart from the one at a promotion, so with one
-container requested in every cycle a take waits at most one cycle, and only in
-the case described under take timing below. The following argument shows that
-no request finds a missing cell inside a packet.
+per cycle. A request is read in d+2 as above, or it is deferred and read in the
+cycle after the next update of its container (section Look-ahead deferral). A
+container requests a look-ahead at most once in four of its own requests, apart
+from the one at a promotion, and never while its last one has not been merged.
+The following argument shows that no request finds a missing cell inside a
+packet when every look-ahead is read in d+2.
 
 * Cells 1 and 2 are in the slot before the packet starts.
 * The look-ahead of cell 2 is requested by the promotion (update d, first word of
@@ -650,6 +652,87 @@ no request finds a missing cell inside a packet.
   2k-3 and the first word of cell 2k-2 have been sent, so not before that
   answer. In that update the look-ahead of cell 2k is requested, and cell 2k+1
   is needed five words later, one cycle after the answer is usable.
+
+A look-ahead requested in update u is therefore never needed before the fourth
+update of its container after u. Read in the cycle after the first of these
+updates, it is merged at the end of the cycle after that and usable from the
+third, which is the deadline that deferral keeps.
+
+Look-ahead deferral
+-------------------
+
+A take or a write buffer drain that needs a link macro must not wait behind a
+run of look-ahead reads of that macro, which starts of many containers in turn
+can make as long as the number of containers (design review DR-35). A
+look-ahead can wait instead, as long as its own container is not requested,
+because every request that can need its cells is a request of that container.
+In each cycle t the refill reserves the link read of t+1 as follows, where the
+new request is the one registered in the update of t-1 and the current container
+is the one whose descriptor is updated in t:
+
+#. If the current container has a deferred look-ahead, that one is reserved.
+   Its cell is the one that the descriptor read by the update names as
+   outstanding. A new request is then deferred.
+#. Otherwise, a new request of the current container itself is reserved.
+#. Otherwise, a new request is deferred when the take that the take registers
+   offer in t is for its macro and the queue manager is ready for a take, or
+   when its macro's write buffer holds three or more entries.
+#. Otherwise, a new request is reserved.
+
+A deferred look-ahead needs no store of its own. Its descriptor keeps the
+look-ahead busy bit set and names the outstanding cell. The current container's
+look-ahead is deferred when, in t-1, the descriptor of the container then in the
+mapper's request had its busy bit set and was not merged in that cycle, and in t
+that look-ahead is neither read nor merged. A request reserved in t-1 is read in
+t, and a request deferred in t-1 is neither read nor merged in t, so both are
+judged correctly. The two facts of t-1 are held in two registers with the macro
+of the outstanding cell, so nothing reaches take admission from the request
+loop. The cell of rule 1 comes from the descriptor that the request loop reads,
+and enters only the look-ahead register.
+
+At most one container is current, and a container has at most one look-ahead
+outstanding, so at most one look-ahead must be read in t+1 and the rules never
+meet a conflict. A deferred look-ahead of a container requested next in update a
+is read in a+1, merged at the end of a+2 and usable from a+3. The container's
+fourth update after the request is a+3 at the earliest, so the cell is there in
+time (section Link look-ahead). A request in t-1 of a container also requested
+in t is never deferred, since its fourth update can be t+3.
+
+A take for macro M is admitted in t unless the read of t+1 is reserved on M by
+rule 1 or rule 2, or M's write buffer holds three or more entries (besides the
+reasons of section Take timing and the class 0 boundary). Rule 2 applies only to a container requested in t-1 and t that
+requested a look-ahead in t-1. It had no deferred look-ahead, and no container
+requests look-aheads in two consecutive updates, so the cycle before a rule 2
+reservation has neither a rule 1 nor a rule 2 reservation. A take therefore
+waits behind look-aheads for at most one cycle, plus one cycle for each request
+in an unbroken sequence of requests of containers that each find a deferred
+look-ahead on M. Rule 3 defers a new request for a take only in a cycle in which
+that take is admitted, so each take defers at most one look-ahead.
+
+An append waits for ``link_room``. A buffer with three or more entries takes no
+new write and drains in every cycle in which its macro has no read. A new
+request on that macro is then deferred and no take for it is admitted, so the
+macro is read only by rule 1 and rule 2, and a rule 2 reservation is never
+preceded by another reservation. Outside a sequence of rule 1 reservations the
+buffer therefore drains at least one entry in two cycles and falls from four
+entries to two within four cycles, which the margin of B covers, and a take
+held for the drain waits as long. Without the hold on takes, takes filled the
+gaps between rule 1 and rule 2 reservations, and in ``+test=lookahead_rounds``
+an append waited 47 cycles (design review DR-46). In the testbench the longest
+append wait was 3 cycles in ``+test=link_overflow``, where release 1.2 waited
+18, and 6 cycles in ``+test=lookahead_rounds``.
+
+The bound B of the class 0 boundary counts four cycles of margin for a full
+bank write queue or link write buffer and nothing for look-ahead reads. Rule 1
+sequences and append waits longer than that break it, and so do two cases that
+do not involve look-aheads (section Open points): a bank write queue held full
+by reads of one bank in every cycle, and an arbiter's take held behind a stream
+of urgent promotions. A mapper can make a rule 1 sequence long: when the
+containers whose look-aheads were deferred are requested in consecutive cycles,
+each of those requests reserves the macro, and a take or an append waits for
+the whole sequence, up to one cycle for each container served. Deferrals for
+full buffers come in consecutive cycles and so return in consecutive requests of
+the same calendar.
 
 Take timing and the class 0 boundary
 ------------------------------------
@@ -736,11 +819,23 @@ engine starts a packet only when its credit and its count against the 512-cell
 buffer cover the whole packet, and finishes a packet once started. The block
 returns a packet's cells in one message (``cred_init`` low) when its last word
 leaves in cycle n+6. Messages pass through a credit FIFO of 16 entries in core
-flops with Gray pointers, and the credit port sends one per ``pkt_clk`` cycle.
-The FIFO takes two writes a cycle, the queue manager's message (an absolute
-message, or the message of a return command) and then a direct return or a
-queued return that passes, because the two can come from independent pipelines
-in the same cycle.
+flops with Gray pointers. The FIFO takes two writes a cycle, the queue manager's
+message (an absolute message, or the message of a return command) and then a
+direct return or a queued return that passes, because the two can come from
+independent pipelines in the same cycle. The pointer that crosses to the packet
+side advances by one entry a core_clk cycle towards the write pointer, so one of
+its bits changes in a cycle, and the second entry of a double write is seen one
+cycle later (design review DR-37). The credit port sends at most one message in
+each pkt_clk cycle, and at most one a core_clk cycle on average.
+
+The room check counts every entry written, whether the packet side sees it yet
+or not, so the rule of section Stores holds as it is. The entries not yet seen
+grow by one only in a cycle with two writes, which needs the message of a
+command admitted two cycles earlier with at most ten entries used. At most three
+more are added by then, so at most 13 entries are unseen at any time, and an
+entry reaches the packet side at most 13 core_clk cycles (16 ns) after its
+write. Two writes in one cycle come only from sweeps and return commands, so a
+return outside a resync or a payoff is not delayed.
 
 ing_ready
 ---------
@@ -807,16 +902,19 @@ count still includes the returned packet. The free-entry rule leaves room for
 the sweeps in Q1 and Q2 and a direct return in every cycle, with the pointer
 synchronizer's delay.
 
-While any ``withhold`` bit is set, while the return FIFO holds a return, and in
-the cycle in which a sweep in Q2 sets a ``withhold`` bit, every return goes to
-the queue manager through the return FIFO (33 entries at 48 containers), so that returns keep
+While any ``withhold`` bit is set, while the return FIFO holds a return, in
+the cycle in which a sweep in Q2 sets a ``withhold`` bit, and while a return
+command is in Q1, every return goes to the queue manager through the return FIFO (33 entries at 48 containers), so that returns keep
 the order in which their packets left. The return at the head of the FIFO passes
 when its queue's ``withhold`` bit is clear and no sweep of that queue is in Q1 or
 Q2. It then leaves the FIFO in the same cycle and goes whole into the credit
 FIFO through the direct port, which no direct return uses while returns are
 queued. It waits one cycle while a return command is in Q1, because that
 command's message, sent in Q2, must go first, while a return command in Q2 sends
-its message ahead of it in the same cycle. Otherwise the head leaves as a return
+its message ahead of it in the same cycle. A return that arrives while the
+command is in Q1 enters the FIFO for the same reason, also when the command has
+just emptied it, and passes in the next cycle behind the message (design review
+DR-36). Otherwise the head leaves as a return
 command, which first pays off withheld cells and sends only the rest. A sweep of
 another queue does not order against it, since messages of different queues may
 interleave. The sweep guard is needed
@@ -848,8 +946,10 @@ empty FIFO, and sweeps go after return commands. The FIFO has
 * While the count is five or more, the head leaves in at least ``floor(L/2) - 1`` of
   any L consecutive cycles: a return command issues unless a command two cycles
   earlier writes ``u_qhead``, and a passing head leaves unless a command is in
-  stage 1. The credit FIFO drains at ``pkt_clk``, faster than one message a core
-  cycle, so its free count stays above five.
+  stage 1. From eight queued returns on no sweep issues, and every message comes
+  from a return that leaves the FIFO, at most one a cycle, which is the rate at
+  which the packet side sees entries of the credit FIFO, so its free count stays
+  above five.
 * The count therefore stays at or below ``5 + 54 - (27 - 1) = 33`` in the L = 54
   cycles in which the 54 returns can arrive, and falls after. A count that falls
   below five and reaches it again starts the same argument anew, with the packets
@@ -1026,8 +1126,8 @@ No check stops a return from entering the return FIFO. From five entries on, the
 hold bounds the count at ``6 + (CONTAINERS + 7) / 2`` (section Resync).
 
 The direct port of the credit FIFO has no check. It carries at most one return a
-core_clk cycle, and the credit port sends one message in every pkt_clk cycle,
-which is shorter. A command that sends a message is admitted in Q0 while the core
+core_clk cycle, and the packet side sees at most one new entry a core_clk cycle,
+so direct returns alone build no backlog. A command that sends a message is admitted in Q0 while the core
 counts at most ten entries used, and that count includes every read it has not
 yet seen. Up to the command's write in Q2, its own message, those of the commands
 already in Q1 and Q2 and a direct return in each of the three cycles add at most
@@ -1038,15 +1138,23 @@ A cell leaves its free map once at allocation and comes back once, at the releas
 of its packet's word in the request loop or at the drop of the open packet, so the
 count of a pair never exceeds 256.
 
-The testbench checks every store above for overflow and underflow in every run
-of ``make bench`` and ``make bench-verilator``, with a message that names the store
-(for example ``store overflow: link buffer 1``), and fails the run on either.
-``make bench-stores-bad`` forces writes into each store while it is full and reads
-while it is empty, one short run each, and fails unless every run reports its
-store. The checks bind into the design's hierarchy, which sign-off's bench may not
-reach, so sign-off's twelve runs leave them out. There the link write buffers keep
-the overflow assertion of the RTL (``link_overflow`` in the link store), and the
-other stores have no check of their own in those runs.
+Every store above has an overflow and an underflow assertion in the unit that
+owns it, which synthesis ignores and which names the store when it fails (for
+example ``store overflow: link buffer 1``). The promotion and take arbiter
+registers of the refill unit are the exception, and their checks are in the
+testbench, which binds them into the design. Each assertion checks against its
+own unit's view, so a FIFO's writer compares with the read pointer that it has
+synchronized, and its reader with the write pointer that it has synchronized.
+The four Gray pointers that cross a domain (ingress and credit FIFOs, each side)
+have an assertion that at most one bit changes in a cycle of their clock.
+
+Sign-off's bench fails a run on any failed assertion, so its runs carry every
+check except those of the two take registers. The verdict of ``make bench`` and
+``make bench-verilator`` also counts them, because the testbench asserts each
+named property of the design again and counts its failures. ``make
+bench-stores-bad`` forces writes into each store while it is full, reads while it
+is empty and a two-bit step on each Gray pointer, one short run each, and fails
+unless every run reports its check.
 
 Resets
 ======
@@ -1467,13 +1575,103 @@ reaches a bank write queue after the old read has been compared with it, and
 because that compare forwards queued words, neither of which the model contains.
 These rest on the timing argument in section Cell buffer and on the testbench.
 
-Other containers' takes, appends and link writes are not modelled, so only the
-modelled container's own writes use the room of a buffer. Their look-ahead reads
-are limited to one a cycle but not by how often a container needs one (a read
-names two cells, enough for four of its words), so ``pipeline_others`` allows
-longer runs of reads than the RTL does. An append that waits for room waits as
-long as the reads go on, and no model bounds that wait or checks the request
-loop's margin for it.
+The model contains the look-ahead deferral of section Look-ahead deferral. The
+refill reserves at most one read for the next cycle, by its four rules, for the
+modelled container's own look-ahead and for those of other containers. A take
+whose macro is reserved is not admitted, and a look-ahead that is deferred is
+read in the cycle after the next request of its container. The modelled
+container's deferred look-ahead keeps no cell, and the request that reserves it
+names the cell from the descriptor, as the refill does. A constant selects the
+rule: the deferral, or release 1.2's rule, in which every look-ahead is reserved
+in the cycle after its request. ``pipeline_early`` has no reservation cycle, so
+the deferral does not apply to it.
+
+In ``pipeline_others``, every cycle without a request of the modelled container
+can be a request of another container, which is one of these:
+
+* a container that asks for a look-ahead of either macro,
+* the container that asked in the cycle before, whose request is then reserved
+  (rule 2),
+* a container whose look-ahead is deferred, which is then reserved (rule 1).
+
+Other containers are not named. Each new look-ahead comes from a container that
+has none outstanding, and a count for each macro holds the deferred ones. A
+container asks only while fewer than ``DEFERRED`` other containers hold a
+deferred look-ahead after that cycle's reservation, so that a deferral always
+finds a place. ``make model`` runs it with ``DEFERRED`` of 1. Under release
+1.2's rule nothing is deferred and the same input gives a new look-ahead in
+every such cycle, as the earlier ``pipeline_others`` did.
+
+The model counts the cycles in which a take is offered, the queue manager is
+ready for it and only a look-ahead reservation of its macro holds it back, and
+the cycles in which an append is ready and only ``link_room`` holds it back.
+Two invariants check them against the bounds of section Look-ahead deferral for
+the modelled case, in which at most ``DEFERRED`` + 1 look-aheads can be deferred
+on one macro (those of other containers and the modelled container's own):
+
+* a take waits at most one cycle for a container requested twice in a row, plus
+  one cycle for each look-ahead that can be deferred, which is 3 cycles for
+  ``DEFERRED`` of 1,
+* an append waits at most four cycles for its buffer to drain from three entries
+  to one, plus one cycle for each look-ahead that can be deferred, which is 6
+  cycles.
+
+``pipeline`` and ``pipeline_others`` hold both bounds together with every other
+property of the model. In ``pipeline``, the own look-ahead of a promotion is
+deferred when a take waits for the same macro or the buffer lacks room, and no
+request finds a missing cell. The longest waits were found by lowering each
+bound until the search failed. In ``pipeline_others`` a take waits at most 2
+cycles and an append 5, one below each bound, and in ``pipeline`` each waits at
+most 1 cycle (bounds of 2 and 5, since it has no other containers). The
+model's limit counts the container of a rule 2 reservation among the
+``DEFERRED`` containers, so a rule 2 reservation of another container and a
+rule 1 reservation of another container cannot meet behind one take. In one
+trace of a wait of 2, another container's look-ahead of macro 1 is
+deferred behind a take, a promotion asks for the modelled container's own
+look-ahead, the container with the deferred look-ahead is requested and takes
+the macro (which defers the new request), and the modelled container is
+requested in the next cycle and takes it again. ``make model-no-deferral`` runs
+``pipeline_others`` with release 1.2's rule and passes only when the search
+stops on the take's bound. In one of its traces a two-word packet of class 0 gets cell 0
+and joins its empty queue, its take is offered from cycle 7, other containers
+ask for look-aheads of macro 0 in cycles 6 to 9, each is reserved in the next
+cycle, and the take loses cycles 7 to 10, one more than the bound.
+
+Without ``link_room`` the deferral alone keeps the buffers from overflowing only
+while few look-aheads are deferred. With ``DEFERRED`` of 1 or 2, a search
+without ``link_room`` found no overflow (2,110,245 states in 81 s, and 6,214,132
+in 265 s), and with ``DEFERRED`` of 3 it overflowed after 1,823,732 states in 59
+s, with the buffer of macro 0 held by other containers' look-ahead reads, some
+of them rule 1 and rule 2 reservations, and a take. ``link_room`` therefore
+stays. ``make model-no-room`` keeps release
+1.1's rules for appends and for look-aheads. Its takes wait without bound as
+well, so that target sets their bound to 20 cycles, beyond the depth of the
+overflow.
+
+The deferral model leaves out the following, beside what is listed above for
+the pipeline model:
+
+* The take registers. The model offers a promotion's take in its own update,
+  one cycle before the RTL's promotion register, and the deferral counts it in
+  that cycle, so the own look-ahead of a promotion never holds back its take.
+* Other containers' takes, appends and link writes. Rule 2 reservations of other
+  containers can come every second cycle, and their takes fit between them, so
+  a macro can be read in three cycles of four. No model checks the append wait
+  for that case.
+* The limit of one look-ahead in four requests of a container, for other
+  containers. Each new look-ahead comes from a container without one
+  outstanding, which allows more reads than the RTL.
+* Queue manager readiness apart from the ``u_qhead`` write in Q2, so the return
+  FIFO and register commands do not hold takes.
+* The write buffer threshold. The rule defers at three or more of four entries,
+  and the model, with three entries, when fewer than two are free.
+* The hold on takes while their macro's buffer must drain (design review
+  DR-46). Only the modelled container's takes exist in the model, and they
+  never fill the gaps between reservations for long.
+
+With ``DEFERRED`` of 2 the search took 7,521,350 states and 317 s, beyond the
+limit, without an error, and with ``DEFERRED`` of 3, 15,671,392 states in 684 s.
+Both were run outside ``make model``.
 
 In ``pipeline`` a write buffer never holds two writes to one address when a read
 meets it. In ``pipeline_others`` it does, because reads hold the buffer: a take
@@ -1534,24 +1732,24 @@ Results
 
 .. table:: Model results (two threads)
 
-   ======================== ============ ======= ===============================
-   Model                    States       Time    Result
-   ======================== ============ ======= ===============================
-   pipeline                 1,159,245    71 s    no error
-   pipeline_early           1,155,028    74 s    no error
-   pipeline_others          3,981,459    112 s   no error
-   pipeline_others_no_room  111,991      2 s     write buffer overflow, expected
-   messages                 6,272,914    144 s   no error
-   ======================== ============ ======= ===============================
+   =========================== ============ ======= ===============================
+   Model                       States       Time    Result
+   =========================== ============ ======= ===============================
+   pipeline                    1,163,575    66 s    no error
+   pipeline_early              1,159,178    71 s    no error
+   pipeline_others             2,466,493    98 s    no error
+   pipeline_others_no_room     20,556 to    1-5 s   write buffer overflow, expected
+                               174,688
+   pipeline_others_no_deferral 3,720 to     0-1 s   take wait beyond the bound,
+                               13,605               expected
+   messages                    6,272,914    108 s   no error
+   =========================== ============ ======= ===============================
 
-The figures are those of ``make model`` and ``make model-no-room`` at commit
-37cfa6e. The pipeline counts differ from those of the earlier runs (1,153,613
-and 1,149,396 states) because an append now waits for room and the word of a
-released cell is dropped. ``pipeline_others`` was also run outside
-``make model`` with the RTL's four buffer entries. Release 1.1's rule overflowed after
-914,963 states in 42 s on one thread, in a trace of 20 cycles, and ``link_room``
-gave no error after 7,627,839 states in 210 s on two threads. That is too close
-to the limit for ``make model``, which keeps three entries.
+The figures are those of ``make model``, ``make model-no-room`` and ``make
+model-no-deferral`` on the model of commit fee1eed, which added the deferral.
+The two targets that must fail stop at a different state count in each run,
+because the two threads explore in a different order. The ranges are those of
+five and six runs. ``make model`` took 5 minutes 56 s in all.
 
 The models found these faults in earlier drafts, all now fixed above:
 
@@ -1624,6 +1822,18 @@ Each mechanism was also removed in turn to see that a model fails without it.
 A release without a hold, or a hold while a hold is open, is the model's form of
 an ingress enable that rises or falls out of order with the credit messages.
 
+.. table:: Model checks without each part of the deferral (``pipeline_others``)
+
+   ================================================= ==================================================
+   Removed                                           Failure
+   ================================================= ==================================================
+   deferral (release 1.2's rule)                     take waits beyond the bound
+   rule 2 for the modelled container                 request meets a missing cell
+   deferred look-ahead read one cycle later          request meets a missing cell
+   waiting take as a reason for deferral             take waits beyond the bound
+   full write buffer as a reason for deferral        append waits beyond the bound
+   ================================================= ==================================================
+
 Open points
 ===========
 
@@ -1640,11 +1850,33 @@ These points are known to be open in the current design and its trial runs.
   from 0 to 11, with class 0 and with class 1 alike. The bench model allows
   these idle words only while that step runs and flags every other idle word
   with a packet stored.
-* Runs of look-ahead reads on one link macro (design review DR-35). With one
-  pair of the cell buffer full, the starts of many containers in turn each read
-  the same macro, and a take or an append that needs that macro waits through
-  the whole run. In ``+test=lookahead_burst`` (``make bench-open``) a container
-  sends an idle word with a class 0 packet stored 30 cycles before the boundary,
-  where B is 24. No data is lost. A fix needs a rule in the refill by which a
-  look-ahead gives way to a waiting take, and a new derivation of the look-ahead
-  timing.
+* Deferred look-aheads requested in a row (design review DR-35). A
+  look-ahead gives way to a take or a write buffer drain on its macro, but it
+  is read in the cycle after its container's next request. When the containers
+  whose look-aheads were deferred are requested in consecutive cycles, their
+  reads hold the macro, and a take or an append that needs it waits for the
+  whole sequence, up to one cycle for each container served. B then does not
+  hold (section Look-ahead deferral). In ``+test=lookahead_rounds`` (``make
+  bench-open``) all 48 containers start packets in turn for twelve rounds with
+  pair 0 full, and class 0 packets lose boundaries, stored up to 38 cycles
+  before. In that run the case of a bank write queue held full (below) comes
+  with the longest runs of look-ahead reads, and the two cannot be told apart.
+* A bank write queue held full by a run of starts (design review DR-39). Cell
+  reads never wait, and containers starting packets in turn with one pair of
+  the cell buffer full read word 0 of their first cells, which can all lie in
+  one bank, in every cycle. A packet of another container whose even words fill
+  that bank's write queue then stops the cell writer for the whole run, and a
+  class 0 packet stored behind it reaches its slot late. In
+  ``+test=bank_burst`` (``make bench-open``) container 45 sends an idle word
+  with a class 0 packet stored 34 cycles before the boundary, where B is 24.
+  Release 1.2 fails the same way. No data is lost.
+* An arbiter's take behind urgent promotions (design review DR-40). A take in
+  the arbiter's register becomes urgent only when its container is requested,
+  which for a container with no packet in progress is its boundary. Promotions
+  of containers requested twice in a row are urgent at once and go first, so a
+  run of them holds the arbiter's take. In ``+test=promotion_stream`` (``make
+  bench-open``) container 45 sends an idle word with a class 0 packet stored 28
+  cycles before the boundary. Making the arbiter's take urgent once a promotion
+  has gone ahead of it removed the idle word but changed the idle words of the
+  bursts of starts in ``+test=take_wait`` against the interface's table, so it
+  was not taken. Release 1.2 fails the same way.
