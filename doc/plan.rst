@@ -686,7 +686,10 @@ mapper's request had its busy bit set and was not merged in that cycle, and in t
 that look-ahead is neither read nor merged. A request reserved in t-1 is read in
 t, and a request deferred in t-1 is neither read nor merged in t, so both are
 judged correctly. The two facts of t-1 are held in two registers with the macro
-of the outstanding cell, so nothing reaches take admission from the request
+of the outstanding cell. The macro that rule 1 or rule 2 will reserve is also
+known in t-1, from the same facts, the request in the mapper's port and the
+update's own look-ahead request, and is held in a block bit for each macro, so
+take admission reads only registers and nothing reaches it from the request
 loop. The cell of rule 1 comes from the descriptor that the request loop reads,
 and enters only the look-ahead register.
 
