@@ -35,9 +35,18 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     repair_design -match_cell_footprint
     repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
         -skip_cell_moves -skip_placing_again -skip_buffer_removal
+
+    # the patch's own cells may then change size and take buffers, since none of them has a place to keep; the
+    # margin covers what detailed routing takes back (2.9 ps in ECO 6h)
+    if {[info exists ::env(ECO_PREFIX)]} {
+        set_dont_touch [get_cells *]
+        unset_dont_touch [get_cells $::env(ECO_PREFIX)_gate_*]
+        repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -skip_placing_again
+        unset_dont_touch [get_cells *]
+    }
     repair_hold_by_cause eco [expr {$eco_hold_floor + 1}] $routed_hold_options
 
-    # only new and resized cells move
+    # only new cells move: a resized cell keeps its footprint, and so its place
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -45,8 +54,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
         lappend locked $inst
     }
     foreach inst $locked {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before [$inst getName]]} {
             $inst setPlacementStatus PLACED
         }
     }

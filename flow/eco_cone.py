@@ -605,11 +605,21 @@ def main():
             if usable(old_values[net]):
                 by_value[old_values[net]].add(net)
 
+    def port_net(port):
+        """The net behind an input port's own buffer, which the new gates read instead of the pin's net."""
+        loads = old.loads.get(port, [])
+        if len(loads) == 1 and loads[0][0] != "=" and re.match(r"^(BUF|HB)", old.instances[loads[0][0]][0]):
+            name = loads[0][0]
+            outputs = [nets[0] for pin, nets in old.instances[name][1].items() if cells[old.instances[name][0]]["pins"][pin] == "output"]
+            if len(outputs) == 1:
+                return outputs[0]
+        return port
+
     def match(net, avoid=()):
         """An old net with the new net's values, a source by its name first."""
         driver = new.driver.get(net)
         if driver is None and new.ports.get(net) == "input":
-            return net
+            return port_net(net)
         if driver is not None and new.is_state(driver[0]):
             name, pin, bit = driver
             if name not in old.instances:
