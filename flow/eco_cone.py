@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-usage: eco_cone.py [--exact FILE] [--changed REGEX] [--prefix NAME] OLD.v NEW.v OUT_DIR LIBERTY...
+usage: eco_cone.py [--exact FILE | --exact-all] [--changed REGEX] [--prefix NAME] OLD.v NEW.v OUT_DIR LIBERTY...
 
 Both netlists are simulated on the same random values of every port, register output and macro output, which
 keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
@@ -19,6 +19,10 @@ one level deeper. Sign-off's equivalence check named the endpoints that the simu
 A register of the new netlist that the old one lacks is added as a new flop, named with the prefix like the new
 gates, clocked from the clock net of an old register of its own cone or fanout, and its inputs take a copy of
 their new cones. New flops are left off the scan chains.
+
+With --exact-all every changed endpoint takes an exact cone, and no old net is rectified and no gate input moved,
+so that no endpoint outside the change reads a net whose function the samples alone vouched for. The cones share
+their gates.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -527,7 +531,12 @@ def main():
     exact = set()
     changed_sources = None
     global PREFIX
-    while arguments[:1] in (["--exact"], ["--changed"], ["--prefix"]):
+    exact_all = False
+    while arguments[:1] in (["--exact"], ["--changed"], ["--prefix"], ["--exact-all"]):
+        if arguments[0] == "--exact-all":
+            exact_all = True
+            arguments = arguments[1:]
+            continue
         if arguments[0] == "--exact":
             with open(arguments[1]) as handle:
                 for line in handle:
@@ -744,7 +753,9 @@ def main():
     def words(value):
         return numpy.frombuffer(value.to_bytes(BITS // 8, "little"), dtype=numpy.uint64)
 
-    while wrong:
+    if exact_all:
+        exact = set(wrong)
+    while wrong and not exact_all:
         total = sum(wrong.values())
         cone_now = new.cone(new_points[point] for point in wrong)
         unmatched = [net for net in cone_now if net in new.driver and not new.is_state(new.driver[net][0])
@@ -933,7 +944,7 @@ def main():
                             tainted |= new.reach(net)
         if not tainted:
             raise SystemExit("eco_cone: no register matches %s" % changed_sources.pattern)
-    for name in new_registers:
+    for name in new_registers if not exact_all else ():
         for pin, nets in new.instances[name][1].items():
             if cells[new.instances[name][0]]["pins"][pin] == "output":
                 for net in nets:
@@ -946,12 +957,14 @@ def main():
             touched_old |= old.reach(output) | {output}
 
     moves = []
+    shared = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
     for point in sorted(exact):
         if point not in new_points:
             raise SystemExit("eco_cone: exact endpoint %s is not in the new netlist" % (point,))
-        plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+        plan = shared if exact_all else {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+        known = len(plan["gates"])
         top = realize(new_points[point], touched_old, plan)
-        for gate in plan["gates"]:
+        for gate in plan["gates"][known:]:
             gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
             added.append(gate)
         load, old_net = head_pin(point)
@@ -988,9 +1001,10 @@ def main():
             direction = cells[master]["pins"][pin]
             if direction != "input" or "CLK" in pin.upper():
                 continue
-            plan = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+            plan = shared if exact_all else {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+            known = len(plan["gates"])
             flop["inputs"][pin] = realize(nets[0], touched_old, plan)
-            for gate in plan["gates"]:
+            for gate in plan["gates"][known:]:
                 gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
                 added.append(gate)
         neighbours = [point[0] for net in new.cone([nets[0] for pin, nets in pins.items()
