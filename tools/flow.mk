@@ -93,12 +93,11 @@ else
 # both netlists, in the start's routed database, which is then globally routed; detailed routing, the routed
 # repair and the final stage follow
 ECO_LIBS = $(SS_LIBS) $(MACRO_LIBS)
-ECO_EXACT := eco/exact_endpoints_1_3.tsv
-$(B)/stamps/eco_patch: $(B)/synth/jurmala_shp.v $(dir $(ECO_START))final.v flow/eco_cone.py $(ECO_EXACT) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ECO_CHANGED) $(ECO_PREFIX))
+$(B)/stamps/eco_patch: $(B)/synth/jurmala_shp.v $(dir $(ECO_START))final.v flow/eco_cone.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_CONE_OPTIONS) $(ECO_PREFIX))
 $(B)/eco_patch.tcl: $(B)/stamps/eco_patch
 	@mkdir -p $(LOGS)
-	python3 flow/eco_cone.py --exact $(ECO_EXACT) --changed '$(ECO_CHANGED)' --prefix $(ECO_PREFIX) $(dir $(ECO_START))final.v \
+	python3 flow/eco_cone.py $(ECO_CONE_OPTIONS) --prefix $(ECO_PREFIX) $(dir $(ECO_START))final.v \
 		$(B)/synth/jurmala_shp.v $(B) $(ECO_LIBS) \
 		> $(LOGS)/eco_patch.log 2>&1 \
 		|| { tail -20 $(LOGS)/eco_patch.log; false; }
