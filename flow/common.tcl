@@ -177,20 +177,3 @@ proc report_worst_paths {file count} {
     }
     close $out
 }
-
-# An ECO's rerouted nets keep out of the band along the die's edges in which the abstract shows the wires, so that
-# the abstract stays as committed; no cell or touched pin lies in that band.
-proc keep_edge_band_free {band} {
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set x1 [expr {double([$die xMin]) / $dbu}]
-    set y1 [expr {double([$die yMin]) / $dbu}]
-    set x2 [expr {double([$die xMax]) / $dbu}]
-    set y2 [expr {double([$die yMax]) / $dbu}]
-    foreach layer {M2 M3 M4 M5 M6 M7} {
-        foreach box [list [list $x1 $y1 [expr {$x1 + $band}] $y2] [list [expr {$x2 - $band}] $y1 $x2 $y2] \
-                         [list $x1 $y1 $x2 [expr {$y1 + $band}]] [list $x1 [expr {$y2 - $band}] $x2 $y2]] {
-            set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
-        }
-    }
-}

@@ -4,7 +4,6 @@ open_stage route.odb 1
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-keep_edge_band_free 2.2
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/eco.before.spef
 foreach scene [dict keys $scenes] { read_spef -corner $scene $flow_dir/eco.before.spef }

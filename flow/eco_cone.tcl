@@ -208,7 +208,6 @@ check_placement
 # the touched nets are routed again
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-keep_edge_band_free 2.2
 global_route -start_incremental
 foreach net [concat [dict values $touched] [dict values $clock_touched]] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
