@@ -578,3 +578,70 @@ the same trees: ``u_egress.side[1][2]`` in place of ``u_prefetch.answer_eop``
 ``u_link_store.g_macro[0].entry_word[3][3]`` in place of
 ``u_free_map.g_pair[1].map[122]`` (shift). The budgets themselves are
 unchanged.
+
+Changes from release 1.2
+========================
+
+Release 1.3 fixes design review findings DR-35 to DR-38 and DR-46 and is built as
+a functional ECO on release 1.2's routed layout (ECO 6k, runs/eco06.rst). The
+patch gives each of its 711 changed endpoints an exact copy of its new cone,
+adds four flops to the prefetch unit (``look_next_busy``, ``look_next_macro``,
+``look_block[0]``, ``look_block[1]``, with ``request_repeat``), and removes the
+gates of the old cones that then drive nothing. Every other cell of release 1.2
+keeps its place, with the outline, the pins and their order, the power grid, the
+clock tree apart from the four new sinks, and the abstract. The new flops are
+clocked from leaf nets of the core_clk tree and are left off the scan chains, so
+the scan chains, their lengths and the scan chain table are those of release
+1.2; the four flops are not observable or controllable in scan, which loses
+their stuck-at faults and those of the logic that only they observe.
+
+The figures below compare the Liberty views of the ECO 6k build with those of
+release 1.2 (the build of S19), as ``flow/views_check.py`` (insertion and
+clock-to-output) and ``flow/liberty_compare.py`` (setup and hold of the inputs)
+print them.
+
+.. table:: Clock insertion of the Liberty views, release 1.2 and 1.3 (ps)
+
+   ========== ================= ================= =================
+   Clock      SS                TT                FF
+   ========== ================= ================= =================
+   core_clk   202.1 to 261.1    152.7 to 199.4    124.9 to 166.7
+   (1.3)      202.6 to 261.6    153.0 to 200.9    125.1 to 168.0
+   pkt_clk    81.2 to 95.0      61.4 to 71.9      50.4 to 59.4
+   (1.3)      unchanged         unchanged         unchanged
+   reg_clk    54.7 to 63.4      43.0 to 49.2      36.3 to 41.5
+   (1.3)      unchanged         43.1 to 49.2      36.4 to 41.5
+   ========== ================= ================= =================
+
+The latest clock-to-output of every port is within 3 ps of release 1.2's
+(``egr_data`` leaves 2.9 ps later at SS, 2.3 ps at TT and 2.1 ps at FF; the
+core_clk scan outputs 15.2 ps later at SS, which only the tester sees). The input
+requirements move most on the mapper's request port, where the deferral reads
+the next request's container: ``map_req_container`` needs 106.7 ps more setup at
+SS (395.5 ps at most, against 288.8 ps) and 108 ps more at TT and FF, and 5.1 to
+12.2 ps less hold; ``map_req_valid`` needs 33.5 ps more setup at TT and 24.2 ps at
+FF and about 16 ps less hold at every corner. ``core_rst_n`` needs 8.1 ps more
+setup into core_clk and 8.7 ps into pkt_clk at SS. Every other requirement moved
+by less than 1.5 ps.
+
+The ports behave as specified in the interface specification, with these
+differences from release 1.2:
+
+* Credit returns leave in the order in which their packets left, also inside a
+  resync window (DR-36). A return behind a return command is sent one core_clk
+  cycle later than before.
+* The credit port sends at most one message per core_clk cycle on average. During
+  a resync or the payoff of a lowered allowance, a message can reach the port up
+  to 13 core_clk cycles later than in release 1.2 (DR-37). Returns outside those
+  windows are not delayed.
+* Idle words: a container no longer gives the idle word of DR-35 when other
+  containers start packets in turn with one pair of the cell buffer full, and a
+  QUANTUM write that meets a take of its queue applies from that queue's next
+  turn (DR-38). The interface specification lists the cases in which the class 0
+  rule is still not kept (design review DR-39, DR-40 and the rule 1 sequences of
+  DR-35).
+
+The chip keeps its floorplan, pins and routing over the block. It must take the
+new netlist, parasitics, Liberty views and SDC files and retime its paths into
+and out of the block, the mapper's request port first, whose setup requirement
+grew by about 107 ps.

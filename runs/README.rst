@@ -514,6 +514,57 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,591.9
      - `s19.rst`_
+   * - ECO 6a to 6j
+     - release 1.3, sampled patch of the deferral, DR-36 to DR-38 and DR-46 on release 1.2's routed database
+     - GDS
+     - -239.9 (6a) to +12.7 (6i), flow
+     - -136,243 (6a) to 0 (6i)
+     - +10.6 (FF, flow)
+     - 0
+     - 0 router violations
+     - 15,801.9 (6i)
+     - `eco06.rst`_
+   * - S20
+     - --only equiv,rtl,frozen,slack,electrical,goals on the build of ECO 6i in a work tree
+     - slack passed; equiv (1,207 points), frozen (35 moved cells) and electrical (a pin read without buffer) failed
+     - sign-off slack check passed
+     - 0
+     - not judged
+     - 0
+     - not judged
+     - 15,801.9
+     - `eco06.rst`_
+   * - ECO 6k
+     - release 1.3, exact patch with proved stops (2,855 gates, four flops)
+     - GDS and views
+     - +10.5 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `eco06.rst`_
+   * - S21
+     - whole signoff run with --record on the build of ECO 6k in a work tree
+     - rebuilt failed (abstract changed along the north and east edges); stopped by the memory limit after
+       crossings; equivalence, mutants and gate-level not run
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not judged
+     - `eco06.rst`_
+   * - ECO 6l to 6n
+     - release 1.3, edge band for rerouted nets (6l), next request from the decoder (6m, 6n)
+     - 6l GDS; 6m and 6n stopped in detailed routing (156 and 68 violations)
+     - +25.5 (6l, flow)
+     - 0
+     - not reached
+     - 0
+     - 68 violations (6n)
+     - not reached
+     - `eco06.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -537,3 +588,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s16.rst: s16.rst
 .. _eco05.rst: eco05.rst
 .. _s19.rst: s19.rst
+.. _eco06.rst: eco06.rst

@@ -9,36 +9,34 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 
 ![layout of release 1.2](doc/layout.png)
 
-Release 1.2 is commit 2f07e44: the checkout's RTL and bench with the patch `eco/release_1_2.patch`, which make
-applies to a copy in build/eco/source, laid out as a functional ECO on the routed layout of release 1.1 (ECO 5d,
-runs/eco05.rst). It is signed off: `make signoff` on a clean checkout of that commit (S19) rebuilt release 1.1,
-applied the ECO and ended in `SIGNOFF PASS` with the frozen and rebuilt checks judged, an empty pending list and
-every project check passing with its bad inputs caught, and `signoff run signoff/jurmala_shp_eco.toml --release`
-on the same build (R5) passed too (runs/s19.rst). Release 1.1, commit b93ea17, and release 1.0, commit 53b587b,
-stay signed off; the chip takes release 1.2's views in their place (integration notes, section Changes from
-release 1.1). The commits after 2f07e44 change documents and records, add the ECO proof's bad-input test to CI,
-and date a file that the ECO stage copies so that make does not run that stage again; `make gds views` after
-that last change (35279f1) gave the same final DEF.
+Release 1.2 is commit 2f07e44 and is signed off: `make signoff` on a clean checkout of that commit (S19)
+rebuilt release 1.1, applied release 1.2's ECO and ended in `SIGNOFF PASS`, and `signoff run
+signoff/jurmala_shp_eco.toml --release` on the same build (R5) passed too (runs/s19.rst). Release 1.1 (b93ea17)
+and release 1.0 (53b587b) stay signed off. The targets table below gives S19's figures.
 
-Changes from release 1.1:
+Release 1.3 is this checkout's RTL and bench with both patches in eco/ (`eco/release_1_2.patch`, then
+`eco/release_1_3.patch`), which make applies to a copy in build/eco/source, laid out as a functional ECO on the
+routed layout of release 1.2, which `make release` rebuilds from commit 2f07e44 (ECO 6, runs/eco06.rst). It is
+not signed off yet: the section Release 1.3 below says what has run and what has not.
 
-- An append is admitted only when both link write buffers have two free entries, so the queue manager's link
-  write, one cycle later, always fits. Release 1.1 lost that write under legal traffic (design review DR-34), and
-  `+test=link_overflow`, now a step of sign-off's run `+test=ingress`, passes. Appends can now wait through a run
-  of look-ahead reads of one link macro (the specification, section Link store; 18 cycles at most in the bench).
-- The specification has a table of every store of the RTL with its check or bound (section Stores), and the
-  bench checks each for overflow and underflow in every run of `make bench`, with `make bench-stores-bad` to see
-  each check fail. The pipeline model has other containers' look-ahead reads and finds the overflow on release
-  1.1's rule (`make model-no-room`).
-- The bench model matches credit returns in a resync window in the order the packets left, so `+test=model`
-  passes in both simulators with every seed tried (runs/bench_model_resync.rst).
-- A review of the RTL's departures from the plan added DR-35 to DR-38 (see Open).
-- The layout keeps release 1.1's outline, pins, pin order, power grid, clock tree, scan chains and the place of
-  every cell but 176 gates that the patch left driving nothing. Sign-off's frozen check counted 2,111 cells added,
-  176 removed, 22 resized and none moved, and 3,363 nets rerouted (S19), against the plan's goals of 2,200 and
-  3,500. The sixteen exact cones of the patch stop at an old net only where a SAT proof shows that net equal to
-  the new one (runs/eco05.rst). The integration notes, section Changes from release 1.1, give the insertion delay
-  and the boundary timing before and after.
+Changes in release 1.3:
+
+- Look-ahead deferral (design review DR-35, specification section Look-ahead deferral). A new look-ahead request
+  gives way to a take offered for its macro or to a full link write buffer, unless its container is requested
+  again at once, and a deferred look-ahead is read in the cycle after its container's next request. While a link
+  write buffer must drain, no take for its macro is admitted (DR-46). `+test=lookahead_burst`, the case of DR-35,
+  is a step of `+test=take_wait` in sign-off's bench and passes; release 1.2 fails it.
+- Returns behind a return command go through the return FIFO, so credit returns keep their packets' order inside
+  a resync window (DR-36). The credit FIFO's pointer that crosses into pkt_clk moves one Gray step a cycle
+  (DR-37); an assertion on each crossing Gray pointer fails on release 1.2. A take in stage 1 takes the quantum
+  and forgiven bit of a quantum write in stage 2 as forwarded (DR-38).
+- Every store's overflow and underflow check is an assertion in the RTL unit that owns it, so sign-off's bench
+  runs them; only the two take registers of the refill unit keep their check in the bench.
+- The pipeline model has other containers' deferrable look-aheads and bounds a take's and an append's wait;
+  `make model-no-deferral` finds release 1.2's unbounded take wait.
+- The review of the rule added DR-39 to DR-46. DR-39 (a bank write queue held full by a run of starts) and DR-40
+  (an arbiter's take behind urgent promotions) break the class 0 rule without any look-ahead and are open (see
+  Open).
 
 ## Targets and results
 
@@ -82,29 +80,48 @@ the integration notes. The link write buffer overflow (DR-34) is fixed in releas
 
 Open:
 
-- A run of look-ahead reads on one link macro holds a take, and now an append, for as long as it lasts (design
-  review DR-35). With one pair of the cell buffer full and forty containers starting packets in turn, a class 0
-  packet stored 30 cycles before its boundary gives an idle word, where the bound B is 24. No data is lost.
-  `+test=lookahead_burst` fails and runs in `make bench-open`, outside sign-off's bench. A fix needs a new rule in
-  the refill and a new derivation of the look-ahead timing.
-- Three minor findings of the same review are open (DR-36 to DR-38): during a resync a return can come one cycle
-  ahead of an earlier return command's message, the credit FIFO's write pointer changes two Gray bits in a cycle
-  with two pushes, and a take in stage 1 overwrites the new-turn bit of a quantum write in stage 2.
-- The store checks bind into the design's hierarchy, which sign-off's bench may not reach, so sign-off's runs
-  leave them out; there only the link buffers' own RTL assertion runs.
-- The patch is 1,633 gates (2,111 cells added with the repair's buffers), far above the tens of cells that one
-  term suggests, because synthesis spread the append condition over the select terms of 616 endpoints and no net
-  of release 1.1 carries it (runs/eco05.rst). The sixteen endpoints of the stage 0 queue multiplexer, which the
-  sampling of the patch search let through and sign-off's equivalence check refuted on earlier trials, take an
-  exact copy of their cone with proved stops. The rectified nets and moved gate inputs are still found by
-  sampling; sign-off's equivalence and RTL checks, not the patch search, prove them.
-- The rerouted nets added 30,075 um of wire (857,824 um against release 1.1's 827,749 um), and sign-off setup at
-  SS fell from +34.3 to +17.8 ps, both within the limits.
+- Release 1.3's sign-off. The section Release 1.3 below gives the state of its ECO and the runs made.
+- The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
+  (interface specification, section Word selection; specification, section Open points):
+  - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
+    review DR-39). In `+test=bank_burst` (`make bench-open`) a class 0 packet stored 34 cycles before its
+    boundary misses it, where B is 24. Release 1.2 fails the same way.
+  - An arbiter's take held behind a stream of urgent promotions (DR-40). In `+test=promotion_stream` a class 0
+    packet stored 28 cycles before its boundary misses it. A fix that made the arbiter's take urgent once passed
+    over changed the bursts of starts against the interface's table and was not taken.
+  - Containers whose look-aheads were deferred, requested in consecutive cycles (DR-35's remainder): each reads
+    the macro in turn, and a take or an append waits for the whole sequence. `+test=lookahead_rounds` (all 48
+    containers in turn for twelve rounds) fails on DR-39 first, so this case has no bench figure of its own.
+- A QUANTUM write that finds the deficit spent leaves the descriptor's turn bit stale, so the class waits one
+  visit longer (DR-45, minor).
 - DR-27 is not fixed in the design: a burst of starts on other containers costs a container idle words, within
-  the interface's limit Bursts of starts, which `+test=take_wait` checks.
-- Mutants 12 and 103 of release 1.1's draw survived there (design review, section Surviving mutants). On the patched RTL the mutant check drew the same two survivors and passed.
+  the interface's limit Bursts of starts, which `+test=take_wait` checks, now also with 96-byte lead packets and
+  one pair of the cell buffer full.
+- Release 1.3's four new flops are left off the scan chains (integration notes, section Changes from release
+  1.2).
+- Mutants 12 and 103 of release 1.1's draw survived there (design review, section Surviving mutants).
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
+
+## Release 1.3
+
+The RTL and bench of release 1.3 pass sign-off's design, bench and coverage checks (CI on this branch; the twelve
+runs of sign-off's bench include the look-ahead burst of DR-35 and the steps of DR-36, DR-38 and the deferral's
+races), `make bench`, `make bench-stores-bad` and the protocol models. Its ECO on release 1.2's routed database
+is in trial (runs/eco06.rst):
+
+- The patch of the final RTL gives each of 711 changed endpoints an exact cone with SAT-proved stops (3,079
+  gates and four flops), after sign-off's equivalence check refuted 1,207 points of a sampled patch (ECO 6i).
+- The layouts of ECO 6k (exact patch) and 6i (sampled patch) closed setup and hold at every corner in the flow
+  (+10.5 ps and +12.7 ps at SS). Sign-off on 6i passed its slack check, and failed on equivalence, on 35 start
+  cells that the routed repair had moved by a site, and on a new gate reading the pin net of `map_req_valid`;
+  each of these has a fix in the flow. Sign-off on 6k found the abstract changed along the north edge, where
+  rerouted nets passed through the band that the abstract shows; the RTL now takes the next request from the
+  request decoder, so that no new gate reads a pin's net.
+- ECO 6n, on the final RTL, left 68 violations after detailed routing, which the flow now retries from its wires.
+
+Release 1.3 is therefore not signed off, and no `make signoff` has run on it. Its frozen exceptions and goals in
+`signoff/jurmala_shp_eco.toml` are those of ECO 6k and must follow the final ECO.
 
 ## Building
 
@@ -116,28 +133,30 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 |---|---|
 | `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks on the patched copy, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which both ECOs keep, the bad inputs of the checks, equivalence of the placed netlist with the RTL, sign-off's early checks, and the ECO patch's stop proof on its bad input |
 | `make eco-source` | the patched copy of rtl/ and tb/ in build/eco/source, which synthesis, the bench and sign-off read |
-| `make release` | release 1.1 rebuilt from commit b93ea17 in build/release, the start of the ECO (it rebuilds release 1.0 from commit 53b587b as its own start) |
-| `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is the ECO of the patched RTL on release 1.1's routed database, and `ECO_START=` runs the whole flow instead |
+| `make release` | release 1.2 rebuilt from commit 2f07e44 in build/release, the start of the ECO (it rebuilds release 1.1 and release 1.0 from their commits as its own starts) |
+| `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is the ECO of the patched RTL on release 1.2's routed database, and `ECO_START=` runs the whole flow instead |
 | `make signoff` | every stage from a clean build, then `signoff run signoff/jurmala_shp_eco.toml`, the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
 | `make model-no-room` | the pipeline model with release 1.1's append rule, which passes only when it finds the link write buffer overflow |
+| `make model-no-deferral` | the pipeline model with release 1.2's look-ahead rule, which passes only when it finds a take waiting beyond its bound |
 | `make checks` | the project's own checks on the routed layout |
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator, with the store checks |
-| `make bench-open` | runs kept out of sign-off's bench (`+test=lookahead_burst`, which fails) |
+| `make bench-open` | runs of open findings, kept out of sign-off's bench (`+test=bank_burst`, `+test=promotion_stream`, `+test=lookahead_rounds`, which fail) |
 | `make eco-proof-bad` | the ECO patch's stop proof on a bad pair of nets and a good one (seconds; part of `make ci`) |
-| `make bench-stores-bad` | each store check of the bench on a fault forced into its store, one short run a fault |
+| `make bench-stores-bad` | each store check on a fault forced into its store, and each Gray step check on a two-bit step, one short run a fault |
 
-Release 1.2 is built as a functional ECO on the routed layout of release 1.1. The ECO's RTL and bench change is
-the patch in eco/, and the checkout's rtl/ and tb/ are those of release 1.1 (with the bench run of DR-34 added
-after it). Synthesis reads the patched copy, `flow/eco_cone.py` finds the registers and macro inputs whose next
-value changed by simulating release 1.1's routed netlist against the new one, proves each stop of its exact
-cones with a SAT miter (`make eco-proof-bad` shows the proof refuting a pair that every sample passes), and
-writes the patch as edits, which `flow/eco_cone.tcl` applies to the routed database in place of global routing,
-with every start cell locked. Detailed routing of the touched nets, the routed repair (in ECO 5d one resized cell for a setup path at -4.2 ps
-and 89 hold buffers that lift FF hold from 8.2 to 10.6 ps in the flow), the final stage,
-the GDS merge and the views follow as in the flow. Sign-off compares the result with release 1.1's final DEF and
-its abstract with the committed one of release 1.0, which release 1.1 kept.
+Release 1.3 is built as a functional ECO on the routed layout of release 1.2. The ECO's RTL and bench changes
+are the patches in eco/, and the checkout's rtl/ and tb/ are those of release 1.1 (with the bench run of DR-34
+added after it). Synthesis reads the patched copy. `flow/eco_cone.py` finds the registers, macro inputs and
+outputs whose next value changed by simulating release 1.2's routed netlist against the new one, and gives each
+an exact copy of its new cone, shared between endpoints, down to registers, ports and old nets that a SAT miter
+proves equal (`make eco-proof-bad` shows the proof refuting a pair that every sample passes). New registers
+become new flops, clocked from the clock net of a neighbouring register. `flow/eco_cone.tcl` applies the edits
+to the routed database with every start cell locked, keeps rerouted nets out of the band along the die's edges
+that the abstract shows, and repairs the new paths. Detailed routing of the touched nets, the routed repair, the
+final stage, the GDS merge and the views follow as in the flow. Sign-off compares the result with release 1.2's
+final DEF and its abstract with the committed one of release 1.0, which the later releases kept.
 
 Documents: [specification](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst),
 [design review](doc/design_review.rst), [runs](runs/README.rst).
