@@ -585,8 +585,8 @@ Changes from release 1.2
 Release 1.3 fixes design review findings DR-35 to DR-38 and DR-46 and is built as
 a functional ECO on release 1.2's routed layout (ECO 6k, runs/eco06.rst). The
 patch gives each of its 711 changed endpoints an exact copy of its new cone,
-adds four flops to the prefetch unit (``look_next_busy``, ``look_next_macro``,
-``look_block[0]``, ``look_block[1]``, with ``request_repeat``), and removes the
+adds four flops to the prefetch unit (``look_next_busy``, ``look_block[0]``,
+``look_block[1]`` and ``request_repeat``), and removes the
 gates of the old cones that then drive nothing. Every other cell of release 1.2
 keeps its place, with the outline, the pins and their order, the power grid, the
 clock tree apart from the four new sinks, and the abstract. The new flops are
@@ -598,7 +598,10 @@ their stuck-at faults and those of the logic that only they observe.
 The figures below compare the Liberty views of the ECO 6k build with those of
 release 1.2 (the build of S19), as ``flow/views_check.py`` (insertion and
 clock-to-output) and ``flow/liberty_compare.py`` (setup and hold of the inputs)
-print them.
+print them. ECO 6k is a trial, not the release: its RTL read the mapper's pins
+for the next request, which the final RTL takes from the request decoder, so the
+figures of the mapper's request port will change, and the section must be
+renewed from the views of the ECO that sign-off passes.
 
 .. table:: Clock insertion of the Liberty views, release 1.2 and 1.3 (ps)
 
