@@ -555,14 +555,15 @@ last stage reached. A record follows for each run that decided something.
      - not judged
      - not judged
      - `eco06.rst`_
-   * - ECO 6l to 6n
-     - release 1.3, edge band for rerouted nets (6l), next request from the decoder (6m, 6n)
-     - 6l GDS; 6m and 6n stopped in detailed routing (156 and 68 violations)
+   * - ECO 6l to 6p
+     - release 1.3, edge band for rerouted nets (6l), next request from the decoder (6m to 6p), router called
+       again (6o, 6p), padding of patch cells (6p)
+     - 6l GDS; 6m to 6p stopped in detailed routing (156, 68, 49 and 45 violations)
      - +25.5 (6l, flow)
      - 0
      - not reached
      - 0
-     - 68 violations (6n)
+     - 45 violations (6p)
      - not reached
      - `eco06.rst`_
 

@@ -136,6 +136,18 @@ slack of core_clk at SS at the final stage; sign-off's figures follow for the ru
      - 3,079
      - not reached
      -
+   * - 6o
+     - the router called again from its wires while violations remain
+     - 711
+     - 3,079
+     - not reached
+     -
+   * - 6p
+     - 6o with a free site on either side of every patch cell at legalization (not kept)
+     - 711
+     - 3,079
+     - not reached
+     -
 
 In 6a to 6c the copied cones of the return FIFO and of the take arbiter inherited the depth of the new
 synthesis, which reads the new conflict terms from the request and look-ahead registers through compares. In 6b
@@ -172,7 +184,12 @@ rerouted, so the fix moved to the RTL: 6m takes the next request's container fro
 request registers, so that no new gate reads a net near the pins. With the band, 6m's detailed routing did not
 converge (156 violations after 49 rounds, then the disk filled), and without it 6n left 68 violations (shorts and
 spacing on M2 to M6), which the final extraction refuses. 6k, with 2,855 gates, had routed clean. The route stage
-now calls the router again from its wires while violations remain, twice at most.
+now calls the router again from its wires while violations remain, twice at most. In 6o the three calls left
+49 violations, and in 6p, with a free site beside every patch cell, 89, 57 and 45. Every one of 6p's violations
+lies within about 4 um of (200, 66) um, where the patch's cells that combine the 64 descriptors' busy bits with
+the decoded request and the block bits are placed at the centres of their pins; 6k, which decoded the request
+from the 6-bit pin net, had no such cluster and routed clean. Spreading that logic (a placement of the patch's
+cells that weighs density, or an RTL form whose reduction follows the descriptors) is the next step.
 
 Not run on release 1.3: ``make signoff`` on a clean checkout, a whole sign-off run that completes, the
 release run, the project's own checks on a routed ECO, and the mutant, gate-level and equivalence checks on an

@@ -105,9 +105,13 @@ Open:
 
 ## Release 1.3
 
-The RTL and bench of release 1.3 pass sign-off's design, bench and coverage checks (CI on this branch; the twelve
-runs of sign-off's bench include the look-ahead burst of DR-35 and the steps of DR-36, DR-38 and the deferral's
-races), `make bench`, `make bench-stores-bad` and the protocol models. Its ECO on release 1.2's routed database
+The RTL and bench of release 1.3 pass sign-off's design, bench and coverage checks (`.ci/run` on a fresh clone
+of commit 2417165 passed in 17.9 minutes with an empty HOME; the twelve runs of sign-off's bench include the
+look-ahead burst of DR-35 and the steps of DR-36, DR-38 and the deferral's races), the protocol models (`make
+model` and its two targets that must fail, on the model of commit fee1eed), `make bench` (eleven runs with the
+store checks) and `make bench-stores-bad` (44 of 44 faults caught) on the final patch. `make bench-open` fails
+as listed: `bank_burst` and `promotion_stream` with class 0 packets stored 34 and 28 cycles before the boundary
+they miss, `lookahead_rounds` with class 0 packets passed over at round 7. Its ECO on release 1.2's routed database
 is in trial (runs/eco06.rst):
 
 - The patch of the final RTL gives each of 711 changed endpoints an exact cone with SAT-proved stops (3,079
@@ -118,7 +122,9 @@ is in trial (runs/eco06.rst):
   each of these has a fix in the flow. Sign-off on 6k found the abstract changed along the north edge, where
   rerouted nets passed through the band that the abstract shows; the RTL now takes the next request from the
   request decoder, so that no new gate reads a pin's net.
-- ECO 6n, on the final RTL, left 68 violations after detailed routing, which the flow now retries from its wires.
+- On the final RTL (ECOs 6m to 6p) detailed routing does not close: 45 to 68 violations remain, all within about
+  4 um of one cluster of patch cells near (200, 66) um that combine the descriptors' busy bits with the decoded
+  request. Calling the router again from its wires brought them to 45 but not to zero.
 
 Release 1.3 is therefore not signed off, and no `make signoff` has run on it. Its frozen exceptions and goals in
 `signoff/jurmala_shp_eco.toml` are those of ECO 6k and must follow the final ECO.
