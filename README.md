@@ -56,7 +56,7 @@ build. runs/ has the records.
 | Change size | 2,200 cells added, 3,500 nets rerouted (the ECO's plan) | 2,111 cells added, 3,363 nets rerouted | S19 |
 | Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S19 |
 | Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S19 |
-| Utilization | 53% | 53.7% placed (release 1.0's placement, which both ECOs keep), 55.6% after routing | S19 |
+| Utilization | 53% | 53.7% placed (release 1.0's placement, which every ECO keeps), 55.6% after routing | S19 |
 | Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S19 |
 | SLVT share | at most 32% of cells | 4.7% of 107,117 cells | S19 |
 | Signal layers | M1 to M7 | M2 to M7 used | S19 |
@@ -137,7 +137,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks on the patched copy, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which both ECOs keep, the bad inputs of the checks, equivalence of the placed netlist with the RTL, sign-off's early checks, and the ECO patch's stop proof on its bad input |
+| `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks on the patched copy, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which every ECO keeps, the bad inputs of the checks, equivalence of the placed netlist with the RTL, sign-off's early checks, and the ECO patch's stop proof on its bad input |
 | `make eco-source` | the patched copy of rtl/ and tb/ in build/eco/source, which synthesis, the bench and sign-off read |
 | `make release` | release 1.2 rebuilt from commit 2f07e44 in build/release, the start of the ECO (it rebuilds release 1.1 and release 1.0 from their commits as its own starts) |
 | `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is the ECO of the patched RTL on release 1.2's routed database, and `ECO_START=` runs the whole flow instead |
