@@ -186,10 +186,12 @@ converge (156 violations after 49 rounds, then the disk filled), and without it 
 spacing on M2 to M6), which the final extraction refuses. 6k, with 2,855 gates, had routed clean. The route stage
 now calls the router again from its wires while violations remain, twice at most. In 6o the three calls left
 49 violations, and in 6p, with a free site beside every patch cell, 89, 57 and 45. Every one of 6p's violations
-lies within about 4 um of (200, 66) um, where the patch's cells that combine the 64 descriptors' busy bits with
-the decoded request and the block bits are placed at the centres of their pins; 6k, which decoded the request
-from the 6-bit pin net, had no such cluster and routed clean. Spreading that logic (a placement of the patch's
-cells that weighs density, or an RTL form whose reduction follows the descriptors) is the next step.
+lies within about 4 um of (200, 66) um. The 9 by 9 um square around that point holds 507 cells, 169 of them the
+patch's, mostly AO32 gates (50): the exact copies of the return FIFO's entry multiplexers, one for each of its
+436 changed bits, placed at the centres of their pins beside the FIFO's flops. 6k had the same copies and routed
+clean, so the square is close to its limit either way. Fewer copies there (a proved rectification of the FIFO's
+shift and push controls in place of one copy per bit) or a placement of the patch's cells that weighs density is
+the next step.
 
 Not run on release 1.3: ``make signoff`` on a clean checkout, a whole sign-off run that completes, the
 release run, the project's own checks on a routed ECO, and the mutant, gate-level and equivalence checks on an

@@ -123,8 +123,9 @@ is in trial (runs/eco06.rst):
   rerouted nets passed through the band that the abstract shows; the RTL now takes the next request from the
   request decoder, so that no new gate reads a pin's net.
 - On the final RTL (ECOs 6m to 6p) detailed routing does not close: 45 to 68 violations remain, all within about
-  4 um of one cluster of patch cells near (200, 66) um that combine the descriptors' busy bits with the decoded
-  request. Calling the router again from its wires brought them to 45 but not to zero.
+  4 um of (200, 66) um, where the exact copies of the return FIFO's entry multiplexers (one for each of 436
+  changed bits) crowd beside the FIFO's flops. Calling the router again from its wires brought them to 45 but not
+  to zero.
 
 Release 1.3 is therefore not signed off, and no `make signoff` has run on it. Its frozen exceptions and goals in
 `signoff/jurmala_shp_eco.toml` are those of ECO 6k and must follow the final ECO.
