@@ -188,7 +188,7 @@ now calls the router again from its wires while violations remain, twice at most
 49 violations, and in 6p, with a free site beside every patch cell, 89, 57 and 45. Every one of 6p's violations
 lies within about 4 um of (200, 66) um. The 9 by 9 um square around that point holds 507 cells, 169 of them the
 patch's, mostly AO32 gates (50): the exact copies of the return FIFO's entry multiplexers, one for each of its
-436 changed bits, placed at the centres of their pins beside the FIFO's flops. 6k had the same copies and routed
+576 changed bits, placed at the centres of their pins beside the FIFO's flops. 6k had the same copies and routed
 clean, so the square is close to its limit either way. Fewer copies there (a proved rectification of the FIFO's
 shift and push controls in place of one copy per bit) or a placement of the patch's cells that weighs density is
 the next step.

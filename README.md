@@ -123,7 +123,7 @@ is in trial (runs/eco06.rst):
   rerouted nets passed through the band that the abstract shows; the RTL now takes the next request from the
   request decoder, so that no new gate reads a pin's net.
 - On the final RTL (ECOs 6m to 6p) detailed routing does not close: 45 to 68 violations remain, all within about
-  4 um of (200, 66) um, where the exact copies of the return FIFO's entry multiplexers (one for each of 436
+  4 um of (200, 66) um, where the exact copies of the return FIFO's entry multiplexers (one for each of 576
   changed bits) crowd beside the FIFO's flops. Calling the router again from its wires brought them to 45 but not
   to zero.
 
