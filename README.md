@@ -109,7 +109,9 @@ The RTL and bench of release 1.3 pass sign-off's design, bench and coverage chec
 of commit 2417165 passed in 17.9 minutes with an empty HOME; the twelve runs of sign-off's bench include the
 look-ahead burst of DR-35 and the steps of DR-36, DR-38 and the deferral's races), the protocol models (`make
 model` and its two targets that must fail, on the model of commit fee1eed), `make bench` (eleven runs with the
-store checks) and `make bench-stores-bad` (44 of 44 faults caught) on the final patch. `make bench-open` fails
+store checks) and `make bench-stores-bad` (44 of 44 faults caught) on the final patch. `make bench-verilator`
+(the project's Verilator bench with the store checks) had not finished its build when this record was written,
+so it has no result on the final patch. `make bench-open` fails
 as listed: `bank_burst` and `promotion_stream` with class 0 packets stored 34 and 28 cycles before the boundary
 they miss, `lookahead_rounds` with class 0 packets passed over at round 7. Its ECO on release 1.2's routed database
 is in trial (runs/eco06.rst):
