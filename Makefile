@@ -20,9 +20,11 @@ SIGNOFF_CONFIG := signoff/jurmala_shp_eco.toml
 # the patched copy of rtl/ and tb/, written again when a patch or a file it starts from changes; the patches
 # apply in this order
 ECO_PATCHES := eco/release_1_2.patch eco/release_1_3.patch
-# every changed endpoint takes an exact cone whose stops a SAT check proves, since sign-off's equivalence check
-# refuted 1,207 points of a patch whose rectified nets and moved inputs only samples vouched for (ECO 6i)
-ECO_CONE_OPTIONS := --exact-all
+# Old nets are rectified where a SAT check proves every endpoint that they reach, and every other changed endpoint
+# takes an exact cone whose stops a SAT check proves: sign-off's equivalence check refuted 1,207 points of a patch
+# whose rectified nets and moved inputs only samples vouched for (ECO 6i), and a patch of exact cones alone copied
+# the return FIFO's entry multiplexers 576 times, which the router could not close (ECO 6m to 6p).
+ECO_CONE_OPTIONS := --rectify-proved
 # the names of the patch's gates and flops in the layout, which release 1.2's ECO used eco12 for
 ECO_PREFIX := eco13
 export ECO_PREFIX

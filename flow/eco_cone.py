@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-usage: eco_cone.py [--exact FILE | --exact-all] [--changed REGEX] [--prefix NAME] OLD.v NEW.v OUT_DIR LIBERTY...
+usage: eco_cone.py [--exact FILE | --exact-all | --rectify-proved] [--changed REGEX] [--prefix NAME] OLD.v NEW.v
+                   OUT_DIR LIBERTY...
 
 Both netlists are simulated on the same random values of every port, register output and macro output, which
 keep their names across synthesis runs. An endpoint (register input, clock-gate enable, macro input or output
@@ -23,6 +24,14 @@ their new cones. New flops are left off the scan chains.
 With --exact-all every changed endpoint takes an exact cone, and no old net is rectified and no gate input moved,
 so that no endpoint outside the change reads a net whose function the samples alone vouched for. The cones share
 their gates.
+
+With --rectify-proved the samples first choose old nets to rectify, as without options, until one brings fewer
+than RECTIFY_MIN_POINTS endpoints right. A rectified net's new net is then copied as an exact cone that stops at no
+old net that any rectification reaches, and every endpoint that a rectified net reaches, changed or not, stands
+only where ABC proves it equal to the new netlist's endpoint with the rectified nets read from their new nets. Every
+changed endpoint that no proof brings right, and every unproved endpoint, takes an exact cone as with --exact-all,
+and no gate input is moved. Where a few old nets carry a change to many endpoints (the shift of a queue's entries),
+the patch then enters the old netlist at those nets rather than at every endpoint.
 
 OUT_DIR gets eco_patch.tcl (the edits, for the layout session), eco_patch.rpt and eco_patch.tsv (the changed
 endpoints).
@@ -52,6 +61,8 @@ TRIED_NETS = 150
 TRIED_TARGETS = 4
 # old nets whose proof an exact cone's stop tries before it copies one level deeper
 PROOF_TRIES = 3
+# with --rectify-proved the search for rectifications ends at the first that brings fewer endpoints right
+RECTIFY_MIN_POINTS = 8
 INVERTER = "INVx1_ASAP7_75t_R"
 AND_GATE = "AND2x2_ASAP7_75t_R"
 OR_GATE = "OR2x2_ASAP7_75t_R"
@@ -386,8 +397,8 @@ class Design:
                             heapq.heappush(heap, follower)
         return earlier
 
-    def cone(self, nets):
-        """Every net in the combinational fan-in of the given nets."""
+    def cone(self, nets, stops=()):
+        """Every net in the combinational fan-in of the given nets, down to the nets in stops."""
         found = set()
         front = list(nets)
         while front:
@@ -395,6 +406,8 @@ class Design:
             if net in found:
                 continue
             found.add(net)
+            if net in stops:
+                continue
             driver = self.driver.get(net)
             if driver is not None and not self.is_state(driver[0]):
                 master, pins = self.instances[driver[0]]
@@ -458,17 +471,21 @@ def truth_table(function, count):
     return function(columns) & ((1 << rows) - 1)
 
 
-def blif_cone(design, top, tag, source_name, lines, tables):
+def blif_cone(design, top, tag, source_name, lines, tables, stops=None):
+    """BLIF lines of a net's cone; a net in stops is read from the line name that stops gives it."""
     names = {}
+    stops = stops or {}
 
     def name(net):
         if net not in names:
             names[net] = "%s%d" % (tag, len(names))
         return names[net]
 
-    for net in sorted(design.cone([top])):
+    for net in sorted(design.cone([top], stops)):
         driver = design.driver.get(net)
-        if net.startswith("'"):
+        if net in stops:
+            lines.append(".names %s %s\n1 1" % (stops[net], name(net)))
+        elif net.startswith("'"):
             value = re.fullmatch(r"'1'b([01])", net)
             if value is None:
                 raise ValueError("constant %s" % net)
@@ -510,6 +527,35 @@ def prove_equal(new, new_net, old, old_net, tables):
         old_top = blif_cone(old, old_net, "o", source_name, lines, tables)
     except ValueError:
         return False
+    return run_miter(sources, lines, new_top, old_top)
+
+
+def prove_rectified(new, new_net, old, old_net, substituted, tables):
+    """True only where ABC proves the old net's cone, with each substituted old net read from its new net (or that
+    net's complement), equal to the new net's cone for every value of their sources."""
+    sources = {}
+
+    def source_name(key):
+        if key not in sources:
+            sources[key] = "s%d" % len(sources)
+        return sources[key]
+
+    lines = []
+    try:
+        new_top = blif_cone(new, new_net, "n", source_name, lines, tables)
+        stops = {}
+        for index, net in enumerate(sorted(old.cone([old_net], substituted) & set(substituted))):
+            source, inverted = substituted[net]
+            top = blif_cone(new, source, "r%d_" % index, source_name, lines, tables)
+            lines.append(".names %s x%d\n%s 1" % (top, index, "0" if inverted else "1"))
+            stops[net] = "x%d" % index
+        old_top = blif_cone(old, old_net, "o", source_name, lines, tables, stops)
+    except ValueError:
+        return False
+    return run_miter(sources, lines, new_top, old_top)
+
+
+def run_miter(sources, lines, new_top, old_top):
     text = [".model miter", ".inputs " + " ".join(sources.values()), ".outputs miter"] + lines
     text += [".names %s %s miter\n10 1\n01 1" % (new_top, old_top), ".end"]
     with tempfile.TemporaryDirectory(prefix="eco_proof") as folder:
@@ -526,15 +572,28 @@ def prove_equal(new, new_net, old, old_net, tables):
     return result.returncode == 0 and verdicts == ["UNSATISFIABLE"]
 
 
+# the endpoints' proofs of a rectification run in worker processes, which read these from their parent
+PROOF_STATE = {}
+PROOF_WORKERS = 6
+
+
+def prove_point(item):
+    point, new_net, old_net = item
+    state = PROOF_STATE
+    return point, prove_rectified(state["new"], new_net, state["old"], old_net, state["substituted"], state["tables"])
+
+
 def main():
     arguments = sys.argv[1:]
     exact = set()
     changed_sources = None
     global PREFIX
     exact_all = False
-    while arguments[:1] in (["--exact"], ["--changed"], ["--prefix"], ["--exact-all"]):
-        if arguments[0] == "--exact-all":
+    rectify_proved = False
+    while arguments[:1] in (["--exact"], ["--changed"], ["--prefix"], ["--exact-all"], ["--rectify-proved"]):
+        if arguments[0] in ("--exact-all", "--rectify-proved"):
             exact_all = True
+            rectify_proved = rectify_proved or arguments[0] == "--rectify-proved"
             arguments = arguments[1:]
             continue
         if arguments[0] == "--exact":
@@ -753,9 +812,10 @@ def main():
     def words(value):
         return numpy.frombuffer(value.to_bytes(BITS // 8, "little"), dtype=numpy.uint64)
 
-    if exact_all:
+    tainted = set()
+    if exact_all and not rectify_proved:
         exact = set(wrong)
-    while wrong and not exact_all:
+    while wrong and (rectify_proved or not exact_all):
         total = sum(wrong.values())
         cone_now = new.cone(new_points[point] for point in wrong)
         unmatched = [net for net in cone_now if net in new.driver and not new.is_state(new.driver[net][0])
@@ -806,6 +866,7 @@ def main():
         if best is None:
             break
         score, net, other, plan, value = best
+        points_before = len(wrong)
         earlier = old.resimulate(old_values, other, value)
         reindex(earlier)
         for point in set(point for changed_net in earlier for point in points_at.get(changed_net, ())):
@@ -819,9 +880,58 @@ def main():
             added.append(gate)
             committed[gate["value"]] = gate
         pinned.update(leaf for leaf in plan["leaves"] if leaf != other)
-        substitutions.append({"net": other, "source": plan["top"]})
+        substitutions.append({"net": other, "source": plan["top"], "new": net, "inverted": value != new_values[net]})
         print("rectify %s with %s (%d gates): differing samples %d, endpoints %d" %
               (other, net, len(plan["gates"]), sum(wrong.values()), len(wrong)))
+        # a proved rectification is worth its proofs only where it brings whole endpoints right
+        if rectify_proved and points_before - len(wrong) < RECTIFY_MIN_POINTS:
+            substitutions.pop()
+            break
+
+    # With --rectify-proved the rectifications that the samples chose stand only where SAT proves them. Their new
+    # nets are copied again as exact cones that stop at no old net that any rectification reaches, and every
+    # endpoint that a rectified net reaches, changed or not, must be proved equal to the new netlist's with the
+    # rectified nets read from their new nets. An endpoint left unproved takes an exact cone of its own.
+    rectify_report = None
+    if rectify_proved:
+        added.clear()
+        committed.clear()
+        flops.clear()
+        touched_old = set()
+        for substitution in substitutions:
+            touched_old |= old.reach(substitution["net"]) | {substitution["net"]}
+        shared = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+        for substitution in substitutions:
+            known = len(shared["gates"])
+            top = realize(substitution["new"], touched_old, shared)
+            if substitution["inverted"]:
+                gate = {"master": INVERTER, "output": "Y", "inputs": {"A": top},
+                        "value": new_values[substitution["new"]] ^ MASK, "from": substitution["new"]}
+                shared["gates"].append(gate)
+                top = ("plan", gate)
+            substitution["source"] = top
+            for gate in shared["gates"][known:]:
+                gate["name"] = "%s_gate_%d" % (PREFIX, len(added))
+                added.append(gate)
+        substituted = {substitution["net"]: (substitution["new"], substitution["inverted"]) for substitution in substitutions}
+        reached = sorted(point for point, net in old_points.items() if net in touched_old)
+        unmatched = [point for point in reached if point not in new_points]
+        if unmatched:
+            raise SystemExit("eco_cone: endpoints %s reached by a rectified net are not in the new netlist" % unmatched[:5])
+        PROOF_STATE.update(new=new, old=old, substituted=substituted, tables={})
+        import multiprocessing
+        with multiprocessing.get_context("fork").Pool(PROOF_WORKERS) as pool:
+            verdicts = dict(pool.map(prove_point, [(point, new_points[point], old_points[point]) for point in reached],
+                                     chunksize=8))
+        unproved = sorted(point for point, verdict in verdicts.items() if not verdict)
+        for point in unproved:
+            print("rectification not proved at %s" % (point,))
+        exact = set(unproved) | (set(changed) - set(reached))
+        wrong = {}
+        rectify_report = (len(reached), len(reached) - len(unproved), len(unproved),
+                          len([point for point in reached if point in set(changed) and verdicts[point]]))
+        print("rectified nets %d reach %d endpoints: proved %d, not proved %d; changed endpoints they bring right %d"
+              % ((len(substitutions),) + rectify_report))
 
     # endpoints that no rectified net brings right take a copy of their own cone, entered ahead of the buffers
     # that feed them alone
@@ -841,7 +951,7 @@ def main():
     # an endpoint's own gate may come right with one input moved onto a net that has, wherever that input
     # decides the gate's output, the value that the endpoint needs
     rewires = []
-    for point in sorted(wrong):
+    for point in sorted(wrong if not rectify_proved else ()):
         if point not in wrong or point in exact:
             continue
         load, net = head_pin(point)
@@ -957,7 +1067,8 @@ def main():
             touched_old |= old.reach(output) | {output}
 
     moves = []
-    shared = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
+    if not rectify_proved:
+        shared = {"refs": {}, "leaves": set(), "gates": [], "limit": None, "exact": True}
     for point in sorted(exact):
         if point not in new_points:
             raise SystemExit("eco_cone: exact endpoint %s is not in the new netlist" % (point,))
@@ -1019,10 +1130,11 @@ def main():
         clocks.append((flop, clock_pin, neighbour))
         added.append(flop)
         print("new register %s as %s, clocked like %s" % (name, flop["name"], neighbour))
-    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks)
+    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks, rectify_report)
 
 
-def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks):
+def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks,
+                  rectify_report=None):
     # nets of the routed netlist are named by their driver pins or ports, which keep their names there
     found = {}
 
@@ -1078,6 +1190,9 @@ def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, e
         for substitution in substitutions:
             kind, item = substitution["source"]
             handle.write("  %s from %s\n" % (substitution["net"], item["name"] if kind != "old" else item))
+        if rectify_report is not None:
+            handle.write("endpoints that rectified nets reach %d: proved equal by SAT %d, not proved %d (those take "
+                         "exact cones); changed endpoints brought right %d\n" % rectify_report)
         handle.write("stops of exact cones proved equal by SAT %d, not proved and copied deeper %d\n"
                      % (proofs["proved"], proofs["refuted"]))
         handle.write("flops added %d\n" % len(clocks))

@@ -7,7 +7,12 @@ Two small netlists of the kit's cells are written to a temporary folder. Net y o
 the 40-bit words a and b are each other's complement; net y of the old one is a constant 0. The two agree on
 every sample of the eight densities of ones that the patch search checks stops with, so only a proof tells them
 apart, and prove_equal must refute the pair. Net z, an AND of a[0] and b[0] in the new netlist and a NOR of
-their complements in the old one, must be proved. Exits 1 if either answer is wrong or the samples differ.
+their complements in the old one, must be proved.
+
+The proof of a rectification (--rectify-proved) is put to the same test on net w, the AND of y and a[1] in both
+netlists. With the old y read from the new y, prove_rectified must prove w. With the old y read from the new t38,
+which is 1 only where the lowest 39 bits of a and b are complements, the samples of w again agree, and the proof
+must refute it. Exits 1 if any answer is wrong or the samples differ.
 """
 
 import importlib.util
@@ -26,8 +31,8 @@ DENSITIES = (0.5, 0.1, 0.9, 0.02, 0.98, 0.3, 0.7, 0.05)
 
 
 def new_netlist():
-    lines = ["module proof_case(a, b, y, z);", "  input [%d:0] a;" % (WIDTH - 1), "  input [%d:0] b;" % (WIDTH - 1),
-             "  output y;", "  output z;"]
+    lines = ["module proof_case(a, b, y, z, w);", "  input [%d:0] a;" % (WIDTH - 1), "  input [%d:0] b;" % (WIDTH - 1),
+             "  output y;", "  output z;", "  output w;"]
     lines += ["  wire d%d;" % bit for bit in range(WIDTH)] + ["  wire t%d;" % index for index in range(WIDTH - 1)]
     for bit in range(WIDTH):
         lines.append("  XOR2xp5_ASAP7_75t_R x%d (.A(a[%d]), .B(b[%d]), .Y(d%d));" % (bit, bit, bit, bit))
@@ -37,17 +42,19 @@ def new_netlist():
         lines.append("  AND2x2_ASAP7_75t_R g%d (.A(%s), .B(d%d), .Y(%s));" % (bit, previous, bit, output))
         previous = output
     lines.append("  AND2x2_ASAP7_75t_R h0 (.A(a[0]), .B(b[0]), .Y(z));")
+    lines.append("  AND2x2_ASAP7_75t_R k0 (.A(y), .B(a[1]), .Y(w));")
     return "\n".join(lines + ["endmodule"]) + "\n"
 
 
 def old_netlist():
-    lines = ["module proof_case(a, b, y, z);", "  input [%d:0] a;" % (WIDTH - 1), "  input [%d:0] b;" % (WIDTH - 1),
-             "  output y;", "  output z;", "  wire n0;", "  wire na;", "  wire nb;",
+    lines = ["module proof_case(a, b, y, z, w);", "  input [%d:0] a;" % (WIDTH - 1), "  input [%d:0] b;" % (WIDTH - 1),
+             "  output y;", "  output z;", "  output w;", "  wire n0;", "  wire na;", "  wire nb;",
              "  INVx1_ASAP7_75t_R i0 (.A(a[0]), .Y(n0));",
              "  AND2x2_ASAP7_75t_R g0 (.A(a[0]), .B(n0), .Y(y));",
              "  INVx1_ASAP7_75t_R i1 (.A(a[0]), .Y(na));",
              "  INVx1_ASAP7_75t_R i2 (.A(b[0]), .Y(nb));",
-             "  NOR2xp33_ASAP7_75t_R h0 (.A(na), .B(nb), .Y(z));"]
+             "  NOR2xp33_ASAP7_75t_R h0 (.A(na), .B(nb), .Y(z));",
+             "  AND2x2_ASAP7_75t_R k0 (.A(y), .B(a[1]), .Y(w));"]
     return "\n".join(lines + ["endmodule"]) + "\n"
 
 
@@ -86,12 +93,20 @@ def main():
     tables = {}
     bad = eco_cone.prove_equal(new, "y", old, "y", tables)
     good = eco_cone.prove_equal(new, "z", old, "z", tables)
-    print("eco_proof: samples of y agree: %s; y proved: %s; z proved: %s; ABC said %s" %
-          (samples_agree, bad, good, ", ".join(verdicts)))
-    if not samples_agree or bad or not good or verdicts != ["SATISFIABLE", "UNSATISFIABLE"]:
+    # w of the old netlist with its y read from the new t38, on the same samples
+    rectified_agree = (new.cone_value("w", source) & mask) == \
+        (new.cone_value("t38", source) & old.cone_value("a[1]", source) & mask)
+    rectified_good = eco_cone.prove_rectified(new, "w", old, "w", {"y": ("y", False)}, tables)
+    rectified_bad = eco_cone.prove_rectified(new, "w", old, "w", {"y": ("t38", False)}, tables)
+    print("eco_proof: samples of y agree: %s; y proved: %s; z proved: %s; samples of w with y from t38 agree: %s; "
+          "w with y from y proved: %s; w with y from t38 proved: %s; ABC said %s" %
+          (samples_agree, bad, good, rectified_agree, rectified_good, rectified_bad, ", ".join(verdicts)))
+    if not samples_agree or bad or not good or not rectified_agree or not rectified_good or rectified_bad \
+            or verdicts != ["SATISFIABLE", "UNSATISFIABLE", "UNSATISFIABLE", "SATISFIABLE"]:
         print("eco_proof: FAIL")
         return 1
-    print("bad input caught, y differs where a is the complement of b, which no sample reached; z proved")
+    print("bad input caught, y differs where a is the complement of b, which no sample reached; z proved; "
+          "a rectification of y by t38 refuted, by y proved")
     return 0
 
 
