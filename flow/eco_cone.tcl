@@ -160,14 +160,19 @@ proc eco_sweep {} {
 
 source $flow_dir/eco_patch.tcl
 
-# new gates go where their pins are, between the cells of the start, which stay where they are
+# New gates go where their nets are, between the cells of the start, which stay where they are: each net counts
+# once, at the centre of its placed pins. Nets of more than eight other pins count only where a gate has no other:
+# counted pin by pin, one select net of the take arbiter's copied multiplexers pulled all of them to the centre of
+# its loads, and 48 AO32 gates of one copy stood in 8 by 8 um, where the router could not close (ECO 6r).
 proc centre {inst} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set points {}
+    set wide {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
         foreach other [$net getITerms] {
             set peer [$other getInst]
             if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
@@ -176,9 +181,19 @@ proc centre {inst} {
             incr sum_y $y
             incr count
         }
+        if {$count == 0} continue
+        set point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        if {[$net getITermCount] > 9} { lappend wide $point } else { lappend points $point }
     }
-    if {$count == 0} { return "" }
-    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    if {![llength $points]} { set points $wide }
+    if {![llength $points]} { return "" }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
 set new_insts [lmap inst [$block getInsts] { if {![string match ${::eco_prefix}_* [$inst getName]]} continue; set inst }]
 set unplaced $new_insts
@@ -259,19 +274,107 @@ foreach name [dict keys $behind] {
     set cell [get_cells -quiet $name]
     if {[llength $cell]} { unset_dont_touch $cell }
 }
-puts "eco: [dict size $behind] cells behind the patch may change threshold"
+# A cell that changes threshold has its nets routed again, and a net near the die's edge would then change the
+# abstract, whose wires in the edge band are drawn (ECO 6t: 7,958 threshold swaps rerouted port nets of the
+# mapper's request). Cells within 6 um of the edge and the cells on a port's net keep their threshold.
+proc edge_cells {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set edge [expr {round(6 * $dbu)}]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match ${::eco_prefix}_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set near [expr {[$box xMin] < [$die xMin] + $edge || [$box xMax] > [$die xMax] - $edge
+                        || [$box yMin] < [$die yMin] + $edge || [$box yMax] > [$die yMax] - $edge}]
+        if {!$near} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getBTermCount] > 0} { set near 1; break }
+            }
+        }
+        if {$near} { lappend names [$inst getName] }
+    }
+    get_cells $names
+}
+set kept_at_edge [edge_cells]
+set_dont_touch $kept_at_edge
+puts "eco: [dict size $behind] cells behind the patch may change threshold, but for [llength $kept_at_edge] at the edge"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 repair_timing -setup -setup_margin 0 -few_cells -sequence vt_swap -skip_last_gasp -skip_placing_again
 
 # what still misses may take a faster threshold on any cell of its path, which keeps every footprint and place
 unset_dont_touch [get_cells *]
+set_dont_touch $kept_at_edge
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_placing_again
+unset_dont_touch $kept_at_edge
 unset_dont_touch [get_nets *]
 foreach inst $locked { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_route -end_incremental -congestion_report_file $reports/eco_cone_congestion.rpt
+
+# The start's nets keep their wires, so the guides of the patch's nets must find room between them, and where the
+# patch is dense they overflow. Every signal net of a cell in an overflowing gcell, the start's too, therefore
+# loses its wires and takes new guides with the rest, up to three rounds (ECO 6u: 17 gcell edges over capacity
+# where there were 133). Nets with a port or a pin within 6 um of the die's edge keep their wires, since the
+# abstract shows the wires of the edge band, and so do clock nets and the nets of macros.
+proc rip_up_congestion {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set edge [expr {round(6 * $dbu)}]
+    # overflowing gcells by their index on a grid of 0.5 um squares
+    set step [expr {round(0.5 * $dbu)}]
+    set hot [dict create]
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            for {set i [expr {int($x1 * $dbu) / $step}]} {$i <= int($x2 * $dbu) / $step} {incr i} {
+                for {set j [expr {int($y1 * $dbu) / $step}]} {$j <= int($y2 * $dbu) / $step} {incr j} { dict set hot $i,$j 1 }
+            }
+        }
+    }
+    close $in
+    # the nets of every cell in an overflowing gcell, whose wires take the tracks there
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set inside 0
+        for {set i [expr {[$box xMin] / $step}]} {$i <= [$box xMax] / $step && !$inside} {incr i} {
+            for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
+                if {[dict exists $hot $i,$j]} { set inside 1; break }
+            }
+        }
+        if {!$inside || [[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set nets [$net getName] $net }
+        }
+    }
+    set ripped {}
+    foreach net [dict values $nets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getBTermCount] > 0} continue
+        if {[$net getWire] eq "NULL"} continue
+        set keep 0
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            if {[$box xMin] < [$die xMin] + $edge || [$box xMax] > [$die xMax] - $edge
+                || [$box yMin] < [$die yMin] + $edge || [$box yMax] > [$die yMax] - $edge} { set keep 1; break }
+        }
+        if {!$keep} { lappend ripped $net }
+    }
+    global_route -start_incremental
+    foreach net $ripped { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental -congestion_report_file $report
+    puts "eco: [llength $ripped] routed nets through overflowing gcells lost their wires and were routed again"
+    return [llength $ripped]
+}
+for {set round 0} {$round < 3 && [file size $reports/eco_cone_congestion.rpt] > 0} {incr round} {
+    if {[rip_up_congestion $reports/eco_cone_congestion.rpt] == 0} break
+}
 
 # hold buffers of the start that stay, for the report by cause
 set out [open $reports/hold_buffers.tsv w]
