@@ -25,7 +25,13 @@ With --exact-all every changed endpoint takes an exact cone, and no old net is r
 so that no endpoint outside the change reads a net whose function the samples alone vouched for. The cones share
 their gates.
 
-With --rectify-proved the samples first choose old nets to rectify, as without options, until one brings fewer
+With --rectify-proved every endpoint whose samples agree is first proved unchanged, in one miter of both netlists
+that ABC sweeps; an endpoint that it does not prove counts as changed. Sampling alone let through 1,075 endpoints
+whose next values differ only in rare cases (sign-off's equivalence check found them in ECO 6u). Counterexamples
+of those endpoints then join the samples, so that the search for rectifications sees them, after it has done with
+the endpoints whose first samples differ.
+
+The samples then choose old nets to rectify, as without options, until one brings fewer
 than RECTIFY_MIN_POINTS endpoints right. A rectified net's new net is then copied as an exact cone that stops at no
 old net that any rectification reaches, and every endpoint that a rectified net reaches, changed or not, stands
 only where ABC proves it equal to the new netlist's endpoint with the rectified nets read from their new nets. Every
@@ -555,6 +561,147 @@ def prove_rectified(new, new_net, old, old_net, substituted, tables):
     return run_miter(sources, lines, new_top, old_top)
 
 
+# Endpoints whose samples agree are proved unchanged in one miter of both netlists, one output an endpoint, by
+# ABC's fraiging and SAT sweep; an output that is not reduced to constant 0 (a difference, or no answer) marks its
+# endpoint changed. Sampling alone let through 1,074 registers whose next states differ only in rare cases (the
+# credit FIFO's entries, the descriptors of every container), which sign-off's equivalence check found (ECO 6u).
+UNCHANGED_COMMAND = "read_blif %s; strash; &get -n; &fraig -x -C 1000; &sat -a -z -C 1000; &put; write_blif %s"
+UNCHANGED_SECONDS = 1800
+
+
+def prove_unchanged(new, old, points, new_points, old_points):
+    """The endpoints among points that ABC does not prove equal in both netlists."""
+    if not points:
+        return []
+    sources = {}
+
+    def source_name(key):
+        if key not in sources:
+            sources[key] = "s%d" % len(sources)
+        return sources[key]
+
+    lines = []
+    tables = {}
+    new_names = blif_nets(new, [new_points[point] for point in points], "n", source_name, lines, tables)
+    old_names = blif_nets(old, [old_points[point] for point in points], "o", source_name, lines, tables)
+    outputs = []
+    for index, point in enumerate(points):
+        outputs.append("m%d" % index)
+        lines.append(".names %s %s m%d\n10 1\n01 1" % (new_names[new_points[point]], old_names[old_points[point]], index))
+    text = [".model unchanged", ".inputs " + " ".join(sources.values()), ".outputs " + " ".join(outputs)] + lines + [".end"]
+    with tempfile.TemporaryDirectory(prefix="eco_unchanged") as folder:
+        path = os.path.join(folder, "miter.blif")
+        rest = os.path.join(folder, "rest.blif")
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        try:
+            result = subprocess.run(["yosys-abc", "-c", UNCHANGED_COMMAND % (path, rest)], capture_output=True, text=True,
+                                    timeout=UNCHANGED_SECONDS, cwd=folder, env=dict(os.environ, TMPDIR="/tmp"))
+        except subprocess.TimeoutExpired:
+            raise SystemExit("eco_cone: the proof of unchanged endpoints did not end in %d s" % UNCHANGED_SECONDS)
+        if result.returncode != 0 or not os.path.exists(rest):
+            raise SystemExit("eco_cone: the proof of unchanged endpoints failed: %s" % result.stdout[-500:])
+        with open(rest) as handle:
+            # lines that end in a backslash go on in the next
+            written = handle.read().replace("\\\n", " ").split("\n")
+    # an output is proved where ABC writes it as a constant 0: a .names line of its own with no row, or the row 0
+    proved = set()
+    for index, line in enumerate(written):
+        words = line.split()
+        if words[:1] == [".names"] and len(words) == 2 and words[1].startswith("m"):
+            following = written[index + 1].strip() if index + 1 < len(written) else ""
+            if following in ("0", "") or following.startswith("."):
+                proved.add(words[1])
+    declared = [line for line in written if line.startswith(".outputs")]
+    if not declared or len(" ".join(declared).split()) - len(declared) != len(outputs):
+        raise SystemExit("eco_cone: the proof of unchanged endpoints wrote an unexpected netlist")
+    return [point for index, point in enumerate(points) if "m%d" % index not in proved]
+
+
+# counterexamples that the samples take for endpoints found changed by the proof alone
+PATTERN_BITS = 512
+PATTERN_BATCH = 64
+
+
+def counterexample(new, new_net, old, old_net):
+    """Values of the sources, by key, for which the two nets differ, or None."""
+    sources = {}
+
+    def source_name(key):
+        if key not in sources:
+            sources[key] = "s%d" % len(sources)
+        return sources[key]
+
+    tables = {}
+    lines = []
+    try:
+        new_top = blif_cone(new, new_net, "n", source_name, lines, tables)
+        old_top = blif_cone(old, old_net, "o", source_name, lines, tables)
+    except ValueError:
+        return None
+    text = [".model miter", ".inputs " + " ".join(sources.values()), ".outputs miter"] + lines
+    text += [".names %s %s miter\n10 1\n01 1" % (new_top, old_top), ".end"]
+    with tempfile.TemporaryDirectory(prefix="eco_cex") as folder:
+        path = os.path.join(folder, "miter.blif")
+        cex = os.path.join(folder, "cex.txt")
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        try:
+            subprocess.run(PROOF_COMMAND + ["read_blif %s; strash; iprove; write_cex -n %s" % (path, cex)],
+                           capture_output=True, text=True, timeout=PROOF_SECONDS, cwd=folder,
+                           env=dict(os.environ, TMPDIR="/tmp"))
+        except subprocess.TimeoutExpired:
+            return None
+        if not os.path.exists(cex):
+            return None
+        by_name = {name: key for key, name in sources.items()}
+        pattern = {}
+        with open(cex) as handle:
+            for line in handle:
+                match = re.match(r"^(s\d+)@0=([01])$", line.strip())
+                if match and match.group(1) in by_name:
+                    pattern[by_name[match.group(1)]] = int(match.group(2))
+    return pattern or None
+
+
+def blif_nets(design, tops, tag, source_name, lines, tables):
+    """BLIF lines of the cones of many nets; returns the line name of each net."""
+    names = {}
+
+    def name(net):
+        if net not in names:
+            names[net] = "%s%d" % (tag, len(names))
+        return names[net]
+
+    for net in sorted(design.cone(tops)):
+        driver = design.driver.get(net)
+        if net.startswith("'"):
+            value = re.fullmatch(r"'1'b([01])", net)
+            if value is None:
+                raise SystemExit("eco_cone: constant %s" % net)
+            lines.append(".names %s" % name(net) + ("\n1" if value.group(1) == "1" else ""))
+        elif driver is None and net in design.assigns:
+            lines.append(".names %s %s\n1 1" % (name(design.assigns[net]), name(net)))
+        elif driver is None and net in HELD_LOW:
+            lines.append(".names %s" % name(net))
+        elif driver is None or design.is_state(driver[0]):
+            key = ("port", net, 0) if driver is None else driver
+            lines.append(".names %s %s\n1 1" % (source_name(key), name(net)))
+        else:
+            master, pins = design.instances[driver[0]]
+            info = design.cells[master]
+            inputs = [pin for pin in pins if info["pins"][pin] == "input"]
+            key = (master, driver[1], tuple(inputs))
+            if key not in tables:
+                tables[key] = truth_table(compile_function(info["functions"][driver[1]], inputs), len(inputs))
+            table = tables[key]
+            rows = ["".join("1" if row >> index & 1 else "0" for index in range(len(inputs))) + " 1"
+                    for row in range(1 << len(inputs)) if table >> row & 1]
+            lines.append(".names %s %s" % (" ".join(name(pins[pin][0]) for pin in inputs), name(net))
+                         + "".join("\n" + row for row in rows))
+    return names
+
+
 def run_miter(sources, lines, new_top, old_top):
     text = [".model miter", ".inputs " + " ".join(sources.values()), ".outputs miter"] + lines
     text += [".names %s %s miter\n10 1\n01 1" % (new_top, old_top), ".end"]
@@ -638,6 +785,18 @@ def main():
     changed = sorted(point for point, net in new_points.items()
                      if point[0] not in new_registers and new_values[net] != old_values[old_points[point]])
     print("registers added %d" % len(new_registers))
+    if rectify_proved:
+        sampled = set(changed)
+        agreeing = sorted(point for point in new_points if point[0] not in new_registers and point not in sampled)
+        refuted = prove_unchanged(new, old, agreeing, new_points, old_points)
+        print("endpoints whose samples agree %d: not proved unchanged %d" % (len(agreeing), len(refuted)))
+        first_sampled = set(sampled)
+        changed = sorted(sampled | set(refuted))
+        unchanged_report = [len(agreeing), len(refuted), 0, len(refuted)]
+    else:
+        unchanged_report = None
+        refuted = []
+        first_sampled = None
     points_at = defaultdict(list)
     for point, net in old_points.items():
         points_at[net].append(point)
@@ -645,7 +804,8 @@ def main():
     def distance(point):
         return ones(new_values[new_points[point]] ^ old_values[old_points[point]])
 
-    wrong = {point: distance(point) for point in changed}
+    # endpoints whose samples differ; those that only the proof of unchanged endpoints found take exact cones
+    wrong = {point: distance(point) for point in changed if distance(point)}
     print("endpoints changed %d, differing samples %d" % (len(changed), sum(wrong.values())))
 
     # old nets by value: gate outputs and sources, without clocks and nearly constant nets
@@ -797,11 +957,21 @@ def main():
         plan["refs"][net] = ("plan", gate)
         return plan["refs"][net]
 
+    # With --rectify-proved the search looks first at the endpoints whose first samples differ, then at those that
+    # the proof alone found: each set draws the candidate nets from its own cones.
+    focus_order = [first_sampled, set(refuted)] if rectify_proved else [None]
+    focus_index = 0
     new_fanout_points = defaultdict(int)
-    for point in changed:
-        for net in new.cone([new_points[point]]):
-            new_fanout_points[net] += 1
-    old_fanin = old.cone(old_points[point] for point in changed)
+
+    def count_fanout(focus):
+        new_fanout_points.clear()
+        for point in wrong:
+            if focus is None or point in focus:
+                for net in new.cone([new_points[point]]):
+                    new_fanout_points[net] += 1
+
+    count_fanout(focus_order[0])
+    old_fanin = old.cone(old_points[point] for point in set(wrong) | set(refuted))
     # a buffer tree takes its new value at its root
     repeater = re.compile(r"^(BUF|HB|INV)")
     # the fan-in of the exact endpoints is left as it is, so that their copies can stop early
@@ -812,12 +982,54 @@ def main():
     def words(value):
         return numpy.frombuffer(value.to_bytes(BITS // 8, "little"), dtype=numpy.uint64)
 
+    # The differences of the endpoints that only the proof found are rare, so once the search has done with the
+    # others the samples take counterexamples of them: a counterexample of one endpoint still alike goes into the
+    # first sample bits of every source, and both netlists are simulated again, with the rectifications taken so
+    # far, until all differ or the bits run out.
+    def take_counterexamples():
+        nonlocal old_values, new_values
+        pending = list(refuted)
+        patterns = 0
+        while pending and patterns < PATTERN_BITS:
+            batch = []
+            for point in pending:
+                if len(batch) >= PATTERN_BATCH or patterns + len(batch) >= PATTERN_BITS:
+                    break
+                pattern = counterexample(new, new_points[point], old, old_points[point])
+                if pattern is not None and pattern not in batch:
+                    batch.append(pattern)
+            if not batch:
+                break
+            for pattern in batch:
+                for key in list(seeds):
+                    if key in pattern:
+                        seeds[key] = (seeds[key] & ~(1 << patterns)) | (pattern[key] << patterns)
+                patterns += 1
+            old_values = old.simulate(sources)
+            new_values = new.simulate(sources)
+            pending = [point for point in pending if new_values[new_points[point]] == old_values[old_points[point]]]
+            print("counterexamples in the samples %d: endpoints still alike on them %d" % (patterns, len(pending)))
+        for substitution in substitutions:
+            value = new_values[substitution["new"]] ^ (MASK if substitution["inverted"] else 0)
+            old.resimulate(old_values, substitution["net"], value)
+        by_value.clear()
+        for net, value in old_values.items():
+            if indexable(net) and usable(value):
+                by_value[value].add(net)
+        wrong.clear()
+        for point in changed:
+            gap = distance(point)
+            if gap:
+                wrong[point] = gap
+        unchanged_report[2:] = [patterns, len(pending)]
+
     tainted = set()
     if exact_all and not rectify_proved:
         exact = set(wrong)
     while wrong and (rectify_proved or not exact_all):
         total = sum(wrong.values())
-        cone_now = new.cone(new_points[point] for point in wrong)
+        focus = focus_order[focus_index]
+        cone_now = new.cone(new_points[point] for point in wrong if focus is None or point in focus)
         unmatched = [net for net in cone_now if net in new.driver and not new.is_state(new.driver[net][0])
                      and new_values[net] not in committed and match(net) is None]
         # each unmatched new net against its nearest old nets, the nearest pairs first
@@ -864,7 +1076,13 @@ def main():
                 if after < total and (best is None or score < best[0]):
                     best = (score, net, other, plan, value)
         if best is None:
-            break
+            focus_index += 1
+            if focus_index >= len(focus_order):
+                break
+            if rectify_proved:
+                take_counterexamples()
+            count_fanout(focus_order[focus_index])
+            continue
         score, net, other, plan, value = best
         points_before = len(wrong)
         earlier = old.resimulate(old_values, other, value)
@@ -885,8 +1103,13 @@ def main():
               (other, net, len(plan["gates"]), sum(wrong.values()), len(wrong)))
         # a proved rectification is worth its proofs only where it brings whole endpoints right
         if rectify_proved and points_before - len(wrong) < RECTIFY_MIN_POINTS:
+            # taken back: the samples keep its values, which only the weighing of later candidates reads
             substitutions.pop()
-            break
+            focus_index += 1
+            if focus_index >= len(focus_order):
+                break
+            take_counterexamples()
+            count_fanout(focus_order[focus_index])
 
     # With --rectify-proved the rectifications that the samples chose stand only where SAT proves them. Their new
     # nets are copied again as exact cones that stop at no old net that any rectification reaches, and every
@@ -1130,11 +1353,12 @@ def main():
         clocks.append((flop, clock_pin, neighbour))
         added.append(flop)
         print("new register %s as %s, clocked like %s" % (name, flop["name"], neighbour))
-    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks, rectify_report)
+    write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks, rectify_report,
+                  unchanged_report)
 
 
 def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, exact_moves, proofs, clocks,
-                  rectify_report=None):
+                  rectify_report=None, unchanged_report=None):
     # nets of the routed netlist are named by their driver pins or ports, which keep their names there
     found = {}
 
@@ -1190,6 +1414,10 @@ def write_outputs(out_dir, old, changed, added, substitutions, moves, rewires, e
         for substitution in substitutions:
             kind, item = substitution["source"]
             handle.write("  %s from %s\n" % (substitution["net"], item["name"] if kind != "old" else item))
+        if unchanged_report is not None:
+            handle.write("endpoints whose samples agree %d: not proved unchanged by SAT %d (counted as changed); "
+                         "counterexamples added to the samples %d, endpoints still alike on them %d\n"
+                         % tuple(unchanged_report))
         if rectify_report is not None:
             handle.write("endpoints that rectified nets reach %d: proved equal by SAT %d, not proved %d (those take "
                          "exact cones); changed endpoints brought right %d\n" % rectify_report)

@@ -12,7 +12,10 @@ their complements in the old one, must be proved.
 The proof of a rectification (--rectify-proved) is put to the same test on net w, the AND of y and a[1] in both
 netlists. With the old y read from the new y, prove_rectified must prove w. With the old y read from the new t38,
 which is 1 only where the lowest 39 bits of a and b are complements, the samples of w again agree, and the proof
-must refute it. Exits 1 if any answer is wrong or the samples differ.
+must refute it.
+
+The proof of unchanged endpoints (--rectify-proved), given the output ports y and z, whose samples agree, must
+report y and only y as changed. Exits 1 if any answer is wrong or the samples differ.
 """
 
 import importlib.util
@@ -98,15 +101,20 @@ def main():
         (new.cone_value("t38", source) & old.cone_value("a[1]", source) & mask)
     rectified_good = eco_cone.prove_rectified(new, "w", old, "w", {"y": ("y", False)}, tables)
     rectified_bad = eco_cone.prove_rectified(new, "w", old, "w", {"y": ("t38", False)}, tables)
+    new_points = new.endpoints()
+    old_points = old.endpoints()
+    unchanged_refuted = eco_cone.prove_unchanged(new, old, [("port", "y", 0), ("port", "z", 0)], new_points, old_points)
+    print("eco_proof: endpoints not proved unchanged among y and z: %s" % ", ".join(point[1] for point in unchanged_refuted))
     print("eco_proof: samples of y agree: %s; y proved: %s; z proved: %s; samples of w with y from t38 agree: %s; "
           "w with y from y proved: %s; w with y from t38 proved: %s; ABC said %s" %
           (samples_agree, bad, good, rectified_agree, rectified_good, rectified_bad, ", ".join(verdicts)))
     if not samples_agree or bad or not good or not rectified_agree or not rectified_good or rectified_bad \
-            or verdicts != ["SATISFIABLE", "UNSATISFIABLE", "UNSATISFIABLE", "SATISFIABLE"]:
+            or verdicts[:4] != ["SATISFIABLE", "UNSATISFIABLE", "UNSATISFIABLE", "SATISFIABLE"] \
+            or unchanged_refuted != [("port", "y", 0)]:
         print("eco_proof: FAIL")
         return 1
     print("bad input caught, y differs where a is the complement of b, which no sample reached; z proved; "
-          "a rectification of y by t38 refuted, by y proved")
+          "a rectification of y by t38 refuted, by y proved; y found changed and z unchanged")
     return 0
 
 
