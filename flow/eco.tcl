@@ -32,9 +32,20 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     remove_fillers
     global_route -start_incremental
-    repair_design -match_cell_footprint
-    repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
-        -skip_cell_moves -skip_placing_again -skip_buffer_removal
+    if {[info exists ::env(ECO_PREFIX)]} {
+        # In an ECO the start's cells only change threshold, which keeps their size and place: sized within what
+        # the repair took for their footprint, 7 cells of ECO 6u grew by a site and moved, which the frozen
+        # placement refuses.
+        set_dont_touch [get_cells *]
+        unset_dont_touch [get_cells $::env(ECO_PREFIX)_*]
+        repair_design -match_cell_footprint
+        unset_dont_touch [get_cells *]
+        repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_placing_again
+    } else {
+        repair_design -match_cell_footprint
+        repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+            -skip_cell_moves -skip_placing_again -skip_buffer_removal
+    }
 
     # the patch's own cells may then change size and take buffers, since none of them has a place to keep; the
     # margin covers what detailed routing takes back (2.9 ps in ECO 6h)
