@@ -252,63 +252,15 @@ foreach name [dict keys $touched] {
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -skip_placing_again
 
-# then the start's gates behind the patch, which may change threshold, so that none of them moves
-set front [lmap inst [$block getInsts] { if {![string match ${::eco_prefix}_* [$inst getName]]} continue; set inst }]
-set behind [dict create]
-while {[llength $front]} {
-    set inst [lindex $front end]
-    set front [lrange $front 0 end-1]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} continue
-            set next [$load getInst]
-            set master [$next getMaster]
-            if {[$master isBlock] || [$master isSequential] || [dict exists $behind [$next getName]]} continue
-            dict set behind [$next getName] 1
-            lappend front $next
-        }
-    }
-}
-foreach name [dict keys $behind] {
-    set cell [get_cells -quiet $name]
-    if {[llength $cell]} { unset_dont_touch $cell }
-}
-# A cell that changes threshold has its nets routed again, and a net near the die's edge would then change the
-# abstract, whose wires in the edge band are drawn (ECO 6t: 7,958 threshold swaps rerouted port nets of the
-# mapper's request). Cells within 6 um of the edge and the cells on a port's net keep their threshold.
-proc edge_cells {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set edge [expr {round(6 * $dbu)}]
-    set names {}
-    foreach inst [$block getInsts] {
-        if {[string match ${::eco_prefix}_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set near [expr {[$box xMin] < [$die xMin] + $edge || [$box xMax] > [$die xMax] - $edge
-                        || [$box yMin] < [$die yMin] + $edge || [$box yMax] > [$die yMax] - $edge}]
-        if {!$near} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getBTermCount] > 0} { set near 1; break }
-            }
-        }
-        if {$near} { lappend names [$inst getName] }
-    }
-    get_cells $names
-}
-set kept_at_edge [edge_cells]
-set_dont_touch $kept_at_edge
-puts "eco: [dict size $behind] cells behind the patch may change threshold, but for [llength $kept_at_edge] at the edge"
+# The start's cells keep their threshold, and the patch's own cells may take a faster one. A cell that changes
+# threshold has its nets routed again: in ECO 6t 7,958 swaps on the start's cells rerouted their nets, port nets of
+# the mapper's request in the abstract's edge band among them, and took hold at FF in shift to 6.4 ps. (ECO 6u
+# meant to keep only the cells near the edge, but its test took in every cell through its supply pins, so no
+# start cell changed threshold there either.)
 foreach inst $locked { $inst setPlacementStatus PLACED }
 repair_timing -setup -setup_margin 0 -few_cells -sequence vt_swap -skip_last_gasp -skip_placing_again
-
-# what still misses may take a faster threshold on any cell of its path, which keeps every footprint and place
-unset_dont_touch [get_cells *]
-set_dont_touch $kept_at_edge
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_placing_again
-unset_dont_touch $kept_at_edge
+unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 foreach inst $locked { $inst setPlacementStatus LOCKED }
 detailed_placement
