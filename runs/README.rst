@@ -566,6 +566,50 @@ last stage reached. A record follows for each run that decided something.
      - 45 violations (6p)
      - not reached
      - `eco06.rst`_
+   * - ECO 6q to 6t
+     - release 1.3, density-spread placement (6q), proved rectification (6r, 2,523 gates), rip-up of nets in
+       overflowing gcells and around router violations (6s), new gates at the mean of their nets' centres (6t)
+     - 6q not routed; 6r and 6s stopped in detailed routing (about 90; 129, then 158 and 272 violations); 6t GDS
+       and views, abstract changed on the east edge by 7,958 threshold swaps
+     - not recorded
+     - not recorded
+     - +6.4 (FF shift, 6t)
+     - 16 gcell edges (6t)
+     - 0 router violations (6t)
+     - not recorded
+     - `eco06.rst`_
+   * - ECO 6u
+     - 6t with the start's cells kept at their threshold (2,523 gates, 711 changed endpoints)
+     - GDS and views
+     - +13.2 (flow)
+     - 0
+     - +7.3 (FF shift, hold report)
+     - 17 gcell edges
+     - 0 router violations
+     - 15,717
+     - `eco06.rst`_
+   * - S22
+     - --only equiv,rtl,frozen,rebuilt,slack,electrical,goals on the build of ECO 6u in a work tree
+     - rebuilt, slack, electrical and the change-size goals passed; equiv and rtl (1,074 registers that the patch
+       search missed) and frozen (7 start cells grown by a site) failed
+     - +29.3 (sign-off)
+     - 0
+     - +8.8 (FF, both modes)
+     - 17 gcell edges
+     - not judged
+     - 15,717
+     - `eco06.rst`_
+   * - ECO 6v, 6w
+     - release 1.3 with the unchanged endpoints proved: 1,786 changed endpoints, exact cones (6v, 8,358 gates),
+       counterexamples in the samples and the FIFO's rectification (6w, 7,717 gates)
+     - stopped after the ECO stage's global route
+     - -510.0 (6v), -676.8 (6w), at global route
+     - -199,234 (6v), -246,997 (6w)
+     - not reached
+     - 5,544 (6v) and 6,387 (6w) gcell edges
+     - not reached
+     - not reached
+     - `eco06.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst

@@ -148,6 +148,48 @@ slack of core_clk at SS at the final stage; sign-off's figures follow for the ru
      - 3,079
      - not reached
      -
+   * - 6q
+     - 6p's patch, new cells spread to 3.24 um bins below 78% density (not kept)
+     - 711
+     - 3,584
+     - not routed
+     -
+   * - 6r
+     - old nets rectified where SAT proves every endpoint that they reach
+     - 711
+     - 2,523
+     - not reached
+     -
+   * - 6s
+     - 6r, nets of cells in overflowing gcells routed again; router rip-up around its violations (not kept)
+     - 711
+     - 2,523
+     - not reached
+     -
+   * - 6t
+     - 6s without the router rip-up, each new gate at the mean of its nets' centres
+     - 711
+     - 2,523
+     - not recorded (GDS and views reached)
+     -
+   * - 6u
+     - 6t with the start's cells kept at their threshold
+     - 711
+     - 2,523
+     - +13.2
+     - 0
+   * - 6v
+     - endpoints that the samples found alike proved unchanged (1,075 were not), exact cones for all
+     - 1,786
+     - 8,358
+     - not routed
+     -
+   * - 6w
+     - 6v with counterexamples in the samples and the return FIFO's rectification
+     - 1,786
+     - 7,717
+     - not routed
+     -
 
 In 6a to 6c the copied cones of the return FIFO and of the take arbiter inherited the depth of the new
 synthesis, which reads the new conflict terms from the request and look-ahead registers through compares. In 6b
@@ -193,7 +235,94 @@ clean, so the square is close to its limit either way. Fewer copies there (a pro
 shift and push controls in place of one copy per bit) or a placement of the patch's cells that weighs density is
 the next step.
 
-Not run on release 1.3: ``make signoff`` on a clean checkout, a whole sign-off run that completes, the
-release run, the project's own checks on a routed ECO, and the mutant, gate-level and equivalence checks on an
-exact patch.
+6q to 6w (this part of the record)
+----------------------------------
 
+Gate counts from here on are those of the patch's report, which counts the cones of the new flops' inputs too:
+6p's patch has 3,584 gates there, of which the 3,079 in the table above copy the endpoints' cones.
+
+6q spread 6p's new cells so that no 3.24 um bin passed 78% density (1,948 of 3,584 cells moved, 3.4 um on
+average). Global routing of the touched nets then overflowed more, not less (3,755 against 3,026 before the repair),
+and 6q was not routed.
+
+6r rectifies old nets where SAT proves it (``--rectify-proved``, now the Makefile's option). The samples choose
+rectifications as release 1.2's search did; each one's new net is then copied as an exact cone that stops at no
+old net that any rectification reaches, and every endpoint that a rectified net reaches, changed or not, must be
+proved equal to the new netlist's with the rectified net read from its new net. The first choice, release 1.2's
+``eco12_gate_41_out`` (the return FIFO's shift control) read from a 15-gate copy, reached 600 endpoints; SAT proved
+532 of them and 510 of the changed ones came right, so the FIFO's entry multiplexers are no longer copied. The
+patch fell to 2,523 gates (201 exact cones), and the first global route to 613 overflowing gcell edges (6p: 947).
+Detailed routing still stalled near 90 violations at about (200, 65) um and was stopped.
+
+The 8 by 8 um square there held 48 new AO32 gates, all copies of the take arbiter's winner multiplexers
+(``choose_skip`` 34, ``chosen_cell`` 9): the placement at the centre of a gate's pins counted every pin of a net,
+so one select net with hundreds of loads pulled every gate that it drives to the centre of those loads. 6s routed
+again every net of the cells in gcells that still overflowed, the start's too (2,424, 647 and 121 nets in three
+rounds; 137 edges left), and after a router call that left 129 violations it ripped up the nets around them; the
+next two calls ended with 158 and 272, so that rip-up was dropped. A variant that put new cells on the sites of
+swept cells (1,062 of 2,523) overflowed as much (704 edges before the rounds) and was stopped in routing.
+
+6t places each new gate at the mean of its nets' centres, each net counted once and nets of more than eight other
+pins only where a gate has no other net. Its first global route overflowed on 160 edges, and after the rounds on
+16. Its repair swapped the threshold of 7,958 start cells, whose nets were then routed again, port nets of the
+mapper's request in the abstract's edge band among them: the abstract changed on the east edge, and hold at FF in
+shift fell to 6.4 ps at ``csr_rdata[16]``. 6u keeps the start's cells at their threshold. (It was meant to keep
+only those within 6 um of the edge or on a port's net, but the test took in every cell through its supply pins; the
+stage now says so and keeps them all.) 6u routed clean in the first call, and the routed repair left +13.2 ps of
+setup at SS in the flow. A variant without the second threshold pass gave +10.0 ps.
+
+S22 is ``signoff run signoff/jurmala_shp_eco.toml --only equiv,rtl,frozen,rebuilt,slack,electrical,goals`` on 6u,
+in its worktree, with the frozen exceptions and goals of 6u (not committed):
+
+* passed: rebuilt (the abstract equals the committed one), slack (45 of 45; setup at SS +29.3 ps, TT +204.9 ps,
+  FF +293.4 ps in func; hold +24.5, +16.8 and +8.8 ps in both modes), electrical (13 of 13), and the goals on cells
+  added (3,677) and nets rerouted (11,811). The goals from the locked limits on the bench's words per 1,000 cycles
+  and the die's area had no figure in a run of these checks alone.
+* failed: frozen, on 7 start cells that the routed repair had grown by a site within what it took for their
+  footprint (the routed repair of an ECO now changes start cells only in threshold); equiv and rtl, on 1,074
+  registers whose next states differ from the synthesized netlist and the RTL: the credit FIFO's 304 message bits,
+  the descriptors of all 48 containers (720 bits), and 50 bits of the refill and the queue manager. None of them
+  was among the 711 changed endpoints: their values differ only in cases that the 8,192 samples did not reach
+  (DR-37's held second push, the deferral's late descriptor update). These are the same registers that refuted
+  the sampled patch in S20.
+
+S22's verdict lines, shortened (the full log stayed in the worktree's build)::
+
+    PASS  rebuilt      1 of 1 items passed
+    FAIL  frozen       6 of 7 items passed
+            fail placement: 7 changes: _097706_ (was 229.77 65.61 R180, is 229.716 65.61 R180), ...
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 1074 of 19242 registers' next states differ from the synthesised netlist:
+            u_credit.message[0][0], ...
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1074 of 19338 registers' next states differ from the RTL: ...
+    ERROR goals        4 of 6 items passed
+            error bench_egress_words_per_kcycle: this run measured no figure ...
+            error die_area_um2: this run measured no figure ...
+    figures: period_ns=1.2214 setup_slack_ns=0.029291 hold_slack_ns=0.008756
+    SIGNOFF FAIL jurmala_shp (not signed off)
+
+The patch search now proves every endpoint whose samples agree unchanged, in one miter of both netlists that
+ABC's fraiging and SAT sweep reduce; an output not reduced to 0 counts as changed. It found 1,075 such endpoints
+(the 1,074 of S22 and one more). With exact cones for all 1,786 changed endpoints (6v) the patch had 8,358 gates,
+no rectification (the search's candidates then came from the new cones and missed the FIFO's control), 10,309
+overflowing gcell edges at the first global route and 5,544 after the three rounds, and -510 ps of setup at SS
+after the stage's repair; it was stopped before detailed routing. 6w adds
+counterexamples of the 1,075 endpoints to the samples (425 patterns, after which each of them differs on some
+sample) and searches the first 711 endpoints before the rest, which restores the FIFO's rectification; no
+rectification was found for the new ones, whose exact cones bring the patch to 7,717 gates. Its first global route
+overflowed on 11,601 gcell edges (15,404 tracks) and on 6,387 after the three rounds, setup at SS was -676.8 ps
+after the stage's repair, and it was stopped before
+detailed routing.
+
+The cone method as it stands cannot lay out release 1.3: the changes of DR-37 and of the deferral reach 1,786
+endpoints, and a copy of each cone is more logic than the routed layout of release 1.2 can take. The next step is
+a rectification of the few controls that those endpoints share (the credit FIFO's entry writes, the descriptor
+update's container and enable), which the sample-guided search does not find because no single one of those nets
+brings an endpoint right; a search that takes a group of nets together, proved as 6r's one net was, would let
+the patch enter the old netlist at those nets.
+
+Not run on release 1.3: ``make signoff`` on a clean checkout, a whole sign-off run that completes, the
+release run, the project's own checks on a routed ECO, and the mutant and gate-level checks on an exact patch.

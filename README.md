@@ -114,23 +114,27 @@ store checks) and `make bench-stores-bad` (44 of 44 faults caught) on the final 
 so it has no result on the final patch. `make bench-open` fails
 as listed: `bank_burst` and `promotion_stream` with class 0 packets stored 34 and 28 cycles before the boundary
 they miss, `lookahead_rounds` with class 0 packets passed over at round 7. Its ECO on release 1.2's routed database
-is in trial (runs/eco06.rst):
+is in trial (runs/eco06.rst), and no layout of it has passed sign-off:
 
-- The patch of the final RTL gives each of 711 changed endpoints an exact cone with SAT-proved stops (3,079
-  gates and four flops), after sign-off's equivalence check refuted 1,207 points of a sampled patch (ECO 6i).
-- The layouts of ECO 6k (exact patch) and 6i (sampled patch) closed setup and hold at every corner in the flow
-  (+10.5 ps and +12.7 ps at SS). Sign-off on 6i passed its slack check, and failed on equivalence, on 35 start
-  cells that the routed repair had moved by a site, and on a new gate reading the pin net of `map_req_valid`;
-  each of these has a fix in the flow. Sign-off on 6k found the abstract changed along the north edge, where
-  rerouted nets passed through the band that the abstract shows; the RTL now takes the next request from the
-  request decoder, so that no new gate reads a pin's net.
-- On the final RTL (ECOs 6m to 6p) detailed routing does not close: 45 to 68 violations remain, all within about
-  4 um of (200, 66) um, where the exact copies of the return FIFO's entry multiplexers (one for each of 576
-  changed bits) crowd beside the FIFO's flops. Calling the router again from its wires brought them to 45 but not
-  to zero.
+- The patch search (`flow/eco_cone.py --rectify-proved`) rectifies old nets only where a SAT miter proves every
+  endpoint that they reach, gives every other changed endpoint an exact copy of its new cone with SAT-proved
+  stops, and now proves every endpoint whose random samples agree unchanged. That proof found 1,075 endpoints
+  that the samples had missed (the credit FIFO's 304 message bits, the descriptors of all 48 containers, and 51
+  bits of the refill and the queue manager), which sign-off's equivalence check had also refuted (S22 on ECO 6u,
+  S20 on ECO 6i). With them the patch has 1,786 changed endpoints and 7,717 gates (ECO 6w), one rectified net
+  (the return FIFO's shift control), and its first global route overflows on 11,601 gcell edges: it was not
+  routed.
+- On the 711 endpoints that the samples found, ECO 6u (2,523 gates) routed clean and passed sign-off's rebuilt
+  (abstract unchanged), slack (+29.3 ps setup at SS, FF hold +8.8 ps in both modes), electrical and change-size
+  checks (S22), and failed equiv and rtl on the 1,074 missed registers and frozen on 7 start cells that the routed
+  repair had grown by a site (that repair now changes start cells only in threshold). 6u is therefore not a
+  release.
+- The next step is a proved rectification of the few controls that the missed endpoints share (the credit FIFO's
+  entry writes, the descriptor update's container and enable), which the sample-guided search does not find
+  because no single one of those nets brings an endpoint right.
 
 Release 1.3 is therefore not signed off, and no `make signoff` has run on it. Its frozen exceptions and goals in
-`signoff/jurmala_shp_eco.toml` are those of ECO 6k and must follow the final ECO.
+`signoff/jurmala_shp_eco.toml` are still those of ECO 6k and must follow the ECO that passes.
 
 ## Building
 
@@ -140,7 +144,7 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks on the patched copy, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which every ECO keeps, the bad inputs of the checks, equivalence of the placed netlist with the RTL, sign-off's early checks, and the ECO patch's stop proof on its bad input |
+| `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks on the patched copy, the flow through placement with its hard checks, the floorplan and scan check on release 1.0's placement, which every ECO keeps, the bad inputs of the checks, equivalence of the placed netlist with the RTL, sign-off's early checks, and the ECO patch's proofs on their bad inputs |
 | `make eco-source` | the patched copy of rtl/ and tb/ in build/eco/source, which synthesis, the bench and sign-off read |
 | `make release` | release 1.2 rebuilt from commit 2f07e44 in build/release, the start of the ECO (it rebuilds release 1.1 and release 1.0 from their commits as its own starts) |
 | `make gds views` | the layout to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report; the layout is the ECO of the patched RTL on release 1.2's routed database, and `ECO_START=` runs the whole flow instead |
@@ -152,18 +156,21 @@ OpenROAD-flow-scripts. `make model` needs Debian's rumur.
 | `make picture` | the picture above, from the final DEF |
 | `make bench` | the bench in the simulator, with the store checks |
 | `make bench-open` | runs of open findings, kept out of sign-off's bench (`+test=bank_burst`, `+test=promotion_stream`, `+test=lookahead_rounds`, which fail) |
-| `make eco-proof-bad` | the ECO patch's stop proof on a bad pair of nets and a good one (seconds; part of `make ci`) |
+| `make eco-proof-bad` | the ECO patch's proofs on bad inputs and good ones: a cone stop, a rectification and an unchanged endpoint that every sample passes and SAT refutes (seconds; part of `make ci`) |
 | `make bench-stores-bad` | each store check on a fault forced into its store, and each Gray step check on a two-bit step, one short run a fault |
 
 Release 1.3 is built as a functional ECO on the routed layout of release 1.2. The ECO's RTL and bench changes
 are the patches in eco/, and the checkout's rtl/ and tb/ are those of release 1.1 (with the bench run of DR-34
 added after it). Synthesis reads the patched copy. `flow/eco_cone.py` finds the registers, macro inputs and
-outputs whose next value changed by simulating release 1.2's routed netlist against the new one, and gives each
-an exact copy of its new cone, shared between endpoints, down to registers, ports and old nets that a SAT miter
-proves equal (`make eco-proof-bad` shows the proof refuting a pair that every sample passes). New registers
-become new flops, clocked from the clock net of a neighbouring register. `flow/eco_cone.tcl` applies the edits
-to the routed database with every start cell locked, keeps rerouted nets out of the band along the die's edges
-that the abstract shows, and repairs the new paths. Detailed routing of the touched nets, the routed repair, the
+outputs whose next value changed by simulating release 1.2's routed netlist against the new one and proving the
+rest unchanged with a SAT miter, rectifies old nets where SAT proves every endpoint that they reach, and gives
+each other changed endpoint an exact copy of its new cone, shared between endpoints, down to registers, ports and
+old nets that a SAT miter proves equal (`make eco-proof-bad` shows each proof refuting a case that every sample
+passes). New registers become new flops, clocked from the clock net of a neighbouring register.
+`flow/eco_cone.tcl` applies the edits to the routed database with every start cell locked, places each new gate
+at the mean of its nets' centres, repairs the new paths with the start's cells kept at their size and threshold,
+and routes again the nets of cells in gcells that still overflow, except near the die's edge, whose wires the
+abstract shows. Detailed routing of the touched nets, the routed repair, the
 final stage, the GDS merge and the views follow as in the flow. Sign-off compares the result with release 1.2's
 final DEF and its abstract with the committed one of release 1.0, which the later releases kept.
 
