@@ -317,6 +317,11 @@ overflowed on 11,601 gcell edges (15,404 tracks) and on 6,387 after the three ro
 after the stage's repair, and it was stopped before
 detailed routing.
 
+6w's 7,717 gates, by the group of endpoints that each feeds (counted from its patch file; a gate that feeds
+several groups counts as shared): the descriptors of the 48 containers 4,241, the take arbiter's registers 731,
+the credit FIFO's messages 606, the return FIFO's unproved bits 164, other endpoints 689, the new flops' inputs
+63, and 1,223 shared.
+
 The cone method as it stands cannot lay out release 1.3: the changes of DR-37 and of the deferral reach 1,786
 endpoints, and a copy of each cone is more logic than the routed layout of release 1.2 can take. The next step is
 a rectification of the few controls that those endpoints share (the credit FIFO's entry writes, the descriptor
