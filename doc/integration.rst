@@ -601,7 +601,10 @@ clock-to-output) and ``flow/liberty_compare.py`` (setup and hold of the inputs)
 print them. ECO 6k is a trial, not the release: its RTL read the mapper's pins
 for the next request, which the final RTL takes from the request decoder, so the
 figures of the mapper's request port will change, and the section must be
-renewed from the views of the ECO that sign-off passes.
+renewed from the views of the ECO that sign-off passes. The patch search has
+since proved 1,075 more endpoints changed (the credit FIFO's entries and the
+descriptors of every container), which ECO 6k did not patch, so sign-off's
+equivalence check would refute 6k as it refuted ECO 6u (runs/eco06.rst).
 
 .. table:: Clock insertion of the Liberty views, release 1.2 and 1.3 (ps)
 
