@@ -81,6 +81,8 @@ the integration notes. The link write buffer overflow (DR-34) is fixed in releas
 Open:
 
 - Release 1.3's sign-off. The section Release 1.3 below gives the state of its ECO and the runs made.
+- `make bench-verilator` does not finish its build (one generated C++ file of 27.8 MB compiled for over 45
+  minutes), so the project's own Verilator bench has no result on release 1.3.
 - The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
   (interface specification, section Word selection; specification, section Open points):
   - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
@@ -111,8 +113,9 @@ script and the records; the twelve runs of sign-off's bench include the
 look-ahead burst of DR-35 and the steps of DR-36, DR-38 and the deferral's races), the protocol models (`make
 model` and its two targets that must fail, on the model of commit fee1eed), `make bench` (eleven runs with the
 store checks) and `make bench-stores-bad` (44 of 44 faults caught) on the final patch. `make bench-verilator`
-(the project's Verilator bench with the store checks) had not finished its build when this record was written,
-so it has no result on the final patch. `make bench-open` fails
+(the project's Verilator bench with the store checks) has no result on the final patch: its build compiles one
+generated C++ file of 27.8 MB, which ran for over 45 minutes without ending in two attempts, and was stopped.
+Sign-off's bench, which runs the same testbench in Verilator with its own build, passed 17 of 17 items. `make bench-open` fails
 as listed: `bank_burst` and `promotion_stream` with class 0 packets stored 34 and 28 cycles before the boundary
 they miss, `lookahead_rounds` with class 0 packets passed over at round 7. Its ECO on release 1.2's routed database
 is in trial (runs/eco06.rst), and no layout of it has passed sign-off:
