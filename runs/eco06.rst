@@ -268,7 +268,9 @@ pins only where a gate has no other net. Its first global route overflowed on 16
 mapper's request in the abstract's edge band among them: the abstract changed on the east edge, and hold at FF in
 shift fell to 6.4 ps at ``csr_rdata[16]``. 6u keeps the start's cells at their threshold. (It was meant to keep
 only those within 6 um of the edge or on a port's net, but the test took in every cell through its supply pins; the
-stage now says so and keeps them all.) 6u routed clean in the first call, and the routed repair left +13.2 ps of
+stage now says so and keeps them all; that stage, as committed, run again on 6u's patch added the same 3,394
+cells, resized none, and left 19 overflowing gcell edges and -83.5 ps at its global route, where 6u left 17 and
+-84.2 ps.) 6u routed clean in the first call, and the routed repair left +13.2 ps of
 setup at SS in the flow. A variant without the second threshold pass gave +10.0 ps.
 
 S22 is ``signoff run signoff/jurmala_shp_eco.toml --only equiv,rtl,frozen,rebuilt,slack,electrical,goals`` on 6u,
