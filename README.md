@@ -108,8 +108,7 @@ Open:
 ## Release 1.3
 
 The RTL and bench of release 1.3 pass sign-off's design, bench and coverage checks (`.ci/run` on a fresh clone
-of commit c61ed57 passed in 14.4 minutes with an empty HOME, and the later commits change only the ECO stage's
-script and the records; the twelve runs of sign-off's bench include the
+of commit 3fa6480 passed in 14.0 minutes with an empty HOME, and the later commits change only the records; the twelve runs of sign-off's bench include the
 look-ahead burst of DR-35 and the steps of DR-36, DR-38 and the deferral's races), the protocol models (`make
 model` and its two targets that must fail, on the model of commit fee1eed), `make bench` (eleven runs with the
 store checks) and `make bench-stores-bad` (44 of 44 faults caught) on the final patch. `make bench-verilator`
