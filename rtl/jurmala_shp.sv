@@ -1,3 +1,6 @@
+// the testbench's store checks bind to this hierarchy, which a netlist of the block does not have
+`define JURMALA_SHP_RTL
+
 module jurmala_shp #(
   parameter int CONTAINERS = 48
 ) (
@@ -297,6 +300,8 @@ module jurmala_shp #(
   logic         manager_write;
   logic [8:0]   manager_cell;
   logic [31:0]  manager_word;
+  logic         link_room;
+  logic [1:0]   macro_room;
   logic [1:0]   link_enable;
   logic [1:0]   link_write_enable;
   logic [15:0]  link_address;
@@ -320,6 +325,8 @@ module jurmala_shp #(
     .manager_write  (manager_write),
     .manager_cell   (manager_cell),
     .manager_word   (manager_word),
+    .link_room      (link_room),
+    .macro_room     (macro_room),
     .ram_enable     (link_enable),
     .ram_write      (link_write_enable),
     .ram_address    (link_address),
@@ -423,6 +430,7 @@ module jurmala_shp #(
     .manager_write         (manager_write),
     .manager_cell          (manager_cell),
     .manager_word          (manager_word),
+    .link_room             (link_room),
     .result_valid          (result_valid),
     .result_queue          (result_queue),
     .result_cell           (result_cell),
@@ -499,6 +507,13 @@ module jurmala_shp #(
   logic         look_valid;
   logic [5:0]   look_container;
   logic [8:0]   look_cell;
+  logic         look_next_busy;
+  logic [8:0]   look_now_cell;
+  logic         look_next_read;
+  logic [5:0]   look_next_container;
+  logic         request_repeat;
+  logic [1:0]   look_block;
+  logic [5:0]   lookahead_read_container;
   logic         merge_valid;
   logic [5:0]   merge_container;
   logic         request_now;
@@ -531,6 +546,14 @@ module jurmala_shp #(
     .look_valid       (look_valid),
     .look_container   (look_container),
     .look_cell        (look_cell),
+    .look_next_busy   (look_next_busy),
+    .look_now_cell    (look_now_cell),
+    .request_repeat   (request_repeat),
+    .look_block       (look_block),
+    .lookahead_reserve (look_next_read),
+    .lookahead_container (look_next_container),
+    .lookahead_read_container (lookahead_read_container),
+    .link_room        (macro_room),
     .lookahead_read   (lookahead_read),
     .lookahead_cell   (lookahead_cell),
     .merge_valid      (merge_valid),
@@ -603,6 +626,14 @@ module jurmala_shp #(
     .look_valid           (look_valid),
     .look_container       (look_container),
     .look_cell            (look_cell),
+    .look_next_busy       (look_next_busy),
+    .look_now_cell        (look_now_cell),
+    .look_next_read       (look_next_read),
+    .look_next_container  (look_next_container),
+    .lookahead_read       (lookahead_read),
+    .read_container       (lookahead_read_container),
+    .request_repeat       (request_repeat),
+    .look_block           (look_block),
     .merge_valid          (merge_valid),
     .merge_container      (merge_container),
     .merge_word           (lookahead_word),

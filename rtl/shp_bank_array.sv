@@ -112,6 +112,20 @@ module shp_bank_array #(
     end
 
     assign merged[128 * bank +: 128] = hit ? hit_data : ram_read_data[128 * bank +: 128];
+
+    property no_queue_overflow;
+      @(posedge clk) disable iff (reset !== 1'b0) ({1'b0, count} + (COUNT_BITS + 1)'(push)) <= (COUNT_BITS + 1)'(DEPTH) + (COUNT_BITS + 1)'(pop);
+    endproperty
+
+    queue_overflow : assert property (no_queue_overflow)
+      else $error("store overflow: bank write queue %0d", bank);
+
+    property no_queue_underflow;
+      @(posedge clk) disable iff (reset !== 1'b0) pop |-> count != '0;
+    endproperty
+
+    queue_underflow : assert property (no_queue_underflow)
+      else $error("store underflow: bank write queue %0d", bank);
   end
 
   assign write_space = &space;

@@ -353,7 +353,34 @@ module shp_cell_writer #(
   assign protocol_errors = {1'b0, start & open} + {1'b0, start & bad_container} + {1'b0, too_long | (stray & !fresh)};
   assign dropped_packet = no_cell;
 
-  commit_overflow : assert property (@(posedge clk) disable iff (reset) commit_count <= 3'(COMMIT_DEPTH));
+  // store checks
+  property no_ingress_underflow;
+    @(posedge clk) disable iff (ingress_reset !== 1'b0) fifo_read |-> !fifo_empty;
+  endproperty
+
+  ingress_underflow : assert property (no_ingress_underflow)
+    else $error("store underflow: ingress FIFO");
+
+  property no_read_gray_jump;
+    @(posedge clk) disable iff (ingress_reset !== 1'b0) $countones(read_gray ^ $past(read_gray)) <= 1;
+  endproperty
+
+  read_gray_step : assert property (no_read_gray_jump)
+    else $error("gray step: ingress FIFO read pointer");
+
+  property no_commit_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0) ({1'b0, commit_count} + {2'b00, pushes}) <= 4'(COMMIT_DEPTH) + {3'b000, commit_pop};
+  endproperty
+
+  commit_overflow : assert property (no_commit_overflow)
+    else $error("store overflow: commit queue");
+
+  property no_commit_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0) commit_pop |-> commit_count != 3'd0;
+  endproperty
+
+  commit_underflow : assert property (no_commit_underflow)
+    else $error("store underflow: commit queue");
 
   function automatic logic [31:0] link_pack(input logic [8:0] next, input logic [8:0] after, input logic [12:0] bytes);
     logic [30:0] body;

@@ -23,6 +23,8 @@ module shp_credit (
   logic [4:0]  write_pointer;
   logic [4:0]  write_pointer_next;
   logic [4:0]  write_gray;
+  logic [4:0]  published;
+  logic [4:0]  published_next;
   logic [4:0]  read_gray_sync;
   logic [4:0]  read_pointer_seen;
   logic [4:0]  read_pointer;
@@ -41,13 +43,27 @@ module shp_credit (
   assign empty = write_pointer == read_pointer_seen;
   assign return_slot = write_pointer[3:0] + {3'd0, message_push};
 
+  // two pushes in one cycle would move two bits of the Gray pointer at once, so the pointer that the packet side
+  // sees follows the write pointer by one entry a cycle
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      published[index] = ^(write_gray >> index);
+    end
+  end
+
+  assign published_next = published + 5'd1;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (pushes != 5'd0) begin
-      write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end else begin
+      if (pushes != 5'd0) begin
+        write_pointer <= write_pointer_next;
+      end
+      if (published != write_pointer_next) begin
+        write_gray <= published_next ^ (published_next >> 1);
+      end
     end
   end
 
@@ -103,6 +119,33 @@ module shp_credit (
     end
   end
 
-  credit_overflow : assert property (@(posedge core_clk) disable iff (core_reset) pushes <= free);
+  // store checks, each against this side's own view of the other pointer
+  property no_credit_overflow;
+    @(posedge core_clk) disable iff (core_reset !== 1'b0) pushes <= free;
+  endproperty
+
+  credit_overflow : assert property (no_credit_overflow)
+    else $error("store overflow: credit FIFO");
+
+  property no_credit_underflow;
+    @(posedge pkt_clk) disable iff (pkt_reset !== 1'b0) pop |-> write_pointer_seen != read_pointer;
+  endproperty
+
+  credit_underflow : assert property (no_credit_underflow)
+    else $error("store underflow: credit FIFO");
+
+  property no_write_gray_jump;
+    @(posedge core_clk) disable iff (core_reset !== 1'b0) $countones(write_gray ^ $past(write_gray)) <= 1;
+  endproperty
+
+  write_gray_step : assert property (no_write_gray_jump)
+    else $error("gray step: credit FIFO write pointer");
+
+  property no_read_gray_jump;
+    @(posedge pkt_clk) disable iff (pkt_reset !== 1'b0) $countones(read_gray ^ $past(read_gray)) <= 1;
+  endproperty
+
+  read_gray_step : assert property (no_read_gray_jump)
+    else $error("gray step: credit FIFO read pointer");
 
 endmodule

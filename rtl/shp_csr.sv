@@ -178,4 +178,11 @@ module shp_csr #(
     end
   end
 
+  property no_request_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0) $rose(acknowledge) |-> $past(request_sync);
+  endproperty
+
+  request_underflow : assert property (no_request_underflow)
+    else $error("store underflow: register request");
+
 endmodule

@@ -67,4 +67,11 @@ module shp_csr_port (
     end
   end
 
+  property no_request_overflow;
+    @(posedge reg_clk) disable iff (reg_reset !== 1'b0) request && $past(request) |-> $stable({request_write, request_address, request_data});
+  endproperty
+
+  request_overflow : assert property (no_request_overflow)
+    else $error("store overflow: register request");
+
 endmodule

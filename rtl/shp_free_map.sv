@@ -81,7 +81,25 @@ module shp_free_map (
 
     assign pair_count[9 * pair +: 9] = count;
 
-    free_twice : assert property (@(posedge clk) disable iff (reset) ((returned & map) == '0) && !(ready_valid[pair] && returned[ready_address[8 * pair +: 8]]));
+    property no_free_overflow;
+      @(posedge clk) disable iff (reset !== 1'b0) ({1'b0, count} + {1'b0, count_in}) <= 10'd256 + {9'd0, allocate[pair]};
+    endproperty
+
+    free_overflow : assert property (no_free_overflow)
+      else $error("store overflow: free map %0d", pair);
+
+    property no_free_underflow;
+      @(posedge clk) disable iff (reset !== 1'b0) allocate[pair] |-> ready_valid[pair] && count != 9'd0;
+    endproperty
+
+    free_underflow : assert property (no_free_underflow)
+      else $error("store underflow: free map %0d", pair);
+
+    property no_free_twice;
+      @(posedge clk) disable iff (reset) ((returned & map) == '0) && !(ready_valid[pair] && returned[ready_address[8 * pair +: 8]]);
+    endproperty
+
+    free_twice : assert property (no_free_twice);
   end
 
   always_ff @(posedge clk) begin

@@ -105,4 +105,26 @@ module shp_ingress (
     end
   end
 
+  // store checks, each against this side's own view of the other pointer
+  property no_ingress_overflow;
+    @(posedge pkt_clk) disable iff (pkt_reset !== 1'b0) fifo_write |-> room;
+  endproperty
+
+  ingress_overflow : assert property (no_ingress_overflow)
+    else $error("store overflow: ingress FIFO");
+
+  property no_word_lost;
+    @(posedge pkt_clk) disable iff (pkt_reset !== 1'b0) valid_q |-> room;
+  endproperty
+
+  ingress_word_lost : assert property (no_word_lost)
+    else $error("store overflow: ingress FIFO, word lost");
+
+  property no_write_gray_jump;
+    @(posedge pkt_clk) disable iff (pkt_reset !== 1'b0) $countones(write_gray ^ $past(write_gray)) <= 1;
+  endproperty
+
+  write_gray_step : assert property (no_write_gray_jump)
+    else $error("gray step: ingress FIFO write pointer");
+
 endmodule

@@ -18,6 +18,8 @@ module shp_link_store #(
   input  logic        manager_write,
   input  logic [8:0]  manager_cell,
   input  logic [31:0] manager_word,
+  output logic        link_room,
+  output logic [1:0]  macro_room,
 
   output logic [1:0]  ram_enable,
   output logic [1:0]  ram_write,
@@ -112,10 +114,27 @@ module shp_link_store #(
 
     assign newest[macro] = hit ? hit_word : ram_read_data[32 * macro +: 32];
 
-    link_overflow : assert property (@(posedge clk) disable iff (reset) ({1'b0, count} + (COUNT_BITS + 1)'(manager_here) + (COUNT_BITS + 1)'(writer_here)) <= (COUNT_BITS + 1)'(DEPTH) + (COUNT_BITS + 1)'(drain));
+    property no_link_overflow;
+      @(posedge clk) disable iff (reset !== 1'b0) ({1'b0, count} + (COUNT_BITS + 1)'(manager_here) + (COUNT_BITS + 1)'(writer_here)) <= (COUNT_BITS + 1)'(DEPTH) + (COUNT_BITS + 1)'(drain);
+    endproperty
+
+    link_overflow : assert property (no_link_overflow)
+      else $error("store overflow: link buffer %0d", macro);
+
+    property no_link_underflow;
+      @(posedge clk) disable iff (reset !== 1'b0) drain |-> count != '0;
+    endproperty
+
+    link_underflow : assert property (no_link_underflow)
+      else $error("store underflow: link buffer %0d", macro);
   end
 
   assign writer_ready = room[writer_cell[8]];
+
+  // the manager's write comes a cycle after the append is issued, to a macro not yet known, so the append waits
+  // for room in both buffers
+  assign link_room = room[0] & room[1];
+  assign macro_room = room;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,6 +152,10 @@ module shp_link_store #(
   assign take_word = take_tag[1] ? newest[1] : newest[0];
   assign parity_errors = {1'b0, (|lookahead_tag) & (^lookahead_word)} + {1'b0, (|take_tag) & (^take_word)};
 
-  read_conflict : assert property (@(posedge clk) disable iff (reset) !(lookahead_read & take_read & (lookahead_cell[8] == take_cell[8])));
+  property no_read_conflict;
+    @(posedge clk) disable iff (reset) !(lookahead_read & take_read & (lookahead_cell[8] == take_cell[8]));
+  endproperty
+
+  read_conflict : assert property (no_read_conflict);
 
 endmodule

@@ -33,6 +33,14 @@ module shp_prefetch #(
   output logic         look_valid,
   output logic [5:0]   look_container,
   output logic [8:0]   look_cell,
+  output logic         look_next_busy,
+  output logic [8:0]   look_now_cell,
+  input  logic         look_next_read,
+  input  logic [5:0]   look_next_container,
+  input  logic         lookahead_read,
+  input  logic [5:0]   read_container,
+  output logic         request_repeat,
+  output logic [1:0]   look_block,
   input  logic         merge_valid,
   input  logic [5:0]   merge_container,
   input  logic [31:0]  merge_word,
@@ -404,6 +412,48 @@ module shp_prefetch #(
   end
 
   assign loop_result = same_merge ? merge_cells(loop_issued, merge_word) : loop_issued;
+
+  // look-ahead deferral: the outstanding look-ahead of the next request's container and its macro, and the cell
+  // that the current descriptor names as outstanding
+  // a look-ahead that is merged in this cycle, read in it or reserved in it is not outstanding in the next
+  logic [63:0] look_busy_all;
+  logic [63:0] look_macro_all;
+  logic [63:0] request_next;
+  localparam logic [63:0] SERVED = (65'd1 << CONTAINERS) - 65'd1;
+  logic        next_busy;
+  logic        next_macro;
+  logic        next_repeat;
+
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      look_busy_all[index] = packet[index].look_busy;
+      look_macro_all[index] = (packet[index].look_offset == 2'd2) ? packet[index].cells[17] : packet[index].cells[8];
+    end
+  end
+
+  // the next request's container decoded as for the request registers, so that nothing new reads the pins
+  assign request_next = (map_req_valid & init_done & !reset) ? (64'd1 << map_req_container) : 64'd0;
+  assign next_busy = (|(look_busy_all & request_next)) & !(merge_valid & request_next[merge_container])
+                     & !(lookahead_read & request_next[read_container]) & !(look_next_read & request_next[look_next_container]);
+  assign next_macro = |(look_macro_all & request_next);
+  assign next_repeat = |(request_next & request_write_q & SERVED);
+
+  // the macros whose read of the next cycle but one can neither wait nor be moved: the deferred look-ahead of the
+  // next request's container, or this update's own look-ahead when its container is requested again
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      look_next_busy <= 1'b0;
+      look_block <= '0;
+    end else begin
+      look_next_busy <= next_busy;
+      request_repeat <= next_repeat;
+      for (int macro = 0; macro < 2; macro++) begin
+        look_block[macro] <= (next_busy & (next_macro == macro[0])) | (issue & next_repeat & (issue_cell[8] == macro[0]));
+      end
+    end
+  end
+
+  assign look_now_cell = (now.look_offset == 2'd2) ? now.cells[17:9] : now.cells[8:0];
 
   // loop outputs, the n+2 registers
   logic         return_stage_valid [5];
@@ -902,6 +952,82 @@ module shp_prefetch #(
 
   assign held_cells = held_current + held_first + held_rotation + held_leaving;
 
-  missing_cell : assert property (@(posedge clk) disable iff (reset) (shift |-> (now.known[0] | same_merge)));
+  // store checks: slots, cell window and next heads
+  property no_slot0_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0) result_valid && result_queue[1:0] == 2'd0 |-> slot0[result_queue[7:2]].state == PENDING;
+  endproperty
+
+  slot0_overflow : assert property (no_slot0_overflow)
+    else $error("store overflow: class 0 slot of container %0d", $sampled(result_queue[7:2]));
+
+  property no_slotr_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0) result_valid && result_queue[1:0] != 2'd0 |-> slotr[result_queue[7:2]].state == PENDING;
+  endproperty
+
+  slotr_overflow : assert property (no_slotr_overflow)
+    else $error("store overflow: round-robin slot of container %0d", $sampled(result_queue[7:2]));
+
+  property no_slot0_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0) start0 |-> sel_slot0.state == READY;
+  endproperty
+
+  slot0_underflow : assert property (no_slot0_underflow)
+    else $error("store underflow: class 0 slot of container %0d", $sampled(request_container_q));
+
+  property no_slotr_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0) startr |-> sel_slotr.state == READY;
+  endproperty
+
+  slotr_underflow : assert property (no_slotr_underflow)
+    else $error("store underflow: round-robin slot of container %0d", $sampled(request_container_q));
+
+  property no_window_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0) issue |-> !loop_packet.look_busy && ({1'b0, named} + 3'd1 + {2'b00, loop_packet.unknown != 8'd1}) <= 3'd3;
+  endproperty
+
+  window_overflow : assert property (no_window_overflow)
+    else $error("store overflow: cell window of container %0d", $sampled(request_container_q));
+
+  property no_missing_cell;
+    @(posedge clk) disable iff (reset !== 1'b0) (shift |-> (now.known[0] | same_merge));
+  endproperty
+
+  missing_cell : assert property (no_missing_cell)
+    else $error("store underflow: cell window of container %0d", $sampled(request_container_q));
+
+  // a next head is taken by a promotion or a pick, and delivered by a take result or an append to an empty queue
+  property no_promote_head_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0)
+      promote |-> (2'd1 + {1'b0, choose_valid && {choose_container, choose_class} == promote_queue}) <= {1'b0, hints[promote_queue[7:2]].valid[promote_queue[1:0]]};
+  endproperty
+
+  promote_head_underflow : assert property (no_promote_head_underflow)
+    else $error("store underflow: next head of queue %0d", $sampled(promote_queue));
+
+  property no_choose_head_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0)
+      choose_valid |-> (2'd1 + {1'b0, promote && promote_queue == {choose_container, choose_class}}) <= {1'b0, hints[choose_container].valid[choose_class]};
+  endproperty
+
+  choose_head_underflow : assert property (no_choose_head_underflow)
+    else $error("store underflow: next head of queue %0d", $sampled({choose_container, choose_class}));
+
+  property no_result_head_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0)
+      result_valid && (!result_empty || result_refused) |-> ({1'b0, hints[result_queue[7:2]].valid[result_queue[1:0]]} + 2'd1 + {1'b0, hint_valid && hint_queue == result_queue})
+                      <= (2'd1 + {1'b0, promote && promote_queue == result_queue} + {1'b0, choose_valid && {choose_container, choose_class} == result_queue});
+  endproperty
+
+  result_head_overflow : assert property (no_result_head_overflow)
+    else $error("store overflow: next head of queue %0d", $sampled(result_queue));
+
+  property no_hint_head_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0)
+      hint_valid |-> ({1'b0, hints[hint_queue[7:2]].valid[hint_queue[1:0]]} + 2'd1 + {1'b0, result_valid && (!result_empty || result_refused) && result_queue == hint_queue})
+                     <= (2'd1 + {1'b0, promote && promote_queue == hint_queue} + {1'b0, choose_valid && {choose_container, choose_class} == hint_queue});
+  endproperty
+
+  hint_head_overflow : assert property (no_hint_head_overflow)
+    else $error("store overflow: next head of queue %0d", $sampled(hint_queue));
 
 endmodule

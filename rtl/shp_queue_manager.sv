@@ -27,6 +27,7 @@ module shp_queue_manager #(
   output logic        manager_write,
   output logic [8:0]  manager_cell,
   output logic [31:0] manager_word,
+  input  logic        link_room,
 
   output logic        result_valid,
   output logic [7:0]  result_queue,
@@ -177,6 +178,9 @@ module shp_queue_manager #(
   logic         take_empty;
   logic [12:0]  take_bytes;
   logic [15:0]  deficit_base1;
+  logic         quantum_forward;
+  logic         forgiven1;
+  logic [13:0]  quantum_base1;
   logic [15:0]  deficit_base2;
   logic         refused2;
   logic [15:0]  deficit_next;
@@ -224,7 +228,7 @@ module shp_queue_manager #(
   // from five queued returns on, return commands go ahead of takes and appends, so they take one entry in two cycles
   assign take_ready = init_done & !head_written & (owed_count < OWED_HOLD) & !indirect_first;
   assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written;
-  assign append_go = append_held & !(take_valid & take_ready) & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
+  assign append_go = append_held & link_room & !(take_valid & take_ready) & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
   assign return_issue = return_ready & !(take_valid & take_ready) & !append_go;
 
   // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns
@@ -254,6 +258,20 @@ module shp_queue_manager #(
       held_append_cells <= append_cells;
     end
   end
+
+  property no_append_overflow;
+    @(posedge clk) disable iff (reset !== 1'b0) append_valid & append_ready |-> !append_held | append_go;
+  endproperty
+
+  append_overflow : assert property (no_append_overflow)
+    else $error("store overflow: append register");
+
+  property no_append_underflow;
+    @(posedge clk) disable iff (reset !== 1'b0) append_go |-> append_held;
+  endproperty
+
+  append_underflow : assert property (no_append_underflow)
+    else $error("store underflow: append register");
 
   always_comb begin
     chosen = NONE;
@@ -360,7 +378,8 @@ module shp_queue_manager #(
     cells2 <= cells1;
     hint2 <= !link_append;
     quantum2 <= quantum1;
-    head2 <= head1;
+    // a take clears the forgiven bit only when it starts a turn, since a quantum write in stage 2 may just have set it
+    head2 <= {head1[63:51], head1[50] & !((kind1 == TAKE) & round1), head1[49:0]};
     tail2 <= tail1;
     deficit_base2 <= deficit_base1;
     refused2 <= round1 & (deficit_base1[15] | (deficit_base1 == 16'd0));
@@ -384,11 +403,16 @@ module shp_queue_manager #(
   assign take_bytes = take_word[30:18];
   assign take_cells = {1'b0, take_bytes[12:5]} + 9'd1;
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
-  // a queue has one take in flight at most, so its deficit needs no forwarding
+  // a queue has one take in flight at most, so its deficit needs no forwarding, but a quantum write in stage 2
+  // changes the quantum and the forgiven bit after this take's read, so both come forwarded from its registers
+  assign quantum_forward = (kind2 == QUANTUM) & (queue2 == queue1);
+  assign forgiven1 = quantum_forward ? (head2[50] | head2[15] | (head2[15:0] == 16'd0)) : head_read_data[50];
+  assign quantum_base1 = quantum_forward ? quantum2 : head_read_data[29:16];
+
   // a turn that the descriptor skipped before gets its quantum here, twice over
   // a new turn starts from a cleared deficit when the queue was empty as its last turn ended, which the descriptor
   // tells, or when a quantum write found the deficit spent
-  assign deficit_base1 = ((round1 & (head_read_data[50] | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, head_read_data[29:16], 1'b0} : {2'b00, head_read_data[29:16]});
+  assign deficit_base1 = ((round1 & (forgiven1 | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, quantum_base1, 1'b0} : {2'b00, quantum_base1});
   assign deficit_next = deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
   always_comb begin
@@ -396,7 +420,6 @@ module shp_queue_manager #(
     tail_next = {13'd0, tail2[50:41] + {1'b0, cells2}, link2, cell2};
     case (kind2)
       TAKE: begin
-        head_next[50] = 1'b0;
         if (refused2) begin
           head_next[15:0] = deficit_base2;
         end else begin
@@ -497,8 +520,9 @@ module shp_queue_manager #(
   assign credit_cells = (kind2 == SWEEP) ? (over ? 10'd0 : headroom[9:0]) : ({1'b0, cells2} - paid);
 
   // while any queue owes cells every return goes through the queue manager, so returns keep egress order
-  // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle
-  assign owed_route = (|withhold) | (owed_count != 6'd0) | ((kind2 == SWEEP) & over);
+  // a sweep in stage 2 has not yet set its withhold bit for the return of this cycle, and a return command in stage 1
+  // may have emptied the FIFO but sends its message only in stage 2
+  assign owed_route = (|withhold) | (owed_count != 6'd0) | ((kind2 == SWEEP) & over) | (kind1 == RETURN);
   assign direct_push = (return_valid & !owed_route) | direct_pass;
   assign direct_queue = direct_pass ? owed_queue[0] : return_queue;
   assign direct_cells = direct_pass ? owed_cells[0] : return_cells;
@@ -534,8 +558,20 @@ module shp_queue_manager #(
     end
   end
 
-  // the bound of the specification, section Return FIFO
-  owed_overflow : assert property (@(posedge clk) disable iff (reset) !(owed_push && !owed_pop && owed_count == OWED_FULL));
+  // return FIFO, which a packet reset also empties
+  property no_owed_overflow;
+    @(posedge clk) disable iff ((reset | ingress_reset) !== 1'b0) ({1'b0, owed_count} + {6'd0, owed_push}) <= {1'b0, OWED_FULL} + {6'd0, owed_pop};
+  endproperty
+
+  owed_overflow : assert property (no_owed_overflow)
+    else $error("store overflow: return FIFO");
+
+  property no_owed_underflow;
+    @(posedge clk) disable iff ((reset | ingress_reset) !== 1'b0) owed_pop |-> owed_count != 6'd0;
+  endproperty
+
+  owed_underflow : assert property (no_owed_underflow)
+    else $error("store underflow: return FIFO");
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -5,8 +5,16 @@ module shp_refill (
   input  logic         look_valid,
   input  logic [5:0]   look_container,
   input  logic [8:0]   look_cell,
+  input  logic         look_next_busy,
+  input  logic [8:0]   look_now_cell,
+  input  logic         request_repeat,
+  input  logic [1:0]   look_block,
+  input  logic [1:0]   link_room,
   output logic         lookahead_read,
   output logic [8:0]   lookahead_cell,
+  output logic         lookahead_reserve,
+  output logic [5:0]   lookahead_container,
+  output logic [5:0]   lookahead_read_container,
   output logic         merge_valid,
   output logic [5:0]   merge_container,
 
@@ -46,6 +54,11 @@ module shp_refill (
 );
 
   logic [5:0]  read_container;
+  logic        deferred_now;
+  logic        look_tight;
+  logic        look_wanted;
+  logic        look_defer;
+  logic        read_next;
 
   logic        promote_held;
   logic [7:0]  promote_queue_q;
@@ -86,25 +99,40 @@ module shp_refill (
   logic [5:0]  winner;
   logic        pick;
 
-  // look-ahead: the read in the cycle after the request, the merge in the cycle after that
+  // look-ahead deferral
+  // A new request gives way to a take held for its macro or to a write buffer that must drain, unless its
+  // container is requested again now. A deferred one is read in the cycle after its container's next request,
+  // when it is neither being read nor merged, and the new request then waits.
+  assign deferred_now = request_valid & look_next_busy;
+  assign look_tight = request_valid & request_repeat;
+  assign look_wanted = take_ready & take_valid & (take_cell[8] == look_cell[8]);
+  assign look_defer = deferred_now | (!look_tight & (look_wanted | !link_room[look_cell[8]]));
+  assign read_next = deferred_now | (look_valid & !look_defer);
+
+  // look-ahead: the read in the cycle after the reservation, the merge in the cycle after that
   always_ff @(posedge clk) begin
     if (reset) begin
       lookahead_read <= 1'b0;
       merge_valid <= 1'b0;
     end else begin
-      lookahead_read <= look_valid;
+      lookahead_read <= read_next;
       merge_valid <= lookahead_read;
     end
-    lookahead_cell <= look_cell;
-    read_container <= look_container;
+    lookahead_cell <= deferred_now ? look_now_cell : look_cell;
+    read_container <= lookahead_container;
     merge_container <= read_container;
   end
+
+  assign lookahead_reserve = read_next;
+  assign lookahead_read_container = read_container;
+  assign lookahead_container = deferred_now ? request_container : look_container;
 
   // a take whose container is requested while it waits is urgent from then on, since that container may reach its
   // next boundary first; urgent takes go first, and otherwise the older of the two registers
   // a promotion that finds the promotion register held takes the arbiter's register when that has nothing to pick
-  assign promote_conflict = look_valid & (look_cell[8] == promote_cell_q[8]);
-  assign chosen_conflict = look_valid & (look_cell[8] == chosen_cell[8]);
+  // a take also waits while its macro's write buffer must drain, which only cycles without a read allow
+  assign promote_conflict = look_block[promote_cell_q[8]] | !link_room[promote_cell_q[8]];
+  assign chosen_conflict = look_block[chosen_cell[8]] | !link_room[chosen_cell[8]];
   assign promote_hot = promote_urgent | (request_valid & (request_container == promote_queue_q[7:2]));
   assign chosen_hot = chosen_urgent | (request_valid & (request_container == chosen_queue[7:2]));
   assign promote_ok = promote_held & !promote_conflict;

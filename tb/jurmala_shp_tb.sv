@@ -148,10 +148,13 @@ module jurmala_shp_tb;
       $display("ERROR %0t: %s", $realtime, text);
   endfunction
 
-  // stop early once the run has clearly failed
+  // stop early once the run has clearly failed, or once an injected store fault has had its time
   always @(posedge reg_clk)
-    if (tb_errors + m.errors > 200) begin
+    if (tb_errors + m.errors + store_errors > 200) begin
       $display("too many errors, run stopped");
+      finish_run();
+    end else if (store_stop) begin
+      $display("store fault injected, run stopped");
       finish_run();
     end
 
@@ -173,6 +176,7 @@ module jurmala_shp_tb;
 
   // shared state
   int cyc;
+  realtime core_edge_time;
   int pkt_cyc;
   int egress_ignore_until;
   answer_t pipe[16];
@@ -194,6 +198,7 @@ module jurmala_shp_tb;
   bit resync_cut;
   realtime loose_until;
   realtime absolute_time[QUEUES];
+  int absolute_cycle[QUEUES];
   int absolute_value[QUEUES];
   int sent_at_absolute[QUEUES];
   realtime core_release_time;
@@ -368,6 +373,7 @@ module jurmala_shp_tb;
     map_input_t in;
     int code;
     cyc = cyc + 1;
+    core_edge_time = $realtime;
     m.now_cycle = cyc;
 
     a = pipe[(cyc + 9) & 15];
@@ -542,11 +548,50 @@ module jurmala_shp_tb;
     m.loose = 1;
   endfunction
 
+  // bad input: the first return outside a resync window, of a queue that is not withheld, is held back and lost once
+  // it is due. A window that opens before then gets it late, because the resync could replace it, and the next
+  // return is held instead.
+  bit held_return;
+  int held_queue;
+  int held_cells;
+  realtime held_due;
+
+  // bad input: a return that the window owes, its packet having left well after the last absolute value of its queue
+  function automatic bit owed_in_window(int queue, int cells);
+    if (!m.loose || in_resync || resyncs_awaited > 0 || m.excess_allowed[queue])
+      return 0;
+    foreach (m.returns[i])
+      if (m.returns[i].queue == queue && m.returns[i].cells == cells)
+        return m.returns[i].left >= absolute_time[queue] + 100.0;
+    return 0;
+  endfunction
+
   // end of the relaxed window: returns for packets counted in an absolute value are not sent
   function automatic void close_loose_window();
     for (int i = m.returns.size() - 1; i >= 0; i--)
       if (m.returns[i].left < absolute_time[m.returns[i].queue] + 100.0)
         m.returns.delete(i);
+    foreach (m.loose_passed[i])
+      if (m.loose_passed[i].left >= absolute_time[m.loose_passed[i].queue] + 100.0
+          && !m.excess_allowed[m.loose_passed[i].queue])
+        m.fail($sformatf("credit return for packet %0d of queue %0d missing, a packet that left after it was returned first",
+                         m.loose_passed[i].id, m.loose_passed[i].queue));
+    m.loose_passed.delete();
+
+    // a return that the window gave to a packet counted in an absolute value may have been for a later packet of
+    // the same queue and size, which then gets no further return
+    foreach (m.returns[i])
+      for (int j = 0; j < m.loose_matched.size(); j++)
+        if (m.loose_matched[j].queue == m.returns[i].queue && m.loose_matched[j].cells == m.returns[i].cells
+            && m.loose_matched[j].left < absolute_time[m.returns[i].queue] + 100.0
+            && m.loose_matched[j].arrived >= m.returns[i].left) begin
+          m.returns[i].optional = 1;
+          m.loose_twins++;
+          m.loose_matched.delete(j);
+          break;
+        end
+    m.loose_matched.delete();
+    m.window_clear();
     m.loose = 0;
   endfunction
 
@@ -560,6 +605,7 @@ module jurmala_shp_tb;
       if (cred_valid === 1'b1) begin
         if (cred_init === 1'b1) begin
           absolute_time[cred_queue] = $realtime;
+          absolute_cycle[cred_queue] = cyc;
           absolute_value[cred_queue] = cred_cells;
           sent_at_absolute[cred_queue] = eng_open && eng_queue == cred_queue ? eng_index : -1;
           if (cred_queue == 0) begin
@@ -571,7 +617,18 @@ module jurmala_shp_tb;
             tb_fail($sformatf("resync message for queue %0d after a reset", cred_queue));
         end else if (core_quiet && $realtime - core_fall_time > 4 * pkt_period)
           tb_fail("credit return after a core reset");
-        if (inject == "lost_return" && !injected && cred_init === 1'b0 && !m.loose)
+        if (inject == "lost_return" && !injected && !held_return && cred_init === 1'b0 && !m.loose
+            && !m.excess_allowed[cred_queue]) begin
+          held_return = 1;
+          held_queue = cred_queue;
+          held_cells = cred_cells;
+          held_due = $realtime;
+          foreach (m.returns[i])
+            if (m.returns[i].queue == cred_queue) begin
+              held_due = m.returns[i].due;
+              break;
+            end
+        end else if (inject == "window_return" && !injected && cred_init === 1'b0 && owed_in_window(cred_queue, cred_cells))
           injected = 1;
         else
           m.credit_message(cred_init, cred_queue, cred_cells, eng_open && !eng_abandoned ? eng_id : -1, $realtime);
@@ -605,6 +662,13 @@ module jurmala_shp_tb;
       end
       if (ing_ready === 1'b0)
         ready_low_cycles++;
+      if (held_return && m.loose) begin
+        held_return = 0;
+        m.credit_message(1'b0, held_queue, held_cells, -1, $realtime);
+      end else if (held_return && $realtime > held_due) begin
+        held_return = 0;
+        injected = 1;
+      end
       if (m.loose && resyncs_awaited == 0 && pkt_rst_n === 1'b1 && core_rst_n === 1'b1 && $realtime > loose_until)
         close_loose_window();
       m.check_return_age($realtime);
@@ -890,7 +954,7 @@ module jurmala_shp_tb;
         tb_fail($sformatf("%s: queue %0d credit %0d, allowance %0d", what, q, m.engine_credit[q], want));
     end
     for (int i = m.returns.size() - 1; i >= 0; i--)
-      if (m.excess_allowed[m.returns[i].queue])
+      if (m.excess_allowed[m.returns[i].queue] || m.returns[i].optional)
         m.returns.delete(i);
     if (m.returns.size() > 0)
       tb_fail($sformatf("%s: %0d credit returns missing", what, m.returns.size()));
@@ -1049,15 +1113,25 @@ module jurmala_shp_tb;
   end
 
   function automatic void finish_run();
-    int errors = tb_errors + m.errors;
+    int errors = tb_errors + m.errors + store_errors;
     $display("RESULT test %s seed %0d cycles %0d boundaries %0d class0 binding %0d drr checks %0d",
              test_name, seed, cyc, m.boundaries, m.class0_binding, m.drr_checks);
     $display("RESULT valid words %0d returns %0d absolutes %0d resyncs %0d ready falls %0d skid words %0d",
              m.valid_words, m.returns_seen, m.absolutes_seen, m.resyncs_seen, ready_falls, skid_words);
     $display("RESULT round-robin orders checked %0d, open %0d, free %0d, credit bound checks %0d, idle words after a reported one %0d",
              m.order_checks, m.order_open, m.order_free, m.bound_checks, m.idle_repeats);
+    $display("RESULT returns in resync windows %0d, packets passed over by a later return %0d, returns left open by one of the same size %0d",
+             m.loose_returns, m.loose_passed_count, m.loose_twins);
+    $display("RESULT returns in resync windows behind their queue's absolute message %0d, out of egress order %0d",
+             m.window_ordered, m.window_late);
     $display("RESULT limits exempted %0d boundaries (short packets %0d, payoff %0d, quanta %0d), %0d idle words with a stored packet, %0d class choices",
              m.exempt_boundaries, m.exempt_short, m.exempt_payoff, m.exempt_quanta, m.exempt_idle, m.exempt_choices);
+    if (m.class0_lost_age >= 0)
+      $display("RESULT oldest class 0 packet at a boundary that it lost outside the limits: stored %0d cycles before the request at %0d of container %0d (B %0d)",
+               m.class0_lost_age, m.class0_lost_at, m.class0_lost_container, m.bound);
+    else
+      $display("RESULT no class 0 packet lost a boundary outside the limits");
+    $display("RESULT simulated time %0.1f us", $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
     else begin

@@ -602,6 +602,70 @@
     resync_and_wait();
     check_counters("resync under traffic");
     check_quiet("resync under traffic");
+
+    // a return command at a sweep and the return of a later packet in the next cycle
+    for (int i = 0; i < 4; i++)
+      add_job(8'h7f, 64);
+    wait_todo(2000);
+    wait_core(200);
+    m.excess_allowed[8'h7f] = 1;
+    return_behind_command(0);
+    return_behind_command(1);
+    single_calendar(8'h7f >> 2);
+    calendar_start();
+    drain(10 * frame_length);
+    m.excess_allowed[8'h7f] = 0;
+    check_counters("return behind a return command");
+    check_quiet("return behind a return command");
+  endtask
+
+  // Queue 0x7f is withheld by the resync before and freed at its own sweep in this one, so until then returns pass
+  // through the return FIFO. The return of queue 0x80 is aimed to wait there while 0x80 is swept, and that of 0x84 at
+  // the cycle after, when the FIFO is empty again. Sweeps are placed from the absolute messages of queues 0x67 to
+  // 0x72, which reach the port four or five cycles after their sweeps, and the request offsets were found in the
+  // simulator (late moves the first return one cycle later).
+  task automatic return_behind_command(int late);
+    int withheld = 8'h7f;
+    int first = 8'h80;
+    int second = 8'h84;
+    int sweep;
+    realtime start;
+    int waited;
+    map_mode = MAP_SCRIPT;
+    lower_allowance(3, 4, '{withheld});
+    reg_write(REG_ALLOWANCE0 + 3, 30);
+    add_job(first, 16);
+    add_job(second, 16);
+    wait_todo(2000);
+    wait_core(100);
+    script_cycle(0, -1, first >> 2, MAX_COUNT);
+    script_cycle(0, -1, second >> 2, MAX_COUNT);
+    script_cycle(1, -1);
+    wait_script();
+    start = $realtime;
+    fork
+      resync_and_wait();
+      begin
+        waited = 0;
+        while (absolute_time[withheld - 13] < start && waited < 5000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (waited >= 5000)
+          tb_fail($sformatf("no absolute message for queue 0x%02h", withheld - 13));
+        sweep = cyc + 1000;
+        for (int q = withheld - 24; q <= withheld - 13; q++)
+          sweep = min_int(sweep, absolute_cycle[q] - 4 + withheld - q);
+        for (int i = cyc + 1; i < sweep - 6 + late; i++)
+          script_cycle(0, -1);
+        script_cycle(0, first >> 2);
+        for (int i = sweep - 6 + late + 1; i < sweep - 3; i++)
+          script_cycle(0, -1);
+        script_cycle(0, second >> 2);
+      end
+    join
+    wait_script();
+    wait_core(100);
   endtask
 
   // 64-byte packets for classes 1 and 3 of containers 0 to 3
@@ -1383,6 +1447,8 @@
     release_withheld(2, 240, withheld);
     start_bursts();
     check_counters("take wait");
+    test_lookahead_burst();
+    bursts_with_lookaheads();
   endtask
 
   // idle words of the interface's table for bursts of starts, by burst length
@@ -1390,15 +1456,17 @@
 
   // a burst of starts ahead of a container requested in each of 40 cycles with ten 64-byte packets stored
   // every lead container (-1 for a cycle without a request) holds a second packet, so that its start asks for a take
-  task automatic burst_round(int klass, int lead[$], int target, output int idle);
+  task automatic burst_round(int klass, int lead[$], int target, output int idle, input int lead_bytes = 64,
+                             input bit pair_held = 0);
     int used[$];
+    int queues[$];
     longint earlier;
     map_mode = MAP_IDLE;
     gen_mode = GEN_OFF;
     foreach (lead[i])
       if (lead[i] >= 0) begin
-        add_job(lead[i] * 4 + klass, 64);
-        add_job(lead[i] * 4 + klass, 64);
+        add_job(lead[i] * 4 + klass, lead_bytes);
+        add_job(lead[i] * 4 + klass, lead_bytes);
         used.push_back(lead[i]);
       end
     for (int i = 0; i < 10; i++)
@@ -1428,7 +1496,12 @@
         script_cycle(0, used[i]);
     wait_script();
     map_mode = MAP_IDLE;
-    wait_drained(1000);
+    if (pair_held) begin
+      foreach (used[i])
+        queues.push_back(used[i] * 4 + klass);
+      wait_empty(queues, 1000, "burst round");
+    end else
+      wait_drained(1000);
   endtask
 
   // bursts of starts on containers 1 to m ahead of container m + 1, in class 0 and in class 1
@@ -1529,9 +1602,87 @@
 
     // 6: quanta just over half the longest packet, the class order held to the round robin
     deep_turns('{7, 12, 14});
+
+    // 7: a quantum lowered in the cycle before a take of its queue, and a cycle earlier and later
+    watchdog_ns = $realtime + 20000.0;
+    lowered_at_take(30, -1);
+    lowered_at_take(32, 0);
+    lowered_at_take(34, 1);
     drain(10 * frame_length);
     check_counters("quanta");
     check_quiet("quanta");
+  endtask
+
+  // Container c sends 512-byte packets of classes 1 and 2 against quanta of 450 and 512 bytes, so class 1 ends its
+  // fourth turn at -248 bytes and its fifth at -310. A write of 260 bytes then finds the deficit spent whether it
+  // lands before or after the take of the fifth turn, and class 1 must start a packet at its sixth visit. The take is
+  // aimed at the cycle after the register command in the queue manager (shift 0), from a register edge well away
+  // from a core edge, with offsets found in the simulator. A shift of one cycle either way misses that cycle.
+  task automatic lowered_at_take(int c, int shift);
+    int first = c * 4 + 1;
+    int ids[$];
+    int base;
+    int request;
+    int at;
+    int starts = 0;
+    string trace = "";
+    int containers[$] = '{c};
+    map_mode = MAP_IDLE;
+    set_quantum(first, 450);
+    set_quantum(first + 1, 512);
+    for (int i = 0; i < 7; i++) begin
+      add_job(first, 512);
+      add_job(first + 1, 512);
+    end
+    wait_todo(6000);
+    wait_core(100);
+    ids = m.waiting[first];
+    base = m.started_classes[c].size();
+    watch_order(c);
+    script_turns(containers, 7 * 32, 1);
+    wait_script();
+    if (m.packets[ids[3]].state != PKT_GONE)
+      tb_fail($sformatf("container %0d: fourth class 1 packet %0d not sent before the quantum write", c, ids[3]));
+
+    reg_write(REG_QUEUE_SELECT, first);
+    do
+      reg_step();
+    while ($realtime - core_edge_time < 0.2 * core_period || $realtime - core_edge_time > 0.8 * core_period);
+    request = cyc;
+    fork
+      begin
+        csr_fast = 1;
+        reg_write(REG_QUANTUM, 260);
+        csr_fast = 0;
+      end
+      begin
+        for (int i = cyc + 1; i < request + 11 + shift; i++)
+          script_cycle(0, -1);
+        for (int i = 0; i < 8 * 32; i++)
+          script_cycle(0, c);
+      end
+    join
+    wait_script();
+    wait_core(100);
+    m.order_on[c] = 0;
+    map_mode = MAP_IDLE;
+
+    // the fifth class 1 start, then one of class 2 and one of class 1
+    at = -1;
+    for (int i = base; i < m.started_classes[c].size(); i++) begin
+      trace = {trace, $sformatf(" %0d", m.started_classes[c][i])};
+      if (m.started_classes[c][i] == 1) begin
+        starts++;
+        if (starts == 5)
+          at = i;
+      end
+    end
+    $display("RESULT quantum lowered at a take: container %0d shift %0d classes started%s", c, shift, trace);
+    if (at < 0 || at + 2 >= m.started_classes[c].size())
+      tb_fail($sformatf("container %0d: too few starts after the quantum write (classes started%s)", c, trace));
+    else if (m.started_classes[c][at + 1] != 2 || m.started_classes[c][at + 2] != 1)
+      tb_fail($sformatf("container %0d: class 1 passed over at its first visit after QUANTUM was lowered to 260 with its deficit spent (classes started%s)",
+                        c, trace));
   endtask
 
   // packets of six to eight words against quanta of 70 bytes leave most turns deeper than one quantum, and a turn bit
@@ -2211,23 +2362,317 @@
     check_quiet("link_overflow");
   endtask
 
+  // pair 0 held full, so forty containers that start 96-byte packets in consecutive cycles all reserve link macro 1
+  // with the look-ahead of their second cell, while the class 0 take of container 45, stored meanwhile, waits behind them
+  task automatic test_lookahead_burst();
+    int fill[$] = '{10, 11, 12, 13, 14, 15, 16, 17, 18, 19};
+    int stalled[$] = '{47};
+    int burst[$];
+    int victim = 45;
+    watchdog_ns = $realtime + 200000.0;
+    bring_up(200, 450, 450, 200);
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+
+    // pair 0 full
+    for (int i = 0; i < 512; i++)
+      add_job(i % 2 == 0 ? stalled[0] * 4 + (i / 2) % 4 : fill[(i / 2) % 10] * 4 + 1, 32);
+    wait_todo(8000);
+    wait_core(200);
+    script_turns(fill, 1000, 2);
+    wait_script();
+    map_mode = MAP_IDLE;
+    wait_core(1100);
+
+    // one stored packet of three cells in every container of the burst
+    for (int c = 0; c < 40; c++) begin
+      burst.push_back(c);
+      add_job(c * 4 + 1, 96);
+    end
+    wait_todo(8000);
+    wait_core(200);
+
+    // the burst, then the class 0 packet, stored about 30 cycles before its container is requested
+    burst.push_back(victim);
+    script_turns(burst, 41 * 6, 1);
+    wait_core(burst.size() + 4);
+    add_job(victim * 4, 96);
+    wait_script();
+    wait_todo(8000);
+    map_mode = MAP_IDLE;
+    drain(20 * frame_length);
+
+    script_turns(stalled, 1124, 2);
+    wait_script();
+    drain(10 * frame_length);
+    check_counters("lookahead_burst");
+    check_quiet("lookahead_burst");
+  endtask
+
+  // pair 0 held full by container 47, so that every new cell lies in pair 1 and every link in link macro 1
+  // Container 47 holds classes first_class to 3, and the fill containers 10 to 19 are sent meanwhile.
+  task automatic hold_pair0(int first_class);
+    int fill[$] = '{10, 11, 12, 13, 14, 15, 16, 17, 18, 19};
+    bring_up(200, 450, 450, 200);
+    map_mode = MAP_IDLE;
+    gen_mode = GEN_OFF;
+    eng_gap_percent = 0;
+    for (int i = 0; i < 512; i++)
+      add_job(i % 2 == 0 ? 47 * 4 + first_class + (i / 2) % (4 - first_class) : fill[(i / 2) % 10] * 4 + 1, 32);
+    wait_todo(8000);
+    wait_core(200);
+    script_turns(fill, 1000, 2);
+    wait_script();
+    map_mode = MAP_IDLE;
+    // the 32-byte packets of the fill opened the short packet limit
+    wait_core(1100);
+  endtask
+
+  task automatic release_pair0(string what);
+    int stalled[$] = '{47};
+    wait_script();
+    wait_todo(8000);
+    map_mode = MAP_IDLE;
+    drain(20 * frame_length);
+    script_turns(stalled, 1124, 2);
+    wait_script();
+    drain(10 * frame_length);
+    check_counters(what);
+    check_quiet(what);
+  endtask
+
+  // bursts of starts of 96-byte packets with pair 0 full, so that the look-aheads of the lead containers and the
+  // takes of the target all need link macro 1; the idle words must keep to the limit of bursts of starts
+  task automatic bursts_with_lookaheads();
+    string counts = "";
+    watchdog_ns = $realtime + 200000.0;
+    hold_pair0(0);
+    m.burst_limit_on = 1;
+    for (int size = 0; size < 12; size++) begin
+      int lead[$];
+      int idle;
+      for (int c = 1; c <= size; c++)
+        lead.push_back(31 + c);
+      burst_round(1, lead, 20 + size, idle, 96, 1);
+      counts = {counts, $sformatf(" %0d", idle)};
+    end
+    $display("RESULT bursts of starts with 96-byte lead packets and pair 0 full: idle words after 0 to 11 starts%s", counts);
+    m.burst_limit_on = 0;
+    foreach (m.burst_left[c])
+      m.burst_left[c] = 0;
+    release_pair0("bursts with look-aheads");
+  endtask
+
+  // Container 5 starts a three-cell packet with pair 0 full, and its look-ahead is deferred behind its own promotion's
+  // take while container 6 is requested. Container 5 is then requested again: at once, after a second request of 6, or
+  // in every second cycle.
+  task automatic deferred_race();
+    int first = 5;
+    int other = 6;
+    watchdog_ns = $realtime + 200000.0;
+    hold_pair0(0);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int k = 0; k < 3; k++)
+        add_job(first * 4 + 1, 96);
+      wait_todo(8000);
+      wait_core(200);
+      map_mode = MAP_SCRIPT;
+      script_cycle(0, -1, first, MAX_COUNT);
+      script_cycle(0, -1, other, MAX_COUNT);
+      script_cycle(1, -1);
+      for (int r = 0; r < 3; r++) begin
+        script_cycle(0, first);
+        script_cycle(0, other);
+        if (pattern == 1)
+          script_cycle(0, other);
+        for (int i = 0; i < 5; i++) begin
+          script_cycle(0, first);
+          if (pattern == 2)
+            script_cycle(0, other);
+        end
+        for (int i = 0; i < 20; i++)
+          script_cycle(0, -1);
+      end
+      wait_script();
+      map_mode = MAP_IDLE;
+      if (m.held_cells(first * 4 + 1) > 0)
+        tb_fail($sformatf("deferred race, pattern %0d: container %0d still holds %0d cells", pattern, first,
+                          m.held_cells(first * 4 + 1)));
+    end
+    release_pair0("deferred race");
+  endtask
+
+  // forty containers start 96-byte packets in turn with pair 0 full, so their reads of word 0 keep bank 2 busy, while a
+  // 128-byte packet of container 46 fills that bank's write queue ahead of the class 0 packet of container 45
+  task automatic test_bank_burst();
+    int burst[$];
+    watchdog_ns = $realtime + 200000.0;
+    hold_pair0(0);
+    for (int c = 0; c < 40; c++) begin
+      burst.push_back(c);
+      add_job(c * 4 + 1, 96);
+    end
+    add_job(46 * 4 + 1, 64);
+    wait_todo(8000);
+    wait_core(200);
+    burst.push_back(45);
+    script_turns(burst, 41 * 6, 1);
+    wait_core(burst.size() - 8);
+    add_job(46 * 4 + 1, 128);
+    add_job(45 * 4, 96);
+    release_pair0("bank burst");
+  endtask
+
+  // thirty containers of two 64-byte packets, each requested twice in a row, so every start's promotion is urgent at
+  // once, while the class 0 take of container 45 waits in the arbiter's register
+  task automatic test_promotion_stream();
+    int list[$];
+    watchdog_ns = $realtime + 200000.0;
+    hold_pair0(0);
+    for (int c = 0; c < 30; c++) begin
+      add_job(c * 4 + 1, 64);
+      add_job(c * 4 + 1, 64);
+      list.push_back(c);
+      list.push_back(c);
+    end
+    add_job(30 * 4 + 1, 64);
+    wait_todo(8000);
+    wait_core(200);
+    list.push_back(45);
+    list.push_back(45);
+    script_turns(list, list.size() * 12, 1);
+    wait_core(list.size() + 2);
+    for (int i = 0; i < 6; i++)
+      add_job(30 * 4 + 1, 64);
+    add_job(45 * 4, 96);
+    release_pair0("promotion stream");
+  endtask
+
+  // Container 5 starts a three-cell packet whose look-ahead is deferred behind its own promotion's take while
+  // container 6 is requested three times, and a core reset falls in each cycle from the deferral to the one after the
+  // deferred read. The reset cycles count from the first request and were found in the simulator. The traffic then
+  // runs again without a reset.
+  task automatic reset_deferred();
+    int first = 5;
+    int other = 6;
+    int offsets[$] = '{2, 3, 4, 5, 6, -1};
+    watchdog_ns = $realtime + 100000.0;
+    foreach (offsets[n]) begin
+      int start;
+      bring_up(200, 450, 450, 200);
+      map_mode = MAP_IDLE;
+      gen_mode = GEN_OFF;
+      eng_gap_percent = 0;
+      for (int k = 0; k < 3; k++)
+        add_job(first * 4 + 1, 96);
+      for (int k = 0; k < 3; k++)
+        add_job(other * 4 + 1, 96);
+      wait_todo(8000);
+      wait_core(200);
+      map_mode = MAP_SCRIPT;
+      script_cycle(0, -1, first, MAX_COUNT);
+      script_cycle(0, -1, other, MAX_COUNT);
+      script_cycle(1, -1);
+      start = cyc + 4;
+      for (int r = 0; r < 6; r++) begin
+        script_cycle(0, first);
+        for (int i = 0; i < 3; i++)
+          script_cycle(0, other);
+        for (int i = 0; i < 5; i++)
+          script_cycle(0, first);
+        for (int i = 0; i < 8; i++)
+          script_cycle(0, -1);
+      end
+      if (offsets[n] >= 0) begin
+        while (cyc < start + offsets[n])
+          @(posedge core_clk);
+        #(0.3 * core_period);
+        $display("RESULT core reset %0d cycles after the first request", offsets[n]);
+        script.delete();
+        map_mode = MAP_IDLE;
+        reset_pulse(1, 0, 0, 40.0);
+      end else begin
+        wait_script();
+        map_mode = MAP_IDLE;
+        drain(20 * frame_length);
+      end
+    end
+    check_counters("reset with a deferred look-ahead");
+    check_quiet("reset with a deferred look-ahead");
+  endtask
+
+  // Every served container starts a 96-byte packet in turn with pair 0 full, one request each in a calendar of 48
+  // cycles, so their look-aheads all need link macro 1 in the same round. Each start also asks for the take of a
+  // second packet, bursts of one-word packets of container 47 fill the link write buffer at the first two rounds, and
+  // class 0 packets arrive for the containers in turn.
+  task automatic test_lookahead_rounds();
+    int calendar[$];
+    watchdog_ns = $realtime + 200000.0;
+    hold_pair0(1);
+    for (int c = 0; c < 47; c++) begin
+      calendar.push_back(c);
+      add_job(c * 4 + 1, 96);
+    end
+    calendar.push_back(47);
+    // container 47 keeps to class 0 for the whole run, so its one-word packets are never started
+    for (int i = 0; i < 4; i++)
+      add_job(47 * 4, 96);
+    for (int c = 0; c < 47; c++)
+      add_job(c * 4 + 1, 64);
+    wait_todo(8000);
+    wait_core(200);
+
+    map_mode = MAP_SCRIPT;
+    foreach (calendar[i])
+      script_cycle(0, -1, calendar[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int r = 0; r < 12; r++)
+      foreach (calendar[i])
+        script_cycle(0, calendar[i]);
+
+    // link writes at the first two rounds, then a class 0 packet in every round
+    wait_core(40);
+    for (int i = 0; i < 8; i++)
+      add_job(47 * 4 + 2, 16);
+    wait_core(10);
+    fork
+      begin
+        wait_core(40);
+        for (int i = 0; i < 8; i++)
+          add_job(47 * 4 + 2, 16);
+      end
+      begin
+        wait_core(48);
+        for (int v = 0; v < 10; v++) begin
+          add_job((v * 7) % 47 * 4, 64);
+          wait_core(48);
+        end
+      end
+    join
+    release_pair0("look-ahead rounds");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "single": begin
         test_single();
         test_rounds();
+        deferred_race();
       end
       "frames": test_frames();
       "ingress": begin
         test_ingress();
         test_links();
+        test_link_overflow();
       end
       "resync": test_resync();
       "resets": begin
         test_resets();
         test_reset_sweep();
         test_pkt_hold();
+        reset_deferred();
       end
       "model": test_model();
       "return_fifo": test_return_fifo();
@@ -2242,6 +2687,13 @@
       "turn_deficit": test_turn_deficit();
       "rr_order": test_rr_order();
       "link_overflow": test_link_overflow();
+      "lookahead_burst": test_lookahead_burst();
+      "deferred_race": deferred_race();
+      "lookahead_rounds": test_lookahead_rounds();
+      "reset_deferred": reset_deferred();
+      "lookahead_bursts": bursts_with_lookaheads();
+      "bank_burst": test_bank_burst();
+      "promotion_stream": test_promotion_stream();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask

@@ -108,6 +108,15 @@ package shp_ref_pkg;
     bit engine_credit_valid[QUEUES];
     bit excess_allowed[QUEUES];
     credit_return_t returns[$];
+    credit_return_t loose_matched[$];
+    credit_return_t loose_passed[$];
+    longint loose_returns;
+    longint loose_passed_count;
+    longint loose_twins;
+    // each queue's absolute message in the open window, behind which its returns keep egress order
+    realtime window_absolute[QUEUES];
+    longint window_ordered;
+    longint window_late;
     int resync_next;
     int resyncs_seen;
     bit loose;
@@ -148,6 +157,11 @@ package shp_ref_pkg;
     int burst_left[64];
     int burst_idle[64];
     longint exempt_burst;
+
+    // the oldest class 0 packet at a boundary that it did not win outside the limits, stored before the request
+    int class0_lost_age = -1;
+    int class0_lost_container;
+    int class0_lost_at;
 
     function new();
       for (int c = 0; c < 64; c++)
@@ -277,6 +291,14 @@ package shp_ref_pkg;
       protocol_errors = 0;
       dropped_packets = 0;
       returns.delete();
+      loose_matched.delete();
+      loose_passed.delete();
+      window_clear();
+    endfunction
+
+    function void window_clear();
+      for (int q = 0; q < QUEUES; q++)
+        window_absolute[q] = -1.0;
     endfunction
 
     // packet reset: late packets may go, credits are replaced by the resync
@@ -288,6 +310,9 @@ package shp_ref_pkg;
             packets[id].droppable = 1;
         end
       returns.delete();
+      loose_matched.delete();
+      loose_passed.delete();
+      window_clear();
       for (int q = 0; q < QUEUES; q++)
         engine_credit_valid[q] = 0;
     endfunction
@@ -811,6 +836,7 @@ package shp_ref_pkg;
       r.cells = packet_cells(packets[id].words);
       r.id = id;
       r.left = now;
+      r.optional = 0;
       r.due = now + ((limits_at(now_cycle) & 2) != 0 ? 144 : 80) * pkt_period;
       returns.push_back(r);
       departed.push_back(r);
@@ -880,6 +906,8 @@ package shp_ref_pkg;
       end
       if (limits == 0 && issued - last_start[c] >= 4 && ready_packet(c * 4, issued))
         class0_binding++;
+      if ((q & 3) != 0)
+        class0_lost(c, issued, limits);
       class_bytes[c][q & 3] += packets[id].bytes;
       started_classes[c].push_back(q & 3);
       // shares are held to their bound only over intervals that begin after the last boundary inside a limit
@@ -902,6 +930,18 @@ package shp_ref_pkg;
       next_index[c] = 0;
       last_start[c] = issued;
       last_id[c] = id;
+    endfunction
+
+    function void class0_lost(int c, int t, int limits);
+      int id;
+      if (limits != 0 || t - last_start[c] < 4 || waiting[c * 4].size() == 0)
+        return;
+      id = waiting[c * 4][0];
+      if (packets[id].state != PKT_STORED || packets[id].droppable || t - packets[id].store_time <= class0_lost_age)
+        return;
+      class0_lost_age = t - packets[id].store_time;
+      class0_lost_container = c;
+      class0_lost_at = t;
     endfunction
 
     // one answer on the egress pins
@@ -929,6 +969,8 @@ package shp_ref_pkg;
         if (current[c] < 0)
           order_boundary(c, a.issued, 0, -1);
         limits = idle_limits(c, a.issued) | burst_limit(c, a.issued);
+        if (current[c] < 0)
+          class0_lost(c, a.issued, limits);
         if (current[c] >= 0)
           fail($sformatf("container %0d: idle word inside packet %0d at request %0d", c, current[c], a.issued));
         else if (must_serve(c, a.issued) && limits != 0) begin
@@ -981,6 +1023,7 @@ package shp_ref_pkg;
         resync_next = queue + 1;
         if (queue == 255)
           resyncs_seen++;
+        window_absolute[queue] = now;
         if (cells > limit)
           fail($sformatf("absolute credit %0d for queue %0d above its allowance %0d", cells, queue, limit));
         engine_credit[queue] = cells - open_remaining(open_id, queue);
@@ -993,22 +1036,42 @@ package shp_ref_pkg;
       returns_seen++;
       begin
         int found = -1;
-        bit behind = 0;
+        int behind = -1;
         for (int i = 0; i < returns.size(); i++)
           if (returns[i].queue == queue && (!loose || returns[i].cells == cells || excess_allowed[queue])) begin
             found = i;
             break;
-          end else if (!excess_allowed[returns[i].queue])
-            behind = 1;
+          end else if (behind < 0 && !excess_allowed[returns[i].queue] && !returns[i].optional)
+            behind = i;
         if (found < 0) begin
           if (!loose)
             fail($sformatf("credit return of %0d cells for queue %0d not expected", cells, queue));
-        end else begin
-          if (!loose && behind)
-            fail($sformatf("credit return for queue %0d ahead of an older packet of queue %0d", queue, returns[0].queue));
-          if (cells == returns[found].cells || (excess_allowed[queue] && cells < returns[found].cells))
-            returns.delete(found);
           else
+            late_return(queue, cells);
+        end else begin
+          if (!loose && behind >= 0)
+            fail($sformatf("credit return for queue %0d ahead of packet %0d of queue %0d, which left before", queue,
+                           returns[behind].id, returns[behind].queue));
+          if (cells == returns[found].cells || (excess_allowed[queue] && cells < returns[found].cells)) begin
+            // returns come in the order the packets left, so the packets ahead of this one will get none
+            if (loose) begin
+              int passer = returns[found].id;
+              loose_returns++;
+              if (window_absolute[queue] >= 0.0 && !excess_allowed[queue])
+                window_ordered++;
+              returns[found].arrived = now;
+              loose_matched.push_back(returns[found]);
+              for (int i = 0; i < found; i++) begin
+                credit_return_t passed = returns.pop_front();
+                passed.passed_by = passer;
+                passed.passed_at = now;
+                loose_passed.push_back(passed);
+                loose_passed_count++;
+              end
+              void'(returns.pop_front());
+            end else
+              returns.delete(found);
+          end else
             fail($sformatf("credit return of %0d cells for queue %0d, expected %0d", cells, queue, returns[found].cells));
         end
       end
@@ -1020,11 +1083,29 @@ package shp_ref_pkg;
                        allowance_sent[queue]));
     endfunction
 
+    // a return in a window that finds no waiting packet of its queue and size, where the return of a later packet
+    // passed over one after the queue's absolute message, came out of egress order
+    function void late_return(int queue, int cells);
+      if (excess_allowed[queue] || window_absolute[queue] < 0.0)
+        return;
+      foreach (loose_passed[i])
+        if (loose_passed[i].queue == queue && loose_passed[i].cells == cells
+            && loose_passed[i].passed_at >= window_absolute[queue]) begin
+          window_late++;
+          fail($sformatf("credit return for packet %0d of queue %0d after the return of packet %0d of queue %0d, which left later",
+                         loose_passed[i].id, queue, loose_passed[i].passed_by, packets[loose_passed[i].passed_by].queue));
+          loose_passed.delete(i);
+          return;
+        end
+    endfunction
+
     function void check_return_age(realtime now);
       if (loose)
         return;
       for (int i = returns.size() - 1; i >= 0; i--)
-        if (!excess_allowed[returns[i].queue] && now > returns[i].due) begin
+        if (returns[i].optional && now > returns[i].due)
+          returns.delete(i);
+        else if (!excess_allowed[returns[i].queue] && now > returns[i].due) begin
           fail($sformatf("credit return for packet %0d of queue %0d missing", returns[i].id, returns[i].queue));
           returns.delete(i);
         end

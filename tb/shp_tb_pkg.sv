@@ -46,7 +46,21 @@ package shp_tb_pkg;
     int id;
     realtime left;
     realtime due;
+    realtime arrived;
+    bit optional;
+    int passed_by;
+    realtime passed_at;
   } credit_return_t;
+
+  // failures of the store checks, counted in the verdict, and the end of a run with an injected store fault
+  int store_errors;
+  bit store_stop;
+
+  function automatic void store_fail(string text);
+    store_errors++;
+    if (store_errors <= 30)
+      $display("ERROR %0t: %s", $realtime, text);
+  endfunction
 
   // one generator for every simulator, so a seed repeats exactly
   int unsigned rng_state = 32'h2545_f491;
