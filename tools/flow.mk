@@ -6,8 +6,8 @@ KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 export PNR_HOOK := tools/pnr_hook.tcl
 
 B := $(FLOW_DIR)
-# the sources that ship: the checkout's RTL with the ECO's patch, in a copy that make writes
-SOURCE_DIR ?= build/eco/source
+# the sources that ship: the checkout's rtl/ and tb/
+SOURCE_DIR ?= .
 export SOURCE_DIR
 RTL = $(addprefix $(SOURCE_DIR)/,$(shell grep -v -E '^\s*(\#|//|$$)' $(SOURCE_DIR)/rtl/files.f 2>/dev/null))
 COMMON := flow/settings.tcl flow/common.tcl tools/pnr_hook.tcl constraints/func.sdc constraints/shift.sdc
