@@ -1,26 +1,26 @@
 {
   "top": "jurmala_shp",
   "files": [
-    "build/eco/source/rtl/shp_sync_bit.sv",
-    "build/eco/source/rtl/shp_reset_sync.sv",
-    "build/eco/source/rtl/shp_clock_gate.sv",
-    "build/eco/source/rtl/shp_bank_ram.sv",
-    "build/eco/source/rtl/shp_link_ram.sv",
-    "build/eco/source/rtl/shp_queue_ram.sv",
-    "build/eco/source/rtl/shp_ingress_ram.sv",
-    "build/eco/source/rtl/shp_ingress.sv",
-    "build/eco/source/rtl/shp_cell_writer.sv",
-    "build/eco/source/rtl/shp_free_map.sv",
-    "build/eco/source/rtl/shp_bank_array.sv",
-    "build/eco/source/rtl/shp_egress.sv",
-    "build/eco/source/rtl/shp_link_store.sv",
-    "build/eco/source/rtl/shp_queue_manager.sv",
-    "build/eco/source/rtl/shp_refill.sv",
-    "build/eco/source/rtl/shp_prefetch.sv",
-    "build/eco/source/rtl/shp_credit.sv",
-    "build/eco/source/rtl/shp_csr_port.sv",
-    "build/eco/source/rtl/shp_csr.sv",
-    "build/eco/source/rtl/jurmala_shp.sv"
+    "rtl/shp_sync_bit.sv",
+    "rtl/shp_reset_sync.sv",
+    "rtl/shp_clock_gate.sv",
+    "rtl/shp_bank_ram.sv",
+    "rtl/shp_link_ram.sv",
+    "rtl/shp_queue_ram.sv",
+    "rtl/shp_ingress_ram.sv",
+    "rtl/shp_ingress.sv",
+    "rtl/shp_cell_writer.sv",
+    "rtl/shp_free_map.sv",
+    "rtl/shp_bank_array.sv",
+    "rtl/shp_egress.sv",
+    "rtl/shp_link_store.sv",
+    "rtl/shp_queue_manager.sv",
+    "rtl/shp_refill.sv",
+    "rtl/shp_prefetch.sv",
+    "rtl/shp_credit.sv",
+    "rtl/shp_csr_port.sv",
+    "rtl/shp_csr.sv",
+    "rtl/jurmala_shp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,12 +60,12 @@
   "bench": {
     "top": "jurmala_shp_tb",
     "files": [
-      "build/eco/source/tb/shp_tb_pkg.sv",
-      "build/eco/source/tb/shp_ref_model.sv",
-      "build/eco/source/tb/jurmala_shp_tb.sv"
+      "tb/shp_tb_pkg.sv",
+      "tb/shp_ref_model.sv",
+      "tb/jurmala_shp_tb.sv"
     ],
     "inc": [
-      "build/eco/source/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 8,

@@ -1,0 +1,111 @@
+include = "signoff/jurmala_shp.limits.toml"
+design = "design.json"
+name = "jurmala_shp"
+
+[vars]
+layout = "build/flow"
+
+[files]
+synth = "$layout/synth/jurmala_shp.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# release 1.3 is a whole flow run on the floorplan, pins and abstract of release 1.0, which every later release
+# kept; the abstract that this run writes must equal the committed one
+[[rebuilt]]
+committed = "signoff/release/jurmala_shp.lef"
+built = "$layout/views/jurmala_shp.lef"
+
+# hold at FF no worse than release 1.0's
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0071
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0071
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+# the tester's budgets in scan shift, a quarter of the scan_clk period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register field is wider than 14 bits, so the upper bits of the 32-bit write data carry nothing"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "pkt_rst_n", "reg_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer of the domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray", "u_cell_writer.read_gray", "u_credit.write_gray", "u_credit.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per entry, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue_manager.ingress_enable"]
+reason = "a level of the core domain that opens ingress, held for the resync's 64-cycle skid wait, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request", "u_csr.acknowledge"]
+reason = "four-phase register handshake, request and acknowledge levels each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.side_array"]
+reason = "sideband entries are written before the write pointer that covers them crosses, and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit.message"]
+reason = "credit FIFO entries are written before the write pointer that covers them crosses, and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.request_write", "u_csr_port.request_address", "u_csr_port.request_data"]
+reason = "the request fields are held from before the request rises until the acknowledge returns, and taken behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.acknowledge_data"]
+reason = "read data is held from before the acknowledge rises until the next request, and taken behind the synchronized acknowledge"
