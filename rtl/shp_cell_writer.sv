@@ -272,8 +272,12 @@ module shp_cell_writer #(
     end
   end
 
+  // the free maps' copy of the ingress reset, named so that a testbench timing model can delay it
+  logic map_reset;
+  assign map_reset = ingress_reset;
+
   // cells of the open packet, returned at once when the packet is dropped
-  assign release_valid = open & (start | too_long | no_cell | ingress_reset);
+  assign release_valid = open & (start | too_long | no_cell | map_reset);
   assign release_map = open_map;
   assign release_count = open_pair_cells;
 
