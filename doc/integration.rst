@@ -270,10 +270,13 @@ and at any time, alone or together.
    Reset          Effect at the ports
    ============== ===================================================================
    ``core_rst_n`` ``egr_*`` all 0 and map inputs ignored. ``ing_ready`` and
-                  ``cred_valid`` fall within four ``pkt_clk`` cycles, and
-                  ``ing_ready`` stays low until software has run a resync. A
-                  register request is held and acknowledged after the 256-cycle
-                  initialization. Every packet in the block is lost without credit.
+                  ``cred_valid`` fall within four ``pkt_clk`` cycles. A core reset
+                  also resets the packet side, so a resync with every allowance 0
+                  runs by itself once initialization ends and ``ing_ready`` then
+                  rises with no credit. Software writes the allowances and commands
+                  a resync. A register request is held and acknowledged after the
+                  256-cycle initialization. Every packet in the block is lost
+                  without credit.
    ``pkt_rst_n``  ``ing_*`` ignored, ``ing_ready`` and ``cred_valid`` low. The packet
                   being received is discarded without credit, stored packets are
                   still sent, and a resync follows the release by itself.
@@ -294,6 +297,9 @@ After power-up, with all three clocks running:
 #. Read ``STATUS``. Its access is acknowledged once the queue-state
    initialization of 256 ``core_clk`` cycles has ended, and bit 0 (INIT_DONE)
    is then set.
+#. The release of the resets starts a resync with every allowance 0 once
+   initialization ends. It shows ``STATUS`` bit 1 (RESYNC_BUSY), then bit 2
+   (INGRESS_OPEN), and ``ing_ready`` rises with no credit.
 #. Write ``ALLOWANCE0`` to ``ALLOWANCE3``, and a quantum through
    ``QUEUE_SELECT`` and ``QUANTUM`` for every queue that needs one other than
    1024 bytes.

@@ -142,7 +142,8 @@ the egress port as received, bytes beyond ``ing_bytes`` in the last word include
 The engine may drive a word in cycle ``n + 1`` only if it sampled ``ing_ready`` high at
 the end of cycle ``n``. After the first edge at which it samples ``ing_ready`` low, it may
 still send at most four words, in the four cycles that follow that edge, and then sends
-nothing until it samples ``ing_ready`` high again.
+nothing until it samples ``ing_ready`` high again. Each fall that follows a high sample
+allows four words again.
 
 ============ ========= ===== ===== ===== ===== ===== ===== =====
 pkt_clk      n         n+1   n+2   n+3   n+4   n+5   n+6   n+7
@@ -164,20 +165,28 @@ during every resync and until the first resync after a core or packet reset has 
 Ingress time
 ~~~~~~~~~~~~
 
-The core domain takes one word from the FIFO in every core_clk cycle in which one is
-there, except in a cycle in which a bank write queue or a link write buffer is full, or
-in which the commit queue is full behind an append that waits for room in the link
-write buffers. ``B`` below allows four cycles for these waits. A look-ahead read gives
+Every packet needs an append to its queue, and the queue manager admits an append at most
+once in two core_clk cycles, and only in a cycle in which it admits no take. With packets
+of 64 bytes or more, the core domain takes one word from the FIFO in every core_clk cycle
+in which one is there, except in a cycle in which a bank write queue or a link write buffer
+is full, or in which the commit queue is full behind an append that waits for room in the
+link write buffers. ``B`` below allows four cycles for these waits. A look-ahead read gives
 way to a drain of its macro's full write buffer, so an append waits at most eight cycles
-unless containers whose look-ahead reads were deferred are requested in consecutive
-cycles (design review DR-35). A bank write queue can stay full while containers start
-packets in turn, one a cycle, on one bank (design review DR-39). The longest append wait
-in the testbench was 3 cycles, in ``+test=link_overflow``, and the words held back
-meanwhile stay in the FIFO, so that ``ing_ready`` falls only when the FIFO fills. The *ingress time* of a word is the first core_clk
-edge after it was sampled on the pins, or one core_clk cycle after the ingress time of the
-word sent before it, whichever is later. A
-packet is *stored* at the ingress time of its last word. Bounds below that speak of a
-packet stored some cycles before an event count core_clk cycles from that time.
+unless containers whose look-ahead reads were deferred are requested in consecutive cycles
+(design review DR-35). A bank write queue can stay full while containers start packets in
+turn, one a cycle, on one bank (design review DR-39). The longest append wait in the
+testbench was 3 cycles, in ``+test=link_overflow``. Shorter packets are taken at the append
+rate, so one-word packets for 24 containers at the engine's full rate are taken at about
+one word in three cycles. Words held back stay in the FIFO, and ``ing_ready`` falls only
+when the FIFO fills.
+
+The *ingress time* of a word is the first core_clk edge after it was sampled on the pins,
+or one core_clk cycle after the ingress time of the word sent before it, whichever is
+later, plus the cycles for which the core's take of the word from the FIFO was held back
+by the waits and the append rate above. With packets of 64 bytes or more and none of those
+waits it is the first of the two times alone. A packet is *stored* at the ingress time of
+its last word. Bounds below that speak of a packet stored some cycles before an event
+count core_clk cycles from that time.
 
 Credit return
 -------------
@@ -198,8 +207,10 @@ lowered allowance (section Word selection). During that payoff every return pass
 a return FIFO of the block that holds at most 33 returns at 48 containers, and a return
 comes within 128 pkt_clk cycles. Returns appear in the order in which the
 packets left, also during a resync. Over any interval the port sends at most one message
-per core_clk cycle, plus the messages already waiting at its start. A return of zero cells is not sent. The block holds a packet's cells from the
-ingress of its first word until its last word leaves.
+per core_clk cycle, plus the messages already waiting at its start. A return of zero cells
+is not sent. A packet's cells count against its queue, in the credit, in ``OCCUPANCY`` and
+in a resync's value, from the ingress of its first word until its last word leaves. These
+are the cells that the queue *holds* below.
 
 Resync
 ~~~~~~
@@ -224,7 +235,10 @@ may rise after the last one. A resync that no reset interrupts ends within 4,096
 cycles of the acknowledge of its command, or of the event that started it. Returns for other queues may be interleaved with the absolute
 messages. Receiving its absolute message, the engine subtracts from it the cells of its
 own open packet that it has not yet sent (the words still to come, less a half cell that
-is already counted).
+is already counted). At an absolute message ``v`` of a queue whose allowance is ``A``, the
+engine sets its count of that queue's cells to ``A - v`` plus the cells of its open packet still to be sent when
+``v`` is above 0, and keeps its own count otherwise. Cells withheld in a payoff leave that
+count only at a later resync that gives the queue a value above 0.
 
 The messages of one queue keep this invariant. Once every message in flight has arrived,
 ``C + R = max(0, A - H)``, where ``C`` is the engine's credit for queue ``q``, ``R`` the
@@ -304,8 +318,10 @@ at a boundary at least four cycles after the request that started the container'
 previous packet. A class 0 packet stored at least ``B`` cycles before a packet boundary
 of its container wins that boundary, and a container with any such packet gives no idle
 word there. ``B`` is 24 cycles, as
-derived in the Jurmala-shp specification, section Request loop. For packets stored later, or at a boundary that comes sooner, the choice is free
-among the stored packets and an idle word.
+derived in the Jurmala-shp specification, section Request loop. For packets stored later,
+or at a boundary that comes sooner, the choice is free among the stored packets and an idle
+word. A boundary whose choice counted a packet stored less than ``B`` cycles before it may
+give idle words until that packet starts.
 
 The rule has three limits, and at a boundary inside any of them the choice is also free:
 
@@ -331,8 +347,9 @@ The rule has three limits, and at a boundary inside any of them the choice is al
   a packet, the take that refills the container's slot can wait behind theirs,
   and a container requested in every cycle with 64-byte packets can then give
   idle words at its following boundaries while packets are stored. The rule does
-  not bind at the container's boundaries in the 40 requests after that start,
-  and they give at most ``m`` idle words in all, none when ``m`` is 0 or 1. With
+  not bind at the container's boundaries in the 40 requests after that start.
+  The limit applies for ``m`` of 2 or more. Inside it class 0 priority is not
+  kept and at most ``m`` idle words are given. With
   ``m`` of 2, for example, the refill waits one cycle for the queue-state write
   of each of the two takes, and the container gives two idle words. In the
   testbench run that checks this limit, ``m`` containers start one 64-byte
@@ -367,7 +384,8 @@ starts a packet of classes 1 to 3, the choice for its next packet of these class
 made at that start: whether the class goes on with its turn, and otherwise which class
 the pointer reaches next. When the class may go on (its deficit is still positive after
 the charge) but no further packet of it counts, and the packet has six words or more, the
-choice waits until the request that leaves four words of the packet. A choice that finds
+choice waits until the request for word ``w - 4`` of a packet of ``w`` words, after which
+four words remain. A choice that finds
 no class with a packet that counts is made again when a packet of classes 1 to 3 is
 stored. For a choice, a packet counts when it was stored at least ``B`` cycles before the
 request at which the choice is made, and does not count when it is stored after the
@@ -435,7 +453,9 @@ Address Name            Bits Access  Reset  Meaning
 0x001   STATUS          1    r       0      RESYNC_BUSY, a resync runs or is waiting
 0x001   STATUS          2    r       0      INGRESS_OPEN, a resync has completed since the
                                             last core or packet reset
-0x002   FREE_CELLS      9:0  r       512    cells not held by any packet
+0x002   FREE_CELLS      9:0  r       512    free cells, where a cell of a packet being
+                                            sent counts as free once both its words
+                                            have been read
 0x003   CONTAINERS      6:0  r       param  the CONTAINERS parameter
 0x004   ALLOWANCE0      9:0  rw      0      cells per queue of class 0
 0x005   ALLOWANCE1      9:0  rw      0      cells per queue of class 1
@@ -481,7 +501,10 @@ count for an unserved container     PROTOCOL_ERRORS  ignored
 packet for an unserved queue        PROTOCOL_ERRORS  discarded without a cell or credit
 first word while a packet is open   PROTOCOL_ERRORS  open packet dropped, its cells freed
                                                      without credit, the new packet taken
-word while no packet is open        PROTOCOL_ERRORS  discarded through the next last word
+word while no packet is open        PROTOCOL_ERRORS  discarded through the next last word,
+                                                     counted once for the words that it
+                                                     discards. A first word ends the
+                                                     discard and starts a packet.
 packet longer than 512 words        PROTOCOL_ERRORS  dropped, cells freed without credit,
                                                      rest discarded through the last word
 packet that finds no free cell      DROPPED_PACKETS  dropped, cells freed without credit,
@@ -511,8 +534,10 @@ core_rst_n   Every queue, descriptor, credit, pending count, register and counte
              is cleared and every packet in the block is lost without credit. The
              ingress and credit FIFOs are emptied from both sides. After the
              release the queue-state macros are initialized in 256 core_clk cycles
-             (``INIT_DONE``). ``ing_ready`` stays low until a resync has completed,
-             which software commands after writing the allowances.
+             (``INIT_DONE``). A core reset also resets the packet side, so a
+             resync with every allowance 0 runs by itself once initialization
+             ends and ``ing_ready`` then rises with no credit. Software writes the
+             allowances and commands a resync.
 pkt_rst_n    The ingress and credit FIFOs are emptied. A packet not yet stored is
              discarded and its cells freed without credit. Stored packets are still
              sent, and their returns are replaced by the resync that follows the
@@ -535,7 +560,8 @@ csr_*        request held, no csr_ack        no effect                        ig
 ============ =============================== ================================ ====================
 
 An output of the reset's own domain reaches its reset value within two cycles of the
-reset falling. ``ing_ready`` and ``cred_valid`` reach 0 within four pkt_clk cycles of
+reset falling. While ``core_rst_n`` is low, an acknowledge already on its way can still
+appear on ``csr_ack`` within four reg_clk cycles of the fall. ``ing_ready`` and ``cred_valid`` reach 0 within four pkt_clk cycles of
 ``core_rst_n`` falling, and a credit message in that window is still a valid message.
 
 After ``core_rst_n`` rises, the map inputs are ignored and every request is answered with
@@ -545,15 +571,16 @@ credit starts at the first ``map_frame``. A register request that is open, or th
 while the core is in reset or initializing is acknowledged after initialization.
 
 After ``pkt_rst_n`` rises, a resync starts once the core has finished initializing. A
-packet stored 32 core_clk cycles or more before ``pkt_rst_n`` fell is kept. A later one is
-either sent whole or discarded.
+packet stored 32 core_clk cycles or more before ``pkt_rst_n`` fell is kept, and a packet
+whose words are still in the FIFO when ``pkt_rst_n`` falls is discarded. Any other packet
+is either sent whole or discarded.
 
 After ``reg_rst_n`` rises, a request may rise in the first reg_clk cycle and is
 acknowledged normally. The requester must hold ``csr_req`` low while ``reg_rst_n`` is low.
 
 After a core or packet reset, the words that arrive before a first word are discarded
 through the next last word (the engine may go on with the rest of the packet it was
-sending). This discard is not a protocol error, and a further resync follows once it ends,
+sending). A first word ends the discard and starts a packet. This discard is not a protocol error, and a further resync follows once it ends,
 so the engine's credit again matches the cells held.
 
 Requests that meet
