@@ -3,6 +3,7 @@
   "files": [
     "rtl/shp_sync_bit.sv",
     "rtl/shp_reset_sync.sv",
+    "rtl/shp_reset_crossing.sv",
     "rtl/shp_clock_gate.sv",
     "rtl/shp_bank_ram.sv",
     "rtl/shp_link_ram.sv",

@@ -77,9 +77,12 @@ module jurmala_shp #(
     .reset     (reg_reset)
   );
 
-  shp_reset_sync u_ingress_reset_sync (
+  // the core runs on through a packet reset, so its copy is sampled on core_clk and every core register takes it
+  // on the same edge
+  shp_reset_crossing u_ingress_reset_sync (
     .clk       (core_clk),
-    .reset_n   (pkt_rst_n & core_rst_n),
+    .clear_n   (core_rst_n),
+    .reset_n   (pkt_rst_n),
     .test_mode (test_mode),
     .reset     (ingress_reset)
   );

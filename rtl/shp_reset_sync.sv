@@ -8,7 +8,6 @@ module shp_reset_sync (
   logic meta_stage;
   logic release_stage;
 
-  // the only asynchronous flops of the design
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       meta_stage <= 1'b0;
