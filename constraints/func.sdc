@@ -67,10 +67,17 @@ set_max_delay 2400 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # resets
-# Each reset is asserted asynchronously and released through its own domain's synchronizer, so only the
-# flight from the pin to the synchronizer is bounded, to one period of the fastest clock.
+# Each reset pin clears its own domain's synchronizers asynchronously, and they release in step with their clock,
+# so only the flight from the pin to the synchronizer is bounded, to one period of the fastest clock.
 set_max_delay 1111 -from [get_ports {core_rst_n pkt_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pkt_rst_n reg_rst_n}]
+# The core samples pkt_rst_n as data on core_clk. Its first stage must see the pin well within one core_clk period
+# of the packet side clearing its FIFO pointers, so that a cleared pointer reaches the core at most one edge ahead
+# of the core's copy of the reset, which then drops the one word read in that cycle. With the test controls free
+# the bypass would carry this bound to every core register, so it is set only where the bypass is held.
+if {![info exists ::flow_test_controls_free] || !$::flow_test_controls_free} {
+    set_max_delay 600 -from [get_ports pkt_rst_n] -to [get_clocks core_clk]
+}
 
 # packet and core domains
 # Ingress pointers and the sideband entries cross through Gray-coded synchronizers. The bound of one pkt_clk

@@ -70,10 +70,17 @@ reason = "no register field is wider than 14 bits, so the upper bits of the 32-b
 
 # crossings
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["pkt_rst_n"]
+to = ["u_ingress_reset_sync.meta_stage"]
+reason = "the core's copy of the packet reset samples pkt_rst_n as data through two flops on core_clk, cleared asynchronously by core_rst_n alone, so it asserts and releases on a core_clk edge while the core runs on"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "pkt_rst_n", "reg_rst_n"]
-reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer of the domain it clears"
+reason = "each reset clears the two-stage reset synchronizers of the domains it resets asynchronously, and they release in step with their clock. core_rst_n also clears the core's synchronizer of pkt_rst_n"
 
 [[crossing]]
 scheme = "synchroniser"
