@@ -178,6 +178,8 @@ module shp_queue_manager #(
   logic         take_empty;
   logic [12:0]  take_bytes;
   logic [15:0]  deficit_base1;
+  logic [15:0]  deficit_sum1;
+  logic         deficit_over1;
   logic         quantum_forward;
   logic         forgiven1;
   logic [13:0]  quantum_base1;
@@ -412,7 +414,11 @@ module shp_queue_manager #(
   // a turn that the descriptor skipped before gets its quantum here, twice over
   // a new turn starts from a cleared deficit when the queue was empty as its last turn ended, which the descriptor
   // tells, or when a quantum write found the deficit spent
-  assign deficit_base1 = ((round1 & (forgiven1 | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, quantum_base1, 1'b0} : {2'b00, quantum_base1});
+  assign deficit_sum1 = ((round1 & (forgiven1 | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, quantum_base1, 1'b0} : {2'b00, quantum_base1});
+  // a new turn starts from at most twice the quantum, so a turn that ends early keeps at most one quantum of a
+  // positive deficit and no sum can wrap; the comparison runs beside the adder and only selects its result
+  assign deficit_over1 = round1 & !(forgiven1 | clear1) & !head_read_data[15] & (head_read_data[14:0] > (double1 ? 15'd0 : {1'b0, quantum_base1}));
+  assign deficit_base1 = deficit_over1 ? {1'b0, quantum_base1, 1'b0} : deficit_sum1;
   assign deficit_next = deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
   always_comb begin
