@@ -363,6 +363,7 @@ module jurmala_shp #(
   logic [7:0]   positive_queue;
   logic         positive_value;
   logic         turn_value;
+  logic         forgiven_valid;
   logic         hint_valid;
   logic [7:0]   hint_queue;
   logic [8:0]   hint_cell;
@@ -441,6 +442,7 @@ module jurmala_shp #(
     .positive_queue        (positive_queue),
     .positive_value        (positive_value),
     .turn_value            (turn_value),
+    .forgiven_valid        (forgiven_valid),
     .hint_valid            (hint_valid),
     .hint_queue            (hint_queue),
     .hint_cell             (hint_cell),
@@ -670,6 +672,7 @@ module jurmala_shp #(
     .positive_queue       (positive_queue),
     .positive_value       (positive_value),
     .turn_value           (turn_value),
+    .forgiven_valid       (forgiven_valid),
     .hint_valid           (hint_valid),
     .hint_queue           (hint_queue),
     .hint_cell            (hint_cell),

@@ -80,6 +80,7 @@ module shp_prefetch #(
   input  logic [7:0]   positive_queue,
   input  logic         positive_value,
   input  logic         turn_value,
+  input  logic         forgiven_valid,
   input  logic         hint_valid,
   input  logic [7:0]   hint_queue,
   input  logic [8:0]   hint_cell,
@@ -162,6 +163,7 @@ module shp_prefetch #(
   logic [63:0]  result_select;
   logic [63:0]  hint_select;
   logic [63:0]  positive_select;
+  logic [63:0]  forgiven_select;
   logic [63:0]  held_select;
 
   assign count_select = (count_q && {2'b00, count_container_q} < 8'(CONTAINERS)) ? (64'd1 << count_container_q) : 64'd0;
@@ -170,6 +172,7 @@ module shp_prefetch #(
   assign result_select = result_valid ? (64'd1 << result_queue[7:2]) : 64'd0;
   assign hint_select = hint_valid ? (64'd1 << hint_queue[7:2]) : 64'd0;
   assign positive_select = positive_valid ? (64'd1 << positive_queue[7:2]) : 64'd0;
+  assign forgiven_select = forgiven_valid ? (64'd1 << positive_queue[7:2]) : 64'd0;
   assign held_select = 64'd1 << held_queue[7:2];
 
   // descriptor storage, flattened for selection
@@ -779,6 +782,14 @@ module shp_prefetch #(
             end
           end
         end
+        // the next turn of a forgiven queue starts from zero and its quantum
+        if (forgiven_select[container]) begin
+          for (int klass = 1; klass < 4; klass++) begin
+            if (positive_queue[1:0] == 2'(klass)) begin
+              turn_next[klass - 1] = 1'b1;
+            end
+          end
+        end
         // a class that stays current with no packet at the choice keeps the bits of its last take until the boundary
         if (loop_here & ((startr & !defer) | late_choice)) begin
           ran_empty_next = 1'b0;
@@ -841,7 +852,7 @@ module shp_prefetch #(
       end
 
       // one clock gate a container, opened by reset
-      assign write_enable[container] = frame_q | loop_here | count_select[container] | merge_here | choose_here | result_here | hint_here | positive_select[container];
+      assign write_enable[container] = frame_q | loop_here | count_select[container] | merge_here | choose_here | result_here | hint_here | positive_select[container] | forgiven_select[container];
 
       shp_clock_gate u_gate (
         .clk       (clk),

@@ -39,6 +39,7 @@ module shp_queue_manager #(
   output logic [7:0]  positive_queue,
   output logic        positive_value,
   output logic        turn_value,
+  output logic        forgiven_valid,
   output logic        hint_valid,
   output logic [7:0]  hint_queue,
   output logic [8:0]  hint_cell,
@@ -437,7 +438,7 @@ module shp_queue_manager #(
       end
       SWEEP: head_next[49:40] = withheld2;
       RETURN: head_next[49:40] = owed_left;
-      // a deficit that is not positive starts its next turn from zero, so the turn bit of the old quantum still holds
+      // a deficit that is not positive starts its next turn from zero
       QUANTUM: begin
         head_next[29:16] = quantum2;
         if (head2[15] || head2[15:0] == 16'd0) begin
@@ -457,11 +458,15 @@ module shp_queue_manager #(
   // a new turn whose deficit stays at or below zero takes nothing, and the slot moves on
   assign result_refused = refused2;
   // the sign of the new deficit reaches the descriptor one cycle after the candidate
+  // a quantum write that sets the forgiven bit sets the turn bit of its class in the same way, so that the class is
+  // eligible at its next visit
   always_ff @(posedge clk) begin
     if (reset) begin
       positive_valid <= 1'b0;
+      forgiven_valid <= 1'b0;
     end else begin
       positive_valid <= (kind2 == TAKE) & (queue2[1:0] != 2'd0);
+      forgiven_valid <= (kind2 == QUANTUM) & (queue2[1:0] != 2'd0) & (head2[15] | (head2[15:0] == 16'd0));
     end
     positive_queue <= queue2;
     positive_value <= !deficit_base2[15] & ({1'b0, deficit_base2[14:0]} > ({3'b000, take_bytes} + 16'd1));
