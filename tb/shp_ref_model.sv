@@ -630,13 +630,19 @@ package shp_ref_pkg;
       order_next.push_back(s);
     endfunction
 
+    // a visit adds the quantum, and a kept positive deficit counts for at most one quantum
+    function int rr_visit(int c, rr_state_t s, int k);
+      int sum = rr_deficit(s, k) + quantum[c * 4 + k];
+      return sum > 2 * quantum[c * 4 + k] ? 2 * quantum[c * 4 + k] : sum;
+    endfunction
+
     // the pointer leaves the class whose turn ended and adds quanta to the classes that count until one is positive
     function int rr_rotate(int c, inout rr_state_t s, int counting);
       int k = s.pointer;
       for (int visit = 0; visit < 100000; visit++) begin
         k = k % 3 + 1;
         if (((counting >> k) & 1) != 0) begin
-          s = rr_put(s, k, rr_deficit(s, k) + quantum[c * 4 + k]);
+          s = rr_put(s, k, rr_visit(c, s, k));
           if (rr_deficit(s, k) > 0) begin
             s.pointer = k;
             return k;
@@ -670,7 +676,7 @@ package shp_ref_pkg;
       if (p == 0) begin
         order_picks |= stored;
         if (((stored >> k) & 1) != 0) begin
-          s = rr_put(s, k, rr_deficit(s, k) + quantum[c * 4 + k]);
+          s = rr_put(s, k, rr_visit(c, s, k));
           order_keep(c, s, k, bytes);
         end
         return;
