@@ -366,6 +366,7 @@ module jurmala_shp #(
   logic [7:0]   positive_queue;
   logic         positive_value;
   logic         turn_value;
+  logic         forgiven_valid;
   logic         hint_valid;
   logic [7:0]   hint_queue;
   logic [8:0]   hint_cell;
@@ -444,6 +445,7 @@ module jurmala_shp #(
     .positive_queue        (positive_queue),
     .positive_value        (positive_value),
     .turn_value            (turn_value),
+    .forgiven_valid        (forgiven_valid),
     .hint_valid            (hint_valid),
     .hint_queue            (hint_queue),
     .hint_cell             (hint_cell),
@@ -673,6 +675,7 @@ module jurmala_shp #(
     .positive_queue       (positive_queue),
     .positive_value       (positive_value),
     .turn_value           (turn_value),
+    .forgiven_valid       (forgiven_valid),
     .hint_valid           (hint_valid),
     .hint_queue           (hint_queue),
     .hint_cell            (hint_cell),
