@@ -84,8 +84,17 @@ proc flatten_sdc {mode source target} {
             }
             continue
         }
+        # the views are for mission mode, so each test-control branch is taken as with the controls held
         if {[string match "if *flow_test_controls_free*" $trimmed]} {
-            foreach line [split [string trim [lindex $trimmed 4] \n] \n] { lappend result [string trimleft $line] }
+            if {[lindex $trimmed 0] ne "if" || [llength $trimmed] ni {3 5} || ([llength $trimmed] == 5 && [lindex $trimmed 3] ne "else")} {
+                error "$source has a test-control branch that the flattened SDC can not carry: $trimmed"
+            }
+            set free_setting [expr {[info exists ::flow_test_controls_free] ? $::flow_test_controls_free : ""}]
+            set ::flow_test_controls_free 0
+            set held [expr [lindex $trimmed 1]]
+            if {$free_setting eq ""} { unset ::flow_test_controls_free } else { set ::flow_test_controls_free $free_setting }
+            set body [expr {$held ? [lindex $trimmed 2] : [lindex $trimmed 4]}]
+            foreach line [split [string trim $body \n] \n] { lappend result [string trimleft $line] }
             continue
         }
         if {[string match {*{\*}$outside*} $command]} {
