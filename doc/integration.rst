@@ -260,7 +260,9 @@ Resets
 ======
 
 Each reset is active low, asserted asynchronously and released through a
-synchronizer of its own domain. Each must be held low for at least 40 ns, with
+synchronizer of its own domain, except that the core samples ``pkt_rst_n`` on
+``core_clk`` through two flops, so a packet reset reaches the core at a clock
+edge and must be low for at least eight ``core_clk`` cycles. Each must be held low for at least 40 ns, with
 all three clocks running. The resets may be asserted and released in any order
 and at any time, alone or together.
 

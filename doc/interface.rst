@@ -45,7 +45,8 @@ reg_rst_n  in            reset of the register front end, active low
 ========== === ========= ==========================================================
 
 The three clocks are asynchronous to each other. Each reset is asserted asynchronously and
-released through a synchronizer of its own domain.
+released through a synchronizer of its own domain, except that the core samples
+``pkt_rst_n`` on core_clk (section Resets).
 
 Packet ingress (pkt_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,7 +399,8 @@ before that boundary keeps the queue non-empty, one stored after it does not, an
 stored in between may count either way. The deficit of a class whose turn ends with its
 queue empty is cleared, so its next turn starts from its quantum alone. The deficit of a
 class whose turn ends with a packet in its queue is kept, positive or not, and its next
-turn adds the quantum to it.
+turn adds the quantum to it. A kept deficit above the quantum counts as the quantum, so a
+turn starts with a deficit of at most twice the quantum.
 
 Over any interval throughout which two classes ``i`` and ``j`` of one container each hold
 a packet stored at least ``B`` cycles earlier, and outside the three limits above, their
@@ -406,7 +408,10 @@ bytes ``S`` started in the interval satisfy
 ``|S_i / Q_i - S_j / Q_j| <= 3 + M / Q_i + M / Q_j``, with ``Q`` the quanta and ``M`` the
 longest packet of either queue. A class that runs empty can lose the rest of a positive
 deficit, and a class whose packet is stored within ``B`` cycles of a boundary can wait
-one more visit, so the bound is not kept across such a point.
+one more visit, so the bound is not kept across such a point. A class whose turn ends
+with a positive deficit and a packet in its queue keeps at most one quantum of that
+deficit, and the bound is not kept across such a turn end or in the class's next turn,
+which can start with twice the quantum.
 
 Throughput
 ~~~~~~~~~~
@@ -526,6 +531,13 @@ is eight reg_clk cycles, the slowest clock, and covers the reset synchronizers a
 register handshake in flight, as derived in the Jurmala-shp specification, section Minimum
 length.
 The resets may be asserted and released in any order and at any time.
+
+The core takes ``pkt_rst_n`` through two flops on core_clk. Its registers take the packet
+reset at the third or fourth rising edge of core_clk after ``pkt_rst_n`` falls (2.4 ns to
+4.9 ns later) and leave it at the third or fourth edge after ``pkt_rst_n`` rises. For the
+core to take it, ``pkt_rst_n`` must be low for at least eight core_clk cycles, which the
+40 ns cover. Every other reset, and ``pkt_rst_n`` in the packet domain, is asserted
+asynchronously and released through a synchronizer of its own domain.
 
 ============ ====================================================================
 Reset alone  Effect

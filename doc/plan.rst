@@ -270,7 +270,8 @@ Commands
      - Link macro access for Z. If the take starts a new turn, the quantum is
        added to the deficit as read, or twice the quantum when the turn was
        owed (``double``), and the deficit counts as zero when the take carries
-       ``clear`` or the forgiven bit is set.
+       ``clear`` or the forgiven bit is set. The sum is limited to twice the
+       quantum.
      - The link word arrives and the candidate goes to the descriptor. The next
        head is the next-packet field if that differs from Z, else ``untaken``
        is cleared. ``u_qhead`` written (deficit less the length, cells taken,
@@ -293,7 +294,8 @@ Commands
      - ``u_qhead`` read
      - newest state by forwarding
      - ``u_qhead`` written (quantum). A deficit that is not positive gets the
-       forgiven bit, so the next turn starts from zero.
+       forgiven bit, so the next turn starts from zero, and the descriptor then
+       sets the turn bit of the class.
    * - read (q)
      - ``u_qtail`` and ``u_qhead`` read
      - quantum, counts and descriptor cells to the register block
@@ -485,6 +487,11 @@ and the chosen class's skip bit is cleared. A class whose skip bit is set is
 always eligible, so at most one quantum is ever owed, and it is paid at the
 class's next take. The shares are therefore those of the surplus deficit rule.
 The doubled quantum is a shift of the quantum, so the adder in Q1 is unchanged.
+Beside the adder, the deficit as read is compared with the quantum, or with zero
+when the quantum is doubled, and a larger deficit selects twice the quantum in
+place of the sum. A new turn therefore starts from at most twice the quantum,
+32,766 bytes at the largest quantum, so the 16-bit deficit cannot wrap, and a
+turn limited in this way is never refused.
 
 A take that starts a new turn and still finds the deficit not positive takes
 nothing. It writes the credited deficit back, leaves ``untaken`` and the next
@@ -497,8 +504,11 @@ therefore requires every quantum to be at least half the longest packet of its
 queue (section Register map). A quantum written since the last take of its queue
 would leave the turn bit of the old quantum, so a QUANTUM command also sets the
 forgiven bit of a deficit that is not positive. The next turn then starts from
-zero with the new quantum, which is positive, and the turn bit can only be too
-cautious. The command gives up at most one longest packet of debt per write.
+zero with the new quantum, which is positive. In the cycle after the command
+leaves Q2 the queue manager raises ``forgiven_valid`` with the queue on
+``positive_queue``, and the descriptor sets the turn bit of the class, so the
+class is eligible at the pointer's next visit. The command gives up at most one
+longest packet of debt per write.
 A take in Q1 has read its queue word before the write of a QUANTUM command of
 the same queue in Q2. It therefore takes the quantum and the forgiven bit from
 that command's registers. A take that starts a turn uses and clears the bit, and
@@ -507,7 +517,8 @@ from zero with the new quantum (design review DR-38).
 
 The deficit of a class whose queue holds no packet at the boundary after the
 last packet of its turn is cleared at its next turn, and that of a class whose
-queue still holds a packet there is kept. The choice that ends a turn is made
+queue still holds a packet there is kept, and counts for at most one quantum at
+the class's next turn. The choice that ends a turn is made
 before that boundary, at the start of the last packet or four words before its
 end, so the descriptor leaves the turn end open until the boundary. Until then
 the class field of the current packet names the class whose turn is ending. The
@@ -1163,8 +1174,14 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its domain. All other flops reset synchronously, and every clock
-gate takes its domain's synchronized reset into its enable.
+synchronizer of its domain. The core's copy of the packet reset is the
+exception, because the core keeps running through a packet reset. Two flops on
+core_clk sample ``pkt_rst_n`` as data and only ``core_rst_n`` clears them, so the
+copy asserts as well as releases on a core_clk edge, and every core register
+takes it on the same edge. The packet domain's copy of the core reset asserts at
+once, which is safe because it clears every packet-domain register that it
+reaches. All other flops reset synchronously, and every clock gate takes its
+domain's synchronized reset into its enable.
 
 .. table:: A reset of one domain alone
 
@@ -1174,9 +1191,10 @@ gate takes its domain's synchronized reset into its enable.
    ``core_rst_n`` Queues, descriptors, free maps and registers cleared, allowances
                   zero. Both FIFOs emptied from both sides, and ``ing_ready`` held
                   low in the packet domain. ``egr_valid`` and ``csr_ack`` stay low
-                  until the 256-cycle initialization ends. ``ing_ready`` stays low
-                  until a resync has completed, which software starts after it has
-                  programmed the allowances.
+                  until the 256-cycle initialization ends. The packet side is reset
+                  too, so a resync with every allowance 0 runs once initialization
+                  ends and ``ing_ready`` then rises with no credit. Software
+                  programs the allowances and starts a resync.
    ``pkt_rst_n``  Ingress and credit FIFOs emptied from both sides. The packet being
                   received is discarded and its cells freed without credit. Stored
                   packets are still sent. A running resync restarts, or a resync
@@ -1215,12 +1233,19 @@ release.
      - 4.9 ns
    * - ``pkt_rst_n``
      - packet domain as above (4 edges at 1.11 ns), and in parallel the
-       core-domain copy, which clears the FIFO read sides, the open packet and
-       the resync (4 edges at 1.22 ns)
-     - 4.9 ns
+       core-domain copy. Two flops on core_clk sample the pin, so the core takes
+       the reset at the third or fourth core_clk edge after the fall, clears the
+       FIFO read sides, the open packet and the resync on that edge, and closes
+       the ingress enable on the next (5 edges at 1.22 ns). The closed enable
+       then crosses to the packet side (3 edges at 1.11 ns) before the packet
+       domain releases.
+     - 9.4 ns
 
 The register domain sets the figure. Six ``reg_clk`` cycles, one more for a reset
-that starts just after an edge, and one of margin give eight cycles, 40 ns. One
+that starts just after an edge, and one of margin give eight cycles, 40 ns. For the
+core to sample it, ``pkt_rst_n`` must be low for at least eight core_clk cycles
+(9.8 ns), which the 40 ns cover, and the core leaves the packet reset at the third
+or fourth core_clk edge after the pin rises. One
 figure is used for all three resets, so they can be applied together and tested
 at one length.
 
