@@ -353,6 +353,9 @@ module jurmala_shp #(
   logic         take_double;
   logic         take_clear;
   logic         take_ready;
+  logic         take_refill;
+  logic [7:0]   refill_queue;
+  logic         refill_ready;
   logic         result_valid;
   logic [7:0]   result_queue;
   logic [8:0]   result_cell;
@@ -423,7 +426,10 @@ module jurmala_shp #(
     .take_round            (take_round),
     .take_double           (take_double),
     .take_clear            (take_clear),
+    .take_refill           (take_refill),
+    .refill_queue          (refill_queue),
     .take_ready            (take_ready),
+    .refill_ready          (refill_ready),
     .take_read             (take_read),
     .take_read_cell        (take_read_cell),
     .take_word             (take_word),
@@ -582,7 +588,10 @@ module jurmala_shp #(
     .request_valid    (request_now),
     .request_container(request_now_container),
     .take_ready       (take_ready),
+    .refill_ready     (refill_ready),
     .take_valid       (take_valid),
+    .take_refill      (take_refill),
+    .refill_queue     (refill_queue),
     .take_queue       (take_queue),
     .take_cell        (take_cell),
     .take_round       (take_round),

@@ -19,7 +19,10 @@ module shp_queue_manager #(
   input  logic        take_round,
   input  logic        take_double,
   input  logic        take_clear,
+  input  logic        take_refill,
+  input  logic [7:0]  refill_queue,
   output logic        take_ready,
+  output logic        refill_ready,
 
   output logic        take_read,
   output logic [8:0]  take_read_cell,
@@ -121,6 +124,11 @@ module shp_queue_manager #(
   logic [31:0]  held_append_link;
   logic [8:0]   held_append_cells;
   logic         append_go;
+  logic         take_go;
+  logic         take_bypass;
+  logic         posted;
+  logic [7:0]   posted_queue;
+  logic [63:0]  posted_word;
   logic [255:0] untaken;
   logic [255:0] withhold;
   logic [7:0]   owed_queue [OWED_BOUND];
@@ -214,22 +222,28 @@ module shp_queue_manager #(
   assign tail_written = kind2 == APPEND;
   // a register command needs only its queue-state words free, one such command in flight at a time; it goes after
   // takes, and after 16 cycles of waiting before them, so that a steady stream of takes cannot hold it off
-  assign indirect_ok = init_done & indirect_valid & !indirect_done & (owed_count == 6'd0) & (kind1 != READ) & (kind1 != QUANTUM) & (kind2 != QUANTUM) & !head_written & (indirect_write | !tail_written);
-  assign indirect_first = indirect_ok & indirect_wait[4];
+  // from 16 to 31 cycles it still lets a refill take go first, since that take may be due at the next boundary
+  assign indirect_ok = init_done & indirect_valid & !indirect_done & (owed_count == 6'd0) & (kind1 != READ) & (kind1 != QUANTUM) & (kind2 != QUANTUM) & !head_written & !posted & (indirect_write | !tail_written);
+  assign indirect_first = indirect_ok & indirect_wait[4] & (!(take_valid & take_refill) | (&indirect_wait));
 
   always_ff @(posedge clk) begin
     if (reset || !indirect_valid || chosen == READ || chosen == QUANTUM) begin
       indirect_wait <= '0;
-    end else if (!indirect_wait[4]) begin
+    end else if (!(&indirect_wait)) begin
       indirect_wait <= indirect_wait + 5'd1;
     end
   end
 
   // from five queued returns on, return commands go ahead of takes and appends, so they take one entry in two cycles
-  assign take_ready = init_done & !head_written & (owed_count < OWED_HOLD) & !indirect_first;
-  assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written;
-  assign append_go = append_held & link_room & !(take_valid & take_ready) & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
-  assign return_issue = return_ready & !(take_valid & take_ready) & !append_go;
+  assign take_ready = init_done & !head_written & !posted & (owed_count < OWED_HOLD) & !indirect_first;
+  // a refill take reads u_qhead even in a cycle in which stage 2 writes another queue's word; that write is posted
+  // and goes in the next cycle without a stage 2 write, and no other command reads u_qhead until then
+  assign refill_ready = init_done & head_written & !posted & (owed_count < OWED_HOLD) & (refill_queue != queue2);
+  assign take_bypass = take_valid & take_refill & refill_ready;
+  assign take_go = (take_valid & take_ready) | take_bypass;
+  assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written & !posted;
+  assign append_go = append_held & link_room & !take_go & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
+  assign return_issue = return_ready & !take_go & !append_go;
 
   // a queued return of a queue that owes nothing leaves at once through the direct port, which is idle while returns
   // are queued, and goes behind the message of a return command in stage 2 but waits for one in stage 1
@@ -238,7 +252,7 @@ module shp_queue_manager #(
   assign direct_pass = (owed_count != 6'd0) & return_pass & (kind1 != RETURN);
   // a sweep waits until the return FIFO holds seven returns or fewer, so that the count of its queue's queued
   // returns needs only the first eight entries
-  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !(take_valid & take_ready) & !append_held & !return_issue & !head_written & !tail_written & (credit_free > 5'd5) & (owed_count < 6'd8);
+  assign sweep_issue = (step == SCAN) & !sweep_queue[8] & !take_go & !append_held & !return_issue & !head_written & !posted & !tail_written & (credit_free > 5'd5) & (owed_count < 6'd8);
 
   // appends wait in a register of their own
   assign append_ready = init_done & !append_held;
@@ -277,7 +291,7 @@ module shp_queue_manager #(
     chosen = NONE;
     if (indirect_first) begin
       chosen = (indirect_write) ? QUANTUM : READ;
-    end else if (take_valid & take_ready) begin
+    end else if (take_go) begin
       chosen = TAKE;
     end else if (indirect_ok) begin
       chosen = (indirect_write) ? QUANTUM : READ;
@@ -310,10 +324,15 @@ module shp_queue_manager #(
       tail_address = init_count[7:0];
       tail_write_data = '0;
     end else begin
-      if (head_written) begin
+      if (head_written & !take_bypass) begin
         head_enable = 1'b1;
         head_write = 1'b1;
         head_address = queue2;
+      end else if (posted & !head_written) begin
+        head_enable = 1'b1;
+        head_write = 1'b1;
+        head_address = posted_queue;
+        head_write_data = posted_word;
       end else if (chosen == TAKE || chosen == SWEEP || chosen == READ || chosen == QUANTUM || chosen == RETURN) begin
         head_enable = 1'b1;
         head_address = (chosen == TAKE) ? take_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN) ? owed_queue[0] : indirect_queue;
@@ -343,6 +362,21 @@ module shp_queue_manager #(
     double1 <= take_double;
     clear1 <= take_clear;
     quantum1 <= indirect_quantum;
+  end
+
+  // posted u_qhead write, dropped when stage 2 writes the same queue again, since that word already holds it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted <= 1'b0;
+    end else if (take_bypass) begin
+      posted <= 1'b1;
+    end else if (!head_written || queue2 == posted_queue) begin
+      posted <= 1'b0;
+    end
+    if (take_bypass) begin
+      posted_queue <= queue2;
+      posted_word <= head_next;
+    end
   end
 
   // stage 1, read data with the word that stage 2 writes to the same queue

@@ -45,7 +45,10 @@ module shp_refill (
   input  logic [5:0]   request_container,
 
   input  logic         take_ready,
+  input  logic         refill_ready,
   output logic         take_valid,
+  output logic         take_refill,
+  output logic [7:0]   refill_queue,
   output logic [7:0]   take_queue,
   output logic [8:0]   take_cell,
   output logic         take_round,
@@ -105,7 +108,7 @@ module shp_refill (
   // when it is neither being read nor merged, and the new request then waits.
   assign deferred_now = request_valid & look_next_busy;
   assign look_tight = request_valid & request_repeat;
-  assign look_wanted = take_ready & take_valid & (take_cell[8] == look_cell[8]);
+  assign look_wanted = take_valid & (take_ready | (take_refill & refill_ready)) & (take_cell[8] == look_cell[8]);
   assign look_defer = deferred_now | (!look_tight & (look_wanted | !link_room[look_cell[8]]));
   assign read_next = deferred_now | (look_valid & !look_defer);
 
@@ -138,7 +141,7 @@ module shp_refill (
   assign promote_ok = promote_held & !promote_conflict;
   assign chosen_ok = chosen_held & !chosen_conflict;
   assign promote_first = promote_ok & !(chosen_ok & ((chosen_hot & !promote_hot) | ((chosen_hot == promote_hot) & chosen_older)));
-  assign promote_go = promote_first & take_ready;
+  assign promote_go = (promote_first & take_ready) | (take_refill & refill_ready);
   assign chosen_go = chosen_held & !chosen_conflict & take_ready & !promote_first;
   assign promote_load = promote & (!promote_held | promote_go);
   assign promote_overflow = promote & !promote_load;
@@ -230,5 +233,9 @@ module shp_refill (
   assign take_round = promote_first ? promote_round_q : chosen_round;
   assign take_double = promote_first ? promote_double_q : chosen_double;
   assign take_clear = promote_first ? promote_clear_q : chosen_clear;
+
+  // an urgent take of the promotion register may read past another queue's write in the queue manager
+  assign take_refill = promote_first & promote_hot;
+  assign refill_queue = promote_queue_q;
 
 endmodule
