@@ -2653,6 +2653,41 @@
     release_pair0("look-ahead rounds");
   endtask
 
+  // Packet resets that fall alone 0.8 of a period after a core_clk edge, each while a packet of several cells is
+  // received, with the free maps' copy of the ingress reset delayed by half a period. A reset that the core takes
+  // at a clock edge reaches the free maps before the next edge, so the open packet's cells are freed.
+  task automatic test_reset_skew();
+    logic [31:0] free_cells;
+    watchdog_ns = $realtime + 60000.0;
+    if (!reset_skew_on)
+      tb_fail("reset skew: the timing model of the free maps' reset is not bound");
+    bring_up(48, 48, 48, 48);
+    traffic_calendar(16);
+    for (int c = 0; c < 16; c++)
+      gen_low[c] = 400;
+    gen_mode = GEN_DEADLINE;
+    calendar_start();
+    wait_frames(2);
+
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      for (int i = 0; i < 20000 && !(eng_open && eng_kind == JOB_NORMAL && eng_index >= 12 && eng_words - eng_index > 4); i++)
+        @(posedge pkt_clk);
+      @(posedge core_clk);
+      #(0.8 * core_period);
+      $display("RESULT reset skew: packet reset %0d at %0t, word %0d of %0d of queue 0x%02h", pulse, $realtime,
+               eng_index, eng_words, eng_queue);
+      reset_pulse(0, 1, 0, 40.0);
+      wait_resyncs();
+      wait_frames(1);
+    end
+
+    drain(20 * frame_length);
+    reg_read(REG_FREE_CELLS, free_cells);
+    $display("RESULT reset skew: FREE_CELLS %0d after draining", free_cells);
+    check_counters("reset skew");
+    check_quiet("reset skew");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2694,6 +2729,7 @@
       "lookahead_bursts": bursts_with_lookaheads();
       "bank_burst": test_bank_burst();
       "promotion_stream": test_promotion_stream();
+      "reset_skew": test_reset_skew();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask

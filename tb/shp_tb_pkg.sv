@@ -56,6 +56,9 @@ package shp_tb_pkg;
   int store_errors;
   bit store_stop;
 
+  // set by the timing model of the free maps' reset, which only the RTL bench binds
+  bit reset_skew_on;
+
   function automatic void store_fail(string text);
     store_errors++;
     if (store_errors <= 30)
