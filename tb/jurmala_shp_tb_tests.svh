@@ -2688,6 +2688,94 @@
     check_quiet("reset skew");
   endtask
 
+  // the classes that a container started from a point on, as class x packets for each run of one class
+  function automatic string class_runs(int c, int from, int most);
+    string text = "";
+    int runs = 0;
+    int length = 0;
+    for (int i = from; i < m.started_classes[c].size() && runs < most; i++) begin
+      length++;
+      if (i + 1 == m.started_classes[c].size() || m.started_classes[c][i + 1] != m.started_classes[c][i]) begin
+        text = {text, $sformatf(" %0dx%0d", m.started_classes[c][i], length)};
+        runs++;
+        length = 0;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic int class_starts(int c, int klass, int from);
+    int count = 0;
+    for (int i = from; i < m.started_classes[c].size(); i++)
+      if (m.started_classes[c][i] == klass)
+        count++;
+    return count;
+  endfunction
+
+  // Container 12 is requested in every cycle with every packet stored before. Class 1 sends a 1,000-byte packet
+  // against a quantum of 500 bytes and ends its turn at -500. Twelve starts into class 2's turn of 64-byte packets
+  // against 3,000 bytes, 500 is written to class 1's QUANTUM, which clears the spent deficit, so class 1 must start
+  // at its next visit, right after class 2 ends its turn at -8 with its 47th packet.
+  task automatic test_quantum_forgive();
+    int c = 12;
+    int first = c * 4 + 1;
+    int containers[$] = '{c};
+    int base;
+    int waited;
+    int written_at;
+    int turn = -1;
+    int twos = 0;
+    int ones = 0;
+    string trace = "";
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(64, 128, 256, 64);
+    set_quantum(first, 500);
+    set_quantum(first + 1, 3000);
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 3; i++)
+      add_job(first, 1000);
+    for (int i = 0; i < 100; i++)
+      add_job(first + 1, 64);
+    wait_todo(8000);
+    wait_core(100);
+    reg_write(REG_QUEUE_SELECT, first);
+
+    base = m.started_classes[c].size();
+    script_turns(containers, 600, 1);
+    waited = 0;
+    while (class_starts(c, 2, base) < 12 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    reg_write(REG_QUANTUM, 500);
+    written_at = class_starts(c, 2, base);
+    wait_script();
+    wait_core(100);
+    map_mode = MAP_IDLE;
+
+    // class 2 starts between the first two class 1 starts
+    trace = class_runs(c, base, 6);
+    for (int i = base; i < m.started_classes[c].size(); i++) begin
+      int k = m.started_classes[c][i];
+      if (k == 1 && ones < 2)
+        ones++;
+      else if (k == 2 && ones == 1)
+        twos++;
+    end
+    $display("RESULT quantum forgive: QUANTUM written after %0d class 2 starts, %0d class 2 starts before class 1 started again, classes started (class x packets)%s",
+             written_at, twos, trace);
+    if (m.started_classes[c].size() <= base || m.started_classes[c][base] != 1)
+      tb_fail("quantum forgive: class 1 did not start the container's first turn");
+    else if (written_at < 12 || written_at >= 47)
+      tb_fail($sformatf("quantum forgive: QUANTUM written after %0d class 2 starts, outside class 2's first turn", written_at));
+    else if (ones < 2 || twos != 47)
+      tb_fail($sformatf("quantum forgive: class 1 started again after %0d class 2 packets, where a QUANTUM write that cleared its spent deficit gives 47",
+                        twos));
+    drain(10 * frame_length);
+    check_counters("quantum forgive");
+    check_quiet("quantum forgive");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2730,6 +2818,7 @@
       "bank_burst": test_bank_burst();
       "promotion_stream": test_promotion_stream();
       "reset_skew": test_reset_skew();
+      "quantum_forgive": test_quantum_forgive();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
