@@ -2776,6 +2776,124 @@
     check_quiet("quantum forgive");
   endtask
 
+  // the index of the next start of class klass on container c from index from, or -1 within limit_cycles
+  task automatic wait_class_start(int c, int klass, int from, int limit_cycles, output int at);
+    int waited = 0;
+    at = -1;
+    while (at < 0 && waited < limit_cycles) begin
+      for (int i = from; i < m.started_classes[c].size() && at < 0; i++)
+        if (m.started_classes[c][i] == klass)
+          at = i;
+      if (at < 0) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+  endtask
+
+  // Container 20 is requested in every cycle with packets of 100 to 200 bytes and quanta of 6,586, 8,445 and
+  // 5,038 bytes for classes 1 to 3. Class 1 gets a batch of packets in each round, so its turn ends when the batch
+  // runs out, at a boundary that the bench knows some cycles ahead. Class 2 holds one 200-byte packet at a time, and
+  // the next one is sent whole but its last word, which is released so that the packet is appended after the late
+  // choice that ends class 2's turn and before its boundary. The turn then ends with a packet in the queue, its
+  // positive deficit is kept, and each round adds a quantum. A class 2 packet stored long before must start right
+  // after every class 1 turn.
+  task automatic test_deficit_wrap();
+    int c = 20;
+    int queue = c * 4 + 2;
+    int release_offset = 1;
+    int rounds = 8;
+    int batch = 6;
+    int at;
+    int from;
+    int last_first;
+    int stored_id;
+    int boundary;
+    watchdog_ns = $realtime + 40000.0;
+    bring_up(32, 64, 32, 200);
+    set_quantum(c * 4 + 1, 6586);
+    set_quantum(queue, 8445);
+    set_quantum(c * 4 + 3, 5038);
+    eng_gap_percent = 0;
+    map_mode = MAP_IDLE;
+    keep_clear();
+    keep(c * 4 + 3, 24, 100, 200);
+    for (int i = 0; i < 2; i++)
+      add_job(c * 4, rnd_range(100, 200));
+    for (int i = 0; i < batch; i++)
+      add_job(c * 4 + 1, rnd_range(100, 200));
+    add_job(queue, 200);
+    gen_mode = GEN_KEEP;
+    wait_todo(2000);
+    wait_core(300);
+    single_calendar(c);
+    calendar_start();
+
+    from = m.started_classes[c].size();
+    for (int round = 0; round < rounds; round++) begin
+      job_t next;
+      int waited = 0;
+      bit passed = 0;
+      bit held = m.waiting[queue].size() > 0;
+      // class 1's turn has begun with its whole batch stored
+      wait_class_start(c, 1, from, 4000, at);
+      if (at < 0 || m.waiting[c * 4 + 1].size() == 0) begin
+        tb_fail($sformatf("deficit wrap: no class 1 turn in round %0d (classes started%s)", round, class_runs(c, 0, 12)));
+        break;
+      end
+      last_first = m.waiting[c * 4 + 1][m.waiting[c * 4 + 1].size() - 1];
+
+      // the next class 2 packet waits on its last word, unless class 2 has just had its turn and holds nothing
+      if (held) begin
+        next = '{queue, 200, JOB_NORMAL, 0, 0};
+        todo.push_back(next);
+        hold_last_queue = queue;
+      end else
+        add_job(queue, 200);
+      while (m.packets[last_first].state <= PKT_STORED && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      stored_id = m.waiting[queue].size() > 0 ? m.waiting[queue][0] : -1;
+      boundary = m.last_start[c] + m.packets[last_first].words;
+
+      // the last class 1 packet of the batch has started, so the stored class 2 packet starts at its boundary, and
+      // the held word goes one cycle after that start, which appends its packet some ten cycles later, between the
+      // late choice four words before the end of the 13-word packet and its boundary
+      while (cyc < boundary + release_offset)
+        @(posedge core_clk);
+      hold_last_queue = -1;
+
+      // a class 2 packet stored B cycles before the last class 1 start must start before class 3 does
+      waited = 0;
+      while (stored_id >= 0 && m.packets[stored_id].state <= PKT_STORED && waited < 2000) begin
+        if (!passed && m.started_classes[c][m.started_classes[c].size() - 1] == 3
+            && m.packets[stored_id].store_time <= boundary - m.packets[last_first].words - m.bound) begin
+          passed = 1;
+          tb_fail($sformatf("deficit wrap: class 3 started at %0d where class 2 packet %0d, stored at %0d, had its turn (round %0d, classes started%s)",
+                            m.last_start[c], stored_id, m.packets[stored_id].store_time, round, class_runs(c, from, 8)));
+        end
+        @(posedge core_clk);
+        waited++;
+      end
+      $display("RESULT deficit wrap: round %0d class 2 packet %0d stored at %0d started at %0d, boundary after class 1 at %0d, classes started%s",
+               round, stored_id, stored_id >= 0 ? m.packets[stored_id].store_time : 0, m.last_start[c], boundary,
+               class_runs(c, from, 8));
+
+      // the next batch of class 1, and now and then a class 0 packet
+      from = m.started_classes[c].size();
+      for (int i = 0; i < batch; i++)
+        add_job(c * 4 + 1, rnd_range(100, 200));
+      if (round % 2 == 0)
+        add_job(c * 4, rnd_range(100, 200));
+    end
+    gen_mode = GEN_OFF;
+    hold_last_queue = -1;
+    drain(10 * frame_length);
+    check_counters("deficit wrap");
+    check_quiet("deficit wrap");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2819,6 +2937,7 @@
       "promotion_stream": test_promotion_stream();
       "reset_skew": test_reset_skew();
       "quantum_forgive": test_quantum_forgive();
+      "deficit_wrap": test_deficit_wrap();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
