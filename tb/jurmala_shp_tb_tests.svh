@@ -2894,6 +2894,125 @@
     check_quiet("deficit wrap");
   endtask
 
+  // Case A of the refill at a binding boundary. Container c is requested in every cycle, alone, with P0 (7 words)
+  // and P1 (4 words) of class 2 and Q (15 words) of class 3 stored long before, at quanta of 4,096 bytes. P1 starts
+  // at request s, and the choice moves to class 3 and asks for Q's take. A 50-word class 0 packet of container c + 1
+  // is stored into its empty queue a few cycles before, so that the take arbiter's take of it comes just ahead of
+  // Q's. The boundary s + 4 must start Q. The last word of the class 0 packet goes release_at cycles after the first
+  // request, which starts P0, so s is seven cycles after it.
+  task automatic refill_after_take(int c, int release_at);
+    int containers[$] = '{c};
+    int others[$];
+    int first_request;
+    longint idle = m.idle_words[c];
+    map_mode = MAP_IDLE;
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 4096);
+    add_job(c * 4 + 2, 100);
+    add_job(c * 4 + 2, 64);
+    add_job(c * 4 + 3, 240);
+    wait_todo(2000);
+    hold_last_queue = (c + 1) * 4;
+    add_job((c + 1) * 4, 800);
+    wait_engine((c + 1) * 4, 49, 2000);
+    wait_core(150);
+
+    // counts and a frame 30 cycles on, then the requests
+    @(posedge core_clk);
+    first_request = cyc + 33;
+    map_mode = MAP_SCRIPT;
+    for (int i = 0; i < 30; i++)
+      script_cycle(0, -1);
+    script_turns(containers, 40, 1);
+    while (cyc < first_request + release_at)
+      @(posedge core_clk);
+    hold_last_queue = -1;
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case A: container %0d, class 0 packet of container %0d released at request %0d, %0d idle words, classes started%s",
+             c, c + 1, release_at, m.idle_words[c] - idle, class_runs(c, 0, 6));
+
+    // then the class 0 packet leaves
+    others.push_back(c + 1);
+    script_turns(others, 60, 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
+  // Case B of the refill at a binding boundary. Container c is requested in every cycle, alone, with a 33-word class 2
+  // packet X and a class 3 packet stored long before, at quanta of 4,096 bytes. A further class 2 packet is stored
+  // a few cycles after X starts, so the choice waits for the late choice four words before X ends, which finds it. A
+  // QUANTUM write to another container's queue is admitted near that choice, and the boundary after X must start the
+  // class 2 packet. The requests begin delay cycles after the register edge of the write, which starts at a register
+  // edge well away from a core edge, so that the write reaches the queue manager in a fixed core cycle.
+  task automatic refill_after_command(int c, int delay);
+    int containers[$] = '{c};
+    int first_request;
+    int write_cycle;
+    realtime phase;
+    longint idle = m.idle_words[c];
+    map_mode = MAP_IDLE;
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 4096);
+    add_job(c * 4 + 2, 520);
+    add_job(c * 4 + 3, 100);
+    wait_todo(2000);
+    hold_last_queue = c * 4 + 2;
+    add_job(c * 4 + 2, 100);
+    wait_engine(c * 4 + 2, 6, 2000);
+    wait_core(150);
+    reg_write(REG_QUEUE_SELECT, (c + 1) * 4 + 1);
+
+    // the write starts eight register cycles on, at an edge 0.2 to 0.8 of a core period after a core edge
+    do begin
+      reg_step();
+      phase = $realtime - 0.1 + 8 * reg_period - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (phase < 0.2 * core_period || phase > 0.8 * core_period);
+    write_cycle = cyc + int'($floor(($realtime - 0.1 + 8 * reg_period - core_edge_time) / core_period));
+    first_request = write_cycle + delay;
+    map_mode = MAP_SCRIPT;
+    for (int i = cyc + 3; i < first_request; i++)
+      script_cycle(0, -1);
+    script_turns(containers, 60, 1);
+    fork
+      begin
+        repeat (8)
+          reg_step();
+        csr_fast = 1;
+        reg_write(REG_QUANTUM, 4096);
+        csr_fast = 0;
+      end
+      begin
+        while (cyc < first_request)
+          @(posedge core_clk);
+        hold_last_queue = -1;
+      end
+    join
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case B: container %0d, requests from %0d cycles after the QUANTUM write at %0d, %0d idle words, classes started%s",
+             c, delay, write_cycle, m.idle_words[c] - idle, class_runs(c, 0, 6));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // the offsets of the class 0 release (case A) and of the requests after the QUANTUM write (case B) that meet the
+  // take of the refill were found in the simulator, and their neighbours are run too
+  task automatic test_refill_boundary();
+    int releases[$] = '{-8, -7, -6, -5};
+    int delays[$] = '{-19, -18, -17, -16, -15};
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 64, 64, 64);
+    eng_gap_percent = 0;
+    foreach (releases[i])
+      refill_after_take(2 * i, releases[i]);
+    foreach (delays[i])
+      refill_after_command(2 * i + 20, delays[i]);
+    drain(10 * frame_length);
+    check_counters("refill boundary");
+    check_quiet("refill boundary");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2938,6 +3057,7 @@
       "reset_skew": test_reset_skew();
       "quantum_forgive": test_quantum_forgive();
       "deficit_wrap": test_deficit_wrap();
+      "refill_boundary": test_refill_boundary();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
