@@ -2653,6 +2653,366 @@
     release_pair0("look-ahead rounds");
   endtask
 
+  // Packet resets that fall alone 0.8 of a period after a core_clk edge, each while a packet of several cells is
+  // received, with the free maps' copy of the ingress reset delayed by half a period. A reset that the core takes
+  // at a clock edge reaches the free maps before the next edge, so the open packet's cells are freed.
+  task automatic test_reset_skew();
+    logic [31:0] free_cells;
+    watchdog_ns = $realtime + 60000.0;
+    if (!reset_skew_on)
+      tb_fail("reset skew: the timing model of the free maps' reset is not bound");
+    bring_up(48, 48, 48, 48);
+    traffic_calendar(16);
+    for (int c = 0; c < 16; c++)
+      gen_low[c] = 400;
+    gen_mode = GEN_DEADLINE;
+    calendar_start();
+    wait_frames(2);
+
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      for (int i = 0; i < 20000 && !(eng_open && eng_kind == JOB_NORMAL && eng_index >= 12 && eng_words - eng_index > 4); i++)
+        @(posedge pkt_clk);
+      @(posedge core_clk);
+      #(0.8 * core_period);
+      $display("RESULT reset skew: packet reset %0d at %0t, word %0d of %0d of queue 0x%02h", pulse, $realtime,
+               eng_index, eng_words, eng_queue);
+      reset_pulse(0, 1, 0, 40.0);
+      wait_resyncs();
+      wait_frames(1);
+    end
+
+    drain(20 * frame_length);
+    reg_read(REG_FREE_CELLS, free_cells);
+    $display("RESULT reset skew: FREE_CELLS %0d after draining", free_cells);
+    check_counters("reset skew");
+    check_quiet("reset skew");
+  endtask
+
+  // the classes that a container started from a point on, as class x packets for each run of one class
+  function automatic string class_runs(int c, int from, int most);
+    string text = "";
+    int runs = 0;
+    int length = 0;
+    for (int i = from; i < m.started_classes[c].size() && runs < most; i++) begin
+      length++;
+      if (i + 1 == m.started_classes[c].size() || m.started_classes[c][i + 1] != m.started_classes[c][i]) begin
+        text = {text, $sformatf(" %0dx%0d", m.started_classes[c][i], length)};
+        runs++;
+        length = 0;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic int class_starts(int c, int klass, int from);
+    int count = 0;
+    for (int i = from; i < m.started_classes[c].size(); i++)
+      if (m.started_classes[c][i] == klass)
+        count++;
+    return count;
+  endfunction
+
+  // Container 12 is requested in every cycle with every packet stored before. Class 1 sends a 1,000-byte packet
+  // against a quantum of 500 bytes and ends its turn at -500. Twelve starts into class 2's turn of 64-byte packets
+  // against 3,000 bytes, 500 is written to class 1's QUANTUM, which clears the spent deficit, so class 1 must start
+  // at its next visit, right after class 2 ends its turn at -8 with its 47th packet.
+  task automatic test_quantum_forgive();
+    int c = 12;
+    int first = c * 4 + 1;
+    int containers[$] = '{c};
+    int base;
+    int waited;
+    int written_at;
+    int turn = -1;
+    int twos = 0;
+    int ones = 0;
+    string trace = "";
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(64, 128, 256, 64);
+    set_quantum(first, 500);
+    set_quantum(first + 1, 3000);
+    map_mode = MAP_IDLE;
+    for (int i = 0; i < 3; i++)
+      add_job(first, 1000);
+    for (int i = 0; i < 100; i++)
+      add_job(first + 1, 64);
+    wait_todo(8000);
+    wait_core(100);
+    reg_write(REG_QUEUE_SELECT, first);
+
+    base = m.started_classes[c].size();
+    script_turns(containers, 600, 1);
+    waited = 0;
+    while (class_starts(c, 2, base) < 12 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    reg_write(REG_QUANTUM, 500);
+    written_at = class_starts(c, 2, base);
+    wait_script();
+    wait_core(100);
+    map_mode = MAP_IDLE;
+
+    // class 2 starts between the first two class 1 starts
+    trace = class_runs(c, base, 6);
+    for (int i = base; i < m.started_classes[c].size(); i++) begin
+      int k = m.started_classes[c][i];
+      if (k == 1 && ones < 2)
+        ones++;
+      else if (k == 2 && ones == 1)
+        twos++;
+    end
+    $display("RESULT quantum forgive: QUANTUM written after %0d class 2 starts, %0d class 2 starts before class 1 started again, classes started (class x packets)%s",
+             written_at, twos, trace);
+    if (m.started_classes[c].size() <= base || m.started_classes[c][base] != 1)
+      tb_fail("quantum forgive: class 1 did not start the container's first turn");
+    else if (written_at < 12 || written_at >= 47)
+      tb_fail($sformatf("quantum forgive: QUANTUM written after %0d class 2 starts, outside class 2's first turn", written_at));
+    else if (ones < 2 || twos != 47)
+      tb_fail($sformatf("quantum forgive: class 1 started again after %0d class 2 packets, where a QUANTUM write that cleared its spent deficit gives 47",
+                        twos));
+    drain(10 * frame_length);
+    check_counters("quantum forgive");
+    check_quiet("quantum forgive");
+  endtask
+
+  // the index of the next start of class klass on container c from index from, or -1 within limit_cycles
+  task automatic wait_class_start(int c, int klass, int from, int limit_cycles, output int at);
+    int waited = 0;
+    at = -1;
+    while (at < 0 && waited < limit_cycles) begin
+      for (int i = from; i < m.started_classes[c].size() && at < 0; i++)
+        if (m.started_classes[c][i] == klass)
+          at = i;
+      if (at < 0) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+  endtask
+
+  // Container 20 is requested in every cycle with packets of 100 to 200 bytes and quanta of 6,586, 8,445 and
+  // 5,038 bytes for classes 1 to 3. Class 1 gets a batch of packets in each round, so its turn ends when the batch
+  // runs out, at a boundary that the bench knows some cycles ahead. Class 2 holds one 200-byte packet at a time, and
+  // the next one is sent whole but its last word, which is released so that the packet is appended after the late
+  // choice that ends class 2's turn and before its boundary. The turn then ends with a packet in the queue, its
+  // positive deficit is kept, and each round adds a quantum. A class 2 packet stored long before must start right
+  // after every class 1 turn.
+  task automatic test_deficit_wrap();
+    int c = 20;
+    int queue = c * 4 + 2;
+    int release_offset = 1;
+    int rounds = 8;
+    int batch = 6;
+    int at;
+    int from;
+    int last_first;
+    int stored_id;
+    int boundary;
+    watchdog_ns = $realtime + 40000.0;
+    bring_up(32, 64, 32, 200);
+    set_quantum(c * 4 + 1, 6586);
+    set_quantum(queue, 8445);
+    set_quantum(c * 4 + 3, 5038);
+    eng_gap_percent = 0;
+    map_mode = MAP_IDLE;
+    keep_clear();
+    keep(c * 4 + 3, 24, 100, 200);
+    for (int i = 0; i < 2; i++)
+      add_job(c * 4, rnd_range(100, 200));
+    for (int i = 0; i < batch; i++)
+      add_job(c * 4 + 1, rnd_range(100, 200));
+    add_job(queue, 200);
+    gen_mode = GEN_KEEP;
+    wait_todo(2000);
+    wait_core(300);
+    single_calendar(c);
+    calendar_start();
+
+    from = m.started_classes[c].size();
+    for (int round = 0; round < rounds; round++) begin
+      job_t next;
+      int waited = 0;
+      bit passed = 0;
+      bit held = m.waiting[queue].size() > 0;
+      // class 1's turn has begun with its whole batch stored
+      wait_class_start(c, 1, from, 4000, at);
+      if (at < 0 || m.waiting[c * 4 + 1].size() == 0) begin
+        tb_fail($sformatf("deficit wrap: no class 1 turn in round %0d (classes started%s)", round, class_runs(c, 0, 12)));
+        break;
+      end
+      last_first = m.waiting[c * 4 + 1][m.waiting[c * 4 + 1].size() - 1];
+
+      // the next class 2 packet waits on its last word, unless class 2 has just had its turn and holds nothing
+      if (held) begin
+        next = '{queue, 200, JOB_NORMAL, 0, 0};
+        todo.push_back(next);
+        hold_last_queue = queue;
+      end else
+        add_job(queue, 200);
+      while (m.packets[last_first].state <= PKT_STORED && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      stored_id = m.waiting[queue].size() > 0 ? m.waiting[queue][0] : -1;
+      boundary = m.last_start[c] + m.packets[last_first].words;
+
+      // the last class 1 packet of the batch has started, so the stored class 2 packet starts at its boundary, and
+      // the held word goes one cycle after that start, which appends its packet some ten cycles later, between the
+      // late choice four words before the end of the 13-word packet and its boundary
+      while (cyc < boundary + release_offset)
+        @(posedge core_clk);
+      hold_last_queue = -1;
+
+      // a class 2 packet stored B cycles before the last class 1 start must start before class 3 does
+      waited = 0;
+      while (stored_id >= 0 && m.packets[stored_id].state <= PKT_STORED && waited < 2000) begin
+        if (!passed && m.started_classes[c][m.started_classes[c].size() - 1] == 3
+            && m.packets[stored_id].store_time <= boundary - m.packets[last_first].words - m.bound) begin
+          passed = 1;
+          tb_fail($sformatf("deficit wrap: class 3 started at %0d where class 2 packet %0d, stored at %0d, had its turn (round %0d, classes started%s)",
+                            m.last_start[c], stored_id, m.packets[stored_id].store_time, round, class_runs(c, from, 8)));
+        end
+        @(posedge core_clk);
+        waited++;
+      end
+      $display("RESULT deficit wrap: round %0d class 2 packet %0d stored at %0d started at %0d, boundary after class 1 at %0d, classes started%s",
+               round, stored_id, stored_id >= 0 ? m.packets[stored_id].store_time : 0, m.last_start[c], boundary,
+               class_runs(c, from, 8));
+
+      // the next batch of class 1, and now and then a class 0 packet
+      from = m.started_classes[c].size();
+      for (int i = 0; i < batch; i++)
+        add_job(c * 4 + 1, rnd_range(100, 200));
+      if (round % 2 == 0)
+        add_job(c * 4, rnd_range(100, 200));
+    end
+    gen_mode = GEN_OFF;
+    hold_last_queue = -1;
+    drain(10 * frame_length);
+    check_counters("deficit wrap");
+    check_quiet("deficit wrap");
+  endtask
+
+  // Case A of the refill at a binding boundary. Container c is requested in every cycle, alone, with P0 (7 words)
+  // and P1 (4 words) of class 2 and Q (15 words) of class 3 stored long before, at quanta of 4,096 bytes. P1 starts
+  // at request s, and the choice moves to class 3 and asks for Q's take. A 50-word class 0 packet of container c + 1
+  // is stored into its empty queue a few cycles before, so that the take arbiter's take of it comes just ahead of
+  // Q's. The boundary s + 4 must start Q. The last word of the class 0 packet goes release_at cycles after the first
+  // request, which starts P0, so s is seven cycles after it.
+  task automatic refill_after_take(int c, int release_at);
+    int containers[$] = '{c};
+    int others[$];
+    int first_request;
+    longint idle = m.idle_words[c];
+    map_mode = MAP_IDLE;
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 4096);
+    add_job(c * 4 + 2, 100);
+    add_job(c * 4 + 2, 64);
+    add_job(c * 4 + 3, 240);
+    wait_todo(2000);
+    hold_last_queue = (c + 1) * 4;
+    add_job((c + 1) * 4, 800);
+    wait_engine((c + 1) * 4, 49, 2000);
+    wait_core(150);
+
+    // counts and a frame 30 cycles on, then the requests
+    @(posedge core_clk);
+    first_request = cyc + 33;
+    map_mode = MAP_SCRIPT;
+    for (int i = 0; i < 30; i++)
+      script_cycle(0, -1);
+    script_turns(containers, 40, 1);
+    while (cyc < first_request + release_at)
+      @(posedge core_clk);
+    hold_last_queue = -1;
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case A: container %0d, class 0 packet of container %0d released at request %0d, %0d idle words, classes started%s",
+             c, c + 1, release_at, m.idle_words[c] - idle, class_runs(c, 0, 6));
+
+    // then the class 0 packet leaves
+    others.push_back(c + 1);
+    script_turns(others, 60, 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
+  // Case B of the refill at a binding boundary. Container c is requested in every cycle, alone, with a 33-word class 2
+  // packet X and a class 3 packet stored long before, at quanta of 4,096 bytes. A further class 2 packet is stored
+  // a few cycles after X starts, so the choice waits for the late choice four words before X ends, which finds it. A
+  // QUANTUM write to another container's queue is admitted near that choice, and the boundary after X must start the
+  // class 2 packet. The requests begin delay cycles after the register edge of the write, which starts at a register
+  // edge well away from a core edge, so that the write reaches the queue manager in a fixed core cycle.
+  task automatic refill_after_command(int c, int delay);
+    int containers[$] = '{c};
+    int first_request;
+    int write_cycle;
+    realtime phase;
+    longint idle = m.idle_words[c];
+    map_mode = MAP_IDLE;
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 4096);
+    add_job(c * 4 + 2, 520);
+    add_job(c * 4 + 3, 100);
+    wait_todo(2000);
+    hold_last_queue = c * 4 + 2;
+    add_job(c * 4 + 2, 100);
+    wait_engine(c * 4 + 2, 6, 2000);
+    wait_core(150);
+    reg_write(REG_QUEUE_SELECT, (c + 1) * 4 + 1);
+
+    // the write starts eight register cycles on, at an edge 0.2 to 0.8 of a core period after a core edge
+    do begin
+      reg_step();
+      phase = $realtime - 0.1 + 8 * reg_period - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (phase < 0.2 * core_period || phase > 0.8 * core_period);
+    write_cycle = cyc + int'($floor(($realtime - 0.1 + 8 * reg_period - core_edge_time) / core_period));
+    first_request = write_cycle + delay;
+    map_mode = MAP_SCRIPT;
+    for (int i = cyc + 3; i < first_request; i++)
+      script_cycle(0, -1);
+    script_turns(containers, 60, 1);
+    fork
+      begin
+        repeat (8)
+          reg_step();
+        csr_fast = 1;
+        reg_write(REG_QUANTUM, 4096);
+        csr_fast = 0;
+      end
+      begin
+        while (cyc < first_request)
+          @(posedge core_clk);
+        hold_last_queue = -1;
+      end
+    join
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case B: container %0d, requests from %0d cycles after the QUANTUM write at %0d, %0d idle words, classes started%s",
+             c, delay, write_cycle, m.idle_words[c] - idle, class_runs(c, 0, 6));
+    map_mode = MAP_IDLE;
+  endtask
+
+  // the offsets of the class 0 release (case A) and of the requests after the QUANTUM write (case B) that meet the
+  // take of the refill were found in the simulator, and their neighbours are run too
+  task automatic test_refill_boundary();
+    int releases[$] = '{-8, -7, -6, -5};
+    int delays[$] = '{-19, -18, -17, -16, -15};
+    watchdog_ns = $realtime + 60000.0;
+    bring_up(64, 64, 64, 64);
+    eng_gap_percent = 0;
+    foreach (releases[i])
+      refill_after_take(2 * i, releases[i]);
+    foreach (delays[i])
+      refill_after_command(2 * i + 20, delays[i]);
+    drain(10 * frame_length);
+    check_counters("refill boundary");
+    check_quiet("refill boundary");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2694,6 +3054,10 @@
       "lookahead_bursts": bursts_with_lookaheads();
       "bank_burst": test_bank_burst();
       "promotion_stream": test_promotion_stream();
+      "reset_skew": test_reset_skew();
+      "quantum_forgive": test_quantum_forgive();
+      "deficit_wrap": test_deficit_wrap();
+      "refill_boundary": test_refill_boundary();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
