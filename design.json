@@ -83,7 +83,10 @@
       "+test=return_fifo",
       "+test=take_wait",
       "+test=quanta",
-      "+test=turn_end"
+      "+test=turn_end",
+      "+test=deficit_wrap",
+      "+test=refill_boundary",
+      "+test=quantum_forgive"
     ]
   },
   "spec": "doc/plan.rst",

@@ -309,7 +309,12 @@ Admission and forwarding
 
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
-``u_qhead``. A take is not admitted when its link macro is reserved for the next
+``u_qhead``, with one exception. An urgent take in the promotion register is
+admitted in such a cycle when the word written belongs to another queue and no
+posted write is held. The Q2 write then goes into a posted-write register of one
+entry and is written in the next cycle without a Q2 write, and no command reads
+``u_qhead`` while it is held. The posted word is dropped when Q2 writes the same
+queue again, because that word was formed by forwarding from it. A take is not admitted when its link macro is reserved for the next
 cycle. The order of priority is: takes (in the order of the two take registers,
 section Slots), register commands, appends, return commands, then sweeps. No
 take is admitted while the return FIFO holds five or more returns, and an append
@@ -320,7 +325,8 @@ the return FIFO holds nothing, no other register command is in Q1 or Q2, and its
 queue-state words are not written in that cycle, and forwarding covers the
 commands in Q1 and Q2. It goes ahead of takes once it has waited 16 cycles, so
 that a steady stream of takes cannot hold it off, and a take then waits one
-cycle. Appends
+cycle. An urgent take of the promotion register still goes first until the
+command has waited 31 cycles. Appends
 wait in an append register of their own, which takes the next append from the
 cell writer in the cycle after it empties.
 
@@ -762,19 +768,26 @@ container is requested again, so it goes ahead of every take that is not urgent.
 A container requested in every second cycle with 64-byte packets has its next
 boundary in d+8, which leaves the take four cycles to wait.
 
-A take admitted in d-1 blocks the promotion's take in d+1 with its ``u_qhead``
-write, and no order of the take registers can avoid this, because the take of
-d-1 is chosen before the promotion is known. A container requested in every
-cycle whose packet starts two cycles after a take of another container then
-gets its candidate one cycle late, and gives one idle word. A burst of starts on
-other containers in consecutive cycles delays it further, because the two take
-registers fill and the slot's take goes through the arbiter. The interface
+A command admitted in d-1 writes ``u_qhead`` in d+1, before the promotion is
+known. The promotion's take is urgent in d+1 when its container is requested in
+that cycle, and it is then admitted past that write, which is posted (section
+Admission and forwarding). A container requested in every cycle with 64-byte
+packets therefore gets its candidate by d+4, whatever command was admitted
+before the promotion, unless that command writes the word of the promoted queue
+itself. After a late choice, or at the start of a packet of three or more cells,
+the take can be admitted in d+1 or d+2. A look-ahead reservation of its macro can
+hold it in d+1 only, and in d+2 it is admitted past the write of a command
+admitted in d. A burst of starts on other containers in consecutive cycles can
+still delay it, because the posted-write register holds one word and the slot's
+take can go through the arbiter. The interface
 specification bounds the idle words of such a burst as a limit of its word
 selection rule (bursts of starts), with counts from a directed step of
 ``+test=take_wait``.
 
 Each take reads and writes ``u_qhead``, a single-port macro, so the queue manager
-admits at most one take in two cycles. A container requested in every cycle with
+admits at most one take in two cycles over any interval longer than a few cycles.
+An urgent take admitted past a posted write can make three in four cycles, and the
+posted write then takes the next free cycle. A container requested in every cycle with
 64-byte packets needs one take in four cycles, but with packets shorter than 64
 bytes it can need one in each cycle, and boundaries then give idle words while
 packets are stored. The interface specification therefore binds its word
@@ -1690,7 +1703,8 @@ the pipeline model:
   containers. Each new look-ahead comes from a container without one
   outstanding, which allows more reads than the RTL.
 * Queue manager readiness apart from the ``u_qhead`` write in Q2, so the return
-  FIFO and register commands do not hold takes.
+  FIFO and register commands do not hold takes, and the model's takes wait for
+  every such write, where the RTL admits an urgent take past it.
 * The write buffer threshold. The rule defers at three or more of four entries,
   and the model, with three entries, when fewer than two are free.
 * The hold on takes while their macro's buffer must drain (design review
@@ -1867,15 +1881,17 @@ Open points
 
 These points are known to be open in the current design and its trial runs.
 
-* Bursts of starts. A take admitted in d-1 blocks a promotion's take in d+1, so a
-  container requested in every cycle with 64-byte packets whose packet starts
-  two cycles after another container's take gets its candidate a cycle late, and
-  longer bursts of starts on other containers make it later. No design fix fits
-  an ECO, and the interface specification states the bound. In a step of
-  ``+test=take_wait``, ``m`` containers start a 64-byte packet each in
-  consecutive cycles and the next container is then requested in each of 40
-  cycles: it gives 0, 0, 2, 1, 4, 0, 6, 6, 8, 0, 10 and 10 idle words for ``m``
-  from 0 to 11, with class 0 and with class 1 alike. The bench model allows
+* Bursts of starts. An urgent promotion's take is admitted past the ``u_qhead``
+  write of the command admitted in d-1. The posted-write register holds one word
+  and each take register one take, so a burst of starts on other containers in
+  consecutive cycles can still make a container requested in every cycle with
+  64-byte packets get its candidate late, and the interface specification states
+  the bound. In a step of ``+test=take_wait``, ``m`` containers start a 64-byte
+  packet each in consecutive cycles and the next container is then requested in
+  each of 40 cycles: it gives 0, 0, 0, 1, 4, 0, 6, 6, 8, 0, 10 and 10 idle words
+  for ``m`` from 0 to 11, with class 0 and with class 1 alike. A command admitted
+  in d-1 that writes the promoted queue's own word (a QUANTUM write to that queue)
+  still delays the take by a cycle. The bench model allows
   these idle words only while that step runs and flags every other idle word
   with a packet stored.
 * Deferred look-aheads requested in a row (design review DR-35). A
