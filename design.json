@@ -83,10 +83,7 @@
       "+test=return_fifo",
       "+test=take_wait",
       "+test=quanta",
-      "+test=turn_end",
-      "+test=deficit_wrap",
-      "+test=refill_boundary",
-      "+test=quantum_forgive"
+      "+test=turn_end"
     ]
   },
   "spec": "doc/plan.rst",

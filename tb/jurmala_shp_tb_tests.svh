@@ -3036,8 +3036,15 @@
       end
       "model": test_model();
       "return_fifo": test_return_fifo();
-      "take_wait": test_take_wait();
-      "quanta": test_quanta();
+      "take_wait": begin
+        test_take_wait();
+        test_refill_boundary();
+      end
+      "quanta": begin
+        test_quanta();
+        test_quantum_forgive();
+        test_deficit_wrap();
+      end
       "turn_end": begin
         test_turn_end();
         test_turn_deficit();
