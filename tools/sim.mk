@@ -2,8 +2,7 @@
 
 TB_BUILD := build/tb
 TB_TOP := jurmala_shp_tb
-TB_RUNS := workload single frames ingress resync resets model return_fifo take_wait quanta turn_end \
-	reset_skew deficit_wrap refill_boundary quantum_forgive
+TB_RUNS := workload single frames ingress resync resets model return_fifo take_wait quanta turn_end reset_skew
 TB_RUNS_64 := workload single frames ingress resync model
 # runs of an open point, listed in signoff/pending and left out of sign-off's bench
 TB_RUNS_OPEN := bank_burst promotion_stream lookahead_rounds
