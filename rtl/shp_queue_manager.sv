@@ -130,6 +130,7 @@ module shp_queue_manager #(
   logic         posted;
   logic [7:0]   posted_queue;
   logic [63:0]  posted_word;
+  logic         posted_forward;
   logic [255:0] untaken;
   logic [255:0] withhold;
   logic [7:0]   owed_queue [OWED_BOUND];
@@ -239,9 +240,10 @@ module shp_queue_manager #(
 
   // from five queued returns on, return commands go ahead of takes and appends, so they take one entry in two cycles
   assign take_ready = init_done & !head_written & !posted & (owed_count < OWED_HOLD) & !indirect_first;
-  // a refill take reads u_qhead even in a cycle in which stage 2 writes another queue's word; that write is posted
-  // and goes in the next cycle without a stage 2 write, and no other command reads u_qhead until then
-  assign refill_ready = init_done & head_written & !posted & (owed_count < OWED_HOLD) & (refill_queue != queue2);
+  // a refill take reads u_qhead even in a cycle in which stage 2 writes another queue's word, or a quantum write its
+  // own; that write is posted and goes in the next cycle without a stage 2 write, and no other command reads u_qhead
+  // until then
+  assign refill_ready = init_done & head_written & !posted & (owed_count < OWED_HOLD) & ((refill_queue != queue2) | (kind2 == QUANTUM));
   assign take_bypass = take_valid & take_refill & refill_ready;
   assign take_go = (take_valid & take_ready) | take_bypass;
   assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written & !posted;
@@ -382,9 +384,21 @@ module shp_queue_manager #(
     end
   end
 
-  // stage 1, read data with the word that stage 2 writes to the same queue
+  // stage 1 selects, decided at admission
+  // a take admitted past its own queue's quantum write reads the word from before that write, so stage 1 takes the
+  // posted word instead
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_forward <= 1'b0;
+    end else begin
+      posted_forward <= take_bypass & (refill_queue == queue2);
+    end
+    quantum_forward <= (kind1 == QUANTUM) & (queue1 == take_queue);
+  end
+
+  // stage 1, read data with the posted word or the word that stage 2 writes to the same queue
   always_comb begin
-    head1 = head_read_data;
+    head1 = posted_forward ? posted_word : head_read_data;
     tail1 = tail_read_data;
     if (head_written && queue2 == queue1) begin
       head1 = head_next;
@@ -440,11 +454,11 @@ module shp_queue_manager #(
   assign take_bytes = take_word[30:18];
   assign take_cells = {1'b0, take_bytes[12:5]} + 9'd1;
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
-  // a queue has one take in flight at most, so its deficit needs no forwarding, but a quantum write in stage 2
-  // changes the quantum and the forgiven bit after this take's read, so both come forwarded from its registers
-  assign quantum_forward = (kind2 == QUANTUM) & (queue2 == queue1);
-  assign forgiven1 = quantum_forward ? (head2[50] | head2[15] | (head2[15:0] == 16'd0)) : head_read_data[50];
-  assign quantum_base1 = quantum_forward ? quantum2 : head_read_data[29:16];
+  // a queue has one take in flight at most, so its deficit needs no forwarding, but a quantum write just ahead of the
+  // take changes the quantum and the forgiven bit after its read, so both come from that write's stage 2 registers
+  // or from the posted word
+  assign forgiven1 = quantum_forward ? (head2[50] | head2[15] | (head2[15:0] == 16'd0)) : posted_forward ? posted_word[50] : head_read_data[50];
+  assign quantum_base1 = quantum_forward ? quantum2 : posted_forward ? posted_word[29:16] : head_read_data[29:16];
 
   // a turn that the descriptor skipped before gets its quantum here, twice over
   // a new turn starts from a cleared deficit when the queue was empty as its last turn ended, which the descriptor
