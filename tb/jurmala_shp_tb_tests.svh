@@ -2996,11 +2996,62 @@
     map_mode = MAP_IDLE;
   endtask
 
+  // Case C of the refill at a binding boundary. Container c is requested in every cycle, alone, with class 2 packets
+  // of 96 and 64 bytes in turn stored long before, at quanta of 4,096 bytes. A start of a 64-byte packet needs its
+  // refill take in the next cycle. The 96-byte packet ahead of it leaves the cycle before that start free of
+  // queue-state writes, which shorter packets ahead do not, so a register command can be admitted there. QUANTUM of
+  // the class 2 queue is written again with 4,096 while the packets leave, and every boundary must start a packet.
+  // The requests begin delay cycles after the register edge of the write, as in case B.
+  task automatic refill_after_own_quantum(int c, int delay);
+    int containers[$] = '{c};
+    int first_request;
+    int write_cycle;
+    realtime phase;
+    longint idle = m.idle_words[c];
+    int from = m.started_classes[c].size();
+    map_mode = MAP_IDLE;
+    for (int k = 1; k < 4; k++)
+      set_quantum(c * 4 + k, 4096);
+    for (int i = 0; i < 8; i++) begin
+      add_job(c * 4 + 2, 96);
+      add_job(c * 4 + 2, 64);
+    end
+    wait_todo(2000);
+    wait_core(150);
+    reg_write(REG_QUEUE_SELECT, c * 4 + 2);
+
+    // the write starts 16 register cycles on, at an edge 0.2 to 0.8 of a core period after a core edge
+    do begin
+      reg_step();
+      phase = $realtime - 0.1 + 16 * reg_period - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (phase < 0.2 * core_period || phase > 0.8 * core_period);
+    write_cycle = cyc + int'($floor(($realtime - 0.1 + 16 * reg_period - core_edge_time) / core_period));
+    first_request = write_cycle + delay;
+    map_mode = MAP_SCRIPT;
+    for (int i = cyc + 3; i < first_request; i++)
+      script_cycle(0, -1);
+    script_turns(containers, 80, 1);
+    repeat (16)
+      reg_step();
+    csr_fast = 1;
+    reg_write(REG_QUANTUM, 4096);
+    csr_fast = 0;
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case C: container %0d, requests from %0d cycles after the QUANTUM write at %0d, %0d idle words, classes started%s",
+             c, delay, write_cycle, m.idle_words[c] - idle, class_runs(c, from, 6));
+    map_mode = MAP_IDLE;
+  endtask
+
   // the offsets of the class 0 release (case A) and of the requests after the QUANTUM write (case B) that meet the
   // take of the refill were found in the simulator, and their neighbours are run too
+  // the offsets of case C cover every cycle of a pair of packets, so that the write meets the cycle before the
+  // promotion of a 64-byte packet
   task automatic test_refill_boundary();
     int releases[$] = '{-8, -7, -6, -5};
     int delays[$] = '{-19, -18, -17, -16, -15};
+    int own_delays[$] = '{-50, -49, -48, -47, -46, -45, -44, -43, -42, -41, -40};
     watchdog_ns = $realtime + 60000.0;
     bring_up(64, 64, 64, 64);
     eng_gap_percent = 0;
@@ -3008,6 +3059,8 @@
       refill_after_take(2 * i, releases[i]);
     foreach (delays[i])
       refill_after_command(2 * i + 20, delays[i]);
+    foreach (own_delays[i])
+      refill_after_own_quantum(i + 32, own_delays[i]);
     drain(10 * frame_length);
     check_counters("refill boundary");
     check_quiet("refill boundary");
