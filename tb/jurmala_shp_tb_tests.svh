@@ -3035,10 +3035,13 @@
     repeat (16)
       reg_step();
     csr_fast = 1;
-    reg_write(REG_QUANTUM, 4096);
+    reg_write(REG_QUANTUM, 4000);
     csr_fast = 0;
     wait_script();
     wait_core(20);
+    // a take that passed the write must keep the new quantum in the word it writes back
+    reg_write(REG_QUEUE_SELECT, c * 4 + 2);
+    reg_expect(REG_QUANTUM, 4000, $sformatf("refill boundary, case C: quantum of queue %0d", c * 4 + 2));
     $display("RESULT refill boundary, case C: container %0d, requests from %0d cycles after the QUANTUM write at %0d, %0d idle words, classes started%s",
              c, delay, write_cycle, m.idle_words[c] - idle, class_runs(c, from, 6));
     map_mode = MAP_IDLE;
