@@ -310,11 +310,15 @@ Admission and forwarding
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
 ``u_qhead``, with one exception. An urgent take in the promotion register is
-admitted in such a cycle when the word written belongs to another queue and no
-posted write is held. The Q2 write then goes into a posted-write register of one
-entry and is written in the next cycle without a Q2 write, and no command reads
-``u_qhead`` while it is held. The posted word is dropped when Q2 writes the same
-queue again, because that word was formed by forwarding from it. A take is not admitted when its link macro is reserved for the next
+admitted in such a cycle when no posted write is held and the word written
+belongs to another queue or is written by a quantum command. The Q2 write then
+goes into a posted-write register of one entry and is written in the next cycle
+without a Q2 write, and no command reads ``u_qhead`` while it is held. A take
+admitted past a quantum write of its own queue has read the word from before that
+write, so in Q1 it uses the posted word in place of the word read. The posted word
+is dropped when Q2 writes the same queue again, because that word was formed by
+forwarding from it. For a quantum write of the take's own queue this happens at
+the latest when the take itself reaches Q2. A take is not admitted when its link macro is reserved for the next
 cycle. The order of priority is: takes (in the order of the two take registers,
 section Slots), register commands, appends, return commands, then sweeps. No
 take is admitted while the return FIFO holds five or more returns, and an append
@@ -338,11 +342,11 @@ Q2 of the same cycle finds no next packet. Without this forwarding, the append
 writes the link of a packet that has already left and its own packet is never
 taken (the pipeline model finds this in 183,000 states).
 
-Two values are used as read, without forwarding. The deficit of a take and its
-forgiven bit need none, because a queue has at most one take in flight, and a
-quantum write that meets a take of its queue therefore applies from the
-following turn. The
-sweep's counts are taken as read on purpose (section Resync).
+Two values are used as read, without forwarding. The deficit of a take needs
+none, because a queue has at most one take in flight and only takes change it.
+The sweep's counts are taken as read on purpose (section Resync). The quantum and
+the forgiven bit of a take are forwarded like the rest of its word (section
+Round-robin choice).
 
 A take admitted in cycle t reads its link in t+1 and delivers the candidate at
 the end of t+2, so the descriptor can start the packet from t+3. Every append
@@ -517,7 +521,8 @@ class is eligible at the pointer's next visit. The command gives up at most one
 longest packet of debt per write.
 A take in Q1 has read its queue word before the write of a QUANTUM command of
 the same queue in Q2. It therefore takes the quantum and the forgiven bit from
-that command's registers. A take that starts a turn uses and clears the bit, and
+that command's registers. A take that was admitted past the posted write of such
+a command takes both from the posted word instead. A take that starts a turn uses and clears the bit, and
 a take that continues a turn writes it back unchanged, so the next turn starts
 from zero with the new quantum (design review DR-38).
 
@@ -773,8 +778,10 @@ known. The promotion's take is urgent in d+1 when its container is requested in
 that cycle, and it is then admitted past that write, which is posted (section
 Admission and forwarding). A container requested in every cycle with 64-byte
 packets therefore gets its candidate by d+4, whatever command was admitted
-before the promotion, unless that command writes the word of the promoted queue
-itself. After a late choice, or at the start of a packet of three or more cells,
+before the promotion. A quantum write to the promoted queue itself is passed in
+the same way, and the take then uses the posted word. A return command or a sweep
+that writes the promoted queue's word still delays the take by a cycle, and both
+run only inside the payoff limit of the word selection rule. After a late choice, or at the start of a packet of three or more cells,
 the take can be admitted in d+1 or d+2. A look-ahead reservation of its macro can
 hold it in d+1 only, and in d+2 it is admitted past the write of a command
 admitted in d. A burst of starts on other containers in consecutive cycles can
@@ -1889,9 +1896,7 @@ These points are known to be open in the current design and its trial runs.
   the bound. In a step of ``+test=take_wait``, ``m`` containers start a 64-byte
   packet each in consecutive cycles and the next container is then requested in
   each of 40 cycles: it gives 0, 0, 0, 1, 4, 0, 6, 6, 8, 0, 10 and 10 idle words
-  for ``m`` from 0 to 11, with class 0 and with class 1 alike. A command admitted
-  in d-1 that writes the promoted queue's own word (a QUANTUM write to that queue)
-  still delays the take by a cycle. The bench model allows
+  for ``m`` from 0 to 11, with class 0 and with class 1 alike. The bench model allows
   these idle words only while that step runs and flags every other idle word
   with a packet stored.
 * Deferred look-aheads requested in a row (design review DR-35). A
