@@ -530,11 +530,11 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        bit still says that one quantum is not enough, so class 2 starts twice
        in a row before class 1 starts again.
      - minor
-     - Open. The next turn of the class starts from the new quantum, as the
-       interface specification requires, one visit late. Whether the
-       interface's bound on the bytes of two classes holds across that visit
-       was not checked.
-     - a directed run outside the repository; no bench step
+     - Fixed in release 1.3. A QUANTUM write that sets the forgiven bit also
+       sets the turn bit of its class in the descriptor, so the class is
+       eligible at the pointer's next visit.
+     - ``+test=quanta`` (its step ``quantum_forgive``: class 1 starts after
+       47 class 2 packets, where the RTL before the fix gave 94)
    * - DR-46
      - With the deferral alone, all 48 containers starting 96-byte packets in
        turn for several rounds with pair 0 full and link writes arriving:
@@ -548,8 +548,43 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        entry in two cycles outside rule 1 sequences.
      - ``+test=lookahead_rounds`` (``make bench-open``), whose append wait
        fell from 47 to 6 cycles; the run still fails on DR-39
-DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38, DR-41 to DR-44 and DR-46 were fixed in
-the design, DR-39, DR-40 and DR-45 are open, and
+   * - DR-47
+     - A packet reset alone while a packet of several cells is received:
+       the core's copy of the reset asserts asynchronously, so at one core
+       edge the open packet is closed while the free maps see no release.
+       With a delayed copy of the reset at the free maps, FREE_CELLS read 466
+       after draining, where 512 is right.
+     - serious
+     - Fixed in release 1.3. Two flops on core_clk sample ``pkt_rst_n`` as
+       data, cleared asynchronously by ``core_rst_n`` alone, so every core
+       register takes the packet reset on the same edge.
+     - ``+test=reset_skew`` (``make bench``; its timing model delays the free
+       maps' copy of the reset by half a period and reaches a net inside the
+       RTL, so sign-off's bench does not run it)
+   * - DR-48
+     - One container requested in every cycle, class 2 packets stored just
+       after each choice that ends its turn: each turn end keeps a positive
+       deficit and the next turn adds a quantum, until the 16-bit deficit
+       wraps, the take is refused and a stored class 2 packet is passed over.
+     - serious
+     - Fixed in release 1.3. A new turn starts from at most twice the
+       quantum, so a kept deficit counts for at most one quantum, and the
+       interface specification states the fairness bound's exception.
+     - ``+test=quanta`` (its step ``deficit_wrap``)
+   * - DR-49
+     - The take that refills a container's slot after a start or a late
+       choice is held by another command's ``u_qhead`` write two cycles
+       earlier (another container's take, a register command, a return
+       command) or by a look-ahead reservation, and the next boundary of a
+       container requested in every cycle gives an idle word.
+     - serious
+     - Fixed in release 1.3. An urgent take of the promotion register is
+       admitted past that write, which is posted and written in the next free
+       cycle, also when the write is a QUANTUM command of the take's own
+       queue, whose word the take then uses.
+     - ``+test=take_wait`` (its step ``refill_boundary``, cases A, B and C)
+DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38 and DR-41 to DR-49 were fixed in
+the design, DR-39 and DR-40 are open, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
@@ -563,7 +598,9 @@ come from a review of the look-ahead deferral rule before its RTL was written,
 given the requirements, the specification with the rule and release 1.2's RTL,
 which built the rule into private copies of the RTL and ran the bench and
 directed cases on them. DR-45 and DR-46 were found while the bench steps for
-these findings were written. DR-27's limit still holds with the rule: the cause is
+these findings were written. DR-47 to DR-49 come from traffic worked cycle by
+cycle through release 1.3's RTL before its layout, and each bench step was seen
+to fail on that RTL before its fix. DR-27's limit still holds with the rule: the cause is
 the single port of ``u_qhead``, and ``+test=take_wait`` gives the interface's
 table. With 96-byte lead packets and pair 0 full, release 1.2 gave more idle
 words than the table, and the rule brings them back to it (a step of
