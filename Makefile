@@ -3,7 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR PLATFORM_DIR
 
 .PHONY: picture all ci ci-function ci-flow ci-flow-bad synth floorplan place cts route eco final gds views views-bad equiv early \
-	signoff clean-flow ci-floorplan-scan eco-proof-bad FORCE
+	signoff clean-flow ci-floorplan-scan eco-proof-bad release FORCE
 all: gds views
 
 # The layout is a whole flow run on the checkout's rtl/ and tb/. The ECO scripts that laid out earlier changes on a
@@ -12,6 +12,12 @@ all: gds views
 ECO_START ?=
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp.toml
+
+# Release 1.2, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
+# order and outline that every release has kept since release 1.0.
+RELEASE := 2f07e44
+RELEASE_DIR := build/release
+RELEASE_FLOW := $(RELEASE_DIR)/build/flow
 
 # the ECO patch's proof of a cone stop on a pair of nets that every sample passes and a proof refutes, and on an
 # equal pair that it must prove
@@ -39,7 +45,7 @@ early: $(FLOW_DIR)/place.def
 
 # the project's own check scripts, which checks/checks.mk gathers under its targets checks and checks-bad-routed
 SIGNOFF_CHECKS ?= $(if $(wildcard checks/checks.mk),checks checks-bad-routed views-bad)
-signoff:
+signoff: release
 	rm -rf $(FLOW_DIR)
 	$(MAKE) gds
 	status=0; $(MAKE) views || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
@@ -72,6 +78,29 @@ views-bad: $(VIEW_ABSTRACT) $(VIEW_LIBS)
 	@if python3 flow/views_check.py $(FLOW_DIR)/views.bad jurmala_shp > $(FLOW_DIR)/views.bad.log 2>&1; then \
 		echo "views: FAIL, the summary passed an FF view that is the SS one"; exit 1; fi
 	@echo "bad input caught, $$(grep -h -m1 -o 'views: FAIL, [^;]*' $(FLOW_DIR)/views.bad.log)"
+
+# The release is rebuilt from its commit in a tree of its own. The tree is extracted again only when RELEASE
+# names another commit, and its own stamps keep a second make from rebuilding it.
+define release_tree
+	@commit=$$(git rev-parse $(RELEASE)^{commit}); \
+	if [ "$$(cat $(RELEASE_DIR).commit 2>/dev/null)" != "$$commit" ]; then \
+		rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && git archive $$commit | tar -x -C $(RELEASE_DIR) \
+		&& echo $$commit > $(RELEASE_DIR).commit; fi
+endef
+
+# The release's own make reaches this repository for the release it starts from, and takes none of this make's
+# settings, so that a build folder or start given here does not move the release's.
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u ECO_START -u SOURCE_DIR -u FLOW_DIR GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	$(MAKE) -C $(RELEASE_DIR) --no-print-directory
+
+# Release 1.2's ECO stage gives its copy of the chain table the start's date, which its own make then takes for
+# out of date at every call: the copy is dated now before the release's make runs.
+release:
+	$(release_tree)
+	@if [ -f $(RELEASE_FLOW)/scan_chains.tsv ] && [ -f $(RELEASE_FLOW)/stamps/route_global ]; then touch $(RELEASE_FLOW)/scan_chains.tsv; fi
+	$(RELEASE_MAKE) gds
+
+$(RELEASE_FLOW)/final.def: release ;
 
 # a layout picture from the DEF that a stage left, without building it: make image-place
 image-%:

@@ -4,14 +4,20 @@ name = "jurmala_shp"
 
 [vars]
 layout = "build/flow"
+release = "build/release/build/flow"
 
 [files]
 synth = "$layout/synth/jurmala_shp.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# release 1.3 is a whole flow run on the floorplan, pins and abstract of release 1.0, which every later release
-# kept; the abstract that this run writes must equal the committed one
+# release 1.3 is a whole flow run on the floorplan and pins of release 1.0, which every release has kept; its
+# start is release 1.2, which make release rebuilds from its commit
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# the abstract of this layout, which a rebuild must equal
 [[rebuilt]]
 committed = "signoff/release/jurmala_shp.lef"
 built = "$layout/views/jurmala_shp.lef"
