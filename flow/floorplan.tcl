@@ -145,16 +145,25 @@ foreach ingress [macros_of fakeregfile_64x64] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by edge
-set west_ports [get_ports {ing_* cred_* pkt_clk pkt_rst_n}]
-set east_ports [get_ports {map_* egr_* core_clk core_rst_n}]
-set north_ports [get_ports {csr_* reg_clk reg_rst_n}]
-set south_ports [get_ports {test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$bank_east + 2}]-[expr {$die_width - 2}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# pins where release 1.0 placed them, since every release keeps its pins: ingress, credit and the packet clock
+# west, mapper and egress east, registers north, test south (flow/pins.tsv, from that release's abstract)
+set pin_table [open flow/pins.tsv]
+set placed_pins {}
+foreach line [split [read $pin_table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend placed_pins $name
+}
+close $pin_table
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni $placed_pins} {
+        error "port [get_full_name $port] has no row in flow/pins.tsv"
+    }
+}
 
 # power grid
 source flow/pdn.tcl
