@@ -98,7 +98,7 @@ RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u ECO_START -u SOURCE_DIR -u FLOW_DIR
 release:
 	$(release_tree)
 	@if [ -f $(RELEASE_FLOW)/scan_chains.tsv ] && [ -f $(RELEASE_FLOW)/stamps/route_global ]; then touch $(RELEASE_FLOW)/scan_chains.tsv; fi
-	$(RELEASE_MAKE) gds
+	$(RELEASE_MAKE) gds views
 
 $(RELEASE_FLOW)/final.def: release ;
 
