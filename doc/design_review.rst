@@ -583,6 +583,7 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        cycle, also when the write is a QUANTUM command of the take's own
        queue, whose word the take then uses.
      - ``+test=take_wait`` (its step ``refill_boundary``, cases A, B and C)
+
 DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38 and DR-41 to DR-49 were fixed in
 the design, DR-39 and DR-40 are open, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet

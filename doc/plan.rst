@@ -421,8 +421,9 @@ enabled by any write to the container or by the synchronized core reset.
 Descriptors exist only for served containers. The order of the take registers
 (section Slots) adds three flops in the refill unit, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
-each descriptor 48. The synthesis of the
-current RTL counts 19,238 flops (run 26).
+each descriptor 48. The posted-write register of the queue manager (section
+Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,318
+flops (run 32).
 
 Slots
 -----

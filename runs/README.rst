@@ -610,6 +610,56 @@ last stage reached. A record follows for each run that decided something.
      - not reached
      - not reached
      - `eco06.rst`_
+   * - 28
+     - release 1.3 (both patches taken into rtl/), before the repairs; a whole flow run
+     - GDS and views
+     - +32.8 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,477.7
+     - `run28.rst`_; pins moved by the pin placer (986 lines of the abstract)
+   * - 29
+     - with the packet reset, deficit and QUANTUM repairs
+     - stopped at global routing for the next repair
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - `run28.rst`_; placed at 54.2%
+   * - 30
+     - with the refill take past another queue's write
+     - GDS and views
+     - +42.1 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,436.8
+     - `run28.rst`_; pins moved
+   * - 31
+     - run 30's RTL, pins from release 1.0's table
+     - GDS and views
+     - +17.8 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,491.0
+     - `run28.rst`_; the abstract's 452 pins equal release 1.0's
+   * - 32
+     - release 1.3, with the refill take past a quantum write of its own queue
+     - GDS and views
+     - +48.5 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,504.4
+     - `run28.rst`_; placed at 54.4%
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -634,3 +684,4 @@ last stage reached. A record follows for each run that decided something.
 .. _eco05.rst: eco05.rst
 .. _s19.rst: s19.rst
 .. _eco06.rst: eco06.rst
+.. _run28.rst: run28.rst
