@@ -1,15 +1,15 @@
 name,figure,value
 jurmala_shp,bench_egress_words_per_kcycle,1000
-jurmala_shp,cell_area_um2,15591.9
+jurmala_shp,cell_area_um2,15504.4
 jurmala_shp,core_area_um2,43082.2
 jurmala_shp,die_area_um2,44920.4
-jurmala_shp,excepted_endpoints,326
-jurmala_shp,exceptions,18
-jurmala_shp,hold_slack_ns,0.008628
-jurmala_shp,max_delays_ns,4.732
+jurmala_shp,excepted_endpoints,329
+jurmala_shp,exceptions,19
+jurmala_shp,hold_slack_ns,0.008155
+jurmala_shp,max_delays_ns,5.332
 jurmala_shp,period_ns,1.2214
-jurmala_shp,power_mw,56.6187
-jurmala_shp,setup_slack_ns,0.01782
-jurmala_shp,synth_cells,90923
-jurmala_shp,timed_endpoints,79266
-jurmala_shp,wire_length_um,857824
+jurmala_shp,power_mw,56.9381
+jurmala_shp,setup_slack_ns,0.053418
+jurmala_shp,synth_cells,91979
+jurmala_shp,timed_endpoints,79588
+jurmala_shp,wire_length_um,799989

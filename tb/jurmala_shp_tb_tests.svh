@@ -2553,6 +2553,22 @@
   // container 6 is requested three times, and a core reset falls in each cycle from the deferral to the one after the
   // deferred read. The reset cycles count from the first request and were found in the simulator. The traffic then
   // runs again without a reset.
+  // test mode with scan off: each reset synchronizer follows its pin, and the block runs as in function
+  task automatic test_mode_capture();
+    watchdog_ns = $realtime + 30000.0;
+    test_mode = 1'b1;
+    bring_up(64, 64, 64, 64);
+    map_mode = MAP_IDLE;
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 4; k++)
+        add_job(c * 4 + k, 64 + 48 * k);
+    wait_todo(4000);
+    drain(10 * frame_length);
+    check_counters("test mode");
+    check_quiet("test mode");
+    test_mode = 1'b0;
+  endtask
+
   task automatic reset_deferred();
     int first = 5;
     int other = 6;
@@ -3089,6 +3105,7 @@
         test_reset_sweep();
         test_pkt_hold();
         reset_deferred();
+        test_mode_capture();
       end
       "model": test_model();
       "return_fifo": test_return_fifo();
@@ -3114,6 +3131,7 @@
       "deferred_race": deferred_race();
       "lookahead_rounds": test_lookahead_rounds();
       "reset_deferred": reset_deferred();
+      "test_mode_capture": test_mode_capture();
       "lookahead_bursts": bursts_with_lookaheads();
       "bank_burst": test_bank_burst();
       "promotion_stream": test_promotion_stream();
