@@ -8,18 +8,14 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-The figures in this document come from run 27, the layout of RTL commit 503f0e3
-with the floorplan of commit bb06525 and the scan enable tree of commit 7669a96.
-They are those of its flow reports, of the views that ``make views`` made from
-it, of the project's own checks on it, and, where sign-off is named, of sign-off
-S12, a whole sign-off run on that layout. Release 1.0 is commit 53b587b. Its
-``make signoff`` on a clean checkout (S13) rebuilt the same layout and gave the
-same sign-off figures. Figures that rest on the typical-only SRAM views are
-marked as estimates.
+The figures in this document come from run 32, the layout of release 1.3, laid
+out by the whole flow on the floorplan and pins of release 1.0. They are those of
+its flow reports, of the views that ``make views`` made from it, of the project's
+own checks on it, and, where sign-off is named, of sign-off S23, a whole sign-off
+run on that layout, which ended with ``SIGNOFF PASS``. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
-The block is signed off. S13 ended with ``SIGNOFF PASS``, the project's own
-checks pass on the release layout, and the release run on the same build gave
-``SIGNOFF PASS`` as well. Antennas were not checked, because the kit has no antenna
+Antennas were not checked, because the kit has no antenna
 rules. The kit has no LVS deck either, so LVS traced the metal and vias of the
 GDS to the pins of the cells and extracted no device. The DRC deck ran on 94 of
 the 468 windows of the die. DRC and LVS take the four SRAM masters, which have
@@ -35,18 +31,16 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        15,161.1 um2, 102,021 cells
+   standard cells        15,504.4 um2, 104,642 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      54.6%
+   core utilization      55.4%
    ===================== ==================================================
 
-The project's floorplan check passes on run 27, both on the placed design and
-on the routed one. Before the clock tree and hold repair the cells use 53.7% of
-the core, inside the band of one point around the 53% target that the check
-allows at placement, and the routed design uses 54.6%. The outline is held, so
-the placed figure follows the netlist. The scan enable tree of run 27 fills its
-leaves to 16 pins (1,204 leaves where run 26 had 2,048 of about nine pins), and
-the buffers saved brought the placed figure back inside the band.
+The project's floorplan check passes on run 32, both on the placed design and
+on the routed one. Before the clock tree and hold repair the cells use 54.4% of
+the core, inside the band of 1.5 points around the 53% target that the check
+allows at placement, and the routed design uses 55.4%. The outline is held since
+release 1.0, so the placed figure follows the netlist.
 
 The block should be placed with its east edge facing its mapper and its west
 edge facing the packet engine's port for that mapper, so that both buses stay
@@ -122,7 +116,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.8%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.6%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -158,7 +152,7 @@ the latency of the block's tree, because both buses are timed flop to flop and
 the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
-the port registers that sign-off's clock check measures in S12, and the range
+the port registers that sign-off's clock check measures in S23, and the range
 of the clock tree check. Sign-off and the check drive each clock pin with the
 port driver of the block's constraints (BUFx4), and the check takes late
 arrivals and includes the SRAM clock pins.
@@ -168,12 +162,12 @@ arrivals and includes the SRAM clock pins.
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     200.9 to 259.1  235.7            233.6 to 276.1
-   ``core_clk`` TT     151.8 to 197.5  176.5            174.3 to 206.5
-   ``core_clk`` FF     123.7 to 165.1  144.0            141.3 to 170.3
-   ``pkt_clk``  SS     81.2 to 95.0    100.3            107.5 to 113.3
-   ``pkt_clk``  TT     61.4 to 71.9    74.2             78.6 to 83.2
-   ``pkt_clk``  FF     50.4 to 59.4    60.1             62.8 to 67.4
+   ``core_clk`` SS     210.3 to 259.3  239.1            245.1 to 274.9
+   ``core_clk`` TT     158.6 to 199.8  179.8            181.8 to 208.0
+   ``core_clk`` FF     128.6 to 167.4  147.1            146.2 to 172.1
+   ``pkt_clk``  SS     79.6 to 93.5    100.5            108.3 to 112.8
+   ``pkt_clk``  TT     60.1 to 70.2    73.8             78.5 to 83.0
+   ``pkt_clk``  FF     48.9 to 57.6    59.5             62.1 to 66.9
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -209,12 +203,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      368.7 to 411.0          205.9 to 224.6
-   ``egr_data``            403.5 to 545.8          230.0 to 290.8
-   ``cred_*``              367.7 to 437.1          183.8 to 208.2
-   ``ing_ready``           367.6 to 386.7          183.5 to 191.4
-   ``csr_ack``             380.0 to 413.8          188.6 to 198.2
-   ``csr_rdata``           353.3 to 464.7          175.2 to 220.7
+   ``egr_*`` but data      370.7 to 411.1          208.0 to 225.0
+   ``egr_data``            407.6 to 544.7          229.2 to 309.5
+   ``cred_*``              383.4 to 464.5          193.2 to 223.3
+   ``ing_ready``           447.9 to 488.7          223.1 to 233.7
+   ``csr_ack``             469.6 to 509.8          228.3 to 239.4
+   ``csr_rdata``           398.1 to 504.4          191.2 to 241.5
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -229,8 +223,8 @@ at TT and 0.77 V at FF. Each is twelve vertical straps on M9, 1.6 um wide and
 x = 9.96 um and ``VSS`` straps at x = 6.76 um. There are no level shifters,
 isolation cells or switched supplies.
 
-Sign-off's static check in S12, at SS with ideal supplies on the twelve straps
-of each rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.82% on
+Sign-off's static check in S23, at SS with ideal supplies on the twelve straps
+of each rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.83% on
 ``VSS``. Both figures are estimates, since the SRAM power rests only on their
 views and the stated figures of the requirement. The block's share of the
 static budget is the whole 2.5% of its requirement, counted from its own
@@ -244,14 +238,14 @@ grid's drop at the straps within that part. If the chip held both levels to
    ============================= ==========
    Part                          mW
    ============================= ==========
-   clock tree                    3.22
-   flops                         7.64
-   combinational cells           3.12
+   clock tree                    3.46
+   flops                         7.75
+   combinational cells           3.33
    SRAM macros                   42.40
-   total                         56.38
+   total                         56.94
    ============================= ==========
 
-The figures are those of sign-off's power check in S12. The activity
+The figures are those of sign-off's power check in S23. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -367,15 +361,14 @@ every flop with its position and polarity.
 
 .. table:: Scan chains
 
-   ============= ============ ======= ====================
-   Chains        Domain       Flops   At ``scan_out``
-   ============= ============ ======= ====================
-   0 to 6        ``core_clk`` 1,287   inverted
-   7 to 9        ``core_clk`` 1,286   as shifted in
-   10            ``pkt_clk``  1,097   inverted
-   11 to 14      ``core_clk`` 1,287   inverted
-   15            ``reg_clk``  91      inverted
-   ============= ============ ======= ====================
+   ================== ============ ======= ====================
+   Chains             Domain       Flops   At ``scan_out``
+   ================== ============ ======= ====================
+   0                  ``pkt_clk``  1,097   inverted
+   1, 2 and 10 to 14  ``core_clk`` 1,293   inverted
+   3 to 9             ``core_clk`` 1,292   as shifted in
+   15                 ``reg_clk``  91      inverted
+   ================== ============ ======= ====================
 
 ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high
 makes each reset synchronizer follow its reset pin, so the resets are direct
@@ -387,9 +380,9 @@ can concatenate or compress.
 The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
-which is at least the block's worst hold slack in shift at FF, 9.1 ps in the
-hold report and 7.1 ps in sign-off's timing (S12), beyond the 8 ps of hold
-uncertainty. The chip must keep that skew under 7 ps, or time the paths between
+which is at least the block's worst hold slack in shift at FF, 10.6 ps in the
+hold report and 8.2 ps in sign-off's timing (S23), beyond the 8 ps of hold
+uncertainty. The chip must keep that skew under 8 ps, or time the paths between
 domains flat.
 
 Hand-off views
@@ -434,27 +427,27 @@ database, and lists each with its size and the script that made it in
 
 Both SDC files were read back on the handed-off netlist and SPEF without a
 constraint that matches nothing, and at TT they give the same worst hold slack
-as the flow for ``core_clk`` in both modes (13.59 ps, which the flow reports as
-13.6 ps).
+as the flow for ``core_clk`` and the scan clock (15.55 ps, which the flow reports
+as 15.6 ps).
 
 Hold report
 -----------
 
 The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout in S12, on its own extraction, reads
-7.1 ps at FF in both modes, 2.0 ps less than the hold report.
+Sign-off's own timing of the same layout in S23, on its own extraction, reads
+8.2 ps at FF in both modes, 2.4 ps less than the hold report.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     19.9           0                      94.5 (estimate)
-   func    TT     13.6           0                      46.3 (estimate)
-   func    FF     9.1            0                      16.2 (estimate)
-   shift   SS     19.9           0                      94.5 (estimate)
-   shift   TT     13.6           0                      46.3 (estimate)
-   shift   FF     9.1            0                      16.2 (estimate)
+   func    SS     22.7           0                      62.2 (estimate)
+   func    TT     15.6           0                      30.5 (estimate)
+   func    FF     10.6           0                      11.4 (estimate)
+   shift   SS     22.7           0                      62.2 (estimate)
+   shift   TT     15.6           0                      30.5 (estimate)
+   shift   FF     10.6           0                      11.4 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -462,11 +455,11 @@ Sign-off's own timing of the same layout in S12, on its own extraction, reads
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    252    18.97      0.13%
-   SRAM pins             936    55.52      0.37% (estimate)
-   scan chains           2,007  117.73     0.78%
-   other paths           343    21.94      0.14%
-   all                   3,538  214.17     1.41%, against the 9% limit
+   cross-domain paths    187    15.60      0.10%
+   SRAM pins             985    60.30      0.39% (estimate)
+   scan chains           1,706  100.97     0.65%
+   other paths           708    45.94      0.30%
+   all                   3,586  222.81     1.44%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
@@ -590,29 +583,21 @@ unchanged.
 Changes from release 1.2
 ========================
 
-Release 1.3 fixes design review findings DR-35 to DR-38 and DR-46 and is built as
-a functional ECO on release 1.2's routed layout (ECO 6k, runs/eco06.rst). The
-patch gives each of its 711 changed endpoints an exact copy of its new cone,
-adds four flops to the prefetch unit (``look_next_busy``, ``look_block[0]``,
-``look_block[1]`` and ``request_repeat``), and removes the
-gates of the old cones that then drive nothing. Every other cell of release 1.2
-keeps its place, with the outline, the pins and their order, the power grid, the
-clock tree apart from the four new sinks, and the abstract. The new flops are
-clocked from leaf nets of the core_clk tree and are left off the scan chains, so
-the scan chains, their lengths and the scan chain table are those of release
-1.2; the four flops are not observable or controllable in scan, which loses
-their stuck-at faults and those of the logic that only they observe.
+Release 1.3 fixes design review findings DR-35 to DR-38 and DR-45 to DR-49 and is
+laid out by the whole flow from synthesis on release 1.0's floorplan (runs 28 to
+32). The outline, the 452 pins with their shapes and order, and the power grid are
+those of every earlier release. Placement, clock tree and routing are new, so the
+chip takes the new netlist, parasitics, Liberty views, SDC files, abstract and scan
+chain table. The abstract differs from release 1.2's only inside its 2 um edge
+band, where the wires and cells next to the pins lie. Every flop is on a scan
+chain. The chains keep their domains and balance, but the packet domain's chain now
+runs from ``scan_in[0]`` to ``scan_out[0]``, where it used chain 10, and the
+core_clk chains hold 1,292 or 1,293 flops.
 
-The figures below compare the Liberty views of the ECO 6k build with those of
-release 1.2 (the build of S19), as ``flow/views_check.py`` (insertion and
+The figures below compare the Liberty views of release 1.3 (run 32) with those of
+release 1.2 rebuilt from commit 2f07e44, as ``flow/views_check.py`` (insertion and
 clock-to-output) and ``flow/liberty_compare.py`` (setup and hold of the inputs)
-print them. ECO 6k is a trial, not the release: its RTL read the mapper's pins
-for the next request, which the final RTL takes from the request decoder, so the
-figures of the mapper's request port will change, and the section must be
-renewed from the views of the ECO that sign-off passes. The patch search has
-since proved 1,075 more endpoints changed (the credit FIFO's entries and the
-descriptors of every container), which ECO 6k did not patch, so sign-off's
-equivalence check would refute 6k as it refuted ECO 6u (runs/eco06.rst).
+print them.
 
 .. table:: Clock insertion of the Liberty views, release 1.2 and 1.3 (ps)
 
@@ -620,23 +605,37 @@ equivalence check would refute 6k as it refuted ECO 6u (runs/eco06.rst).
    Clock      SS                TT                FF
    ========== ================= ================= =================
    core_clk   202.1 to 261.1    152.7 to 199.4    124.9 to 166.7
-   (1.3)      202.6 to 261.6    153.0 to 200.9    125.1 to 168.0
+   (1.3)      210.3 to 259.3    158.6 to 199.8    128.6 to 167.4
    pkt_clk    81.2 to 95.0      61.4 to 71.9      50.4 to 59.4
-   (1.3)      unchanged         unchanged         unchanged
+   (1.3)      79.6 to 93.5      60.1 to 70.2      48.9 to 57.6
    reg_clk    54.7 to 63.4      43.0 to 49.2      36.3 to 41.5
-   (1.3)      unchanged         43.1 to 49.2      36.4 to 41.5
+   (1.3)      54.9 to 64.2      42.1 to 47.5      34.8 to 38.6
    ========== ================= ================= =================
 
-The latest clock-to-output of every port is within 3 ps of release 1.2's
-(``egr_data`` leaves 2.9 ps later at SS, 2.3 ps at TT and 2.1 ps at FF; the
-core_clk scan outputs 15.2 ps later at SS, which only the tester sees). The input
-requirements move most on the mapper's request port, where the deferral reads
-the next request's container: ``map_req_container`` needs 106.7 ps more setup at
-SS (395.5 ps at most, against 288.8 ps) and 108 ps more at TT and FF, and 5.1 to
-12.2 ps less hold; ``map_req_valid`` needs 33.5 ps more setup at TT and 24.2 ps at
-FF and about 16 ps less hold at every corner. ``core_rst_n`` needs 8.1 ps more
-setup into core_clk and 8.7 ps into pkt_clk at SS. Every other requirement moved
-by less than 1.5 ps.
+.. table:: Latest clock-to-output at SS that moved by more than 10 ps (ps)
+
+   ============== =========== ===========
+   Port           Release 1.2 Release 1.3
+   ============== =========== ===========
+   ``ing_ready``  386.7       488.7
+   ``csr_ack``    416.1       509.8
+   ``csr_rdata``  466.9       504.4
+   ``cred_init``  413.9       464.5
+   ``cred_valid`` 404.4       437.7
+   ``cred_cells`` 437.1       454.4
+   ``cred_queue`` 431.6       450.8
+   ``egr_data``   552.2       544.7
+   ============== =========== ===========
+
+The outputs of the packet and register domains leave later because their
+placement is new. The egress port moved by less than 8 ps. The input
+requirements move most on the mapper's request port, where the look-ahead
+deferral reads the next request: ``map_req_valid`` needs 147.7 ps more setup at SS
+(383.6 ps at most), 115.5 ps more at TT and 99.3 ps more at FF, and
+``map_req_container`` 68.7, 57.0 and 62.2 ps more (357.4 ps at most at SS).
+``core_rst_n`` needs 98.0 ps less setup into core_clk and 41.9 ps less into
+pkt_clk at SS, and ``pkt_rst_n`` 37.0 ps more into core_clk, since the core now
+samples it. Every other requirement moved by 31 ps or less.
 
 The ports behave as specified in the interface specification, with these
 differences from release 1.2:
@@ -648,14 +647,16 @@ differences from release 1.2:
   a resync or the payoff of a lowered allowance, a message can reach the port up
   to 13 core_clk cycles later than in release 1.2 (DR-37). Returns outside those
   windows are not delayed.
+* ``pkt_rst_n`` must be low for at least eight core_clk cycles, which the 40 ns of
+  every reset cover, and the core takes it at the third or fourth core_clk edge
+  after it falls. A packet reset under traffic no longer loses cells (DR-47).
+* A turn of the deficit round robin starts from at most twice the quantum, so no
+  class is passed over for a wrapped deficit (DR-48), and a QUANTUM write that
+  finds the deficit spent lets the class start at its next visit (DR-45).
 * Idle words: a container no longer gives the idle word of DR-35 when other
-  containers start packets in turn with one pair of the cell buffer full, and a
-  QUANTUM write that meets a take of its queue applies from that queue's next
-  turn (DR-38). The interface specification lists the cases in which the class 0
-  rule is still not kept (design review DR-39, DR-40 and the rule 1 sequences of
-  DR-35).
+  containers start packets in turn with one pair of the cell buffer full, nor
+  those of DR-49 after another command's queue-state write, and a burst of two
+  starts on other containers gives none. The interface specification lists the
+  cases in which the class 0 rule is still not kept (design review DR-39, DR-40
+  and the rule 1 sequences of DR-35).
 
-The chip keeps its floorplan, pins and routing over the block. It must take the
-new netlist, parasitics, Liberty views and SDC files and retime its paths into
-and out of the block, the mapper's request port first, whose setup requirement
-grew by about 107 ps.
