@@ -613,8 +613,13 @@ Surviving mutants
 Sign-off's mutant check on release 1.1 (S16) caught 29 of 30 mutants over all
 modules and 19 of 20 in control logic. The two survivors cannot be told apart
 from the design by any input that the interface accepts, for these reasons.
+On release 1.3 (S23) the same two survived, with two more. Mutant 14 held the
+test-mode bypass of the core's packet reset synchronizer at 1, which no bench
+step reached because none drove ``test_mode``; the step ``test_mode_capture``
+of ``+test=resets`` now fails with that change. Mutant 108 is explained in the
+table.
 
-.. list-table:: Surviving mutants of S16
+.. list-table:: Surviving mutants of S16 and S23
    :header-rows: 1
    :widths: 10 35 35 20
 
@@ -642,3 +647,15 @@ from the design by any input that the interface accepts, for these reasons.
        nor the idle words change.
      - the twelve runs of the sign-off bench in S16, among them
        ``+test=turn_end`` with its ``turn_deficit`` and ``rr_order`` steps
+   * - 108 (S23)
+     - ``rtl/shp_cell_writer.sv``, line 313: bit 0 of a constant inverted in
+       the write condition of one commit queue entry.
+     - A change to entry 0, 1 or 2 would misplace pushes that the bench's
+       runs make, so the surviving change is taken to be the one on entry 3,
+       which is then written with entry 2. No push reaches entry 3, and its
+       value is read only when the queue holds four entries, which no run
+       reached. Whether any accepted input fills the queue to four entries
+       was not proved, and sign-off's proof of the mutant did not decide.
+     - the twelve runs of the sign-off bench in S23; a monitor outside the
+       repository saw at most three entries held, and pushes to entries 0
+       to 2 only, in every run of ``make bench``

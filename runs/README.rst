@@ -660,6 +660,16 @@ last stage reached. A record follows for each run that decided something.
      - 0 router violations
      - 15,504.4
      - `run28.rst`_; placed at 54.4%
+   * - S23
+     - run 32's layout, whole run with --record, work tree at commit 94387e3
+     - SIGNOFF PASS
+     - +53.4 (sign-off)
+     - 0
+     - +8.2 (FF, both modes)
+     - not judged
+     - 0
+     - 15,504.4
+     - `s23.rst`_; mutants 12, 14, 103 and 108 survived
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -685,3 +695,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s19.rst: s19.rst
 .. _eco06.rst: eco06.rst
 .. _run28.rst: run28.rst
+.. _s23.rst: s23.rst
