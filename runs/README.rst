@@ -670,6 +670,26 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,504.4
      - `s23.rst`_; mutants 12, 14, 103 and 108 survived
+   * - S24
+     - make signoff on a fresh clone of commit faf8abc
+     - SIGNOFF PASS, own checks passed
+     - +53.4 (sign-off)
+     - 0
+     - +8.2 (FF, both modes)
+     - not judged
+     - 0
+     - 15,504.4
+     - `s24.rst`_; mutants 29 of 30
+   * - R6
+     - signoff run --release on S24's build
+     - SIGNOFF PASS with the release bars
+     - +53.4 (sign-off)
+     - 0
+     - +8.2 (FF, both modes)
+     - not judged
+     - 0
+     - 15,504.4
+     - `s24.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -696,3 +716,4 @@ last stage reached. A record follows for each run that decided something.
 .. _eco06.rst: eco06.rst
 .. _run28.rst: run28.rst
 .. _s23.rst: s23.rst
+.. _s24.rst: s24.rst

@@ -10,10 +10,11 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 ![layout of release 1.3](doc/layout.png)
 
 Release 1.3 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
-1.0 (run 32, runs/run28.rst). S23, a whole `signoff run` on run 32's layout in the work tree of commit 94387e3,
-ended in `SIGNOFF PASS`; the targets table below gives its figures, and the picture shows that layout. `make
-signoff` on a clean checkout has not yet ended on this release (see Open). Release 1.2 (2f07e44), release 1.1
-(b93ea17) and release 1.0 (53b587b) are signed off.
+1.0 (run 32, runs/run28.rst), and is signed off: `make signoff` on a clean checkout of commit faf8abc (S24) ended
+in `SIGNOFF PASS` with every own check passing, and `signoff run signoff/jurmala_shp.toml --release` on the same
+build (R6), with its release bars, ended in `SIGNOFF PASS` too (runs/s24.rst). The commits after faf8abc change
+only documents and records. The targets table gives S24's figures, and the picture shows its layout, whose final
+DEF equals run 32's. Release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0 (53b587b) stay signed off.
 
 Changes in release 1.3:
 
@@ -41,32 +42,33 @@ Changes in release 1.3:
 
 ## Targets and results
 
-Figures come from S23, the whole sign-off run on run 32's layout (work tree at commit 94387e3); flow figures are
-those of run 32 and the project's own checks on it. runs/ has the records.
+Figures come from S24, `make signoff` on a clean checkout of commit faf8abc, and equal those of S23 on run 32's
+layout but for the mutants and branch coverage; flow figures are those of the same build and the project's own
+checks on it. runs/ has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +53.4 ps (sign-off), +48.5 ps (flow) | S23 |
-| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +226.9 ps, FF +317.3 ps; shift SS +6,014.7 ps, TT +6,363.4 ps, FF +6,547.9 ps | S23 |
-| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +21.8, +15.0, +8.2 ps in func and in shift | S23 |
-| Hold buffers | under 9% of cell area | 1.44% (cross-domain 0.10, SRAM pins 0.39, scan 0.65, other 0.30) | run 32 |
-| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 275 ps and 113 ps, worst of SS, TT, FF | run 32 |
-| Skew within a domain | at most 80 ps | 30 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | run 32 |
-| Outline, pins, pin order | unchanged from release 1.2 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S23 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S23 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S23 |
-| Utilization | 53% | 54.4% placed, 55.4% routed; the project's check allows 1.5 points at placement (runs/run28.rst) | run 32 |
-| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S23 |
-| SLVT share | at most 32% of cells | 5.0% of 104,642 cells | run 32 |
-| Signal layers | M1 to M7 | M2 to M7 used | S23 |
-| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD, 1.83% VSS (estimate) | S23 |
-| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 91,979 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S23 |
-| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,292 or 1,293 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | run 32 |
-| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S23 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 (see Open) | S23 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | S23 |
-| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S23 |
-| Power, sustained workload | no limit | 56.9 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S23 |
+| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +53.4 ps (sign-off), +48.5 ps (flow) | S24 |
+| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +226.9 ps, FF +317.3 ps; shift SS +6,014.7 ps, TT +6,363.4 ps, FF +6,547.9 ps | S24 |
+| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +21.8, +15.0, +8.2 ps in func and in shift | S24 |
+| Hold buffers | under 9% of cell area | 1.44% (cross-domain 0.10, SRAM pins 0.39, scan 0.65, other 0.30) | S24 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 275 ps and 113 ps, worst of SS, TT, FF | S24 |
+| Skew within a domain | at most 80 ps | 30 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | S24 |
+| Outline, pins, pin order | unchanged from release 1.2 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S24 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S24 |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S24 |
+| Utilization | 53% | 54.4% placed, 55.4% routed; the project's check allows 1.5 points at placement (runs/run28.rst) | S24 |
+| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S24 |
+| SLVT share | at most 32% of cells | 5.0% of 104,642 cells | S24 |
+| Signal layers | M1 to M7 | M2 to M7 used | S24 |
+| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD, 1.83% VSS (estimate) | S24 |
+| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 91,979 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S24 |
+| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,292 or 1,293 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | S24 |
+| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S24 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 (see Open) | S24 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S24 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S24 |
+| Power, sustained workload | no limit | 56.9 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S24 |
 
 ## Closed and open
 
@@ -76,20 +78,22 @@ whose runs pass on the RTL and on both netlists, constraints for both modes, a l
 clean build with setup and hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), the
 integration notes, and design review findings DR-35 to DR-38 and DR-45 to DR-49. The project's own checks pass on
-run 32 (scan shift through every chain, four-state reset, clock tree, utilization, hold report, floorplan and scan
-at placement and after routing) and catch each of their bad inputs.
+the layout of S24 (scan shift through every chain, four-state reset, clock tree, utilization, hold report, floorplan and scan
+at placement and after routing) and catch each of their bad inputs, and `make bench-stores-bad` caught 44 of 44
+faults forced into the stores. `.ci/run` on a fresh clone of commit 9fda919 with an empty home folder passed in
+20.5 minutes, while S24's layout ran on the same machine.
 
 Open:
 
-- `make signoff` on a clean checkout of this release, and sign-off's release run on its build, have not ended
-  yet; release 1.3 is signed off only when both end in `SIGNOFF PASS`.
-- Mutant 14 of S23's draw (the test-mode bypass of the core's packet reset stuck at 1) survived S23. The resets
-  run now has a step in test mode that fails with that change (commit faf8abc); no sign-off run has judged it
-  yet. Mutant 108 (a constant bit in the commit queue's write of one entry) survived, and mutants 12 and 103
-  survived as in release 1.1's draw (design review, section Surviving mutants).
-- `make bench-verilator` (the project's Verilator bench with the store checks) did not finish its build on
-  release 1.3's RTL before (one generated C++ file of 27.8 MB compiled for over 45 minutes), and was not run
-  again. Sign-off's own Verilator bench passes.
+- Mutant 108 (a constant bit in the write of commit queue entry 3, which no run fills) survived S24, with
+  mutants 12 and 103 as in release 1.1's draw (design review, section Surviving mutants). The account of 108 is
+  reasoning, not a proof.
+- The twelve runs of sign-off's bench took 39.4 s in Verilator in S24, near the 40 s that sign-off asks them to
+  stay under.
+- `make bench-verilator` (the project's Verilator bench with the store checks) does not finish its build: the
+  testbench's initial process becomes one C++ function of about 420,000 lines, which compiled for over 45
+  minutes as the target builds it and, in a trial with split output at -O1, for over 115 minutes without ending.
+  Sign-off's own Verilator bench builds the same process and passes.
 - The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
   (interface specification, section Word selection; specification, section Open points):
   - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
