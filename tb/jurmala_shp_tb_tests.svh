@@ -3063,6 +3063,114 @@
     map_mode = MAP_IDLE;
   endtask
 
+  // Case D of the refill at a binding boundary. Container c is requested with a 12-word class 3 packet in progress,
+  // at a class 3 quantum of 8,192 bytes and with no further class 3 packet, so its round-robin choice waits for the
+  // request r of word 8. Its class 1 packet of 64 bytes, at a quantum of 128, is stored some 200 cycles before r.
+  // Containers 1 and 7 each hold two class 0 packets and start one at r-4 and at r-2, so that a refill take waits in
+  // the promotion register at the choice, and containers 24 to 29 receive one class 0 packet each into empty queues,
+  // whose takes go through the take arbiter. Container c is requested from r-12 to r-6 and from r on, and the class 1 packet must
+  // start at r+5, right after the class 3 packet. The last word of container 24's packet goes release_at cycles
+  // after r, and the other five packets follow it.
+  task automatic refill_after_late_choice(int c, int release_at);
+    int starters[$] = '{1, 7};
+    int others[$] = '{1, 7, 24, 25, 26, 27, 28, 29};
+    int from = m.started_classes[c].size();
+    longint idle_before = m.idle_words[c];
+    int idle;
+    int stored_id;
+    int first_request;
+    int late_request;
+    int boundary;
+    int long_start = -1;
+    int at;
+    realtime phase;
+    map_mode = MAP_IDLE;
+    set_quantum(c * 4 + 1, 128);
+    set_quantum(c * 4 + 3, 8192);
+    add_job(c * 4 + 3, 192);
+    wait_todo(2000);
+    wait_core(100);
+
+    // the class 1 packet arrives with the class 3 packet already in the slot
+    add_job(c * 4 + 1, 64);
+    foreach (starters[i]) begin
+      add_job(starters[i] * 4, 64);
+      add_job(starters[i] * 4, 64);
+    end
+    wait_todo(2000);
+    stored_id = m.waiting[c * 4 + 1][0];
+    hold_last_queue = 24 * 4;
+    for (int k = 24; k < 30; k++)
+      add_job(k * 4, 64);
+    wait_engine(24 * 4, 3, 2000);
+    wait_core(150);
+
+    // The held word goes at the first pkt_clk edge after the core edge of its release cycle, and the requests are
+    // placed so that this edge comes 0.6 to 0.9 ns after that core edge. The cycle in which the word reaches the
+    // core side depends on that phase.
+    do begin
+      @(posedge pkt_clk);
+      phase = $realtime - core_edge_time - (48 + release_at) * core_period;
+      phase = phase - pkt_period * $floor(phase / pkt_period);
+    end while (phase < 0.6 || phase >= 0.9);
+
+    // counts, a frame, words 1 to 7, the two starts, then words 8 to 12 and eight more requests
+    @(posedge core_clk);
+    first_request = cyc + 35;
+    late_request = first_request + 12;
+    boundary = late_request + 5;
+    map_mode = MAP_SCRIPT;
+    for (int i = 0; i < 30; i++)
+      script_cycle(0, -1);
+    script_cycle(0, -1, c, MAX_COUNT);
+    foreach (starters[i])
+      script_cycle(0, -1, starters[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < 7; i++)
+      script_cycle(0, c);
+    script_cycle(0, -1);
+    script_cycle(0, starters[0]);
+    script_cycle(0, -1);
+    script_cycle(0, starters[1]);
+    script_cycle(0, -1);
+    for (int i = 0; i < 13; i++)
+      script_cycle(0, c);
+    while (cyc < late_request + release_at)
+      @(posedge core_clk);
+    hold_last_queue = -1;
+
+    // idle words are counted up to the class 1 start
+    wait_class_start(c, 3, from, 100, at);
+    if (at >= 0)
+      long_start = m.last_start[c];
+    wait_class_start(c, 1, from, 100, at);
+    idle = int'(m.idle_words[c] - idle_before);
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case D: container %0d, class 0 packets of containers 24 to 29 released at request %0d, class 1 packet stored at %0d started at %0d with the boundary at %0d, %0d idle words, classes started%s",
+             c, release_at, m.packets[stored_id].store_time, at >= 0 ? m.last_start[c] : -1, boundary, idle,
+             class_runs(c, from, 4));
+    if (long_start != first_request)
+      tb_fail($sformatf("refill boundary, case D: container %0d did not start its class 3 packet at request %0d", c,
+                        first_request));
+    else if (at < 0 || m.last_start[c] != boundary)
+      tb_fail($sformatf("refill boundary, case D: container %0d gave %0d idle words after its class 3 packet, with the round-robin choice at request %0d, while its class 1 packet stored at %0d waited (boundary at %0d)",
+                        c, idle, late_request, m.packets[stored_id].store_time, boundary));
+
+    // then the rest leaves
+    others.push_back(c);
+    script_turns(others, 8 * others.size(), 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
+  // case D at the release offsets found in the simulator to meet the late choice, and their neighbours
+  task automatic refill_late_choices();
+    int releases[$] = '{-28, -27, -26, -20, -19, -18};
+    foreach (releases[i])
+      refill_after_late_choice(i + 8, releases[i]);
+  endtask
+
   // the offsets of the class 0 release (case A) and of the requests after the QUANTUM write (case B) that meet the
   // take of the refill were found in the simulator, and their neighbours are run too
   // the offsets of case C cover every cycle of a pair of packets, so that the write meets the cycle before the
@@ -3080,9 +3188,20 @@
       refill_after_command(2 * i + 20, delays[i]);
     foreach (own_delays[i])
       refill_after_own_quantum(i + 32, own_delays[i]);
+    refill_late_choices();
     drain(10 * frame_length);
     check_counters("refill boundary");
     check_quiet("refill boundary");
+  endtask
+
+  task automatic test_refill_busy();
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(64, 64, 64, 64);
+    eng_gap_percent = 0;
+    refill_late_choices();
+    drain(10 * frame_length);
+    check_counters("refill after a late choice");
+    check_quiet("refill after a late choice");
   endtask
 
   task automatic run_test();
@@ -3139,6 +3258,7 @@
       "quantum_forgive": test_quantum_forgive();
       "deficit_wrap": test_deficit_wrap();
       "refill_boundary": test_refill_boundary();
+      "refill_busy": test_refill_busy();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
