@@ -576,13 +576,19 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        choice is held by another command's ``u_qhead`` write two cycles
        earlier (another container's take, a register command, a return
        command) or by a look-ahead reservation, and the next boundary of a
-       container requested in every cycle gives an idle word.
+       container requested in every cycle gives an idle word. When the
+       promotion register still holds another container's take at the
+       promotion, the slot's take goes through the take arbiter instead and
+       waits behind the takes ahead of it, and up to three idle words
+       follow while a packet stored hundreds of cycles before waits.
      - serious
-     - Fixed in release 1.3. An urgent take of the promotion register is
-       admitted past that write, which is posted and written in the next free
-       cycle, also when the write is a QUANTUM command of the take's own
-       queue, whose word the take then uses.
-     - ``+test=take_wait`` (its step ``refill_boundary``, cases A, B and C)
+     - Fixed in release 1.3 and release 1.4. An urgent take of a promotion
+       register is admitted past that write, which is posted and written in
+       the next free cycle, also when the write is a QUANTUM command of the
+       take's own queue, whose word the take then uses (release 1.3). A
+       second promotion register takes a promotion that finds the first held,
+       and its take goes ahead of every take that is not urgent (release 1.4).
+     - ``+test=take_wait`` (its step ``refill_boundary``, cases A to D)
 
 DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38 and DR-41 to DR-49 were fixed in
 the design, DR-39 and DR-40 are open, and
@@ -601,7 +607,9 @@ which built the rule into private copies of the RTL and ran the bench and
 directed cases on them. DR-45 and DR-46 were found while the bench steps for
 these findings were written. DR-47 to DR-49 come from traffic worked cycle by
 cycle through release 1.3's RTL before its layout, and each bench step was seen
-to fail on that RTL before its fix. DR-27's limit still holds with the rule: the cause is
+to fail on that RTL before its fix. The remainder of DR-49 came from the same
+kind of traffic worked through the signed-off release 1.3, and case D of its
+step failed on that RTL before the second promotion register was added. DR-27's limit still holds with the rule: the cause is
 the single port of ``u_qhead``, and ``+test=take_wait`` gives the interface's
 table. With 96-byte lead packets and pair 0 full, release 1.2 gave more idle
 words than the table, and the rule brings them back to it (a step of

@@ -351,8 +351,10 @@ The rule has three limits, and at a boundary inside any of them the choice is al
   not bind at the container's boundaries in the 40 requests after that start.
   The limit applies for ``m`` of 2 or more. Inside it class 0 priority is not
   kept and at most ``m`` idle words are given. With
-  ``m`` of 3, for example, the refill waits for the queue-state writes of the
-  takes ahead of it, and the container gives one idle word. In the
+  ``m`` of 6, for example, the refill waits for the queue-state writes of the
+  takes ahead of it, and the container gives two idle words. From ``m`` of 7
+  the takes of the burst can fill every take register, and the refill is then
+  requested again from the take arbiter. In the
   testbench run that checks this limit, ``m`` containers start one 64-byte
   packet each (class 0, and class 1 in a second round) in consecutive cycles,
   and the next container is then requested in each of 40 cycles with ten 64-byte
@@ -360,7 +362,7 @@ The rule has three limits, and at a boundary inside any of them the choice is al
 
   ===== == == == == == == == == == == == ==
   m     0  1  2  3  4  5  6  7  8  9  10 11
-  idle  0  0  0  1  4  0  6  6  8  0  10 10
+  idle  0  0  0  0  0  0  2  5  8  0  10 10
   ===== == == == == == == == == == == == ==
 
 The block does not keep the rule in three cases, which lose no data (design review DR-35,

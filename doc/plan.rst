@@ -309,7 +309,7 @@ Admission and forwarding
 
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
-``u_qhead``, with one exception. An urgent take in the promotion register is
+``u_qhead``, with one exception. An urgent take in a promotion register is
 admitted in such a cycle when no posted write is held and the word written
 belongs to another queue or is written by a quantum command. The Q2 write then
 goes into a posted-write register of one entry and is written in the next cycle
@@ -319,7 +319,7 @@ write, so in Q1 it uses the posted word in place of the word read. The posted wo
 is dropped when Q2 writes the same queue again, because that word was formed by
 forwarding from it. For a quantum write of the take's own queue this happens at
 the latest when the take itself reaches Q2. A take is not admitted when its link macro is reserved for the next
-cycle. The order of priority is: takes (in the order of the two take registers,
+cycle. The order of priority is: takes (in the order of the take registers,
 section Slots), register commands, appends, return commands, then sweeps. No
 take is admitted while the return FIFO holds five or more returns, and an append
 then waits while a return command is ready, so that the returns go first (section
@@ -329,7 +329,7 @@ the return FIFO holds nothing, no other register command is in Q1 or Q2, and its
 queue-state words are not written in that cycle, and forwarding covers the
 commands in Q1 and Q2. It goes ahead of takes once it has waited 16 cycles, so
 that a steady stream of takes cannot hold it off, and a take then waits one
-cycle. An urgent take of the promotion register still goes first until the
+cycle. An urgent take of a promotion register still goes first until the
 command has waited 31 cycles. Appends
 wait in an append register of their own, which takes the next append from the
 cell writer in the cycle after it empties.
@@ -419,7 +419,8 @@ turn and skip bits add 288 flops at 48 containers, which no synthesis has
 counted yet. Each container has one clock gate,
 enabled by any write to the container or by the synchronized core reset.
 Descriptors exist only for served containers. The order of the take registers
-(section Slots) adds three flops in the refill unit, and the return FIFO of 33
+(section Slots) adds three flops in the refill unit and the second promotion
+register 22, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
 each descriptor 48. The posted-write register of the queue manager (section
 Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,318
@@ -449,22 +450,28 @@ An EMPTY slot whose queue has a valid next head requests a take. The next head
 of a class is delivered by a take (the next-packet field of the packet it took)
 or by an append to an empty queue (the appended packet).
 
-Takes reach the queue manager by two registers. A promotion registers the take
-of its own slot's next head in the promotion register, in the same update, and
-the slot goes straight to PENDING. If the promotion register still holds a take
-that is not admitted in that cycle, the promotion goes into the take arbiter's
-register instead, provided that register is free and the arbiter has no slot to
-pick. Otherwise the slot goes to EMPTY with its next head kept, and requests its
-take like any other. The take arbiter registers one of the requesting slots,
+Takes reach the queue manager by three registers. A promotion registers the take
+of its own slot's next head in the same update, and the slot goes straight to
+PENDING. It uses the first promotion register when that is free or its take is
+admitted in that cycle, and the second promotion register otherwise. The take of
+the second moves up into the first when the first empties. If both promotion
+registers hold takes that are not admitted in that cycle, the promotion goes
+into the take arbiter's register, provided that register is free and the
+arbiter has no slot to pick. Otherwise the slot goes to EMPTY with its next head
+kept, and requests its take like any other. The take arbiter registers one of the requesting slots,
 class 0 slots first and containers in rotation, one cycle before admission, and
 the chosen slot goes to PENDING in the following update. Its pick depends on
 registered state alone.
 
-When both registers hold a take, the urgent one is offered first, and otherwise
-the one filled earlier. A take is urgent from the first cycle in which its
-container is requested while it waits, because that container may reach its
-next boundary within three requests. Either register waits while a look-ahead
-has reserved its link macro, and the other is then offered.
+An urgent take is offered first, and otherwise the older take. A take is urgent
+from the first cycle in which its container is requested while it waits,
+because that container may reach its next boundary within three requests. The
+first promotion register is older than the second. The take of the second
+counts as younger than the arbiter's take, also after it moves up, so it goes
+ahead of the arbiter's take only while it is urgent and the arbiter's take is
+not. An arbiter's take therefore waits for one older promotion at most. A
+register waits while a look-ahead has reserved its link macro, and the others
+are then offered.
 
 Round-robin choice
 ------------------
@@ -618,8 +625,8 @@ waits that other commands can cause.
    **B**                                                           **24**
    ============================================================== ======
 
-The arbiter's take of a newly stored packet waits behind at most the take held
-in the promotion register, when that one is urgent or older. A take admitted in
+The arbiter's take of a newly stored packet waits behind at most one take of the
+promotion registers, the older one or an urgent one (section Slots). A take admitted in
 cycle t writes ``u_qhead`` in t+2 and blocks admission there, so the take ahead
 can be blocked for two cycles by the two takes before it, and the arbiter's take
 then follows in the next cycle, three cycles after it could first go. This
@@ -768,11 +775,23 @@ Q0 in d+1 and its candidate is usable from d+4, which is the next boundary of a
 container requested in every cycle with 64-byte packets. The own look-ahead of
 the promotion can delay the take by a cycle when it uses the same link macro, but
 only for packets of three or more cells, whose next boundary is at least d+5.
-When the promotion register still holds an earlier take, the promotion goes into
-the arbiter's register, and it becomes urgent in the first cycle in which its
-container is requested again, so it goes ahead of every take that is not urgent.
-A container requested in every second cycle with 64-byte packets has its next
-boundary in d+8, which leaves the take four cycles to wait.
+When the first promotion register still holds an earlier take, the promotion
+goes into the second, so it has a register whatever takes the first and the
+arbiter's register hold. It becomes urgent in the first cycle in which its
+container is requested again, and then goes ahead of every take that is not
+urgent. Only an urgent take of the first or of the arbiter's register goes
+ahead of it. A container requested in every second cycle with 64-byte packets
+has its next boundary in d+8, which leaves the take four cycles to wait.
+
+Both promotion registers stay held, and a promotion then goes to the arbiter's
+register or leaves its slot EMPTY, only when two promotions wait for admission
+while a third comes. ``make bench-promotions`` counts such promotions in the
+sign-off runs of the testbench. Outside the limits of the word selection rule it
+found a slot left EMPTY so only in runs of starts or late choices of containers
+requested one after another, which are bursts of starts or close to them, and a
+promotion in the arbiter's register also while a link write buffer drained. The
+reference model found no idle word at a binding boundary in those runs. No proof excludes
+the case at a binding boundary outside the limits.
 
 A command admitted in d-1 writes ``u_qhead`` in d+1, before the promotion is
 known. The promotion's take is urgent in d+1 when its container is requested in
@@ -786,8 +805,8 @@ run only inside the payoff limit of the word selection rule. After a late choice
 the take can be admitted in d+1 or d+2. A look-ahead reservation of its macro can
 hold it in d+1 only, and in d+2 it is admitted past the write of a command
 admitted in d. A burst of starts on other containers in consecutive cycles can
-still delay it, because the posted-write register holds one word and the slot's
-take can go through the arbiter. The interface
+still delay it, because the posted-write register holds one word and the
+promotion registers hold two takes. The interface
 specification bounds the idle words of such a burst as a limit of its word
 selection rule (bursts of starts), with counts from a directed step of
 ``+test=take_wait``.
@@ -813,7 +832,7 @@ delivered at the end of a+2, the take arbiter registers the slot's take at the
 end of a+3, the take enters Q0 in a+4, and the candidate is usable from a+7.
 Strict priority therefore holds at a packet boundary in update b for every class
 0 packet whose append entered the queue manager in cycle b-7 or earlier, plus the
-wait behind the other take register (section Request loop). A class 0 packet
+wait behind a promotion's take (section Request loop). A class 0 packet
 that misses a boundary waits for the end of the packet that wins it.
 
 Egress pipeline
@@ -1055,17 +1074,17 @@ of the request loop and the egress pipeline) cannot fill and are not listed.
      - commit queue (``append_valid``)
      - admission (``append_go``)
      - ``append_ready``
-   * - promotion register
-     - ``u_refill.promote_held``
-     - 1 take
+   * - promotion registers
+     - ``u_refill.promote_held``, ``u_refill.second_held``
+     - 2 takes
      - promotion (``promote_load``)
-     - admission (``promote_go``)
-     - loads only when empty or leaving, and ``promote_free`` holds back
-       the promotion otherwise
+     - admission (``promote_go``, ``second_go``)
+     - loads only when one of the two is empty or leaving, and
+       ``promote_free`` holds back the promotion otherwise
    * - take arbiter register
      - ``u_refill.chosen_held``
      - 1 take
-     - arbiter pick (``pick``), promotion that finds the promotion register
+     - arbiter pick (``pick``), promotion that finds both promotion registers
        held (``promote_overflow``)
      - admission (``chosen_go``)
      - ``pick`` only when empty or leaving, ``promote_overflow`` only under
@@ -1184,7 +1203,7 @@ The four Gray pointers that cross a domain (ingress and credit FIFOs, each side)
 have an assertion that at most one bit changes in a cycle of their clock.
 
 Sign-off's bench fails a run on any failed assertion, so its runs carry every
-check except those of the two take registers. The verdict of ``make bench`` and
+check except those of the take registers. The verdict of ``make bench`` and
 ``make bench-verilator`` also counts them, because the testbench asserts each
 named property of the design again and counts its failures. ``make
 bench-stores-bad`` forces writes into each store while it is full, reads while it
@@ -1573,10 +1592,10 @@ request does, so the model already contains it and was not changed for it.
 
 The model has five slot states. Its WANT state is the RTL's EMPTY slot with a
 valid next head, and the model admits a take straight from WANT into Q0. The RTL
-passes every take through the promotion register or the take arbiter's
+passes every take through a promotion register or the take arbiter's
 register instead, and a take can wait there for a cycle or more. The model
 therefore checks the order and ownership rules with takes that are admitted at
-once, and the two take registers, with their order and their hold under a
+once, and the take registers, with their order and their hold under a
 look-ahead conflict, are covered only by the testbench. The WAIT state of the
 round-robin slot is modelled: a packet of six words of the round-robin class
 that starts with no next head known leaves the slot in WAIT when the request
@@ -1701,7 +1720,7 @@ The deferral model leaves out the following, beside what is listed above for
 the pipeline model:
 
 * The take registers. The model offers a promotion's take in its own update,
-  one cycle before the RTL's promotion register, and the deferral counts it in
+  one cycle before the RTL's promotion registers, and the deferral counts it in
   that cycle, so the own look-ahead of a promotion never holds back its take.
 * Other containers' takes, appends and link writes. Rule 2 reservations of other
   containers can come every second cycle, and their takes fit between them, so
@@ -1891,12 +1910,12 @@ These points are known to be open in the current design and its trial runs.
 
 * Bursts of starts. An urgent promotion's take is admitted past the ``u_qhead``
   write of the command admitted in d-1. The posted-write register holds one word
-  and each take register one take, so a burst of starts on other containers in
+  and the take registers three takes, so a burst of starts on other containers in
   consecutive cycles can still make a container requested in every cycle with
   64-byte packets get its candidate late, and the interface specification states
   the bound. In a step of ``+test=take_wait``, ``m`` containers start a 64-byte
   packet each in consecutive cycles and the next container is then requested in
-  each of 40 cycles: it gives 0, 0, 0, 1, 4, 0, 6, 6, 8, 0, 10 and 10 idle words
+  each of 40 cycles: it gives 0, 0, 0, 0, 0, 0, 2, 5, 8, 0, 10 and 10 idle words
   for ``m`` from 0 to 11, with class 0 and with class 1 alike. The bench model allows
   these idle words only while that step runs and flags every other idle word
   with a packet stored.

@@ -76,6 +76,23 @@ module shp_refill (
   logic        promote_overflow;
   logic        promote_urgent;
   logic        promote_hot;
+  logic        promote_stays;
+
+  logic        second_held;
+  logic [7:0]  second_queue;
+  logic [8:0]  second_cell;
+  logic        second_round;
+  logic        second_double;
+  logic        second_clear;
+  logic        second_conflict;
+  logic        second_ok;
+  logic        second_first;
+  logic        second_go;
+  logic        second_urgent;
+  logic        second_hot;
+  logic        second_stays;
+  logic        second_load;
+  logic        second_shift;
 
   logic        chosen_held;
   logic [7:0]  chosen_queue;
@@ -86,6 +103,7 @@ module shp_refill (
   logic        chosen_conflict;
   logic        chosen_go;
   logic        chosen_older;
+  logic        chosen_stays;
   logic        chosen_urgent;
   logic        chosen_hot;
   logic        promote_ok;
@@ -131,40 +149,73 @@ module shp_refill (
   assign lookahead_container = deferred_now ? request_container : look_container;
 
   // a take whose container is requested while it waits is urgent from then on, since that container may reach its
-  // next boundary first; urgent takes go first, and otherwise the older of the two registers
-  // a promotion that finds the promotion register held takes the arbiter's register when that has nothing to pick
+  // next boundary first; urgent takes go first, and otherwise the older of the first and the arbiter's register
+  // a promotion that finds the first register held takes the second, which moves up when the first leaves and counts
+  // as younger than the arbiter's take, so that an arbiter's take waits behind one older promotion at most
+  // with both held a promotion takes the arbiter's register when that has nothing to pick
   // a take also waits while its macro's write buffer must drain, which only cycles without a read allow
   assign promote_conflict = look_block[promote_cell_q[8]] | !link_room[promote_cell_q[8]];
+  assign second_conflict = look_block[second_cell[8]] | !link_room[second_cell[8]];
   assign chosen_conflict = look_block[chosen_cell[8]] | !link_room[chosen_cell[8]];
   assign promote_hot = promote_urgent | (request_valid & (request_container == promote_queue_q[7:2]));
+  assign second_hot = second_urgent | (request_valid & (request_container == second_queue[7:2]));
   assign chosen_hot = chosen_urgent | (request_valid & (request_container == chosen_queue[7:2]));
   assign promote_ok = promote_held & !promote_conflict;
+  assign second_ok = second_held & !second_conflict;
   assign chosen_ok = chosen_held & !chosen_conflict;
-  assign promote_first = promote_ok & !(chosen_ok & ((chosen_hot & !promote_hot) | ((chosen_hot == promote_hot) & chosen_older)));
-  assign promote_go = (promote_first & take_ready) | (take_refill & refill_ready);
-  assign chosen_go = chosen_held & !chosen_conflict & take_ready & !promote_first;
-  assign promote_load = promote & (!promote_held | promote_go);
-  assign promote_overflow = promote & !promote_load;
-  assign promote_free = !promote_held | promote_go | ((!chosen_held | chosen_go) & !found_any);
+
+  assign promote_first = promote_ok
+                         & !(second_ok & second_hot & !promote_hot)
+                         & !(chosen_ok & ((chosen_hot & !promote_hot) | ((chosen_hot == promote_hot) & chosen_older)));
+  assign second_first = second_ok & !promote_first & !(chosen_ok & !(second_hot & !chosen_hot));
+  assign promote_go = promote_first & (take_ready | (take_refill & refill_ready));
+  assign second_go = second_first & (take_ready | (take_refill & refill_ready));
+  assign chosen_go = chosen_held & !chosen_conflict & take_ready & !promote_first & !second_first;
+
+  assign promote_stays = promote_held & !promote_go;
+  assign second_stays = second_held & !second_go;
+  assign chosen_stays = chosen_held & !chosen_go;
+  assign promote_load = promote & !(promote_stays & second_stays);
+  assign promote_overflow = promote & promote_stays & second_stays;
+  assign second_shift = !promote_stays & second_stays;
+  assign second_load = promote_load & (promote_stays | second_stays);
+  assign promote_free = !(promote_stays & second_stays) | ((!chosen_held | chosen_go) & !found_any);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       promote_held <= 1'b0;
+      second_held <= 1'b0;
       chosen_older <= 1'b0;
       promote_urgent <= 1'b0;
+      second_urgent <= 1'b0;
       chosen_urgent <= 1'b0;
     end else begin
-      promote_held <= promote_load | (promote_held & !promote_go);
-      chosen_older <= promote_load ? (chosen_held & !chosen_go) : (pick | promote_overflow) ? 1'b0 : chosen_older;
-      promote_urgent <= !promote_load & promote_hot;
+      promote_held <= promote_stays | second_stays | promote_load;
+      second_held <= (promote_stays & second_stays) | second_load;
+      chosen_older <= (pick | promote_overflow) ? 1'b0 : (second_shift | (promote_load & !second_load)) ? chosen_stays : chosen_older;
+      promote_urgent <= second_shift ? second_hot : !(promote_load & !second_load) & promote_hot;
+      second_urgent <= !second_load & second_hot;
       chosen_urgent <= !(promote_overflow | pick) & chosen_hot;
     end
-    if (promote_load) begin
+    if (second_shift) begin
+      promote_queue_q <= second_queue;
+      promote_cell_q <= second_cell;
+      promote_round_q <= second_round;
+      promote_double_q <= second_double;
+      promote_clear_q <= second_clear;
+    end else if (promote_load & !second_load) begin
       promote_queue_q <= promote_queue;
       promote_cell_q <= promote_cell;
       promote_round_q <= promote_round;
       promote_double_q <= promote_double;
       promote_clear_q <= promote_clear;
+    end
+    if (second_load) begin
+      second_queue <= promote_queue;
+      second_cell <= promote_cell;
+      second_round <= promote_round;
+      second_double <= promote_double;
+      second_clear <= promote_clear;
     end
   end
 
@@ -227,15 +278,15 @@ module shp_refill (
   end
 
   // the queue manager admits the take that is not blocked by a look-ahead of its macro
-  assign take_valid = (promote_held & !promote_conflict) | (chosen_held & !chosen_conflict);
-  assign take_queue = promote_first ? promote_queue_q : chosen_queue;
-  assign take_cell = promote_first ? promote_cell_q : chosen_cell;
-  assign take_round = promote_first ? promote_round_q : chosen_round;
-  assign take_double = promote_first ? promote_double_q : chosen_double;
-  assign take_clear = promote_first ? promote_clear_q : chosen_clear;
+  assign take_valid = promote_ok | second_ok | chosen_ok;
+  assign take_queue = promote_first ? promote_queue_q : second_first ? second_queue : chosen_queue;
+  assign take_cell = promote_first ? promote_cell_q : second_first ? second_cell : chosen_cell;
+  assign take_round = promote_first ? promote_round_q : second_first ? second_round : chosen_round;
+  assign take_double = promote_first ? promote_double_q : second_first ? second_double : chosen_double;
+  assign take_clear = promote_first ? promote_clear_q : second_first ? second_clear : chosen_clear;
 
-  // an urgent take of the promotion register may read past another queue's write in the queue manager
-  assign take_refill = promote_first & promote_hot;
-  assign refill_queue = promote_queue_q;
+  // an urgent take of a promotion register may read past another queue's write in the queue manager
+  assign take_refill = (promote_first & promote_hot) | (second_first & second_hot);
+  assign refill_queue = second_first ? second_queue : promote_queue_q;
 
 endmodule

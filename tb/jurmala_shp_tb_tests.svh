@@ -1452,7 +1452,7 @@
   endtask
 
   // idle words of the interface's table for bursts of starts, by burst length
-  int burst_table[12] = '{0, 0, 0, 1, 4, 0, 6, 6, 8, 0, 10, 10};
+  int burst_table[12] = '{0, 0, 0, 0, 0, 0, 2, 5, 8, 0, 10, 10};
 
   // a burst of starts ahead of a container requested in each of 40 cycles with ten 64-byte packets stored
   // every lead container (-1 for a cycle without a request) holds a second packet, so that its start asks for a take

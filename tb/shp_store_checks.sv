@@ -36,7 +36,8 @@ module shp_store_checks (
   // the take registers of the refill unit, the only stores whose checks are not in the RTL
   always @(posedge core_clk)
     if (core_started && core_reset === 1'b0) begin
-      `STORE_CHECK("promotion register", 1, int'(u_refill.promote_held), int'(u_refill.promote_load), int'(u_refill.promote_go));
+      `STORE_CHECK("promotion registers", 2, int'(u_refill.promote_held) + int'(u_refill.second_held), int'(u_refill.promote_load),
+            int'(u_refill.promote_go) + int'(u_refill.second_go));
       `STORE_CHECK("take arbiter register", 1, int'(u_refill.chosen_held), int'(u_refill.pick) + int'(u_refill.promote_overflow),
             int'(u_refill.chosen_go));
     end

@@ -136,7 +136,9 @@ module shp_store_faults #(
         end
         "promotion_over": begin
           settle();
-          `STORE_FILL(core_clk, u_refill.promote_load, u_refill.promote_go, 2)
+          force u_refill.second_go = 1'b0;
+          `STORE_FILL(core_clk, u_refill.promote_load, u_refill.promote_go, 3)
+          release u_refill.second_go;
         end
         "promotion_under": begin
           settle();
