@@ -1,0 +1,47 @@
+// promotions that find both promotion registers held, bound into the block by the simulator target
+// bench-promotions alone, because it reads the reference model's limits through the testbench's scope
+module shp_promotion_monitor (
+  input logic core_clk
+);
+
+  int wanted;
+  int second;
+  int arbiter;
+  int refused;
+  int arbiter_bound;
+  int refused_bound;
+  bit bound;
+
+  always @(posedge core_clk)
+    if (u_prefetch.reset === 1'b0) begin
+      bound = jurmala_shp_tb.m.limits_at(jurmala_shp_tb.cyc) == 0 && !jurmala_shp_tb.m.burst_limit_on;
+      if ((u_prefetch.start0 & u_prefetch.sel_hints.valid[0])
+          | (((u_prefetch.startr & !u_prefetch.defer) | u_prefetch.late_choice) & (|u_prefetch.sel_hints.valid[3:1]))) begin
+        wanted++;
+        if (!u_prefetch.promote_free) begin
+          refused++;
+          if (bound) begin
+            refused_bound++;
+            if (refused_bound <= 3)
+              $display("RESULT promotion refused at %0d, container %0d", jurmala_shp_tb.cyc, u_prefetch.request_container_q);
+          end
+        end
+      end
+      if (u_refill.second_load)
+        second++;
+      if (u_refill.promote_overflow) begin
+        arbiter++;
+        if (bound)
+          arbiter_bound++;
+      end
+    end
+
+  final
+    $display("RESULT promotions %0d: second register %0d, arbiter's register %0d, refused %0d; outside the limits %0d and %0d",
+             wanted, second, arbiter, refused, arbiter_bound, refused_bound);
+
+endmodule
+
+bind jurmala_shp shp_promotion_monitor u_promotion_monitor (
+  .core_clk (core_clk)
+);
