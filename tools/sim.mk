@@ -21,7 +21,8 @@ define tb_verdict
 grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && echo "$(2): pass" || { echo "$(2): FAIL ($(1))"; exit 1; }
 endef
 
-.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-stores-bad bench-return-fill bench-open
+.PHONY: bench bench-verilator bench-64 bench-random-reset bench-bad bench-stores-bad bench-return-fill bench-open \
+	bench-promotions
 
 bench: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
@@ -90,6 +91,16 @@ bench-return-fill: $(SOURCE_STAMP)
 	  +test=return_fifo +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_return_fill.log 2>&1; \
 	grep 'RESULT return FIFO fill' $(TB_BUILD)/sim_return_fill.log | tail -n 1; \
 	$(call tb_verdict,$(TB_BUILD)/sim_return_fill.log,return_fifo)
+
+# the sign-off runs with the promotion monitor bound into the block
+bench-promotions: $(SOURCE_STAMP)
+	@mkdir -p $(TB_BUILD)
+	@status=0; for run in $(TB_RUNS); do \
+	  $(TB_POPPY) --top $(TB_TOP) --seed $(TB_SEED) $(TB_SOURCES) $(SOURCE_DIR)/tb/shp_promotion_monitor.sv \
+	    +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim_promotions_$$run.log 2>&1; \
+	  echo "$$run: $$(grep -h '^RESULT promotion' $(TB_BUILD)/sim_promotions_$$run.log | tr '\n' ' ')"; \
+	  ( $(call tb_verdict,$(TB_BUILD)/sim_promotions_$$run.log,$$run) ) || status=1; \
+	done; exit $$status
 
 bench-open: $(SOURCE_STAMP)
 	@mkdir -p $(TB_BUILD)
