@@ -13,9 +13,9 @@ ECO_START ?=
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp.toml
 
-# Release 1.2, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
+# Release 1.3, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
 # order and outline that every release has kept since release 1.0.
-RELEASE := 2f07e44
+RELEASE := faf8abc
 RELEASE_DIR := build/release
 RELEASE_FLOW := $(RELEASE_DIR)/build/flow
 
@@ -93,11 +93,8 @@ endef
 RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u ECO_START -u SOURCE_DIR -u FLOW_DIR GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
 	$(MAKE) -C $(RELEASE_DIR) --no-print-directory
 
-# Release 1.2's ECO stage gives its copy of the chain table the start's date, which its own make then takes for
-# out of date at every call: the copy is dated now before the release's make runs.
 release:
 	$(release_tree)
-	@if [ -f $(RELEASE_FLOW)/scan_chains.tsv ] && [ -f $(RELEASE_FLOW)/stamps/route_global ]; then touch $(RELEASE_FLOW)/scan_chains.tsv; fi
 	$(RELEASE_MAKE) gds views
 
 $(RELEASE_FLOW)/final.def: release ;
