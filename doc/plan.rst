@@ -423,8 +423,8 @@ Descriptors exist only for served containers. The order of the take registers
 register 22, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
 each descriptor 48. The posted-write register of the queue manager (section
-Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,318
-flops (run 32).
+Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,340
+flops (run 34).
 
 Slots
 -----
