@@ -625,9 +625,12 @@ On release 1.3 (S23) the same two survived, with two more. Mutant 14 held the
 test-mode bypass of the core's packet reset synchronizer at 1, which no bench
 step reached because none drove ``test_mode``; the step ``test_mode_capture``
 of ``+test=resets`` now fails with that change. Mutant 108 is explained in the
-table.
+table. Release 1.4's draw (S25 and S26) left two survivors: mutant 12 as
+before, and mutant 104, which is release 1.1's mutant 103 at its current line.
+Sign-off proved mutant 21, a constant bit in the held-cell select, equivalent to
+the design.
 
-.. list-table:: Surviving mutants of S16 and S23
+.. list-table:: Surviving mutants of S16, S23 and S25
    :header-rows: 1
    :widths: 10 35 35 20
 
@@ -646,15 +649,17 @@ table.
      - the twelve runs of the sign-off bench in S16, whose register
        accesses (``+test=resync``, ``+test=quanta``, ``+test=resets``) run at
        the specified periods; no faster handshake was tried
-   * - 103
-     - ``rtl/shp_prefetch.sv``, line 245: the positive bit of the selected
-       container stuck at 1 in the round-robin select.
+   * - 103 (S16), 104 (S25)
+     - ``rtl/shp_prefetch.sv``, line 245 in S16 and line 256 in S25: the
+       positive bit of the selected container stuck at 1 in the round-robin
+       select.
      - It moves the round-robin choice to the request that leaves four words,
        which the interface's word selection rule leaves free, and the late
        choice still leaves time for the candidate, so neither the class order
        nor the idle words change.
-     - the twelve runs of the sign-off bench in S16, among them
+     - the twelve runs of the sign-off bench in S16 and S25, among them
        ``+test=turn_end`` with its ``turn_deficit`` and ``rr_order`` steps
+       and, in S25, ``+test=take_wait`` with the late choices of case D
    * - 108 (S23)
      - ``rtl/shp_cell_writer.sv``, line 313: bit 0 of a constant inverted in
        the write condition of one commit queue entry.

@@ -8,14 +8,14 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-The figures in this document come from run 32, the layout of release 1.3, laid
+The figures in this document come from run 34, the layout of release 1.4, laid
 out by the whole flow on the floorplan and pins of release 1.0. They are those of
 its flow reports, of the views that ``make views`` made from it, of the project's
-own checks on it, and, where sign-off is named, of sign-off S23, a whole sign-off
-run on that layout, which ended with ``SIGNOFF PASS``. Release 1.3's ``make
-signoff`` on a clean checkout (S24) rebuilt the same layout, gave the same
+own checks on it, and, where sign-off is named, of sign-off S25, a whole sign-off
+run on that layout, which ended with ``SIGNOFF PASS``. Release 1.4's ``make
+signoff`` on a clean checkout (S26) rebuilt the same layout, gave the same
 sign-off figures and ended with ``SIGNOFF PASS``, and the release run on the same
-build (R6) passed as well. Figures that rest on the typical-only SRAM views are
+build (R7) passed as well. Figures that rest on the typical-only SRAM views are
 marked as estimates.
 
 Antennas were not checked, because the kit has no antenna
@@ -34,15 +34,15 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        15,504.4 um2, 104,642 cells
+   standard cells        15,512.8 um2, 103,600 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      55.4%
+   core utilization      55.5%
    ===================== ==================================================
 
-The project's floorplan check passes on run 32, both on the placed design and
-on the routed one. Before the clock tree and hold repair the cells use 54.4% of
-the core, inside the band of 1.5 points around the 53% target that the check
-allows at placement, and the routed design uses 55.4%. The outline is held since
+The project's floorplan check passes on run 34, both on the placed design and
+on the routed one. Before the clock tree and hold repair the cells use 54.5% of
+the core, at the edge of the band of 1.5 points around the 53% target that the
+check allows at placement, and the routed design uses 55.5%. The outline is held since
 release 1.0, so the placed figure follows the netlist.
 
 The block should be placed with its east edge facing its mapper and its west
@@ -119,7 +119,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.6%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.7%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -155,7 +155,7 @@ the latency of the block's tree, because both buses are timed flop to flop and
 the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
-the port registers that sign-off's clock check measures in S23, and the range
+the port registers that sign-off's clock check measures in S25, and the range
 of the clock tree check. Sign-off and the check drive each clock pin with the
 port driver of the block's constraints (BUFx4), and the check takes late
 arrivals and includes the SRAM clock pins.
@@ -165,12 +165,12 @@ arrivals and includes the SRAM clock pins.
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     210.3 to 259.3  239.1            245.1 to 274.9
-   ``core_clk`` TT     158.6 to 199.8  179.8            181.8 to 208.0
-   ``core_clk`` FF     128.6 to 167.4  147.1            146.2 to 172.1
-   ``pkt_clk``  SS     79.6 to 93.5    100.5            108.3 to 112.8
-   ``pkt_clk``  TT     60.1 to 70.2    73.8             78.5 to 83.0
-   ``pkt_clk``  FF     48.9 to 57.6    59.5             62.1 to 66.9
+   ``core_clk`` SS     214.8 to 269.8  247.0            248.2 to 285.6
+   ``core_clk`` TT     163.2 to 206.2  187.1            186.8 to 215.0
+   ``core_clk`` FF     133.2 to 175.1  154.0            150.9 to 179.4
+   ``pkt_clk``  SS     85.8 to 98.9    112.8            119.4 to 124.0
+   ``pkt_clk``  TT     65.6 to 75.7    82.9             87.9 to 90.8
+   ``pkt_clk``  FF     54.5 to 63.5    67.3             70.3 to 73.8
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -206,12 +206,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      370.7 to 411.1          208.0 to 225.0
-   ``egr_data``            407.6 to 544.7          229.2 to 309.5
-   ``cred_*``              383.4 to 464.5          193.2 to 223.3
-   ``ing_ready``           447.9 to 488.7          223.1 to 233.7
-   ``csr_ack``             469.6 to 509.8          228.3 to 239.4
-   ``csr_rdata``           398.1 to 504.4          191.2 to 241.5
+   ``egr_*`` but data      381.8 to 429.2          217.7 to 237.1
+   ``egr_data``            426.1 to 592.7          239.6 to 313.4
+   ``cred_*``              365.4 to 417.6          186.6 to 205.6
+   ``ing_ready``           387.3 to 416.2          195.0 to 204.4
+   ``csr_ack``             374.3 to 412.3          186.4 to 196.0
+   ``csr_rdata``           365.8 to 455.9          183.8 to 216.3
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -226,8 +226,8 @@ at TT and 0.77 V at FF. Each is twelve vertical straps on M9, 1.6 um wide and
 x = 9.96 um and ``VSS`` straps at x = 6.76 um. There are no level shifters,
 isolation cells or switched supplies.
 
-Sign-off's static check in S23, at SS with ideal supplies on the twelve straps
-of each rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.83% on
+Sign-off's static check in S25, at SS with ideal supplies on the twelve straps
+of each rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.82% on
 ``VSS``. Both figures are estimates, since the SRAM power rests only on their
 views and the stated figures of the requirement. The block's share of the
 static budget is the whole 2.5% of its requirement, counted from its own
@@ -241,14 +241,14 @@ grid's drop at the straps within that part. If the chip held both levels to
    ============================= ==========
    Part                          mW
    ============================= ==========
-   clock tree                    3.46
+   clock tree                    3.30
    flops                         7.75
-   combinational cells           3.33
-   SRAM macros                   42.40
-   total                         56.94
+   combinational cells           3.35
+   SRAM macros                   42.39
+   total                         56.79
    ============================= ==========
 
-The figures are those of sign-off's power check in S23. The activity
+The figures are those of sign-off's power check in S25. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -368,23 +368,23 @@ every flop with its position and polarity.
    Chains             Domain       Flops   At ``scan_out``
    ================== ============ ======= ====================
    0                  ``pkt_clk``  1,097   inverted
-   1, 2 and 10 to 14  ``core_clk`` 1,293   inverted
-   3 to 9             ``core_clk`` 1,292   as shifted in
-   15                 ``reg_clk``  91      inverted
+   1                  ``reg_clk``  91      inverted
+   2 to 9, 11 to 15   ``core_clk`` 1,294   as shifted in
+   10                 ``core_clk`` 1,295   inverted
    ================== ============ ======= ====================
 
 ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high
 makes each reset synchronizer follow its reset pin, so the resets are direct
 in test. Both must be low in function. In shift the chip drives all three clock
 pins from one scan clock of 100 MHz, and a load of the longest chain takes
-12.9 us. Twelve instances give 192 chains, which the chip's test controller
+12.95 us. Twelve instances give 192 chains, which the chip's test controller
 can concatenate or compress.
 
 The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
-which is at least the block's worst hold slack in shift at FF, 10.6 ps in the
-hold report and 8.2 ps in sign-off's timing (S23), beyond the 8 ps of hold
+which is at least the block's worst hold slack in shift at FF, 9.8 ps in the
+hold report and 8.7 ps in sign-off's timing (S25), beyond the 8 ps of hold
 uncertainty. The chip must keep that skew under 8 ps, or time the paths between
 domains flat.
 
@@ -430,27 +430,28 @@ database, and lists each with its size and the script that made it in
 
 Both SDC files were read back on the handed-off netlist and SPEF without a
 constraint that matches nothing, and at TT they give the same worst hold slack
-as the flow for ``core_clk`` and the scan clock (15.55 ps, which the flow reports
-as 15.6 ps).
+as the flow for ``core_clk`` and the scan clock (16.65 ps, which the flow reports
+as 16.6 ps).
 
 Hold report
 -----------
 
 The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout in S23, on its own extraction, reads
-8.2 ps at FF in both modes, 2.4 ps less than the hold report.
+Sign-off's own timing of the same layout in S25, on its own extraction, reads
+8.7 ps at FF in both modes, 1.1 ps less than the hold report in shift and 1.9 ps
+less in func.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     22.7           0                      62.2 (estimate)
-   func    TT     15.6           0                      30.5 (estimate)
-   func    FF     10.6           0                      11.4 (estimate)
-   shift   SS     22.7           0                      62.2 (estimate)
-   shift   TT     15.6           0                      30.5 (estimate)
-   shift   FF     10.6           0                      11.4 (estimate)
+   func    SS     19.7           0                      79.5 (estimate)
+   func    TT     16.6           0                      39.7 (estimate)
+   func    FF     10.6           0                      12.8 (estimate)
+   shift   SS     19.7           0                      79.5 (estimate)
+   shift   TT     16.6           0                      39.7 (estimate)
+   shift   FF     9.8            0                      12.8 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -458,18 +459,18 @@ Sign-off's own timing of the same layout in S23, on its own extraction, reads
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    187    15.60      0.10%
-   SRAM pins             985    60.30      0.39% (estimate)
-   scan chains           1,706  100.97     0.65%
-   other paths           708    45.94      0.30%
-   all                   3,586  222.81     1.44%, against the 9% limit
+   cross-domain paths    120    10.96      0.07%
+   SRAM pins             944    55.14      0.36% (estimate)
+   scan chains           2,302  135.23     0.87%
+   other paths           262    18.52      0.12%
+   all                   3,628  219.85     1.42%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
-the cause of 3,450 of them, and tracing what each chain drives agrees for 3,331.
-The other 88 were inserted by setup repair and are classed by tracing. Delay
+the cause of 3,585 of them, and tracing what each chain drives agrees for 3,573.
+The other 43 were inserted by setup repair and are classed by tracing. Delay
 cells that serve as plain buffers are not counted as hold buffers. Setup repair
-used 792 of them (0.30% of cell area), and 199 more sit at ports and on slow
+used 576 of them (0.22% of cell area), and 198 more sit at ports and on slow
 nets (0.08%).
 
 Changes from release 1.0
@@ -663,3 +664,70 @@ differences from release 1.2:
   cases in which the class 0 rule is still not kept (design review DR-39, DR-40
   and the rule 1 sequences of DR-35).
 
+
+Changes from release 1.3
+========================
+
+Release 1.4 adds a second promotion register to the refill unit (design review
+DR-49) and is laid out by the whole flow from synthesis on release 1.0's
+floorplan (run 34). The outline, the 452 pins with their shapes and order, and
+the power grid are those of every earlier release. Placement, clock tree and
+routing are new, so the chip takes the new netlist, parasitics, Liberty views,
+SDC files, abstract and scan chain table. The abstract differs from release
+1.3's only inside its 2 um edge band. The scan chains keep their balance, but
+the register domain's chain now runs from ``scan_in[1]`` to ``scan_out[1]``,
+where it used chain 15, and the core_clk chains hold 1,294 or 1,295 flops.
+
+The figures below compare the Liberty views of release 1.4 (run 34) with those of
+release 1.3 rebuilt from commit faf8abc, as ``flow/views_check.py`` and
+``flow/liberty_compare.py`` print them.
+
+.. table:: Clock insertion of the Liberty views, release 1.3 and 1.4 (ps)
+
+   ========== ================= ================= =================
+   Clock      SS                TT                FF
+   ========== ================= ================= =================
+   core_clk   210.3 to 259.3    158.6 to 199.8    128.6 to 167.4
+   (1.4)      214.8 to 269.8    163.2 to 206.2    133.2 to 175.1
+   pkt_clk    79.6 to 93.5      60.1 to 70.2      48.9 to 57.6
+   (1.4)      85.8 to 98.9      65.6 to 75.7      54.5 to 63.5
+   reg_clk    54.9 to 64.2      42.1 to 47.5      34.8 to 38.6
+   (1.4)      58.2 to 66.8      45.6 to 52.2      38.5 to 44.1
+   ========== ================= ================= =================
+
+.. table:: Latest clock-to-output at SS that moved by more than 10 ps (ps)
+
+   =================== =========== ===========
+   Port                Release 1.3 Release 1.4
+   =================== =========== ===========
+   ``egr_data``        544.7       592.7
+   ``egr_bytes``       407.2       429.2
+   ``egr_sop``         407.0       426.9
+   ``egr_idle``        405.3       421.4
+   ``egr_valid``       406.2       419.5
+   ``egr_container``   411.1       422.7
+   ``cred_init``       464.5       405.0
+   ``cred_cells``      454.4       417.6
+   ``cred_queue``      450.8       414.2
+   ``cred_valid``      437.7       403.8
+   ``ing_ready``       488.7       416.2
+   ``csr_ack``         509.8       412.3
+   ``csr_rdata``       504.4       455.9
+   =================== =========== ===========
+
+The egress port leaves later and the packet and register ports earlier, because
+their placement is new. Sign-off's worst output setup slack at SS over every
+output is 296.4 ps (S25). The input requirements move most on the resets and the mapper's ports:
+``reg_rst_n`` needs 87.7 ps more setup into reg_clk at SS (86.6 ps at most), 60.8
+ps more at TT and 44.8 ps more at FF, ``map_frame`` 35.1 ps more hold at SS (171.6
+ps at most) and ``map_cnt_valid`` 23.3 ps more (181.1 ps at most). ``map_req_valid``
+needs 75.3 ps less setup at SS and ``map_req_container`` 51.4 ps less,
+``pkt_rst_n`` 60.6 ps less into core_clk, ``scan_in`` 48 to 51 ps less, and
+``ing_sop`` 29.3 ps less setup and 22.9 ps more hold. Every other requirement
+moved by 23 ps or less.
+
+The ports behave as in release 1.3, with one difference. A container whose slot
+is refilled after a start or a late choice while the promotion register holds
+another container's take no longer gives idle words at its next boundary while
+a packet is stored (DR-49), and bursts of starts on other containers give the
+counts of the interface specification's new burst table, all within its limit.

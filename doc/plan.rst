@@ -458,8 +458,8 @@ the second moves up into the first when the first empties. If both promotion
 registers hold takes that are not admitted in that cycle, the promotion goes
 into the take arbiter's register, provided that register is free and the
 arbiter has no slot to pick. Otherwise the slot goes to EMPTY with its next head
-kept, and requests its take like any other. The take arbiter registers one of the requesting slots,
-class 0 slots first and containers in rotation, one cycle before admission, and
+kept, and requests its take like any other. The take arbiter registers one of
+the requesting slots, class 0 slots first and containers in rotation, one cycle before admission, and
 the chosen slot goes to PENDING in the following update. Its pick depends on
 registered state alone.
 
@@ -626,7 +626,8 @@ waits that other commands can cause.
    ============================================================== ======
 
 The arbiter's take of a newly stored packet waits behind at most one take of the
-promotion registers, the older one or an urgent one (section Slots). A take admitted in
+promotion registers, the older one or an urgent one (section Slots), unless
+urgent promotions follow one another (section Open points). A take admitted in
 cycle t writes ``u_qhead`` in t+2 and blocks admission there, so the take ahead
 can be blocked for two cycles by the two takes before it, and the arbiter's take
 then follows in the next cycle, three cycles after it could first go. This
@@ -787,11 +788,11 @@ Both promotion registers stay held, and a promotion then goes to the arbiter's
 register or leaves its slot EMPTY, only when two promotions wait for admission
 while a third comes. ``make bench-promotions`` counts such promotions in the
 sign-off runs of the testbench. Outside the limits of the word selection rule it
-found a slot left EMPTY so only in runs of starts or late choices of containers
+found a slot left EMPTY in this way only in runs of starts or late choices of containers
 requested one after another, which are bursts of starts or close to them, and a
 promotion in the arbiter's register also while a link write buffer drained. The
-reference model found no idle word at a binding boundary in those runs. No proof excludes
-the case at a binding boundary outside the limits.
+reference model found no idle word at a binding boundary in those runs. No
+proof excludes the case at a binding boundary outside the limits.
 
 A command admitted in d-1 writes ``u_qhead`` in d+1, before the promotion is
 known. The promotion's take is urgent in d+1 when its container is requested in

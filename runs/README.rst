@@ -690,6 +690,66 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,504.4
      - `s24.rst`_
+   * - 33
+     - second promotion register, ordered by age against the arbiter's register
+     - GDS
+     - +40.8 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,480.9
+     - `run33.rst`_; placed at 54.5%
+   * - 34
+     - release 1.4 (8df4387), the second register younger than the arbiter's
+     - GDS and views
+     - +59.9 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,512.8
+     - `run33.rst`_; placed at 54.5%, the abstract's pins equal release 1.3's
+   * - S25
+     - run 34's layout, whole run with --record, work tree at commit b911c4f
+     - SIGNOFF PASS
+     - +77.4 (sign-off)
+     - 0
+     - +8.7 (FF, both modes)
+     - not judged
+     - 0
+     - 15,512.8
+     - `s25.rst`_; mutants 12 and 104 survived
+   * - S26
+     - make signoff on a fresh clone of commit ebf7917
+     - SIGNOFF PASS, own checks passed
+     - +77.4 (sign-off)
+     - 0
+     - +8.7 (FF, both modes)
+     - not judged
+     - 0
+     - 15,512.8
+     - `s25.rst`_
+   * - CI
+     - .ci/run on a fresh clone of commit f73f510 with an empty HOME, beside S26
+     - passed in 17.0 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s25.rst`_
+   * - R7
+     - signoff run --release on S26's build
+     - SIGNOFF PASS with the release bars
+     - +77.4 (sign-off)
+     - 0
+     - +8.7 (FF, both modes)
+     - not judged
+     - 0
+     - 15,512.8
+     - `s25.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -717,3 +777,5 @@ last stage reached. A record follows for each run that decided something.
 .. _run28.rst: run28.rst
 .. _s23.rst: s23.rst
 .. _s24.rst: s24.rst
+.. _run33.rst: run33.rst
+.. _s25.rst: s25.rst
