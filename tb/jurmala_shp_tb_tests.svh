@@ -3171,6 +3171,241 @@
       refill_after_late_choice(i + 8, releases[i]);
   endtask
 
+  // Case E of the refill at a binding boundary. Container c holds three class 1 packets of 64 bytes at a quantum of
+  // 128 bytes and a 12-word class 3 packet at a quantum of 8,192. The first class 1 packet leaves early, so the start
+  // of the second at request s ends class 1's turn and its promotion is the take of the class 3 packet. Containers 5,
+  // 2, 7, 11 and 3 each hold two class 0 packets and start one at s-11, s-9, s-7, s-4 and s-2, so that their
+  // promotions hold the takes of the second, and containers 20 to 27 receive one class 0 packet each into empty
+  // queues, one every four cycles, whose takes go through the take arbiter. None of them is requested again.
+  // Container c is requested in every cycle from s, and the class 3 packet must start at s+4. The last word of
+  // container 20's packet goes release_at cycles after s, and the other seven packets follow it.
+  task automatic refill_after_full_start(int c, int release_at);
+    int containers[$] = '{c};
+    int starters[$] = '{5, 2, 7, 11, 3};
+    int leads[$] = '{11, 9, 7, 4, 2};
+    int receivers[$] = '{20, 21, 22, 23, 24, 25, 26, 27};
+    int others[$];
+    int from;
+    longint idle_before;
+    int idle;
+    int stored_id;
+    int start_request;
+    int boundary;
+    int first_start = -1;
+    int long_start = -1;
+    int next;
+    int at;
+    realtime phase;
+    map_mode = MAP_IDLE;
+    set_quantum(c * 4 + 1, 128);
+    set_quantum(c * 4 + 3, 8192);
+    for (int i = 0; i < 3; i++)
+      add_job(c * 4 + 1, 64);
+    wait_todo(2000);
+    wait_core(100);
+
+    // the first class 1 packet goes early, and 64 bytes of the quantum remain for the second
+    script_turns(containers, 4, 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+
+    // the class 3 packet arrives with the second class 1 packet already in the slot
+    add_job(c * 4 + 3, 192);
+    foreach (starters[i]) begin
+      add_job(starters[i] * 4, 64);
+      add_job(starters[i] * 4, 64);
+    end
+    wait_todo(2000);
+    stored_id = m.waiting[c * 4 + 3][0];
+    hold_last_queue = receivers[0] * 4;
+    foreach (receivers[i])
+      add_job(receivers[i] * 4, 64);
+    wait_engine(receivers[0] * 4, 3, 2000);
+    wait_core(150);
+
+    // the held word goes 0.6 to 0.9 ns after the core edge of its release cycle, as in case D
+    do begin
+      @(posedge pkt_clk);
+      phase = $realtime - core_edge_time - (51 + release_at) * core_period;
+      phase = phase - pkt_period * $floor(phase / pkt_period);
+    end while (phase < 0.6 || phase >= 0.9);
+
+    // counts, a frame, the five starts, then container c from s on
+    @(posedge core_clk);
+    start_request = cyc + 50;
+    boundary = start_request + 4;
+    from = m.started_classes[c].size();
+    idle_before = m.idle_words[c];
+    map_mode = MAP_SCRIPT;
+    for (int i = 0; i < 30; i++)
+      script_cycle(0, -1);
+    script_cycle(0, -1, c, MAX_COUNT);
+    foreach (starters[i])
+      script_cycle(0, -1, starters[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int t = 12; t > 0; t--) begin
+      next = -1;
+      foreach (leads[i])
+        if (leads[i] == t)
+          next = starters[i];
+      script_cycle(0, next);
+    end
+    for (int i = 0; i < 20; i++)
+      script_cycle(0, c);
+    while (cyc < start_request + release_at)
+      @(posedge core_clk);
+    hold_last_queue = -1;
+
+    // idle words are counted up to the class 3 start
+    wait_class_start(c, 1, from, 100, at);
+    if (at >= 0)
+      first_start = m.last_start[c];
+    wait_class_start(c, 3, from, 100, at);
+    if (at >= 0)
+      long_start = m.last_start[c];
+    idle = int'(m.idle_words[c] - idle_before);
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case E: container %0d, class 0 packets of containers 20 to 27 released at request %0d, class 3 packet stored at %0d started at %0d with the boundary at %0d, %0d idle words, classes started%s",
+             c, release_at, m.packets[stored_id].store_time, long_start, boundary, idle, class_runs(c, from, 4));
+    if (first_start != start_request)
+      tb_fail($sformatf("refill boundary, case E: container %0d did not start its class 1 packet at request %0d", c,
+                        start_request));
+    else if (long_start != boundary)
+      tb_fail($sformatf("refill boundary, case E: container %0d gave %0d idle words after its class 1 packet, requested in every cycle from %0d, while its class 3 packet stored at %0d waited (boundary at %0d)",
+                        c, idle, start_request, m.packets[stored_id].store_time, boundary));
+
+    // then the rest leaves
+    foreach (starters[i])
+      others.push_back(starters[i]);
+    foreach (receivers[i])
+      others.push_back(receivers[i]);
+    others.push_back(c);
+    script_turns(others, 8 * others.size(), 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
+  // Case F of the refill at a binding boundary, the late choice of case D with the starts and class 0 packets of
+  // case E. Container c is requested with a 12-word class 3 packet in progress, at a class 3 quantum of 8,192 bytes
+  // and with no further class 3 packet, so its round-robin choice waits for the request r of word 8. Its class 1
+  // packet of 64 bytes, at a quantum of 128, is stored some 250 cycles before r. Words 1 to 7 are requested from
+  // r-19 to r-13, the five starts come at r-11 to r-2, and container c is requested in every cycle from r on. The
+  // class 1 packet must start at r+5, right after the class 3 packet. The last word of container 20's packet goes
+  // release_at cycles after r, and the other seven packets follow it.
+  task automatic refill_after_full_choice(int c, int release_at);
+    int starters[$] = '{5, 2, 7, 11, 3};
+    int leads[$] = '{11, 9, 7, 4, 2};
+    int receivers[$] = '{20, 21, 22, 23, 24, 25, 26, 27};
+    int others[$];
+    int from = m.started_classes[c].size();
+    longint idle_before = m.idle_words[c];
+    int idle;
+    int stored_id;
+    int first_request;
+    int late_request;
+    int boundary;
+    int long_start = -1;
+    int chosen_start = -1;
+    int next;
+    int at;
+    realtime phase;
+    map_mode = MAP_IDLE;
+    set_quantum(c * 4 + 1, 128);
+    set_quantum(c * 4 + 3, 8192);
+    add_job(c * 4 + 3, 192);
+    wait_todo(2000);
+    wait_core(100);
+
+    // the class 1 packet arrives with the class 3 packet already in the slot
+    add_job(c * 4 + 1, 64);
+    foreach (starters[i]) begin
+      add_job(starters[i] * 4, 64);
+      add_job(starters[i] * 4, 64);
+    end
+    wait_todo(2000);
+    stored_id = m.waiting[c * 4 + 1][0];
+    hold_last_queue = receivers[0] * 4;
+    foreach (receivers[i])
+      add_job(receivers[i] * 4, 64);
+    wait_engine(receivers[0] * 4, 3, 2000);
+    wait_core(150);
+
+    // the held word goes 0.6 to 0.9 ns after the core edge of its release cycle, as in case D
+    do begin
+      @(posedge pkt_clk);
+      phase = $realtime - core_edge_time - (58 + release_at) * core_period;
+      phase = phase - pkt_period * $floor(phase / pkt_period);
+    end while (phase < 0.6 || phase >= 0.9);
+
+    // counts, a frame, words 1 to 7, the five starts, then words 8 to 12 and eight more requests
+    @(posedge core_clk);
+    first_request = cyc + 38;
+    late_request = first_request + 19;
+    boundary = late_request + 5;
+    map_mode = MAP_SCRIPT;
+    for (int i = 0; i < 30; i++)
+      script_cycle(0, -1);
+    script_cycle(0, -1, c, MAX_COUNT);
+    foreach (starters[i])
+      script_cycle(0, -1, starters[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int i = 0; i < 7; i++)
+      script_cycle(0, c);
+    for (int t = 12; t > 0; t--) begin
+      next = -1;
+      foreach (leads[i])
+        if (leads[i] == t)
+          next = starters[i];
+      script_cycle(0, next);
+    end
+    for (int i = 0; i < 13; i++)
+      script_cycle(0, c);
+    while (cyc < late_request + release_at)
+      @(posedge core_clk);
+    hold_last_queue = -1;
+
+    // idle words are counted up to the class 1 start
+    wait_class_start(c, 3, from, 100, at);
+    if (at >= 0)
+      long_start = m.last_start[c];
+    wait_class_start(c, 1, from, 100, at);
+    if (at >= 0)
+      chosen_start = m.last_start[c];
+    idle = int'(m.idle_words[c] - idle_before);
+    wait_script();
+    wait_core(20);
+    $display("RESULT refill boundary, case F: container %0d, class 0 packets of containers 20 to 27 released at request %0d, class 1 packet stored at %0d started at %0d with the boundary at %0d, %0d idle words, classes started%s",
+             c, release_at, m.packets[stored_id].store_time, chosen_start, boundary, idle, class_runs(c, from, 4));
+    if (long_start != first_request)
+      tb_fail($sformatf("refill boundary, case F: container %0d did not start its class 3 packet at request %0d", c,
+                        first_request));
+    else if (chosen_start != boundary)
+      tb_fail($sformatf("refill boundary, case F: container %0d gave %0d idle words after its class 3 packet, with the round-robin choice at request %0d, while its class 1 packet stored at %0d waited (boundary at %0d)",
+                        c, idle, late_request, m.packets[stored_id].store_time, boundary));
+
+    // then the rest leaves
+    foreach (starters[i])
+      others.push_back(starters[i]);
+    foreach (receivers[i])
+      others.push_back(receivers[i]);
+    others.push_back(c);
+    script_turns(others, 8 * others.size(), 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+  endtask
+
+  // cases E and F at the release offsets found in the simulator to meet both promotion registers held at the
+  // promotion, and their neighbours
+  task automatic refill_full_registers();
+    int releases[$] = '{-28, -27, -26, -25, -24};
+    int choosers[$] = '{30, 31, 43, 44, 45};
+    foreach (releases[i])
+      refill_after_full_start(i + 14, releases[i]);
+    foreach (releases[i])
+      refill_after_full_choice(choosers[i], releases[i]);
+  endtask
+
   // the offsets of the class 0 release (case A) and of the requests after the QUANTUM write (case B) that meet the
   // take of the refill were found in the simulator, and their neighbours are run too
   // the offsets of case C cover every cycle of a pair of packets, so that the write meets the cycle before the
@@ -3189,6 +3424,7 @@
     foreach (own_delays[i])
       refill_after_own_quantum(i + 32, own_delays[i]);
     refill_late_choices();
+    refill_full_registers();
     drain(10 * frame_length);
     check_counters("refill boundary");
     check_quiet("refill boundary");
@@ -3202,6 +3438,16 @@
     drain(10 * frame_length);
     check_counters("refill after a late choice");
     check_quiet("refill after a late choice");
+  endtask
+
+  task automatic test_refill_full();
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(64, 64, 64, 64);
+    eng_gap_percent = 0;
+    refill_full_registers();
+    drain(10 * frame_length);
+    check_counters("refill with full take registers");
+    check_quiet("refill with full take registers");
   endtask
 
   task automatic run_test();
@@ -3259,6 +3505,7 @@
       "deficit_wrap": test_deficit_wrap();
       "refill_boundary": test_refill_boundary();
       "refill_busy": test_refill_busy();
+      "refill_full": test_refill_full();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask
