@@ -276,13 +276,13 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        bursts of starts on other containers cost more (ten idle words after
        eleven starts).
      - serious
-     - None in the design. The single-port queue-state macro admits one take in
-       two cycles, and a write buffer with forwarding into the deficit, sweep
-       and register paths, or a second port, does not fit an ECO on the
-       released layout. The interface specification states the bound as a
-       third limit of its word selection rule (bursts of starts): a burst of
-       ``m`` starts on other containers costs a container at most ``m`` idle
-       words in its next 40 requests, none for ``m`` of 0 or 1.
+     - Bounded. The single-port queue-state macro admits one take in two
+       cycles. The interface specification states the bound as a third limit
+       of its word selection rule (bursts of starts): a burst of ``m`` starts
+       on other containers costs a container at most ``m`` idle words in its
+       next 40 requests, none for ``m`` of 0 or 1. Since release 1.5 the
+       container's request take refills its slot ahead of the burst's takes,
+       and the step counts no idle word for any ``m`` up to 11.
      - ``+test=take_wait``, whose step repeats the counts that the interface
        specification tabulates and holds every idle word to the bound
    * - DR-28
@@ -582,13 +582,16 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        waits behind the takes ahead of it, and up to three idle words
        follow while a packet stored hundreds of cycles before waits.
      - serious
-     - Fixed in release 1.3 and release 1.4. An urgent take of a promotion
-       register is admitted past that write, which is posted and written in
-       the next free cycle, also when the write is a QUANTUM command of the
-       take's own queue, whose word the take then uses (release 1.3). A
-       second promotion register takes a promotion that finds the first held,
-       and its take goes ahead of every take that is not urgent (release 1.4).
-     - ``+test=take_wait`` (its step ``refill_boundary``, cases A to D)
+     - Fixed in releases 1.3 to 1.5. An urgent take is admitted past that
+       write, which is posted and written in the next free cycle, also when
+       the write is a QUANTUM command of the take's own queue, whose word the
+       take then uses (release 1.3). A second promotion register takes a
+       promotion that finds the first held, and its take goes ahead of every
+       take that is not urgent (release 1.4). When all take registers hold
+       takes of containers that are not requested, the slot is left EMPTY, and
+       the container's next request takes it in its own update and offers the
+       take at once, ahead of every take that is not urgent (release 1.5).
+     - ``+test=take_wait`` (its step ``refill_boundary``, cases A to F)
 
 DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38 and DR-41 to DR-49 were fixed in
 the design, DR-39 and DR-40 are open, and
@@ -609,7 +612,10 @@ these findings were written. DR-47 to DR-49 come from traffic worked cycle by
 cycle through release 1.3's RTL before its layout, and each bench step was seen
 to fail on that RTL before its fix. The remainder of DR-49 came from the same
 kind of traffic worked through the signed-off release 1.3, and case D of its
-step failed on that RTL before the second promotion register was added. DR-27's limit still holds with the rule: the cause is
+step failed on that RTL before the second promotion register was added. Its
+last part came from traffic worked through release 1.4, with every take register
+held by takes of containers that were not requested, and cases E and F failed on
+that RTL before the request take was added. DR-27's limit still holds with the rule: the cause is
 the single port of ``u_qhead``, and ``+test=take_wait`` gives the interface's
 table. With 96-byte lead packets and pair 0 full, release 1.2 gave more idle
 words than the table, and the rule brings them back to it (a step of

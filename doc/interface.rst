@@ -350,19 +350,17 @@ The rule has three limits, and at a boundary inside any of them the choice is al
   idle words at its following boundaries while packets are stored. The rule does
   not bind at the container's boundaries in the 40 requests after that start.
   The limit applies for ``m`` of 2 or more. Inside it class 0 priority is not
-  kept and at most ``m`` idle words are given. With
-  ``m`` of 6, for example, the refill waits for the queue-state writes of the
-  takes ahead of it, and the container gives two idle words. From ``m`` of 7
-  the takes of the burst can fill every take register, and the refill is then
-  requested again from the take arbiter. In the
-  testbench run that checks this limit, ``m`` containers start one 64-byte
-  packet each (class 0, and class 1 in a second round) in consecutive cycles,
-  and the next container is then requested in each of 40 cycles with ten 64-byte
-  packets of the same class stored. Both rounds gave the same counts.
+  kept and at most ``m`` idle words are given. The block makes the refill take
+  again at each request of the container, ahead of the takes of the burst, and
+  the testbench run that checks this limit counts no idle word. In that run,
+  ``m`` containers start one 64-byte packet each (class 0, and class 1 in a
+  second round) in consecutive cycles, and the next container is then requested
+  in each of 40 cycles with ten 64-byte packets of the same class stored. Both
+  rounds gave the same counts.
 
   ===== == == == == == == == == == == == ==
   m     0  1  2  3  4  5  6  7  8  9  10 11
-  idle  0  0  0  0  0  0  2  5  8  0  10 10
+  idle  0  0  0  0  0  0  0  0  0  0  0  0
   ===== == == == == == == == == == == == ==
 
 The block does not keep the rule in three cases, which lose no data (design review DR-35,
@@ -371,7 +369,7 @@ look-ahead reads were deferred are requested in consecutive cycles, when contain
 starting packets in turn read one bank in every cycle while its write queue is full, and
 when urgent promotions of containers requested twice in a row keep a take for another
 container's packet waiting. In the testbench's cases of the last two, a class 0 packet
-stored 34 and 28 cycles before a boundary lost it, where ``B`` is 24.
+stored 34 and 29 cycles before a boundary lost it, where ``B`` is 24.
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
 1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its quantum

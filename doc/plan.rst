@@ -309,7 +309,7 @@ Admission and forwarding
 
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
-``u_qhead``, with one exception. An urgent take in a promotion register is
+``u_qhead``, with one exception. An urgent take is
 admitted in such a cycle when no posted write is held and the word written
 belongs to another queue or is written by a quantum command. The Q2 write then
 goes into a posted-write register of one entry and is written in the next cycle
@@ -329,7 +329,7 @@ the return FIFO holds nothing, no other register command is in Q1 or Q2, and its
 queue-state words are not written in that cycle, and forwarding covers the
 commands in Q1 and Q2. It goes ahead of takes once it has waited 16 cycles, so
 that a steady stream of takes cannot hold it off, and a take then waits one
-cycle. An urgent take of a promotion register still goes first until the
+cycle. An urgent take still goes first until the
 command has waited 31 cycles. Appends
 wait in an append register of their own, which takes the next append from the
 cell writer in the cycle after it empties.
@@ -419,8 +419,8 @@ turn and skip bits add 288 flops at 48 containers, which no synthesis has
 counted yet. Each container has one clock gate,
 enabled by any write to the container or by the synchronized core reset.
 Descriptors exist only for served containers. The order of the take registers
-(section Slots) adds three flops in the refill unit and the second promotion
-register 22, and the return FIFO of 33
+(section Slots) adds three flops in the refill unit, the second promotion
+register 22 and the express register 21, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
 each descriptor 48. The posted-write register of the queue manager (section
 Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,340
@@ -450,22 +450,35 @@ An EMPTY slot whose queue has a valid next head requests a take. The next head
 of a class is delivered by a take (the next-packet field of the packet it took)
 or by an append to an empty queue (the appended packet).
 
-Takes reach the queue manager by three registers. A promotion registers the take
+Takes reach the queue manager by four registers. A promotion registers the take
 of its own slot's next head in the same update, and the slot goes straight to
-PENDING. It uses the first promotion register when that is free or its take is
-admitted in that cycle, and the second promotion register otherwise. The take of
-the second moves up into the first when the first empties. If both promotion
-registers hold takes that are not admitted in that cycle, the promotion goes
-into the take arbiter's register, provided that register is free and the
-arbiter has no slot to pick. Otherwise the slot goes to EMPTY with its next head
-kept, and requests its take like any other. The take arbiter registers one of
-the requesting slots, class 0 slots first and containers in rotation, one cycle before admission, and
+PENDING. A promotion is made when one of the two promotion registers is empty,
+or when both hold takes and the take arbiter's register is empty with no slot to
+pick. These conditions use registered state only, because the admission of a
+take in that cycle depends on the request take below. The promotion uses the
+first promotion register when that is free or its take is admitted in that
+cycle, the second promotion register otherwise, and the arbiter's register when
+both promotion registers keep their takes. The take of the second moves up into
+the first when the first empties. Without a promotion the slot goes to EMPTY
+with its next head kept, and requests its take like any other.
+
+The update of a request takes an EMPTY slot of the requested container whose
+queue has a valid next head, class 0 first, as the take arbiter would pick it.
+This request take is offered to the queue manager in the same cycle, and the
+express register holds it when it is not admitted then. It reaches the
+descriptor as the pick of its cycle, so the arbiter picks nothing in that cycle,
+and the slot goes to PENDING in the following update. No request take is made
+while the express register holds one, or for a container that the pick of the
+cycle before names. The take arbiter registers one of the requesting slots,
+class 0 slots first and containers in rotation, one cycle before admission, and
 the chosen slot goes to PENDING in the following update. Its pick depends on
 registered state alone.
 
 An urgent take is offered first, and otherwise the older take. A take is urgent
 from the first cycle in which its container is requested while it waits,
-because that container may reach its next boundary within three requests. The
+because that container may reach its next boundary within three requests. A
+request take is urgent from its first cycle, and only the urgent takes of the
+other registers, which are older, go ahead of it. The
 first promotion register is older than the second. The take of the second
 counts as younger than the arbiter's take, also after it moves up, so it goes
 ahead of the arbiter's take only while it is urgent and the arbiter's take is
@@ -626,8 +639,9 @@ waits that other commands can cause.
    ============================================================== ======
 
 The arbiter's take of a newly stored packet waits behind at most one take of the
-promotion registers, the older one or an urgent one (section Slots), unless
-urgent promotions follow one another (section Open points). A take admitted in
+other registers, the older one or an urgent one (section Slots), unless urgent
+takes follow one another (section Open points). When the packet's own container
+is requested first, its request take serves the slot in that update. A take admitted in
 cycle t writes ``u_qhead`` in t+2 and blocks admission there, so the take ahead
 can be blocked for two cycles by the two takes before it, and the arbiter's take
 then follows in the next cycle, three cycles after it could first go. This
@@ -776,23 +790,29 @@ Q0 in d+1 and its candidate is usable from d+4, which is the next boundary of a
 container requested in every cycle with 64-byte packets. The own look-ahead of
 the promotion can delay the take by a cycle when it uses the same link macro, but
 only for packets of three or more cells, whose next boundary is at least d+5.
-When the first promotion register still holds an earlier take, the promotion
-goes into the second, so it has a register whatever takes the first and the
-arbiter's register hold. It becomes urgent in the first cycle in which its
-container is requested again, and then goes ahead of every take that is not
-urgent. Only an urgent take of the first or of the arbiter's register goes
-ahead of it. A container requested in every second cycle with 64-byte packets
-has its next boundary in d+8, which leaves the take four cycles to wait.
+The promotion's take becomes urgent in the first cycle in which its container
+is requested again, and then goes ahead of every take that is not urgent. Only
+older urgent takes go ahead of it. A container requested in every second cycle
+with 64-byte packets has its next boundary in d+8, which leaves the take four
+cycles to wait.
 
-Both promotion registers stay held, and a promotion then goes to the arbiter's
-register or leaves its slot EMPTY, only when two promotions wait for admission
-while a third comes. ``make bench-promotions`` counts such promotions in the
-sign-off runs of the testbench. Outside the limits of the word selection rule it
-found a slot left EMPTY in this way only in runs of starts or late choices of containers
-requested one after another, which are bursts of starts or close to them, and a
-promotion in the arbiter's register also while a link write buffer drained. The
-reference model found no idle word at a binding boundary in those runs. No
-proof excludes the case at a binding boundary outside the limits.
+When the registers hold other takes, the promotion is not made and the slot
+goes to EMPTY. The next request of the container, in update r, then makes the
+slot's request take, which can enter Q0 in r, and its candidate is usable from
+r+3. The container's next boundary comes at least three requests after r, so the
+candidate is in time whatever takes the other registers hold. For a container
+requested in every cycle r is d+1, the cycle in which the promotion's take would
+have entered Q0. A late choice, whose boundary is one request later, and any
+EMPTY slot with a stored packet at a request of its container are served in the
+same way, class 0 first.
+
+A request take misses update r only when the queue manager admits no take in r
+(a posted write of the cycle before, five queued returns, a register command
+that has waited 31 cycles), when a look-ahead holds its link macro, or when an
+older urgent take goes first. It then waits in the express register. ``make
+bench-promotions`` counts such takes in the sign-off runs of the testbench, and
+the reference model found no idle word at a binding boundary in those runs. No
+proof excludes one.
 
 A command admitted in d-1 writes ``u_qhead`` in d+1, before the promotion is
 known. The promotion's take is urgent in d+1 when its container is requested in
@@ -805,12 +825,12 @@ that writes the promoted queue's word still delays the take by a cycle, and both
 run only inside the payoff limit of the word selection rule. After a late choice, or at the start of a packet of three or more cells,
 the take can be admitted in d+1 or d+2. A look-ahead reservation of its macro can
 hold it in d+1 only, and in d+2 it is admitted past the write of a command
-admitted in d. A burst of starts on other containers in consecutive cycles can
-still delay it, because the posted-write register holds one word and the
-promotion registers hold two takes. The interface
-specification bounds the idle words of such a burst as a limit of its word
-selection rule (bursts of starts), with counts from a directed step of
-``+test=take_wait``.
+admitted in d. A burst of starts on other containers in consecutive cycles fills
+the take registers, and the container's request takes then refill its slot. In
+the directed step of ``+test=take_wait`` for this case no burst of 0 to 11
+starts cost an idle word. The interface specification keeps its limit of the
+word selection rule for such bursts (bursts of starts), because a request take
+can still wait behind a posted write or an older urgent take.
 
 Each take reads and writes ``u_qhead``, a single-port macro, so the queue manager
 admits at most one take in two cycles over any interval longer than a few cycles.
@@ -1081,7 +1101,8 @@ of the request loop and the egress pipeline) cannot fill and are not listed.
      - promotion (``promote_load``)
      - admission (``promote_go``, ``second_go``)
      - loads only when one of the two is empty or leaving, and
-       ``promote_free`` holds back the promotion otherwise
+       ``promote_free`` holds back the promotion unless one is empty or the
+       arbiter's register takes it
    * - take arbiter register
      - ``u_refill.chosen_held``
      - 1 take
@@ -1090,6 +1111,12 @@ of the request loop and the egress pipeline) cannot fill and are not listed.
      - admission (``chosen_go``)
      - ``pick`` only when empty or leaving, ``promote_overflow`` only under
        ``promote_free``, which then excludes a pick
+   * - express register
+     - ``u_refill.express_held``
+     - 1 take
+     - request take not admitted in its update (``request_take_valid``)
+     - admission (``express_go``)
+     - the descriptor makes no request take while it is held
    * - class 0 slot of each container
      - ``u_prefetch.slot0[c].state``
      - 1 packet
@@ -1593,8 +1620,8 @@ request does, so the model already contains it and was not changed for it.
 
 The model has five slot states. Its WANT state is the RTL's EMPTY slot with a
 valid next head, and the model admits a take straight from WANT into Q0. The RTL
-passes every take through a promotion register or the take arbiter's
-register instead, and a take can wait there for a cycle or more. The model
+passes every take through a promotion register, the take arbiter's register
+or the express register instead, and a take can wait there for a cycle or more. The model
 therefore checks the order and ownership rules with takes that are admitted at
 once, and the take registers, with their order and their hold under a
 look-ahead conflict, are covered only by the testbench. The WAIT state of the
@@ -1909,17 +1936,15 @@ Open points
 
 These points are known to be open in the current design and its trial runs.
 
-* Bursts of starts. An urgent promotion's take is admitted past the ``u_qhead``
-  write of the command admitted in d-1. The posted-write register holds one word
-  and the take registers three takes, so a burst of starts on other containers in
-  consecutive cycles can still make a container requested in every cycle with
-  64-byte packets get its candidate late, and the interface specification states
-  the bound. In a step of ``+test=take_wait``, ``m`` containers start a 64-byte
-  packet each in consecutive cycles and the next container is then requested in
-  each of 40 cycles: it gives 0, 0, 0, 0, 0, 0, 2, 5, 8, 0, 10 and 10 idle words
-  for ``m`` from 0 to 11, with class 0 and with class 1 alike. The bench model allows
-  these idle words only while that step runs and flags every other idle word
-  with a packet stored.
+* Bursts of starts. An urgent take is admitted past the ``u_qhead`` write of
+  the command admitted in the cycle before, but the posted-write register holds
+  one word, so a request take after a burst of starts on other containers can
+  still wait behind it, and the interface specification keeps the bound. In a
+  step of ``+test=take_wait``, ``m`` containers start a 64-byte packet each in
+  consecutive cycles and the next container is then requested in each of 40
+  cycles: it gives no idle word for ``m`` from 0 to 11, with class 0 and with
+  class 1 alike. The bench model allows idle words inside the bound only while
+  that step runs and flags every other idle word with a packet stored.
 * Deferred look-aheads requested in a row (design review DR-35). A
   look-ahead gives way to a take or a write buffer drain on its macro, but it
   is read in the cycle after its container's next request. When the containers
@@ -1940,13 +1965,13 @@ These points are known to be open in the current design and its trial runs.
   ``+test=bank_burst`` (``make bench-open``) container 45 sends an idle word
   with a class 0 packet stored 34 cycles before the boundary, where B is 24.
   Release 1.2 fails the same way. No data is lost.
-* An arbiter's take behind urgent promotions (design review DR-40). A take in
+* An arbiter's take behind urgent takes (design review DR-40). A take in
   the arbiter's register becomes urgent only when its container is requested,
   which for a container with no packet in progress is its boundary. Promotions
-  of containers requested twice in a row are urgent at once and go first, so a
-  run of them holds the arbiter's take. In ``+test=promotion_stream`` (``make
-  bench-open``) container 45 sends an idle word with a class 0 packet stored 28
-  cycles before the boundary. Making the arbiter's take urgent once a promotion
+  of containers requested twice in a row, and request takes, are urgent at once
+  and go first, so a run of them holds the arbiter's take. In
+  ``+test=promotion_stream`` (``make bench-open``) container 45 sends an idle
+  word with a class 0 packet stored 29 cycles before the boundary. Making the arbiter's take urgent once a promotion
   has gone ahead of it removed the idle word but changed the idle words of the
   bursts of starts in ``+test=take_wait`` against the interface's table, so it
   was not taken. Release 1.2 fails the same way.

@@ -536,6 +536,14 @@ module jurmala_shp #(
   logic         promote_double;
   logic         promote_clear;
   logic         promote_free;
+  logic         request_take_valid;
+  logic [7:0]   request_take_queue;
+  logic [8:0]   request_take_cell;
+  logic         request_take_round;
+  logic         request_take_double;
+  logic         request_take_clear;
+  logic [2:0]   request_take_skip;
+  logic         express_held;
   logic [63:0]  slot_request;
   logic [63:0]  rotation_request;
   logic [575:0] slot_cell;
@@ -576,6 +584,14 @@ module jurmala_shp #(
     .promote_double   (promote_double),
     .promote_clear    (promote_clear),
     .promote_free     (promote_free),
+    .request_take_valid (request_take_valid),
+    .request_take_queue (request_take_queue),
+    .request_take_cell (request_take_cell),
+    .request_take_round (request_take_round),
+    .request_take_double (request_take_double),
+    .request_take_clear (request_take_clear),
+    .request_take_skip (request_take_skip),
+    .express_held     (express_held),
     .slot_request     (slot_request),
     .rotation_request (rotation_request),
     .slot_cell        (slot_cell),
@@ -660,6 +676,14 @@ module jurmala_shp #(
     .promote_double       (promote_double),
     .promote_clear        (promote_clear),
     .promote_free         (promote_free),
+    .request_take_valid   (request_take_valid),
+    .request_take_queue   (request_take_queue),
+    .request_take_cell    (request_take_cell),
+    .request_take_round   (request_take_round),
+    .request_take_double  (request_take_double),
+    .request_take_clear   (request_take_clear),
+    .request_take_skip    (request_take_skip),
+    .express_held         (express_held),
     .slot_request         (slot_request),
     .rotation_request     (rotation_request),
     .slot_cell            (slot_cell),

@@ -55,6 +55,14 @@ module shp_prefetch #(
   output logic         promote_double,
   output logic         promote_clear,
   input  logic         promote_free,
+  output logic         request_take_valid,
+  output logic [7:0]   request_take_queue,
+  output logic [8:0]   request_take_cell,
+  output logic         request_take_round,
+  output logic         request_take_double,
+  output logic         request_take_clear,
+  output logic [2:0]   request_take_skip,
+  input  logic         express_held,
   output logic [63:0]  slot_request,
   output logic [63:0]  rotation_request,
   output logic [575:0] slot_cell,
@@ -205,6 +213,7 @@ module shp_prefetch #(
   logic         sel_rotation_round;
   logic         sel_rotation_double;
   logic         sel_rotation_clear;
+  logic         sel_rotation_keep;
   logic [63:0]  rotation_clear;
   logic [2:0]   sel_rotation_skip;
   logic         sel_positive;
@@ -230,6 +239,7 @@ module shp_prefetch #(
     sel_rotation_round = '0;
     sel_rotation_double = '0;
     sel_rotation_clear = 1'b0;
+    sel_rotation_keep = 1'b0;
     sel_rotation_skip = '0;
     sel_positive = 1'b0;
     merge_packet = '0;
@@ -252,6 +262,7 @@ module shp_prefetch #(
       sel_rotation_round = sel_rotation_round | (rotation_round[index] & request_read_q[3][index]);
       sel_rotation_double = sel_rotation_double | (rotation_double[index] & request_read_q[3][index]);
       sel_rotation_clear = sel_rotation_clear | (rotation_clear[index] & request_read_q[3][index]);
+      sel_rotation_keep = sel_rotation_keep | (rotation_keep[index] & request_read_q[3][index]);
       sel_rotation_skip = sel_rotation_skip | (rotation_skip[3 * index +: 3] & {3{request_read_q[3][index]}});
       sel_positive = sel_positive | (rotation_positive[index] & request_read_q[3][index]);
       merge_packet = merge_packet | (packet[index] & {$bits(packet_t){merge_select[index]}});
@@ -311,6 +322,7 @@ module shp_prefetch #(
   logic         start;
   logic         defer;
   logic         late_choice;
+  logic         take_slot0;
   slot_t        started;
   logic [8:0]   start_words_left;
   logic [8:0]   start_cells;
@@ -355,6 +367,19 @@ module shp_prefetch #(
   assign promote_round = !start0 & sel_rotation_round;
   assign promote_double = !start0 & sel_rotation_double;
   assign promote_clear = !start0 & sel_rotation_clear;
+
+  // request take: an empty slot of the container requested now is taken in this update as the arbiter would pick it,
+  // class 0 first, unless the pick of the cycle before, which the descriptor applies now, has that container, or the
+  // express register still holds a take
+  assign take_slot0 = (sel_slot0.state == EMPTY) & sel_hints.valid[0];
+  assign request_take_valid = request_q & served & (take_slot0 | ((sel_slotr.state == EMPTY) & (|sel_hints.valid[3:1])))
+                              & !(choose_valid & (choose_container == request_container_q)) & !express_held;
+  assign request_take_queue = {request_container_q, take_slot0 ? 2'd0 : sel_rotation_class};
+  assign request_take_cell = take_slot0 ? sel_hints.head[8:0] : sel_rotation_cell;
+  assign request_take_round = !take_slot0 & sel_rotation_round;
+  assign request_take_double = !take_slot0 & sel_rotation_double;
+  assign request_take_clear = !take_slot0 & !sel_rotation_keep;
+  assign request_take_skip = take_slot0 ? 3'd0 : sel_rotation_skip;
   assign out_cell = start ? started.first : now.cells[8:0];
   assign out_odd = start ? 1'b0 : now.odd;
   assign out_last = start ? (start_words_left == 9'd0) : sel_last;

@@ -25,6 +25,14 @@ module shp_refill (
   input  logic         promote_double,
   input  logic         promote_clear,
   output logic         promote_free,
+  input  logic         request_take_valid,
+  input  logic [7:0]   request_take_queue,
+  input  logic [8:0]   request_take_cell,
+  input  logic         request_take_round,
+  input  logic         request_take_double,
+  input  logic         request_take_clear,
+  input  logic [2:0]   request_take_skip,
+  output logic         express_held,
 
   input  logic [63:0]  slot_request,
   input  logic [63:0]  rotation_request,
@@ -106,8 +114,26 @@ module shp_refill (
   logic        chosen_stays;
   logic        chosen_urgent;
   logic        chosen_hot;
+  logic        chosen_first;
   logic        promote_ok;
   logic        chosen_ok;
+
+  logic [7:0]  express_queue_q;
+  logic [8:0]  express_cell_q;
+  logic        express_round_q;
+  logic        express_double_q;
+  logic        express_clear_q;
+  logic [7:0]  express_queue;
+  logic [8:0]  express_cell;
+  logic        express_round;
+  logic        express_double;
+  logic        express_clear;
+  logic        express_conflict;
+  logic        express_ok;
+  logic        express_first;
+  logic        express_go;
+  logic        other_hot;
+  logic        admit;
 
   logic [5:0]  last;
   logic        rotation;
@@ -152,25 +178,35 @@ module shp_refill (
   // next boundary first; urgent takes go first, and otherwise the older of the first and the arbiter's register
   // a promotion that finds the first register held takes the second, which moves up when the first leaves and counts
   // as younger than the arbiter's take, so that an arbiter's take waits behind one older promotion at most
-  // with both held a promotion takes the arbiter's register when that has nothing to pick
+  // with both held a promotion takes the arbiter's register when that has nothing to pick, and otherwise its slot is
+  // left empty, which the request take of its container's next request serves
   // a take also waits while its macro's write buffer must drain, which only cycles without a read allow
   assign promote_conflict = look_block[promote_cell_q[8]] | !link_room[promote_cell_q[8]];
   assign second_conflict = look_block[second_cell[8]] | !link_room[second_cell[8]];
   assign chosen_conflict = look_block[chosen_cell[8]] | !link_room[chosen_cell[8]];
+  assign express_conflict = look_block[express_cell[8]] | !link_room[express_cell[8]];
   assign promote_hot = promote_urgent | (request_valid & (request_container == promote_queue_q[7:2]));
   assign second_hot = second_urgent | (request_valid & (request_container == second_queue[7:2]));
   assign chosen_hot = chosen_urgent | (request_valid & (request_container == chosen_queue[7:2]));
   assign promote_ok = promote_held & !promote_conflict;
   assign second_ok = second_held & !second_conflict;
   assign chosen_ok = chosen_held & !chosen_conflict;
+  assign express_ok = (express_held | request_take_valid) & !express_conflict;
 
-  assign promote_first = promote_ok
+  // the express take's container is requested in its first cycle, so it is always urgent, and only the urgent takes
+  // of the other registers, which are older, go ahead of it
+  assign other_hot = (promote_ok & promote_hot) | (second_ok & second_hot) | (chosen_ok & chosen_hot);
+  assign express_first = express_ok & !other_hot;
+  assign promote_first = promote_ok & !express_first
                          & !(second_ok & second_hot & !promote_hot)
                          & !(chosen_ok & ((chosen_hot & !promote_hot) | ((chosen_hot == promote_hot) & chosen_older)));
-  assign second_first = second_ok & !promote_first & !(chosen_ok & !(second_hot & !chosen_hot));
-  assign promote_go = promote_first & (take_ready | (take_refill & refill_ready));
-  assign second_go = second_first & (take_ready | (take_refill & refill_ready));
-  assign chosen_go = chosen_held & !chosen_conflict & take_ready & !promote_first & !second_first;
+  assign second_first = second_ok & !express_first & !promote_first & !(chosen_ok & !(second_hot & !chosen_hot));
+  assign chosen_first = chosen_ok & !express_first & !promote_first & !second_first;
+  assign admit = take_ready | (take_refill & refill_ready);
+  assign promote_go = promote_first & admit;
+  assign second_go = second_first & admit;
+  assign chosen_go = chosen_first & admit;
+  assign express_go = express_first & admit;
 
   assign promote_stays = promote_held & !promote_go;
   assign second_stays = second_held & !second_go;
@@ -179,7 +215,9 @@ module shp_refill (
   assign promote_overflow = promote & promote_stays & second_stays;
   assign second_shift = !promote_stays & second_stays;
   assign second_load = promote_load & (promote_stays | second_stays);
-  assign promote_free = !(promote_stays & second_stays) | ((!chosen_held | chosen_go) & !found_any);
+  // the descriptor's promotion follows registered state only, since admission now depends on the request take; a
+  // promotion refused while a register leaves is served by the request take of its container's next request
+  assign promote_free = !(promote_held & second_held) | (!chosen_held & !found_any);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -219,7 +257,31 @@ module shp_refill (
     end
   end
 
+  // express register: the request take (the take of the requested container's empty slot) is offered in its own
+  // update and held here when it is not admitted then; the descriptor offers no other request take while it is held
+  assign express_queue = express_held ? express_queue_q : request_take_queue;
+  assign express_cell = express_held ? express_cell_q : request_take_cell;
+  assign express_round = express_held ? express_round_q : request_take_round;
+  assign express_double = express_held ? express_double_q : request_take_double;
+  assign express_clear = express_held ? express_clear_q : request_take_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      express_held <= 1'b0;
+    end else begin
+      express_held <= (express_held | request_take_valid) & !express_go;
+    end
+    if (!express_held) begin
+      express_queue_q <= request_take_queue;
+      express_cell_q <= request_take_cell;
+      express_round_q <= request_take_round;
+      express_double_q <= request_take_double;
+      express_clear_q <= request_take_clear;
+    end
+  end
+
   // other takes: class 0 slots first, round robin over the containers, one cycle ahead of admission
+  // a request take is passed to the descriptor as the pick of its cycle, so the arbiter then waits
   assign rotation = !(|slot_request);
   assign requests = (rotation ? rotation_request : slot_request) & ~(choose_valid ? (64'd1 << choose_container) : 64'd0);
   assign above = requests & ~((64'd2 << last) - 64'd1);
@@ -242,7 +304,7 @@ module shp_refill (
   end
 
   assign winner = found_above ? index_above : index_any;
-  assign pick = found_any & (!chosen_held | chosen_go);
+  assign pick = found_any & (!chosen_held | chosen_go) & !request_take_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -251,7 +313,7 @@ module shp_refill (
       last <= '0;
     end else begin
       chosen_held <= pick | promote_overflow | (chosen_held & !chosen_go);
-      choose_valid <= pick;
+      choose_valid <= pick | request_take_valid;
       if (pick) begin
         last <= winner;
       end
@@ -269,7 +331,12 @@ module shp_refill (
       chosen_double <= rotation & rotation_double[winner];
       chosen_clear <= rotation & !rotation_keep[winner];
     end
-    if (pick) begin
+    if (request_take_valid) begin
+      choose_container <= request_take_queue[7:2];
+      choose_rotation <= request_take_queue[1:0] != 2'd0;
+      choose_class <= request_take_queue[1:0];
+      choose_skip <= request_take_skip;
+    end else if (pick) begin
       choose_container <= winner;
       choose_rotation <= rotation;
       choose_class <= rotation ? rotation_class[2 * winner +: 2] : 2'd0;
@@ -278,15 +345,15 @@ module shp_refill (
   end
 
   // the queue manager admits the take that is not blocked by a look-ahead of its macro
-  assign take_valid = promote_ok | second_ok | chosen_ok;
-  assign take_queue = promote_first ? promote_queue_q : second_first ? second_queue : chosen_queue;
-  assign take_cell = promote_first ? promote_cell_q : second_first ? second_cell : chosen_cell;
-  assign take_round = promote_first ? promote_round_q : second_first ? second_round : chosen_round;
-  assign take_double = promote_first ? promote_double_q : second_first ? second_double : chosen_double;
-  assign take_clear = promote_first ? promote_clear_q : second_first ? second_clear : chosen_clear;
+  assign take_valid = promote_ok | second_ok | chosen_ok | express_ok;
+  assign take_queue = express_first ? express_queue : promote_first ? promote_queue_q : second_first ? second_queue : chosen_queue;
+  assign take_cell = express_first ? express_cell : promote_first ? promote_cell_q : second_first ? second_cell : chosen_cell;
+  assign take_round = express_first ? express_round : promote_first ? promote_round_q : second_first ? second_round : chosen_round;
+  assign take_double = express_first ? express_double : promote_first ? promote_double_q : second_first ? second_double : chosen_double;
+  assign take_clear = express_first ? express_clear : promote_first ? promote_clear_q : second_first ? second_clear : chosen_clear;
 
-  // an urgent take of a promotion register may read past another queue's write in the queue manager
-  assign take_refill = (promote_first & promote_hot) | (second_first & second_hot);
-  assign refill_queue = second_first ? second_queue : promote_queue_q;
+  // an urgent take may read past another queue's write in the queue manager
+  assign take_refill = (promote_first & promote_hot) | (second_first & second_hot) | (chosen_first & chosen_hot) | express_first;
+  assign refill_queue = take_queue;
 
 endmodule

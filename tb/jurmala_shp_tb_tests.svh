@@ -1452,7 +1452,7 @@
   endtask
 
   // idle words of the interface's table for bursts of starts, by burst length
-  int burst_table[12] = '{0, 0, 0, 0, 0, 0, 2, 5, 8, 0, 10, 10};
+  int burst_table[12] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
 
   // a burst of starts ahead of a container requested in each of 40 cycles with ten 64-byte packets stored
   // every lead container (-1 for a cycle without a request) holds a second packet, so that its start asks for a take
@@ -1514,7 +1514,15 @@
       tb_fail($sformatf("bursts of starts: limits %0d in force", m.limits_at(cyc)));
     m.burst_limit_on = 1;
     if (inject == "burst_bound")
-      m.burst_slack = -1;
+      m.burst_slack = -2;
+`ifdef JURMALA_SHP_RTL
+`ifndef VERILATOR
+    // the bad input also turns off the request takes, without which the bursts give idle words that the tightened
+    // bound refuses
+    if (inject == "burst_bound")
+      force dut.u_prefetch.request_take_valid = 1'b0;
+`endif
+`endif
     for (int klass = 0; klass < 2; klass++) begin
       counts = "";
       for (int size = 0; size < 12; size++) begin
@@ -1533,6 +1541,11 @@
     $display("RESULT bursts of starts: a start two cycles before a burst of one gave %0d idle words", idle);
     $display("RESULT bursts of starts: %0d idle words inside the limit", m.exempt_burst);
     m.burst_limit_on = 0;
+`ifdef JURMALA_SHP_RTL
+`ifndef VERILATOR
+    release dut.u_prefetch.request_take_valid;
+`endif
+`endif
     foreach (m.burst_left[c])
       m.burst_left[c] = 0;
   endtask

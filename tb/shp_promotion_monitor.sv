@@ -1,5 +1,6 @@
-// promotions that find both promotion registers held, bound into the block by the simulator target
-// bench-promotions alone, because it reads the reference model's limits through the testbench's scope
+// promotions that find both promotion registers held, and request takes not admitted in their own update, bound into
+// the block by the simulator target bench-promotions alone, because it reads the reference model's limits through
+// the testbench's scope
 module shp_promotion_monitor (
   input logic core_clk
 );
@@ -8,8 +9,11 @@ module shp_promotion_monitor (
   int second;
   int arbiter;
   int refused;
+  int taken;
+  int held;
   int arbiter_bound;
   int refused_bound;
+  int held_bound;
   bit bound;
 
   always @(posedge core_clk)
@@ -20,11 +24,8 @@ module shp_promotion_monitor (
         wanted++;
         if (!u_prefetch.promote_free) begin
           refused++;
-          if (bound) begin
+          if (bound)
             refused_bound++;
-            if (refused_bound <= 3)
-              $display("RESULT promotion refused at %0d, container %0d", jurmala_shp_tb.cyc, u_prefetch.request_container_q);
-          end
         end
       end
       if (u_refill.second_load)
@@ -34,11 +35,23 @@ module shp_promotion_monitor (
         if (bound)
           arbiter_bound++;
       end
+      if (u_refill.request_take_valid) begin
+        taken++;
+        if (!u_refill.express_go) begin
+          held++;
+          if (bound) begin
+            held_bound++;
+            if (held_bound <= 3)
+              $display("RESULT promotion monitor: request take of queue %0d not admitted at %0d", u_refill.request_take_queue,
+                       jurmala_shp_tb.cyc);
+          end
+        end
+      end
     end
 
   final
-    $display("RESULT promotions %0d: second register %0d, arbiter's register %0d, refused %0d; outside the limits %0d and %0d",
-             wanted, second, arbiter, refused, arbiter_bound, refused_bound);
+    $display("RESULT promotions %0d: second register %0d, arbiter's register %0d, refused %0d (outside the limits %0d and %0d); request takes %0d, not admitted in their update %0d (%0d outside the limits)",
+             wanted, second, arbiter, refused, arbiter_bound, refused_bound, taken, held, held_bound);
 
 endmodule
 

@@ -14,6 +14,15 @@ module shp_store_checks (
     return 0;
   endfunction
 
+  // a store that a write can pass through only while it is empty, so a write finding it full is lost
+  function automatic int fault_passing(int depth, int level, int writes, int reads);
+    if (level + writes > depth)
+      return 1;
+    if (reads > level + writes)
+      return 2;
+    return 0;
+  endfunction
+
   // a choice between the two words inside the format is padded to the longer word in Verilator
   function automatic void report(int code, string name);
     if (code == 1)
@@ -25,6 +34,10 @@ module shp_store_checks (
   `define STORE_CHECK(name, depth, level, writes, reads) \
     if (fault(depth, level, writes, reads) != 0) \
       report(fault(depth, level, writes, reads), name)
+
+  `define STORE_CHECK_PASSING(name, depth, level, writes, reads) \
+    if (fault_passing(depth, level, writes, reads) != 0) \
+      report(fault_passing(depth, level, writes, reads), name)
 
   // checks start once the reset has been seen, since the state before it is arbitrary
   bit core_started;
@@ -40,9 +53,11 @@ module shp_store_checks (
             int'(u_refill.promote_go) + int'(u_refill.second_go));
       `STORE_CHECK("take arbiter register", 1, int'(u_refill.chosen_held), int'(u_refill.pick) + int'(u_refill.promote_overflow),
             int'(u_refill.chosen_go));
+      `STORE_CHECK_PASSING("express register", 1, int'(u_refill.express_held), int'(u_refill.request_take_valid), int'(u_refill.express_go));
     end
 
   `undef STORE_CHECK
+  `undef STORE_CHECK_PASSING
 
   // the design's assertions print their own message, but the verdict does not count the simulator's errors, so each
   // one is asserted again here and its failures are counted

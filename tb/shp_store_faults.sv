@@ -152,6 +152,14 @@ module shp_store_faults #(
           settle();
           `STORE_DRAIN(core_clk, !u_refill.chosen_held, u_refill.chosen_go)
         end
+        "express_over": begin
+          settle();
+          `STORE_FILL(core_clk, u_refill.request_take_valid, u_refill.express_go, 2)
+        end
+        "express_under": begin
+          settle();
+          `STORE_DRAIN(core_clk, !u_refill.express_held && !u_refill.request_take_valid, u_refill.express_go)
+        end
         "slot0_over": begin
           settle();
           force u_prefetch.result_queue = 8'd0;
