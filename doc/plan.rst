@@ -423,8 +423,8 @@ Descriptors exist only for served containers. The order of the take registers
 register 22 and the express register 21, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
 each descriptor 48. The posted-write register of the queue manager (section
-Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,340
-flops (run 34).
+Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,361
+flops (run 35).
 
 Slots
 -----
@@ -809,10 +809,15 @@ same way, class 0 first.
 A request take misses update r only when the queue manager admits no take in r
 (a posted write of the cycle before, five queued returns, a register command
 that has waited 31 cycles), when a look-ahead holds its link macro, or when an
-older urgent take goes first. It then waits in the express register. ``make
-bench-promotions`` counts such takes in the sign-off runs of the testbench, and
-the reference model found no idle word at a binding boundary in those runs. No
-proof excludes one.
+older urgent take goes first. It then waits in the express register. The
+reservation comes from the container's own look-ahead, which is read only while
+a packet is in progress and its boundary is further away, or from the deferred
+look-ahead of the next request's container (section Look-ahead deferral).
+``make bench-promotions`` counts such takes in the sign-off runs of the
+testbench: outside the limits of the word selection rule 22 request takes
+missed their update, each behind a look-ahead reservation or a write buffer
+drain of its macro, and the reference model found no idle word at a binding
+boundary in those runs. No proof excludes one.
 
 A command admitted in d-1 writes ``u_qhead`` in d+1, before the promotion is
 known. The promotion's take is urgent in d+1 when its container is requested in
