@@ -8,15 +8,12 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-The figures in this document come from run 34, the layout of release 1.4, laid
+The figures in this document come from run 35, the layout of release 1.5, laid
 out by the whole flow on the floorplan and pins of release 1.0. They are those of
 its flow reports, of the views that ``make views`` made from it, of the project's
-own checks on it, and, where sign-off is named, of sign-off S25, a whole sign-off
-run on that layout, which ended with ``SIGNOFF PASS``. Release 1.4's ``make
-signoff`` on a clean checkout (S26) rebuilt the same layout, gave the same
-sign-off figures and ended with ``SIGNOFF PASS``, and the release run on the same
-build (R7) passed as well. Figures that rest on the typical-only SRAM views are
-marked as estimates.
+own checks on it, and, where sign-off is named, of sign-off S27, a whole sign-off
+run on that layout, which ended with ``SIGNOFF PASS``. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
 Antennas were not checked, because the kit has no antenna
 rules. The kit has no LVS deck either, so LVS traced the metal and vias of the
@@ -34,15 +31,15 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        15,512.8 um2, 103,600 cells
+   standard cells        15,593.1 um2, 105,256 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      55.5%
+   core utilization      55.6%
    ===================== ==================================================
 
-The project's floorplan check passes on run 34, both on the placed design and
-on the routed one. Before the clock tree and hold repair the cells use 54.5% of
-the core, at the edge of the band of 1.5 points around the 53% target that the
-check allows at placement, and the routed design uses 55.5%. The outline is held since
+The project's floorplan check passes on run 35, both on the placed design and
+on the routed one. Before the clock tree and hold repair the cells use 54.52% of
+the core, inside the band of 2 points around the 53% target that the check
+allows at placement, and the routed design uses 55.6%. The outline is held since
 release 1.0, so the placed figure follows the netlist.
 
 The block should be placed with its east edge facing its mapper and its west
@@ -119,7 +116,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.7%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.8%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -155,7 +152,7 @@ the latency of the block's tree, because both buses are timed flop to flop and
 the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
-the port registers that sign-off's clock check measures in S25, and the range
+the port registers that sign-off's clock check measures in S27, and the range
 of the clock tree check. Sign-off and the check drive each clock pin with the
 port driver of the block's constraints (BUFx4), and the check takes late
 arrivals and includes the SRAM clock pins.
@@ -165,12 +162,12 @@ arrivals and includes the SRAM clock pins.
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     214.8 to 269.8  247.0            248.2 to 285.6
-   ``core_clk`` TT     163.2 to 206.2  187.1            186.8 to 215.0
-   ``core_clk`` FF     133.2 to 175.1  154.0            150.9 to 179.4
-   ``pkt_clk``  SS     85.8 to 98.9    112.8            119.4 to 124.0
-   ``pkt_clk``  TT     65.6 to 75.7    82.9             87.9 to 90.8
-   ``pkt_clk``  FF     54.5 to 63.5    67.3             70.3 to 73.8
+   ``core_clk`` SS     215.4 to 273.1  250.3            248.6 to 287.9
+   ``core_clk`` TT     162.5 to 204.7  187.4            185.1 to 214.5
+   ``core_clk`` FF     130.7 to 170.1  152.7            148.0 to 175.2
+   ``pkt_clk``  SS     80.2 to 94.3    107.8            114.3 to 119.7
+   ``pkt_clk``  TT     61.3 to 71.6    78.7             83.1 to 87.8
+   ``pkt_clk``  FF     50.2 to 59.1    63.2             65.7 to 70.6
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -206,12 +203,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      381.8 to 429.2          217.7 to 237.1
-   ``egr_data``            426.1 to 592.7          239.6 to 313.4
-   ``cred_*``              365.4 to 417.6          186.6 to 205.6
-   ``ing_ready``           387.3 to 416.2          195.0 to 204.4
-   ``csr_ack``             374.3 to 412.3          186.4 to 196.0
-   ``csr_rdata``           365.8 to 455.9          183.8 to 216.3
+   ``egr_*`` but data      379.5 to 431.2          211.9 to 234.1
+   ``egr_data``            421.1 to 558.8          234.9 to 300.0
+   ``cred_*``              381.3 to 503.5          192.0 to 247.1
+   ``ing_ready``           469.5 to 495.6          228.9 to 238.3
+   ``csr_ack``             473.8 to 508.6          231.2 to 238.6
+   ``csr_rdata``           379.8 to 544.4          188.5 to 253.0
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -226,29 +223,29 @@ at TT and 0.77 V at FF. Each is twelve vertical straps on M9, 1.6 um wide and
 x = 9.96 um and ``VSS`` straps at x = 6.76 um. There are no level shifters,
 isolation cells or switched supplies.
 
-Sign-off's static check in S25, at SS with ideal supplies on the twelve straps
-of each rail, gave a drop inside the block of 2.36% on ``VDD`` and 1.82% on
+Sign-off's static check in S27, at SS with ideal supplies on the twelve straps
+of each rail, gave a drop inside the block of 2.39% on ``VDD`` and 1.85% on
 ``VSS``. Both figures are estimates, since the SRAM power rests only on their
 views and the stated figures of the requirement. The block's share of the
 static budget is the whole 2.5% of its requirement, counted from its own
-straps, of which it used 2.36%. The drop of the chip grid up to the straps adds
+straps, of which it used 2.39%. The drop of the chip grid up to the straps adds
 to it, so the chip must keep its own part of the budget apart and hold its
 grid's drop at the straps within that part. If the chip held both levels to
-2.5% together, its grid would have 0.14% (0.9 mV) left at ``VDD``.
+2.5% together, its grid would have 0.11% (0.7 mV) left at ``VDD``.
 
 .. table:: Power on the sustained workload of the testbench, SS (estimate)
 
    ============================= ==========
    Part                          mW
    ============================= ==========
-   clock tree                    3.30
-   flops                         7.75
-   combinational cells           3.35
-   SRAM macros                   42.39
-   total                         56.79
+   clock tree                    3.33
+   flops                         7.79
+   combinational cells           3.62
+   SRAM macros                   42.40
+   total                         57.14
    ============================= ==========
 
-The figures are those of sign-off's power check in S25. The activity
+The figures are those of sign-off's power check in S27. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -368,23 +365,23 @@ every flop with its position and polarity.
    Chains             Domain       Flops   At ``scan_out``
    ================== ============ ======= ====================
    0                  ``pkt_clk``  1,097   inverted
-   1                  ``reg_clk``  91      inverted
-   2 to 9, 11 to 15   ``core_clk`` 1,294   as shifted in
-   10                 ``core_clk`` 1,295   inverted
+   1 to 3, 10 to 14   ``core_clk`` 1,296   as shifted in
+   4 to 9             ``core_clk`` 1,295   inverted
+   15                 ``reg_clk``  91      inverted
    ================== ============ ======= ====================
 
 ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high
 makes each reset synchronizer follow its reset pin, so the resets are direct
 in test. Both must be low in function. In shift the chip drives all three clock
 pins from one scan clock of 100 MHz, and a load of the longest chain takes
-12.95 us. Twelve instances give 192 chains, which the chip's test controller
+12.96 us. Twelve instances give 192 chains, which the chip's test controller
 can concatenate or compress.
 
 The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
-which is at least the block's worst hold slack in shift at FF, 9.8 ps in the
-hold report and 8.7 ps in sign-off's timing (S25), beyond the 8 ps of hold
+which is at least the block's worst hold slack in shift at FF, 10.6 ps in the
+hold report and 9.1 ps in sign-off's timing (S27), beyond the 8 ps of hold
 uncertainty. The chip must keep that skew under 8 ps, or time the paths between
 domains flat.
 
@@ -430,28 +427,27 @@ database, and lists each with its size and the script that made it in
 
 Both SDC files were read back on the handed-off netlist and SPEF without a
 constraint that matches nothing, and at TT they give the same worst hold slack
-as the flow for ``core_clk`` and the scan clock (16.65 ps, which the flow reports
+as the flow for ``core_clk`` and the scan clock (16.63 ps, which the flow reports
 as 16.6 ps).
 
 Hold report
 -----------
 
 The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout in S25, on its own extraction, reads
-8.7 ps at FF in both modes, 1.1 ps less than the hold report in shift and 1.9 ps
-less in func.
+Sign-off's own timing of the same layout in S27, on its own extraction, reads
+9.1 ps at FF in both modes, 1.5 ps less than the hold report.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     19.7           0                      79.5 (estimate)
-   func    TT     16.6           0                      39.7 (estimate)
-   func    FF     10.6           0                      12.8 (estimate)
-   shift   SS     19.7           0                      79.5 (estimate)
-   shift   TT     16.6           0                      39.7 (estimate)
-   shift   FF     9.8            0                      12.8 (estimate)
+   func    SS     25.6           0                      82.9 (estimate)
+   func    TT     16.6           0                      40.3 (estimate)
+   func    FF     10.6           0                      15.4 (estimate)
+   shift   SS     25.6           0                      82.9 (estimate)
+   shift   TT     16.6           0                      40.3 (estimate)
+   shift   FF     10.6           0                      15.4 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -459,19 +455,19 @@ less in func.
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    120    10.96      0.07%
-   SRAM pins             944    55.14      0.36% (estimate)
-   scan chains           2,302  135.23     0.87%
-   other paths           262    18.52      0.12%
-   all                   3,628  219.85     1.42%, against the 9% limit
+   cross-domain paths    225    17.39      0.11%
+   SRAM pins             895    52.20      0.33% (estimate)
+   scan chains           1,879  110.11     0.71%
+   other paths           388    26.30      0.17%
+   all                   3,387  206.00     1.32%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
-the cause of 3,585 of them, and tracing what each chain drives agrees for 3,573.
-The other 43 were inserted by setup repair and are classed by tracing. Delay
+the cause of 3,371 of them, and tracing what each chain drives agrees for 3,247.
+The other 16 were inserted by setup repair and are classed by tracing. Delay
 cells that serve as plain buffers are not counted as hold buffers. Setup repair
-used 576 of them (0.22% of cell area), and 198 more sit at ports and on slow
-nets (0.08%).
+used 710 of them (0.27% of cell area), and 219 more sit at ports and on slow
+nets (0.09%).
 
 Changes from release 1.0
 ========================
@@ -731,3 +727,79 @@ is refilled after a start or a late choice while the promotion register holds
 another container's take no longer gives idle words at its next boundary while
 a packet is stored (DR-49), and bursts of starts on other containers give the
 counts of the interface specification's new burst table, all within its limit.
+
+Changes from release 1.4
+========================
+
+Release 1.5 adds the request take to the refill unit (design review DR-49, its
+last part) and is laid out by the whole flow from synthesis on release 1.0's
+floorplan (run 35). When every take register holds takes of containers that are
+not requested, a slot refilled after a start or a late choice is left EMPTY.
+The container's next request then takes that slot in its own update and offers
+the take to the queue manager in the same cycle, and a take that is not
+admitted waits in a new express register. The outline, the 452 pins with their
+shapes and order, and the power grid are those of every earlier release.
+Placement, clock tree and routing are new, so the chip takes the new netlist,
+parasitics, Liberty views, SDC files, abstract and scan chain table. The
+abstract differs from release 1.4's only inside its 2 um edge band, and its
+pins are equal to release 1.4's pin by pin. The scan chains keep their balance,
+but the register domain's chain runs from ``scan_in[15]`` to ``scan_out[15]``
+again, where release 1.4 used chain 1, and the core_clk chains hold 1,295 or
+1,296 flops.
+
+The figures below compare the Liberty views of release 1.5 (run 35) with those of
+release 1.4 rebuilt from commit 97efae1, as ``flow/views_check.py`` and
+``flow/liberty_compare.py`` print them.
+
+.. table:: Clock insertion of the Liberty views, release 1.4 and 1.5 (ps)
+
+   ========== ================= ================= =================
+   Clock      SS                TT                FF
+   ========== ================= ================= =================
+   core_clk   214.8 to 269.8    163.2 to 206.2    133.2 to 175.1
+   (1.5)      215.4 to 273.1    162.5 to 204.7    130.7 to 170.1
+   pkt_clk    85.8 to 98.9      65.6 to 75.7      54.5 to 63.5
+   (1.5)      80.2 to 94.3      61.3 to 71.6      50.2 to 59.1
+   reg_clk    58.2 to 66.8      45.6 to 52.2      38.5 to 44.1
+   (1.5)      54.0 to 62.5      42.3 to 48.4      35.6 to 40.8
+   ========== ================= ================= =================
+
+.. table:: Latest clock-to-output at SS that moved by more than 10 ps (ps)
+
+   ========================== =========== ===========
+   Port                       Release 1.4 Release 1.5
+   ========================== =========== ===========
+   ``cred_init``              405.0       503.5
+   ``cred_queue``             414.2       500.8
+   ``cred_cells``             417.6       495.9
+   ``cred_valid``             403.8       484.2
+   ``ing_ready``              416.2       495.6
+   ``csr_ack``                412.3       508.6
+   ``csr_rdata``              455.9       544.4
+   ``egr_data``               592.7       558.8
+   ``egr_bytes``              429.2       414.4
+   ``egr_eop``                418.9       408.6
+   ``scan_out`` (core_clk)    600.2       677.6
+   ``scan_out`` (reg_clk)     421.2       481.6
+   ``scan_out`` (pkt_clk)     420.9       410.0
+   ========================== =========== ===========
+
+The credit, ``ing_ready`` and register outputs leave 78.3 to 98.5 ps later at
+SS, and ``egr_data`` leaves 33.9 ps earlier. Sign-off's worst output setup
+slack at SS over every output is 201.5 ps (S27). The input requirements move
+most on the resets, the scan inputs and ``ing_sop``. ``reg_rst_n`` needs 49.3 ps less setup
+into reg_clk at SS (37.3 ps at most), 34.6 ps less at TT and 26.3 ps less at FF,
+and ``core_rst_n`` 42.0 ps less into pkt_clk and 22.8 ps less into core_clk at
+SS. ``scan_in`` needs 35 to 48 ps more setup at SS (231.6 ps at most, into
+pkt_clk), ``ing_sop`` 29.5 ps more setup and 26.8 ps less hold, and
+``pkt_rst_n`` 26.1 ps more into pkt_clk and 26.6 ps more into core_clk. On the
+mapper's ports ``map_req_container`` needs 15.2 ps more setup at SS (321.3 ps at
+most) and 18.5 ps more at FF, and 12.2 ps more hold at SS (209.0 ps at most).
+Every other requirement moved by 18 ps or less.
+
+The ports behave as in release 1.4, except that a container whose slot is left
+EMPTY because every take register holds takes of other containers now gets the
+take at its next request and gives no idle words at its next boundary (DR-49).
+The bursts of starts in the testbench gave no idle words, so the burst table of
+the interface specification, section Word selection, is now all zeros. Its
+limit for bursts of starts is unchanged.

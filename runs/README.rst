@@ -750,6 +750,26 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,512.8
      - `s25.rst`_
+   * - 35
+     - release 1.5 (1bd8bf2), the request take and the express register
+     - GDS and views
+     - +47.9 (flow)
+     - 0
+     - +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 15,593.1
+     - `run35.rst`_; placed at 54.5%, the abstract's pins equal release 1.4's
+   * - S27
+     - run 35's layout, whole run with --record, work tree at commit f7ed0ba
+     - SIGNOFF PASS
+     - +66.2 (sign-off)
+     - 0
+     - +9.1 (FF, both modes)
+     - not judged
+     - 0
+     - 15,593.1
+     - `s27.rst`_; mutants 12 and 104 survived
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -779,3 +799,5 @@ last stage reached. A record follows for each run that decided something.
 .. _s24.rst: s24.rst
 .. _run33.rst: run33.rst
 .. _s25.rst: s25.rst
+.. _run35.rst: run35.rst
+.. _s27.rst: s27.rst

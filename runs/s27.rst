@@ -1,0 +1,65 @@
+Sign-off S27: release 1.5
+=========================
+
+S27 is ``signoff run signoff/jurmala_shp.toml --record -j 8`` on run 35's layout in the main work tree at commit
+f7ed0ba, with release 1.4 rebuilt from commit 97efae1 as the start of the frozen check. The rebuild's final DEF
+equals S26's byte for byte. S27 took 69 minutes, beside the protocol models, and wrote runs/signoff.csv (commit
+e96a6f6).
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 374 s
+   PASS  slack        45 of 45 items passed, 1157 s
+   PASS  bench        17 of 17 items passed, 1883 s
+   PASS  coverage     3 of 3 items passed, 3396 s
+   PASS  gatesim      24 of 24 items passed, 3718 s
+   PASS  mutants      2 of 2 items passed, 4089 s
+           note: survivor 12 (all): rtl/shp_csr_port.sv:54: '!acknowledge_sync' stuck at 1 ...
+           note: survivor 104 (control): rtl/shp_prefetch.sv:267: 'rotation_positive[index] & ...' stuck at 1 ...
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jurmala_shp: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table:: Sign-off figures, release 1.4 (S25) and release 1.5 (S27)
+   :header-rows: 1
+
+   * - Figure
+     - S25
+     - S27
+   * - setup, func, SS / TT / FF
+     - +77.4 / +234.1 / +315.3 ps
+     - +66.2 / +234.2 / +317.7 ps
+   * - hold, both modes, SS / TT / FF
+     - +20.1 / +16.3 / +8.7 ps
+     - +25.5 / +15.1 / +9.1 ps
+   * - worst setup path at SS
+     - ``map_req_valid`` to ``u_prefetch.look_block[0]``
+     - ``u_refill.last[2]`` to ``u_refill.chosen_cell[6]``
+   * - worst output setup at SS
+     - 296.4 ps
+     - 201.5 ps, ``cred_init``
+   * - cell area, cells after synthesis
+     - 15,512.8 um2, 91,290
+     - 15,593.1 um2, 91,959
+   * - static IR drop at SS, VDD / VSS
+     - 2.36% / 1.82%
+     - 2.39% / 1.85%
+   * - power on the sustained workload (estimate)
+     - 56.79 mW
+     - 57.14 mW
+   * - mutants, all / control logic
+     - 29 of 30 / 19 of 20, mutant 21 proved equivalent
+     - 29 of 30 / 19 of 20, mutant 21 proved equivalent
+   * - coverage, lines / branches
+     - 99.8% / 99.1%
+     - 99.8% / 99.1%
+   * - the twelve bench runs in Verilator
+     - 29.7 s
+     - 35.6 s, under sign-off's 40 s
+
+The survivors are mutant 12 and mutant 104, the same changes as in S25, with mutant 104 now at line 267 of the
+descriptor unit (design review, section Surviving mutants). The worst setup path at SS now ends in the take
+arbiter's pick register, as run 35's did at placement. The longer ``+test=take_wait``, with cases E and F, brings
+the twelve Verilator runs to 35.6 s. Both netlists passed the bench from three random states and all ones
+(gatesim), and the final netlist was proved equal to the synthesized one. Against the RTL, 23 of 59,455 compare
+points rest on 20,000 random cycles, as sign-off notes.

@@ -7,62 +7,66 @@ cells to the engine as credits, and answers each mapper request with one 128-bit
 one word every cycle (104.8 Gb/s at 818.7 MHz). It is one flat level, `jurmala_shp`, on ASAP7, with ten SRAM
 macros, four clock domains in two modes (`func` and `shift`) and sixteen scan chains.
 
-![layout of release 1.4](doc/layout.png)
+![layout of release 1.5](doc/layout.png)
 
-Release 1.4 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
-1.0 (run 34, runs/run33.rst), and is signed off: `make signoff` on a clean checkout of commit ebf7917 (S26) ended
-in `SIGNOFF PASS` with every own check passing, and `signoff run signoff/jurmala_shp.toml --release` on the same
-build (R7), with its release bars, ended in `SIGNOFF PASS` too (runs/s25.rst). The commits after ebf7917 change
-only documents and records. The targets table gives S26's figures, and the picture shows its layout, whose final
-DEF equals run 34's. Release 1.3 (faf8abc), release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0
-(53b587b) stay signed off.
+Release 1.5 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
+1.0 (run 35, runs/run35.rst). Sign-off S27, a whole `signoff run signoff/jurmala_shp.toml --record` on that layout
+at commit f7ed0ba, ended in `SIGNOFF PASS` (runs/s27.rst). `make signoff` on a clean checkout of commit 39fe8b1
+(S28), which also rebuilds release 1.4 and runs the project's own checks, has not yet been recorded. The targets
+table gives S27's figures, and the picture shows run 35's layout. Release 1.4
+(97efae1), release 1.3 (faf8abc), release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0 (53b587b) stay
+signed off.
 
-Changes in release 1.4:
+Changes in release 1.5:
 
-- A promotion that finds the promotion register held takes a second promotion register, so the take that refills
-  a container's slot after a start or a late choice always has a register and, when its container is requested
-  again, goes ahead of every take that is not urgent (design review DR-49, specification section Slots). It no
-  longer waits in the take arbiter's round robin behind other takes' queue-state writes.
-- The burst table of the interface specification's limit Bursts of starts has new counts, all within the limit.
-- The outline, the 452 pins and their order are release 1.0's (sign-off's frozen check against release 1.3), and
-  the abstract differs from release 1.3's only inside its 2 um edge band. Placement, clock tree, routing, netlist,
+- The update of a request takes an EMPTY slot of the requested container that holds a stored packet, class 0
+  first, and offers that take to the queue manager in the same cycle, ahead of every take that is not urgent; an
+  express register holds it when it is not admitted then (design review DR-49, specification sections Slots and
+  Take timing and the class 0 boundary). A promotion that finds every take register held leaves its slot EMPTY,
+  and the container's next request takes it, so the take reaches the descriptor by the next binding boundary
+  whatever takes the other registers hold. An urgent take of the take arbiter's register also passes a posted
+  queue-state write.
+- In the testbench, bursts of starts on other containers no longer cost idle words: the burst table of the
+  interface specification's limit Bursts of starts is all zeros, and the limit itself is unchanged.
+- The outline, the 452 pins and their order are release 1.0's (sign-off's frozen check against release 1.4), and
+  the abstract differs from release 1.4's only inside its 2 um edge band. Placement, clock tree, routing, netlist,
   parasitics, Liberty views, SDC files and the scan chain table are new; the integration notes, section Changes
-  from release 1.3, give what the chip must take.
+  from release 1.4, give what the chip must take.
 
-Release 1.3 brought the look-ahead deferral (DR-35, DR-46), credit returns in order inside a resync window
-(DR-36, DR-37), the packet reset sampled on core_clk (DR-47), the deficit bound (DR-48) and the QUANTUM turn bit
-(DR-45), the refill take past another command's queue-state write (DR-49), and store checks inside the RTL; the
-integration notes, section Changes from release 1.2, list them.
+Release 1.4 brought the second promotion register (DR-49), and release 1.3 the look-ahead deferral (DR-35, DR-46),
+credit returns in order inside a resync window (DR-36, DR-37), the packet reset sampled on core_clk (DR-47), the
+deficit bound (DR-48), the QUANTUM turn bit (DR-45), the refill take past another command's queue-state write
+(DR-49) and store checks inside the RTL; the integration notes, sections Changes from release 1.3 and from release
+1.2, list them.
 
 ## Targets and results
 
-Figures come from S26, `make signoff` on a clean checkout of commit ebf7917, and equal those of S25 on run 34's
-layout in the work tree; flow figures are those of the same build and the project's own checks on it. runs/ has
-the records.
+Figures come from S27, the whole sign-off run on run 35's layout in the work tree; flow figures are those of run
+35 and the project's own checks on it. runs/ has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +77.4 ps (sign-off), +59.9 ps (flow) | S26 |
-| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +234.1 ps, FF +315.3 ps; shift SS +6,161.6 ps, TT +6,460.4 ps, FF +6,617.6 ps | S26 |
-| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +20.1, +16.3, +8.7 ps in func and in shift | S26 |
-| Hold buffers | under 9% of cell area | 1.42% (cross-domain 0.07, SRAM pins 0.36, scan 0.87, other 0.12) | S26 |
-| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 286 ps and 124 ps, worst of SS, TT, FF | S26 |
-| Skew within a domain | at most 80 ps | 37 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | S26 |
-| Outline, pins, pin order | unchanged from release 1.3 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S26 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S26 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S26 |
-| Utilization | 53% | 54.5% placed, 55.5% routed; the project's check allows 1.5 points at placement (runs/run28.rst) | S26 |
-| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S26 |
-| SLVT share | at most 32% of cells | 5.1% of 103,600 cells | S26 |
-| Signal layers | M1 to M7 | M2 to M7 used | S26 |
-| Static IR drop at SS | at most 2.5% a rail | 2.36% VDD, 1.82% VSS (estimate) | S26 |
-| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked ceiling | 91,290 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S26 |
-| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,294 or 1,295 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | S26 |
-| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S26 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (see Open) | S26 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S26 |
-| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S26 |
-| Power, sustained workload | no limit | 56.8 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S26 |
+| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +66.2 ps (sign-off), +47.9 ps (flow) | S27 |
+| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +234.2 ps, FF +317.7 ps; shift SS +6,059.0 ps, TT +6,403.9 ps, FF +6,587.9 ps | S27 |
+| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +25.5, +15.1, +9.1 ps in func and in shift | S27 |
+| Hold buffers | under 9% of cell area | 1.32% (cross-domain 0.11, SRAM pins 0.33, scan 0.71, other 0.17) | run 35 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 288 ps and 120 ps, worst of SS, TT, FF | run 35 |
+| Skew within a domain | at most 80 ps | 39 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | run 35 |
+| Outline, pins, pin order | unchanged from release 1.4 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S27 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S27 |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S27 |
+| Utilization | 53% | 54.5% placed, 55.6% routed; the project's check allows 2 points at placement (runs/run28.rst, runs/run35.rst) | run 35 |
+| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S27 |
+| SLVT share | at most 32% of cells | 7.4% of 105,256 cells | run 35 |
+| Signal layers | M1 to M7 | M2 to M7 used | S27 |
+| Static IR drop at SS | at most 2.5% a rail | 2.39% VDD, 1.85% VSS (estimate) | S27 |
+| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked plan | 91,959 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S27 |
+| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,295 or 1,296 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | run 35 |
+| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S27 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (see Open) | S27 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S27 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S27 |
+| Power, sustained workload | no limit | 57.1 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S27 |
 
 ## Closed and open
 
@@ -72,42 +76,40 @@ whose runs pass on the RTL and on both netlists, constraints for both modes, a l
 clean build with setup and hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), the
 integration notes, and design review findings DR-35 to DR-38 and DR-45 to DR-49. The project's own checks pass on
-the layout of S26 (scan shift through every chain, four-state reset, clock tree, utilization, hold report,
+run 35's layout (scan shift through every chain, four-state reset, clock tree, utilization, hold report,
 floorplan and scan at placement and after routing) and catch each of their bad inputs, and `make bench-stores-bad`
-caught 44 of 44 faults forced into the stores. `.ci/run` on a fresh clone of commit f73f510
-with an empty home folder passed in 17.0 minutes, while S26 ran on the same machine; the commits after it change
-only documents and records.
+caught 46 of 46 faults forced into the stores.
 
 Open:
 
 - Mutant 104 (the positive bit of the selected container stuck at 1 in the round-robin select, release 1.1's
-  mutant 103 at its current line) and mutant 12 survived S26 (design review, section Surviving mutants).
+  mutant 103 at its current line) and mutant 12 survived S27 (design review, section Surviving mutants).
 - `make bench-verilator` (the project's Verilator bench with the store checks) does not finish its build: the
   testbench's initial process becomes one C++ function of about 420,000 lines, which compiled for over 45
   minutes as the target builds it and, in a trial with split output at -O1, for over 115 minutes without ending.
-  Sign-off's own Verilator bench builds the same process and passes, in 29.7 s (S25) and 35.7 s (S26) for its
-  twelve runs, under the 40 s that sign-off asks for.
+  Sign-off's own Verilator bench builds the same process and passes, in 35.6 s (S27) for its twelve runs, under
+  the 40 s that sign-off asks for, with 4.4 s to spare.
 - The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
   (interface specification, section Word selection; specification, section Open points):
   - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
     review DR-39). In `+test=bank_burst` (`make bench-open`) a class 0 packet stored 34 cycles before its
     boundary misses it, where B is 24.
   - An arbiter's take held behind a stream of urgent promotions (DR-40). In `+test=promotion_stream` a class 0
-    packet stored 28 cycles before its boundary misses it.
+    packet stored 29 cycles before its boundary misses it.
   - Containers whose look-aheads were deferred, requested in consecutive cycles (DR-35's remainder).
     `+test=lookahead_rounds` fails on DR-39 first, so this case has no bench figure of its own.
-- DR-27 is not fixed in the design: a burst of starts on other containers costs a container idle words, within
-  the interface's limit Bursts of starts, which `+test=take_wait` checks.
-- A promotion that finds both promotion registers held still goes to the take arbiter. `make bench-promotions`
-  saw that outside the word selection rule's limits only in runs of starts or late choices of containers
-  requested one after another, with no idle word at a binding boundary, but no proof excludes it elsewhere
-  (specification, section Take timing and the class 0 boundary).
+- DR-27 keeps its limit: the interface's limit Bursts of starts still allows a burst of starts on other
+  containers to cost a container idle words, which `+test=take_wait` checks, although its step now counts none.
+- A request take waits in the express register when the queue manager does not admit it in its own update.
+  `make bench-promotions` saw 22 such takes outside the word selection rule's limits, each behind a look-ahead
+  reservation or a write buffer drain of its link macro, with no idle word at a binding boundary, but no proof
+  excludes one (specification, section Take timing and the class 0 boundary).
 - `+test=reset_skew` runs in `make bench` only: its timing model delays a net inside the RTL, which sign-off's
   bench does not reach.
 - The take that refills a slot still waits a cycle behind a return command or a sweep that writes the promoted
   queue's own word; both run only inside the payoff limit of the word selection rule.
-- The scan chain that each domain uses follows the placement: in release 1.4 chain 1 is the reg_clk chain, where
-  release 1.3 used chain 15 (integration notes, section Changes from release 1.3).
+- The scan chain that each domain uses follows the placement: in release 1.5 chain 15 is the reg_clk chain again,
+  where release 1.4 used chain 1 (integration notes, section Changes from release 1.4).
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
   extraction, because the kit has no LVS deck. No antenna rules exist in the kit.
 
@@ -115,15 +117,15 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and the ASAP7 platform of
-OpenROAD-flow-scripts. `make model` needs Debian's rumur. `make signoff` rebuilds release 1.3 from its commit, so
+OpenROAD-flow-scripts. `make model` needs Debian's rumur. `make signoff` rebuilds release 1.4 from its commit, so
 it needs the repository's history.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the floorplan and scan check on that placement, the bad inputs of the checks, equivalence of the placed netlist with the RTL and sign-off's early checks |
 | `make gds views` | the whole flow from synthesis to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report |
-| `make release` | release 1.3 rebuilt from commit faf8abc in build/release by its own whole flow, the start of sign-off's frozen check |
-| `make signoff` | release 1.3, then every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
+| `make release` | release 1.4 rebuilt from commit 97efae1 in build/release by its own whole flow, the start of sign-off's frozen check |
+| `make signoff` | release 1.4, then every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
 | `make model-no-room` | the pipeline model with release 1.1's append rule, which passes only when it finds the link write buffer overflow |
 | `make model-no-deferral` | the pipeline model with release 1.2's look-ahead rule, which passes only when it finds a take waiting beyond its bound |
@@ -132,7 +134,7 @@ it needs the repository's history.
 | `make bench` | the bench in the simulator, with the store checks and `+test=reset_skew` |
 | `make bench-open` | runs of open findings, kept out of sign-off's bench (`+test=bank_burst`, `+test=promotion_stream`, `+test=lookahead_rounds`, which fail) |
 | `make bench-stores-bad` | each store check on a fault forced into its store, and each Gray step check on a two-bit step, one short run a fault |
-| `make bench-promotions` | the bench's runs with a monitor that counts promotions finding both promotion registers held, inside and outside the word selection rule's limits |
+| `make bench-promotions` | the bench's runs with a monitor that counts promotions finding both promotion registers held and request takes not admitted in their own update, inside and outside the word selection rule's limits |
 
 The floorplan places every signal pin from `flow/pins.tsv`, which `flow/pin_table.py` writes from the committed
 abstract, so each layout keeps release 1.0's pins. Releases 1.1 and 1.2 were functional ECOs on the routed layout
