@@ -12,8 +12,10 @@ The figures in this document come from run 35, the layout of release 1.5, laid
 out by the whole flow on the floorplan and pins of release 1.0. They are those of
 its flow reports, of the views that ``make views`` made from it, of the project's
 own checks on it, and, where sign-off is named, of sign-off S27, a whole sign-off
-run on that layout, which ended with ``SIGNOFF PASS``. Figures that rest on the
-typical-only SRAM views are marked as estimates.
+run on that layout, which ended with ``SIGNOFF PASS``. Release 1.5's ``make
+signoff`` on a clean checkout (S28) rebuilt the same layout, gave the same
+sign-off figures and ended with ``SIGNOFF PASS``. Figures that rest
+on the typical-only SRAM views are marked as estimates.
 
 Antennas were not checked, because the kit has no antenna
 rules. The kit has no LVS deck either, so LVS traced the metal and vias of the

@@ -770,6 +770,26 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,593.1
      - `s27.rst`_; mutants 12 and 104 survived
+   * - S28
+     - make signoff on a fresh clone of commit 39fe8b1
+     - SIGNOFF PASS, own checks passed
+     - +66.2 (sign-off)
+     - 0
+     - +9.1 (FF, both modes)
+     - not judged
+     - 0
+     - 15,593.1
+     - `s27.rst`_
+   * - CI
+     - .ci/run on a fresh clone of commit 39fe8b1 with an empty HOME, beside S28
+     - passed in 22.3 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s27.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst

@@ -1,5 +1,5 @@
-Sign-off S27: release 1.5
-=========================
+Sign-off S27 and S28: release 1.5
+=================================
 
 S27 is ``signoff run signoff/jurmala_shp.toml --record -j 8`` on run 35's layout in the main work tree at commit
 f7ed0ba, with release 1.4 rebuilt from commit 97efae1 as the start of the frozen check. The rebuild's final DEF
@@ -63,3 +63,43 @@ arbiter's pick register, as run 35's did at placement. The longer ``+test=take_w
 the twelve Verilator runs to 35.6 s. Both netlists passed the bench from three random states and all ones
 (gatesim), and the final netlist was proved equal to the synthesized one. Against the RTL, 23 of 59,455 compare
 points rest on 20,000 random cycles, as sign-off notes.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 39fe8b1 with an empty home folder passed in 22.3 minutes, while S28's
+release rebuild and flow ran on the same machine: sign-off's lock (not applicable there, with no lock beside the
+clone), design, bench and coverage checks, the flow through placement with its hard checks and their bad inputs,
+equivalence of the placed netlist with the RTL (``No difference was found``), sign-off's early checks, the
+floorplan and scan check (placed at 54.5%) and the bad inputs of the project's checks. The first start of CI, on
+commit e96a6f6, was stopped with S28's first start, because the floorplan check of that commit refused run 35's
+placement (runs/run35.rst).
+
+S28
+---
+
+S28 is ``make signoff`` on a fresh clone of commit 39fe8b1 beside the project's lock, with an empty build folder.
+The first start of S28, on commit e96a6f6, was stopped during the release rebuild, because the floorplan check of
+that commit refused run 35's placement (runs/run35.rst).
+
+It rebuilt release 1.4 from commit 97efae1, whose final DEF equals S26's byte for byte, ran the whole flow from
+synthesis, the views, the whole run of ``signoff/jurmala_shp.toml`` and the project's own checks with their bad
+inputs. It took 87 minutes, the first 22 of them beside CI: the release about 15, synthesis, the layout and the
+views 17, the sign-off run 55 and the own checks 2. Its synthesis counts 91,969 cells and 19,361 flops, and its
+final DEF equals run 35's byte for byte.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 448 s
+   PASS  slack        45 of 45 items passed, 615 s
+   PASS  mutants      2 of 2 items passed, 2727 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jurmala_shp: 31 passed; not applicable: antenna, levels, faults
+
+Every figure equals S27's, with the same two surviving mutants, except the time of the twelve bench runs in
+Verilator, 42.8 s against S27's 35.6 s. Sign-off asks to keep them under 40 s together and does not fail on it;
+the runs were not shortened, and the README lists the excess. The project's own checks passed and each caught its
+bad inputs, and ``make`` reported no error.

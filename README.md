@@ -10,10 +10,11 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 ![layout of release 1.5](doc/layout.png)
 
 Release 1.5 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
-1.0 (run 35, runs/run35.rst). Sign-off S27, a whole `signoff run signoff/jurmala_shp.toml --record` on that layout
-at commit f7ed0ba, ended in `SIGNOFF PASS` (runs/s27.rst). `make signoff` on a clean checkout of commit 39fe8b1
-(S28), which also rebuilds release 1.4 and runs the project's own checks, has not yet been recorded. The targets
-table gives S27's figures, and the picture shows run 35's layout. Release 1.4
+1.0 (run 35, runs/run35.rst), and is signed off: `make signoff` on a clean checkout of commit 39fe8b1 (S28) ended
+in `SIGNOFF PASS` with every own check passing, after S27, a whole `signoff run signoff/jurmala_shp.toml --record`
+on the same layout at commit f7ed0ba, had passed as well (runs/s27.rst). The commits after 39fe8b1
+change only documents and records. The targets table gives S28's figures, which equal S27's, and the picture shows
+its layout, whose final DEF equals run 35's. Release 1.4
 (97efae1), release 1.3 (faf8abc), release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0 (53b587b) stay
 signed off.
 
@@ -41,32 +42,33 @@ deficit bound (DR-48), the QUANTUM turn bit (DR-45), the refill take past anothe
 
 ## Targets and results
 
-Figures come from S27, the whole sign-off run on run 35's layout in the work tree; flow figures are those of run
-35 and the project's own checks on it. runs/ has the records.
+Figures come from S28, `make signoff` on a clean checkout of commit 39fe8b1, and equal those of S27 on run 35's
+layout in the work tree; flow figures are those of the same build and the project's own checks on it. runs/ has
+the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +66.2 ps (sign-off), +47.9 ps (flow) | S27 |
-| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +234.2 ps, FF +317.7 ps; shift SS +6,059.0 ps, TT +6,403.9 ps, FF +6,587.9 ps | S27 |
-| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +25.5, +15.1, +9.1 ps in func and in shift | S27 |
-| Hold buffers | under 9% of cell area | 1.32% (cross-domain 0.11, SRAM pins 0.33, scan 0.71, other 0.17) | run 35 |
-| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 288 ps and 120 ps, worst of SS, TT, FF | run 35 |
-| Skew within a domain | at most 80 ps | 39 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | run 35 |
-| Outline, pins, pin order | unchanged from release 1.4 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S27 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S27 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S27 |
-| Utilization | 53% | 54.5% placed, 55.6% routed; the project's check allows 2 points at placement (runs/run28.rst, runs/run35.rst) | run 35 |
-| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S27 |
-| SLVT share | at most 32% of cells | 7.4% of 105,256 cells | run 35 |
-| Signal layers | M1 to M7 | M2 to M7 used | S27 |
-| Static IR drop at SS | at most 2.5% a rail | 2.39% VDD, 1.85% VSS (estimate) | S27 |
-| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked plan | 91,959 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S27 |
-| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,295 or 1,296 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | run 35 |
-| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S27 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (see Open) | S27 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S27 |
-| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S27 |
-| Power, sustained workload | no limit | 57.1 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S27 |
+| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +66.2 ps (sign-off), +47.9 ps (flow) | S28 |
+| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +234.2 ps, FF +317.7 ps; shift SS +6,059.0 ps, TT +6,403.9 ps, FF +6,587.9 ps | S28 |
+| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +25.5, +15.1, +9.1 ps in func and in shift | S28 |
+| Hold buffers | under 9% of cell area | 1.32% (cross-domain 0.11, SRAM pins 0.33, scan 0.71, other 0.17) | S28 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 288 ps and 120 ps, worst of SS, TT, FF | S28 |
+| Skew within a domain | at most 80 ps | 39 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | S28 |
+| Outline, pins, pin order | unchanged from release 1.4 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S28 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S28 |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S28 |
+| Utilization | 53% | 54.5% placed, 55.6% routed; the project's check allows 2 points at placement (runs/run28.rst, runs/run35.rst) | S28 |
+| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S28 |
+| SLVT share | at most 32% of cells | 7.4% of 105,256 cells | S28 |
+| Signal layers | M1 to M7 | M2 to M7 used | S28 |
+| Static IR drop at SS | at most 2.5% a rail | 2.39% VDD, 1.85% VSS (estimate) | S28 |
+| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked plan | 91,959 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S28 |
+| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,295 or 1,296 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | S28 |
+| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S28 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (see Open) | S28 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S28 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S28 |
+| Power, sustained workload | no limit | 57.1 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S28 |
 
 ## Closed and open
 
@@ -76,19 +78,22 @@ whose runs pass on the RTL and on both netlists, constraints for both modes, a l
 clean build with setup and hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), the
 integration notes, and design review findings DR-35 to DR-38 and DR-45 to DR-49. The project's own checks pass on
-run 35's layout (scan shift through every chain, four-state reset, clock tree, utilization, hold report,
+the layout of S28 (scan shift through every chain, four-state reset, clock tree, utilization, hold report,
 floorplan and scan at placement and after routing) and catch each of their bad inputs, and `make bench-stores-bad`
-caught 46 of 46 faults forced into the stores.
+caught 46 of 46 faults forced into the stores. `.ci/run` on a fresh clone of commit 39fe8b1 with an empty home
+folder passed in 22.3 minutes, while S28's release rebuild and flow ran on the same machine; the commits after it
+change only documents and records.
 
 Open:
 
 - Mutant 104 (the positive bit of the selected container stuck at 1 in the round-robin select, release 1.1's
-  mutant 103 at its current line) and mutant 12 survived S27 (design review, section Surviving mutants).
+  mutant 103 at its current line) and mutant 12 survived S27 and S28 (design review, section Surviving mutants).
 - `make bench-verilator` (the project's Verilator bench with the store checks) does not finish its build: the
   testbench's initial process becomes one C++ function of about 420,000 lines, which compiled for over 45
   minutes as the target builds it and, in a trial with split output at -O1, for over 115 minutes without ending.
-  Sign-off's own Verilator bench builds the same process and passes, in 35.6 s (S27) for its twelve runs, under
-  the 40 s that sign-off asks for, with 4.4 s to spare.
+  Sign-off's own Verilator bench builds the same process and passes. Its twelve runs took 35.6 s in S27 and
+  42.8 s in S28, where sign-off asks to keep them under 40 s together; cases E and F made `+test=take_wait`
+  longer. Sign-off does not fail on the time, and the runs were not shortened.
 - The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
   (interface specification, section Word selection; specification, section Open points):
   - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
