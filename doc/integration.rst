@@ -14,7 +14,8 @@ its flow reports, of the views that ``make views`` made from it, of the project'
 own checks on it, and, where sign-off is named, of sign-off S27, a whole sign-off
 run on that layout, which ended with ``SIGNOFF PASS``. Release 1.5's ``make
 signoff`` on a clean checkout (S28) rebuilt the same layout, gave the same
-sign-off figures and ended with ``SIGNOFF PASS``. Figures that rest
+sign-off figures and ended with ``SIGNOFF PASS``, and the release run on the same
+build (R8) passed as well. Figures that rest
 on the typical-only SRAM views are marked as estimates.
 
 Antennas were not checked, because the kit has no antenna

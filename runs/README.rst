@@ -790,6 +790,16 @@ last stage reached. A record follows for each run that decided something.
      - not judged
      - not judged
      - `s27.rst`_
+   * - R8
+     - signoff run --release on S28's build
+     - SIGNOFF PASS with the release bars
+     - +66.2 (sign-off)
+     - 0
+     - +9.1 (FF, both modes)
+     - not judged
+     - 0
+     - 15,593.1
+     - `s27.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst

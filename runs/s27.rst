@@ -1,5 +1,5 @@
-Sign-off S27 and S28: release 1.5
-=================================
+Sign-off S27, S28 and the release run R8: release 1.5
+=====================================================
 
 S27 is ``signoff run signoff/jurmala_shp.toml --record -j 8`` on run 35's layout in the main work tree at commit
 f7ed0ba, with release 1.4 rebuilt from commit 97efae1 as the start of the frozen check. The rebuild's final DEF
@@ -103,3 +103,19 @@ Every figure equals S27's, with the same two surviving mutants, except the time 
 Verilator, 42.8 s against S27's 35.6 s. Sign-off asks to keep them under 40 s together and does not fail on it;
 the runs were not shortened, and the README lists the excess. The project's own checks passed and each caught its
 bad inputs, and ``make`` reported no error.
+
+R8
+--
+
+R8 is ``signoff run signoff/jurmala_shp.toml --release -j 8`` on S28's build. It took 73 minutes and ended with
+the same line and figures as S28, with the same two surviving mutants:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3983 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jurmala_shp: 31 passed; not applicable: antenna, levels, faults
+
+The twelve bench runs took 46.2 s in Verilator, over the 40 s that sign-off asks for, as the note says. The
+pending list was empty.

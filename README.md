@@ -11,12 +11,12 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 
 Release 1.5 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
 1.0 (run 35, runs/run35.rst), and is signed off: `make signoff` on a clean checkout of commit 39fe8b1 (S28) ended
-in `SIGNOFF PASS` with every own check passing, after S27, a whole `signoff run signoff/jurmala_shp.toml --record`
-on the same layout at commit f7ed0ba, had passed as well (runs/s27.rst). The commits after 39fe8b1
-change only documents and records. The targets table gives S28's figures, which equal S27's, and the picture shows
-its layout, whose final DEF equals run 35's. Release 1.4
-(97efae1), release 1.3 (faf8abc), release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0 (53b587b) stay
-signed off.
+in `SIGNOFF PASS` with every own check passing, and `signoff run signoff/jurmala_shp.toml --release` on the same
+build (R8), with its release bars, ended in `SIGNOFF PASS` too. S27, a whole run with `--record` on the same
+layout at commit f7ed0ba, had passed before them (runs/s27.rst). The commits after 39fe8b1 change only documents
+and records. The targets table gives S28's figures, which equal S27's and R8's, and the picture shows its layout,
+whose final DEF equals run 35's. Release 1.4 (97efae1), release 1.3 (faf8abc), release 1.2 (2f07e44), release 1.1
+(b93ea17) and release 1.0 (53b587b) stay signed off.
 
 Changes in release 1.5:
 
@@ -91,9 +91,11 @@ Open:
 - `make bench-verilator` (the project's Verilator bench with the store checks) does not finish its build: the
   testbench's initial process becomes one C++ function of about 420,000 lines, which compiled for over 45
   minutes as the target builds it and, in a trial with split output at -O1, for over 115 minutes without ending.
-  Sign-off's own Verilator bench builds the same process and passes. Its twelve runs took 35.6 s in S27 and
-  42.8 s in S28, where sign-off asks to keep them under 40 s together; cases E and F made `+test=take_wait`
-  longer. Sign-off does not fail on the time, and the runs were not shortened.
+  Sign-off's own Verilator bench builds the same process and passes. Its twelve runs took 35.6 s in S27, 42.8 s
+  in S28 and 46.2 s in R8, where sign-off asks to keep them under 40 s together and notes that more slows its
+  gate-level and mutant checks; cases E and F made `+test=take_wait` longer. Sign-off does not fail on the time,
+  and the runs were not shortened.
+- CI took 22.3 minutes beside S28, over its aim of 20 minutes.
 - The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
   (interface specification, section Word selection; specification, section Open points):
   - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
