@@ -13,9 +13,9 @@ ECO_START ?=
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp.toml
 
-# Release 1.4, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
+# Release 1.5, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
 # order and outline that every release has kept since release 1.0.
-RELEASE := 97efae1
+RELEASE := 39fe8b1
 RELEASE_DIR := build/release
 RELEASE_FLOW := $(RELEASE_DIR)/build/flow
 
