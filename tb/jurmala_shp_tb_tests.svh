@@ -619,6 +619,54 @@
     check_quiet("return behind a return command");
   endtask
 
+  // absolute messages since start against max(0, A - H), and 0 for unserved queues
+  function automatic void check_resync_values(string what, realtime start);
+    for (int q = 0; q < QUEUES; q++) begin
+      int allowance = m.allowance[q & 3];
+      int held = m.held_received(q);
+      int want = m.served_queue(q) ? max_int(0, allowance - held) : 0;
+      if (absolute_time[q] < start)
+        tb_fail($sformatf("%s: no absolute message for queue 0x%02h", what, q));
+      else if (absolute_value[q] != want)
+        tb_fail($sformatf("%s: queue 0x%02h with allowance %0d and %0d cells held got %0d, expected %0d", what, q,
+                          allowance, held, absolute_value[q], want));
+    end
+  endfunction
+
+  // allowances in the upper half of the register
+  task automatic test_upper_allowances();
+    int upper[4] = '{1023, 512, 576, 511};
+    int previous[4];
+    realtime start;
+    watchdog_ns = $realtime + 20000.0;
+    previous = m.allowance;
+
+    // cells stored under the allowances so far leave 1013, 511 and 512 at the resync
+    map_mode = MAP_IDLE;
+    add_job(8'h08, 160);
+    add_job(8'h08, 160);
+    add_job(8'h09, 16);
+    add_job(8'h0a, 1024);
+    add_job(8'h0a, 1024);
+    wait_todo(2000);
+    wait_core(200);
+    for (int k = 0; k < 4; k++)
+      reg_write(REG_ALLOWANCE0 + k, upper[k]);
+    start = $realtime;
+    resync_and_wait();
+    check_resync_values("upper allowances", start);
+
+    drain(10 * frame_length);
+    check_counters("upper allowances");
+    check_quiet("upper allowances");
+
+    for (int k = 0; k < 4; k++)
+      reg_write(REG_ALLOWANCE0 + k, previous[k]);
+    start = $realtime;
+    resync_and_wait();
+    check_resync_values("allowances restored", start);
+  endtask
+
   // Queue 0x7f is withheld by the resync before and freed at its own sweep in this one, so until then returns pass
   // through the return FIFO. The return of queue 0x80 is aimed to wait there while 0x80 is swept, and that of 0x84 at
   // the cycle after, when the FIFO is empty again. Sweeps are placed from the absolute messages of queues 0x67 to
@@ -3477,7 +3525,10 @@
         test_links();
         test_link_overflow();
       end
-      "resync": test_resync();
+      "resync": begin
+        test_resync();
+        test_upper_allowances();
+      end
       "resets": begin
         test_resets();
         test_reset_sweep();
