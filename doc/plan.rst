@@ -953,7 +953,13 @@ resync after it.
    writer's open packet. If the count does not exceed the allowance of the
    queue's class, the absolute message carries the difference. Otherwise it carries zero, the
    excess is stored as withheld cells and the ``withhold`` bit is set. Queues of
-   containers at or above ``CONTAINERS`` get zero.
+   containers at or above ``CONTAINERS`` get zero. An allowance register holds
+   up to 1,023 cells, more than the 512 of the buffer, while the count is at
+   most 512, since the engine sends no packet that its count against the
+   buffer does not cover. The difference therefore lies between -512 and
+   1,023, and is formed on eleven bits, whose top bit alone tells that the
+   count exceeds the allowance. ``+test=resync`` sends allowances of 511, 512,
+   576 and 1,023 cells with queues that hold nothing, 1 cell, 10 and 64.
 #. Flush. When the credit FIFO is empty, so every absolute message has been sent,
    the core raises its ingress enable again and sets INGRESS_OPEN.
 
