@@ -13,9 +13,11 @@ ECO_START ?=
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp.toml
 
-# Release 1.5, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
-# order and outline that every release has kept since release 1.0.
-RELEASE := 39fe8b1
+# Release 1.4, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
+# order and outline that every release has kept since release 1.0. Release 1.5 (39fe8b1) has this release's RTL
+# and its rebuilt DEF equals this layout byte for byte, which the check refuses as a start, so the start stays at
+# the release before it.
+RELEASE := 97efae1
 RELEASE_DIR := build/release
 RELEASE_FLOW := $(RELEASE_DIR)/build/flow
 
@@ -43,12 +45,14 @@ ci-function:
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-# the project's own check scripts, which checks/checks.mk gathers under its targets checks and checks-bad-routed
+# the project's own check scripts, which checks/checks.mk gathers under its targets checks and checks-bad-routed;
+# SIGNOFF_FLAGS=--release runs sign-off with the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS ?= $(if $(wildcard checks/checks.mk),checks checks-bad-routed views-bad)
 signoff: release
 	rm -rf $(FLOW_DIR)
 	$(MAKE) gds
-	status=0; $(MAKE) views || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; $(MAKE) views || status=1; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do make --no-print-directory $$check || status=1; done; exit $$status
 
 # hand-off views: GDS, abstract, Liberty at SS, TT and FF, netlist, parasitics, SDC of each mode, the scan

@@ -124,15 +124,15 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and the ASAP7 platform of
-OpenROAD-flow-scripts. `make model` needs Debian's rumur. `make signoff` rebuilds release 1.5 from its commit, so
+OpenROAD-flow-scripts. `make model` needs Debian's rumur. `make signoff` rebuilds release 1.4 from its commit, so
 it needs the repository's history.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test (about 20 minutes): sign-off's lock, design, bench and coverage checks, the flow through placement with its hard checks, the floorplan and scan check on that placement, the bad inputs of the checks, equivalence of the placed netlist with the RTL and sign-off's early checks |
 | `make gds views` | the whole flow from synthesis to GDS and the hand-off views under build/flow/views, with their summary and the per-corner hold report |
-| `make release` | release 1.5 rebuilt from commit 39fe8b1 in build/release by its own whole flow, the start of sign-off's frozen check |
-| `make signoff` | release 1.5, then every stage from a clean build, then `signoff run signoff/jurmala_shp.toml`, the project's own checks and their bad inputs on the routed layout |
+| `make release` | release 1.4 rebuilt from commit 97efae1 in build/release by its own whole flow, the start of sign-off's frozen check |
+| `make signoff` | release 1.4, then every stage from a clean build, then `signoff run signoff/jurmala_shp.toml` (with `SIGNOFF_FLAGS=--release`, its release bars too), the project's own checks and their bad inputs on the routed layout |
 | `make model` | the protocol models (outside CI) |
 | `make model-no-room` | the pipeline model with release 1.1's append rule, which passes only when it finds the link write buffer overflow |
 | `make model-no-deferral` | the pipeline model with release 1.2's look-ahead rule, which passes only when it finds a take waiting beyond its bound |
