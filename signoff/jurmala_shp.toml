@@ -1,6 +1,8 @@
 include = "signoff/jurmala_shp.limits.toml"
 design = "design.json"
 name = "jurmala_shp"
+# the timing audit of func at SS, one thread, ran past its 60-minute time-out in S29 at the default of 3
+patience = 5
 
 [vars]
 layout = "build/flow"
