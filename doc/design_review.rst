@@ -636,9 +636,11 @@ before, and mutant 104, which is release 1.1's mutant 103 at its current line.
 Sign-off proved mutant 21, a constant bit in the held-cell select, equivalent to
 the design. Release 1.5's draw (S27) left the same two survivors, mutant 104 at
 line 267, and sign-off again proved mutant 21, now a bit of the held-packet
-select, equivalent.
+select, equivalent. Release 1.6's draw (S29), with the resync run's step for
+allowances of 512 cells and more, left the same two survivors, and mutant 21
+was again proved equivalent.
 
-.. list-table:: Surviving mutants of S16, S23, S25 and S27
+.. list-table:: Surviving mutants of S16, S23, S25, S27 and S29
    :header-rows: 1
    :widths: 10 35 35 20
 
@@ -657,16 +659,16 @@ select, equivalent.
      - the twelve runs of the sign-off bench in S16, whose register
        accesses (``+test=resync``, ``+test=quanta``, ``+test=resets``) run at
        the specified periods; no faster handshake was tried
-   * - 103 (S16), 104 (S25, S27)
+   * - 103 (S16), 104 (S25, S27, S29)
      - ``rtl/shp_prefetch.sv``, line 245 in S16, line 256 in S25 and line 267
-       in S27: the
+       in S27 and S29: the
        positive bit of the selected container stuck at 1 in the round-robin
        select.
      - It moves the round-robin choice to the request that leaves four words,
        which the interface's word selection rule leaves free, and the late
        choice still leaves time for the candidate, so neither the class order
        nor the idle words change.
-     - the twelve runs of the sign-off bench in S16, S25 and S27, among them
+     - the twelve runs of the sign-off bench in S16, S25, S27 and S29, among them
        ``+test=turn_end`` with its ``turn_deficit`` and ``rr_order`` steps
        and, in S25 and S27, ``+test=take_wait`` with the late choices of
        cases D and F

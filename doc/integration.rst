@@ -806,3 +806,16 @@ take at its next request and gives no idle words at its next boundary (DR-49).
 The bursts of starts in the testbench gave no idle words, so the burst table of
 the interface specification, section Word selection, is now all zeros. Its
 limit for bursts of starts is unchanged.
+
+Changes from release 1.5
+========================
+
+Release 1.6 changes the testbench only: ``+test=resync`` now also sends
+allowances of 511 to 1,023 cells and checks every queue's absolute message. The
+RTL, the constraints and the flow are those of release 1.5, and the whole flow
+run of S29 from synthesis gave the same layout. Its final DEF, netlist,
+parasitics, abstract, Liberty views, SDC files, scan chain table and hold report
+equal byte for byte those of a work-tree build of the same RTL, which equalled
+release 1.5 rebuilt from commit 39fe8b1 in the same way. In both comparisons the
+GDS files are equal to KLayout's ``strmcmp``, though not byte for byte. The chip
+needs no new view, and the ports behave as in release 1.5.

@@ -800,6 +800,46 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,593.1
      - `s27.rst`_
+   * - S29 (first start)
+     - make signoff on a fresh clone of commit fd52cd0, release 1.6's bench step
+     - stopped: frozen check refused release 1.5's rebuild as its start
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s29.rst`_
+   * - CI
+     - .ci/run on a fresh clone of commit fd52cd0 with an empty HOME, beside S29's first start
+     - passed in 21.8 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s29.rst`_
+   * - S29
+     - make signoff SIGNOFF_FLAGS=--release on a fresh clone of commit 65b730e
+     - SIGNOFF FAIL: the timing audit at SS ran past its time-out; every other check passed, and the own checks
+     - +66.2 (sign-off)
+     - 0
+     - +9.1 (FF, both modes)
+     - not judged
+     - 0
+     - 15,593.1
+     - `s29.rst`_; the final DEF equals release 1.5's
+   * - CI
+     - .ci/run on a fresh clone of commit 65b730e with an empty HOME, beside S29
+     - passed in 24.9 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s29.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -831,3 +871,4 @@ last stage reached. A record follows for each run that decided something.
 .. _s25.rst: s25.rst
 .. _run35.rst: run35.rst
 .. _s27.rst: s27.rst
+.. _s29.rst: s29.rst

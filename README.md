@@ -7,68 +7,64 @@ cells to the engine as credits, and answers each mapper request with one 128-bit
 one word every cycle (104.8 Gb/s at 818.7 MHz). It is one flat level, `jurmala_shp`, on ASAP7, with ten SRAM
 macros, four clock domains in two modes (`func` and `shift`) and sixteen scan chains.
 
-![layout of release 1.5](doc/layout.png)
+![layout of release 1.6](doc/layout.png)
 
-Release 1.5 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
-1.0 (run 35, runs/run35.rst), and is signed off: `make signoff` on a clean checkout of commit 39fe8b1 (S28) ended
-in `SIGNOFF PASS` with every own check passing, and `signoff run signoff/jurmala_shp.toml --release` on the same
-build (R8), with its release bars, ended in `SIGNOFF PASS` too. S27, a whole run with `--record` on the same
-layout at commit f7ed0ba, had passed before them (runs/s27.rst). The commits after 39fe8b1 change only documents
-and records. The targets table gives S28's figures, which equal S27's and R8's, and the picture shows its layout,
-whose final DEF equals run 35's. Release 1.4 (97efae1), release 1.3 (faf8abc), release 1.2 (2f07e44), release 1.1
-(b93ea17) and release 1.0 (53b587b) stay signed off.
+Release 1.6 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
+1.0. It is not signed off yet. S29, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 65b730e,
+which runs sign-off with its release bars, ended in `SIGNOFF FAIL`: sign-off's timing audit of mode func at SS ran
+past its 60-minute time-out, so the sdc, exceptions, clocks and constrained checks had no report and the record
+check missed four figures. Every other check and every own check passed (runs/s29.rst). Commit 1f09d4f gives
+sign-off's tools a patience of 5. The targets table gives S29's figures, and the picture shows its layout, whose
+final DEF equals release 1.5's byte for byte. Release 1.5 (39fe8b1), release 1.4 (97efae1), release 1.3
+(faf8abc), release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0 (53b587b) stay signed off.
 
-Changes in release 1.5:
+Changes in release 1.6:
 
-- The update of a request takes an EMPTY slot of the requested container that holds a stored packet, class 0
-  first, and offers that take to the queue manager in the same cycle, ahead of every take that is not urgent; an
-  express register holds it when it is not admitted then (design review DR-49, specification sections Slots and
-  Take timing and the class 0 boundary). A promotion that finds every take register held leaves its slot EMPTY,
-  and the container's next request takes it, so the take reaches the descriptor by the next binding boundary
-  whatever takes the other registers hold. An urgent take of the take arbiter's register also passes a posted
-  queue-state write.
-- In the testbench, bursts of starts on other containers no longer cost idle words: the burst table of the
-  interface specification's limit Bursts of starts is all zeros, and the limit itself is unchanged.
-- The outline, the 452 pins and their order are release 1.0's (sign-off's frozen check against release 1.4), and
-  the abstract differs from release 1.4's only inside its 2 um edge band. Placement, clock tree, routing, netlist,
-  parasitics, Liberty views, SDC files and the scan chain table are new; the integration notes, section Changes
-  from release 1.4, give what the chip must take.
+- The testbench's `+test=resync` ends with a step that writes allowances of 1,023, 512, 576 and 511 cells, with
+  queues that hold nothing, 1, 10 and 64 cells, and checks every queue's absolute message against the allowance
+  less the cells held (interface specification, section Resync), so that the sweep's choice between that
+  difference and zero is also seen at differences of 512 cells and more. The specification's section Resync
+  gives the range of the difference.
+- The RTL, the constraints and the flow are release 1.5's, and so are the layout and every hand-off view; the
+  integration notes, section Changes from release 1.5, say what was compared.
+- Sign-off's frozen check still starts from release 1.4 (97efae1), since release 1.5's rebuilt DEF equals this
+  layout and the check refuses a start that is the layout itself.
 
-Release 1.4 brought the second promotion register (DR-49), and release 1.3 the look-ahead deferral (DR-35, DR-46),
-credit returns in order inside a resync window (DR-36, DR-37), the packet reset sampled on core_clk (DR-47), the
-deficit bound (DR-48), the QUANTUM turn bit (DR-45), the refill take past another command's queue-state write
-(DR-49) and store checks inside the RTL; the integration notes, sections Changes from release 1.3 and from release
-1.2, list them.
+Release 1.5 brought the request take and the express register (DR-49), release 1.4 the second promotion register
+(DR-49), and release 1.3 the look-ahead deferral (DR-35, DR-46), credit returns in order inside a resync window
+(DR-36, DR-37), the packet reset sampled on core_clk (DR-47), the deficit bound (DR-48), the QUANTUM turn bit
+(DR-45), the refill take past another command's queue-state write (DR-49) and store checks inside the RTL; the
+integration notes, sections Changes from release 1.4, 1.3 and 1.2, list them.
 
 ## Targets and results
 
-Figures come from S28, `make signoff` on a clean checkout of commit 39fe8b1, and equal those of S27 on run 35's
-layout in the work tree; flow figures are those of the same build and the project's own checks on it. runs/ has
-the records.
+Figures come from S29, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 65b730e, and equal
+those of S28 on release 1.5; flow figures are those of the same build and the project's own checks on it. runs/
+has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +66.2 ps (sign-off), +47.9 ps (flow) | S28 |
-| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +234.2 ps, FF +317.7 ps; shift SS +6,059.0 ps, TT +6,403.9 ps, FF +6,587.9 ps | S28 |
-| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +25.5, +15.1, +9.1 ps in func and in shift | S28 |
-| Hold buffers | under 9% of cell area | 1.32% (cross-domain 0.11, SRAM pins 0.33, scan 0.71, other 0.17) | S28 |
-| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 288 ps and 120 ps, worst of SS, TT, FF | S28 |
-| Skew within a domain | at most 80 ps | 39 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | S28 |
-| Outline, pins, pin order | unchanged from release 1.4 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S28 |
-| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S28 |
-| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S28 |
-| Utilization | 53% | 54.5% placed, 55.6% routed; the project's check allows 2 points at placement (runs/run28.rst, runs/run35.rst) | S28 |
-| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S28 |
-| SLVT share | at most 32% of cells | 7.4% of 105,256 cells | S28 |
-| Signal layers | M1 to M7 | M2 to M7 used | S28 |
-| Static IR drop at SS | at most 2.5% a rail | 2.39% VDD, 1.85% VSS (estimate) | S28 |
-| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked plan | 91,959 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S28 |
-| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,295 or 1,296 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | S28 |
-| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 | S28 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (see Open) | S28 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S28 |
-| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S28 |
-| Power, sustained workload | no limit | 57.1 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S28 |
+| core_clk setup, SS, OCV, 3% uncertainty | slack >= 0 at 1.2214 ns | +66.2 ps (sign-off), +47.9 ps (flow) | S29 |
+| Setup in func at TT and FF, and in shift | slack >= 0 | func TT +234.2 ps, FF +317.7 ps; shift SS +6,059.0 ps, TT +6,403.9 ps, FF +6,587.9 ps | S29 |
+| Hold, SS, TT and FF | slack >= 0, FF at least release 1.0's +7.1 ps | +25.5, +15.1, +9.1 ps in func and in shift | S29 |
+| Hold buffers | under 9% of cell area | 1.32% (cross-domain 0.11, SRAM pins 0.33, scan 0.71, other 0.17) | S29 |
+| Insertion delay with SRAM clock pins | at most 350 ps on core_clk and pkt_clk | 288 ps and 120 ps, worst of SS, TT, FF | S29 |
+| Skew within a domain | at most 80 ps | 39 ps core_clk, 5 ps pkt_clk, 2 ps reg_clk | S29 |
+| Outline, pins, pin order | unchanged from release 1.4 | unchanged (frozen check); abstract equal to the committed one (rebuilt check) | S29 |
+| Latency, request to egress word | 6 core_clk cycles | 6 in every bench run | S29 |
+| Egress throughput, backlogged workload | 1,000 words per 1,000 cycles | 1,000 (104.8 Gb/s) | S29 |
+| Utilization | 53% | 54.5% placed, 55.6% routed; the project's check allows 2 points at placement (runs/run28.rst, runs/run35.rst) | S29 |
+| Outline | about 1.4:1, long side east-west, die at most 44,921 um2 | core 246.2 x 175.0 um (1.41), die 250.6 x 179.3 um (44,920 um2) | S29 |
+| SLVT share | at most 32% of cells | 7.4% of 105,256 cells | S29 |
+| Signal layers | M1 to M7 | M2 to M7 used | S29 |
+| Static IR drop at SS | at most 2.5% a rail | 2.39% VDD, 1.85% VSS (estimate) | S29 |
+| Cells | about 47,000 in the requirements' estimate, 94,000 as the locked plan | 91,959 after synthesis at 48 containers; the specification, section Size, derives why the estimate was low | S29 |
+| Scan chains | sixteen, one domain each, chains of a domain balanced | core_clk 14 of 1,295 or 1,296 flops, pkt_clk 1,097, reg_clk 91; every flop but the synchronizers' first stages | S29 |
+| Testbench | every run passes, on the RTL and both netlists | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists; `make bench` 12 of 12 and `make bench-64` 6 of 6 in the work tree | S29 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (see Open) | S29 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | S29 |
+| DRC, LVS, router | no marker beyond the stock classes | 0, LVS clean, 0 router violations | S29 |
+| Power, sustained workload | no limit | 57.1 mW, 42.4 mW of it SRAMs at the locked figures (estimate) | S29 |
 
 ## Closed and open
 
@@ -78,24 +74,25 @@ whose runs pass on the RTL and on both netlists, constraints for both modes, a l
 clean build with setup and hold met at every corner, the hand-off views (GDS, abstract LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC for func and for shift, the scan chain table and the per-corner hold report), the
 integration notes, and design review findings DR-35 to DR-38 and DR-45 to DR-49. The project's own checks pass on
-the layout of S28 (scan shift through every chain, four-state reset, clock tree, utilization, hold report,
+the layout of S29 (scan shift through every chain, four-state reset, clock tree, utilization, hold report,
 floorplan and scan at placement and after routing) and catch each of their bad inputs, and `make bench-stores-bad`
-caught 46 of 46 faults forced into the stores. `.ci/run` on a fresh clone of commit 39fe8b1 with an empty home
-folder passed in 22.3 minutes, while S28's release rebuild and flow ran on the same machine; the commits after it
-change only documents and records.
+caught 46 of 46 faults forced into the stores. `.ci/run` on a fresh clone of commit 65b730e with an empty home
+folder passed in 24.9 minutes, while S29's release rebuild and flow ran on the same machine.
 
 Open:
 
+- Release 1.6 is not signed off: S29 ended in `SIGNOFF FAIL` on the time-out of sign-off's timing audit at SS,
+  with every other check passing (runs/s29.rst). The sign-off run that follows it uses a patience of 5.
 - Mutant 104 (the positive bit of the selected container stuck at 1 in the round-robin select, release 1.1's
-  mutant 103 at its current line) and mutant 12 survived S27 and S28 (design review, section Surviving mutants).
+  mutant 103 at its current line) and mutant 12 survived S27, S28 and S29 (design review, section Surviving
+  mutants).
 - `make bench-verilator` (the project's Verilator bench with the store checks) does not finish its build: the
   testbench's initial process becomes one C++ function of about 420,000 lines, which compiled for over 45
   minutes as the target builds it and, in a trial with split output at -O1, for over 115 minutes without ending.
-  Sign-off's own Verilator bench builds the same process and passes. Its twelve runs took 35.6 s in S27, 42.8 s
-  in S28 and 46.2 s in R8, where sign-off asks to keep them under 40 s together and notes that more slows its
-  gate-level and mutant checks; cases E and F made `+test=take_wait` longer. Sign-off does not fail on the time,
-  and the runs were not shortened.
-- CI took 22.3 minutes beside S28, over its aim of 20 minutes.
+  Sign-off's own Verilator bench builds the same process and passes. Its twelve runs took 39.4 s in S29, where
+  sign-off asks to keep them under 40 s together (35.6 s in S27, 42.8 s in S28 and 46.2 s in R8). A copy of the
+  RTL with a fault in the sweep's sign was therefore run in the simulator only (runs/s29.rst).
+- CI took 21.8 minutes beside S29's first start and 24.9 minutes beside S29, over its aim of 20 minutes.
 - The class 0 rule of the interface's word selection is not kept in three cases, and no data is lost in any
   (interface specification, section Word selection; specification, section Open points):
   - A bank write queue held full while containers starting packets in turn read one bank in every cycle (design
@@ -115,6 +112,10 @@ Open:
   bench does not reach.
 - The take that refills a slot still waits a cycle behind a return command or a sweep that writes the promoted
   queue's own word; both run only inside the payoff limit of the word selection rule.
+- The bench's engine counts its use of the buffer as the allowance sent less its credit. For a queue that holds
+  more than its allowance, whose absolute message was 0, that leaves out the cells held above the allowance,
+  where the interface's engine keeps its own count. No run checks this, and whether a run came near the
+  buffer's 512 cells in that state was not measured.
 - The scan chain that each domain uses follows the placement: in release 1.5 chain 15 is the reg_clk chain again,
   where release 1.4 used chain 1 (integration notes, section Changes from release 1.4).
 - Sign-off's DRC ran its deck on 94 of the die's 468 windows, and LVS traced wires to cell pins without device
