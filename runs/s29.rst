@@ -101,7 +101,7 @@ S30
 S30 is ``signoff run signoff/jurmala_shp.toml --release -j 8 --out build/signoff/s30`` on S29's build, with the
 clone at commit 1f09d4f.
 
-S30RESULT
+This record has no result of S30 yet.
 
 CI
 --
