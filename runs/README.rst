@@ -840,6 +840,16 @@ last stage reached. A record follows for each run that decided something.
      - not judged
      - not judged
      - `s29.rst`_
+   * - S30
+     - signoff run --release on S29's build, clone at commit 1f09d4f (patience 5)
+     - SIGNOFF PASS with the release bars
+     - +66.2 (sign-off)
+     - 0
+     - +9.1 (FF, both modes)
+     - not judged
+     - 0
+     - 15,593.1
+     - `s29.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst

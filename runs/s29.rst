@@ -101,7 +101,23 @@ S30
 S30 is ``signoff run signoff/jurmala_shp.toml --release -j 8 --out build/signoff/s30`` on S29's build, with the
 clone at commit 1f09d4f.
 
-This record has no result of S30 yet.
+It took 111 minutes and ended with:
+
+.. code-block:: text
+
+   PASS  sdc          22 of 22 items passed, 6028 s
+   PASS  exceptions   3 of 3 items passed, 6025 s
+   PASS  constrained  19 of 19 items passed, 6027 s
+   PASS  clocks       16 of 16 items passed, 6027 s
+   PASS  mutants      2 of 2 items passed, 6623 s
+           note: survivor 12 (all): rtl/shp_csr_port.sv:54: '!acknowledge_sync' stuck at 1 ...
+           note: survivor 104 (control): rtl/shp_prefetch.sv:267: 'rotation_positive[index] & ...' stuck at 1 ...
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jurmala_shp: 31 passed; not applicable: antenna, levels, faults
+
+The timing audit of mode func at SS started 29 minutes into the run and took about 71 minutes, past the 60 minutes
+that stopped it in S29. Every figure equals S29's, with the same two surviving mutants. The twelve bench runs
+took 39.4 s in Verilator. The pending list was empty.
 
 CI
 --

@@ -10,12 +10,13 @@ macros, four clock domains in two modes (`func` and `shift`) and sixteen scan ch
 ![layout of release 1.6](doc/layout.png)
 
 Release 1.6 is this checkout, laid out by a whole flow run from synthesis on the floorplan and pins of release
-1.0. It is not signed off yet. S29, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 65b730e,
-which runs sign-off with its release bars, ended in `SIGNOFF FAIL`: sign-off's timing audit of mode func at SS ran
-past its 60-minute time-out, so the sdc, exceptions, clocks and constrained checks had no report and the record
-check missed four figures. Every other check and every own check passed (runs/s29.rst). Commit 1f09d4f gives
-sign-off's tools a patience of 5. The targets table gives S29's figures, and the picture shows its layout, whose
-final DEF equals release 1.5's byte for byte. Release 1.5 (39fe8b1), release 1.4 (97efae1), release 1.3
+1.0, and is signed off: `signoff run signoff/jurmala_shp.toml --release` (S30) on the build of S29 ended in
+`SIGNOFF PASS` with its release bars, with the clone at commit 1f09d4f (runs/s29.rst). S29, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 65b730e, had built the layout from synthesis and passed
+every own check, and ended in `SIGNOFF FAIL` only because sign-off's timing audit of mode func at SS ran past its
+60-minute time-out; commit 1f09d4f gives sign-off's tools a patience of 5 and changes nothing else. The commits
+after 1f09d4f change only documents and records. The targets table gives S29's figures, which S30 repeated, and
+the picture shows its layout, whose final DEF equals release 1.5's byte for byte. Release 1.5 (39fe8b1), release 1.4 (97efae1), release 1.3
 (faf8abc), release 1.2 (2f07e44), release 1.1 (b93ea17) and release 1.0 (53b587b) stay signed off.
 
 Changes in release 1.6:
@@ -81,8 +82,8 @@ folder passed in 24.9 minutes, while S29's release rebuild and flow ran on the s
 
 Open:
 
-- Release 1.6 is not signed off: S29 ended in `SIGNOFF FAIL` on the time-out of sign-off's timing audit at SS,
-  with every other check passing (runs/s29.rst). The sign-off run that follows it uses a patience of 5.
+- `make signoff` itself has not passed on a clean checkout of this release: S29 failed on the audit's
+  time-out, and S30, which passed, ran sign-off alone on S29's build with the new patience (runs/s29.rst).
 - Mutant 104 (the positive bit of the selected container stuck at 1 in the round-robin select, release 1.1's
   mutant 103 at its current line) and mutant 12 survived S27, S28 and S29 (design review, section Surviving
   mutants).
