@@ -3511,6 +3511,309 @@
     check_quiet("refill with full take registers");
   endtask
 
+  // Container 15 holds 64-byte class 1 packets at a quantum of 128 bytes and a 192-byte class 3 packet at 8,192,
+  // all stored long before, and is requested in every cycle from r + from, where it starts a class 1 packet.
+  // Containers 4 and 9 each hold two class 1 packets and start one at r and at r + nine. A class 0 packet of each is
+  // stored at r-9 and r-5, so that the class 0 take of container 4 is admitted in the update of its start and its
+  // promotion in the next cycle, and the request take of container 9 passes the queue-state write of the first. Class
+  // 0 packets of containers 19, 18 and 17 and a class 1 packet of container 0, none of them requested, are stored at
+  // r-13, r-1, r+3 and r+7. The posted write then waits behind the next two writes, into the cycle of the refill take
+  // of container 15, and the boundary after its first packet must still start a packet. With every store one cycle
+  // earlier or later no idle word is given.
+  task automatic posted_case(int index, int nine, int from);
+    int target = 15;
+    int offsets[$] = '{-13, -9, -5, -1, 3, 7};
+    int queues[$] = '{19 * 4, 4 * 4, 9 * 4, 18 * 4, 17 * 4, 1};
+    int requested[$] = '{15, 4, 9};
+    int others[$] = '{15, 4, 9, 19, 18, 17, 0};
+    int from_index = m.started_classes[target].size();
+    int first_start = -1;
+    int first_class = -1;
+    bit in_burst;
+    int waited = 0;
+    int r;
+    longint idle_before;
+    longint bound_before;
+    string stored = "";
+    realtime phase;
+    map_mode = MAP_IDLE;
+
+    // class 1 goes first, so that the round-robin slot holds it
+    for (int i = 0; i < 4; i++)
+      add_job(target * 4 + 1, 64);
+    wait_todo(2000);
+    add_job(target * 4 + 3, 192);
+    for (int i = 0; i < 2; i++) begin
+      add_job(4 * 4 + 1, 64);
+      add_job(9 * 4 + 1, 64);
+    end
+    wait_todo(2000);
+    hold_last_queue = queues[0];
+    foreach (queues[i])
+      add_job(queues[i], 64);
+    wait_engine(queues[0], 3, 2000);
+    wait_core(150);
+
+    // A held word released at a core edge goes at the next pkt_clk edge and is stored two cycles on. The requests are
+    // placed so that this pkt_clk edge comes 0.6 to 0.9 ns after the first release, inside the phases of 0.3 to 1.1 ns
+    // that gave the idle word of the first case in the simulator. The script and the releases start from a pkt_clk
+    // edge and wait on cyc, because a read of cyc at a core edge depends on the order of the processes there.
+    do begin
+      @(posedge pkt_clk);
+      phase = $realtime - core_edge_time - (33 + offsets[0]) * core_period;
+      phase = phase - pkt_period * $floor(phase / pkt_period);
+    end while (phase < 0.6 || phase >= 0.9);
+
+    // counts, a frame, 30 cycles without a request, then r
+    r = cyc + 35;
+    idle_before = m.idle_words[target];
+    bound_before = m.bound_idle[target];
+    map_mode = MAP_SCRIPT;
+    foreach (requested[i])
+      script_cycle(0, -1, requested[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int t = -30; t < from + 14; t++)
+      script_cycle(0, t == 0 ? 4 : t == nine ? 9 : t >= from ? target : -1);
+    foreach (queues[i]) begin
+      wait (cyc >= r + offsets[i] - 2);
+      hold_last_queue = i + 1 < queues.size() ? queues[i + 1] : -1;
+    end
+
+    while (m.started_classes[target].size() == from_index && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (m.started_classes[target].size() > from_index) begin
+      first_start = m.last_start[target];
+      first_class = m.started_classes[target][from_index];
+      in_burst = m.burst_left[target] > 0;
+    end
+    foreach (queues[i])
+      if (m.waiting[queues[i]].size() > 0)
+        stored = {stored, $sformatf(" r%s%0d", m.packets[m.waiting[queues[i]][$]].store_time < r ? "" : "+",
+                                    m.packets[m.waiting[queues[i]][$]].store_time - r)};
+    wait_script();
+    wait_core(20);
+    $display("RESULT posted refill, case %0d: container 9 at r+%0d, container 15 from r+%0d (r %0d), packets stored at%s, container 15 gave %0d idle words, %0d at binding boundaries%s, classes started%s",
+             index, nine, from, r, stored, m.idle_words[target] - idle_before, m.bound_idle[target] - bound_before,
+             in_burst ? " (inside the limit of bursts of starts)" : "", class_runs(target, from_index, 4));
+    if (m.last_start[4] != r || m.last_class[4] != 1 || m.last_start[9] != r + nine || m.last_class[9] != 1
+        || first_start != r + from || first_class != 1)
+      tb_fail($sformatf("posted refill, case %0d: class 1 starts at r+%0d, r+%0d and r+%0d of containers 4, 9 and 15, expected r, r+%0d and r+%0d (r %0d)",
+                        index, m.last_start[4] - r, m.last_start[9] - r, first_start - r, nine, from, r));
+
+    // then the rest leaves
+    send_backlog(others);
+  endtask
+
+  // container 9 at r+2 with container 15 from r+4 and from r+3, then their neighbours
+  task automatic test_posted_refill();
+    int nines[$] = '{2, 2, 2, 2, 1, 3, 1};
+    int froms[$] = '{4, 3, 5, 6, 4, 4, 3};
+    int waited = 0;
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(12, 12, 12, 12);
+    eng_gap_percent = 0;
+    set_quantum(15 * 4 + 1, 128);
+    set_quantum(15 * 4 + 3, 8192);
+    while (m.limits_at(cyc) != 0 && waited < 2 * m.limit_window) begin
+      wait_core(100);
+      waited += 100;
+    end
+    if (m.limits_at(cyc) != 0)
+      tb_fail($sformatf("posted refill: limits %0d in force", m.limits_at(cyc)));
+    m.burst_limit_on = 1;
+    foreach (nines[i])
+      posted_case(i + 1, nines[i], froms[i]);
+    m.burst_limit_on = 0;
+    foreach (m.burst_left[c])
+      m.burst_left[c] = 0;
+    drain(10 * frame_length);
+    check_counters("posted refill");
+    check_quiet("posted refill");
+  endtask
+
+  // Container 36 holds six 64-byte packets in each of classes 1 and 2 at quanta of 128 bytes, so that every turn
+  // starts two packets, and is requested in every cycle from r-15 but r-3, r-2 and r+2. Container 37 starts a class 1
+  // packet at r-2 and container 38 is requested once at r+2. Class 0 packets of containers 39 and 38 are stored at
+  // the given offsets into empty queues. The take of container 39 holds back the promotion take of 37, which is then
+  // admitted right after the take of the class 1 turn that 36 registers at r-1. The urgent take of 38 is admitted
+  // past the queue-state write of that turn's take, which is posted and waits behind the write of 37. Container 36
+  // starts the turn at r+4, and the take of its second packet is admitted at r+5 ahead of the posted word, so it must
+  // charge the deficit of the posted word. A deficit read from the macro ends the next class 1 turn one packet early.
+  task automatic posted_deficit_case(int index, int arbiter_store, int request_store);
+    int target = 36;
+    int offsets[$] = '{arbiter_store, request_store};
+    int queues[$] = '{39 * 4, 38 * 4};
+    int requested[$] = '{36, 37, 38};
+    int others[$] = '{36, 37, 38, 39};
+    int from_index = m.started_classes[target].size();
+    longint checks = m.order_checks;
+    string runs;
+    int r;
+    realtime phase;
+    map_mode = MAP_IDLE;
+
+    for (int i = 0; i < 6; i++) begin
+      add_job(target * 4 + 1, 64);
+      add_job(target * 4 + 2, 64);
+    end
+    add_job(37 * 4 + 1, 64);
+    add_job(37 * 4 + 1, 64);
+    wait_todo(2000);
+    hold_last_queue = queues[0];
+    foreach (queues[i])
+      add_job(queues[i], 64);
+    wait_engine(queues[0], 3, 2000);
+    wait_core(150);
+
+    // same pkt_clk phase at the first release as in the posted refill cases
+    do begin
+      @(posedge pkt_clk);
+      phase = $realtime - core_edge_time - (33 + offsets[0]) * core_period;
+      phase = phase - pkt_period * $floor(phase / pkt_period);
+    end while (phase < 0.6 || phase >= 0.9);
+
+    // counts, a frame, 30 cycles without a request, then r
+    @(posedge core_clk);
+    r = cyc + 35;
+    map_mode = MAP_SCRIPT;
+    foreach (requested[i])
+      script_cycle(0, -1, requested[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int t = -30; t < 44; t++)
+      script_cycle(0, t == -2 ? 37 : t == 2 ? 38 : (t >= -15 && t != -3) ? target : -1);
+    foreach (queues[i]) begin
+      while (cyc < r + offsets[i] - 3)
+        @(posedge core_clk);
+      hold_last_queue = i + 1 < queues.size() ? queues[i + 1] : -1;
+    end
+    wait_script();
+    wait_core(20);
+
+    runs = class_runs(target, from_index, 8);
+    $display("RESULT posted deficit, case %0d: class 0 packets stored at r%0d and r%0d (r %0d), container 36 started classes%s, %0d round-robin orders checked",
+             index, arbiter_store, request_store, r, runs, m.order_checks - checks);
+    if (runs != " 1x2 2x2 1x2 2x2 1x2 2x2" && runs != " 2x2 1x2 2x2 1x2 2x2 1x2")
+      tb_fail($sformatf("posted deficit, case %0d: container 36 started classes%s, expected turns of two packets (r %0d)",
+                        index, runs, r));
+    if (m.order_checks - checks < 6)
+      tb_fail($sformatf("posted deficit, case %0d: only %0d round-robin orders checked", index, m.order_checks - checks));
+
+    send_backlog(others);
+  endtask
+
+  // the urgent take that posts the write is an arbiter's take made urgent (first case) or a request take, and the
+  // offsets were found in the simulator
+  task automatic test_posted_deficit();
+    int watched[$] = '{36};
+    int arbiter_stores[$] = '{-11, -11, -12};
+    int request_stores[$] = '{-6, -5, -5};
+    int waited = 0;
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(12, 12, 12, 12);
+    eng_gap_percent = 0;
+    set_quantum(36 * 4 + 1, 128);
+    set_quantum(36 * 4 + 2, 128);
+    while (m.limits_at(cyc) != 0 && waited < 2 * m.limit_window) begin
+      wait_core(100);
+      waited += 100;
+    end
+    if (m.limits_at(cyc) != 0)
+      tb_fail($sformatf("posted deficit: limits %0d in force", m.limits_at(cyc)));
+
+    // idle words of the empty container bring the model's round robin in step after earlier runs on it
+    script_turns(watched, 4, 1);
+    wait_script();
+    map_mode = MAP_IDLE;
+    watch_order(36);
+    foreach (arbiter_stores[i])
+      posted_deficit_case(i + 1, arbiter_stores[i], request_stores[i]);
+    m.order_on[36] = 0;
+    drain(10 * frame_length);
+    check_counters("posted deficit");
+    check_quiet("posted deficit");
+  endtask
+
+  // Containers 21, 22, 23, 42 and 43 each start a 64-byte class 1 packet and are requested again in the next cycle,
+  // from r-16 to r-7, so that their urgent promotion takes keep the take arbiter's register held. Class 0 packets
+  // of containers 40 to 43, whose class 0 queues were empty, are stored four cycles apart from r-21 to r-9. Once
+  // the run ends, the arbiter's takes of 40 and 41 are admitted in consecutive cycles, and 42 and 43, in the middle
+  // of their packets, are requested at r-2 and r-1, so that their class 0 takes are admitted past the two
+  // queue-state writes of 40 and 41, which are both posted. Container 20 starts a class 1 packet at r and is
+  // requested in every cycle from then on, with nine more class 1 packets stored long before. Its promotion take is
+  // held in the cycle after the start, behind two posted words and a queue-state write, and its boundary four cycles
+  // after the start comes before the candidate.
+  task automatic test_posted_backlog();
+    int target = 20;
+    int run[$] = '{21, 22, 23, 42, 43};
+    int queues[$] = '{40 * 4, 41 * 4, 42 * 4, 43 * 4};
+    int offsets[$] = '{-21, -17, -13, -9};
+    int requested[$] = '{20, 21, 22, 23, 42, 43};
+    int others[$] = '{20, 21, 22, 23, 40, 41, 42, 43};
+    int waited = 0;
+    int r;
+    longint idle_before;
+    longint bound_before;
+    realtime phase;
+    watchdog_ns = $realtime + 30000.0;
+    bring_up(12, 40, 12, 12);
+    eng_gap_percent = 0;
+    while (m.limits_at(cyc) != 0 && waited < 2 * m.limit_window) begin
+      wait_core(100);
+      waited += 100;
+    end
+    if (m.limits_at(cyc) != 0)
+      tb_fail($sformatf("posted backlog: limits %0d in force", m.limits_at(cyc)));
+    map_mode = MAP_IDLE;
+
+    for (int i = 0; i < 10; i++)
+      add_job(target * 4 + 1, 64);
+    foreach (run[i]) begin
+      add_job(run[i] * 4 + 1, 64);
+      add_job(run[i] * 4 + 1, 64);
+    end
+    wait_todo(4000);
+    hold_last_queue = queues[0];
+    foreach (queues[i])
+      add_job(queues[i], 64);
+    wait_engine(queues[0], 3, 2000);
+    wait_core(150);
+
+    // same pkt_clk phase at the first release as in the posted refill cases
+    do begin
+      @(posedge pkt_clk);
+      phase = $realtime - core_edge_time - (30 + requested.size() + offsets[0]) * core_period;
+      phase = phase - pkt_period * $floor(phase / pkt_period);
+    end while (phase < 0.6 || phase >= 0.9);
+
+    // counts, a frame, 30 cycles without a request, then r
+    @(posedge core_clk);
+    r = cyc + 32 + requested.size();
+    idle_before = m.idle_words[target];
+    bound_before = m.bound_idle[target];
+    map_mode = MAP_SCRIPT;
+    foreach (requested[i])
+      script_cycle(0, -1, requested[i], MAX_COUNT);
+    script_cycle(1, -1);
+    for (int t = -30; t < 40; t++)
+      script_cycle(0, t >= 0 ? target : t == -1 ? 43 : t == -2 ? 42 : (t >= -16 && t < -6) ? run[(t + 16) / 2] : -1);
+    foreach (queues[i]) begin
+      while (cyc < r + offsets[i] - 3)
+        @(posedge core_clk);
+      hold_last_queue = i + 1 < queues.size() ? queues[i + 1] : -1;
+    end
+    wait_script();
+    wait_core(20);
+    $display("RESULT posted backlog: class 0 packets stored at r-21, r-17, r-13 and r-9 (r %0d), container 20 gave %0d idle words, %0d at binding boundaries, classes started%s",
+             r, m.idle_words[target] - idle_before, m.bound_idle[target] - bound_before, class_runs(target, 0, 4));
+
+    send_backlog(others);
+    drain(10 * frame_length);
+    check_counters("posted backlog");
+    check_quiet("posted backlog");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3541,6 +3844,8 @@
       "take_wait": begin
         test_take_wait();
         test_refill_boundary();
+        test_posted_refill();
+        test_posted_deficit();
       end
       "quanta": begin
         test_quanta();
@@ -3570,6 +3875,9 @@
       "refill_boundary": test_refill_boundary();
       "refill_busy": test_refill_busy();
       "refill_full": test_refill_full();
+      "posted_refill": test_posted_refill();
+      "posted_deficit": test_posted_deficit();
+      "posted_backlog": test_posted_backlog();
       default: tb_fail($sformatf("no run named %s", test_name));
     endcase
   endtask

@@ -68,6 +68,7 @@ package shp_ref_pkg;
     int last_id[64];
     int idle_reported[64];
     longint idle_repeats;
+    longint bound_idle[64];
     int started_classes[64][$];
     real share_low[64][4][4];
     real share_high[64][4][4];
@@ -984,9 +985,11 @@ package shp_ref_pkg;
           count_exempt(limits);
           if ((limits & 4) != 0)
             quanta_idle[c]++;
-        end else if (must_serve(c, a.issued) && idle_reported[c] == last_start[c])
+        end else if (must_serve(c, a.issued) && idle_reported[c] == last_start[c]) begin
           idle_repeats++;
-        else if (must_serve(c, a.issued)) begin
+          bound_idle[c]++;
+        end else if (must_serve(c, a.issued)) begin
+          bound_idle[c]++;
           idle_reported[c] = last_start[c];
           fail($sformatf("container %0d: idle word at %0d with a stored packet (%s), previous packet %0d of class %0d and %0d words started at %0d",
                          c, a.issued, describe_heads(c), last_id[c], last_class[c], last_id[c] >= 0 ? packets[last_id[c]].words : 0, last_start[c]));
