@@ -4,8 +4,8 @@ TB_BUILD := build/tb
 TB_TOP := jurmala_shp_tb
 TB_RUNS := workload single frames ingress resync resets model return_fifo take_wait quanta turn_end reset_skew
 TB_RUNS_64 := workload single frames ingress resync model
-# runs of an open point, listed in signoff/pending and left out of sign-off's bench
-TB_RUNS_OPEN := bank_burst promotion_stream lookahead_rounds
+# runs of open points (specification, section Open points), left out of sign-off's bench
+TB_RUNS_OPEN := bank_burst promotion_stream lookahead_rounds posted_backlog
 TB_SEED ?= 1
 TB_PERIOD := 1.2214
 TB_THREADS := 4
