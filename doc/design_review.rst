@@ -580,21 +580,42 @@ Jurmala-shp specification, and every finding is covered by a testbench run
        promotion register still holds another container's take at the
        promotion, the slot's take goes through the take arbiter instead and
        waits behind the takes ahead of it, and up to three idle words
-       follow while a packet stored hundreds of cycles before waits.
+       follow while a packet stored hundreds of cycles before waits. A
+       posted write that two later Q2 writes held back takes the cycle in
+       which the take is due, and the boundary four cycles after the start
+       gives an idle word.
      - serious
-     - Fixed in releases 1.3 to 1.5. An urgent take is admitted past that
-       write, which is posted and written in the next free cycle, also when
-       the write is a QUANTUM command of the take's own queue, whose word the
-       take then uses (release 1.3). A second promotion register takes a
+     - Fixed in releases 1.3 to 1.7. An urgent take is admitted past that
+       write, which is posted, also when the write is a QUANTUM command of
+       the take's own queue, whose word the take then uses (release 1.3). An
+       urgent take goes ahead of a posted word, which waits for a cycle
+       without a Q2 write or an urgent take, and two words can be posted
+       (release 1.7). A second promotion register takes a
        promotion that finds the first held, and its take goes ahead of every
        take that is not urgent (release 1.4). When all take registers hold
        takes of containers that are not requested, the slot is left EMPTY, and
        the container's next request takes it in its own update and offers the
        take at once, ahead of every take that is not urgent (release 1.5).
-     - ``+test=take_wait`` (its step ``refill_boundary``, cases A to F)
+     - ``+test=take_wait`` (its step ``refill_boundary``, cases A to F, and
+       its step ``posted_refill``)
+   * - DR-50
+     - A backlog of takes in the take arbiter, whose containers are requested
+       in the two cycles before another container starts a packet, makes two
+       urgent takes that are admitted past Q2 writes. Both posted-write
+       registers are then held while Q2 writes in the cycle in which the
+       starting container's promotion take is due. The take goes in one or
+       two cycles later, and a container requested in every cycle with
+       64-byte packets gives one or two idle words at a binding boundary,
+       with no start on another container.
+     - moderate
+     - Open. A third posted word moves the case to three such requests,
+       because the macro still takes one take in two cycles. A mend must
+       admit takes in the order of their boundaries, which the queue manager
+       does not know.
+     - ``+test=posted_backlog`` (``make bench-open``), which fails
 
 DR-15 to DR-22, DR-24 to DR-26, DR-29 to DR-38 and DR-41 to DR-49 were fixed in
-the design, DR-39 and DR-40 are open, and
+the design, DR-39, DR-40 and DR-50 are open, and
 DR-13 and DR-14 were settled in the specification, as a rule for the packet
 engine and as an order that holds by construction. Under DR-16 and DR-25 the
 interface specification now bounds the quantum from below. DR-23 is fixed by a
@@ -615,7 +636,13 @@ kind of traffic worked through the signed-off release 1.3, and case D of its
 step failed on that RTL before the second promotion register was added. Its
 last part came from traffic worked through release 1.4, with every take register
 held by takes of containers that were not requested, and cases E and F failed on
-that RTL before the request take was added. DR-27's limit still holds with the rule: the cause is
+that RTL before the request take was added. A further part came from traffic worked
+through release 1.6, in which a posted write held back by two Q2 writes took the
+cycle of a promotion's take, and cases 1 and 2 of the step ``posted_refill``
+failed on that RTL before the second posted-write register and the rule that
+urgent takes go first. DR-50 comes from a review of release 1.7's posted-write
+rules, given the requirements and the specification, which worked traffic
+through them cycle by cycle. DR-27's limit still holds with the rule: the cause is
 the single port of ``u_qhead``, and ``+test=take_wait`` gives the interface's
 table. With 96-byte lead packets and pair 0 full, release 1.2 gave more idle
 words than the table, and the rule brings them back to it (a step of

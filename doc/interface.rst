@@ -363,13 +363,17 @@ The rule has three limits, and at a boundary inside any of them the choice is al
   idle  0  0  0  0  0  0  0  0  0  0  0  0
   ===== == == == == == == == == == == == ==
 
-The block does not keep the rule in three cases, which lose no data (design review DR-35,
-DR-39 and DR-40, and the specification, section Open points): when containers whose
+The block does not keep the rule in four cases, which lose no data (design review DR-35,
+DR-39, DR-40 and DR-50, and the specification, section Open points): when containers whose
 look-ahead reads were deferred are requested in consecutive cycles, when containers
-starting packets in turn read one bank in every cycle while its write queue is full, and
+starting packets in turn read one bank in every cycle while its write queue is full,
 when urgent promotions of containers requested twice in a row keep a take for another
-container's packet waiting. In the testbench's cases of the last two, a class 0 packet
-stored 34 and 29 cycles before a boundary lost it, where ``B`` is 24.
+container's packet waiting, and when containers with takes waiting are requested in the
+two cycles before another container starts a packet, which can cost that container up to
+two idle words at its next boundaries. In the testbench's cases of the second and third, a class
+0 packet stored 34 and 29 cycles before a boundary lost it, where ``B`` is 24, and in its case of
+the fourth, a container requested in every cycle gave one idle word while a packet stored 272
+cycles before waited.
 
 Deficit round robin runs per container in its surplus form. A pointer visits the classes
 1, 2 and 3 that have a stored packet, in turn. When the pointer reaches a class its quantum

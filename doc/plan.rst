@@ -309,16 +309,32 @@ Admission and forwarding
 
 One command enters Q0 per cycle. A command that reads ``u_qtail`` is not admitted
 in a cycle in which the command in Q2 writes ``u_qtail``, and likewise for
-``u_qhead``, with one exception. An urgent take is
-admitted in such a cycle when no posted write is held and the word written
-belongs to another queue or is written by a quantum command. The Q2 write then
-goes into a posted-write register of one entry and is written in the next cycle
-without a Q2 write, and no command reads ``u_qhead`` while it is held. A take
-admitted past a quantum write of its own queue has read the word from before that
-write, so in Q1 it uses the posted word in place of the word read. The posted word
-is dropped when Q2 writes the same queue again, because that word was formed by
-forwarding from it. For a quantum write of the take's own queue this happens at
-the latest when the take itself reaches Q2. A take is not admitted when its link macro is reserved for the next
+``u_qhead``, with one exception. An urgent take is admitted in such a cycle when
+at most one posted write is held and the word written belongs to another queue or
+is written by a quantum command. The Q2 write then goes into the posted-write
+registers, which hold two words in the order of their writes.
+
+Posted words are written, oldest first, in cycles without a Q2 write. While one
+is held, only an urgent take reads ``u_qhead``, and an urgent take is admitted in
+a cycle without a Q2 write ahead of the oldest posted word, which then waits for
+the next such cycle. A posted write therefore never takes the cycle in which an
+urgent take is due. Such a take is kept out only by two held words with a Q2
+write in the same cycle, or by a Q2 write of its own queue by a return command or
+a sweep (section Take timing and the class 0 boundary). Neither rule for
+urgent takes applies while the return FIFO holds five or more returns or a
+register command has waited 31 cycles, so that the posted words are written first.
+
+A take that reads a queue whose word is posted has read the word from before
+that write, so in Q1 it uses the posted word in place of the word read. This
+covers a take admitted past a quantum write of its own queue and a take whose
+queue's last take still has its write posted. A posted word is dropped when Q2
+writes the same queue again, because that word was formed by forwarding from it,
+so the two posted words always belong to different queues. For a quantum write of
+the take's own queue this happens at the latest when the take itself reaches Q2.
+A word that Q2 writes to the take's queue in its Q1 cycle goes before a posted
+word, as for every command (below).
+
+A take is not admitted when its link macro is reserved for the next
 cycle. The order of priority is: takes (in the order of the take registers,
 section Slots), register commands, appends, return commands, then sweeps. No
 take is admitted while the return FIFO holds five or more returns, and an append
@@ -342,11 +358,11 @@ Q2 of the same cycle finds no next packet. Without this forwarding, the append
 writes the link of a packet that has already left and its own packet is never
 taken (the pipeline model finds this in 183,000 states).
 
-Two values are used as read, without forwarding. The deficit of a take needs
-none, because a queue has at most one take in flight and only takes change it.
-The sweep's counts are taken as read on purpose (section Resync). The quantum and
-the forgiven bit of a take are forwarded like the rest of its word (section
-Round-robin choice).
+The deficit of a take needs no forwarding from Q2, because a queue has at most
+one take in Q0 to Q2 and only takes change it, but it comes from a posted word
+like the rest of the word. The quantum and the forgiven bit of a take are
+forwarded like the rest of its word (section Round-robin choice). The sweep's
+counts are taken as read, without forwarding, on purpose (section Resync).
 
 A take admitted in cycle t reads its link in t+1 and delivers the candidate at
 the end of t+2, so the descriptor can start the packet from t+3. Every append
@@ -361,9 +377,10 @@ append (one read and one write of ``u_qtail``) and one take (one read and one
 write of ``u_qhead``). Each queue-state macro is then busy two cycles in four
 (50%). The link macros see the first-cell link write, the next-packet update
 and the take read, three accesses in eight macro cycles. Because a take blocks
-the admission of another take two cycles later, the queue manager admits at most
-two takes in any four cycles, which is one take per packet of 64 bytes or more
-at full rate.
+the admission of another take two cycles later, the queue manager admits two
+takes in four cycles, which is one take per packet of 64 bytes or more at full
+rate. Urgent takes admitted past a Q2 write or ahead of a posted word can make
+more for a few cycles (section Take timing and the class 0 boundary).
 
 First-cell release
 ------------------
@@ -422,9 +439,9 @@ Descriptors exist only for served containers. The order of the take registers
 (section Slots) adds three flops in the refill unit, the second promotion
 register 22 and the express register 21, and the return FIFO of 33
 entries (section Return FIFO) 450 in the queue manager, and the ran-empty bit of
-each descriptor 48. The posted-write register of the queue manager (section
-Admission and forwarding) adds 74. The synthesis of the current RTL counts 19,361
-flops (run 35).
+each descriptor 48. The two posted-write registers of the queue manager
+(section Admission and forwarding) add 148. The synthesis of the current RTL
+counts 19,435 flops (run 36).
 
 Slots
 -----
@@ -807,7 +824,7 @@ EMPTY slot with a stored packet at a request of its container are served in the
 same way, class 0 first.
 
 A request take misses update r only when the queue manager admits no take in r
-(a posted write of the cycle before, five queued returns, a register command
+(two posted words held while Q2 writes, five queued returns, a register command
 that has waited 31 cycles), when a look-ahead holds its link macro, or when an
 older urgent take goes first. It then waits in the express register. The
 reservation comes from the container's own look-ahead, which is read only while
@@ -819,18 +836,24 @@ missed their update, each behind a look-ahead reservation or a write buffer
 drain of its macro, and the reference model found no idle word at a binding
 boundary in those runs. No proof excludes one.
 
-A command admitted in d-1 writes ``u_qhead`` in d+1, before the promotion is
-known. The promotion's take is urgent in d+1 when its container is requested in
-that cycle, and it is then admitted past that write, which is posted (section
-Admission and forwarding). A container requested in every cycle with 64-byte
-packets therefore gets its candidate by d+4, whatever command was admitted
-before the promotion. A quantum write to the promoted queue itself is passed in
+In d+1, before the promotion is known, ``u_qhead`` may be due to the Q2 write of
+a command admitted in d-1 or to a posted word that earlier Q2 writes held back.
+The promotion's take is urgent in d+1 when its container is requested in that
+cycle. It is then admitted past the Q2 write, which is posted, or ahead of the
+posted word, which waits (section Admission and forwarding). A container
+requested in every cycle with 64-byte packets therefore gets its candidate by
+d+4, whatever commands were admitted before the promotion, except when two
+posted words are held and Q2 writes in d+1. Two words are held from the second
+of two urgent takes admitted past Q2 writes until the older posted word is
+written, and that happens only in a cycle without a Q2 write or an urgent take.
+Urgent takes of other containers admitted in the cycles just before d+1 can
+therefore still hold the take to d+2 or d+3 (section Open points). A quantum write to the promoted queue itself is passed in
 the same way, and the take then uses the posted word. A return command or a sweep
 that writes the promoted queue's word still delays the take by a cycle, and both
 run only inside the payoff limit of the word selection rule. After a late choice, or at the start of a packet of three or more cells,
 the take can be admitted in d+1 or d+2. A look-ahead reservation of its macro can
 hold it in d+1 only, and in d+2 it is admitted past the write of a command
-admitted in d. A burst of starts on other containers in consecutive cycles fills
+admitted in d, unless two posted words are held then. A burst of starts on other containers in consecutive cycles fills
 the take registers, and the container's request takes then refill its slot. In
 the directed step of ``+test=take_wait`` for this case no burst of 0 to 11
 starts cost an idle word. The interface specification keeps its limit of the
@@ -839,8 +862,9 @@ can still wait behind a posted write or an older urgent take.
 
 Each take reads and writes ``u_qhead``, a single-port macro, so the queue manager
 admits at most one take in two cycles over any interval longer than a few cycles.
-An urgent take admitted past a posted write can make three in four cycles, and the
-posted write then takes the next free cycle. A container requested in every cycle with
+Urgent takes admitted past Q2 writes and ahead of posted words can make four in
+four cycles, and the posted words then take the next cycles without a Q2 write
+or an urgent take. A container requested in every cycle with
 64-byte packets needs one take in four cycles, but with packets shorter than 64
 bytes it can need one in each cycle, and boundaries then give idle words while
 packets are stored. The interface specification therefore binds its word
@@ -1031,8 +1055,11 @@ empty FIFO, and sweeps go after return commands. The FIFO has
   only the packets in progress can end: one a container, 48.
 * While the count is five or more, the head leaves in at least ``floor(L/2) - 1`` of
   any L consecutive cycles: a return command issues unless a command two cycles
-  earlier writes ``u_qhead``, and a passing head leaves unless a command is in
-  stage 1. From eight queued returns on no sweep issues, and every message comes
+  earlier writes ``u_qhead`` or a posted word is held, and a passing head leaves unless a command is in
+  stage 1. No take is admitted from t0 on, so the writes of the takes in Q1 and
+  Q2 and of at most two posted words end by t0+3. Return commands then issue in
+  t0+4 and t0+5 and in two of every four cycles after, which is
+  ``floor(L/2) - 1`` of the L cycles from t0+1 at the least. From eight queued returns on no sweep issues, and every message comes
   from a return that leaves the FIFO, at most one a cycle, which is the rate at
   which the packet side sees entries of the credit FIFO, so its free count stays
   above five.
@@ -1948,9 +1975,9 @@ Open points
 These points are known to be open in the current design and its trial runs.
 
 * Bursts of starts. An urgent take is admitted past the ``u_qhead`` write of
-  the command admitted in the cycle before, but the posted-write register holds
-  one word, so a request take after a burst of starts on other containers can
-  still wait behind it, and the interface specification keeps the bound. In a
+  the command admitted in the cycle before and ahead of a posted word, but the
+  posted-write registers hold two words, so a request take after a burst of
+  starts on other containers can still wait behind them, and the interface specification keeps the bound. In a
   step of ``+test=take_wait``, ``m`` containers start a 64-byte packet each in
   consecutive cycles and the next container is then requested in each of 40
   cycles: it gives no idle word for ``m`` from 0 to 11, with class 0 and with
@@ -1986,3 +2013,17 @@ These points are known to be open in the current design and its trial runs.
   has gone ahead of it removed the idle word but changed the idle words of the
   bursts of starts in ``+test=take_wait`` against the interface's table, so it
   was not taken. Release 1.2 fails the same way.
+* Posted words of other containers' urgent takes (design review DR-50). With
+  takes waiting in the take arbiter, requests of their containers in the two
+  cycles before another container's start make them urgent, and both can be
+  admitted past Q2 writes. The two posted-write registers are then held while
+  Q2 writes in the cycle in which the promotion's take of the starting
+  container is due, and the take goes in one or two cycles later. A container
+  requested in every cycle with 64-byte packets then gives one or two idle
+  words at a boundary where the word selection rule binds, because the
+  requests start no packet and the limit for bursts of starts does not apply.
+  In ``+test=posted_backlog`` (``make bench-open``) container 20 gives one idle
+  word in this way while packets stored 272 cycles before wait. More posted
+  words only move the case to longer runs of such requests, since the macro
+  takes one take in two cycles, and a mend must admit takes in the order of
+  their boundaries, which the queue manager does not know.

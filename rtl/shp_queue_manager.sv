@@ -127,10 +127,15 @@ module shp_queue_manager #(
   logic         append_go;
   logic         take_go;
   logic         take_bypass;
+  logic         take_pass;
+  logic         refill_due;
+  logic [1:0]   posted_valid;
+  logic [7:0]   posted_queue [2];
+  logic [63:0]  posted_word [2];
   logic         posted;
-  logic [7:0]   posted_queue;
-  logic [63:0]  posted_word;
-  logic         posted_forward;
+  logic         posted_drain;
+  logic         posted_keep;
+  logic [1:0]   posted_forward;
   logic [255:0] untaken;
   logic [255:0] withhold;
   logic [7:0]   owed_queue [OWED_BOUND];
@@ -167,6 +172,7 @@ module shp_queue_manager #(
   logic         double1;
   logic         clear1;
   logic [13:0]  quantum1;
+  logic [63:0]  head_read1;
   logic [63:0]  head1;
   logic [63:0]  tail1;
   logic         empty_now;
@@ -241,11 +247,16 @@ module shp_queue_manager #(
   // from five queued returns on, return commands go ahead of takes and appends, so they take one entry in two cycles
   assign take_ready = init_done & !head_written & !posted & (owed_count < OWED_HOLD) & !indirect_first;
   // a refill take reads u_qhead even in a cycle in which stage 2 writes another queue's word, or a quantum write its
-  // own; that write is posted and goes in the next cycle without a stage 2 write, and no other command reads u_qhead
-  // until then
-  assign refill_ready = init_done & head_written & !posted & (owed_count < OWED_HOLD) & ((refill_queue != queue2) | (kind2 == QUANTUM));
-  assign take_bypass = take_valid & take_refill & refill_ready;
-  assign take_go = (take_valid & take_ready) | take_bypass;
+  // own; that write is posted and goes in a later cycle without a stage 2 write, and no other command reads u_qhead
+  // until the posted writes are done
+  // a refill take also goes ahead of a posted write, and up to two writes are posted, so that a write held back by
+  // stage 2 writes never takes the cycle in which a refill take is due; a register command that has waited 31
+  // cycles stops this, since it needs the posted writes done
+  assign refill_due = init_done & (owed_count < OWED_HOLD) & !(indirect_valid & (&indirect_wait));
+  assign refill_ready = refill_due & (head_written ? (!posted_valid[1] & ((refill_queue != queue2) | (kind2 == QUANTUM))) : posted);
+  assign take_bypass = take_valid & take_refill & refill_ready & head_written;
+  assign take_pass = take_valid & take_refill & refill_ready & !head_written;
+  assign take_go = (take_valid & take_ready) | take_bypass | take_pass;
   assign return_ready = (owed_count != 6'd0) & !return_pass & (credit_free > 5'd5) & !head_written & !posted;
   assign append_go = append_held & link_room & !take_go & !tail_written & !indirect_ok & !((owed_count >= OWED_HOLD) & return_ready);
   assign return_issue = return_ready & !take_go & !append_go;
@@ -333,11 +344,11 @@ module shp_queue_manager #(
         head_enable = 1'b1;
         head_write = 1'b1;
         head_address = queue2;
-      end else if (posted & !head_written) begin
+      end else if (posted_drain) begin
         head_enable = 1'b1;
         head_write = 1'b1;
-        head_address = posted_queue;
-        head_write_data = posted_word;
+        head_address = posted_queue[0];
+        head_write_data = posted_word[0];
       end else if (chosen == TAKE || chosen == SWEEP || chosen == READ || chosen == QUANTUM || chosen == RETURN) begin
         head_enable = 1'b1;
         head_address = (chosen == TAKE) ? take_queue : (chosen == SWEEP) ? sweep_queue[7:0] : (chosen == RETURN) ? owed_queue[0] : indirect_queue;
@@ -369,36 +380,56 @@ module shp_queue_manager #(
     quantum1 <= indirect_quantum;
   end
 
-  // posted u_qhead write, dropped when stage 2 writes the same queue again, since that word already holds it
+  // posted u_qhead writes, oldest first, no two of one queue
+  // a posted word is dropped when stage 2 writes the same queue again, since that word already holds it
+  assign posted = posted_valid[0];
+  assign posted_drain = init_done & posted & !head_written & !take_pass;
+  assign posted_keep = posted_valid[0] & !(head_written & (posted_queue[0] == queue2));
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      posted <= 1'b0;
+      posted_valid <= '0;
     end else if (take_bypass) begin
-      posted <= 1'b1;
-    end else if (!head_written || queue2 == posted_queue) begin
-      posted <= 1'b0;
+      posted_valid <= {posted_keep, 1'b1};
+    end else if (head_written) begin
+      posted_valid <= {posted_keep & posted_valid[1] & (posted_queue[1] != queue2), posted_keep | (posted_valid[1] & (posted_queue[1] != queue2))};
+    end else if (posted_drain) begin
+      posted_valid <= {1'b0, posted_valid[1]};
+    end
+    if (take_bypass & !posted_keep) begin
+      posted_queue[0] <= queue2;
+      posted_word[0] <= head_next;
+    end else if ((head_written & !posted_keep) | posted_drain) begin
+      posted_queue[0] <= posted_queue[1];
+      posted_word[0] <= posted_word[1];
     end
     if (take_bypass) begin
-      posted_queue <= queue2;
-      posted_word <= head_next;
+      posted_queue[1] <= queue2;
+      posted_word[1] <= head_next;
     end
   end
 
   // stage 1 selects, decided at admission
-  // a take admitted past its own queue's quantum write reads the word from before that write, so stage 1 takes the
-  // posted word instead
+  // a take admitted past a posted write or past a quantum write of its own queue reads the word from before that
+  // write, so stage 1 takes the posted word instead
   always_ff @(posedge clk) begin
     if (reset) begin
-      posted_forward <= 1'b0;
+      posted_forward <= '0;
+    end else if (take_bypass) begin
+      posted_forward <= (refill_queue == queue2) ? {posted_keep, !posted_keep} : {1'b0, posted_keep & (posted_queue[0] == take_queue)};
+    end else if (take_pass) begin
+      posted_forward <= {posted_valid[1] & (posted_queue[1] == take_queue), posted_queue[0] == take_queue};
     end else begin
-      posted_forward <= take_bypass & (refill_queue == queue2);
+      posted_forward <= '0;
     end
     quantum_forward <= (kind1 == QUANTUM) & (queue1 == take_queue);
   end
 
-  // stage 1, read data with the posted word or the word that stage 2 writes to the same queue
+  // stage 1, read data with a posted word or the word that stage 2 writes to the same queue
+  assign head_read1 = posted_forward[0] ? posted_word[0] : posted_forward[1] ? posted_word[1] : head_read_data;
+
   always_comb begin
-    head1 = posted_forward ? posted_word : head_read_data;
+    head1 = head_read1;
     tail1 = tail_read_data;
     if (head_written && queue2 == queue1) begin
       head1 = head_next;
@@ -454,19 +485,19 @@ module shp_queue_manager #(
   assign take_bytes = take_word[30:18];
   assign take_cells = {1'b0, take_bytes[12:5]} + 9'd1;
   // the quantum of a new turn is added in stage 1, so stage 2 only charges the length
-  // a queue has one take in flight at most, so its deficit needs no forwarding, but a quantum write just ahead of the
-  // take changes the quantum and the forgiven bit after its read, so both come from that write's stage 2 registers
-  // or from the posted word
-  assign forgiven1 = quantum_forward ? (head2[50] | head2[15] | (head2[15:0] == 16'd0)) : posted_forward ? posted_word[50] : head_read_data[50];
-  assign quantum_base1 = quantum_forward ? quantum2 : posted_forward ? posted_word[29:16] : head_read_data[29:16];
+  // a queue has one take in flight at most, so its deficit needs no forwarding from stage 2, but the write of its
+  // last take may still be posted; a quantum write just ahead of the take changes the quantum and the forgiven bit
+  // after its read, so both come from that write's stage 2 registers or from the posted word
+  assign forgiven1 = quantum_forward ? (head2[50] | head2[15] | (head2[15:0] == 16'd0)) : head_read1[50];
+  assign quantum_base1 = quantum_forward ? quantum2 : head_read1[29:16];
 
   // a turn that the descriptor skipped before gets its quantum here, twice over
   // a new turn starts from a cleared deficit when the queue was empty as its last turn ended, which the descriptor
   // tells, or when a quantum write found the deficit spent
-  assign deficit_sum1 = ((round1 & (forgiven1 | clear1)) ? 16'd0 : head_read_data[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, quantum_base1, 1'b0} : {2'b00, quantum_base1});
+  assign deficit_sum1 = ((round1 & (forgiven1 | clear1)) ? 16'd0 : head_read1[15:0]) + (!round1 ? 16'd0 : double1 ? {1'b0, quantum_base1, 1'b0} : {2'b00, quantum_base1});
   // a new turn starts from at most twice the quantum, so a turn that ends early keeps at most one quantum of a
   // positive deficit and no sum can wrap; the comparison runs beside the adder and only selects its result
-  assign deficit_over1 = round1 & !(forgiven1 | clear1) & !head_read_data[15] & (head_read_data[14:0] > (double1 ? 15'd0 : {1'b0, quantum_base1}));
+  assign deficit_over1 = round1 & !(forgiven1 | clear1) & !head_read1[15] & (head_read1[14:0] > (double1 ? 15'd0 : {1'b0, quantum_base1}));
   assign deficit_base1 = deficit_over1 ? {1'b0, quantum_base1, 1'b0} : deficit_sum1;
   assign deficit_next = deficit_base2 - {3'b000, take_bytes} - 16'd1;
 
