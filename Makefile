@@ -13,11 +13,9 @@ ECO_START ?=
 export ECO_START
 SIGNOFF_CONFIG := signoff/jurmala_shp.toml
 
-# Release 1.4, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
-# order and outline that every release has kept since release 1.0. Release 1.5 (39fe8b1) has this release's RTL
-# and its rebuilt DEF equals this layout byte for byte, which the check refuses as a start, so the start stays at
-# the release before it.
-RELEASE := 97efae1
+# Release 1.6, rebuilt from its commit, is the start of sign-off's frozen check, which holds the ports, pins, pin
+# order and outline that every release has kept since release 1.0.
+RELEASE := 4970cf3
 RELEASE_DIR := build/release
 RELEASE_FLOW := $(RELEASE_DIR)/build/flow
 

@@ -13,8 +13,8 @@ synth = "$layout/synth/jurmala_shp.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# release 1.6 is a whole flow run on the floorplan and pins of release 1.0, which every release has kept; its
-# start is release 1.4, which make release rebuilds from its commit, since release 1.5's layout is this one
+# this release is a whole flow run on the floorplan and pins of release 1.0, which every release has kept; its
+# start is release 1.6, which make release rebuilds from its commit
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
