@@ -665,9 +665,12 @@ the design. Release 1.5's draw (S27) left the same two survivors, mutant 104 at
 line 267, and sign-off again proved mutant 21, now a bit of the held-packet
 select, equivalent. Release 1.6's draw (S29), with the resync run's step for
 allowances of 512 cells and more, left the same two survivors, and mutant 21
-was again proved equivalent.
+was again proved equivalent. Release 1.7's draw (S31), with two posted-write
+registers and the steps ``posted_refill`` and ``posted_deficit``, left the same
+two survivors, and mutant 21 was again proved equivalent. None of its mutants
+lies in the posted-write logic.
 
-.. list-table:: Surviving mutants of S16, S23, S25, S27 and S29
+.. list-table:: Surviving mutants of S16, S23, S25, S27, S29 and S31
    :header-rows: 1
    :widths: 10 35 35 20
 
@@ -686,7 +689,7 @@ was again proved equivalent.
      - the twelve runs of the sign-off bench in S16, whose register
        accesses (``+test=resync``, ``+test=quanta``, ``+test=resets``) run at
        the specified periods; no faster handshake was tried
-   * - 103 (S16), 104 (S25, S27, S29)
+   * - 103 (S16), 104 (S25, S27, S29, S31)
      - ``rtl/shp_prefetch.sv``, line 245 in S16, line 256 in S25 and line 267
        in S27 and S29: the
        positive bit of the selected container stuck at 1 in the round-robin

@@ -8,21 +8,20 @@ hard blocks from the layout and the hand-off views described below. The ports
 and registers are specified in the Jurmala-shp interface specification and the
 internal design in the Jurmala-shp specification.
 
-The figures in this document come from run 35, the layout of release 1.5, laid
-out by the whole flow on the floorplan and pins of release 1.0. They are those of
-its flow reports, of the views that ``make views`` made from it, of the project's
-own checks on it, and, where sign-off is named, of sign-off S27, a whole sign-off
-run on that layout, which ended with ``SIGNOFF PASS``. Release 1.5's ``make
-signoff`` on a clean checkout (S28) rebuilt the same layout, gave the same
-sign-off figures and ended with ``SIGNOFF PASS``, and the release run on the same
-build (R8) passed as well. Figures that rest
-on the typical-only SRAM views are marked as estimates.
+The figures in this document come from run 36, the layout of release 1.7, laid
+out by the whole flow from synthesis on the floorplan and pins of release 1.0.
+They are those of its flow reports, of the views that ``make views`` made from
+it, of the project's own checks on it, and, where sign-off is named, of sign-off
+S31, a ``make signoff`` of release 1.7 on a clean checkout, which ended with
+``SIGNOFF PASS`` with its release bars. S31 rebuilt run 36's layout byte for
+byte. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
-Antennas were not checked, because the kit has no antenna
-rules. The kit has no LVS deck either, so LVS traced the metal and vias of the
-GDS to the pins of the cells and extracted no device. The DRC deck ran on 94 of
-the 468 windows of the die. DRC and LVS take the four SRAM masters, which have
-no layout, as their LEF pins.
+Antennas were not checked, because the kit has no antenna rules. The kit has no
+LVS deck either, so LVS traced the metal and vias of the GDS to the pins of the
+cells and extracted no device. The DRC deck ran on 94 of the 468 windows
+of the die. DRC and LVS take the four SRAM masters, which have no layout, as
+their LEF pins.
 
 Outline and placement
 =====================
@@ -34,15 +33,15 @@ Outline and placement
    ===================== ==================================================
    die                   250.56 um (east-west) by 179.28 um
    core                  246.24 um by 174.96 um, 2.16 um inside the die
-   standard cells        15,593.1 um2, 105,256 cells
+   standard cells        15,658.9 um2, 106,219 cells
    SRAM macros           ten, 8,193 um2, inside the block only
-   core utilization      55.6%
+   core utilization      55.8%
    ===================== ==================================================
 
-The project's floorplan check passes on run 35, both on the placed design and
-on the routed one. Before the clock tree and hold repair the cells use 54.52% of
+The project's floorplan check passes on run 36, both on the placed design and
+on the routed one. Before the clock tree and hold repair the cells use 54.8% of
 the core, inside the band of 2 points around the 53% target that the check
-allows at placement, and the routed design uses 55.6%. The outline is held since
+allows at placement, and the routed design uses 55.8%. The outline is held since
 release 1.0, so the placed figure follows the netlist.
 
 The block should be placed with its east edge facing its mapper and its west
@@ -119,7 +118,7 @@ route over the block on M1 to M7.
    ============== ================================= ===========================
    Layer          Blocked                           Share of the outline
    ============== ================================= ===========================
-   M1 to M7       all but the 2 um edge band        96.2% to 96.8%
+   M1 to M7       all but the 2 um edge band        96.2% to 96.7%
    M8             the block's horizontal straps     20.7%
    M9             the supply pins (straps)          22.4%
    implants       all but the 2 um edge band        96.2%
@@ -155,7 +154,7 @@ the latency of the block's tree, because both buses are timed flop to flop and
 the port budgets count from the mean clock arrival at the block's port
 registers. The table gives the clock tree paths of the Liberty views, from an
 ideal edge at the block pin with the block's OCV derates, the mean arrival at
-the port registers that sign-off's clock check measures in S27, and the range
+the port registers that sign-off's clock check measures in S31, and the range
 of the clock tree check. Sign-off and the check drive each clock pin with the
 port driver of the block's constraints (BUFx4), and the check takes late
 arrivals and includes the SRAM clock pins.
@@ -165,12 +164,12 @@ arrivals and includes the SRAM clock pins.
    ============ ====== =============== ================ ========================
    Clock        Corner Liberty view    Sign-off, mean   Clock tree check
    ============ ====== =============== ================ ========================
-   ``core_clk`` SS     215.4 to 273.1  250.3            248.6 to 287.9
-   ``core_clk`` TT     162.5 to 204.7  187.4            185.1 to 214.5
-   ``core_clk`` FF     130.7 to 170.1  152.7            148.0 to 175.2
-   ``pkt_clk``  SS     80.2 to 94.3    107.8            114.3 to 119.7
-   ``pkt_clk``  TT     61.3 to 71.6    78.7             83.1 to 87.8
-   ``pkt_clk``  FF     50.2 to 59.1    63.2             65.7 to 70.6
+   ``core_clk`` SS     207.4 to 273.0  238.7            242.2 to 289.6
+   ``core_clk`` TT     157.9 to 218.5  180.4            182.0 to 225.2
+   ``core_clk`` FF     129.4 to 188.4  148.2            148.6 to 190.7
+   ``pkt_clk``  SS     82.4 to 95.4    102.3            110.0 to 113.9
+   ``pkt_clk``  TT     62.4 to 72.1    75.6             80.5 to 84.4
+   ``pkt_clk``  FF     51.2 to 59.5    61.2             64.2 to 68.3
    ============ ====== =============== ================ ========================
 
 Both trees stay under the limit of 350 ps at every corner. The handed-off SDC
@@ -206,12 +205,12 @@ budgets.
    ======================= ======================= =======================
    Ports                   SS, earliest to latest  FF, earliest to latest
    ======================= ======================= =======================
-   ``egr_*`` but data      379.5 to 431.2          211.9 to 234.1
-   ``egr_data``            421.1 to 558.8          234.9 to 300.0
-   ``cred_*``              381.3 to 503.5          192.0 to 247.1
-   ``ing_ready``           469.5 to 495.6          228.9 to 238.3
-   ``csr_ack``             473.8 to 508.6          231.2 to 238.6
-   ``csr_rdata``           379.8 to 544.4          188.5 to 253.0
+   ``egr_*`` but data      370.4 to 431.8          208.8 to 233.5
+   ``egr_data``            417.9 to 525.5          237.2 to 289.9
+   ``cred_*``              364.8 to 433.9          184.3 to 207.1
+   ``ing_ready``           373.0 to 392.7          186.2 to 194.4
+   ``csr_ack``             373.2 to 410.9          184.9 to 194.4
+   ``csr_rdata``           357.5 to 424.8          177.0 to 198.8
    ======================= ======================= =======================
 
 Each view was written in a session with its corner alone, so the FF figures
@@ -226,29 +225,29 @@ at TT and 0.77 V at FF. Each is twelve vertical straps on M9, 1.6 um wide and
 x = 9.96 um and ``VSS`` straps at x = 6.76 um. There are no level shifters,
 isolation cells or switched supplies.
 
-Sign-off's static check in S27, at SS with ideal supplies on the twelve straps
-of each rail, gave a drop inside the block of 2.39% on ``VDD`` and 1.85% on
-``VSS``. Both figures are estimates, since the SRAM power rests only on their
-views and the stated figures of the requirement. The block's share of the
-static budget is the whole 2.5% of its requirement, counted from its own
-straps, of which it used 2.39%. The drop of the chip grid up to the straps adds
-to it, so the chip must keep its own part of the budget apart and hold its
-grid's drop at the straps within that part. If the chip held both levels to
-2.5% together, its grid would have 0.11% (0.7 mV) left at ``VDD``.
+Sign-off's static check in S31, at SS with ideal supplies on the twelve straps
+of each rail, gave a drop inside the block of 2.35% on ``VDD`` and 1.82% on
+``VSS``. Both figures are estimates, since the SRAM power rests only on
+their views and the stated figures of the requirement. The block's share of the
+static budget is the whole 2.5% of its requirement, counted from its own straps,
+of which it used 2.35%. The drop of the chip grid up to the straps adds to
+it, so the chip must keep its own part of the budget apart and hold its grid's
+drop at the straps within that part. If the chip held both levels to 2.5%
+together, its grid would have 0.15% (0.9 mV) left at ``VDD``.
 
 .. table:: Power on the sustained workload of the testbench, SS (estimate)
 
-   ============================= ==========
+   ============================= ============
    Part                          mW
-   ============================= ==========
-   clock tree                    3.33
-   flops                         7.79
-   combinational cells           3.62
+   ============================= ============
+   clock tree                    3.41
+   flops                         7.84
+   combinational cells           3.40
    SRAM macros                   42.40
-   total                         57.14
-   ============================= ==========
+   total                         57.04
+   ============================= ============
 
-The figures are those of sign-off's power check in S27. The activity
+The figures are those of sign-off's power check in S31. The activity
 comes from the testbench's sustained workload run without cell delays, so
 glitch power is left out, and the SRAM power rests only on their views and the
 stated figures.
@@ -367,9 +366,9 @@ every flop with its position and polarity.
    ================== ============ ======= ====================
    Chains             Domain       Flops   At ``scan_out``
    ================== ============ ======= ====================
-   0                  ``pkt_clk``  1,097   inverted
-   1 to 3, 10 to 14   ``core_clk`` 1,296   as shifted in
-   4 to 9             ``core_clk`` 1,295   inverted
+   0 to 7, 11 to 14   ``core_clk`` 1,301   inverted
+   8 and 9            ``core_clk`` 1,300   as shifted in
+   10                 ``pkt_clk``  1,097   inverted
    15                 ``reg_clk``  91      inverted
    ================== ============ ======= ====================
 
@@ -377,14 +376,14 @@ every flop with its position and polarity.
 makes each reset synchronizer follow its reset pin, so the resets are direct
 in test. Both must be low in function. In shift the chip drives all three clock
 pins from one scan clock of 100 MHz, and a load of the longest chain takes
-12.96 us. Twelve instances give 192 chains, which the chip's test controller
+13.01 us. Twelve instances give 192 chains, which the chip's test controller
 can concatenate or compress.
 
 The block was timed in shift with the scan clock at the three clock pins at one
 instant. Skew that the chip adds between ``core_clk``, ``pkt_clk`` and
 ``reg_clk`` in shift comes off the hold slack of the paths between domains,
-which is at least the block's worst hold slack in shift at FF, 10.6 ps in the
-hold report and 9.1 ps in sign-off's timing (S27), beyond the 8 ps of hold
+which is at least the block's worst hold slack in shift at FF, 8.7 ps in the
+hold report and 8.4 ps in sign-off's timing (S31), beyond the 8 ps of hold
 uncertainty. The chip must keep that skew under 8 ps, or time the paths between
 domains flat.
 
@@ -430,27 +429,29 @@ database, and lists each with its size and the script that made it in
 
 Both SDC files were read back on the handed-off netlist and SPEF without a
 constraint that matches nothing, and at TT they give the same worst hold slack
-as the flow for ``core_clk`` and the scan clock (16.63 ps, which the flow reports
-as 16.6 ps).
+as the flow for ``core_clk`` and the scan clock (15.20 ps, which the flow reports
+as 15.2 ps).
 
 Hold report
 -----------
 
-The hold report times each corner in a session of its own with both modes.
-Sign-off's own timing of the same layout in S27, on its own extraction, reads
-9.1 ps at FF in both modes, 1.5 ps less than the hold report.
+The hold report times each corner in a session of its own with both modes. In
+shift at FF its worst end is the output ``csr_rdata[10]``, timed against the
+output delay of 0 of that mode. Sign-off's own timing of the same layout in
+S31, on its own extraction, reads 8.9 ps at FF in func and 8.4 ps in
+shift, where the hold report gives 10.6 ps and 8.7 ps.
 
 .. table:: Hold, one corner a session
 
    ======= ====== ============== ====================== =========================
    Mode    Corner Worst (ps)     Ends below 0           Worst at SRAM pins (ps)
    ======= ====== ============== ====================== =========================
-   func    SS     25.6           0                      82.9 (estimate)
-   func    TT     16.6           0                      40.3 (estimate)
-   func    FF     10.6           0                      15.4 (estimate)
-   shift   SS     25.6           0                      82.9 (estimate)
-   shift   TT     16.6           0                      40.3 (estimate)
-   shift   FF     10.6           0                      15.4 (estimate)
+   func    SS     26.0           0                      78.6 (estimate)
+   func    TT     15.2           0                      35.8 (estimate)
+   func    FF     10.6           0                      11.5 (estimate)
+   shift   SS     26.0           0                      78.6 (estimate)
+   shift   TT     15.2           0                      35.8 (estimate)
+   shift   FF     8.7            0                      11.5 (estimate)
    ======= ====== ============== ====================== =========================
 
 .. table:: Hold buffers by cause
@@ -458,19 +459,19 @@ Sign-off's own timing of the same layout in S27, on its own extraction, reads
    ===================== ====== ========== ==========================
    Cause                 Cells  Area (um2) Share of cell area
    ===================== ====== ========== ==========================
-   cross-domain paths    225    17.39      0.11%
-   SRAM pins             895    52.20      0.33% (estimate)
-   scan chains           1,879  110.11     0.71%
-   other paths           388    26.30      0.17%
-   all                   3,387  206.00     1.32%, against the 9% limit
+   cross-domain paths    118    10.88      0.07%
+   SRAM pins             942    55.07      0.35% (estimate)
+   scan chains           2,233  132.24     0.84%
+   other paths           294    20.06      0.13%
+   all                   3,587  218.25     1.39%, against the 9% limit
    ===================== ====== ========== ==========================
 
 The flow's hold passes name their buffers ``hold_CAUSE_STAGE_N``, which gives
-the cause of 3,371 of them, and tracing what each chain drives agrees for 3,247.
-The other 16 were inserted by setup repair and are classed by tracing. Delay
+the cause of 3,530 of them, and tracing what each chain drives agrees for 3,513.
+The other 57 were inserted by setup repair and are classed by tracing. Delay
 cells that serve as plain buffers are not counted as hold buffers. Setup repair
-used 710 of them (0.27% of cell area), and 219 more sit at ports and on slow
-nets (0.09%).
+used 1,058 of them (0.39% of cell area), and 209 more sit at ports and on slow
+nets (0.08%).
 
 Changes from release 1.0
 ========================
@@ -819,3 +820,83 @@ equal byte for byte those of a work-tree build of the same RTL, which equalled
 release 1.5 rebuilt from commit 39fe8b1 in the same way. In both comparisons the
 GDS files are equal to KLayout's ``strmcmp``, though not byte for byte. The chip
 needs no new view, and the ports behave as in release 1.5.
+
+Changes from release 1.6
+========================
+
+Release 1.7 changes the queue manager (the part of design review DR-49 found on
+release 1.6) and is laid out by the whole flow from synthesis on release 1.0's
+floorplan (run 36). The posted-write registers now hold two ``u_qhead`` words,
+where release 1.6 held one, and in a cycle without a Q2 write an urgent take is
+admitted ahead of a held posted word, which then waits for the next such cycle
+(Jurmala-shp specification, sections Admission and forwarding and Take timing
+and the class 0 boundary). The outline, the 452 pins with their shapes and
+order, and the power grid are those of every earlier release. Placement, clock
+tree and routing are new, so the chip takes the new netlist, parasitics, Liberty
+views, SDC files, abstract and scan chain table. The abstract's pins and size
+are equal to release 1.6's, pin by pin and in order, and only the obstructions
+of its 2 um edge band differ. The SDC files name registers of the new clock
+trees as the reference pins of the port budgets, and the budgets are unchanged.
+The scan chains keep their balance, but the packet domain's chain now runs from
+``scan_in[10]`` to ``scan_out[10]``, where release 1.6 used chain 0, and the
+core_clk chains hold 1,300 or 1,301 flops. Twelve core_clk chains now give their
+data inverted at ``scan_out``, where release 1.6 had six.
+
+The figures below compare the Liberty views of release 1.7 (run 36) with those of
+release 1.6 rebuilt from commit 4970cf3, as ``flow/views_check.py`` and
+``flow/liberty_compare.py`` print them.
+
+.. table:: Clock insertion of the Liberty views, release 1.6 and 1.7 (ps)
+
+   ========== ================= ================= =================
+   Clock      SS                TT                FF
+   ========== ================= ================= =================
+   core_clk   215.4 to 273.1    162.5 to 204.7    130.7 to 170.1
+   (1.7)      207.4 to 273.0    157.9 to 218.5    129.4 to 188.4
+   pkt_clk    80.2 to 94.3      61.3 to 71.6      50.2 to 59.1
+   (1.7)      82.4 to 95.4      62.4 to 72.1      51.2 to 59.5
+   reg_clk    54.0 to 62.5      42.3 to 48.4      35.6 to 40.8
+   (1.7)      55.0 to 63.9      42.7 to 49.5      35.8 to 41.9
+   ========== ================= ================= =================
+
+.. table:: Latest clock-to-output at SS that moved by more than 10 ps (ps)
+
+   ========================== =========== ===========
+   Port                       Release 1.6 Release 1.7
+   ========================== =========== ===========
+   ``cred_init``              503.5       420.7
+   ``cred_queue``             500.8       427.6
+   ``cred_cells``             495.9       433.9
+   ``cred_valid``             484.2       418.7
+   ``ing_ready``              495.6       392.7
+   ``csr_ack``                508.6       410.9
+   ``csr_rdata``              544.4       424.8
+   ``egr_data``               558.8       525.5
+   ``egr_idle``               431.2       416.9
+   ``scan_out`` (core_clk)    677.6       703.3
+   ``scan_out`` (reg_clk)     481.6       419.4
+   ``scan_out`` (pkt_clk)     410.0       390.1
+   ========================== =========== ===========
+
+The credit, ``ing_ready`` and register outputs leave 62.0 to 119.6 ps earlier at
+SS, ``egr_data`` leaves 33.3 ps earlier, and the core_clk scan outputs leave 25.7
+ps later. Sign-off's worst output setup slack at SS over every output is 278.2
+ps in S31. The input requirements move most on ``map_req_valid``, which
+needs 107.5 ps more setup at SS (409.3 ps at most), 70.6 ps more at TT and 45.8
+ps more at FF, and 36.3 ps less hold at SS (153.0 ps at most). ``pkt_rst_n``
+needs 62.7 ps less setup into pkt_clk at SS, 43.4 ps less at TT and 28.7 ps less
+at FF, and ``reg_rst_n`` 36.9 ps less into reg_clk at SS, 25.9 ps less at TT and
+20.0 ps less at FF. ``scan_in`` needs 28.7 to 35.1 ps less setup at SS, and
+``ing_valid`` 25.1 ps less setup and 30.0 ps more hold (52.0 ps at most). Every
+other requirement moved by less than 20 ps at every corner.
+
+The ports behave as in release 1.6, with one difference. A posted write held
+back by two later queue-state writes no longer takes the cycle in which a
+promotion's take is due, so a container requested in every cycle no longer
+gives the idle word at a binding boundary that the step ``posted_refill`` of
+``+test=take_wait`` showed on release 1.6 (DR-49). Design review DR-50 stays
+open. Urgent takes of other containers admitted past Q2 writes in the cycles
+just before a start can hold both posted-write registers while Q2 writes in the
+cycle of the promotion's take, and a container requested in every cycle with
+64-byte packets can then give one or two idle words at a binding boundary
+(Jurmala-shp specification, section Open points).
