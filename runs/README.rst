@@ -850,6 +850,66 @@ last stage reached. A record follows for each run that decided something.
      - 0
      - 15,593.1
      - `s29.rst`_
+   * - 36
+     - release 1.7 (commit 4a01e62), two posted queue-state writes
+     - GDS and views
+     - +16.4 (flow)
+     - 0
+     - +8.7 (FF, hold report)
+     - not recorded
+     - 0 router violations
+     - 15,658.9
+     - `run36.rst`_; placed at 54.8%, the abstract's pins equal release 1.6's
+   * - R9
+     - signoff run --only slack,electrical on run 36's layout
+     - SIGNOFF PARTIAL, both checks passed
+     - +30.7 (sign-off)
+     - 0
+     - +8.4 (FF)
+     - not judged
+     - not judged
+     - 15,658.9
+     - `run36.rst`_
+   * - R10
+     - signoff run --only slack,routing --record on run 36's layout
+     - SIGNOFF PARTIAL, both checks passed; runs/signoff.csv renewed
+     - +30.7 (sign-off)
+     - 0
+     - +8.4 (FF)
+     - not judged
+     - 0
+     - 15,658.9
+     - `run36.rst`_
+   * - CI
+     - .ci/run on a fresh clone of commit c60d550 with an empty HOME, beside run R10
+     - passed in 25.1 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s31.rst`_
+   * - S31
+     - make signoff SIGNOFF_FLAGS="--release -j 8" on a fresh clone of commit 8ef1177
+     - SIGNOFF PASS with the release bars, own checks passed
+     - +30.7 (sign-off)
+     - 0
+     - +8.4 (FF, shift), +8.9 (FF, func)
+     - not judged
+     - 0
+     - 15,658.9
+     - `s31.rst`_; the final DEF equals run 36's
+   * - CI
+     - .ci/run on a fresh clone of commit 8ef1177 with an empty HOME, after S31
+     - passed in 20.8 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `s31.rst`_
 
 .. _run02_size.rst: run02_size.rst
 .. _s11.rst: s11.rst
@@ -882,3 +942,5 @@ last stage reached. A record follows for each run that decided something.
 .. _run35.rst: run35.rst
 .. _s27.rst: s27.rst
 .. _s29.rst: s29.rst
+.. _run36.rst: run36.rst
+.. _s31.rst: s31.rst
